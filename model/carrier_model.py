@@ -1,0 +1,119 @@
+"""Whole carrier recovery chain: acquisition windows, handoff, tracking and residual check."""
+
+from model.acquisition import WINDOW, SEGMENT, acquire, dump_length, residual_check, residual_dumps
+from model.config import complete
+from model.tracking import track
+
+PHASE_HANDOFF = 5
+PHASE_FLL = 6
+PHASE_RESIDUAL_FFT = 8
+PHASE_PLL = 9
+PHASE_FAILED = 10
+PHASE_CAPTURE = 1
+
+
+def _registers(registers, result):
+    registers.update({
+        "RESULT_BIN": result["bin"] & 0xFFFFFFFF,
+        "RESULT_RATE": result["rate"],
+        "RESULT_PEAK": result["peak"],
+        "RESULT_NOISE_LO": result["noise"] & 0xFFFFFFFF,
+        "RESULT_NOISE_HI": result["noise"] >> 32,
+        "HANDOFF_FREQ": result["freq"],
+        "HANDOFF_RATE": result["rate_word"],
+        "HANDOFF_INDEX": result["handoff_index"],
+    })
+
+
+def run(i, q, cfg, lanes=4, start=0):
+    """Run the block over the accepted samples i[n], q[n] (n = sample index since the core reset).
+
+    start is the index of the first sample accepted after the start command, so the first
+    window is i[start:start + 2048]. The run ends where the samples end.
+    Returns a dict with:
+      registers: RESULT_*, HANDOFF_*, CAPTURE_INDEX and RESIDUAL_RESULT as the last decision left them
+      events: list of (name, sample index), with acq_done, acq_fail, residual_fail and the
+              tracking events lock_gained, lock_lost and slip
+      symbols: list of (i, q, lock, slip) in output order, over every tracking period. A stop
+               at dump P (residual_fail) drops the symbols that are still in the tracking
+               pipeline, so only those produced up to sample nR count.
+      attempts: one dict per window (search result, handoff words, outcome)
+      phase: STATUS.phase after the last sample (1 while a window is still being taken)
+    """
+    cfg = complete(cfg)
+    total = len(i)
+    registers = {name: 0 for name in ("RESULT_BIN", "RESULT_RATE", "RESULT_PEAK", "RESULT_NOISE_LO",
+                                      "RESULT_NOISE_HI", "HANDOFF_FREQ", "HANDOFF_RATE", "HANDOFF_INDEX",
+                                      "CAPTURE_INDEX", "RESIDUAL_RESULT")}
+    events = []
+    symbols = []
+    attempts = []
+    phase = PHASE_CAPTURE
+    window_index = start
+
+    while window_index + WINDOW <= total:
+        result = acquire(i, q, window_index, cfg, lanes)
+        attempts.append(result)
+        registers["CAPTURE_INDEX"] = result["capture_index"]
+        _registers(registers, result)
+        load_index = result["handoff_index"]
+        if load_index >= total:
+            phase = PHASE_HANDOFF
+            break
+
+        if not result["detect"]:
+            events.append(("acq_fail", load_index))
+            result["outcome"] = "acq_fail"
+            if not cfg["auto_restart"]:
+                phase = PHASE_FAILED
+                break
+            window_index = load_index
+            continue
+
+        # FLL alone up to the first sample of dump P, where a stop would take effect
+        events.append(("acq_done", load_index))
+        phase = PHASE_FLL
+        length = dump_length(cfg)
+        settle, first_pll = residual_dumps(cfg)
+        check_index = load_index + first_pll * length
+        end = min(total, check_index + 1)
+        fll = track(i[:end], q[:end], load_index, result["freq"], result["rate_word"], cfg, None, total)
+        residual_start = settle * length
+        if len(fll["rot_i"]) < residual_start + SEGMENT:
+            symbols += fll["symbols"]
+            events += fll["events"]
+            result["outcome"] = "tracking"
+            break
+
+        residual_bin, residual_pass = residual_check(fll["rot_i"][residual_start:], fll["rot_q"][residual_start:], cfg)
+        registers["RESIDUAL_RESULT"] = (int(residual_pass) << 8) | (residual_bin & 0xFF)
+        result["residual_bin"] = residual_bin
+        result["residual_pass"] = residual_pass
+        if check_index >= total:
+            symbols += fll["symbols"]
+            events += fll["events"]
+            result["outcome"] = "tracking"
+            phase = PHASE_RESIDUAL_FFT
+            break
+
+        if residual_pass:
+            tracked = track(i, q, load_index, result["freq"], result["rate_word"], cfg, first_pll, total)
+            symbols += tracked["symbols"]
+            events += tracked["events"]
+            result["outcome"] = "pll"
+            phase = PHASE_PLL
+            break
+
+        # The stop at dump P drops the symbols still in the tracking pipeline
+        symbols += fll["symbols"]
+        events += fll["events"]
+        events.append(("residual_fail", check_index))
+        result["outcome"] = "residual_fail"
+        if not cfg["auto_restart"]:
+            phase = PHASE_FAILED
+            break
+        phase = PHASE_CAPTURE
+        window_index = check_index
+
+    events.sort(key=lambda event: event[1])
+    return {"registers": registers, "events": events, "symbols": symbols, "attempts": attempts, "phase": phase}

@@ -1,0 +1,78 @@
+"""Register fields of the carrier recovery block and their reset values."""
+
+# name: (byte address, lsb, width, reset)
+FIELDS = {
+    "fourth_power": (0x004, 0, 1, 1),
+    "auto_restart": (0x004, 1, 1, 1),
+    "power_gain": (0x004, 8, 4, 0),
+    "threshold": (0x018, 0, 16, 0x0C00),
+    "doppler_low": (0x01C, 0, 32, 0x80000000),
+    "doppler_high": (0x020, 0, 32, 0x7FFFFFFF),
+    "rate_base": (0x024, 0, 16, 0xF000),
+    "rate_step": (0x028, 0, 16, 0x0100),
+    "residual_bins": (0x02C, 0, 8, 2),
+    "dump_length": (0x030, 0, 16, 20),
+    "symbol_shift": (0x030, 16, 5, 3),
+    "fll_settle": (0x034, 0, 16, 64),
+    "fll_gain_acc": (0x038, 0, 16, 0x1600),
+    "fll_gain_vel": (0x03C, 0, 16, 0x1800),
+    "pll_gain_acc": (0x040, 0, 16, 0x0400),
+    "pll_gain_vel": (0x044, 0, 16, 0x01C0),
+    "pll_gain_phase": (0x048, 0, 16, 0x2400),
+    "lock_threshold": (0x04C, 0, 16, 0x4000),
+    "lock_count": (0x050, 0, 8, 16),
+    "slip_threshold": (0x054, 0, 16, 0x8000),
+}
+
+# read-only registers filled by acquisition and tracking
+RESULTS = {
+    "RESULT_BIN": 0x080,
+    "RESULT_RATE": 0x084,
+    "RESULT_PEAK": 0x088,
+    "RESULT_NOISE_LO": 0x08C,
+    "RESULT_NOISE_HI": 0x090,
+    "HANDOFF_FREQ": 0x094,
+    "HANDOFF_RATE": 0x098,
+    "HANDOFF_INDEX": 0x09C,
+    "CAPTURE_INDEX": 0x0A0,
+    "RESIDUAL_RESULT": 0x0A4,
+}
+
+
+def defaults():
+    """Every field at its reset value."""
+    return {name: field[3] for name, field in FIELDS.items()}
+
+
+def make(**overrides):
+    """Reset values with some fields changed; values are masked to the field width."""
+    cfg = defaults()
+    for name, value in overrides.items():
+        if name not in FIELDS:
+            raise KeyError(name)
+        cfg[name] = value & ((1 << FIELDS[name][2]) - 1)
+    return cfg
+
+
+def complete(cfg):
+    """Fill the fields missing from cfg with their reset values."""
+    full = defaults()
+    full.update(cfg)
+    return full
+
+
+def signed(value, bits):
+    """Two's complement reading of a field."""
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def register_writes(cfg):
+    """(address, data) pairs that program cfg, one per register."""
+    words = {}
+    for name, (address, lsb, width, _) in FIELDS.items():
+        value = cfg.get(name, FIELDS[name][3]) & ((1 << width) - 1)
+        words[address] = words.get(address, 0) | (value << lsb)
+    return sorted(words.items())

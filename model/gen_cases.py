@@ -1,0 +1,366 @@
+#!/usr/bin/env python3
+"""Test signals and expected results of the testbench runs, written to tests/cases/<run>/.
+
+Signals are synthesized in floating point and rounded to 16 bits. Every value that the
+testbench compares comes from the reference model run on those integers.
+"""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model import acquisition  # noqa: E402
+from model import carrier_model  # noqa: E402
+from model import tracking  # noqa: E402
+
+SEGMENT = 256
+FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+# Register fields with the reset values of the interface specification
+FIELDS = {
+    "fourth_power": (0x004, 0, 1, 1),
+    "auto_restart": (0x004, 1, 1, 1),
+    "power_gain": (0x004, 8, 4, 2),
+    "threshold": (0x018, 0, 16, 0x0C00),
+    "doppler_low": (0x01C, 0, 32, 0x80000000),
+    "doppler_high": (0x020, 0, 32, 0x7FFFFFFF),
+    "rate_base": (0x024, 0, 16, 0xF000),
+    "rate_step": (0x028, 0, 16, 0x0100),
+    "residual_bins": (0x02C, 0, 8, 2),
+    "dump_length": (0x030, 0, 16, 20),
+    "symbol_shift": (0x030, 16, 5, 3),
+    "fll_settle": (0x034, 0, 16, 64),
+    "fll_gain_acc": (0x038, 0, 16, 0x1600),
+    "fll_gain_vel": (0x03C, 0, 16, 0x1800),
+    "pll_gain_acc": (0x040, 0, 16, 0x0400),
+    "pll_gain_vel": (0x044, 0, 16, 0x01C0),
+    "pll_gain_phase": (0x048, 0, 16, 0x2400),
+    "lock_threshold": (0x04C, 0, 16, 0x4000),
+    "lock_count": (0x050, 0, 8, 16),
+    "slip_threshold": (0x054, 0, 16, 0x8000),
+}
+
+REGISTERS = {
+    "STATUS": 0x00C,
+    "RESULT_BIN": 0x080,
+    "RESULT_RATE": 0x084,
+    "RESULT_PEAK": 0x088,
+    "RESULT_NOISE_LO": 0x08C,
+    "RESULT_NOISE_HI": 0x090,
+    "HANDOFF_FREQ": 0x094,
+    "HANDOFF_RATE": 0x098,
+    "HANDOFF_INDEX": 0x09C,
+    "CAPTURE_INDEX": 0x0A0,
+    "RESIDUAL_RESULT": 0x0A4,
+    "NCO_FREQ": 0x0C0,
+    "NCO_RATE": 0x0C4,
+    "SYMBOL_COUNT": 0x0C8,
+    "SLIP_COUNT": 0x0CC,
+}
+
+EVENT_CODES = {
+    "acq_done": 0,
+    "acq_fail": 1,
+    "residual_fail": 2,
+    "lock_gained": 3,
+    "lock_lost": 4,
+    "slip": 5,
+}
+
+AT_END = 0xFFFFFFFF
+FULL = 0xFFFFFFFF
+
+
+def configuration(**changes):
+    cfg = {name: field[3] for name, field in FIELDS.items()}
+    for name, value in changes.items():
+        if name not in FIELDS:
+            raise KeyError(name)
+        cfg[name] = value & ((1 << FIELDS[name][2]) - 1)
+    return cfg
+
+
+def register_words(cfg):
+    words = {}
+    for name, (address, lsb, width, _) in FIELDS.items():
+        words[address] = words.get(address, 0) | ((cfg[name] & ((1 << width) - 1)) << lsb)
+    return words
+
+
+def settings(cfg):
+    """(address, value) of every register that differs from its reset value."""
+    reset = register_words(configuration())
+    return [(address, value) for address, value in sorted(register_words(cfg).items())
+            if value != reset[address]]
+
+
+# Signal synthesis
+
+def frequency(bins, fourth_power):
+    """Carrier frequency in cycles per sample for a search bin, fractions allowed."""
+    return bins / SEGMENT / (4 if fourth_power else 1)
+
+
+def rate(bins_per_segment, fourth_power):
+    """Carrier rate in cycles per sample squared for a search rate in bins per segment."""
+    return bins_per_segment / SEGMENT / SEGMENT / (4 if fourth_power else 1)
+
+
+def carrier(count, start, bins, bins_per_segment, fourth_power):
+    """Unit phasor whose search bin is `bins` at the middle of segment 0 of a window at `start`."""
+    offset = np.arange(count, dtype=np.float64) - (start + SEGMENT // 2)
+    phase = (frequency(bins, fourth_power) * offset
+             + 0.5 * rate(bins_per_segment, fourth_power) * offset * offset)
+    return np.exp(2j * np.pi * phase)
+
+
+def qpsk(count, symbol_length, boundary, generator):
+    """QPSK with a symbol edge at every sample n where (n - boundary) is a multiple of the length."""
+    symbols = count // symbol_length + 2
+    points = ((generator.integers(0, 2, symbols) * 2 - 1)
+              + 1j * (generator.integers(0, 2, symbols) * 2 - 1)) / np.sqrt(2.0)
+    index = (np.arange(count) - boundary % symbol_length) // symbol_length + 1
+    return points[index]
+
+
+def to_samples(signal, amplitude, noise, generator):
+    """Scale, add complex Gaussian noise of rms `noise` per component, round and saturate."""
+    value = amplitude * signal
+    if noise:
+        value = value + noise * (generator.standard_normal(len(signal))
+                                 + 1j * generator.standard_normal(len(signal)))
+    i = np.clip(np.rint(value.real), -32768, 32767).astype(np.int64)
+    q = np.clip(np.rint(value.imag), -32768, 32767).astype(np.int64)
+    return i, q
+
+
+def load_index(start):
+    return start + acquisition.WINDOW + acquisition.epoch()
+
+
+def check_dump(start, cfg):
+    settle, first_pll = acquisition.residual_dumps(cfg)
+    return load_index(start) + first_pll * acquisition.dump_length(cfg)
+
+
+# Cases
+
+def case_workload():
+    generator = np.random.default_rng(101)
+    cfg = configuration(dump_length=10, symbol_shift=2)
+    count = check_dump(0, cfg) + 300 * 10 + 7
+    signal = carrier(count, 0, 37.3, -3.0, True) * qpsk(count, 10, load_index(0), generator)
+    i, q = to_samples(signal, 8000, 1200, generator)
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True}
+
+
+def case_qpsk_long():
+    generator = np.random.default_rng(202)
+    cfg = configuration(dump_length=64, symbol_shift=6, fll_settle=24)
+    count = check_dump(0, cfg) + 100 * 64 + 7
+    signal = carrier(count, 0, -51.6, 2.0, True) * qpsk(count, 64, load_index(0), generator)
+    i, q = to_samples(signal, 8000, 1500, generator)
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True}
+
+
+def case_residual_carrier():
+    generator = np.random.default_rng(303)
+    cfg = configuration(fourth_power=0, fll_settle=32)
+    count = check_dump(0, cfg) + 150 * 20 + 7
+    signal = carrier(count, 0, -23.4, 2.0, False)
+    i, q = to_samples(signal, 8000, 1000, generator)
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True}
+
+
+def case_full_scale():
+    # A full-scale tone that starts in bin -1 and climbs one bin per segment: every segment
+    # boundary writes the winning word as the last value of one segment and reads it as the
+    # first of the next.
+    cfg = configuration(fourth_power=0)
+    count = load_index(0) + 16
+    signal = carrier(count, 0, -1.0, 1.0, False)
+    i, q = to_samples(signal, 32767, 0, None)
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
+
+
+def case_rate_edge():
+    # Carrier in word 0 moving -1 bin per segment. The hypotheses run from -1.0 in steps of
+    # 0.125, so hypothesis 7 (-0.125) has offset_h(7) = -1 and writes word 0 last in its pass.
+    generator = np.random.default_rng(505)
+    cfg = configuration(fourth_power=0, rate_base=0xFF00, rate_step=0x0020)
+    count = load_index(0) + 16
+    signal = carrier(count, 0, 0.0, -1.0, False)
+    i, q = to_samples(signal, 12000, 800, generator)
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
+
+
+def case_acq_fail():
+    generator = np.random.default_rng(606)
+    cfg = configuration()
+    second = load_index(0)
+    count = load_index(second) + 20 * 20 + 7
+    signal = carrier(count, second, 45.7, 2.0, True) * qpsk(count, 20, load_index(second), generator)
+    signal[:second] = 0
+    i, q = to_samples(signal, 8000, 1500, generator)
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
+
+
+def case_residual_fail():
+    # The FLL is off and the carrier steps up by 5 bins of the residual FFT after the window,
+    # so the residual peak lies outside RESIDUAL_BINS and the check fails at nR.
+    generator = np.random.default_rng(707)
+    cfg = configuration(fll_gain_acc=0, fll_gain_vel=0, fll_settle=16)
+    count = check_dump(0, cfg) + 300
+    step = acquisition.WINDOW + 4000
+    signal = carrier(count, 0, -12.2, 1.0, True) * qpsk(count, 20, load_index(0), generator)
+    offset = np.arange(count) - step
+    signal *= np.exp(2j * np.pi * frequency(5.0, True) * np.where(offset > 0, offset, 0))
+    i, q = to_samples(signal, 8000, 1000, generator)
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
+
+
+def case_reset_core():
+    generator = np.random.default_rng(808)
+    cfg = configuration(threshold=0x0A00)
+    start = 600
+    count = load_index(start) + 16
+    signal = carrier(count, start, 20.8, -5.0, True) * qpsk(count, 20, load_index(start), generator)
+    i, q = to_samples(signal, 8000, 1500, generator)
+    return {"i": i, "q": q, "cfg": cfg, "start": start, "pll": False}
+
+
+def case_reset_axi():
+    generator = np.random.default_rng(909)
+    cfg = configuration(fourth_power=0, doppler_low=0xF0000000, doppler_high=0x20000000)
+    count = load_index(0) + 16
+    signal = carrier(count, 0, 9.6, -2.0, False)
+    i, q = to_samples(signal, 6000, 1500, generator)
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
+
+
+CASES = {
+    "workload": case_workload,
+    "qpsk_long": case_qpsk_long,
+    "residual_carrier": case_residual_carrier,
+    "full_scale": case_full_scale,
+    "rate_edge": case_rate_edge,
+    "acq_fail": case_acq_fail,
+    "residual_fail": case_residual_fail,
+    "reset_core": case_reset_core,
+    "reset_axi": case_reset_axi,
+}
+
+
+# Expected values
+
+def acquisition_registers(attempt):
+    return {
+        "RESULT_BIN": attempt["bin"] & FULL,
+        "RESULT_RATE": attempt["rate"],
+        "RESULT_PEAK": attempt["peak"],
+        "RESULT_NOISE_LO": attempt["noise"] & FULL,
+        "RESULT_NOISE_HI": attempt["noise"] >> 32,
+        "HANDOFF_FREQ": attempt["freq"],
+        "HANDOFF_RATE": attempt["rate_word"],
+        "HANDOFF_INDEX": attempt["handoff_index"],
+        "CAPTURE_INDEX": attempt["capture_index"],
+    }
+
+
+def final_tracking(i, q, attempt, cfg):
+    """NCO words after the last sample, with the PLL from dump P on."""
+    settle, first_pll = acquisition.residual_dumps(cfg)
+    tracker = tracking.Tracker(attempt["freq"], attempt["rate_word"], cfg, first_pll)
+    for position in range(attempt["handoff_index"], len(i)):
+        tracker.step(int(i[position]), int(q[position]))
+    return tracker.r["freq"], tracker.r["rate"]
+
+
+def expectations(case, result):
+    """(event position or AT_END, address, mask, value) for every register the bench reads."""
+    attempts = {attempt["handoff_index"]: attempt for attempt in result["attempts"]}
+    rows = []
+    for position, (name, index) in enumerate(result["events"]):
+        if name in ("acq_done", "acq_fail"):
+            for register, value in acquisition_registers(attempts[index]).items():
+                rows.append((position, REGISTERS[register], FULL, value))
+        if name == "residual_fail":
+            rows.append((position, REGISTERS["RESIDUAL_RESULT"], FULL,
+                         result["registers"]["RESIDUAL_RESULT"]))
+
+    finished = [attempt for attempt in result["attempts"] if attempt.get("outcome")]
+    handoffs = [attempt for attempt in finished if attempt["outcome"] != "acq_fail"]
+    if handoffs:
+        slips = sum(1 for name, _ in result["events"] if name == "slip")
+        rows.append((AT_END, REGISTERS["SYMBOL_COUNT"], FULL, len(result["symbols"])))
+        rows.append((AT_END, REGISTERS["SLIP_COUNT"], FULL, slips))
+    if case["pll"]:
+        attempt = handoffs[-1]
+        nco_freq, nco_rate = final_tracking(case["i"], case["q"], attempt, case["cfg"])
+        rows.append((AT_END, REGISTERS["RESIDUAL_RESULT"], FULL, result["registers"]["RESIDUAL_RESULT"]))
+        rows.append((AT_END, REGISTERS["NCO_FREQ"], FULL, nco_freq))
+        rows.append((AT_END, REGISTERS["NCO_RATE"], FULL, nco_rate))
+        rows.append((AT_END, REGISTERS["STATUS"], 0xEF, (1 << 7) | (1 << 6) | result["phase"]))
+    return rows
+
+
+# Files
+
+def write_hex(path, words, width=8):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write(f"{int(word) & ((1 << (4 * width)) - 1):0{width}x}\n")
+
+
+def write_case(name, case, result):
+    path = os.path.join(FOLDER, name)
+    os.makedirs(path, exist_ok=True)
+    for old in os.listdir(path):
+        if old.endswith(".hex"):
+            os.remove(os.path.join(path, old))
+
+    samples = [((int(a) & 0xFFFF) << 16) | (int(b) & 0xFFFF) for a, b in zip(case["i"], case["q"])]
+    symbols = [(int(lock) << 33) | (int(slip) << 32) | ((int(si) & 0xFFFF) << 16) | (int(sq) & 0xFFFF)
+               for si, sq, lock, slip in result["symbols"]]
+    writes = [word for pair in settings(case["cfg"]) for word in pair]
+    events = [word for name_, index in result["events"] for word in (EVENT_CODES[name_], index)]
+    expected = [word for row in expectations(case, result) for word in row]
+    info = [len(samples), len(symbols), case["start"], len(writes) // 2, len(expected) // 4,
+            len(events) // 2]
+
+    write_hex(os.path.join(path, "info.hex"), info)
+    write_hex(os.path.join(path, "samples.hex"), samples)
+    for file_name, words, width in (("symbols.hex", symbols, 9), ("settings.hex", writes, 8),
+                                    ("expected.hex", expected, 8), ("events.hex", events, 8)):
+        if words:
+            write_hex(os.path.join(path, file_name), words, width)
+
+
+def summary(name, case, result):
+    lines = [f"{name}: {len(case['i'])} samples, start {case['start']}"]
+    for attempt in result["attempts"]:
+        lines.append(f"  window {attempt['capture_index']}: bin {attempt['bin']} rate {attempt['rate']} "
+                     f"peak {attempt['peak']} noise {attempt['noise']} detect {attempt['detect']} "
+                     f"residual {attempt.get('residual_bin')} {attempt.get('outcome')}")
+    lines.append(f"  events {result['events'][:8]}{' ...' if len(result['events']) > 8 else ''}")
+    lines.append(f"  {len(result['symbols'])} symbols, phase {result['phase']}")
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to generate (default: all)")
+    arguments = parser.parse_args()
+    for name in arguments.runs or CASES:
+        case = CASES[name]()
+        result = carrier_model.run(case["i"], case["q"], case["cfg"], lanes=4, start=case["start"])
+        write_case(name, case, result)
+        print(summary(name, case, result))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,60 @@
+"""Sample streams and expected acquisition results for the front-end-to-handoff test."""
+
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+
+from model import config  # noqa: E402
+from model.acquisition import WINDOW, acquire, epoch  # noqa: E402
+
+EXTRA = 64
+
+
+def carrier(count, bin_start, rate_bins, amplitude, noise, seed):
+    """Carrier starting in bin_start and moving rate_bins per 256-sample segment."""
+    generator = np.random.default_rng(seed)
+    n = np.arange(count)
+    cycles = bin_start / 256 * n + 0.5 * rate_bins / 65536 * n * n
+    i = amplitude * np.cos(2 * np.pi * cycles) + generator.normal(0, noise, count)
+    q = amplitude * np.sin(2 * np.pi * cycles) + generator.normal(0, noise, count)
+    return np.clip(np.round(i), -32768, 32767).astype(np.int64), np.clip(np.round(q), -32768, 32767).astype(np.int64)
+
+
+def qpsk(count, bin_start, rate_bins, amplitude, symbol, seed):
+    """QPSK with symbol samples per symbol on a moving carrier, no noise."""
+    generator = np.random.default_rng(seed)
+    n = np.arange(count)
+    symbols = generator.integers(0, 4, count // symbol + 1)
+    data = np.repeat(np.exp(1j * (np.pi / 4 + np.pi / 2 * symbols)), symbol)[:count]
+    cycles = bin_start / 256 * n + 0.5 * rate_bins / 65536 * n * n
+    z = amplitude * data * np.exp(2j * np.pi * cycles)
+    return np.round(z.real).astype(np.int64), np.round(z.imag).astype(np.int64)
+
+
+CASES = {
+    "carrier": lambda count: (carrier(count, 37.3, -1.0, 9000, 2000, 5), config.make(fourth_power=0)),
+    "qpsk": lambda count: (qpsk(count, -6.2, 0.5, 12000, 10, 6), config.make(fourth_power=1, power_gain=2)),
+}
+
+
+def write_case(name, directory, lanes):
+    count = WINDOW + epoch(lanes) + EXTRA
+    (i, q), cfg = CASES[name](count)
+    result = acquire(i, q, 0, cfg, lanes)
+    with open(os.path.join(directory, f"{name}_{lanes}.samples"), "w") as handle:
+        handle.writelines(f"{(int(a) & 0xFFFF):04x}{(int(b) & 0xFFFF):04x}\n" for a, b in zip(i, q))
+    words = [count, cfg["fourth_power"], cfg["power_gain"], result["bin"] & 0xFF, result["rate"], result["peak"],
+             result["noise"] & 0xFFFFFFFF, result["noise"] >> 32, int(result["detect"]), result["freq"],
+             result["rate_word"], result["handoff_index"]]
+    with open(os.path.join(directory, f"{name}_{lanes}.param"), "w") as handle:
+        handle.writelines(f"{word & 0xFFFFFFFF:08x}\n" for word in words)
+    return result
+
+
+if __name__ == "__main__":
+    for case_name in CASES:
+        result = write_case(case_name, sys.argv[1], int(sys.argv[2]))
+        print(case_name, {key: result[key] for key in ("bin", "rate", "peak", "detect", "freq", "exponents")})

@@ -1,0 +1,435 @@
+// Acquisition sequencer with stand-ins for capture, FFT, search and tracking
+`timescale 1ns / 1ps
+
+`ifndef SEARCH_LANES
+`define SEARCH_LANES 4
+`endif
+
+module tb_acq_control;
+
+    parameter LANES = `SEARCH_LANES;
+    localparam PASSES = (32 + LANES - 1) / LANES;
+    localparam SEARCH_CYCLES = PASSES * 2072 + 14;
+    localparam FFT_WINDOW_CYCLES = 8700;
+    localparam FFT_RESIDUAL_CYCLES = 1100;
+
+    reg clk = 1'b0;
+    reg rst_n = 1'b0;
+
+    always #6.41 clk = ~clk;
+
+    reg [31:0] param [0:37];
+    reg [1023:0] name;
+
+    wire [31:0] window_to_load = param[0];
+    wire [31:0] load_to_pll = param[1];
+    wire [15:0] fll_settle = param[2][15:0];
+    wire [15:0] dump_config = param[3][15:0];
+    wire [15:0] dump_length = (dump_config < 16'd10) ? 16'd10 : dump_config;
+
+    reg         cmd_start = 1'b0;
+    reg         cmd_abort = 1'b0;
+
+    wire        mark_arm;
+    wire [31:0] mark_index;
+    wire        cap_start;
+    wire [1:0]  cap_source;
+    wire [15:0] cap_dump;
+    reg         cap_done;
+    reg  [31:0] cap_index;
+    wire        fft_start;
+    wire [3:0]  fft_segments;
+    reg         fft_done;
+    reg         fft_pwr_valid;
+    reg  [7:0]  fft_pwr_bin;
+    reg  [31:0] fft_pwr_a;
+    reg  [31:0] fft_pwr_b;
+    wire        srch_start;
+    wire        srch_abort;
+    reg         srch_done;
+    reg  [7:0]  best_bin;
+    reg  [4:0]  best_rate;
+    reg  [31:0] best_peak;
+    reg  [47:0] noise_sum;
+    reg         detect;
+    wire        trk_load;
+    wire [31:0] trk_freq;
+    wire [31:0] trk_rate;
+    wire        trk_stop;
+    wire        trk_pll_en;
+    reg         rot_valid;
+    reg         rot_dump_start;
+    reg  [15:0] rot_dump;
+    wire [3:0]  st_phase;
+    wire        st_fll;
+    wire        st_pll;
+    wire        st_busy;
+    wire        ev_acq_done;
+    wire        ev_acq_fail;
+    wire        ev_residual_fail;
+    wire [7:0]  res_bin;
+    wire [4:0]  res_rate;
+    wire [31:0] res_peak;
+    wire [47:0] res_noise;
+    wire [31:0] res_handoff_freq;
+    wire [31:0] res_handoff_rate;
+    wire [31:0] res_handoff_index;
+    wire [31:0] res_capture_index;
+    wire [8:0]  res_residual;
+
+    // sample stream
+    reg         accept_next = 1'b1;
+    reg         stall = 1'b0;
+    reg  [31:0] sample_count;
+    reg         smp_valid;
+    reg  [31:0] smp_index;
+    reg         smp_mark;
+
+    always @(negedge clk)
+        accept_next = stall ? ($random % 5 != 0) : 1'b1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_count <= 32'd0;
+            smp_valid <= 1'b0;
+            smp_index <= 32'd0;
+            smp_mark <= 1'b0;
+        end else begin
+            smp_valid <= accept_next;
+            smp_mark <= accept_next & mark_arm & (sample_count == mark_index);
+            if (accept_next) begin
+                sample_count <= sample_count + 32'd1;
+                smp_index <= sample_count;
+            end
+        end
+    end
+
+    acq_control #(.LANES(LANES)) dut (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .cmd_start         (cmd_start),
+        .cmd_abort         (cmd_abort),
+        .cfg_auto_restart  (1'b1),
+        .cfg_fourth_power  (param[7][0]),
+        .cfg_rate_base     (param[5][15:0]),
+        .cfg_rate_step     (param[6][15:0]),
+        .cfg_residual_bins (param[4][7:0]),
+        .cfg_dump_length   (dump_config),
+        .cfg_fll_settle    (fll_settle),
+        .smp_valid         (smp_valid),
+        .smp_index         (smp_index),
+        .smp_mark          (smp_mark),
+        .mark_arm          (mark_arm),
+        .mark_index        (mark_index),
+        .cap_start         (cap_start),
+        .cap_source        (cap_source),
+        .cap_dump          (cap_dump),
+        .cap_done          (cap_done),
+        .cap_index         (cap_index),
+        .fft_start         (fft_start),
+        .fft_segments      (fft_segments),
+        .fft_done          (fft_done),
+        .fft_pwr_valid     (fft_pwr_valid),
+        .fft_pwr_bin       (fft_pwr_bin),
+        .fft_pwr_a         (fft_pwr_a),
+        .fft_pwr_b         (fft_pwr_b),
+        .srch_start        (srch_start),
+        .srch_abort        (srch_abort),
+        .srch_done         (srch_done),
+        .best_bin          (best_bin),
+        .best_rate         (best_rate),
+        .best_peak         (best_peak),
+        .noise_sum         (noise_sum),
+        .detect            (detect),
+        .trk_load          (trk_load),
+        .trk_freq          (trk_freq),
+        .trk_rate          (trk_rate),
+        .trk_stop          (trk_stop),
+        .trk_pll_en        (trk_pll_en),
+        .rot_valid         (rot_valid),
+        .rot_dump_start    (rot_dump_start),
+        .rot_dump          (rot_dump),
+        .st_phase          (st_phase),
+        .st_fll            (st_fll),
+        .st_pll            (st_pll),
+        .st_busy           (st_busy),
+        .ev_acq_done       (ev_acq_done),
+        .ev_acq_fail       (ev_acq_fail),
+        .ev_residual_fail  (ev_residual_fail),
+        .res_bin           (res_bin),
+        .res_rate          (res_rate),
+        .res_peak          (res_peak),
+        .res_noise         (res_noise),
+        .res_handoff_freq  (res_handoff_freq),
+        .res_handoff_rate  (res_handoff_rate),
+        .res_handoff_index (res_handoff_index),
+        .res_capture_index (res_capture_index),
+        .res_residual      (res_residual)
+    );
+
+    // tracking stand-in: dumps counted from the load sample
+    reg        loaded;
+    reg [31:0] load_index;
+    reg [31:0] offset;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loaded <= 1'b0;
+            rot_valid <= 1'b0;
+            rot_dump_start <= 1'b0;
+            rot_dump <= 16'd0;
+        end else begin
+            rot_valid <= 1'b0;
+            if (trk_stop) begin
+                loaded <= 1'b0;
+            end else if (smp_valid & smp_mark & trk_load) begin
+                loaded <= 1'b1;
+                load_index <= smp_index;
+                rot_valid <= 1'b1;
+                rot_dump_start <= 1'b1;
+                rot_dump <= 16'd0;
+            end else if (loaded & smp_valid) begin
+                offset = smp_index - load_index;
+                rot_valid <= 1'b1;
+                rot_dump_start <= (offset % dump_length) == 0;
+                rot_dump <= offset / dump_length;
+            end
+        end
+    end
+
+    // capture stand-in
+    reg        capture_busy;
+    reg        capture_started;
+    reg [1:0]  source;
+    reg [15:0] start_dump;
+    integer    capture_count;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_busy <= 1'b0;
+            cap_done <= 1'b0;
+            cap_index <= 32'd0;
+        end else begin
+            cap_done <= 1'b0;
+            if (cap_start) begin
+                capture_busy <= 1'b1;
+                capture_started <= 1'b0;
+                source <= cap_source;
+                start_dump <= cap_dump;
+                capture_count <= 0;
+            end else if (capture_busy & ~capture_started) begin
+                if (((source == 2'd0) & smp_valid) | ((source == 2'd1) & smp_valid & smp_mark)) begin
+                    capture_started <= 1'b1;
+                    capture_count <= 1;
+                    cap_index <= smp_index;
+                end else if ((source == 2'd2) & rot_valid & rot_dump_start & (rot_dump == start_dump)) begin
+                    capture_started <= 1'b1;
+                    capture_count <= 1;
+                end
+            end else if (capture_busy) begin
+                if ((source == 2'd2) ? rot_valid : smp_valid)
+                    capture_count <= capture_count + 1;
+                if (capture_count == ((source == 2'd2) ? 256 : 2048)) begin
+                    capture_busy <= 1'b0;
+                    cap_done <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // FFT stand-in, residual power pairs in bit-reversed order
+    integer    fft_timer;
+    integer    attempt;
+    reg [3:0]  fft_count;
+    reg [6:0]  pair;
+    reg [7:0]  planted;
+
+    function [6:0] reverse7;
+        input [6:0] value;
+        integer bit_index;
+        begin
+            for (bit_index = 0; bit_index < 7; bit_index = bit_index + 1)
+                reverse7[bit_index] = value[6 - bit_index];
+        end
+    endfunction
+
+    function [31:0] residual_power;
+        input [7:0] bin_index;
+        begin
+            if (bin_index == planted || bin_index == planted + 8'd1)
+                residual_power = 32'd50000;
+            else
+                residual_power = 32'd100 + bin_index;
+        end
+    endfunction
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fft_timer <= 0;
+            fft_done <= 1'b0;
+            fft_pwr_valid <= 1'b0;
+        end else begin
+            fft_done <= 1'b0;
+            fft_pwr_valid <= 1'b0;
+            if (fft_start) begin
+                fft_timer <= (fft_segments == 4'd1) ? FFT_RESIDUAL_CYCLES : FFT_WINDOW_CYCLES;
+                fft_count <= fft_segments;
+            end else if (fft_timer > 0) begin
+                fft_timer <= fft_timer - 1;
+                if (fft_count == 4'd1 && fft_timer <= 200 && fft_timer > 72) begin
+                    pair = reverse7(200 - fft_timer);
+                    fft_pwr_valid <= 1'b1;
+                    fft_pwr_bin <= {1'b0, pair};
+                    fft_pwr_a <= residual_power({1'b0, pair});
+                    fft_pwr_b <= residual_power({1'b1, pair});
+                end
+                if (fft_timer == 1)
+                    fft_done <= 1'b1;
+            end
+        end
+    end
+
+    // search stand-in
+    integer search_timer;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            search_timer <= 0;
+            srch_done <= 1'b0;
+        end else begin
+            srch_done <= 1'b0;
+            if (srch_start) begin
+                search_timer <= SEARCH_CYCLES;
+            end else if (search_timer > 0) begin
+                search_timer <= search_timer - 1;
+                if (search_timer == 1) begin
+                    srch_done <= 1'b1;
+                    best_bin <= param[8 + 10*attempt][7:0];
+                    best_rate <= param[9 + 10*attempt][4:0];
+                    best_peak <= param[10 + 10*attempt];
+                    noise_sum <= {param[12 + 10*attempt][15:0], param[11 + 10*attempt]};
+                    detect <= param[13 + 10*attempt][0];
+                    planted <= param[14 + 10*attempt][7:0];
+                end
+            end
+        end
+    end
+
+    // checks
+    integer    errors;
+    integer    events;
+    reg [31:0] last_mark;
+    reg [31:0] window_index;
+    reg [31:0] load_expected;
+    reg [31:0] pll_expected;
+    reg        pll_before = 1'b0;
+
+    task check;
+        input condition;
+        input [8*40-1:0] what;
+        begin
+            if (!condition) begin
+                $display("FAIL attempt %0d: %0s", attempt, what);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (smp_valid & smp_mark)
+            last_mark <= smp_index;
+        if (cap_done & (source != 2'd2))
+            window_index <= cap_index;
+        if (srch_start)
+            attempt <= attempt + 1;
+        if (smp_valid & smp_mark & trk_load) begin
+            check(trk_freq == param[15 + 10*attempt], "trk_freq");
+            check(trk_rate == param[16 + 10*attempt], "trk_rate");
+        end
+    end
+
+    always @(negedge clk) begin
+        if (rst_n & (ev_acq_done | ev_acq_fail)) begin
+            events = events + 1;
+            load_expected = window_index + window_to_load;
+            pll_expected = load_expected + load_to_pll;
+            $display("EVENT %0s at sample %0d, window %0d", ev_acq_done ? "acq_done" : "acq_fail", last_mark, window_index);
+            check(last_mark == load_expected, "handoff epoch");
+            check(ev_acq_done == param[13 + 10*attempt][0], "detection");
+            check(res_capture_index == window_index, "CAPTURE_INDEX");
+            check(res_handoff_index == load_expected, "HANDOFF_INDEX");
+            check(res_handoff_freq == param[15 + 10*attempt], "HANDOFF_FREQ");
+            check(res_handoff_rate == param[16 + 10*attempt], "HANDOFF_RATE");
+            check(res_bin == param[8 + 10*attempt][7:0], "RESULT_BIN");
+            check(res_rate == param[9 + 10*attempt][4:0], "RESULT_RATE");
+            check(res_peak == param[10 + 10*attempt], "RESULT_PEAK");
+            check(res_noise == {param[12 + 10*attempt][15:0], param[11 + 10*attempt]}, "RESULT_NOISE");
+            check(st_phase == (ev_acq_done ? 4'd6 : 4'd1), "phase after the epoch");
+        end
+        if (rst_n & ev_residual_fail) begin
+            events = events + 1;
+            $display("EVENT residual_fail at sample %0d, residual %h", last_mark, res_residual);
+            check(last_mark == pll_expected, "residual epoch");
+            check(res_residual == {1'b0, param[14 + 10*attempt][7:0]}, "RESIDUAL_RESULT");
+            check(param[17 + 10*attempt] == 0, "residual pass");
+            check(st_phase == 4'd1, "restart phase");
+        end
+        if (rst_n & st_pll & ~pll_before) begin
+            events = events + 1;
+            $display("EVENT pll at sample %0d, residual %h", last_mark, res_residual);
+            check(last_mark == pll_expected, "PLL epoch");
+            check(res_residual == {1'b1, param[14 + 10*attempt][7:0]}, "RESIDUAL_RESULT");
+            check(trk_pll_en, "trk_pll_en");
+        end
+        pll_before = st_pll;
+    end
+
+    initial begin
+        errors = 0;
+        events = 0;
+        attempt = -1;
+        if (!$value$plusargs("vectors=%s", name)) begin
+            $display("FAIL no +vectors");
+            $finish;
+        end
+        $readmemh(name, param);
+        stall = $test$plusargs("stall");
+
+        repeat (3) @(negedge clk);
+        check(^{mark_arm, mark_index, cap_start, cap_source, cap_dump, fft_start, fft_segments, srch_start,
+                srch_abort, trk_load, trk_freq, trk_rate, trk_stop, trk_pll_en, st_phase, st_fll, st_pll, st_busy,
+                ev_acq_done, ev_acq_fail, ev_residual_fail} !== 1'bx, "known outputs in reset");
+        check(^{res_bin, res_rate, res_peak, res_noise, res_handoff_freq, res_handoff_rate, res_handoff_index,
+                res_capture_index, res_residual} !== 1'bx, "known results in reset");
+        rst_n = 1'b1;
+        repeat (50) @(negedge clk);
+
+        cmd_start = 1'b1;
+        @(negedge clk);
+        cmd_start = 1'b0;
+
+        wait (st_phase == 4'd9);
+        repeat (100) @(negedge clk);
+        cmd_abort = 1'b1;
+        @(negedge clk);
+        cmd_abort = 1'b0;
+        check(trk_stop == 1'b1, "trk_stop on abort");
+        @(negedge clk);
+        check(st_phase == 4'd0 && !trk_pll_en && !mark_arm && !st_busy, "idle after abort");
+        check(events == 5, "five events");
+
+        $display("RESULT lanes %0d events %0d", LANES, events);
+        if (errors == 0)
+            $display("PASS");
+        else
+            $display("FAIL %0d errors", errors);
+        $finish;
+    end
+
+    initial begin
+        #(13.0 * 400000);
+        $display("FAIL timeout in phase %0d", st_phase);
+        $finish;
+    end
+
+endmodule
