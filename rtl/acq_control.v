@@ -54,6 +54,7 @@ module acq_control #(
     output reg         trk_stop,
     output reg         trk_pll_en,
     output reg  [15:0] trk_pll_from,
+    input  wire        trk_loaded,
     input  wire        rot_valid,
     input  wire        rot_dump_start,
     input  wire [15:0] rot_dump,
@@ -288,6 +289,11 @@ module acq_control #(
             ev_acq_fail <= 1'b0;
             ev_residual_fail <= 1'b0;
 
+            // The marked sample reaches the tracking unit through the sample
+            // pipeline, so the load request stays up until the unit reports it.
+            if (trk_loaded)
+                trk_load <= 1'b0;
+
             if (cmd_abort) begin
                 st_phase <= PHASE_IDLE;
                 start_pending <= 1'b0;
@@ -369,7 +375,6 @@ module acq_control #(
                     PHASE_HANDOFF: begin
                         if (marked) begin
                             mark_arm <= 1'b0;
-                            trk_load <= 1'b0;
                             if (detected) begin
                                 ev_acq_done <= 1'b1;
                                 st_phase <= PHASE_FLL;

@@ -384,6 +384,7 @@ module carrier_recovery #(
     wire        trk_stop;
     wire        trk_pll_en;
     wire [15:0] trk_pll_from;
+    wire        trk_loaded;
 
     acq_control #(
         .LANES (LANES)
@@ -430,6 +431,7 @@ module carrier_recovery #(
         .trk_stop          (trk_stop),
         .trk_pll_en        (trk_pll_en),
         .trk_pll_from      (trk_pll_from),
+        .trk_loaded        (trk_loaded),
         .rot_valid         (rot_valid),
         .rot_dump_start    (rot_dump_start),
         .rot_dump          (rot_dump),
@@ -479,7 +481,6 @@ module carrier_recovery #(
     wire        symbol_lock;
     wire        symbol_slip;
     wire        trk_dump;
-    wire        trk_loaded;
 
     tracking u_tracking (
         .clk                (clk_core),

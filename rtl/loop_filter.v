@@ -69,17 +69,39 @@ module loop_filter (
     reg [31:0]        c8_freq_step;
     reg [31:0]        c8_correction;
 
+    // Local copies of the handoff words and gains
+    // The handoff words and the gains come from registers about 2 mm away and
+    // are steady long before they are used, so they are registered here to keep
+    // the wire out of the paths into the frequency register and the multipliers.
+    reg        [31:0] handoff_sum;
+    reg        [31:0] handoff_rate_local;
+    reg signed [15:0] fll_gain_acc_local;
+    reg signed [15:0] fll_gain_vel_local;
+    reg signed [15:0] pll_gain_acc_local;
+    reg signed [15:0] pll_gain_vel_local;
+    reg signed [15:0] pll_gain_phase_local;
+
+    always @(posedge clk) begin
+        handoff_sum <= handoff_freq + handoff_rate;
+        handoff_rate_local <= handoff_rate;
+        fll_gain_acc_local <= fll_gain_acc;
+        fll_gain_vel_local <= fll_gain_vel;
+        pll_gain_acc_local <= pll_gain_acc;
+        pll_gain_vel_local <= pll_gain_vel;
+        pll_gain_phase_local <= pll_gain_phase;
+    end
+
     // Gain operands
-    wire signed [7:0] fll_gain_acc_high = fll_gain_acc[15:8];
-    wire signed [8:0] fll_gain_acc_low = {1'b0, fll_gain_acc[7:0]};
-    wire signed [7:0] fll_gain_vel_high = fll_gain_vel[15:8];
-    wire signed [8:0] fll_gain_vel_low = {1'b0, fll_gain_vel[7:0]};
-    wire signed [7:0] pll_gain_acc_high = pll_gain_acc[15:8];
-    wire signed [8:0] pll_gain_acc_low = {1'b0, pll_gain_acc[7:0]};
-    wire signed [7:0] pll_gain_vel_high = pll_gain_vel[15:8];
-    wire signed [8:0] pll_gain_vel_low = {1'b0, pll_gain_vel[7:0]};
-    wire signed [7:0] pll_gain_phase_high = pll_gain_phase[15:8];
-    wire signed [8:0] pll_gain_phase_low = {1'b0, pll_gain_phase[7:0]};
+    wire signed [7:0] fll_gain_acc_high = fll_gain_acc_local[15:8];
+    wire signed [8:0] fll_gain_acc_low = {1'b0, fll_gain_acc_local[7:0]};
+    wire signed [7:0] fll_gain_vel_high = fll_gain_vel_local[15:8];
+    wire signed [8:0] fll_gain_vel_low = {1'b0, fll_gain_vel_local[7:0]};
+    wire signed [7:0] pll_gain_acc_high = pll_gain_acc_local[15:8];
+    wire signed [8:0] pll_gain_acc_low = {1'b0, pll_gain_acc_local[7:0]};
+    wire signed [7:0] pll_gain_vel_high = pll_gain_vel_local[15:8];
+    wire signed [8:0] pll_gain_vel_low = {1'b0, pll_gain_vel_local[7:0]};
+    wire signed [7:0] pll_gain_phase_high = pll_gain_phase_local[15:8];
+    wire signed [8:0] pll_gain_phase_low = {1'b0, pll_gain_phase_local[7:0]};
 
     // Full products
     wire signed [32:0] fll_acc = {{1{fll_acc_high[23]}}, fll_acc_high, 8'd0} + {{8{fll_acc_low[24]}}, fll_acc_low};
@@ -96,8 +118,7 @@ module loop_filter (
     // Frequency register writers
     wire [31:0] freq_advanced = freq + rate;
     wire [31:0] freq_loaded = freq + c8_freq_step;
-    wire [31:0] freq_handoff = handoff_freq + handoff_rate;
-    wire [31:0] freq_next = handoff ? freq_handoff : (c8_valid ? freq_loaded : freq_advanced);
+    wire [31:0] freq_next = handoff ? handoff_sum : (c8_valid ? freq_loaded : freq_advanced);
 
     assign busy = c4_valid || c5_valid || c6_valid || c7_valid || c8_valid;
 
@@ -185,7 +206,7 @@ module loop_filter (
         end else if (step) begin
             freq <= freq_next;
             if (handoff) begin
-                rate <= handoff_rate;
+                rate <= handoff_rate_local;
                 correction <= 32'd0;
             end else if (c8_valid) begin
                 rate <= c8_rate_next;

@@ -53,6 +53,11 @@ module tb_acq_control;
     reg  [47:0] noise_sum;
     reg         detect;
     wire        trk_load;
+    reg         trk_loaded;
+
+    // the tracking unit reports a load one cycle after its marked sample
+    always @(posedge clk)
+        trk_loaded <= rst_n & smp_valid & smp_mark & trk_load;
     wire [31:0] trk_freq;
     wire [31:0] trk_rate;
     wire        trk_stop;
@@ -142,6 +147,7 @@ module tb_acq_control;
         .noise_sum         (noise_sum),
         .detect            (detect),
         .trk_load          (trk_load),
+        .trk_loaded        (trk_loaded),
         .trk_freq          (trk_freq),
         .trk_rate          (trk_rate),
         .trk_stop          (trk_stop),
