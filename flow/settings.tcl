@@ -1,0 +1,97 @@
+# Flow settings for carrier_recovery, by stage
+
+set DESIGN_NAME carrier_recovery
+set PLACE_SITE unithd
+set NUM_CORES 4
+
+# Synthesis
+# Placed paths came out about 1.5 ns later than the synthesis estimate, so
+# synthesis aims this much short of every clock. The NCO frequency register
+# is built with its own 4 ns reserve (see Reports).
+set SYNTH_SETUP_MARGIN 1.2
+
+# Floorplan
+# Utilization counts the scan-inserted cells and the macros over the core.
+set CORE_UTILIZATION 45
+set CORE_ASPECT_RATIO [expr {2.0 / 3.0}]
+# Die margins, bottom top left right. The sides are 1.5 times the top and
+# bottom, so the die is 3:2 as well as the core.
+set CORE_MARGIN {30 30 45 45}
+
+# Macros
+set CAPTURE_MASTER sky130_sram_2kbyte_1rw1r_32x512_8
+set BANK_MASTER sky130_sram_1kbyte_1rw1r_32x256_8
+set CAPTURE_PATH u_capture_buffer.*
+set FFT_PATH u_fft_engine.*
+set SEARCH_PATH u_rate_search.*
+# Every side of a macro has pins, so each gets a routing channel at least
+# this wide. The global router's cells are 6.9 um high, and SRAM columns
+# routed cleanly with each top edge just above one of their lines.
+set MACRO_CHANNEL 60
+set GCELL_PITCH 6.9
+set MACRO_TOP_OFFSET 1.2
+set MACRO_ROW_HALO 2
+
+# Pins
+set IO_PLACER_H met3
+set IO_PLACER_V met2
+
+# Keep-out
+set KEEPOUT_SIZE 200
+set KEEPOUT_LAYERS {met1 met2 met3 met4}
+
+# Power grid
+set POWER_NET VPWR
+set GROUND_NET VGND
+set RAIL_WIDTH 0.48
+set STRAP4_WIDTH 1.6
+set STRAP4_PITCH 56.0
+set STRAP5_WIDTH 3.2
+set STRAP5_PITCH 54.4
+
+# Taps
+set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
+set TAP_DISTANCE 14
+
+# Scan
+set SCAN_CHAINS 8
+set AXI_CHAIN 7
+set AXI_CLOCK_PORT clk_axi
+set CORE_CLOCK_PORT clk_core
+set SYNCHRONIZER_PATTERNS [list {*stages\[*\]*}]
+
+# Regions
+# The late change may only add or move cells in these two regions, so they
+# are kept half empty and seeded with spare gates.
+set LOOP_FILTER_PATTERNS {u_tracking.u_loop_filter.*}
+set AXI_REGISTER_PATTERNS {u_axi.* u_register_file.*}
+set REGION_DENSITY 0.5
+set SPARE_CELLS {
+    sky130_fd_sc_hd__nand2_2 8
+    sky130_fd_sc_hd__nor2_2 8
+    sky130_fd_sc_hd__inv_2 8
+    sky130_fd_sc_hd__mux2_2 8
+    sky130_fd_sc_hd__a21oi_2 4
+    sky130_fd_sc_hd__o21ai_2 4
+    sky130_fd_sc_hd__xor2_2 4
+    sky130_fd_sc_hd__buf_4 4
+}
+
+# Placement
+set PLACE_DENSITY 0.60
+set MIN_ROUTING_LAYER met1
+set MAX_ROUTING_LAYER met4
+# Probes and low-power cells are not for this block, and enable flip-flops
+# only have a slow scan twin (sedfxtp).
+set DONT_USE_CELLS {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+}
+
+# Reports
+# Both writers of the NCO frequency register need 4 ns of setup slack, one
+# through the rate adder and one from the loop filter's last integrator.
+set NCO_FREQUENCY_CELLS {u_tracking.u_loop_filter.freq*}
+set NCO_RATE_CELLS {u_tracking.u_loop_filter.rate*}
+set NCO_SLACK_TARGET 4.0
+set SETUP_SLACK_TARGET -0.64
