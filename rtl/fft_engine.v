@@ -119,6 +119,8 @@ module fft_engine (
     wire segment_end = stage_end & (stage == LAST_STAGE);
     wire issue_end = segment_end & (segment == last_segment);
 
+    integer field;
+
     always @(posedge fft_clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
@@ -138,8 +140,12 @@ module fft_engine (
         end else if (issue) begin
             index <= index + 7'd1;
             stage_scale <= scale_issue;
-            if (stage_first)
-                fft_exponent[4*segment +: 4] <= fft_exponent[4*segment +: 4] + {3'd0, scale_new};
+            // Each segment's field is decoded by a constant index, because Yosys
+            // read the variable part-select on the left-hand side as a write to
+            // segment 0 only, where Verilator wrote the intended field.
+            for (field = 0; field < 8; field = field + 1)
+                if (stage_first && (segment == field))
+                    fft_exponent[4*field +: 4] <= fft_exponent[4*field +: 4] + {3'd0, scale_new};
             if (issue_end) begin
                 running <= 1'b0;
             end else if (segment_end) begin

@@ -30,6 +30,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# SRAM pins whose 0.04 ns slew limit no cell meets
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "the typical-only SRAM Liberty limits its address and mask pins to 0.04 ns of slew, which no standard cell drives; they are held to the SDC's 0.5 ns limit, the library's own figure for the macros' other inputs"
+
+# Budgets of the ports that the specification leaves to the block
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.1]
+output_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 14.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "ddc_*"
+modes = ["shift"]
+input_ns = [0.0, 5.1]
+output_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = "dem_*"
+modes = ["shift"]
+output_ns = [0.0, 5.8]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 14.1]
+output_ns = [0.0, 14.1]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 14.1]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n"]
@@ -41,3 +86,13 @@ scheme = "other"
 from = ["rst_core_n", "rst_axi_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers so the tester drives every reset from the pins"
+
+# The kit's SRAM models time their read data and output hold with delays,
+# which the mutation flow would otherwise drop.
+[[mutants.keep]]
+module = "sky130_sram_2kbyte_1rw1r_32x512_8"
+reason = "the kit's model drives read data after the falling edge by a delay"
+
+[[mutants.keep]]
+module = "sky130_sram_1kbyte_1rw1r_32x256_8"
+reason = "the kit's model drives read data after the falling edge by a delay"
