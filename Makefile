@@ -13,7 +13,10 @@ SIGNOFF_OUT := build/signoff
 include tools/tools.mk
 include tools/flow.mk
 
-.PHONY: ci lock verify cases unit unit-front unit-search unit-tracking unit-axi
+.PHONY: ci lock verify cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
+
+BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access
+BENCH_DIR := build/bench
 
 ci: lock verify place flow-check flow-check-negative
 
@@ -25,6 +28,30 @@ verify:
 
 cases:
 	python3 model/gen_cases.py
+
+# every run of the top-level testbench in Verilator, then in the four-state simulator
+bench:
+	verilator --binary --timing -Wno-fatal -f tb/bench.f --top carrier_recovery_tb -j 4 -Mdir $(BENCH_DIR)/obj > $(BENCH_DIR).log 2>&1 \
+	    || (tail -20 $(BENCH_DIR).log; exit 1)
+	set -e; for run in $(BENCH_RUNS); do \
+	    $(BENCH_DIR)/obj/Vcarrier_recovery_tb +test=$$run +period_ns=12.82 > $(BENCH_DIR)/$$run.log 2>&1; \
+	    grep -qx 'BENCH PASS' $(BENCH_DIR)/$$run.log || { echo "run $$run failed"; exit 1; }; \
+	    echo "run $$run passed"; \
+	done
+
+bench-four-state:
+	mkdir -p $(BENCH_DIR)
+	set -e; for run in $(BENCH_RUNS); do \
+	    $(call four_state_simulation,tb/bench.f,carrier_recovery_tb,+test=$$run +period_ns=12.82) > $(BENCH_DIR)/$$run.four_state.log 2>&1; \
+	    grep -qx 'BENCH PASS' $(BENCH_DIR)/$$run.four_state.log || { echo "run $$run failed"; exit 1; }; \
+	    echo "run $$run passed"; \
+	done
+
+# three search lanes (review finding R6), outside the sign-off bench because it overrides LANES
+lanes3:
+	mkdir -p $(BENCH_DIR)
+	$(call four_state_simulation,tests/lanes3/lanes3.f,carrier_recovery_lanes3_tb,+period_ns=12.82) > $(BENCH_DIR)/lanes3.log 2>&1
+	grep -qx 'BENCH PASS' $(BENCH_DIR)/lanes3.log
 
 unit: unit-front unit-search unit-tracking unit-axi
 

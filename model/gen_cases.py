@@ -138,8 +138,8 @@ def to_samples(signal, amplitude, noise, generator):
     return i, q
 
 
-def load_index(start):
-    return start + acquisition.WINDOW + acquisition.epoch()
+def load_index(start, lanes=4):
+    return start + acquisition.WINDOW + acquisition.epoch(lanes)
 
 
 def check_dump(start, cfg):
@@ -148,6 +148,11 @@ def check_dump(start, cfg):
 
 
 # Cases
+#
+# Every acquiring case puts its rate on the hypothesis grid. The handoff carries the rate
+# from the middle of segment 0 to nL, so a rate error of r bins per segment becomes a
+# frequency error of r x 29,056 / 256 bins there (45 bins for r = 0.4), which the residual
+# check rejects.
 
 def case_workload():
     generator = np.random.default_rng(101)
@@ -163,8 +168,16 @@ def case_qpsk_long():
     cfg = configuration(dump_length=64, symbol_shift=6, fll_settle=24)
     count = check_dump(0, cfg) + 100 * 64 + 7
     signal = carrier(count, 0, -51.6, 2.0, True) * qpsk(count, 64, load_index(0), generator)
+
+    # a 50 degree phase step after lock makes the loop slip
+    signal[36500:] *= np.exp(1j * np.deg2rad(50.0))
     i, q = to_samples(signal, 8000, 1500, generator)
-    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True}
+
+    # an abort after the last symbol, then 200 samples that must give no symbol
+    tail_i, tail_q = to_samples(carrier(200, 0, 3.0, 0.0, False), 8000, 1500, generator)
+    i = np.concatenate([i, tail_i])
+    q = np.concatenate([q, tail_q])
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True, "abort": count}
 
 
 def case_residual_carrier():
@@ -177,13 +190,21 @@ def case_residual_carrier():
 
 
 def case_full_scale():
-    # A full-scale tone that starts in bin -1 and climbs one bin per segment: every segment
-    # boundary writes the winning word as the last value of one segment and reads it as the
-    # first of the next.
+    # A tone clipped at full scale that starts in bin -1 and climbs one bin per segment: every
+    # segment boundary writes the winning word as the last value of one segment and reads it
+    # as the first of the next. From nL on, the tone turns by a random multiple of 45 degrees
+    # at every dump edge and starts at phase 0 against the NCO, so the clipped corners drive
+    # the derotator, the symbols and the FLL error into saturation in both directions.
+    generator = np.random.default_rng(404)
     cfg = configuration(fourth_power=0)
-    count = load_index(0) + 16
+    load = load_index(0)
+    count = load + 60 * 20 + 7
     signal = carrier(count, 0, -1.0, 1.0, False)
-    i, q = to_samples(signal, 32767, 0, None)
+    signal *= np.conj(signal[load])
+    turns = np.concatenate([np.zeros(load, dtype=np.int64),
+                            np.repeat(generator.integers(0, 8, (count - load) // 20 + 1), 20)[:count - load]])
+    signal *= np.exp(0.25j * np.pi * turns)
+    i, q = to_samples(signal, 40000, 0, None)
     return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
 
 
@@ -214,13 +235,13 @@ def case_residual_fail():
     # so the residual peak lies outside RESIDUAL_BINS and the check fails at nR.
     generator = np.random.default_rng(707)
     cfg = configuration(fll_gain_acc=0, fll_gain_vel=0, fll_settle=16)
-    count = check_dump(0, cfg) + 300
+    count = check_dump(0, cfg) + acquisition.WINDOW + 64
     step = acquisition.WINDOW + 4000
     signal = carrier(count, 0, -12.2, 1.0, True) * qpsk(count, 20, load_index(0), generator)
     offset = np.arange(count) - step
     signal *= np.exp(2j * np.pi * frequency(5.0, True) * np.where(offset > 0, offset, 0))
     i, q = to_samples(signal, 8000, 1000, generator)
-    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False, "restart": True}
 
 
 def case_reset_core():
@@ -242,6 +263,31 @@ def case_reset_axi():
     return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
 
 
+def case_axi_access():
+    # Noise while the register tests and the aborts run, then a carrier for one complete
+    # acquisition from sample 24,000 on.
+    generator = np.random.default_rng(1001)
+    cfg = configuration(fourth_power=0, auto_restart=0)
+    start = 24000
+    count = load_index(start) + 16
+    signal = carrier(count, start, -70.3, -9.0, False)
+    signal[:start] = 0
+    i, q = to_samples(signal, 4000, 1000, generator)
+    return {"i": i, "q": q, "cfg": cfg, "start": start, "pll": False}
+
+
+def case_lanes3():
+    # Three lanes leave hypothesis 32 (+16 bins per segment) in the last pass. The carrier
+    # moves 15.7 bins per segment, so that hypothesis would beat 31 if its lane were not
+    # disabled.
+    generator = np.random.default_rng(31)
+    cfg = configuration(fourth_power=0)
+    count = load_index(0, 3) + 16
+    signal = carrier(count, 0, 40.0, 15.7, False)
+    i, q = to_samples(signal, 8000, 1000, generator)
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False, "lanes": 3}
+
+
 CASES = {
     "workload": case_workload,
     "qpsk_long": case_qpsk_long,
@@ -252,6 +298,8 @@ CASES = {
     "residual_fail": case_residual_fail,
     "reset_core": case_reset_core,
     "reset_axi": case_reset_axi,
+    "axi_access": case_axi_access,
+    "lanes3": case_lanes3,
 }
 
 
@@ -300,11 +348,24 @@ def expectations(case, result):
         rows.append((AT_END, REGISTERS["SLIP_COUNT"], FULL, slips))
     if case["pll"]:
         attempt = handoffs[-1]
-        nco_freq, nco_rate = final_tracking(case["i"], case["q"], attempt, case["cfg"])
+        end = case.get("abort", len(case["i"]))
+        nco_freq, nco_rate = final_tracking(case["i"][:end], case["q"][:end], attempt, case["cfg"])
         rows.append((AT_END, REGISTERS["RESIDUAL_RESULT"], FULL, result["registers"]["RESIDUAL_RESULT"]))
         rows.append((AT_END, REGISTERS["NCO_FREQ"], FULL, nco_freq))
         rows.append((AT_END, REGISTERS["NCO_RATE"], FULL, nco_rate))
-        rows.append((AT_END, REGISTERS["STATUS"], 0xEF, (1 << 7) | (1 << 6) | result["phase"]))
+
+    if case.get("restart"):
+        rows.append((AT_END, REGISTERS["CAPTURE_INDEX"], FULL, result["registers"]["CAPTURE_INDEX"]))
+        return rows
+    if case.get("abort"):
+        rows.append((AT_END, REGISTERS["STATUS"], FULL, 0))
+        return rows
+
+    # The phase is only compared where it waits for samples, since the stream has ended
+    phase = result["phase"]
+    if phase in (1, 6, 9, 10):
+        status = phase | ((phase not in (0, 10)) << 7) | ((phase == 9) << 6) | ((6 <= phase <= 8) << 5)
+        rows.append((AT_END, REGISTERS["STATUS"], 0xEF, status))
     return rows
 
 
@@ -330,7 +391,7 @@ def write_case(name, case, result):
     events = [word for name_, index in result["events"] for word in (EVENT_CODES[name_], index)]
     expected = [word for row in expectations(case, result) for word in row]
     info = [len(samples), len(symbols), case["start"], len(writes) // 2, len(expected) // 4,
-            len(events) // 2]
+            len(events) // 2, case.get("abort", 0)]
 
     write_hex(os.path.join(path, "info.hex"), info)
     write_hex(os.path.join(path, "samples.hex"), samples)
@@ -357,7 +418,9 @@ def main():
     arguments = parser.parse_args()
     for name in arguments.runs or CASES:
         case = CASES[name]()
-        result = carrier_model.run(case["i"], case["q"], case["cfg"], lanes=4, start=case["start"])
+        end = case.get("abort", len(case["i"]))
+        result = carrier_model.run(case["i"][:end], case["q"][:end], case["cfg"], lanes=case.get("lanes", 4),
+                                   start=case["start"])
         write_case(name, case, result)
         print(summary(name, case, result))
 

@@ -34,8 +34,9 @@ module axi_lite_master (
 
     int failures = 0;
 
-    // Edges from the handshake of the last access to the edge that saw its response
-    int response_edges = 0;
+    // Edges from the handshake of the last write or read to the edge that saw its response
+    int write_edges = 0;
+    int read_edges = 0;
 
     // Tasks set these, and the outputs take them on the falling edge. Verilator runs a
     // non-blocking assignment in a task called from an initial block as a blocking one, so
@@ -136,16 +137,16 @@ module axi_lite_master (
         end
 
         cycle = 0;
-        response_edges = 0;
+        write_edges = 0;
         next_bready = (response_delay == 0);
         forever begin
             @(posedge clk);
             if (!rst_n)
                 return;
-            if (bvalid && response_edges == 0)
-                response_edges = cycle + 1;
+            if (bvalid && write_edges == 0)
+                write_edges = cycle + 1;
             if (bvalid && bready) begin
-                response = bresp;
+                response = 32'(bresp);
                 next_bready = 1'b0;
                 return;
             end
@@ -192,17 +193,17 @@ module axi_lite_master (
         end
 
         cycle = 0;
-        response_edges = 0;
+        read_edges = 0;
         next_rready = (read_delay == 0);
         forever begin
             @(posedge clk);
             if (!rst_n)
                 return;
-            if (rvalid && response_edges == 0)
-                response_edges = cycle + 1;
+            if (rvalid && read_edges == 0)
+                read_edges = cycle + 1;
             if (rvalid && rready) begin
                 data = rdata;
-                response = rresp;
+                response = 32'(rresp);
                 next_rready = 1'b0;
                 return;
             end

@@ -39,20 +39,14 @@ module carrier_recovery_tb;
     localparam logic [11:0] SYMBOL_COUNT = 12'h0C8;
     localparam logic [11:0] SLIP_COUNT = 12'h0CC;
 
-    // Events, by IRQ_STATUS bit
+    // IRQ_STATUS bit of acq_done, and responses
     localparam int ACQ_DONE = 0;
-    localparam int ACQ_FAIL = 1;
-    localparam int RESIDUAL_FAIL = 2;
-    localparam int LOCK_GAINED = 3;
-    localparam int LOCK_LOST = 4;
-    localparam int SLIP = 5;
-
     localparam int OKAY = 0;
     localparam int SLVERR = 2;
-    localparam int LOST = -1;
 
+    // The depth of the sample path from the pin to the sequencer is not specified, so the
+    // irq of an event may follow the acceptance of its sample by up to this many samples.
     localparam int WINDOW = 2048;
-    localparam int EPOCH = 27136;
     localparam int EVENT_LATENCY = 32;
 
     localparam int MAX_SAMPLES = 131072;
@@ -63,8 +57,15 @@ module carrier_recovery_tb;
     real period_ns = 12.82;
     logic clk_core = 1'b0;
     logic clk_axi = 1'b0;
-    logic rst_core_n = 1'b0;
-    logic rst_axi_n = 1'b0;
+    logic rst_core_n = 1'b1;
+    logic rst_axi_n = 1'b1;
+
+    // Both resets assert before the first clock edge, so that no register is unknown there
+    initial begin
+        #(period_ns / 8.0);
+        rst_core_n = 1'b0;
+        rst_axi_n = 1'b0;
+    end
 
     // clk_axi toggles on every rising edge of clk_core, so its rising edges line up with every
     // other clk_core rising edge, as the clock controller delivers them.
@@ -186,17 +187,6 @@ module carrier_recovery_tb;
         end
     endfunction
 
-    task automatic finish_run();
-        repeat (4) @(posedge clk_core);
-        if (ready_low_cycles != 0)
-            fail($sformatf("ddc_ready was low for %0d cycles while the core was out of reset", ready_low_cycles));
-        if (errors == 0 && u_axi.failures == 0)
-            $display("BENCH PASS");
-        else
-            $display("BENCH FAIL");
-        $finish;
-    endtask
-
     // Case data from tests/cases/<run>
     logic [31:0] samples [0:MAX_SAMPLES-1];
     logic [33:0] symbols [0:MAX_SYMBOLS-1];
@@ -211,6 +201,7 @@ module carrier_recovery_tb;
     int setting_total = 0;
     int expected_total = 0;
     int event_total = 0;
+    int abort_index = 0;
 
     task automatic load_case(input string name);
         string folder;
@@ -223,6 +214,7 @@ module carrier_recovery_tb;
         setting_total = info[3];
         expected_total = info[4];
         event_total = info[5];
+        abort_index = info[6];
         if (sample_total > MAX_SAMPLES || symbol_total > MAX_SYMBOLS || setting_total > MAX_LIST
             || expected_total > MAX_LIST || event_total > MAX_LIST)
             fail($sformatf("case %s is larger than the testbench tables", name));
@@ -238,8 +230,7 @@ module carrier_recovery_tb;
             $readmemh({folder, "events.hex"}, events);
     endtask
 
-    // DDC source. The sample index counts samples accepted since the core reset, and the
-    // source always presents the sample of that index from the case file.
+    // DDC source, presenting the case's sample of the current sample index
     bit ddc_enable = 1'b0;
     int ddc_stop = 0;
     int ddc_gap_percent = 0;
@@ -251,6 +242,16 @@ module carrier_recovery_tb;
         ddc_valid = 1'b0;
         ddc_i = '0;
         ddc_q = '0;
+    end
+
+    // The runs change the controls right after a rising edge, so the source takes them on
+    // the falling edge to act at the same edge in every simulator.
+    bit enable_taken = 1'b0;
+    int stop_taken = 0;
+
+    always @(negedge clk_core) begin
+        enable_taken <= ddc_enable;
+        stop_taken <= ddc_stop;
     end
 
     always @(posedge clk_core) begin
@@ -268,7 +269,7 @@ module carrier_recovery_tb;
 
         // a presented sample stays until it is taken, unless the core reset restarts the index
         if (ddc_valid && ddc_ready !== 1'b1 && rst_core_n) begin
-        end else if (ddc_enable && next_index < ddc_stop && next_index < sample_total
+        end else if (enable_taken && next_index < stop_taken && next_index < sample_total
                      && ($urandom_range(99) >= ddc_gap_percent)) begin
             ddc_valid <= 1'b1;
             {ddc_i, ddc_q} <= samples[next_index];
@@ -286,10 +287,7 @@ module carrier_recovery_tb;
             stall_cycles <= stall_cycles + 1;
     end
 
-    // Ports while a reset is asserted or releasing. ddc_ready returns after the third
-    // clk_core edge after rst_core_n rises, the AXI readys after the fifth clk_axi edge after
-    // the later of the two resets rises, and irq follows its sources from the third clk_axi
-    // edge after rst_axi_n rises.
+    // Ports during reset and release, counted in edges after each reset rises
     localparam int DDC_RELEASE = 3;
     localparam int AXI_RELEASE = 5;
     localparam int IRQ_RELEASE = 3;
@@ -320,27 +318,44 @@ module carrier_recovery_tb;
             axi_edges <= axi_edges + 1;
     end
 
+    // Edges inside each reset. From a random start the reset may act only at the first edge,
+    // so the outputs are judged from the second edge of the reset on.
+    int core_reset_edges = 0;
+    int either_reset_edges = 0;
+    int axi_reset_edges = 0;
+
+    always @(posedge clk_core or posedge rst_core_n) begin
+        if (rst_core_n)
+            core_reset_edges <= 0;
+        else if (core_reset_edges < 1000)
+            core_reset_edges <= core_reset_edges + 1;
+    end
+
+    always @(posedge clk_axi) begin
+        either_reset_edges <= (rst_core_n && rst_axi_n) ? 0 : either_reset_edges + 1;
+        axi_reset_edges <= rst_axi_n ? 0 : axi_reset_edges + 1;
+    end
+
     always @(posedge clk_core) begin
-        if (!rst_core_n || core_edges < DDC_RELEASE) begin
+        if ((!rst_core_n && core_reset_edges >= 1) || (rst_core_n && core_edges < DDC_RELEASE)) begin
             if (ddc_ready !== 1'b0)
                 fail($sformatf("ddc_ready is %b while the core reset is asserted or releasing", ddc_ready));
-        end else if (ddc_ready !== 1'b1) begin
+        end else if (rst_core_n && ddc_ready !== 1'b1) begin
             ready_low_cycles <= ready_low_cycles + 1;
         end
-        if (!rst_core_n && core_edges == 0 && {dem_valid, dem_lock, dem_slip} !== 3'b000)
+        if (!rst_core_n && core_reset_edges >= 2 && {dem_valid, dem_lock, dem_slip} !== 3'b000)
             fail("dem_valid, dem_lock or dem_slip high during the core reset");
         if (rst_core_n && core_edges >= 4 && $isunknown({ddc_ready, dem_valid}))
             fail("ddc_ready or dem_valid unknown after the core reset");
     end
 
-    // The AXI readys also fall at once, and may only be low after release while a response
-    // of their own channel is outstanding
+    // AXI port around both resets
     always @(posedge clk_axi) begin
-        if (!rst_axi_n || !rst_core_n || both_edges < AXI_RELEASE) begin
+        if (((!rst_axi_n || !rst_core_n) && either_reset_edges >= 1) || (rst_axi_n && rst_core_n && both_edges < AXI_RELEASE)) begin
             if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
                 fail($sformatf("awready, wready, arready are %b while a reset is asserted or releasing",
                                {s_axi_awready, s_axi_wready, s_axi_arready}));
-        end else if (both_edges == AXI_RELEASE) begin
+        end else if (rst_axi_n && rst_core_n && both_edges == AXI_RELEASE) begin
             if (u_axi.address_count == u_axi.response_count && u_axi.data_count == u_axi.response_count
                 && {s_axi_awready, s_axi_wready} !== 2'b11)
                 fail($sformatf("awready, wready are %b at the sixth clk_axi edge after the resets",
@@ -348,7 +363,7 @@ module carrier_recovery_tb;
             if (u_axi.read_count == u_axi.read_data_count && s_axi_arready !== 1'b1)
                 fail("arready low at the sixth clk_axi edge after the resets");
         end
-        if (!rst_axi_n) begin
+        if (!rst_axi_n && axi_reset_edges >= 1) begin
             if ({s_axi_bvalid, s_axi_rvalid, irq} !== 3'b000)
                 fail("bvalid, rvalid or irq high during the AXI reset");
             if ({s_axi_rdata, s_axi_bresp, s_axi_rresp} !== 36'h0)
@@ -359,20 +374,31 @@ module carrier_recovery_tb;
             fail("AXI handshake or irq unknown after the AXI reset");
     end
 
-    // Outputs that fall as soon as a reset asserts, checked just after each assertion
+    // Outputs that fall as soon as a reset asserts after the power-up reset
+    bit core_was_up = 1'b0;
+    bit axi_was_up = 1'b0;
+
+    always @(posedge rst_core_n)
+        core_was_up <= 1'b1;
+
+    always @(posedge rst_axi_n)
+        axi_was_up <= 1'b1;
+
     always @(negedge rst_core_n) begin
         #(period_ns / 8.0);
-        if (!rst_core_n && {ddc_ready, s_axi_awready, s_axi_wready, s_axi_arready} !== 4'b0000)
+        if (core_was_up && !rst_core_n && {ddc_ready, s_axi_awready, s_axi_wready, s_axi_arready} !== 4'b0000)
             fail("ddc_ready or an AXI ready did not fall at once with the core reset");
     end
 
     always @(negedge rst_axi_n) begin
         #(period_ns / 8.0);
-        if (!rst_axi_n && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq} !== 6'b000000)
+        if (axi_was_up && !rst_axi_n
+            && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq} !== 6'b000000)
             fail("an AXI ready, bvalid, rvalid or irq did not fall at once with the AXI reset");
     end
 
-    // Interrupt edges, with the sample index and cycle of each rise
+    // Interrupt rises, with the sample count and the edge that raised irq, which is the edge
+    // before the first one that sees it high
     int irq_rises = 0;
     int irq_handled = 0;
     int irq_rise_index = 0;
@@ -384,11 +410,11 @@ module carrier_recovery_tb;
         if (irq === 1'b1 && irq_before !== 1'b1) begin
             irq_rises <= irq_rises + 1;
             irq_rise_index <= sample_index;
-            irq_rise_cycle <= cycle_count;
+            irq_rise_cycle <= cycle_count - 1;
         end
     end
 
-    // Symbol checker against the model's symbols, in order. Between symbols the outputs hold.
+    // Symbols against the model
     int symbols_seen = 0;
     int symbol_failures = 0;
     logic [33:0] last_symbol = '0;
@@ -408,10 +434,15 @@ module carrier_recovery_tb;
             end
             symbols_seen <= symbols_seen + 1;
             last_symbol <= {dem_lock, dem_slip, dem_i, dem_q};
-        end else if (core_edges >= 4 && {dem_lock, dem_slip, dem_i, dem_q} !== last_symbol) begin
-            symbol_failures++;
-            if (symbol_failures <= 5)
-                fail("symbol outputs changed without dem_valid");
+        end else if (core_edges >= 4) begin
+            // A stop or a handoff clears the lock and slip flags between symbols
+            if ({dem_i, dem_q} !== last_symbol[31:0] || (dem_lock === 1'b1 && !last_symbol[33])
+                || (dem_slip === 1'b1 && !last_symbol[32])) begin
+                symbol_failures++;
+                if (symbol_failures <= 5)
+                    fail("symbol outputs changed without dem_valid");
+            end
+            last_symbol[33:32] <= {dem_lock === 1'b1, dem_slip === 1'b1};
         end
     end
 
@@ -431,29 +462,34 @@ module carrier_recovery_tb;
     always @(posedge clk_axi)
         axi_cycle <= axi_cycle + 1;
 
-    // Register table: address, reset value, implemented bits, access
+    // Register table: address, reset value, implemented bits, access. The tables are
+    // indexed by word address, so that the shadow needs no search.
     localparam int RW = 0;
     localparam int RO = 1;
     localparam int WO = 2;
     localparam int W1C = 3;
+    localparam int UNMAPPED = 4;
     localparam int REGISTERS = 36;
+    localparam int WORDS = 1024;
 
     logic [11:0] table_address [0:REGISTERS-1];
-    logic [31:0] table_reset [0:REGISTERS-1];
-    logic [31:0] table_bits [0:REGISTERS-1];
-    int          table_access [0:REGISTERS-1];
-    logic [31:0] shadow [0:REGISTERS-1];
+    logic [31:0] reset_of [0:WORDS-1];
+    logic [31:0] bits_of [0:WORDS-1];
+    int          access_of [0:WORDS-1];
+    logic [31:0] shadow [0:WORDS-1];
 
     task automatic table_entry(input int k, input logic [11:0] address, input logic [31:0] reset_value,
                                input logic [31:0] bits, input int access);
         table_address[k] = address;
-        table_reset[k] = reset_value;
-        table_bits[k] = bits;
-        table_access[k] = access;
-        shadow[k] = reset_value;
+        reset_of[address[11:2]] = reset_value;
+        bits_of[address[11:2]] = bits;
+        access_of[address[11:2]] = access;
+        shadow[address[11:2]] = reset_value;
     endtask
 
     initial begin
+        for (int w = 0; w < WORDS; w++)
+            access_of[w] = UNMAPPED;
         table_entry(0, ID, 32'h4352_0001, 32'hFFFF_FFFF, RO);
         table_entry(1, CONFIG, 32'h0000_0203, 32'h0000_0F03, RW);
         table_entry(2, COMMAND, 32'h0, 32'h0000_0003, WO);
@@ -492,31 +528,24 @@ module carrier_recovery_tb;
         table_entry(35, SLIP_COUNT, 32'h0, 32'hFFFF_FFFF, RO);
     end
 
-    // Expected content of the settings after a write that was answered OKAY
+    // Shadow of the settings
     function automatic void shadow_write(input logic [11:0] address, input logic [31:0] data,
                                          input logic [3:0] strobe);
-        for (int k = 0; k < REGISTERS; k++) begin
-            if (table_address[k] == {address[11:2], 2'b00} && table_access[k] == RW) begin
-                for (int b = 0; b < 4; b++) begin
-                    if (strobe[b])
-                        shadow[k][8 * b +: 8] = data[8 * b +: 8] & table_bits[k][8 * b +: 8];
-                end
-            end
-        end
+        logic [9:0] word;
+
+        word = address[11:2];
+        if (access_of[word] == RW)
+            shadow[word] = (shadow[word] & ~mask_of(strobe)) | (data & bits_of[word] & mask_of(strobe));
     endfunction
 
-    function automatic void shadow_reset();
+    function automatic logic [31:0] mask_of(input logic [3:0] strobe);
+        return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    endfunction
+
+    task automatic shadow_reset();
         for (int k = 0; k < REGISTERS; k++)
-            shadow[k] = table_reset[k];
-    endfunction
-
-    function automatic logic [31:0] shadow_value(input logic [11:0] address);
-        for (int k = 0; k < REGISTERS; k++) begin
-            if (table_address[k] == address)
-                return shadow[k];
-        end
-        return 32'h0;
-    endfunction
+            shadow[table_address[k][11:2]] = reset_of[table_address[k][11:2]];
+    endtask
 
     // Register access tasks, called just after a clk_axi edge
     task automatic write_strobed(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -553,17 +582,24 @@ module carrier_recovery_tb;
                            what, address, data, value, mask));
     endtask
 
-    // Every setting against the shadow, except one address whose outcome is open
+    // Settings against the shadow, but for one open address
     task automatic check_settings(input string what, input logic [11:0] open_address);
+        logic [11:0] address;
+
         for (int k = 0; k < REGISTERS; k++) begin
-            if (table_access[k] == RW && table_address[k] != open_address)
-                check_register(table_address[k], 32'hFFFF_FFFF, shadow[k], what);
+            address = table_address[k];
+            if (access_of[address[11:2]] == RW && address != open_address)
+                check_register(address, 32'hFFFF_FFFF, shadow[address[11:2]], what);
         end
     endtask
 
     task automatic check_all_defaults(input string what);
-        for (int k = 0; k < REGISTERS; k++)
-            check_register(table_address[k], 32'hFFFF_FFFF, table_reset[k], what);
+        logic [11:0] address;
+
+        for (int k = 0; k < REGISTERS; k++) begin
+            address = table_address[k];
+            check_register(address, 32'hFFFF_FFFF, reset_of[address[11:2]], what);
+        end
     endtask
 
     task automatic check_busy(input bit busy, input string what);
@@ -574,7 +610,7 @@ module carrier_recovery_tb;
         repeat (count) @(posedge clk_axi);
     endtask
 
-    // Waits for the edge at which the master's current write has both address and data accepted
+    // Edge that takes the current write
     task automatic wait_write_accepted();
         bit address_done;
         bit data_done;
@@ -643,8 +679,22 @@ module carrier_recovery_tb;
         if (status[7] !== 1'b1)
             fail("STATUS.busy did not rise after COMMAND.start");
         window_last_index = sample_index + WINDOW - 1;
-        ddc_stop = sample_total;
+        ddc_stop = abort_index > 0 ? abort_index : sample_total;
         ddc_enable = 1'b1;
+    endtask
+
+    // Wait for a sequencer phase
+    task automatic wait_phase(input logic [3:0] phase);
+        logic [31:0] status;
+        int polls;
+
+        polls = 0;
+        do begin
+            read_register(STATUS, status);
+            polls++;
+        end while (status[3:0] !== phase && polls < 5000);
+        if (status[3:0] !== phase)
+            fail($sformatf("STATUS.phase did not reach %0d", phase));
     endtask
 
     task automatic check_expected(input int position);
@@ -655,7 +705,7 @@ module carrier_recovery_tb;
         end
     endtask
 
-    // Clearing one event must leave the other bits and must need a one under a set strobe
+    // IRQ_STATUS clear and enable rules
     task automatic check_clear_rules(input int code);
         write_strobed(IRQ_STATUS, 32'h0, 4'hF, OKAY, "zero to IRQ_STATUS");
         write_strobed(IRQ_STATUS, 32'hFFFF_FFFF, 4'h0, OKAY, "IRQ_STATUS without strobe");
@@ -663,10 +713,18 @@ module carrier_recovery_tb;
         check_register(IRQ_STATUS, 32'h1 << code, 32'h1 << code, "event bit kept");
         if (irq !== 1'b1)
             fail("irq fell before its event was cleared");
+        write_register(IRQ_ENABLE, 32'h0);
+        if (irq !== 1'b0)
+            fail("irq still high when the write of IRQ_ENABLE = 0 was answered");
+        write_register(IRQ_ENABLE, 32'h07);
+        wait_axi_cycles(2);
+        if (irq !== 1'b1)
+            fail("irq did not rise when its pending event was enabled again");
+        @(posedge clk_core);
+        irq_handled = irq_rises;
     endtask
 
-    // Waits for the irq of one expected event, checks the sample index at the rise, the
-    // status bit, the registers tied to the event and the clear.
+    // One expected event
     bit clear_rules = 1'b0;
 
     task automatic expect_event(input int position, input logic [31:0] enabled, output int latency);
@@ -694,13 +752,11 @@ module carrier_recovery_tb;
         if (clear_rules)
             check_clear_rules(code);
         write_register(IRQ_STATUS, 32'h1 << code);
-        wait_axi_cycles(3);
         if (irq !== 1'b0)
-            fail($sformatf("irq still high after clearing event %0d", code));
+            fail($sformatf("irq still high when the clear of event %0d was answered", code));
     endtask
 
-    // Follows the enabled events of the case in order and returns acq_cycles of the first
-    // acquisition-done event
+    // Enabled events of the case in order
     task automatic follow_events(input logic [31:0] enabled, output int acq_latency);
         int latency;
 
@@ -719,8 +775,7 @@ module carrier_recovery_tb;
             @(posedge clk_core);
     endtask
 
-    // After the last sample: no extra symbol, sticky bits of the events that were not enabled,
-    // and the registers that the case checks at the end
+    // End of a run
     task automatic check_end(input logic [31:0] enabled);
         logic [31:0] sticky;
 
@@ -733,11 +788,13 @@ module carrier_recovery_tb;
         sticky = 0;
         for (int position = 0; position < event_total; position++)
             sticky[events[2 * position]] = 1'b1;
-        check_register(IRQ_STATUS, 32'h3F & ~enabled, sticky, "sticky events at the end");
+        check_register(IRQ_STATUS, 32'hFFFF_FFFF, sticky & ~enabled, "events at the end");
+        if (irq !== 1'b0)
+            fail("irq high at the end with every expected event cleared");
         check_expected(-1);
     endtask
 
-    // Reset, settings, start, one sample per cycle, events and symbols
+    // Standard acquisition run
     task automatic acquisition_run(input logic [31:0] enabled, output int acq_latency);
         reset_both();
         write_register(IRQ_ENABLE, enabled);
@@ -749,7 +806,31 @@ module carrier_recovery_tb;
             follow_events(enabled, acq_latency);
             wait_symbols();
         join
+        if (abort_index > 0)
+            abort_tracking();
         check_end(enabled);
+    endtask
+
+    // Abort after the last symbol, then samples that must give no symbol
+    task automatic abort_tracking();
+        while (sample_index < abort_index)
+            @(posedge clk_core);
+        @(posedge clk_axi);
+        write_register(COMMAND, 32'h2);
+        check_busy(1'b0, "idle after abort in tracking");
+        ddc_stop = sample_total;
+    endtask
+
+    // Verdict
+    task automatic finish_run();
+        repeat (4) @(posedge clk_core);
+        if (ready_low_cycles != 0)
+            fail($sformatf("ddc_ready was low for %0d cycles while the core was out of reset", ready_low_cycles));
+        if (errors == 0 && u_axi.failures == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
     endtask
 
     // Runs
@@ -784,9 +865,12 @@ module carrier_recovery_tb;
         int response;
         int read_response;
         int start_cycle;
+        int acq_latency;
+        logic [11:0] address;
+        logic [9:0] word;
         logic [11:0] unmapped [0:7];
 
-        watchdog_cycles = 40000;
+        watchdog_cycles = 70000;
         reset_both();
 
         // reset values
@@ -794,27 +878,29 @@ module carrier_recovery_tb;
 
         // access types
         for (int k = 0; k < REGISTERS; k++) begin
-            case (table_access[k])
+            address = table_address[k];
+            word = address[11:2];
+            case (access_of[word])
                 RW: begin
-                    write_register(table_address[k], 32'hFFFF_FFFF);
-                    check_register(table_address[k], 32'hFFFF_FFFF, table_bits[k], "all ones written");
-                    write_register(table_address[k], 32'h0);
-                    check_register(table_address[k], 32'hFFFF_FFFF, 32'h0, "zero written");
-                    write_register(table_address[k], 32'h5A3C_96E1);
-                    check_register(table_address[k], 32'hFFFF_FFFF, 32'h5A3C_96E1 & table_bits[k], "pattern written");
-                    write_register(table_address[k], table_reset[k]);
+                    write_register(address, 32'hFFFF_FFFF);
+                    check_register(address, 32'hFFFF_FFFF, bits_of[word], "all ones written");
+                    write_register(address, 32'h0);
+                    check_register(address, 32'hFFFF_FFFF, 32'h0, "zero written");
+                    write_register(address, 32'h5A3C_96E1);
+                    check_register(address, 32'hFFFF_FFFF, 32'h5A3C_96E1 & bits_of[word], "pattern written");
+                    write_register(address, reset_of[word]);
                 end
                 RO: begin
-                    write_strobed(table_address[k], 32'hFFFF_FFFF, 4'hF, SLVERR, "read-only register");
-                    check_register(table_address[k], 32'hFFFF_FFFF, table_reset[k], "read-only after a write");
+                    write_strobed(address, 32'hFFFF_FFFF, 4'hF, SLVERR, "read-only register");
+                    check_register(address, 32'hFFFF_FFFF, reset_of[word], "read-only after a write");
                 end
                 WO: begin
-                    write_strobed(table_address[k], 32'h2, 4'hF, OKAY, "abort while idle");
-                    check_register(table_address[k], 32'hFFFF_FFFF, 32'h0, "write-only register");
+                    write_strobed(address, 32'h2, 4'hF, OKAY, "abort while idle");
+                    check_register(address, 32'hFFFF_FFFF, 32'h0, "write-only register");
                 end
-                W1C: begin
-                    write_strobed(table_address[k], 32'hFFFF_FFFF, 4'hF, OKAY, "clear of clear events");
-                    check_register(table_address[k], 32'hFFFF_FFFF, 32'h0, "clear never sets");
+                default: begin
+                    write_strobed(address, 32'hFFFF_FFFF, 4'hF, OKAY, "clear of clear events");
+                    check_register(address, 32'hFFFF_FFFF, 32'h0, "clear never sets");
                 end
             endcase
         end
@@ -839,7 +925,7 @@ module carrier_recovery_tb;
         // byte strobes
         for (int b = 0; b < 4; b++) begin
             written = 32'h8000_0000;
-            written[8 * b +: 8] = 8'h11 * (b + 1);
+            written[8 * b +: 8] = 8'(8'h11 * (b + 1));
             write_strobed(DOPPLER_LOW, 32'h4433_2211, 4'h1 << b, OKAY, "byte write");
             check_register(DOPPLER_LOW, 32'hFFFF_FFFF, written, $sformatf("byte %0d alone", b));
             write_register(DOPPLER_LOW, 32'h8000_0000);
@@ -873,15 +959,15 @@ module carrier_recovery_tb;
         // response at A3, next transfer at A5, so back-to-back writes take five cycles each
         start_cycle = axi_cycle;
         write_register(RESIDUAL_BINS, 32'h11);
-        if (u_axi.response_edges != 4)
-            fail($sformatf("bvalid seen %0d edges after the handshake, expected 4 (rise at A3)", u_axi.response_edges));
+        if (u_axi.write_edges != 4)
+            fail($sformatf("bvalid seen %0d edges after the handshake, expected 4 (rise at A3)", u_axi.write_edges));
         write_register(RESIDUAL_BINS, 32'h22);
         if (axi_cycle - start_cycle != 10)
             fail($sformatf("two writes took %0d clk_axi cycles, expected 10", axi_cycle - start_cycle));
         start_cycle = axi_cycle;
         check_register(RESIDUAL_BINS, 32'hFFFF_FFFF, 32'h22, "second of two writes");
-        if (u_axi.response_edges != 4)
-            fail($sformatf("rvalid seen %0d edges after the handshake, expected 4 (rise at A3)", u_axi.response_edges));
+        if (u_axi.read_edges != 4)
+            fail($sformatf("rvalid seen %0d edges after the handshake, expected 4 (rise at A3)", u_axi.read_edges));
         if (axi_cycle - start_cycle != 5)
             fail($sformatf("a read took %0d clk_axi cycles, expected 5", axi_cycle - start_cycle));
 
@@ -939,11 +1025,41 @@ module carrier_recovery_tb;
         write_register(COMMAND, 32'h3);
         check_busy(1'b0, "abort wins over start");
         check_register(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "no event from start and abort");
-        check_settings("settings at the end", 12'hFFF);
+        check_settings("settings after the register tests", 12'hFFF);
+
+        // abort in the FFT, a start that waits for that FFT to end, and abort in the search,
+        // all with an empty Doppler window
+        write_register(DOPPLER_LOW, 32'h7FFF_FFFF);
+        write_register(DOPPLER_HIGH, 32'h8000_0000);
+        start_acquisition();
+        ddc_stop = start_index;
+        wait_phase(4'd2);
+        write_register(COMMAND, 32'h2);
+        check_busy(1'b0, "idle after abort in the FFT");
+        write_register(COMMAND, 32'h1);
+        wait_phase(4'd1);
+        wait_phase(4'd3);
+        write_register(COMMAND, 32'h2);
+        check_register(STATUS, 32'h0000_00FF, 32'h0, "idle after abort in the search");
+        check_register(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "no event after the aborts");
+        check_settings("settings after the aborts", 12'hFFF);
+
+        // a complete acquisition after the aborts, from the reset settings
+        for (int k = 0; k < REGISTERS; k++) begin
+            address = table_address[k];
+            if (access_of[address[11:2]] == RW)
+                write_register(address, reset_of[address[11:2]]);
+        end
+        write_register(IRQ_ENABLE, 32'h07);
+        program_settings();
+        while (sample_index < start_index)
+            @(posedge clk_core);
+        start_acquisition();
+        follow_events(32'h07, acq_latency);
+        check_end(32'h07);
     endtask
 
-    // Core reset alone while a window is captured and a start command is in flight, then a
-    // complete acquisition on the restarted sample index
+    // Core reset alone, during a capture and AXI traffic
     task automatic run_reset_core();
         logic [31:0] data;
         int start_response;
@@ -960,20 +1076,33 @@ module carrier_recovery_tb;
         write_register(THRESHOLD, 32'h0000_1234);
         write_register(LOCK_COUNT, 32'h0000_0033);
 
-        // the start command is accepted and the core reset asserts before the core can take it
+        // A read response waits for rready while a start command is accepted and the core
+        // reset asserts before the core can take the command.
+        u_axi.read_delay = 16;
         fork
-            u_axi.write(COMMAND, 32'h1, 4'hF, start_response);
+            u_axi.read(ID, data, read_response);
             begin
-                wait_write_accepted();
-                #(period_ns / 3.0);
-                rst_core_n = 1'b0;
+                do
+                    @(posedge clk_axi);
+                while (s_axi_rvalid !== 1'b1);
+                fork
+                    u_axi.write(COMMAND, 32'h1, 4'hF, start_response);
+                    begin
+                        wait_write_accepted();
+                        #(period_ns / 3.0);
+                        rst_core_n = 1'b0;
+                    end
+                join
             end
         join
+        u_axi.read_delay = 0;
+        if (read_response != OKAY || data !== 32'h4352_0001)
+            fail($sformatf("read response held across the core reset gave 0x%08h, response %0d", data, read_response));
         if (start_response != SLVERR)
             fail($sformatf("write accepted before the core reset answered %0d, expected SLVERR", start_response));
-        if (u_axi.response_edges != 4)
+        if (u_axi.write_edges != 4)
             fail($sformatf("SLVERR seen %0d clk_axi edges after the handshake, expected at the third edge after the reset",
-                           u_axi.response_edges));
+                           u_axi.write_edges));
         shadow_reset();
 
         // a write offered during the reset, and a read offered as the reset ends
@@ -1000,7 +1129,7 @@ module carrier_recovery_tb;
         check_busy(1'b0, "idle after the core reset");
         check_register(IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "events after the core reset");
         for (int k = 22; k < REGISTERS; k++)
-            check_register(table_address[k], 32'hFFFF_FFFF, table_reset[k], "results after the core reset");
+            check_register(table_address[k], 32'hFFFF_FFFF, 32'h0, "results after the core reset");
 
         // a write whose address is taken before the reset and its data after it
         u_axi.data_lag = 6;
@@ -1019,6 +1148,19 @@ module carrier_recovery_tb;
         shadow_reset();
         check_settings("settings after a split write", 12'hFFF);
 
+        // a read taken just before the reset is answered with SLVERR and rdata 0
+        fork
+            u_axi.read(THRESHOLD, data, read_response);
+            begin
+                do
+                    @(posedge clk_axi);
+                while (!(s_axi_arvalid && s_axi_arready === 1'b1));
+                pulse_core_reset(10);
+            end
+        join
+        if (read_response != SLVERR || data !== 32'h0)
+            fail($sformatf("read caught by the core reset gave 0x%08h, response %0d", data, read_response));
+
         // a fresh acquisition counts samples from the release
         while (sample_index < start_index)
             @(posedge clk_core);
@@ -1031,8 +1173,7 @@ module carrier_recovery_tb;
         check_end(32'h07);
     endtask
 
-    // AXI reset alone during the FFT and search, with a write in flight, then the acquisition
-    // must complete with its settings
+    // AXI reset alone, during the FFT and a write
     task automatic run_reset_axi();
         logic [31:0] data;
         logic [31:0] old_value;
@@ -1054,7 +1195,7 @@ module carrier_recovery_tb;
         write_register(LOCK_THRESHOLD, 32'h0000_2345);
         write_register(LOCK_COUNT, 32'h0000_0017);
         write_register(SLIP_THRESHOLD, 32'h0000_6789);
-        old_value = shadow_value(FLL_GAIN_ACC);
+        old_value = shadow[FLL_GAIN_ACC[11:2]];
         fork
             u_axi.write(FLL_GAIN_ACC, 32'h0000_0ABC, 4'hF, lost_response);
             begin
@@ -1107,11 +1248,11 @@ module carrier_recovery_tb;
                 load_case(test_name);
                 run_workload();
             end
-            "qpsk_long", "residual_carrier", "residual_fail": begin
+            "qpsk_long", "residual_fail": begin
                 load_case(test_name);
                 run_model_case(80000, 0);
             end
-            "full_scale", "rate_edge": begin
+            "residual_carrier", "full_scale", "rate_edge": begin
                 load_case(test_name);
                 run_model_case(80000, 10);
             end
@@ -1127,8 +1268,10 @@ module carrier_recovery_tb;
                 load_case(test_name);
                 run_reset_axi();
             end
-            "axi_access":
+            "axi_access": begin
+                load_case(test_name);
                 run_axi_access();
+            end
             default:
                 fail($sformatf("no run named %s", test_name));
         endcase
