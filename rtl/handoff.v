@@ -69,6 +69,10 @@ module handoff #(
     end
 
     // rate_q8 = base + hypothesis * step, hypothesis bits from the top
+    // The count only reaches 4 here, but the index is 3 bits wide, so the
+    // hypothesis is padded to keep every index inside the vector.
+    wire [7:0] hypothesis_bits = {3'd0, hypothesis};
+
     // correction = rate word * ELAPSED, ELAPSED bits from the top
     always @(posedge clk) begin
         case (step)
@@ -80,7 +84,7 @@ module handoff #(
                 if (count == 4'd0)
                     rate_q8 <= {rate_q8[14:0], 1'b0} + (hypothesis[0] ? rate_step : 16'd0) + rate_base;
                 else
-                    rate_q8 <= {rate_q8[14:0], 1'b0} + (hypothesis[count[2:0]] ? rate_step : 16'd0);
+                    rate_q8 <= {rate_q8[14:0], 1'b0} + (hypothesis_bits[count[2:0]] ? rate_step : 16'd0);
             end
             STEP_TIME: begin
                 correction <= {correction[30:0], 1'b0} + (ELAPSED[count] ? rate_word : 32'd0);
