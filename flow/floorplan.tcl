@@ -6,7 +6,8 @@ read_layout_views
 read_libraries
 read_verilog $::env(SYNTH_NETLIST)
 link_design $DESIGN_NAME
-read_sdc $::env(SDC_FILE)
+read_constraints $::env(SDC_FILE)
+check_constraints
 
 # Scan-inserted cell area
 # Flip-flops are counted at the area of the scan flip-flops that replace

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-open_stage detail_place $::env(REPORT_SDC_FILE)
+open_stage detail_place -sdc $::env(REPORT_SDC_FILE)
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
 estimate_parasitics -placement

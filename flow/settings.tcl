@@ -88,6 +88,51 @@ set DONT_USE_CELLS {
     sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
 }
 
+# Corners
+# Setup is repaired at the slow corner and hold at the fast one.
+set SLOW_CORNER ss_100C_1v60
+set FAST_CORNER ff_n40C_1v95
+
+# Clock tree
+set CTS_BUF_LIST {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set CTS_ROOT_BUF sky130_fd_sc_hd__clkbuf_16
+set CTS_MAX_SKEW 0.25
+set CLOCK_DELAY_CELL sky130_fd_sc_hd__clkbuf_2
+set CLOCK_BALANCE_STEP 0.25
+
+# Timing repair
+set SETUP_MARGIN 0.1
+set HOLD_MARGIN 0.1
+# Percent of the slew and capacitance limits kept in hand at global routing
+set SLEW_MARGIN 30
+set CAP_MARGIN 20
+set ROUTED_HOLD_MARGIN 0.05
+
+# Scan enable tree
+# Three levels of buffers: one for each cluster of SCAN_ENABLE_CLUSTER
+# scan flip-flops and clock gates, one for each SCAN_ENABLE_BRANCH of
+# those, and the port buffer at the root.
+set SCAN_ENABLE_CLUSTER 40
+set SCAN_ENABLE_BRANCH 12
+set SCAN_ENABLE_LEAF_BUF sky130_fd_sc_hd__buf_6
+set SCAN_ENABLE_BRANCH_BUF sky130_fd_sc_hd__buf_12
+
+# Global routing
+# Share of each layer's tracks that the global router keeps back for the
+# detailed router. met1 carries the rails and the cells' pins.
+set ROUTING_LAYER_ADJUSTMENTS {met1 0.5 met2 0.35 met3 0.15 met4 0.15}
+
+# Antennas
+set DIODE_CELL sky130_fd_sc_hd__diode_2
+set ANTENNA_RATIO_MARGIN 30
+
+# Fill
+# Filler cells only: decap cells placed after routing can break spacing to
+# the wires.
+set FILL_CELLS {
+    sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+}
+
 # Reports
 # Both writers of the NCO frequency register need 4 ns of setup slack, one
 # through the rate adder and one from the loop filter's last integrator.

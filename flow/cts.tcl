@@ -1,0 +1,65 @@
+# Clock trees for clk_core and clk_axi
+
+source [file join [file dirname [info script]] load.tcl]
+
+open_stage detail_place -corners both
+
+set block [ord::get_db_block]
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
+estimate_parasitics -placement
+
+# The SRAM clock pins stay on their nets, so the tree builder balances them
+# with the registers of the same gated clock (3.8 to 4.2 ns against a
+# register mean of 3.95 ns at the slow corner). Taken off the tree and hung
+# on leaf nets afterwards, they broke the slew limit on the capture column.
+clock_tree_synthesis -root_buf $CTS_ROOT_BUF -buf_list $CTS_BUF_LIST -max_skew $CTS_MAX_SKEW
+
+# clk_axi delayed to clk_core
+# The two clocks are edge-aligned at their ports and timed together, but
+# the AXI tree is far smaller, so its registers would be clocked about
+# 1.7 ns before the core's and every AXI to register-file path would miss
+# hold. Delay cells go in at the clk_axi port until the mean arrivals at the
+# registers are within one cell delay of each other.
+set clock_tree_built 1
+estimate_parasitics -placement
+proc clock_gap {} {
+    global SLOW_CORNER CORE_CLOCK_PORT AXI_CLOCK_PORT
+    expr {[mean_clock_arrival $CORE_CLOCK_PORT $SLOW_CORNER] - [mean_clock_arrival $AXI_CLOCK_PORT $SLOW_CORNER]}
+}
+set gap [clock_gap]
+puts [format "cts: %s arrives %.3f ns after %s" $CORE_CLOCK_PORT $gap $AXI_CLOCK_PORT]
+set axi_port [$block findBTerm $AXI_CLOCK_PORT]
+lassign [$axi_port getFirstPinLocation] found port_x port_y
+set delay_cells 0
+while {$gap > $CLOCK_BALANCE_STEP / 2 && $delay_cells < 40} {
+    insert_buffer -net [[$axi_port getNet] getName] -buffer_cell $CLOCK_DELAY_CELL \
+        -location [list [microns $port_x] [expr {[microns $port_y] - 20}]] -buffer_name clk_axi_delay
+    incr delay_cells
+    estimate_parasitics -placement
+    set gap [clock_gap]
+}
+puts [format "cts: %d delay cells on %s, gap now %.3f ns" $delay_cells $AXI_CLOCK_PORT $gap]
+
+# Port budgets from the tree
+# The SDC is read again with the tree built, so that every port delay
+# counts from the mean clock arrival at the registers.
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+
+report_clock_skew -digits 3
+
+report_stage cts
+report_checks -path_delay min -digits 3 -group_path_count 5 -fields {slew cap}
+report_checks -path_delay max -digits 3 -group_path_count 5
+
+# Legal placement
+regroup_by_location
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+global_connect
+check_constraints
+save_stage cts
+write_def $::env(RESULTS_DIR)/cts.def
