@@ -1,11 +1,11 @@
-# Synthesis with gatesyn and the layout stages in laypnr, through detailed placement
+# Synthesis with gatesyn, the layout stages in laypnr and the equivalence check in eqcheck
 
 FLOW_DIR ?= build/flow
-RTL_LIST ?= $(FLOW_DIR)/rtl_files.f
 FLOW_HOME ?= /opt/orfs/flow
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 export LIB_FILES ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILES ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export MACRO_VIEWS ?= $(FLOW_DIR)/macros
 export RESULTS_DIR ?= $(FLOW_DIR)/results
 export REPORTS_DIR ?= $(FLOW_DIR)/reports
@@ -17,75 +17,217 @@ export CHECK_DEF ?= $(RESULTS_DIR)/detail_place.def
 
 SYNTH_COUNTS = $(FLOW_DIR)/synth/cell_counts.txt
 SYNTH_UNITS = $(FLOW_DIR)/synth/unit_counts.txt
+SYNTH_HINTS = $(FLOW_DIR)/synth/hints
 SDC_FILES = constraints/interfaces.sdc constraints/func.sdc constraints/shift.sdc constraints/layout.sdc
-FLOW_COMMON = flow/load.tcl flow/settings.tcl $(SDC_FILES) $(MACRO_VIEWS)/.done
+STAMP_DIR = $(FLOW_DIR)/stamps
+EQUIVALENCE_DIR = $(FLOW_DIR)/equivalence
+EQUIVALENCE_BUDGET ?= 900
+NEGATIVE_DIR = $(FLOW_DIR)/negative
+EARLY_DIR ?= build/signoff/early
 
 # Four threads, so that runs repeat exactly
 GATESYN = gatesyn
 LAYPNR = laypnr -threads 4 -no_splash -exit
 OPENROAD = openroad -threads 4 -no_splash -exit
+EQCHECK = eqcheck
+TIMED = /usr/bin/time -a -o $(abspath $(LOG_DIR))/times.txt -f
 
-.PHONY: synth floorplan place flow-report flow-check flow-check-negative flow-clean
+# RTL files, by default those that sign-off reads
+ifeq ($(RTL_LIST),)
+RTL_LIST = $(FLOW_DIR)/rtl_files.f
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES := $(shell grep -v '^ *\#' $(RTL_LIST))
+endif
 
-synth: $(SYNTH_NETLIST)
-floorplan: $(RESULTS_DIR)/pdn.odb
-place: $(RESULTS_DIR)/detail_place.odb flow-report
+# Content stamps
+# A stage is redone when the content of its inputs changes, whatever their
+# dates, since a fresh checkout dates every file anew. Each stage's key is
+# the checksum of the key before it and of its own scripts, so a change
+# anywhere upstream reaches every later stage, and its stamp file carries the
+# key in its name. The stages themselves still run in make's order.
+chain_key = $(firstword $(shell { echo '$(1)'; cat $(2); } | md5sum))
 
-# The RTL file list, by default the one that sign-off reads
-$(FLOW_DIR)/rtl_files.f: design.json
-	@mkdir -p $(dir $@)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+synth_KEY := $(call chain_key,$(RTL_FILES) $(LIB_FILES) $(FAST_LIB_FILES) $(PLATFORM_DIR),\
+    $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES) scripts/macro_views.sh)
+synth_STAMP := $(STAMP_DIR)/synth.$(synth_KEY)
 
-$(MACRO_VIEWS)/.done: scripts/macro_views.sh
+.PHONY: synth floorplan place cts repair global_route detail_route final gds base equivalence early flow-report flow-check flow-check-negative \
+    flow-negative flow-negative-unmatched flow-negative-unconstrained flow-negative-macro \
+    flow-negative-supply flow-ci flow-clean
+
+synth: $(synth_STAMP)
+
+$(synth_STAMP):
+	@mkdir -p $(STAMP_DIR) $(LOG_DIR) $(dir $(SYNTH_NETLIST))
+	@rm -f $(STAMP_DIR)/synth.*
+	printf '%s\n' $(RTL_FILES) > $(FLOW_DIR)/rtl_files.f
 	scripts/macro_views.sh $(MACRO_VIEWS)
-	touch $@
-
-$(SYNTH_NETLIST): $(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null) tools/synth.tcl $(SDC_FILES) $(MACRO_VIEWS)/.done
-	@mkdir -p $(dir $@) $(LOG_DIR)
-	/usr/bin/time -f "synth %e s" -a -o $(LOG_DIR)/times.txt \
-	    $(GATESYN) tools/synth.tcl $(RTL_LIST) $@ $(SYNTH_COUNTS) $(SYNTH_UNITS) $(SDC_FILE) $(MACRO_VIEWS) \
+	rm -rf $(SYNTH_HINTS)
+	$(TIMED) "synth %e s" $(GATESYN) tools/synth.tcl $(FLOW_DIR)/rtl_files.f $(SYNTH_NETLIST) \
+	    $(SYNTH_COUNTS) $(SYNTH_UNITS) $(SDC_FILE) $(MACRO_VIEWS) $(SYNTH_HINTS) \
 	    > $(LOG_DIR)/synth.log 2>&1 || (tail -30 $(LOG_DIR)/synth.log; exit 1)
+	@touch $@
 
 # Each stage reads the database of the one before and writes its own
 define layout_stage
-$(RESULTS_DIR)/$(1).odb: $(2) flow/$(1).tcl $(FLOW_COMMON)
+$(1)_KEY := $$(call chain_key,$$($(2)_KEY),flow/load.tcl flow/$(1).tcl)
+$(1)_STAMP := $(STAMP_DIR)/$(1).$$($(1)_KEY)
+
+$$($(1)_STAMP): $$($(2)_STAMP)
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
-	/usr/bin/time -f "$(1) %e s" -a -o $(LOG_DIR)/times.txt \
-	    $(LAYPNR) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -30 $(LOG_DIR)/$(1).log; exit 1)
+	@rm -f $(STAMP_DIR)/$(1).*
+	$(TIMED) "$(1) %e s" $(LAYPNR) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	    || (tail -30 $(LOG_DIR)/$(1).log; exit 1)
+	@touch $$@
 endef
 
-$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
-$(eval $(call layout_stage,macros,$(RESULTS_DIR)/floorplan.odb))
-$(eval $(call layout_stage,pins,$(RESULTS_DIR)/macros.odb))
-$(eval $(call layout_stage,keepout,$(RESULTS_DIR)/pins.odb))
-$(eval $(call layout_stage,taps,$(RESULTS_DIR)/keepout.odb))
-$(eval $(call layout_stage,pdn,$(RESULTS_DIR)/taps.odb))
-$(eval $(call layout_stage,scan_swap,$(RESULTS_DIR)/pdn.odb))
-$(eval $(call layout_stage,regions,$(RESULTS_DIR)/scan_swap.odb))
-$(eval $(call layout_stage,place,$(RESULTS_DIR)/regions.odb))
-$(eval $(call layout_stage,scan_stitch,$(RESULTS_DIR)/place.odb))
-$(eval $(call layout_stage,detail_place,$(RESULTS_DIR)/scan_stitch.odb))
+$(eval $(call layout_stage,floorplan,synth))
+$(eval $(call layout_stage,macros,floorplan))
+$(eval $(call layout_stage,pins,macros))
+$(eval $(call layout_stage,keepout,pins))
+$(eval $(call layout_stage,taps,keepout))
+$(eval $(call layout_stage,pdn,taps))
+$(eval $(call layout_stage,scan_swap,pdn))
+$(eval $(call layout_stage,regions,scan_swap))
+$(eval $(call layout_stage,place,regions))
+$(eval $(call layout_stage,scan_stitch,place))
+$(eval $(call layout_stage,detail_place,scan_stitch))
+$(eval $(call layout_stage,cts,detail_place))
+$(eval $(call layout_stage,scan_enable,cts))
+$(eval $(call layout_stage,repair,scan_enable))
+$(eval $(call layout_stage,global_route,repair))
+$(eval $(call layout_stage,antenna,global_route))
+$(eval $(call layout_stage,detail_route,antenna))
+$(eval $(call layout_stage,fill,detail_route))
+$(eval $(call layout_stage,final,fill))
 
-$(RESULTS_DIR)/detail_place.def: $(RESULTS_DIR)/detail_place.odb
+floorplan: $(pdn_STAMP)
+place: $(detail_place_STAMP) flow-report
+cts: $(cts_STAMP)
+repair: $(repair_STAMP)
+global_route: $(global_route_STAMP)
+detail_route: $(detail_route_STAMP)
+final: $(final_STAMP)
 
 # Timing, utilization and a picture of the placed design
-flow-report: $(RESULTS_DIR)/detail_place.odb flow/report.tcl flow/picture.tcl
-	/usr/bin/time -f "report %e s" -a -o $(LOG_DIR)/times.txt \
-	    $(LAYPNR) flow/report.tcl > $(LOG_DIR)/report.log 2>&1 || (tail -30 $(LOG_DIR)/report.log; exit 1)
+flow-report: $(detail_place_STAMP)
+	$(TIMED) "report %e s" $(LAYPNR) flow/report.tcl > $(LOG_DIR)/report.log 2>&1 \
+	    || (tail -30 $(LOG_DIR)/report.log; exit 1)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	    || (tail -30 $(LOG_DIR)/picture.log; exit 1)
 
+# GDS and picture of the routed design
+# KLayout streams the final DEF with the kit's cell and SRAM layouts. The
+# kit's layer map has no fill purpose, so the metal fill layers (datatype
+# 28 on each metal's mask layer) are added to a run-time copy.
+KIT_MAP = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+GDS_LIBRARIES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+PYTHON_EXE ?= python3
+BASE_DIR ?= build/base
+
+gds_KEY := $(call chain_key,$(final_KEY),scripts/def_to_gds.py flow/picture.tcl)
+gds_STAMP := $(STAMP_DIR)/gds.$(gds_KEY)
+
+gds: $(gds_STAMP)
+
+$(gds_STAMP): $(final_STAMP)
+	@rm -f $(STAMP_DIR)/gds.*
+	{ cat $(KIT_MAP); printf '%s FILL %s 28\n' met1 36 met2 41 met3 34 met4 51 met5 59; } > $(RESULTS_DIR)/layers.map
+	$(TIMED) "gds %e s" $(PYTHON_EXE) scripts/def_to_gds.py $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.def \
+	    $(RESULTS_DIR)/layers.map --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	    $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(MACRO_VIEWS)/*.lef --gds $(GDS_LIBRARIES) \
+	    > $(LOG_DIR)/gds.log 2>&1 || (tail -30 $(LOG_DIR)/gds.log; exit 1)
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/final_picture.log 2>&1 \
+	    || (tail -30 $(LOG_DIR)/final_picture.log; exit 1)
+	@touch $@
+
+# The final layout at the paths that sign-off reads
+base: $(gds_STAMP)
+	mkdir -p $(BASE_DIR)
+	cp $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.v $(BASE_DIR)/
+
+# Equivalence of the placed netlist with the RTL
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the resolved folder with its inputs in in/. Scan is
+# held off by the job's constants, and the scan outputs, which the RTL ties
+# low, are taken off the reference and off a copy of the netlist.
+equivalence_KEY := $(call chain_key,$(detail_place_KEY),tools/equivalence.yaml)
+equivalence_STAMP := $(STAMP_DIR)/equivalence.$(equivalence_KEY)
+
+equivalence: $(equivalence_STAMP)
+
+$(equivalence_STAMP): $(detail_place_STAMP)
+	@rm -f $(STAMP_DIR)/equivalence.*
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(GATESYN) ref --top carrier_recovery $(addprefix --lib ,$(LIB_FILES)) $$(printf -- '--lib %s ' $(MACRO_VIEWS)/*.lib) \
+	    --remove-port scan_out --findings $(EQUIVALENCE_DIR)/in/findings.txt \
+	    -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
+	    || (tail -30 $(EQUIVALENCE_DIR)/reference.log; exit 1)
+	perl -0777 -pe 's/,\n\s*scan_out\);/);/; s/\n\s*scan_out,//; s/\n output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' \
+	    $(RESULTS_DIR)/detail_place.v > $(EQUIVALENCE_DIR)/in/netlist.v
+	cp -r $(SYNTH_HINTS) $(EQUIVALENCE_DIR)/in/hints
+	libraries=$$(for lib in $(LIB_FILES) $(MACRO_VIEWS)/*.lib; do printf "'%s', " "$$(readlink -f $$lib)"; done); \
+	    sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
+	    tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(readlink -f $(EQUIVALENCE_DIR)) && $(TIMED) "equivalence %e s" $(EQCHECK) --config job.yaml \
+	    > eqcheck.out 2>&1 || (tail -5 eqcheck.out; echo "equivalence: FAIL, see $(EQUIVALENCE_DIR)"; exit 1)
+	grep Verdict $(EQUIVALENCE_DIR)/eqcheck.out
+	@touch $@
+
+# Sign-off's early checks on the placed design
+early: $(detail_place_STAMP)
+	signoff run signoff/carrier_recovery.toml --early $(CHECK_DEF) --out $(EARLY_DIR) \
+	    > $(LOG_DIR)/early.log 2>&1 || (cat $(LOG_DIR)/early.log; exit 1)
+	cat $(LOG_DIR)/early.log
+	grep -q '^SIGNOFF PARTIAL' $(LOG_DIR)/early.log
+
 # Floorplan and scan targets on the placed design
-flow-check: $(RESULTS_DIR)/detail_place.odb
+flow-check: $(detail_place_STAMP)
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # The same check on a copy with one cell moved into the keep-out must fail
-flow-check-negative: $(RESULTS_DIR)/detail_place.odb
+flow-check-negative: $(detail_place_STAMP)
 	awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {right = $$7; top = $$8} \
 	    !moved && /sky130_fd_sc_hd__nand2_1 .*PLACED/ { \
 	        sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( " right - 100 * unit " " top - 100 * unit " )"); moved = 1 } \
 	    { print }' $(CHECK_DEF) > $(RESULTS_DIR)/keepout_intruder.def
 	! CHECK_DEF=$(RESULTS_DIR)/keepout_intruder.def $(OPENROAD) scripts/check_floorplan.tcl
 
+# Stage checks on bad inputs
+# Each must stop its stage with the flow's own message. The SDC cases run
+# the floorplan stage into a scratch folder, the layout cases spoil a copy of
+# the placed database in memory and try to save it.
+flow-negative: flow-check-negative flow-negative-unmatched flow-negative-unconstrained \
+    flow-negative-macro flow-negative-supply
+
+flow-negative-unmatched: $(synth_STAMP)
+	@mkdir -p $(NEGATIVE_DIR)
+	{ cat $(SDC_FILE); echo 'set_false_path -to [get_ports no_such_port]'; } > $(NEGATIVE_DIR)/unmatched.sdc
+	! RESULTS_DIR=$(NEGATIVE_DIR) SDC_FILE=$(NEGATIVE_DIR)/unmatched.sdc \
+	    $(LAYPNR) flow/floorplan.tcl > $(NEGATIVE_DIR)/unmatched.log 2>&1
+	grep 'constraints: ' $(NEGATIVE_DIR)/unmatched.log
+
+flow-negative-unconstrained: $(synth_STAMP)
+	@mkdir -p $(NEGATIVE_DIR)
+	grep '^create_clock' $(SDC_FILE) > $(NEGATIVE_DIR)/clocks_only.sdc
+	! RESULTS_DIR=$(NEGATIVE_DIR) SDC_FILE=$(NEGATIVE_DIR)/clocks_only.sdc \
+	    $(LAYPNR) flow/floorplan.tcl > $(NEGATIVE_DIR)/unconstrained.log 2>&1
+	grep 'constraints: ' $(NEGATIVE_DIR)/unconstrained.log
+
+flow-negative-macro flow-negative-supply: flow-negative-%: $(detail_place_STAMP)
+	@mkdir -p $(NEGATIVE_DIR)
+	! NEGATIVE_START=$(RESULTS_DIR)/detail_place.odb RESULTS_DIR=$(NEGATIVE_DIR) \
+	    NEGATIVE_CASE=$(if $(filter macro,$*),macro_overlap,floating_supply) \
+	    $(LAYPNR) scripts/negative_case.tcl > $(NEGATIVE_DIR)/$*.log 2>&1
+	grep -E '(macros: [0-9]+ illegal|supply: [0-9]+ cells)' $(NEGATIVE_DIR)/$*.log
+
+# What continuous integration runs after the placed design
+flow-ci: place flow-check equivalence early flow-negative
+
 flow-clean:
-	rm -rf $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(FLOW_DIR)/synth
+	rm -rf $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(STAMP_DIR) $(EQUIVALENCE_DIR) $(NEGATIVE_DIR) \
+	    $(FLOW_DIR)/synth $(MACRO_VIEWS)

@@ -1,6 +1,6 @@
 # Synthesis of one netlist from the RTL file list
-# Words: file list, netlist, cell counts, unit counts, SDC, SRAM view folder
-lassign $argv file_list netlist counts unit_counts sdc macro_views
+# Words: file list, netlist, cell counts, unit counts, SDC, SRAM view folder, hint folder
+lassign $argv file_list netlist counts unit_counts sdc macro_views hints
 
 source flow/settings.tcl
 
@@ -58,9 +58,11 @@ set_clock_uncertainty -setup [expr {0.4 + $SYNTH_SETUP_MARGIN}] [all_clocks]
 # The layout's patterns name flat cells (a.b.c), synthesis sees a.b/c.
 set_path_margin $NCO_SLACK_TARGET -to [get_pins [string map {. /} $NCO_FREQUENCY_CELLS]/D]
 
-synthesize
+# The inner stages guide the equivalence check
+synthesize -stages $hints/stages
 
 write_netlist -flat -paths $netlist
+write_hints $hints
 write_cell_counts -netlist $netlist -top carrier_recovery $counts
 report_design_area
 report_checks -path_count 5
