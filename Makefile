@@ -18,7 +18,7 @@ include tools/flow.mk
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access
 BENCH_DIR := build/bench
 
-ci: lock verify place flow-check flow-check-negative
+ci: lock verify place flow-check equivalence early flow-negative
 
 lock:
 	signoff lock
