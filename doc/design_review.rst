@@ -1,0 +1,206 @@
+=============
+Design review
+=============
+
+The plan of the carrier recovery block was reviewed against the requirements alone,
+before any design work, by reviewers who had no part in it. They worked concrete cases
+through it in three passes (ordinary operation, limits and errors, budgets) and
+reported only faults that they could show. R1 to R8 are their findings. The plan was
+fixed for each, and the fixes are part of the specification. R9 to R11 were found
+later while the specification was written, by working further cases through the fixed
+plan.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - QPSK has no carrier line. With 10-sample symbols and no noise, the peak of the
+       summed segment periodograms misses the carrier by a median of 2.7 bins and by
+       up to 9.7, and with symbols of 10 to 64 samples it falls outside the FLL's
+       pull-in in about half of the trials. The residual check then rejects good
+       locks the same way.
+     - high
+     - A fourth-power stage on the capture write path, used for the window and the
+       residual check. The handoff divides bin and rate by four. With it, the error
+       falls to about a tenth of a bin in a noise-free check.
+     - workload (10-sample symbols), qpsk_long (64-sample symbols), residual_carrier
+       (stage off), each against the model
+   * - R2
+     - A full-scale bin has power up to 2\ :sup:`31`, and eight segments add up to
+       2\ :sup:`34` in a 32-bit accumulator. A tone of amplitude 23,500 in every
+       segment gives 8 x 23,500\ :sup:`2` = 4.42 x 10\ :sup:`9`, which wraps to
+       1.2 x 10\ :sup:`8`, so a neighbouring hypothesis wins.
+     - high
+     - Power is shifted right by 3 more bits at the broadcast, so eight values fit in
+       32 bits. The noise-floor sum, 256 x 8 x 2\ :sup:`28` at most, is kept in at
+       least 40 bits.
+     - full_scale in the bench and in the search unit test
+   * - R3
+     - A toggle handshake between the AXI side and the core goes out of step when one
+       side is reset alone. An AXI reset after an odd number of writes makes the core
+       write 0 to address 0. A core reset replays the last write (a start command)
+       after release. A core reset in the middle of a write leaves the B channel
+       waiting forever.
+     - high
+     - A four-phase request and acknowledge whose registers are cleared on both sides
+       while either domain is in reset, each side seeing the other's reset through a
+       synchronizer. A write accepted before a core reset is answered with SLVERR.
+     - reset_core, reset_axi
+   * - R4
+     - The AXI port accepted transfers while the core behind it was in reset,
+       answering reads with reset values and writes with SLVERR.
+     - high
+     - awready, wready and arready are low while either domain is in reset or
+       releasing, and ddc_ready is low while the core is.
+     - reset_core, reset_axi (each reset held, and an access in the first cycle after
+       it ends)
+   * - R5
+     - With a rate of -1 bin per segment, offset_r(7) = -1 and segment 7's last value
+       (k = 255) is added into word (255 + 1) mod 256 = 0. The next pass starts by
+       writing segment 0's first value to word 0, and the peak scan reads that word,
+       so no cycle between them is free of a read meeting a pending write.
+     - medium
+     - The scan takes its peaks from segment 7's write data. Segment 0 writes through
+       the same pipeline depth as the additions, and every lane idles for its
+       pipeline depth at each segment and pass boundary.
+     - rate_edge in the bench and in the search unit test, and an assertion in each
+       lane that no read meets a pending write
+   * - R6
+     - At 3 lanes, 32 / 3 rounded down gives 10 passes, which test hypotheses 0 to 29
+       and never 30 or 31. Rounded up it gives 11 passes, which also test a
+       hypothesis 32 that can win.
+     - medium
+     - ceil(32 / LANES) passes, with the lanes past hypothesis 31 disabled in the last
+       pass and kept out of the decision.
+     - the search unit test at 3 and 2 lanes (last_hypothesis), and a simulation of
+       the block at LANES = 3 with the carrier at hypothesis 31, a make target outside
+       the sign-off bench, which may not override parameters (not written yet)
+   * - R7
+     - The late clamp covered only the loop's load of the NCO frequency register. The
+       rate advance moves the word on every sample between loads (by 20 x 2\ :sup:`20`
+       in one 20-sample dump at the largest rate), so it can still carry the word past
+       the Doppler window and wrap it, with the register placed outside the region
+       that the change may touch.
+     - medium
+     - Clamp the register's input after the select between both writers, keep 4 ns of
+       slack on both paths in the base revision, and place the register and its rate
+       adder in the loop-filter region.
+     - the late change's bench run, with a rate that drives the word into the
+       window's edge between loads, and its sign-off run. That run is not written
+       yet.
+   * - R8
+     - A 3.0 by 2.0 mm die puts 0.50 mm2 of cells and 2.282 mm2 of macros at 46.4%
+       even with no margins, so the floorplan check fails at 45%.
+     - medium
+     - Size the core from the formula (about 3.045 by 2.030 mm at the estimated
+       area), put the die margins outside it, and recompute at RTL freeze.
+     - the floorplan check script on the placed design
+   * - R9
+     - The handoff waits for the fixed sample nL, 27,137 samples after the window's
+       last sample at 4 lanes. With the DDC at one sample every two cycles, irq rises
+       about 54,280 cycles after the window, although the search was done after about
+       25,220. The requirement's 28,000 cycles hold only at 0.97 samples per cycle or
+       more.
+     - low
+     - None in the design, because the handoff must happen at a fixed sample index
+       for the reference model to need no cycle timing. The specification states the
+       28,000-cycle bound at one sample per cycle, the rate at which the input never
+       stalls.
+     - workload (acq_cycles at one sample per cycle, 27,143 measured), and
+       HANDOFF_INDEX checked against the model in every acquiring run
+   * - R10
+     - The plan times clk_core and clk_axi as aligned at the block's pins, but their
+       crossing paths are internal and do not appear in the block's timing views, so
+       the chip's timing cannot see them. If the chip's divider adds its flop's clock
+       to output (about 0.6 ns at the slow corner) to clk_axi without balancing it, a
+       clk_core to clk_axi path of 0.4 ns inside the block misses hold by about
+       0.25 ns, and no check at either level reports it.
+     - high
+     - Close every path between the two clocks with 0.25 ns of extra setup and hold
+       uncertainty in both directions, and require the chip to deliver the two clock
+       edges to the pins within 0.25 ns of each other. The integration notes state
+       the requirement.
+     - the slack check in both modes, once the constraints carry the extra
+       uncertainty between the clocks (not yet), and the chip's own clock report
+   * - R11
+     - At 45% the core's height follows the cell area, and the capture column needs
+       1,666 um of macros and five channels of 60 um, 1,966 um in all. That takes at
+       least 0.327 mm2 of cells. At 0.25 mm2 the core is (0.25 + 2.282) / 0.45 =
+       5.63 mm2, 1,937 um tall, and the channels shrink to 54 um. The first
+       synthesis of the full RTL gave 0.450 mm2, so the channels are now 69 um, but
+       the outline is fixed only at RTL freeze.
+     - low
+     - The top and bottom channels of the column border the die margin and carry one
+       macro's pins each, so they may shrink to 40 um while the three inner channels
+       keep 60 um. That holds down to 0.222 mm2 of cells. Below that the column
+       does not fit at 45%, and the floorplan needs another review.
+     - the macro placement step, which reports channels under 60 um, and the
+       floorplan check script
+
+Cases worked through the fixed plan
+===================================
+
+Besides R9 to R11, these cases were worked through the fixed plan and found
+consistent. The figures are derived in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Result
+   * - area against the outline
+     - 2.782 mm2 at 45% gives a core of 3.045 x 2.030 mm, 3.048 x 2.032 mm on whole
+       rows and sites (44.9%). The first synthesis of the full RTL (0.450 mm2 of cells)
+       gave 3.019 x 2.013 mm at 44.95%. Taps, spares and repair buffers, added later,
+       raise signoff's own figure (48% after detailed placement).
+   * - macros against the outline
+     - The four capture macros take 1,666 um of the 2,032 um height, which leaves
+       five channels of 73 um, above the 60 um minimum. The four macro columns take
+       2,122 um of the width, which leaves about 685 um for the tracking region after
+       four channels.
+   * - pins against the edges
+     - 34 west, 35 east, 106 south and 23 north. The south edge needs about 49 um of
+       its 3.1 mm at the met2 pitch, and the north pins stay clear of the keep-out.
+   * - port budgets at the slow corner
+     - 7.32 ns remain inside on the west, 6.62 ns on the east and 11.14 ns on the
+       south, against about 1.2 ns for a registered output and 0.8 ns for a
+       registered input.
+   * - static IR drop
+     - About 10 mV of the 54 mV allowed in the middle of the block, at 85 mW
+       (estimate). The straps that run through the keep-out's band stop at it and are
+       fed from the west only. With the top row of macros on them they reach at most
+       about 25 mV at their far end, still within the limit.
+   * - search cycles against the epoch
+     - By the unit designs, the busy time ends about 1,720, 1,840 and 1,910 cycles
+       before nL at 2, 3 and 4 lanes, and nL lies inside the requirement scaled by
+       ceil(32 / LANES) / 8 in each case. The search's idle time at a segment boundary
+       (3 cycles) could grow to 16 at 2 lanes before the epoch is missed.
+   * - late change against its allowance
+     - A trial synthesis of the clamp alone at the slow corner gave about 225 gates
+       and one flop, and met a 3.0 ns clock. That fits the 4 ns reserve and the
+       250-cell limit, with little to spare, so spare gates in the loop-filter region
+       should take part of it.
+   * - slack into the NCO frequency register
+     - The first placement found a third writer that the plan had not counted, the
+       handoff, at 2.6 ns against the 4 ns that the clamp needs. The clamp after the
+       select covers it too. With a local copy of the handoff words in the loop
+       filter it reached 4.41 ns, beside 4.05 ns for the rate advance and 5.19 ns for
+       the loop load, before the clock tree and routing.
+   * - loop update against the shortest dump
+     - The nine steps advance on accepted samples, so an update lands before the next
+       10-sample dump whatever the input rate, and in nine cycles at one sample per
+       cycle.
+   * - residual check window
+     - The PLL decision comes ceil(2304 / D) dumps after the residual capture starts,
+       at least 2,304 samples, against 256 samples of capture and about 1,084 cycles of
+       FFT.

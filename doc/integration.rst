@@ -1,0 +1,214 @@
+=================
+Integration notes
+=================
+
+``carrier_recovery`` is a hard block that acquires and tracks the carrier of one
+circular polarization. The receiver chip places two instances, one for each
+polarization. They are identical and can share clk_core, clk_axi, the resets and the
+supplies. Each has its own DDC source, demodulator, AXI4-Lite address window and
+interrupt line. Each instance decodes a 4 KB window (12 address bits).
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Pin
+     - Period
+     - Source
+   * - clk_core
+     - 12.82 ns
+     - the chip's 78 MHz clock
+   * - clk_axi
+     - 25.64 ns
+     - clk_core divided by two in the chip's clock controller, rising edges aligned
+       with every other rising edge of clk_core
+
+The block times the two clocks together and has no synchronizer on the data that
+crosses between them. Those paths are inside the block, so the block's Liberty views
+do not show them to the chip's timing. The chip must therefore deliver the two clocks
+so that each rising edge of clk_axi reaches the clk_axi pin within 0.25 ns of the
+coincident clk_core edge at the clk_core pin, at every corner. The block closes its
+crossing paths with that much extra uncertainty. A divider flop adds its own clock to
+output (about 0.6 ns at the slow corner) to clk_axi, so the chip's clock tree must
+balance it out. The offset between the two pins should be reported from the chip's
+own timing.
+
+Both clocks must run while a reset is released, because each release passes a
+two-flop synchronizer. In scan shift both pins take the tester's 25 MHz clock.
+
+Resets
+======
+
+rst_core_n and rst_axi_n are active low. They may assert at any time, without a
+clock, and must be free of glitches. They are released through synchronizers inside
+the block, so the chip's reset controller needs none for them.
+
+At power-up:
+
+1. Hold both resets low, with test_mode and scan_en low and both clocks running.
+2. Release the two resets in either order.
+3. The DDC port accepts samples a few clk_core cycles after rst_core_n rises, and the
+   AXI port accepts transfers a few clk_axi cycles after the later of the two resets
+   rises (the interface specification gives the exact edges). Until then ddc_ready,
+   awready, wready and arready stay low.
+4. Program the configuration over AXI4-Lite, then write the start command.
+
+Either reset may later be asserted alone. A core reset returns every setting and
+result to its default. An AXI reset leaves acquisition and tracking running with their
+settings. The specification's table of resets gives the details, and the interface
+specification gives the exact behaviour at the ports.
+
+Interrupt
+=========
+
+irq is an active-high level from a clk_axi register. It is high while any event bit
+of IRQ_STATUS is set and enabled in IRQ_ENABLE, and falls when software clears those
+bits by writing ones to IRQ_STATUS. It is low during an AXI reset and falls after a
+core reset, which clears IRQ_STATUS. The chip's interrupt controller should sample it
+on clk_axi or synchronize it.
+
+Pins and outline
+================
+
+The outline is a 3:2 rectangle. Its final size is fixed at RTL freeze, which has not
+been declared yet. At the estimated area it is about 3.14 x 2.09 mm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - Edge
+     - Pins
+     - Layer
+     - Faces
+   * - west
+     - ddc_valid, ddc_ready, ddc_i[15:0], ddc_q[15:0], at mid-height
+     - met3
+     - the DDC
+   * - east
+     - dem_valid, dem_i[15:0], dem_q[15:0], dem_lock, dem_slip, below the keep-out
+     - met3
+     - the demodulator
+   * - south
+     - s_axi_*, within 300 um of the middle
+     - met2
+     - the AXI4-Lite fabric
+   * - north
+     - clk_core, clk_axi, rst_core_n, rst_axi_n, test_mode, scan_en, scan_in[7:0],
+       scan_out[7:0], irq
+     - met2
+     - the clock and reset controllers, the test controller and the interrupt
+       controller
+
+The block leaves a 200 um square at its northeast corner for the chip's process and
+temperature monitor. Inside the square the block has no cells, no pins and no shapes
+on any layer, and its power straps stop at the square's edge. The LEF abstract gives
+the block's outline as an L shape on the OVERLAP layer and has no obstruction in the
+square, so the chip can place the monitor there and route to it on met1 to met4 from
+the north and east.
+
+Power
+=====
+
+The block's supply pins are its met5 straps, VPWR and VGND, 3.2 um wide and repeating
+every 54.4 um, which run from the west edge to the east edge. The chip's grid must join
+every strap at both ends. The straps that run into the keep-out's band end at its west
+edge and are joined at the west end only. The block has no power ring and uses met1 to
+met4 for signals.
+
+The static drop inside the block is limited to 3% of the supply per rail (54 mV at
+1.80 V), measured from the strap ends, with each SRAM counted at 5 mW. This 3% is the
+block's share of the chip's budget. The drop of the chip's own grid up to the strap
+ends adds to it, so the chip must keep that drop within its own share, which is the
+chip's total budget less 3%. The block's power is estimated at 85 mW (about 47 mA per
+rail) until it is measured on the workload, so two instances draw about 170 mW.
+
+Timing at the ports
+===================
+
+Every port is registered next to its pin. Delays outside the block count from the
+clock edge at the registers, as the block's Liberty views describe it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Ports
+     - Clock
+     - Time the chip may use outside the block
+   * - ddc_valid, ddc_i, ddc_q (in), ddc_ready (out)
+     - clk_core
+     - 5.1 ns
+   * - dem_* (out)
+     - clk_core
+     - 5.8 ns
+   * - s_axi_* (in and out)
+     - clk_axi
+     - 14.1 ns
+   * - irq (out)
+     - clk_axi
+     - 14.1 ns
+   * - scan_in, scan_out in shift
+     - own chain's clock
+     - 10.0 ns
+   * - scan_in, scan_out in functional mode
+     - own chain's clock
+     - 5.1 ns
+
+The minimum delay outside is 0 at every port. Each input is expected to be driven by a
+cell no weaker than sky130_fd_sc_hd__buf_4, and each output to see no more than 20 fF.
+test_mode and scan_en are static in each mode.
+
+Scan
+====
+
+Scan is full, with eight chains from scan_in[7:0] to scan_out[7:0]. Chains 0 to 6 run
+on clk_core and chain 7 on clk_axi. For shift, the tester holds test_mode and scan_en
+high and both resets high, and clocks both clock pins at 25 MHz. test_mode bypasses
+the reset synchronizers, so in capture the resets act straight from their pins. The
+SRAMs are not covered by scan.
+
+Views
+=====
+
+The hand-off views of both revisions are to be built by a ``views`` target of the
+Makefile into ``build/views/``. That target is not written yet, and the flow stops at
+detailed placement for now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Content
+   * - GDS
+     - the merged layout, SRAM cells included
+   * - LEF
+     - the abstract, with pins, supply straps, obstructions and the L-shaped outline
+   * - Liberty
+     - one file for each corner: ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - netlist
+     - the final Verilog netlist, with scan stitched
+   * - SPEF
+     - parasitics for each corner's extraction (maximum, nominal and minimum RC)
+   * - SDC
+     - the constraints of each mode (func, shift)
+
+The SRAMs have a typical timing view only, so the slow and fast views of the block
+rest on that view with a 10% derate on the SRAMs. Their figures are estimates in that
+respect.
+
+Second revision
+===============
+
+A second revision is planned. It clamps the NCO frequency word to the Doppler window
+already programmed for the search (DOPPLER_LOW and DOPPLER_HIGH) instead of letting
+it wrap, and sets a sticky clamp flag that software can read over AXI4-Lite. The loop
+keeps its nine-cycle update. The flag is planned as bit 6 of IRQ_STATUS, with its
+enable in bit 6 of IRQ_ENABLE, and both bits read 0 in the base revision. Pins,
+outline, macros and clock tree are the same as in the base revision, so the two
+revisions are interchangeable in the chip's layout. The first antenna sites take the
+base revision, and both revisions are delivered.

@@ -1,0 +1,832 @@
+======================
+Carrier recovery block
+======================
+
+The carrier recovery block finds and then follows the carrier of one circular
+polarization in a deep-space ground-station receiver. It takes complex baseband
+samples from the digital down-converter (DDC), acquires the carrier frequency and
+its rate of change from a short captured window, hands the result to a
+numerically controlled oscillator (NCO), and then tracks the carrier with a
+frequency-locked loop (FLL) aiding a phase-locked loop (PLL). Derotated symbols
+leave on the east edge for the demodulator. The receiver chip carries two
+instances, one per polarization.
+
+The method is the one in "Efficient Carrier Acquisition and Tracking for High
+Dynamic and Weak Satellite Signals". Acquisition follows its section III. The
+window is cut into segments, each segment gets a periodogram, and each Doppler-rate
+hypothesis is tested by cyclically shifting the segment spectra before adding
+them, in place of multiplying the samples by a chirp. Tracking follows its section
+IV, a second-order FLL aiding a third-order PLL. We leave out the paper's variable
+rate sampling and zero padding. Instead, a rounded chirp offset is applied in every
+segment and the residual is removed by the FLL.
+
+The block is one flat level in sky130hd, named ``carrier_recovery``. It was planned at
+about 38,000 standard cells, and the first synthesis of the full RTL gave 44,540, with
+ten SRAM macros. Its target is 78 MHz at the slow corner.
+
+Operation
+=========
+
+In normal use the window carries suppressed-carrier QPSK, which has no carrier
+line of its own. The samples are therefore raised to the fourth power on their way
+into the capture buffer, which turns the four-phase modulation into a carrier
+line at four times the carrier frequency and rate. With the fourth-power stage off
+the block works on the samples as they come, for a residual carrier.
+
+An acquisition runs as follows.
+
+1. A start command arms the capture. The next 2,048 accepted samples (n0 to
+   n0 + 2047) are written to the capture buffer as eight segments of 256.
+2. The FFT engine transforms each segment in place and overwrites it with its
+   power spectrum, with a block exponent for each segment.
+3. The rate search tests 32 rate hypotheses in passes of ``LANES`` lanes. Each lane
+   adds the eight spectra, each shifted by its hypothesis's chirp offset, into its
+   own accumulator memory, and keeps the largest bin inside the programmed Doppler
+   window. The best bin and rate win if their peak exceeds the programmed threshold
+   times the noise floor.
+4. The handoff converts the winner into NCO frequency and rate words, corrected
+   for the samples that have passed since the middle of segment 0, and loads the
+   NCO at the fixed sample index nL. The FLL starts there.
+5. After the FLL has settled, 256 derotated samples go through the FFT once more.
+   The PLL is enabled only if the residual peak lies within the programmed number
+   of bins of zero. Otherwise acquisition restarts (with auto-restart on).
+
+Tracking then runs on every accepted sample. Each integrate-and-dump produces one
+symbol on the east port and one loop update.
+
+Units
+=====
+
+The sample stream enters on the west, passes the capture path and the FFT in the
+west half, the search lanes east of centre, and reaches the tracking loop on the
+east. Configuration and results sit in a register file beside the AXI4-Lite port on
+the south edge. Each unit is specified in its own section at the end of this
+document. The plan's estimates stand beside the counts of the first synthesis of the
+full RTL, which came to 44,540 cells (6,501 of them registers), as recorded in the run
+"First placement of the full RTL". Most of the excess is in the tracking unit's
+fifteen multiplies. The outline follows the synthesized area and is fixed at RTL
+freeze.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 46 14 11 11
+
+   * - Unit
+     - Function
+     - Memories
+     - Cells, plan
+     - Cells, first synthesis
+   * - sample_input
+     - DDC port registers and handshake, sample counter, sample stream, fourth-power
+       stage, capture write
+     -
+     - 4,000
+     - 5,551
+   * - capture_buffer
+     - window and segment power spectra, port selection by phase
+     - CB0 to CB3
+     - 1,000
+     - 532
+   * - fft_engine
+     - 256-point radix-2 decimation in frequency, one butterfly per cycle, block
+       exponent, power from the last stage, twiddle ROM
+     - FB0, FB1
+     - 8,000
+     - 7,037
+   * - rate_search
+     - pass control, chirp offsets, exponent alignment, broadcast, search lanes,
+       peak and noise-floor scan
+     - LA0 to LA3
+     - 5,500
+     - 5,421
+   * - acq_control
+     - phase sequencer, clock-gate enables, handoff arithmetic, residual check,
+       events
+     -
+     - 2,500
+     - 2,801
+   * - tracking
+     - NCO with rate term, sin/cos ROM, derotator, integrate-and-dump, FLL and
+       Costas discriminators, loop filter, lock and slip detection, symbol output
+     -
+     - 14,000
+     - 20,957
+   * - axi_lite_slave, register_file
+     - AXI4-Lite protocol on clk_axi, configuration, status, results and interrupt
+       on clk_core
+     -
+     - 5,000
+     - 1,811
+   * - wrappers and top
+     - sram_512x32, sram_256x32, clock_gate, reset_sync, the sample pipeline to
+       tracking and the symbol port registers
+     -
+     - 500
+     - 430
+
+Memories
+========
+
+Every memory is a sky130 1rw1r SRAM behind a wrapper. Port 0 only writes and port 1
+only reads. The macro drives read data after the falling edge, so the wrapper
+registers it on the next rising edge. A read presented in cycle t gives data in
+cycle t + 2, and a read and a write of the same word in one cycle is not allowed.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 14 38 24 24
+
+   * - Name
+     - Macro
+     - Size (um)
+     - Use
+   * - CB0 to CB3
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.10 x 416.54
+     - capture buffer, CBm holding macro index m below
+   * - FB0, FB1
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 x 397.50
+     - FFT working banks
+   * - LA0 to LA3
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 x 397.50
+     - one accumulator for each search lane
+
+The ten macros cover 4 x 0.28454 + 6 x 0.19071 = 2.2824 mm2. Ten macros hold only at
+``LANES`` = 4, since every lane has its own accumulator.
+
+The capture buffer is laid out so that every butterfly of the first FFT stage reads
+its two operands from two different macros, and the last stage writes its two
+results to two different macros.
+
+.. list-table:: Capture buffer layout (n = n0 + 256 s + k)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Content
+     - Macro
+     - Word
+     - Data
+   * - sample k of segment s
+     - {s[2], k[7]}
+     - {s[1:0], k[6:0]}
+     - {I[15:0], Q[15:0]}
+   * - power of bin b of segment s
+     - {s[2], b[7]}
+     - {s[1:0], b[6:0]}
+     - re\ :sup:`2` + im\ :sup:`2`, unsigned 32 bits
+
+The power spectrum overwrites the samples of its own segment. Bins b and b + 128
+leave the last butterfly together and land in the two macros of that segment. The
+residual check stores its one segment as segment 0.
+
+In the FFT banks, point a of segment s is kept in bank parity(a) at word
+{s[0], a[7:1]}. The two points of every radix-2 butterfly differ in exactly one
+address bit, so they always lie in different banks, and each bank sees one read and
+one write per cycle.
+
+Each search lane adds the broadcast value P_s[k] into word (k - offset_r(s)) mod 256
+of its own macro, where offset_r(s) is the rounded chirp offset of hypothesis r at
+segment s, and offset_r(0) is 0. Segment 0 writes instead of adding.
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - clk_core
+     - clk_core
+     - 12.82 ns
+     - every datapath, the configuration, status and result registers
+   * - clk_axi
+     - clk_axi
+     - 25.64 ns
+     - AXI4-Lite protocol logic, write holding register, read data register and irq
+
+clk_axi is clk_core divided by two in the chip's clock controller and arrives with
+its rising edges aligned to every other rising edge of clk_core. The two clocks are
+therefore timed together as related clocks, and a path between them gets one
+clk_core period. No data crossing between them has a synchronizer. A write reaches
+the core as a four-phase request and acknowledge, and the holding register stays
+stable until the core acknowledges. Events are kept in sticky clk_core registers,
+so a one-cycle event can never fall between two clk_axi edges.
+
+The alignment is something the chip must provide. The crossing paths lie inside the
+block, so the chip's timing cannot check them through the block's views. They are
+therefore closed with 0.25 ns of extra uncertainty in both directions (0.65 ns for
+setup and 0.30 ns for hold in all), and the chip must deliver the two clock edges to
+the block's pins within 0.25 ns of each other.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mode
+     - Clocks
+     - Test controls
+   * - func
+     - 78 MHz and 39 MHz
+     - test_mode = 0, scan_en = 0
+   * - shift
+     - both 25 MHz (40 ns)
+     - test_mode = 1, scan_en = 1, every clock gate open, reset synchronizers
+       bypassed
+
+Capture, FFT and search logic run on gated copies of clk_core. Each gate is a
+sky130_fd_sc_hd__sdlclkp behind the clock_gate wrapper, with its enable from a
+register on the free clock and its test enable on scan_en.
+
+Resets
+======
+
+Each domain has its own active-low reset (rst_core_n, rst_axi_n). It asserts
+asynchronously and is released through a two-flop synchronizer in its own domain,
+which test_mode bypasses. Each side also sees the other side's reset through a
+synchronizer of its own. No port accepts a transfer while the logic behind it is in
+reset or releasing.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Inside the block
+     - At the ports
+   * - rst_core_n
+     - Every clk_core register returns to its reset value: configuration and gains,
+       IRQ_STATUS and IRQ_ENABLE, results, the sequencer (idle), tracking (stopped)
+       and the sample
+       index, which counts again from the first sample accepted after release.
+       The handshake registers on both sides are cleared.
+     - ddc_ready is low. awready, wready and arready are low. A write that was
+       accepted and not yet performed is answered with SLVERR. irq falls, since
+       IRQ_STATUS is cleared.
+   * - rst_axi_n
+     - The AXI protocol state, the holding and read data registers and the irq
+       register are cleared. The handshake registers on both sides are cleared. No
+       clk_core register changes.
+       Acquisition and tracking keep running with their programmed settings, and
+       IRQ_STATUS and IRQ_ENABLE keep their values.
+     - awready, wready and arready are low. bvalid, rvalid and irq are low. After
+       release irq again shows the enabled, pending events.
+
+Because the handshake registers are cleared on both sides while either domain is in
+reset, a reset of one side alone never creates or repeats a write. A core reset answers
+a write that it stops with SLVERR. An AXI reset gives no response, performs a write
+that had already reached the register file exactly once and drops one that had not.
+The exact cycle behaviour at the ports, and the outcome of an access in the first
+cycle after each reset, are given in the interface specification.
+
+Acquisition schedule
+====================
+
+The FFT starts when the window's last sample has been written, and the search starts
+when the FFT is done. Every event that decides which samples are used happens at a
+fixed sample index, never after a cycle count, so the reference model needs no cycle
+timing of the FFT and search. The handoff loads the NCO at ::
+
+   nL = n0 + 2048 + 10752 + ceil(32 / LANES) x 2048
+
+and raises the acquisition-done event (or acq_fail) there. At ``LANES`` = 4 this is
+27,136 samples after the window, so sample nL is accepted 27,137 cycles after the
+window's last sample when the DDC delivers one sample per cycle. The time correction
+of the handoff is then the constant nL - (n0 + 128), which is 29,056 samples at
+``LANES`` = 4.
+
+.. list-table:: Cycle budget at LANES = 4, one sample per cycle
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - Plan
+     - Units
+   * - capture write and its done pulse
+     -
+     - about 15
+   * - FFT, 8 segments of 8 stages x 128 butterflies, with the turnaround between
+       stages
+     - about 8,700
+     - 8,594
+   * - search, 8 passes of 8 segments x 256 broadcasts, with the idle cycles at each
+       segment boundary
+     - about 16,700
+     - 16,588
+   * - decision and handoff arithmetic
+     - about 150
+     - 27
+   * - total
+     - about 25,550
+     - about 25,220
+   * - sample nL
+     - 27,137
+     - 27,137
+   * - requirement
+     - 28,000
+     - 28,000
+
+The units' figures come from the front and acquisition sections, which also give the
+budget at three and two lanes. The busy time ends about 1,900 cycles before sample nL,
+and the RTL asserts that every step is done in time. Only the search scales with the
+number of lanes. Scaling the search time by ceil(32 / LANES) / 8, as the requirement
+does, gives the bounds below.
+
+.. list-table:: Scaling with LANES
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - LANES
+     - Passes
+     - nL after the last window sample
+     - Scaled requirement
+   * - 4
+     - 8
+     - 27,137
+     - 28,000
+   * - 3
+     - 11
+     - 33,281
+     - 28,000 + 3 x 2,080 = 34,240
+   * - 2
+     - 16
+     - 43,521
+     - 28,000 + 8 x 2,080 = 44,640
+
+The 10,752-sample part of the epoch covers the capture write, the FFT, the decision
+and handoff, and every idle cycle of the search. After the first three, about 2,100
+cycles remain for idling. The search idles 3 cycles at every segment boundary now, and
+it may idle up to 32 cycles at four lanes, 23 at three and 16 at two before the epoch
+is missed.
+
+The bench measures ``acq_cycles`` from the acceptance of the window's last sample to
+the rise of irq on the acquisition-done event, irq's own latency included. At one
+sample per cycle this is 27,137 cycles to sample nL plus a few cycles of event and
+irq latency. The workload run measured 27,143, within the 28,000 of the
+specification's limits. At a lower input rate the handoff waits for sample nL, so the
+figure grows in proportion. The 28,000-cycle bound applies at one sample per cycle,
+the rate at which ``input_stall_cycles`` must stay 0.
+
+Tracking loop timing
+====================
+
+The NCO phase register adds the frequency word and the PLL's phase correction on
+every accepted sample, which can be every cycle. The frequency word advances by the
+rate word on every sample. Each dump of the integrate-and-dump starts one loop update,
+which runs from the dump register to the NCO frequency register in exactly nine
+cycles. The bound is fixed because the shortest dump is 10 samples and the loop
+gains assume that every update lands before the next dump, so no stage may be
+added. The first allocation of the nine cycles is below. The tracking section gives
+the final structure.
+
+.. list-table:: Loop update, first allocation
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycles
+     - Stage
+   * - 1 and 2
+     - discriminator multiplies: cross and dot products for the FLL, Costas error
+       for the PLL
+   * - 3
+     - error selection and limiting
+   * - 4 and 5
+     - coefficient multiplies
+   * - 6, 7 and 8
+     - the three integrators
+   * - 9
+     - load of the NCO frequency register
+
+Every register of the tracking unit advances only when a sample is accepted, so the
+nine steps take nine cycles at one sample per cycle and stretch with the input at a
+lower rate, as the dumps do. A 16 by 16 multiply with its final add does not fit one
+cycle with margin at the slow corner, so each multiply takes two. The reference model
+fixes what every register of the loop holds, and any restructuring of the RTL for
+timing must stay exact with it.
+
+The NCO frequency register is written by the rate advance on every sample, by the
+loop's load and by the handoff. The planned second revision clamps the register's
+input after the select between them, which adds two 33-bit signed comparisons and a
+select. Every path into the register must therefore keep at least 4 ns of setup slack
+at the slow corner in the base revision. A trial synthesis of the clamp alone met a
+3.0 ns clock at the slow corner, including the register's setup, so the 4 ns leave
+about 1 ns for placement. Synthesis spends spare time on area, so the constraints must
+bound the paths into the register at 12.82 - 4 = 8.82 ns to keep the margin (the
+tracking section gives the exception). The register, its rate adder and the loop
+filter are placed in the loop-filter region.
+
+After detailed placement the rate advance had 4.05 ns, the loop load 5.19 ns and the
+handoff 4.41 ns, the last after the handoff words were given a local copy in the loop
+filter (run "Handoff words registered in the loop filter"). These figures come before
+the clock tree and routing.
+
+Port budgets
+============
+
+Every port has a register next to its pin. ddc_ready comes straight from a register,
+and irq is a clk_axi register. Port delays count from the mean clock arrival at the
+registers, so the clock tree's insertion delay does not enter the budget, but the
+skew of the port registers does, and signoff checks that they are clocked close to
+the mean arrival. Every input is driven by sky130_fd_sc_hd__buf_4 and every output
+drives 20 fF.
+
+.. list-table:: Budgets left inside the block (slow corner)
+   :header-rows: 1
+   :widths: 26 14 14 16 30
+
+   * - Ports
+     - Clock
+     - Period
+     - Outside delay
+     - Left inside, after 0.4 ns uncertainty
+   * - ddc_valid, ddc_i, ddc_q (west)
+     - clk_core
+     - 12.82
+     - 5.1 in
+     - 12.82 - 5.1 - 0.4 = 7.32 ns to the register's setup
+   * - ddc_ready (west)
+     - clk_core
+     - 12.82
+     - 5.1 out
+     - 7.32 ns from clock to pin
+   * - dem_valid, dem_i, dem_q, dem_lock, dem_slip (east)
+     - clk_core
+     - 12.82
+     - 5.8 out
+     - 12.82 - 5.8 - 0.4 = 6.62 ns from clock to pin
+   * - s_axi_* (south)
+     - clk_axi
+     - 25.64
+     - 14.1 in and out
+     - 25.64 - 14.1 - 0.4 = 11.14 ns
+   * - irq (north)
+     - clk_axi
+     - 25.64
+     - 14.1 out
+     - 11.14 ns
+   * - scan_in, scan_out (north, func)
+     - own chain's clock
+     - 12.82
+     - 5.1
+     - 7.32 ns
+   * - scan_in, scan_out (north, shift)
+     - own chain's clock
+     - 40.0
+     - 10.0
+     - 40.0 - 10.0 - 0.4 = 29.6 ns
+   * - rst_core_n, rst_axi_n (north)
+     - none
+     -
+     -
+     - 6.0 ns from the pin to every reset pin it reaches, hold not checked
+
+By the slow library, a register's clock to output and an output buffer take roughly
+1.2 ns, and an input buffer with the register's setup roughly 0.8 ns, so each
+registered port keeps more than 5 ns of slack, which placement can spend on the wire
+from the pin. The minimum delay at every port is 0, and hold at the ports is met by
+the wire and any hold buffers. The 6.0 ns bound on the resets keeps the asynchronous
+assertion within half a clk_core period of every register. In shift the functional
+ports keep the delays above, against the 40 ns clock.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 3:2 rectangle, wider than tall, at 45% starting utilization. Here
+utilization is the area of the synthesized cells, counted with every flip-flop at
+the area of its scan twin, plus the macros, over the core. The core is sized from
+that, and the die margins lie outside it.
+
+.. list-table:: Outline at the estimated cell area
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - cells after scan insertion (estimate)
+     - 0.50 mm2
+   * - macros
+     - 2.282 mm2
+   * - core area, (0.50 + 2.282) / 0.45
+     - 6.183 mm2
+   * - core, width = sqrt(1.5 x area), height = width / 1.5
+     - 3.045 x 2.030 mm
+   * - core rounded up to whole rows (2.72 um) and sites (0.46 um)
+     - 3.048 x 2.032 mm, 747 rows
+   * - die margins (west and east, south and north)
+     - 45 um, 30 um
+   * - die
+     - 3.138 x 2.092 mm, also 3:2
+   * - first synthesis of the full RTL, 0.450 mm2 of cells with scan twins
+     - core 3.019 x 2.013 mm (44.95%), die 3.109 x 2.073 mm
+
+The margins are in the same 3:2 ratio as the core, so the die keeps the ratio too.
+For comparison, a 3.0 by 2.0 mm die would already put the same area at 46.4% with no
+margins at all. The outline is recomputed from the synthesized area and fixed at RTL
+freeze. Tap cells, spares and the buffers of timing repair are added after the
+floorplan and are not part of the 45%. Signoff's own utilization figure counts them, so
+it reads higher (48% after detailed placement in the first layout of the full RTL).
+
+Regions
+-------
+
+.. list-table:: Regions, west to east
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Region
+     - Place
+     - Content
+   * - capture
+     - west column
+     - CB0 to CB3 stacked, with the DDC port registers, the fourth-power stage and
+       the capture write logic in the rows between and beside them. DDC pins at
+       mid-height on the west edge.
+   * - FFT
+     - west of centre
+     - FB0 and FB1 and the butterfly, between the capture column and the lanes
+   * - search
+     - east of centre
+     - LA0 to LA3 as a 2 by 2 block, each lane's logic beside its macro, the scan
+       and acquisition control between them
+   * - tracking
+     - east
+     - NCO, derotator, integrate-and-dump and loop filter in one compact region below
+       the keep-out, symbol registers on the east edge
+   * - AXI registers
+     - south centre
+     - AXI protocol logic and register file beside the south pins
+   * - keep-out
+     - northeast corner
+     - a 200 um square with no cells and no met1 to met4 shapes
+
+Every macro has pins on all four sides (port 0 control on the west, write data on the
+south, port 1 control on the east, read data on the north), so every side gets a
+routing channel of at least 60 um, and each macro's top edge sits just above a line of
+the global router's grid. All macros keep their own orientation (R0). The sizes work
+out as follows at the estimated outline.
+
+* Capture column. It stands on the west edge of the core, and its west pins are
+  reached through the 45 um die margin. Four macros stacked take 1,666 um of the
+  2,032 um core height, which leaves 366 um for five equal channels of 73 um. Each
+  inner channel carries the read side of one macro and the write side of the next,
+  about 75 nets, against about 100 met3 tracks.
+* Capture column at a smaller cell area. At 45% the core height follows the cell
+  area, and five channels of 60 um need 1,966 um, which takes at least 0.327 mm2 of
+  cells. The top and bottom channels border the die margin and carry one macro's pins
+  each, so they may shrink to 40 um. The inner channels then keep their 60 um down to
+  0.222 mm2 of cells.
+* Widths. The capture column (683 um), the FFT column (480 um) and the two lane
+  columns (960 um) take 2,122 um of the 3,048 um core width. With four channels of
+  60 um, about 685 um remain on the east for the tracking region. Below the keep-out
+  that is about 1.3 mm2, against about 0.45 mm2 that the tracking unit needs at 60%
+  density with the 20,957 cells of the first synthesis.
+* Heights. FB0 and FB1 and the four lane macros form two rows of 397.5 um with a
+  60 um channel between them, the upper row level with the top capture macro. That
+  leaves about 1,100 um below them in the FFT and search columns for the butterfly,
+  the lane logic, the acquisition control and, along the south edge, the AXI
+  register region.
+
+Samples reach the tracking region through a pipeline of registers along a channel.
+This pipeline is outside the loop, and the mark that selects sample nL travels with
+the samples, so its depth does not change what the model predicts.
+
+Keep-out
+--------
+
+The keep-out is a 200 um square at the die's northeast corner, kept for the chip's
+process and temperature monitor. It overlaps the core by 155 um x 170 um. It holds no
+cells, no rows, no met1 to met4 shapes and no pins, and every strap of the power grid
+stops at its edge. Pins stay at least 20 um away from it.
+
+Placement regions and spare cells
+---------------------------------
+
+The loop-filter region holds the loop filter, the NCO frequency register and its rate
+adder. The AXI register region holds the AXI protocol logic and the register file.
+Both are fenced placement regions kept at half density, because the second revision
+may only add or move cells there, at most 250. Each is seeded with spare gates (nand2,
+nor2, inv, mux2, a21oi, o21ai, xor2 and buf_4) whose inputs are tied low. A trial
+synthesis of the clamp gave about 225 gates, which is under the limit but close to it,
+so the spares that the change can use in place add margin. No spare is a flip-flop,
+because an unclocked register would fail the checks. The clamp flag is a new clk_core
+register in the AXI register region, so its flop joins a clk_core leaf of the clock
+tree and one of chains 0 to 6.
+
+Pins
+----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 62 12 14
+
+   * - Edge
+     - Ports
+     - Pins
+     - Clock
+   * - west
+     - ddc_valid, ddc_ready, ddc_i[15:0], ddc_q[15:0]
+     - 34
+     - clk_core
+   * - east
+     - dem_valid, dem_i[15:0], dem_q[15:0], dem_lock, dem_slip
+     - 35
+     - clk_core
+   * - south
+     - s_axi_* (12-bit addresses, 32-bit data, strobes, no PROT)
+     - 106
+     - clk_axi
+   * - north
+     - clk_core, clk_axi, rst_core_n, rst_axi_n, test_mode, scan_en,
+       scan_in[7:0], scan_out[7:0], irq
+     - 23
+     - various
+
+Signal pins are on met2 (north and south) and met3 (west and east). The 198 pins
+need under 100 um on any edge at those pitches, so the edges are far from full. The
+DDC pins face the channel between CB1 and CB2, where the DDC port registers sit. The
+demodulator pins sit on the east edge between a third of its height and the
+keep-out, and the AXI pins within 300 um of the middle of the south edge.
+
+Power grid
+==========
+
+Signals use met1 to met4. The grid has met1 rails (0.48 um) along the rows, met4
+straps (1.6 um every 56.0 um) in the channels and logic between the macros, and met5
+straps (3.2 um every 54.4 um) across the whole block. The met5 straps join every
+macro's met4 ring, since the macros obstruct met1 to met4 only. The block's supply
+pins (VPWR, VGND) are the met5 straps, and the chip's grid feeds them only at their
+west and east ends. The limit is a static drop of 3% per rail at the typical corner,
+54 mV at 1.80 V, with each SRAM counted at 5 mW.
+
+.. list-table:: Drop budget per rail (estimate)
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Item
+     - Value
+   * - SRAMs, 10 x 5 mW
+     - 50 mW
+   * - logic, 44,000 cells at 78 MHz (estimate)
+     - 35 mW
+   * - current per rail at 1.80 V
+     - 47 mA
+   * - met5 straps fed at both ends, load spread evenly
+     - 4 mV
+   * - extra on the straps that cross the lane macros
+     - 5 mV
+   * - met4 straps, vias and met1 rails
+     - under 1 mV
+   * - middle of the block
+     - about 10 mV
+   * - far end of a strap in the keep-out's band, fed from the west only, with no
+       help from its neighbours
+     - at most about 25 mV
+   * - worst, against 54 mV
+     - at most about 25 mV (1.4%)
+
+With the load spread evenly, the drop in the middle of a strap fed at both ends is
+I R / 8. Over the whole block this is 47 mA x 0.0285 ohm/sq x 1.5 / (8 x 0.0588) =
+4 mV, where 1.5 is the aspect ratio and 0.0588 is the share of met5 that each net
+covers. The four lane macros draw 11 mA through the 16 straps that cross them, each
+6.8 ohm from its middle to the two ends in parallel.
+
+The straps stop at the keep-out, so the two or three of each net that run through its
+band (the top 170 um of the core) are fed from the west end only, over 2.9 mm. Such a
+strap carries 0.53 mA of logic current (7 mV at its far end) and crosses the top row
+of macros (CB3, FB1, LA2 and LA3), which load it with about 0.37 mA each at 0.3 to
+2.2 mm from the feed (17 mV). The met4 straps share this load with the straps below,
+so the real figure is lower. The logic power is an estimate until the power check runs
+on the workload's activity, and the drop must then be read again.
+
+Test and scan
+=============
+
+Scan is full, with 8 chains. Chains 0 to 6 hold the clk_core registers and are
+balanced by length. Chain 7 holds the clk_axi registers. No chain crosses a clock
+domain or ends on a synchronizer's first stage. Scan flops are swapped in after the
+floorplan and stitched by location after the first global placement, so scan_in and
+scan_out reach the chains only in the layout, and synthesis sees them unconnected.
+In shift, test_mode and scan_en are 1, every clock gate is open and both resets come
+straight from their pins, which the tester holds high. The SRAMs are not covered by
+scan. In the first layout the chains came out at 913 flops on each of chains 0 to 6
+and 110 on chain 7, which sets the shift time at 913 cycles of 40 ns.
+
+Verification
+============
+
+A reference model in Python (``model/``) comes before the RTL. It is bit-exact for
+acquisition and sample-exact for tracking, and uses integer arithmetic only. The
+self-checking testbench (``tb/``) is written from this specification by someone
+other than the RTL's author, and compares every register result, event index and
+symbol with the model.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it checks
+   * - workload
+     - high-dynamic QPSK with 10-sample symbols, fourth power on, one sample per
+       cycle. Prints ``acq_cycles`` and ``input_stall_cycles`` and gives the activity
+       for power.
+   * - qpsk_long
+     - QPSK with 64-sample symbols
+   * - residual_carrier
+     - a plain carrier with the fourth-power stage off
+   * - full_scale
+     - a full-scale tone in every segment, whose bin and rate must match the model
+   * - rate_edge
+     - a rate of -1 bin per segment with the carrier in word 0
+   * - acq_fail
+     - noise only, then re-acquisition
+   * - residual_fail
+     - a residual peak outside the allowed bins, then restart
+   * - reset_core
+     - the core reset alone in mid-traffic, and an access in the first cycle after it
+   * - reset_axi
+     - the AXI reset alone in mid-traffic, and an access in the first cycle after it
+   * - axi_access
+     - collisions on one address, back-pressure and error responses
+
+Each unit also has a testbench of its own under ``tests/unit/`` (front, search,
+tracking and axi), run in Verilator and in the four-state simulator against the same
+model. The unit sections list their cases.
+
+Signoff measures coverage (90% of lines and branches) from RTL freeze on, and mutants
+from the first landing whose bench passes. Our own scripts cover what signoff does
+not measure.
+
+.. list-table:: Own checks
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - State
+   * - floorplan check (``scripts/check_floorplan.tcl``)
+     - holds the placed design and the flow's settings to the outline, utilization,
+       keep-out, pin sides, macro orientation, chains and routing layers of this plan,
+       on every landing
+   * - simulation at ``LANES`` = 3 with the carrier at rate hypothesis 31
+     - a make target outside the sign-off bench, because the bench may not override
+       parameters. Not written yet.
+   * - scan shift through every chain
+     - not written yet
+   * - four-state simulation of the whole block, in which no control output is unknown
+       after reset
+     - done per unit in the unit tests, not yet for the whole block
+
+Timing across a hierarchy needs no script of its own, because the block is flat.
+
+RTL freeze
+==========
+
+RTL freeze has not been declared yet. At freeze the outline is recomputed from the
+synthesized area and fixed, the die area joins the specification's limits, and
+coverage joins the checks on every landing. Until then, every figure above that is
+marked as an estimate rests on the planned cell counts and on the SRAMs' typical
+timing view.
+
+Unit specifications
+===================
+
+The sections that follow are written by the unit owners and included here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Section
+     - Contains
+   * - Sample input, capture buffer and FFT engine
+     - the DDC port and sample stream, the fourth-power stage, the capture write, the
+       capture buffer's port selection, and the FFT engine with its arithmetic, block
+       scaling, schedule and power output
+   * - Acquisition
+     - the rate search with its lanes, peak scan and decision, the epochs, the handoff
+       arithmetic, the residual check and the sequencer's phases and events
+   * - Tracking
+     - the NCO, sine table, derotator, integrate-and-dump, the nine-cycle loop update
+       and its structure, lock and slip detection, the symbol output and the tracking
+       registers
+
+.. include:: units/front.rst
+
+Acquisition and tracking
+========================
+
+The acquisition and tracking units are specified below. They share the sample index
+and the handoff at sample nL, which is where the sequencer passes the NCO words to
+tracking.
+
+.. include:: units/acquisition.rst
+
+.. include:: units/tracking.rst

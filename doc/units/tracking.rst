@@ -1,0 +1,474 @@
+Tracking
+--------
+
+The tracking unit follows the carrier after the handoff. An NCO with a frequency and a
+rate word gives the phase of every accepted sample, a quarter-wave table turns the phase
+into sine and cosine, and the derotator removes the carrier. The derotated samples are
+summed over dumps of D samples. Each dump leaves on the east port as a symbol and starts
+one update of the loop, a second-order FLL aiding a third-order PLL as in section IV of
+"Efficient Carrier Acquisition and Tracking for High Dynamic and Weak Satellite
+Signals". The update reaches the NCO frequency register nine steps after the dump.
+
+The stream and the commands (``smp_*``, ``trk_load``, ``trk_stop``) first pass an input
+register, which keeps the enable of every register local and adds one cycle of latency.
+Behind it, every register of the unit advances only on a step, which is a cycle in which a
+sample is accepted while tracking runs. The unit therefore gives the same derotated samples,
+symbols and NCO words at any pattern of gaps in the input, and the reference model
+(``model/tracking.py``) steps once per sample with no cycle timing. At one sample per
+cycle a step is a cycle. The price is that a symbol and its loop update wait for later
+samples. The dump register is written six steps after the dump's last sample, so the
+last symbols stay in the pipeline when the input stops.
+
+Instances and ports
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Sub-modules of ``tracking``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Instance
+     - Contents
+   * - ``u_carrier_nco``
+     - phase register and the registered table address (step s1)
+   * - ``u_sincos_rom``
+     - quarter-wave sine table, sine and cosine registers (s2)
+   * - ``u_derotator``
+     - sample alignment, partial products (s3), sums (s4), derotated sample (s5)
+   * - ``u_integrate_dump``
+     - running sums (s6) and the dump register (s7)
+   * - ``u_loop_discriminator``
+     - loop cycles 1 to 3: discriminator products, error selection and limiting
+   * - ``u_loop_filter``
+     - loop cycles 4 to 9: gain products, integrators, and the NCO frequency, rate and
+       correction registers with the rate adder
+   * - ``u_lock_detector``
+     - loop cycles 4 and 5 for lock and slip, slip counter, events
+
+``u_loop_filter`` holds everything that the planned clamp of the frequency register
+touches, so the layout can keep it in the loop-filter region as one instance
+(``u_tracking/u_loop_filter``).
+
+.. list-table:: Ports of ``tracking``
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``smp_valid``, ``smp_i[15:0]``, ``smp_q[15:0]``, ``smp_mark``
+     - in
+     - sample stream, at most one sample per cycle, I and Q signed
+   * - ``trk_load``
+     - in
+     - level, a handoff happens on the first valid marked sample while it is 1 and
+       tracking is idle
+   * - ``trk_freq[31:0]``, ``trk_rate[31:0]``
+     - in
+     - NCO frequency and rate words for the handoff
+   * - ``trk_stop``
+     - in
+     - pulse, returns tracking to idle
+   * - ``trk_pll_en``, ``trk_pll_from[15:0]``
+     - in
+     - the PLL error is used in the update of dump d when ``trk_pll_en`` is 1 and
+       d >= P = ``trk_pll_from``
+   * - ``cfg_*``
+     - in
+     - register fields of 0x030 to 0x054, see the register table
+   * - ``rot_valid``, ``rot_i``, ``rot_q``, ``rot_dump_start``, ``rot_dump[15:0]``
+     - out
+     - derotated stream, one pulse of ``rot_valid`` per sample, ``rot_dump_start`` on the
+       first sample of dump ``rot_dump``
+   * - ``dem_valid``, ``dem_i``, ``dem_q``, ``dem_lock``, ``dem_slip``
+     - out
+     - symbol stream to the east port registers
+   * - ``trk_dump``, ``trk_loaded``
+     - out
+     - pulse per symbol, pulse one cycle after the handoff
+   * - ``nco_freq``, ``nco_rate``
+     - out
+     - live NCO frequency and rate registers
+   * - ``symbol_count``, ``slip_count``
+     - out
+     - symbols and slips since the handoff
+   * - ``ev_lock_gained``, ``ev_lock_lost``, ``ev_slip``, ``st_lock``
+     - out
+     - one-cycle event pulses and the lock flag
+
+Registers
+~~~~~~~~~
+
+The gains are signed 16-bit values. DUMP_LENGTH and the symbol shift are taken at the
+handoff, so a write during tracking applies from the next handoff. The other fields are
+read at every update, in the loop cycle given in the schedule below.
+
+.. list-table:: Tracking registers
+   :header-rows: 1
+   :widths: 9 19 9 13 50
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x030
+     - DUMP_LENGTH
+     - [15:0]
+     - 20
+     - samples per dump D (unsigned), values below 10 act as 10
+   * - 0x030
+     - DUMP_LENGTH
+     - [20:16]
+     - 3
+     - symbol shift (``cfg_symbol_shift``), symbols are the dump sums divided by 2 to this
+       power
+   * - 0x034
+     - FLL_SETTLE
+     - [15:0]
+     - 64
+     - dumps before the residual check (used by the sequencer)
+   * - 0x038
+     - FLL_GAIN_ACC
+     - [15:0]
+     - 5632
+     - FLL error into the rate word
+   * - 0x03C
+     - FLL_GAIN_VEL
+     - [15:0]
+     - 6144
+     - FLL error into the frequency word
+   * - 0x040
+     - PLL_GAIN_ACC
+     - [15:0]
+     - 1024
+     - PLL error into the rate word
+   * - 0x044
+     - PLL_GAIN_VEL
+     - [15:0]
+     - 448
+     - PLL error into the frequency word
+   * - 0x048
+     - PLL_GAIN_PHASE
+     - [15:0]
+     - 9216
+     - PLL error into the phase correction
+   * - 0x04C
+     - LOCK_THRESHOLD
+     - [15:0]
+     - 0x4000
+     - unsigned Q0.16 bound on the tangent of the phase error for an in-phase dump
+   * - 0x050
+     - LOCK_COUNT
+     - [7:0]
+     - 16
+     - consecutive dumps to gain or lose lock, 0 acts as 1
+   * - 0x054
+     - SLIP_THRESHOLD
+     - [15:0]
+     - 0x8000
+     - unsigned Q0.16 bound on the tangent of the phase error for the slip test
+
+Unused bits read as 0. The symbol shift should put symbols near 2^14: shift 2 at D = 10
+and amplitude 8000, shift 3 at D = 20.
+
+Handoff, stop and dump numbering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While tracking is idle, the first valid sample with ``smp_mark`` = 1 while ``trk_load`` =
+1 is the handoff sample nL. It is derotated with phase 0 and is the first sample of dump
+0. The handoff step comes one cycle after the sample arrives, so ``trk_freq`` and
+``trk_rate`` must hold their values while ``trk_load`` is 1 and for one cycle after. At
+that step the phase register takes ``trk_freq``, the frequency register
+``trk_freq + trk_rate``, the rate register ``trk_rate``, and the correction register 0.
+The previous-dump register, lock state and both counters are cleared. Dump d covers
+samples nL + d*D to nL + (d+1)*D - 1.
+
+A ``trk_stop`` pulse wins over a sample or a handoff in the same cycle. It clears every
+pipeline valid and the lock flag without a lock-lost event. Symbols still in the pipeline
+are dropped: after a stop that follows sample n, the last symbol out is that of the last
+dump d with nL + (d+1)*D + 5 <= n. For example, the residual check stops tracking right
+after the first sample of dump P, so symbols 0 to P - 2 are sent. The phase, frequency, rate and
+correction registers and both counters keep their values until the next handoff, and
+marked samples are ignored while tracking runs.
+
+NCO and sine table
+~~~~~~~~~~~~~~~~~~
+
+For the sample n accepted in a step, the phase register holds theta(n) and is updated
+modulo 2^32 as
+
+``theta(n+1) = theta(n) + F(n) + C(n)``
+
+where F is the frequency register and C the correction register, both unsigned 32-bit.
+F advances as ``F(n+1) = F(n) + R(n)`` on every step except the load step of an update,
+and R only changes at a load. The table address is ``theta[31:22]``, registered in s1.
+
+The table holds a quarter wave, entry j = round(32767 sin(2 pi (j + 0.5) / 1024)) for j =
+0 to 255 (101, 302, ..., 32767). Because of the half-step offset the sine and cosine of
+address a are those of the phase (a + 0.5) / 1024 cycles, and index 255 - j gives the
+cosine. With quadrant q = a[9:8] and j = a[7:0]:
+
+.. list-table:: Quadrants
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - q
+     - sine
+     - cosine
+   * - 0
+     - T[j]
+     - T[255 - j]
+   * - 1
+     - T[255 - j]
+     - -T[j]
+   * - 2
+     - -T[j]
+     - -T[255 - j]
+   * - 3
+     - -T[255 - j]
+     - T[j]
+
+Sample pipeline
+~~~~~~~~~~~~~~~
+
+A sample accepted in step t is in s1 after that step, in s2 after step t + 1, and so on.
+Each product a*b of 16-bit signed values is formed as ``(a*b[15:8] << 8) + a*b[7:0]``,
+with the high byte signed and the low byte unsigned. The two partial products are
+registered and added one step later.
+
+.. list-table:: Sample pipeline
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Stage
+     - Registers
+     - Contents
+   * - s1
+     - address, sample
+     - theta[31:22] (0 for nL), I and Q
+   * - s2
+     - sine, cosine, sample
+     - table values, 16-bit signed
+   * - s3
+     - 8 partial products
+     - I*cos, Q*sin, Q*cos, I*sin, each split in two (24 and 25 bits)
+   * - s4
+     - real and imaginary parts (18 bits)
+     - (I*cos + Q*sin + 2^14) >> 15, and (Q*cos - I*sin + 2^14) >> 15
+   * - s5
+     - ``rot_i``, ``rot_q``
+     - s4 saturated to +-32767, with the dump flags
+   * - s6
+     - running sums (32 bits)
+     - restart with the first sample of a dump, complete after its last
+   * - s7
+     - dump register (``dem_i``, ``dem_q``)
+     - ``sat((sum + 2^(k-1)) >> k)`` to +-32767 with k the symbol shift (no rounding
+       term at k = 0)
+
+The dump register of dump d is therefore written in the step that accepts sample nL +
+(d+1)*D + 5, and ``dem_valid`` is high in the following cycle. Saturation is symmetric so
+that every later negation fits 16 bits.
+
+Loop update
+~~~~~~~~~~~
+
+Let I, Q be the symbol of dump d and Ip, Qp that of dump d - 1. sgn(x) is -1 for x < 0
+and +1 otherwise, and sat16 saturates to +-32767. Cycle k of the update is the k-th step
+after the step that wrote the dump register. Every register in the table is written in
+its cycle and holds its value until the next update.
+
+.. list-table:: Nine-cycle update of dump d
+   :header-rows: 1
+   :widths: 7 30 63
+
+   * - Cycle
+     - Register (width)
+     - Contents
+   * - 1
+     - cross and dot partial products (4 x 2)
+     - Ip*Q, I*Qp, Ip*I and Qp*Q, each split as above
+   * -
+     - ``c1_costas`` (18)
+     - sgn(I)*Q - sgn(Q)*I
+   * -
+     - ``c1_magnitude`` (17)
+     - abs(I) + abs(Q)
+   * -
+     - previous dump
+     - Ip, Qp take I, Q. The FLL error is forced to 0 for dump 0.
+   * - 2
+     - ``cross_product``, ``dot_product`` (32)
+     - cross = Ip*Q - I*Qp, dot = Ip*I + Qp*Q
+   * -
+     - lock and slip partial products
+     - magnitude times each byte of LOCK_THRESHOLD and SLIP_THRESHOLD
+   * - 3
+     - ``fll_error`` (16)
+     - sat16(x >> 15) with x = sgn(dot)*cross when abs(dot) >= abs(cross), otherwise
+       x = -sgn(cross)*dot
+   * -
+     - ``pll_error`` (16)
+     - sat16(costas) when the PLL is on for dump d, otherwise 0
+   * -
+     - ``lock_limit``, ``slip_limit`` (34)
+     - magnitude * LOCK_THRESHOLD, magnitude * SLIP_THRESHOLD
+   * - 4
+     - 10 gain partial products
+     - ef and ep times the five gains, split as above
+   * -
+     - in-phase and beyond-slip flags
+     - abs(costas)*2^16 < lock limit, abs(costas)*2^16 >= slip limit, sign of costas
+   * - 5
+     - ``c5_acc_step`` (21)
+     - (FLL_GAIN_ACC*ef + PLL_GAIN_ACC*ep + 2^11) >> 12
+   * -
+     - ``c5_vel_step`` (29)
+     - (FLL_GAIN_VEL*ef + PLL_GAIN_VEL*ep + 2^3) >> 4
+   * -
+     - ``c5_phase_step`` (28)
+     - (PLL_GAIN_PHASE*ep + 2^3) >> 4
+   * -
+     - lock state, slip counter
+     - see lock and slips below
+   * - 6
+     - ``c6_rate_next`` (32)
+     - R + acc_step, modulo 2^32
+   * - 7
+     - ``c7_freq_step`` (32)
+     - rate_next + vel_step, modulo 2^32
+   * - 8
+     - ``c8_correction`` (32)
+     - phase_step, sign-extended
+   * - 9
+     - F, R, C
+     - F takes F + freq_step, R takes rate_next, C takes the correction
+
+All shifts are arithmetic, so the added constants round to nearest with halves upward.
+The sums and products are exact at these widths. Registers of later stages carry the
+values of earlier ones along (vel_step to cycle 7, phase_step to cycle 8).
+
+The PLL is on for dump d when ``trk_pll_en`` is 1 in cycle 3 and d >= ``trk_pll_from``.
+The unit counts updates from 0 and remembers that it has reached P, so the 16-bit dump
+number may wrap. With the PLL off, ep is 0 and the correction register is loaded with 0,
+so the derotated samples before the first PLL update do not depend on the PLL gains.
+
+The load of dump d happens on the step that accepts sample m = nL + (d+1)*D + 14, and
+the new words first act in theta(m + 2). The next dump register is written no earlier
+than the step of sample m + 1 (D >= 10), so one update always ends before the next one
+starts.
+
+Loop structure
+~~~~~~~~~~~~~~
+
+We use the three registers of the NCO as the integrators. The acceleration integrator
+is the rate word R, which gets FLL_GAIN_ACC*ef + PLL_GAIN_ACC*ep scaled by 2^-12 once per
+update. The velocity integrator is the frequency word F, which gets the velocity term
+(FLL_GAIN_VEL*ef + PLL_GAIN_VEL*ep scaled by 2^-4) once per update and R on every
+sample. The phase integrator is the phase register, which adds F and the proportional
+term C = PLL_GAIN_PHASE*ep / 2^4 on every sample until the next load. The FLL alone is a
+second-order loop (R and F), the PLL adds the third integration through the phase, and
+the FLL keeps aiding the PLL after the PLL is on.
+
+For a feel of the scaling, take symbols of magnitude 20,000 (D = 10, amplitude 8000,
+shift 2). The Costas error is then about 28,000 sin(phi) and the FLL error about 12,200
+sin(2 pi f D) for a frequency error of f cycles per sample. With the reset gains the
+PLL's proportional path removes about a quarter of the phase error per update, and the
+FLL removes about 7% of the frequency error per update. In the model the reset gains lock
+10-sample and 20-sample QPSK from a handoff a quarter bin off with a 10% rate error. For
+the same bandwidth per update, PLL_GAIN_PHASE, PLL_GAIN_VEL and FLL_GAIN_VEL scale with
+10/D and the two acceleration gains with (10/D)^2. At D = 64 and shift 5 we use 137,
+960, 25, 70 and 1440 (FLL_GAIN_ACC, FLL_GAIN_VEL, PLL_GAIN_ACC, PLL_GAIN_VEL,
+PLL_GAIN_PHASE). The reset gains are too high there and the PLL diverges.
+
+Lock and slips
+~~~~~~~~~~~~~~
+
+For a QPSK symbol with a phase error phi within 45 degrees, the ratio costas / (abs(I) +
+abs(Q)) equals tan(phi). A dump is in phase when this ratio is below LOCK_THRESHOLD / 2^16 (0x4000 is
+tan 14 degrees). Only updates with the PLL on count. While unlocked, LOCK_COUNT
+consecutive in-phase dumps set the lock flag and raise ``ev_lock_gained``. While locked,
+LOCK_COUNT consecutive dumps that are not in phase clear it and raise ``ev_lock_lost``.
+The counter restarts at every dump that breaks the run. An update with the PLL off clears
+the flag and the counter (with ``ev_lock_lost`` if the flag was set).
+
+A slip is counted while locked when two consecutive dumps are both out of phase with
+opposite signs of the Costas error, and at least one of them is beyond SLIP_THRESHOLD /
+2^16 (0x8000 is tan 26.6 degrees). This is the error crossing the 45-degree boundary
+between two QPSK points, after which the loop settles on the neighbouring point. For
+example, an error of +40 degrees followed by -25 degrees is a slip, while +10 degrees
+followed by -20 degrees is not. The slip raises ``ev_slip``, increments ``slip_count``
+and sets ``dem_slip`` on the next symbol. A jump of the error from inside LOCK_THRESHOLD
+straight past the boundary within one dump is not counted.
+
+The lock and slip decisions of dump d are made in cycle 5 of its update, before the next
+symbol is written, so ``dem_lock`` and ``dem_slip`` of symbol d + 1 describe the update of
+dump d. Symbol 0 carries ``dem_lock`` = 0 and ``dem_slip`` = 0.
+
+Symbol output
+~~~~~~~~~~~~~
+
+``dem_i`` and ``dem_q`` are the dump register, 16-bit signed in +-32767, valid in the cycle
+of ``dem_valid``. The east port registers take them with ``dem_lock`` and ``dem_slip``,
+which hold their values between symbols and are cleared by a stop or a handoff.
+``symbol_count`` counts the symbols since the handoff. For a locked QPSK signal the
+symbols lie near (+-A, +-A) with A = sqrt(2)/2 times the symbol magnitude.
+
+Timing and size
+~~~~~~~~~~~~~~~
+
+Every multiply is split over two steps as above. The longest stages are loop cycle 3
+(two 33-bit sums, then the selection and saturation), loop cycle 1 and the dump register
+(rounding, a 5-bit shift and saturation). The frequency register is fed by two 32-bit
+adders in parallel (F + R and F + freq_step) and a select, so the clamp of the second
+revision can follow the select.
+
+Synthesis trades spare time for area, so the 4 ns of setup slack on the paths into F
+hold only when the constraints bound them. We bound them at 8.82 ns, which is the 12.82 ns
+period less 4 ns:
+
+``set_max_delay 8.82 -to [get_cells u_tracking/u_loop_filter/freq*]``
+
+In a trial synthesis of the unit alone at ss_100C_1v60 with this bound, every constraint
+was met by the synthesis estimate of the layout. The unit came to about 19,200 cells,
+1,965 of them registers, which is above the 14,000 of the plan. The 15 multiplies
+(4 in the derotator, 4 for the cross and dot products, 5 for the gains, all 16 by 16 bits,
+and 2 of 17 by 16 bits for the thresholds) take about half of it, and the step enables of
+the registers about a tenth. These figures are
+estimates before layout.
+
+Verification
+~~~~~~~~~~~~
+
+``tests/unit/tracking`` drives chirped QPSK (10-sample symbols, amplitude 8000, chirp 2
+bins per segment, handoff a quarter bin high with the rate 10% low) through the unit in
+four cases. The input runs without gaps at first and with random gaps later.
+
+.. list-table:: Unit test cases
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Case
+     - Contents
+   * - clean
+     - PLL from dump 300, 1,500 dumps, the first 400 without gaps, then 30% gaps. The loop
+       must lock and count no slip.
+   * - slip
+     - as clean, with a frequency step of 0.004 cycles per sample at sample 9,000. The
+       phase error crosses 45 degrees, so one slip is counted, then lock is lost and
+       gained again.
+   * - restart
+     - DUMP_LENGTH 8 (acting as 10), PLL from dump 100, a marked sample during tracking
+       that must be ignored, a stop after 2,000 samples and a second handoff 250 samples
+       later, 20% gaps from sample 1,000.
+   * - saturation
+     - amplitude 40,000 clipped at the input, D = 12 and symbol shift 1, so that the
+       derotator and every symbol saturate. Lock is not required.
+
+For every handoff the check compares every derotated sample, every symbol with its lock
+and slip flags, the NCO words after every load and the loop registers after every step
+with the model. It also requires nine steps from each dump register write to its load,
+and nine cycles where the input has no gaps, and that no control or status output is
+unknown after reset in the four-state simulator. An assertion in the unit checks that a
+dump never starts an update while the previous one is still in the loop. ``make`` in that
+folder runs the cases in Verilator and in the four-state simulator.
