@@ -13,12 +13,12 @@ SIGNOFF_OUT := build/signoff
 include tools/tools.mk
 include tools/flow.mk
 
-.PHONY: ci lock verify cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
+.PHONY: ci lock verify reset-known reset-known-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access
 BENCH_DIR := build/bench
 
-ci: lock verify place flow-check equivalence early flow-negative
+ci: lock verify reset-known reset-known-negative place flow-check equivalence early flow-negative
 
 lock:
 	signoff lock
@@ -66,3 +66,19 @@ unit-tracking:
 
 unit-axi:
 	$(MAKE) -C tests/unit/axi
+
+# no control output unknown in and after each reset, in four-state simulation
+reset-known:
+	mkdir -p build/four_state
+	$(call four_state_simulation,tests/four_state/reset_tb.f,reset_tb,) > build/four_state/reset.log 2>&1
+	grep -qx 'BENCH PASS' build/four_state/reset.log
+
+# the same check on a copy whose symbol valid loses its reset must fail
+reset-known-negative:
+	rm -rf build/four_state/bad && mkdir -p build/four_state/bad
+	cp -r rtl build/four_state/bad/rtl
+	sed -i "/if (!rst_n) begin/,/end else begin/{/dem_valid <= 1'b0;/d}" build/four_state/bad/rtl/symbol_port.v
+	sed 's|^-y rtl|-y build/four_state/bad/rtl|' tests/four_state/reset_tb.f > build/four_state/bad/reset_tb.f
+	$(call four_state_simulation,build/four_state/bad/reset_tb.f,reset_tb,) > build/four_state/bad/reset.log 2>&1 || true
+	grep -q 'unknown control output' build/four_state/bad/reset.log
+	! grep -qx 'BENCH PASS' build/four_state/bad/reset.log
