@@ -13,12 +13,12 @@ SIGNOFF_OUT := build/signoff
 include tools/tools.mk
 include tools/flow.mk
 
-.PHONY: ci lock verify reset-known reset-known-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
+.PHONY: ci lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access
 BENCH_DIR := build/bench
 
-ci: lock verify reset-known reset-known-negative place flow-check equivalence early flow-negative
+ci: lock verify reset-known reset-known-negative place flow-check scan-shift scan-shift-negative equivalence early flow-negative
 
 lock:
 	signoff lock
@@ -82,3 +82,22 @@ reset-known-negative:
 	$(call four_state_simulation,build/four_state/bad/reset_tb.f,reset_tb,) > build/four_state/bad/reset.log 2>&1 || true
 	grep -q 'unknown control output' build/four_state/bad/reset.log
 	! grep -qx 'BENCH PASS' build/four_state/bad/reset.log
+
+SCAN_SHIFT_DIR = $(FLOW_DIR)/scan_shift
+
+# every chain shifts its own pattern through the stitched netlist
+scan-shift: $(detail_place_STAMP)
+	python3 scripts/scan_shift_bench.py $(RESULTS_DIR)/detail_place.v $(REPORTS_DIR)/scan_chains.txt $(SCAN_SHIFT_DIR)
+	$(call four_state_simulation,$(SCAN_SHIFT_DIR)/scan_shift_tb.f,scan_shift_tb,) > $(SCAN_SHIFT_DIR)/shift.log 2>&1; \
+	    status=$$?; grep -iv warning $(SCAN_SHIFT_DIR)/shift.log; \
+	    [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/shift.log
+
+# the same check on a copy with chain 3 cut in the middle must fail on that chain
+scan-shift-negative: $(detail_place_STAMP)
+	python3 scripts/scan_shift_bench.py $(RESULTS_DIR)/detail_place.v $(REPORTS_DIR)/scan_chains.txt \
+	    $(SCAN_SHIFT_DIR)/broken --break-chain 3
+	! $(call four_state_simulation,$(SCAN_SHIFT_DIR)/broken/scan_shift_tb.f,scan_shift_tb,) \
+	    > $(SCAN_SHIFT_DIR)/broken/shift.log 2>&1
+	grep -iv warning $(SCAN_SHIFT_DIR)/broken/shift.log
+	grep -q '^ *3 .* FAIL' $(SCAN_SHIFT_DIR)/broken/shift.log
+	! grep -qx 'SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/broken/shift.log
