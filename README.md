@@ -101,7 +101,7 @@ step. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `tests/` | generated vectors (`cases/`), unit tests, the three-lane and four-state benches |
 | `constraints/` | SDC by mode |
 | `flow/` | layout stages and settings |
-| `scripts/` | project checks and helpers for the layout |
+| `scripts/` | project checks and layout support scripts |
 | `tools/` | tool-specific scripts and make include |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, review table, integration notes |
