@@ -4,6 +4,14 @@
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The two clocks reach the block on separate pins from the chip's divider,
+# which may deliver them up to 0.25 ns apart, so paths between them carry
+# that much more uncertainty each way.
+foreach {launch capture} {clk_core clk_axi clk_axi clk_core} {
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup 0.65
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold 0.30
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
