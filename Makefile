@@ -15,7 +15,7 @@ include tools/flow.mk
 
 .PHONY: ci lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
 
-BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access
+BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access acq_fail_stop residual_fail_stop
 BENCH_DIR := build/bench
 
 ci: lock verify reset-known reset-known-negative place flow-check scan-shift scan-shift-negative equivalence early flow-negative

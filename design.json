@@ -76,7 +76,9 @@
       "+test=residual_fail",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=axi_access"
+      "+test=axi_access",
+      "+test=acq_fail_stop",
+      "+test=residual_fail_stop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@ through it in three passes (ordinary operation, limits and errors, budgets) and
 reported only faults that they could show. R1 to R8 are their findings. The plan was
 fixed for each, and the fixes are part of the specification. R9 to R11 were found
 later while the specification was written, by working further cases through the fixed
-plan.
+plan, and R12 was found in testing.
 
 Findings
 ========
@@ -64,16 +64,28 @@ Findings
      - reset_core, reset_axi (each reset held, and an access in the first cycle after
        it ends)
    * - R5
-     - With a rate of -1 bin per segment, offset_r(7) = -1 and segment 7's last value
-       (k = 255) is added into word (255 + 1) mod 256 = 0. The next pass starts by
-       writing segment 0's first value to word 0, and the peak scan reads that word,
-       so no cycle between them is free of a read meeting a pending write.
+     - The last value of segment s (k = 255) goes to word 255 - offset_h(s) and the
+       first value of segment s + 1 (k = 0) to word -offset_h(s + 1), both mod 256.
+       They are the same word whenever the offset grows by exactly one bin, which
+       happens at every segment boundary at +1 bin per segment (and at some
+       boundaries for rates between 0 and 2), so the first read of the segment meets
+       the pending write. At a pass boundary, a hypothesis with offset_h(7) = -1 (a
+       rate near -0.125) adds segment 7's last value into word (255 + 1) mod 256 = 0,
+       which is the first word that segment 0 of the next pass writes and the plan's
+       peak scan read back. At -1 bin per segment the offsets are -s, so the two words
+       are 255 + s and s + 1 and never meet.
      - medium
      - The scan takes its peaks from segment 7's write data. Segment 0 writes through
        the same pipeline depth as the additions, and every lane idles for its
        pipeline depth at each segment and pass boundary.
-     - rate_edge in the bench and in the search unit test, and an assertion in each
-       lane that no read meets a pending write
+     - rate_edge, with hypotheses from -1 in steps of 0.125 bin per segment, so that
+       hypothesis 7 (offset_h(7) = -1) meets the pass boundary in lane 3 and
+       hypotheses 9 to 23 meet segment boundaries in all four lanes. full_scale,
+       whose carrier rides hypothesis 17 (+1 bin per segment) and puts the winning
+       word at every segment boundary. Both are checked against the model, and an
+       assertion in each lane checks every read against the pending writes. The pass
+       boundary is not covered in lanes 0 to 2, at 2 or 3 lanes, or with the carrier
+       in the word that meets it.
    * - R6
      - At 3 lanes, 32 / 3 rounded down gives 10 passes, which test hypotheses 0 to 29
        and never 30 or 31. Rounded up it gives 11 passes, which also test a
@@ -81,9 +93,9 @@ Findings
      - medium
      - ceil(32 / LANES) passes, with the lanes past hypothesis 31 disabled in the last
        pass and kept out of the decision.
-     - the search unit test at 3 and 2 lanes (last_hypothesis), and a simulation of
-       the block at LANES = 3 with the carrier at hypothesis 31, a make target outside
-       the sign-off bench, which may not override parameters (not written yet)
+     - the search unit test at 3 and 2 lanes (last_hypothesis), and ``make lanes3``,
+       a simulation of the block at LANES = 3 with the carrier at hypothesis 31,
+       outside the sign-off bench, which may not override parameters
    * - R7
      - The late clamp covered only the loop's load of the NCO frequency register. The
        rate advance moves the word on every sample between loads (by 20 x 2\ :sup:`20`
@@ -129,8 +141,8 @@ Findings
        uncertainty in both directions, and require the chip to deliver the two clock
        edges to the pins within 0.25 ns of each other. The integration notes state
        the requirement.
-     - the slack check in both modes, once the constraints carry the extra
-       uncertainty between the clocks (not yet), and the chip's own clock report
+     - the slack check in both modes, with the extra uncertainty between the clocks
+       in the constraints, and the chip's own clock report
    * - R11
      - At 45% the core's height follows the cell area, and the capture column needs
        1,666 um of macros and five channels of 60 um, 1,966 um in all. That takes at
@@ -145,6 +157,18 @@ Findings
        does not fit at 45%, and the floorplan needs another review.
      - the macro placement step, which reports channels under 60 um, and the
        floorplan check script
+   * - R12
+     - The handoff carries the rate hypothesis' quantization error over
+       nL - n0 - 128 = 29,056 samples (113.5 segments), so a rate error of r bins per
+       segment becomes about 113.5 r bins of frequency error at the NCO load. At the
+       reset RATE_STEP of 1 bin per segment, a rate half-way between two hypotheses
+       arrives 56.75 bins off, so the block only acquires rates close to a hypothesis
+       and the residual check rejects the rest.
+     - medium
+     - None in this revision, because the plan fixes the epoch. RATE_STEP must be
+       chosen so that 56.75 x RATE_STEP stays within the FLL's pull-in.
+     - the bench runs, whose rates all lie on the hypothesis grid. No test covers a
+       rate off the grid.
 
 Cases worked through the fixed plan
 ===================================

@@ -270,8 +270,10 @@ Symbol stream
 =============
 
 The east port is valid-only. dem_valid is high for one clk_core cycle with each symbol,
-and dem_i, dem_q, dem_lock and dem_slip are valid in that cycle and hold until the next
-symbol. The demodulator cannot stall the stream. One symbol leaves for each dump of D
+and dem_i, dem_q, dem_lock and dem_slip are valid in that cycle. dem_i and dem_q hold
+until the next symbol. dem_lock and dem_slip also hold between symbols, but a stop of
+tracking or a handoff clears both at once, without a symbol. The demodulator cannot
+stall the stream. One symbol leaves for each dump of D
 samples (DUMP_LENGTH, at least 10), and dump d covers samples nL + d x D to
 nL + (d + 1) x D - 1, where nL is the handoff sample. Every stage of the tracking
 pipeline advances only when a sample is accepted, so at one sample per cycle the

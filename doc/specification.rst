@@ -367,7 +367,7 @@ is missed.
 The bench measures ``acq_cycles`` from the acceptance of the window's last sample to
 the rise of irq on the acquisition-done event, irq's own latency included. At one
 sample per cycle this is 27,137 cycles to sample nL plus a few cycles of event and
-irq latency. The workload run measured 27,143, within the 28,000 of the
+irq latency, and the workload run measures about 27,140, within the 28,000 of the
 specification's limits. At a lower input rate the handoff waits for sample nL, so the
 figure grows in proportion. The 28,000-cycle bound applies at one sample per cycle,
 the rate at which ``input_stall_cycles`` must stay 0.
@@ -420,10 +420,11 @@ bound the paths into the register at 12.82 - 4 = 8.82 ns to keep the margin (the
 tracking section gives the exception). The register, its rate adder and the loop
 filter are placed in the loop-filter region.
 
-After detailed placement the rate advance had 4.05 ns, the loop load 5.19 ns and the
-handoff 4.41 ns, the last after the handoff words were given a local copy in the loop
-filter (run "Handoff words registered in the loop filter"). These figures come before
-the clock tree and routing.
+The first placement showed the handoff as a third path into the register, with too
+little slack, and the handoff words now have a local copy in the loop filter (run
+"Handoff words registered in the loop filter"). Since then every path into the
+register has kept more than 4 ns after detailed placement, before the clock tree and
+routing.
 
 Port budgets
 ============
@@ -719,6 +720,17 @@ straight from their pins, which the tester holds high. The SRAMs are not covered
 scan. In the first layout the chains came out at 913 flops on each of chains 0 to 6
 and 110 on chain 7, which sets the shift time at 913 cycles of 40 ns.
 
+Limitations
+===========
+
+The handoff carries the rate hypothesis' quantization error from the middle of segment
+0 to nL, over 29,056 samples (113.5 segments) at ``LANES`` = 4. A rate error of r bins
+per segment therefore becomes about 113.5 r bins of frequency error at the NCO load. A
+rate half-way between two hypotheses arrives 56.75 x RATE_STEP bins off, which must stay
+within the FLL's pull-in. At the reset RATE_STEP of 1 bin per segment the block only
+acquires rates close to a hypothesis, and the residual check rejects the rest (Design
+review, finding R12).
+
 Verification
 ============
 
@@ -739,17 +751,24 @@ symbol with the model.
        cycle. Prints ``acq_cycles`` and ``input_stall_cycles`` and gives the activity
        for power.
    * - qpsk_long
-     - QPSK with 64-sample symbols
+     - QPSK with 64-sample symbols and a 50 degree phase step after lock, which slips
+       twice against a SLIP_THRESHOLD just below the decision boundary (0xFCC0)
    * - residual_carrier
-     - a plain carrier with the fourth-power stage off
+     - a plain carrier with the fourth-power stage off and FLL_GAIN_ACC at 0x4600
    * - full_scale
      - a full-scale tone in every segment, whose bin and rate must match the model
    * - rate_edge
-     - a rate of -1 bin per segment with the carrier in word 0
+     - hypotheses 0.125 bin per segment apart, so that lanes meet the pending write of
+       the same word at segment boundaries and, in lane 3, at a pass boundary
    * - acq_fail
      - noise only, then re-acquisition
    * - residual_fail
      - a residual peak outside the allowed bins, then restart
+   * - acq_fail_stop
+     - noise only with auto_restart off, which leaves the sequencer in FAILED
+   * - residual_fail_stop
+     - a failed residual check with auto_restart off, DUMP_LENGTH below its minimum,
+       and a write of FLL_SETTLE during the FFT that must not move the check
    * - reset_core
      - the core reset alone in mid-traffic, and an access in the first cycle after it
    * - reset_axi
@@ -776,13 +795,18 @@ not measure.
        keep-out, pin sides, macro orientation, chains and routing layers of this plan,
        on every landing
    * - simulation at ``LANES`` = 3 with the carrier at rate hypothesis 31
-     - a make target outside the sign-off bench, because the bench may not override
-       parameters. Not written yet.
+     - ``make lanes3`` (``tests/lanes3/``), outside the sign-off bench because the
+       bench may not override parameters
+   * - four-state simulation in which no control output is unknown in or after each
+       reset
+     - ``make reset-known`` (``tests/four_state/``) resets both domains together and
+       each alone. ``make reset-known-negative`` runs it on a copy whose symbol valid
+       loses its reset, which must fail. Both run in CI.
    * - scan shift through every chain
-     - not written yet
-   * - four-state simulation of the whole block, in which no control output is unknown
-       after reset
-     - done per unit in the unit tests, not yet for the whole block
+     - ``make scan-shift`` (``scripts/scan_shift_bench.py``) shifts a pattern of its
+       own through each chain of the stitched netlist in the four-state simulator and
+       expects it back after the chain's length. ``make scan-shift-negative`` cuts
+       chain 3 and must fail. Both run in CI after placement.
 
 Timing across a hierarchy needs no script of its own, because the block is flat.
 

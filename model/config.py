@@ -4,7 +4,7 @@
 FIELDS = {
     "fourth_power": (0x004, 0, 1, 1),
     "auto_restart": (0x004, 1, 1, 1),
-    "power_gain": (0x004, 8, 4, 0),
+    "power_gain": (0x004, 8, 4, 2),
     "threshold": (0x018, 0, 16, 0x0C00),
     "doppler_low": (0x01C, 0, 32, 0x80000000),
     "doppler_high": (0x020, 0, 32, 0x7FFFFFFF),

@@ -165,7 +165,10 @@ def case_workload():
 
 def case_qpsk_long():
     generator = np.random.default_rng(202)
-    cfg = configuration(dump_length=64, symbol_shift=6, fll_settle=24)
+    # SLIP_THRESHOLD sits just below the decision boundary (tangent 0.987, about 44.6
+    # degrees). The Costas error of one dump after the phase step then lies a few units
+    # above the slip limit, so a slip is only counted if every bit of that limit is right.
+    cfg = configuration(dump_length=64, symbol_shift=6, fll_settle=24, slip_threshold=0xFCC0)
     count = check_dump(0, cfg) + 100 * 64 + 7
     signal = carrier(count, 0, -51.6, 2.0, True) * qpsk(count, 64, load_index(0), generator)
 
@@ -182,7 +185,8 @@ def case_qpsk_long():
 
 def case_residual_carrier():
     generator = np.random.default_rng(303)
-    cfg = configuration(fourth_power=0, fll_settle=32)
+    # FLL_GAIN_ACC of 0x4600 sets bit 14 of the gain, which no other run does
+    cfg = configuration(fourth_power=0, fll_settle=32, fll_gain_acc=0x4600)
     count = check_dump(0, cfg) + 150 * 20 + 7
     signal = carrier(count, 0, -23.4, 2.0, False)
     i, q = to_samples(signal, 8000, 1000, generator)
@@ -244,6 +248,29 @@ def case_residual_fail():
     return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False, "restart": True}
 
 
+def case_acq_fail_stop():
+    # Noise only with auto_restart off, so the sequencer stays in FAILED after acq_fail
+    generator = np.random.default_rng(1101)
+    cfg = configuration(auto_restart=0)
+    count = load_index(0) + 64
+    i, q = to_samples(np.zeros(count, dtype=np.complex128), 0, 1500, generator)
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
+
+
+def case_residual_fail_stop():
+    # As residual_fail, but with auto_restart off, so the failed check leaves the sequencer
+    # in FAILED. DUMP_LENGTH 6 is below the minimum and runs as 10.
+    generator = np.random.default_rng(1202)
+    cfg = configuration(auto_restart=0, fll_gain_acc=0, fll_gain_vel=0, fll_settle=16, dump_length=6)
+    count = check_dump(0, cfg) + 64
+    step = acquisition.WINDOW + 4000
+    signal = carrier(count, 0, 30.6, -4.0, True) * qpsk(count, 10, load_index(0), generator)
+    offset = np.arange(count) - step
+    signal *= np.exp(2j * np.pi * frequency(-5.0, True) * np.where(offset > 0, offset, 0))
+    i, q = to_samples(signal, 8000, 1000, generator)
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
+
+
 def case_reset_core():
     generator = np.random.default_rng(808)
     cfg = configuration(threshold=0x0A00)
@@ -296,6 +323,8 @@ CASES = {
     "rate_edge": case_rate_edge,
     "acq_fail": case_acq_fail,
     "residual_fail": case_residual_fail,
+    "acq_fail_stop": case_acq_fail_stop,
+    "residual_fail_stop": case_residual_fail_stop,
     "reset_core": case_reset_core,
     "reset_axi": case_reset_axi,
     "axi_access": case_axi_access,

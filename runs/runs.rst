@@ -18,8 +18,9 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 .. _first placement: first_placement.rst
 .. _handoff path: handoff_path.rst
 
-Function runs that decided a change are recorded too: `NCO load`_ and
-`exponent field`_.
+Function runs that decided a change are recorded too: `NCO load`_,
+`exponent field`_ and `mutation survivors`_.
 
 .. _NCO load: nco_load.rst
 .. _exponent field: exponent_field.rst
+.. _mutation survivors: mutation_survivors.rst

@@ -96,3 +96,29 @@ reason = "the kit's model drives read data after the falling edge by a delay"
 [[mutants.keep]]
 module = "sky130_sram_1kbyte_1rw1r_32x256_8"
 reason = "the kit's model drives read data after the falling edge by a delay"
+
+# Coverage items that no input reaches
+[[coverage.exclude]]
+module = "loop_discriminator"
+text = ["selected_scaled > LIMIT17", "selected_scaled < -LIMIT17"]
+reason = "symbols are saturated to plus or minus 32767, so the smaller of |cross| and |dot| is at most 32767^2 and the FLL error after the 15-bit shift lies between -32767 and 32766"
+
+[[coverage.exclude]]
+module = "loop_discriminator"
+text = ["c2_costas > LIMIT18", "c2_costas < -LIMIT18"]
+reason = "the Costas error is the difference of |I| and |Q| of a symbol saturated to plus or minus 32767, so it never leaves plus or minus 32767"
+
+[[coverage.exclude]]
+module = "acq_control"
+text = ["default: begin"]
+reason = "st_phase is only ever loaded with the eleven defined phase codes"
+
+[[coverage.exclude]]
+module = "fft_engine"
+text = ["if (rst_n) begin"]
+reason = "the bank hazard assertions run on the FFT's gated clock, whose enable the core reset clears at once, so no fft_clk edge comes while rst_n is low"
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["test_mode ? rst_in_n : stages[1]"]
+reason = "test_mode is a static pin that is 1 only in scan shift, which the functional bench does not run"

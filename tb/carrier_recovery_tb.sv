@@ -795,6 +795,8 @@ module carrier_recovery_tb;
     endtask
 
     // Standard acquisition run
+    bit late_settle = 1'b0;
+
     task automatic acquisition_run(input logic [31:0] enabled, output int acq_latency);
         reset_both();
         write_register(IRQ_ENABLE, enabled);
@@ -802,6 +804,14 @@ module carrier_recovery_tb;
         if (start_index > 0)
             feed_until(start_index);
         start_acquisition();
+
+        // The sequencer takes FLL_SETTLE when the window's capture ends, so a write during
+        // the FFT must leave the residual check where the model puts it.
+        if (late_settle) begin
+            wait_phase(4'd2);
+            write_register(FLL_SETTLE, 32'h0000_00C8);
+        end
+
         fork
             follow_events(enabled, acq_latency);
             wait_symbols();
@@ -1248,8 +1258,13 @@ module carrier_recovery_tb;
                 load_case(test_name);
                 run_workload();
             end
-            "qpsk_long", "residual_fail": begin
+            "qpsk_long", "residual_fail", "acq_fail_stop": begin
                 load_case(test_name);
+                run_model_case(80000, 0);
+            end
+            "residual_fail_stop": begin
+                load_case(test_name);
+                late_settle = 1'b1;
                 run_model_case(80000, 0);
             end
             "residual_carrier", "full_scale", "rate_edge": begin

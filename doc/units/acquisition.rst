@@ -189,12 +189,16 @@ and the writes of one pass never overtake those of the pass before.
 
 A read in stage 0 must not meet a write of the same word that is still in stages 1 to 3,
 because the memory would return the old value (or, in stage 3, fail on a read and a write
-of one word in one cycle). Inside a segment every word is touched once. At a boundary the
-last word of one segment can be the first of the next, for example at a rate of -1 bin per
-segment with the carrier in word 0, where the last value of segment s and the first of
-segment s + 1 both go to word 0. The 3 idle cycles at every segment and pass boundary
-cover the three stages, and an assertion in ``search_lane`` checks every read against the
-three pending writes.
+of one word in one cycle). Inside a segment every word is touched once. At a segment
+boundary the last word of one segment is the first of the next whenever the offset grows
+by exactly one bin. At +1 bin per segment this happens at every boundary (offsets 0, 1,
+2 and so on, so the last value of segment s and the first of segment s + 1 both go to
+word 255 - s), and rates between 0 and 2 meet it at some boundaries. At a pass boundary, a
+hypothesis with offset_h(7) = -1 (r_h = -0.125, for example) writes its last value to word
+0, the first word that segment 0 of the next pass writes. At -1 bin per segment the words
+are 255 + s and s + 1, which never meet. The 3 idle cycles at every segment and pass
+boundary cover the three stages, and an assertion in ``search_lane`` checks every read
+against the three pending writes.
 
 Peak scan and decision
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -51,9 +51,12 @@ Closed at this commit:
 - Specification, interface, review table and integration notes in `doc/`.
 - Reference model in `model/`, bit-exact for acquisition and sample-exact for
   the tracking loop, and the vectors it writes into `tests/cases/`.
-- Full-size RTL in `rtl/` and the self-checking testbench in `tb/`. All ten
+- Full-size RTL in `rtl/` and the self-checking testbench in `tb/`. All twelve
   runs pass in Verilator through the sign-off command and in the four-state
   simulator. The three-lane run (`make lanes3`) passes.
+- Mutants: 26 of the 30 drawn over all modules and 18 of the 20 in control
+  logic are caught. Coverage over all runs is 100% of lines and branches, with
+  the unreachable items excluded in the sign-off configuration.
 - Constraints for the `func` and `shift` modes in `constraints/`.
 - Layout through detailed placement (`flow/`), with the floorplan, macro, pin,
   keep-out, power-grid, scan and region stages, within 5% of the period.
@@ -65,8 +68,6 @@ Closed at this commit:
 
 Open:
 
-- Mutants: 24 of the 30 drawn over all modules are caught, against the 26
-  needed (the control draw passes). The row stands in `signoff/pending`.
 - Clock tree, routing, GDS and the full sign-off run are not done yet. The
   block is not signed off.
 - Coverage is not yet part of CI (it joins at RTL freeze). RTL freeze is not
@@ -75,7 +76,7 @@ Open:
 - Known weakness: the handoff carries the rate hypothesis' quantization error
   over the 29,056 samples between the window and the NCO load, so only rates
   close to a hypothesis are acquired at the reset rate step. The review table
-  in `doc/design_review.rst` gives the case.
+  in `doc/design_review.rst` gives the case (R12).
 
 ## Using it
 
