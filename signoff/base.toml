@@ -1,5 +1,5 @@
 # Base revision
 [files]
-synth = "build/synth/carrier_recovery.v"
+synth = "build/flow/synth/carrier_recovery.v"
 def = "build/base/final.def"
 gds = "build/base/final.gds"
