@@ -74,7 +74,8 @@ Pins and outline
 ================
 
 The outline is a 3:2 rectangle. Its final size is fixed at RTL freeze, which has not
-been declared yet. At the estimated area it is about 3.14 x 2.09 mm.
+been declared yet. With the area of the current synthesis the die is about
+3.11 x 2.08 mm.
 
 .. list-table::
    :header-rows: 1
