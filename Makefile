@@ -13,7 +13,7 @@ SIGNOFF_OUT := build/signoff
 include tools/tools.mk
 include tools/flow.mk
 
-.PHONY: ci lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
+.PHONY: ci signoff signoff-base lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access acq_fail_stop residual_fail_stop
 BENCH_DIR := build/bench
@@ -22,6 +22,13 @@ ci: lock verify reset-known reset-known-negative place flow-check scan-shift sca
 
 lock:
 	signoff lock
+
+# every level to GDS, the full sign-off and the project's own checks
+signoff: signoff-base scan-shift reset-known lanes3 flow-check
+
+signoff-base: base
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/carrier_recovery-base -j 8 | tee $(SIGNOFF_OUT)/carrier_recovery-base.log
+	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery-base.log
 
 verify:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/verify -j 8

@@ -30,3 +30,9 @@ set_input_delay {*}$axi_outside -max 5.1 [get_ports {scan_in[7]}]
 set_input_delay {*}$axi_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$axi_outside -max 5.1 [get_ports {scan_out[7]}]
 set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[7]}]
+
+# Late-change reserve on the NCO frequency register
+# The late change clamps the register's input after the select between its
+# writers, two 32-bit comparisons and a select, so in the base revision every
+# path into the register must arrive 4 ns before the period ends.
+set_max_delay 8.82 -to [get_pins -of_objects [get_cells u_tracking.u_loop_filter.freq*] -filter "name == D"]

@@ -1,5 +1,5 @@
 # Base revision
 [files]
-synth = "build/flow/synth/carrier_recovery.v"
-def = "build/base/final.def"
-gds = "build/base/final.gds"
+synth = "$netlist"
+def = "$layout/final.def"
+gds = "$layout/final.gds"

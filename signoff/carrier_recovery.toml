@@ -9,6 +9,8 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [vars]
 variant = "base"
+layout = "build/base"
+netlist = "build/flow/synth/carrier_recovery.v"
 
 [[mode]]
 name = "func"
