@@ -13,7 +13,7 @@ SIGNOFF_OUT := build/signoff
 include tools/tools.mk
 include tools/flow.mk
 
-.PHONY: ci signoff signoff-base lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
+.PHONY: ci signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access acq_fail_stop residual_fail_stop
 BENCH_DIR := build/bench
@@ -24,7 +24,7 @@ lock:
 	signoff lock
 
 # every level to GDS, the full sign-off and the project's own checks
-signoff: signoff-base scan-shift reset-known lanes3 flow-check
+signoff: signoff-base scan-shift scan-shift-final reset-known lanes3 flow-check flow-check-final
 
 signoff-base: base
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/carrier_recovery-base -j 8 | tee $(SIGNOFF_OUT)/carrier_recovery-base.log
@@ -108,3 +108,14 @@ scan-shift-negative: $(detail_place_STAMP)
 	grep -iv warning $(SCAN_SHIFT_DIR)/broken/shift.log
 	grep -q '^ *3 .* FAIL' $(SCAN_SHIFT_DIR)/broken/shift.log
 	! grep -qx 'SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/broken/shift.log
+
+# floorplan, keep-out, routing-layer and scan targets on the routed layout
+flow-check-final: base
+	CHECK_DEF=$(BASE_DIR)/final.def $(OPENROAD) scripts/check_floorplan.tcl
+
+# every chain of the routed netlist, with its hold buffers
+scan-shift-final: base
+	python3 scripts/scan_shift_bench.py $(BASE_DIR)/final.v $(REPORTS_DIR)/scan_chains.txt $(SCAN_SHIFT_DIR)/final
+	$(call four_state_simulation,$(SCAN_SHIFT_DIR)/final/scan_shift_tb.f,scan_shift_tb,) > $(SCAN_SHIFT_DIR)/final/shift.log 2>&1; \
+	    status=$$?; grep -iv warning $(SCAN_SHIFT_DIR)/final/shift.log; \
+	    [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/final/shift.log

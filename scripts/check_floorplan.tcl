@@ -30,6 +30,24 @@ proc overlaps {box left bottom right top} {
     expr {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom}
 }
 
+# Segments of a routed net's wire, as layer name and box
+proc wire_segments {wire} {
+    set segments {}
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia]} {
+                lappend segments [list [[$shape getTechLayer] getName] [$shape getBox]]
+            }
+        }
+    }
+    return $segments
+}
+
 proc plain {name} {
     return [string map {\\ {}} $name]
 }
@@ -98,9 +116,9 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach box [$wire getShapes] {
-            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $KEEPOUT_LAYERS
-                    && [overlaps [$box getBox] {*}$keepout]} {
+        foreach segment [wire_segments $wire] {
+            lassign $segment layer_name box
+            if {$layer_name in $KEEPOUT_LAYERS && [overlaps $box {*}$keepout]} {
                 incr shapes
             }
         }
@@ -211,9 +229,9 @@ foreach bterm [$block getBTerms] {
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        foreach shape [$wire getShapes] {
-            if {[$shape getTechLayer] ne "NULL"
-                    && [[$shape getTechLayer] getRoutingLevel] > [[$tech findLayer $MAX_ROUTING_LAYER] getRoutingLevel]} {
+        foreach segment [wire_segments $wire] {
+            set level [[$tech findLayer [lindex $segment 0]] getRoutingLevel]
+            if {$level > [[$tech findLayer $MAX_ROUTING_LAYER] getRoutingLevel]} {
                 set top_signal [$net getName]
             }
         }
@@ -235,7 +253,7 @@ proc loads_through_buffers {net} {
         set master_name [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             lappend found [list register $iterm]
-        } elseif {[regexp {__(clk)?(buf|inv|dlygate|dlymetal)} $master_name]} {
+        } elseif {[regexp {__(clk)?(dly)?(buf|inv|dlygate|dlymetal)} $master_name]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend found {*}[loads_through_buffers [$out getNet]]
