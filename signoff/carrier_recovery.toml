@@ -20,11 +20,25 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Run-time copies of the SRAM LEFs with gate areas on every input, which the
+# layout repaired antennas against
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, whose low response bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the register map is word-addressed, so the byte offset inside a word is not decoded"
 
 [[inserted]]
 hold = { scan_en = 0 }
