@@ -3,7 +3,9 @@ Runs
 
 One row for each run that reached a stage worth recording. Slack is at
 ss_100C_1v60 with 5% OCV and 0.4 ns setup uncertainty, ideal clocks before the
-tree. Hold is not judged before the clock tree. Overflow is the trial global
+tree and extracted after routing (the routed row is the sign-off command's
+own slack check). Hold is at ff_n40C_1v95 and is not judged before the
+clock tree. Overflow is the trial global
 route's final figure. Area is the core with the placed cells, taps, spares and
 repair buffers. Figures rest on the typical-only SRAM Liberty, so they are
 estimates for every path that touches a macro.
@@ -13,10 +15,12 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 `first placement`_          60d923f      detailed place   +1.000    0.000    n/a    0          n/a   core 3019 x 2013 um, 47.9% placed
 `handoff path`_             bef21be      detailed place   +0.664    0.000    n/a    0          n/a   core 3024 x 2016 um, 47.8% placed
+`first route`_              ea10edf      GDS              +0.272    0.000    +0.193 0          0     core 3024 x 2016 um, 48.7% placed
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst
 .. _handoff path: handoff_path.rst
+.. _first route: first_route.rst
 
 Function runs that decided a change are recorded too: `NCO load`_,
 `exponent field`_ and `mutation survivors`_.
