@@ -1,7 +1,7 @@
 # Carrier recovery block: verification, layout and sign-off
 #
 #   make ci          what continuous integration runs
-#   make verify      sign-off checks of the RTL and its testbench (lock, design, bench, mutants)
+#   make verify      sign-off checks of the RTL and its testbench (lock, design, bench, mutants, coverage)
 #   make unit        unit tests of every unit, in Verilator and the four-state simulator
 #   make cases       the testbench vectors from the reference model
 #   make place       synthesis and layout through detailed placement
@@ -31,7 +31,7 @@ signoff-base: base
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery-base.log
 
 verify:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/verify -j 8
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/verify -j 8
 
 cases:
 	python3 model/gen_cases.py

@@ -813,16 +813,36 @@ Timing across a hierarchy needs no script of its own, because the block is flat.
 RTL freeze
 ==========
 
-RTL freeze has not been declared yet. At freeze the outline is recomputed from the
-synthesized area and fixed, the die area joins the specification's limits, and
-coverage joins the checks on every landing. Until then, every figure above that is
-marked as an estimate rests on the planned cell counts and on the SRAMs' typical
-timing view.
+RTL freeze is declared at commit ``fb41503``. The full sign-off run on the
+first routed layout of that RTL called for no further RTL change: the bench,
+gate-level simulation, coverage, mutants, equivalence, the RTL comparison and
+the crossing check all passed. From here on every RTL change needs a reason
+from a report, a review or a failing test, and coverage runs on every
+landing.
+
+The outline follows from the frozen design's synthesized area. Synthesis gives
+0.455 mm2 of cells with scan, so 45% starting utilization with the 2.282 mm2 of
+macros needs a core of 6.094 mm2.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - core
+     - 3023.58 x 2015.52 um (6,094,086 um2), ratio 1.5001
+   * - die margins
+     - 30 um top and bottom, 45 um left and right
+   * - die
+     - 3113.58 x 2075.52 um (6,462,298 um2), ratio 1.5001
+   * - starting utilization
+     - 44.92%
 
 Unit specifications
 ===================
 
-The sections that follow are written by the unit owners and included here.
+The unit sections follow.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 # Carrier recovery block, sign-off configuration for both revisions
-include = ["signoff/carrier_recovery.limits.toml", "signoff/$variant.toml"]
+include = ["signoff/carrier_recovery.limits.toml", "signoff/$variant.toml", "signoff/power_sources.toml"]
 name = "carrier_recovery-$variant"
 design = "design.json"
 patience = 3
