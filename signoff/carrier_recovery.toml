@@ -22,6 +22,11 @@ sdc = ["constraints/shift.sdc"]
 
 # Run-time copies of the SRAM LEFs with gate areas on every input, which the
 # layout repaired antennas against
+# The IR-drop feed points are generated from the routed layout and committed
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "$layout/power_sources.toml"
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
