@@ -5,15 +5,16 @@
 #   make unit        unit tests of every unit, in Verilator and the four-state simulator
 #   make cases       the testbench vectors from the reference model
 #   make place       synthesis and layout through detailed placement
-#   make signoff     every level from a clean checkout to GDS, then the full sign-off
+#   make signoff     every level from a clean checkout to GDS, the hand-off views, then the full sign-off
 
 SIGNOFF_CONFIG := signoff/carrier_recovery.toml
 SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
 include tools/flow.mk
+include tools/views.mk
 
-.PHONY: ci signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
+.PHONY: ci views signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access acq_fail_stop residual_fail_stop
 BENCH_DIR := build/bench
@@ -24,7 +25,7 @@ lock:
 	signoff lock
 
 # every level to GDS, the full sign-off and the project's own checks
-signoff: signoff-base scan-shift scan-shift-final reset-known lanes3 flow-check flow-check-final
+signoff: signoff-base views scan-shift scan-shift-final reset-known lanes3 flow-check flow-check-final
 
 signoff-base: base
 	python3 scripts/power_sources.py $(BASE_DIR)/final.def $(BASE_DIR)/power_sources.toml

@@ -31,7 +31,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_max_transition 0.5 [current_design]
 
 # Drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The block's timing views are written without drivers, because the timing
+# model would count the clock port's driver into every arc.
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
