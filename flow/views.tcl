@@ -31,7 +31,7 @@ write_timing_model -library_name carrier_recovery_$corner $views/carrier_recover
 
 # Corner-free views, once
 if {$::env(VIEW_ROLE) eq "slow"} {
-    write_abstract_lef $views/carrier_recovery.lef
+    write_abstract_lef -bloat_occupied_layers $views/carrier_recovery.lef
     write_verilog $views/carrier_recovery.v
     write_sdc -no_timestamp $views/carrier_recovery.sdc
     file copy -force $::env(RESULTS_DIR)/final.gds $views/carrier_recovery.gds

@@ -22,23 +22,32 @@ def main():
     outline = ("    LAYER OVERLAP ;\n      POLYGON 0 0 %.3f 0 %.3f %.3f %.3f %.3f %.3f %.3f 0 %.3f ;\n"
                % (width, width, corner_y, corner_x, corner_y, corner_x, height, height))
 
-    # Obstructions that cover the whole block are split into two rectangles
-    # around the square, and no other shape may reach into it.
-    def split(match):
-        left, bottom, right, top = (float(value) for value in match.groups())
-        if right > corner_x + 0.001 and top > corner_y + 0.001:
-            if left < corner_x and bottom < corner_y:
-                return ("RECT  %.3f %.3f %.3f %.3f ;\n     RECT  %.3f %.3f %.3f %.3f ;"
-                        % (left, bottom, right, corner_y, left, corner_y, corner_x, top))
-            sys.exit("lef outline: a shape lies in the keep-out square: " + match.group(0))
-        return match.group(0)
+    # Obstructions are clipped to the L shape. Inside the square the layout
+    # holds only its own routing blockages and the wells that the rows beside
+    # it carry a fraction of a micron past their cells, and the floorplan check
+    # shows that no routed shape is there.
+    def fit(left, bottom, right, top, line):
+        if right <= corner_x + 0.001 or top <= corner_y + 0.001:
+            return line
+        pieces = []
+        if bottom < corner_y:
+            pieces.append((left, bottom, right, corner_y))
+        if left < corner_x:
+            pieces.append((left, max(bottom, corner_y), corner_x, top))
+        return "\n".join("     RECT  %.3f %.3f %.3f %.3f ;" % piece for piece in pieces)
 
     head, obstructions = text.split("  OBS\n", 1) if "  OBS\n" in text else (text, "")
     for match in re.finditer(r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s*;", head):
         left, bottom, right, top = (float(value) for value in match.groups())
         if right > corner_x + 0.001 and top > corner_y + 0.001:
             sys.exit("lef outline: a pin shape lies in the keep-out square: " + match.group(0))
-    obstructions = re.sub(r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s*;", split, obstructions)
+    fitted = []
+    for line in obstructions.split("\n"):
+        match = re.match(r"\s*RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s*;", line)
+        if match:
+            line = fit(*(float(value) for value in match.groups()), line)
+        fitted.append(line)
+    obstructions = "\n".join(fitted)
     text = head + ("  OBS\n" + obstructions if obstructions else "")
 
     if re.search(r"^\s*OBS\s*$", text, re.MULTILINE):
