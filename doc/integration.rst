@@ -175,9 +175,11 @@ SRAMs are not covered by scan.
 Views
 =====
 
-The hand-off views of both revisions are to be built by a ``views`` target of the
-Makefile into ``build/views/``. That target is not written yet, and the flow stops at
-detailed placement for now.
+``make views`` builds the hand-off views of the routed layout into ``build/views/``,
+and ``make signoff`` builds them too. Each corner's timing model and parasitics come
+from a session of their own, from the functional constraints without the input
+drivers, so that no view carries another corner's delays or the clock port's driver.
+The views of the second revision follow when its layout exists.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +198,8 @@ detailed placement for now.
    * - SPEF
      - parasitics for each corner's extraction (maximum, nominal and minimum RC)
    * - SDC
-     - the constraints of each mode (func, shift)
+     - the functional constraints as the timer read them; the shift mode's are the
+       project's own file for that mode
 
 The SRAMs have a typical timing view only, so the slow and fast views of the block
 rest on that view with a 10% derate on the SRAMs. Their figures are estimates in that
