@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage detail_place -corners both
 
 set block [ord::get_db_block]
-set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
 estimate_parasitics -placement
 
@@ -45,6 +44,7 @@ puts [format "cts: %d delay cells on %s, gap now %.3f ns" $delay_cells $AXI_CLOC
 # The SDC is read again with the tree built, so that every port delay
 # counts from the mean clock arrival at the registers.
 read_constraints $::env(SDC_FILE)
+limit_clock_slew
 estimate_parasitics -placement
 
 report_clock_skew -digits 3

@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] load.tcl]
 
 open_stage scan_stitch
 
-set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
 estimate_parasitics -placement
 

@@ -10,9 +10,10 @@ detailed_route -output_drc $::env(REPORTS_DIR)/detail_route_drc.rpt -verbose 1
 
 # Repair on extracted parasitics
 # Each round extracts, repairs, routes the changed nets and keeps the round
-# only if it gains. A last detailed_route, which only checks a clean
+# only if it gains. The extra rounds also take on clock nets over their
+# limit. A last detailed_route, which only checks a clean
 # design, puts back the patches that the extraction drops.
-repair_routed_timing -hold_margin $ROUTED_HOLD_MARGIN \
+repair_routed_timing -more_rounds -setup_margin $ROUTED_SETUP_MARGIN -hold_margin $ROUTED_HOLD_MARGIN \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 detailed_route -output_drc $::env(REPORTS_DIR)/detail_route_drc.rpt -verbose 1
 check_antennas

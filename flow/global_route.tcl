@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] load.tcl]
 set clock_tree_built 1
 open_stage repair -corners both
 
-set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
 foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
     set_global_routing_layer_adjustment $layer $adjustment

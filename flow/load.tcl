@@ -82,8 +82,16 @@ proc open_stage {name args} {
     } else {
         read_libraries
     }
+    set_dont_use $::DONT_USE_CELLS
     read_constraints [dict get $options -sdc]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        limit_clock_slew
+    }
     source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc limit_clock_slew {} {
+    set_max_transition -clock_path $::CLOCK_MAX_SLEW [all_clocks]
 }
 
 # Macros

@@ -71,9 +71,9 @@ foreach inst $capture index {0 1 2 3} {
 }
 
 # FFT banks
-# Stacked one channel east of the capture column, with their top level with
-# the top capture macro. The butterfly is placed below and beside them.
-set fft_left [expr {$core_left + $capture_width + $MACRO_CHANNEL}]
+# Stacked one wide channel east of the capture column, with their top level
+# with the top capture macro. The butterfly is placed below and beside them.
+set fft_left [expr {$core_left + $capture_width + $CAPTURE_CHANNEL}]
 set upper_top [expr {$core_top - $column_channel}]
 set lower_top [expr {[top_on_grid $upper_top] - $bank_height - $MACRO_CHANNEL}]
 place_sram [lindex $fft 1] $fft_left $upper_top
@@ -83,7 +83,7 @@ place_sram [lindex $fft 0] $fft_left $lower_top
 # A 2 by 2 block east of the FFT banks, lanes 0 and 1 below 2 and 3, so that
 # each lane's logic lies in the channels beside its own macro.
 set search_left [expr {$fft_left + $bank_width + $MACRO_CHANNEL}]
-set search_right_column [expr {$search_left + $bank_width + $MACRO_CHANNEL}]
+set search_right_column [expr {$search_left + $bank_width + $LANE_CHANNEL}]
 place_sram [lindex $search 0] $search_left $lower_top
 place_sram [lindex $search 1] $search_right_column $lower_top
 place_sram [lindex $search 2] $search_left $upper_top

@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] load.tcl]
 
 open_stage regions
 
-set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] load.tcl]
 set clock_tree_built 1
 open_stage scan_enable -corners both
 
-set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
 estimate_parasitics -placement
 report_stage repair_before

@@ -6,7 +6,6 @@ set clock_tree_built 1
 open_stage cts -corners both
 
 set block [ord::get_db_block]
-set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
 
 # Present tree
@@ -34,10 +33,16 @@ while {[llength $nets] > 0} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^sky130_fd_sc_hd__(?:clk)?(buf|inv)_[0-9]+$} $master -> kind] && ![$inst isDoNotTouch]} {
+        set kind ""
+        if {[regexp {^sky130_fd_sc_hd__(clkinv|clkinvlp|inv|bufinv)_[0-9]+$} $master]} {
+            set kind inverter
+        } elseif {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_[0-9]+$} $master]} {
+            set kind buffer
+        }
+        if {$kind ne "" && ![$inst isDoNotTouch]} {
             lappend buffers $inst
-            set output [expr {$kind eq "buf" ? "X" : "Y"}]
-            lappend nets [[$inst findITerm $output] getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]
+            set output [expr {$kind eq "buffer" ? "X" : "Y"}]
+            lappend nets [[$inst findITerm $output] getNet] [expr {$kind eq "inverter" ? !$inverted : $inverted}]
         } elseif {$inverted} {
             error "scan_enable: [$inst getName] takes the complement of scan_en"
         } else {

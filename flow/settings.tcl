@@ -28,6 +28,12 @@ set SEARCH_PATH u_rate_search.*
 # this wide. The global router's cells are 6.9 um high, and SRAM columns
 # routed cleanly with each top edge just above one of their lines.
 set MACRO_CHANNEL 60
+# The channels beside the capture column and between the two lane columns
+# carry the SRAMs' east pins and the butterfly and lane buses. At 60 um the
+# global router saw over four times what detailed routing can fill at
+# their mouths, so they are wider.
+set CAPTURE_CHANNEL 120
+set LANE_CHANNEL 100
 set GCELL_PITCH 6.9
 set MACRO_TOP_OFFSET 1.2
 set MACRO_ROW_HALO 2
@@ -82,10 +88,11 @@ set PLACE_DENSITY 0.60
 set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4
 # Probes and low-power cells are not for this block, and enable flip-flops
-# only have a slow scan twin (sedfxtp).
+# only have a slow scan twin (sedfxtp). and2_0 next to o21ai_0, o21ai_1 or
+# buf_1 leaves their NPC shapes 0.16 um apart, which breaks npc.2.
 set DONT_USE_CELLS {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
-    sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+    sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__and2_0
 }
 
 # Corners
@@ -97,21 +104,35 @@ set FAST_CORNER ff_n40C_1v95
 set CTS_BUF_LIST {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set CTS_ROOT_BUF sky130_fd_sc_hd__clkbuf_16
 set CTS_MAX_SKEW 0.25
+# Sign-off's extraction read one capture-column tree net at 0.54 ns against
+# the 0.5 ns limit where the flow read it under, so the repairs after the
+# tree hold clock nets to less. The tree builder itself does not get this
+# limit, because it takes it as its aim at the registers and builds a
+# looser tree.
+set CLOCK_MAX_SLEW 0.4
 set CLOCK_DELAY_CELL sky130_fd_sc_hd__clkbuf_2
 set CLOCK_BALANCE_STEP 0.25
 
 # Timing repair
-set SETUP_MARGIN 0.1
-set HOLD_MARGIN 0.1
+# Sign-off's extraction at the fast corner read hold on the paths between
+# the two clocks about 0.17 ns worse than the flow's own, so hold is
+# repaired with that much in hand. Antenna diodes, routing and fill took
+# about 0.35 ns off the reset bound after global routing, which the setup
+# margin covers.
+set SETUP_MARGIN 0.3
+set HOLD_MARGIN 0.25
 # Percent of the slew and capacitance limits kept in hand at global routing
 set SLEW_MARGIN 30
 set CAP_MARGIN 20
-set ROUTED_HOLD_MARGIN 0.05
+set ROUTED_HOLD_MARGIN 0.2
+# Metal fill, which comes after the routed repair, took 0.05 ns off the
+# reset bound, so the routed repair keeps some setup slack in hand too.
+set ROUTED_SETUP_MARGIN 0.1
 
 # Scan enable tree
-# Three levels of buffers: one for each cluster of SCAN_ENABLE_CLUSTER
-# scan flip-flops and clock gates, one for each SCAN_ENABLE_BRANCH of
-# those, and the port buffer at the root.
+# A leaf buffer for each group of at most SCAN_ENABLE_CLUSTER scan
+# flip-flops and clock gates, then two levels of branch buffers over groups
+# of at most SCAN_ENABLE_BRANCH, and the port buffer at the root.
 set SCAN_ENABLE_CLUSTER 40
 set SCAN_ENABLE_BRANCH 12
 set SCAN_ENABLE_LEAF_BUF sky130_fd_sc_hd__buf_6

@@ -1,5 +1,6 @@
 """Routed DEF to GDS, with the cells' and macros' own layout merged in"""
 
+import os
 import sys
 
 import pya
@@ -21,11 +22,12 @@ def arguments(words):
 def main():
     output, design, layer_map, lefs, libraries = arguments(sys.argv[1:])
 
-    # LEF paths are given in full, so nothing depends on the DEF's folder
+    # KLayout takes relative paths from the DEF's folder, so all are made
+    # absolute
     options = pya.LoadLayoutOptions()
     config = options.lefdef_config
-    config.map_file = layer_map
-    config.lef_files = lefs
+    config.map_file = os.path.abspath(layer_map)
+    config.lef_files = [os.path.abspath(lef) for lef in lefs]
     config.read_lef_with_def = False
     config.produce_fills = True
     config.produce_obstructions = False
@@ -46,7 +48,8 @@ def main():
     missing = []
     replaced = 0
     for cell in list(layout.each_cell()):
-        if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_"):
+        # The DEF reader's own cells: vias and the fill
+        if cell.cell_index() == top.cell_index() or cell.name.startswith(("VIA_", top.name + "_DEF_")):
             continue
         for library in sources:
             if library.has_cell(cell.name):
