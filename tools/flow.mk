@@ -1,4 +1,4 @@
-# Synthesis with gatesyn, the layout stages in laypnr and the equivalence check in eqcheck
+# Synthesis with gatesyn, the layout stages in laypnr, the equivalence check in eqcheck, and GDS
 
 FLOW_DIR ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
@@ -20,7 +20,7 @@ SYNTH_UNITS = $(FLOW_DIR)/synth/unit_counts.txt
 SYNTH_HINTS = $(FLOW_DIR)/synth/hints
 SDC_FILES = constraints/interfaces.sdc constraints/func.sdc constraints/shift.sdc constraints/layout.sdc
 STAMP_DIR = $(FLOW_DIR)/stamps
-EQUIVALENCE_DIR = $(FLOW_DIR)/equivalence
+EQUIVALENCE_DIR = $(FLOW_DIR)/equivalence_$(EQUIVALENCE_STAGE)
 EQUIVALENCE_BUDGET ?= 900
 NEGATIVE_DIR = $(FLOW_DIR)/negative
 EARLY_DIR ?= build/signoff/early
@@ -52,9 +52,9 @@ synth_KEY := $(call chain_key,$(RTL_FILES) $(LIB_FILES) $(FAST_LIB_FILES) $(PLAT
     $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES) scripts/macro_views.sh)
 synth_STAMP := $(STAMP_DIR)/synth.$(synth_KEY)
 
-.PHONY: synth floorplan place cts repair global_route detail_route final gds base equivalence early flow-report flow-check flow-check-negative \
-    flow-negative flow-negative-unmatched flow-negative-unconstrained flow-negative-macro \
-    flow-negative-supply flow-ci flow-clean
+.PHONY: synth floorplan place cts repair global_route detail_route final gds base equivalence early \
+    flow-report flow-check flow-check-negative flow-negative flow-negative-unmatched \
+    flow-negative-unconstrained flow-negative-macro flow-negative-supply flow-ci flow-clean
 
 synth: $(synth_STAMP)
 
@@ -149,18 +149,19 @@ base: $(gds_STAMP)
 	mkdir -p $(BASE_DIR)
 	cp $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.gds $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.v $(BASE_DIR)/
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a stage's netlist with the RTL, by default the placed one
 # eqcheck refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the resolved folder with its inputs in in/. Scan is
 # held off by the job's constants, and the scan outputs, which the RTL ties
 # low, are taken off the reference and off a copy of the netlist.
-equivalence_KEY := $(call chain_key,$(detail_place_KEY),tools/equivalence.yaml)
-equivalence_STAMP := $(STAMP_DIR)/equivalence.$(equivalence_KEY)
+EQUIVALENCE_STAGE ?= detail_place
+equivalence_KEY := $(call chain_key,$($(EQUIVALENCE_STAGE)_KEY),tools/equivalence.yaml)
+equivalence_STAMP := $(STAMP_DIR)/equivalence_$(EQUIVALENCE_STAGE).$(equivalence_KEY)
 
 equivalence: $(equivalence_STAMP)
 
-$(equivalence_STAMP): $(detail_place_STAMP)
-	@rm -f $(STAMP_DIR)/equivalence.*
+$(equivalence_STAMP): $($(EQUIVALENCE_STAGE)_STAMP)
+	@rm -f $(STAMP_DIR)/equivalence_$(EQUIVALENCE_STAGE).*
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(GATESYN) ref --top carrier_recovery $(addprefix --lib ,$(LIB_FILES)) $$(printf -- '--lib %s ' $(MACRO_VIEWS)/*.lib) \
@@ -168,7 +169,7 @@ $(equivalence_STAMP): $(detail_place_STAMP)
 	    -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/reference.log 2>&1 \
 	    || (tail -30 $(EQUIVALENCE_DIR)/reference.log; exit 1)
 	perl -0777 -pe 's/,\n\s*scan_out\);/);/; s/\n\s*scan_out,//; s/\n output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' \
-	    $(RESULTS_DIR)/detail_place.v > $(EQUIVALENCE_DIR)/in/netlist.v
+	    $(RESULTS_DIR)/$(EQUIVALENCE_STAGE).v > $(EQUIVALENCE_DIR)/in/netlist.v
 	cp -r $(SYNTH_HINTS) $(EQUIVALENCE_DIR)/in/hints
 	libraries=$$(for lib in $(LIB_FILES) $(MACRO_VIEWS)/*.lib; do printf "'%s', " "$$(readlink -f $$lib)"; done); \
 	    sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
@@ -229,5 +230,5 @@ flow-negative-macro flow-negative-supply: flow-negative-%: $(detail_place_STAMP)
 flow-ci: place flow-check equivalence early flow-negative
 
 flow-clean:
-	rm -rf $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(STAMP_DIR) $(EQUIVALENCE_DIR) $(NEGATIVE_DIR) \
+	rm -rf $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR) $(STAMP_DIR) $(FLOW_DIR)/equivalence_* $(NEGATIVE_DIR) \
 	    $(FLOW_DIR)/synth $(MACRO_VIEWS)
