@@ -16,11 +16,14 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `first placement`_          60d923f      detailed place   +1.000    0.000    n/a    0          n/a   core 3019 x 2013 um, 47.9% placed
 `handoff path`_             bef21be      detailed place   +0.664    0.000    n/a    0          n/a   core 3024 x 2016 um, 47.8% placed
 `first route`_              ea10edf      GDS              +0.272    0.000    +0.193 0          0     core 3024 x 2016 um, 48.7% placed
+`first signoff`_            bf8d826      sign-off         +0.277    0.000    +0.225 0          10    core 3024 x 2016 um, 48.4% placed
+`first signoff`_            a7cf250      sign-off         +0.822    0.000    +0.164 0          0     core 3024 x 2016 um, 48.4% placed
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst
 .. _handoff path: handoff_path.rst
 .. _first route: first_route.rst
+.. _first signoff: first_signoff.rst
 
 Function runs that decided a change are recorded too: `NCO load`_,
 `exponent field`_ and `mutation survivors`_.
