@@ -36,15 +36,25 @@ output (about 0.6 ns at the slow corner) to clk_axi, so the chip's clock tree mu
 balance it out. The offset between the two pins should be reported from the chip's
 own timing.
 
-Both clocks must run while a reset is released, because each release passes a
-two-flop synchronizer. In scan shift both pins take the tester's 25 MHz clock.
+Both clocks must run while a reset is asserted and while it is released, because the
+block takes both the assertion and the release through two-flop synchronizers. In scan
+shift both pins take the tester's 25 MHz clock.
 
 Resets
 ======
 
-rst_core_n and rst_axi_n are active low. They may assert at any time, without a
-clock, and must be free of glitches. They are released through synchronizers inside
-the block, so the chip's reset controller needs none for them.
+rst_core_n and rst_axi_n are active low. They may fall and rise at any time and must
+be free of glitches. The block synchronizes both edges itself, so the chip's reset
+controller needs no synchronizer for them. Each pin must stay low for at least two
+clk_axi cycles (51.3 ns) with both clocks running, so that every synchronizer inside
+sees it. A shorter pulse can reach the core and not the AXI side, and a write in
+progress can then be performed again.
+
+A reset takes effect at the second edge of each clock after its pin falls, so the
+block still takes a sample or an AXI transfer in those two cycles. A transfer that
+the AXI port takes then is answered as if it had been taken before the reset, with
+SLVERR when the core reset stops it, so the fabric never waits for a response that
+does not come. The interface specification gives the edges.
 
 At power-up:
 

@@ -1,7 +1,8 @@
 // AXI4-Lite slave on clk_axi. It holds at most one read and one write, passes them one at a
 // time to the register file on clk_core as a four-phase request and acknowledge, and answers
 // from its own response registers. The two clocks are edge-aligned and timed together, so
-// nothing but the reset state crosses through a synchronizer.
+// only the two reset pins pass through synchronizers, one each, and every flop here changes
+// only just after a clk_axi edge, in reset too.
 module axi_lite_slave (
     input  wire        clk,
     input  wire        rst_axi_n,
@@ -41,7 +42,7 @@ module axi_lite_slave (
 
     // resets
     wire axi_rst_n;
-    wire link_rst_n;
+    wire core_seen_rst_n;
 
     reset_sync u_axi_reset (
         .clk       (clk),
@@ -50,28 +51,31 @@ module axi_lite_slave (
         .rst_out_n (axi_rst_n)
     );
 
-    // The request and the ready flags are cleared at once when either domain enters reset.
-    // Their synchronizer takes both pins, so the reset of those flops comes from one flop
-    // and cannot glitch.
-    reset_sync u_link_reset (
+    reset_sync u_core_reset (
         .clk       (clk),
-        .rst_in_n  (rst_axi_n & rst_core_n),
+        .rst_in_n  (rst_core_n),
         .test_mode (test_mode),
-        .rst_out_n (link_rst_n)
+        .rst_out_n (core_seen_rst_n)
     );
 
-    // The response logic must survive a core reset to answer SLVERR, so it sees the core
-    // reset only through two more flops that make its assertion synchronous.
+    // The request and the readies clear when either side is in reset. Both inputs of this
+    // gate change only just after a clk_axi edge, so its output is a timed path. Where one
+    // reset ends at the edge at which the other begins, it can release for an instant after
+    // that edge, which no flop can capture.
+    wire link_rst_n = axi_rst_n & core_seen_rst_n;
+
+    // The core counts as up two edges after its reset ends, and as down from the edge at
+    // which its reset takes effect here.
     reg [1:0] core_up_stages;
 
     always @(posedge clk or negedge axi_rst_n) begin
         if (!axi_rst_n)
             core_up_stages <= 2'b00;
         else
-            core_up_stages <= {core_up_stages[0], link_rst_n};
+            core_up_stages <= {core_up_stages[0], core_seen_rst_n};
     end
 
-    wire core_up = core_up_stages[1];
+    wire core_up = core_up_stages[1] & core_seen_rst_n;
 
     // transfer state
     reg        aw_held;
@@ -98,9 +102,13 @@ module axi_lite_slave (
     wire issue_write = aw_held & w_held & ~ar_held & ~issued & ~acknowledge_seen & core_up & ~write_lost;
     wire issue = issue_read | issue_write;
 
-    // completion or loss to a core reset
-    wire finish = issued & (acknowledge_seen | ~core_up);
-    wire finish_error = ~core_up | response_error;
+    // Completion or loss to a core reset. The core clears its acknowledge in reset, so an
+    // acknowledge seen here means that the access was performed, and only then is the
+    // answer OKAY. Read data is taken on the edge that first sees the acknowledge, because
+    // the core performs a held request again while its reset holds the acknowledge low.
+    wire finish = issued & (acknowledge_seen | (~core_up & ~acknowledge));
+    wire finish_error = ~acknowledge_seen | response_error;
+    wire read_acknowledged = issued & ~request_write & acknowledge & ~acknowledge_seen;
     wire read_finish = finish & ~request_write;
     wire write_finish = finish & request_write;
     wire write_issued = issued & request_write;
@@ -140,8 +148,6 @@ module axi_lite_slave (
             ar_held <= ar_held_next;
             issued <= issued_next;
             write_lost <= write_lost_next;
-            // A core reset clears the acknowledge at any moment, so it passes one flop
-            // before any decision is taken on it.
             acknowledge_seen <= acknowledge;
             irq <= irq_pending;
 
@@ -153,9 +159,12 @@ module axi_lite_slave (
                 bresp_error <= write_drop | finish_error;
 
             s_axi_rvalid <= rvalid_next;
+            if (read_acknowledged)
+                s_axi_rdata <= response_data;
             if (read_done) begin
                 rresp_error <= read_drop | finish_error;
-                s_axi_rdata <= (read_finish & core_up) ? response_data : 32'd0;
+                if (read_drop | ~acknowledge_seen)
+                    s_axi_rdata <= 32'd0;
             end
         end
     end

@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, two-flop release
+// Reset synchronizer: two flops, assertion and release both on the clock's edges
 module reset_sync (
     input  wire clk,
     input  wire rst_in_n,
@@ -6,14 +6,12 @@ module reset_sync (
     output wire rst_out_n
 );
 
+    // No asynchronous clear, so the output changes only just after a clock edge and every
+    // flop that it resets sees a timed path in both directions.
     reg [1:0] stages;
 
-    always @(posedge clk or negedge rst_in_n) begin
-        if (!rst_in_n)
-            stages <= 2'b00;
-        else
-            stages <= {stages[0], 1'b1};
-    end
+    always @(posedge clk)
+        stages <= {stages[0], rst_in_n};
 
     // scan controls every reset directly from the pin
     assign rst_out_n = test_mode ? rst_in_n : stages[1];

@@ -100,7 +100,7 @@ output_ns = [0.0, 14.1]
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and release through two-flop synchronizers"
+reason = "each reset pin reaches only two-flop synchronizers, which assert and release the reset on their own clock's edges"
 
 [[crossing]]
 scheme = "other"
@@ -132,7 +132,7 @@ reason = "the Costas error is the difference of |I| and |Q| of a symbol saturate
 [[coverage.exclude]]
 module = "acq_control"
 text = ["default: begin"]
-reason = "st_phase is only ever loaded with the eleven defined phase codes"
+reason = "st_phase is only ever loaded with the twelve defined phase codes"
 
 [[coverage.exclude]]
 module = "fft_engine"

@@ -81,9 +81,11 @@ module reset_tb;
     endtask
 
     initial begin
-        // both resets together
-        repeat (4) @(posedge clk_axi);
-        check_known("in the first reset");
+        // Both resets together. The synchronizers have no clear, so the registers are known
+        // only from the second edge of each clock with the pins low.
+        repeat (2) @(posedge clk_axi);
+        #1 check_known("in the first reset");
+        repeat (2) @(posedge clk_axi);
         #1 rst_core_n = 1'b1;
         rst_axi_n = 1'b1;
         @(posedge clk_core);

@@ -68,8 +68,15 @@ module tb;
     wire        cmd_start;
     wire        cmd_abort;
     wire [15:0] cfg_threshold;
-    wire [31:0] cfg_doppler_low;
-    wire [31:0] cfg_doppler_high;
+    wire        doppler_low_write;
+    wire        doppler_high_write;
+    wire [15:0] doppler_data;
+    reg  [15:0] doppler_low;
+    reg  [15:0] doppler_high;
+    wire        slip_write;
+    wire [15:0] slip_value;
+    reg  [7:0]  res_refine = 8'd0;
+    reg  [16:0] dump_level = 17'd0;
     wire [15:0] cfg_rate_base;
     wire [15:0] cfg_rate_step;
     wire [7:0]  cfg_residual_bins;
@@ -141,9 +148,6 @@ module tb;
     register_file u_registers (
         .clk                (clk_core),
         .rst_n              (core_rst_n),
-        .rst_core_n         (rst_core_n),
-        .rst_axi_n          (rst_axi_n),
-        .test_mode          (test_mode),
         .request            (request),
         .request_write      (request_write),
         .request_address    (request_address),
@@ -159,8 +163,11 @@ module tb;
         .cmd_start          (cmd_start),
         .cmd_abort          (cmd_abort),
         .cfg_threshold      (cfg_threshold),
-        .cfg_doppler_low    (cfg_doppler_low),
-        .cfg_doppler_high   (cfg_doppler_high),
+        .doppler_low_write  (doppler_low_write),
+        .doppler_high_write (doppler_high_write),
+        .doppler_data       (doppler_data),
+        .doppler_low        (doppler_low),
+        .doppler_high       (doppler_high),
         .cfg_rate_base      (cfg_rate_base),
         .cfg_rate_step      (cfg_rate_step),
         .cfg_residual_bins  (cfg_residual_bins),
@@ -175,6 +182,8 @@ module tb;
         .cfg_lock_threshold (cfg_lock_threshold),
         .cfg_lock_count     (cfg_lock_count),
         .cfg_slip_threshold (cfg_slip_threshold),
+        .slip_write         (slip_write),
+        .slip_value         (slip_value),
         .st_phase           (st_phase),
         .st_lock            (st_lock),
         .st_fll             (st_fll),
@@ -195,11 +204,26 @@ module tb;
         .res_handoff_index  (res_handoff_index),
         .res_capture_index  (res_capture_index),
         .res_residual       (res_residual),
+        .res_refine         (res_refine),
+        .dump_level         (dump_level),
         .nco_freq           (nco_freq),
         .nco_rate           (nco_rate),
         .symbol_count       (symbol_count),
         .slip_count         (slip_count)
     );
+
+    // Doppler limits as the loop filter keeps them
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            doppler_low <= 16'h8000;
+            doppler_high <= 16'h7FFF;
+        end else begin
+            if (doppler_low_write)
+                doppler_low <= doppler_data;
+            if (doppler_high_write)
+                doppler_high <= doppler_data;
+        end
+    end
 
     localparam [1:0] OKAY = 2'b00;
     localparam [1:0] SLVERR = 2'b10;
@@ -226,8 +250,8 @@ module tb;
         rw_address[0] = 12'h004;  rw_reset[0] = 32'h0000_0203;  rw_mask[0] = 32'h0000_0F03;
         rw_address[1] = 12'h014;  rw_reset[1] = 32'h0000_0000;  rw_mask[1] = 32'h0000_003F;
         rw_address[2] = 12'h018;  rw_reset[2] = 32'h0000_0C00;  rw_mask[2] = 32'h0000_FFFF;
-        rw_address[3] = 12'h01C;  rw_reset[3] = 32'h8000_0000;  rw_mask[3] = 32'hFFFF_FFFF;
-        rw_address[4] = 12'h020;  rw_reset[4] = 32'h7FFF_FFFF;  rw_mask[4] = 32'hFFFF_FFFF;
+        rw_address[3] = 12'h01C;  rw_reset[3] = 32'h8000_0000;  rw_mask[3] = 32'hFFFF_0000;
+        rw_address[4] = 12'h020;  rw_reset[4] = 32'h7FFF_0000;  rw_mask[4] = 32'hFFFF_0000;
         rw_address[5] = 12'h024;  rw_reset[5] = 32'h0000_F000;  rw_mask[5] = 32'h0000_FFFF;
         rw_address[6] = 12'h028;  rw_reset[6] = 32'h0000_0100;  rw_mask[6] = 32'h0000_FFFF;
         rw_address[7] = 12'h02C;  rw_reset[7] = 32'h0000_0002;  rw_mask[7] = 32'h0000_00FF;
@@ -264,8 +288,8 @@ module tb;
             0: cfg_view = {20'd0, cfg_power_gain, 6'd0, cfg_auto_restart, cfg_fourth_power};
             1: cfg_view = {26'd0, u_registers.irq_enable};
             2: cfg_view = {16'd0, cfg_threshold};
-            3: cfg_view = cfg_doppler_low;
-            4: cfg_view = cfg_doppler_high;
+            3: cfg_view = {doppler_low, 16'd0};
+            4: cfg_view = {doppler_high, 16'd0};
             5: cfg_view = {16'd0, cfg_rate_base};
             6: cfg_view = {16'd0, cfg_rate_step};
             7: cfg_view = {24'd0, cfg_residual_bins};
@@ -288,6 +312,29 @@ module tb;
             check(cfg_view(i) === shadow[i], $sformatf("%s: output of register 0x%03h is %08h, expected %08h", where, rw_address[i], cfg_view(i), shadow[i]));
     endtask
 
+    // Fabric view. The fabric takes each output 14.1 ns before the edge, the latest that the
+    // port budget allows, so a change later in the cycle reaches it only at the edge after.
+    reg        fabric_awready = 1'b0;
+    reg        fabric_wready = 1'b0;
+    reg        fabric_arready = 1'b0;
+    reg        fabric_bvalid = 1'b0;
+    reg  [1:0] fabric_bresp = 2'b00;
+    reg        fabric_rvalid = 1'b0;
+    reg [31:0] fabric_rdata = 32'd0;
+    reg  [1:0] fabric_rresp = 2'b00;
+
+    always @(posedge clk_axi) begin
+        #(25.64 - 14.1);
+        fabric_awready = awready;
+        fabric_wready = wready;
+        fabric_arready = arready;
+        fabric_bvalid = bvalid;
+        fabric_bresp = bresp;
+        fabric_rvalid = rvalid;
+        fabric_rdata = rdata;
+        fabric_rresp = rresp;
+    end
+
     // master transfers
     integer max_delay = 3;
 
@@ -300,7 +347,7 @@ module tb;
         axi_wait(delay);
         awvalid = 1'b1;
         awaddr = address;
-        do @(posedge clk_axi); while (!awready);
+        do @(posedge clk_axi); while (!fabric_awready);
         #1;
         awvalid = 1'b0;
         awaddr = $urandom;
@@ -311,7 +358,7 @@ module tb;
         wvalid = 1'b1;
         wdata = data;
         wstrb = strobe;
-        do @(posedge clk_axi); while (!wready);
+        do @(posedge clk_axi); while (!fabric_wready);
         #1;
         wvalid = 1'b0;
         wdata = $urandom;
@@ -321,8 +368,8 @@ module tb;
     task automatic take_b(output [1:0] response, input integer delay);
         axi_wait(delay);
         bready = 1'b1;
-        do @(posedge clk_axi); while (!bvalid);
-        response = bresp;
+        do @(posedge clk_axi); while (!fabric_bvalid);
+        response = fabric_bresp;
         #1;
         bready = 1'b0;
     endtask
@@ -331,7 +378,7 @@ module tb;
         axi_wait(delay);
         arvalid = 1'b1;
         araddr = address;
-        do @(posedge clk_axi); while (!arready);
+        do @(posedge clk_axi); while (!fabric_arready);
         #1;
         arvalid = 1'b0;
         araddr = $urandom;
@@ -340,9 +387,9 @@ module tb;
     task automatic take_r(output [31:0] data, output [1:0] response, input integer delay);
         axi_wait(delay);
         rready = 1'b1;
-        do @(posedge clk_axi); while (!rvalid);
-        data = rdata;
-        response = rresp;
+        do @(posedge clk_axi); while (!fabric_rvalid);
+        data = fabric_rdata;
+        response = fabric_rresp;
         #1;
         rready = 1'b0;
     endtask
@@ -393,8 +440,6 @@ module tb;
     // monitors
     integer start_pulses = 0;
     integer abort_pulses = 0;
-    integer core_writes = 0;
-    integer core_accesses = 0;
     reg     last_start = 1'b0;
     reg     last_abort = 1'b0;
 
@@ -409,21 +454,173 @@ module tb;
         end
         last_start = cmd_start;
         last_abort = cmd_abort;
-        if (u_registers.link_rst_n === 1'b1 && request === 1'b1 && acknowledge === 1'b0) begin
-            core_accesses = core_accesses + 1;
-            if (request_write)
-                core_writes = core_writes + 1;
+    end
+
+    // Handshake outputs change only at an edge of their own clock. Checked from the end of
+    // the first reset, when every register is known.
+    bit      edges_checked = 1'b0;
+    realtime axi_edge = 0.0;
+    realtime core_edge = 0.0;
+
+    always @(posedge clk_axi)
+        axi_edge = $realtime;
+
+    always @(posedge clk_core)
+        core_edge = $realtime;
+
+    always @(awready or wready or arready or bvalid or rvalid or irq or request or request_write) begin
+        if (edges_checked && $realtime != axi_edge)
+            check(1'b0, $sformatf("a clk_axi handshake output changed %0.3f ns after the edge", $realtime - axi_edge));
+    end
+
+    always @(acknowledge or irq_pending) begin
+        if (edges_checked && $realtime != core_edge)
+            check(1'b0, $sformatf("a clk_core handshake output changed %0.3f ns after the edge", $realtime - core_edge));
+    end
+
+    always @(posedge clk_axi) begin
+        if (edges_checked && {fabric_awready, fabric_wready, fabric_arready, fabric_bvalid, fabric_rvalid} !== {awready, wready, arready, bvalid, rvalid})
+            check(1'b0, "the fabric and the slave see a different handshake at this edge");
+    end
+
+    // Scoreboard of the transfers that the fabric counts as taken. Each is performed by the
+    // register file at most once, with the address and data taken, and answered OKAY only
+    // when it was performed. A write that the core reset clears in the cycle in which it is
+    // performed counts as not performed.
+    typedef struct {
+        bit [11:0] address;
+        bit [31:0] data;
+        bit [3:0]  strobe;
+        int        performed;
+        bit        error;
+    } access_t;
+
+    access_t   writes[$];
+    access_t   reads[$];
+    bit [11:0] addresses_taken[$];
+    bit [35:0] data_taken[$];
+    integer    writes_performed = 0;
+    integer    writes_answered = 0;
+    integer    write_wait = 0;
+    integer    read_wait = 0;
+    bit        perform_pending = 1'b0;
+    bit        perform_write = 1'b0;
+
+    always @(posedge clk_axi) begin
+        access_t entry;
+        if (awvalid && fabric_awready)
+            addresses_taken.push_back(awaddr);
+        if (wvalid && fabric_wready)
+            data_taken.push_back({wstrb, wdata});
+        while (addresses_taken.size() > 0 && data_taken.size() > 0) begin
+            entry.address = addresses_taken.pop_front();
+            {entry.strobe, entry.data} = data_taken.pop_front();
+            entry.performed = 0;
+            entry.error = 1'b0;
+            writes.push_back(entry);
+        end
+        if (arvalid && fabric_arready) begin
+            entry.address = araddr;
+            entry.performed = 0;
+            reads.push_back(entry);
+        end
+
+        if (fabric_bvalid && bready) begin
+            writes_answered = writes_answered + 1;
+            if (writes.size() == 0) begin
+                check(1'b0, "B response without a write");
+            end else begin
+                entry = writes.pop_front();
+                if (entry.performed == 0)
+                    check(fabric_bresp === SLVERR, $sformatf("OKAY for a write to 0x%03h that was not performed", entry.address));
+                else
+                    check(fabric_bresp === {entry.error, 1'b0}, "B response differs from the register file's");
+            end
+        end
+        if (fabric_rvalid && rready) begin
+            if (reads.size() == 0) begin
+                check(1'b0, "R response without a read");
+            end else begin
+                entry = reads.pop_front();
+                if (entry.performed == 0)
+                    check(fabric_rresp === SLVERR && fabric_rdata === 32'd0, $sformatf("read of 0x%03h answered %0d %08h without being performed", entry.address, fabric_rresp, fabric_rdata));
+                else
+                    check(fabric_rresp === {entry.error, 1'b0}, "R response differs from the register file's");
+            end
+        end
+
+        // Every taken transfer is answered, unless an AXI reset clears it.
+        write_wait = (writes.size() > 0 && !fabric_bvalid && rst_axi_n) ? write_wait + 1 : 0;
+        read_wait = (reads.size() > 0 && !fabric_rvalid && rst_axi_n) ? read_wait + 1 : 0;
+        if (write_wait == 40)
+            check(1'b0, "a write taken by the fabric is never answered");
+        if (read_wait == 40)
+            check(1'b0, "a read taken by the fabric is never answered");
+    end
+
+    always @(posedge clk_core) begin
+        if (perform_pending && core_rst_n === 1'b1) begin
+            if (perform_write) begin
+                writes[0].performed = writes[0].performed + 1;
+                writes[0].error = response_error;
+                writes_performed = writes_performed + 1;
+                check(writes[0].performed == 1, $sformatf("write to 0x%03h performed twice", writes[0].address));
+            end else begin
+                reads[0].performed = reads[0].performed + 1;
+                reads[0].error = response_error;
+                check(reads[0].performed == 1, $sformatf("read of 0x%03h performed twice", reads[0].address));
+            end
+        end
+        perform_pending = 1'b0;
+
+        if (request === 1'b1 && acknowledge === 1'b0 && core_rst_n === 1'b1) begin
+            perform_write = request_write;
+            perform_pending = 1'b1;
+            if (request_write && writes.size() == 0) begin
+                check(1'b0, "the register file performs a write that the fabric never made");
+                perform_pending = 1'b0;
+            end else if (!request_write && reads.size() == 0) begin
+                check(1'b0, "the register file performs a read that the fabric never made");
+                perform_pending = 1'b0;
+            end else if (request_write) begin
+                check(request_address === writes[0].address[11:2] && request_data === writes[0].data && request_strobe === writes[0].strobe,
+                      $sformatf("write performed as %03h %08h %h, taken as %03h %08h %h", {request_address, 2'b00}, request_data, request_strobe,
+                                writes[0].address, writes[0].data, writes[0].strobe));
+            end else begin
+                check(request_address === reads[0].address[11:2], "read performed at another address");
+            end
+        end
+
+        // An AXI reset drops what it holds, once nothing more can reach the core.
+        if (u_slave.axi_rst_n === 1'b0 && !perform_pending) begin
+            writes.delete();
+            reads.delete();
+            addresses_taken.delete();
+            data_taken.delete();
         end
     end
 
+    // Readies may stay high for two clk_axi edges after a reset pin falls, and are low from
+    // the third. Responses and irq are low from the third edge of an AXI reset.
+    integer core_low_edges = 0;
+    integer axi_low_edges = 0;
+
+    always @(posedge clk_axi) begin
+        core_low_edges = (rst_core_n === 1'b1) ? 0 : core_low_edges + 1;
+        axi_low_edges = (rst_axi_n === 1'b1) ? 0 : axi_low_edges + 1;
+        if (core_low_edges >= 3 || axi_low_edges >= 3)
+            check(awready === 1'b0 && wready === 1'b0 && arready === 1'b0, "a ready is high from the third edge of a reset");
+        if (axi_low_edges >= 3)
+            check({bvalid, rvalid, irq, bresp, rresp, rdata} === 37'd0, "a response or irq is not 0 from the third edge of an AXI reset");
+    end
+
+    // Responses that were not taken must stay the same.
     reg        held_bvalid = 1'b0;
     reg [1:0]  held_bresp = 2'b00;
     reg        held_rvalid = 1'b0;
     reg [31:0] held_rdata = 32'd0;
     reg [1:0]  held_rresp = 2'b00;
 
-    // Responses that were not taken must stay the same, and no address or data is taken
-    // while either reset pin is low.
     always @(posedge clk_axi) begin
         if (rst_axi_n === 1'b1 && u_slave.axi_rst_n === 1'b1) begin
             if (held_bvalid)
@@ -431,18 +628,11 @@ module tb;
             if (held_rvalid)
                 check(rvalid === 1'b1 && rdata === held_rdata && rresp === held_rresp, "R response changed under back-pressure");
         end
-        if (rst_axi_n !== 1'b1 || rst_core_n !== 1'b1)
-            check(awready === 1'b0 && wready === 1'b0 && arready === 1'b0, "a ready is high during a reset");
         held_bvalid = bvalid && !bready;
         held_bresp = bresp;
         held_rvalid = rvalid && !rready;
         held_rdata = rdata;
         held_rresp = rresp;
-    end
-
-    always @(negedge rst_core_n or negedge rst_axi_n) begin
-        #0.01;
-        check(awready === 1'b0 && wready === 1'b0 && arready === 1'b0, "a ready stays high after a reset asserts");
     end
 
     // resets
@@ -496,6 +686,10 @@ module tb;
         read_expect(12'h09C, res_handoff_index, OKAY);
         read_expect(12'h0A0, res_capture_index, OKAY);
         read_expect(12'h0A4, 32'h0000_01FE, OKAY);
+        res_refine = 8'h9C;
+        dump_level = 17'h1_2345;
+        read_expect(12'h0AC, 32'h0000_009C, OKAY);
+        read_expect(12'h0B0, 32'h0001_2345, OKAY);
         read_expect(12'h0C0, nco_freq, OKAY);
         read_expect(12'h0C4, nco_rate, OKAY);
         read_expect(12'h0C8, symbol_count, OKAY);
@@ -514,12 +708,12 @@ module tb;
         read_expect(12'h000, 32'h4352_0001, OKAY);
 
         // unmapped addresses
-        read_expect(12'h058, 32'd0, SLVERR);
+        read_expect(12'h05C, 32'd0, SLVERR);
         read_expect(12'h07C, 32'd0, SLVERR);
-        read_expect(12'h0AC, 32'd0, SLVERR);
+        read_expect(12'h0B4, 32'd0, SLVERR);
         read_expect(12'h0D0, 32'd0, SLVERR);
         read_expect(12'hFFC, 32'd0, SLVERR);
-        write_expect(12'h058, 32'hFFFF_FFFF, 4'hF, SLVERR);
+        write_expect(12'h05C, 32'hFFFF_FFFF, 4'hF, SLVERR);
         write_expect(12'hFFC, 32'hFFFF_FFFF, 4'hF, SLVERR);
         read_all_rw("after error writes");
     endtask
@@ -649,7 +843,7 @@ module tb;
             data = $urandom;
             write_expect(12'h01C, data, 4'hF, OKAY);
             shadow_write(12'h01C, data, 4'hF);
-            read_expect(12'h01C, data, OKAY);
+            read_expect(12'h01C, data & 32'hFFFF_0000, OKAY);
             read_expect(12'h05C, 32'd0, SLVERR);
         end
         max_delay = 3;
@@ -807,7 +1001,7 @@ module tb;
         integer wait_cycles;
         reg [11:0] address;
         address = is_command ? 12'h008 : 12'h028;
-        writes_before = core_writes;
+        writes_before = writes_performed;
         starts_before = start_pulses;
         fork
             begin
@@ -833,8 +1027,8 @@ module tb;
             core_reset_errors = core_reset_errors + 1;
         else
             core_reset_performed = core_reset_performed + 1;
-        check(core_writes - writes_before <= 1, "a write performed twice");
-        check(response === SLVERR || core_writes - writes_before == 1, "OKAY for a write that was not performed");
+        check(writes_performed - writes_before <= 1, "a write performed twice");
+        check(response === SLVERR || writes_performed - writes_before == 1, "OKAY for a write that was not performed");
         wait (rst_core_n);
         shadow_reset();
         wait_cycles = 0;
@@ -843,7 +1037,7 @@ module tb;
             wait_cycles = wait_cycles + 1;
         end
         axi_wait(4);
-        check(core_writes - writes_before <= 1, "a write performed after the core reset");
+        check(writes_performed - writes_before <= 1, "a write performed after the core reset");
         check(start_pulses - starts_before <= 1, "a start repeated after the core reset");
         check_outputs("after a core reset in a write");
     endtask
@@ -875,7 +1069,7 @@ module tb;
     task automatic test_core_reset_split;
         reg [1:0] response;
         integer writes_before;
-        writes_before = core_writes;
+        writes_before = writes_performed;
         send_aw(12'h018, 0);
         axi_wait(1);
         rst_core_n = 1'b0;
@@ -885,10 +1079,10 @@ module tb;
         send_w(32'h0000_5555, 4'hF, 0);
         take_b(response, 0);
         check(response === SLVERR, "write split by a core reset");
-        check(core_writes == writes_before, "write split by a core reset was performed");
+        check(writes_performed == writes_before, "write split by a core reset was performed");
         read_expect(12'h018, shadow[2], OKAY);
 
-        writes_before = core_writes;
+        writes_before = writes_performed;
         send_w(32'h0000_5555, 4'hF, 0);
         axi_wait(1);
         rst_core_n = 1'b0;
@@ -897,7 +1091,7 @@ module tb;
         send_aw(12'h018, 0);
         take_b(response, 0);
         check(response === SLVERR, "write data taken before a core reset");
-        check(core_writes == writes_before, "write data taken before a core reset was performed");
+        check(writes_performed == writes_before, "write data taken before a core reset was performed");
         read_expect(12'h018, shadow[2], OKAY);
     endtask
 
@@ -941,7 +1135,7 @@ module tb;
         reg [1:0] write_response;
         reg [31:0] data;
         integer writes_before;
-        writes_before = core_writes;
+        writes_before = writes_performed;
         fork
             send_aw(12'h018, 0);
             send_w(32'h0000_7777, 4'hF, 0);
@@ -960,8 +1154,8 @@ module tb;
             take_b(write_response, 0);
             take_r(data, read_response, 0);
         join
-        check(write_response === SLVERR || core_writes == writes_before + 1, "OKAY for a write that was not performed");
-        check(core_writes - writes_before <= 1, "write performed twice");
+        check(write_response === SLVERR || writes_performed == writes_before + 1, "OKAY for a write that was not performed");
+        check(writes_performed - writes_before <= 1, "write performed twice");
         check((read_response === SLVERR && data === 32'd0) || (read_response === OKAY && data === shadow[2]), "read beside a write across a core reset");
         if (read_response === SLVERR && write_response === SLVERR)
             both_errors = both_errors + 1;
@@ -981,7 +1175,7 @@ module tb;
         address = is_command ? 12'h008 : 12'h030;
         old_value = shadow[8];
         new_value = $urandom;
-        writes_before = core_writes;
+        writes_before = writes_performed;
         starts_before = start_pulses;
         fork
             send_aw(address, 0);
@@ -992,20 +1186,199 @@ module tb;
                 repeat (delay) @(posedge clk_core);
                 #2;
                 rst_axi_n = 1'b0;
-                axi_wait(1);
+                axi_wait(2);
                 check(bvalid === 1'b0 && rvalid === 1'b0, "response valid during the AXI reset");
                 axi_wait(3);
                 rst_axi_n = 1'b1;
             end
         join
-        check(core_writes - writes_before <= 1, "a write performed twice across an AXI reset");
-        if (!is_command && core_writes - writes_before == 1)
+        check(writes_performed - writes_before <= 1, "a write performed twice across an AXI reset");
+        if (!is_command && writes_performed - writes_before == 1)
             shadow_write(address, new_value, 4'hF);
         axi_wait(12);
-        check(core_writes - writes_before <= 1, "a write created after the AXI reset");
+        check(writes_performed - writes_before <= 1, "a write created after the AXI reset");
         check(start_pulses - starts_before <= 1, "a start repeated after the AXI reset");
         check_outputs("after an AXI reset in a write");
         check(bvalid === 1'b0, "stale B response after the AXI reset");
+    endtask
+
+    // wait for a B response for at most the given number of edges
+    task automatic wait_b(output bit answered, output [1:0] response, input integer limit);
+        integer edges;
+        answered = 1'b0;
+        response = 2'bxx;
+        edges = 0;
+        while (!answered && edges < limit) begin
+            @(posedge clk_axi);
+            edges = edges + 1;
+            if (fabric_bvalid && bready) begin
+                answered = 1'b1;
+                response = fabric_bresp;
+            end
+        end
+        #1;
+    endtask
+
+    // The review's case: rst_core_n falls 5 ns before a clk_axi edge at which awvalid,
+    // awready, wvalid and wready are all high. The fabric counts the write as taken there.
+    task automatic test_review_core;
+        bit answered;
+        reg [1:0] response;
+        wait_ready();
+        bready = 1'b1;
+        @(posedge clk_axi);
+        #(25.64 - 6.0);
+        awvalid = 1'b1;
+        awaddr = 12'h018;
+        wvalid = 1'b1;
+        wdata = 32'h0000_0BAD;
+        wstrb = 4'hF;
+        #1.0;
+        rst_core_n = 1'b0;
+        @(posedge clk_axi);
+        check(fabric_awready === 1'b1 && fabric_wready === 1'b1, "readies already low at the edge 5 ns after rst_core_n falls");
+        #1;
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        wait_b(answered, response, 20);
+        check(answered, "write taken as the core reset falls is never answered");
+        check(response === SLVERR, "write taken as the core reset falls is not answered SLVERR");
+        bready = 1'b0;
+        axi_wait(2);
+        rst_core_n = 1'b1;
+        shadow_reset();
+        wait_ready();
+        read_all_rw("after the review's core reset");
+    endtask
+
+    // The same with rst_axi_n, falling 5 ns before the edge at which the write is taken,
+    // the edge after, at which the request rises, or the one after that, at which the
+    // core has performed it. The write is performed once or not at all, and not answered.
+    task automatic test_review_axi(input integer edge_index);
+        integer writes_before;
+        reg [31:0] value;
+        value = $urandom & 32'h001F_FFFF;
+        writes_before = writes_performed;
+        wait_ready();
+        bready = 1'b1;
+        @(posedge clk_axi);
+        #1;
+        awvalid = 1'b1;
+        awaddr = 12'h030;
+        wvalid = 1'b1;
+        wdata = value;
+        wstrb = 4'hF;
+        repeat (edge_index) @(posedge clk_axi);
+        #(25.64 - 5.0 - (edge_index == 0 ? 1.0 : 0.0));
+        rst_axi_n = 1'b0;
+        @(posedge clk_axi);
+        if (edge_index == 0)
+            check(fabric_awready === 1'b1 && fabric_wready === 1'b1, "readies already low at the edge 5 ns after rst_axi_n falls");
+        #1;
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        axi_wait(3);
+        rst_axi_n = 1'b1;
+        check(writes_performed - writes_before <= 1, "write performed twice across the AXI reset");
+        if (edge_index == 0)
+            check(writes_performed == writes_before, "write performed although the AXI reset came before its request");
+        else
+            check(writes_performed == writes_before + 1, "write that the core had sampled was lost");
+        if (writes_performed != writes_before)
+            shadow_write(12'h030, value, 4'hF);
+        wait_ready();
+        axi_wait(1);
+        check(bvalid === 1'b0, "B response after the AXI reset");
+        bready = 1'b0;
+        check_outputs("after the review's AXI reset");
+        read_all_rw("after the review's AXI reset");
+    endtask
+
+    // One reset pin falls at the given time after the edge that takes a write and a read,
+    // for the given time. Every transfer taken before the reset is answered (core reset)
+    // or dropped (AXI reset), and no write is made, repeated or changed.
+    integer sweep_okay = 0;
+    integer sweep_error = 0;
+    integer sweep_none = 0;
+
+    task automatic sweep_reset(input bit core, input real offset, input real width, input bit command);
+        integer writes_before;
+        integer starts_before;
+        integer answers_before;
+        integer performed_at_release;
+        integer edges;
+        bit write_taken;
+        bit data_given;
+        bit read_taken;
+        reg [31:0] value;
+        reg [11:0] address;
+        address = command ? 12'h008 : 12'h028;
+        value = command ? 32'h1 : ($urandom & 32'h0000_FFFF);
+        writes_before = writes_performed;
+        starts_before = start_pulses;
+        answers_before = writes_answered;
+        wait_ready();
+        bready = 1'b1;
+        rready = 1'b1;
+        @(posedge clk_axi);
+        #1;
+        awvalid = 1'b1;
+        awaddr = address;
+        wvalid = 1'b1;
+        wdata = value;
+        wstrb = 4'hF;
+        arvalid = 1'b1;
+        araddr = 12'h004;
+        fork
+            begin
+                #(25.64 - 1.0 + offset);
+                if (core)
+                    rst_core_n = 1'b0;
+                else
+                    rst_axi_n = 1'b0;
+                #(width);
+                rst_core_n = 1'b1;
+                rst_axi_n = 1'b1;
+                performed_at_release = writes_performed;
+            end
+            begin
+                write_taken = 1'b0;
+                read_taken = 1'b0;
+                edges = 0;
+                while ((awvalid || wvalid || arvalid) && edges < 60) begin
+                    @(posedge clk_axi);
+                    edges = edges + 1;
+                    write_taken = fabric_awready;
+                    data_given = fabric_wready;
+                    read_taken = fabric_arready;
+                    #1;
+                    if (write_taken)
+                        awvalid = 1'b0;
+                    if (data_given)
+                        wvalid = 1'b0;
+                    if (read_taken)
+                        arvalid = 1'b0;
+                end
+            end
+        join
+        wait_ready();
+        axi_wait(12);
+        bready = 1'b0;
+        rready = 1'b0;
+        check(!awvalid && !wvalid && !arvalid, "transfer never taken after the reset");
+        if (writes_performed - writes_before > 0)
+            sweep_okay = sweep_okay + 1;
+        else if (writes_answered - answers_before > 0)
+            sweep_error = sweep_error + 1;
+        else
+            sweep_none = sweep_none + 1;
+        check(start_pulses - starts_before <= writes_performed - writes_before, "start pulse without a performed write");
+        if (core)
+            shadow_reset();
+        if (!command && writes_performed != (core ? performed_at_release : writes_before))
+            shadow_write(address, value, 4'hF);
+        check_outputs($sformatf("after a %s reset %0.1f ns after the write", core ? "core" : "AXI", offset));
+        read_expect(12'h028, shadow[6], OKAY);
     endtask
 
     integer seed = 1;
@@ -1034,6 +1407,7 @@ module tb;
         release_both();
         wait_ready();
         check(!$isunknown({awready, wready, arready, bvalid, bresp, rvalid, rdata, rresp, irq, cmd_start, cmd_abort}), "an output is unknown after reset");
+        edges_checked = 1'b1;
 
         $display("SECTION reset_values");
         test_reset_values();
@@ -1092,7 +1466,21 @@ module tb;
             read_all_rw("after an AXI reset");
         end
 
+        $display("SECTION review");
+        test_review_core();
+        for (int edge_index = 0; edge_index < 3; edge_index++)
+            test_review_axi(edge_index);
+
+        $display("SECTION sweep");
+        for (int width = 0; width < 2; width++) begin
+            for (int offset = -24; offset <= 170; offset++) begin
+                sweep_reset(1'b1, offset, width ? 110.0 : 51.28, offset % 3 == 0);
+                sweep_reset(1'b0, offset, width ? 110.0 : 51.28, offset % 3 == 0);
+            end
+        end
+
         // an access in the first cycle after each reset ends
+        $display("SECTION first_access");
         axi_wait(1);
         rst_core_n = 1'b0;
         axi_wait(4);
@@ -1137,6 +1525,7 @@ module tb;
         $display("RESULT back-to-back writes every %0d clk_axi cycles", write_spacing);
         $display("RESULT SLVERR for a write caught by a core reset at clk_axi edge %0d after the assertion", error_delay);
         $display("RESULT readies after release: %0d clk_axi edges (core), %0d (AXI)", first_ready_core, first_ready_axi);
+        $display("RESULT reset sweep: %0d writes performed, %0d answered SLVERR, %0d dropped by an AXI reset", sweep_okay, sweep_error, sweep_none);
         if (failures == 0)
             $display("PASS %0d checks", checks);
         else
