@@ -7,7 +7,7 @@ FIELDS = {
     "power_gain": (0x004, 8, 4, 2),
     "threshold": (0x018, 0, 16, 0x0C00),
     "doppler_low": (0x01C, 0, 32, 0x80000000),
-    "doppler_high": (0x020, 0, 32, 0x7FFFFFFF),
+    "doppler_high": (0x020, 0, 32, 0x7FFF0000),
     "rate_base": (0x024, 0, 16, 0xF000),
     "rate_step": (0x028, 0, 16, 0x0100),
     "residual_bins": (0x02C, 0, 8, 2),
@@ -24,6 +24,18 @@ FIELDS = {
     "slip_threshold": (0x054, 0, 16, 0x8000),
 }
 
+# Bits 15:0 of the Doppler limits are not stored
+KEPT_BITS = {
+    "doppler_low": 0xFFFF0000,
+    "doppler_high": 0xFFFF0000,
+}
+
+# write-only command registers, which read 0
+COMMANDS = {
+    "COMMAND": 0x008,
+    "DUMP_SLIP": 0x058,
+}
+
 # read-only registers filled by acquisition and tracking
 RESULTS = {
     "RESULT_BIN": 0x080,
@@ -36,6 +48,8 @@ RESULTS = {
     "HANDOFF_INDEX": 0x09C,
     "CAPTURE_INDEX": 0x0A0,
     "RESIDUAL_RESULT": 0x0A4,
+    "REFINE_RESULT": 0x0AC,
+    "DUMP_LEVEL": 0x0B0,
 }
 
 
@@ -44,20 +58,27 @@ def defaults():
     return {name: field[3] for name, field in FIELDS.items()}
 
 
+def stored(name, value):
+    """The part of a written value that the register keeps."""
+    value &= (1 << FIELDS[name][2]) - 1
+    return value & KEPT_BITS.get(name, value)
+
+
 def make(**overrides):
-    """Reset values with some fields changed; values are masked to the field width."""
+    """Reset values with some fields changed; values are masked to the bits the register keeps."""
     cfg = defaults()
     for name, value in overrides.items():
         if name not in FIELDS:
             raise KeyError(name)
-        cfg[name] = value & ((1 << FIELDS[name][2]) - 1)
+        cfg[name] = stored(name, value)
     return cfg
 
 
 def complete(cfg):
-    """Fill the fields missing from cfg with their reset values."""
+    """Fill the fields missing from cfg with their reset values, and drop the bits not kept."""
     full = defaults()
-    full.update(cfg)
+    for name, value in cfg.items():
+        full[name] = stored(name, value) if name in FIELDS else value
     return full
 
 
@@ -73,6 +94,6 @@ def register_writes(cfg):
     """(address, data) pairs that program cfg, one per register."""
     words = {}
     for name, (address, lsb, width, _) in FIELDS.items():
-        value = cfg.get(name, FIELDS[name][3]) & ((1 << width) - 1)
+        value = stored(name, cfg.get(name, FIELDS[name][3]))
         words[address] = words.get(address, 0) | (value << lsb)
     return sorted(words.items())

@@ -103,15 +103,21 @@ def signed16(value):
     return wrap(value, 16)
 
 
+def saturate32(value):
+    return unsigned32(max(-(1 << 31), min((1 << 31) - 1, value)))
+
+
 class Tracker:
     """Register state of the tracking unit from the handoff at sample nL on.
 
     Every register of the unit advances only when a sample is accepted, so step() is called once
     per sample and mirrors the RTL register by register. The stages also carry their dump number,
-    which the RTL drops, for tracing.
+    which the RTL drops, for tracing. With hold set, the NCO and the derotator run but no dump
+    is formed. A DUMP_SLIP write is passed in with write_slip() before the step of the sample
+    that follows it.
     """
 
-    def __init__(self, freq, rate, cfg, pll_from_dump):
+    def __init__(self, freq, rate, cfg, pll_from_dump, hold=False):
         self.cfg = cfg
         self.dump_length = max(MINIMUM_DUMP, config_value(cfg, "dump_length") & 0xFFFF)
         self.symbol_shift = config_value(cfg, "symbol_shift") & 0x1F
@@ -136,10 +142,19 @@ class Tracker:
             "slip_pending": 0,
             "slip_count": 0,
             "symbol_count": 0,
+            "hold": int(hold),
+            "skip": 0,
+            "dump_slip": 0,
+            "level": 0,
+            "level_sum": 0,
         }
         for stage in ("s1", "s2", "s3", "s4", "s5", "s6", "s7",
                       "c1", "c2", "c3", "c4", "c5", "c6", "c7", "c8"):
             self.r[stage + "_valid"] = 0
+
+    def write_slip(self, value):
+        """DUMP_SLIP write, replacing a slip that has not been applied yet."""
+        self.r["dump_slip"] = value & 0xFFFF
 
     def gain(self, name):
         return signed16(config_value(self.cfg, name))
@@ -159,16 +174,27 @@ class Tracker:
             out["load"] = (r["c8_dump"], n["freq"], n["rate"], n["corr"])
         else:
             n["freq"] = unsigned32(r["freq"] + r["rate"])
-        last = r["position"] == self.dump_length - 1
-        n["position"] = 0 if last else r["position"] + 1
-        n["dump"] = r["dump"] + 1 if last else r["dump"]
+        first = r["position"] == 0
+        last = False
+        if r["hold"]:
+            n["position"] = 1
+        elif r["skip"]:
+            first = False
+            n["skip"] = r["skip"] - 1
+        else:
+            last = r["position"] == self.dump_length - 1
+            n["position"] = 0 if last else r["position"] + 1
+            n["dump"] = r["dump"] + 1 if last else r["dump"]
+            if last:
+                n["skip"] = r["dump_slip"]
+                n["dump_slip"] = 0
 
         # s1 sample and phase address
         n["s1_valid"] = 1
         n["s1_i"] = sample_i
         n["s1_q"] = sample_q
         n["s1_address"] = r["phase"] >> 22
-        n["s1_first"] = int(r["position"] == 0)
+        n["s1_first"] = int(first)
         n["s1_last"] = int(last)
         n["s1_dump"] = r["dump"]
 
@@ -263,6 +289,13 @@ class Tracker:
             for key in ("costas", "fll_ok", "dump"):
                 n["c2_" + key] = r["c1_" + key]
 
+            # Mean symbol magnitude over each block of 64 symbols
+            index = r["c1_dump"] % 64
+            n["level_sum"] = (r["level_sum"] if index else 0) + magnitude
+            if index == 63:
+                n["level"] = n["level_sum"] >> 6
+                out["level"] = n["level"]
+
         # c3 error selection and limiting
         n["c3_valid"] = r["c2_valid"]
         if r["c2_valid"]:
@@ -310,7 +343,7 @@ class Tracker:
         # c6 acceleration into the rate word
         n["c6_valid"] = r["c5_valid"]
         if r["c5_valid"]:
-            n["c6_rate_next"] = unsigned32(r["rate"] + r["c5_acc_step"])
+            n["c6_rate_next"] = saturate32(wrap(r["rate"]) + r["c5_acc_step"])
             n["c6_vel_step"] = r["c5_vel_step"]
             n["c6_phase_step"] = r["c5_phase_step"]
             n["c6_dump"] = r["c5_dump"]
@@ -319,7 +352,7 @@ class Tracker:
         n["c7_valid"] = r["c6_valid"]
         if r["c6_valid"]:
             n["c7_rate_next"] = r["c6_rate_next"]
-            n["c7_freq_step"] = unsigned32(r["c6_rate_next"] + r["c6_vel_step"])
+            n["c7_freq_step"] = saturate32(wrap(r["c6_rate_next"]) + r["c6_vel_step"])
             n["c7_phase_step"] = r["c6_phase_step"]
             n["c7_dump"] = r["c6_dump"]
 
@@ -369,19 +402,42 @@ class Tracker:
         n["prev_sign"] = r["c4_negative"]
 
 
-def track(i, q, load_pos, freq, rate, cfg, pll_from_dump, n_dumps):
+def track(i, q, load_pos, freq, rate, cfg, pll_from_dump, n_dumps, slips=(), hold_samples=None):
     """Track from array position load_pos (sample nL) until n_dumps symbols are out.
 
     Returns a dict with symbols (list of (i, q, lock, slip)), rot_i and rot_q (derotated samples
     from nL on), freq and rate (NCO words after the update of each dump, by dump number),
-    corr (phase correction after each update), and events (list of (name, array position)).
-    pll_from_dump = None keeps the PLL off.
+    corr (phase correction after each update), events (list of (name, array position)) and
+    levels (list of (array position, DUMP_LEVEL value) for each write of DUMP_LEVEL).
+    pll_from_dump = None keeps the PLL off. slips holds (array position, value) of DUMP_SLIP
+    writes, each landing before that position steps. With hold_samples = N the NCO is loaded
+    with hold at load_pos and only the derotated samples of positions load_pos to
+    load_pos + N - 1 are returned (no dumps, so n_dumps and slips are not used).
     """
-    tracker = Tracker(freq, rate, cfg, pll_from_dump)
     result = {"symbols": [], "rot_i": [], "rot_q": [], "freq": [], "rate": [], "corr": [],
-              "events": []}
+              "events": [], "levels": []}
     position = load_pos
+
+    # Held run: the pipeline is stepped on past N samples to bring out the last of them
+    if hold_samples is not None:
+        tracker = Tracker(freq, rate, cfg, pll_from_dump, hold=True)
+        while len(result["rot_i"]) < hold_samples:
+            inside = position < len(i)
+            out = tracker.step(int(i[position]) if inside else 0, int(q[position]) if inside else 0)
+            if "rot" in out:
+                result["rot_i"].append(out["rot"][0])
+                result["rot_q"].append(out["rot"][1])
+            position += 1
+        return result
+
+    tracker = Tracker(freq, rate, cfg, pll_from_dump)
+    writes = {}
+    for write_pos, value in slips:
+        if write_pos >= load_pos:
+            writes[write_pos] = value
     while len(result["symbols"]) < n_dumps and position < len(i):
+        if position in writes:
+            tracker.write_slip(writes[position])
         out = tracker.step(int(i[position]), int(q[position]))
         if "rot" in out:
             result["rot_i"].append(out["rot"][0])
@@ -392,6 +448,8 @@ def track(i, q, load_pos, freq, rate, cfg, pll_from_dump, n_dumps):
             result["freq"].append(out["load"][1])
             result["rate"].append(out["load"][2])
             result["corr"].append(out["load"][3])
+        if "level" in out:
+            result["levels"].append((position, out["level"]))
         for name in ("lock_gained", "lock_lost", "slip"):
             if name in out:
                 result["events"].append((name, position))

@@ -62,8 +62,11 @@ module carrier_recovery #(
     wire        cmd_start;
     wire        cmd_abort;
     wire [15:0] cfg_threshold;
-    wire [31:0] cfg_doppler_low;
-    wire [31:0] cfg_doppler_high;
+    wire        doppler_low_write;
+    wire        doppler_high_write;
+    wire [15:0] doppler_data;
+    wire [15:0] cfg_doppler_low;
+    wire [15:0] cfg_doppler_high;
     wire [15:0] cfg_rate_base;
     wire [15:0] cfg_rate_step;
     wire [7:0]  cfg_residual_bins;
@@ -78,6 +81,8 @@ module carrier_recovery #(
     wire [15:0] cfg_lock_threshold;
     wire [7:0]  cfg_lock_count;
     wire [15:0] cfg_slip_threshold;
+    wire        slip_write;
+    wire [15:0] slip_value;
 
     wire [3:0]  st_phase;
     wire        st_lock;
@@ -99,6 +104,8 @@ module carrier_recovery #(
     wire [31:0] res_handoff_index;
     wire [31:0] res_capture_index;
     wire [8:0]  res_residual;
+    wire [7:0]  res_refine;
+    wire [16:0] dump_level;
     wire [31:0] nco_freq;
     wire [31:0] nco_rate;
     wire [31:0] symbol_count;
@@ -152,9 +159,6 @@ module carrier_recovery #(
     register_file u_register_file (
         .clk                (clk_core),
         .rst_n              (rst_n),
-        .rst_core_n         (rst_core_n),
-        .rst_axi_n          (rst_axi_n),
-        .test_mode          (test_mode),
         .request            (request),
         .request_write      (request_write),
         .request_address    (request_address),
@@ -170,8 +174,11 @@ module carrier_recovery #(
         .cmd_start          (cmd_start),
         .cmd_abort          (cmd_abort),
         .cfg_threshold      (cfg_threshold),
-        .cfg_doppler_low    (cfg_doppler_low),
-        .cfg_doppler_high   (cfg_doppler_high),
+        .doppler_low_write  (doppler_low_write),
+        .doppler_high_write (doppler_high_write),
+        .doppler_data       (doppler_data),
+        .doppler_low        (cfg_doppler_low),
+        .doppler_high       (cfg_doppler_high),
         .cfg_rate_base      (cfg_rate_base),
         .cfg_rate_step      (cfg_rate_step),
         .cfg_residual_bins  (cfg_residual_bins),
@@ -186,6 +193,8 @@ module carrier_recovery #(
         .cfg_lock_threshold (cfg_lock_threshold),
         .cfg_lock_count     (cfg_lock_count),
         .cfg_slip_threshold (cfg_slip_threshold),
+        .slip_write         (slip_write),
+        .slip_value         (slip_value),
         .st_phase           (st_phase),
         .st_lock            (st_lock),
         .st_fll             (st_fll),
@@ -206,6 +215,8 @@ module carrier_recovery #(
         .res_handoff_index  (res_handoff_index),
         .res_capture_index  (res_capture_index),
         .res_residual       (res_residual),
+        .res_refine         (res_refine),
+        .dump_level         (dump_level),
         .nco_freq           (nco_freq),
         .nco_rate           (nco_rate),
         .symbol_count       (symbol_count),
@@ -379,12 +390,14 @@ module carrier_recovery #(
 
     // acquisition sequencer and handoff
     wire        trk_load;
+    wire        trk_hold;
     wire [31:0] trk_freq;
     wire [31:0] trk_rate;
     wire        trk_stop;
     wire        trk_pll_en;
     wire [15:0] trk_pll_from;
     wire        trk_loaded;
+    wire        rot_hold;
 
     acq_control #(
         .LANES (LANES)
@@ -395,6 +408,8 @@ module carrier_recovery #(
         .cmd_abort         (cmd_abort),
         .cfg_auto_restart  (cfg_auto_restart),
         .cfg_fourth_power  (cfg_fourth_power),
+        .cfg_doppler_low   (cfg_doppler_low),
+        .cfg_doppler_high  (cfg_doppler_high),
         .cfg_rate_base     (cfg_rate_base),
         .cfg_rate_step     (cfg_rate_step),
         .cfg_residual_bins (cfg_residual_bins),
@@ -426,6 +441,7 @@ module carrier_recovery #(
         .noise_sum         (noise_sum),
         .detect            (detect),
         .trk_load          (trk_load),
+        .trk_hold          (trk_hold),
         .trk_freq          (trk_freq),
         .trk_rate          (trk_rate),
         .trk_stop          (trk_stop),
@@ -450,7 +466,8 @@ module carrier_recovery #(
         .res_handoff_rate  (res_handoff_rate),
         .res_handoff_index (res_handoff_index),
         .res_capture_index (res_capture_index),
-        .res_residual      (res_residual)
+        .res_residual      (res_residual),
+        .res_refine        (res_refine)
     );
 
     // samples along the channel to the tracking region
@@ -490,6 +507,7 @@ module carrier_recovery #(
         .smp_q              (trk_smp_q),
         .smp_mark           (trk_smp_mark),
         .trk_load           (trk_load),
+        .trk_hold           (trk_hold),
         .trk_freq           (trk_freq),
         .trk_rate           (trk_rate),
         .trk_stop           (trk_stop),
@@ -505,11 +523,20 @@ module carrier_recovery #(
         .cfg_lock_threshold (cfg_lock_threshold),
         .cfg_lock_count     (cfg_lock_count),
         .cfg_slip_threshold (cfg_slip_threshold),
+        .slip_write         (slip_write),
+        .slip_value         (slip_value),
+        .doppler_low_write  (doppler_low_write),
+        .doppler_high_write (doppler_high_write),
+        .doppler_data       (doppler_data),
+        .doppler_low        (cfg_doppler_low),
+        .doppler_high       (cfg_doppler_high),
+        .dump_level         (dump_level),
         .rot_valid          (rot_valid),
         .rot_i              (rot_i),
         .rot_q              (rot_q),
         .rot_dump_start     (rot_dump_start),
         .rot_dump           (rot_dump),
+        .rot_hold           (rot_hold),
         .trk_dump           (trk_dump),
         .trk_loaded         (trk_loaded),
         .dem_valid          (symbol_valid),

@@ -4,7 +4,7 @@
 // previous one, the QPSK Costas error and the symbol magnitude. Cycle 2 sums the products and
 // scales the lock and slip thresholds by the magnitude. Cycle 3 picks the FLL error from the
 // quadrant of the dot and cross products, limits both errors to 16 bits and applies the PLL
-// enable.
+// enable. Cycle 2 also averages the magnitude over blocks of 64 symbols for DUMP_LEVEL.
 
 module loop_discriminator (
     input  wire               clk,
@@ -26,6 +26,7 @@ module loop_discriminator (
     output reg  signed [17:0] costas,
     output reg  [33:0]        lock_limit,
     output reg  [33:0]        slip_limit,
+    output reg  [16:0]        dump_level,
     output wire               busy
 );
 
@@ -63,6 +64,7 @@ module loop_discriminator (
     reg               c2_fll_ok;
     reg [15:0]        update_count;
     reg               pll_reached;
+    reg [22:0]        level_sum;
 
     // Cycle 1 operands
     wire signed [7:0]  symbol_i_high = symbol_i[15:8];
@@ -88,6 +90,9 @@ module loop_discriminator (
     wire [8:0]         slip_threshold_high = {1'b0, slip_threshold[15:8]};
     wire [8:0]         slip_threshold_low = {1'b0, slip_threshold[7:0]};
     wire               pll_now = pll_enable && (pll_reached || update_count == pll_from);
+    wire               block_first = update_count[5:0] == 6'd0;
+    wire               block_last = update_count[5:0] == 6'd63;
+    wire [22:0]        level_total = (block_first ? 23'd0 : level_sum) + {6'd0, c1_magnitude};
 
     // Cycle 3 operands. |dot| >= |cross| is decided from the signs of dot - cross and
     // dot + cross, which avoids a magnitude stage in front of the comparison.
@@ -146,6 +151,7 @@ module loop_discriminator (
             c2_valid <= 1'b0;
             pll_reached <= 1'b0;
             update_count <= 16'd0;
+            dump_level <= 17'd0;
         end else if (clear) begin
             c2_valid <= 1'b0;
             pll_reached <= 1'b0;
@@ -155,9 +161,14 @@ module loop_discriminator (
             if (handoff) begin
                 pll_reached <= 1'b0;
                 update_count <= 16'd0;
-            end else if (c2_valid) begin
-                pll_reached <= pll_reached || update_count == pll_from;
-                update_count <= update_count + 16'd1;
+                dump_level <= 17'd0;
+            end else begin
+                if (c2_valid) begin
+                    pll_reached <= pll_reached || update_count == pll_from;
+                    update_count <= update_count + 16'd1;
+                end
+                if (c1_valid && block_last)
+                    dump_level <= level_total[22:6];
             end
         end
     end
@@ -172,6 +183,7 @@ module loop_discriminator (
             slip_low <= c1_magnitude * slip_threshold_low;
             c2_costas <= c1_costas;
             c2_fll_ok <= c1_fll_ok;
+            level_sum <= level_total;
         end
     end
 

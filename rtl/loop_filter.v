@@ -2,9 +2,10 @@
 //
 // Cycles 4 and 5 multiply the two errors by the five gains and round the sums to the three
 // integrator steps. Cycle 6 adds the acceleration step to the rate word, cycle 7 adds the velocity
-// step to form the frequency step, cycle 8 holds the phase correction, and cycle 9 loads all
-// three into the NCO. Between loads the frequency register advances by the rate word on every
-// sample.
+// step to form the frequency step, both saturating at the signed 32-bit limits, cycle 8 holds the
+// phase correction, and cycle 9 loads all three into the NCO. Between loads the frequency
+// register advances by the rate word on every sample. The Doppler limits are kept here too,
+// next to the frequency register that the second revision clamps to them.
 
 module loop_filter (
     input  wire               clk,
@@ -22,6 +23,11 @@ module loop_filter (
     input  wire signed [15:0] pll_gain_acc,
     input  wire signed [15:0] pll_gain_vel,
     input  wire signed [15:0] pll_gain_phase,
+    input  wire               doppler_low_write,
+    input  wire               doppler_high_write,
+    input  wire [15:0]        doppler_data,
+    output reg  [15:0]        doppler_low,
+    output reg  [15:0]        doppler_high,
     output reg  [31:0]        freq,
     output reg  [31:0]        rate,
     output reg  [31:0]        correction,
@@ -31,6 +37,20 @@ module loop_filter (
     localparam signed [32:0] ACC_HALF = 33'sd2048;
     localparam signed [32:0] VEL_HALF = 33'sd8;
     localparam signed [31:0] PHASE_HALF = 32'sd8;
+    localparam [15:0] RESET_DOPPLER_LOW = 16'h8000;
+    localparam [15:0] RESET_DOPPLER_HIGH = 16'h7FFF;
+
+    function [31:0] limit32;
+        input [32:0] value;
+        begin
+            if (value[32] == value[31])
+                limit32 = value[31:0];
+            else if (value[32])
+                limit32 = 32'h8000_0000;
+            else
+                limit32 = 32'h7FFF_FFFF;
+        end
+    endfunction
 
     // Cycle 4
     reg               c4_valid;
@@ -115,6 +135,10 @@ module loop_filter (
     wire signed [32:0] vel_sum = fll_vel + pll_vel + VEL_HALF;
     wire signed [31:0] phase_sum = pll_phase + PHASE_HALF;
 
+    // Integrator sums, one bit wider than the words
+    wire [32:0] rate_sum = {rate[31], rate} + {{12{c5_acc_step[20]}}, c5_acc_step};
+    wire [32:0] step_sum = {c6_rate_next[31], c6_rate_next} + {{4{c6_vel_step[28]}}, c6_vel_step};
+
     // Frequency register writers
     wire [31:0] freq_advanced = freq + rate;
     wire [31:0] freq_loaded = freq + c8_freq_step;
@@ -173,7 +197,7 @@ module loop_filter (
     // Cycle 6: acceleration into the rate word
     always @(posedge clk) begin
         if (step && c5_valid) begin
-            c6_rate_next <= rate + {{11{c5_acc_step[20]}}, c5_acc_step};
+            c6_rate_next <= limit32(rate_sum);
             c6_vel_step <= c5_vel_step;
             c6_phase_step <= c5_phase_step;
         end
@@ -183,7 +207,7 @@ module loop_filter (
     always @(posedge clk) begin
         if (step && c6_valid) begin
             c7_rate_next <= c6_rate_next;
-            c7_freq_step <= c6_rate_next + {{3{c6_vel_step[28]}}, c6_vel_step};
+            c7_freq_step <= limit32(step_sum);
             c7_phase_step <= c6_phase_step;
         end
     end
@@ -212,6 +236,19 @@ module loop_filter (
                 rate <= c8_rate_next;
                 correction <= c8_correction;
             end
+        end
+    end
+
+    // Doppler limits, bits 31:16 of DOPPLER_LOW and DOPPLER_HIGH
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            doppler_low <= RESET_DOPPLER_LOW;
+            doppler_high <= RESET_DOPPLER_HIGH;
+        end else begin
+            if (doppler_low_write)
+                doppler_low <= doppler_data;
+            if (doppler_high_write)
+                doppler_high <= doppler_data;
         end
     end
 

@@ -2,13 +2,11 @@
 // performed at the first clk_core edge that sees it, and the acknowledge follows the request
 // one cycle later, so each access happens exactly once per four-phase handshake. Events from
 // the units set sticky IRQ_STATUS bits, and their enabled summary goes back to the slave,
-// which registers it as irq on clk_axi.
+// which registers it as irq on clk_axi. The Doppler limits are stored in the loop filter and
+// written there through registered strobes, so the read view takes them back from there.
 module register_file (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        rst_core_n,
-    input  wire        rst_axi_n,
-    input  wire        test_mode,
 
     input  wire        request,
     input  wire        request_write,
@@ -26,8 +24,11 @@ module register_file (
     output reg         cmd_start,
     output reg         cmd_abort,
     output reg  [15:0] cfg_threshold,
-    output reg  [31:0] cfg_doppler_low,
-    output reg  [31:0] cfg_doppler_high,
+    output reg         doppler_low_write,
+    output reg         doppler_high_write,
+    output reg  [15:0] doppler_data,
+    input  wire [15:0] doppler_low,
+    input  wire [15:0] doppler_high,
     output reg  [15:0] cfg_rate_base,
     output reg  [15:0] cfg_rate_step,
     output reg  [7:0]  cfg_residual_bins,
@@ -42,6 +43,8 @@ module register_file (
     output reg  [15:0] cfg_lock_threshold,
     output reg  [7:0]  cfg_lock_count,
     output reg  [15:0] cfg_slip_threshold,
+    output reg         slip_write,
+    output reg  [15:0] slip_value,
 
     input  wire [3:0]  st_phase,
     input  wire        st_lock,
@@ -65,6 +68,8 @@ module register_file (
     input  wire [31:0] res_handoff_index,
     input  wire [31:0] res_capture_index,
     input  wire [8:0]  res_residual,
+    input  wire [7:0]  res_refine,
+    input  wire [16:0] dump_level,
     input  wire [31:0] nco_freq,
     input  wire [31:0] nco_rate,
     input  wire [31:0] symbol_count,
@@ -94,6 +99,7 @@ module register_file (
     localparam [9:0] ADDR_LOCK_THRESHOLD  = 10'h013;
     localparam [9:0] ADDR_LOCK_COUNT      = 10'h014;
     localparam [9:0] ADDR_SLIP_THRESHOLD  = 10'h015;
+    localparam [9:0] ADDR_DUMP_SLIP       = 10'h016;
     localparam [9:0] ADDR_RESULT_BIN      = 10'h020;
     localparam [9:0] ADDR_RESULT_RATE     = 10'h021;
     localparam [9:0] ADDR_RESULT_PEAK     = 10'h022;
@@ -104,6 +110,8 @@ module register_file (
     localparam [9:0] ADDR_HANDOFF_INDEX   = 10'h027;
     localparam [9:0] ADDR_CAPTURE_INDEX   = 10'h028;
     localparam [9:0] ADDR_RESIDUAL_RESULT = 10'h029;
+    localparam [9:0] ADDR_REFINE_RESULT   = 10'h02B;
+    localparam [9:0] ADDR_DUMP_LEVEL      = 10'h02C;
     localparam [9:0] ADDR_NCO_FREQ        = 10'h030;
     localparam [9:0] ADDR_NCO_RATE        = 10'h031;
     localparam [9:0] ADDR_SYMBOL_COUNT    = 10'h032;
@@ -114,8 +122,6 @@ module register_file (
     // reset values
     localparam [3:0]  RESET_POWER_GAIN     = 4'd2;
     localparam [15:0] RESET_THRESHOLD      = 16'h0C00;
-    localparam [31:0] RESET_DOPPLER_LOW    = 32'h8000_0000;
-    localparam [31:0] RESET_DOPPLER_HIGH   = 32'h7FFF_FFFF;
     localparam [15:0] RESET_RATE_BASE      = 16'hF000;
     localparam [15:0] RESET_RATE_STEP      = 16'h0100;
     localparam [7:0]  RESET_RESIDUAL_BINS  = 8'd2;
@@ -142,19 +148,11 @@ module register_file (
         end
     endfunction
 
-    // handshake reset, from both pins
-    wire link_rst_n;
-
-    reset_sync u_link_reset (
-        .clk       (clk),
-        .rst_in_n  (rst_axi_n & rst_core_n),
-        .test_mode (test_mode),
-        .rst_out_n (link_rst_n)
-    );
-
     // handshake
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    // The acknowledge clears only in a core reset. An AXI reset drops the request on a
+    // clk_axi edge and the acknowledge follows it, so a held write is never performed twice.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
             acknowledge <= 1'b0;
         else
             acknowledge <= request;
@@ -192,8 +190,8 @@ module register_file (
             ADDR_IRQ_STATUS:      read_value = {26'd0, irq_status};
             ADDR_IRQ_ENABLE:      read_value = {26'd0, irq_enable};
             ADDR_THRESHOLD:       read_value = {16'd0, cfg_threshold};
-            ADDR_DOPPLER_LOW:     read_value = cfg_doppler_low;
-            ADDR_DOPPLER_HIGH:    read_value = cfg_doppler_high;
+            ADDR_DOPPLER_LOW:     read_value = {doppler_low, 16'd0};
+            ADDR_DOPPLER_HIGH:    read_value = {doppler_high, 16'd0};
             ADDR_RATE_BASE:       read_value = {16'd0, cfg_rate_base};
             ADDR_RATE_STEP:       read_value = {16'd0, cfg_rate_step};
             ADDR_RESIDUAL_BINS:   read_value = {24'd0, cfg_residual_bins};
@@ -207,6 +205,7 @@ module register_file (
             ADDR_LOCK_THRESHOLD:  read_value = {16'd0, cfg_lock_threshold};
             ADDR_LOCK_COUNT:      read_value = {24'd0, cfg_lock_count};
             ADDR_SLIP_THRESHOLD:  read_value = {16'd0, cfg_slip_threshold};
+            ADDR_DUMP_SLIP:       read_value = 32'd0;
             default: begin
                 writable = 1'b0;
                 case (request_address)
@@ -220,6 +219,8 @@ module register_file (
                     ADDR_HANDOFF_INDEX:   read_value = res_handoff_index;
                     ADDR_CAPTURE_INDEX:   read_value = res_capture_index;
                     ADDR_RESIDUAL_RESULT: read_value = {23'd0, res_residual};
+                    ADDR_REFINE_RESULT:   read_value = {24'd0, res_refine};
+                    ADDR_DUMP_LEVEL:      read_value = {15'd0, dump_level};
                     ADDR_NCO_FREQ:        read_value = nco_freq;
                     ADDR_NCO_RATE:        read_value = nco_rate;
                     ADDR_SYMBOL_COUNT:    read_value = symbol_count;
@@ -248,8 +249,6 @@ module register_file (
             cfg_power_gain <= RESET_POWER_GAIN;
             irq_enable <= 6'd0;
             cfg_threshold <= RESET_THRESHOLD;
-            cfg_doppler_low <= RESET_DOPPLER_LOW;
-            cfg_doppler_high <= RESET_DOPPLER_HIGH;
             cfg_rate_base <= RESET_RATE_BASE;
             cfg_rate_step <= RESET_RATE_STEP;
             cfg_residual_bins <= RESET_RESIDUAL_BINS;
@@ -273,8 +272,6 @@ module register_file (
                 end
                 ADDR_IRQ_ENABLE:     irq_enable <= write_value[5:0];
                 ADDR_THRESHOLD:      cfg_threshold <= write_value[15:0];
-                ADDR_DOPPLER_LOW:    cfg_doppler_low <= write_value;
-                ADDR_DOPPLER_HIGH:   cfg_doppler_high <= write_value;
                 ADDR_RATE_BASE:      cfg_rate_base <= write_value[15:0];
                 ADDR_RATE_STEP:      cfg_rate_step <= write_value[15:0];
                 ADDR_RESIDUAL_BINS:  cfg_residual_bins <= write_value[7:0];
@@ -294,6 +291,31 @@ module register_file (
                 default: ;
             endcase
         end
+    end
+
+    // Doppler limits and slips
+    // The strobes are registered because the loop filter is placed far from the register
+    // file. A slip is taken only while the PLL runs, and only with a strobe on its bytes.
+    wire doppler_access = write_enable & ((request_address == ADDR_DOPPLER_LOW) | (request_address == ADDR_DOPPLER_HIGH));
+    wire slip_access = write_enable & (request_address == ADDR_DUMP_SLIP);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            doppler_low_write <= 1'b0;
+            doppler_high_write <= 1'b0;
+            slip_write <= 1'b0;
+        end else begin
+            doppler_low_write <= write_enable & (request_address == ADDR_DOPPLER_LOW);
+            doppler_high_write <= write_enable & (request_address == ADDR_DOPPLER_HIGH);
+            slip_write <= slip_access & (|request_strobe[1:0]) & st_pll;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (doppler_access)
+            doppler_data <= write_value[31:16];
+        if (slip_access)
+            slip_value <= write_value[15:0];
     end
 
     // commands and interrupt status
@@ -319,7 +341,7 @@ module register_file (
 
     // protocol checks
     always @(posedge clk) begin
-        if (link_rst_n) begin
+        if (rst_n) begin
             assert (!(cmd_start && cmd_abort));
         end
     end

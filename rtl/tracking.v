@@ -4,7 +4,8 @@
 // samples are summed over dumps of D samples, and each dump is sent out as a symbol and starts a
 // loop update that reaches the NCO frequency register 9 steps later. Every register advances only
 // on an accepted sample (a step), so the unit behaves the same at any pattern of input gaps and
-// the reference model needs no cycle timing.
+// the reference model needs no cycle timing. A load with hold runs the NCO and the derotator
+// without dumps until a second load on a later marked sample starts tracking.
 
 module tracking (
     input  wire        clk,
@@ -18,6 +19,7 @@ module tracking (
 
     // Sequencer
     input  wire        trk_load,
+    input  wire        trk_hold,
     input  wire [31:0] trk_freq,
     input  wire [31:0] trk_rate,
     input  wire        trk_stop,
@@ -36,12 +38,23 @@ module tracking (
     input  wire [7:0]  cfg_lock_count,
     input  wire [15:0] cfg_slip_threshold,
 
+    // Register file
+    input  wire        slip_write,
+    input  wire [15:0] slip_value,
+    input  wire        doppler_low_write,
+    input  wire        doppler_high_write,
+    input  wire [15:0] doppler_data,
+    output wire [15:0] doppler_low,
+    output wire [15:0] doppler_high,
+    output wire [16:0] dump_level,
+
     // Derotated stream
     output reg         rot_valid,
     output wire [15:0] rot_i,
     output wire [15:0] rot_q,
     output reg         rot_dump_start,
     output reg  [15:0] rot_dump,
+    output wire        rot_hold,
     output reg         trk_dump,
     output reg         trk_loaded,
 
@@ -66,6 +79,8 @@ module tracking (
     localparam [15:0] MINIMUM_DUMP = 16'd10;
 
     reg         active;
+    reg         holding;
+    reg         load_ready;
     reg  [15:0] dump_length;
     reg  [4:0]  symbol_shift;
 
@@ -79,21 +94,35 @@ module tracking (
     reg         sum_ready;
     reg         symbol_valid;
 
-    // Dump position of the next derotated sample
+    // Dump position of the next accepted sample, and the dump flags along the pipeline
     reg  [15:0] position;
+    reg  [15:0] skip;
+    reg  [15:0] slip_request;
     reg  [15:0] dump_number;
+    reg         s1_first;
+    reg         s2_first;
+    reg         s3_first;
+    reg         s4_first;
+    reg         s1_last;
+    reg         s2_last;
+    reg         s3_last;
+    reg         s4_last;
 
     // Input register
     reg         input_valid;
     reg         input_mark;
     reg         input_load;
+    reg         input_hold;
+    reg         input_slip;
+    reg  [15:0] input_slip_value;
     reg         input_stop;
     reg  [15:0] input_i;
     reg  [15:0] input_q;
 
-    wire        handoff = !active && input_load && input_valid && input_mark && !input_stop;
+    wire        handoff = load_ready && input_load && input_valid && input_mark && !input_stop;
     wire        step = input_valid && !input_stop && (active || handoff);
     wire        position_last = position == dump_length - 16'd1;
+    wire [15:0] slip_request_next = input_slip ? input_slip_value : slip_request;
 
     wire [9:0]  phase_address;
     wire [15:0] sine;
@@ -118,36 +147,90 @@ module tracking (
             input_valid <= 1'b0;
             input_mark <= 1'b0;
             input_load <= 1'b0;
+            input_hold <= 1'b0;
             input_stop <= 1'b0;
+            input_slip <= 1'b0;
         end else begin
             input_valid <= smp_valid;
             input_mark <= smp_mark;
             input_load <= trk_load;
+            input_hold <= trk_hold;
             input_stop <= trk_stop;
+            input_slip <= slip_write;
         end
     end
 
     always @(posedge clk) begin
         input_i <= smp_i;
         input_q <= smp_q;
+        input_slip_value <= slip_value;
     end
 
     // Tracking state
+    // load_ready is idle or held, kept in its own register so that the load select of the
+    // frequency register stays as shallow as before the hold was added.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
+            holding <= 1'b0;
+            load_ready <= 1'b1;
             dump_length <= MINIMUM_DUMP;
             symbol_shift <= 5'd0;
         end else if (input_stop) begin
             active <= 1'b0;
+            holding <= 1'b0;
+            load_ready <= 1'b1;
         end else if (handoff) begin
             active <= 1'b1;
+            holding <= input_hold;
+            load_ready <= input_hold;
             dump_length <= (cfg_dump_length < MINIMUM_DUMP) ? MINIMUM_DUMP : cfg_dump_length;
             symbol_shift <= cfg_symbol_shift;
         end
     end
 
-    // Valid chain and dump position
+    // Dump position
+    // A DUMP_SLIP write that arrives with a sample counts as arriving before it. The slip
+    // starts after the first dump that ends with that sample or later.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            position <= 16'd0;
+            skip <= 16'd0;
+            slip_request <= 16'd0;
+            s1_first <= 1'b0;
+            s1_last <= 1'b0;
+        end else if (step) begin
+            if (handoff) begin
+                s1_first <= 1'b1;
+                s1_last <= 1'b0;
+                position <= 16'd1;
+                skip <= 16'd0;
+                slip_request <= input_slip ? input_slip_value : 16'd0;
+            end else if (holding || skip != 16'd0) begin
+                s1_first <= 1'b0;
+                s1_last <= 1'b0;
+                if (!holding)
+                    skip <= skip - 16'd1;
+                slip_request <= slip_request_next;
+            end else begin
+                s1_first <= position == 16'd0;
+                s1_last <= position_last;
+                position <= position_last ? 16'd0 : position + 16'd1;
+                if (position_last) begin
+                    skip <= slip_request_next;
+                    slip_request <= 16'd0;
+                end else begin
+                    slip_request <= slip_request_next;
+                end
+            end
+        end else if (input_slip) begin
+            slip_request <= input_slip_value;
+        end
+    end
+
+    // Valid chain and dump flags
+    // A load flushes the samples still in the pipeline, so a load after a hold starts from the
+    // same empty pipeline as a load from idle.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s1_valid <= 1'b0;
@@ -160,7 +243,6 @@ module tracking (
             rot_dump <= 16'd0;
             sum_ready <= 1'b0;
             symbol_valid <= 1'b0;
-            position <= 16'd0;
             dump_number <= 16'd0;
         end else if (input_stop) begin
             s1_valid <= 1'b0;
@@ -172,22 +254,37 @@ module tracking (
             symbol_valid <= 1'b0;
         end else if (step) begin
             s1_valid <= 1'b1;
-            s2_valid <= s1_valid;
-            s3_valid <= s2_valid;
-            s4_valid <= s3_valid;
-            s5_valid <= s4_valid;
             sum_ready <= s5_valid && rot_dump_end;
             symbol_valid <= sum_ready;
             if (handoff) begin
-                position <= 16'd0;
+                s2_valid <= 1'b0;
+                s3_valid <= 1'b0;
+                s4_valid <= 1'b0;
+                s5_valid <= 1'b0;
                 dump_number <= 16'd0;
-            end else if (s4_valid) begin
-                rot_dump_start <= position == 16'd0;
-                rot_dump_end <= position_last;
-                rot_dump <= dump_number;
-                position <= position_last ? 16'd0 : position + 16'd1;
-                dump_number <= position_last ? dump_number + 16'd1 : dump_number;
+            end else begin
+                s2_valid <= s1_valid;
+                s3_valid <= s2_valid;
+                s4_valid <= s3_valid;
+                s5_valid <= s4_valid;
+                if (s4_valid) begin
+                    rot_dump_start <= s4_first;
+                    rot_dump_end <= s4_last;
+                    rot_dump <= dump_number;
+                    dump_number <= s4_last ? dump_number + 16'd1 : dump_number;
+                end
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (step) begin
+            s2_first <= s1_first;
+            s3_first <= s2_first;
+            s4_first <= s3_first;
+            s2_last <= s1_last;
+            s3_last <= s2_last;
+            s4_last <= s3_last;
         end
     end
 
@@ -202,7 +299,7 @@ module tracking (
             dem_slip <= 1'b0;
             symbol_count <= 32'd0;
         end else begin
-            rot_valid <= step && s4_valid;
+            rot_valid <= step && s4_valid && !handoff;
             trk_dump <= step && sum_ready;
             trk_loaded <= handoff;
             dem_valid <= step && sum_ready;
@@ -285,29 +382,37 @@ module tracking (
         .costas         (costas),
         .lock_limit     (lock_limit),
         .slip_limit     (slip_limit),
+        .dump_level     (dump_level),
         .busy           (discriminator_busy)
     );
 
+    assign rot_hold = holding;
+
     loop_filter u_loop_filter (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .step           (step),
-        .clear          (input_stop),
-        .handoff        (handoff),
-        .handoff_freq   (trk_freq),
-        .handoff_rate   (trk_rate),
-        .in_valid       (loop_valid),
-        .fll_error      (fll_error),
-        .pll_error      (pll_error),
-        .fll_gain_acc   (cfg_fll_gain_acc),
-        .fll_gain_vel   (cfg_fll_gain_vel),
-        .pll_gain_acc   (cfg_pll_gain_acc),
-        .pll_gain_vel   (cfg_pll_gain_vel),
-        .pll_gain_phase (cfg_pll_gain_phase),
-        .freq           (nco_freq),
-        .rate           (nco_rate),
-        .correction     (correction),
-        .busy           (filter_busy)
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .step               (step),
+        .clear              (input_stop),
+        .handoff            (handoff),
+        .handoff_freq       (trk_freq),
+        .handoff_rate       (trk_rate),
+        .in_valid           (loop_valid),
+        .fll_error          (fll_error),
+        .pll_error          (pll_error),
+        .fll_gain_acc       (cfg_fll_gain_acc),
+        .fll_gain_vel       (cfg_fll_gain_vel),
+        .pll_gain_acc       (cfg_pll_gain_acc),
+        .pll_gain_vel       (cfg_pll_gain_vel),
+        .pll_gain_phase     (cfg_pll_gain_phase),
+        .doppler_low_write  (doppler_low_write),
+        .doppler_high_write (doppler_high_write),
+        .doppler_data       (doppler_data),
+        .doppler_low        (doppler_low),
+        .doppler_high       (doppler_high),
+        .freq               (nco_freq),
+        .rate               (nco_rate),
+        .correction         (correction),
+        .busy               (filter_busy)
     );
 
     lock_detector u_lock_detector (

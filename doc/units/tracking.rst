@@ -8,6 +8,8 @@ summed over dumps of D samples. Each dump leaves on the east port as a symbol an
 one update of the loop, a second-order FLL aiding a third-order PLL as in section IV of
 "Efficient Carrier Acquisition and Tracking for High Dynamic and Weak Satellite
 Signals". The update reaches the NCO frequency register nine steps after the dump.
+Before tracking starts, the sequencer can run the NCO and the derotator alone, without
+dumps, so that the frequency refinement sees derotated samples (see Hold and reload).
 
 The stream and the commands (``smp_*``, ``trk_load``, ``trk_stop``) first pass an input
 register, which keeps the enable of every register local and adds one cycle of latency.
@@ -40,9 +42,12 @@ Instances and ports
      - loop cycles 1 to 3: discriminator products, error selection and limiting
    * - ``u_loop_filter``
      - loop cycles 4 to 9: gain products, integrators, and the NCO frequency, rate and
-       correction registers with the rate adder
+       correction registers with the rate adder, and the stored Doppler limits
    * - ``u_lock_detector``
      - loop cycles 4 and 5 for lock and slip, slip counter, events
+
+The dump level (DUMP_LEVEL) is formed in ``u_loop_discriminator`` in loop cycle 2, from
+the symbol magnitude of cycle 1.
 
 ``u_loop_filter`` holds everything that the planned clamp of the frequency register
 touches, so the layout can keep it in the loop-filter region as one instance
@@ -60,11 +65,14 @@ touches, so the layout can keep it in the loop-filter region as one instance
      - sample stream, at most one sample per cycle, I and Q signed
    * - ``trk_load``
      - in
-     - level, a handoff happens on the first valid marked sample while it is 1 and
-       tracking is idle
+     - level, a load happens on the first valid marked sample while it is 1 and
+       tracking is idle or held
+   * - ``trk_hold``
+     - in
+     - taken with ``trk_load``, 1 for a held load
    * - ``trk_freq[31:0]``, ``trk_rate[31:0]``
      - in
-     - NCO frequency and rate words for the handoff
+     - NCO frequency and rate words for the load
    * - ``trk_stop``
      - in
      - pulse, returns tracking to idle
@@ -75,16 +83,33 @@ touches, so the layout can keep it in the loop-filter region as one instance
    * - ``cfg_*``
      - in
      - register fields of 0x030 to 0x054, see the register table
+   * - ``slip_write``, ``slip_value[15:0]``
+     - in
+     - pulse and value of a DUMP_SLIP write that the register file took
+   * - ``doppler_low_write``, ``doppler_high_write``, ``doppler_data[15:0]``
+     - in
+     - pulse per register and bits 31:16 of a DOPPLER_LOW or DOPPLER_HIGH write
+   * - ``doppler_low[15:0]``, ``doppler_high[15:0]``
+     - out
+     - stored bits 31:16 of DOPPLER_LOW and DOPPLER_HIGH, to the search, the handoff
+       and the read view
+   * - ``dump_level[16:0]``
+     - out
+     - DUMP_LEVEL
    * - ``rot_valid``, ``rot_i``, ``rot_q``, ``rot_dump_start``, ``rot_dump[15:0]``
      - out
      - derotated stream, one pulse of ``rot_valid`` per sample, ``rot_dump_start`` on the
        first sample of dump ``rot_dump``
+   * - ``rot_hold``
+     - out
+     - level, 1 from a held load until the next load or a stop, so 1 with every held
+       derotated sample
    * - ``dem_valid``, ``dem_i``, ``dem_q``, ``dem_lock``, ``dem_slip``
      - out
      - symbol stream to the east port registers
    * - ``trk_dump``, ``trk_loaded``
      - out
-     - pulse per symbol, pulse one cycle after the handoff
+     - pulse per symbol, pulse one cycle after every load (held or not)
    * - ``nco_freq``, ``nco_rate``
      - out
      - live NCO frequency and rate registers
@@ -167,6 +192,16 @@ read at every update, in the loop cycle given in the schedule below.
      - [15:0]
      - 0x8000
      - unsigned Q0.16 bound on the tangent of the phase error for the slip test
+   * - 0x058
+     - DUMP_SLIP
+     - [15:0]
+     - reads 0
+     - samples to leave out before the next dump, taken only in STATUS phase 9
+   * - 0x0B0
+     - DUMP_LEVEL
+     - [16:0]
+     - 0
+     - mean of \|I\| + \|Q\| over the last complete block of 64 symbols
 
 Unused bits read as 0. The symbol shift should put symbols near 2^14: shift 2 at D = 10
 and amplitude 8000, shift 3 at D = 20.
@@ -180,8 +215,9 @@ While tracking is idle, the first valid sample with ``smp_mark`` = 1 while ``trk
 ``trk_rate`` must hold their values while ``trk_load`` is 1 and for one cycle after. At
 that step the phase register takes ``trk_freq``, the frequency register
 ``trk_freq + trk_rate``, the rate register ``trk_rate``, and the correction register 0.
-The previous-dump register, lock state and both counters are cleared. Dump d covers
-samples nL + d*D to nL + (d+1)*D - 1.
+The previous-dump register, lock state, both counters and DUMP_LEVEL are cleared. Dump d
+covers samples nL + d*D to nL + (d+1)*D - 1 as long as no slip is written (see Dump
+slips).
 
 A ``trk_stop`` pulse wins over a sample or a handoff in the same cycle. It clears every
 pipeline valid and the lock flag without a lock-lost event. Symbols still in the pipeline
@@ -190,6 +226,69 @@ dump d with nL + (d+1)*D + 5 <= n. For example, the residual check stops trackin
 after the first sample of dump P, so symbols 0 to P - 2 are sent. The phase, frequency, rate and
 correction registers and both counters keep their values until the next handoff, and
 marked samples are ignored while tracking runs.
+
+Hold and reload
+~~~~~~~~~~~~~~~
+
+A load with ``trk_hold`` = 1 (the refinement load at nC) loads the NCO words and clears
+the loop state exactly as a handoff does, but the unit then runs held. Every accepted
+sample steps the NCO and the derotator as in tracking, so the phase register advances by
+F + C and F by R on every sample. No dump is formed, so there are no symbols, no loop
+updates and no lock or slip decisions. The first held sample leaves with
+``rot_dump_start`` = 1 and ``rot_dump`` = 0, and the others with ``rot_dump_start`` = 0.
+``rot_hold`` is 1 from the held load on, which tells the sequencer that these samples
+belong to the hold.
+
+While held, the unit accepts a second load on the next marked sample with ``trk_load``
+= 1. With ``trk_hold`` = 0 it starts tracking exactly as a handoff from idle: phase 0 for
+sample nL, the new frequency and rate words, the loop state cleared, dump 0 from nL. The
+four held samples still in the sample pipeline (nL - 4 to nL - 1) are dropped, so that
+tracking starts from an empty pipeline as it does after idle. ``rot_hold`` falls at this
+load. A stop ends the hold like tracking.
+
+The sequencer must keep ``trk_freq`` and ``trk_rate`` steady from the rise of
+``trk_load`` until ``trk_loaded``, for each of the two loads. The reference model runs
+the hold with ``track(..., hold_samples=N)``, which returns the derotated samples of the
+first N held samples.
+
+Dump slips
+~~~~~~~~~~
+
+A DUMP_SLIP write moves the dump boundaries later by a number of samples, so that
+software can align the dumps with the symbols. The register file passes a write on only
+while STATUS.phase is 9 (PLL), and only when wstrb[0] or wstrb[1] is set. The unit keeps
+one pending slip. After the dump in progress ends, the next ``slip`` derotated samples
+are not part of any dump, and dumps of D samples then resume, so dump d + 1 starts
+``slip`` samples later than it would have. Dump numbers continue without a gap. A second
+write before the pending slip has been applied replaces it, and a write of 0 cancels
+it. A load clears the pending slip.
+
+The rule is exact in samples. A write that reaches the unit between samples n - 1 and n
+(a write that enters the input register with sample n counts as before n) applies after
+the first dump whose last sample is n or later. The boundary is decided in the input
+stage, as each sample is accepted, and the first and last flags travel with the sample
+down the pipeline.
+
+For example, with D = 10, nL = 300 and no earlier slip, a write of 3 that arrives with
+sample 5000 applies after dump 470, which ends with sample 5009. Samples 5010 to 5012
+are left out and dump 471 covers samples 5013 to 5022. A write of 2 and then a write of
+5, both before the same dump ends, give one slip of 5.
+
+Dump level
+~~~~~~~~~~
+
+DUMP_LEVEL is the mean of abs(I) + abs(Q) over a block of 64 symbols, with the symbols
+as they leave on the east port (after the shift and saturation). The blocks are counted
+from the load at nL: symbols 0 to 63, 64 to 127 and so on. In loop cycle 2 of symbol k,
+the unit adds its magnitude to a 23-bit sum that restarts at every k that is a multiple
+of 64, and when k mod 64 = 63 it writes the sum shifted right by 6 into the 17-bit
+register. DUMP_LEVEL therefore changes in the step of sample nL + (k + 1) D + 7, for
+k = 63, 127, ... without slips. A load and a core reset clear it, and a stop leaves it.
+
+With the dumps aligned, QPSK symbols of magnitude M give DUMP_LEVEL near sqrt(2) M. With the dumps half a symbol off, half of each dump cancels
+and the level falls to about half. In the unit test (D = 10, amplitude 8000, shift 2)
+the level is 28,280 aligned, 19,100 at 3 samples off, and between 15,400 and 15,900 at 5
+samples off.
 
 NCO and sine table
 ~~~~~~~~~~~~~~~~~~
@@ -333,10 +432,10 @@ its cycle and holds its value until the next update.
      - see lock and slips below
    * - 6
      - ``c6_rate_next`` (32)
-     - R + acc_step, modulo 2^32
+     - sat32(R + acc_step)
    * - 7
      - ``c7_freq_step`` (32)
-     - rate_next + vel_step, modulo 2^32
+     - sat32(rate_next + vel_step)
    * - 8
      - ``c8_correction`` (32)
      - phase_step, sign-extended
@@ -345,7 +444,8 @@ its cycle and holds its value until the next update.
      - F takes F + freq_step, R takes rate_next, C takes the correction
 
 All shifts are arithmetic, so the added constants round to nearest with halves upward.
-The sums and products are exact at these widths. Registers of later stages carry the
+The sums and products are exact at these widths. sat32 saturates a signed 33-bit sum to
+the signed 32-bit range (-2^31 to 2^31 - 1), reading R and rate_next as signed. Registers of later stages carry the
 values of earlier ones along (vel_step to cycle 7, phase_step to cycle 8).
 
 The PLL is on for dump d when ``trk_pll_en`` is 1 in cycle 3 and d >= ``trk_pll_from``.
@@ -369,6 +469,20 @@ sample. The phase integrator is the phase register, which adds F and the proport
 term C = PLL_GAIN_PHASE*ep / 2^4 on every sample until the next load. The FLL alone is a
 second-order loop (R and F), the PLL adds the third integration through the phase, and
 the FLL keeps aiding the PLL after the PLL is on.
+
+The frequency register F is the loop's only frequency accumulator. At a load it adds the
+whole frequency step, which is the new rate word plus the velocity step (F + rate_next +
+vel_step), so the sample of the load step keeps its rate advance and no sample loses or
+doubles one. With every gain at 0,
+F after the k-th step from the handoff is therefore exactly trk_freq + (k + 1) R, loads
+included.
+
+The rate integrator (cycle 6) and the frequency step (cycle 7) saturate at the signed
+32-bit limits instead of wrapping. A steady error of one sign can then drive R to the
+limit but never across it, which would send the frequency the other way and, in the
+second revision, throw the clamp to the opposite Doppler limit. F itself still wraps
+modulo 2^32 in this revision. The saturation sits in cycles 6 and 7 and adds nothing to
+the paths into F.
 
 For a feel of the scaling, take symbols of magnitude 20,000 (D = 10, amplitude 8000,
 shift 2). The Costas error is then about 28,000 sin(phi) and the FLL error about 12,200
@@ -421,7 +535,21 @@ Every multiply is split over two steps as above. The longest stages are loop cyc
 (two 33-bit sums, then the selection and saturation), loop cycle 1 and the dump register
 (rounding, a 5-bit shift and saturation). The frequency register is fed by two 32-bit
 adders in parallel (F + R and F + freq_step) and a select, so the clamp of the second
-revision can follow the select.
+revision can follow the select. Nothing follows the select in this revision, because the
+paths into F keep their 4 ns for the clamp.
+
+Doppler limits
+~~~~~~~~~~~~~~
+
+DOPPLER_LOW and DOPPLER_HIGH keep bits 31:16 only, which are held in ``u_loop_filter``
+as two 16-bit registers (``doppler_low`` and ``doppler_high``, reset 0x8000 and 0x7FFF).
+The register file decodes a write and sends a registered strobe for each register with
+bits 31:16 of the merged write data, so the long wire from the AXI region to the loop
+filter starts and ends at a register. The stored values go to the rate search, the
+handoff and the register file's read view, which reads bits 15:0 as 0. The registers sit
+in the loop-filter region with the frequency register. The clamp of the second revision
+compares bits 31:16 of the frequency word with them as 16-bit signed numbers, which is
+shorter than the 33-bit comparison assumed in the first allocation.
 
 Synthesis trades spare time for area, so the 4 ns of setup slack on the paths into F
 hold only when the constraints bound them. We bound them at 8.82 ns, which is the 12.82 ns
@@ -442,7 +570,7 @@ Verification
 
 ``tests/unit/tracking`` drives chirped QPSK (10-sample symbols, amplitude 8000, chirp 2
 bins per segment, handoff a quarter bin high with the rate 10% low) through the unit in
-four cases. The input runs without gaps at first and with random gaps later.
+eight cases. The input runs without gaps at first and with random gaps later.
 
 .. list-table:: Unit test cases
    :header-rows: 1
@@ -464,10 +592,28 @@ four cases. The input runs without gaps at first and with random gaps later.
    * - saturation
      - amplitude 40,000 clipped at the input, D = 12 and symbol shift 1, so that the
        derotator and every symbol saturate. Lock is not required.
+   * - hold
+     - a held load at sample 154 and the load that starts tracking at 1,690 (1,536
+       later, as nC and nL). The held samples must carry one dump start and no dump,
+       symbol or update, and tracking must lock after the second load.
+   * - dump_slip
+     - DUMP_SLIP writes of 3 (with a sample) and 7 (in a gap cycle), which bring the
+       dumps back in step, then 2 replaced by 5 before it applies. DUMP_LEVEL falls to
+       about half at the end.
+   * - zero_gain
+     - all five gains 0. F after every step must be trk_freq + (k + 1) R, across at
+       least three loads.
+   * - rate_limit
+     - samples that follow the NCO phase at a fixed angle, so the Costas error is steady
+       (60 degrees, then 30 after a second handoff), with PLL_GAIN_ACC and PLL_GAIN_VEL
+       at 16,384 and the rate word starting 2^20 inside each limit. The rate word must
+       move one way only and end at the limit, and the frequency step must saturate.
 
-For every handoff the check compares every derotated sample, every symbol with its lock
-and slip flags, the NCO words after every load and the loop registers after every step
-with the model. It also requires nine steps from each dump register write to its load,
+For every load the check compares every derotated sample with its dump flags and
+``rot_hold``, every symbol with its lock and slip flags, the NCO words after every step,
+every DUMP_LEVEL write and the loop registers after every step with the model. At every
+load it also checks that F took F + rate_next + vel_step (saturated in the rate_limit
+case), and it checks the Doppler registers' reset values and one write of each. It also requires nine steps from each dump register write to its load,
 and nine cycles where the input has no gaps, and that no control or status output is
 unknown after reset in the four-state simulator. An assertion in the unit checks that a
 dump never starts an update while the previous one is still in the loop. ``make`` in that

@@ -1,19 +1,19 @@
 # Tracking unit test: make verilator, make four_state, or make (both), over every case
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
-BUILD := $(ROOT)/build/tracking/unit
+BUILD ?= $(ROOT)/build/tracking/unit
 TOOLS_MK ?= $(ROOT)/tools/tools.mk
 -include $(TOOLS_MK)
 
 FILELIST := tests/unit/tracking/tracking.f
-CASES := clean slip restart saturation
+CASES := clean slip restart saturation hold dump_slip zero_gain rate_limit
 SOURCES := $(shell sed 's|^|$(ROOT)/|' tracking.f)
 
 .PHONY: all verilator four_state
 
 all: verilator four_state
 
-$(BUILD)/%/stimulus.hex: make_signal.py
+$(BUILD)/%/stimulus.hex: make_signal.py $(ROOT)/model/tracking.py
 	mkdir -p $(BUILD)/$*
 	python3 make_signal.py $* $(BUILD)/$*
 

@@ -8,9 +8,13 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", ".."))
 
 from model import tracking  # noqa: E402
-from make_signal import CASES, handoff_words, signal  # noqa: E402
+from make_signal import CASES, gain_config, handoff_words, signal  # noqa: E402
 
 LOOP_CYCLES = 9
+WORD = 1 << 32
+LIMIT_HIGH = (1 << 31) - 1
+LIMIT_LOW = 1 << 31
+DOPPLER = [[0x8000, 0x7FFF], [0xA5C3, 0x3C5A]]
 
 # Loop stages in the order of the valid flags in a T line, and the registers each one writes
 STAGES = [
@@ -36,13 +40,22 @@ def read_value(text):
 
 
 def new_segment():
-    return {"R": [], "S": [], "L": [], "E": [], "T": {}}
+    return {"R": [], "S": [], "L": [], "E": [], "T": {}, "F": [], "V": []}
+
+
+def signed32(value):
+    return value - WORD if value >= LIMIT_LOW else value
+
+
+def limit32(value):
+    return max(-LIMIT_LOW, min(LIMIT_HIGH, value)) % WORD
 
 
 def read_log(path):
     """Records of the log, split into one segment per handoff."""
     segments = []
     unknown = []
+    doppler = []
     end = None
     with open(path) as handle:
         for line in handle:
@@ -56,6 +69,8 @@ def read_log(path):
                 unknown.append(int(fields[1]))
             elif kind == "END":
                 end = [int(value) for value in fields[1:]]
+            elif kind == "D":
+                doppler.append([int(value) for value in fields[1:]])
             elif kind == "T":
                 step = int(fields[1])
                 valids = [int(bit) for bit in fields[2]]
@@ -65,20 +80,25 @@ def read_log(path):
                 segments[-1]["E"].append((fields[1], int(fields[2])))
             else:
                 segments[-1][kind].append([int(value) for value in fields[1:]])
-    return segments, end, unknown
+    return segments, end, unknown, doppler
 
 
-def run_model(case, samples_i, samples_q, start, stop):
+def run_model(case, samples_i, samples_q, start, stop, hold):
     """Model records for one handoff at start, tracking until the sample before stop."""
     freq, rate = handoff_words(case, start)
-    cfg = {"dump_length": case["dump_length"], "symbol_shift": case["symbol_shift"]}
-    tracker = tracking.Tracker(freq, rate, cfg, case["pll_from"])
+    tracker = tracking.Tracker(freq, rate, gain_config(case), case["pll_from"], hold=hold)
+    slips = {position: value for position, value, _ in case["slip_writes"]}
     expected = new_segment()
     for step, position in enumerate(range(start, stop)):
+        if position in slips:
+            tracker.write_slip(slips[position])
         out = tracker.step(samples_i[position], samples_q[position])
         state = tracker.r
+        expected["F"].append([step, state["freq"], state["rate"]])
+        if "level" in out:
+            expected["V"].append([step, out["level"]])
         if "rot" in out:
-            expected["R"].append([out["rot"][0], out["rot"][1], out["rot"][2], out["rot"][3] & 0xFFFF])
+            expected["R"].append([out["rot"][0], out["rot"][1], out["rot"][2], out["rot"][3] & 0xFFFF, int(hold)])
         if "symbol" in out:
             expected["S"].append(list(out["symbol"]) + [state["symbol_count"]])
         if "load" in out:
@@ -97,7 +117,7 @@ def compare_trace(simulated, expected, failures):
         for (stage, registers), valid in zip(STAGES, valids):
             if valid != state[stage + "_valid"]:
                 failures.append("step %d: %s valid %d, model %d" % (step, stage, valid, state[stage + "_valid"]))
-            if not valid:
+            if not valid or not state[stage + "_valid"]:
                 continue
             for register in registers:
                 model_value = state[register]
@@ -113,21 +133,91 @@ def compare_trace(simulated, expected, failures):
     return checked
 
 
-def compare_segment(case, simulated, expected, failures):
+def compare_records(simulated, expected, kind, name, failures, empty=False):
+    count = len(simulated[kind])
+    for index, (got, want) in enumerate(zip(simulated[kind], expected[kind])):
+        if got != want:
+            failures.append("%s %d: %s, model %s" % (name, index, got, want))
+            break
+    if (count == 0) != empty or count > len(expected[kind]):
+        failures.append("%d %s, model %d" % (count, name, len(expected[kind])))
+    print("  %s: %d compared" % (name, count))
+
+
+def check_hold(simulated, failures):
+    """A held run derotates but forms no dump, and marks only its first sample."""
+    for kind in ("S", "L", "V"):
+        if simulated[kind]:
+            failures.append("%d %s records while held" % (len(simulated[kind]), kind))
+    if simulated["T"]:
+        failures.append("loop registers valid in %d held steps" % len(simulated["T"]))
+    starts = [index for index, record in enumerate(simulated["R"]) if record[2]]
+    if starts != [0] or any(record[3] != 0 or record[4] != 1 for record in simulated["R"]):
+        failures.append("held samples: dump starts at %s" % starts[:4])
+    print("  held: %d derotated samples, dump start on %s" % (len(simulated["R"]), starts[:4]))
+
+
+def check_zero_gains(case, start, simulated, failures):
+    """With every gain 0 the frequency word after step k is f + (k + 1) R, loads included."""
+    freq, rate = handoff_words(case, start)
+    for step, value, _ in simulated["F"]:
+        if value != (freq + (step + 1) * rate) % WORD:
+            failures.append("step %d: freq %d, f + (k + 1) R = %d" % (step, value, (freq + (step + 1) * rate) % WORD))
+            break
+    if len(simulated["L"]) < 3:
+        failures.append("only %d loads with zero gains" % len(simulated["L"]))
+    print("  zero gains: freq = f + (k + 1) R over %d steps and %d loads" % (len(simulated["F"]), len(simulated["L"])))
+
+
+def check_load_sums(case, simulated, failures):
+    """At a load the frequency word takes freq + rate_next + vel_step, saturated only in the limit case."""
+    words = {step: (freq, rate) for step, freq, rate in simulated["F"]}
+    checked = 0
+    saturated = 0
+    for step, (valids, values) in sorted(simulated["T"].items()):
+        load = step + 4
+        if not valids[5] or load not in words or load - 1 not in words:
+            continue
+        rate_next = words[load][1]
+        total = signed32(rate_next) + values["c5_vel_step"]
+        step_word = limit32(total) if case["steady_angles"] else total % WORD
+        saturated += step_word != total % WORD
+        if words[load][0] != (words[load - 1][0] + step_word) % WORD:
+            failures.append("load at step %d: freq %d, freq before + rate_next + vel_step = %d"
+                            % (load, words[load][0], (words[load - 1][0] + step_word) % WORD))
+        checked += 1
+    print("  load sums: %d loads, %d with a saturated frequency step" % (checked, saturated))
+    return checked, saturated
+
+
+def check_limits(index, simulated, saturated, failures):
+    """A steady error moves the rate word one way only, up to the limit, without wrapping."""
+    rates = [signed32(load[1]) for load in simulated["L"]]
+    upward = index == 0
+    limit = LIMIT_HIGH if upward else -LIMIT_LOW
+    ordered = all((later >= earlier) if upward else (later <= earlier) for earlier, later in zip(rates, rates[1:]))
+    if not rates or not ordered or rates[-1] != limit:
+        failures.append("rate words %s ... %s, limit %d" % (rates[:3], rates[-3:], limit))
+    if not saturated:
+        failures.append("frequency step never saturated")
+    print("  limits: rate from %d to %d over %d loads" % (rates[0] if rates else 0, rates[-1] if rates else 0, len(rates)))
+
+
+def compare_segment(case, simulated, expected, failures, hold):
     """Compare one handoff's records and print what was compared."""
-    for kind, name in (("R", "derotated samples"), ("S", "symbols")):
-        count = len(simulated[kind])
-        for index, (got, want) in enumerate(zip(simulated[kind], expected[kind])):
-            if got != want:
-                failures.append("%s %d: %s, model %s" % (name, index, got, want))
-                break
-        if count == 0 or count > len(expected[kind]):
-            failures.append("%d %s, model %d" % (count, name, len(expected[kind])))
-        print("  %s: %d compared" % (name, count))
+    compare_records(simulated, expected, "R", "derotated samples", failures)
+    compare_records(simulated, expected, "S", "symbols", failures, empty=hold)
+    compare_records(simulated, expected, "F", "NCO words", failures)
+    compare_records(simulated, expected, "V", "DUMP_LEVEL writes", failures, empty=not expected["V"])
+    if hold:
+        check_hold(simulated, failures)
 
     # Loop loads and latency
     gapless = 0
     for index, load in enumerate(simulated["L"]):
+        if index >= len(expected["L"]):
+            failures.append("%d loads, model %d" % (len(simulated["L"]), len(expected["L"])))
+            break
         want = expected["L"][index]
         if load[:3] != want[:3]:
             failures.append("load %d: %s, model %s" % (index, load[:3], want[:3]))
@@ -154,17 +244,31 @@ def main():
     arguments = parser.parse_args()
     case = CASES[arguments.case]
     samples_i, samples_q = signal(case)
-    segments, end, unknown = read_log(arguments.log)
+    segments, end, unknown, doppler = read_log(arguments.log)
     failures = []
     if unknown:
         failures.append("unknown control outputs in %d cycles from cycle %d" % (len(unknown), unknown[0]))
+    if doppler != DOPPLER:
+        failures.append("Doppler limits %s, expected %s" % (doppler, DOPPLER))
 
     if len(segments) != len(case["handoffs"]):
         failures.append("%d handoffs, expected %d" % (len(segments), len(case["handoffs"])))
     for index, (simulated, (start, stop)) in enumerate(zip(segments, case["handoffs"])):
-        print("handoff %d at sample %d" % (index, start))
-        expected = run_model(case, samples_i, samples_q, start, stop if stop is not None else len(samples_i))
-        compare_segment(case, simulated, expected, failures)
+        hold = index in case["holds"]
+        print("%s %d at sample %d" % ("held load" if hold else "handoff", index, start))
+        if hold:
+            stop = case["handoffs"][index + 1][0]
+        expected = run_model(case, samples_i, samples_q, start, stop if stop is not None else len(samples_i), hold)
+        compare_segment(case, simulated, expected, failures, hold)
+        if hold:
+            continue
+        if case["zero_gains"]:
+            check_zero_gains(case, start, simulated, failures)
+        checked, saturated = check_load_sums(case, simulated, failures)
+        if not checked:
+            failures.append("no load checked")
+        if case["steady_angles"]:
+            check_limits(index, simulated, saturated, failures)
 
     # Lock and slips after the last handoff
     last = segments[-1] if segments else new_segment()
@@ -176,7 +280,7 @@ def main():
             failures.append("last symbol not locked")
     if case["expect_slips"] and not slips:
         failures.append("no slip counted")
-    if not case["expect_slips"] and slips:
+    if case["expect_slips"] is False and slips:
         failures.append("%d slips on a clean signal" % len(slips))
     if end is None or end[1] != len(slips):
         failures.append("slip count %s, %d slip events" % (end, len(slips)))

@@ -1,4 +1,4 @@
-// Tracking unit testbench: drives the stimulus file and logs symbols, loads and loop registers
+// Tracking unit testbench: drives the stimulus file and logs symbols, loads, loop registers and levels
 
 module tb;
 
@@ -11,6 +11,7 @@ module tb;
     reg  [15:0] smp_q = 16'd0;
     reg         smp_mark = 1'b0;
     reg         trk_load = 1'b0;
+    reg         trk_hold = 1'b0;
     reg  [31:0] trk_freq = 32'd0;
     reg  [31:0] trk_rate = 32'd0;
     reg         trk_stop = 1'b0;
@@ -18,12 +19,22 @@ module tb;
     reg  [15:0] trk_pll_from = 16'd0;
     reg  [15:0] cfg_dump_length = 16'd20;
     reg  [4:0]  cfg_symbol_shift = 5'd3;
+    reg  [15:0] gains [0:4];
+    reg         slip_write = 1'b0;
+    reg  [15:0] slip_value = 16'd0;
+    reg         doppler_low_write = 1'b0;
+    reg         doppler_high_write = 1'b0;
+    reg  [15:0] doppler_data = 16'd0;
 
     wire        rot_valid;
     wire [15:0] rot_i;
     wire [15:0] rot_q;
     wire        rot_dump_start;
     wire [15:0] rot_dump;
+    wire        rot_hold;
+    wire [15:0] doppler_low;
+    wire [15:0] doppler_high;
+    wire [16:0] dump_level;
     wire        trk_dump;
     wire        trk_loaded;
     wire        dem_valid;
@@ -40,7 +51,7 @@ module tb;
     wire        ev_slip;
     wire        st_lock;
 
-    reg  [35:0] stimulus [0:MAXIMUM_CYCLES - 1];
+    reg  [55:0] stimulus [0:MAXIMUM_CYCLES - 1];
     reg  [31:0] handoff_words [0:7];
     reg  [8*256-1:0] folder;
     reg  [8*256-1:0] log_file;
@@ -54,12 +65,15 @@ module tb;
     integer     pll_from;
     integer     handoff_count;
     integer     handoff;
+    integer     gain;
+    integer     gain_index;
 
     integer     steps;
     integer     dump_step;
     integer     dump_cycle;
     reg         stepped;
     reg         load_seen;
+    reg         level_written;
     integer     load_steps;
     integer     load_cycles;
 
@@ -73,6 +87,7 @@ module tb;
         .smp_q              (smp_q),
         .smp_mark           (smp_mark),
         .trk_load           (trk_load),
+        .trk_hold           (trk_hold),
         .trk_freq           (trk_freq),
         .trk_rate           (trk_rate),
         .trk_stop           (trk_stop),
@@ -80,19 +95,28 @@ module tb;
         .trk_pll_from       (trk_pll_from),
         .cfg_dump_length    (cfg_dump_length),
         .cfg_symbol_shift   (cfg_symbol_shift),
-        .cfg_fll_gain_acc   (16'd5632),
-        .cfg_fll_gain_vel   (16'd6144),
-        .cfg_pll_gain_acc   (16'd1024),
-        .cfg_pll_gain_vel   (16'd448),
-        .cfg_pll_gain_phase (16'd9216),
+        .cfg_fll_gain_acc   (gains[0]),
+        .cfg_fll_gain_vel   (gains[1]),
+        .cfg_pll_gain_acc   (gains[2]),
+        .cfg_pll_gain_vel   (gains[3]),
+        .cfg_pll_gain_phase (gains[4]),
         .cfg_lock_threshold (16'h4000),
         .cfg_lock_count     (8'd16),
         .cfg_slip_threshold (16'h8000),
+        .slip_write         (slip_write),
+        .slip_value         (slip_value),
+        .doppler_low_write  (doppler_low_write),
+        .doppler_high_write (doppler_high_write),
+        .doppler_data       (doppler_data),
+        .doppler_low        (doppler_low),
+        .doppler_high       (doppler_high),
+        .dump_level         (dump_level),
         .rot_valid          (rot_valid),
         .rot_i              (rot_i),
         .rot_q              (rot_q),
         .rot_dump_start     (rot_dump_start),
         .rot_dump           (rot_dump),
+        .rot_hold           (rot_hold),
         .trk_dump           (trk_dump),
         .trk_loaded         (trk_loaded),
         .dem_valid          (dem_valid),
@@ -119,6 +143,10 @@ module tb;
         settings = $fopen({folder, "/settings.txt"}, "r");
         scanned = $fscanf(settings, "%d %d %d %d %d", cycles, dump_length, symbol_shift, pll_from,
                           handoff_count);
+        for (gain_index = 0; gain_index < 5; gain_index = gain_index + 1) begin
+            scanned = $fscanf(settings, "%d", gain);
+            gains[gain_index] = gain[15:0];
+        end
         for (handoff = 0; handoff < handoff_count; handoff = handoff + 1)
             scanned = $fscanf(settings, "%d %d", handoff_words[2 * handoff], handoff_words[2 * handoff + 1]);
         $fclose(settings);
@@ -128,12 +156,24 @@ module tb;
         log = $fopen(log_file, "w");
     end
 
-    // Reset, then one stimulus word per cycle
+    // Reset, the Doppler limits, then one stimulus word per cycle
     initial begin
         cycle = 0;
         repeat (4) @(posedge clk);
         rst_n <= 1'b1;
         @(posedge clk);
+        $fdisplay(log, "D %0d %0d", doppler_low, doppler_high);
+        doppler_low_write <= 1'b1;
+        doppler_data <= 16'hA5C3;
+        @(posedge clk);
+        doppler_low_write <= 1'b0;
+        doppler_high_write <= 1'b1;
+        doppler_data <= 16'h3C5A;
+        @(posedge clk);
+        doppler_high_write <= 1'b0;
+        doppler_data <= 16'hFFFF;
+        @(posedge clk);
+        $fdisplay(log, "D %0d %0d", doppler_low, doppler_high);
         cfg_dump_length <= dump_length[15:0];
         cfg_symbol_shift <= symbol_shift[4:0];
         handoff = 0;
@@ -143,17 +183,15 @@ module tb;
         trk_pll_en <= 1'b1;
         for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
             @(posedge clk);
+            slip_value <= stimulus[cycle][55:40];
+            slip_write <= stimulus[cycle][37];
+            trk_hold <= stimulus[cycle][36];
             trk_stop <= stimulus[cycle][35];
             trk_load <= stimulus[cycle][34];
             smp_valid <= stimulus[cycle][33];
             smp_mark <= stimulus[cycle][32];
             smp_i <= stimulus[cycle][31:16];
             smp_q <= stimulus[cycle][15:0];
-            if (stimulus[cycle][35]) begin
-                handoff = handoff + 1;
-                trk_freq <= handoff_words[2 * handoff];
-                trk_rate <= handoff_words[2 * handoff + 1];
-            end
         end
         @(posedge clk);
         smp_valid <= 1'b0;
@@ -166,8 +204,19 @@ module tb;
         $finish;
     end
 
+    // The words of the next load follow each load
+    always @(posedge clk) begin
+        if (trk_loaded) begin
+            handoff = handoff + 1;
+            trk_freq <= handoff_words[2 * handoff];
+            trk_rate <= handoff_words[2 * handoff + 1];
+        end
+    end
+
     // Step and latency bookkeeping
     always @(posedge clk) begin
+        level_written <= dut.step && !dut.handoff && dut.u_loop_discriminator.c1_valid
+                         && dut.u_loop_discriminator.block_last;
         stepped <= dut.step;
         load_seen <= dut.step && dut.u_loop_filter.c8_valid;
         if (dut.step && dut.handoff)
@@ -186,7 +235,7 @@ module tb;
 
     // Control and status outputs must be known from reset on
     always @(posedge clk) begin
-        if (rst_n && ^{rot_valid, rot_dump_start, rot_dump, trk_dump, trk_loaded, dem_valid, dem_lock, dem_slip,
+        if (rst_n && ^{rot_valid, rot_dump_start, rot_dump, rot_hold, dump_level, doppler_low, doppler_high, trk_dump, trk_loaded, dem_valid, dem_lock, dem_slip,
                        nco_freq, nco_rate, symbol_count, slip_count, ev_lock_gained, ev_lock_lost, ev_slip,
                        st_lock} === 1'bx) begin
             $fdisplay(log, "X %0d", cycle);
@@ -199,7 +248,11 @@ module tb;
         if (trk_loaded)
             $fdisplay(log, "H");
         if (rot_valid)
-            $fdisplay(log, "R %0d %0d %0d %0d", $signed(rot_i), $signed(rot_q), rot_dump_start, rot_dump);
+            $fdisplay(log, "R %0d %0d %0d %0d %0d", $signed(rot_i), $signed(rot_q), rot_dump_start, rot_dump, rot_hold);
+        if (stepped)
+            $fdisplay(log, "F %0d %0d %0d", steps, nco_freq, nco_rate);
+        if (level_written)
+            $fdisplay(log, "V %0d %0d", steps, dump_level);
         if (dem_valid)
             $fdisplay(log, "S %0d %0d %0d %0d %0d", $signed(dem_i), $signed(dem_q), dem_lock, dem_slip, symbol_count);
         if (load_seen)
