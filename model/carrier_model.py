@@ -1,6 +1,7 @@
 """Whole carrier recovery chain: acquisition windows, handoff, tracking and residual check."""
 
-from model.acquisition import WINDOW, SEGMENT, acquire, dump_length, residual_check, residual_dumps
+from model.acquisition import (WINDOW, SEGMENT, acquire, dump_length, handoff_words, peak_bin, residual_check,
+                               residual_dumps)
 from model.config import complete
 from model.tracking import track
 
@@ -10,6 +11,7 @@ PHASE_RESIDUAL_FFT = 8
 PHASE_PLL = 9
 PHASE_FAILED = 10
 PHASE_CAPTURE = 1
+PHASE_REFINE = 11
 
 
 def _registers(registers, result):
@@ -25,28 +27,35 @@ def _registers(registers, result):
     })
 
 
-def run(i, q, cfg, lanes=4, start=0):
+def run(i, q, cfg, lanes=4, start=0, writes=()):
     """Run the block over the accepted samples i[n], q[n] (n = sample index since the core reset).
 
     start is the index of the first sample accepted after the start command, so the first
-    window is i[start:start + 2048]. The run ends where the samples end.
+    window is i[start:start + 2048]. The run ends where the samples end. writes holds
+    (sample index, register name, value) of register writes that reach the core between
+    sample index - 1 and index. Only DUMP_SLIP acts on the model, and only while the PLL runs
+    (after sample nR has stepped).
     Returns a dict with:
-      registers: RESULT_*, HANDOFF_*, CAPTURE_INDEX and RESIDUAL_RESULT as the last decision left them
+      registers: RESULT_*, HANDOFF_*, CAPTURE_INDEX, RESIDUAL_RESULT and REFINE_RESULT as the
+              last decision left them
       events: list of (name, sample index), with acq_done, acq_fail, residual_fail and the
               tracking events lock_gained, lock_lost and slip
       symbols: list of (i, q, lock, slip) in output order, over every tracking period. A stop
                at dump P (residual_fail) drops the symbols that are still in the tracking
                pipeline, so only those produced up to sample nR count.
-      attempts: one dict per window (search result, handoff words, outcome)
+      dump_levels: list of (sample index, value) of the DUMP_LEVEL writes
+      attempts: one dict per window (search result, handoff words, refinement, outcome)
       phase: STATUS.phase after the last sample (1 while a window is still being taken)
     """
     cfg = complete(cfg)
     total = len(i)
     registers = {name: 0 for name in ("RESULT_BIN", "RESULT_RATE", "RESULT_PEAK", "RESULT_NOISE_LO",
                                       "RESULT_NOISE_HI", "HANDOFF_FREQ", "HANDOFF_RATE", "HANDOFF_INDEX",
-                                      "CAPTURE_INDEX", "RESIDUAL_RESULT")}
+                                      "CAPTURE_INDEX", "RESIDUAL_RESULT", "REFINE_RESULT")}
+    slips_all = sorted((index, value & 0xFFFF) for index, name, value in writes if name == "DUMP_SLIP")
     events = []
     symbols = []
+    levels = []
     attempts = []
     phase = PHASE_CAPTURE
     window_index = start
@@ -54,14 +63,16 @@ def run(i, q, cfg, lanes=4, start=0):
     while window_index + WINDOW <= total:
         result = acquire(i, q, window_index, cfg, lanes)
         attempts.append(result)
+        result["refine_bin"] = None
         registers["CAPTURE_INDEX"] = result["capture_index"]
         _registers(registers, result)
         load_index = result["handoff_index"]
-        if load_index >= total:
-            phase = PHASE_HANDOFF
-            break
+        refine_index = result["refine_index"]
 
         if not result["detect"]:
+            if load_index >= total:
+                phase = PHASE_HANDOFF
+                break
             events.append(("acq_fail", load_index))
             result["outcome"] = "acq_fail"
             if not cfg["auto_restart"]:
@@ -69,6 +80,21 @@ def run(i, q, cfg, lanes=4, start=0):
                 break
             window_index = load_index
             continue
+
+        # refinement: NCO held from nC, one segment of derotated samples
+        if refine_index + SEGMENT > total:
+            phase = PHASE_REFINE
+            break
+        held = track(i, q, refine_index, result["coarse_freq"], result["rate_word"], cfg, None, 0,
+                     hold_samples=SEGMENT)
+        refine_bin = peak_bin(held["rot_i"], held["rot_q"], cfg)
+        result["refine_bin"] = refine_bin
+        result["freq"], _ = handoff_words(result["bin"], result["rate"], cfg, lanes, refine_bin)
+        registers["REFINE_RESULT"] = refine_bin & 0xFF
+        registers["HANDOFF_FREQ"] = result["freq"]
+        if load_index >= total:
+            phase = PHASE_HANDOFF
+            break
 
         # FLL alone up to the first sample of dump P, where a stop would take effect
         events.append(("acq_done", load_index))
@@ -82,6 +108,7 @@ def run(i, q, cfg, lanes=4, start=0):
         if len(fll["rot_i"]) < residual_start + SEGMENT:
             symbols += fll["symbols"]
             events += fll["events"]
+            levels += fll["levels"]
             result["outcome"] = "tracking"
             break
 
@@ -92,14 +119,18 @@ def run(i, q, cfg, lanes=4, start=0):
         if check_index >= total:
             symbols += fll["symbols"]
             events += fll["events"]
+            levels += fll["levels"]
             result["outcome"] = "tracking"
             phase = PHASE_RESIDUAL_FFT
             break
 
         if residual_pass:
-            tracked = track(i, q, load_index, result["freq"], result["rate_word"], cfg, first_pll, total)
+            slips = [(index, value) for index, value in slips_all if index > check_index]
+            tracked = track(i, q, load_index, result["freq"], result["rate_word"], cfg, first_pll, total,
+                            slips=slips)
             symbols += tracked["symbols"]
             events += tracked["events"]
+            levels += tracked["levels"]
             result["outcome"] = "pll"
             phase = PHASE_PLL
             break
@@ -107,6 +138,7 @@ def run(i, q, cfg, lanes=4, start=0):
         # The stop at dump P drops the symbols still in the tracking pipeline
         symbols += fll["symbols"]
         events += fll["events"]
+        levels += fll["levels"]
         events.append(("residual_fail", check_index))
         result["outcome"] = "residual_fail"
         if not cfg["auto_restart"]:
@@ -116,4 +148,5 @@ def run(i, q, cfg, lanes=4, start=0):
         window_index = check_index
 
     events.sort(key=lambda event: event[1])
-    return {"registers": registers, "events": events, "symbols": symbols, "attempts": attempts, "phase": phase}
+    return {"registers": registers, "events": events, "symbols": symbols, "dump_levels": levels,
+            "attempts": attempts, "phase": phase}

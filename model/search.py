@@ -12,15 +12,34 @@ def passes(lanes):
 
 
 def window_bins(cfg):
-    """Lowest and highest signed search bin inside the Doppler window."""
+    """Lowest and highest search bin of the Doppler window, as signed numbers.
+
+    Only bits 31:16 of the limits exist. With the fourth-power stage the limits are not
+    clamped, because the window is taken modulo 256 bins.
+    """
     shift = 22 if cfg["fourth_power"] else 24
-    low = signed(cfg["doppler_low"], 32)
-    high = signed(cfg["doppler_high"], 32)
+    low = signed(cfg["doppler_low"] & 0xFFFF0000, 32)
+    high = signed(cfg["doppler_high"] & 0xFFFF0000, 32)
     low_bin = -((-low) >> shift)
     high_bin = high >> shift
-    low_bin = min(max(low_bin, -128), 128)
-    high_bin = min(max(high_bin, -129), 127)
+    if not cfg["fourth_power"]:
+        low_bin = min(max(low_bin, -128), 128)
+        high_bin = min(max(high_bin, -129), 127)
     return low_bin, high_bin
+
+
+def window_words(cfg):
+    """Accumulator words (0..255) inside the Doppler window.
+
+    Word w is inside when (w - low_bin) mod 256 <= high_bin - low_bin. A negative span leaves
+    no word and a span of 255 or more takes every word. Without the fourth-power stage the
+    clamped limits make this the signed test low_bin <= w <= high_bin.
+    """
+    low_bin, high_bin = window_bins(cfg)
+    span = high_bin - low_bin
+    if span < 0:
+        return [False] * POINTS
+    return [((word - low_bin) & 0xFF) <= min(span, 255) for word in range(POINTS)]
 
 
 def align(power_segments, exponents):
@@ -72,6 +91,7 @@ def search(power_segments, exponents, cfg, lanes=4):
     aligned = align(power_segments, exponents)
     noise = sum(sum(row) for row in aligned) & ((1 << 48) - 1)
     low_bin, high_bin = window_bins(cfg)
+    inside = window_words(cfg)
 
     # hypotheses in pass order, lane order inside a pass: a tie keeps the lower index
     best = {"found": False, "peak": 0, "bin": 0, "rate": 0}
@@ -81,8 +101,7 @@ def search(power_segments, exponents, cfg, lanes=4):
         peak = 0
         peak_word = 0
         for word in order:
-            bin_index = word - 256 if word >= 128 else word
-            if not low_bin <= bin_index <= high_bin:
+            if not inside[word]:
                 continue
             if not found or words[word] > peak:
                 found = True

@@ -1,8 +1,10 @@
-// Acquisition sequencer: capture, FFT, rate search, handoff to tracking and residual check.
-// Every step that decides which samples are used is tied to a sample index: the NCO is
-// loaded at nL = n0 + 2048 + EPOCH through the sample mark, and the PLL is enabled or the
-// acquisition restarted at the first sample of dump P. The FFT and search only have to
-// finish before those samples arrive, which the assertions below check.
+// Acquisition sequencer: capture, FFT, rate search, refinement, handoff to tracking and
+// residual check. Every step that decides which samples are used is tied to a sample index:
+// after a detection the NCO is loaded and held at nC = nL - 1536, the 256 derotated samples
+// from nC refine the frequency, and the NCO is loaded again at nL = n0 + 2048 + EPOCH, where
+// the FLL starts. The PLL is enabled or the acquisition restarted at the first sample of
+// dump P. The units only have to finish before those samples arrive, which the assertions
+// below check.
 module acq_control #(
     parameter LANES = 4
 ) (
@@ -13,6 +15,8 @@ module acq_control #(
     input  wire        cmd_abort,
     input  wire        cfg_auto_restart,
     input  wire        cfg_fourth_power,
+    input  wire [15:0] cfg_doppler_low,
+    input  wire [15:0] cfg_doppler_high,
     input  wire [15:0] cfg_rate_base,
     input  wire [15:0] cfg_rate_step,
     input  wire [7:0]  cfg_residual_bins,
@@ -49,6 +53,7 @@ module acq_control #(
     input  wire        detect,
 
     output reg         trk_load,
+    output reg         trk_hold,
     output wire [31:0] trk_freq,
     output wire [31:0] trk_rate,
     output reg         trk_stop,
@@ -75,13 +80,15 @@ module acq_control #(
     output reg  [31:0] res_handoff_rate,
     output reg  [31:0] res_handoff_index,
     output reg  [31:0] res_capture_index,
-    output reg  [8:0]  res_residual
+    output reg  [8:0]  res_residual,
+    output reg  [7:0]  res_refine
 );
 
     localparam PASSES = (32 + LANES - 1) / LANES;
     localparam [31:0] EPOCH = 10752 + PASSES * 2048;
     localparam [31:0] WINDOW = 2048;
     localparam [16:0] RESIDUAL_SPAN = 256 + 2048;
+    localparam [31:0] REFINE_LEAD = 1536;
 
     localparam [3:0] PHASE_IDLE             = 4'd0;
     localparam [3:0] PHASE_CAPTURE          = 4'd1;
@@ -94,45 +101,40 @@ module acq_control #(
     localparam [3:0] PHASE_RESIDUAL_FFT     = 4'd8;
     localparam [3:0] PHASE_PLL              = 4'd9;
     localparam [3:0] PHASE_FAILED           = 4'd10;
+    localparam [3:0] PHASE_REFINE           = 4'd11;
 
     localparam [1:0] SOURCE_NEXT = 2'd0;
     localparam [1:0] SOURCE_MARK = 2'd1;
     localparam [1:0] SOURCE_DUMP = 2'd2;
+    localparam [1:0] SOURCE_ROTATED = 2'd3;
 
+    reg detected;
+
+    // The NCO runs held from nC, so phase 5 after a detection counts as tracking.
     wire marked = smp_valid & smp_mark;
-    wire tracking = (st_phase == PHASE_FLL) | (st_phase == PHASE_RESIDUAL_CAPTURE) | (st_phase == PHASE_RESIDUAL_FFT) | (st_phase == PHASE_PLL);
+    wire tracking = (st_phase == PHASE_FLL) | (st_phase == PHASE_RESIDUAL_CAPTURE) | (st_phase == PHASE_RESIDUAL_FFT) | (st_phase == PHASE_PLL) | (st_phase == PHASE_REFINE) | ((st_phase == PHASE_HANDOFF) & detected);
 
     assign st_fll = (st_phase == PHASE_FLL) | (st_phase == PHASE_RESIDUAL_CAPTURE) | (st_phase == PHASE_RESIDUAL_FFT);
     assign st_pll = (st_phase == PHASE_PLL);
     assign st_busy = (st_phase != PHASE_IDLE) & (st_phase != PHASE_FAILED);
 
-    // the NCO is loaded with the words reported in HANDOFF_FREQ and HANDOFF_RATE
-    assign trk_freq = res_handoff_freq;
-    assign trk_rate = res_handoff_rate;
-
     // handoff arithmetic
     reg         handoff_start;
+    reg         handoff_refine;
     wire        handoff_done;
+    wire        handoff_refine_done;
+    wire [31:0] handoff_coarse;
     wire [31:0] handoff_freq;
     wire [31:0] handoff_rate;
 
-    handoff #(.LANES(LANES)) u_handoff (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .start        (handoff_start),
-        .bin          (res_bin),
-        .hypothesis   (res_rate),
-        .rate_base    (cfg_rate_base),
-        .rate_step    (cfg_rate_step),
-        .fourth_power (cfg_fourth_power),
-        .done         (handoff_done),
-        .freq         (handoff_freq),
-        .rate         (handoff_rate)
-    );
+    // the hold load takes f_C, the load at nL the word reported in HANDOFF_FREQ
+    assign trk_freq = trk_hold ? handoff_coarse : res_handoff_freq;
+    assign trk_rate = res_handoff_rate;
 
     // First sample of dump P, nL + S * D + ceil(2304 / D) * D. The second term is built
     // one bit of S per cycle and the third by adding D until it covers 2304 samples.
     reg  [31:0] epoch_index;
+    reg  [31:0] refine_index;
     reg  [31:0] restart_index;
     reg  [15:0] dump_length;
     reg  [15:0] settle;
@@ -187,7 +189,7 @@ module acq_control #(
         end
     end
 
-    // residual peak, a tie goes to the lower natural bin
+    // residual and refinement peak, a tie goes to the lower natural bin
     reg         pair_valid;
     reg  [31:0] pair_value;
     reg  [7:0]  pair_bin;
@@ -197,7 +199,7 @@ module acq_control #(
     reg  [2:0]  residual_wait;
     reg         residual_known;
 
-    wire scanning = (st_phase == PHASE_RESIDUAL_FFT) & ~residual_known;
+    wire scanning = ((st_phase == PHASE_RESIDUAL_FFT) | (st_phase == PHASE_REFINE)) & ~residual_known;
     wire pair_high = (fft_pwr_b > fft_pwr_a);
     wire pair_take = pair_valid & (~residual_found | (pair_value > residual_value) | ((pair_value == residual_value) & (pair_bin < residual_bin)));
     wire [7:0] residual_magnitude = residual_bin[7] ? (~residual_bin + 8'd1) : residual_bin;
@@ -228,10 +230,29 @@ module acq_control #(
         end
     end
 
+    handoff #(.LANES(LANES)) u_handoff (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .start        (handoff_start),
+        .bin          (res_bin),
+        .hypothesis   (res_rate),
+        .rate_base    (cfg_rate_base),
+        .rate_step    (cfg_rate_step),
+        .fourth_power (cfg_fourth_power),
+        .doppler_low  (cfg_doppler_low),
+        .doppler_high (cfg_doppler_high),
+        .refine       (handoff_refine),
+        .refine_bin   (residual_bin),
+        .done         (handoff_done),
+        .refine_done  (handoff_refine_done),
+        .coarse       (handoff_coarse),
+        .freq         (handoff_freq),
+        .rate         (handoff_rate)
+    );
+
     // sequencer
     reg fft_running;
     reg start_pending;
-    reg detected;
     reg restart_armed;
 
     always @(posedge clk or negedge rst_n) begin
@@ -262,13 +283,16 @@ module acq_control #(
             srch_start <= 1'b0;
             srch_abort <= 1'b0;
             handoff_start <= 1'b0;
+            handoff_refine <= 1'b0;
             trk_load <= 1'b0;
+            trk_hold <= 1'b0;
             trk_stop <= 1'b0;
             trk_pll_en <= 1'b0;
             ev_acq_done <= 1'b0;
             ev_acq_fail <= 1'b0;
             ev_residual_fail <= 1'b0;
             epoch_index <= 32'd0;
+            refine_index <= 32'd0;
             res_bin <= 8'd0;
             res_rate <= 5'd0;
             res_peak <= 32'd0;
@@ -278,12 +302,14 @@ module acq_control #(
             res_handoff_index <= 32'd0;
             res_capture_index <= 32'd0;
             res_residual <= 9'd0;
+            res_refine <= 8'd0;
         end else begin
             cap_start <= 1'b0;
             fft_start <= 1'b0;
             srch_start <= 1'b0;
             srch_abort <= 1'b0;
             handoff_start <= 1'b0;
+            handoff_refine <= 1'b0;
             trk_stop <= 1'b0;
             ev_acq_done <= 1'b0;
             ev_acq_fail <= 1'b0;
@@ -299,6 +325,7 @@ module acq_control #(
                 start_pending <= 1'b0;
                 mark_arm <= 1'b0;
                 trk_load <= 1'b0;
+                trk_hold <= 1'b0;
                 trk_pll_en <= 1'b0;
                 trk_stop <= tracking;
                 srch_abort <= (st_phase == PHASE_SEARCH);
@@ -323,6 +350,7 @@ module acq_control #(
                         if (cap_done) begin
                             res_capture_index <= cap_index;
                             epoch_index <= cap_index + WINDOW + EPOCH;
+                            refine_index <= cap_index + (WINDOW + EPOCH - REFINE_LEAD);
                             fft_start <= 1'b1;
                             fft_segments <= 4'd8;
                             st_phase <= PHASE_FFT;
@@ -353,21 +381,63 @@ module acq_control #(
                             res_handoff_freq <= handoff_freq;
                             res_handoff_rate <= handoff_rate;
                             res_handoff_index <= epoch_index;
-                            trk_load <= detected;
-                            mark_index <= epoch_index;
                             mark_arm <= 1'b1;
                             restart_armed <= ~detected & cfg_auto_restart;
 
-                            // The residual capture is armed now, because with S = 0 the
-                            // first derotated dump can start right after the load.
+                            // After a detection the NCO is loaded and held at nC, and the
+                            // capture waits for its first derotated sample.
                             if (detected) begin
+                                trk_load <= 1'b1;
+                                trk_hold <= 1'b1;
+                                mark_index <= refine_index;
                                 cap_start <= 1'b1;
-                                cap_source <= SOURCE_DUMP;
-                                cap_dump <= settle;
-                            end else if (cfg_auto_restart) begin
-                                cap_start <= 1'b1;
-                                cap_source <= SOURCE_MARK;
+                                cap_source <= SOURCE_ROTATED;
+                                residual_known <= 1'b0;
+                                residual_wait <= 3'd0;
+                                st_phase <= PHASE_REFINE;
+                            end else begin
+                                mark_index <= epoch_index;
+                                if (cfg_auto_restart) begin
+                                    cap_start <= 1'b1;
+                                    cap_source <= SOURCE_MARK;
+                                end
+                                st_phase <= PHASE_HANDOFF;
                             end
+                        end
+                    end
+
+                    PHASE_REFINE: begin
+                        if (marked)
+                            mark_arm <= 1'b0;
+
+                        if (cap_done) begin
+                            fft_start <= 1'b1;
+                            fft_segments <= 4'd1;
+                        end
+
+                        // the peak pipeline needs two cycles after the last power pair
+                        if (fft_done)
+                            residual_wait <= 3'd3;
+                        else if (residual_wait != 3'd0)
+                            residual_wait <= residual_wait - 3'd1;
+
+                        if (residual_wait == 3'd1) begin
+                            residual_known <= 1'b1;
+                            res_refine <= residual_bin;
+                            handoff_refine <= 1'b1;
+                        end
+
+                        // The residual capture is armed now, because with S = 0 the first
+                        // derotated dump can start right after the load.
+                        if (handoff_refine_done) begin
+                            res_handoff_freq <= handoff_freq;
+                            trk_load <= 1'b1;
+                            trk_hold <= 1'b0;
+                            mark_index <= epoch_index;
+                            mark_arm <= 1'b1;
+                            cap_start <= 1'b1;
+                            cap_source <= SOURCE_DUMP;
+                            cap_dump <= settle;
                             st_phase <= PHASE_HANDOFF;
                         end
                     end
@@ -443,11 +513,14 @@ module acq_control #(
         end
     end
 
-    // The mark must be armed before sample nL (or the first sample of dump P) is
-    // accepted, which is before its predecessor leaves on the sample stream.
+    // The mark must be armed before sample nC, nL or the first sample of dump P is
+    // accepted, which is before its predecessor leaves on the sample stream. The decision
+    // is held to nC even without a detection.
     always @(posedge clk) begin
         if (rst_n & smp_valid) begin
             if ((st_phase == PHASE_FFT) | (st_phase == PHASE_SEARCH) | (st_phase == PHASE_DECIDE))
+                assert (smp_index != refine_index - 32'd1);
+            if (st_phase == PHASE_REFINE)
                 assert (smp_index != epoch_index - 32'd1);
             if (((st_phase == PHASE_FLL) | (st_phase == PHASE_RESIDUAL_CAPTURE) | (st_phase == PHASE_RESIDUAL_FFT)) & ~mark_arm)
                 assert (smp_index != restart_index - 32'd1);

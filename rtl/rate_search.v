@@ -17,8 +17,8 @@ module rate_search #(
     input  wire [31:0] srch_rd_data,
     input  wire [31:0] fft_exponent,
     input  wire        cfg_fourth_power,
-    input  wire [31:0] cfg_doppler_low,
-    input  wire [31:0] cfg_doppler_high,
+    input  wire [15:0] cfg_doppler_low,
+    input  wire [15:0] cfg_doppler_high,
     input  wire [15:0] cfg_rate_base,
     input  wire [15:0] cfg_rate_step,
     input  wire [15:0] cfg_threshold,
@@ -278,32 +278,27 @@ module rate_search #(
             noise_sum <= noise_sum + {19'd0, cast_value};
     end
 
-    // Doppler window in search bins, a bin is 2^24 of the frequency word or 2^22
-    // with the fourth-power stage
-    reg  [8:0]  window_low;
-    reg  [8:0]  window_high;
-    wire [32:0] low_round;
+    // Doppler window in search bins, a bin is 2^24 of the frequency word or 2^22 with the
+    // fourth-power stage. Only bits 31:16 of the limits exist. A word w is inside when
+    // (w - low) mod 256 <= high - low, and a span of 255 or more takes every word.
+    reg  [7:0]  window_low;
+    reg  [7:0]  window_span;
+    reg         window_empty;
+    wire [16:0] low_round;
     wire signed [10:0] low_bins;
     wire signed [10:0] high_bins;
+    wire signed [10:0] span_bins;
 
-    assign low_round = {cfg_doppler_low[31], cfg_doppler_low} + (cfg_fourth_power ? 33'h0003FFFFF : 33'h000FFFFFF);
-    assign low_bins = cfg_fourth_power ? low_round[32:22] : {{2{low_round[32]}}, low_round[32:24]};
-    assign high_bins = cfg_fourth_power ? {cfg_doppler_high[31], cfg_doppler_high[31:22]} : {{3{cfg_doppler_high[31]}}, cfg_doppler_high[31:24]};
+    assign low_round = {cfg_doppler_low[15], cfg_doppler_low} + (cfg_fourth_power ? 17'h0003F : 17'h000FF);
+    assign low_bins = cfg_fourth_power ? low_round[16:6] : {{2{low_round[16]}}, low_round[16:8]};
+    assign high_bins = cfg_fourth_power ? {cfg_doppler_high[15], cfg_doppler_high[15:6]} : {{3{cfg_doppler_high[15]}}, cfg_doppler_high[15:8]};
+    assign span_bins = high_bins - low_bins;
 
     always @(posedge gated_clk) begin
         if (begin_search) begin
-            if (low_bins < -11'sd128)
-                window_low <= -9'sd128;
-            else if (low_bins > 11'sd128)
-                window_low <= 9'sd128;
-            else
-                window_low <= low_bins[8:0];
-            if (high_bins < -11'sd129)
-                window_high <= -9'sd129;
-            else if (high_bins > 11'sd127)
-                window_high <= 9'sd127;
-            else
-                window_high <= high_bins[8:0];
+            window_low <= low_bins[7:0];
+            window_span <= (span_bins > 11'sd255) ? 8'd255 : span_bins[7:0];
+            window_empty <= span_bins[10];
         end
     end
 
@@ -352,8 +347,9 @@ module rate_search #(
                 .value2      (value2),
                 .last3       (last3),
                 .scan_first3 (scan_first3),
-                .window_low  (window_low),
-                .window_high (window_high),
+                .window_low   (window_low),
+                .window_span  (window_span),
+                .window_empty (window_empty),
                 .peak_found  (lane_found[lane]),
                 .peak_value  (lane_peak[32*lane +: 32]),
                 .peak_word   (lane_word[8*lane +: 8])

@@ -2,7 +2,7 @@
 //
 // Samples accepted on the DDC port are numbered from the core reset and leave as the sample
 // stream. A capture takes 2,048 consecutive samples of that stream (or 256 derotated samples
-// from tracking) through the optional fourth-power stage and writes them into the capture
+// from tracking, from a dump start or from the first one) through the optional fourth-power stage and writes them into the capture
 // buffer. The capture path runs on its own gated clock, open from cap_start to cap_done.
 module sample_input (
     input  wire        clk,
@@ -46,6 +46,7 @@ module sample_input (
     localparam SOURCE_NEXT = 2'd0;
     localparam SOURCE_MARK = 2'd1;
     localparam SOURCE_DUMP = 2'd2;
+    localparam SOURCE_ROTATED = 2'd3;
     localparam FOURTH_POWER_LATENCY = 6;
 
     // port registers
@@ -162,17 +163,17 @@ module sample_input (
     end
 
     // window selection
-    // The derotated registers still hold old values in the first gated cycle, so a dump
-    // start is only taken once the wait state is entered.
+    // The derotated registers still hold old values in the first gated cycle, so a derotated
+    // sample is only taken once the wait state is entered.
     reg        waiting;
     reg        capturing;
     reg [10:0] capture_count;
 
-    wire residual = (source == SOURCE_DUMP);
+    wire residual = (source == SOURCE_DUMP) | (source == SOURCE_ROTATED);
     wire in_valid = residual ? rot_valid_port : smp_valid;
     wire [15:0] in_i = residual ? rot_i_port : smp_i;
     wire [15:0] in_q = residual ? rot_q_port : smp_q;
-    wire dump_match = waiting & rot_valid_port & rot_dump_start_port & (rot_dump_port == start_dump);
+    wire dump_match = waiting & ~start_seen & rot_valid_port & ((source == SOURCE_ROTATED) | (rot_dump_start_port & (rot_dump_port == start_dump)));
     wire stream_match = (waiting | start_seen) & smp_valid & ((source != SOURCE_MARK) | smp_mark);
     wire first_sample = residual ? dump_match : stream_match;
     wire restart = start_seen & ~first_sample;

@@ -16,8 +16,9 @@ module search_lane (
     input  wire [28:0] value2,
     input  wire        last3,
     input  wire        scan_first3,
-    input  wire [8:0]  window_low,
-    input  wire [8:0]  window_high,
+    input  wire [7:0]  window_low,
+    input  wire [7:0]  window_span,
+    input  wire        window_empty,
     output reg         peak_found,
     output reg  [31:0] peak_value,
     output reg  [7:0]  peak_word
@@ -37,7 +38,7 @@ module search_lane (
 
     wire        read_enable;
     wire [31:0] read_data;
-    wire signed [8:0] bin1;
+    wire [7:0]  distance1;
     wire        in_window1;
     wire [31:0] sum2;
     wire        take;
@@ -64,9 +65,9 @@ module search_lane (
 
     assign read_enable = valid0 & ~first0;
 
-    // stage 1: read in flight, window check
-    assign bin1 = {word1[7], word1};
-    assign in_window1 = (bin1 >= $signed(window_low)) & (bin1 <= $signed(window_high));
+    // stage 1: read in flight, window check modulo 256 words
+    assign distance1 = word1 - window_low;
+    assign in_window1 = ~window_empty & (distance1 <= window_span);
 
     always @(posedge clk) begin
         word1 <= word0;

@@ -6,8 +6,9 @@ rate search (``rate_search``) tests 32 Doppler-rate hypotheses on the eight segm
 spectra that the FFT leaves in the capture buffer, by the frequency-domain shifting
 accumulation of section III of "Efficient Carrier Acquisition and Tracking for High Dynamic
 and Weak Satellite Signals". The sequencer (``acq_control``) runs capture, FFT and search,
-converts the winner into NCO words (``handoff``), loads the NCO at a fixed sample index,
-and later checks the residual before it enables the PLL.
+converts the winner into NCO words (``handoff``), and refines the frequency on one segment
+of derotated samples before it loads the NCO at a fixed sample index for the FLL. Later it
+checks the residual before it enables the PLL.
 
 Every step that decides which samples are used happens at a sample index, never at a
 cycle count. The FFT and the search only have to finish before those samples arrive, so
@@ -56,10 +57,12 @@ Instances and ports
    * - ``fft_exponent[31:0]``
      - in
      - block exponents of the eight segments, 4 bits each
-   * - ``cfg_fourth_power``, ``cfg_doppler_low``, ``cfg_doppler_high``,
-       ``cfg_rate_base``, ``cfg_rate_step``, ``cfg_threshold``
+   * - ``cfg_fourth_power``, ``cfg_rate_base``, ``cfg_rate_step``, ``cfg_threshold``
      - in
      - settings from the register file
+   * - ``cfg_doppler_low[15:0]``, ``cfg_doppler_high[15:0]``
+     - in
+     - bits 31:16 of DOPPLER_LOW and DOPPLER_HIGH, from the loop filter
    * - ``best_bin[7:0]``, ``best_rate[4:0]``, ``best_peak[31:0]``
      - out
      - winning word (signed bin), hypothesis and peak, valid from ``srch_done``
@@ -77,9 +80,9 @@ Instances and ports
    * - ``cmd_start``, ``cmd_abort``
      - in
      - command pulses from the register file
-   * - ``cfg_auto_restart``, ``cfg_fourth_power``, ``cfg_rate_base``,
-       ``cfg_rate_step``, ``cfg_residual_bins``, ``cfg_dump_length``,
-       ``cfg_fll_settle``
+   * - ``cfg_auto_restart``, ``cfg_fourth_power``, ``cfg_doppler_low[15:0]``,
+       ``cfg_doppler_high[15:0]``, ``cfg_rate_base``, ``cfg_rate_step``,
+       ``cfg_residual_bins``, ``cfg_dump_length``, ``cfg_fll_settle``
      - in
      - settings
    * - ``smp_valid``, ``smp_index[31:0]``, ``smp_mark``
@@ -87,7 +90,7 @@ Instances and ports
      - sample stream
    * - ``mark_arm``, ``mark_index[31:0]``
      - out
-     - sample to be marked (nL or the first sample of dump P)
+     - sample to be marked (nC, nL or the first sample of dump P)
    * - ``cap_start``, ``cap_source[1:0]``, ``cap_dump[15:0]``, ``cap_done``,
        ``cap_index[31:0]``
      - out, in
@@ -97,13 +100,15 @@ Instances and ports
      - FFT request (8 or 1 segments) and its end
    * - ``fft_pwr_valid``, ``fft_pwr_bin[7:0]``, ``fft_pwr_a``, ``fft_pwr_b``
      - in
-     - residual power pairs
+     - power pairs of the refinement and the residual check
    * - ``srch_start``, ``srch_abort``, ``srch_done`` and the search results
      - out, in
      - to and from ``rate_search``
-   * - ``trk_load``, ``trk_freq``, ``trk_rate``, ``trk_stop``, ``trk_pll_en``
+   * - ``trk_load``, ``trk_hold``, ``trk_freq``, ``trk_rate``, ``trk_stop``,
+       ``trk_pll_en``
      - out
-     - tracking control
+     - tracking control. ``trk_hold`` is 1 for the load at nC and 0 for the load at nL,
+       and ``trk_freq`` is f_C or f_L accordingly.
    * - ``rot_valid``, ``rot_dump_start``, ``rot_dump[15:0]``
      - in
      - derotated stream, used for the phase display only
@@ -115,7 +120,8 @@ Instances and ports
      - one-cycle event pulses
    * - ``res_*``
      - out
-     - result registers, cleared by the core reset
+     - result registers, cleared by the core reset. ``res_refine[7:0]`` is
+       REFINE_RESULT.
 
 Search arithmetic
 ~~~~~~~~~~~~~~~~~
@@ -203,15 +209,31 @@ against the three pending writes.
 Peak scan and decision
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The Doppler window is given as two signed NCO frequency words. A search bin is 2^24 of
-the frequency word, or 2^22 with the fourth-power stage on, because the fourth power
-multiplies the carrier frequency by four. The window in bins is
+The Doppler window is given as two signed NCO frequency words, of which only bits 31:16
+exist. A search bin is 2^24 of the frequency word, or 2^22 with the fourth-power stage on,
+because the fourth power multiplies the carrier frequency by four. The window in bins is
 
   low_bin = ceil(DOPPLER_LOW / 2^24),  high_bin = floor(DOPPLER_HIGH / 2^24)
 
-(2^22 with the fourth-power stage), clamped to -128 to 128 and -129 to 127. A word w is
-inside the window when low_bin <= w <= high_bin, with w signed. The reset values cover every
-bin, and DOPPLER_LOW above DOPPLER_HIGH leaves no bin at all.
+(2^22 with the fourth-power stage), with both words read as signed. A word w (0 to 255) is
+inside the window when
+
+  (w - low_bin) mod 256 <= high_bin - low_bin
+
+A negative span (DOPPLER_LOW above DOPPLER_HIGH) leaves no word, and a span of 255 or more
+takes every word. Without the fourth-power stage the bins cannot leave -128 to 128, so the
+rule is the same as low_bin <= w <= high_bin with w signed.
+
+With the fourth-power stage the rule is needed because the fourth-power spectrum wraps
+every quarter of the sample rate. For example the window 0.15 to 0.22 of the sample rate
+gives low_bin = 154 and high_bin = 225, and a carrier at 0.20 of the sample rate appears in
+word 205 (0.80, which is -0.20). The same word is found for a carrier at -0.05 in a window
+of -0.1 to 0.1 (low_bin = -102, high_bin = 102). The handoff tells the two apart by the
+window (see `Handoff arithmetic`_). The reset values (0x8000_0000 and 0x7FFF_0000) take
+every word.
+
+``rate_search`` forms low_bin and the span from the 16-bit limits when the search starts,
+and each lane compares (w - low_bin) mod 256 with the span in stage 1.
 
 Each lane scans the sums as segment 7 writes them, so no word is read back. It keeps the
 largest sum inside the window, and on equal sums the one written first, which is the word
@@ -249,9 +271,14 @@ reaches the core. The NCO is loaded at the sample
 
   nL = n0 + 2048 + EPOCH,  EPOCH = 10752 + ceil(32 / LANES) x 2048
 
-which is n0 + 29184 at four lanes. The sequencer arms the sample mark for nL when the
-handoff words are ready, and an assertion checks that sample nL - 1 has not yet reached
-the sample stream at that point, so that nL is still marked in time.
+which is n0 + 29184 at four lanes. After a detection the NCO is first loaded, and held, at
+
+  nC = nL - 1536
+
+The sequencer arms the sample mark for nC when the handoff words are ready, and for nL when
+the refinement has ended. Assertions check that sample nC - 1 has not reached the sample
+stream before the decision ends, even when nothing was detected, and that sample nL - 1 has
+not reached it while the refinement runs, so that both are marked in time.
 
 After the load, dump d covers samples nL + d D to nL + (d + 1) D - 1, with D = DUMP_LENGTH
 and values below 10 acting as 10. The residual capture takes the 256 derotated samples
@@ -268,33 +295,83 @@ Handoff arithmetic
 ~~~~~~~~~~~~~~~~~~
 
 The bin found by the search measures the mean frequency of segment 0, which is the
-frequency at its middle, sample n0 + 128. The words loaded into the NCO at nL are
+frequency at its middle, sample n0 + 128. The rate word is
 
   rate_q8 = (RATE_BASE + best_rate x RATE_STEP) mod 2^16, read as signed
 
-  rate word = rate_q8 x 2^8, or rate_q8 x 2^6 with the fourth-power stage
-
-  frequency word = best_bin x 2^24 (2^22 with the fourth-power stage)
-  + rate word x (nL - n0 - 128), modulo 2^32
+  r = rate_q8 x 2^8, or rate_q8 x 2^6 with the fourth-power stage
 
 A rate of one bin per segment is 2^24 / 256 = 2^16 of the frequency word per sample, which
 gives the factor 2^8 on the Q8.8 rate. The fourth-power stage divides both words by four.
-The time correction nL - n0 - 128 is the constant 1920 + EPOCH (29,056 at four lanes,
-35,200 at three and 45,440 at two). For example best_bin = 5, best_rate = 15 with the reset
-rates (rate_q8 = -256) and the fourth-power stage off give a rate word of 0xFFFF0000 and a
-frequency word of 0x05000000 - 65536 x 29056 = 0x93800000.
 
-``handoff`` forms rate_q8 one bit of best_rate per cycle and the product one bit of the
-constant per cycle, with one 32-bit adder, and is done 23 cycles after its start. The
-arithmetic runs after every search, and HANDOFF_FREQ, HANDOFF_RATE and HANDOFF_INDEX are
-written when it ends, also when nothing was detected.
+Without the fourth-power stage the frequency word of segment 0 is f0 = w x 2^24 with w
+signed. With the stage, a search word w stands for four carrier frequencies a quarter of the
+sample rate apart (w x 2^22 + k x 2^30), and we take the one that lies within 2^29 of the
+window's centre:
+
+  ref = DOPPLER_LOW + ((DOPPLER_HIGH - DOPPLER_LOW) >> 1) - 2^29
+
+  f0 = ref + ((w x 2^22 - ref) mod 2^30)
+
+all modulo 2^32, with the difference taken as an unsigned 32-bit number and shifted
+logically. The handoff is unambiguous when the window is narrower than 2^30 - 2^23, a quarter
+of the sample rate less two fourth-power bins. The reset window gives ref = 0xDFFF_8000 and
+f0 = w x 2^22 with w signed, which is a carrier within 1/8 of the sample rate. In the example
+above, w = 205 gives f0 = 0x3340_0000 (0.2002 of the sample rate) in the window 0.15 to 0.22,
+and f0 = 0xF340_0000 (-0.0498) in the window -0.1 to 0.1.
+
+The word loaded at nC and the word at nL before the refinement are
+
+  f_C = f0 + r x (nC - n0 - 128)
+
+  f_nL = f_C + r x 1536
+
+modulo 2^32. The time correction nC - n0 - 128 is the constant 384 + EPOCH (27,520 at four
+lanes, 33,664 at three and 43,904 at two). For example best_bin = 5, best_rate = 15 with the
+reset rates (rate_q8 = -256) and the fourth-power stage off give r = 0xFFFF0000,
+f_C = 0x05000000 - 65536 x 27520 = 0x99800000 and f_nL = 0x93800000.
+
+``handoff`` forms rate_q8 one bit of best_rate per cycle (5 cycles) and the product one bit
+of the constant per cycle (16 cycles). Then 5 cycles form ref and f0 and 3 more f_C and f_nL
+(1536 = 1024 + 512, so r x 1536 is two shifted adds). Every 32-bit step uses one shared
+adder, and ``done`` comes 30 cycles after the start. A refine pulse then adds the
+refinement bin to f_nL in one cycle. The arithmetic runs after every search. HANDOFF_RATE
+and HANDOFF_INDEX (nL) are written when it ends, and so is HANDOFF_FREQ with f_nL, also
+when nothing was detected.
+
+Refinement
+~~~~~~~~~~
+
+The rate hypotheses are RATE_STEP apart, so the rate can be off by half a step, and that
+error grows into a frequency error over the 29,056 samples from the middle of segment 0 to
+nL. At half a step of one bin per segment with the fourth-power stage, this is about 54
+fourth-power bins at nC, far outside the FLL's pull-in. The refinement measures it.
+
+After a detection the NCO is loaded at nC with f_C and r, and held: the phase advances by
+the frequency word and the frequency word by r on every sample, but there are no dumps,
+symbols or loop updates. The 256 derotated samples nC to nC + 255 are captured through the
+residual capture path (capture source 3, with the fourth-power stage when CONFIG enables
+it) and transformed as one segment. The peak is found by the rule of the residual check,
+and the signed bin c goes to REFINE_RESULT. The NCO is then loaded again at nL with
+
+  f_L = f_nL + c x 2^22 (2^24 without the fourth-power stage), modulo 2^32
+
+and the same r, and HANDOFF_FREQ takes f_L. Dumps, symbols and the FLL start at nL as
+before. In the example above, c = -3 with the stage off gives f_L = 0x93800000 - 0x03000000
+= 0x90800000.
+
+The refinement bin measures the error at nC + 128, and the rate error goes on adding to it
+until nL (half a step of one bin per segment adds 2.75 fourth-power bins), which the FLL
+removes. The bin must stay within -128 to 127, so the rate error times (nC - n0) / 256 segments (108
+at four lanes, 172 at two) must stay below 128 search bins. At a RATE_STEP of one bin per
+segment, half a step gives 54 bins at four lanes and 86 at two.
 
 Residual check
 ~~~~~~~~~~~~~~
 
 The FFT streams the residual power spectrum as pairs (bins b and b + 128). The sequencer
 keeps the largest power, and on equal powers the lower natural bin index (0 to 255), so the
-result does not depend on the order of the pairs. The residual bin is that index read as a
+result does not depend on the order of the pairs. The refinement uses the same logic. The residual bin is that index read as a
 signed 8-bit number, and the check passes when its magnitude is at most RESIDUAL_BINS. With
 the fourth-power stage on, the bin is that of the fourth power, four times the carrier's
 residual.
@@ -329,11 +406,18 @@ Sequencer
        are written and the handoff arithmetic starts (4).
    * - 4
      - decide
-     - ends with the handoff arithmetic. The handoff registers are written, the mark is
-       armed for nL, and after a detection ``trk_load`` is raised and the residual
-       capture is requested (source 2, dump S). Without a detection and with
-       auto_restart on, a capture from the marked sample is requested (source 1).
-       Next is 5.
+     - ends with the handoff arithmetic. The handoff registers are written. After a
+       detection the mark is armed for nC, ``trk_load`` is raised with ``trk_hold``, the
+       refinement capture is requested (source 3) and the sequencer goes to 11.
+       Otherwise the mark is armed for nL and, with auto_restart on, a capture from the
+       marked sample is requested (source 1). Next is 5.
+   * - 11
+     - refine
+     - the NCO loads and holds at nC. The capture ends with ``cap_done``, which starts
+       the FFT of one segment. When its peak is found REFINE_RESULT is written and f_L
+       formed, HANDOFF_FREQ takes f_L, the mark is armed for nL, ``trk_load`` is raised
+       without ``trk_hold``, the residual capture is requested (source 2, dump S), and
+       the sequencer goes to 5.
    * - 5
      - handoff
      - waits for sample nL. After a detection the NCO loads there, acq_done is raised
@@ -360,11 +444,12 @@ Sequencer
      - waits for a start, as idle
 
 STATUS.fll_active is set in phases 6 to 8, pll_active in phase 9, and busy in every phase
-but 0 and 10. auto_restart is read when the failure is decided (in phase 4 or 8).
+but 0 and 10. Phase 11 sets neither fll_active nor pll_active. auto_restart is read when the failure is decided (in phase 4 or 8).
 
 A start is taken only in phases 0 and 10 and ignored in the others. An abort returns to
-idle from any phase. It stops tracking (``trk_stop``), drops ``trk_load``, ``trk_pll_en``
-and the mark, and in phase 3 aborts the search, which drains its pipeline for 8 cycles and
+idle from any phase. It stops tracking (``trk_stop``, which also stops the held NCO in phase
+11 and in phase 5 after a detection), drops ``trk_load``, ``trk_hold``, ``trk_pll_en`` and
+the mark, and in phase 3 aborts the search, which drains its pipeline for 8 cycles and
 then gives ``srch_done``. A capture or FFT that is under way runs to its end and is
 ignored. A start that arrives while such an FFT is still running waits for its end, because
 the new capture would otherwise overwrite the capture buffer under it, so the window starts
@@ -400,7 +485,8 @@ Cycle budget
 ``srch_done`` rises 2,072 x ceil(32 / LANES) + LANES + 8 cycles after ``srch_start`` (16,588
 at four lanes, 22,803 at three, 33,162 at two). The table counts from the acceptance of the
 window's last sample at one sample per cycle, as measured in the chain test described
-under Verification, with the FFT of 8,594 cycles from the front section in between.
+under Verification, with the FFT of 8,594 cycles from the front section in between. Sample
+nC is accepted 1,536 cycles before nL.
 
 .. list-table:: Cycles after the window's last sample
    :header-rows: 1
@@ -418,22 +504,39 @@ under Verification, with the FFT of 8,594 cycles from the front section in betwe
      - 25,195
      - 31,410
      - 41,769
-   * - mark armed for nL (25 cycles later)
-     - 25,220
-     - 31,435
-     - 41,794
+   * - mark armed for nC (32 cycles later)
+     - 25,227
+     - 31,442
+     - 41,801
+   * - sample nC accepted
+     - 25,601
+     - 31,745
+     - 41,985
+   * - margin before nC
+     - 374
+     - 303
+     - 184
+   * - mark armed for nL, fourth-power stage on
+     - 26,959
+     - 33,103
+     - 43,343
    * - ``ev_acq_done`` at sample nL
      - 27,140
      - 33,284
      - 43,524
    * - margin before nL
-     - 1,917
-     - 1,846
-     - 1,727
+     - 178
+     - 178
+     - 178
 
-The margin is what the capture, FFT and search may lose before the assertion on the epoch
-fails. At four lanes the event comes 27,140 cycles after the last window sample, and the
-interrupt adds its own latency to that, within the 28,000 cycles of the requirement.
+The margin before nC is what the capture, FFT and search may lose before the assertion on
+the epoch fails, 6 cycles more with the stage off. The refinement takes 1,358 cycles from
+the acceptance of sample nC to the mark for nL with the fourth-power stage (1,352 without).
+That is 256 samples, the derotated stream's latency, the capture path, the one-segment FFT
+of 1,083 cycles, the peak and the refine add. It does not depend on the number of lanes,
+and a lower input rate only adds time before nC. At four lanes the event comes 27,140
+cycles after the last window sample, as before the refinement was added, and the interrupt
+adds its own latency to that, within the 28,000 cycles of the requirement.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -446,22 +549,34 @@ Reference model
      - Result
    * - ``search.search(power_segments, exponents, cfg, lanes=4)``
      - dict with bin, rate, peak, noise, detect (and found, low_bin, high_bin)
+   * - ``search.window_bins(cfg)``, ``search.window_words(cfg)``
+     - low_bin and high_bin, and the 256 flags of the words inside the window
    * - ``acquisition.acquire(i, q, window_index, cfg, lanes=4)``
-     - search result of one window with freq, rate_word, capture_index and
-       handoff_index
-   * - ``acquisition.handoff_words(bin, hypothesis, cfg, lanes=4)``
-     - frequency and rate words
+     - search result of one window with coarse_freq (f_C), freq (f_nL), rate_word,
+       capture_index, refine_index (nC) and handoff_index (nL)
+   * - ``acquisition.segment_word(bin, cfg)``
+     - f0
+   * - ``acquisition.coarse_words(bin, hypothesis, cfg, lanes=4)``
+     - f_C and r
+   * - ``acquisition.handoff_words(bin, hypothesis, cfg, lanes=4, refine_bin=0)``
+     - f_L (f_nL for refine_bin 0) and r
+   * - ``acquisition.peak_bin(rot_i, rot_q, cfg)``
+     - signed peak bin of 256 derotated samples, the refinement bin
    * - ``acquisition.residual_check(rot_i, rot_q, cfg)``
      - residual bin and pass flag of 256 derotated samples
-   * - ``carrier_model.run(i, q, cfg, lanes=4, start=0)``
-     - registers (RESULT_*, HANDOFF_*, CAPTURE_INDEX, RESIDUAL_RESULT), events with
-       their sample index, symbols, one record per window and the final phase
+   * - ``carrier_model.run(i, q, cfg, lanes=4, start=0, writes=())``
+     - registers (RESULT_*, HANDOFF_*, CAPTURE_INDEX, RESIDUAL_RESULT, REFINE_RESULT),
+       events with their sample index, symbols, dump_levels, one record per window
+       (with refine_index, coarse_freq and refine_bin) and the final phase
 
 ``cfg`` is a dict of register fields by lower-case name (``model/config.py`` holds their
 reset values). In ``run``, ``i[n]`` and ``q[n]`` are the samples accepted since the core
 reset and ``start`` is n0 of the first window. Where residual_fail stops tracking at nR,
 the symbols still in the tracking pipeline are lost, and the model keeps only those
-produced up to sample nR.
+produced up to sample nR. ``writes`` lists (sample index, register name, value) of register
+writes that reach the core between sample index - 1 and index. The model acts only on
+DUMP_SLIP writes after sample nR, the ones taken while the PLL runs, and passes them to the
+tracking model. ``dump_levels`` lists (sample index, value) of every write of DUMP_LEVEL.
 
 Verification
 ~~~~~~~~~~~~
@@ -498,19 +613,42 @@ starts with a search that is aborted after 700 cycles.
        0x7FFF (detection)
    * - empty_window
      - DOPPLER_LOW above DOPPLER_HIGH
+   * - quarter
+     - fourth-power stage on, window 0.15 to 0.22 of the sample rate, a line in word 205
+       (a carrier at 0.20) and a stronger one in word 120 outside the window. Word 205
+       must win.
+   * - quarter_negative
+     - the same spectra in a window of -0.1 to 0.1, where word 205 stands for a carrier
+       at -0.05 and must win
+   * - quarter_wide
+     - the same spectra in a window of -0.1 to 0.2, wider than 255 bins, so every word
+       is inside and word 120 wins
 
 Every case runs a second time with the real ``capture_buffer``, loaded through its capture
 write port.
 
-The handoff testbench compares ``handoff`` with ``model/acquisition.py`` on 200 vectors,
-edge values included. The sequencer testbench drives ``acq_control`` with stand-ins of the
-capture, FFT, search and tracking through a failed acquisition, a failed residual check
-and a good lock, without and with gaps in the input. It checks every event at its sample
-index, the NCO words at the load, every result register and the phase after an abort.
+The handoff testbench compares f_C, f_nL, r and, after a refine pulse, f_L of ``handoff``
+with ``model/acquisition.py`` on 200 vectors, with random windows and refinement bins and
+edge values included (both windows of the quarter cases among them). The sequencer
+testbench drives ``acq_control`` with stand-ins of the capture, FFT, search and tracking
+through a failed acquisition, a failed residual check and a good lock, without and with
+gaps in the input. It checks every event at its sample index, the sample and NCO words of
+both loads, the first sample of the refinement capture, every result register with
+REFINE_RESULT, and the phase after an abort in phase 9 and in phase 11.
 
 The chain testbench connects ``sample_input``, ``capture_buffer``, ``fft_engine``,
 ``rate_search`` and ``acq_control``, feeds DDC samples from a start command on, and compares
-every result register, the NCO words and the sample of the load with
-``model/acquisition.py``. It has two cases: a noisy carrier 37.3 bins from zero at -1 bin
-per segment with the fourth-power stage off, and 10-sample QPSK at -6.2 bins and 0.5 bin
-per segment with the stage on.
+every result register, the NCO words and the sample of both loads with
+``model/acquisition.py``. A stand-in of tracking plays the model's derotated samples from
+the load at nC on, so the refinement runs through the real capture path and FFT. The cases
+are a noisy carrier 37.3 bins from zero at -1 bin per segment with the fourth-power stage
+off, and with the stage on 10-sample QPSK at -6.2 bins and 0.5 bin per segment, QPSK at
+10.3 bins and 0.625 bin per segment (2.5 fourth-power bins, half-way between two
+hypotheses, refinement bin -53 at four lanes), and QPSK at 0.20 and at -0.05 of the
+sample rate in the windows of the quarter cases.
+
+Each check was seen to fail once: with a model that reads the fourth-power window and bin
+as signed (quarter, handoff, sequencer and the chain's quarter case), with a model that
+drops the refinement bin or lets a span above 255 wrap (quarter_wide, handoff, sequencer,
+half_step), and with sequencer RTL that marks nC one sample late, never writes
+REFINE_RESULT or gives no ``trk_stop`` in phase 11.

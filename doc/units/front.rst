@@ -5,8 +5,9 @@ The front end takes samples from the DDC, numbers them, and hands them on as the
 stream. On request it captures a 2,048-sample window into the capture buffer, optionally
 raised to the fourth power, and the FFT engine then turns each 256-sample segment of the
 window into its power spectrum in place. The search reads those spectra from the capture
-buffer. After the handoff the same path captures 256 derotated samples for the residual check,
-and the FFT streams that segment's power spectrum to the sequencer. The method is the segment
+buffer. After a detection the same path captures 256 derotated samples twice, for the
+refinement and for the residual check, and the FFT streams that segment's power spectrum to the
+sequencer. The method is the segment
 periodogram of "Efficient Carrier Acquisition and Tracking for High Dynamic and Weak Satellite
 Signals", section III.
 
@@ -58,14 +59,17 @@ the unit's inputs) in the cycle after cap_start or later.
      - the derotated sample with rot_dump_start set and rot_dump equal to cap_dump
      - 256
    * - 3
-     - reserved, behaves as 0
-     - 2,048
+     - the first derotated sample
+     - 256
 
 Every valid sample of the selected stream after the first one is captured until the length is
 reached. The count c = n - n0 (0 to 2,047) places sample k = c[7:0] of segment s = c[10:8] at
 macro {s[2], k[7]} and word {s[1:0], k[6:0]}, with I in bits 31 to 16 and Q in bits 15 to 0.
-The residual capture is segment 0. cap_index holds n0, the index of the first sample, for
-sources 0 and 1, and keeps its previous value for source 2.
+The derotated captures are segment 0. cap_index holds n0, the index of the first sample, for
+sources 0 and 1, and keeps its previous value for sources 2 and 3. The refinement uses source 3
+and is requested before the NCO is loaded at nC, so its first sample is nC. For sources 2 and 3
+the derotated registers are only examined from the second gated cycle on, because in the first
+one they still hold values from an earlier capture.
 
 cap_done is a one-cycle pulse in the cycle after the last write has been presented to the
 buffer, so the FFT can start reading at once. It follows the last sample on the stream by 3

@@ -6,7 +6,8 @@ TOOLS_MK ?= $(ROOT)/tools/tools.mk
 
 PYTHON ?= python3
 LANES_SET ?= 4 3 2
-RUN := $(PYTHON) $(ROOT)/tests/unit/search/run_tests.py --out $(ROOT)/build/search/unit --lanes "$(LANES_SET)"
+OUT ?= $(ROOT)/build/search/unit
+RUN := $(PYTHON) $(ROOT)/tests/unit/search/run_tests.py --out $(OUT) --lanes "$(LANES_SET)"
 
 .PHONY: all verilator four_state
 

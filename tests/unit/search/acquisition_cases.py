@@ -8,7 +8,8 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
 from model import config  # noqa: E402
-from model.acquisition import WINDOW, acquire, epoch  # noqa: E402
+from model.acquisition import SEGMENT, WINDOW, acquire, epoch, handoff_words, peak_bin  # noqa: E402
+from model.tracking import track  # noqa: E402
 
 EXTRA = 64
 
@@ -34,21 +35,49 @@ def qpsk(count, bin_start, rate_bins, amplitude, symbol, seed):
     return np.round(z.real).astype(np.int64), np.round(z.imag).astype(np.int64)
 
 
+def fraction(value):
+    """DOPPLER_* word of a fraction of the sample rate, bits 15:0 clear."""
+    return int(round(value * 65536)) << 16 & 0xFFFFFFFF
+
+
 CASES = {
     "carrier": lambda count: (carrier(count, 37.3, -1.0, 9000, 2000, 5), config.make(fourth_power=0)),
     "qpsk": lambda count: (qpsk(count, -6.2, 0.5, 12000, 10, 6), config.make(fourth_power=1, power_gain=2)),
+    # fourth-power rate 2.5 bins per segment, half-way between hypotheses 18 and 19
+    "half_step": lambda count: (qpsk(count, 10.3, 0.625, 12000, 10, 7), config.make(fourth_power=1, power_gain=2)),
+    # a quarter of the sample rate apart, both at fourth-power word 205
+    "quarter": lambda count: (qpsk(count, 0.20 * 256, 0.0, 12000, 10, 8),
+                              config.make(fourth_power=1, power_gain=2, doppler_low=fraction(0.15),
+                                          doppler_high=fraction(0.22))),
+    "quarter_negative": lambda count: (qpsk(count, -0.05 * 256, 0.0, 12000, 10, 9),
+                                       config.make(fourth_power=1, power_gain=2, doppler_low=fraction(-0.1),
+                                                   doppler_high=fraction(0.1))),
 }
+
+
+def expected(i, q, cfg, lanes):
+    """Search result with the refinement bin and the words loaded at nC and nL."""
+    result = acquire(i, q, 0, cfg, lanes)
+    held = track(i, q, result["refine_index"], result["coarse_freq"], result["rate_word"], cfg, None, 0,
+                 hold_samples=SEGMENT)
+    result["rotated"] = list(zip(held["rot_i"], held["rot_q"]))
+    result["refine_bin"] = peak_bin(held["rot_i"], held["rot_q"], cfg) if result["detect"] else 0
+    result["freq"], _ = handoff_words(result["bin"], result["rate"], cfg, lanes, result["refine_bin"])
+    return result
 
 
 def write_case(name, directory, lanes):
     count = WINDOW + epoch(lanes) + EXTRA
     (i, q), cfg = CASES[name](count)
-    result = acquire(i, q, 0, cfg, lanes)
+    result = expected(i, q, cfg, lanes)
     with open(os.path.join(directory, f"{name}_{lanes}.samples"), "w") as handle:
         handle.writelines(f"{(int(a) & 0xFFFF):04x}{(int(b) & 0xFFFF):04x}\n" for a, b in zip(i, q))
+    with open(os.path.join(directory, f"{name}_{lanes}.rotated"), "w") as handle:
+        handle.writelines(f"{(int(a) & 0xFFFF):04x}{(int(b) & 0xFFFF):04x}\n" for a, b in result["rotated"])
     words = [count, cfg["fourth_power"], cfg["power_gain"], result["bin"] & 0xFF, result["rate"], result["peak"],
              result["noise"] & 0xFFFFFFFF, result["noise"] >> 32, int(result["detect"]), result["freq"],
-             result["rate_word"], result["handoff_index"]]
+             result["rate_word"], result["handoff_index"], cfg["doppler_low"] >> 16, cfg["doppler_high"] >> 16,
+             result["coarse_freq"], result["refine_index"], result["refine_bin"] & 0xFF]
     with open(os.path.join(directory, f"{name}_{lanes}.param"), "w") as handle:
         handle.writelines(f"{word & 0xFFFFFFFF:08x}\n" for word in words)
     return result
@@ -57,4 +86,4 @@ def write_case(name, directory, lanes):
 if __name__ == "__main__":
     for case_name in CASES:
         result = write_case(case_name, sys.argv[1], int(sys.argv[2]))
-        print(case_name, {key: result[key] for key in ("bin", "rate", "peak", "detect", "freq", "exponents")})
+        print(case_name, {key: result[key] for key in ("bin", "rate", "peak", "detect", "freq", "refine_bin")})

@@ -96,6 +96,35 @@ def case_empty_window(generator):
     return power, [4] * 8, cfg
 
 
+def fraction(value):
+    """DOPPLER_* word of a fraction of the sample rate, bits 15:0 clear."""
+    return int(round(value * 65536)) << 16 & 0xFFFFFFFF
+
+
+def quarter_power(generator):
+    """Fourth-power line in word 205 (-0.2 of the sample rate) and a stronger one in word 120."""
+    power = noise_floor(generator, 3000)
+    add_chirp(power, 205, 0, 300000)
+    add_chirp(power, 120, 0, 600000)
+    return power
+
+
+def case_quarter(generator):
+    cfg = config.make(doppler_low=fraction(0.15), doppler_high=fraction(0.22))
+    return quarter_power(generator), [4] * 8, cfg
+
+
+def case_quarter_negative(generator):
+    cfg = config.make(doppler_low=fraction(-0.1), doppler_high=fraction(0.1))
+    return quarter_power(generator), [4] * 8, cfg
+
+
+def case_quarter_wide(generator):
+    """Window 0.3 of the sample rate wide (more than 255 bins): every word, the stronger line wins."""
+    cfg = config.make(doppler_low=fraction(-0.1), doppler_high=fraction(0.2))
+    return quarter_power(generator), [4] * 8, cfg
+
+
 CASES = {
     "rate_edge": case_rate_edge,
     "full_scale": case_full_scale,
@@ -107,6 +136,9 @@ CASES = {
     "threshold_equal": case_threshold_equal,
     "threshold_below": case_threshold_below,
     "empty_window": case_empty_window,
+    "quarter": case_quarter,
+    "quarter_negative": case_quarter_negative,
+    "quarter_wide": case_quarter_wide,
 }
 
 

@@ -18,7 +18,10 @@ module tb_acq_control;
 
     always #6.41 clk = ~clk;
 
-    reg [31:0] param [0:37];
+    localparam HEAD = 10;
+    localparam STRIDE = 12;
+
+    reg [31:0] param [0:HEAD+4*STRIDE-1];
     reg [1023:0] name;
 
     wire [31:0] window_to_load = param[0];
@@ -53,6 +56,7 @@ module tb_acq_control;
     reg  [47:0] noise_sum;
     reg         detect;
     wire        trk_load;
+    wire        trk_hold;
     reg         trk_loaded;
 
     // the tracking unit reports a load one cycle after its marked sample
@@ -81,6 +85,7 @@ module tb_acq_control;
     wire [31:0] res_handoff_index;
     wire [31:0] res_capture_index;
     wire [8:0]  res_residual;
+    wire [7:0]  res_refine;
 
     // sample stream
     reg         accept_next = 1'b1;
@@ -116,6 +121,8 @@ module tb_acq_control;
         .cmd_abort         (cmd_abort),
         .cfg_auto_restart  (1'b1),
         .cfg_fourth_power  (param[7][0]),
+        .cfg_doppler_low   (param[8][15:0]),
+        .cfg_doppler_high  (param[9][15:0]),
         .cfg_rate_base     (param[5][15:0]),
         .cfg_rate_step     (param[6][15:0]),
         .cfg_residual_bins (param[4][7:0]),
@@ -147,6 +154,7 @@ module tb_acq_control;
         .noise_sum         (noise_sum),
         .detect            (detect),
         .trk_load          (trk_load),
+        .trk_hold          (trk_hold),
         .trk_loaded        (trk_loaded),
         .trk_freq          (trk_freq),
         .trk_rate          (trk_rate),
@@ -170,11 +178,14 @@ module tb_acq_control;
         .res_handoff_rate  (res_handoff_rate),
         .res_handoff_index (res_handoff_index),
         .res_capture_index (res_capture_index),
-        .res_residual      (res_residual)
+        .res_residual      (res_residual),
+        .res_refine        (res_refine)
     );
 
-    // tracking stand-in: dumps counted from the load sample
+    // tracking stand-in: dumps counted from the load sample, none while held
     reg        loaded;
+    reg        holding;
+    reg [31:0] rot_index;
     reg [31:0] load_index;
     reg [31:0] offset;
 
@@ -190,15 +201,18 @@ module tb_acq_control;
                 loaded <= 1'b0;
             end else if (smp_valid & smp_mark & trk_load) begin
                 loaded <= 1'b1;
+                holding <= trk_hold;
                 load_index <= smp_index;
+                rot_index <= smp_index;
                 rot_valid <= 1'b1;
-                rot_dump_start <= 1'b1;
+                rot_dump_start <= ~trk_hold;
                 rot_dump <= 16'd0;
             end else if (loaded & smp_valid) begin
                 offset = smp_index - load_index;
+                rot_index <= smp_index;
                 rot_valid <= 1'b1;
-                rot_dump_start <= (offset % dump_length) == 0;
-                rot_dump <= offset / dump_length;
+                rot_dump_start <= ~holding & ((offset % dump_length) == 0);
+                rot_dump <= holding ? 16'd0 : offset / dump_length;
             end
         end
     end
@@ -208,6 +222,7 @@ module tb_acq_control;
     reg        capture_started;
     reg [1:0]  source;
     reg [15:0] start_dump;
+    reg [31:0] first_rotated;
     integer    capture_count;
 
     always @(posedge clk or negedge rst_n) begin
@@ -231,11 +246,15 @@ module tb_acq_control;
                 end else if ((source == 2'd2) & rot_valid & rot_dump_start & (rot_dump == start_dump)) begin
                     capture_started <= 1'b1;
                     capture_count <= 1;
+                end else if ((source == 2'd3) & rot_valid) begin
+                    capture_started <= 1'b1;
+                    capture_count <= 1;
+                    first_rotated <= rot_index;
                 end
             end else if (capture_busy) begin
-                if ((source == 2'd2) ? rot_valid : smp_valid)
+                if (source[1] ? rot_valid : smp_valid)
                     capture_count <= capture_count + 1;
-                if (capture_count == ((source == 2'd2) ? 256 : 2048)) begin
+                if (capture_count == (source[1] ? 256 : 2048)) begin
                     capture_busy <= 1'b0;
                     cap_done <= 1'b1;
                 end
@@ -280,6 +299,7 @@ module tb_acq_control;
             if (fft_start) begin
                 fft_timer <= (fft_segments == 4'd1) ? FFT_RESIDUAL_CYCLES : FFT_WINDOW_CYCLES;
                 fft_count <= fft_segments;
+                planted <= (st_phase == 4'd11) ? param[HEAD + 10 + STRIDE*attempt][7:0] : param[HEAD + 6 + STRIDE*attempt][7:0];
             end else if (fft_timer > 0) begin
                 fft_timer <= fft_timer - 1;
                 if (fft_count == 4'd1 && fft_timer <= 200 && fft_timer > 72) begin
@@ -310,12 +330,11 @@ module tb_acq_control;
                 search_timer <= search_timer - 1;
                 if (search_timer == 1) begin
                     srch_done <= 1'b1;
-                    best_bin <= param[8 + 10*attempt][7:0];
-                    best_rate <= param[9 + 10*attempt][4:0];
-                    best_peak <= param[10 + 10*attempt];
-                    noise_sum <= {param[12 + 10*attempt][15:0], param[11 + 10*attempt]};
-                    detect <= param[13 + 10*attempt][0];
-                    planted <= param[14 + 10*attempt][7:0];
+                    best_bin <= param[HEAD + 0 + STRIDE*attempt][7:0];
+                    best_rate <= param[HEAD + 1 + STRIDE*attempt][4:0];
+                    best_peak <= param[HEAD + 2 + STRIDE*attempt];
+                    noise_sum <= {param[HEAD + 4 + STRIDE*attempt][15:0], param[HEAD + 3 + STRIDE*attempt]};
+                    detect <= param[HEAD + 5 + STRIDE*attempt][0];
                 end
             end
         end
@@ -344,14 +363,17 @@ module tb_acq_control;
     always @(posedge clk) begin
         if (smp_valid & smp_mark)
             last_mark <= smp_index;
-        if (cap_done & (source != 2'd2))
+        if (cap_done & ~source[1])
             window_index <= cap_index;
         if (srch_start)
             attempt <= attempt + 1;
         if (smp_valid & smp_mark & trk_load) begin
-            check(trk_freq == param[15 + 10*attempt], "trk_freq");
-            check(trk_rate == param[16 + 10*attempt], "trk_rate");
+            check(trk_freq == param[HEAD + (trk_hold ? 11 : 7) + STRIDE*attempt], "trk_freq");
+            check(trk_rate == param[HEAD + 8 + STRIDE*attempt], "trk_rate");
+            check(smp_index == window_index + window_to_load - (trk_hold ? 32'd1536 : 32'd0), "load sample");
         end
+        if (cap_done & (source == 2'd3))
+            check(first_rotated == window_index + window_to_load - 32'd1536, "refinement capture start");
     end
 
     always @(negedge clk) begin
@@ -361,30 +383,31 @@ module tb_acq_control;
             pll_expected = load_expected + load_to_pll;
             $display("EVENT %0s at sample %0d, window %0d", ev_acq_done ? "acq_done" : "acq_fail", last_mark, window_index);
             check(last_mark == load_expected, "handoff epoch");
-            check(ev_acq_done == param[13 + 10*attempt][0], "detection");
+            check(ev_acq_done == param[HEAD + 5 + STRIDE*attempt][0], "detection");
             check(res_capture_index == window_index, "CAPTURE_INDEX");
             check(res_handoff_index == load_expected, "HANDOFF_INDEX");
-            check(res_handoff_freq == param[15 + 10*attempt], "HANDOFF_FREQ");
-            check(res_handoff_rate == param[16 + 10*attempt], "HANDOFF_RATE");
-            check(res_bin == param[8 + 10*attempt][7:0], "RESULT_BIN");
-            check(res_rate == param[9 + 10*attempt][4:0], "RESULT_RATE");
-            check(res_peak == param[10 + 10*attempt], "RESULT_PEAK");
-            check(res_noise == {param[12 + 10*attempt][15:0], param[11 + 10*attempt]}, "RESULT_NOISE");
+            check(res_handoff_freq == param[HEAD + 7 + STRIDE*attempt], "HANDOFF_FREQ");
+            check(res_handoff_rate == param[HEAD + 8 + STRIDE*attempt], "HANDOFF_RATE");
+            check(res_refine == (ev_acq_done ? param[HEAD + 10 + STRIDE*attempt][7:0] : 8'd0), "REFINE_RESULT");
+            check(res_bin == param[HEAD + 0 + STRIDE*attempt][7:0], "RESULT_BIN");
+            check(res_rate == param[HEAD + 1 + STRIDE*attempt][4:0], "RESULT_RATE");
+            check(res_peak == param[HEAD + 2 + STRIDE*attempt], "RESULT_PEAK");
+            check(res_noise == {param[HEAD + 4 + STRIDE*attempt][15:0], param[HEAD + 3 + STRIDE*attempt]}, "RESULT_NOISE");
             check(st_phase == (ev_acq_done ? 4'd6 : 4'd1), "phase after the epoch");
         end
         if (rst_n & ev_residual_fail) begin
             events = events + 1;
             $display("EVENT residual_fail at sample %0d, residual %h", last_mark, res_residual);
             check(last_mark == pll_expected, "residual epoch");
-            check(res_residual == {1'b0, param[14 + 10*attempt][7:0]}, "RESIDUAL_RESULT");
-            check(param[17 + 10*attempt] == 0, "residual pass");
+            check(res_residual == {1'b0, param[HEAD + 6 + STRIDE*attempt][7:0]}, "RESIDUAL_RESULT");
+            check(param[HEAD + 9 + STRIDE*attempt] == 0, "residual pass");
             check(st_phase == 4'd1, "restart phase");
         end
         if (rst_n & st_pll & ~pll_before) begin
             events = events + 1;
             $display("EVENT pll at sample %0d, residual %h", last_mark, res_residual);
             check(last_mark == pll_expected, "PLL epoch");
-            check(res_residual == {1'b1, param[14 + 10*attempt][7:0]}, "RESIDUAL_RESULT");
+            check(res_residual == {1'b1, param[HEAD + 6 + STRIDE*attempt][7:0]}, "RESIDUAL_RESULT");
             check(trk_pll_en, "trk_pll_en");
         end
         pll_before = st_pll;
@@ -423,6 +446,21 @@ module tb_acq_control;
         @(negedge clk);
         check(st_phase == 4'd0 && !trk_pll_en && !mark_arm && !st_busy, "idle after abort");
         check(events == 5, "five events");
+
+        // a new acquisition, aborted while the NCO is held
+        repeat (10) @(negedge clk);
+        cmd_start = 1'b1;
+        @(negedge clk);
+        cmd_start = 1'b0;
+        wait (st_phase == 4'd11 && last_mark == window_index + window_to_load - 32'd1536);
+        repeat (20) @(negedge clk);
+        check(!st_fll && st_busy, "phase 11 status");
+        cmd_abort = 1'b1;
+        @(negedge clk);
+        cmd_abort = 1'b0;
+        check(trk_stop == 1'b1, "trk_stop on abort in phase 11");
+        @(negedge clk);
+        check(st_phase == 4'd0 && !trk_load && !mark_arm && !st_busy, "idle after abort in phase 11");
 
         $display("RESULT lanes %0d events %0d", LANES, events);
         if (errors == 0)

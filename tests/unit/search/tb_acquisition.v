@@ -1,4 +1,4 @@
-// Capture, FFT, search and handoff from DDC samples, against the reference model
+// Capture, FFT, search, refinement and handoff from DDC samples, against the reference model
 `timescale 1ns / 1ps
 
 `ifndef SEARCH_LANES
@@ -16,7 +16,9 @@ module tb_acquisition;
     always #6.41 clk = ~clk;
 
     reg [31:0] samples [0:MAX_SAMPLES-1];
-    reg [31:0] param [0:11];
+    integer errors;
+    reg [31:0] param [0:16];
+    reg [31:0] rotated [0:255];
     reg [1023:0] name;
 
     reg         ddc_valid = 1'b0;
@@ -69,6 +71,7 @@ module tb_acquisition;
     wire [47:0] noise_sum;
     wire        detect;
     wire        trk_load;
+    wire        trk_hold;
     reg         trk_loaded;
 
     // the tracking unit reports a load one cycle after its marked sample
@@ -94,6 +97,39 @@ module tb_acquisition;
     wire [31:0] res_handoff_index;
     wire [31:0] res_capture_index;
     wire [8:0]  res_residual;
+    wire [7:0]  res_refine;
+
+    // Tracking stand-in: from the hold load on, the derotated samples of the reference
+    // model, one per accepted sample, then zeros.
+    reg         rot_valid;
+    reg  [15:0] rot_i;
+    reg  [15:0] rot_q;
+    reg         holding;
+    integer     rot_count;
+    integer     loads;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rot_valid <= 1'b0;
+            holding <= 1'b0;
+            rot_count <= 0;
+            loads <= 0;
+        end else begin
+            rot_valid <= 1'b0;
+            if (smp_valid & smp_mark & trk_load) begin
+                loads <= loads + 1;
+                check(trk_freq == (trk_hold ? param[14] : param[9]), "trk_freq at a load");
+                check(smp_index == (trk_hold ? param[15] : param[11]), "load sample");
+            end
+            if (smp_valid & ((smp_mark & trk_load & trk_hold) | holding)) begin
+                holding <= 1'b1;
+                rot_valid <= 1'b1;
+                rot_i <= (rot_count < 256) ? rotated[rot_count][31:16] : 16'd0;
+                rot_q <= (rot_count < 256) ? rotated[rot_count][15:0] : 16'd0;
+                rot_count <= rot_count + 1;
+            end
+        end
+    end
 
     wire        fourth_power = param[1][0];
     wire [3:0]  power_gain = param[2][3:0];
@@ -115,9 +151,9 @@ module tb_acquisition;
         .smp_mark         (smp_mark),
         .cfg_fourth_power (fourth_power),
         .cfg_power_gain   (power_gain),
-        .rot_valid        (1'b0),
-        .rot_i            (16'd0),
-        .rot_q            (16'd0),
+        .rot_valid        (rot_valid),
+        .rot_i            (rot_i),
+        .rot_q            (rot_q),
         .rot_dump_start   (1'b0),
         .rot_dump         (16'd0),
         .cap_start        (cap_start),
@@ -192,8 +228,8 @@ module tb_acquisition;
         .srch_rd_data     (srch_rd_data),
         .fft_exponent     (fft_exponent),
         .cfg_fourth_power (fourth_power),
-        .cfg_doppler_low  (32'h8000_0000),
-        .cfg_doppler_high (32'h7FFF_FFFF),
+        .cfg_doppler_low  (param[12][15:0]),
+        .cfg_doppler_high (param[13][15:0]),
         .cfg_rate_base    (16'hF000),
         .cfg_rate_step    (16'h0100),
         .cfg_threshold    (16'h0C00),
@@ -211,6 +247,8 @@ module tb_acquisition;
         .cmd_abort         (1'b0),
         .cfg_auto_restart  (1'b0),
         .cfg_fourth_power  (fourth_power),
+        .cfg_doppler_low   (param[12][15:0]),
+        .cfg_doppler_high  (param[13][15:0]),
         .cfg_rate_base     (16'hF000),
         .cfg_rate_step     (16'h0100),
         .cfg_residual_bins (8'd2),
@@ -242,12 +280,13 @@ module tb_acquisition;
         .noise_sum         (noise_sum),
         .detect            (detect),
         .trk_load          (trk_load),
+        .trk_hold          (trk_hold),
         .trk_loaded        (trk_loaded),
         .trk_freq          (trk_freq),
         .trk_rate          (trk_rate),
         .trk_stop          (trk_stop),
         .trk_pll_en        (trk_pll_en),
-        .rot_valid         (1'b0),
+        .rot_valid         (rot_valid),
         .rot_dump_start    (1'b0),
         .rot_dump          (16'd0),
         .st_phase          (st_phase),
@@ -265,7 +304,8 @@ module tb_acquisition;
         .res_handoff_rate  (res_handoff_rate),
         .res_handoff_index (res_handoff_index),
         .res_capture_index (res_capture_index),
-        .res_residual      (res_residual)
+        .res_residual      (res_residual),
+        .res_refine        (res_refine)
     );
 
     // samples and timing
@@ -273,6 +313,9 @@ module tb_acquisition;
     integer    last_window_cycle;
     integer    cycle;
     integer    done_cycle;
+    integer    refine_mark_cycle;
+    integer    refine_end_cycle;
+    integer    load_cycle;
     reg [31:0] last_mark;
 
     always @(posedge clk) begin
@@ -283,6 +326,12 @@ module tb_acquisition;
             last_window_cycle <= cycle;
         if (srch_done & (done_cycle == 0))
             done_cycle <= cycle;
+        if (mark_arm & (mark_index == param[15]) & (refine_mark_cycle == 0))
+            refine_mark_cycle <= cycle;
+        if (mark_arm & (mark_index == param[11]) & (refine_end_cycle == 0))
+            refine_end_cycle <= cycle;
+        if (smp_valid & smp_mark & (smp_index == param[11]))
+            load_cycle <= cycle;
     end
 
     always @(negedge clk) begin
@@ -294,8 +343,6 @@ module tb_acquisition;
             ddc_q = samples[position][15:0];
         end
     end
-
-    integer errors;
 
     task check;
         input condition;
@@ -312,6 +359,9 @@ module tb_acquisition;
         errors = 0;
         cycle = 0;
         done_cycle = 0;
+        refine_mark_cycle = 0;
+        refine_end_cycle = 0;
+        load_cycle = 0;
         position = -1;
         if (!$value$plusargs("case=%s", name)) begin
             $display("FAIL no +case");
@@ -319,6 +369,7 @@ module tb_acquisition;
         end
         $readmemh({name, ".samples"}, samples);
         $readmemh({name, ".param"}, param);
+        $readmemh({name, ".rotated"}, rotated);
 
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
@@ -341,9 +392,14 @@ module tb_acquisition;
         check(res_handoff_rate == param[10], "HANDOFF_RATE");
         check(res_handoff_index == param[11], "HANDOFF_INDEX");
         check(last_mark == param[11], "handoff epoch");
+        check(res_refine == param[16][7:0], "REFINE_RESULT");
+        check(loads == (param[8][0] ? 2 : 0), "NCO loads");
+        check(st_phase == (param[8][0] ? 4'd6 : 4'd10), "phase after the epoch");
 
-        $display("RESULT lanes %0d bin %0d rate %0d peak %0d search done after %0d cycles, event after %0d cycles",
-                 LANES, $signed(res_bin), res_rate, res_peak, done_cycle - last_window_cycle, cycle - last_window_cycle);
+        $display("RESULT lanes %0d bin %0d rate %0d refine %0d search done %0d, nC armed %0d, refinement end %0d, load %0d, event %0d cycles",
+                 LANES, $signed(res_bin), res_rate, $signed(res_refine), done_cycle - last_window_cycle,
+                 refine_mark_cycle - last_window_cycle,
+                 refine_end_cycle - last_window_cycle, load_cycle - last_window_cycle, cycle - last_window_cycle);
         if (errors == 0)
             $display("PASS");
         else

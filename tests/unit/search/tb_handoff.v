@@ -9,6 +9,7 @@ module tb_handoff;
 
     parameter LANES = `SEARCH_LANES;
     localparam COUNT = 200;
+    localparam WORDS = 8;
 
     reg clk = 1'b0;
     reg rst_n = 1'b0;
@@ -16,12 +17,18 @@ module tb_handoff;
     always #6.41 clk = ~clk;
 
     reg         start = 1'b0;
+    reg         refine = 1'b0;
     reg  [7:0]  bin;
     reg  [4:0]  hypothesis;
     reg  [15:0] rate_base;
     reg  [15:0] rate_step;
     reg         fourth_power;
+    reg  [15:0] doppler_low;
+    reg  [15:0] doppler_high;
+    reg  [7:0]  refine_bin;
     wire        done;
+    wire        refine_done;
+    wire [31:0] coarse;
     wire [31:0] freq;
     wire [31:0] rate;
 
@@ -34,12 +41,18 @@ module tb_handoff;
         .rate_base    (rate_base),
         .rate_step    (rate_step),
         .fourth_power (fourth_power),
+        .doppler_low  (doppler_low),
+        .doppler_high (doppler_high),
+        .refine       (refine),
+        .refine_bin   (refine_bin),
         .done         (done),
+        .refine_done  (refine_done),
+        .coarse       (coarse),
         .freq         (freq),
         .rate         (rate)
     );
 
-    reg [31:0] vector [0:5*COUNT-1];
+    reg [31:0] vector [0:WORDS*COUNT-1];
     reg [1023:0] name;
     integer row;
     integer cycles;
@@ -59,11 +72,14 @@ module tb_handoff;
         @(negedge clk);
 
         for (row = 0; row < COUNT; row = row + 1) begin
-            bin = vector[5*row][7:0];
-            hypothesis = vector[5*row][12:8];
-            fourth_power = vector[5*row][16];
-            rate_base = vector[5*row+1][15:0];
-            rate_step = vector[5*row+2][15:0];
+            bin = vector[WORDS*row][7:0];
+            hypothesis = vector[WORDS*row][12:8];
+            fourth_power = vector[WORDS*row][16];
+            refine_bin = vector[WORDS*row][31:24];
+            rate_base = vector[WORDS*row+1][15:0];
+            rate_step = vector[WORDS*row+2][15:0];
+            doppler_low = vector[WORDS*row+3][15:0];
+            doppler_high = vector[WORDS*row+3][31:16];
             start = 1'b1;
             @(negedge clk);
             start = 1'b0;
@@ -74,8 +90,17 @@ module tb_handoff;
             end
             if (cycles > longest)
                 longest = cycles;
-            if (freq !== vector[5*row+3] || rate !== vector[5*row+4]) begin
-                $display("FAIL row %0d freq %h rate %h expected %h %h", row, freq, rate, vector[5*row+3], vector[5*row+4]);
+            if (coarse !== vector[WORDS*row+4] || freq !== vector[WORDS*row+5] || rate !== vector[WORDS*row+7]) begin
+                $display("FAIL row %0d coarse %h freq %h rate %h expected %h %h %h", row, coarse, freq, rate,
+                         vector[WORDS*row+4], vector[WORDS*row+5], vector[WORDS*row+7]);
+                errors = errors + 1;
+            end
+            repeat (row % 3) @(negedge clk);
+            refine = 1'b1;
+            @(negedge clk);
+            refine = 1'b0;
+            if (refine_done !== 1'b1 || freq !== vector[WORDS*row+6]) begin
+                $display("FAIL row %0d refined freq %h done %b expected %h", row, freq, refine_done, vector[WORDS*row+6]);
                 errors = errors + 1;
             end
             @(negedge clk);
