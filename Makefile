@@ -16,7 +16,7 @@ include tools/views.mk
 
 .PHONY: ci views signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
 
-BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access acq_fail_stop residual_fail_stop
+BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access acq_fail_stop residual_fail_stop rate_half doppler_quarter symbol_offset
 BENCH_DIR := build/bench
 
 ci: lock verify reset-known reset-known-negative place flow-check scan-shift scan-shift-negative equivalence early flow-negative
@@ -40,6 +40,7 @@ cases:
 
 # every run of the top-level testbench in Verilator, then in the four-state simulator
 bench:
+	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -f tb/bench.f --top carrier_recovery_tb -j 4 -Mdir $(BENCH_DIR)/obj > $(BENCH_DIR).log 2>&1 \
 	    || (tail -20 $(BENCH_DIR).log; exit 1)
 	set -e; for run in $(BENCH_RUNS); do \

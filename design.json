@@ -78,7 +78,10 @@
       "+test=reset_axi",
       "+test=axi_access",
       "+test=acq_fail_stop",
-      "+test=residual_fail_stop"
+      "+test=residual_fail_stop",
+      "+test=rate_half",
+      "+test=doppler_quarter",
+      "+test=symbol_offset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,7 +27,7 @@ FIELDS = {
     "power_gain": (0x004, 8, 4, 2),
     "threshold": (0x018, 0, 16, 0x0C00),
     "doppler_low": (0x01C, 0, 32, 0x80000000),
-    "doppler_high": (0x020, 0, 32, 0x7FFFFFFF),
+    "doppler_high": (0x020, 0, 32, 0x7FFF0000),
     "rate_base": (0x024, 0, 16, 0xF000),
     "rate_step": (0x028, 0, 16, 0x0100),
     "residual_bins": (0x02C, 0, 8, 2),
@@ -44,8 +44,18 @@ FIELDS = {
     "slip_threshold": (0x054, 0, 16, 0x8000),
 }
 
+# Bits 15:0 of the Doppler limits are not stored
+KEPT_BITS = {
+    "doppler_low": 0xFFFF0000,
+    "doppler_high": 0xFFFF0000,
+}
+
 REGISTERS = {
+    "COMMAND": 0x008,
     "STATUS": 0x00C,
+    "DOPPLER_LOW": 0x01C,
+    "DOPPLER_HIGH": 0x020,
+    "DUMP_SLIP": 0x058,
     "RESULT_BIN": 0x080,
     "RESULT_RATE": 0x084,
     "RESULT_PEAK": 0x088,
@@ -56,6 +66,8 @@ REGISTERS = {
     "HANDOFF_INDEX": 0x09C,
     "CAPTURE_INDEX": 0x0A0,
     "RESIDUAL_RESULT": 0x0A4,
+    "REFINE_RESULT": 0x0AC,
+    "DUMP_LEVEL": 0x0B0,
     "NCO_FREQ": 0x0C0,
     "NCO_RATE": 0x0C4,
     "SYMBOL_COUNT": 0x0C8,
@@ -73,6 +85,7 @@ EVENT_CODES = {
 
 AT_END = 0xFFFFFFFF
 FULL = 0xFFFFFFFF
+READ = 0x80000000
 
 
 def configuration(**changes):
@@ -80,7 +93,7 @@ def configuration(**changes):
     for name, value in changes.items():
         if name not in FIELDS:
             raise KeyError(name)
-        cfg[name] = value & ((1 << FIELDS[name][2]) - 1)
+        cfg[name] = value & ((1 << FIELDS[name][2]) - 1) & KEPT_BITS.get(name, FULL)
     return cfg
 
 
@@ -235,12 +248,13 @@ def case_acq_fail():
 
 
 def case_residual_fail():
-    # The FLL is off and the carrier steps up by 5 bins of the residual FFT after the window,
-    # so the residual peak lies outside RESIDUAL_BINS and the check fails at nR.
+    # The FLL is off and the carrier steps up by 5 bins of the residual FFT just after nL, where
+    # the refinement can no longer see it, so the residual peak lies outside RESIDUAL_BINS and
+    # the check fails at nR.
     generator = np.random.default_rng(707)
     cfg = configuration(fll_gain_acc=0, fll_gain_vel=0, fll_settle=16)
     count = check_dump(0, cfg) + acquisition.WINDOW + 64
-    step = acquisition.WINDOW + 4000
+    step = load_index(0) + 64
     signal = carrier(count, 0, -12.2, 1.0, True) * qpsk(count, 20, load_index(0), generator)
     offset = np.arange(count) - step
     signal *= np.exp(2j * np.pi * frequency(5.0, True) * np.where(offset > 0, offset, 0))
@@ -263,7 +277,7 @@ def case_residual_fail_stop():
     generator = np.random.default_rng(1202)
     cfg = configuration(auto_restart=0, fll_gain_acc=0, fll_gain_vel=0, fll_settle=16, dump_length=6)
     count = check_dump(0, cfg) + 64
-    step = acquisition.WINDOW + 4000
+    step = load_index(0) + 64
     signal = carrier(count, 0, 30.6, -4.0, True) * qpsk(count, 10, load_index(0), generator)
     offset = np.arange(count) - step
     signal *= np.exp(2j * np.pi * frequency(-5.0, True) * np.where(offset > 0, offset, 0))
@@ -303,6 +317,99 @@ def case_axi_access():
     return {"i": i, "q": q, "cfg": cfg, "start": start, "pll": False}
 
 
+# The reset gains scaled to D = 32: the velocity and phase gains by 10/D and the acceleration
+# gains by (10/D)^2, which keeps the loop's bandwidth per update.
+GAINS_32 = {"fll_gain_acc": 550, "fll_gain_vel": 1920, "pll_gain_acc": 100, "pll_gain_vel": 140,
+            "pll_gain_phase": 2880}
+
+
+def require(condition, message):
+    if not condition:
+        raise SystemExit(f"case does not show what it is for: {message}")
+
+
+def handoff_attempts(result):
+    return [attempt for attempt in result["attempts"] if attempt.get("outcome") not in (None, "acq_fail")]
+
+
+def case_rate_half():
+    # The rate lies half way between hypotheses 12 and 13 (-3.5 bins per segment), so the
+    # coarse word is about 54 fourth-power bins off at nC. Without the refinement the FLL
+    # would start about 1.8 cycles per dump off.
+    generator = np.random.default_rng(1301)
+    cfg = configuration(dump_length=32, symbol_shift=4, **GAINS_32)
+    count = check_dump(0, cfg) + 200 * 32 + 7
+    signal = carrier(count, 0, 37.3, -3.5, True) * qpsk(count, 32, load_index(0), generator)
+    i, q = to_samples(signal, 8000, 1000, generator)
+
+    def check(result):
+        attempt = handoff_attempts(result)[0]
+        require(attempt["refine_bin"] != 0, "refinement bin 0")
+        require(attempt["outcome"] == "pll", f"outcome {attempt['outcome']}")
+        require(any(name == "lock_gained" for name, _ in result["events"]), "no lock")
+
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True, "enabled": 0x3F, "checks": [check]}
+
+
+def case_doppler_quarter():
+    # A window of 0.15 to 0.22 of the sample rate with the carrier at 0.20, whose fourth power
+    # lies in bin -51.2. After an abort, a window of plus or minus 0.1 with the carrier at
+    # -0.05, which has the same fourth-power bin, so only the window places the handoff.
+    generator = np.random.default_rng(1401)
+    cfg = configuration(doppler_low=0x26660000, doppler_high=0x38510000)
+    cfg_second = configuration(doppler_low=0xE6660000, doppler_high=0x19990000)
+    second = check_dump(0, cfg) + 100 * 20
+    count = check_dump(second, cfg_second) + 100 * 20 + 7
+    signal = carrier(count, 0, 204.8, 0.0, True) * qpsk(count, 20, load_index(0), generator)
+    signal[second:] = (carrier(count, second, -51.2, 0.0, True)
+                       * qpsk(count, 20, load_index(second), generator))[second:]
+    i, q = to_samples(signal, 8000, 1000, generator)
+    accesses = [(second, "COMMAND", 0x2), (second, "DOPPLER_LOW", cfg_second["doppler_low"]),
+                (second, "DOPPLER_HIGH", cfg_second["doppler_high"]), (second, "COMMAND", 0x1)]
+
+    # 0.1875 to 0.21875 of the sample rate, then -0.0625 to -0.03125
+    bands = [(0, 0xF8000000, 0x30000000), (1, 0xF8000000, 0xF0000000)]
+
+    def check(result):
+        attempts = handoff_attempts(result)
+        require([attempt["outcome"] for attempt in attempts] == ["pll", "pll"], "both attempts reach the PLL")
+        for (which, mask, value), attempt in zip(bands, attempts):
+            require(attempt["freq"] & mask == value, f"handoff 0x{attempt['freq']:08x} outside its band")
+
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True, "enabled": 0x07,
+            "second": {"index": second, "cfg": cfg_second}, "accesses": accesses,
+            "handoff_band": bands, "checks": [check]}
+
+
+def case_symbol_offset():
+    # Symbols of 10 samples whose edges lie 5 samples after the dump edges. Once the PLL runs,
+    # DUMP_LEVEL is read, DUMP_SLIP moves the dumps onto the symbols, and DUMP_LEVEL is read
+    # again two blocks of 64 symbols later.
+    # With the reset FLL gains the half-symbol dumps pull the FLL some 10 fourth-power bins off
+    # and the residual check fails, so FLL_GAIN_ACC is lowered to 0x0400 and FLL_GAIN_VEL to
+    # 0x0800.
+    generator = np.random.default_rng(1501)
+    cfg = configuration(dump_length=10, symbol_shift=2, fll_gain_acc=0x0400, fll_gain_vel=0x0800)
+    load = load_index(0)
+    count = load + 600 * 10 + 7
+    signal = carrier(count, 0, 37.3, -3.0, True) * qpsk(count, 10, load + 5, generator)
+    i, q = to_samples(signal, 8000, 1200, generator)
+    slip = load + 392 * 10 + 3
+    accesses = [(load + 390 * 10, "DUMP_LEVEL", None), (slip, "DUMP_SLIP", 5),
+                (load + 520 * 10, "DUMP_LEVEL", None)]
+
+    def check(result):
+        before = level_before(result, accesses[0][0])
+        after = level_before(result, accesses[2][0])
+        require(handoff_attempts(result)[0]["outcome"] == "pll", "PLL not reached")
+        require(after > 1.6 * before, f"DUMP_LEVEL {before} before the slip and {after} after it")
+        require(any(name == "lock_gained" and index > slip for name, index in result["events"]),
+                "no lock after the slip")
+
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True, "enabled": 0x3F, "accesses": accesses,
+            "checks": [check]}
+
+
 def case_lanes3():
     # Three lanes leave hypothesis 32 (+16 bins per segment) in the last pass. The carrier
     # moves 15.7 bins per segment, so that hypothesis would beat 31 if its lane were not
@@ -328,6 +435,9 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_axi": case_reset_axi,
     "axi_access": case_axi_access,
+    "rate_half": case_rate_half,
+    "doppler_quarter": case_doppler_quarter,
+    "symbol_offset": case_symbol_offset,
     "lanes3": case_lanes3,
 }
 
@@ -348,13 +458,38 @@ def acquisition_registers(attempt):
     }
 
 
-def final_tracking(i, q, attempt, cfg):
-    """NCO words after the last sample, with the PLL from dump P on."""
+def final_tracking(i, q, attempt, cfg, slips):
+    """NCO words after the last sample, with the PLL from dump P on and the DUMP_SLIP writes."""
     settle, first_pll = acquisition.residual_dumps(cfg)
     tracker = tracking.Tracker(attempt["freq"], attempt["rate_word"], cfg, first_pll)
+    writes = dict(slips)
     for position in range(attempt["handoff_index"], len(i)):
+        if position in writes:
+            tracker.write_slip(writes[position])
         tracker.step(int(i[position]), int(q[position]))
     return tracker.r["freq"], tracker.r["rate"]
+
+
+def level_before(result, index):
+    """DUMP_LEVEL as a read sees it once every sample below index has stepped."""
+    loads = [attempt["handoff_index"] for attempt in result["attempts"]
+             if attempt.get("outcome") not in (None, "acq_fail")]
+    since = max([load for load in loads if load < index], default=0)
+    levels = [level for written, level in result["dump_levels"] if since <= written < index]
+    return levels[-1] if levels else 0
+
+
+def access_rows(case, result):
+    """(sample index, address or READ, mask, value) of every access made between two samples."""
+    rows = []
+    for index, name, value in case.get("accesses", ()):
+        if value is None:
+            if name != "DUMP_LEVEL":
+                raise ValueError(f"no model value for a read of {name}")
+            rows.append((index, READ | REGISTERS[name], FULL, level_before(result, index)))
+        else:
+            rows.append((index, REGISTERS[name], FULL, value))
+    return rows
 
 
 def expectations(case, result):
@@ -365,21 +500,35 @@ def expectations(case, result):
         if name in ("acq_done", "acq_fail"):
             for register, value in acquisition_registers(attempts[index]).items():
                 rows.append((position, REGISTERS[register], FULL, value))
+        if name == "acq_done":
+            rows.append((position, REGISTERS["REFINE_RESULT"], FULL, attempts[index]["refine_bin"] & 0xFF))
         if name == "residual_fail":
             rows.append((position, REGISTERS["RESIDUAL_RESULT"], FULL,
                          result["registers"]["RESIDUAL_RESULT"]))
 
+    # HANDOFF_FREQ inside a band of its own, independent of the model
+    done = [position for position, (name, _) in enumerate(result["events"]) if name == "acq_done"]
+    for which, mask, value in case.get("handoff_band", ()):
+        rows.append((done[which], REGISTERS["HANDOFF_FREQ"], mask, value))
+
     finished = [attempt for attempt in result["attempts"] if attempt.get("outcome")]
     handoffs = [attempt for attempt in finished if attempt["outcome"] != "acq_fail"]
     if handoffs:
-        slips = sum(1 for name, _ in result["events"] if name == "slip")
-        rows.append((AT_END, REGISTERS["SYMBOL_COUNT"], FULL, len(result["symbols"])))
+        symbols = result.get("last_symbols", result["symbols"])
+        slips = sum(1 for name, index in result["events"]
+                    if name == "slip" and index >= handoffs[-1]["handoff_index"])
+        rows.append((AT_END, REGISTERS["SYMBOL_COUNT"], FULL, len(symbols)))
         rows.append((AT_END, REGISTERS["SLIP_COUNT"], FULL, slips))
     if case["pll"]:
         attempt = handoffs[-1]
         end = case.get("abort", len(case["i"]))
-        nco_freq, nco_rate = final_tracking(case["i"][:end], case["q"][:end], attempt, case["cfg"])
+        settle, first_pll = acquisition.residual_dumps(case["last_cfg"])
+        check_index = attempt["handoff_index"] + first_pll * acquisition.dump_length(case["last_cfg"])
+        slips = [(index, value & 0xFFFF) for index, name, value in case.get("accesses", ())
+                 if name == "DUMP_SLIP" and index > check_index]
+        nco_freq, nco_rate = final_tracking(case["i"][:end], case["q"][:end], attempt, case["last_cfg"], slips)
         rows.append((AT_END, REGISTERS["RESIDUAL_RESULT"], FULL, result["registers"]["RESIDUAL_RESULT"]))
+        rows.append((AT_END, REGISTERS["REFINE_RESULT"], FULL, result["registers"]["REFINE_RESULT"]))
         rows.append((AT_END, REGISTERS["NCO_FREQ"], FULL, nco_freq))
         rows.append((AT_END, REGISTERS["NCO_RATE"], FULL, nco_rate))
 
@@ -419,13 +568,15 @@ def write_case(name, case, result):
     writes = [word for pair in settings(case["cfg"]) for word in pair]
     events = [word for name_, index in result["events"] for word in (EVENT_CODES[name_], index)]
     expected = [word for row in expectations(case, result) for word in row]
+    accesses = [word for row in access_rows(case, result) for word in row]
     info = [len(samples), len(symbols), case["start"], len(writes) // 2, len(expected) // 4,
-            len(events) // 2, case.get("abort", 0)]
+            len(events) // 2, case.get("abort", 0), len(accesses) // 4, case.get("enabled", 0x07)]
 
     write_hex(os.path.join(path, "info.hex"), info)
     write_hex(os.path.join(path, "samples.hex"), samples)
     for file_name, words, width in (("symbols.hex", symbols, 9), ("settings.hex", writes, 8),
-                                    ("expected.hex", expected, 8), ("events.hex", events, 8)):
+                                    ("expected.hex", expected, 8), ("events.hex", events, 8),
+                                    ("accesses.hex", accesses, 8)):
         if words:
             write_hex(os.path.join(path, file_name), words, width)
 
@@ -435,10 +586,39 @@ def summary(name, case, result):
     for attempt in result["attempts"]:
         lines.append(f"  window {attempt['capture_index']}: bin {attempt['bin']} rate {attempt['rate']} "
                      f"peak {attempt['peak']} noise {attempt['noise']} detect {attempt['detect']} "
+                     f"refine {attempt.get('refine_bin')} handoff 0x{attempt['freq']:08x} "
                      f"residual {attempt.get('residual_bin')} {attempt.get('outcome')}")
     lines.append(f"  events {result['events'][:8]}{' ...' if len(result['events']) > 8 else ''}")
     lines.append(f"  {len(result['symbols'])} symbols, phase {result['phase']}")
+    for row in access_rows(case, result):
+        lines.append(f"  at sample {row[0]}: {'read' if row[1] & READ else 'write'} 0x{row[1] & 0xFFF:03x} "
+                     f"value 0x{row[3]:x}")
     return "\n".join(lines)
+
+
+def model_run(case):
+    """The model over the case, with a second acquisition where the case restarts the block."""
+    end = case.get("abort", len(case["i"]))
+    writes = [(index, name, value) for index, name, value in case.get("accesses", ()) if value is not None]
+    case["last_cfg"] = case["cfg"]
+    if "second" not in case:
+        return carrier_model.run(case["i"][:end], case["q"][:end], case["cfg"], lanes=case.get("lanes", 4),
+                                 start=case["start"], writes=writes)
+
+    # The abort and the new settings reach the core while the stream waits before sample `index`
+    index = case["second"]["index"]
+    first = carrier_model.run(case["i"][:index], case["q"][:index], case["cfg"], start=case["start"],
+                              writes=[write for write in writes if write[0] < index])
+    case["last_cfg"] = case["second"]["cfg"]
+    second = carrier_model.run(case["i"][:end], case["q"][:end], case["last_cfg"], start=index,
+                               writes=[write for write in writes if write[0] >= index])
+    merged = dict(second)
+    merged["events"] = first["events"] + second["events"]
+    merged["symbols"] = first["symbols"] + second["symbols"]
+    merged["last_symbols"] = second["symbols"]
+    merged["attempts"] = first["attempts"] + second["attempts"]
+    merged["dump_levels"] = first["dump_levels"] + second["dump_levels"]
+    return merged
 
 
 def main():
@@ -447,9 +627,9 @@ def main():
     arguments = parser.parse_args()
     for name in arguments.runs or CASES:
         case = CASES[name]()
-        end = case.get("abort", len(case["i"]))
-        result = carrier_model.run(case["i"][:end], case["q"][:end], case["cfg"], lanes=case.get("lanes", 4),
-                                   start=case["start"])
+        result = model_run(case)
+        for check in case.get("checks", ()):
+            check(result)
         write_case(name, case, result)
         print(summary(name, case, result))
 

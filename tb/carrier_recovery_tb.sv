@@ -24,6 +24,7 @@ module carrier_recovery_tb;
     localparam logic [11:0] LOCK_THRESHOLD = 12'h04C;
     localparam logic [11:0] LOCK_COUNT = 12'h050;
     localparam logic [11:0] SLIP_THRESHOLD = 12'h054;
+    localparam logic [11:0] DUMP_SLIP = 12'h058;
     localparam logic [11:0] RESULT_BIN = 12'h080;
     localparam logic [11:0] RESULT_RATE = 12'h084;
     localparam logic [11:0] RESULT_PEAK = 12'h088;
@@ -34,6 +35,8 @@ module carrier_recovery_tb;
     localparam logic [11:0] HANDOFF_INDEX = 12'h09C;
     localparam logic [11:0] CAPTURE_INDEX = 12'h0A0;
     localparam logic [11:0] RESIDUAL_RESULT = 12'h0A4;
+    localparam logic [11:0] REFINE_RESULT = 12'h0AC;
+    localparam logic [11:0] DUMP_LEVEL = 12'h0B0;
     localparam logic [11:0] NCO_FREQ = 12'h0C0;
     localparam logic [11:0] NCO_RATE = 12'h0C4;
     localparam logic [11:0] SYMBOL_COUNT = 12'h0C8;
@@ -69,13 +72,20 @@ module carrier_recovery_tb;
 
     // clk_axi toggles on every rising edge of clk_core, so its rising edges line up with every
     // other clk_core rising edge, as the clock controller delivers them.
+    realtime core_edge_time = 0.0;
+    realtime axi_edge_time = 0.0;
+
     initial begin
         void'($value$plusargs("period_ns=%f", period_ns));
         forever begin
             #(period_ns / 2.0);
             clk_core = ~clk_core;
-            if (clk_core)
+            if (clk_core) begin
+                core_edge_time = $realtime;
                 clk_axi = ~clk_axi;
+                if (clk_axi)
+                    axi_edge_time = $realtime;
+            end
         end
     end
 
@@ -194,6 +204,7 @@ module carrier_recovery_tb;
     logic [31:0] settings [0:2*MAX_LIST-1];
     logic [31:0] expected [0:4*MAX_LIST-1];
     logic [31:0] events [0:2*MAX_LIST-1];
+    logic [31:0] accesses [0:4*MAX_LIST-1];
 
     int sample_total = 0;
     int symbol_total = 0;
@@ -202,11 +213,18 @@ module carrier_recovery_tb;
     int expected_total = 0;
     int event_total = 0;
     int abort_index = 0;
+    int access_total = 0;
+    logic [31:0] irq_mask = 32'h07;
+
+    // The DDC source offers no sample from this index on, so that an access lands between two samples
+    int hold_index = 32'h7FFF_FFFF;
 
     task automatic load_case(input string name);
         string folder;
 
-        folder = {"tests/cases/", name, "/"};
+        folder = "tests/cases";
+        void'($value$plusargs("cases=%s", folder));
+        folder = {folder, "/", name, "/"};
         $readmemh({folder, "info.hex"}, info);
         sample_total = info[0];
         symbol_total = info[1];
@@ -215,8 +233,10 @@ module carrier_recovery_tb;
         expected_total = info[4];
         event_total = info[5];
         abort_index = info[6];
+        access_total = info[7];
+        irq_mask = info[8];
         if (sample_total > MAX_SAMPLES || symbol_total > MAX_SYMBOLS || setting_total > MAX_LIST
-            || expected_total > MAX_LIST || event_total > MAX_LIST)
+            || expected_total > MAX_LIST || event_total > MAX_LIST || access_total > MAX_LIST)
             fail($sformatf("case %s is larger than the testbench tables", name));
         if (sample_total > 0)
             $readmemh({folder, "samples.hex"}, samples);
@@ -228,6 +248,10 @@ module carrier_recovery_tb;
             $readmemh({folder, "expected.hex"}, expected);
         if (event_total > 0)
             $readmemh({folder, "events.hex"}, events);
+        if (access_total > 0) begin
+            $readmemh({folder, "accesses.hex"}, accesses);
+            hold_index = accesses[0];
+        end
     endtask
 
     // DDC source, presenting the case's sample of the current sample index
@@ -248,10 +272,12 @@ module carrier_recovery_tb;
     // the falling edge to act at the same edge in every simulator.
     bit enable_taken = 1'b0;
     int stop_taken = 0;
+    int hold_taken = 32'h7FFF_FFFF;
 
     always @(negedge clk_core) begin
         enable_taken <= ddc_enable;
         stop_taken <= ddc_stop;
+        hold_taken <= hold_index;
     end
 
     always @(posedge clk_core) begin
@@ -269,7 +295,7 @@ module carrier_recovery_tb;
 
         // a presented sample stays until it is taken, unless the core reset restarts the index
         if (ddc_valid && ddc_ready !== 1'b1 && rst_core_n) begin
-        end else if (enable_taken && next_index < stop_taken && next_index < sample_total
+        end else if (enable_taken && next_index < stop_taken && next_index < sample_total && next_index < hold_taken
                      && ($urandom_range(99) >= ddc_gap_percent)) begin
             ddc_valid <= 1'b1;
             {ddc_i, ddc_q} <= samples[next_index];
@@ -318,8 +344,8 @@ module carrier_recovery_tb;
             axi_edges <= axi_edges + 1;
     end
 
-    // Edges inside each reset. From a random start the reset may act only at the first edge,
-    // so the outputs are judged from the second edge of the reset on.
+    // Edges inside each reset. Each reset asserts at the second edge after its pin falls, so
+    // the outputs are judged from the third edge of the reset on.
     int core_reset_edges = 0;
     int either_reset_edges = 0;
     int axi_reset_edges = 0;
@@ -337,7 +363,7 @@ module carrier_recovery_tb;
     end
 
     always @(posedge clk_core) begin
-        if ((!rst_core_n && core_reset_edges >= 1) || (rst_core_n && core_edges < DDC_RELEASE)) begin
+        if ((!rst_core_n && core_reset_edges >= 2) || (rst_core_n && core_edges < DDC_RELEASE)) begin
             if (ddc_ready !== 1'b0)
                 fail($sformatf("ddc_ready is %b while the core reset is asserted or releasing", ddc_ready));
         end else if (rst_core_n && ddc_ready !== 1'b1) begin
@@ -351,7 +377,7 @@ module carrier_recovery_tb;
 
     // AXI port around both resets
     always @(posedge clk_axi) begin
-        if (((!rst_axi_n || !rst_core_n) && either_reset_edges >= 1) || (rst_axi_n && rst_core_n && both_edges < AXI_RELEASE)) begin
+        if (((!rst_axi_n || !rst_core_n) && either_reset_edges >= 2) || (rst_axi_n && rst_core_n && both_edges < AXI_RELEASE)) begin
             if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
                 fail($sformatf("awready, wready, arready are %b while a reset is asserted or releasing",
                                {s_axi_awready, s_axi_wready, s_axi_arready}));
@@ -363,7 +389,7 @@ module carrier_recovery_tb;
             if (u_axi.read_count == u_axi.read_data_count && s_axi_arready !== 1'b1)
                 fail("arready low at the sixth clk_axi edge after the resets");
         end
-        if (!rst_axi_n && axi_reset_edges >= 1) begin
+        if (!rst_axi_n && axi_reset_edges >= 2) begin
             if ({s_axi_bvalid, s_axi_rvalid, irq} !== 3'b000)
                 fail("bvalid, rvalid or irq high during the AXI reset");
             if ({s_axi_rdata, s_axi_bresp, s_axi_rresp} !== 36'h0)
@@ -374,7 +400,7 @@ module carrier_recovery_tb;
             fail("AXI handshake or irq unknown after the AXI reset");
     end
 
-    // Outputs that fall as soon as a reset asserts after the power-up reset
+    // Outputs that fall at the second edge of their clock after a reset pin falls
     bit core_was_up = 1'b0;
     bit axi_was_up = 1'b0;
 
@@ -385,16 +411,50 @@ module carrier_recovery_tb;
         axi_was_up <= 1'b1;
 
     always @(negedge rst_core_n) begin
+        logic ready_before;
+
+        ready_before = ddc_ready;
+        @(posedge clk_core);
         #(period_ns / 8.0);
-        if (core_was_up && !rst_core_n && {ddc_ready, s_axi_awready, s_axi_wready, s_axi_arready} !== 4'b0000)
-            fail("ddc_ready or an AXI ready did not fall at once with the core reset");
+        if (core_was_up && !rst_core_n && ready_before === 1'b1 && ddc_ready !== 1'b1)
+            fail("ddc_ready fell at the first clk_core edge of the core reset");
+        @(posedge clk_core);
+        #(period_ns / 8.0);
+        if (core_was_up && !rst_core_n && ddc_ready !== 1'b0)
+            fail("ddc_ready still high after the second clk_core edge of the core reset");
+    end
+
+    always @(negedge rst_core_n) begin
+        repeat (2) @(posedge clk_axi);
+        #(period_ns / 8.0);
+        if (core_was_up && !rst_core_n && {s_axi_awready, s_axi_wready, s_axi_arready, irq} !== 4'b0000)
+            fail("an AXI ready or irq still high after the second clk_axi edge of the core reset");
     end
 
     always @(negedge rst_axi_n) begin
+        repeat (2) @(posedge clk_axi);
         #(period_ns / 8.0);
         if (axi_was_up && !rst_axi_n
             && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq} !== 6'b000000)
-            fail("an AXI ready, bvalid, rvalid or irq did not fall at once with the AXI reset");
+            fail("an AXI ready, bvalid, rvalid or irq still high after the second clk_axi edge of the AXI reset");
+    end
+
+    // Handshake outputs change only within OUTPUT_WINDOW of an edge of their own clock, also
+    // when a reset pin falls between edges.
+    localparam realtime OUTPUT_WINDOW = 1.0;
+
+    bit port_timing = 1'b0;
+
+    always @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_rvalid) begin
+        if (port_timing && $realtime - axi_edge_time > OUTPUT_WINDOW)
+            fail($sformatf("awready, wready, arready, bvalid, rvalid became %b %0.3f ns after a clk_axi edge",
+                           {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid},
+                           $realtime - axi_edge_time));
+    end
+
+    always @(ddc_ready) begin
+        if (port_timing && $realtime - core_edge_time > OUTPUT_WINDOW)
+            fail($sformatf("ddc_ready became %b %0.3f ns after a clk_core edge", ddc_ready, $realtime - core_edge_time));
     end
 
     // Interrupt rises, with the sample count and the edge that raised irq, which is the edge
@@ -469,7 +529,7 @@ module carrier_recovery_tb;
     localparam int WO = 2;
     localparam int W1C = 3;
     localparam int UNMAPPED = 4;
-    localparam int REGISTERS = 36;
+    localparam int REGISTERS = 39;
     localparam int WORDS = 1024;
 
     logic [11:0] table_address [0:REGISTERS-1];
@@ -497,8 +557,8 @@ module carrier_recovery_tb;
         table_entry(4, IRQ_STATUS, 32'h0, 32'h0000_003F, W1C);
         table_entry(5, IRQ_ENABLE, 32'h0, 32'h0000_003F, RW);
         table_entry(6, THRESHOLD, 32'h0000_0C00, 32'h0000_FFFF, RW);
-        table_entry(7, DOPPLER_LOW, 32'h8000_0000, 32'hFFFF_FFFF, RW);
-        table_entry(8, DOPPLER_HIGH, 32'h7FFF_FFFF, 32'hFFFF_FFFF, RW);
+        table_entry(7, DOPPLER_LOW, 32'h8000_0000, 32'hFFFF_0000, RW);
+        table_entry(8, DOPPLER_HIGH, 32'h7FFF_0000, 32'hFFFF_0000, RW);
         table_entry(9, RATE_BASE, 32'h0000_F000, 32'h0000_FFFF, RW);
         table_entry(10, RATE_STEP, 32'h0000_0100, 32'h0000_FFFF, RW);
         table_entry(11, RESIDUAL_BINS, 32'h0000_0002, 32'h0000_00FF, RW);
@@ -526,6 +586,9 @@ module carrier_recovery_tb;
         table_entry(33, NCO_RATE, 32'h0, 32'hFFFF_FFFF, RO);
         table_entry(34, SYMBOL_COUNT, 32'h0, 32'hFFFF_FFFF, RO);
         table_entry(35, SLIP_COUNT, 32'h0, 32'hFFFF_FFFF, RO);
+        table_entry(36, DUMP_SLIP, 32'h0, 32'h0000_FFFF, WO);
+        table_entry(37, REFINE_RESULT, 32'h0, 32'h0000_00FF, RO);
+        table_entry(38, DUMP_LEVEL, 32'h0, 32'h0001_FFFF, RO);
     end
 
     // Shadow of the settings
@@ -547,12 +610,23 @@ module carrier_recovery_tb;
             shadow[table_address[k][11:2]] = reset_of[table_address[k][11:2]];
     endtask
 
-    // Register access tasks, called just after a clk_axi edge
+    // Register access tasks, called just after a clk_axi edge. The accesses between samples
+    // run beside the event handling, so each access waits until the port is free.
+    bit port_taken = 1'b0;
+
+    task automatic claim_port();
+        while (port_taken)
+            @(posedge clk_axi);
+        port_taken = 1'b1;
+    endtask
+
     task automatic write_strobed(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                  input int wanted, input string what);
         int response;
 
+        claim_port();
         u_axi.write(address, data, strobe, response);
+        port_taken = 1'b0;
         if (response != wanted)
             fail($sformatf("%s: write of 0x%08h to 0x%03h with strobe %b answered %0d, expected %0d",
                            what, data, address, strobe, response, wanted));
@@ -567,7 +641,9 @@ module carrier_recovery_tb;
     task automatic read_register(input logic [11:0] address, output logic [31:0] data);
         int response;
 
+        claim_port();
         u_axi.read(address, data, response);
+        port_taken = 1'b0;
         if (response != OKAY)
             fail($sformatf("read of 0x%03h answered %0d, expected OKAY", address, response));
     endtask
@@ -815,10 +891,39 @@ module carrier_recovery_tb;
         fork
             follow_events(enabled, acq_latency);
             wait_symbols();
+            perform_accesses();
         join
         if (abort_index > 0)
             abort_tracking();
         check_end(enabled);
+    endtask
+
+    // Accesses between two samples. The source stops before the access's sample, and the
+    // access waits until every earlier sample has left the sample pipeline.
+    localparam int PIPELINE_DRAIN = 32;
+
+    task automatic perform_accesses();
+        int index;
+        logic [11:0] address;
+        logic [31:0] value;
+
+        for (int k = 0; k < access_total; k++) begin
+            index = accesses[4 * k];
+            address = accesses[4 * k + 1][11:0];
+            value = accesses[4 * k + 3];
+            hold_index = index;
+            while (sample_index < index)
+                @(posedge clk_core);
+            repeat (PIPELINE_DRAIN) @(posedge clk_core);
+            @(posedge clk_axi);
+            if (sample_index != index)
+                fail($sformatf("%0d samples taken before the access at sample %0d", sample_index, index));
+            if (accesses[4 * k + 1][31])
+                check_register(address, accesses[4 * k + 2], value, $sformatf("read before sample %0d", index));
+            else
+                write_register(address, value);
+            hold_index = (k + 1 < access_total) ? accesses[4 * k + 4] : 32'h7FFF_FFFF;
+        end
     endtask
 
     // Abort after the last symbol, then samples that must give no symbol
@@ -858,7 +963,7 @@ module carrier_recovery_tb;
 
         watchdog_cycles = limit;
         ddc_gap_percent = gaps;
-        acquisition_run(32'h07, acq_latency);
+        acquisition_run(irq_mask, acq_latency);
     endtask
 
     task automatic run_acq_fail();
@@ -905,7 +1010,7 @@ module carrier_recovery_tb;
                     check_register(address, 32'hFFFF_FFFF, reset_of[word], "read-only after a write");
                 end
                 WO: begin
-                    write_strobed(address, 32'h2, 4'hF, OKAY, "abort while idle");
+                    write_strobed(address, 32'h2, 4'hF, OKAY, "command while idle");
                     check_register(address, 32'hFFFF_FFFF, 32'h0, "write-only register");
                 end
                 default: begin
@@ -916,7 +1021,7 @@ module carrier_recovery_tb;
         end
 
         // unmapped addresses
-        unmapped[0] = 12'h058;
+        unmapped[0] = 12'h0B4;
         unmapped[1] = 12'h07C;
         unmapped[2] = 12'h0A8;
         unmapped[3] = 12'h0BC;
@@ -937,7 +1042,7 @@ module carrier_recovery_tb;
             written = 32'h8000_0000;
             written[8 * b +: 8] = 8'(8'h11 * (b + 1));
             write_strobed(DOPPLER_LOW, 32'h4433_2211, 4'h1 << b, OKAY, "byte write");
-            check_register(DOPPLER_LOW, 32'hFFFF_FFFF, written, $sformatf("byte %0d alone", b));
+            check_register(DOPPLER_LOW, 32'hFFFF_FFFF, written & 32'hFFFF_0000, $sformatf("byte %0d alone", b));
             write_register(DOPPLER_LOW, 32'h8000_0000);
         end
         write_strobed(THRESHOLD, 32'hFFFF_FFFF, 4'h0, OKAY, "empty strobe");
@@ -1076,8 +1181,13 @@ module carrier_recovery_tb;
         int held_response;
         int read_response;
         int acq_latency;
+        int edge_response;
+        int addresses_taken;
+        int data_taken;
 
         watchdog_cycles = 70000;
+        repeat (3) @(posedge clk_core);
+        port_timing = 1'b1;
         reset_both();
         write_register(IRQ_ENABLE, 32'h07);
         start_acquisition();
@@ -1171,6 +1281,37 @@ module carrier_recovery_tb;
         if (read_response != SLVERR || data !== 32'h0)
             fail($sformatf("read caught by the core reset gave 0x%08h, response %0d", data, read_response));
 
+        // The core reset falls 5 ns before the clk_axi edge at which a write's address and data
+        // are both offered and ready. That edge is the reset's first, so it takes the write,
+        // which is answered with SLVERR at the third and leaves every register at reset.
+        repeat (8) @(posedge clk_axi);
+        addresses_taken = u_axi.address_count;
+        data_taken = u_axi.data_count;
+        fork
+            u_axi.write(RATE_BASE, 32'h0000_0555, 4'hF, edge_response);
+            begin
+                #(2.0 * period_ns - 5.0);
+                if ({s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready} !== 4'b1111)
+                    fail($sformatf("awvalid, awready, wvalid, wready are %b 5 ns before the edge",
+                                   {s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready}));
+                rst_core_n = 1'b0;
+                @(posedge clk_axi);
+                #(period_ns / 8.0);
+                if (u_axi.address_count != addresses_taken + 1 || u_axi.data_count != data_taken + 1)
+                    fail("write offered as the core reset fell was not taken at the next clk_axi edge");
+                repeat (10) @(posedge clk_core);
+                #(period_ns / 3.0);
+                rst_core_n = 1'b1;
+            end
+        join
+        if (edge_response != SLVERR)
+            fail($sformatf("write taken as the core reset fell answered %0d, expected SLVERR", edge_response));
+        if (u_axi.write_edges != 3)
+            fail($sformatf("SLVERR seen %0d clk_axi edges after the handshake, expected at the third edge of the reset",
+                           u_axi.write_edges));
+        shadow_reset();
+        check_settings("settings after a write taken as the core reset fell", 12'hFFF);
+
         // a fresh acquisition counts samples from the release
         while (sample_index < start_index)
             @(posedge clk_core);
@@ -1193,6 +1334,8 @@ module carrier_recovery_tb;
         int acq_latency;
 
         watchdog_cycles = 60000;
+        repeat (3) @(posedge clk_core);
+        port_timing = 1'b1;
         reset_both();
         write_register(IRQ_ENABLE, 32'h07);
         program_settings();
@@ -1270,6 +1413,14 @@ module carrier_recovery_tb;
             "residual_carrier", "full_scale", "rate_edge": begin
                 load_case(test_name);
                 run_model_case(80000, 10);
+            end
+            "rate_half", "symbol_offset": begin
+                load_case(test_name);
+                run_model_case(60000, 0);
+            end
+            "doppler_quarter": begin
+                load_case(test_name);
+                run_model_case(90000, 0);
             end
             "acq_fail": begin
                 load_case(test_name);
