@@ -8,7 +8,8 @@ through it in three passes (ordinary operation, limits and errors, budgets) and
 reported only faults that they could show. R1 to R8 are their findings. The plan was
 fixed for each, and the fixes are part of the specification. R9 to R11 were found
 later while the specification was written, by working further cases through the fixed
-plan, and R12 was found in testing.
+plan, and R12 was found in testing. R13 to R18 come from a second review of the
+plan, done in the same way after the first layout.
 
 Findings
 ========
@@ -165,10 +166,82 @@ Findings
        arrives 56.75 bins off, so the block only acquires rates close to a hypothesis
        and the residual check rejects the rest.
      - medium
-     - None in this revision, because the plan fixes the epoch. RATE_STEP must be
-       chosen so that 56.75 x RATE_STEP stays within the FLL's pull-in.
-     - the bench runs, whose rates all lie on the hypothesis grid. No test covers a
-       rate off the grid.
+     - Fixed with R13 by a refinement of the frequency before the FLL starts.
+     - rate_half, whose rate lies half a step between two hypotheses (see R13)
+   * - R13
+     - Rates are resolved to about one bin over the 1,792 samples from segment 0 to
+       segment 7, and the handoff extrapolates the rate over 29,056 samples. Take a
+       true rate half a step between two hypotheses, the fourth-power stage on, one
+       sample per cycle and 32-sample dumps. The NCO is loaded about 7.7 fourth-power
+       bins off, 0.24 cycles per dump against the 0.125 that the QPSK frequency
+       discriminator can tell apart. The FLL settles on a false frequency, the
+       residual check fails, and every restart repeats the same error.
+     - high
+     - The NCO is loaded 1,536 samples before nL with the search's words while the
+       loop is held. The 256 derotated samples that follow go through the FFT as one
+       segment, and at nL the frequency word is loaded again, corrected by the peak's
+       bin. This fits in the time that the epoch already left idle, so acq_cycles
+       does not change.
+     - rate_half, and the refinement cases of the search unit test
+   * - R14
+     - The reset synchronizers asserted asynchronously. With awvalid, awready,
+       wvalid and wready all high, rst_core_n falling 5 ns before a clk_axi edge
+       dropped awready and wready at once. The fabric, with 14.1 ns of delay on them,
+       still saw them high and counted the write as accepted, while the slave took
+       nothing, so no response ever came. An AXI reset could likewise clear the write
+       holding register while the core sampled it.
+     - high
+     - Every reset synchronizer asserts and releases on its own clock's edges, so
+       each reset transition is a timed path and every ready changes only on its
+       clock's edge. A transfer accepted in the two cycles before the reset takes
+       effect is answered.
+     - reset_core and reset_axi, with a monitor on the edges at which each ready and
+       valid changes and the review's event, and the AXI unit test
+   * - R15
+     - Nothing set the phase of the dumps against the symbols. With 10-sample QPSK
+       symbols and dumps 5 samples late, every dump adds half of one symbol to half of
+       the next. Opposite symbols cancel and adjacent ones land 45 degrees off, so the
+       PLL gets no usable error and the east port sends wrong symbols. A bench whose
+       symbols start with the dumps passes.
+     - high
+     - A write-only DUMP_SLIP moves the dump boundary later by a number of samples, and
+       DUMP_LEVEL gives the mean of \|I\| + \|Q\| over blocks of 64 symbols, which is
+       about halved at half a symbol off. Software steps the slip and keeps the
+       position with the highest level.
+     - symbol_offset, and the slip and level cases of the tracking unit test
+   * - R16
+     - Dividing the fourth-power bin by four read it as signed. A window of 0.15 to
+       0.22 of the sample rate, narrower than the quarter that the fourth power leaves
+       unambiguous, lies beyond bin 127 of the fourth power, so the search found no bin
+       at all, and a carrier at 0.20 would have been handed over at -0.05.
+     - high
+     - The search takes its window modulo 256 fourth-power bins, and the handoff picks,
+       among the four frequencies that share the bin, the one within a quarter of the
+       sample rate around the window's centre. The window must then be narrower than
+       2\ :sup:`30` - 2\ :sup:`23` of the frequency word.
+     - doppler_quarter, and the window cases of the search unit test
+   * - R17
+     - The clamp of the second revision needs two comparisons with the Doppler limits.
+       At 32 bits, fast comparators and the select come to about 270 cells against
+       the 250 allowed, and the limit registers sat in the AXI register region, so 64
+       long nets to the loop filter would have needed buffers between the two regions,
+       where no cell may be added.
+     - medium
+     - DOPPLER_LOW and DOPPLER_HIGH keep bits 31 to 16 only, which is still 64 times
+       finer than a fourth-power bin, and their registers are placed in the
+       loop-filter region. The clamp then compares 16 bits with local registers.
+     - axi_access (read-back of the limits), and the floorplan check of the
+       loop-filter region
+   * - R18
+     - In the plan the loop's integrators fed the load, so each load undid the rate
+       advance since the last one, and an integrator that passed 2\ :sup:`31` under a
+       steady error would throw the clamp to the opposite limit.
+     - medium
+     - Already avoided in the design, where the NCO frequency register is the loop's
+       only frequency integrator and a load adds the new rate and the velocity step to
+       it. The rate integrator and the frequency step now saturate at the 32-bit
+       limits, so a steady error can never wrap them.
+     - the loop cases of the tracking unit test (zero gains, loads, saturation)
 
 Cases worked through the fixed plan
 ===================================

@@ -43,13 +43,13 @@ Ports
      - in
      - 1
      - async
-     - reset of the clk_core domain
+     - reset of the clk_core domain, synchronized on both edges
      -
    * - rst_axi_n
      - in
      - 1
      - async
-     - reset of the clk_axi domain
+     - reset of the clk_axi domain, synchronized on both edges
      -
    * - test_mode
      - in
@@ -184,12 +184,13 @@ Ports
      - read response accepted
      -
 
-The "In reset" column gives each output while the reset of its own clock domain is
-asserted. ddc_ready and the three AXI ready outputs also stay low while the other
-domain is in reset, as described under Clocks and resets. The AXI port has no PROT signals, and
-every transfer is taken as a data access. Every input is registered next to its pin or
-used only to load registers, and every output comes straight from a register, so no
-path runs through the block from an input to an output. The timing budget of each port
+The "In reset" column gives each output from the second edge of its own clock after the
+reset of its own clock domain falls. ddc_ready and the three AXI ready outputs also stay
+low while the other domain is in reset, as described under Clocks and resets. The AXI
+port has no PROT signals, and every transfer is taken as a data access. Every input is
+registered next to its pin or used only to load registers, and every output comes
+straight from a register, so no path runs through the block from an input to an
+output. The timing budget of each port
 is in the specification, section "Port budgets".
 
 Clocks and resets
@@ -197,11 +198,38 @@ Clocks and resets
 
 clk_axi must arrive with its edges aligned to every other edge of clk_core, within
 0.25 ns. Data crosses between the two domains without synchronizers, so the block
-depends on this alignment. Both clocks must run while a reset is released.
+depends on this alignment. Both clocks must run while a reset is asserted and while it
+is released, and each reset pin must stay low for at least two clk_axi cycles.
 
-Each reset asserts at once, without a clock, and is released through a two-register
-synchronizer in each domain that sees it. With test_mode at 1 the synchronizers are
-bypassed and the pins act directly.
+Each reset pin passes a two-register synchronizer in each domain that sees it, on the
+fall as well as the rise. A reset therefore takes effect at the second edge of a clock
+after its pin falls (E2), and every output changes only just after an edge of its own
+clock. With test_mode at 1 the synchronizers are bypassed and the pins act directly.
+
+Here E1, E2 and so on are the first, second and later rising edges of a clock after
+the pin changes. A change that reaches the pin at least 6 ns before an edge is taken at
+that edge, and one that arrives closer to the edge may be taken one edge later.
+
+.. list-table:: Reset assertion, test_mode = 0
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Output
+     - Falls
+   * - ddc_ready
+     - after clk_core E2 of rst_core_n. Samples offered at E1 and E2 are taken and then
+       discarded by the reset.
+   * - dem_valid, dem_lock, dem_slip
+     - after clk_core E2 of rst_core_n
+   * - s_axi_awready, s_axi_wready, s_axi_arready
+     - after clk_axi E2 of rst_core_n or rst_axi_n, so transfers can still be taken at
+       E1 and E2
+   * - s_axi_bvalid, s_axi_rvalid (AXI reset)
+     - after clk_axi E2 of rst_axi_n, with bresp, rresp and rdata 0
+   * - s_axi_bvalid, s_axi_rvalid (core reset)
+     - rise with SLVERR at clk_axi E3 for every transfer taken and not yet performed
+   * - irq
+     - after clk_axi E2 of either reset
 
 .. list-table:: Reset release, test_mode = 0
    :header-rows: 1
@@ -225,19 +253,24 @@ register.
 Core reset alone
 ----------------
 
-While rst_core_n is low, every clk_core register returns to its reset value. This
-covers every configuration register and every result, IRQ_STATUS and IRQ_ENABLE, the
-acquisition sequencer, which goes idle, and the tracking loop, which stops. The sample
-index counts again from the first sample accepted after release.
+From clk_core E2 after rst_core_n falls, every clk_core register holds its reset value.
+This covers every configuration register and every result, IRQ_STATUS and IRQ_ENABLE,
+the acquisition sequencer, which goes idle, and the tracking loop, which stops. The
+sample index counts again from the first sample accepted after release.
 
-At the ports, ddc_ready falls at once and the AXI ready outputs fall at once. dem_valid,
-dem_lock and dem_slip are low. irq falls at the next clk_axi edge, because IRQ_STATUS is
-cleared. A response that is already valid on B or R stays valid until the master takes
-it. A transfer whose address or data was taken before the reset, and which the register
-file has not yet performed, is never performed. It is answered with SLVERR (a read with
-rdata 0) at the third clk_axi edge after the assertion, even while the reset is still
-held. If the register file performed the access just before the reset, the response is
-OKAY instead. In either case every register holds its reset value after the reset.
+At the ports, ddc_ready falls after clk_core E2 and the AXI ready outputs after clk_axi
+E2. dem_valid, dem_lock and dem_slip are low from clk_core E2. irq falls after clk_axi
+E2, because IRQ_STATUS is cleared. A response that is already valid on B or R stays
+valid until the master takes it. A transfer whose address or data was taken before the
+reset, at E1 or E2 included, and which the register file has not yet performed, is
+never performed. It is answered with SLVERR (a read with rdata 0) at clk_axi E3, even
+while the reset is still held. If the register file performed the access before the
+reset took effect, the response is OKAY instead, at its usual edge. In either case
+every register holds its reset value after the reset.
+
+Example: with awvalid, awready, wvalid and wready all high, rst_core_n falls 5 ns before
+a clk_axi edge. That edge is E1 and takes the write. The readies fall after E2, and
+bvalid rises at E3 with SLVERR. Nothing is written.
 
 A write whose address was taken before the reset and whose data comes after it (or the
 other way round) is also answered with SLVERR and not performed, since the ready of the
@@ -246,14 +279,17 @@ missing half only rises again after the reset.
 AXI reset alone
 ---------------
 
-While rst_axi_n is low, the AXI protocol state, the holding registers, the read data
-register and the irq register are cleared. awready, wready, arready, bvalid, rvalid and
-irq fall at once, and rdata, bresp and rresp read 0. The clk_core side is not touched,
-so acquisition and tracking keep running with their programmed settings, and
-IRQ_STATUS and IRQ_ENABLE keep their values. No response is given for a transfer in
-progress. A write that had already reached the register file is performed exactly once.
-A write that had not is dropped, and the master must read the register back to know.
-The reset can never create a write.
+From clk_axi E2 after rst_axi_n falls, the AXI protocol state, the holding registers,
+the read data register and the irq register are cleared. awready, wready, arready,
+bvalid, rvalid and irq fall after E2, and rdata, bresp and rresp read 0. Transfers can
+still be taken at E1 and E2. The clk_core side is not touched, so acquisition and
+tracking keep running with their programmed settings, and IRQ_STATUS and IRQ_ENABLE
+keep their values. No response is given for a transfer that was not answered before E2.
+A write whose request reached the register file before E2 (the slave passes a complete
+write on one clk_axi edge after taking its last part, and the register file performs it
+at the next clk_core edge) is performed exactly once. A write that had not is dropped,
+and the master must read the register back to know. The reset can never create or
+repeat a write.
 
 DDC sample stream
 =================
@@ -261,8 +297,8 @@ DDC sample stream
 A sample is taken at every clk_core edge where ddc_valid and ddc_ready are both high.
 ddc_ready is high whenever the core is out of reset, so the block takes one sample per
 cycle for as long as the DDC offers them and never applies back-pressure. ddc_ready is
-low while rst_core_n is low and during its release. ddc_valid may stay high while
-ddc_ready is low, and such a sample is not taken. The block numbers the samples it
+low from the second clk_core edge after rst_core_n falls until its release ends.
+ddc_valid may stay high while ddc_ready is low, and such a sample is not taken. The block numbers the samples it
 takes from 0 after each core reset. Sample indices in the registers below count in
 that numbering, modulo 2\ :sup:`32`.
 
@@ -275,7 +311,8 @@ until the next symbol. dem_lock and dem_slip also hold between symbols, but a st
 tracking or a handoff clears both at once, without a symbol. The demodulator cannot
 stall the stream. One symbol leaves for each dump of D
 samples (DUMP_LENGTH, at least 10), and dump d covers samples nL + d x D to
-nL + (d + 1) x D - 1, where nL is the handoff sample. Every stage of the tracking
+nL + (d + 1) x D - 1, where nL is the handoff sample, until a DUMP_SLIP write moves the
+later dumps. Every stage of the tracking
 pipeline advances only when a sample is accepted, so at one sample per cycle the
 symbols are D cycles apart, and when the DDC stops the last symbols wait for further
 samples.
@@ -346,7 +383,7 @@ bvalid and bresp, and rvalid, rdata and rresp, stay unchanged from the edge at w
 they rise until the edge at which the master accepts them with bready or rready. The
 master may hold bready or rready low for any number of cycles, and may raise them before
 the response is valid. A response that waits holds back only further transfers of its
-own channel.
+own channel. rdata may change while rvalid is low.
 
 Responses and errors
 --------------------
@@ -394,8 +431,9 @@ between two clk_axi edges. Software clears a bit by writing 1 to it in IRQ_STATU
 that write (or a write to IRQ_ENABLE) removes the last enabled pending bit, irq falls
 at A2 of the write, before bvalid rises.
 
-irq is low while rst_axi_n is low. It falls after a core reset because IRQ_STATUS is
-cleared, and it rises after an AXI reset if enabled bits are still pending.
+irq is low from the second clk_axi edge after rst_axi_n falls. It falls at the second
+clk_axi edge after rst_core_n falls because IRQ_STATUS is cleared, and it rises after an
+AXI reset if enabled bits are still pending.
 
 Register map
 ============
@@ -448,12 +486,12 @@ Register map
      - DOPPLER_LOW
      - RW
      - 0x8000_0000
-     - lowest frequency word of the Doppler window
+     - lowest frequency word of the Doppler window, bits 31:16
    * - 0x020
      - DOPPLER_HIGH
      - RW
-     - 0x7FFF_FFFF
-     - highest frequency word of the Doppler window
+     - 0x7FFF_0000
+     - highest frequency word of the Doppler window, bits 31:16
    * - 0x024
      - RATE_BASE
      - RW
@@ -519,6 +557,11 @@ Register map
      - RW
      - 0x0000_8000
      - phase limit for a slip
+   * - 0x058
+     - DUMP_SLIP
+     - WO
+     - reads 0
+     - delay of the next dump, in samples
    * - 0x080
      - RESULT_BIN
      - RO
@@ -548,7 +591,7 @@ Register map
      - HANDOFF_FREQ
      - RO
      - 0x0000_0000
-     - frequency word loaded into the NCO
+     - frequency word loaded into the NCO at nL
    * - 0x098
      - HANDOFF_RATE
      - RO
@@ -569,6 +612,16 @@ Register map
      - RO
      - 0x0000_0000
      - residual bin and pass
+   * - 0x0AC
+     - REFINE_RESULT
+     - RO
+     - 0x0000_0000
+     - refinement bin
+   * - 0x0B0
+     - DUMP_LEVEL
+     - RO
+     - 0x0000_0000
+     - mean symbol magnitude
    * - 0x0C0
      - NCO_FREQ
      - RO
@@ -725,7 +778,7 @@ STATUS (0x00C, RO)
      - computing the handoff words
    * - 5
      - handoff
-     - waiting for sample nL, where the NCO is loaded
+     - waiting for sample nL, where the NCO is loaded for tracking
    * - 6
      - FLL
      - tracking with the FLL alone
@@ -741,8 +794,13 @@ STATUS (0x00C, RO)
    * - 10
      - failed
      - stopped after a failure with auto_restart off
+   * - 11
+     - refine
+     - after a detection: the NCO runs held from sample nC, and the sequencer captures
+       256 derotated samples, transforms them and finds the refinement bin
 
-Codes 11 to 15 are not used. STATUS is sampled live, so two reads can differ.
+After a detection, phase 4 is followed by 11 and then 5. Without a detection, 4 goes
+straight to 5. fll_active is 0 in phase 11. Codes 12 to 15 are not used. STATUS is sampled live, so two reads can differ.
 
 IRQ_STATUS (0x010, W1C)
 -----------------------
@@ -830,19 +888,17 @@ Acquisition settings (0x018 to 0x034)
      - unsigned Q8.8 ratio of the peak to the noise mean that a detection needs
        (0x0C00 is 12.0)
    * - DOPPLER_LOW
-     - 31:0
+     - 31:16
      - doppler_low
-     - 0x8000_0000
-     - lowest carrier frequency searched, as a signed NCO frequency word. The
-       search takes bins from ceil(DOPPLER_LOW / 2\ :sup:`24`) up
-       (2\ :sup:`22` with the fourth-power stage on).
+     - 0x8000
+     - lowest carrier frequency searched, as bits 31:16 of a signed NCO frequency word.
+       Bits 15:0 read 0 and ignore writes.
    * - DOPPLER_HIGH
-     - 31:0
+     - 31:16
      - doppler_high
-     - 0x7FFF_FFFF
-     - highest carrier frequency searched, as a signed NCO frequency word. The
-       search takes bins up to floor(DOPPLER_HIGH / 2\ :sup:`24`). A DOPPLER_LOW
-       above DOPPLER_HIGH leaves no bin, so nothing is detected.
+     - 0x7FFF
+     - highest carrier frequency searched, as bits 31:16 of a signed NCO frequency
+       word. Bits 15:0 read 0 and ignore writes.
    * - RATE_BASE
      - 15:0
      - rate_base
@@ -877,7 +933,25 @@ Acquisition settings (0x018 to 0x034)
        dump P = S + ceil(2304 / D), which is 180 with the reset values.
 
 The frequency words are the NCO's 32-bit words, in which 2\ :sup:`32` is the sample
-rate. The Doppler window also limits the second revision's clamp.
+rate, and the Doppler limits are the words DOPPLER_LOW and DOPPLER_HIGH with bits 15:0 at
+0. The Doppler window also limits the second revision's clamp, which compares bits 31:16
+of the NCO frequency word with the two fields as signed 16-bit numbers.
+
+With the fourth-power stage off, the search takes the signed bins w from
+ceil(DOPPLER_LOW / 2\ :sup:`24`) to floor(DOPPLER_HIGH / 2\ :sup:`24`), and a
+DOPPLER_LOW above DOPPLER_HIGH leaves no bin, so nothing is detected.
+
+With the fourth-power stage on, the bins are those of the fourth power, 2\ :sup:`22`
+wide, from lo = ceil(DOPPLER_LOW / 2\ :sup:`22`) to hi = floor(DOPPLER_HIGH /
+2\ :sup:`22`). With span = hi - lo, a negative span leaves no bin, a span of 255 or more
+takes every bin, and otherwise bin w (0 to 255) is searched when (w - lo) mod 256 <= span.
+The fourth power cannot tell carriers a quarter of the sample rate apart, so the handoff
+takes the frequency w x 2\ :sup:`22` + k x 2\ :sup:`30` that lies within plus or minus
+2\ :sup:`29` of the window's centre. The window must therefore be narrower than
+2\ :sup:`30` - 2\ :sup:`23` (a quarter of the sample rate less two fourth-power bins)
+for the handoff to be unambiguous. For example, a window from 0.15 to 0.22 of the sample
+rate is searched and handed over correctly. The reset window reads the bin as signed,
+which covers carriers within plus or minus an eighth of the sample rate.
 
 Tracking settings (0x038 to 0x054)
 ----------------------------------
@@ -949,14 +1023,67 @@ exactly.
 With the reset gains, a handoff within a quarter bin locks 10-sample QPSK symbols of
 amplitude about 8000 (with a dump length of 10 and a symbol shift of 2).
 
-Results (0x080 to 0x0A4)
+Dump alignment (0x058 and 0x0B0)
+--------------------------------
+
+The dumps start at sample nL and follow each other every D samples, so they are aligned
+with the symbols only when nL happens to fall on a symbol boundary. Software aligns them
+with DUMP_SLIP while watching DUMP_LEVEL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 20 14 38
+
+   * - Register
+     - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - DUMP_SLIP
+     - 15:0
+     - slip
+     - reads 0
+     - unsigned number of derotated samples to leave out after the dump in progress.
+       The next dump starts that many samples later, and dumps of D samples follow.
+   * - DUMP_LEVEL
+     - 16:0
+     - level
+     - 0
+     - mean of \|I\| + \|Q\| of the symbols, as sent on the east port, over the last
+       complete block of 64 symbols. The sum of the 64 values is shifted right by 6.
+
+A DUMP_SLIP write is taken only while STATUS.phase is 9 (PLL) and wstrb[0] or wstrb[1]
+is set. Outside phase 9 it is answered OKAY and ignored. A byte without its strobe
+counts as 0. Let W be the clk_core edge at which the register file performs the write
+(the third after A0), and n the first sample accepted at edge W - 5 or later. The slip
+then applies after the first dump that ends with sample n or a later one, because the
+write reaches the tracking loop together with sample n. A second write before the slip
+has been applied replaces it, and a write of 0 cancels it. The dump numbers, the symbol count and the loop run on without
+a gap, and the samples that are left out give no symbol.
+
+DUMP_LEVEL is written after symbols 64, 128, 192 and so on, counted from the load at
+nL, which is about every 64 x D samples. Each load and a core reset clear it to 0.
+
+To align the dumps, software waits for phase 9 and reads DUMP_LEVEL as the level of
+offset 0. It then repeats D times: write 1 to DUMP_SLIP, wait for 128 x D samples, and
+read DUMP_LEVEL as the level of the next offset. The wait makes sure that a whole block
+of 64 symbols was formed after the slip, since the block in progress at the slip mixes
+two offsets. After the D-th slip the dumps are back at offset 0, and software writes the
+offset k (0 to D - 1) that gave the highest level. With the dumps half a symbol off,
+DUMP_LEVEL is about half its aligned value. For example, with D = 10,
+amplitude 8000 and a symbol shift of 2, DUMP_LEVEL is about 28,280 aligned, 19,100 at 3
+samples off and 15,600 at 5 samples off. A slip takes the loop off the symbols for a
+short while, so a lock can be lost and gained again during the procedure.
+
+Results (0x080 to 0x0AC)
 ------------------------
 
 Each result is written once per acquisition, at the step that produces it, and keeps
 its value until the next acquisition writes it again or a core reset clears it.
 CAPTURE_INDEX is written when the window has been captured, the RESULT registers when
-the search ends, the HANDOFF registers when the handoff arithmetic ends (before sample
-nL), and RESIDUAL_RESULT when the residual check decides. After an acq_done or acq_fail
+the search ends, HANDOFF_RATE and HANDOFF_INDEX when the handoff arithmetic ends,
+REFINE_RESULT and HANDOFF_FREQ when the refinement bin has been found (before sample nL),
+and RESIDUAL_RESULT when the residual check decides. After an acq_done or acq_fail
 event, software therefore has at least the 2,048 samples of the next window's capture
 to read a consistent set, including both halves of the noise sum.
 
@@ -988,8 +1115,12 @@ to read a consistent set, including both halves of the noise sum.
      - bits 47 to 32 of the noise sum
    * - HANDOFF_FREQ
      - 31:0
-     - frequency word loaded into the NCO at sample nL, corrected for the time since
-       the middle of segment 0
+     - frequency word f\ :sub:`L` loaded into the NCO at sample nL, after the
+       refinement. It is the coarse word of the load at nC, f\ :sub:`C`, advanced by
+       1,536 rate steps and corrected by the refinement bin c: f\ :sub:`C` +
+       HANDOFF_RATE x 1536 + c x 2\ :sup:`22` (2\ :sup:`24` with the fourth-power stage
+       off), modulo 2\ :sup:`32`. f\ :sub:`C` is the segment-0 frequency corrected
+       for the time from the middle of segment 0 to nC.
    * - HANDOFF_RATE
      - 31:0
      - rate word loaded into the NCO at sample nL
@@ -1007,7 +1138,13 @@ to read a consistent set, including both halves of the noise sum.
    * - RESIDUAL_RESULT
      - 8
      - 1 when the residual check passed and the PLL was enabled
+   * - REFINE_RESULT
+     - 7:0
+     - signed refinement bin c, the peak of the 256 samples derotated with the coarse
+       words from sample nC = nL - 1536 on, found by the residual check's rule (four
+       times the carrier's bin with the fourth-power stage on). Bits 31:8 read 0.
 
+DUMP_LEVEL is not written once per acquisition, and is described with DUMP_SLIP above.
 The detection itself is not a register. It shows as the acq_done or acq_fail event. A
 detection needs a bin inside the Doppler window and RESULT_PEAK x 65536 > THRESHOLD x
 noise sum. RESULT_BIN, RESULT_RATE and RESULT_PEAK hold the best candidate in both cases,
@@ -1073,7 +1210,12 @@ When requests meet
    * - write to a setting while a unit uses it
      - the new value reaches the unit at the third clk_core edge after the handshake
        and is used from the point given in the next table
-   * - read of a live register (STATUS, NCO_FREQ, NCO_RATE, SYMBOL_COUNT, SLIP_COUNT)
+   * - DUMP_SLIP write outside phase 9
+     - OKAY, and the write is ignored
+   * - DUMP_SLIP write while an earlier slip has not been applied
+     - the new value replaces the earlier one, so only one slip is applied
+   * - read of a live register (STATUS, NCO_FREQ, NCO_RATE, SYMBOL_COUNT, SLIP_COUNT,
+       DUMP_LEVEL)
      - the value at the clk_core edge of the read, with no relation between two reads
    * - AXI access and core reset
      - SLVERR, or OKAY if performed just before (see Core reset alone)
@@ -1095,7 +1237,8 @@ When requests meet
    * - threshold
      - read during the second pass of the search
    * - doppler_low, doppler_high
-     - read during the whole search
+     - read during the whole search and by the handoff arithmetic after it. A write
+       reaches the stored field one clk_core cycle later than the other settings.
    * - rate_base, rate_step
      - read during the whole search and by the handoff arithmetic after it
    * - auto_restart
@@ -1112,6 +1255,8 @@ When requests meet
        the next update that has not passed that cycle
    * - lock_threshold, slip_threshold, lock_count
      - read at every loop update (the thresholds in cycle 2, the count in cycle 5)
+   * - slip (DUMP_SLIP)
+     - after the dump in progress, see Dump alignment
 
 A setting that is read over a span of time can apply to part of one acquisition if it
 changes inside that span, and the results are then not those of either value. Software

@@ -46,8 +46,10 @@ An acquisition runs as follows.
    times the noise floor.
 4. The handoff converts the winner into NCO frequency and rate words, corrected
    for the samples that have passed since the middle of segment 0, and loads the
-   NCO at the fixed sample index nL. The FLL starts there.
-5. After the FLL has settled, 256 derotated samples go through the FFT once more.
+   NCO at the fixed sample index nC = nL - 1536 with the loop held.
+5. The 256 derotated samples from nC go through the FFT as one segment. Their peak
+   refines the frequency word, which is loaded again at nL. The FLL starts there.
+6. After the FLL has settled, 256 derotated samples go through the FFT once more.
    The PLL is enabled only if the residual peak lies within the programmed number
    of bins of zero. Otherwise acquisition restarts (with auto-restart on).
 
@@ -246,11 +248,17 @@ register on the free clock and its test enable on scan_en.
 Resets
 ======
 
-Each domain has its own active-low reset (rst_core_n, rst_axi_n). It asserts
-asynchronously and is released through a two-flop synchronizer in its own domain,
-which test_mode bypasses. Each side also sees the other side's reset through a
-synchronizer of its own. No port accepts a transfer while the logic behind it is in
-reset or releasing.
+Each domain has its own active-low reset (rst_core_n, rst_axi_n). Every domain that uses
+a reset pin takes it through a two-flop synchronizer without a clear, so the reset takes
+effect at the second edge after the pin falls and ends at the second edge after it
+rises, and every reset transition inside the block is a timed path from a clock. The
+clk_core domain uses rst_core_n alone. The clk_axi domain uses its own pin and, through
+a second synchronizer, the core's. test_mode bypasses the synchronizers. ddc_ready and
+the AXI readies fall only at an edge of their own clock, so a port can still take a
+transfer at the two edges before its reset takes effect. That transfer is handled as if
+it had been taken before the reset. From the second edge on, and while the reset is
+releasing, no port takes a transfer. Each pin must stay low for at least two clk_axi
+cycles with both clocks running.
 
 .. list-table:: What each reset alone does
    :header-rows: 1
@@ -260,29 +268,34 @@ reset or releasing.
      - Inside the block
      - At the ports
    * - rst_core_n
-     - Every clk_core register returns to its reset value: configuration and gains,
-       IRQ_STATUS and IRQ_ENABLE, results, the sequencer (idle), tracking (stopped)
-       and the sample
-       index, which counts again from the first sample accepted after release.
-       The handshake registers on both sides are cleared.
-     - ddc_ready is low. awready, wready and arready are low. A write that was
-       accepted and not yet performed is answered with SLVERR. irq falls, since
+     - From the second clk_core edge, every clk_core register returns to its reset
+       value: configuration and gains, IRQ_STATUS and IRQ_ENABLE, results, the
+       sequencer (idle), tracking (stopped) and the sample index, which counts again
+       from the first sample accepted after release. The acknowledge of the AXI
+       handshake is cleared with them. From the second clk_axi edge the AXI side
+       clears its request and readies and treats the core as down.
+     - ddc_ready falls at the second clk_core edge, awready, wready and arready at the
+       second clk_axi edge. A transfer taken and not yet performed is answered with
+       SLVERR at the third clk_axi edge. irq falls at the second clk_axi edge, since
        IRQ_STATUS is cleared.
    * - rst_axi_n
-     - The AXI protocol state, the holding and read data registers and the irq
-       register are cleared. The handshake registers on both sides are cleared. No
-       clk_core register changes.
-       Acquisition and tracking keep running with their programmed settings, and
-       IRQ_STATUS and IRQ_ENABLE keep their values.
-     - awready, wready and arready are low. bvalid, rvalid and irq are low. After
-       release irq again shows the enabled, pending events.
+     - From the second clk_axi edge, the AXI protocol state, the request, the holding
+       and read data registers and the irq register are cleared. The core's
+       acknowledge follows the request down at the next clk_core edge. No clk_core
+       register changes. Acquisition and tracking keep running with their programmed
+       settings, and IRQ_STATUS and IRQ_ENABLE keep their values.
+     - awready, wready, arready, bvalid, rvalid and irq fall at the second clk_axi
+       edge. After release irq again shows the enabled, pending events.
 
-Because the handshake registers are cleared on both sides while either domain is in
-reset, a reset of one side alone never creates or repeats a write. A core reset answers
-a write that it stops with SLVERR. An AXI reset gives no response, performs a write
-that had already reached the register file exactly once and drops one that had not.
-The exact cycle behaviour at the ports, and the outcome of an access in the first
-cycle after each reset, are given in the interface specification.
+The request is cleared only at a clk_axi edge and the acknowledge only at a clk_core
+edge, and the acknowledge never falls while the request is still high outside a core
+reset, so a reset of one side alone never creates or repeats a write. A core reset
+answers a write that it stops with SLVERR, and OKAY only for a write that the register
+file performed before the reset took effect. An AXI reset gives no response. It
+performs a write whose request reached the core before the reset took effect exactly
+once, and drops one that had not. The exact cycle behaviour at the ports, and the
+outcome of an access in the first cycle after each reset, are given in the interface
+specification.
 
 Acquisition schedule
 ====================
@@ -296,9 +309,15 @@ timing of the FFT and search. The handoff loads the NCO at ::
 
 and raises the acquisition-done event (or acq_fail) there. At ``LANES`` = 4 this is
 27,136 samples after the window, so sample nL is accepted 27,137 cycles after the
-window's last sample when the DDC delivers one sample per cycle. The time correction
-of the handoff is then the constant nL - (n0 + 128), which is 29,056 samples at
-``LANES`` = 4.
+window's last sample when the DDC delivers one sample per cycle.
+
+After a detection the NCO is first loaded 1,536 samples earlier, at nC = nL - 1536,
+with the search's words corrected for the time from the middle of segment 0
+(nC - n0 - 128 = 27,520 samples at ``LANES`` = 4). The loop is held from nC to nL. The
+256 derotated samples from nC are transformed as one segment, and the bin of their
+peak corrects the frequency word that is loaded at nL (design review, finding R13).
+The refinement takes 1,358 cycles at one sample per cycle, so it ends 178 cycles
+before nL.
 
 .. list-table:: Cycle budget at LANES = 4, one sample per cycle
    :header-rows: 1
@@ -321,10 +340,16 @@ of the handoff is then the constant nL - (n0 + 128), which is 29,056 samples at
    * - decision and handoff arithmetic
      - about 150
      - 27
-   * - total
+   * - total up to the refinement
      - about 25,550
      - about 25,220
-   * - sample nL
+   * - sample nC, the first load
+     -
+     - 25,601
+   * - refinement, 256 samples and the FFT of one segment
+     -
+     - 1,358
+   * - sample nL, the second load and acq_done
      - 27,137
      - 27,137
    * - requirement
@@ -332,8 +357,9 @@ of the handoff is then the constant nL - (n0 + 128), which is 29,056 samples at
      - 28,000
 
 The units' figures come from the front and acquisition sections, which also give the
-budget at three and two lanes. The busy time ends about 1,900 cycles before sample nL,
-and the RTL asserts that every step is done in time. Only the search scales with the
+budget at three and two lanes. The search and handoff end 374 cycles before sample nC
+(303 at three lanes, 184 at two), the refinement 178 cycles before nL, and the RTL
+asserts that every step is done in time. Only the search scales with the
 number of lanes. Scaling the search time by ceil(32 / LANES) / 8, as the requirement
 does, gives the bounds below.
 
@@ -359,10 +385,9 @@ does, gives the bounds below.
      - 28,000 + 8 x 2,080 = 44,640
 
 The 10,752-sample part of the epoch covers the capture write, the FFT, the decision
-and handoff, and every idle cycle of the search. After the first three, about 2,100
-cycles remain for idling. The search idles 3 cycles at every segment boundary now, and
-it may idle up to 32 cycles at four lanes, 23 at three and 16 at two before the epoch
-is missed.
+and handoff, every idle cycle of the search, and the refinement's 1,536 samples. The
+search idles 3 cycles at every segment boundary now, and it may idle up to 8 cycles at
+four lanes, 6 at three and 4 at two before nC is missed.
 
 The bench measures ``acq_cycles`` from the acceptance of the window's last sample to
 the rise of irq on the acquisition-done event, irq's own latency included. At one
@@ -411,8 +436,8 @@ timing must stay exact with it.
 
 The NCO frequency register is written by the rate advance on every sample, by the
 loop's load and by the handoff. The planned second revision clamps the register's
-input after the select between them, which adds two 33-bit signed comparisons and a
-select. Every path into the register must therefore keep at least 4 ns of setup slack
+input after the select between them, which adds two 16-bit signed comparisons against
+the Doppler limits (bits 31 to 16 of each) and a select. Every path into the register must therefore keep at least 4 ns of setup slack
 at the slow corner in the base revision. A trial synthesis of the clamp alone met a
 3.0 ns clock at the slow corner, including the register's setup, so the 4 ns leave
 about 1 ns for placement. Synthesis spends spare time on area, so the constraints must
@@ -484,15 +509,18 @@ drives 20 fF.
      - none
      -
      -
-     - 6.0 ns from the pin to every reset pin it reaches, hold not checked
+     - 6.0 ns from the pin to the first flop of each synchronizer (in shift, to every
+       reset pin), hold not checked
 
 By the slow library, a register's clock to output and an output buffer take roughly
 1.2 ns, and an input buffer with the register's setup roughly 0.8 ns, so each
 registered port keeps more than 5 ns of slack, which placement can spend on the wire
 from the pin. The minimum delay at every port is 0, and hold at the ports is met by
-the wire and any hold buffers. The 6.0 ns bound on the resets keeps the asynchronous
-assertion within half a clk_core period of every register. In shift the functional
-ports keep the delays above, against the 40 ns clock.
+the wire and any hold buffers. The 6.0 ns bound on the resets makes every synchronizer
+of a pin take a change at the same edge when it reaches the pin at least 6 ns before
+that edge, and the edge counts of the interface specification rely on this. In shift
+the same bound holds the bypassed reset tree within half a clk_core period. The
+functional ports also keep the delays above in shift, against the 40 ns clock.
 
 Floorplan
 =========
@@ -611,7 +639,8 @@ Placement regions and spare cells
 ---------------------------------
 
 The loop-filter region holds the loop filter, the NCO frequency register and its rate
-adder. The AXI register region holds the AXI protocol logic and the register file.
+adder, and the DOPPLER_LOW and DOPPLER_HIGH registers, so that the clamp of the second
+revision compares the frequency word with local registers (design review, finding R17). The AXI register region holds the AXI protocol logic and the register file.
 Both are fenced placement regions kept at half density, because the second revision
 may only add or move cells there, at most 250. Each is seeded with spare gates (nand2,
 nor2, inv, mux2, a21oi, o21ai, xor2 and buf_4) whose inputs are tied low. A trial
@@ -724,12 +753,18 @@ Limitations
 ===========
 
 The handoff carries the rate hypothesis' quantization error from the middle of segment
-0 to nL, over 29,056 samples (113.5 segments) at ``LANES`` = 4. A rate error of r bins
-per segment therefore becomes about 113.5 r bins of frequency error at the NCO load. A
-rate half-way between two hypotheses arrives 56.75 x RATE_STEP bins off, which must stay
-within the FLL's pull-in. At the reset RATE_STEP of 1 bin per segment the block only
-acquires rates close to a hypothesis, and the residual check rejects the rest (Design
-review, finding R12).
+0 to nC, over 27,520 samples (107.5 segments) at ``LANES`` = 4. A rate half-way between
+two hypotheses arrives about 54 x RATE_STEP bins off at nC. The refinement measures and
+removes this error only within the 256 bins of one segment, so RATE_STEP must stay below
+about 2 bins per segment (design review, findings R12 and R13). The rate error itself
+is left to the FLL.
+
+With the fourth-power stage on, the Doppler window must be narrower than
+2\ :sup:`30` - 2\ :sup:`23` of the frequency word, a quarter of the sample rate less two
+fourth-power bins, or the handoff cannot tell the four candidate frequencies apart
+(finding R16). The dumps have no symbol timing of their own. Their phase against the
+symbols is set by software with DUMP_SLIP and DUMP_LEVEL (finding R15), and it holds only
+while the symbol period is a whole number of samples.
 
 Verification
 ============
@@ -770,11 +805,29 @@ symbol with the model.
      - a failed residual check with auto_restart off, DUMP_LENGTH below its minimum,
        and a write of FLL_SETTLE during the FFT that must not move the check
    * - reset_core
-     - the core reset alone in mid-traffic, and an access in the first cycle after it
+     - the core reset alone in mid-traffic, and an access in the first cycle after it.
+       Every ready and valid must change only after its own clock's edge and fall at
+       the second edge. A write offered as rst_core_n falls 5 ns before a clk_axi edge
+       is taken there and answered with SLVERR at the third edge.
    * - reset_axi
-     - the AXI reset alone in mid-traffic, and an access in the first cycle after it
+     - the AXI reset alone in mid-traffic, and an access in the first cycle after it,
+       with the same edge checks
    * - axi_access
-     - collisions on one address, back-pressure and error responses
+     - collisions on one address, back-pressure and error responses, and the Doppler
+       limits' read-back with bits 15 to 0 zero
+   * - rate_half
+     - a rate half a step between two hypotheses, fourth power on, 32-sample dumps, so
+       the refinement bin is not zero, up to the PLL
+   * - doppler_quarter
+     - a Doppler window of 0.15 to 0.22 of the sample rate with the carrier at 0.20,
+       fourth power on
+   * - symbol_offset
+     - 10-sample symbols whose boundaries lie 5 samples off the dumps, DUMP_LEVEL read
+       before and after a DUMP_SLIP of 5, and lock gained after it
+
+A case can also hold register accesses at sample indices. The bench makes each one
+while the source holds that sample back, after every earlier sample has left the
+sample pipeline, so the model sees it between two samples.
 
 Each unit also has a testbench of its own under ``tests/unit/`` (front, search,
 tracking and axi), run in Verilator and in the four-state simulator against the same
