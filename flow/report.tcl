@@ -44,8 +44,11 @@ dict for {label cells} $starts {
         puts $summary "NCO frequency register, $label: no path"
         continue
     }
-    puts $summary [format "NCO frequency register, %s: slack %.3f ns (target %.1f), from %s" \
-        $label [get_property $path slack] $NCO_SLACK_TARGET [get_full_name [get_property $path startpoint]]]
+    # The constraints bound these paths at the period less the reserve, so the
+    # slack against the clock is the reported slack plus the reserve.
+    set slack [get_property $path slack]
+    puts $summary [format "NCO frequency register, %s: slack %.3f ns against the clock (target %.1f), from %s" \
+        $label [expr {$slack + $NCO_SLACK_TARGET}] $NCO_SLACK_TARGET [get_full_name [get_property $path startpoint]]]
     report_checks -from $cells -to $frequency_pins -path_delay max -fields {slew cap fanout} -digits 3
 }
 
