@@ -16,7 +16,7 @@ include tools/views.mk
 
 .PHONY: ci views signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
 
-BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access acq_fail_stop residual_fail_stop rate_half doppler_quarter symbol_offset
+BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access refinement symbol_offset
 BENCH_DIR := build/bench
 
 ci: lock verify reset-known reset-known-negative place flow-check scan-shift scan-shift-negative equivalence early flow-negative

@@ -77,10 +77,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=axi_access",
-      "+test=acq_fail_stop",
-      "+test=residual_fail_stop",
-      "+test=rate_half",
-      "+test=doppler_quarter",
+      "+test=refinement",
       "+test=symbol_offset"
     ]
   },

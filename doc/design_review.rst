@@ -167,7 +167,8 @@ Findings
        and the residual check rejects the rest.
      - medium
      - Fixed with R13 by a refinement of the frequency before the FLL starts.
-     - rate_half, whose rate lies half a step between two hypotheses (see R13)
+     - refinement, whose first acquisition has a rate half a step between two
+       hypotheses (see R13)
    * - R13
      - Rates are resolved to about one bin over the 1,792 samples from segment 0 to
        segment 7, and the handoff extrapolates the rate over 29,056 samples. Take a
@@ -182,7 +183,7 @@ Findings
        segment, and at nL the frequency word is loaded again, corrected by the peak's
        bin. This fits in the time that the epoch already left idle, so acq_cycles
        does not change.
-     - rate_half, and the refinement cases of the search unit test
+     - refinement, and the refinement cases of the search unit test
    * - R14
      - The reset synchronizers asserted asynchronously. With awvalid, awready,
        wvalid and wready all high, rst_core_n falling 5 ns before a clk_axi edge
@@ -219,7 +220,7 @@ Findings
        among the four frequencies that share the bin, the one within a quarter of the
        sample rate around the window's centre. The window must then be narrower than
        2\ :sup:`30` - 2\ :sup:`23` of the frequency word.
-     - doppler_quarter, and the window cases of the search unit test
+     - refinement, and the window cases of the search unit test
    * - R17
      - The clamp of the second revision needs two comparisons with the Doppler limits.
        At 32 bits, fast comparators and the select come to about 270 cells against

@@ -796,14 +796,14 @@ symbol with the model.
      - hypotheses 0.125 bin per segment apart, so that lanes meet the pending write of
        the same word at segment boundaries and, in lane 3, at a pass boundary
    * - acq_fail
-     - noise only, then re-acquisition
+     - noise only, then re-acquisition. After an abort in the FLL, CONFIG is written
+       with auto_restart off, and a further window of noise leaves the sequencer in
+       FAILED.
    * - residual_fail
-     - a residual peak outside the allowed bins, then restart
-   * - acq_fail_stop
-     - noise only with auto_restart off, which leaves the sequencer in FAILED
-   * - residual_fail_stop
-     - a failed residual check with auto_restart off, DUMP_LENGTH below its minimum,
-       and a write of FLL_SETTLE during the FFT that must not move the check
+     - a residual peak outside the allowed bins, then restart, aborted in the search.
+       The second acquisition fails its residual check with auto_restart off, which
+       leaves the sequencer in FAILED. Its DUMP_LENGTH is below the minimum, and a
+       write of FLL_SETTLE during its FFT must not move the check.
    * - reset_core
      - the core reset alone in mid-traffic, and an access in the first cycle after it.
        Every ready and valid must change only after its own clock's edge and fall at
@@ -815,12 +815,12 @@ symbol with the model.
    * - axi_access
      - collisions on one address, back-pressure and error responses, and the Doppler
        limits' read-back with bits 15 to 0 zero
-   * - rate_half
-     - a rate half a step between two hypotheses, fourth power on, 32-sample dumps, so
-       the refinement bin is not zero, up to the PLL
-   * - doppler_quarter
-     - a Doppler window of 0.15 to 0.22 of the sample rate with the carrier at 0.20,
-       fourth power on
+   * - refinement
+     - a Doppler window of 0.15 to 0.22 of the sample rate with the carrier at 0.20
+       and a rate half a step between two hypotheses, fourth power on and 32-sample
+       dumps, so the refinement bin is not zero, up to the PLL. After an abort, a
+       window of plus or minus 0.1 with the carrier at -0.05, which has the same
+       fourth-power bin.
    * - symbol_offset
      - 10-sample symbols whose boundaries lie 5 samples off the dumps, DUMP_LEVEL read
        before and after a DUMP_SLIP of 5, and lock gained after it

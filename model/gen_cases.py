@@ -6,6 +6,7 @@ testbench compares comes from the reference model run on those integers.
 """
 
 import argparse
+import collections
 import os
 import sys
 
@@ -51,10 +52,13 @@ KEPT_BITS = {
 }
 
 REGISTERS = {
+    "CONFIG": 0x004,
     "COMMAND": 0x008,
     "STATUS": 0x00C,
     "DOPPLER_LOW": 0x01C,
     "DOPPLER_HIGH": 0x020,
+    "DUMP_LENGTH": 0x030,
+    "FLL_SETTLE": 0x034,
     "DUMP_SLIP": 0x058,
     "RESULT_BIN": 0x080,
     "RESULT_RATE": 0x084,
@@ -87,6 +91,9 @@ AT_END = 0xFFFFFFFF
 FULL = 0xFFFFFFFF
 READ = 0x80000000
 
+# A read whose masked value the case gives, where the model has none
+Known = collections.namedtuple("Known", ["mask", "value"])
+
 
 def configuration(**changes):
     cfg = {name: field[3] for name, field in FIELDS.items()}
@@ -109,6 +116,15 @@ def settings(cfg):
     reset = register_words(configuration())
     return [(address, value) for address, value in sorted(register_words(cfg).items())
             if value != reset[address]]
+
+
+def restart(index, cfg, cfg_next):
+    """Abort, the settings that change, and a start, all made before sample index."""
+    names = {address: name for name, address in REGISTERS.items()}
+    old = register_words(cfg)
+    writes = [(index, names[address], value) for address, value in sorted(register_words(cfg_next).items())
+              if value != old[address]]
+    return [(index, "COMMAND", 0x2)] + writes + [(index, "COMMAND", 0x1)]
 
 
 # Signal synthesis
@@ -237,52 +253,70 @@ def case_rate_edge():
 
 
 def case_acq_fail():
+    # Noise alone until the first window fails, then a carrier that the restarted window
+    # finds. An abort in the FLL, CONFIG with auto_restart off and a new start then take a
+    # window of noise again, and its failure leaves the sequencer in FAILED.
     generator = np.random.default_rng(606)
     cfg = configuration()
+    cfg_stop = configuration(auto_restart=0)
     second = load_index(0)
-    count = load_index(second) + 20 * 20 + 7
+    third = load_index(second) + 20 * 20 + 7
+    count = load_index(third) + 64
     signal = carrier(count, second, 45.7, 2.0, True) * qpsk(count, 20, load_index(second), generator)
     signal[:second] = 0
+    signal[third:] = 0
     i, q = to_samples(signal, 8000, 1500, generator)
-    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
+    accesses = [(third, "STATUS", None)] + restart(third, cfg, cfg_stop)
+
+    def check(result):
+        outcomes = [attempt.get("outcome") for attempt in result["attempts"]]
+        require(outcomes == ["acq_fail", "tracking", "acq_fail"], f"outcomes {outcomes}")
+        require(result["phase"] == 10, f"phase {result['phase']} at the end")
+
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False,
+            "second": {"index": third, "cfg": cfg_stop}, "accesses": accesses, "checks": [check]}
+
+
+def step(signal, index, bins):
+    """The signal with its carrier moved by `bins` fourth-power bins after sample index."""
+    offset = np.arange(len(signal)) - index
+    return signal * np.exp(2j * np.pi * frequency(bins, True) * np.where(offset > 0, offset, 0))
 
 
 def case_residual_fail():
     # The FLL is off and the carrier steps up by 5 bins of the residual FFT just after nL, where
     # the refinement can no longer see it, so the residual peak lies outside RESIDUAL_BINS and
-    # the check fails at nR.
+    # the check fails at nR. The block restarts its capture there and is aborted in the search.
+    # An abort in the FFT would hold the next start until that FFT ends, so the second window
+    # would begin later than the model's. The second acquisition steps down by 5 bins with
+    # auto_restart off, so its failed check leaves the sequencer in FAILED. Its DUMP_LENGTH of
+    # 6 is below the minimum and runs as 10, and FLL_SETTLE is written during its FFT, which
+    # must not move the check.
     generator = np.random.default_rng(707)
     cfg = configuration(fll_gain_acc=0, fll_gain_vel=0, fll_settle=16)
-    count = check_dump(0, cfg) + acquisition.WINDOW + 64
-    step = load_index(0) + 64
-    signal = carrier(count, 0, -12.2, 1.0, True) * qpsk(count, 20, load_index(0), generator)
-    offset = np.arange(count) - step
-    signal *= np.exp(2j * np.pi * frequency(5.0, True) * np.where(offset > 0, offset, 0))
+    cfg_stop = configuration(auto_restart=0, fll_gain_acc=0, fll_gain_vel=0, fll_settle=16, dump_length=6)
+    second = check_dump(0, cfg) + acquisition.WINDOW + 12000
+    count = check_dump(second, cfg_stop) + 64
+    signal = step(carrier(count, 0, -12.2, 1.0, True) * qpsk(count, 20, load_index(0), generator),
+                  load_index(0) + 64, 5.0)
+    later = step(carrier(count, second, 30.6, -4.0, True) * qpsk(count, 10, load_index(second), generator),
+                 load_index(second) + 64, -5.0)
+    signal[second:] = later[second:]
     i, q = to_samples(signal, 8000, 1000, generator)
-    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False, "restart": True}
 
+    fft = second + acquisition.WINDOW + 64
+    accesses = ([(second, "CAPTURE_INDEX", None), (second, "SYMBOL_COUNT", None), (second, "SLIP_COUNT", None),
+                 (second, "STATUS", Known(0x0F, 3))]
+                + restart(second, cfg, cfg_stop)
+                + [(fft, "STATUS", Known(0x0F, 2)), (fft, "FLL_SETTLE", 0xC8)])
 
-def case_acq_fail_stop():
-    # Noise only with auto_restart off, so the sequencer stays in FAILED after acq_fail
-    generator = np.random.default_rng(1101)
-    cfg = configuration(auto_restart=0)
-    count = load_index(0) + 64
-    i, q = to_samples(np.zeros(count, dtype=np.complex128), 0, 1500, generator)
-    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
+    def check(result):
+        outcomes = [attempt.get("outcome") for attempt in result["attempts"]]
+        require(outcomes == ["residual_fail", None, "residual_fail"], f"outcomes {outcomes}")
+        require(result["phase"] == 10, f"phase {result['phase']} at the end")
 
-
-def case_residual_fail_stop():
-    # As residual_fail, but with auto_restart off, so the failed check leaves the sequencer
-    # in FAILED. DUMP_LENGTH 6 is below the minimum and runs as 10.
-    generator = np.random.default_rng(1202)
-    cfg = configuration(auto_restart=0, fll_gain_acc=0, fll_gain_vel=0, fll_settle=16, dump_length=6)
-    count = check_dump(0, cfg) + 64
-    step = load_index(0) + 64
-    signal = carrier(count, 0, 30.6, -4.0, True) * qpsk(count, 10, load_index(0), generator)
-    offset = np.arange(count) - step
-    signal *= np.exp(2j * np.pi * frequency(-5.0, True) * np.where(offset > 0, offset, 0))
-    i, q = to_samples(signal, 8000, 1000, generator)
-    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False,
+            "second": {"index": second, "cfg": cfg_stop}, "accesses": accesses, "checks": [check]}
 
 
 def case_reset_core():
@@ -332,52 +366,40 @@ def handoff_attempts(result):
     return [attempt for attempt in result["attempts"] if attempt.get("outcome") not in (None, "acq_fail")]
 
 
-def case_rate_half():
-    # The rate lies half way between hypotheses 12 and 13 (-3.5 bins per segment), so the
-    # coarse word is about 54 fourth-power bins off at nC. Without the refinement the FLL
-    # would start about 1.8 cycles per dump off.
-    generator = np.random.default_rng(1301)
-    cfg = configuration(dump_length=32, symbol_shift=4, **GAINS_32)
-    count = check_dump(0, cfg) + 200 * 32 + 7
-    signal = carrier(count, 0, 37.3, -3.5, True) * qpsk(count, 32, load_index(0), generator)
-    i, q = to_samples(signal, 8000, 1000, generator)
-
-    def check(result):
-        attempt = handoff_attempts(result)[0]
-        require(attempt["refine_bin"] != 0, "refinement bin 0")
-        require(attempt["outcome"] == "pll", f"outcome {attempt['outcome']}")
-        require(any(name == "lock_gained" for name, _ in result["events"]), "no lock")
-
-    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True, "enabled": 0x3F, "checks": [check]}
-
-
-def case_doppler_quarter():
+def case_refinement():
     # A window of 0.15 to 0.22 of the sample rate with the carrier at 0.20, whose fourth power
-    # lies in bin -51.2. After an abort, a window of plus or minus 0.1 with the carrier at
-    # -0.05, which has the same fourth-power bin, so only the window places the handoff.
+    # lies in bin -51.2. Its rate lies half way between hypotheses 13 and 14 (-2.5 bins per
+    # segment), so the coarse word is about 53 fourth-power bins off at nC. Without the
+    # refinement the FLL would start about 1.7 cycles per dump off. After an abort, a window
+    # of plus or minus 0.1 with the carrier at -0.05, which has the same fourth-power bin, so
+    # only the window places the handoff.
     generator = np.random.default_rng(1401)
-    cfg = configuration(doppler_low=0x26660000, doppler_high=0x38510000)
-    cfg_second = configuration(doppler_low=0xE6660000, doppler_high=0x19990000)
-    second = check_dump(0, cfg) + 100 * 20
-    count = check_dump(second, cfg_second) + 100 * 20 + 7
-    signal = carrier(count, 0, 204.8, 0.0, True) * qpsk(count, 20, load_index(0), generator)
+    cfg = configuration(doppler_low=0x26660000, doppler_high=0x38510000, dump_length=32, symbol_shift=4,
+                        **GAINS_32)
+    cfg_second = dict(cfg, doppler_low=0xE6660000, doppler_high=0x19990000)
+    second = check_dump(0, cfg) + 200 * 32
+    count = check_dump(second, cfg_second) + 100 * 32 + 7
+    signal = carrier(count, 0, 204.8, -2.5, True) * qpsk(count, 32, load_index(0), generator)
     signal[second:] = (carrier(count, second, -51.2, 0.0, True)
-                       * qpsk(count, 20, load_index(second), generator))[second:]
+                       * qpsk(count, 32, load_index(second), generator))[second:]
     i, q = to_samples(signal, 8000, 1000, generator)
-    accesses = [(second, "COMMAND", 0x2), (second, "DOPPLER_LOW", cfg_second["doppler_low"]),
-                (second, "DOPPLER_HIGH", cfg_second["doppler_high"]), (second, "COMMAND", 0x1)]
 
-    # 0.1875 to 0.21875 of the sample rate, then -0.0625 to -0.03125
-    bands = [(0, 0xF8000000, 0x30000000), (1, 0xF8000000, 0xF0000000)]
+    # The carrier is at -0.077 of the sample rate at nL, so the first handoff lies in -0.09375
+    # to -0.0625, and the second in -0.0625 to -0.03125.
+    bands = [(0, 0xF8000000, 0xE8000000), (1, 0xF8000000, 0xF0000000)]
 
     def check(result):
         attempts = handoff_attempts(result)
         require([attempt["outcome"] for attempt in attempts] == ["pll", "pll"], "both attempts reach the PLL")
+        require(attempts[0]["refine_bin"] != 0, "refinement bin 0")
         for (which, mask, value), attempt in zip(bands, attempts):
             require(attempt["freq"] & mask == value, f"handoff 0x{attempt['freq']:08x} outside its band")
+        locks = [index for name, index in result["events"] if name == "lock_gained"]
+        require(any(index < second for index in locks) and any(index > second for index in locks),
+                "no lock in one of the attempts")
 
-    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True, "enabled": 0x07,
-            "second": {"index": second, "cfg": cfg_second}, "accesses": accesses,
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True, "enabled": 0x3F,
+            "second": {"index": second, "cfg": cfg_second}, "accesses": restart(second, cfg, cfg_second),
             "handoff_band": bands, "checks": [check]}
 
 
@@ -430,13 +452,10 @@ CASES = {
     "rate_edge": case_rate_edge,
     "acq_fail": case_acq_fail,
     "residual_fail": case_residual_fail,
-    "acq_fail_stop": case_acq_fail_stop,
-    "residual_fail_stop": case_residual_fail_stop,
     "reset_core": case_reset_core,
     "reset_axi": case_reset_axi,
     "axi_access": case_axi_access,
-    "rate_half": case_rate_half,
-    "doppler_quarter": case_doppler_quarter,
+    "refinement": case_refinement,
     "symbol_offset": case_symbol_offset,
     "lanes3": case_lanes3,
 }
@@ -479,16 +498,45 @@ def level_before(result, index):
     return levels[-1] if levels else 0
 
 
+def status_word(phase):
+    return phase | ((phase not in (0, 10)) << 7) | ((phase == 9) << 6) | ((6 <= phase <= 8) << 5)
+
+
+def counts_since_handoff(result, symbols):
+    """SYMBOL_COUNT and SLIP_COUNT, which count from the last handoff and keep their values after it."""
+    load = handoff_attempts(result)[-1]["handoff_index"]
+    return len(symbols), sum(1 for name, index in result["events"] if name == "slip" and index >= load)
+
+
+def read_before_restart(case, name):
+    """Mask and value of a read made before the abort of a case that starts again."""
+    first = case["first_result"]
+    if name == "STATUS" and first["phase"] in (1, 6, 9, 10):
+        return 0xEF, status_word(first["phase"])
+    if name == "CAPTURE_INDEX":
+        return FULL, first["registers"]["CAPTURE_INDEX"]
+    if name in ("SYMBOL_COUNT", "SLIP_COUNT"):
+        symbols, slips = counts_since_handoff(first, first["symbols"])
+        return FULL, symbols if name == "SYMBOL_COUNT" else slips
+    raise ValueError(f"no model value for a read of {name} before the restart")
+
+
 def access_rows(case, result):
     """(sample index, address or READ, mask, value) of every access made between two samples."""
     rows = []
+    restart_index = case.get("second", {}).get("index")
     for index, name, value in case.get("accesses", ()):
-        if value is None:
-            if name != "DUMP_LEVEL":
-                raise ValueError(f"no model value for a read of {name}")
-            rows.append((index, READ | REGISTERS[name], FULL, level_before(result, index)))
-        else:
+        if isinstance(value, Known):
+            rows.append((index, READ | REGISTERS[name], value.mask, value.value))
+        elif value is not None:
             rows.append((index, REGISTERS[name], FULL, value))
+        elif name == "DUMP_LEVEL":
+            rows.append((index, READ | REGISTERS[name], FULL, level_before(result, index)))
+        elif index == restart_index:
+            mask, expected = read_before_restart(case, name)
+            rows.append((index, READ | REGISTERS[name], mask, expected))
+        else:
+            raise ValueError(f"no model value for a read of {name} at sample {index}")
     return rows
 
 
@@ -496,28 +544,27 @@ def expectations(case, result):
     """(event position or AT_END, address, mask, value) for every register the bench reads."""
     attempts = {attempt["handoff_index"]: attempt for attempt in result["attempts"]}
     rows = []
+    latest = None
     for position, (name, index) in enumerate(result["events"]):
         if name in ("acq_done", "acq_fail"):
-            for register, value in acquisition_registers(attempts[index]).items():
+            latest = attempts[index]
+            for register, value in acquisition_registers(latest).items():
                 rows.append((position, REGISTERS[register], FULL, value))
         if name == "acq_done":
-            rows.append((position, REGISTERS["REFINE_RESULT"], FULL, attempts[index]["refine_bin"] & 0xFF))
+            rows.append((position, REGISTERS["REFINE_RESULT"], FULL, latest["refine_bin"] & 0xFF))
         if name == "residual_fail":
-            rows.append((position, REGISTERS["RESIDUAL_RESULT"], FULL,
-                         result["registers"]["RESIDUAL_RESULT"]))
+            residual = (int(latest["residual_pass"]) << 8) | (latest["residual_bin"] & 0xFF)
+            rows.append((position, REGISTERS["RESIDUAL_RESULT"], FULL, residual))
 
     # HANDOFF_FREQ inside a band of its own, independent of the model
     done = [position for position, (name, _) in enumerate(result["events"]) if name == "acq_done"]
     for which, mask, value in case.get("handoff_band", ()):
         rows.append((done[which], REGISTERS["HANDOFF_FREQ"], mask, value))
 
-    finished = [attempt for attempt in result["attempts"] if attempt.get("outcome")]
-    handoffs = [attempt for attempt in finished if attempt["outcome"] != "acq_fail"]
+    handoffs = handoff_attempts(result)
     if handoffs:
-        symbols = result.get("last_symbols", result["symbols"])
-        slips = sum(1 for name, index in result["events"]
-                    if name == "slip" and index >= handoffs[-1]["handoff_index"])
-        rows.append((AT_END, REGISTERS["SYMBOL_COUNT"], FULL, len(symbols)))
+        symbols, slips = counts_since_handoff(result, result.get("last_symbols", result["symbols"]))
+        rows.append((AT_END, REGISTERS["SYMBOL_COUNT"], FULL, symbols))
         rows.append((AT_END, REGISTERS["SLIP_COUNT"], FULL, slips))
     if case["pll"]:
         attempt = handoffs[-1]
@@ -532,9 +579,6 @@ def expectations(case, result):
         rows.append((AT_END, REGISTERS["NCO_FREQ"], FULL, nco_freq))
         rows.append((AT_END, REGISTERS["NCO_RATE"], FULL, nco_rate))
 
-    if case.get("restart"):
-        rows.append((AT_END, REGISTERS["CAPTURE_INDEX"], FULL, result["registers"]["CAPTURE_INDEX"]))
-        return rows
     if case.get("abort"):
         rows.append((AT_END, REGISTERS["STATUS"], FULL, 0))
         return rows
@@ -542,8 +586,7 @@ def expectations(case, result):
     # The phase is only compared where it waits for samples, since the stream has ended
     phase = result["phase"]
     if phase in (1, 6, 9, 10):
-        status = phase | ((phase not in (0, 10)) << 7) | ((phase == 9) << 6) | ((6 <= phase <= 8) << 5)
-        rows.append((AT_END, REGISTERS["STATUS"], 0xEF, status))
+        rows.append((AT_END, REGISTERS["STATUS"], 0xEF, status_word(phase)))
     return rows
 
 
@@ -599,7 +642,7 @@ def summary(name, case, result):
 def model_run(case):
     """The model over the case, with a second acquisition where the case restarts the block."""
     end = case.get("abort", len(case["i"]))
-    writes = [(index, name, value) for index, name, value in case.get("accesses", ()) if value is not None]
+    writes = [(index, name, value) for index, name, value in case.get("accesses", ()) if isinstance(value, int)]
     case["last_cfg"] = case["cfg"]
     if "second" not in case:
         return carrier_model.run(case["i"][:end], case["q"][:end], case["cfg"], lanes=case.get("lanes", 4),
@@ -609,13 +652,14 @@ def model_run(case):
     index = case["second"]["index"]
     first = carrier_model.run(case["i"][:index], case["q"][:index], case["cfg"], start=case["start"],
                               writes=[write for write in writes if write[0] < index])
+    case["first_result"] = first
     case["last_cfg"] = case["second"]["cfg"]
     second = carrier_model.run(case["i"][:end], case["q"][:end], case["last_cfg"], start=index,
                                writes=[write for write in writes if write[0] >= index])
     merged = dict(second)
     merged["events"] = first["events"] + second["events"]
     merged["symbols"] = first["symbols"] + second["symbols"]
-    merged["last_symbols"] = second["symbols"]
+    merged["last_symbols"] = second["symbols"] if handoff_attempts(second) else first["symbols"]
     merged["attempts"] = first["attempts"] + second["attempts"]
     merged["dump_levels"] = first["dump_levels"] + second["dump_levels"]
     return merged

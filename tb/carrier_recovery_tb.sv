@@ -871,8 +871,6 @@ module carrier_recovery_tb;
     endtask
 
     // Standard acquisition run
-    bit late_settle = 1'b0;
-
     task automatic acquisition_run(input logic [31:0] enabled, output int acq_latency);
         reset_both();
         write_register(IRQ_ENABLE, enabled);
@@ -880,13 +878,6 @@ module carrier_recovery_tb;
         if (start_index > 0)
             feed_until(start_index);
         start_acquisition();
-
-        // The sequencer takes FLL_SETTLE when the window's capture ends, so a write during
-        // the FFT must leave the residual check where the model puts it.
-        if (late_settle) begin
-            wait_phase(4'd2);
-            write_register(FLL_SETTLE, 32'h0000_00C8);
-        end
 
         fork
             follow_events(enabled, acq_latency);
@@ -969,7 +960,7 @@ module carrier_recovery_tb;
     task automatic run_acq_fail();
         int acq_latency;
 
-        watchdog_cycles = 80000;
+        watchdog_cycles = 110000;
         clear_rules = 1'b1;
         acquisition_run(32'h07, acq_latency);
     endtask
@@ -1401,26 +1392,21 @@ module carrier_recovery_tb;
                 load_case(test_name);
                 run_workload();
             end
-            "qpsk_long", "residual_fail", "acq_fail_stop": begin
+            "qpsk_long": begin
                 load_case(test_name);
-                run_model_case(80000, 0);
-            end
-            "residual_fail_stop": begin
-                load_case(test_name);
-                late_settle = 1'b1;
                 run_model_case(80000, 0);
             end
             "residual_carrier", "full_scale", "rate_edge": begin
                 load_case(test_name);
                 run_model_case(80000, 10);
             end
-            "rate_half", "symbol_offset": begin
+            "symbol_offset": begin
                 load_case(test_name);
                 run_model_case(60000, 0);
             end
-            "doppler_quarter": begin
+            "residual_fail", "refinement": begin
                 load_case(test_name);
-                run_model_case(90000, 0);
+                run_model_case(100000, 0);
             end
             "acq_fail": begin
                 load_case(test_name);
