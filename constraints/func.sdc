@@ -14,6 +14,9 @@ create_clock -name clk_axi -period 25.64 -waveform {0 12.82} [get_ports clk_axi]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Reset pins reach only the synchronizers here
+set reset_bound 6.0
+
 source constraints/interfaces.sdc
 
 # North, scan ports
@@ -33,6 +36,7 @@ set_output_delay {*}$axi_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Late-change reserve on the NCO frequency register
 # The late change clamps the register's input after the select between its
-# writers, two 32-bit comparisons and a select, so in the base revision every
-# path into the register must arrive 4 ns before the period ends.
+# writers, with two 16-bit comparisons against the Doppler limits and a
+# select, so in the base revision every path into the register must arrive
+# 4 ns before the period ends.
 set_max_delay 8.82 -to [get_pins -of_objects [get_cells u_tracking.u_loop_filter.freq*] -filter "name == D"]

@@ -71,17 +71,17 @@ set_output_delay {*}$axi_outside -max 14.1 [get_ports irq]
 set_output_delay {*}$axi_outside -min 0.0 [get_ports irq]
 
 # North, resets
-# In func each pin reaches only the first flop of its synchronizers, which
-# assert and release on their clock's edges, so every reset net inside is
-# timed from a clock. The bound then covers the pin to those flops, and a pin
-# change that arrives 6 ns before an edge is taken at that edge by every
+# The pins are asynchronous to both clocks. The input delay of 0 only makes
+# them startpoints, and the mode's bound ($reset_bound) replaces the clock
+# relation. In func each pin reaches only the first flop of its
+# synchronizers, which assert and release on their clock's edges, so every
+# reset net inside is timed from a clock. The 6.0 ns bound there means that a
+# pin change arriving 6 ns before an edge is taken at that edge by every
 # synchronizer of the pin, which the interface's edge counts rely on. In shift
-# the bypass carries the pins to every reset pin, and the same bound holds that
-# tree within half a core period. Hold is not checked because the pins are
-# asynchronous to both clocks. The input delay of 0 only makes the pins
-# startpoints, so that the synchronizers' first flops are timed endpoints; the
-# bound replaces the clock relation.
+# the bypass carries the pins to every reset pin, which the tester only moves
+# between shifts, so that tree is held to half the shift period. Hold is not
+# checked because the pins are asynchronous.
 set reset_ports [get_ports {rst_core_n rst_axi_n}]
 set_input_delay 0.0 -clock clk_core $reset_ports
-set_max_delay 6.0 -ignore_clock_latency -from $reset_ports
+set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -11,6 +11,9 @@ create_clock -name clk_axi -period 40.0 -waveform {0 20.0} [get_ports clk_axi]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Reset pins reach every reset pin through the bypass here
+set reset_bound 20.0
+
 source constraints/interfaces.sdc
 
 # North, scan ports
