@@ -458,7 +458,8 @@ module carrier_recovery_tb;
     end
 
     // Interrupt rises, with the sample count and the edge that raised irq, which is the edge
-    // before the first one that sees it high
+    // before the first one that sees it high. Rises are counted only with both resets high:
+    // a reset takes effect at its second edge, so until then irq may hold any power-up value.
     int irq_rises = 0;
     int irq_handled = 0;
     int irq_rise_index = 0;
@@ -467,7 +468,7 @@ module carrier_recovery_tb;
 
     always @(posedge clk_core) begin
         irq_before <= irq;
-        if (irq === 1'b1 && irq_before !== 1'b1) begin
+        if (irq === 1'b1 && irq_before !== 1'b1 && rst_core_n && rst_axi_n) begin
             irq_rises <= irq_rises + 1;
             irq_rise_index <= sample_index;
             irq_rise_cycle <= cycle_count - 1;
