@@ -866,16 +866,16 @@ Timing across a hierarchy needs no script of its own, because the block is flat.
 RTL freeze
 ==========
 
-RTL freeze is declared at commit ``fb41503``. The full sign-off run on the
-first routed layout of that RTL called for no further RTL change: the bench,
-gate-level simulation, coverage, mutants, equivalence, the RTL comparison and
-the crossing check all passed. From here on every RTL change needs a reason
-from a report, a review or a failing test, and coverage runs on every
-landing.
+RTL freeze was first declared at commit ``fb41503``. The second review of the
+plan (design review, findings R13 to R18) reopened it, and the changes it asked
+for went into the RTL at commits ``8b2344b``, ``ad95769`` and ``0eb4ad4``. RTL
+freeze is declared again at commit ``fa3950c``, the first commit whose bench,
+unit tests, coverage and mutants all pass on that RTL. From here on every RTL
+change needs a reason from a report, a review or a failing test.
 
-The outline follows from the frozen design's synthesized area. Synthesis gives
-0.455 mm2 of cells with scan, so 45% starting utilization with the 2.282 mm2 of
-macros needs a core of 6.094 mm2.
+The outline follows from the synthesized area of the frozen design. Synthesis
+gives 45,700 cells and 0.469 mm2 of cells with scan, so 45% starting
+utilization with the 2.282 mm2 of macros needs a core of 6.127 mm2.
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -884,13 +884,13 @@ macros needs a core of 6.094 mm2.
    * - Item
      - Value
    * - core
-     - 3023.58 x 2015.52 um (6,094,086 um2), ratio 1.5001
+     - 3031.86 x 2020.96 um (6,127,268 um2), ratio 1.5002
    * - die margins
      - 30 um top and bottom, 45 um left and right
    * - die
-     - 3113.58 x 2075.52 um (6,462,298 um2), ratio 1.5001
+     - 3121.86 x 2080.96 um (6,496,466 um2), ratio 1.5002
    * - starting utilization
-     - 44.92%
+     - 44.90%
 
 Unit specifications
 ===================
