@@ -18,12 +18,16 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `first route`_              ea10edf      GDS              +0.272    0.000    +0.193 0          0     core 3024 x 2016 um, 48.7% placed
 `first signoff`_            bf8d826      sign-off         +0.277    0.000    +0.225 0          10    core 3024 x 2016 um, 48.4% placed
 `first signoff`_            a7cf250      sign-off         +0.822    0.000    +0.164 0          0     core 3024 x 2016 um, 48.4% placed
+`second layout`_ (1)        d97f8a5      GDS              +0.093    0.000    +0.229 0          0     core 3032 x 2021 um, 48.5% placed
+`second layout`_ (2)        d97f8a5      GDS              -1.975    -679.3   +0.214 0          0     core 3032 x 2021 um, 48.5% placed
+`second layout`_ (3)        e9f6942      GDS              +0.411    0.000    +0.201 0          0     core 3032 x 2021 um, 48.4% placed
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst
 .. _handoff path: handoff_path.rst
 .. _first route: first_route.rst
 .. _first signoff: first_signoff.rst
+.. _second layout: second_layout.rst
 
 Function runs that decided a change are recorded too: `NCO load`_,
 `exponent field`_ and `mutation survivors`_.
