@@ -108,3 +108,17 @@ IR drop            0.39%        0.40%
 The worst setup path is now a clk_axi to clk_core crossing into the register
 file (``u_axi.request_write`` to ``cfg_symbol_shift[1]``), which carries the
 0.25 ns of extra uncertainty between the two clocks.
+
+The second full run (``full4``) recorded the figures and passed:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 2074 s
+   PASS  drc          3 of 3 items passed, 3522 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS carrier_recovery-base: 30 passed; not applicable: frozen, levels, faults, record
+
+A clean checkout of commit ``3b3b1cf`` rebuilt the same layout through the
+make targets (the DEF and the synthesized netlist are identical to the ones
+that ``full4`` read) and passed the views, both scan shift simulations, the
+four-state reset check, the three-lane run and both floorplan checks.

@@ -8,7 +8,7 @@ spectra in four parallel lanes, hands the winner to an NCO, and then tracks
 with a second-order FLL aiding a third-order PLL. Symbols and lock and slip
 flags leave on a valid-only stream, and an AXI4-Lite slave carries
 configuration, status and the acquisition result. It is one flat sky130hd
-block at 78 MHz with about 44,500 cells and ten SRAM macros. The receiver chip
+block at 78 MHz with about 45,700 cells and ten SRAM macros. The receiver chip
 carries two instances, one per polarization.
 
 ![Routed layout](doc/images/layout.png)
@@ -21,10 +21,10 @@ it from the final DEF.
 
 ## Targets and results
 
-Figures come from the full sign-off run of the layout that the flow built at
-commit `a7cf250` (the RTL frozen at `fb41503`), recorded in
-[runs/signoff.csv](runs/signoff.csv) and described in
-[runs/first_signoff.rst](runs/first_signoff.rst). The SRAMs have a typical
+Figures come from the full sign-off run `full4` of the layout that the flow
+built at commit `e9f6942` (the RTL frozen again at `fa3950c` after the second
+design review), recorded in [runs/signoff.csv](runs/signoff.csv) and described
+in [runs/second_layout.rst](runs/second_layout.rst). The SRAMs have a typical
 timing view only, so every path and power figure that touches them is an
 estimate.
 
@@ -32,57 +32,69 @@ estimate.
 |---|---|---|
 | Acquisition after the window's last sample, 4 lanes | at most 28,000 cycles | 27,141 cycles (bench `workload`) |
 | Input stalls at one sample per cycle | 0 | 0 (bench `workload`) |
-| clk_core 78 MHz setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | met | +0.822 ns, both modes met |
-| Hold, ff_n40C_1v95, 0.05 ns uncertainty | met | +0.164 ns |
-| Paths into the NCO frequency register | 4 ns of setup slack | met: held by an 8.82 ns bound in the SDC |
+| clk_core 78 MHz setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | met | +0.569 ns, both modes met |
+| Hold, ff_n40C_1v95, 0.05 ns uncertainty | met | +0.194 ns |
+| Paths into the NCO frequency register | 4 ns of setup slack | met: held by an 8.82 ns bound in the SDC (6.28 ns against the clock after placement) |
 | Loop update, dump register to NCO frequency register | exactly 9 cycles | 9 cycles at every update (tracking unit test) |
-| Port budgets (west 5.1 ns, east 5.8 ns, south 14.1 ns) | met from the mean clock arrival | met; port register skew 0.111 ns |
-| Clock tree | built, slew at most 150 ps | latency 3.95 ns, skew 0.263 ns, slew 149 ps |
+| Port budgets (west 5.1 ns, east 5.8 ns, south 14.1 ns) | met from the mean clock arrival | met; port register skew 0.280 ns |
+| Clock tree | built, slew at most 150 ps | 6,729 clock pins, slew 134 ps |
 | Slew, capacitance, fanout | no violation | none |
-| Static IR drop, SRAMs at 5 mW, fed at the met5 strap ends | within 3% per rail | 0.39% (7.0 mV) |
-| Power (workload, typical corner) | | 106.6 mW, of which 72.7 mW in the SRAMs |
-| Cells | planned 38,000, ceiling 76,000 | 44,404 after synthesis |
-| Outline | 3:2 at 45% starting utilization | core 3023.58 x 2015.52 um, die 3113.58 x 2075.52 um (6,462,298 um2), 44.92% |
+| Static IR drop, SRAMs at 5 mW, fed at the met5 strap ends | within 3% per rail | 0.40% (7.1 mV) |
+| Power (workload, typical corner) | | 109.7 mW |
+| Cells | planned 38,000, ceiling 76,000 | 45,690 after synthesis |
+| Outline | 3:2 at 45% starting utilization | core 3031.86 x 2020.96 um, die 3121.86 x 2080.96 um (6,496,466 um2), 44.90% |
 | Keep-out, pin sides, macro orientation, routing layers | as specified | met on the routed layout (floorplan check) |
-| Scan | full scan, 8 chains | 7 x 913 on clk_core, 110 on clk_axi; every chain shifts its pattern |
-| Equivalence, RTL comparison, crossings | pass | pass |
-| Coverage | 90% of lines and branches | 100% with 5 written exclusions |
+| Scan | full scan, 8 chains | 7 x 942 or 943 on clk_core, 110 on clk_axi; every chain shifts its pattern |
+| Equivalence, RTL comparison, crossings, gate-level simulation | pass | pass |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches, with 5 written exclusions |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 |
 | Routing, antennas, LVS | clean | clean |
-| DRC | clean | clean (3 of 3 items) |
+| DRC | clean | clean |
 
 
 ## Status
 
-The base revision is not signed off yet. Its full sign-off run passed 30
-checks and failed only `record`, because four figures of the constraint
-checks (timed endpoints, exceptions and their endpoints, the longest
-`set_max_delay`) were not yet in `runs/signoff.csv` when the run began. They
-have been recorded since, so the next full run compares them; that run has
-not been made. The signoff/pending list is empty.
+The base revision's full sign-off run `full4` on the layout of commit
+`e9f6942` gave SIGNOFF PASS (30 checks passed; frozen, levels and faults have
+nothing to judge, and record was written by that run with `--record`). The
+signoff/pending list is empty. The same layout was rebuilt bit for bit from a
+clean checkout by the make targets, with the hand-off views, both scan shift
+simulations, the four-state reset check, the three-lane run and both
+floorplan checks passing; a `make signoff` run that compares the recorded
+figures is described in [runs/second_layout.rst](runs/second_layout.rst).
 
-- RTL freeze is declared at commit `fb41503`, and the outline above is
-  fixed. The die area, 6,462,298 um2, and the core dimensions can join the
-  specification's limits.
+- A second review of the plan raised six cases, now findings R13 to R18 of
+  the review table. Each has a bench run or unit test that shows it, and the
+  RTL was changed for five of them: a frequency refinement between the
+  handoff and the FLL, reset synchronizers that assert on their clock's
+  edge, a dump slip and a dump level for the symbol phase, the fourth-power
+  window taken modulo a quarter of the sample rate, and 16-bit Doppler
+  limits kept in the loop-filter region. The sixth was already handled by
+  the loop's structure, and the rate integrator now saturates.
+- RTL freeze is declared again at commit `fa3950c`, and the outline above
+  follows from it. The die area, 6,496,466 um2, and the core dimensions can
+  join the specification's limits.
 - Specification, interface, review table and integration notes are in
   `doc/`; the reference model is in `model/` and writes the vectors in
   `tests/cases/`.
-- The testbench's twelve runs pass in Verilator through the sign-off command
-  and in the four-state simulator; the three-lane run passes.
-- The sign-off configuration feeds IR drop only at the met5 strap ends, from
-  a list generated from the routed layout and held equal to it.
+- The testbench's twelve runs pass in Verilator through the sign-off command,
+  in the four-state simulator and on the gate-level netlists; the three-lane
+  run passes.
 
 Open:
 
 - The late change (NCO frequency clamp and sticky clamp flag) has not
-  started, so the second revision has no layout, views or sign-off yet.
-- Four of the thirty all-draw mutants survive (the bar allows four). The
-  run record argues why no port-level test sees them; it is not a proof.
-- Known weakness (review finding R12): the handoff carries the rate
-  hypothesis' quantization error over the 29,056 samples between the window
-  and the NCO load, so at the reset rate step only rates close to a
-  hypothesis are acquired. The bench's signals use rates on the hypothesis
-  grid.
+  started, so the second revision has no layout, views or sign-off yet. The
+  base revision now keeps the Doppler limits beside the frequency register
+  for it.
+- Four of the thirty all-draw mutants and two of the twenty control mutants
+  survive (the bars allow four and six). The run record argues why no
+  port-level test sees them; the sign-off command could not prove any of them
+  equivalent.
+- The refinement removes the handoff's frequency error only within the 256
+  bins of one segment, which holds for RATE_STEP up to about 2 bins per
+  segment, and the dump phase holds only while the symbol period is a whole
+  number of samples (specification, Limitations).
 - The SRAM timing and power views are typical only, so the slow and fast
   corner figures on SRAM paths are estimates.
 
