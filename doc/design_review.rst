@@ -195,7 +195,9 @@ Findings
      - Every reset synchronizer asserts and releases on its own clock's edges, so
        each reset transition is a timed path and every ready changes only on its
        clock's edge. A transfer accepted in the two cycles before the reset takes
-       effect is answered.
+       effect is answered. The register file's acknowledge clears only in a core
+       reset, so an AXI reset never lets a held write be performed twice. Each
+       reset pin must stay low for two clk_axi cycles with both clocks running.
      - reset_core and reset_axi, with a monitor on the edges at which each ready and
        valid changes and the review's event, and the AXI unit test
    * - R15
