@@ -30,8 +30,9 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 .. _second layout: second_layout.rst
 
 Function runs that decided a change are recorded too: `NCO load`_,
-`exponent field`_ and `mutation survivors`_.
+`exponent field`_, `mutation survivors`_ and `second review tests`_.
 
 .. _NCO load: nco_load.rst
 .. _exponent field: exponent_field.rst
 .. _mutation survivors: mutation_survivors.rst
+.. _second review tests: second_review_tests.rst
