@@ -1058,8 +1058,9 @@ counts as 0. Let W be the clk_core edge at which the register file performs the 
 (the third after A0), and n the first sample accepted at edge W - 5 or later. The slip
 then applies after the first dump that ends with sample n or a later one, because the
 write reaches the tracking loop together with sample n. A second write before the slip
-has been applied replaces it, and a write of 0 cancels it. The dump numbers, the symbol count and the loop run on without
-a gap, and the samples that are left out give no symbol.
+has been applied replaces it, and a write of 0 cancels it. The dump numbers, the
+symbol count and the loop run on without a gap, and the samples that are left out
+give no symbol.
 
 DUMP_LEVEL is written after symbols 64, 128, 192 and so on, counted from the load at
 nL, which is about every 64 x D samples. Each load and a core reset clear it to 0.
