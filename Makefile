@@ -29,6 +29,7 @@ signoff: signoff-base views scan-shift scan-shift-final reset-known lanes3 flow-
 
 signoff-base: base
 	python3 scripts/power_sources.py $(BASE_DIR)/final.def $(BASE_DIR)/power_sources.toml
+	mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/carrier_recovery-base -j 8 | tee $(SIGNOFF_OUT)/carrier_recovery-base.log
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery-base.log
 
