@@ -122,3 +122,18 @@ A clean checkout of commit ``3b3b1cf`` rebuilt the same layout through the
 make targets (the DEF and the synthesized netlist are identical to the ones
 that ``full4`` read) and passed the views, both scan shift simulations, the
 four-state reset check, the three-lane run and both floorplan checks.
+
+``make signoff`` on a clean checkout of commit ``76e5cfc`` then compared the
+recorded figures and passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3492 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS carrier_recovery-base: 31 passed; not applicable: frozen, levels, faults
+   make: *** [Makefile:32: signoff-base] Error 1
+
+The make target itself stopped, because its log was written with tee into a
+folder that the sign-off run had not created yet. The target now creates it
+first.
+
