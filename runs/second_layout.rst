@@ -137,3 +137,16 @@ The make target itself stopped, because its log was written with tee into a
 folder that the sign-off run had not created yet. The target now creates it
 first.
 
+``make signoff`` on a clean checkout of commit ``6e95fc3`` then ran through:
+
+.. code-block:: text
+
+   SIGNOFF PASS carrier_recovery-base: 31 passed; not applicable: frozen, levels, faults
+   SCAN SHIFT PASS
+   SCAN SHIFT PASS
+   floorplan check: PASS
+   floorplan check: PASS
+
+with the hand-off views, the four-state reset check and the three-lane run
+passing as well.
+

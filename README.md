@@ -22,7 +22,8 @@ it from the final DEF.
 ## Targets and results
 
 Figures come from the full sign-off run `full4` of the layout that the flow
-built at commit `e9f6942` (the RTL frozen again at `fa3950c` after the second
+built at commit `e9f6942` (the same layout, bit for bit, as `make signoff`
+builds at `6e95fc3`) (the RTL frozen again at `fa3950c` after the second
 design review), recorded in [runs/signoff.csv](runs/signoff.csv) and described
 in [runs/second_layout.rst](runs/second_layout.rst). The SRAMs have a typical
 timing view only, so every path and power figure that touches them is an
@@ -54,14 +55,14 @@ estimate.
 
 ## Status
 
-The base revision's full sign-off run `full4` on the layout of commit
-`e9f6942` gave SIGNOFF PASS (30 checks passed; frozen, levels and faults have
-nothing to judge, and record was written by that run with `--record`). The
-signoff/pending list is empty. The same layout was rebuilt bit for bit from a
-clean checkout by the make targets, with the hand-off views, both scan shift
-simulations, the four-state reset check, the three-lane run and both
-floorplan checks passing; a `make signoff` run that compares the recorded
-figures is described in [runs/second_layout.rst](runs/second_layout.rst).
+The base revision is signed off. `make signoff` on a clean checkout of
+commit `6e95fc3` rebuilt the layout from the RTL, ran the full sign-off,
+which gave SIGNOFF PASS (31 checks passed, record compared; frozen, levels
+and faults have nothing to judge), and passed the project's own checks: the
+hand-off views, both scan shift simulations, the four-state reset check, the
+three-lane run and both floorplan checks. The figures above are those of the
+run `full4`, which recorded them from the same layout. The signoff/pending
+list is empty.
 
 - A second review of the plan raised six cases, now findings R13 to R18 of
   the review table. Each has a bench run or unit test that shows it, and the
