@@ -87,3 +87,11 @@ max = 28000
 [[goal]]
 figure = "bench_input_stall_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: die 3121.86 x 2080.96 um, a 3:2 core of
+# 3031.86 x 2020.96 um at 45% starting utilization. The bounds admit no
+# change of a single row or site column.
+[[goal]]
+figure = "die_area_um2"
+min = 6496000
+max = 6497000
