@@ -1,7 +1,7 @@
 # Carrier recovery block, sign-off configuration for both revisions
 include = ["signoff/carrier_recovery.limits.toml", "signoff/$variant.toml", "signoff/power_sources.toml"]
 name = "carrier_recovery-$variant"
-design = "design.json"
+design = "$design"
 patience = 3
 
 # clk_axi is clk_core divided by two in the chip's clock controller, edge-aligned
@@ -9,6 +9,7 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [vars]
 variant = "base"
+design = "design.json"
 layout = "build/base"
 netlist = "build/flow/synth/carrier_recovery.v"
 
