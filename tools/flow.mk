@@ -49,7 +49,7 @@ endif
 chain_key = $(firstword $(shell { echo '$(1)'; cat $(2); } | md5sum))
 
 synth_KEY := $(call chain_key,$(RTL_FILES) $(LIB_FILES) $(FAST_LIB_FILES) $(PLATFORM_DIR),\
-    $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES) scripts/macro_views.sh)
+    $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES) scripts/macro_views.sh scripts/sram_corner_views.py)
 synth_STAMP := $(STAMP_DIR)/synth.$(synth_KEY)
 
 .PHONY: synth floorplan place cts repair global_route detail_route final gds base equivalence early \

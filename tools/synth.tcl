@@ -13,7 +13,7 @@ set_thread_count $NUM_CORES
 # Libraries, macros last
 read_liberty $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach sram $srams {
-    read_liberty $macro_views/${sram}_TT_1p8V_25C.lib
+    read_liberty $macro_views/ss_100C_1v60/$sram.lib
 }
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
