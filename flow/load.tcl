@@ -5,13 +5,14 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $NUM_CORES
 
 proc read_libraries {} {
-    foreach lib [concat $::env(LIB_FILES) [lsort [glob $::env(MACRO_VIEWS)/*.lib]]] {
+    global SLOW_CORNER
+    foreach lib [concat $::env(LIB_FILES) [lsort [glob $::env(MACRO_VIEWS)/$SLOW_CORNER/*.lib]]] {
         read_liberty $lib
     }
 }
 
 # Both corners in one session, setup at the slow one and hold at the fast
-# one. The SRAMs have a typical view only, which serves both.
+# one. The SRAM views of each corner are scaled from their typical view.
 proc read_corner_libraries {} {
     global SLOW_CORNER FAST_CORNER
     define_corners $SLOW_CORNER $FAST_CORNER
@@ -21,8 +22,10 @@ proc read_corner_libraries {} {
     foreach lib $::env(FAST_LIB_FILES) {
         read_liberty -corner $FAST_CORNER $lib
     }
-    foreach lib [lsort [glob $::env(MACRO_VIEWS)/*.lib]] {
+    foreach lib [lsort [glob $::env(MACRO_VIEWS)/$SLOW_CORNER/*.lib]] {
         read_liberty -corner $SLOW_CORNER $lib
+    }
+    foreach lib [lsort [glob $::env(MACRO_VIEWS)/$FAST_CORNER/*.lib]] {
         read_liberty -corner $FAST_CORNER $lib
     }
 }

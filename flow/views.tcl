@@ -12,7 +12,11 @@ file mkdir $views
 
 read_db $::env(RESULTS_DIR)/final.odb
 read_liberty $::env(VIEW_LIB)
-foreach lib [lsort [glob $::env(MACRO_VIEWS)/*.lib]] {
+set sram_views $::env(MACRO_VIEWS)/$corner/*.lib
+if {$corner eq "tt_025C_1v80"} {
+    set sram_views $::env(MACRO_VIEWS)/*.lib
+}
+foreach lib [lsort [glob $sram_views]] {
     read_liberty $lib
 }
 

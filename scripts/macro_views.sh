@@ -6,7 +6,9 @@ out=${1:?output folder}
 kit=${PDK_ROOT:?}/sky130A/libs.ref/sky130_sram_macros
 mkdir -p "$out"
 
-for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
+macros="sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8"
+
+for macro in $macros; do
     # The address and mask pins are limited to 0.04 ns of slew, which no cell
     # can drive. The copy gives them the 0.5 ns that the library allows its
     # other inputs, and the SDC's design limit holds them to the same.
@@ -22,3 +24,10 @@ for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
         input && /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }
     ' "$kit/lef/$macro.lef" > "$out/$macro.lef"
 done
+
+# Slow and fast views scaled from the typical one: for the layout from the
+# copies above, and for sign-off from the kit's own views, whose pin limits
+# it checks
+mkdir -p "$out/signoff"
+python3 "$(dirname "$0")/sram_corner_views.py" "$out" "$out" $macros > "$out/factors.log"
+python3 "$(dirname "$0")/sram_corner_views.py" "$kit/lib" "$out/signoff" $macros > "$out/signoff/factors.log"

@@ -22,7 +22,9 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # Run-time copies of the SRAM LEFs with gate areas on every input, which the
-# layout repaired antennas against
+# layout repaired antennas against. The slow and fast SRAM views are the
+# kit's typical view scaled by the standard cells' corner factors
+# (specification, SRAM timing at the slow and fast corners).
 # The IR-drop feed points are generated from the routed layout and committed
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
@@ -31,10 +33,12 @@ built = "$layout/power_sources.toml"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { slow = "build/flow/macros/signoff/ss_100C_1v60/sky130_sram_2kbyte_1rw1r_32x512_8.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/flow/macros/signoff/ff_n40C_1v95/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { slow = "build/flow/macros/signoff/ss_100C_1v60/sky130_sram_1kbyte_1rw1r_32x256_8.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "build/flow/macros/signoff/ff_n40C_1v95/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
 
 [[allow]]
 what = "constant_output"
