@@ -71,7 +71,7 @@ $(synth_STAMP):
 
 # Each stage reads the database of the one before and writes its own
 define layout_stage
-$(1)_KEY := $$(call chain_key,$$($(2)_KEY),flow/load.tcl flow/$(1).tcl)
+$(1)_KEY := $$(call chain_key,$$($(2)_KEY),flow/load.tcl tools/layout_hooks.tcl flow/$(1).tcl)
 $(1)_STAMP := $(STAMP_DIR)/$(1).$$($(1)_KEY)
 
 $$($(1)_STAMP): $$($(2)_STAMP)

@@ -1,0 +1,24 @@
+# The layout tool's own commands and options, which the stages in flow/ call
+# through these procedures
+
+# Parasitics that the timer then uses
+proc extract_for_timing {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# Rounds of repair on extracted parasitics after detailed routing. Each round
+# extracts, repairs, routes the changed nets and is kept only if it gains, and
+# the extra rounds also take on clock nets over their limit.
+proc repair_after_routing {setup_margin hold_margin rules} {
+    repair_routed_timing -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules]
+}
+
+# A core of whole rows and sites, and routing tracks aligned to it
+proc initialize_rows {rows sites margin site} {
+    initialize_floorplan -rows $rows -sites $sites -core_space $margin -site $site
+}
+
+proc align_tracks_to_core {} {
+    align_tracks
+}
