@@ -9,12 +9,9 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MA
 detailed_route -output_drc $::env(REPORTS_DIR)/detail_route_drc.rpt -verbose 1
 
 # Repair on extracted parasitics
-# Each round extracts, repairs, routes the changed nets and keeps the round
-# only if it gains. The extra rounds also take on clock nets over their
-# limit. A last detailed_route, which only checks a clean
-# design, puts back the patches that the extraction drops.
-repair_routed_timing -more_rounds -setup_margin $ROUTED_SETUP_MARGIN -hold_margin $ROUTED_HOLD_MARGIN \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+# A last detailed_route, which only checks a clean design, puts back the
+# patches that the extraction drops.
+repair_after_routing $ROUTED_SETUP_MARGIN $ROUTED_HOLD_MARGIN $::env(PLATFORM_DIR)/rcx_patterns.rules
 detailed_route -output_drc $::env(REPORTS_DIR)/detail_route_drc.rpt -verbose 1
 check_antennas
 
@@ -24,7 +21,7 @@ global_connect
 save_stage detail_route
 write_def $::env(RESULTS_DIR)/detail_route.def
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage detail_route
 report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3 -digits 3 -corner $FAST_CORNER

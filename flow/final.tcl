@@ -15,7 +15,7 @@ detailed_route -check_only -output_drc $::env(REPORTS_DIR)/final_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/final_antennas.rpt
 check_placement -verbose
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage final
 report_clock_skew -digits 3
 report_checks -path_delay max -group_path_count 10 -digits 3 -fields {slew cap fanout}

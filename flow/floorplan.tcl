@@ -46,9 +46,9 @@ set row_height [microns [$site getHeight]]
 set core_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
 set rows [expr {int(ceil(sqrt($core_area * $CORE_ASPECT_RATIO) / $row_height))}]
 set sites [expr {int(ceil($rows * $row_height / $CORE_ASPECT_RATIO / $site_width))}]
-initialize_floorplan -rows $rows -sites $sites -core_space $CORE_MARGIN -site $PLACE_SITE
+initialize_rows $rows $sites $CORE_MARGIN $PLACE_SITE
 source $::env(PLATFORM_DIR)/make_tracks.tcl
-align_tracks
+align_tracks_to_core
 
 set core [[ord::get_db_block] getCoreArea]
 set core_width [microns [$core dx]]

@@ -1,6 +1,7 @@
 # Libraries, databases and common procedures for every stage
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 
 set_thread_count $NUM_CORES
 

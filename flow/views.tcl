@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 
 # Parasitics
 define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+extract_for_timing $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
 write_spef $views/carrier_recovery.$corner.spef
 
 # Timing model
