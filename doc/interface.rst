@@ -784,7 +784,8 @@ STATUS (0x00C, RO)
      - tracking with the FLL alone
    * - 7
      - residual capture
-     - capturing 256 derotated samples
+     - capturing the 256 derotated samples from sample nL + S x D on. The phase starts
+       when sample nL + S x D + 4 is accepted and lasts until nL + S x D + 259 is.
    * - 8
      - residual FFT
      - transforming them and finding the residual peak
@@ -797,7 +798,9 @@ STATUS (0x00C, RO)
    * - 11
      - refine
      - after a detection: the NCO runs held from sample nC, and the sequencer captures
-       256 derotated samples, transforms them and finds the refinement bin
+       256 derotated samples, transforms them and finds the refinement bin. The last of
+       them leaves the derotator when sample nC + 259 is accepted, so a stream that ends
+       before that sample leaves the sequencer in phase 11.
 
 After a detection, phase 4 is followed by 11 and then 5. Without a detection, 4 goes
 straight to 5. fll_active is 0 in phase 11. Codes 12 to 15 are not used. STATUS is sampled live, so two reads can differ.

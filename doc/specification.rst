@@ -319,6 +319,14 @@ peak corrects the frequency word that is loaded at nL (design review, finding R1
 The refinement takes 1,358 cycles at one sample per cycle, so it ends 178 cycles
 before nL.
 
+The refinement and the residual check work on derotated samples. Every stage of the
+tracking unit advances only on an accepted sample, so the derotated sample n leaves the
+derotator when sample n + 4 is accepted. The refinement therefore needs the samples up to
+nC + 259, and the residual capture those up to nL + S x D + 259 (S is FLL_SETTLE and D
+the dump length). A stream that stops earlier leaves the sequencer in phase 11 (or 7)
+until further samples arrive, with REFINE_RESULT and HANDOFF_FREQ (or RESIDUAL_RESULT)
+unchanged. The reference model ends in the same phase.
+
 .. list-table:: Cycle budget at LANES = 4, one sample per cycle
    :header-rows: 1
    :widths: 64 18 18

@@ -7,6 +7,7 @@ from model.tracking import track
 
 PHASE_HANDOFF = 5
 PHASE_FLL = 6
+PHASE_RESIDUAL_CAPTURE = 7
 PHASE_RESIDUAL_FFT = 8
 PHASE_PLL = 9
 PHASE_FAILED = 10
@@ -27,6 +28,15 @@ def _registers(registers, result):
     })
 
 
+def slip_taken(index, check_index):
+    """A DUMP_SLIP write made before sample index is taken once sample nR (check_index) is in.
+
+    This is the outcome with the stream held before sample index, as the testbench makes its
+    accesses. Into a running stream the write can also be taken from index nR - 2 on.
+    """
+    return index > check_index
+
+
 def run(i, q, cfg, lanes=4, start=0, writes=()):
     """Run the block over the accepted samples i[n], q[n] (n = sample index since the core reset).
 
@@ -34,7 +44,7 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
     window is i[start:start + 2048]. The run ends where the samples end. writes holds
     (sample index, register name, value) of register writes that reach the core between
     sample index - 1 and index. Only DUMP_SLIP acts on the model, and only while the PLL runs
-    (after sample nR has stepped).
+    (slip_taken).
     Returns a dict with:
       registers: RESULT_*, HANDOFF_*, CAPTURE_INDEX, RESIDUAL_RESULT and REFINE_RESULT as the
               last decision left them
@@ -45,7 +55,10 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
                pipeline, so only those produced up to sample nR count.
       dump_levels: list of (sample index, value) of the DUMP_LEVEL writes
       attempts: one dict per window (search result, handoff words, refinement, outcome)
-      phase: STATUS.phase after the last sample (1 while a window is still being taken)
+      phase: STATUS.phase once the block has done all it can with the samples given. The
+             refinement and the residual capture take derotated samples, and sample n leaves
+             the derotator only when sample n + 4 is accepted, so phase 11 lasts up to sample
+             nC + 259 and phase 7 up to nL + S D + 259.
     """
     cfg = complete(cfg)
     total = len(i)
@@ -82,11 +95,11 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
             continue
 
         # refinement: NCO held from nC, one segment of derotated samples
-        if refine_index + SEGMENT > total:
-            phase = PHASE_REFINE
-            break
         held = track(i, q, refine_index, result["coarse_freq"], result["rate_word"], cfg, None, 0,
                      hold_samples=SEGMENT)
+        if len(held["rot_i"]) < SEGMENT:
+            phase = PHASE_REFINE
+            break
         refine_bin = peak_bin(held["rot_i"], held["rot_q"], cfg)
         result["refine_bin"] = refine_bin
         result["freq"], _ = handoff_words(result["bin"], result["rate"], cfg, lanes, refine_bin)
@@ -106,6 +119,8 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
         fll = track(i[:end], q[:end], load_index, result["freq"], result["rate_word"], cfg, None, total)
         residual_start = settle * length
         if len(fll["rot_i"]) < residual_start + SEGMENT:
+            if len(fll["rot_i"]) > residual_start:
+                phase = PHASE_RESIDUAL_CAPTURE
             symbols += fll["symbols"]
             events += fll["events"]
             levels += fll["levels"]
@@ -125,7 +140,7 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
             break
 
         if residual_pass:
-            slips = [(index, value) for index, value in slips_all if index > check_index]
+            slips = [(index, value) for index, value in slips_all if slip_taken(index, check_index)]
             tracked = track(i, q, load_index, result["freq"], result["rate_word"], cfg, first_pll, total,
                             slips=slips)
             symbols += tracked["symbols"]

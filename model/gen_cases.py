@@ -572,7 +572,7 @@ def expectations(case, result):
         settle, first_pll = acquisition.residual_dumps(case["last_cfg"])
         check_index = attempt["handoff_index"] + first_pll * acquisition.dump_length(case["last_cfg"])
         slips = [(index, value & 0xFFFF) for index, name, value in case.get("accesses", ())
-                 if name == "DUMP_SLIP" and index > check_index]
+                 if name == "DUMP_SLIP" and carrier_model.slip_taken(index, check_index)]
         nco_freq, nco_rate = final_tracking(case["i"][:end], case["q"][:end], attempt, case["last_cfg"], slips)
         rows.append((AT_END, REGISTERS["RESIDUAL_RESULT"], FULL, result["registers"]["RESIDUAL_RESULT"]))
         rows.append((AT_END, REGISTERS["REFINE_RESULT"], FULL, result["registers"]["REFINE_RESULT"]))

@@ -412,18 +412,19 @@ def track(i, q, load_pos, freq, rate, cfg, pll_from_dump, n_dumps, slips=(), hol
     pll_from_dump = None keeps the PLL off. slips holds (array position, value) of DUMP_SLIP
     writes, each landing before that position steps. With hold_samples = N the NCO is loaded
     with hold at load_pos and only the derotated samples of positions load_pos to
-    load_pos + N - 1 are returned (no dumps, so n_dumps and slips are not used).
+    load_pos + N - 1 are returned (no dumps, so n_dumps and slips are not used). Sample n
+    leaves the derotator when sample n + 4 steps, so fewer come back when the samples end
+    before load_pos + N + 3.
     """
     result = {"symbols": [], "rot_i": [], "rot_q": [], "freq": [], "rate": [], "corr": [],
               "events": [], "levels": []}
     position = load_pos
 
-    # Held run: the pipeline is stepped on past N samples to bring out the last of them
+    # Held run: the pipeline needs the samples after the N to bring out the last of them
     if hold_samples is not None:
         tracker = Tracker(freq, rate, cfg, pll_from_dump, hold=True)
-        while len(result["rot_i"]) < hold_samples:
-            inside = position < len(i)
-            out = tracker.step(int(i[position]) if inside else 0, int(q[position]) if inside else 0)
+        while len(result["rot_i"]) < hold_samples and position < len(i):
+            out = tracker.step(int(i[position]), int(q[position]))
             if "rot" in out:
                 result["rot_i"].append(out["rot"][0])
                 result["rot_q"].append(out["rot"][1])

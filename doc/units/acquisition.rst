@@ -567,7 +567,8 @@ Reference model
    * - ``carrier_model.run(i, q, cfg, lanes=4, start=0, writes=())``
      - registers (RESULT_*, HANDOFF_*, CAPTURE_INDEX, RESIDUAL_RESULT, REFINE_RESULT),
        events with their sample index, symbols, dump_levels, one record per window
-       (with refine_index, coarse_freq and refine_bin) and the final phase
+       (with refine_index, coarse_freq and refine_bin) and the final phase, which counts
+       the derotated samples out of the tracking model's pipeline
 
 ``cfg`` is a dict of register fields by lower-case name (``model/config.py`` holds their
 reset values). In ``run``, ``i[n]`` and ``q[n]`` are the samples accepted since the core
@@ -646,6 +647,13 @@ off, and with the stage on 10-sample QPSK at -6.2 bins and 0.5 bin per segment, 
 10.3 bins and 0.625 bin per segment (2.5 fourth-power bins, half-way between two
 hypotheses, refinement bin -53 at four lanes), and QPSK at 0.20 and at -0.05 of the
 sample rate in the windows of the quarter cases.
+
+Two more chain runs (end_refine_short and end_refine) put the real ``tracking`` unit behind
+the sample pipeline in place of the stand-in, and stop the half_step stream after sample
+nC + 258 and after nC + 259. Three thousand cycles later the sequencer must be in the
+phase that ``carrier_model.run`` gives for the same samples, 11 with REFINE_RESULT 0 and
+f_nL in HANDOFF_FREQ, or 5 with the refinement bin and f_L. With the values of a model
+that counted the refinement done at nC + 255, the short run failed on all three.
 
 Each check was seen to fail once: with a model that reads the fourth-power window and bin
 as signed (quarter, handoff, sequencer and the chain's quarter case), with a model that

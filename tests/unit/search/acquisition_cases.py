@@ -7,7 +7,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 
-from model import config  # noqa: E402
+from model import carrier_model, config  # noqa: E402
 from model.acquisition import SEGMENT, WINDOW, acquire, epoch, handoff_words, peak_bin  # noqa: E402
 from model.tracking import track  # noqa: E402
 
@@ -66,10 +66,26 @@ def expected(i, q, cfg, lanes):
     return result
 
 
+# Streams that end one sample before and at the last sample that the refinement needs
+# (nC + 259, since the derotator gives out sample n when sample n + 4 is accepted), with
+# the phase that the model leaves them in
+STREAM_ENDS = {
+    "end_refine_short": ("half_step", 258, carrier_model.PHASE_REFINE),
+    "end_refine": ("half_step", 259, carrier_model.PHASE_HANDOFF),
+}
+
+
 def write_case(name, directory, lanes):
     count = WINDOW + epoch(lanes) + EXTRA
-    (i, q), cfg = CASES[name](count)
+    source, last, phase = STREAM_ENDS.get(name, (name, None, None))
+    (i, q), cfg = CASES[source](count)
     result = expected(i, q, cfg, lanes)
+    end = {"phase": 0, "registers": {"REFINE_RESULT": 0, "HANDOFF_FREQ": 0}}
+    if last is not None:
+        count = result["refine_index"] + last + 1
+        end = carrier_model.run(i[:count], q[:count], cfg, lanes)
+        if end["phase"] != phase:
+            raise SystemExit(f"{name}: the model ends in phase {end['phase']}, not {phase}")
     with open(os.path.join(directory, f"{name}_{lanes}.samples"), "w") as handle:
         handle.writelines(f"{(int(a) & 0xFFFF):04x}{(int(b) & 0xFFFF):04x}\n" for a, b in zip(i, q))
     with open(os.path.join(directory, f"{name}_{lanes}.rotated"), "w") as handle:
@@ -77,13 +93,14 @@ def write_case(name, directory, lanes):
     words = [count, cfg["fourth_power"], cfg["power_gain"], result["bin"] & 0xFF, result["rate"], result["peak"],
              result["noise"] & 0xFFFFFFFF, result["noise"] >> 32, int(result["detect"]), result["freq"],
              result["rate_word"], result["handoff_index"], cfg["doppler_low"] >> 16, cfg["doppler_high"] >> 16,
-             result["coarse_freq"], result["refine_index"], result["refine_bin"] & 0xFF]
+             result["coarse_freq"], result["refine_index"], result["refine_bin"] & 0xFF, end["phase"],
+             end["registers"]["REFINE_RESULT"], end["registers"]["HANDOFF_FREQ"]]
     with open(os.path.join(directory, f"{name}_{lanes}.param"), "w") as handle:
         handle.writelines(f"{word & 0xFFFFFFFF:08x}\n" for word in words)
     return result
 
 
 if __name__ == "__main__":
-    for case_name in CASES:
+    for case_name in list(CASES) + list(STREAM_ENDS):
         result = write_case(case_name, sys.argv[1], int(sys.argv[2]))
         print(case_name, {key: result[key] for key in ("bin", "rate", "peak", "detect", "freq", "refine_bin")})

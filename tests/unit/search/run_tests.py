@@ -42,6 +42,11 @@ BENCHES = {
     "acq_control": ("tb_acq_control", rtl("handoff", "acq_control"), []),
     "acquisition": ("tb_acquisition", SEARCH_FILES + rtl("sample_input", "fourth_power", "fft_twiddle_rom", "fft_engine",
                                                          "handoff", "acq_control"), []),
+    "acquisition_tracking": ("tb_acquisition",
+                             SEARCH_FILES + rtl("sample_input", "fourth_power", "fft_twiddle_rom", "fft_engine",
+                                                "handoff", "acq_control", "sample_pipe", "tracking", "carrier_nco",
+                                                "sincos_rom", "derotator", "integrate_dump", "loop_discriminator",
+                                                "loop_filter", "lock_detector"), ["REAL_TRACKING=1"]),
 }
 
 
@@ -68,6 +73,8 @@ def runs(out, lanes):
     yield "acq_control", [f"+vectors={sequence}", "+stall"], "sequence_stall"
     for name in acquisition_cases.CASES:
         yield "acquisition", [f"+case={os.path.join(out, f'{name}_{lanes}')}"], "chain_" + name
+    for name in acquisition_cases.STREAM_ENDS:
+        yield "acquisition_tracking", [f"+case={os.path.join(out, f'{name}_{lanes}')}", "+stream_end"], name
 
 
 def prepare(out, lanes_list):
@@ -77,7 +84,7 @@ def prepare(out, lanes_list):
     for lanes in lanes_list:
         handoff_vectors.write_vectors(os.path.join(out, f"handoff_{lanes}.mem"), lanes)
         sequence_vectors.write_vectors(os.path.join(out, f"sequence_{lanes}.mem"), lanes)
-        for name in acquisition_cases.CASES:
+        for name in list(acquisition_cases.CASES) + list(acquisition_cases.STREAM_ENDS):
             acquisition_cases.write_case(name, out, lanes)
 
 

@@ -17,7 +17,7 @@ module tb_acquisition;
 
     reg [31:0] samples [0:MAX_SAMPLES-1];
     integer errors;
-    reg [31:0] param [0:16];
+    reg [31:0] param [0:19];
     reg [31:0] rotated [0:255];
     reg [1023:0] name;
 
@@ -72,15 +72,11 @@ module tb_acquisition;
     wire        detect;
     wire        trk_load;
     wire        trk_hold;
-    reg         trk_loaded;
-
-    // the tracking unit reports a load one cycle after its marked sample
-    always @(posedge clk)
-        trk_loaded <= rst_n & smp_valid & smp_mark & trk_load;
     wire [31:0] trk_freq;
     wire [31:0] trk_rate;
     wire        trk_stop;
     wire        trk_pll_en;
+    wire [15:0] trk_pll_from;
     wire [3:0]  st_phase;
     wire        st_fll;
     wire        st_pll;
@@ -99,6 +95,105 @@ module tb_acquisition;
     wire [8:0]  res_residual;
     wire [7:0]  res_refine;
 
+    integer     loads;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loads <= 0;
+        end else if (smp_valid & smp_mark & trk_load) begin
+            loads <= loads + 1;
+            check(trk_freq == (trk_hold ? param[14] : param[9]), "trk_freq at a load");
+            check(smp_index == (trk_hold ? param[15] : param[11]), "load sample");
+        end
+    end
+
+`ifdef REAL_TRACKING
+    // the tracking unit behind the sample pipeline, as in the top level
+    wire        trk_loaded;
+    wire        rot_valid;
+    wire [15:0] rot_i;
+    wire [15:0] rot_q;
+    wire        trk_smp_valid;
+    wire        trk_smp_mark;
+    wire [15:0] trk_smp_i;
+    wire [15:0] trk_smp_q;
+
+    sample_pipe #(
+        .STAGES (4)
+    ) u_sample_pipe (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (smp_valid),
+        .in_mark   (smp_mark),
+        .in_i      (smp_i),
+        .in_q      (smp_q),
+        .out_valid (trk_smp_valid),
+        .out_mark  (trk_smp_mark),
+        .out_i     (trk_smp_i),
+        .out_q     (trk_smp_q)
+    );
+
+    tracking u_tracking (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .smp_valid          (trk_smp_valid),
+        .smp_i              (trk_smp_i),
+        .smp_q              (trk_smp_q),
+        .smp_mark           (trk_smp_mark),
+        .trk_load           (trk_load),
+        .trk_hold           (trk_hold),
+        .trk_freq           (trk_freq),
+        .trk_rate           (trk_rate),
+        .trk_stop           (trk_stop),
+        .trk_pll_en         (trk_pll_en),
+        .trk_pll_from       (trk_pll_from),
+        .cfg_dump_length    (16'd20),
+        .cfg_symbol_shift   (5'd3),
+        .cfg_fll_gain_acc   (16'h1600),
+        .cfg_fll_gain_vel   (16'h1800),
+        .cfg_pll_gain_acc   (16'h0400),
+        .cfg_pll_gain_vel   (16'h01C0),
+        .cfg_pll_gain_phase (16'h2400),
+        .cfg_lock_threshold (16'h4000),
+        .cfg_lock_count     (8'd16),
+        .cfg_slip_threshold (16'h8000),
+        .slip_write         (1'b0),
+        .slip_value         (16'd0),
+        .doppler_low_write  (1'b0),
+        .doppler_high_write (1'b0),
+        .doppler_data       (16'd0),
+        .doppler_low        (),
+        .doppler_high       (),
+        .dump_level         (),
+        .rot_valid          (rot_valid),
+        .rot_i              (rot_i),
+        .rot_q              (rot_q),
+        .rot_dump_start     (),
+        .rot_dump           (),
+        .rot_hold           (),
+        .trk_dump           (),
+        .trk_loaded         (trk_loaded),
+        .dem_valid          (),
+        .dem_i              (),
+        .dem_q              (),
+        .dem_lock           (),
+        .dem_slip           (),
+        .nco_freq           (),
+        .nco_rate           (),
+        .symbol_count       (),
+        .slip_count         (),
+        .ev_lock_gained     (),
+        .ev_lock_lost       (),
+        .ev_slip            (),
+        .st_lock            ()
+    );
+`else
+    // the tracking unit reports a load one cycle after its marked sample
+    reg         trk_loaded;
+
+    always @(posedge clk)
+        trk_loaded <= rst_n & smp_valid & smp_mark & trk_load;
+
     // Tracking stand-in: from the hold load on, the derotated samples of the reference
     // model, one per accepted sample, then zeros.
     reg         rot_valid;
@@ -106,21 +201,14 @@ module tb_acquisition;
     reg  [15:0] rot_q;
     reg         holding;
     integer     rot_count;
-    integer     loads;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rot_valid <= 1'b0;
             holding <= 1'b0;
             rot_count <= 0;
-            loads <= 0;
         end else begin
             rot_valid <= 1'b0;
-            if (smp_valid & smp_mark & trk_load) begin
-                loads <= loads + 1;
-                check(trk_freq == (trk_hold ? param[14] : param[9]), "trk_freq at a load");
-                check(smp_index == (trk_hold ? param[15] : param[11]), "load sample");
-            end
             if (smp_valid & ((smp_mark & trk_load & trk_hold) | holding)) begin
                 holding <= 1'b1;
                 rot_valid <= 1'b1;
@@ -130,6 +218,7 @@ module tb_acquisition;
             end
         end
     end
+`endif
 
     wire        fourth_power = param[1][0];
     wire [3:0]  power_gain = param[2][3:0];
@@ -286,6 +375,7 @@ module tb_acquisition;
         .trk_rate          (trk_rate),
         .trk_stop          (trk_stop),
         .trk_pll_en        (trk_pll_en),
+        .trk_pll_from      (trk_pll_from),
         .rot_valid         (rot_valid),
         .rot_dump_start    (1'b0),
         .rot_dump          (16'd0),
@@ -379,6 +469,24 @@ module tb_acquisition;
         cmd_start = 1'b0;
         repeat (3) @(negedge clk);
         position = 0;
+
+        // A stream that ends just before or at the end of the refinement, where the
+        // sequencer must stop in the phase, REFINE_RESULT and HANDOFF_FREQ of the model.
+        if ($test$plusargs("stream_end")) begin
+            wait (position == param[0]);
+            repeat (3000) @(negedge clk);
+            check(st_phase == param[17][3:0], "phase at the end");
+            check(res_refine == param[18][7:0], "REFINE_RESULT at the end");
+            check(res_handoff_freq == param[19], "HANDOFF_FREQ at the end");
+            check(loads == 1, "NCO loads");
+            $display("RESULT lanes %0d samples up to nC + %0d, phase %0d, refine %0d", LANES,
+                     param[0] - 1 - param[15], st_phase, $signed(res_refine));
+            if (errors == 0)
+                $display("PASS");
+            else
+                $display("FAIL %0d errors", errors);
+            $finish;
+        end
 
         wait (ev_acq_done | ev_acq_fail);
         @(negedge clk);
