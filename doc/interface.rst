@@ -1065,6 +1065,18 @@ has been applied replaces it, and a write of 0 cancels it. The dump numbers, the
 symbol count and the loop run on without a gap, and the samples that are left out
 give no symbol.
 
+Phase 9 begins at the second clk_core edge after the edge that accepts sample nR, the
+first sample of dump P, so the write is taken when sample nR was accepted at edge W - 3
+or earlier. A write made while the DDC holds sample k back, after the earlier samples
+have left the sample pipeline, is therefore ignored for k up to nR and taken from
+k = nR + 1 on. The testbench makes its accesses this way, and the reference model takes
+a DUMP_SLIP write in the same cases. Into a running stream, a write whose sample n is
+nR + 1 or later is always taken, and one whose n is nR - 3 or earlier never. For n from
+nR - 2 to nR the outcome is free and depends on the gaps in the stream. The write is then
+either ignored, or taken and applied after the first dump that ends with sample n or a
+later one, which is dump P - 1 when n is below nR. Software that needs a known outcome
+writes DUMP_SLIP only after it has read phase 9.
+
 DUMP_LEVEL is written after symbols 64, 128, 192 and so on, counted from the load at
 nL, which is about every 64 x D samples. Each load and a core reset clear it to 0.
 
@@ -1216,6 +1228,9 @@ When requests meet
        and is used from the point given in the next table
    * - DUMP_SLIP write outside phase 9
      - OKAY, and the write is ignored
+   * - DUMP_SLIP write as phase 9 begins at sample nR
+     - taken from sample nR + 1 on, free for samples nR - 2 to nR of a running stream
+       (see Dump alignment)
    * - DUMP_SLIP write while an earlier slip has not been applied
      - the new value replaces the earlier one, so only one slip is applied
    * - read of a live register (STATUS, NCO_FREQ, NCO_RATE, SYMBOL_COUNT, SLIP_COUNT,

@@ -576,8 +576,8 @@ reset and ``start`` is n0 of the first window. Where residual_fail stops trackin
 the symbols still in the tracking pipeline are lost, and the model keeps only those
 produced up to sample nR. ``writes`` lists (sample index, register name, value) of register
 writes that reach the core between sample index - 1 and index. The model acts only on
-DUMP_SLIP writes after sample nR, the ones taken while the PLL runs, and passes them to the
-tracking model. ``dump_levels`` lists (sample index, value) of every write of DUMP_LEVEL.
+DUMP_SLIP writes after sample nR, the ones taken while the PLL runs
+(``carrier_model.slip_taken``), and passes them to the tracking model. ``dump_levels`` lists (sample index, value) of every write of DUMP_LEVEL.
 
 Verification
 ~~~~~~~~~~~~
@@ -636,6 +636,15 @@ through a failed acquisition, a failed residual check and a good lock, without a
 gaps in the input. It checks every event at its sample index, the sample and NCO words of
 both loads, the first sample of the refinement capture, every result register with
 REFINE_RESULT, and the phase after an abort in phase 9 and in phase 11.
+
+The sequencer testbench also holds a ``register_file``, whose DUMP_SLIP gate reads the
+sequencer's phase. In the run without gaps the stream is held before samples nR - 1, nR and
+nR + 1 in turn, and a DUMP_SLIP write is made each time. Only the last may give
+``slip_write``, as ``carrier_model.slip_taken`` has it. Two further runs (slip_edge_1 and
+slip_edge_2) make the write with the stream running, performed one and two clk edges after
+the edge at which sample nR appears on the sample stream, where it must be ignored and
+taken. That edge is one clk_core edge after the port accepts the sample, which gives the
+W - 3 of the interface specification.
 
 The chain testbench connects ``sample_input``, ``capture_buffer``, ``fft_engine``,
 ``rate_search`` and ``acq_control``, feeds DDC samples from a start command on, and compares

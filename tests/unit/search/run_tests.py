@@ -39,7 +39,7 @@ BENCHES = {
     "rate_search": ("tb_rate_search", SEARCH_FILES, []),
     "rate_search_buffer": ("tb_rate_search", SEARCH_FILES, ["SEARCH_REAL_BUFFER=1"]),
     "handoff": ("tb_handoff", rtl("handoff"), []),
-    "acq_control": ("tb_acq_control", rtl("handoff", "acq_control"), []),
+    "acq_control": ("tb_acq_control", rtl("handoff", "acq_control", "register_file"), []),
     "acquisition": ("tb_acquisition", SEARCH_FILES + rtl("sample_input", "fourth_power", "fft_twiddle_rom", "fft_engine",
                                                          "handoff", "acq_control"), []),
     "acquisition_tracking": ("tb_acquisition",
@@ -69,8 +69,10 @@ def runs(out, lanes):
         yield "rate_search_buffer", [f"+case={os.path.join(cases, name)}"], name + "_buffer"
     yield "handoff", [f"+vectors={os.path.join(out, f'handoff_{lanes}.mem')}"], "handoff"
     sequence = os.path.join(out, f"sequence_{lanes}.mem")
-    yield "acq_control", [f"+vectors={sequence}"], "sequence"
+    yield "acq_control", [f"+vectors={sequence}", "+slip_held"], "sequence"
     yield "acq_control", [f"+vectors={sequence}", "+stall"], "sequence_stall"
+    for edge in (1, 2):
+        yield "acq_control", [f"+vectors={sequence}", f"+slip_edge={edge}"], f"slip_edge_{edge}"
     for name in acquisition_cases.CASES:
         yield "acquisition", [f"+case={os.path.join(out, f'{name}_{lanes}')}"], "chain_" + name
     for name in acquisition_cases.STREAM_ENDS:

@@ -95,8 +95,10 @@ module tb_acq_control;
     reg  [31:0] smp_index;
     reg         smp_mark;
 
+    reg  [31:0] hold_before = 32'hFFFF_FFFF;
+
     always @(negedge clk)
-        accept_next = stall ? ($random % 5 != 0) : 1'b1;
+        accept_next = (sample_count == hold_before) ? 1'b0 : stall ? ($random % 5 != 0) : 1'b1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -181,6 +183,81 @@ module tb_acq_control;
         .res_residual      (res_residual),
         .res_refine        (res_refine)
     );
+
+    // register file, for the phase gate of DUMP_SLIP
+    reg         request = 1'b0;
+    reg  [31:0] request_data = 32'd0;
+    wire        acknowledge;
+    wire        slip_write;
+    wire [15:0] slip_value;
+
+    register_file u_registers (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .request            (request),
+        .request_write      (1'b1),
+        .request_address    (10'h016),
+        .request_data       (request_data),
+        .request_strobe     (4'h3),
+        .acknowledge        (acknowledge),
+        .response_data      (),
+        .response_error     (),
+        .irq_pending        (),
+        .doppler_low        (16'h8000),
+        .doppler_high       (16'h7FFF),
+        .slip_write         (slip_write),
+        .slip_value         (slip_value),
+        .st_phase           (st_phase),
+        .st_lock            (1'b0),
+        .st_fll             (st_fll),
+        .st_pll             (st_pll),
+        .st_busy            (st_busy),
+        .ev_acq_done        (1'b0),
+        .ev_acq_fail        (1'b0),
+        .ev_residual_fail   (1'b0),
+        .ev_lock_gained     (1'b0),
+        .ev_lock_lost       (1'b0),
+        .ev_slip            (1'b0),
+        .res_bin            (res_bin),
+        .res_rate           (res_rate),
+        .res_peak           (res_peak),
+        .res_noise          (res_noise),
+        .res_handoff_freq   (res_handoff_freq),
+        .res_handoff_rate   (res_handoff_rate),
+        .res_handoff_index  (res_handoff_index),
+        .res_capture_index  (res_capture_index),
+        .res_residual       (res_residual),
+        .res_refine         (res_refine),
+        .dump_level         (17'd0),
+        .nco_freq           (32'd0),
+        .nco_rate           (32'd0),
+        .symbol_count       (32'd0),
+        .slip_count         (32'd0)
+    );
+
+    integer slip_writes = 0;
+    reg [15:0] slip_last;
+
+    always @(posedge clk) begin
+        if (slip_write) begin
+            slip_writes = slip_writes + 1;
+            slip_last = slip_value;
+        end
+    end
+
+    // one DUMP_SLIP write, performed at the first clk edge after the call
+    task write_slip;
+        input [15:0] value;
+        begin
+            request_data = {16'd0, value};
+            request = 1'b1;
+            @(posedge clk);
+            #1;
+            request = 1'b0;
+            @(posedge clk);
+            #1;
+        end
+    endtask
 
     // tracking stand-in: dumps counted from the load sample, none while held
     reg        loaded;
@@ -468,6 +545,45 @@ module tb_acq_control;
         else
             $display("FAIL %0d errors", errors);
         $finish;
+    end
+
+    // DUMP_SLIP around nR, the first sample of dump P. A write made while the stream waits
+    // before sample k (+slip_held) is taken only for k = nR + 1. With the stream running
+    // (+slip_edge=N) the write is performed N edges after the edge that presents sample nR,
+    // and is taken from N = 2 on.
+    integer slip_edge;
+    integer sample_offset;
+    integer slips_before;
+
+    initial begin
+        slip_edge = 0;
+        if ($test$plusargs("slip_held") | $value$plusargs("slip_edge=%d", slip_edge)) begin
+            wait (rst_n);
+            wait (st_phase == 4'd8 && attempt >= 0 && param[HEAD + 9 + STRIDE*attempt] == 1);
+            if (slip_edge == 0) begin
+                for (sample_offset = -1; sample_offset <= 1; sample_offset = sample_offset + 1) begin
+                    hold_before = pll_expected + sample_offset;
+                    wait (sample_count == hold_before);
+                    repeat (8) @(negedge clk);
+                    slips_before = slip_writes;
+                    write_slip(16'd3 + sample_offset);
+                    repeat (3) @(negedge clk);
+                    check((slip_writes - slips_before) == (sample_offset > 0 ? 1 : 0), "DUMP_SLIP held around nR");
+                    $display("SLIP written before sample nR %0s %0d: %0s", sample_offset < 0 ? "-" : "+", sample_offset < 0 ? -sample_offset : sample_offset,
+                             (slip_writes - slips_before) ? "taken" : "ignored");
+                end
+                hold_before = 32'hFFFF_FFFF;
+            end else begin
+                do @(negedge clk); while (!(smp_valid && smp_index == pll_expected));
+                repeat (slip_edge - 1) @(negedge clk);
+                slips_before = slip_writes;
+                write_slip(16'd7);
+                repeat (3) @(negedge clk);
+                check((slip_writes - slips_before) == (slip_edge >= 2 ? 1 : 0), "DUMP_SLIP at the edge of nR");
+                $display("SLIP performed %0d edges after sample nR: %0s", slip_edge, (slip_writes - slips_before) ? "taken" : "ignored");
+            end
+            check(slip_writes == 0 || slip_last == (slip_edge == 0 ? 16'd4 : 16'd7), "DUMP_SLIP value");
+        end
     end
 
     initial begin
