@@ -1,10 +1,11 @@
-# Search unit tests: make verilator, make four_state, or make (both), at 4, 3 and 2 lanes
+# Search unit tests: make verilator, make four_state, or make (both), at 4, 3 and 2 lanes, and make negative
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 TOOLS_MK ?= $(ROOT)/tools/tools.mk
 -include $(TOOLS_MK)
 
 PYTHON ?= python3
+SHELL := /bin/bash
 LANES_SET ?= 4 3 2
 OUT ?= $(ROOT)/build/search/unit
 RUN := $(PYTHON) $(ROOT)/tests/unit/search/run_tests.py --out $(OUT) --lanes "$(LANES_SET)"
@@ -20,3 +21,31 @@ verilator:
 # The script fills in the file list and top module and adds the plusargs of each run.
 four_state:
 	$(RUN) fourstate --command '$(call four_state_simulation,{list},{top},)'
+
+# Each check below is run once on a spoiled copy of one RTL file, at four lanes, and must
+# fail with its own message and no other: spoil name, RTL file, substitution, runs, message.
+NEGATIVE := $(ROOT)/build/search/negative
+SPOILS := phase11_status abort_refine slip_ungated slip_never
+
+phase11_status := acq_control.v@s/assign st_fll = \(st_phase == PHASE_FLL\)/assign st_fll = (st_phase == PHASE_REFINE) | (st_phase == PHASE_FLL)/@sequence_stall@phase 11 status
+abort_refine := acq_control.v@s/(if \(cmd_abort\) begin\n\s*st_phase <= )PHASE_IDLE;/$$1(st_phase == PHASE_REFINE) ? PHASE_REFINE : PHASE_IDLE;/@sequence_stall@idle after abort in phase 11
+slip_ungated := register_file.v@s/\(\|request_strobe\[1:0\]\) & st_pll;/(|request_strobe[1:0]);/@sequence slip_edge_1@DUMP_SLIP (held around|at the edge of) nR
+slip_never := register_file.v@s/\(\|request_strobe\[1:0\]\) & st_pll;/(|request_strobe[1:0]) \& st_pll \& st_fll;/@sequence slip_edge_2@DUMP_SLIP (held around|at the edge of) nR
+
+.PHONY: negative $(addprefix negative-,$(SPOILS))
+
+negative: $(addprefix negative-,$(SPOILS))
+
+$(addprefix negative-,$(SPOILS)): negative-%:
+	rm -rf $(NEGATIVE)/$* && mkdir -p $(NEGATIVE)/$*
+	set -e; IFS='@' read -r file substitution labels message <<< '$($*)'; \
+	    cp $(ROOT)/rtl/$$file $(NEGATIVE)/$*/$$file; \
+	    perl -0pi -e "$$substitution" $(NEGATIVE)/$*/$$file; \
+	    ! cmp -s $(ROOT)/rtl/$$file $(NEGATIVE)/$*/$$file; \
+	    ! $(PYTHON) $(ROOT)/tests/unit/search/run_tests.py --out $(NEGATIVE)/$* --lanes 4 --spoil $(NEGATIVE)/$*/$$file \
+	        --runs "$$labels" verilator > $(NEGATIVE)/$*/summary.log; \
+	    cat $(NEGATIVE)/$*/summary.log; \
+	    for label in $$labels; do \
+	        grep -E "^FAIL attempt [0-9-]+: +($$message)" $(NEGATIVE)/$*/verilator_4_$$label.log; \
+	        ! grep '^FAIL' $(NEGATIVE)/$*/verilator_4_$$label.log | grep -Ev "^FAIL attempt [0-9-]+: +($$message)|^FAIL [0-9]+ errors"; \
+	    done

@@ -26,32 +26,38 @@ CELL_MODELS = [
 ]
 
 
+# a spoiled copy of an RTL file that takes the place of the file of the same name
+SPOILED = {}
+
+
 def rtl(*names):
-    return [os.path.join(ROOT, "rtl", name + ".v") for name in names]
+    return [SPOILED.get(name + ".v", os.path.join(ROOT, "rtl", name + ".v")) for name in names]
 
 
 SEARCH_FILES = CELL_MODELS + [
     os.path.join(KIT, "sky130_sram_macros", "verilog", "sky130_sram_2kbyte_1rw1r_32x512_8.v"),
 ] + rtl("clock_gate", "sram_256x32", "sram_512x32", "capture_buffer", "chirp_offset", "search_lane", "rate_search")
 
-# name: (top module, sources, defines)
-BENCHES = {
-    "rate_search": ("tb_rate_search", SEARCH_FILES, []),
-    "rate_search_buffer": ("tb_rate_search", SEARCH_FILES, ["SEARCH_REAL_BUFFER=1"]),
-    "handoff": ("tb_handoff", rtl("handoff"), []),
-    "acq_control": ("tb_acq_control", rtl("handoff", "acq_control", "register_file"), []),
-    "acquisition": ("tb_acquisition", SEARCH_FILES + rtl("sample_input", "fourth_power", "fft_twiddle_rom", "fft_engine",
-                                                         "handoff", "acq_control"), []),
-    "acquisition_tracking": ("tb_acquisition",
-                             SEARCH_FILES + rtl("sample_input", "fourth_power", "fft_twiddle_rom", "fft_engine",
-                                                "handoff", "acq_control", "sample_pipe", "tracking", "carrier_nco",
-                                                "sincos_rom", "derotator", "integrate_dump", "loop_discriminator",
-                                                "loop_filter", "lock_detector"), ["REAL_TRACKING=1"]),
-}
+
+def benches():
+    """name: (top module, sources, defines)"""
+    return {
+        "rate_search": ("tb_rate_search", SEARCH_FILES, []),
+        "rate_search_buffer": ("tb_rate_search", SEARCH_FILES, ["SEARCH_REAL_BUFFER=1"]),
+        "handoff": ("tb_handoff", rtl("handoff"), []),
+        "acq_control": ("tb_acq_control", rtl("handoff", "acq_control", "register_file"), []),
+        "acquisition": ("tb_acquisition", SEARCH_FILES + rtl("sample_input", "fourth_power", "fft_twiddle_rom", "fft_engine",
+                                                             "handoff", "acq_control"), []),
+        "acquisition_tracking": ("tb_acquisition",
+                                 SEARCH_FILES + rtl("sample_input", "fourth_power", "fft_twiddle_rom", "fft_engine",
+                                                    "handoff", "acq_control", "sample_pipe", "tracking", "carrier_nco",
+                                                    "sincos_rom", "derotator", "integrate_dump", "loop_discriminator",
+                                                    "loop_filter", "lock_detector"), ["REAL_TRACKING=1"]),
+    }
 
 
 def file_list(out, bench, lanes):
-    top, sources, defines = BENCHES[bench]
+    top, sources, defines = benches()[bench]
     path = os.path.join(out, f"{bench}_{lanes}.f")
     lines = [f"+define+SEARCH_LANES={lanes}"] + [f"+define+{define}" for define in defines]
     lines += sources + [os.path.join(HERE, top + ".v")]
@@ -92,7 +98,7 @@ def prepare(out, lanes_list):
 
 def command_for(args, bench, lanes, plusargs, out):
     listing = file_list(out, bench, lanes)
-    top = BENCHES[bench][0]
+    top = benches()[bench][0]
     if args.simulator == "verilator":
         build = os.path.join(out, "verilator", f"{bench}_{lanes}")
         binary = os.path.join(build, "V" + top)
@@ -106,6 +112,10 @@ def command_for(args, bench, lanes, plusargs, out):
     return [word.replace("{list}", listing).replace("{top}", top) for word in template] + plusargs
 
 
+def selected(args, label):
+    return not args.runs or label in args.runs.split()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("simulator", choices=["verilator", "fourstate"])
@@ -113,7 +123,11 @@ def main():
     parser.add_argument("--lanes", default="4 3 2")
     parser.add_argument("--command", default="", help="four-state simulator, with {list} and {top}")
     parser.add_argument("--rebuild", action="store_true")
+    parser.add_argument("--spoil", action="append", default=[], help="spoiled copy of an RTL file")
+    parser.add_argument("--runs", default="", help="labels of the runs to make (default: all)")
     args = parser.parse_args()
+    for path in args.spoil:
+        SPOILED[os.path.basename(path)] = os.path.abspath(path)
     if args.simulator == "fourstate" and not args.command:
         parser.error("the four-state simulator needs --command")
 
@@ -124,10 +138,12 @@ def main():
     for lanes in lanes_list:
         if args.simulator == "verilator":
             args.rebuild = True
-            for bench in BENCHES:
+            for bench in sorted({bench for bench, _, label in runs(out, lanes) if selected(args, label)}):
                 command_for(args, bench, lanes, [], out)
             args.rebuild = False
         for bench, plusargs, label in runs(out, lanes):
+            if not selected(args, label):
+                continue
             log = os.path.join(out, f"{args.simulator}_{lanes}_{label}.log")
             with open(log, "w") as handle:
                 status = subprocess.run(command_for(args, bench, lanes, plusargs, out), stdout=handle,
