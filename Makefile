@@ -3,6 +3,7 @@
 #   make ci          what continuous integration runs
 #   make verify      sign-off checks of the RTL and its testbench (lock, design, bench, mutants, coverage)
 #   make unit        unit tests of every unit, in Verilator and the four-state simulator
+#   make unit-negative  the AXI and sequencer unit checks on spoiled RTL copies, each must fail
 #   make cases       the testbench vectors from the reference model
 #   make place       synthesis and layout through detailed placement
 #   make signoff     every level from a clean checkout to GDS, the hand-off views, then the full sign-off
@@ -14,7 +15,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/views.mk
 
-.PHONY: ci views signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
+.PHONY: ci views signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi unit-negative
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access refinement symbol_offset
 BENCH_DIR := build/bench
@@ -77,6 +78,11 @@ unit-tracking:
 
 unit-axi:
 	$(MAKE) -C tests/unit/axi
+
+# checks of the AXI and sequencer unit tests, each on a spoiled copy of one RTL file
+unit-negative:
+	$(MAKE) -C tests/unit/axi negative
+	$(MAKE) -C tests/unit/search negative
 
 # no control output unknown in and after each reset, in four-state simulation
 reset-known:

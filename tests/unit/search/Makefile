@@ -27,10 +27,10 @@ four_state:
 NEGATIVE := $(ROOT)/build/search/negative
 SPOILS := phase11_status abort_refine slip_ungated slip_never
 
-phase11_status := acq_control.v@s/assign st_fll = \(st_phase == PHASE_FLL\)/assign st_fll = (st_phase == PHASE_REFINE) | (st_phase == PHASE_FLL)/@sequence_stall@phase 11 status
-abort_refine := acq_control.v@s/(if \(cmd_abort\) begin\n\s*st_phase <= )PHASE_IDLE;/$$1(st_phase == PHASE_REFINE) ? PHASE_REFINE : PHASE_IDLE;/@sequence_stall@idle after abort in phase 11
-slip_ungated := register_file.v@s/\(\|request_strobe\[1:0\]\) & st_pll;/(|request_strobe[1:0]);/@sequence slip_edge_1@DUMP_SLIP (held around|at the edge of) nR
-slip_never := register_file.v@s/\(\|request_strobe\[1:0\]\) & st_pll;/(|request_strobe[1:0]) \& st_pll \& st_fll;/@sequence slip_edge_2@DUMP_SLIP (held around|at the edge of) nR
+phase11_status := acq_control.v~s/assign st_fll = \(st_phase == PHASE_FLL\)/assign st_fll = (st_phase == PHASE_REFINE) | (st_phase == PHASE_FLL)/~sequence_stall~phase 11 status
+abort_refine := acq_control.v~s/(if \(cmd_abort\) begin\n\s*st_phase <= )PHASE_IDLE;/$$1(st_phase == PHASE_REFINE) ? PHASE_REFINE : PHASE_IDLE;/~sequence_stall~idle after abort in phase 11
+slip_ungated := register_file.v~s/\(\|request_strobe\[1:0\]\) & st_pll;/(|request_strobe[1:0]);/~sequence slip_edge_1~DUMP_SLIP (held around|at the edge of) nR
+slip_never := register_file.v~s/\(\|request_strobe\[1:0\]\) & st_pll;/(|request_strobe[1:0]) \& st_pll \& st_fll;/~sequence slip_edge_2~DUMP_SLIP (held around|at the edge of) nR
 
 .PHONY: negative $(addprefix negative-,$(SPOILS))
 
@@ -38,7 +38,7 @@ negative: $(addprefix negative-,$(SPOILS))
 
 $(addprefix negative-,$(SPOILS)): negative-%:
 	rm -rf $(NEGATIVE)/$* && mkdir -p $(NEGATIVE)/$*
-	set -e; IFS='@' read -r file substitution labels message <<< '$($*)'; \
+	set -e; IFS='~' read -r file substitution labels message <<< '$($*)'; \
 	    cp $(ROOT)/rtl/$$file $(NEGATIVE)/$*/$$file; \
 	    perl -0pi -e "$$substitution" $(NEGATIVE)/$*/$$file; \
 	    ! cmp -s $(ROOT)/rtl/$$file $(NEGATIVE)/$*/$$file; \
