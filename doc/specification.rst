@@ -863,6 +863,9 @@ not measure.
      - ``make reset-known`` (``tests/four_state/``) resets both domains together and
        each alone. ``make reset-known-negative`` runs it on a copy whose symbol valid
        loses its reset, which must fail. Both run in CI.
+   * - unit checks on spoiled RTL
+     - ``make unit-negative`` runs the AXI and sequencer unit tests on spoiled copies of one
+       RTL file each, and every one must fail with its own message and no other
    * - scan shift through every chain
      - ``make scan-shift`` (``scripts/scan_shift_bench.py``) shifts a pattern of its
        own through each chain of the stitched netlist in the four-state simulator and

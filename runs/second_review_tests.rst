@@ -55,22 +55,89 @@ reset value and read-back, and the new registers (SLVERR at 0x0AC and 0x0B0).
 Checks that were not seen failing
 ---------------------------------
 
-Some checks that came with these tests guard against faults that no spoiled
-input produced, so they have not been seen to fail:
+Some checks that came with these tests guarded against faults that no spoiled input had
+produced. ``make unit-negative`` now runs each of the following on a spoiled copy of one
+RTL file under ``build/``, and requires its message and no other failure.
 
-* in the AXI unit test, a B response without a write, the write-data mismatch
-  message, a read never answered, a start pulse without a write, a transfer never
-  taken, and the AXI-side "readies already low" and "B after the AXI reset"
-  checks
-* in the sequencer unit test, the STATUS phase in the refinement and the return
-  to idle after an abort in the refinement
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
 
-Other weaknesses found while testing:
+   * - Check
+     - Spoiled copy
+     - Message seen
+   * - sequencer, STATUS phase in the refinement
+     - ``acq_control`` with fll_active also high in phase 11
+     - ``FAIL attempt 3: phase 11 status``
+   * - sequencer, idle after an abort in the refinement
+     - ``acq_control`` whose abort keeps phase 11
+     - ``FAIL attempt 3: idle after abort in phase 11``
+   * - AXI, write-data mismatch
+     - ``axi_lite_slave`` that inverts bit 31 of a COMMAND write on its way to the core,
+       a bit that the register file ignores
+     - ``FAIL 52376000 write performed as 008 80000001 f, taken as 008 00000001 f``
+   * - AXI, start pulse without a write
+     - ``register_file`` whose command flops have a synchronous reset, so that a start
+       performed at the edge where the core reset takes effect lives one more cycle
+     - ``FAIL 443708000 start pulse without a performed write``
 
-* The model reports phase 11 when the samples end before nC + 256, while the RTL
-  needs a few more accepted samples to empty its derotator pipeline, so the two
-  may differ within the last few samples of a stream. No run ends there.
-* The model takes a DUMP_SLIP write only after sample nR and the RTL from phase
-  9 on, which starts at nR. No run writes DUMP_SLIP at that boundary.
-* Capture source 3 (the first derotated sample after the held load) is covered by
-  the chain test and the bench, not by a directed case of the front unit test.
+These stay unseen. A B response without a write, a read never answered, a transfer never
+taken, the AXI-side "readies already low" check and the "B after the AXI reset" check. One
+spoil was run for the read: a slave that drops the answer to a read of 0x004 lost to a core
+reset. It was caught 150 times by "read performed at another address" instead, because the
+testbench's next read follows within the 40 clk_axi edges that the never-answered check
+waits. The readies check reads the fabric's view, taken 14.1 ns before the edge, so it can
+only fail on readies that were low before the reset fell. No spoil was found in the time
+available that makes one of these five fail alone, and a stray or lost response stalls the
+master's blocking tasks until the testbench times out.
+
+Weaknesses closed
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Weakness
+     - Before
+     - After
+   * - stream that ends within the refinement
+     - the model reported phase 11 only for samples ending before nC + 256, and padded
+       the derotator with zeros
+     - the model counts the derotated samples that leave its tracking pipeline, which
+       needs samples up to nC + 259 (phase 7 likewise up to nL + S D + 259, where the
+       model had reported 6)
+   * - DUMP_SLIP write at sample nR
+     - the interface gave the phase rule only
+     - the interface gives the edge (W - 3 after sample nR), the outcome with the stream
+       held (taken from nR + 1, as the model does), and the free outcome for samples
+       nR - 2 to nR of a running stream
+
+Both were settled in favour of the RTL, which was not changed, and ``make cases`` still
+reproduces ``tests/cases/`` byte for byte. The specification (Acquisition schedule) and
+the interface specification (phase codes, Dump alignment, When requests meet) say so.
+
+The search unit test has two chain runs with the real tracking unit behind the sample
+pipeline, end_refine_short and end_refine, whose half_step stream ends after sample
+nC + 258 and nC + 259. The RTL ends in phase 11 with REFINE_RESULT 0, and in phase 5 with
+the refinement bin -53 and f_L, as the model does. Given the values of the old model
+(phase 5) the short run failed with ``FAIL phase at the end``, ``FAIL REFINE_RESULT at the
+end`` and ``FAIL HANDOFF_FREQ at the end``.
+
+The sequencer testbench now holds a ``register_file``. The run without gaps holds the
+stream before samples nR - 1, nR and nR + 1 and writes DUMP_SLIP each time::
+
+   SLIP written before sample nR - 1: ignored
+   SLIP written before sample nR + 0: ignored
+   SLIP written before sample nR + 1: taken
+
+The runs slip_edge_1 and slip_edge_2 perform the write one and two clk edges after sample nR
+appears on the sample stream, and it is ignored and taken. A register file without the
+phase gate failed with ``DUMP_SLIP held around nR`` (twice) and ``DUMP_SLIP at the edge of
+nR``, and one whose gate never opens with both messages once, in ``make unit-negative``.
+
+Still listed
+------------
+
+Capture source 3 (the first derotated sample after the held load) is covered by the chain
+test, the new end_refine runs and the bench, not by a directed case of the front unit test.
