@@ -141,3 +141,14 @@ Still listed
 
 Capture source 3 (the first derotated sample after the held load) is covered by the chain
 test, the new end_refine runs and the bench, not by a directed case of the front unit test.
+
+What was run
+------------
+
+``make cases`` (no vector changed), the search unit test in Verilator at 4, 3 and 2 lanes
+(114 runs) and in the four-state simulator at 4 lanes (38 runs), the tracking unit test in
+Verilator, and ``make unit-negative`` (the AXI unit test's reset-synchronizer negative, its
+two new ones and the four of the search unit test), all passed. The top-level bench was not
+run again, because neither the RTL, the testbench nor the vectors changed. The front and
+AXI unit tests in the four-state simulator and the search unit test there at 3 and 2 lanes
+were not run.
