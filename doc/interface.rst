@@ -784,7 +784,8 @@ STATUS (0x00C, RO)
      - tracking with the FLL alone
    * - 7
      - residual capture
-     - capturing 256 derotated samples
+     - capturing the 256 derotated samples from sample nL + S x D on. The phase starts
+       when sample nL + S x D + 4 is accepted and lasts until nL + S x D + 259 is.
    * - 8
      - residual FFT
      - transforming them and finding the residual peak
@@ -797,7 +798,9 @@ STATUS (0x00C, RO)
    * - 11
      - refine
      - after a detection: the NCO runs held from sample nC, and the sequencer captures
-       256 derotated samples, transforms them and finds the refinement bin
+       256 derotated samples, transforms them and finds the refinement bin. The last of
+       them leaves the derotator when sample nC + 259 is accepted, so a stream that ends
+       before that sample leaves the sequencer in phase 11.
 
 After a detection, phase 4 is followed by 11 and then 5. Without a detection, 4 goes
 straight to 5. fll_active is 0 in phase 11. Codes 12 to 15 are not used. STATUS is sampled live, so two reads can differ.
@@ -1062,6 +1065,18 @@ has been applied replaces it, and a write of 0 cancels it. The dump numbers, the
 symbol count and the loop run on without a gap, and the samples that are left out
 give no symbol.
 
+Phase 9 begins at the second clk_core edge after the edge that accepts sample nR, the
+first sample of dump P, so the write is taken when sample nR was accepted at edge W - 3
+or earlier. A write made while the DDC holds sample k back, after the earlier samples
+have left the sample pipeline, is therefore ignored for k up to nR and taken from
+k = nR + 1 on. The testbench makes its accesses this way, and the reference model takes
+a DUMP_SLIP write in the same cases. Into a running stream, a write whose sample n is
+nR + 1 or later is always taken, and one whose n is nR - 3 or earlier never. For n from
+nR - 2 to nR the outcome is free and depends on the gaps in the stream. The write is then
+either ignored, or taken and applied after the first dump that ends with sample n or a
+later one, which is dump P - 1 when n is below nR. Software that needs a known outcome
+writes DUMP_SLIP only after it has read phase 9.
+
 DUMP_LEVEL is written after symbols 64, 128, 192 and so on, counted from the load at
 nL, which is about every 64 x D samples. Each load and a core reset clear it to 0.
 
@@ -1213,6 +1228,9 @@ When requests meet
        and is used from the point given in the next table
    * - DUMP_SLIP write outside phase 9
      - OKAY, and the write is ignored
+   * - DUMP_SLIP write as phase 9 begins at sample nR
+     - taken from sample nR + 1 on, free for samples nR - 2 to nR of a running stream
+       (see Dump alignment)
    * - DUMP_SLIP write while an earlier slip has not been applied
      - the new value replaces the earlier one, so only one slip is applied
    * - read of a live register (STATUS, NCO_FREQ, NCO_RATE, SYMBOL_COUNT, SLIP_COUNT,

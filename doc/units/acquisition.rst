@@ -567,7 +567,8 @@ Reference model
    * - ``carrier_model.run(i, q, cfg, lanes=4, start=0, writes=())``
      - registers (RESULT_*, HANDOFF_*, CAPTURE_INDEX, RESIDUAL_RESULT, REFINE_RESULT),
        events with their sample index, symbols, dump_levels, one record per window
-       (with refine_index, coarse_freq and refine_bin) and the final phase
+       (with refine_index, coarse_freq and refine_bin) and the final phase, which counts
+       the derotated samples out of the tracking model's pipeline
 
 ``cfg`` is a dict of register fields by lower-case name (``model/config.py`` holds their
 reset values). In ``run``, ``i[n]`` and ``q[n]`` are the samples accepted since the core
@@ -575,8 +576,8 @@ reset and ``start`` is n0 of the first window. Where residual_fail stops trackin
 the symbols still in the tracking pipeline are lost, and the model keeps only those
 produced up to sample nR. ``writes`` lists (sample index, register name, value) of register
 writes that reach the core between sample index - 1 and index. The model acts only on
-DUMP_SLIP writes after sample nR, the ones taken while the PLL runs, and passes them to the
-tracking model. ``dump_levels`` lists (sample index, value) of every write of DUMP_LEVEL.
+DUMP_SLIP writes after sample nR, the ones taken while the PLL runs
+(``carrier_model.slip_taken``), and passes them to the tracking model. ``dump_levels`` lists (sample index, value) of every write of DUMP_LEVEL.
 
 Verification
 ~~~~~~~~~~~~
@@ -636,6 +637,15 @@ gaps in the input. It checks every event at its sample index, the sample and NCO
 both loads, the first sample of the refinement capture, every result register with
 REFINE_RESULT, and the phase after an abort in phase 9 and in phase 11.
 
+The sequencer testbench also holds a ``register_file``, whose DUMP_SLIP gate reads the
+sequencer's phase. In the run without gaps the stream is held before samples nR - 1, nR and
+nR + 1 in turn, and a DUMP_SLIP write is made each time. Only the last may give
+``slip_write``, as ``carrier_model.slip_taken`` has it. Two further runs (slip_edge_1 and
+slip_edge_2) make the write with the stream running, performed one and two clk edges after
+the edge at which sample nR appears on the sample stream, where it must be ignored and
+taken. That edge is one clk_core edge after the port accepts the sample, which gives the
+W - 3 of the interface specification.
+
 The chain testbench connects ``sample_input``, ``capture_buffer``, ``fft_engine``,
 ``rate_search`` and ``acq_control``, feeds DDC samples from a start command on, and compares
 every result register, the NCO words and the sample of both loads with
@@ -646,6 +656,13 @@ off, and with the stage on 10-sample QPSK at -6.2 bins and 0.5 bin per segment, 
 10.3 bins and 0.625 bin per segment (2.5 fourth-power bins, half-way between two
 hypotheses, refinement bin -53 at four lanes), and QPSK at 0.20 and at -0.05 of the
 sample rate in the windows of the quarter cases.
+
+Two more chain runs (end_refine_short and end_refine) put the real ``tracking`` unit behind
+the sample pipeline in place of the stand-in, and stop the half_step stream after sample
+nC + 258 and after nC + 259. Three thousand cycles later the sequencer must be in the
+phase that ``carrier_model.run`` gives for the same samples, 11 with REFINE_RESULT 0 and
+f_nL in HANDOFF_FREQ, or 5 with the refinement bin and f_L. With the values of a model
+that counted the refinement done at nC + 255, the short run failed on all three.
 
 Each check was seen to fail once: with a model that reads the fourth-power window and bin
 as signed (quarter, handoff, sequencer and the chain's quarter case), with a model that
