@@ -192,6 +192,74 @@ Each search lane adds the broadcast value P_s[k] into word (k - offset_r(s)) mod
 of its own macro, where offset_r(s) is the rounded chirp offset of hypothesis r at
 segment s, and offset_r(0) is 0. Segment 0 writes instead of adding.
 
+SRAM timing at the slow and fast corners
+----------------------------------------
+
+The kit gives the SRAMs a Liberty view at the typical corner only (1.8 V, 25 C),
+while the block is timed at ss_100C_1v60 for setup and ff_n40C_1v95 for hold. The
+SRAM periphery (decoders, sense amplifiers, output flops) is built from the same
+devices as the standard cells, so we scale the typical view by how much the kit's
+own cells move between the corners. A 10% derate alone would be far too kind: the
+cells slow down by about 2x at the slow corner and speed up by about 0.6x at the fast
+one.
+
+The factors are read from the kit's sky130_fd_sc_hd Liberty, at the first slew and
+load of each table (the smallest of both), for the rise and fall delays of four arcs.
+
+.. list-table:: Reference arcs (delays in ns)
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Arc
+     - tt_025C_1v80
+     - ss_100C_1v60
+     - ratio
+     - ff_n40C_1v95
+     - ratio
+   * - dfxtp_1 CLK to Q, rise / fall
+     - 0.269 / 0.265
+     - 0.566 / 0.523
+     - 2.10 / 1.97
+     - 0.166 / 0.169
+     - 0.62 / 0.64
+   * - buf_2 A to X, rise / fall
+     - 0.067 / 0.089
+     - 0.122 / 0.179
+     - 1.83 / 2.01
+     - 0.045 / 0.057
+     - 0.67 / 0.64
+   * - inv_2 A to Y, rise / fall
+     - 0.018 / 0.012
+     - 0.027 / 0.020
+     - 1.56 / 1.69
+     - 0.013 / 0.008
+     - 0.76 / 0.70
+   * - nand2_1 A to Y, rise / fall
+     - 0.024 / 0.021
+     - 0.045 / 0.045
+     - 1.60 / 2.19
+     - 0.018 / 0.013
+     - 0.73 / 0.62
+
+The slow view takes the largest ratio, 2.191, and the fast view the smallest, 0.615.
+Every table of the typical view that times the macro is multiplied by that factor:
+clock to read data, output transitions, setup and hold of every input, minimum
+pulse width and minimum period. Capacitances and power are left at typical.
+``scripts/sram_corner_views.py`` computes the factors from the installed kit and
+writes both views at build time, once from the layout's copy of the typical view
+and once from the kit's own for sign-off, so nothing of the kit is kept in the
+repository. The layout reads the slow view at the slow corner and the fast view at
+the fast one, and sign-off names them as the macros' slow and fast Liberty. The
+SDC keeps its doubled derate (10% early and late) on the macros on top of this.
+
+Scaling every table by one factor is pessimistic for setup at the slow corner and for
+the data paths out of the macros at the fast corner, which are the checks each
+corner exists for. It is optimistic in two places, which we accept: a negative hold
+time of the macro grows more negative at the slow corner (the typical -0.056 ns
+becomes -0.123 ns), and the setup time shrinks at the fast corner. Neither corner
+binds those checks. Every figure on a path into or out of a macro rests on these
+derived views and is an estimate until the macros are characterized at the corners.
+
 Clocks and modes
 ================
 

@@ -1,16 +1,16 @@
 name,figure,value
 carrier_recovery-base,bench_acq_cycles,27141
 carrier_recovery-base,bench_input_stall_cycles,0
-carrier_recovery-base,cell_area_um2,621022
+carrier_recovery-base,cell_area_um2,636539
 carrier_recovery-base,core_area_um2,6.12727e+06
 carrier_recovery-base,die_area_um2,6.49647e+06
 carrier_recovery-base,excepted_endpoints,3114
 carrier_recovery-base,exceptions,7
-carrier_recovery-base,hold_slack_ns,0.193673
+carrier_recovery-base,hold_slack_ns,0.190888
 carrier_recovery-base,max_delays_ns,34.82
 carrier_recovery-base,period_ns,12.82
-carrier_recovery-base,power_mw,109.683
-carrier_recovery-base,setup_slack_ns,0.569106
-carrier_recovery-base,synth_cells,45690
+carrier_recovery-base,power_mw,109.269
+carrier_recovery-base,setup_slack_ns,1.38891
+carrier_recovery-base,synth_cells,45847
 carrier_recovery-base,timed_endpoints,30990
-carrier_recovery-base,wire_length_um,3.5944e+06
+carrier_recovery-base,wire_length_um,3.58168e+06
