@@ -7,8 +7,10 @@ tree and extracted after routing (the routed row is the sign-off command's
 own slack check). Hold is at ff_n40C_1v95 and is not judged before the
 clock tree. Overflow is the trial global
 route's final figure. Area is the core with the placed cells, taps, spares and
-repair buffers. Figures rest on the typical-only SRAM Liberty, so they are
-estimates for every path that touches a macro.
+repair buffers. Up to the second layout, figures rest on the typical-only
+SRAM Liberty; from run ``base1`` on they rest on slow and fast SRAM views
+derived from it. Either way they are estimates for every path that touches a
+macro.
 
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hold   Overflow   DRC   Area
@@ -21,6 +23,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `second layout`_ (1)        d97f8a5      GDS              +0.093    0.000    +0.229 0          0     core 3032 x 2021 um, 48.5% placed
 `second layout`_ (2)        d97f8a5      GDS              -1.975    -679.3   +0.214 0          0     core 3032 x 2021 um, 48.5% placed
 `second layout`_ (3)        e9f6942      GDS              +0.411    0.000    +0.201 0          0     core 3032 x 2021 um, 48.4% placed
+`SRAM corners`_ (base1)     1d1a87e      sign-off         +1.389    0.000    +0.191 0          0     core 3032 x 2021 um, 48.7% placed
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst
@@ -28,6 +31,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 .. _first route: first_route.rst
 .. _first signoff: first_signoff.rst
 .. _second layout: second_layout.rst
+.. _SRAM corners: sram_corners.rst
 
 Function runs that decided a change are recorded too: `NCO load`_,
 `exponent field`_, `mutation survivors`_ and `second review tests`_.
