@@ -22,3 +22,25 @@ proc initialize_rows {rows sites margin site} {
 proc align_tracks_to_core {} {
     align_tracks
 }
+
+# Late change
+# Routing that cures antenna violations with metal alone, so that it adds no
+# diode outside the regions that the change may use
+proc route_without_cells {report} {
+    detailed_route -output_drc $report -verbose 1 -bridge_antennas
+}
+
+# Setup repair that only sizes, and hold repair, on cells that are free to
+# change; neither moves a cell to make room
+proc size_for_setup {margin} {
+    repair_timing -setup -sequence size -skip_cell_moves -setup_margin $margin
+}
+
+proc pad_for_hold {margin} {
+    repair_timing -hold -hold_margin $margin -skip_cell_moves
+}
+
+# Nets held to a range of routing layers, which the routers keep to
+proc keep_on_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}

@@ -1,0 +1,79 @@
+# The late change on the routed base: synthesis of its cut modules (gatesyn),
+# the ECO stage (laypnr), GDS, and equivalence of the changed netlist with
+# the patched RTL (eqcheck)
+
+ECO_DIR ?= build/eco
+ECO_LAYOUT ?= build/eco_layout
+ECO_CUTS = $(ECO_DIR)/cut
+ECO_RESULTS = $(ECO_DIR)/results
+ECO_REPORTS = $(ECO_DIR)/reports
+ECO_LOGS = $(ECO_DIR)/logs
+ECO_EQUIVALENCE = $(ECO_DIR)/equivalence
+TYPICAL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+.PHONY: eco eco-cuts eco-taps eco-layout eco-equivalence
+
+# The ECO stage is redone when the content of its inputs changes
+eco_KEY := $(call chain_key,$(gds_KEY),flow/eco.tcl tools/eco.mk tools/eco_synth.tcl eco/cut.v eco/cut.sdc \
+    $(ECO_PATCHES) scripts/eco_taps.py)
+eco_STAMP := $(STAMP_DIR)/eco.$(eco_KEY)
+
+# The clamp and the flag where they meet the base, each synthesized alone
+eco-cuts: eco-source
+	mkdir -p $(ECO_CUTS) $(ECO_LOGS)
+	set -e; for top in clamp_cut flag_cut; do \
+	    $(GATESYN) tools/eco_synth.tcl $$top $(ECO_CUTS)/$$top.v eco/cut.sdc eco/cut.v \
+	        $(ECO_SOURCE)/rtl/frequency_clamp.v > $(ECO_LOGS)/$$top.log 2>&1 \
+	        || { tail -30 $(ECO_LOGS)/$$top.log; exit 1; }; \
+	    grep -c sky130_fd_sc_hd__ $(ECO_CUTS)/$$top.v | sed "s/^/$$top: cells /"; \
+	done
+
+# Nets of the base that carry the tracking unit's and the register file's controls
+eco-taps: base
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_taps.py $(BASE_DIR)/final.v $(TYPICAL_LIB) $(ECO_DIR)/taps.tcl
+
+# The ECO stage on the routed base, then its GDS and picture
+eco-layout: $(eco_STAMP)
+
+$(eco_STAMP): $(gds_STAMP)
+	@rm -f $(STAMP_DIR)/eco.*
+	$(MAKE) eco-cuts eco-taps
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	BASE_DIR=$(BASE_DIR) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) CUT_DIR=$(ECO_CUTS) \
+	    ECO_TAPS=$(ECO_DIR)/taps.tcl SDC_FILE=$(ECO_SOURCE)/constraints/layout.sdc \
+	    $(TIMED) "eco %e s" $(LAYPNR) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
+	    || (tail -30 $(ECO_LOGS)/eco.log; exit 1)
+	cat $(ECO_REPORTS)/final_summary.txt
+	{ cat $(KIT_MAP); printf '%s FILL %s 28\n' met1 36 met2 41 met3 34 met4 51 met5 59; } > $(ECO_RESULTS)/layers.map
+	$(PYTHON_EXE) scripts/def_to_gds.py $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.def \
+	    $(ECO_RESULTS)/layers.map --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	    $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(MACRO_VIEWS)/*.lef --gds $(GDS_LIBRARIES) \
+	    > $(ECO_LOGS)/gds.log 2>&1 || (tail -30 $(ECO_LOGS)/gds.log; exit 1)
+	PICTURE_STAGE=final RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture.tcl > $(ECO_LOGS)/picture.log 2>&1 || (tail -30 $(ECO_LOGS)/picture.log; exit 1)
+	@touch $@
+
+# The changed layout at the paths that sign-off reads
+eco: eco-layout
+	mkdir -p $(ECO_LAYOUT)
+	cp $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.v $(ECO_LAYOUT)/
+	python3 scripts/power_sources.py $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/power_sources.toml
+
+# The changed netlist against the patched RTL, as the base's check is run
+eco-equivalence: eco eco-synth
+	rm -rf $(ECO_EQUIVALENCE)
+	mkdir -p $(ECO_EQUIVALENCE)/in
+	$(GATESYN) ref --top carrier_recovery $(addprefix --lib ,$(LIB_FILES)) $$(printf -- '--lib %s ' $(MACRO_VIEWS)/*.lib) \
+	    --remove-port scan_out --findings $(ECO_EQUIVALENCE)/in/findings.txt \
+	    -o $(ECO_EQUIVALENCE)/in/reference.v $$(cat $(ECO_SOURCE)/rtl_files.f) > $(ECO_EQUIVALENCE)/reference.log 2>&1 \
+	    || (tail -30 $(ECO_EQUIVALENCE)/reference.log; exit 1)
+	perl -0777 -pe 's/,\n\s*scan_out\);/);/; s/\n\s*scan_out,//; s/\n output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' \
+	    $(ECO_LAYOUT)/final.v > $(ECO_EQUIVALENCE)/in/netlist.v
+	cp -r $(ECO_FLOW)/synth/hints $(ECO_EQUIVALENCE)/in/hints
+	libraries=$$(for lib in $(LIB_FILES) $(MACRO_VIEWS)/*.lib; do printf "'%s', " "$$(readlink -f $$lib)"; done); \
+	    sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@BUDGET@|$(EQUIVALENCE_BUDGET)|' \
+	    tools/equivalence.yaml > $(ECO_EQUIVALENCE)/job.yaml
+	cd $$(readlink -f $(ECO_EQUIVALENCE)) && $(EQCHECK) --config job.yaml \
+	    > eqcheck.out 2>&1 || (tail -5 eqcheck.out; echo "equivalence: FAIL, see $(ECO_EQUIVALENCE)"; exit 1)
+	grep Verdict $(ECO_EQUIVALENCE)/eqcheck.out
