@@ -136,11 +136,11 @@ scan-shift-final: base
 # The base sources stay as they are. The copy in build/eco/src gets every patch of eco/, and
 # a patch that does not apply exactly stops the build.
 ECO_SOURCE := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/design.patch $(wildcard eco/bench.patch eco/tests.patch)
+ECO_PATCHES := eco/rtl.patch eco/design.patch eco/constraints.patch $(wildcard eco/bench.patch eco/tests.patch)
 
 eco-source:
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb tests model design.json $(ECO_SOURCE)/
+	cp -r rtl tb tests model constraints design.json $(ECO_SOURCE)/
 	set -e; for patch in $(ECO_PATCHES); do \
 	    patch -p1 -d $(ECO_SOURCE) --forward --fuzz=0 --no-backup-if-mismatch -r - -s < $$patch; \
 	done
@@ -151,6 +151,9 @@ eco-source:
 ECO_FLOW := build/eco
 
 eco-synth: eco-source
-	$(MAKE) synth FLOW_DIR=$(ECO_FLOW) RTL_LIST=$(ECO_SOURCE)/rtl_files.f \
+	$(MAKE) synth FLOW_DIR=$(ECO_FLOW) RTL_LIST=$(ECO_SOURCE)/rtl_files.f SDC_FILE=$(ECO_SOURCE)/constraints/layout.sdc \
 	    SYNTH_NETLIST=$(ECO_FLOW)/synth/carrier_recovery.v MACRO_VIEWS=$(ECO_FLOW)/macros \
 	    RESULTS_DIR=$(ECO_FLOW)/results REPORTS_DIR=$(ECO_FLOW)/reports LOG_DIR=$(ECO_FLOW)/logs
+
+# The ECO stage, its GDS and its equivalence check
+include tools/eco.mk
