@@ -1,26 +1,26 @@
-# Hand-off views of the routed block, one corner a session of the layout tool
+# Hand-off views of each routed revision, one corner a session of the layout tool
 
-VIEWS_DIR ?= build/views
+VIEWS_ROOT ?= build/views
 LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
-views: $(VIEWS_DIR)/carrier_recovery.ss_100C_1v60.lib $(VIEWS_DIR)/carrier_recovery.tt_025C_1v80.lib \
-    $(VIEWS_DIR)/carrier_recovery.ff_n40C_1v95.lib
+.PHONY: views views-base views-eco views-revision
 
-$(VIEWS_DIR)/carrier_recovery.ss_100C_1v60.lib: $(gds_STAMP) flow/views.tcl
+views: views-base views-eco
+
+views-base: base
+	$(MAKE) views-revision VIEWS_DIR=$(VIEWS_ROOT)/base VIEW_RESULTS=$(RESULTS_DIR) VIEW_SDC=constraints/func.sdc
+
+views-eco: eco
+	$(MAKE) views-revision VIEWS_DIR=$(VIEWS_ROOT)/eco VIEW_RESULTS=$(ECO_RESULTS) VIEW_SDC=$(ECO_SOURCE)/constraints/func.sdc
+
+# One revision's views: each corner in a session of its own, because with several
+# corners loaded the fast model takes the slow clock-to-output
+views-revision:
 	mkdir -p $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ss_100C_1v60 VIEW_RC=max VIEW_ROLE=slow \
-	    VIEW_LIB=$(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	    $(LAYPNR) flow/views.tcl > $(LOG_DIR)/views_ss.log 2>&1 || (tail -30 $(LOG_DIR)/views_ss.log; exit 1)
+	set -e; for view in "ss_100C_1v60 max slow" "tt_025C_1v80 nom typical" "ff_n40C_1v95 min fast"; do \
+	    set -- $$view; \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEW_RESULTS=$(VIEW_RESULTS) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$$1 VIEW_RC=$$2 VIEW_ROLE=$$3 \
+	        VIEW_LIB=$(LIB_DIR)/sky130_fd_sc_hd__$$1.lib \
+	        $(LAYPNR) flow/views.tcl > $(VIEWS_DIR)/views_$$1.log 2>&1 || { tail -30 $(VIEWS_DIR)/views_$$1.log; exit 1; }; \
+	done
 	python3 scripts/lef_outline.py $(VIEWS_DIR)/carrier_recovery.lef $(VIEWS_DIR)/carrier_recovery.lef 200
-
-$(VIEWS_DIR)/carrier_recovery.tt_025C_1v80.lib: $(gds_STAMP) flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=tt_025C_1v80 VIEW_RC=nom VIEW_ROLE=typical \
-	    VIEW_LIB=$(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
-	    $(LAYPNR) flow/views.tcl > $(LOG_DIR)/views_tt.log 2>&1 || (tail -30 $(LOG_DIR)/views_tt.log; exit 1)
-
-$(VIEWS_DIR)/carrier_recovery.ff_n40C_1v95.lib: $(gds_STAMP) flow/views.tcl
-	mkdir -p $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=ff_n40C_1v95 VIEW_RC=min VIEW_ROLE=fast \
-	    VIEW_LIB=$(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
-	    $(LAYPNR) flow/views.tcl > $(LOG_DIR)/views_ff.log 2>&1 || (tail -30 $(LOG_DIR)/views_ff.log; exit 1)
