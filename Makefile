@@ -28,7 +28,8 @@ lock:
 	signoff lock
 
 # every level to GDS, the full sign-off and the project's own checks
-signoff: signoff-base views scan-shift scan-shift-final reset-known lanes3 flow-check flow-check-final
+signoff: signoff-base views scan-shift scan-shift-final reset-known lanes3 flow-check flow-check-final \
+    signoff-eco eco-check eco-check-negative eco-scan-shift eco-reset-known eco-flow-check
 
 signoff-base: base
 	python3 scripts/power_sources.py $(BASE_DIR)/final.def $(BASE_DIR)/power_sources.toml
@@ -154,6 +155,44 @@ eco-synth: eco-source
 	$(MAKE) synth FLOW_DIR=$(ECO_FLOW) RTL_LIST=$(ECO_SOURCE)/rtl_files.f SDC_FILE=$(ECO_SOURCE)/constraints/layout.sdc \
 	    SYNTH_NETLIST=$(ECO_FLOW)/synth/carrier_recovery.v MACRO_VIEWS=$(ECO_FLOW)/macros \
 	    RESULTS_DIR=$(ECO_FLOW)/results REPORTS_DIR=$(ECO_FLOW)/reports LOG_DIR=$(ECO_FLOW)/logs
+
+# Full sign-off of the second revision: its patched design, constraints and bench, the
+# changed layout, and the resynthesized patched RTL for equivalence
+signoff-eco: eco eco-synth
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D design=$(ECO_SOURCE)/design.json -D constraints=$(ECO_SOURCE)/constraints \
+	    -D layout=$(ECO_LAYOUT) -D netlist=$(ECO_FLOW)/synth/carrier_recovery.v \
+	    --out $(SIGNOFF_OUT)/carrier_recovery-eco -j 8 | tee $(SIGNOFF_OUT)/carrier_recovery-eco.log
+	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery-eco.log
+
+# the change stays in the two regions, moves no base cell and adds at most 250 cells
+eco-check: eco
+	python3 scripts/check_eco.py $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def 250
+
+# the same check on a copy with one added cell moved out of its region must fail
+eco-check-negative: eco
+	awk '!moved && /^ *- eco_clamp_[0-9]+ .*PLACED/ { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 100000 100000 )"); moved = 1 } { print }' \
+	    $(ECO_LAYOUT)/final.def > $(ECO_DIR)/outside.def
+	! python3 scripts/check_eco.py $(BASE_DIR)/final.def $(ECO_DIR)/outside.def 250 > $(ECO_DIR)/outside.log
+	grep -q 'lies outside the regions' $(ECO_DIR)/outside.log
+
+# every chain of the changed netlist, with the new flip-flops
+eco-scan-shift: eco
+	python3 scripts/scan_shift_bench.py $(ECO_LAYOUT)/final.v $(ECO_REPORTS)/scan_chains.txt $(ECO_DIR)/scan_shift
+	$(call four_state_simulation,$(ECO_DIR)/scan_shift/scan_shift_tb.f,scan_shift_tb,) > $(ECO_DIR)/scan_shift/shift.log 2>&1; \
+	    status=$$?; grep -iv warning $(ECO_DIR)/scan_shift/shift.log; \
+	    [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(ECO_DIR)/scan_shift/shift.log
+
+# no control output unknown in and after each reset, on the patched RTL
+eco-reset-known: eco-source
+	mkdir -p $(ECO_DIR)/four_state
+	sed 's|^-y rtl|-y $(ECO_SOURCE)/rtl|' tests/four_state/reset_tb.f > $(ECO_DIR)/four_state/reset_tb.f
+	$(call four_state_simulation,$(ECO_DIR)/four_state/reset_tb.f,reset_tb,) > $(ECO_DIR)/four_state/reset.log 2>&1
+	grep -qx 'BENCH PASS' $(ECO_DIR)/four_state/reset.log
+
+# floorplan, keep-out, routing-layer and scan targets on the changed layout
+eco-flow-check: eco
+	CHECK_DEF=$(ECO_LAYOUT)/final.def $(OPENROAD) scripts/check_floorplan.tcl
 
 # The ECO stage, its GDS and its equivalence check
 include tools/eco.mk

@@ -10,7 +10,7 @@ set rc $::env(VIEW_RC)
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
-read_db $::env(RESULTS_DIR)/final.odb
+read_db $::env(VIEW_RESULTS)/final.odb
 read_liberty $::env(VIEW_LIB)
 set sram_views $::env(MACRO_VIEWS)/$corner/*.lib
 if {$corner eq "tt_025C_1v80"} {
@@ -22,7 +22,7 @@ foreach lib [lsort [glob $sram_views]] {
 
 set clock_tree_built 1
 set views_without_drivers 1
-read_constraints constraints/func.sdc
+read_constraints $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics
@@ -38,5 +38,7 @@ if {$::env(VIEW_ROLE) eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/carrier_recovery.lef
     write_verilog $views/carrier_recovery.v
     write_sdc -no_timestamp $views/carrier_recovery.sdc
-    file copy -force $::env(RESULTS_DIR)/final.gds $views/carrier_recovery.gds
+    file copy -force $::env(VIEW_RESULTS)/final.gds $views/carrier_recovery.gds
+    file copy -force $::env(VIEW_RESULTS)/final.odb $views/carrier_recovery.odb
+    file copy -force $::env(VIEW_RESULTS)/final.def $views/carrier_recovery.def
 }

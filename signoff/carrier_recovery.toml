@@ -10,16 +10,17 @@ related_clocks = [["clk_core", "clk_axi"]]
 [vars]
 variant = "base"
 design = "design.json"
+constraints = "constraints"
 layout = "build/base"
 netlist = "build/flow/synth/carrier_recovery.v"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$constraints/shift.sdc"]
 
 # Run-time copies of the SRAM LEFs with gate areas on every input, which the
 # layout repaired antennas against. The slow and fast SRAM views are the
