@@ -190,9 +190,10 @@ eco-reset-known: eco-source
 	$(call four_state_simulation,$(ECO_DIR)/four_state/reset_tb.f,reset_tb,) > $(ECO_DIR)/four_state/reset.log 2>&1
 	grep -qx 'BENCH PASS' $(ECO_DIR)/four_state/reset.log
 
-# floorplan, keep-out, routing-layer and scan targets on the changed layout
+# floorplan, keep-out, routing-layer and scan targets on the changed layout; the two new
+# registers of the loop filter can only join chain 6, the one chain through that region
 eco-flow-check: eco
-	CHECK_DEF=$(ECO_LAYOUT)/final.def $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_SCAN_SPREAD=3 $(OPENROAD) scripts/check_floorplan.tcl
 
 # The ECO stage, its GDS and its equivalence check
 include tools/eco.mk

@@ -362,9 +362,90 @@ proc use_spares {cells spare_prefix reach} {
     return $kept
 }
 
+# The registers of a scan chain in shift order
+proc trace_chain {chain} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set order {}
+    while 1 {
+        set next ""
+        set queue [list $net]
+        while {$next eq "" && [llength $queue] > 0} {
+            set current [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    set next [$iterm getInst]
+                    break
+                }
+                if {[regexp $::REPEATERS [[[$iterm getInst] getMaster] getName]]} {
+                    foreach out [[$iterm getInst] getITerms] {
+                        if {[$out isOutputSignal]} {
+                            lappend queue [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+        if {$next eq ""} {
+            if {[llength $order] == 0} {
+                error "eco: scan chain $chain reaches no register"
+            }
+            return $order
+        }
+        lappend order $next
+        set net [pin_net $next Q]
+    }
+}
+
+# The chains stay as balanced as the regions allow: each new flip-flop joins
+# the shortest clk_core chain that passes through its region, one that no
+# other new flip-flop took if there is one, after that chain's register
+# nearest to the new flip-flop's sibling
+proc score_less {a b} {
+    foreach x $a y $b {
+        if {$x < $y} {
+            return 1
+        }
+        if {$x > $y} {
+            return 0
+        }
+    }
+    return 0
+}
+
+proc scan_neighbour {sibling box used} {
+    global chain_of chain_length
+    lassign [$sibling getLocation] x y
+    set best ""
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $chain_of $name]} {
+            continue
+        }
+        lassign [$inst getLocation] ix iy
+        if {$ix < [$box xMin] || $ix >= [$box xMax] || $iy < [$box yMin] || $iy >= [$box yMax]} {
+            continue
+        }
+        set chain [dict get $chain_of $name]
+        set score [list [expr {$chain in $used}] [dict get $chain_length $chain] [expr {abs($ix - $x) + abs($iy - $y)}]]
+        if {$best eq "" || [score_less $score $best_score]} {
+            set best $inst
+            set best_score $score
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no clk_core chain passes through the region of [$sibling getName]"
+    }
+    return $best
+}
+
 # New flip-flop beside a sibling of the base: the sibling's clock leaf,
-# reset and scan enable, and the place after the sibling in its chain
-proc add_flop {name sibling master_name} {
+# reset and scan enable, and a place in a chain after a neighbour
+proc add_flop {name sibling master_name neighbour} {
     global db block added_cells
     set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
     lappend added_cells $name
@@ -373,7 +454,7 @@ proc add_flop {name sibling master_name} {
             [$inst findITerm $pin] connect [pin_net $sibling $pin]
         }
     }
-    set next_scan [scan_successor $sibling]
+    set next_scan [scan_successor $neighbour]
     set shift_net [$next_scan getNet]
     $next_scan disconnect
     [$inst findITerm SCD] connect $shift_net
@@ -426,9 +507,28 @@ count_moved start
 set sum_sibling [register {u_tracking.u_loop_filter.handoff_sum[31]}]
 set status_sibling [register {u_register_file.irq_status[5]}]
 set enable_sibling [register {u_register_file.irq_enable[5]}]
-set sum_sign_flop [add_flop {u_tracking.u_loop_filter.handoff_sum_sign$_DFF_P_} $sum_sibling sky130_fd_sc_hd__sdfxtp_1]
-set status_flop [add_flop [string map {5\\\] 6\\\]} [$status_sibling getName]] [register {u_tracking.u_loop_filter.freq[31]}] sky130_fd_sc_hd__sdfrtp_1]
-set enable_flop [add_flop [string map {5\\\] 6\\\]} [$enable_sibling getName]] $enable_sibling sky130_fd_sc_hd__sdfrtp_1]
+set chain_of [dict create]
+set chain_length [dict create]
+for {set chain 0} {$chain < $AXI_CHAIN} {incr chain} {
+    set order [trace_chain $chain]
+    dict set chain_length $chain [llength $order]
+    foreach inst $order {
+        dict set chain_of [$inst getName] $chain
+    }
+}
+set flag_sibling [register {u_tracking.u_loop_filter.freq[31]}]
+set used_chains {}
+set sum_neighbour [scan_neighbour $sum_sibling $loop_box $used_chains]
+lappend used_chains [dict get $chain_of [$sum_neighbour getName]]
+set flag_neighbour [scan_neighbour $flag_sibling $loop_box $used_chains]
+lappend used_chains [dict get $chain_of [$flag_neighbour getName]]
+set enable_neighbour [scan_neighbour $enable_sibling $axi_box $used_chains]
+set sum_sign_flop [add_flop {u_tracking.u_loop_filter.handoff_sum_sign$_DFF_P_} $sum_sibling sky130_fd_sc_hd__sdfxtp_1 $sum_neighbour]
+set status_flop [add_flop [string map {5\\\] 6\\\]} [$status_sibling getName]] $flag_sibling sky130_fd_sc_hd__sdfrtp_1 $flag_neighbour]
+set enable_flop [add_flop [string map {5\\\] 6\\\]} [$enable_sibling getName]] $enable_sibling sky130_fd_sc_hd__sdfrtp_1 $enable_neighbour]
+foreach flop [list $sum_sign_flop $status_flop $enable_flop] neighbour [list $sum_neighbour $flag_neighbour $enable_neighbour] {
+    puts $summary "scan: [$flop getName] after [$neighbour getName] on chain [dict get $chain_of [$neighbour getName]]"
+}
 
 # Long nets
 # The flag's clear runs from the AXI registers to the loop filter and the
@@ -693,7 +793,7 @@ foreach inst [$block getInsts] {
 # sized here instead. New gates grow until every net they drive keeps its
 # slew under a target below the limit, first on placement estimates and
 # then on the global routes. A base net that the new loads push over the
-# target hands them to one buffer beside its driver.
+# target hands them to one small buffer beside its driver.
 proc upsize {inst} {
     global db
     if {![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family drive]} {
@@ -732,7 +832,7 @@ proc new_loads {net} {
 
 proc tap_buffer {inst net} {
     global db block added_cells tap_buffers new_names
-    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] eco_tap_[$net getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_1] eco_tap_[$net getName]]
     set branch [odb::dbNet_create $block eco_tap_[$net getName]]
     foreach iterm [new_loads $net] {
         set pin [[$iterm getMTerm] getName]
@@ -844,8 +944,10 @@ proc size_change {estimate target} {
                     split_net $inst $net
                     incr changes
                 }
-            } elseif {$estimate eq "-extracted" && [llength [new_loads $net]] > 0
-                      && [$block findInst eco_tap_[$net getName]] eq "NULL" && [$inst getGroup] ne "NULL"} {
+            } elseif {$estimate eq "-extracted" && [$block findInst eco_tap_[$net getName]] ne "NULL"} {
+                # the tap's own load is too much for the base driver
+                incr changes [upsize_in_place $inst]
+            } elseif {$estimate eq "-extracted" && [llength [new_loads $net]] > 0 && [$inst getGroup] ne "NULL"} {
                 if {[upsize_in_place $inst]} {
                     incr changes
                 } else {
@@ -1083,44 +1185,6 @@ foreach name $spare_cells {
     puts $summary "spare used: $name"
 }
 
-# Scan chains as they now run, in the stitching report's form
-proc trace_chain {chain} {
-    set block [ord::get_db_block]
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set order {}
-    while 1 {
-        set next ""
-        set queue [list $net]
-        while {$next eq "" && [llength $queue] > 0} {
-            set current [lindex $queue 0]
-            set queue [lrange $queue 1 end]
-            foreach iterm [$current getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                if {[[$iterm getMTerm] getName] eq "SCD"} {
-                    set next [$iterm getInst]
-                    break
-                }
-                if {[regexp $::REPEATERS [[[$iterm getInst] getMaster] getName]]} {
-                    foreach out [[$iterm getInst] getITerms] {
-                        if {[$out isOutputSignal]} {
-                            lappend queue [$out getNet]
-                        }
-                    }
-                }
-            }
-        }
-        if {$next eq ""} {
-            if {[llength $order] == 0} {
-                error "eco: scan chain $chain reaches no register"
-            }
-            return $order
-        }
-        lappend order $next
-        set net [pin_net $next Q]
-    }
-}
 
 set chains [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $chains [format "%-6s %-9s %7s  %-48s %s" chain clock length first last]

@@ -358,7 +358,10 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
 }
 set core_lengths [lrange $lengths 0 end-1]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
-if {$spread > 2} {
+# A revision may allow more, where its frozen placement leaves its new
+# registers only the chains that pass through its regions
+set spread_limit [expr {[info exists ::env(CHECK_SCAN_SPREAD)] ? $::env(CHECK_SCAN_SPREAD) : 2}]
+if {$spread > $spread_limit} {
     lappend problems "core chains differ by $spread registers"
 }
 if {$on_chains != $registers} {
