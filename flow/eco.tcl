@@ -210,7 +210,7 @@ proc tap_net {cut signal point} {
         lappend added_cells [$inverter getName]
         lappend tap_inverters $inverter
         [$inverter findITerm A] connect $net
-        set net [odb::dbNet_create $block eco_${cut}_$signal]
+        set net [odb::dbNet_create $block eco_${cut}_${signal}_net]
         [$inverter findITerm Y] connect $net
     }
     puts $summary "tap $signal: [$net getName]"
@@ -293,7 +293,7 @@ proc add_cut {cut_name cut binding} {
             if {[dict exists $binding $net_name]} {
                 set net [dict get $binding $net_name]
             } else {
-                set net_name eco_${cut_name}_[string trim [string map {[ _ ] _} $net_name] _]
+                set net_name eco_${cut_name}_net_[string trim [string map {[ _ ] _} $net_name] _]
                 set net [$block findNet $net_name]
                 if {$net eq "NULL"} {
                     set net [odb::dbNet_create $block $net_name]
@@ -622,7 +622,7 @@ if {$same_polarity} {
 } else {
     set inverter [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__inv_1] eco_clamp_same_sign]
     lappend added_cells [$inverter getName]
-    set inverted_net [odb::dbNet_create $block eco_clamp_same_sign]
+    set inverted_net [odb::dbNet_create $block eco_clamp_same_sign_net]
     [$inverter findITerm A] connect $same_net
     [$inverter findITerm Y] connect $inverted_net
     dict set binding handoff_same_sign $inverted_net
@@ -833,7 +833,7 @@ proc new_loads {net} {
 proc tap_buffer {inst net} {
     global db block added_cells tap_buffers new_names
     set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_1] eco_tap_[$net getName]]
-    set branch [odb::dbNet_create $block eco_tap_[$net getName]]
+    set branch [odb::dbNet_create $block eco_tap_[$net getName]_net]
     foreach iterm [new_loads $net] {
         set pin [[$iterm getMTerm] getName]
         set load [$iterm getInst]
@@ -888,7 +888,7 @@ proc upsize_in_place {inst} {
 proc split_net {inst net} {
     global db block added_cells tap_buffers new_names
     set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] eco_buffer_[$net getName]]
-    set branch [odb::dbNet_create $block eco_buffer_[$net getName]]
+    set branch [odb::dbNet_create $block eco_buffer_[$net getName]_net]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             set pin [[$iterm getMTerm] getName]
