@@ -6,6 +6,7 @@
 #   make cases       the testbench vectors from the reference model
 #   make place       synthesis and layout through detailed placement
 #   make signoff     every level from a clean checkout to GDS, the hand-off views, then the full sign-off
+#   make eco-source  the second revision's sources: a copy with the patches of eco/ applied
 
 SIGNOFF_CONFIG := signoff/carrier_recovery.toml
 SIGNOFF_OUT := build/signoff
@@ -14,6 +15,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/views.mk
 
+.PHONY: eco-source eco-synth
 .PHONY: ci views signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access refinement symbol_offset
@@ -123,3 +125,26 @@ scan-shift-final: base
 	$(call four_state_simulation,$(SCAN_SHIFT_DIR)/final/scan_shift_tb.f,scan_shift_tb,) > $(SCAN_SHIFT_DIR)/final/shift.log 2>&1; \
 	    status=$$?; grep -iv warning $(SCAN_SHIFT_DIR)/final/shift.log; \
 	    [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/final/shift.log
+
+# Second revision (frequency clamp)
+# The base sources stay as they are. The copy in build/eco/src gets every patch of eco/, and
+# a patch that does not apply exactly stops the build.
+ECO_SOURCE := build/eco/src
+ECO_PATCHES := eco/rtl.patch eco/design.patch $(wildcard eco/bench.patch eco/tests.patch)
+
+eco-source:
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb tests model design.json $(ECO_SOURCE)/
+	set -e; for patch in $(ECO_PATCHES); do \
+	    patch -p1 -d $(ECO_SOURCE) --forward --fuzz=0 --no-backup-if-mismatch -r - -s < $$patch; \
+	done
+	python3 scripts/eco_design.py $(ECO_SOURCE)
+
+# Synthesis of the patched RTL with the base's script, netlist in build/eco/synth. The
+# flow's folders are exported, so the call names each of them.
+ECO_FLOW := build/eco
+
+eco-synth: eco-source
+	$(MAKE) synth FLOW_DIR=$(ECO_FLOW) RTL_LIST=$(ECO_SOURCE)/rtl_files.f \
+	    SYNTH_NETLIST=$(ECO_FLOW)/synth/carrier_recovery.v MACRO_VIEWS=$(ECO_FLOW)/macros \
+	    RESULTS_DIR=$(ECO_FLOW)/results REPORTS_DIR=$(ECO_FLOW)/reports LOG_DIR=$(ECO_FLOW)/logs

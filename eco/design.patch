@@ -1,0 +1,10 @@
+--- a/design.json
++++ b/design.json
+@@ -16,6 +16,7 @@
+     "rtl/lock_detector.v",
+     "rtl/loop_discriminator.v",
+     "rtl/loop_filter.v",
++    "rtl/frequency_clamp.v",
+     "rtl/rate_search.v",
+     "rtl/register_file.v",
+     "rtl/reset_sync.v",
