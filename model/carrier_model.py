@@ -86,7 +86,8 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
             phase = PHASE_REFINE
             break
         held = track(i, q, refine_index, result["coarse_freq"], result["rate_word"], cfg, None, 0,
-                     hold_samples=SEGMENT)
+                     hold_samples=SEGMENT, hold_end=load_index)
+        events += held["events"]
         refine_bin = peak_bin(held["rot_i"], held["rot_q"], cfg)
         result["refine_bin"] = refine_bin
         result["freq"], _ = handoff_words(result["bin"], result["rate"], cfg, lanes, refine_bin)

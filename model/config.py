@@ -24,6 +24,11 @@ FIELDS = {
     "slip_threshold": (0x054, 0, 16, 0x8000),
 }
 
+# Revisions of the block. The second revision ("eco") clamps the NCO frequency word to the
+# Doppler window. A configuration names its revision under the key "revision", and one
+# without it is the base.
+REVISIONS = ("base", "eco")
+
 # Bits 15:0 of the Doppler limits are not stored
 KEPT_BITS = {
     "doppler_low": 0xFFFF0000,
@@ -80,6 +85,14 @@ def complete(cfg):
     for name, value in cfg.items():
         full[name] = stored(name, value) if name in FIELDS else value
     return full
+
+
+def revision(cfg):
+    """The revision that a configuration names, the base by default."""
+    name = cfg.get("revision", "base")
+    if name not in REVISIONS:
+        raise ValueError(f"no revision named {name}")
+    return name
 
 
 def signed(value, bits):

@@ -1,5 +1,7 @@
 """Reference model of the tracking unit, exact to the register at every sample."""
 
+from model.config import revision
+
 DEFAULTS = {
     "dump_length": 20,
     "symbol_shift": 3,
@@ -107,6 +109,27 @@ def saturate32(value):
     return unsigned32(max(-(1 << 31), min((1 << 31) - 1, value)))
 
 
+def doppler_window(cfg):
+    """Bits 31:16 of DOPPLER_LOW and DOPPLER_HIGH as signed numbers, reset values by default."""
+    low = wrap(cfg.get("doppler_low", 0x80000000) >> 16, 16)
+    high = wrap(cfg.get("doppler_high", 0x7FFF0000) >> 16, 16)
+    return low, high
+
+
+def clamp_frequency(value, low, high):
+    """Second revision: the exact sum of a frequency register writer, held to the window.
+
+    value is the writer's signed sum, which may lie outside 32 bits. Returns the word that the
+    register takes and whether a limit was loaded. The clamp is off when low > high.
+    """
+    if low <= high:
+        if value < low << 16:
+            return unsigned32(low << 16), True
+        if value > (high << 16) + 0xFFFF:
+            return unsigned32((high << 16) + 0xFFFF), True
+    return unsigned32(value), False
+
+
 class Tracker:
     """Register state of the tracking unit from the handoff at sample nL on.
 
@@ -122,6 +145,8 @@ class Tracker:
         self.dump_length = max(MINIMUM_DUMP, config_value(cfg, "dump_length") & 0xFFFF)
         self.symbol_shift = config_value(cfg, "symbol_shift") & 0x1F
         self.pll_from_dump = pll_from_dump
+        self.clamp = revision(cfg) == "eco"
+        self.window = doppler_window(cfg)
 
         # The load sample sees phase 0 and the loaded words
         self.r = {
@@ -156,6 +181,15 @@ class Tracker:
         """DUMP_SLIP write, replacing a slip that has not been applied yet."""
         self.r["dump_slip"] = value & 0xFFFF
 
+    def frequency(self, value, out):
+        """The frequency register's next word for the signed sum value of its writer."""
+        if not self.clamp:
+            return unsigned32(value)
+        word, clamped = clamp_frequency(value, *self.window)
+        if clamped:
+            out["clamp"] = 1
+        return word
+
     def gain(self, name):
         return signed16(config_value(self.cfg, name))
 
@@ -168,12 +202,12 @@ class Tracker:
         # NCO and dump position
         n["phase"] = unsigned32(r["phase"] + r["freq"] + r["corr"])
         if r["c8_valid"]:
-            n["freq"] = unsigned32(r["freq"] + r["c8_freq_step"])
+            n["freq"] = self.frequency(wrap(r["freq"]) + wrap(r["c8_freq_step"]), out)
             n["rate"] = r["c8_rate_next"]
             n["corr"] = r["c8_corr_next"]
             out["load"] = (r["c8_dump"], n["freq"], n["rate"], n["corr"])
         else:
-            n["freq"] = unsigned32(r["freq"] + r["rate"])
+            n["freq"] = self.frequency(wrap(r["freq"]) + wrap(r["rate"]), out)
         first = r["position"] == 0
         last = False
         if r["hold"]:
@@ -402,7 +436,7 @@ class Tracker:
         n["prev_sign"] = r["c4_negative"]
 
 
-def track(i, q, load_pos, freq, rate, cfg, pll_from_dump, n_dumps, slips=(), hold_samples=None):
+def track(i, q, load_pos, freq, rate, cfg, pll_from_dump, n_dumps, slips=(), hold_samples=None, hold_end=None):
     """Track from array position load_pos (sample nL) until n_dumps symbols are out.
 
     Returns a dict with symbols (list of (i, q, lock, slip)), rot_i and rot_q (derotated samples
@@ -412,7 +446,8 @@ def track(i, q, load_pos, freq, rate, cfg, pll_from_dump, n_dumps, slips=(), hol
     pll_from_dump = None keeps the PLL off. slips holds (array position, value) of DUMP_SLIP
     writes, each landing before that position steps. With hold_samples = N the NCO is loaded
     with hold at load_pos and only the derotated samples of positions load_pos to
-    load_pos + N - 1 are returned (no dumps, so n_dumps and slips are not used).
+    load_pos + N - 1 are returned (no dumps, so n_dumps and slips are not used). The held NCO
+    runs on up to the array position hold_end where one is given, for its clamp events.
     """
     result = {"symbols": [], "rot_i": [], "rot_q": [], "freq": [], "rate": [], "corr": [],
               "events": [], "levels": []}
@@ -427,7 +462,15 @@ def track(i, q, load_pos, freq, rate, cfg, pll_from_dump, n_dumps, slips=(), hol
             if "rot" in out:
                 result["rot_i"].append(out["rot"][0])
                 result["rot_q"].append(out["rot"][1])
+            if "clamp" in out and inside:
+                result["events"].append(("clamp", position))
             position += 1
+        if hold_end is not None:
+            # Only the words matter here, which no sample changes
+            while position < min(hold_end, len(i)):
+                if "clamp" in tracker.step(0, 0):
+                    result["events"].append(("clamp", position))
+                position += 1
         return result
 
     tracker = Tracker(freq, rate, cfg, pll_from_dump)
@@ -450,7 +493,7 @@ def track(i, q, load_pos, freq, rate, cfg, pll_from_dump, n_dumps, slips=(), hol
             result["corr"].append(out["load"][3])
         if "level" in out:
             result["levels"].append((position, out["level"]))
-        for name in ("lock_gained", "lock_lost", "slip"):
+        for name in ("lock_gained", "lock_lost", "slip", "clamp"):
             if name in out:
                 result["events"].append((name, position))
         position += 1
