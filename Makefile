@@ -15,7 +15,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/views.mk
 
-.PHONY: eco-source eco-synth
+.PHONY: eco-source eco-synth eco-cases eco-bench eco-unit eco-verify
 .PHONY: ci views signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access refinement symbol_offset
@@ -148,3 +148,33 @@ eco-synth: eco-source
 	$(MAKE) synth FLOW_DIR=$(ECO_FLOW) RTL_LIST=$(ECO_SOURCE)/rtl_files.f \
 	    SYNTH_NETLIST=$(ECO_FLOW)/synth/carrier_recovery.v MACRO_VIEWS=$(ECO_FLOW)/macros \
 	    RESULTS_DIR=$(ECO_FLOW)/results REPORTS_DIR=$(ECO_FLOW)/reports LOG_DIR=$(ECO_FLOW)/logs
+
+# the second revision's testbench vectors, in tests/cases/eco
+eco-cases:
+	python3 model/gen_cases.py --revision eco
+
+# every run of the top-level testbench on the patched copy, in Verilator
+ECO_BENCH_DIR := build/eco/bench
+
+eco-bench: eco-source
+	mkdir -p $(ECO_BENCH_DIR)
+	sed -e 's|^-y rtl|-y $(ECO_SOURCE)/rtl|' -e 's|^tb/|$(ECO_SOURCE)/tb/|' tb/bench.f > $(ECO_BENCH_DIR)/bench.f
+	verilator --binary --timing -Wno-fatal -f $(ECO_BENCH_DIR)/bench.f --top carrier_recovery_tb -j 4 \
+	    -Mdir $(ECO_BENCH_DIR)/obj > $(ECO_BENCH_DIR).log 2>&1 || (tail -20 $(ECO_BENCH_DIR).log; exit 1)
+	set -e; for run in $(BENCH_RUNS); do \
+	    $(ECO_BENCH_DIR)/obj/Vcarrier_recovery_tb +test=$$run +period_ns=12.82 > $(ECO_BENCH_DIR)/$$run.log 2>&1; \
+	    grep -qx 'BENCH PASS' $(ECO_BENCH_DIR)/$$run.log || { echo "run $$run failed"; exit 1; }; \
+	    echo "run $$run passed"; \
+	done
+
+# unit tests of the tracking unit, the AXI side and the clamp on the patched copy
+ECO_UNIT = $(MAKE) -C $(ECO_SOURCE)/tests/unit/$(1) BUILD=$(abspath build/eco/unit/$(1)) TOOLS_MK=$(abspath tools/tools.mk)
+
+eco-unit: eco-source
+	$(call ECO_UNIT,clamp)
+	$(call ECO_UNIT,tracking)
+	$(call ECO_UNIT,axi)
+
+eco-verify: eco-source
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D design=$(ECO_SOURCE)/design.json \
+	    --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco-verify -j 4

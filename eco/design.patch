@@ -8,3 +8,12 @@
      "rtl/rate_search.v",
      "rtl/register_file.v",
      "rtl/reset_sync.v",
+@@ -62,7 +63,7 @@
+     ],
+     "inc": [],
+     "data": [
+-      "tests/cases"
++      "tests/cases/eco"
+     ],
+     "seconds": 40,
+     "timescale": "1ns/1ps",

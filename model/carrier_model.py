@@ -46,6 +46,8 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
       dump_levels: list of (sample index, value) of the DUMP_LEVEL writes
       attempts: one dict per window (search result, handoff words, refinement, outcome)
       phase: STATUS.phase after the last sample (1 while a window is still being taken)
+      clamps: list of (sample index, exact sum) of every clamp of the frequency word (second
+              revision only)
     """
     cfg = complete(cfg)
     total = len(i)
@@ -54,6 +56,7 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
                                       "CAPTURE_INDEX", "RESIDUAL_RESULT", "REFINE_RESULT")}
     slips_all = sorted((index, value & 0xFFFF) for index, name, value in writes if name == "DUMP_SLIP")
     events = []
+    clamps = []
     symbols = []
     levels = []
     attempts = []
@@ -88,6 +91,7 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
         held = track(i, q, refine_index, result["coarse_freq"], result["rate_word"], cfg, None, 0,
                      hold_samples=SEGMENT, hold_end=load_index)
         events += held["events"]
+        clamps += held["clamps"]
         refine_bin = peak_bin(held["rot_i"], held["rot_q"], cfg)
         result["refine_bin"] = refine_bin
         result["freq"], _ = handoff_words(result["bin"], result["rate"], cfg, lanes, refine_bin)
@@ -109,6 +113,7 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
         if len(fll["rot_i"]) < residual_start + SEGMENT:
             symbols += fll["symbols"]
             events += fll["events"]
+            clamps += fll["clamps"]
             levels += fll["levels"]
             result["outcome"] = "tracking"
             break
@@ -120,6 +125,7 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
         if check_index >= total:
             symbols += fll["symbols"]
             events += fll["events"]
+            clamps += fll["clamps"]
             levels += fll["levels"]
             result["outcome"] = "tracking"
             phase = PHASE_RESIDUAL_FFT
@@ -131,6 +137,7 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
                             slips=slips)
             symbols += tracked["symbols"]
             events += tracked["events"]
+            clamps += tracked["clamps"]
             levels += tracked["levels"]
             result["outcome"] = "pll"
             phase = PHASE_PLL
@@ -139,6 +146,7 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
         # The stop at dump P drops the symbols still in the tracking pipeline
         symbols += fll["symbols"]
         events += fll["events"]
+        clamps += fll["clamps"]
         levels += fll["levels"]
         events.append(("residual_fail", check_index))
         result["outcome"] = "residual_fail"
@@ -150,4 +158,4 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
 
     events.sort(key=lambda event: event[1])
     return {"registers": registers, "events": events, "symbols": symbols, "dump_levels": levels,
-            "attempts": attempts, "phase": phase}
+            "attempts": attempts, "phase": phase, "clamps": clamps}

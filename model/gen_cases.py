@@ -2,7 +2,8 @@
 """Test signals and expected results of the testbench runs, written to tests/cases/<run>/.
 
 Signals are synthesized in floating point and rounded to 16 bits. Every value that the
-testbench compares comes from the reference model run on those integers.
+testbench compares comes from the reference model run on those integers. With --revision eco
+the cases of the second revision (frequency clamp) go to tests/cases/eco/<run>/.
 """
 
 import argparse
@@ -20,6 +21,9 @@ from model import tracking  # noqa: E402
 
 SEGMENT = 256
 FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+# Revision that the cases are made for, set from the command line
+REVISION = "base"
 
 # Register fields with the reset values of the interface specification
 FIELDS = {
@@ -55,6 +59,8 @@ REGISTERS = {
     "CONFIG": 0x004,
     "COMMAND": 0x008,
     "STATUS": 0x00C,
+    "IRQ_STATUS": 0x010,
+    "IRQ_ENABLE": 0x014,
     "DOPPLER_LOW": 0x01C,
     "DOPPLER_HIGH": 0x020,
     "DUMP_LENGTH": 0x030,
@@ -85,7 +91,10 @@ EVENT_CODES = {
     "lock_gained": 3,
     "lock_lost": 4,
     "slip": 5,
+    "clamp": 6,
 }
+
+CLAMP_FLAG = 1 << EVENT_CODES["clamp"]
 
 AT_END = 0xFFFFFFFF
 FULL = 0xFFFFFFFF
@@ -128,6 +137,11 @@ def restart(index, cfg, cfg_next):
 
 
 # Signal synthesis
+
+def word(cycles):
+    """Frequency word of a frequency in cycles per sample, bits 15:0 cleared as the limits keep them."""
+    return round(cycles * 2**32) & 0xFFFF0000
+
 
 def frequency(bins, fourth_power):
     """Carrier frequency in cycles per sample for a search bin, fractions allowed."""
@@ -216,10 +230,21 @@ def case_residual_carrier():
     generator = np.random.default_rng(303)
     # FLL_GAIN_ACC of 0x4600 sets bit 14 of the gain, which no other run does
     cfg = configuration(fourth_power=0, fll_settle=32, fll_gain_acc=0x4600)
+    if REVISION == "eco":
+        # The carrier climbs from -0.20 at nL and passes DOPPLER_HIGH (-0.08) about 1,100
+        # samples after the PLL starts. The frequency word then stays at the high limit under
+        # a steady positive error. The flag is read before and after the first clamp, cleared,
+        # read again, and read once more after further clamps.
+        cfg = configuration(fourth_power=0, fll_settle=32, fll_gain_acc=0x4600,
+                            doppler_low=word(-0.3), doppler_high=word(-0.08))
     count = check_dump(0, cfg) + 150 * 20 + 7
     signal = carrier(count, 0, -23.4, 2.0, False)
     i, q = to_samples(signal, 8000, 1000, generator)
-    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True}
+    case = {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True}
+    if REVISION == "eco":
+        case["flag_accesses"] = flag_accesses
+        case["checks"] = [lambda result: require(clamps_at(result, cfg, "high"), "no clamp at DOPPLER_HIGH")]
+    return case
 
 
 def case_full_scale():
@@ -246,10 +271,18 @@ def case_rate_edge():
     # 0.125, so hypothesis 7 (-0.125) has offset_h(7) = -1 and writes word 0 last in its pass.
     generator = np.random.default_rng(505)
     cfg = configuration(fourth_power=0, rate_base=0xFF00, rate_step=0x0020)
+    if REVISION == "eco":
+        # The carrier has left the window of plus or minus 0.1 by nC (-0.42), so the held load
+        # and every rate advance after it load DOPPLER_LOW.
+        cfg = configuration(fourth_power=0, rate_base=0xFF00, rate_step=0x0020,
+                            doppler_low=word(-0.1), doppler_high=word(0.1))
     count = load_index(0) + 16
     signal = carrier(count, 0, 0.0, -1.0, False)
     i, q = to_samples(signal, 12000, 800, generator)
-    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
+    case = {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
+    if REVISION == "eco":
+        case["checks"] = [lambda result: require(clamps_at(result, cfg, "low"), "no clamp at DOPPLER_LOW")]
+    return case
 
 
 def case_acq_fail():
@@ -322,6 +355,10 @@ def case_residual_fail():
 def case_reset_core():
     generator = np.random.default_rng(808)
     cfg = configuration(threshold=0x0A00)
+    if REVISION == "eco":
+        # The held load at nC lies at +0.495 of the sample rate, above the window, so the clamp
+        # flag is set before the bench's last core reset.
+        cfg = configuration(threshold=0x0A00, doppler_low=word(-0.05), doppler_high=word(0.1))
     start = 600
     count = load_index(start) + 16
     signal = carrier(count, start, 20.8, -5.0, True) * qpsk(count, 20, load_index(start), generator)
@@ -346,9 +383,17 @@ def case_axi_access():
     start = 24000
     count = load_index(start) + 16
     signal = carrier(count, start, -70.3, -9.0, False)
+    if REVISION == "eco":
+        # With the reset window the held load at nC is at +0.49 of the sample rate and the
+        # rate positive, so a rate advance after about 660 samples would overflow 32 bits and
+        # loads 0x7FFF_FFFF instead.
+        signal = carrier(count, start, 17.92, 1.0, False)
     signal[:start] = 0
     i, q = to_samples(signal, 4000, 1000, generator)
-    return {"i": i, "q": q, "cfg": cfg, "start": start, "pll": False}
+    case = {"i": i, "q": q, "cfg": cfg, "start": start, "pll": False}
+    if REVISION == "eco":
+        case["checks"] = [lambda result: require(clamps_at(result, cfg, "overflow"), "no rate advance past 32 bits")]
+    return case
 
 
 # The reset gains scaled to D = 32: the velocity and phase gains by 10/D and the acceleration
@@ -360,6 +405,58 @@ GAINS_32 = {"fll_gain_acc": 550, "fll_gain_vel": 1920, "pll_gain_acc": 100, "pll
 def require(condition, message):
     if not condition:
         raise SystemExit(f"case does not show what it is for: {message}")
+
+
+# Clamp flag of the second revision
+
+def clamps_at(result, cfg, kind):
+    """Whether a clamp loaded the high limit, the low limit, or held a sum past 32 bits."""
+    sums = [value for _, value in result["clamps"]]
+    low, high = tracking.doppler_window(cfg)
+    if kind == "overflow":
+        return any(value >= 1 << 31 or value < -(1 << 31) for value in sums)
+    if kind == "high":
+        return any(value > (high << 16) + 0xFFFF for value in sums)
+    return any(value < low << 16 for value in sums)
+
+
+def flag_accesses(result):
+    """IRQ_STATUS reads around the first clamp, a clear of the flag and reads after it."""
+    first = result["clamps"][0][0]
+    return [(first - 400, "IRQ_STATUS", None), (first + 100, "IRQ_STATUS", None),
+            (first + 300, "IRQ_STATUS", None), (first + 300, "IRQ_STATUS", CLAMP_FLAG),
+            (first + 300, "IRQ_STATUS", None), (first + 700, "IRQ_STATUS", None)]
+
+
+def flag_before(case, result, position):
+    """The clamp flag as the access at this position of the case's list reads it."""
+    accesses = case.get("accesses", ())
+    index = accesses[position][0]
+    cleared = max([access[0] for access in accesses[:position]
+                   if access[1] == "IRQ_STATUS" and isinstance(access[2], int) and access[2] & CLAMP_FLAG],
+                  default=0)
+    return CLAMP_FLAG if any(cleared <= clamp < index for clamp, _ in result["clamps"]) else 0
+
+
+def kept_events(case, result):
+    """The events that the bench follows. Of the clamps, which can come at every sample, only
+    the first and the first after each clear of the flag are kept."""
+    clears = sorted(access[0] for access in case.get("accesses", ())
+                    if access[1] == "IRQ_STATUS" and isinstance(access[2], int) and access[2] & CLAMP_FLAG)
+    kept = []
+    since = -1
+    for name, index in result["events"]:
+        if name == "clamp":
+            latest = max([clear for clear in clears if clear <= index], default=-1)
+            if latest == since and kept_clamp(kept):
+                continue
+            since = latest
+        kept.append((name, index))
+    return kept
+
+
+def kept_clamp(events):
+    return any(name == "clamp" for name, _ in events)
 
 
 def handoff_attempts(result):
@@ -379,14 +476,24 @@ def case_refinement():
     cfg_second = dict(cfg, doppler_low=0xE6660000, doppler_high=0x19990000)
     second = check_dump(0, cfg) + 200 * 32
     count = check_dump(second, cfg_second) + 100 * 32 + 7
-    signal = carrier(count, 0, 204.8, -2.5, True) * qpsk(count, 32, load_index(0), generator)
-    signal[second:] = (carrier(count, second, -51.2, 0.0, True)
-                       * qpsk(count, 32, load_index(second), generator))[second:]
-    i, q = to_samples(signal, 8000, 1000, generator)
-
+    first_carrier, first_rate, second_carrier = 204.8, -2.5, -51.2
     # The carrier is at -0.077 of the sample rate at nL, so the first handoff lies in -0.09375
     # to -0.0625, and the second in -0.0625 to -0.03125.
     bands = [(0, 0xF8000000, 0xE8000000), (1, 0xF8000000, 0xF0000000)]
+    if REVISION == "eco":
+        # The clamp holds the frequency word inside the window at every sample, so the carrier
+        # must stay in it from nC on. The first window is 0.12 to 0.24 with the carrier at 0.225
+        # and a rate half way between hypotheses 15 and 16 (-0.5 bin per segment), which is at
+        # 0.17 at nL (handoff in 0.15625 to 0.1875) and at 0.15 when the block is aborted. The
+        # second carrier is at -0.025 (handoff in -0.03125 to 0), with the same fourth-power bin.
+        cfg = dict(cfg, doppler_low=word(0.12), doppler_high=word(0.24))
+        cfg_second = dict(cfg, doppler_low=0xE6660000, doppler_high=0x19990000)
+        first_carrier, first_rate, second_carrier = 230.4, -0.5, -25.6
+        bands = [(0, 0xF8000000, 0x28000000), (1, 0xF8000000, 0xF8000000)]
+    signal = carrier(count, 0, first_carrier, first_rate, True) * qpsk(count, 32, load_index(0), generator)
+    signal[second:] = (carrier(count, second, second_carrier, 0.0, True)
+                       * qpsk(count, 32, load_index(second), generator))[second:]
+    i, q = to_samples(signal, 8000, 1000, generator)
 
     def check(result):
         attempts = handoff_attempts(result)
@@ -525,8 +632,10 @@ def access_rows(case, result):
     """(sample index, address or READ, mask, value) of every access made between two samples."""
     rows = []
     restart_index = case.get("second", {}).get("index")
-    for index, name, value in case.get("accesses", ()):
-        if isinstance(value, Known):
+    for position, (index, name, value) in enumerate(case.get("accesses", ())):
+        if name == "IRQ_STATUS" and value is None:
+            rows.append((index, READ | REGISTERS[name], CLAMP_FLAG, flag_before(case, result, position)))
+        elif isinstance(value, Known):
             rows.append((index, READ | REGISTERS[name], value.mask, value.value))
         elif value is not None:
             rows.append((index, REGISTERS[name], FULL, value))
@@ -662,18 +771,36 @@ def model_run(case):
     merged["last_symbols"] = second["symbols"] if handoff_attempts(second) else first["symbols"]
     merged["attempts"] = first["attempts"] + second["attempts"]
     merged["dump_levels"] = first["dump_levels"] + second["dump_levels"]
+    merged["clamps"] = first["clamps"] + second["clamps"]
     return merged
 
 
 def main():
+    global REVISION, FOLDER
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to generate (default: all)")
+    parser.add_argument("--revision", choices=("base", "eco"), default="base",
+                        help="base, or eco for the second revision in tests/cases/eco")
     arguments = parser.parse_args()
-    for name in arguments.runs or CASES:
+    REVISION = arguments.revision
+    names = arguments.runs or CASES
+    if REVISION == "eco":
+        # lanes3 is not a run of the sign-off bench
+        FOLDER = os.path.join(FOLDER, "eco")
+        names = [name for name in names if name != "lanes3"]
+    for name in names:
         case = CASES[name]()
+        if REVISION == "eco":
+            case["cfg"] = dict(case["cfg"], revision="eco")
+            if "second" in case:
+                case["second"]["cfg"] = dict(case["second"]["cfg"], revision="eco")
         result = model_run(case)
         for check in case.get("checks", ()):
             check(result)
+        if "flag_accesses" in case:
+            case["accesses"] = sorted(case.get("accesses", []) + case["flag_accesses"](result),
+                                      key=lambda access: access[0])
+        result["events"] = kept_events(case, result)
         write_case(name, case, result)
         print(summary(name, case, result))
 

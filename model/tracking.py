@@ -187,7 +187,7 @@ class Tracker:
             return unsigned32(value)
         word, clamped = clamp_frequency(value, *self.window)
         if clamped:
-            out["clamp"] = 1
+            out["clamp"] = value
         return word
 
     def gain(self, name):
@@ -442,7 +442,8 @@ def track(i, q, load_pos, freq, rate, cfg, pll_from_dump, n_dumps, slips=(), hol
     Returns a dict with symbols (list of (i, q, lock, slip)), rot_i and rot_q (derotated samples
     from nL on), freq and rate (NCO words after the update of each dump, by dump number),
     corr (phase correction after each update), events (list of (name, array position)) and
-    levels (list of (array position, DUMP_LEVEL value) for each write of DUMP_LEVEL).
+    levels (list of (array position, DUMP_LEVEL value) for each write of DUMP_LEVEL) and, in the
+    second revision, clamps (list of (array position, the writer's exact sum) for each clamp).
     pll_from_dump = None keeps the PLL off. slips holds (array position, value) of DUMP_SLIP
     writes, each landing before that position steps. With hold_samples = N the NCO is loaded
     with hold at load_pos and only the derotated samples of positions load_pos to
@@ -450,7 +451,7 @@ def track(i, q, load_pos, freq, rate, cfg, pll_from_dump, n_dumps, slips=(), hol
     runs on up to the array position hold_end where one is given, for its clamp events.
     """
     result = {"symbols": [], "rot_i": [], "rot_q": [], "freq": [], "rate": [], "corr": [],
-              "events": [], "levels": []}
+              "events": [], "levels": [], "clamps": []}
     position = load_pos
 
     # Held run: the pipeline is stepped on past N samples to bring out the last of them
@@ -464,12 +465,15 @@ def track(i, q, load_pos, freq, rate, cfg, pll_from_dump, n_dumps, slips=(), hol
                 result["rot_q"].append(out["rot"][1])
             if "clamp" in out and inside:
                 result["events"].append(("clamp", position))
+                result["clamps"].append((position, out["clamp"]))
             position += 1
         if hold_end is not None:
             # Only the words matter here, which no sample changes
             while position < min(hold_end, len(i)):
-                if "clamp" in tracker.step(0, 0):
+                out = tracker.step(0, 0)
+                if "clamp" in out:
                     result["events"].append(("clamp", position))
+                    result["clamps"].append((position, out["clamp"]))
                 position += 1
         return result
 
@@ -496,6 +500,8 @@ def track(i, q, load_pos, freq, rate, cfg, pll_from_dump, n_dumps, slips=(), hol
         for name in ("lock_gained", "lock_lost", "slip", "clamp"):
             if name in out:
                 result["events"].append((name, position))
+        if "clamp" in out:
+            result["clamps"].append((position, out["clamp"]))
         position += 1
     return result
 

@@ -1,0 +1,9 @@
+0000cfd0
+00000000
+00005dc0
+00000001
+0000000d
+00000002
+00000000
+00000000
+00000007

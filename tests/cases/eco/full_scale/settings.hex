@@ -1,0 +1,2 @@
+00000004
+00000202

@@ -1,0 +1,8 @@
+00000000
+00007200
+00000003
+0000850a
+00000005
+00008f0a
+00000005
+00008f4a

@@ -1,0 +1,9 @@
+00009acf
+000000a0
+00000000
+00000003
+00000011
+00000004
+00009a07
+00000000
+00000007

@@ -1,0 +1,52 @@
+00000001
+00000080
+ffffffff
+0000000a
+00000001
+00000084
+ffffffff
+0000000e
+00000001
+00000088
+ffffffff
+112804c2
+00000001
+0000008c
+ffffffff
+26986b58
+00000001
+00000090
+ffffffff
+00000000
+00000001
+00000094
+ffffffff
+3a000000
+00000001
+00000098
+ffffffff
+fffe0000
+00000001
+0000009c
+ffffffff
+00007200
+00000001
+000000a0
+ffffffff
+00000000
+00000001
+000000ac
+ffffffff
+00000013
+ffffffff
+000000c8
+ffffffff
+00000000
+ffffffff
+000000cc
+ffffffff
+00000000
+ffffffff
+0000000c
+000000ef
+000000a6

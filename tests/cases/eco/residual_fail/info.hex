@@ -1,0 +1,9 @@
+00012f16
+00000179
+00000000
+00000003
+00000019
+00000004
+00000000
+0000000a
+00000007

@@ -1,0 +1,2 @@
+00000030
+0002000a
