@@ -218,11 +218,33 @@ respect.
 Second revision
 ===============
 
-A second revision is planned. It clamps the NCO frequency word to the Doppler window
-already programmed for the search (DOPPLER_LOW and DOPPLER_HIGH) instead of letting
-it wrap, and sets a sticky clamp flag that software can read over AXI4-Lite. The loop
-keeps its nine-cycle update. The flag is planned as bit 6 of IRQ_STATUS, with its
-enable in bit 6 of IRQ_ENABLE, and both bits read 0 in the base revision. Pins,
+The second revision clamps the NCO frequency word to the Doppler window already
+programmed for the search (DOPPLER_LOW and DOPPLER_HIGH) instead of letting it wrap, and
+sets a sticky clamp flag in bit 6 of IRQ_STATUS, with its enable in bit 6 of IRQ_ENABLE.
+Both bits read 0 in the base revision. The loop keeps its nine-cycle update. Pins,
 outline, macros and clock tree are the same as in the base revision, so the two
 revisions are interchangeable in the chip's layout. The first antenna sites take the
-base revision, and both revisions are delivered.
+base revision, and both revisions are delivered. Software can tell them apart by
+writing 1 to bit 6 of IRQ_ENABLE and reading it back.
+
+Software of the second revision should take the following into account.
+
+* The window now holds the carrier's NCO word at every sample from the handoff on, not
+  only at the capture. It must cover the carrier's frequency over the whole pass, the
+  time from the captured window to the handoff included (the handoff carries the rate
+  over about 29,000 samples at four lanes). A carrier that leaves the window is not
+  followed: the word stays at the limit and the loop loses lock.
+* With the fourth-power stage on the window must still be narrower than a quarter of
+  the sample rate, so the carrier's drift over a pass must fit inside that width.
+* The reset window (0x8000_0000 to 0x7FFF_0000) holds the word between -0.5 and +0.5 of
+  the sample rate, so a carrier that passes half the sample rate is no longer followed
+  through the wrap.
+* DOPPLER_LOW above DOPPLER_HIGH turns the clamp off, but it also leaves the search with
+  no bin. Writing such a window after the handoff turns the clamp off for the rest of the
+  track. Any new window takes effect at the next sample.
+* The clamp flag is set at every sample that loads a limit, so it may be set again right
+  after a clear. A flag that stays set after a clear means that the word is still held
+  at a limit. Its interrupt is best left disabled, or enabled once and disabled in the
+  handler, to avoid an interrupt at every sample.
+* A core reset clears the flag and its enable, an AXI reset keeps both, as for the other
+  events.

@@ -838,13 +838,18 @@ IRQ_STATUS (0x010, W1C)
      - 0
      - a cycle slip
    * - 6
-     - reserved
+     - clamp (second revision only)
      - 0
-     - kept free for the clamp flag of the second revision. Reads 0.
+     - a sample at which the NCO frequency word was loaded with a Doppler limit. In
+       the base revision the bit reads 0 and ignores writes.
 
 Each bit stays set until software writes 1 to it with wstrb[0] high. Writing 0 leaves a
 bit as it is. An event and a clear of the same bit at the same clk_core edge leave the
 bit set, so an event that arrives while software clears an earlier one is never lost.
+
+In the second revision the clamp event can come at every accepted sample, for as long as
+the loop drives the word against a limit, so a clear made then leaves the bit set. Like
+bits 5:0, bit 6 is cleared by a core reset and kept by an AXI reset.
 
 IRQ_ENABLE (0x014, RW)
 ----------------------
@@ -862,9 +867,10 @@ IRQ_ENABLE (0x014, RW)
      - 0
      - bit i lets bit i of IRQ_STATUS raise irq
    * - 6
-     - reserved
+     - clamp enable (second revision only)
      - 0
-     - kept free for the enable of the clamp flag. Reads 0.
+     - lets the clamp flag raise irq. In the base revision the bit reads 0 and ignores
+       writes.
 
 Enabling a bit that is already set raises irq. The bits of IRQ_STATUS are set whether
 they are enabled or not.
@@ -891,14 +897,16 @@ Acquisition settings (0x018 to 0x034)
      - 31:16
      - doppler_low
      - 0x8000
-     - lowest carrier frequency searched, as bits 31:16 of a signed NCO frequency word.
-       Bits 15:0 read 0 and ignore writes.
+     - lowest carrier frequency searched, as bits 31:16 of a signed NCO frequency word,
+       and in the second revision the lowest NCO frequency word. Bits 15:0 read 0 and
+       ignore writes.
    * - DOPPLER_HIGH
      - 31:16
      - doppler_high
      - 0x7FFF
      - highest carrier frequency searched, as bits 31:16 of a signed NCO frequency
-       word. Bits 15:0 read 0 and ignore writes.
+       word, and in the second revision the highest NCO frequency word (with bits 15:0
+       at 0xFFFF). Bits 15:0 read 0 and ignore writes.
    * - RATE_BASE
      - 15:0
      - rate_base
@@ -934,8 +942,18 @@ Acquisition settings (0x018 to 0x034)
 
 The frequency words are the NCO's 32-bit words, in which 2\ :sup:`32` is the sample
 rate, and the Doppler limits are the words DOPPLER_LOW and DOPPLER_HIGH with bits 15:0 at
-0. The Doppler window also limits the second revision's clamp, which compares bits 31:16
-of the NCO frequency word with the two fields as signed 16-bit numbers.
+0. In the base revision the window limits only the search.
+
+In the second revision the window also bounds the NCO frequency word at every sample
+from the handoff on. Whatever writes the word (the handoff, a loop update or the rate
+advance), a new value below DOPPLER_LOW is replaced by DOPPLER_LOW (bits 15:0 at 0x0000)
+and a value above DOPPLER_HIGH + 0xFFFF by that word (bits 15:0 at 0xFFFF). The value is
+taken with its true sign, so a sum that passes 0x7FFF_FFFF or 0x8000_0000 counts as above
+or below the window and does not wrap. The limits are signed, so a window may hold zero
+or lie wholly below it. With DOPPLER_LOW above DOPPLER_HIGH the clamp is off and the word
+wraps as in the base revision, but such a window also leaves no bin for the search, so it
+can only serve to turn the clamp off after a handoff. A new window takes effect at the
+next sample. Every load of a limit sets IRQ_STATUS bit 6.
 
 With the fourth-power stage off, the search takes the signed bins w from
 ceil(DOPPLER_LOW / 2\ :sup:`24`) to floor(DOPPLER_HIGH / 2\ :sup:`24`), and a

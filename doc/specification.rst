@@ -892,6 +892,203 @@ utilization with the 2.282 mm2 of macros needs a core of 6.127 mm2.
    * - starting utilization
      - 44.90%
 
+Second revision: frequency clamp
+================================
+
+The second revision clamps the NCO frequency word to the Doppler window instead of
+letting it wrap, and records every clamp in a sticky flag. It is built from the frozen
+base as patches on a copy (``eco/``, applied by ``make eco-source``), so the base
+sources and their database stay as they are. All clamp logic is one module,
+``frequency_clamp``, placed in the loop filter between the select of the register's
+writers (``freq_next``) and the register itself. The loop update keeps exactly nine
+cycles, and no stage is added.
+
+Clamp of each writer
+--------------------
+
+The frequency register F has three writers, and the clamp sees the one that the select
+picked. Each writer is a sum of two signed 32-bit words, and the clamp takes that sum
+as an exact 33-bit value. Its low 32 bits are ``freq_next``. Its sign is the operands'
+sign when both have the same sign, and bit 31 of ``freq_next`` otherwise, because a sum
+of words of opposite sign cannot overflow. The existing adders stay 32 bits wide.
+
+.. list-table:: Writers of the frequency register
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Writer
+     - Sum
+     - Sign of the exact sum
+   * - handoff
+     - handoff_sum = trk_freq + trk_rate, registered in the loop filter
+     - a register beside it, ``handoff_sum_sign``, loaded in the same cycle
+   * - loop load (c8_valid)
+     - F + freq_step
+     - from F[31], freq_step[31] and ``freq_next[31]``
+   * - rate advance
+     - F + R
+     - from F[31], R[31] and ``freq_next[31]``
+
+Bits 32:16 of the exact value are compared, as a signed 17-bit number, with the
+sign-extended limits L (DOPPLER_LOW[31:16]) and H (DOPPLER_HIGH[31:16]). A value below L
+loads {L, 0x0000}, a value above H loads {H, 0xFFFF}, and any other value loads
+``freq_next``. The comparison is exact, because a value v lies below L x 2^16 exactly when
+its bits 32:16 lie below L, and above H x 2^16 + 0xFFFF exactly when they lie above H.
+For example, with H = 0x3C5A a sum of 0x3C5A_FFFF stays and 0x3C5B_0000 loads
+0x3C5A_FFFF. With the reset window, F = 0x7FFF_F000 and R = 0x0000_2000 give the 32-bit
+sum 0x8000_1000, which would wrap to -0.5 of the sample rate. Its exact value is
+2^31 + 0x1000, above H, so F takes 0x7FFF_FFFF.
+
+Windows
+-------
+
+The limits are signed words like every frequency word, so a window that holds zero or
+lies wholly below it needs nothing special. With the reset window the clamp acts only
+on sums that pass 32 bits, so the word saturates at plus and minus half the sample
+rate instead of wrapping. With DOPPLER_LOW above DOPPLER_HIGH the clamp is off and F
+wraps as in the base revision. Such a window leaves the search no bin, so it is useful
+only when written after a handoff. A window written during tracking acts from the next
+sample. A word already outside it stays until the next write of F, which is at most one
+sample.
+
+Fourth-power stage and handoff
+------------------------------
+
+The limits bound the carrier's NCO word itself, in both settings of the fourth-power
+stage. The handoff's fold puts the segment-0 frequency f0 within 2^29 of the window's
+centre, and the window covers the search bins, so f0 lies in the window whenever a bin
+was detected. The handoff then carries the rate to nC and nL, over 27,520 and 29,056
+samples at four lanes, and the carrier keeps moving while it is tracked. If the held
+load at nC falls outside the window, it is clamped, the refinement measures the carrier
+against the limit, and the handoff at nL is clamped again. The FLL then starts from the
+limit, the flag is set, and the loop cannot follow a carrier that stays outside. The
+residual check does not always catch this. The base refinement run, taken through the
+second revision's model, clamps from nC on, moves its first handoff out of the checked
+band, and still passes both residual checks, because with the fourth-power stage a
+carrier about a quarter of the sample rate from the NCO looks like zero residual. For
+example, in the second revision's rate_edge run
+(window of plus or minus 0.1, carrier at -0.42 of the sample rate by nC) the held load
+and every held sample load DOPPLER_LOW, the refinement bin comes out at -82, and the
+handoff word 0x3C80_0000 is clamped to DOPPLER_HIGH at nL. The window must therefore hold
+the carrier from nC to the end of the track, not only in the captured window, and with
+the fourth-power stage the whole drift must fit in a window narrower than a quarter of
+the sample rate. The base refinement run, whose carrier moves 0.26 of the sample rate
+between the capture and nC, cannot meet that, so its second-revision vectors use a
+carrier that stays in a window of 0.12 to 0.24.
+
+The NCO phase register still starts the handoff one word ahead with trk_freq itself, as
+in the base revision. The phase step of the first sample after a handoff is therefore
+not clamped, and every later one is.
+
+Clamp flag and resets
+---------------------
+
+The clamp's event is ``step`` and a limit loaded, so it is high in exactly the cycles in
+which F takes a limit, which can be every accepted sample. It goes as a pulse of one
+clk_core cycle from the loop filter through the tracking unit to the register file,
+where it is bit 6 of the sticky IRQ_STATUS (write 1 to clear), with its enable in bit 6
+of IRQ_ENABLE and irq as for the other events. A clear that meets a new clamp in the same
+cycle leaves the flag set. A core reset clears the flag and its enable, and an AXI reset
+keeps both, as for bits 5:0. In the base revision both bits read 0.
+
+The event is not registered in the loop filter, so the path from F and R through the
+adders and the clamp to ``irq_status[6]`` crosses from the loop-filter region to the AXI
+register region in one cycle. It is a single-cycle path of the clock like any other, and
+the layout of the second revision must time it.
+
+Cells and timing
+----------------
+
+Synthesis of the patched RTL with the base's script gives the counts below. The new
+registers are ``u_tracking.u_loop_filter.handoff_sum_sign``, ``u_register_file.irq_status[6]``
+and ``u_register_file.irq_enable[6]``.
+
+.. list-table:: Synthesis of the second revision (slow corner)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Item
+     - Base
+     - Second revision
+     - Difference
+   * - whole block, cells
+     - 45,700
+     - 46,261
+     - +561
+   * - whole block, registers
+     - 6,709
+     - 6,712
+     - +3
+   * - loop filter unit alone (clock of its own), cells
+     - 5,997
+     - 6,461
+     - +464
+   * - register file alone, cells
+     - 1,381
+     - 1,421
+     - +40
+   * - ``frequency_clamp`` alone, cells (3 ns, 4 ns, 6 ns and 12.82 ns bound)
+     -
+     - 211, 203, 168, 157
+     -
+
+The whole-block difference is mostly resynthesis variation. Units that the change does
+not touch move by up to 95 cells (the FFT engine) and the top-level glue by 725, while
+the loop-filter unit shrinks by 185 in the whole-block run. The clamp itself is about 160
+to 210 cells, and the register file adds two registers and a few gates. The loop
+filter alone grows by more than the clamp because the adders into F are rebuilt faster
+to keep the 8.82 ns bound with the clamp behind them. In the whole-block netlist, with
+no wires, F's inputs arrive at 5.21 ns (4.99 ns in the base) and ``irq_status[6]``'s at
+5.13 ns, against the 12.82 ns clock. The layout change may add or move at most 250 cells
+in the loop-filter and AXI register regions, so it should place the clamp and the two
+register bits as an incremental change rather than take the resynthesized netlist whole.
+
+Verification of the second revision
+-----------------------------------
+
+The reference model has the clamp behind its ``revision`` setting, and the base setting
+reproduces the base vectors exactly. ``make eco-cases`` writes the second revision's
+vectors to ``tests/cases/eco``, in which the clamp cases join the twelve runs of the
+bench. ``make eco-bench`` runs them on the patched copy, ``make eco-unit`` runs the unit
+tests of the clamp, the tracking unit and the AXI side on it, and ``make eco-verify``
+runs sign-off's function group with the second revision's configuration.
+
+.. list-table:: Clamp cases in the bench runs
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Clamp case
+   * - residual_carrier
+     - window -0.3 to -0.08. The carrier climbs past DOPPLER_HIGH after the PLL starts,
+       so F is held at the high limit under a steady positive error. The flag is read
+       before and after the first clamp, cleared, read again at once (clear) and read
+       after later clamps (set).
+   * - rate_edge
+     - window of plus or minus 0.1 with the carrier at -0.42 by nC. The held load and
+       every held rate advance load DOPPLER_LOW.
+   * - axi_access
+     - reset window, held load at +0.49 with a positive rate. The rate advance that
+       would pass 0x7FFF_FFFF loads it instead.
+   * - reset_core
+     - window -0.05 to 0.1, so the held load sets the flag. The flag's enable raises
+       irq, a core reset meets a read of IRQ_STATUS, and the first access after the
+       reset reads the flag and its enable as 0.
+   * - reset_axi
+     - the same with an AXI reset, after which flag, enable and irq are kept
+   * - refinement
+     - windows that hold the carrier from nC on (see above)
+
+The AXI unit test sets, masks, clears and enables bit 6, and it meets a clear of bit 6
+with a new event in the same cycle. The tracking unit test runs with the window 0xA5C3 to
+0x3C5A. Its rate_limit case drives F against the high, then the low limit at every step,
+with rate advances that pass 32 bits, and every case compares the clamp events and the
+nine steps and nine cycles of each update with the model. The ``frequency_clamp`` unit
+test compares 32,004 vectors with the model's clamp (each writer, both limits and their
+edges, overflow both ways, windows around zero, all negative, of one step and with
+DOPPLER_LOW above DOPPLER_HIGH), and fails on a copy that takes the sign from
+``freq_next`` alone.
+
 Unit specifications
 ===================
 
