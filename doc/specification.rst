@@ -960,21 +960,21 @@ centre, and the window covers the search bins, so f0 lies in the window whenever
 was detected. The handoff then carries the rate to nC and nL, over 27,520 and 29,056
 samples at four lanes, and the carrier keeps moving while it is tracked. If the held
 load at nC falls outside the window, it is clamped, the refinement measures the carrier
-against the limit, and the handoff at nL is clamped again. The FLL then starts from the
-limit, the flag is set, and the loop cannot follow a carrier that stays outside. The
-residual check does not always catch this. The base refinement run, taken through the
-second revision's model, clamps from nC on, moves its first handoff out of the checked
-band, and still passes both residual checks, because with the fourth-power stage a
-carrier about a quarter of the sample rate from the NCO looks like zero residual. For
-example, in the second revision's rate_edge run
-(window of plus or minus 0.1, carrier at -0.42 of the sample rate by nC) the held load
-and every held sample load DOPPLER_LOW, the refinement bin comes out at -82, and the
-handoff word 0x3C80_0000 is clamped to DOPPLER_HIGH at nL. The window must therefore hold
-the carrier from nC to the end of the track, not only in the captured window, and with
-the fourth-power stage the whole drift must fit in a window narrower than a quarter of
-the sample rate. The base refinement run, whose carrier moves 0.26 of the sample rate
-between the capture and nC, cannot meet that, so its second-revision vectors use a
-carrier that stays in a window of 0.12 to 0.24.
+against the limit, and the handoff at nL is clamped again if it lies outside too. The
+FLL then starts from the limit, the flag is set, and the loop cannot follow a carrier
+that stays outside. The residual check does not always catch this. The base refinement
+run, taken through the second revision's model, clamps from nC on, moves its first
+handoff out of the checked band, and still passes both residual checks, because with the
+fourth-power stage a carrier about a quarter of the sample rate from the NCO looks like
+zero residual. For example, in the second revision's rate_edge run (window of about plus
+or minus 0.1, carrier at -0.42 of the sample rate by nC) the held load and every held
+sample load DOPPLER_LOW, the refinement bin comes out at -82, and the handoff word
+0x3C80_0000 is clamped to DOPPLER_HIGH at nL. The window must therefore hold the carrier
+from nC to the end of the track, not only in the captured window, and with the fourth-
+power stage the whole drift must fit in a window narrower than a quarter of the sample
+rate. The base refinement run, whose carrier moves 0.26 of the sample rate between the
+capture and nC, cannot meet that, so its second-revision vectors use a carrier that
+stays in a window of 0.12 to 0.24.
 
 The NCO phase register still starts the handoff one word ahead with trk_freq itself, as
 in the base revision. The phase step of the first sample after a handoff is therefore
@@ -1065,11 +1065,13 @@ runs sign-off's function group with the second revision's configuration.
        before and after the first clamp, cleared, read again at once (clear) and read
        after later clamps (set).
    * - rate_edge
-     - window of plus or minus 0.1 with the carrier at -0.42 by nC. The held load and
-       every held rate advance load DOPPLER_LOW.
+     - window of about plus or minus 0.1 with the carrier at -0.42 by nC. The held load
+       and every held rate advance load DOPPLER_LOW (0xE681), which NCO_FREQ shows three
+       times. Each advance lands just below the limit, at bits 31:16 of 0xE680, whose low
+       seven bits are clear, so an error in any of them is seen.
    * - axi_access
      - reset window, held load at +0.49 with a positive rate. The rate advance that
-       would pass 0x7FFF_FFFF loads it instead.
+       would pass 0x7FFF_FFFF loads it instead, which NCO_FREQ shows three times.
    * - reset_core
      - window -0.05 to 0.1, so the held load sets the flag. The flag's enable raises
        irq, a core reset meets a read of IRQ_STATUS, and the first access after the

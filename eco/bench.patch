@@ -31,7 +31,15 @@
          table_entry(6, THRESHOLD, 32'h0000_0C00, 32'h0000_FFFF, RW);
          table_entry(7, DOPPLER_LOW, 32'h8000_0000, 32'hFFFF_0000, RW);
          table_entry(8, DOPPLER_HIGH, 32'h7FFF_0000, 32'hFFFF_0000, RW);
-@@ -1166,6 +1167,64 @@
+@@ -1162,10 +1163,71 @@
+         while (sample_index < start_index)
+             @(posedge clk_core);
+         start_acquisition();
+-        follow_events(32'h07, acq_latency);
++        fork
++            follow_events(32'h07, acq_latency);
++            perform_accesses();
++        join
          check_end(32'h07);
      endtask
  
@@ -96,7 +104,7 @@
      // Core reset alone, during a capture and AXI traffic
      task automatic run_reset_core();
          logic [31:0] data;
-@@ -1314,6 +1373,7 @@
+@@ -1314,6 +1376,7 @@
          start_acquisition();
          follow_events(32'h07, acq_latency);
          check_end(32'h07);
@@ -104,7 +112,7 @@
      endtask
  
      // AXI reset alone, during the FFT and a write
-@@ -1378,6 +1438,7 @@
+@@ -1378,6 +1441,7 @@
  
          follow_events(32'h07, acq_latency);
          check_end(32'h07);

@@ -242,7 +242,7 @@ def case_residual_carrier():
     i, q = to_samples(signal, 8000, 1000, generator)
     case = {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True}
     if REVISION == "eco":
-        case["flag_accesses"] = flag_accesses
+        case["late_accesses"] = flag_accesses
         case["checks"] = [lambda result: require(clamps_at(result, cfg, "high"), "no clamp at DOPPLER_HIGH")]
     return case
 
@@ -272,15 +272,20 @@ def case_rate_edge():
     generator = np.random.default_rng(505)
     cfg = configuration(fourth_power=0, rate_base=0xFF00, rate_step=0x0020)
     if REVISION == "eco":
-        # The carrier has left the window of plus or minus 0.1 by nC (-0.42), so the held load
-        # and every rate advance after it load DOPPLER_LOW.
+        # The carrier has left the window of about plus or minus 0.1 by nC (-0.42), so the held
+        # load and every rate advance after it load DOPPLER_LOW. NCO_FREQ is read three times
+        # while it is held there. The rate word is -65536, so each advance lands one step of
+        # bits 31:16 below the limit, and DOPPLER_LOW - 1 (0xE680) has its low seven bits
+        # clear, so a comparison that saw any of them set would let the word through.
         cfg = configuration(fourth_power=0, rate_base=0xFF00, rate_step=0x0020,
-                            doppler_low=word(-0.1), doppler_high=word(0.1))
+                            doppler_low=0xE6810000, doppler_high=word(0.1))
     count = load_index(0) + 16
     signal = carrier(count, 0, 0.0, -1.0, False)
     i, q = to_samples(signal, 12000, 800, generator)
     case = {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
     if REVISION == "eco":
+        held = load_index(0) - acquisition.SEGMENT * 6
+        case["accesses"] = [(held + offset, "NCO_FREQ", None) for offset in (201, 600, 1001)]
         case["checks"] = [lambda result: require(clamps_at(result, cfg, "low"), "no clamp at DOPPLER_LOW")]
     return case
 
@@ -392,6 +397,9 @@ def case_axi_access():
     i, q = to_samples(signal, 4000, 1000, generator)
     case = {"i": i, "q": q, "cfg": cfg, "start": start, "pll": False}
     if REVISION == "eco":
+        # NCO_FREQ is read three times while the advance is held at 0x7FFF_FFFF
+        case["late_accesses"] = lambda result: [(result["clamps"][0][0] + offset, "NCO_FREQ", None)
+                                                for offset in (101, 400, 801)]
         case["checks"] = [lambda result: require(clamps_at(result, cfg, "overflow"), "no rate advance past 32 bits")]
     return case
 
@@ -436,6 +444,15 @@ def flag_before(case, result, position):
                    if access[1] == "IRQ_STATUS" and isinstance(access[2], int) and access[2] & CLAMP_FLAG],
                   default=0)
     return CLAMP_FLAG if any(cleared <= clamp < index for clamp, _ in result["clamps"]) else 0
+
+
+def clamped_word(case, result, index):
+    """NCO_FREQ once sample index - 1 has stepped, where that step loaded a limit."""
+    window = tracking.doppler_window(case["last_cfg"])
+    for position, value in result["clamps"]:
+        if position == index - 1:
+            return tracking.clamp_frequency(value, *window)[0]
+    raise ValueError(f"no model value for a read of NCO_FREQ at sample {index}")
 
 
 def kept_events(case, result):
@@ -635,6 +652,8 @@ def access_rows(case, result):
     for position, (index, name, value) in enumerate(case.get("accesses", ())):
         if name == "IRQ_STATUS" and value is None:
             rows.append((index, READ | REGISTERS[name], CLAMP_FLAG, flag_before(case, result, position)))
+        elif name == "NCO_FREQ" and value is None:
+            rows.append((index, READ | REGISTERS[name], FULL, clamped_word(case, result, index)))
         elif isinstance(value, Known):
             rows.append((index, READ | REGISTERS[name], value.mask, value.value))
         elif value is not None:
@@ -797,8 +816,8 @@ def main():
         result = model_run(case)
         for check in case.get("checks", ()):
             check(result)
-        if "flag_accesses" in case:
-            case["accesses"] = sorted(case.get("accesses", []) + case["flag_accesses"](result),
+        if "late_accesses" in case:
+            case["accesses"] = sorted(case.get("accesses", []) + case["late_accesses"](result),
                                       key=lambda access: access[0])
         result["events"] = kept_events(case, result)
         write_case(name, case, result)

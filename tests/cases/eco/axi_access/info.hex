@@ -5,5 +5,5 @@
 0000000d
 00000002
 00000000
-00000000
+00000003
 00000007

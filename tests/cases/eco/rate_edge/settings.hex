@@ -1,7 +1,7 @@
 00000004
 00000202
 0000001c
-e6660000
+e6810000
 00000020
 19990000
 00000024
