@@ -1001,7 +1001,10 @@ Cells and timing
 
 Synthesis of the patched RTL with the base's script gives the counts below. The new
 registers are ``u_tracking.u_loop_filter.handoff_sum_sign``, ``u_register_file.irq_status[6]``
-and ``u_register_file.irq_enable[6]``.
+and ``u_register_file.irq_enable[6]``. Synthesis optimizes across the borders of
+``frequency_clamp`` and files its cells under the loop filter (``u_tracking.u_loop_filter._N_``),
+so they match the loop-filter region's pattern but cannot be told from the loop filter's
+own cells by name.
 
 .. list-table:: Synthesis of the second revision (slow corner)
    :header-rows: 1

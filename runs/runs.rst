@@ -30,9 +30,11 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 .. _second layout: second_layout.rst
 
 Function runs that decided a change are recorded too: `NCO load`_,
-`exponent field`_, `mutation survivors`_ and `second review tests`_.
+`exponent field`_, `mutation survivors`_, `second review tests`_ and the
+`second revision's function checks`_.
 
 .. _NCO load: nco_load.rst
 .. _exponent field: exponent_field.rst
 .. _mutation survivors: mutation_survivors.rst
 .. _second review tests: second_review_tests.rst
+.. _second revision's function checks: eco_function.rst
