@@ -7,6 +7,7 @@
 #   make place       synthesis and layout through detailed placement
 #   make signoff     every level from a clean checkout to GDS, the hand-off views, then the full sign-off
 #   make eco-source  the second revision's sources: a copy with the patches of eco/ applied
+#   make eco-bench   the bench runs on that copy; eco-unit, eco-verify and eco-cases likewise
 
 SIGNOFF_CONFIG := signoff/carrier_recovery.toml
 SIGNOFF_OUT := build/signoff

@@ -1094,6 +1094,13 @@ edges, overflow both ways, windows around zero, all negative, of one step and wi
 DOPPLER_LOW above DOPPLER_HIGH), and fails on a copy that takes the sign from
 ``freq_next`` alone.
 
+Not tested: a window written while the loop tracks (the model keeps one window per
+acquisition), a clear of the flag that meets a clamp in the same cycle at the top level
+(the bench's accesses fall between samples, so only the AXI unit test makes them meet),
+the resets while samples still flow (the bench resets each domain after the case's last
+sample, with a read of IRQ_STATUS in flight), the bench in the four-state simulator and
+gate-level simulation of the patched netlist.
+
 Unit specifications
 ===================
 
