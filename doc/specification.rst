@@ -970,11 +970,11 @@ zero residual. For example, in the second revision's rate_edge run (window of ab
 or minus 0.1, carrier at -0.42 of the sample rate by nC) the held load and every held
 sample load DOPPLER_LOW, the refinement bin comes out at -82, and the handoff word
 0x3C80_0000 is clamped to DOPPLER_HIGH at nL. The window must therefore hold the carrier
-from nC to the end of the track, not only in the captured window, and with the fourth-
-power stage the whole drift must fit in a window narrower than a quarter of the sample
-rate. The base refinement run, whose carrier moves 0.26 of the sample rate between the
-capture and nC, cannot meet that, so its second-revision vectors use a carrier that
-stays in a window of 0.12 to 0.24.
+from nC to the end of the track, not only in the captured window, and with the
+fourth-power stage the whole drift must fit in a window narrower than a quarter of the
+sample rate. The base refinement run, whose carrier moves 0.26 of the sample rate
+between the capture and nC, cannot meet that, so its second-revision vectors use a
+carrier that stays in a window of 0.12 to 0.24.
 
 The NCO phase register still starts the handoff one word ahead with trk_freq itself, as
 in the base revision. The phase step of the first sample after a handoff is therefore
@@ -1037,14 +1037,16 @@ own cells by name.
 
 The whole-block difference is mostly resynthesis variation. Units that the change does
 not touch move by up to 95 cells (the FFT engine) and the top-level glue by 725, while
-the loop-filter unit shrinks by 185 in the whole-block run. The clamp itself is about 160
-to 210 cells, and the register file adds two registers and a few gates. The loop
-filter alone grows by more than the clamp because the adders into F are rebuilt faster
-to keep the 8.82 ns bound with the clamp behind them. In the whole-block netlist, with
-no wires, F's inputs arrive at 5.21 ns (4.99 ns in the base) and ``irq_status[6]``'s at
-5.13 ns, against the 12.82 ns clock. The layout change may add or move at most 250 cells
-in the loop-filter and AXI register regions, so it should place the clamp and the two
-register bits as an incremental change rather than take the resynthesized netlist whole.
+the loop-filter unit shrinks by 185 in the whole-block run. The clamp itself is about
+160 to 210 cells, and the register file grows by 25 cells in the whole-block run and 40
+alone, two of them registers. The loop filter alone grows by more than the clamp, mostly
+in two-input gates. We did not trace those cells. A likely cause is faster adders into
+F, which keep the 8.82 ns bound with the clamp behind them. In the whole-block netlist,
+with no wires, F's inputs arrive at 5.21 ns (4.99 ns in the base) and
+``irq_status[6]``'s at 5.13 ns, against the 12.82 ns clock. The layout change may add or
+move at most 250 cells in the loop-filter and AXI register regions, so it should place
+the clamp and the two register bits as an incremental change rather than take the
+resynthesized netlist whole.
 
 Verification of the second revision
 -----------------------------------
