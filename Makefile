@@ -16,7 +16,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/views.mk
 
-.PHONY: eco-source eco-synth eco-cases eco-bench eco-unit eco-verify
+.PHONY: eco-source eco-synth eco-cases eco-bench eco-bench-four-state eco-unit eco-verify
 .PHONY: ci views signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access refinement symbol_offset
@@ -168,13 +168,28 @@ eco-bench: eco-source
 	    echo "run $$run passed"; \
 	done
 
-# unit tests of the tracking unit, the AXI side and the clamp on the patched copy
+eco-bench-four-state: eco-source
+	mkdir -p $(ECO_BENCH_DIR)
+	sed -e 's|^-y rtl|-y $(ECO_SOURCE)/rtl|' -e 's|^tb/|$(ECO_SOURCE)/tb/|' tb/bench.f > $(ECO_BENCH_DIR)/bench.f
+	set -e; for run in $(BENCH_RUNS); do \
+	    $(call four_state_simulation,$(ECO_BENCH_DIR)/bench.f,carrier_recovery_tb,+test=$$run +period_ns=12.82) \
+	        > $(ECO_BENCH_DIR)/$$run.four_state.log 2>&1; \
+	    grep -qx 'BENCH PASS' $(ECO_BENCH_DIR)/$$run.four_state.log || { echo "run $$run failed"; exit 1; }; \
+	    echo "run $$run passed"; \
+	done
+
+# unit tests of the tracking unit, the AXI side and the clamp on the patched copy, and the
+# four-state check that no control output is unknown in or after each reset
 ECO_UNIT = $(MAKE) -C $(ECO_SOURCE)/tests/unit/$(1) BUILD=$(abspath build/eco/unit/$(1)) TOOLS_MK=$(abspath tools/tools.mk)
 
 eco-unit: eco-source
 	$(call ECO_UNIT,clamp)
 	$(call ECO_UNIT,tracking)
 	$(call ECO_UNIT,axi)
+	mkdir -p build/eco/four_state
+	sed 's|^-y rtl|-y $(ECO_SOURCE)/rtl|' tests/four_state/reset_tb.f > build/eco/four_state/reset_tb.f
+	$(call four_state_simulation,build/eco/four_state/reset_tb.f,reset_tb,) > build/eco/four_state/reset.log 2>&1
+	grep -qx 'BENCH PASS' build/eco/four_state/reset.log
 
 eco-verify: eco-source
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D design=$(ECO_SOURCE)/design.json \

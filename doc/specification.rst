@@ -1054,8 +1054,10 @@ Verification of the second revision
 The reference model has the clamp behind its ``revision`` setting, and the base setting
 reproduces the base vectors exactly. ``make eco-cases`` writes the second revision's
 vectors to ``tests/cases/eco``, in which the clamp cases join the twelve runs of the
-bench. ``make eco-bench`` runs them on the patched copy, ``make eco-unit`` runs the unit
-tests of the clamp, the tracking unit and the AXI side on it, and ``make eco-verify``
+bench. ``make eco-bench`` runs them on the patched copy in Verilator and ``make
+eco-bench-four-state`` in the four-state simulator. ``make eco-unit`` runs the unit
+tests of the clamp, the tracking unit and the AXI side on the copy, and the four-state
+check that no control output is unknown in or after each reset. ``make eco-verify``
 runs sign-off's function group with the second revision's configuration.
 
 .. list-table:: Clamp cases in the bench runs
@@ -1100,8 +1102,8 @@ Not tested: a window written while the loop tracks (the model keeps one window p
 acquisition), a clear of the flag that meets a clamp in the same cycle at the top level
 (the bench's accesses fall between samples, so only the AXI unit test makes them meet),
 the resets while samples still flow (the bench resets each domain after the case's last
-sample, with a read of IRQ_STATUS in flight), the bench in the four-state simulator and
-gate-level simulation of the patched netlist.
+sample, with a read of IRQ_STATUS in flight) and gate-level simulation of the patched
+netlist.
 
 Unit specifications
 ===================

@@ -65,6 +65,7 @@ the base's draw), whose arguments hold for the patched RTL because the patch
 does not touch their modules. Coverage left no line or branch of
 ``frequency_clamp`` or of the register file unreached.
 
-Not run here: the bench in the four-state simulator on the patched copy, gate-level
-simulation, and every layout and timing check, which belong to the second
-revision's layout.
+Beside this group, the twelve runs pass on the patched copy in the four-state simulator
+(``make eco-bench-four-state``), and ``make eco-unit`` passes. Not run here: gate-level
+simulation and every layout and timing check, which belong to the second revision's
+layout.
