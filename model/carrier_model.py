@@ -59,6 +59,8 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
              refinement and the residual capture take derotated samples, and sample n leaves
              the derotator only when sample n + 4 is accepted, so phase 11 lasts up to sample
              nC + 259 and phase 7 up to nL + S D + 259.
+      clamps: list of (sample index, exact sum) of every clamp of the frequency word (second
+              revision only)
     """
     cfg = complete(cfg)
     total = len(i)
@@ -67,6 +69,7 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
                                       "CAPTURE_INDEX", "RESIDUAL_RESULT", "REFINE_RESULT")}
     slips_all = sorted((index, value & 0xFFFF) for index, name, value in writes if name == "DUMP_SLIP")
     events = []
+    clamps = []
     symbols = []
     levels = []
     attempts = []
@@ -96,7 +99,9 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
 
         # refinement: NCO held from nC, one segment of derotated samples
         held = track(i, q, refine_index, result["coarse_freq"], result["rate_word"], cfg, None, 0,
-                     hold_samples=SEGMENT)
+                     hold_samples=SEGMENT, hold_end=load_index)
+        events += held["events"]
+        clamps += held["clamps"]
         if len(held["rot_i"]) < SEGMENT:
             phase = PHASE_REFINE
             break
@@ -123,6 +128,7 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
                 phase = PHASE_RESIDUAL_CAPTURE
             symbols += fll["symbols"]
             events += fll["events"]
+            clamps += fll["clamps"]
             levels += fll["levels"]
             result["outcome"] = "tracking"
             break
@@ -134,6 +140,7 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
         if check_index >= total:
             symbols += fll["symbols"]
             events += fll["events"]
+            clamps += fll["clamps"]
             levels += fll["levels"]
             result["outcome"] = "tracking"
             phase = PHASE_RESIDUAL_FFT
@@ -145,6 +152,7 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
                             slips=slips)
             symbols += tracked["symbols"]
             events += tracked["events"]
+            clamps += tracked["clamps"]
             levels += tracked["levels"]
             result["outcome"] = "pll"
             phase = PHASE_PLL
@@ -153,6 +161,7 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
         # The stop at dump P drops the symbols still in the tracking pipeline
         symbols += fll["symbols"]
         events += fll["events"]
+        clamps += fll["clamps"]
         levels += fll["levels"]
         events.append(("residual_fail", check_index))
         result["outcome"] = "residual_fail"
@@ -164,4 +173,4 @@ def run(i, q, cfg, lanes=4, start=0, writes=()):
 
     events.sort(key=lambda event: event[1])
     return {"registers": registers, "events": events, "symbols": symbols, "dump_levels": levels,
-            "attempts": attempts, "phase": phase}
+            "attempts": attempts, "phase": phase, "clamps": clamps}
