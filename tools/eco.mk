@@ -15,7 +15,7 @@ TYPICAL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
 
 # The ECO stage is redone when the content of its inputs changes
 eco_KEY := $(call chain_key,$(gds_KEY),flow/eco.tcl tools/eco.mk tools/eco_synth.tcl eco/cut.v eco/cut.sdc \
-    $(ECO_PATCHES) scripts/eco_taps.py)
+    eco/rtl.patch eco/constraints.patch scripts/eco_taps.py)
 eco_STAMP := $(STAMP_DIR)/eco.$(eco_KEY)
 
 # The clamp and the flag where they meet the base, each synthesized alone
