@@ -12,6 +12,8 @@
 
 SIGNOFF_CONFIG := signoff/carrier_recovery.toml
 SIGNOFF_OUT := build/signoff
+# --record where a change moved the figures on purpose
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include tools/flow.mk
@@ -35,7 +37,7 @@ signoff: signoff-base views scan-shift scan-shift-final reset-known lanes3 flow-
 signoff-base: base
 	python3 scripts/power_sources.py $(BASE_DIR)/final.def $(BASE_DIR)/power_sources.toml
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/carrier_recovery-base -j 8 | tee $(SIGNOFF_OUT)/carrier_recovery-base.log
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/carrier_recovery-base -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/carrier_recovery-base.log
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery-base.log
 
 verify:
@@ -208,7 +210,7 @@ signoff-eco: eco eco-synth
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D design=$(ECO_SOURCE)/design.json -D constraints=$(ECO_SOURCE)/constraints \
 	    -D layout=$(ECO_LAYOUT) -D netlist=$(ECO_FLOW)/synth/carrier_recovery.v \
-	    --out $(SIGNOFF_OUT)/carrier_recovery-eco -j 8 | tee $(SIGNOFF_OUT)/carrier_recovery-eco.log
+	    --out $(SIGNOFF_OUT)/carrier_recovery-eco -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/carrier_recovery-eco.log
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery-eco.log
 
 # the change stays in the two regions, moves no base cell and adds at most 250 cells
