@@ -1,8 +1,8 @@
 --- a/tests/unit/axi/Makefile
 +++ b/tests/unit/axi/Makefile
-@@ -7,7 +7,10 @@
- 
+@@ -8,7 +8,10 @@
  FILELIST := tests/unit/axi/files.f
+ SHELL := /bin/bash
  SEED ?= 1
 -VERILATOR_OPTIONS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-TIMESCALEMOD -Wno-SYNCASYNCNET -Wno-ZERODLY -j 4
 +# The simulator's split of long functions loses the sync variable of a fork in this testbench
@@ -10,7 +10,7 @@
 +VERILATOR_OPTIONS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-TIMESCALEMOD -Wno-SYNCASYNCNET -Wno-ZERODLY -j 4 \
 +	--output-split-cfuncs 0
  
- .PHONY: all verilator four_state negative
+ .PHONY: all verilator four_state negative negative-reset-sync
  
 --- a/tests/unit/axi/tb.sv
 +++ b/tests/unit/axi/tb.sv
