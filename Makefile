@@ -243,5 +243,9 @@ eco-reset-known: eco-source
 eco-flow-check: eco
 	CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_SCAN_SPREAD=3 $(OPENROAD) scripts/check_floorplan.tcl
 
+# placement picture of the change in the loop-filter region, for the documents
+eco-picture: eco
+	$(PYTHON_EXE) scripts/eco_picture.py $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def doc/images/eco_loop_filter.png
+
 # The ECO stage, its GDS and its equivalence check
 include tools/eco.mk

@@ -233,8 +233,9 @@ Findings
      - DOPPLER_LOW and DOPPLER_HIGH keep bits 31 to 16 only, which is still 64 times
        finer than a fourth-power bin, and their registers are placed in the
        loop-filter region. The clamp then compares 16 bits with local registers.
-     - axi_access (read-back of the limits), and the floorplan check of the
-       loop-filter region
+     - axi_access (read-back of the limits), the floorplan check of the
+       loop-filter region, and the second revision's layout: 243 cells added and none
+       moved in the two regions (``make eco-check``, sign-off's frozen check and goal)
    * - R18
      - In the plan the loop's integrators fed the load, so each load undid the rate
        advance since the last one, and an integrator that passed 2\ :sup:`31` under a

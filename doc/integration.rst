@@ -185,11 +185,11 @@ SRAMs are not covered by scan.
 Views
 =====
 
-``make views`` builds the hand-off views of the routed layout into ``build/views/``,
-and ``make signoff`` builds them too. Each corner's timing model and parasitics come
-from a session of their own, from the functional constraints without the input
-drivers, so that no view carries another corner's delays or the clock port's driver.
-The views of the second revision follow when its layout exists.
+``make views`` builds the hand-off views of each routed revision, the base into
+``build/views/base/`` and the second revision into ``build/views/eco/``, and ``make
+signoff`` builds them too. Each corner's timing model and parasitics come from a session
+of their own, from that revision's functional constraints without the input drivers, so
+that no view carries another corner's delays or the clock port's driver.
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +197,9 @@ The views of the second revision follow when its layout exists.
 
    * - View
      - Content
+   * - database
+     - the routed layout (``carrier_recovery.odb`` for the layout tool and
+       ``carrier_recovery.def``)
    * - GDS
      - the merged layout, SRAM cells included
    * - LEF
@@ -211,9 +214,14 @@ The views of the second revision follow when its layout exists.
      - the functional constraints as the timer read them; the shift mode's are the
        project's own file for that mode
 
-The SRAMs have a typical timing view only, so the slow and fast views of the block
-rest on that view with a 10% derate on the SRAMs. Their figures are estimates in that
-respect.
+The SRAMs have a typical timing view only. The slow and fast views of the block rest on
+SRAM views scaled from it by the kit's cells (specification, SRAM timing at the slow and
+fast corners), with a 10% derate on top, so their figures on SRAM paths are estimates.
+
+The two revisions have the same pins, outline, abstract, macros and clock tree. Their
+Liberty views differ only inside: the second revision's constraints drop the 8.82 ns
+bound on the NCO frequency register, which the clamp uses, and its netlist has three
+more registers, on scan chains 3 and 6.
 
 Second revision
 ===============

@@ -1070,10 +1070,10 @@ of IRQ_ENABLE and irq as for the other events. A clear that meets a new clamp in
 cycle leaves the flag set. A core reset clears the flag and its enable, and an AXI reset
 keeps both, as for bits 5:0. In the base revision both bits read 0.
 
-The event is not registered in the loop filter, so the path from F and R through the
-adders and the clamp to ``irq_status[6]`` crosses from the loop-filter region to the AXI
-register region in one cycle. It is a single-cycle path of the clock like any other, and
-the layout of the second revision must time it.
+The event is not registered in the loop filter. In the layout the flag's register sits
+in the loop-filter region beside the clamp, so the event reaches it within the region,
+and the flag's clear and its reading cross to and from the AXI register region instead
+(Layout of the second revision). Both start at registers early in the cycle.
 
 Cells and timing
 ----------------
@@ -1126,6 +1126,58 @@ with no wires, F's inputs arrive at 5.21 ns (4.99 ns in the base) and
 move at most 250 cells in the loop-filter and AXI register regions, so it should place
 the clamp and the two register bits as an incremental change rather than take the
 resynthesized netlist whole.
+
+Layout of the second revision
+-----------------------------
+
+The second revision is an ECO on the routed base (``flow/eco.tcl``, run by ``make
+eco``). It may add or move at most 250 cells, all inside the loop-filter and AXI register
+regions, and keeps macros, pins, the clock tree and every other placement. Taking the
+resynthesized patched netlist whole would change about 11,500 cells across the die,
+because synthesis draws the unchanged logic anew. The stage therefore cuts the change
+where it meets the base and adds only what lies on the new side of the cut.
+
+``eco/cut.v`` writes that side as two modules. ``clamp_cut`` holds the patched RTL's
+``frequency_clamp``, takes the base's existing D nets of the 32 frequency flip-flops
+(which carry ``freq_next`` whenever ``step`` is high) and gives their new D nets, the
+exact sign of the handoff sum and the flag's next value. ``flag_cut`` gives the new D
+nets of the read-data bit 6 and of irq, the flag's clear and IRQ_ENABLE[6]. Each is
+synthesized alone. Their inputs are nets of the base:
+
+* register outputs (the Doppler limits, F[31], R[31], the frequency step's sign,
+  c8_valid, the acquisition's rate word, w_data[6] and w_strobe[0]), taken at the
+  strongest buffered copy near the region,
+* the tracking unit's ``step`` and ``handoff`` and the register file's ``execute``,
+  address decodes of IRQ_STATUS and IRQ_ENABLE and their writes, which
+  ``scripts/eco_taps.py`` finds by evaluating the base netlist on every pattern of the
+  few registers they come from and matching functions, polarity included,
+* the exclusive OR of the handoff operands' bit 31, found at the handoff adder's top bit.
+
+The three new registers take the names that synthesis gives them in the patched
+netlist, join an existing clk_core clock leaf, reset and scan enable, and are stitched
+into the shortest chain through their region. Only chain 6 passes through the
+loop-filter region, so ``handoff_sum_sign`` and ``irq_status[6]`` both join it, and
+``irq_enable[6]`` joins chain 3 in the AXI register region. The core chains then hold
+942 to 945 registers, three apart, where the base keeps them within two. The floorplan
+check allows three for the second revision.
+
+``irq_status[6]`` sits in the loop-filter region, beside the clamp that sets it, because
+the clamp's event is late in the cycle. Its clear runs from the AXI register region and
+its value back, each about 2.4 mm with no cell allowed between the regions. Each of the
+two nets is driven by a clkinv_16, whose rising edge is far stronger than a buffer's
+(about 1.0 ns/pF against 1.6 ns/pF at the slow corner), held to met3 and met4, and
+turned back by an inverter at the far end. Their slew then stays under 0.5 ns.
+
+The stage places the new cells inside their regions, with every base cell locked,
+and sizes them until every net they drive keeps its slew under the limit, first on
+placement estimates, then on global routes and then, in rounds, on extracted routes. A
+base net that the new loads push over the limit gives them to one small buffer beside
+its driver, or its driver grows in place where the wider cell overlaps nothing. Setup is
+repaired by sizing the new cells alone and hold only on the change's own nets, and the
+router cures antennas with metal alone. The spare gates of both regions sit clustered at
+their tie cells, in the regions' far corners, so only those within 150 um of a new
+gate's place are used. ``scripts/check_eco.py`` holds the result to the regions and the
+250 cells, and sign-off's frozen check and goal measure it again.
 
 Verification of the second revision
 -----------------------------------
