@@ -58,8 +58,15 @@ set_clock_uncertainty -setup [expr {0.4 + $SYNTH_SETUP_MARGIN}] [all_clocks]
 # The layout's patterns name flat cells (a.b.c), synthesis sees a.b/c.
 set_path_margin $NCO_SLACK_TARGET -to [get_pins [string map {. /} $NCO_FREQUENCY_CELLS]/D]
 
-# The inner stages guide the equivalence check
-synthesize -stages $hints/stages
+# The inner stages guide the equivalence check. A revision built after a
+# small change of the RTL takes the operators as its base built them, so that
+# the two netlists can be proved against each other.
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    synthesize -stages $hints/stages -like $::env(SYNTH_LIKE)
+} else {
+    synthesize -stages $hints/stages
+}
+report_choices > [file rootname $netlist].choices
 
 write_netlist -flat -paths $netlist
 write_hints $hints
