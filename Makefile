@@ -154,8 +154,13 @@ eco-source:
 # flow's folders are exported, so the call names each of them.
 ECO_FLOW := build/eco
 
-eco-synth: eco-source
+# It builds the operators as the base's synthesis did, so that the changed layout, which
+# keeps the base's cells, can be proved equal to it, and it always runs anew, since its
+# stamp does not follow those inputs.
+eco-synth: eco-source $(synth_STAMP)
+	rm -f $(ECO_FLOW)/stamps/synth.*
 	$(MAKE) synth FLOW_DIR=$(ECO_FLOW) RTL_LIST=$(ECO_SOURCE)/rtl_files.f SDC_FILE=$(ECO_SOURCE)/constraints/layout.sdc \
+	    SYNTH_LIKE=$(SYNTH_NETLIST:.v=.choices) \
 	    SYNTH_NETLIST=$(ECO_FLOW)/synth/carrier_recovery.v MACRO_VIEWS=$(ECO_FLOW)/macros \
 	    RESULTS_DIR=$(ECO_FLOW)/results REPORTS_DIR=$(ECO_FLOW)/reports LOG_DIR=$(ECO_FLOW)/logs
 

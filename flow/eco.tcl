@@ -537,7 +537,8 @@ foreach flop [list $sum_sign_flop $status_flop $enable_flop] neighbour [list $su
 # buffer's (about 1.0 ns/pF against 1.6 at the slow corner), and turned back
 # by an inverter at the far end, so the net's slew stays under the limit.
 # Both are held to met3 and met4, whose resistance per micron is a fraction
-# of met1's and met2's, so the far end sees the driver's slew.
+# of met1's and met2's, and to a length close to the shortest, and both ends
+# sit at the corners where the regions face each other.
 proc long_net {name input} {
     global db block added_cells long_nets
     set driver [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkinv_16] ${name}_driver]
@@ -556,7 +557,7 @@ set long_nets {}
 set clear_local [odb::dbNet_create $block eco_flag_clear_local]
 lassign [long_net eco_flag_clear $clear_local] clear_driver clear_receiver
 lassign [long_net eco_clamp_flag [pin_net $status_flop Q]] flag_driver flag_receiver
-keep_on_layers [lmap net $long_nets {get_nets [$net getName]}] met3-met4
+keep_on_layers [lmap net $long_nets {get_nets [$net getName]}] met3-met4 2350
 
 # Clamp cut
 # The handoff sum's bit 31 comes from an XOR or XNOR of the two operands'
@@ -748,7 +749,9 @@ for {set bit 0} {$bit < 32} {incr bit} {
     }
 }
 $flag_driver setLocation [expr {[$loop_box xMin] + [dbu 4.0]}] [expr {[$loop_box yMin] + [dbu 4.0]}]
+$clear_receiver setLocation [expr {[$loop_box xMin] + [dbu 12.0]}] [expr {[$loop_box yMin] + [dbu 4.0]}]
 $clear_driver setLocation [expr {[$axi_box xMax] - [dbu 12.0]}] [expr {[$axi_box yMax] - [dbu 6.0]}]
+$flag_receiver setLocation [expr {[$axi_box xMax] - [dbu 20.0]}] [expr {[$axi_box yMax] - [dbu 6.0]}]
 
 proc join_region {cells} {
     set block [ord::get_db_block]
@@ -854,9 +857,8 @@ proc tap_buffer {inst net} {
 # A base gate inside a region may grow where it stands, if the wider cell
 # overlaps nothing; it is then counted as resized, not moved.
 proc upsize_in_place {inst} {
-    global db block resized_cells
-    if {[regexp {__s?df} [[$inst getMaster] getName]] || [$inst getGroup] eq "NULL"
-        || ![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family drive]} {
+    global db block resized_cells new_names
+    if {[$inst getGroup] eq "NULL" || ![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family drive]} {
         return 0
     }
     set old [$inst getMaster]
@@ -867,8 +869,9 @@ proc upsize_in_place {inst} {
     # a mirrored cell keeps its origin only if it is set again
     $inst setLocation $x $y
     set box [$inst getBBox]
+    # new cells are legalized around it afterwards
     foreach other [$block getInsts] {
-        if {$other eq $inst || ![$other isPlaced]} {
+        if {$other eq $inst || ![$other isPlaced] || [dict exists $new_names [$other getName]]} {
             continue
         }
         set other_box [$other getBBox]
@@ -908,11 +911,11 @@ proc split_net {inst net} {
     dict set new_names [$buffer getName] 1
 }
 
-proc size_change {estimate target} {
+proc size_change {estimate target {allow_new 1}} {
     global block new_names
     set total 0
     set_max_transition $target [current_design]
-    for {set round 0} {$round < 8} {incr round} {
+    for {set round 0} {$round < 12} {incr round} {
         if {$estimate eq "-extracted"} {
             extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
         } else {
@@ -940,14 +943,14 @@ proc size_change {estimate target} {
             if {[dict exists $new_names $name]} {
                 if {[upsize $inst]} {
                     incr changes
-                } elseif {[$block findInst eco_buffer_[$net getName]] eq "NULL"} {
+                } elseif {$allow_new && [$block findInst eco_buffer_[$net getName]] eq "NULL"} {
                     split_net $inst $net
                     incr changes
                 }
             } elseif {$estimate eq "-extracted" && [$block findInst eco_tap_[$net getName]] ne "NULL"} {
                 # the tap's own load is too much for the base driver
                 incr changes [upsize_in_place $inst]
-            } elseif {$estimate eq "-extracted" && [llength [new_loads $net]] > 0 && [$inst getGroup] ne "NULL"} {
+            } elseif {$allow_new && $estimate eq "-extracted" && [llength [new_loads $net]] > 0 && [$inst getGroup] ne "NULL"} {
                 if {[upsize_in_place $inst]} {
                     incr changes
                 } else {
@@ -989,7 +992,10 @@ proc time_change {} {
             $inst setPlacementStatus LOCKED
         }
     }
-    size_for_setup 0.1
+    # only where a margin is missed, so that rounds on a met design end
+    if {[worst_slack -max] < 0.1} {
+        size_for_setup 0.1
+    }
     set held_nets {}
     foreach net [$block getNets] {
         if {![string match eco_* [$net getName]] && ![$net isDoNotTouch]} {
@@ -997,7 +1003,9 @@ proc time_change {} {
             lappend held_nets $net
         }
     }
-    pad_for_hold 0.05
+    if {[worst_slack -min] < 0.05} {
+        pad_for_hold 0.05
+    }
     foreach net $held_nets {
         $net setDoNotTouch 0
     }
@@ -1098,6 +1106,37 @@ set clamp_cells [use_spares [lmap name $added_cells {
 set flag_cells [use_spares [lmap name $added_cells {
     expr {[string match eco_flag_* $name] && ![string match *_driver $name] ? [$block findInst $name] : [continue]}
 }] spare_axi $spare_reach]
+# The base drivers inside the regions that the change loads grow where they
+# stand before the new cells are legalized around them, while there is room
+proc grow_loaded_drivers {} {
+    global block new_names
+    set grown 0
+    set seen [dict create]
+    foreach name [dict keys $new_names] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            set out [driver $net]
+            if {$out eq "" || [dict exists $new_names [[$out getInst] getName]] || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            set base [$out getInst]
+            if {[regexp {_1$} [[$base getMaster] getName]]} {
+                incr grown [upsize_in_place $base]
+            }
+        }
+    }
+    return $grown
+}
+
+puts $summary "base drivers grown in place before sizing: [grow_loaded_drivers]"
 size_change -placement 0.49
 count_moved sizing
 legalize_change
@@ -1124,9 +1163,12 @@ route_without_cells $::env(REPORTS_DIR)/eco_drc.rpt
 
 # Rounds on the extracted routes: what still breaks the limit is sized,
 # legalized and routed again, until a round finds nothing to change.
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 12} {incr round} {
     global_route -start_incremental
-    set changes [size_change -extracted 0.47]
+    # Late rounds only resize, so that each round disturbs less than the one
+    # before. The target leaves room for the metal fill, which comes last and
+    # adds to every net's load.
+    set changes [size_change -extracted 0.44 [expr {$round < 5}]]
     incr changes [time_change]
     if {$changes == 0} {
         global_route -end_incremental

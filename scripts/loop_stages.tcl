@@ -33,6 +33,7 @@ set stages [list \
     7 "velocity into the frequency step" "$filter.c7_*" \
     8 "phase correction" "$filter.c8_*" \
     9 "NCO frequency, rate and correction" "$filter.freq* $filter.rate* $filter.correction*" \
+    9 "of which the NCO frequency register" "$filter.freq*" \
 ]
 
 set report [open $::env(LOOP_REPORT) w]

@@ -17,7 +17,8 @@ except = ["u_tracking.u_loop_filter.handoff_sum_sign$_DFF_P_", "u_register_file.
 reason = "macros, clock tree, pins and placement outside the loop-filter and AXI register regions are frozen; the new flip-flops are the late change's own registers on existing clock leaves"
 
 [[goal]]
-figure = "cells_added + cells_moved"
+figure = "eco_cells"
+value = "cells_added + cells_moved"
 max = 250
 
 # Written down beside the bound: cells the change removed or resized
