@@ -40,7 +40,8 @@ proc pad_for_hold {margin} {
     repair_timing -hold -hold_margin $margin -skip_cell_moves
 }
 
-# Nets held to a range of routing layers, which the routers keep to
-proc keep_on_layers {nets layers} {
-    set_net_routing -layers $layers $nets
+# Nets held to a range of routing layers and a greatest length in microns,
+# which the routers keep to as far as they can
+proc keep_on_layers {nets layers length} {
+    set_net_routing -layers $layers -max_length $length $nets
 }
