@@ -248,6 +248,25 @@ eco-reset-known: eco-source
 eco-flow-check: eco
 	CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_SCAN_SPREAD=3 $(OPENROAD) scripts/check_floorplan.tcl
 
+# worst slack into each of the loop update's nine stages, from each revision's sign-off
+# netlist and parasitics (the loop structure note), the base also against the full clock
+LOOP_DIR := build/loop
+
+loop-stages:
+	mkdir -p $(LOOP_DIR)
+	set -e; for entry in "base $(BASE_DIR) constraints carrier_recovery-base" \
+	        "base_clock $(BASE_DIR) $(ECO_SOURCE)/constraints carrier_recovery-base" \
+	        "eco $(ECO_LAYOUT) $(ECO_SOURCE)/constraints carrier_recovery-eco"; do \
+	    set -- $$entry; \
+	    for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	        LOOP_NETLIST=$$2/final.v LOOP_SPEF=$(SIGNOFF_OUT)/$$4/parasitics/$$corner.spef LOOP_SDC=$$3/func.sdc \
+	            LOOP_CORNER=$$corner LOOP_SRAM_VIEWS="$(MACRO_VIEWS)/signoff/$$corner/*.lib" \
+	            LOOP_REPORT=$(LOOP_DIR)/$${1}_$$corner.txt sta -no_splash -exit scripts/loop_stages.tcl \
+	            > $(LOOP_DIR)/$${1}_$$corner.log 2>&1 || { tail -20 $(LOOP_DIR)/$${1}_$$corner.log; exit 1; }; \
+	        cat $(LOOP_DIR)/$${1}_$$corner.txt; \
+	    done; \
+	done
+
 # placement picture of the change in the loop-filter region, for the documents
 eco-picture: eco
 	$(PYTHON_EXE) scripts/eco_picture.py $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def doc/images/eco_loop_filter.png

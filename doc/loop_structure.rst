@@ -1,0 +1,142 @@
+========================
+Loop update, as laid out
+========================
+
+Each dump of the integrate-and-dump starts one loop update, which reaches the NCO
+frequency register exactly nine accepted samples later in both revisions. The second
+revision adds the clamp in front of the frequency register and no stage. This note
+gives each stage as it was built and placed, with its worst setup slack at
+ss_100C_1v60 and its worst hold slack at ff_n40C_1v95 on the sign-off parasitics.
+
+Stages
+======
+
+The discriminator's first two stages sit beside the integrate-and-dump in the tracking
+area, about 1.8 to 2.0 mm from the west edge and 0.4 to 0.7 mm from the south edge. The
+third stage's registers sit along the way to the loop filter, and stages four to nine
+are in the loop-filter region below the keep-out (2.65 to 3.01 mm by 1.50 to 1.86 mm).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 30 30
+
+   * - Stage
+     - Computes
+     - Registers
+     - Placed
+   * - 1
+     - partial products of the cross and dot products, Costas error
+     - ``u_loop_discriminator.c1_*``
+     - tracking area
+   * - 2
+     - cross and dot products, the error's magnitude
+     - ``u_loop_discriminator.c2_*``
+     - tracking area
+   * - 3
+     - selection and limiting of the FLL and PLL errors
+     - ``u_loop_discriminator.fll_error``, ``pll_error``
+     - between the tracking area and the loop filter
+   * - 4
+     - partial products of the two errors and the five gains
+     - ``u_loop_filter.fll_acc_*`` to ``pll_phase_*``
+     - loop-filter region
+   * - 5
+     - gain sums, rounded to the integrator steps
+     - ``u_loop_filter.c5_*``
+     - loop-filter region
+   * - 6
+     - acceleration into the rate word (saturating)
+     - ``u_loop_filter.c6_*``
+     - loop-filter region
+   * - 7
+     - velocity into the frequency step (saturating)
+     - ``u_loop_filter.c7_*``
+     - loop-filter region
+   * - 8
+     - phase correction
+     - ``u_loop_filter.c8_*``
+     - loop-filter region
+   * - 9
+     - NCO frequency (the select of its writers, and in the second revision the
+       clamp), rate and correction
+     - ``u_loop_filter.freq``, ``rate``, ``correction``
+     - loop-filter region, the clamp in its southwest corner beside the frequency
+       register
+
+Slack
+=====
+
+Figures come from ``make loop-stages``, which times each revision's routed netlist with
+the parasitics that sign-off extracted: run ``base1`` for the base revision and the
+second revision's sign-off run (``carrier_recovery-eco``), both at commit ``86d1a49``.
+The SRAM views at both corners are derived from the typical one, but no stage touches
+an SRAM. Setup is against the functional constraints of each revision. The base's
+constraints bound the paths into the frequency register at 8.82 ns, 4 ns short of the
+period, so its stage 9 is also given against the full clock.
+
+.. list-table:: Worst slack into each stage (ns)
+   :header-rows: 1
+   :widths: 10 22 22 24 22
+
+   * - Stage
+     - Base, setup
+     - Base, hold
+     - Second revision, setup
+     - Second revision, hold
+   * - 1
+     - +2.199
+     - +0.272
+     - +2.201
+     - +0.272
+   * - 2
+     - +6.655
+     - +0.267
+     - +6.658
+     - +0.267
+   * - 3
+     - +1.733
+     - +0.269
+     - +1.773
+     - +0.269
+   * - 4
+     - +1.892
+     - +0.268
+     - +1.835
+     - +0.268
+   * - 5
+     - +1.674
+     - +0.256
+     - +1.674
+     - +0.256
+   * - 6
+     - +2.161
+     - +0.261
+     - +2.121
+     - +0.261
+   * - 7
+     - +2.453
+     - +0.258
+     - +2.490
+     - +0.248
+   * - 8
+     - +4.096
+     - +0.237
+     - +4.078
+     - +0.225
+   * - 9
+     - +1.540 against the 8.82 ns bound (+5.007 against the clock)
+     - +0.237
+     - +0.189
+     - +0.237
+   * - 9, frequency register alone
+     - +1.540 against the bound, +5.540 against the clock
+     - +0.277
+     - +0.189
+     - +0.340
+
+The clamp takes 5.35 ns of the frequency register's 5.54 ns: the 4 ns that the base
+reserved for it and 1.35 ns of the margin that the base had beyond the reserve. Its worst
+path runs from the rate register through the rate adder, the old select, the 17-bit
+comparison with DOPPLER_LOW and the select of the limit, and ends at ``freq[27]`` with
+0.189 ns. Stages 1 to 8 moved by at most 0.06 ns, the noise of the routes that the
+change disturbed.
