@@ -267,6 +267,11 @@ loop-stages:
 	    done; \
 	done
 
+# the README's picture of the routed base layout
+readme-picture: base
+	PICTURE_DEF=$(BASE_DIR)/final.def PICTURE_PNG=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/readme_picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1 || (tail -20 $(LOG_DIR)/readme_picture.log; exit 1)
+
 # placement picture of the change in the loop-filter region, for the documents
 eco-picture: eco
 	$(PYTHON_EXE) scripts/eco_picture.py $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def doc/images/eco_loop_filter.png

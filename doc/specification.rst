@@ -1123,9 +1123,12 @@ in two-input gates. We did not trace those cells. A likely cause is faster adder
 F, which keep the 8.82 ns bound with the clamp behind them. In the whole-block netlist,
 with no wires, F's inputs arrive at 5.21 ns (4.99 ns in the base) and
 ``irq_status[6]``'s at 5.13 ns, against the 12.82 ns clock. The layout change may add or
-move at most 250 cells in the loop-filter and AXI register regions, so it should place
-the clamp and the two register bits as an incremental change rather than take the
-resynthesized netlist whole.
+move at most 250 cells in the loop-filter and AXI register regions, so it places the
+clamp and the two register bits as an incremental change rather than take the
+resynthesized netlist whole (Layout of the second revision). For sign-off the patched
+RTL is synthesized like the base, with the base's operator choices (180 of 186 operators
+built alike), because the changed layout keeps the base's cells and is proved equal to
+that netlist.
 
 Layout of the second revision
 -----------------------------
