@@ -18,8 +18,9 @@ eco_KEY := $(call chain_key,$(gds_KEY),flow/eco.tcl tools/eco.mk tools/eco_synth
     eco/rtl.patch eco/constraints.patch scripts/eco_taps.py)
 eco_STAMP := $(STAMP_DIR)/eco.$(eco_KEY)
 
-# The clamp and the flag where they meet the base, each synthesized alone
-eco-cuts: eco-source
+# The clamp and the flag where they meet the base, each synthesized alone from the
+# patched copy that eco-source makes
+eco-cuts:
 	mkdir -p $(ECO_CUTS) $(ECO_LOGS)
 	set -e; for top in clamp_cut flag_cut; do \
 	    $(GATESYN) tools/eco_synth.tcl $$top $(ECO_CUTS)/$$top.v eco/cut.sdc eco/cut.v \
@@ -29,18 +30,20 @@ eco-cuts: eco-source
 	done
 
 # Nets of the base that carry the tracking unit's and the register file's controls
-eco-taps: base
+eco-taps:
 	mkdir -p $(ECO_DIR)
-	python3 scripts/eco_taps.py $(BASE_DIR)/final.v $(TYPICAL_LIB) $(ECO_DIR)/taps.tcl
+	python3 scripts/eco_taps.py $(RESULTS_DIR)/final.v $(TYPICAL_LIB) $(ECO_DIR)/taps.tcl
 
 # The ECO stage on the routed base, then its GDS and picture
 eco-layout: $(eco_STAMP)
 
-$(eco_STAMP): $(gds_STAMP)
+# The base's flow results are read in place, so that a parallel sign-off of the base,
+# which reads its copies, is never disturbed.
+$(eco_STAMP): $(gds_STAMP) | eco-source
 	@rm -f $(STAMP_DIR)/eco.*
 	$(MAKE) eco-cuts eco-taps
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	BASE_DIR=$(BASE_DIR) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) CUT_DIR=$(ECO_CUTS) \
+	BASE_DIR=$(RESULTS_DIR) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) CUT_DIR=$(ECO_CUTS) \
 	    ECO_TAPS=$(ECO_DIR)/taps.tcl SDC_FILE=$(ECO_SOURCE)/constraints/layout.sdc \
 	    $(TIMED) "eco %e s" $(LAYPNR) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 	    || (tail -30 $(ECO_LOGS)/eco.log; exit 1)
