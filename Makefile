@@ -219,11 +219,11 @@ signoff-eco: eco eco-synth
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery-eco.log
 
 # the change stays in the two regions, moves no base cell and adds at most 250 cells
-eco-check: eco
+eco-check: eco base
 	python3 scripts/check_eco.py $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def 250
 
 # the same check on a copy with one added cell moved out of its region must fail
-eco-check-negative: eco
+eco-check-negative: eco base
 	awk '!moved && /^ *- eco_clamp_[0-9]+ .*PLACED/ { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 100000 100000 )"); moved = 1 } { print }' \
 	    $(ECO_LAYOUT)/final.def > $(ECO_DIR)/outside.def
 	! python3 scripts/check_eco.py $(BASE_DIR)/final.def $(ECO_DIR)/outside.def 250 > $(ECO_DIR)/outside.log
@@ -273,7 +273,7 @@ readme-picture: base
 	    $(OPENROAD) flow/readme_picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1 || (tail -20 $(LOG_DIR)/readme_picture.log; exit 1)
 
 # placement picture of the change in the loop-filter region, for the documents
-eco-picture: eco
+eco-picture: eco base
 	$(PYTHON_EXE) scripts/eco_picture.py $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def doc/images/eco_loop_filter.png
 
 # The ECO stage, its GDS and its equivalence check
