@@ -14,3 +14,19 @@ carrier_recovery-base,setup_slack_ns,1.38891
 carrier_recovery-base,synth_cells,45847
 carrier_recovery-base,timed_endpoints,30990
 carrier_recovery-base,wire_length_um,3.58168e+06
+carrier_recovery-eco,bench_acq_cycles,27141
+carrier_recovery-eco,bench_input_stall_cycles,0
+carrier_recovery-eco,cell_area_um2,639296
+carrier_recovery-eco,core_area_um2,6.12727e+06
+carrier_recovery-eco,die_area_um2,6.49647e+06
+carrier_recovery-eco,eco_cells,246
+carrier_recovery-eco,excepted_endpoints,3086
+carrier_recovery-eco,exceptions,6
+carrier_recovery-eco,hold_slack_ns,0.192543
+carrier_recovery-eco,max_delays_ns,26
+carrier_recovery-eco,period_ns,12.82
+carrier_recovery-eco,power_mw,109.321
+carrier_recovery-eco,setup_slack_ns,0.189024
+carrier_recovery-eco,synth_cells,44724
+carrier_recovery-eco,timed_endpoints,31006
+carrier_recovery-eco,wire_length_um,3.613e+06
