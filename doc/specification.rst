@@ -939,6 +939,16 @@ not measure.
        own through each chain of the stitched netlist in the four-state simulator and
        expects it back after the chain's length. ``make scan-shift-negative`` cuts
        chain 3 and must fail. Both run in CI after placement.
+   * - the second revision's change held to its regions and cells
+     - ``make eco-check`` (``scripts/check_eco.py``) compares the changed layout with the
+       base: every added cell in a region, no base cell moved or removed, resizing only
+       inside the regions, and at most 250 cells added and moved.
+       ``make eco-check-negative`` moves one added cell out of its region, which must
+       fail. Both run in ``make signoff``.
+   * - the project's checks on the second revision
+     - ``make eco-scan-shift``, ``make eco-reset-known`` (on the patched RTL) and ``make
+       eco-flow-check`` (the floorplan check, with the chains up to three registers
+       apart) run in ``make signoff``.
 
 Timing across a hierarchy needs no script of its own, because the block is flat.
 

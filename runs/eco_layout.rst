@@ -117,5 +117,35 @@ hold, ff_n40C_1v95 (stage)      +0.202 ns (base: +0.219)
 slew, capacitance, fanout       no violation
 =============================== ===========================
 
-The stage's own figures come from the layout tool's extraction; sign-off's are
-in the runs table under the sign-off run of the second revision.
+The stage's own figures come from the layout tool's extraction. The full
+sign-off of the second revision (``make signoff-eco SIGNOFF_FLAGS=--record``,
+run ``carrier_recovery-eco``, layout of ``86d1a49``) gave:
+
+::
+
+   PASS  frozen       5 of 5 items passed, 447 s
+   PASS  electrical   19 of 19 items passed, 282 s
+   PASS  slack        45 of 45 items passed, 288 s
+   PASS  equiv        6 of 6 items passed, 179 s
+   PASS  goals        5 of 5 items passed, 0 s
+           note: cells_removed = 0, with no bound
+           note: cells_resized = 25, with no bound
+   PASS  drc          3 of 3 items passed, 2136 s
+   SIGNOFF PASS carrier_recovery-eco: 31 passed; not applicable: levels, faults, record
+
+with setup +0.189 ns (ss_100C_1v60), hold +0.193 ns (ff_n40C_1v95), 246
+cells added and none moved (goal ``eco_cells``), IR drop 0.39%, power
+109.3 mW, coverage 99.8% of lines and 99.7% of branches, and mutants 26 of 30
+and 18 of 20. The run recorded its figures, the first for this variant.
+
+What is left
+------------
+
+* 246 of the 250 cells are used. The stage is deterministic at four threads,
+  but a change anywhere upstream moves its rounds, and the trials above came
+  out between 236 and 256 cells.
+* The two nets between the regions keep their slew under 0.5 ns with about
+  10% to spare at the slow corner; sign-off read 0.513 ns on one of them in a
+  layout before their ends were moved to the facing corners.
+* The spare gates of both regions hardly serve, because they were placed in a
+  cluster around each region's tie cell.
