@@ -32,7 +32,12 @@ grey, the change's cells red, the region's outline blue (`make eco-picture`).
 
 ## Targets and results
 
-@FIGURES_SOURCE@ The SRAMs have a typical timing view only; the slow and fast
+Figures come from the full sign-off runs of each revision: run `base1` of the
+base layout built at commit `1d1a87e` (bit for bit what `make base` builds
+since), and run `carrier_recovery-eco` of the second revision's layout at
+commit `86d1a49`, both recorded in [runs/signoff.csv](runs/signoff.csv) and
+described in [runs/sram_corners.rst](runs/sram_corners.rst) and
+[runs/eco_layout.rst](runs/eco_layout.rst). The SRAMs have a typical timing view only; the slow and fast
 views are scaled from it by the kit's own cells (specification, SRAM timing at
 the slow and fast corners), so every figure on a path into or out of a macro,
 and power, is an estimate.
@@ -65,7 +70,29 @@ both revisions, is in [doc/loop_structure.rst](doc/loop_structure.rst).
 
 ## Status
 
-@STATUS@
+Both revisions gave SIGNOFF PASS in the runs above, each with the project's
+own checks (views, scan shift through every chain, the four-state reset
+check, the floorplan check, and for the second revision the check that the
+change stayed in its regions within 250 cells). A `make signoff` from a clean
+checkout of both revisions with the release bars is running; until it ends,
+neither revision is released. The signoff/pending list is empty.
+
+Open:
+
+- The SRAM timing and power views are derived from the typical one, so the
+  slow and fast corner figures on SRAM paths are estimates.
+- Four of the thirty all-draw mutants and two of the twenty control mutants
+  survive in both revisions (argued in
+  [runs/mutation_survivors.rst](runs/mutation_survivors.rst)).
+- Five checks of the AXI unit test have not been seen failing, and capture
+  source 3 has no directed case in the front unit test
+  ([runs/second_review_tests.rst](runs/second_review_tests.rst)).
+- The second revision's window must hold the carrier from the refinement on,
+  and its residual check may not see a carrier pinned at a limit; what its
+  tests leave out is in [runs/eco_function.rst](runs/eco_function.rst).
+- The change uses 246 of its 250 cells, the two nets between the regions keep
+  about 10% of slew margin, and the spare gates hardly serve
+  ([runs/eco_layout.rst](runs/eco_layout.rst)).
 
 ## Using it
 
