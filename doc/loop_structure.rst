@@ -67,8 +67,10 @@ Slack
 =====
 
 Figures come from ``make loop-stages``, which times each revision's routed netlist with
-the parasitics that sign-off extracted: run ``base1`` for the base revision and the
-second revision's sign-off run (``carrier_recovery-eco``), both at commit ``86d1a49``.
+the parasitics that sign-off extracted, here those of the release runs
+``carrier_recovery-base`` and ``carrier_recovery-eco`` of ``make signoff`` at commit
+``7e79d25`` (the same layouts, bit for bit, as runs ``base1`` and the first
+``carrier_recovery-eco``, which gave the same figures).
 The SRAM views at both corners are derived from the typical one, but no stage touches
 an SRAM. Setup is against the functional constraints of each revision. The base's
 constraints bound the paths into the frequency register at 8.82 ns, 4 ns short of the

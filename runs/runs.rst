@@ -26,6 +26,8 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `SRAM corners`_ (base1)     1d1a87e      sign-off         +1.389    0.000    +0.191 0          0     core 3032 x 2021 um, 48.7% placed
 `ECO stage`_ (first cut)    none         GDS              -1.867    -42.0    +0.137 0          n/a   296 cells added, of them 99 by the tool's repair
 `ECO stage`_ (eco)          86d1a49      sign-off         +0.189    0.000    +0.193 0          0     246 cells added in the two regions, none moved
+`release`_ (base)           7e79d25      sign-off         +1.389    0.000    +0.191 0          0     core 3032 x 2021 um, 48.7% placed
+`release`_ (eco)            7e79d25      sign-off         +0.189    0.000    +0.193 0          0     246 cells added in the two regions, none moved
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst
@@ -35,6 +37,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 .. _second layout: second_layout.rst
 .. _SRAM corners: sram_corners.rst
 .. _ECO stage: eco_layout.rst
+.. _release: release.rst
 
 Function runs that decided a change are recorded too: `NCO load`_,
 `exponent field`_, `mutation survivors`_, `second review tests`_ and the

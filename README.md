@@ -32,11 +32,11 @@ grey, the change's cells red, the region's outline blue (`make eco-picture`).
 
 ## Targets and results
 
-Figures come from the full sign-off runs of each revision: run `base1` of the
-base layout built at commit `1d1a87e` (bit for bit what `make base` builds
-since), and run `carrier_recovery-eco` of the second revision's layout at
-commit `86d1a49`, both recorded in [runs/signoff.csv](runs/signoff.csv) and
-described in [runs/sram_corners.rst](runs/sram_corners.rst) and
+Figures come from the release runs `carrier_recovery-base` and
+`carrier_recovery-eco` of `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of commit `7e79d25`, recorded in [runs/signoff.csv](runs/signoff.csv)
+and described in [runs/release.rst](runs/release.rst),
+[runs/sram_corners.rst](runs/sram_corners.rst) and
 [runs/eco_layout.rst](runs/eco_layout.rst). The SRAMs have a typical timing view only; the slow and fast
 views are scaled from it by the kit's own cells (specification, SRAM timing at
 the slow and fast corners), so every figure on a path into or out of a macro,
@@ -70,12 +70,18 @@ both revisions, is in [doc/loop_structure.rst](doc/loop_structure.rst).
 
 ## Status
 
-Both revisions gave SIGNOFF PASS in the runs above, each with the project's
-own checks (views, scan shift through every chain, the four-state reset
-check, the floorplan check, and for the second revision the check that the
-change stayed in its regions within 250 cells). A `make signoff` from a clean
-checkout of both revisions with the release bars is running; until it ends,
-neither revision is released. The signoff/pending list is empty.
+Both revisions are signed off and released. `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit `7e79d25` built both
+revisions to GDS and their hand-off views, gave SIGNOFF PASS with the release
+bars for each (`carrier_recovery-base`: 31 checks passed, record compared;
+`carrier_recovery-eco`: 32 checks passed, frozen and record compared), and
+passed the project's own checks on both: scan shift through every chain, the
+four-state reset check, the three-lane run, the floorplan checks, and the
+check that the change stayed in its two regions within 250 cells. The
+signoff/pending list is empty.
+
+Release 1.0 is the commit that adds this record to the documents, tagged
+`v1.0`; its build inputs are those of `7e79d25`.
 
 Open:
 
