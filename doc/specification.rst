@@ -511,7 +511,7 @@ fixes what every register of the loop holds, and any restructuring of the RTL fo
 timing must stay exact with it.
 
 The NCO frequency register is written by the rate advance on every sample, by the
-loop's load and by the handoff. The planned second revision clamps the register's
+loop's load and by the handoff. The second revision clamps the register's
 input after the select between them, which adds two 16-bit signed comparisons against
 the Doppler limits (bits 31 to 16 of each) and a select. Every path into the register must therefore keep at least 4 ns of setup slack
 at the slow corner in the base revision. A trial synthesis of the clamp alone met a
