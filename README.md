@@ -80,8 +80,8 @@ four-state reset check, the three-lane run, the floorplan checks, and the
 check that the change stayed in its two regions within 250 cells. The
 signoff/pending list is empty.
 
-Release 1.0 is the commit that adds this record to the documents, tagged
-`v1.0`; its build inputs are those of `7e79d25`.
+Release 1.0 is the commit tagged `v1.0`, which adds this record to the
+documents; its build inputs are those of `7e79d25`.
 
 Open:
 
