@@ -56,11 +56,11 @@ and power, is an estimate.
 | Static IR drop, SRAMs at 5 mW, fed at the met5 strap ends | within 3% per rail | 0.39% (7.04 mV) | 0.39% (7.04 mV) |
 | Power (workload, typical corner) | | 109.3 mW | 109.3 mW |
 | Cells | planned 38,000, ceiling 76,000 | 45,847 after synthesis | the base's cells and 246 more in the layout (the patched RTL synthesized alone, as sign-off's reference, has 44,724) |
-| Late change | at most 250 cells added or moved, in the two regions | | 246 added and none moved, all in the two regions; none removed, 25 resized in place |
+| Late change | at most 250 cells added or moved, in the two regions | not applicable | 246 added and none moved, all in the two regions; none removed, 25 resized in place |
 | Outline | 3:2 at 45% starting utilization, die area 6,496,000 to 6,497,000 um2 | die 3121.86 x 2080.96 um (6,496,466 um2), core 3031.86 x 2020.96 um, 44.9% | the same |
 | Keep-out, pin sides, macro orientation, routing layers | as specified | met (floorplan check) | met (floorplan check) |
-| Scan | full scan, 8 chains | 7 x 942 or 943 on clk_core, 110 on clk_axi; every chain shifts | chains of 942 to 945 on clk_core, 110 on clk_axi; every chain shifts |
-| Equivalence, RTL comparison, crossings, gate-level simulation | pass | pass | pass (against the resynthesized patched RTL) |
+| Scan | full scan, 8 chains | 7 x 942 or 943 on clk_core, 110 on clk_axi; every chain shifts | chains of 942 to 945 on clk_core (three apart, since the loop filter has one chain), 110 on clk_axi; every chain shifts |
+| Equivalence, RTL comparison, crossings, gate-level simulation | pass | pass | pass (against the patched RTL, synthesized like the base) |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches, with 5 written exclusions | 99.8% of lines, 99.7% of branches |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | 26 of 30 and 18 of 20 |
 | Routing, antennas, LVS, DRC | clean | clean | clean |
