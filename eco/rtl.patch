@@ -145,6 +145,15 @@
  
      input  wire [7:0]  res_bin,
      input  wire [4:0]  res_rate,
+@@ -117,7 +118,7 @@
+     localparam [9:0] ADDR_SYMBOL_COUNT    = 10'h032;
+     localparam [9:0] ADDR_SLIP_COUNT      = 10'h033;
+ 
+-    localparam [31:0] ID_VALUE = 32'h4352_0001;
++    localparam [31:0] ID_VALUE = 32'h4352_0002;
+ 
+     // reset values
+     localparam [3:0]  RESET_POWER_GAIN     = 4'd2;
 @@ -162,10 +163,10 @@
      wire write_enable = execute & request_write;
  
