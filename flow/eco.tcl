@@ -6,6 +6,7 @@
 # and AXI register regions. Every cell of the base keeps its place.
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] metal_fill.tcl]
 
 set clock_tree_built 1
 read_db $::env(BASE_DIR)/final.odb
@@ -1184,14 +1185,7 @@ count_moved routing
 
 filler_placement -prefix ECO_FILLER_ $FILL_CELLS
 check_placement -verbose
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set keepout_left [microns [expr {[$die xMax] - [dbu $KEEPOUT_SIZE]}]]
-set keepout_bottom [microns [expr {[$die yMax] - [dbu $KEEPOUT_SIZE]}]]
-density_fill -rules $::env(PLATFORM_DIR)/fill.json \
-    -area [list [microns [$core xMin]] [microns [$core yMin]] $keepout_left [microns [$core yMax]]]
-density_fill -rules $::env(PLATFORM_DIR)/fill.json \
-    -area [list $keepout_left [microns [$core yMin]] [microns [$core xMax]] $keepout_bottom]
+fill_core_metal
 global_connect
 
 # What changed

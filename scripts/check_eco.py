@@ -31,7 +31,14 @@ def read_def(path):
         cells[name] = (master, int(x), int(y), orient)
     if not cells:
         sys.exit(f"check_eco: no placed component in {path}")
-    return units, regions, cells
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if section is None:
+        sys.exit(f"check_eco: {path} has no nets")
+    spare_pins = {}
+    for net, body in re.findall(r"^\s*- (\S+)(.*?);", section.group(1), re.M | re.S):
+        for inst, pin in re.findall(r"\( (spare_\S+) (\w+) \)", body):
+            spare_pins.setdefault(inst, {})[pin] = net
+    return units, regions, cells, spare_pins
 
 
 def inside(regions, x, y):
@@ -40,8 +47,8 @@ def inside(regions, x, y):
 
 def main():
     base_path, eco_path, limit = sys.argv[1], sys.argv[2], int(sys.argv[3])
-    units, regions, base = read_def(base_path)
-    _, eco_regions, eco = read_def(eco_path)
+    units, regions, base, base_spares = read_def(base_path)
+    _, eco_regions, eco, eco_spares = read_def(eco_path)
     if eco_regions != regions:
         sys.exit("check_eco: the regions differ between the base and the change")
 
@@ -53,6 +60,10 @@ def main():
     fillers_out = [name for name in base if name not in eco and FILLER.match(base[name][0])
                    and not inside(regions, *base[name][1:3])]
 
+    reconnected = sorted(name for name in base_spares if eco_spares.get(name) != base_spares[name])
+    for name in reconnected:
+        if name not in eco or not inside(regions, *eco[name][1:3]):
+            problems.append(f"reconnected spare {name} lies outside the regions")
     for name in added:
         if not inside(regions, *eco[name][1:3]):
             problems.append(f"added cell {name} lies outside the regions")
@@ -70,6 +81,8 @@ def main():
 
     print(f"check_eco: {len(added)} cells added, {len(moved)} moved, {len(removed)} removed, "
           f"{len(resized)} resized (limit {limit} added and moved)")
+    print(f"check_eco: {len(reconnected)} spare gates reconnected, counted as neither added nor moved"
+          + (f": {' '.join(reconnected)}" if reconnected else ""))
     for region, (x0, y0, x1, y1) in sorted(regions.items()):
         count = sum(1 for name in added if x0 <= eco[name][1] < x1 and y0 <= eco[name][2] < y1)
         print(f"check_eco: region {region}: {count} added")
