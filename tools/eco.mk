@@ -1,9 +1,10 @@
 # The late change on the routed base: synthesis of its cut modules (gatesyn),
-# the ECO stage (laypnr), GDS, and equivalence of the changed netlist with
-# the patched RTL (eqcheck)
+# the clamp stage and the metal-only ID stage (laypnr), GDS, and equivalence
+# of the changed netlist with the patched RTL (eqcheck)
 
 ECO_DIR ?= build/eco
 ECO_LAYOUT ?= build/eco_layout
+ECO_CLAMP ?= build/eco_clamp
 ECO_CUTS = $(ECO_DIR)/cut
 ECO_RESULTS = $(ECO_DIR)/results
 ECO_REPORTS = $(ECO_DIR)/reports
@@ -11,11 +12,11 @@ ECO_LOGS = $(ECO_DIR)/logs
 ECO_EQUIVALENCE = $(ECO_DIR)/equivalence
 TYPICAL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-.PHONY: eco eco-cuts eco-taps eco-layout eco-equivalence
+.PHONY: eco eco-cuts eco-taps eco-layout eco-metal eco-equivalence eco-clamp-check metal-taps-negative
 
 # The ECO stage is redone when the content of its inputs changes
-eco_KEY := $(call chain_key,$(gds_KEY),flow/eco.tcl tools/eco.mk tools/eco_synth.tcl eco/cut.v eco/cut.sdc \
-    eco/rtl.patch eco/constraints.patch scripts/eco_taps.py)
+eco_KEY := $(call chain_key,$(gds_KEY),flow/eco.tcl flow/metal_fill.tcl tools/eco.mk tools/eco_synth.tcl eco/cut.v \
+    eco/cut.sdc eco/rtl.patch eco/constraints.patch scripts/eco_taps.py)
 eco_STAMP := $(STAMP_DIR)/eco.$(eco_KEY)
 
 # The clamp and the flag where they meet the base, each synthesized alone from the
@@ -57,10 +58,54 @@ $(eco_STAMP): $(gds_STAMP) | eco-source
 	    $(OPENROAD) flow/picture.tcl > $(ECO_LOGS)/picture.log 2>&1 || (tail -30 $(ECO_LOGS)/picture.log; exit 1)
 	@touch $@
 
-# The changed layout at the paths that sign-off reads
-eco: eco-layout
-	mkdir -p $(ECO_LAYOUT)
-	cp $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.v $(ECO_LAYOUT)/
+# The metal-only stage on the clamp stage's routed database: the ID's read
+# view is rebuilt from spare gates of the AXI register region, and only wires
+# change
+METAL_DIR = $(ECO_DIR)/metal
+METAL_RESULTS = $(METAL_DIR)/results
+METAL_REPORTS = $(METAL_DIR)/reports
+METAL_LOGS = $(METAL_DIR)/logs
+id_value = $(shell sed -n "s/.*ID_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(1) | tr -d _)
+
+metal_KEY := $(call chain_key,$(eco_KEY),flow/metal_eco.tcl scripts/id_taps.py)
+metal_STAMP := $(STAMP_DIR)/metal.$(metal_KEY)
+
+eco-metal: $(metal_STAMP)
+
+$(metal_STAMP): $(eco_STAMP) | eco-source
+	@rm -f $(STAMP_DIR)/metal.*
+	mkdir -p $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
+	python3 scripts/id_taps.py $(ECO_RESULTS)/final.v $(TYPICAL_LIB) $(call id_value,rtl/register_file.v) \
+	    $(call id_value,$(ECO_SOURCE)/rtl/register_file.v) $(METAL_DIR)/id_taps.tcl
+	CLAMP_DIR=$(ECO_RESULTS) RESULTS_DIR=$(METAL_RESULTS) REPORTS_DIR=$(METAL_REPORTS) ID_TAPS=$(METAL_DIR)/id_taps.tcl \
+	    SDC_FILE=$(ECO_SOURCE)/constraints/layout.sdc \
+	    $(TIMED) "metal %e s" $(LAYPNR) flow/metal_eco.tcl > $(METAL_LOGS)/metal.log 2>&1 \
+	    || (tail -30 $(METAL_LOGS)/metal.log; exit 1)
+	cat $(METAL_REPORTS)/metal_summary.txt
+	cp $(ECO_REPORTS)/scan_chains.txt $(METAL_REPORTS)/
+	$(PYTHON_EXE) scripts/def_to_gds.py $(METAL_RESULTS)/final.gds $(METAL_RESULTS)/final.def \
+	    $(ECO_RESULTS)/layers.map --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	    $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(MACRO_VIEWS)/*.lef --gds $(GDS_LIBRARIES) \
+	    > $(METAL_LOGS)/gds.log 2>&1 || (tail -30 $(METAL_LOGS)/gds.log; exit 1)
+	PICTURE_STAGE=final RESULTS_DIR=$(METAL_RESULTS) REPORTS_DIR=$(METAL_REPORTS) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture.tcl > $(METAL_LOGS)/picture.log 2>&1 || (tail -30 $(METAL_LOGS)/picture.log; exit 1)
+	@touch $@
+
+# The tap finder with the two IDs swapped must fail, since the read view
+# does not hold the second revision's ID
+metal-taps-negative: $(eco_STAMP) | eco-source
+	mkdir -p $(METAL_DIR)
+	! python3 scripts/id_taps.py $(ECO_RESULTS)/final.v $(TYPICAL_LIB) $(call id_value,$(ECO_SOURCE)/rtl/register_file.v) \
+	    $(call id_value,rtl/register_file.v) $(METAL_DIR)/swapped_taps.tcl > $(METAL_DIR)/swapped_taps.log 2>&1
+	cat $(METAL_DIR)/swapped_taps.log
+	grep -q 'does not read bit 0 of ID' $(METAL_DIR)/swapped_taps.log
+
+# Both stages' layouts at the paths that sign-off reads: the clamp stage's in
+# ECO_CLAMP, the final second revision after the metal-only stage in ECO_LAYOUT
+eco: $(metal_STAMP)
+	mkdir -p $(ECO_LAYOUT) $(ECO_CLAMP)
+	cp $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.v $(ECO_CLAMP)/
+	cp $(METAL_RESULTS)/final.def $(METAL_RESULTS)/final.gds $(METAL_RESULTS)/final.odb $(METAL_RESULTS)/final.v $(ECO_LAYOUT)/
 	python3 scripts/power_sources.py $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/power_sources.toml
 
 # The changed netlist against the patched RTL, as the base's check is run

@@ -11,7 +11,7 @@ views-base: base
 	$(MAKE) views-revision VIEWS_DIR=$(VIEWS_ROOT)/base VIEW_RESULTS=$(RESULTS_DIR) VIEW_SDC=constraints/func.sdc
 
 views-eco: eco
-	$(MAKE) views-revision VIEWS_DIR=$(VIEWS_ROOT)/eco VIEW_RESULTS=$(ECO_RESULTS) VIEW_SDC=$(ECO_SOURCE)/constraints/func.sdc
+	$(MAKE) views-revision VIEWS_DIR=$(VIEWS_ROOT)/eco VIEW_RESULTS=$(METAL_RESULTS) VIEW_SDC=$(ECO_SOURCE)/constraints/func.sdc
 
 # One revision's views: each corner in a session of its own, because with several
 # corners loaded the fast model takes the slow clock-to-output
