@@ -19,7 +19,8 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/views.mk
 
-.PHONY: eco-source eco-synth eco-cases eco-bench eco-bench-four-state eco-unit eco-verify
+.PHONY: eco-source eco-synth eco-cases eco-bench eco-bench-four-state eco-unit eco-verify signoff-eco signoff-metal
+.PHONY: eco-check eco-check-negative eco-scan-shift eco-reset-known eco-flow-check
 .PHONY: ci views signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi unit-negative
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access refinement symbol_offset
@@ -32,7 +33,8 @@ lock:
 
 # every level to GDS, the full sign-off and the project's own checks
 signoff: signoff-base views scan-shift scan-shift-final reset-known lanes3 flow-check flow-check-final \
-    signoff-eco eco-check eco-check-negative eco-scan-shift eco-reset-known eco-flow-check
+    signoff-eco signoff-metal eco-clamp-check metal-taps-negative eco-check eco-check-negative eco-scan-shift \
+    eco-reset-known eco-flow-check
 
 signoff-base: base
 	python3 scripts/power_sources.py $(BASE_DIR)/final.def $(BASE_DIR)/power_sources.toml
@@ -217,6 +219,22 @@ signoff-eco: eco eco-synth
 	    -D layout=$(ECO_LAYOUT) -D netlist=$(ECO_FLOW)/synth/carrier_recovery.v \
 	    --out $(SIGNOFF_OUT)/carrier_recovery-eco -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/carrier_recovery-eco.log
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery-eco.log
+
+# Sign-off of the metal-only stage: the final second revision against the clamp stage's
+# layout, with the same design, constraints and reference netlist
+signoff-metal: eco eco-synth
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -D variant=metal -D design=$(ECO_SOURCE)/design.json -D constraints=$(ECO_SOURCE)/constraints \
+	    -D layout=$(ECO_LAYOUT) -D netlist=$(ECO_FLOW)/synth/carrier_recovery.v \
+	    --out $(SIGNOFF_OUT)/carrier_recovery-metal -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/carrier_recovery-metal.log
+	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery-metal.log
+
+# The clamp stage's routed layout is the one that release 1.0 signed off, bit for bit
+CLAMP_DEF_MD5 := f6e4f00a973936c6e2ea31209d463f69
+
+eco-clamp-check: eco
+	md5sum $(ECO_CLAMP)/final.def
+	[ "$$(md5sum < $(ECO_CLAMP)/final.def | cut -d' ' -f1)" = $(CLAMP_DEF_MD5) ]
 
 # the change stays in the two regions, moves no base cell and adds at most 250 cells
 eco-check: eco base
