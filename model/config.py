@@ -29,6 +29,12 @@ FIELDS = {
 # without it is the base.
 REVISIONS = ("base", "eco")
 
+# ID register of each revision: "CR" in the upper half and the revision number below
+ID_VALUES = {
+    "base": 0x43520001,
+    "eco": 0x43520002,
+}
+
 # Bits 15:0 of the Doppler limits are not stored
 KEPT_BITS = {
     "doppler_low": 0xFFFF0000,
@@ -93,6 +99,11 @@ def revision(cfg):
     if name not in REVISIONS:
         raise ValueError(f"no revision named {name}")
     return name
+
+
+def id_value(cfg):
+    """What the ID register reads in the revision that a configuration names."""
+    return ID_VALUES[revision(cfg)]
 
 
 def signed(value, bits):

@@ -17,6 +17,7 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
 from model import acquisition  # noqa: E402
 from model import carrier_model  # noqa: E402
+from model import config  # noqa: E402
 from model import tracking  # noqa: E402
 
 SEGMENT = 256
@@ -741,7 +742,8 @@ def write_case(name, case, result):
     expected = [word for row in expectations(case, result) for word in row]
     accesses = [word for row in access_rows(case, result) for word in row]
     info = [len(samples), len(symbols), case["start"], len(writes) // 2, len(expected) // 4,
-            len(events) // 2, case.get("abort", 0), len(accesses) // 4, case.get("enabled", 0x07)]
+            len(events) // 2, case.get("abort", 0), len(accesses) // 4, case.get("enabled", 0x07),
+            config.id_value(case["cfg"])]
 
     write_hex(os.path.join(path, "info.hex"), info)
     write_hex(os.path.join(path, "samples.hex"), samples)

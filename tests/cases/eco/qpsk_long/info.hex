@@ -7,3 +7,4 @@
 00009a07
 00000000
 00000007
+43520002

@@ -7,3 +7,4 @@
 00000000
 00000004
 0000003f
+43520002

@@ -7,3 +7,4 @@
 00000000
 0000000a
 00000007
+43520002

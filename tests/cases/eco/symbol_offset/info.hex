@@ -7,3 +7,4 @@
 00000000
 00000003
 0000003f
+43520002
