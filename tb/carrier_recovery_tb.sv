@@ -215,6 +215,7 @@ module carrier_recovery_tb;
     int abort_index = 0;
     int access_total = 0;
     logic [31:0] irq_mask = 32'h07;
+    logic [31:0] id_value = 32'h0;
 
     // The DDC source offers no sample from this index on, so that an access lands between two samples
     int hold_index = 32'h7FFF_FFFF;
@@ -235,6 +236,9 @@ module carrier_recovery_tb;
         abort_index = info[6];
         access_total = info[7];
         irq_mask = info[8];
+        id_value = info[9];
+        if ($isunknown(id_value))
+            fail($sformatf("case %s gives no ID value", name));
         if (sample_total > MAX_SAMPLES || symbol_total > MAX_SYMBOLS || setting_total > MAX_LIST
             || expected_total > MAX_LIST || event_total > MAX_LIST || access_total > MAX_LIST)
             fail($sformatf("case %s is larger than the testbench tables", name));
@@ -252,6 +256,7 @@ module carrier_recovery_tb;
             $readmemh({folder, "accesses.hex"}, accesses);
             hold_index = accesses[0];
         end
+        fill_register_table();
     endtask
 
     // DDC source, presenting the case's sample of the current sample index
@@ -548,10 +553,11 @@ module carrier_recovery_tb;
         shadow[address[11:2]] = reset_value;
     endtask
 
-    initial begin
+    // ID takes the revision's value from the case, so the table is filled once the case is loaded
+    task automatic fill_register_table();
         for (int w = 0; w < WORDS; w++)
             access_of[w] = UNMAPPED;
-        table_entry(0, ID, 32'h4352_0001, 32'hFFFF_FFFF, RO);
+        table_entry(0, ID, id_value, 32'hFFFF_FFFF, RO);
         table_entry(1, CONFIG, 32'h0000_0203, 32'h0000_0F03, RW);
         table_entry(2, COMMAND, 32'h0, 32'h0000_0003, WO);
         table_entry(3, STATUS, 32'h0, 32'h0000_00FF, RO);
@@ -590,7 +596,7 @@ module carrier_recovery_tb;
         table_entry(36, DUMP_SLIP, 32'h0, 32'h0000_FFFF, WO);
         table_entry(37, REFINE_RESULT, 32'h0, 32'h0000_00FF, RO);
         table_entry(38, DUMP_LEVEL, 32'h0, 32'h0001_FFFF, RO);
-    end
+    endtask
 
     // Shadow of the settings
     function automatic void shadow_write(input logic [11:0] address, input logic [31:0] data,
@@ -679,6 +685,19 @@ module carrier_recovery_tb;
         end
     endtask
 
+    // ID against the revision that the case was made for
+    function automatic void compare_id(input logic [31:0] data, input string what);
+        if (data !== id_value)
+            fail($sformatf("ID reads 0x%08h %s, expected 0x%08h", data, what, id_value));
+    endfunction
+
+    task automatic check_id(input string what);
+        logic [31:0] data;
+
+        read_register(ID, data);
+        compare_id(data, what);
+    endtask
+
     task automatic check_busy(input bit busy, input string what);
         check_register(STATUS, 32'h0000_0080, {24'h0, busy, 7'h0}, what);
     endtask
@@ -715,6 +734,7 @@ module carrier_recovery_tb;
         rst_axi_n = 1'b1;
         shadow_reset();
         repeat (8) @(posedge clk_axi);
+        check_id("in the first access after both resets");
     endtask
 
     task automatic pulse_core_reset(input int cycles);
@@ -1208,8 +1228,9 @@ module carrier_recovery_tb;
             end
         join
         u_axi.read_delay = 0;
-        if (read_response != OKAY || data !== 32'h4352_0001)
-            fail($sformatf("read response held across the core reset gave 0x%08h, response %0d", data, read_response));
+        if (read_response != OKAY)
+            fail($sformatf("read response held across the core reset answered %0d", read_response));
+        compare_id(data, "in a read response held across the core reset");
         if (start_response != SLVERR)
             fail($sformatf("write accepted before the core reset answered %0d, expected SLVERR", start_response));
         if (u_axi.write_edges != 4)
@@ -1227,15 +1248,17 @@ module carrier_recovery_tb;
                     fail("irq high during the core reset");
                 #(period_ns / 3.0);
                 rst_core_n = 1'b1;
-                u_axi.read(THRESHOLD, data, read_response);
+                u_axi.read(ID, data, read_response);
             end
         join
         if (held_response != OKAY)
             fail($sformatf("write offered during the core reset answered %0d, expected OKAY", held_response));
         else
             shadow_write(DOPPLER_HIGH, 32'h1234_5678, 4'hF);
-        if (read_response != OKAY || data !== 32'h0000_0C00)
-            fail($sformatf("read in the first cycle after the core reset gave 0x%08h, response %0d", data, read_response));
+        if (read_response != OKAY)
+            fail($sformatf("read in the first cycle after the core reset answered %0d", read_response));
+        compare_id(data, "in the first cycle after the core reset");
+        check_register(THRESHOLD, 32'hFFFF_FFFF, 32'h0000_0C00, "THRESHOLD in the access after the core reset's ID read");
 
         check_settings("settings after the core reset", 12'hFFF);
         check_busy(1'b0, "idle after the core reset");
@@ -1258,6 +1281,7 @@ module carrier_recovery_tb;
         if (start_response != SLVERR)
             fail($sformatf("write split by the core reset answered %0d, expected SLVERR", start_response));
         shadow_reset();
+        check_id("in the first access after the core reset that split a write");
         check_settings("settings after a split write", 12'hFFF);
 
         // a read taken just before the reset is answered with SLVERR and rdata 0
@@ -1272,6 +1296,7 @@ module carrier_recovery_tb;
         join
         if (read_response != SLVERR || data !== 32'h0)
             fail($sformatf("read caught by the core reset gave 0x%08h, response %0d", data, read_response));
+        check_id("in the first access after the core reset that caught a read");
 
         // The core reset falls 5 ns before the clk_axi edge at which a write's address and data
         // are both offered and ready. That edge is the reset's first, so it takes the write,
@@ -1302,6 +1327,7 @@ module carrier_recovery_tb;
             fail($sformatf("SLVERR seen %0d clk_axi edges after the handshake, expected at the third edge of the reset",
                            u_axi.write_edges));
         shadow_reset();
+        check_id("in the first access after the core reset that took a write as it fell");
         check_settings("settings after a write taken as the core reset fell", 12'hFFF);
 
         // a fresh acquisition counts samples from the release
@@ -1359,21 +1385,23 @@ module carrier_recovery_tb;
         #(period_ns / 3.0);
         rst_axi_n = 1'b1;
         fork
-            u_axi.read(LOCK_THRESHOLD, data, read_response);
+            u_axi.read(ID, data, read_response);
             u_axi.write(PLL_GAIN_PHASE, 32'h0000_0456, 4'hF, write_response);
         join
-        if (read_response != OKAY || data !== 32'h0000_2345)
-            fail($sformatf("read in the first cycle after the AXI reset gave 0x%08h, response %0d", data, read_response));
+        if (read_response != OKAY)
+            fail($sformatf("read in the first cycle after the AXI reset answered %0d", read_response));
+        compare_id(data, "in the first cycle after the AXI reset");
         if (write_response != OKAY)
             fail($sformatf("write in the first cycle after the AXI reset answered %0d", write_response));
         else
             shadow_write(PLL_GAIN_PHASE, 32'h0000_0456, 4'hF);
+        check_register(LOCK_THRESHOLD, 32'hFFFF_FFFF, 32'h0000_2345, "LOCK_THRESHOLD in the access after the AXI reset's ID read");
 
         check_settings("settings after the AXI reset", FLL_GAIN_ACC);
         read_register(FLL_GAIN_ACC, data);
         if (data !== old_value && data !== 32'h0000_0ABC)
             fail($sformatf("write cut by the AXI reset left FLL_GAIN_ACC at 0x%08h", data));
-        check_register(ID, 32'hFFFF_FFFF, 32'h4352_0001, "ID after the AXI reset");
+        check_id("after the AXI reset");
         check_busy(1'b1, "acquisition still running after the AXI reset");
 
         follow_events(32'h07, acq_latency);
