@@ -11,7 +11,7 @@
      localparam int OKAY = 0;
      localparam int SLVERR = 2;
  
-@@ -222,7 +223,7 @@
+@@ -223,7 +224,7 @@
      task automatic load_case(input string name);
          string folder;
  
@@ -20,7 +20,7 @@
          void'($value$plusargs("cases=%s", folder));
          folder = {folder, "/", name, "/"};
          $readmemh({folder, "info.hex"}, info);
-@@ -555,8 +556,8 @@
+@@ -561,8 +562,8 @@
          table_entry(1, CONFIG, 32'h0000_0203, 32'h0000_0F03, RW);
          table_entry(2, COMMAND, 32'h0, 32'h0000_0003, WO);
          table_entry(3, STATUS, 32'h0, 32'h0000_00FF, RO);
@@ -31,7 +31,7 @@
          table_entry(6, THRESHOLD, 32'h0000_0C00, 32'h0000_FFFF, RW);
          table_entry(7, DOPPLER_LOW, 32'h8000_0000, 32'hFFFF_0000, RW);
          table_entry(8, DOPPLER_HIGH, 32'h7FFF_0000, 32'hFFFF_0000, RW);
-@@ -1162,10 +1163,71 @@
+@@ -1182,10 +1183,72 @@
          while (sample_index < start_index)
              @(posedge clk_core);
          start_acquisition();
@@ -44,9 +44,9 @@
      endtask
  
 +    // The clamp flag across a reset of one domain. The case leaves the flag set, and its enable
-+    // raises irq. The reset asserts after the address of a read of IRQ_STATUS is taken, and the
-+    // first access after the reset ends reads IRQ_STATUS again. A core reset clears the flag
-+    // and its enable, an AXI reset keeps both.
++    // raises irq. The reset asserts after the address of a read of IRQ_STATUS is taken, the
++    // first access after the reset ends reads ID, and the next one reads IRQ_STATUS again. A
++    // core reset clears the flag and its enable, an AXI reset keeps both.
 +    task automatic check_flag_across_reset(input bit core);
 +        logic [31:0] data;
 +        int read_response;
@@ -83,10 +83,11 @@
 +        if (core && (read_response != SLVERR || data !== 32'h0))
 +            fail($sformatf("read of IRQ_STATUS caught by the core reset gave 0x%08h, response %0d", data, read_response));
 +
-+        // first access after the reset
++        // ID first, then the flag
++        check_id($sformatf("in the first access after the %s reset", which));
 +        read_register(IRQ_STATUS, data);
 +        if ((data & CLAMP_FLAG) !== (core ? 32'h0 : CLAMP_FLAG))
-+            fail($sformatf("IRQ_STATUS reads 0x%08h in the first access after the %s reset", data, which));
++            fail($sformatf("IRQ_STATUS reads 0x%08h in the access after the %s reset's ID read", data, which));
 +        check_register(IRQ_ENABLE, 32'hFFFF_FFFF, core ? 32'h0 : (CLAMP_FLAG | 32'h07),
 +                       $sformatf("IRQ_ENABLE after the %s reset", which));
 +        wait_axi_cycles(2);
@@ -104,7 +105,7 @@
      // Core reset alone, during a capture and AXI traffic
      task automatic run_reset_core();
          logic [31:0] data;
-@@ -1314,6 +1376,7 @@
+@@ -1340,6 +1403,7 @@
          start_acquisition();
          follow_events(32'h07, acq_latency);
          check_end(32'h07);
@@ -112,7 +113,7 @@
      endtask
  
      // AXI reset alone, during the FFT and a write
-@@ -1378,6 +1441,7 @@
+@@ -1406,6 +1470,7 @@
  
          follow_events(32'h07, acq_latency);
          check_end(32'h07);
