@@ -31,7 +31,16 @@
          .res_bin            (res_bin),
          .res_rate           (res_rate),
          .res_peak           (res_peak),
-@@ -248,7 +249,7 @@
+@@ -229,7 +230,7 @@
+     localparam [1:0] SLVERR = 2'b10;
+ 
+     // ID of this revision
+-    localparam [31:0] ID_VALUE = 32'h4352_0001;
++    localparam [31:0] ID_VALUE = 32'h4352_0002;
+ 
+     integer failures = 0;
+     integer checks = 0;
+@@ -251,7 +252,7 @@
  
      initial begin
          rw_address[0] = 12'h004;  rw_reset[0] = 32'h0000_0203;  rw_mask[0] = 32'h0000_0F03;
@@ -40,7 +49,7 @@
          rw_address[2] = 12'h018;  rw_reset[2] = 32'h0000_0C00;  rw_mask[2] = 32'h0000_FFFF;
          rw_address[3] = 12'h01C;  rw_reset[3] = 32'h8000_0000;  rw_mask[3] = 32'hFFFF_0000;
          rw_address[4] = 12'h020;  rw_reset[4] = 32'h7FFF_0000;  rw_mask[4] = 32'hFFFF_0000;
-@@ -286,7 +287,7 @@
+@@ -289,7 +290,7 @@
      function automatic [31:0] cfg_view(input integer index);
          case (index)
              0: cfg_view = {20'd0, cfg_power_gain, 6'd0, cfg_auto_restart, cfg_fourth_power};
@@ -49,7 +58,7 @@
              2: cfg_view = {16'd0, cfg_threshold};
              3: cfg_view = {doppler_low, 16'd0};
              4: cfg_view = {doppler_high, 16'd0};
-@@ -755,19 +756,19 @@
+@@ -758,19 +759,19 @@
  
      task automatic test_interrupts;
          integer latency;
@@ -74,7 +83,7 @@
              latency = 0;
              while (irq !== 1'b1 && latency < 8) begin
                  @(posedge clk_core);
-@@ -787,43 +788,43 @@
+@@ -790,43 +791,43 @@
          shadow_write(12'h014, 32'h0000_0001, 4'hF);
          @(posedge clk_core);
          #1;
@@ -129,7 +138,7 @@
          axi_wait(3);
          check(irq === 1'b0, "irq before enable");
          write_expect(12'h014, 32'h0000_0020, 4'h1, OKAY);
-@@ -835,6 +836,17 @@
+@@ -838,6 +839,17 @@
          check(irq === 1'b0, "irq after the clear");
      endtask
  
@@ -147,7 +156,7 @@
      task automatic test_back_pressure;
          reg [1:0] response;
          reg [31:0] data;
-@@ -1164,6 +1176,42 @@
+@@ -1167,6 +1179,42 @@
          read_expect(12'h018, shadow[2], OKAY);
      endtask
  
@@ -190,7 +199,7 @@
      // An AXI reset alone keeps every core register. A write caught by it is either performed
      // once or not at all.
      task automatic test_axi_reset_write(input integer delay, input bit is_command);
-@@ -1419,6 +1467,7 @@
+@@ -1422,6 +1470,7 @@
          test_command();
          $display("SECTION interrupts");
          test_interrupts();
@@ -198,7 +207,7 @@
          $display("SECTION back_pressure");
          test_back_pressure();
          $display("SECTION read_with_write");
-@@ -1466,6 +1515,9 @@
+@@ -1469,6 +1518,9 @@
              read_all_rw("after an AXI reset");
          end
  

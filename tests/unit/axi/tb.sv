@@ -228,6 +228,9 @@ module tb;
     localparam [1:0] OKAY = 2'b00;
     localparam [1:0] SLVERR = 2'b10;
 
+    // ID of this revision
+    localparam [31:0] ID_VALUE = 32'h4352_0001;
+
     integer failures = 0;
     integer checks = 0;
 
@@ -652,7 +655,7 @@ module tb;
         reg [31:0] data;
         shadow_reset();
         check_outputs("after reset");
-        read_expect(12'h000, 32'h4352_0001, OKAY);
+        read_expect(12'h000, ID_VALUE, OKAY);
         read_all_rw("reset values");
     endtask
 
@@ -698,14 +701,14 @@ module tb;
         read_expect(12'h080, 32'h0000_0005, OKAY);
 
         // low address bits are ignored
-        read_expect(12'h003, 32'h4352_0001, OKAY);
+        read_expect(12'h003, ID_VALUE, OKAY);
 
         // writes to read-only registers
         write_expect(12'h000, 32'hFFFF_FFFF, 4'hF, SLVERR);
         write_expect(12'h00C, 32'hFFFF_FFFF, 4'hF, SLVERR);
         write_expect(12'h080, 32'hFFFF_FFFF, 4'h0, SLVERR);
         write_expect(12'h0CC, 32'h0, 4'hF, SLVERR);
-        read_expect(12'h000, 32'h4352_0001, OKAY);
+        read_expect(12'h000, ID_VALUE, OKAY);
 
         // unmapped addresses
         read_expect(12'h05C, 32'd0, SLVERR);
