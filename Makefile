@@ -9,6 +9,7 @@
 #   make signoff     every level from a clean checkout to GDS, the hand-off views, then the full sign-off
 #   make eco-source  the second revision's sources: a copy with the patches of eco/ applied
 #   make eco-bench   the bench runs on that copy; eco-unit, eco-verify and eco-cases likewise
+#   make bench-id-negative  each revision's bench on the other revision's vectors, each must fail on ID
 
 SIGNOFF_CONFIG := signoff/carrier_recovery.toml
 SIGNOFF_OUT := build/signoff
@@ -20,7 +21,7 @@ include tools/flow.mk
 include tools/views.mk
 
 .PHONY: eco-source eco-synth eco-cases eco-bench eco-bench-four-state eco-unit eco-verify
-.PHONY: ci views signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi unit-negative
+.PHONY: ci views signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative bench-id-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi unit-negative
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access refinement symbol_offset
 BENCH_DIR := build/bench
@@ -105,6 +106,27 @@ reset-known-negative:
 	$(call four_state_simulation,build/four_state/bad/reset_tb.f,reset_tb,) > build/four_state/bad/reset.log 2>&1 || true
 	grep -q 'unknown control output' build/four_state/bad/reset.log
 	! grep -qx 'BENCH PASS' build/four_state/bad/reset.log
+
+# The ID check on the wrong revision: the base RTL with the second revision's vectors, and
+# the second revision's RTL with the base vectors. The workload vectors of the two revisions
+# differ only in ID, so the read after the first reset must be the first check that fails.
+ID_NEGATIVE_DIR := build/bench/id_negative
+
+bench-id-negative: eco-source
+	rm -rf $(ID_NEGATIVE_DIR) && mkdir -p $(ID_NEGATIVE_DIR)
+	sed -e 's|^-y rtl|-y $(ECO_SOURCE)/rtl|' -e 's|^tb/|$(ECO_SOURCE)/tb/|' tb/bench.f > $(ID_NEGATIVE_DIR)/eco_bench.f
+	verilator --binary --timing -Wno-fatal -f tb/bench.f --top carrier_recovery_tb -j 4 \
+	    -Mdir $(ID_NEGATIVE_DIR)/base > $(ID_NEGATIVE_DIR)/base_build.log 2>&1 || (tail -20 $(ID_NEGATIVE_DIR)/base_build.log; exit 1)
+	verilator --binary --timing -Wno-fatal -f $(ID_NEGATIVE_DIR)/eco_bench.f --top carrier_recovery_tb -j 4 \
+	    -Mdir $(ID_NEGATIVE_DIR)/eco > $(ID_NEGATIVE_DIR)/eco_build.log 2>&1 || (tail -20 $(ID_NEGATIVE_DIR)/eco_build.log; exit 1)
+	$(ID_NEGATIVE_DIR)/base/Vcarrier_recovery_tb +test=workload +period_ns=12.82 +cases=tests/cases/eco \
+	    > $(ID_NEGATIVE_DIR)/base_rtl_eco_cases.log 2>&1 || true
+	$(ID_NEGATIVE_DIR)/eco/Vcarrier_recovery_tb +test=workload +period_ns=12.82 +cases=tests/cases \
+	    > $(ID_NEGATIVE_DIR)/eco_rtl_base_cases.log 2>&1 || true
+	grep -m 1 '^CHECK FAILED' $(ID_NEGATIVE_DIR)/base_rtl_eco_cases.log | grep 'ID reads 0x43520001 .*expected 0x43520002'
+	grep -m 1 '^CHECK FAILED' $(ID_NEGATIVE_DIR)/eco_rtl_base_cases.log | grep 'ID reads 0x43520002 .*expected 0x43520001'
+	! grep -qx 'BENCH PASS' $(ID_NEGATIVE_DIR)/base_rtl_eco_cases.log
+	! grep -qx 'BENCH PASS' $(ID_NEGATIVE_DIR)/eco_rtl_base_cases.log
 
 SCAN_SHIFT_DIR = $(FLOW_DIR)/scan_shift
 
