@@ -125,6 +125,8 @@ bench-id-negative: eco-source
 	    > $(ID_NEGATIVE_DIR)/eco_rtl_base_cases.log 2>&1 || true
 	grep -m 1 '^CHECK FAILED' $(ID_NEGATIVE_DIR)/base_rtl_eco_cases.log | grep 'ID reads 0x43520001 .*expected 0x43520002'
 	grep -m 1 '^CHECK FAILED' $(ID_NEGATIVE_DIR)/eco_rtl_base_cases.log | grep 'ID reads 0x43520002 .*expected 0x43520001'
+	grep -qx 'BENCH FAIL' $(ID_NEGATIVE_DIR)/base_rtl_eco_cases.log
+	grep -qx 'BENCH FAIL' $(ID_NEGATIVE_DIR)/eco_rtl_base_cases.log
 	! grep -qx 'BENCH PASS' $(ID_NEGATIVE_DIR)/base_rtl_eco_cases.log
 	! grep -qx 'BENCH PASS' $(ID_NEGATIVE_DIR)/eco_rtl_base_cases.log
 
