@@ -232,8 +232,10 @@ sets a sticky clamp flag in bit 6 of IRQ_STATUS, with its enable in bit 6 of IRQ
 Both bits read 0 in the base revision. The loop keeps its nine-cycle update. Pins,
 outline, macros and clock tree are the same as in the base revision, so the two
 revisions are interchangeable in the chip's layout. The first antenna sites take the
-base revision, and both revisions are delivered. Software can tell them apart by
-writing 1 to bit 6 of IRQ_ENABLE and reading it back.
+base revision, and both revisions are delivered. Software tells them apart by ID
+(0x000), which reads 0x4352_0001 in the base revision and 0x4352_0002 in the second. It
+should read ID before it touches bit 6 of IRQ_STATUS or IRQ_ENABLE, because that bit is
+reserved in the base revision.
 
 Software of the second revision should take the following into account.
 

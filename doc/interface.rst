@@ -450,8 +450,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x4352_0001
-     - block identifier
+     - 0x4352_0001 or 0x4352_0002
+     - block identifier and revision
    * - 0x004
      - CONFIG
      - RW
@@ -663,8 +663,8 @@ ID (0x000, RO)
      - Meaning
    * - 31:0
      - id
-     - 0x4352_0001
-     - "CR" in the upper half and revision 1 in the lower half
+     - 0x4352_0001 in the base revision, 0x4352_0002 in the second revision
+     - "CR" in the upper half and the revision number (1 or 2) in the lower half
 
 CONFIG (0x004, RW)
 ------------------
