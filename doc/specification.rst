@@ -1194,6 +1194,37 @@ their tie cells, in the regions' far corners, so only those within 150 um of a n
 gate's place are used. ``scripts/check_eco.py`` holds the result to the regions and the
 250 cells, and sign-off's frozen check and goal measure it again.
 
+Revision ID
+-----------
+
+The ID register (0x000) tells software which revision it talks to: 0x4352_0001 in the
+base and 0x4352_0002 in the second revision ("CR", revision 2). Bit 6 of IRQ_STATUS and
+IRQ_ENABLE is the clamp flag only where ID reads revision 2, and reads 0 in the base. The
+change is one line of the second revision's RTL patch, and it came after the clamp's
+layout was routed, so it is made on metal and via layers alone, as a late change to a
+block whose base layers are committed.
+
+The two IDs differ in bits 0 and 1, so only those two bits of the read view
+change. The read data is held in ``response_data``, whose flip-flops load the read view
+through an AND-OR gate while a request executes. For each changed bit,
+``flow/metal_eco.tcl`` reconnects one spare mux2 of the AXI register region: its select
+takes a net that carries the decode of address 0x000, its data input for "not ID" takes
+the old read view, its data input for ID takes the new bit (the decode itself for a 1,
+the tie cell's low output for a 0), and its output takes the old read view's place at the
+gate. ``scripts/id_taps.py`` finds the decode and the gates by function on the clamp
+stage's netlist, as for the clamp's taps, and checks by simulation of 512 random states
+that each gate's input holds the old ID bit whenever ID is addressed. Of the four nets that
+carry the decode, the stage takes the nearest one with a driver of strength 4 or more,
+because the new loads add about 240 um of wire to it.
+
+Only the touched nets lose their wires. Global routing and detailed routing then run
+incrementally, antennas are cured by metal jumpers alone, and the metal fill is drawn
+again over the same areas. No cell is added, removed, moved or resized, and the fill,
+tap and decap cells stay, which the stage checks before it writes its database and
+sign-off checks again against the clamp stage's layout. The stage fails, and names the
+slack and distance that stopped it, if a changed path misses setup or hold or any net
+breaks the slew, capacitance or fanout limits.
+
 Verification of the second revision
 -----------------------------------
 
@@ -1205,6 +1236,12 @@ eco-bench-four-state`` in the four-state simulator. ``make eco-unit`` runs the u
 tests of the clamp, the tracking unit and the AXI side on the copy, and the four-state
 check that no control output is unknown in or after each reset. ``make eco-verify``
 runs sign-off's function group with the second revision's configuration.
+
+The model gives ID by its revision setting and writes it into each case's vectors. In
+both revisions the bench reads ID in the first access after every reset (the reset at
+the start of each run and every reset in reset_core and reset_axi) and compares it with
+the vectors' value. ``make bench-id-negative`` runs each revision's RTL on the other's
+vectors, and both fail on that first ID read.
 
 .. list-table:: Clamp cases in the bench runs
    :header-rows: 1
@@ -1227,8 +1264,8 @@ runs sign-off's function group with the second revision's configuration.
        would pass 0x7FFF_FFFF loads it instead, which NCO_FREQ shows three times.
    * - reset_core
      - window -0.05 to 0.1, so the held load sets the flag. The flag's enable raises
-       irq, a core reset meets a read of IRQ_STATUS, and the first access after the
-       reset reads the flag and its enable as 0.
+       irq, a core reset meets a read of IRQ_STATUS, the first access after the reset
+       reads ID and the next one reads the flag and its enable as 0.
    * - reset_axi
      - the same with an AXI reset, after which flag, enable and irq are kept
    * - refinement
