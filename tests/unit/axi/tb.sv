@@ -506,6 +506,10 @@ module tb;
     bit        perform_pending = 1'b0;
     bit        perform_write = 1'b0;
 
+    // Each channel holds one transfer until its response is accepted, so a transfer taken
+    // while an older one still waits for its response means that the older one is never
+    // answered. It is reported at once and dropped, because a later access could otherwise
+    // be blamed for it.
     always @(posedge clk_axi) begin
         access_t entry;
         if (awvalid && fabric_awready)
@@ -513,6 +517,10 @@ module tb;
         if (wvalid && fabric_wready)
             data_taken.push_back({wstrb, wdata});
         while (addresses_taken.size() > 0 && data_taken.size() > 0) begin
+            if (writes.size() > ((fabric_bvalid && bready) ? 1 : 0)) begin
+                check(1'b0, "a write taken by the fabric is never answered");
+                void'(writes.pop_front());
+            end
             entry.address = addresses_taken.pop_front();
             {entry.strobe, entry.data} = data_taken.pop_front();
             entry.performed = 0;
@@ -520,6 +528,10 @@ module tb;
             writes.push_back(entry);
         end
         if (arvalid && fabric_arready) begin
+            if (reads.size() > ((fabric_rvalid && rready) ? 1 : 0)) begin
+                check(1'b0, "a read taken by the fabric is never answered");
+                void'(reads.pop_front());
+            end
             entry.address = araddr;
             entry.performed = 0;
             reads.push_back(entry);
@@ -1256,6 +1268,8 @@ module tb;
     // core has performed it. The write is performed once or not at all, and not answered.
     task automatic test_review_axi(input integer edge_index);
         integer writes_before;
+        integer edges;
+        bit stray;
         reg [31:0] value;
         value = $urandom & 32'h001F_FFFF;
         writes_before = writes_performed;
@@ -1279,6 +1293,10 @@ module tb;
         wvalid = 1'b0;
         axi_wait(3);
         rst_axi_n = 1'b1;
+
+        // From here on a response is left standing, so that the check below sees it at
+        // whichever edge it comes.
+        bready = 1'b0;
         check(writes_performed - writes_before <= 1, "write performed twice across the AXI reset");
         if (edge_index == 0)
             check(writes_performed == writes_before, "write performed although the AXI reset came before its request");
@@ -1286,10 +1304,25 @@ module tb;
             check(writes_performed == writes_before + 1, "write that the core had sampled was lost");
         if (writes_performed != writes_before)
             shadow_write(12'h030, value, 4'hF);
-        wait_ready();
+        stray = 1'b0;
+        edges = 0;
+        while (!(awready && wready && arready) && edges < 20) begin
+            axi_wait(1);
+            stray = stray | (bvalid === 1'b1);
+            edges = edges + 1;
+        end
         axi_wait(1);
-        check(bvalid === 1'b0, "B response after the AXI reset");
-        bready = 1'b0;
+        stray = stray | (bvalid === 1'b1);
+        check(!stray, "B response after the AXI reset");
+
+        // A stray response would hold the write channel, and taking it would count once
+        // more as a B response without a write, so another AXI reset clears it.
+        if (bvalid === 1'b1) begin
+            rst_axi_n = 1'b0;
+            axi_wait(3);
+            rst_axi_n = 1'b1;
+        end
+        wait_ready();
         check_outputs("after the review's AXI reset");
         read_all_rw("after the review's AXI reset");
     endtask
@@ -1361,11 +1394,17 @@ module tb;
                 end
             end
         join
+
+        // A master that has waited this long gives up, so that a ready that never comes
+        // back does not leave its transfer offered to the next case.
+        check(!awvalid && !wvalid && !arvalid, "transfer never taken after the reset");
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        arvalid = 1'b0;
         wait_ready();
         axi_wait(12);
         bready = 1'b0;
         rready = 1'b0;
-        check(!awvalid && !wvalid && !arvalid, "transfer never taken after the reset");
         if (writes_performed - writes_before > 0)
             sweep_okay = sweep_okay + 1;
         else if (writes_answered - answers_before > 0)
