@@ -3,7 +3,7 @@
 #   make ci          what continuous integration runs
 #   make verify      sign-off checks of the RTL and its testbench (lock, design, bench, mutants, coverage)
 #   make unit        unit tests of every unit, in Verilator and the four-state simulator
-#   make unit-negative  the AXI and sequencer unit checks on spoiled RTL copies, each must fail
+#   make unit-negative  the AXI, sequencer and capture unit checks on spoiled RTL copies, each must fail
 #   make cases       the testbench vectors from the reference model
 #   make place       synthesis and layout through detailed placement
 #   make signoff     every level from a clean checkout to GDS, the hand-off views, then the full sign-off
@@ -85,10 +85,11 @@ unit-tracking:
 unit-axi:
 	$(MAKE) -C tests/unit/axi
 
-# checks of the AXI and sequencer unit tests, each on a spoiled copy of one RTL file
+# checks of the AXI, sequencer and capture unit tests, each on a spoiled copy of one RTL file
 unit-negative:
 	$(MAKE) -C tests/unit/axi negative
 	$(MAKE) -C tests/unit/search negative
+	$(MAKE) -C tests/unit/front negative
 
 # no control output unknown in and after each reset, in four-state simulation
 reset-known:

@@ -462,10 +462,25 @@ most 2 LSB from z^4 away from saturation. The cases are:
    * - reset_in_fft
      - QPSK as in qpsk_fourth
      - a core reset 4,000 cycles into the first FFT, then the whole sequence again
+   * - rotated
+     - QPSK as in qpsk_fourth, and a derotated stream without gaps that runs on from the
+       residual capture
+     - marked sample, fourth power on with G = 2, then a capture of source 3 while the
+       derotated stream runs
+
+The rotated case checks capture source 3 as the refinement uses it. When its cap_start comes,
+the derotated registers still hold a valid sample from the residual capture, and the stream
+offers a sample at the edge that takes cap_start. The capture must begin with the first sample
+on the inputs at the edge after that one, which the testbench reports, take the next 255, and
+leave cap_index at the window's n0. ``make -C tests/unit/front negative`` runs this case on three
+spoiled copies of sample_input.v, each of which must fail with its own message only: one that
+examines the derotated registers in the first gated cycle, one in which source 3 waits for a
+dump start, and one that takes cap_index for source 3.
 
 ``make -C tests/unit/front`` runs every case in Verilator (target ``verilator``) and in the
 four-state simulator (target ``four_state``), which the tools include names. The script can
 also be run directly. It builds the testbench in Verilator by default, and
 ``--simulator-command`` gives instead a command template for a simulator that compiles and runs
-in one step, with the fields {filelist}, {top} and {seed}. ``--seed`` changes the test signals
+in one step, with the fields {filelist}, {top} and {seed}. ``--spoil FILE`` uses FILE in place
+of the RTL file of the same name. ``--seed`` changes the test signals
 and the DDC gaps, and case names select cases. Scratch files go to build/front.

@@ -25,6 +25,7 @@ module front_tb;
     integer    residual_dump;
     integer    seed;
     integer    reset_in_fft;
+    integer    rotated;
     integer    out;
     string     ddc_file;
     string     rot_file;
@@ -188,12 +189,14 @@ module front_tb;
 
     // derotated source, numbered in dumps of DUMP_LENGTH samples
     integer rot_next = 0;
+    integer rot_shown = 0;
     reg     rot_run = 1'b0;
 
     always @(negedge clk) begin
         if (rot_run && rot_next < rot_count && !(gaps != 0 && $urandom_range(3, 0) == 0)) begin
             rot_valid = 1'b1;
             {rot_i, rot_q} = rot_samples[rot_next];
+            rot_shown = rot_next;
             rot_dump_start = (rot_next % DUMP_LENGTH) == 0;
             rot_dump = rot_next / DUMP_LENGTH;
             rot_next = rot_next + 1;
@@ -221,8 +224,21 @@ module front_tb;
         cycle = cycle + 1;
         if (smp_valid && ddc_run && smp_index == cap_index + 2047)
             last_seen = cycle;
-        if (cap_done && cap_source != 2'd2)
+        if (cap_done && cap_source < 2'd2)
             $fdisplay(out, "LATENCY %0d", cycle - last_seen);
+    end
+
+    // A capture of source 3 starts with the first derotated sample on the inputs at an edge
+    // after the one that takes cap_start.
+    reg rotated_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (rotated_armed && rot_valid) begin
+            $fdisplay(out, "ROTFIRST %0d", rot_shown);
+            rotated_armed = 1'b0;
+        end
+        if (cap_start && cap_source == 2'd3)
+            rotated_armed = 1'b1;
     end
 
     // reset behaviour, checked at the rising edge because reset changes at the falling one
@@ -296,7 +312,7 @@ module front_tb;
         cap_start = 1'b1;
         @(negedge clk);
         cap_start = 1'b0;
-        if (capture_source == 2)
+        if (capture_source >= 2)
             rot_run = 1'b1;
         else
             ddc_run = 1'b1;
@@ -304,7 +320,7 @@ module front_tb;
             @(negedge clk);
         $fdisplay(out, "CAPINDEX %0d", cap_index);
         ddc_run = 1'b0;
-        rot_run = 1'b0;
+        rot_run = rotated != 0 && capture_source == 2;
     endtask
 
     initial begin
@@ -321,6 +337,7 @@ module front_tb;
         if (!$value$plusargs("dump=%d", residual_dump)) residual_dump = 3;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("reset_in_fft=%d", reset_in_fft)) reset_in_fft = 0;
+        if (!$value$plusargs("rotated=%d", rotated)) rotated = 0;
         void'($urandom(seed));
         $readmemh(ddc_file, ddc_samples, 0, ddc_count - 1);
         $readmemh(rot_file, rot_samples, 0, rot_count - 1);
@@ -348,6 +365,16 @@ module front_tb;
         capture(2);
         run_fft(1, 0);
         read_buffer(1024);
+
+        // The refinement's capture, with the derotated stream still running from the one
+        // before, so that the derotated registers hold a valid sample when cap_start comes.
+        // The wait puts its first sample in the middle of a dump.
+        if (rotated != 0) begin
+            repeat (7) @(negedge clk);
+            capture(3);
+            run_fft(1, 0);
+            read_buffer(1024);
+        end
 
         $fdisplay(out, "END");
         $fclose(out);
