@@ -49,7 +49,7 @@
              2: cfg_view = {16'd0, cfg_threshold};
              3: cfg_view = {doppler_low, 16'd0};
              4: cfg_view = {doppler_high, 16'd0};
-@@ -755,19 +756,19 @@
+@@ -767,19 +768,19 @@
  
      task automatic test_interrupts;
          integer latency;
@@ -74,7 +74,7 @@
              latency = 0;
              while (irq !== 1'b1 && latency < 8) begin
                  @(posedge clk_core);
-@@ -787,43 +788,43 @@
+@@ -799,43 +800,43 @@
          shadow_write(12'h014, 32'h0000_0001, 4'hF);
          @(posedge clk_core);
          #1;
@@ -129,7 +129,7 @@
          axi_wait(3);
          check(irq === 1'b0, "irq before enable");
          write_expect(12'h014, 32'h0000_0020, 4'h1, OKAY);
-@@ -835,6 +836,17 @@
+@@ -847,6 +848,17 @@
          check(irq === 1'b0, "irq after the clear");
      endtask
  
@@ -147,7 +147,7 @@
      task automatic test_back_pressure;
          reg [1:0] response;
          reg [31:0] data;
-@@ -1164,6 +1176,42 @@
+@@ -1176,6 +1188,42 @@
          read_expect(12'h018, shadow[2], OKAY);
      endtask
  
@@ -190,7 +190,7 @@
      // An AXI reset alone keeps every core register. A write caught by it is either performed
      // once or not at all.
      task automatic test_axi_reset_write(input integer delay, input bit is_command);
-@@ -1419,6 +1467,7 @@
+@@ -1458,6 +1506,7 @@
          test_command();
          $display("SECTION interrupts");
          test_interrupts();
@@ -198,7 +198,7 @@
          $display("SECTION back_pressure");
          test_back_pressure();
          $display("SECTION read_with_write");
-@@ -1466,6 +1515,9 @@
+@@ -1505,6 +1554,9 @@
              read_all_rw("after an AXI reset");
          end
  
