@@ -49,6 +49,32 @@
              2: cfg_view = {16'd0, cfg_threshold};
              3: cfg_view = {doppler_low, 16'd0};
              4: cfg_view = {doppler_high, 16'd0};
+@@ -664,7 +665,7 @@
+         reg [31:0] data;
+         shadow_reset();
+         check_outputs("after reset");
+-        read_expect(12'h000, 32'h4352_0001, OKAY);
++        read_expect(12'h000, 32'h4352_0002, OKAY);
+         read_all_rw("reset values");
+     endtask
+ 
+@@ -710,14 +711,14 @@
+         read_expect(12'h080, 32'h0000_0005, OKAY);
+ 
+         // low address bits are ignored
+-        read_expect(12'h003, 32'h4352_0001, OKAY);
++        read_expect(12'h003, 32'h4352_0002, OKAY);
+ 
+         // writes to read-only registers
+         write_expect(12'h000, 32'hFFFF_FFFF, 4'hF, SLVERR);
+         write_expect(12'h00C, 32'hFFFF_FFFF, 4'hF, SLVERR);
+         write_expect(12'h080, 32'hFFFF_FFFF, 4'h0, SLVERR);
+         write_expect(12'h0CC, 32'h0, 4'hF, SLVERR);
+-        read_expect(12'h000, 32'h4352_0001, OKAY);
++        read_expect(12'h000, 32'h4352_0002, OKAY);
+ 
+         // unmapped addresses
+         read_expect(12'h05C, 32'd0, SLVERR);
 @@ -767,19 +768,19 @@
  
      task automatic test_interrupts;
