@@ -482,5 +482,5 @@ four-state simulator (target ``four_state``), which the tools include names. The
 also be run directly. It builds the testbench in Verilator by default, and
 ``--simulator-command`` gives instead a command template for a simulator that compiles and runs
 in one step, with the fields {filelist}, {top} and {seed}. ``--spoil FILE`` uses FILE in place
-of the RTL file of the same name. ``--seed`` changes the test signals
-and the DDC gaps, and case names select cases. Scratch files go to build/front.
+of the RTL file of the same name. ``--seed`` changes the test signals and the DDC gaps, and
+case names select cases. Scratch files go to build/front.
