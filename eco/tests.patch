@@ -58,7 +58,7 @@
              2: cfg_view = {16'd0, cfg_threshold};
              3: cfg_view = {doppler_low, 16'd0};
              4: cfg_view = {doppler_high, 16'd0};
-@@ -758,19 +759,19 @@
+@@ -770,19 +771,19 @@
  
      task automatic test_interrupts;
          integer latency;
@@ -83,7 +83,7 @@
              latency = 0;
              while (irq !== 1'b1 && latency < 8) begin
                  @(posedge clk_core);
-@@ -790,43 +791,43 @@
+@@ -802,43 +803,43 @@
          shadow_write(12'h014, 32'h0000_0001, 4'hF);
          @(posedge clk_core);
          #1;
@@ -138,7 +138,7 @@
          axi_wait(3);
          check(irq === 1'b0, "irq before enable");
          write_expect(12'h014, 32'h0000_0020, 4'h1, OKAY);
-@@ -838,6 +839,17 @@
+@@ -850,6 +851,17 @@
          check(irq === 1'b0, "irq after the clear");
      endtask
  
@@ -156,7 +156,7 @@
      task automatic test_back_pressure;
          reg [1:0] response;
          reg [31:0] data;
-@@ -1167,6 +1179,42 @@
+@@ -1179,6 +1191,42 @@
          read_expect(12'h018, shadow[2], OKAY);
      endtask
  
@@ -199,7 +199,7 @@
      // An AXI reset alone keeps every core register. A write caught by it is either performed
      // once or not at all.
      task automatic test_axi_reset_write(input integer delay, input bit is_command);
-@@ -1422,6 +1470,7 @@
+@@ -1461,6 +1509,7 @@
          test_command();
          $display("SECTION interrupts");
          test_interrupts();
@@ -207,7 +207,7 @@
          $display("SECTION back_pressure");
          test_back_pressure();
          $display("SECTION read_with_write");
-@@ -1469,6 +1518,9 @@
+@@ -1508,6 +1557,9 @@
              read_all_rw("after an AXI reset");
          end
  
