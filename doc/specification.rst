@@ -934,8 +934,9 @@ not measure.
        each alone. ``make reset-known-negative`` runs it on a copy whose symbol valid
        loses its reset, which must fail. Both run in CI.
    * - unit checks on spoiled RTL
-     - ``make unit-negative`` runs the AXI and sequencer unit tests on spoiled copies of one
-       RTL file each, and every one must fail with its own message and no other
+     - ``make unit-negative`` runs the AXI, sequencer and front unit tests on spoiled
+       copies of one RTL file each, and every one must fail with its own message and no
+       other
    * - scan shift through every chain
      - ``make scan-shift`` (``scripts/scan_shift_bench.py``) shifts a pattern of its
        own through each chain of the stitched netlist in the four-state simulator and
@@ -944,9 +945,16 @@ not measure.
    * - the second revision's change held to its regions and cells
      - ``make eco-check`` (``scripts/check_eco.py``) compares the changed layout with the
        base: every added cell in a region, no base cell moved or removed, resizing only
-       inside the regions, and at most 250 cells added and moved.
-       ``make eco-check-negative`` moves one added cell out of its region, which must
-       fail. Both run in ``make signoff``.
+       inside the regions, and at most 250 cells added and moved. A spare gate that the
+       change reconnects keeps its place and size, so it counts as neither added nor
+       moved, and is listed. ``make eco-check-negative`` moves one added cell out of its
+       region, which must fail. Both run in ``make signoff``.
+   * - the ID's metal-only change
+     - ``make eco-clamp-check`` holds the clamp stage's routed DEF to release 1.0's, bit
+       for bit. ``make metal-taps-negative`` runs the tap finder with the two IDs
+       swapped, which must fail. ``make bench-id-negative`` runs each revision's bench on
+       the other revision's vectors, which must fail on ID. The first two run in ``make
+       signoff``, the last in CI.
    * - the project's checks on the second revision
      - ``make eco-scan-shift``, ``make eco-reset-known`` (on the patched RTL) and ``make
        eco-flow-check`` (the floorplan check, with the chains up to three registers
