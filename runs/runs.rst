@@ -28,6 +28,9 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `ECO stage`_ (eco)          86d1a49      sign-off         +0.189    0.000    +0.193 0          0     246 cells added in the two regions, none moved
 `release`_ (base)           7e79d25      sign-off         +1.389    0.000    +0.191 0          0     core 3032 x 2021 um, 48.7% placed
 `release`_ (eco)            7e79d25      sign-off         +0.189    0.000    +0.193 0          0     246 cells added in the two regions, none moved
+`metal-only stage`_ (1)     none         stage stopped    n/a       n/a      n/a    n/a        n/a   ODB-0370: a spare's input could not be disconnected
+`metal-only stage`_ (2)     none         GDS              +0.197    0.000    +0.202 0          0     2 spares reconnected; 6 slew violations on the ID decode net
+`metal-only stage`_ (3)     a88f23d      GDS              +0.197    0.000    +0.202 0          0     2 spares reconnected, 11 nets rerouted, no cell changed
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst
@@ -38,6 +41,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 .. _SRAM corners: sram_corners.rst
 .. _ECO stage: eco_layout.rst
 .. _release: release.rst
+.. _metal-only stage: metal_eco.rst
 
 Function runs that decided a change are recorded too: `NCO load`_,
 `exponent field`_, `mutation survivors`_, `second review tests`_ and the
