@@ -1,4 +1,5 @@
-# Second revision: the late change on the routed base
+# Second revision: the late change on the routed base, signed off on its final
+# layout after the metal-only ID change
 [files]
 synth = "$netlist"
 def = "$layout/final.def"
