@@ -67,10 +67,11 @@ Slack
 =====
 
 Figures come from ``make loop-stages``, which times each revision's routed netlist with
-the parasitics that sign-off extracted, here those of the release runs
-``carrier_recovery-base`` and ``carrier_recovery-eco`` of ``make signoff`` at commit
-``7e79d25`` (the same layouts, bit for bit, as runs ``base1`` and the first
-``carrier_recovery-eco``, which gave the same figures).
+the parasitics that sign-off extracted, here those of the release 1.1 runs
+``carrier_recovery-base`` and ``carrier_recovery-eco`` of ``make signoff`` on commit
+``0bfcf30``. The second revision's layout there is the final one, after the metal-only
+change of its ID, which touched no net of the loop. Every figure below is the same as
+from the release 1.0 runs at commit ``7e79d25``, which timed the clamp stage's layout.
 The SRAM views at both corners are derived from the typical one, but no stage touches
 an SRAM. Setup is against the functional constraints of each revision. The base's
 constraints bound the paths into the frequency register at 8.82 ns, 4 ns short of the

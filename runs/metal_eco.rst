@@ -46,8 +46,7 @@ spares used                     2 mux2_2 of the AXI register region:
                                 (220 um)
 decode net                      ``net25356`` (inv_4), select of both spares, and
                                 data input A1 of the bit-1 spare
-cells added, removed, moved,    0
-resized
+cells changed in any way        0 added, removed, moved or resized
 nets rerouted (stage)           11, of them 6 touched and 5 neighbours
 antennas                        2 found after routing, cured by 3 metal jumpers
 router violations               8 after the first pass, 0 after the second
@@ -128,6 +127,18 @@ The patched RTL that equivalence compares with is synthesized again for the new 
 and synthesis, which optimizes the whole block at once, gave 43,987 cells where the
 patch without the ID line gives 44,724 (checked by synthesizing both). The layout's
 cells are not affected, and equivalence passed.
+
+What was run
+------------
+
+Beside the sign-off runs: ``make bench`` and ``make eco-bench`` (every run passed,
+``FIGURE acq_cycles 27141``, ``FIGURE input_stall_cycles 0``), both in the four-state
+simulator too, ``make bench-id-negative`` (each revision failed on the other's vectors
+with ``ID reads 0x43520001 in the first access after both resets, expected
+0x43520002`` and the reverse), ``make unit-axi unit-front unit-negative`` and ``make
+eco-unit`` on the merged tests of commit ``d1484bd``, and ``make eco-equivalence``
+(eqcheck, EQUIVALENT) on the final netlist. Release 1.1's runs are in
+``runs/release.rst``; they rebuilt the same final DEF (``f74c7bfa``).
 
 What is left
 ------------

@@ -1,14 +1,116 @@
-Release sign-off of both revisions
-==================================
+Release sign-offs
+=================
 
-``make -j2 signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit
-``7e79d25``, beside the shared folder that holds the locked limits. It built
-the base from the RTL to GDS, the second revision by the ECO stage on that
-routed base, the hand-off views of both into ``build/views/base/`` and
+Each release is one ``make -j2 signoff SIGNOFF_FLAGS=--release`` on a fresh
+clone of the repository with an empty build folder. It builds every layout from
+the RTL to GDS, the hand-off views, runs the full sign-off of every
+configuration with the release bars (every check, nothing open), and then the
+project's own checks.
+
+Release 1.1
+-----------
+
+The run was made on a fresh clone of commit ``0bfcf30`` with an empty build
+folder, and took 72 minutes (``make -j2``, the base's and the second revision's
+sign-off side by side, then the metal-only configuration's), ending with exit 0.
+It built the base, the second revision's clamp stage on the routed base, and its
+metal-only ID stage on the clamp stage's layout, then the hand-off views of the
+base and of the final second revision.
+
+Every layout came out bit for bit as before: the base's final DEF as in release 1.0
+(``2811af4c``), the clamp stage's as release 1.0's second revision (``f6e4f00a``,
+which ``make eco-clamp-check`` requires), and the final second revision's as in
+the metal-only stage's first run (``f74c7bfa``). The record check compared every
+main figure of each configuration with ``runs/signoff.csv`` and passed.
+
+Base revision, run ``carrier_recovery-base``:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 123 s
+   PASS  slack        45 of 45 items passed, 349 s
+   PASS  lvs          11 of 11 items passed, 1193 s
+   PASS  drc          3 of 3 items passed, 2049 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_acq_cycles=27141 bench_input_stall_cycles=0 synth_cells=45847 die_area_um2=6.4965e+06
+     power_mw=109.26 setup_slack_ns=1.3889 hold_slack_ns=0.19089
+   SIGNOFF PASS carrier_recovery-base: 31 passed; not applicable: frozen, levels, faults
+
+Final second revision against the base, run ``carrier_recovery-eco``:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 154 s
+   PASS  slack        45 of 45 items passed, 385 s
+   PASS  frozen       5 of 5 items passed, 438 s
+   PASS  drc          3 of 3 items passed, 2108 s
+   PASS  goals        5 of 5 items passed, 0 s
+           note: cells_removed = 0, with no bound
+           note: cells_resized = 25, with no bound
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_acq_cycles=27141 bench_input_stall_cycles=0 synth_cells=43987 die_area_um2=6.4965e+06
+     power_mw=109.31 setup_slack_ns=0.18902 hold_slack_ns=0.19306 eco_cells=246
+   SIGNOFF PASS carrier_recovery-eco: 32 passed; not applicable: levels, faults
+
+Final second revision against the clamp stage, run ``carrier_recovery-metal``:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 162 s
+   PASS  slack        45 of 45 items passed, 299 s
+   PASS  frozen       4 of 4 items passed, 384 s
+   PASS  drc          3 of 3 items passed, 2034 s
+   PASS  goals        8 of 8 items passed, 0 s
+           note: nets_rerouted = 12, with no bound
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_acq_cycles=27141 bench_input_stall_cycles=0 synth_cells=43987 die_area_um2=6.4965e+06
+     power_mw=109.31 setup_slack_ns=0.18902 hold_slack_ns=0.19306
+   SIGNOFF PASS carrier_recovery-metal: 32 passed; not applicable: levels, faults
+
+The project's own checks in the same run, all passed: the four-state reset check
+on both revisions' RTL, the three-lane run, the scan shift through every chain of
+the placed and routed base and of the final second revision, the floorplan check
+on the placed and routed base and on the final second revision (chains 942 to 945
+there), the clamp stage's DEF checksum, the tap finder with the two IDs swapped
+(which failed as it must, ``does not read bit 0 of ID``), and the check that the
+second revision stays in its regions within 250 cells::
+
+   check_eco: 246 cells added, 0 moved, 0 removed, 25 resized (limit 250 added and moved)
+   check_eco: 4 spare gates reconnected, counted as neither added nor moved: spare_axi__inv_2_5
+     spare_axi__mux2_2_2 spare_axi__mux2_2_6 spare_axi__nand2_2_7
+   check_eco: PASS
+
+with that check failing on a copy with one added cell moved out. Two of the four
+reconnected spares are the clamp stage's, two the ID change's.
+
+``make loop-stages`` on the three runs' parasitics gave every per-stage slack of the
+loop structure note unchanged. The base views were built from the same database,
+bit for bit, by the same script as in release 1.0 (1.0's view files were not kept, so
+they were not compared file by file); a second ``make views-base`` in the same clone
+gave all twelve files again bit for bit.
+
+Not covered by this run: the unit tests, the top-level bench in the four-state
+simulator and ``make bench-id-negative``, which ran on their own while the change
+was made (``runs/second_review_tests.rst``, ``runs/metal_eco.rst``), and
+``make eco-equivalence`` (eqcheck, EQUIVALENT on the same final netlist). CI
+(``.ci/run`` on a fresh clone of ``0bfcf30`` with an empty home folder) passed in
+427 s.
+
+Release 1.0
+-----------
+
+The run was made on a clean checkout of commit ``7e79d25``. It built the base
+from the RTL to GDS, the second revision by the ECO stage on that routed base,
+the hand-off views of both into ``build/views/base/`` and
 ``build/views/eco/``, ran the full sign-off of each revision with the release
-bars (every check, nothing open), and then the project's own checks on both. It
-took 44 minutes with the two sign-off runs side by side, and make ended with
-exit 0.
+bars, and then the project's own checks on both. It took 44 minutes with the
+two sign-off runs side by side, and make ended with exit 0. Release 1.0 is
+commit ``7f2e730``, which adds this record and the documents; its build inputs
+are those of ``7e79d25``.
 
 Both layouts came out bit for bit as the earlier runs built them: the base's
 final DEF as in run ``base1`` (``2811af4c``), the second revision's as in the
@@ -30,7 +132,7 @@ Base revision, run ``carrier_recovery-base``:
      power_mw=109.27 setup_slack_ns=1.3889 hold_slack_ns=0.19089
    SIGNOFF PASS carrier_recovery-base: 31 passed; not applicable: frozen, levels, faults
 
-Second revision, run ``carrier_recovery-eco``:
+Second revision (the clamp alone, ID 0x4352_0001), run ``carrier_recovery-eco``:
 
 ::
 
@@ -56,7 +158,8 @@ copy with one added cell moved out, which failed as it must.
 ``make loop-stages`` on the two runs' parasitics gave the per-stage slack of
 the loop structure note, unchanged from the earlier runs.
 
-Not covered by this run: the unit tests (``make unit``, ``make eco-unit``) and
-the four-state bench runs, which ran on their own during the session
+Not covered by that run: the unit tests (``make unit``, ``make eco-unit``) and
+the four-state bench runs, which ran on their own during that work
 (``runs/eco_function.rst``, ``runs/second_review_tests.rst``); CI runs the base
-revision's checks on every landing.
+revision's checks on every landing. Release 1.0's second revision read
+0x4352_0001 in its ID register, the base's value, which release 1.1 corrects.

@@ -26,11 +26,14 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `SRAM corners`_ (base1)     1d1a87e      sign-off         +1.389    0.000    +0.191 0          0     core 3032 x 2021 um, 48.7% placed
 `ECO stage`_ (first cut)    none         GDS              -1.867    -42.0    +0.137 0          n/a   296 cells added, of them 99 by the tool's repair
 `ECO stage`_ (eco)          86d1a49      sign-off         +0.189    0.000    +0.193 0          0     246 cells added in the two regions, none moved
-`release`_ (base)           7e79d25      sign-off         +1.389    0.000    +0.191 0          0     core 3032 x 2021 um, 48.7% placed
-`release`_ (eco)            7e79d25      sign-off         +0.189    0.000    +0.193 0          0     246 cells added in the two regions, none moved
+`release`_ 1.0 (base)       7e79d25      sign-off         +1.389    0.000    +0.191 0          0     core 3032 x 2021 um, 48.7% placed
+`release`_ 1.0 (eco)        7e79d25      sign-off         +0.189    0.000    +0.193 0          0     246 cells added in the two regions, none moved
 `metal-only stage`_ (1)     none         stage stopped    n/a       n/a      n/a    n/a        n/a   ODB-0370: a spare's input could not be disconnected
 `metal-only stage`_ (2)     none         GDS              +0.197    0.000    +0.202 0          0     2 spares reconnected; 6 slew violations on the ID decode net
 `metal-only stage`_ (3)     a88f23d      GDS              +0.197    0.000    +0.202 0          0     2 spares reconnected, 11 nets rerouted, no cell changed
+`release`_ 1.1 (base)       0bfcf30      sign-off         +1.389    0.000    +0.191 0          0     core 3032 x 2021 um, 48.7% placed
+`release`_ 1.1 (eco)        0bfcf30      sign-off         +0.189    0.000    +0.193 0          0     246 cells added, none moved; ID by 2 spares
+`release`_ 1.1 (metal)      0bfcf30      sign-off         +0.189    0.000    +0.193 0          0     no cell changed against the clamp stage
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst

@@ -20,10 +20,13 @@ and the AXI register region at the south edge (`make readme-picture`).
 
 Two revisions are delivered. The base revision is the frozen design. The
 second revision clamps the NCO frequency word to the Doppler window instead of
-letting it wrap and sets a sticky clamp flag (bit 6 of IRQ_STATUS). It was made
+letting it wrap and sets a sticky clamp flag (bit 6 of IRQ_STATUS), and its ID
+register reads 0x4352_0002 where the base reads 0x4352_0001. The clamp was made
 as an ECO on the routed base: 246 cells added inside the loop-filter and AXI
 register regions, none moved, and the pins, outline, macros and clock tree
-kept.
+kept. The ID came later, as a metal-only change on that routed layout: two
+spare multiplexers already placed in the AXI register region were reconnected,
+and only wires changed.
 
 ![The change in the loop-filter region](doc/images/eco_loop_filter.png)
 
@@ -32,15 +35,17 @@ grey, the change's cells red, the region's outline blue (`make eco-picture`).
 
 ## Targets and results
 
-Figures come from the release runs `carrier_recovery-base` and
-`carrier_recovery-eco` of `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of commit `7e79d25`, recorded in [runs/signoff.csv](runs/signoff.csv)
-and described in [runs/release.rst](runs/release.rst),
-[runs/sram_corners.rst](runs/sram_corners.rst) and
-[runs/eco_layout.rst](runs/eco_layout.rst). The SRAMs have a typical timing view only; the slow and fast
-views are scaled from it by the kit's own cells (specification, SRAM timing at
-the slow and fast corners), so every figure on a path into or out of a macro,
-and power, is an estimate.
+Figures come from the release 1.1 runs of `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of commit `0bfcf30`:
+`carrier_recovery-base`, and `carrier_recovery-eco` and
+`carrier_recovery-metal` on the final second revision. They are recorded in
+[runs/signoff.csv](runs/signoff.csv) and described in
+[runs/release.rst](runs/release.rst), [runs/sram_corners.rst](runs/sram_corners.rst),
+[runs/eco_layout.rst](runs/eco_layout.rst) and [runs/metal_eco.rst](runs/metal_eco.rst).
+The SRAMs have a typical timing view only; the slow and fast views are scaled
+from it by the kit's own cells (specification, SRAM timing at the slow and fast
+corners), so every figure on a path into or out of a macro, and power, is an
+estimate.
 
 | Target | Specification | Base revision | Second revision |
 |---|---|---|---|
@@ -55,12 +60,13 @@ and power, is an estimate.
 | Slew, capacitance, fanout | no violation | none | none |
 | Static IR drop, SRAMs at 5 mW, fed at the met5 strap ends | within 3% per rail | 0.39% (7.04 mV) | 0.39% (7.04 mV) |
 | Power (workload, typical corner) | | 109.3 mW | 109.3 mW |
-| Cells | planned 38,000, ceiling 76,000 | 45,847 after synthesis | the base's cells and 246 more in the layout (the patched RTL synthesized alone, as sign-off's reference, has 44,724) |
+| Cells | planned 38,000, ceiling 76,000 | 45,847 after synthesis | the base's cells and 246 more in the layout (the patched RTL synthesized alone, as sign-off's reference, has 43,987) |
 | Late change | at most 250 cells added or moved, in the two regions | not applicable | 246 added and none moved, all in the two regions; none removed, 25 resized in place |
+| ID register | | 0x4352_0001 | 0x4352_0002, by a metal-only change: 2 spare gates reconnected, no cell added, removed, moved or resized, 12 nets rerouted |
 | Outline | 3:2 at 45% starting utilization, die area 6,496,000 to 6,497,000 um2 | die 3121.86 x 2080.96 um (6,496,466 um2), core 3031.86 x 2020.96 um, 44.9% | the same |
 | Keep-out, pin sides, macro orientation, routing layers | as specified | met (floorplan check) | met (floorplan check) |
 | Scan | full scan, 8 chains | 7 x 942 or 943 on clk_core, 110 on clk_axi; every chain shifts | chains of 942 to 945 on clk_core (three apart, since the loop filter has one chain), 110 on clk_axi; every chain shifts |
-| Equivalence, RTL comparison, crossings, gate-level simulation | pass | pass | pass (against the patched RTL, synthesized like the base) |
+| Equivalence, RTL comparison, crossings, gate-level simulation | pass | pass | pass (against the patched RTL with the new ID, synthesized like the base) |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches, with 5 written exclusions | 99.8% of lines, 99.7% of branches |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | 26 of 30 and 18 of 20 |
 | Routing, antennas, LVS, DRC | clean | clean | clean |
@@ -70,18 +76,24 @@ both revisions, is in [doc/loop_structure.rst](doc/loop_structure.rst).
 
 ## Status
 
-Both revisions are signed off and released. `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit `7e79d25` built both
-revisions to GDS and their hand-off views, gave SIGNOFF PASS with the release
-bars for each (`carrier_recovery-base`: 31 checks passed, record compared;
-`carrier_recovery-eco`: 32 checks passed, frozen and record compared), and
-passed the project's own checks on both: scan shift through every chain, the
-four-state reset check, the three-lane run, the floorplan checks, and the
-check that the change stayed in its two regions within 250 cells. The
-signoff/pending list is empty.
+Both revisions are signed off and released. Release 1.1 is the commit that
+adds its release record; its release runs used the build inputs of commit `0bfcf30`. On a fresh clone of
+`0bfcf30`, `make signoff SIGNOFF_FLAGS=--release` built the base, the second
+revision's clamp stage and its metal-only ID stage to GDS, and the hand-off
+views of both revisions, and gave SIGNOFF PASS with the release bars for every
+configuration: `carrier_recovery-base` (31 checks passed, record
+compared), `carrier_recovery-eco` (32 passed, frozen against the base and
+record compared) and `carrier_recovery-metal` (32 passed, frozen against
+the clamp stage and record compared). The project's own checks passed in the same
+run: scan shift through every chain, the four-state reset check, the three-lane
+run, the floorplan checks, the check that the second revision stays in its two
+regions within 250 cells, the check that the clamp stage's layout is release
+1.0's bit for bit, and the ID tap finder's negative. The signoff/pending list is
+empty. CI passed on a fresh clone of `0bfcf30` with an empty home folder.
 
-Release 1.0 is the commit tagged `v1.0`, which adds this record to the
-documents; its build inputs are those of `7e79d25`.
+Release 1.0 is commit `7f2e730`, whose release runs used the build inputs of
+commit `7e79d25`. Its second revision read 0x4352_0001 in ID, as the base does,
+which release 1.1 corrects; its clamp layout is unchanged in 1.1.
 
 Open:
 
@@ -90,15 +102,20 @@ Open:
 - Four of the thirty all-draw mutants and two of the twenty control mutants
   survive in both revisions (argued in
   [runs/mutation_survivors.rst](runs/mutation_survivors.rst)).
-- Five checks of the AXI unit test have not been seen failing, and capture
-  source 3 has no directed case in the front unit test
+- Two of the AXI unit test's checks (readies already low, transfer never taken)
+  can only see a fault that comes before the reset, and the spoiled copies that
+  show the five newer negatives are narrow; capture source 3's directed case
+  runs without gaps in the stream
   ([runs/second_review_tests.rst](runs/second_review_tests.rst)).
 - The second revision's window must hold the carrier from the refinement on,
   and its residual check may not see a carrier pinned at a limit; what its
   tests leave out is in [runs/eco_function.rst](runs/eco_function.rst).
-- The change uses 246 of its 250 cells, the two nets between the regions keep
-  about 10% of slew margin, and the spare gates hardly serve
-  ([runs/eco_layout.rst](runs/eco_layout.rst)).
+- The clamp uses 246 of its 250 cells, the two nets between the regions keep
+  about 10% of slew margin, and the spare gates lie clustered at their tie
+  cells ([runs/eco_layout.rst](runs/eco_layout.rst)). The ID change's wires
+  from those spares run 150 to 250 um ([runs/metal_eco.rst](runs/metal_eco.rst)).
+- `make bench-id-negative` shows only the ID read after the opening reset
+  failing; the reads after the later resets were seen failing by hand.
 
 ## Using it
 
@@ -107,17 +124,19 @@ command's lock, design, bench, mutants and coverage checks, the four-state
 reset check, the flow through detailed placement with its stage checks, the
 floorplan and scan check, the scan shift simulation, equivalence of the placed
 netlist with the RTL and the early sign-off run, and every project check once
-more on a spoiled input, where it must fail. The second revision is not in
-CI: its layout starts from the routed base, which CI does not build. Other
+more on a spoiled input, where it must fail (the bench's ID check included,
+on the other revision's vectors). The second revision's layout is not in CI:
+it starts from the routed base, which CI does not build. Other
 targets:
 
 | Target | Result |
 |---|---|
-| `make signoff` | both revisions to GDS, the hand-off views, the full sign-off of each and the project's own checks on each (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | both revisions to GDS, the hand-off views, the full sign-off of the base, of the second revision against the base and of its metal-only stage against the clamp stage, and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make views` | database, GDS, abstract LEF, Liberty and SPEF for each corner, netlist and SDC of each revision, in `build/views/base/` and `build/views/eco/` |
-| `make eco` | the second revision: the ECO stage on the routed base, in `build/eco_layout/` |
-| `make eco-equivalence` | the changed netlist proved equal to the patched RTL |
+| `make eco` | the second revision: the clamp stage on the routed base (its layout in `build/eco_clamp/`), then the metal-only ID stage on that (the final layout in `build/eco_layout/`) |
+| `make eco-equivalence` | the final second revision's netlist proved equal to the patched RTL |
 | `make bench`, `make bench-four-state` | every testbench run in Verilator or in the four-state simulator |
+| `make bench-id-negative` | each revision's bench on the other revision's vectors, which must fail on ID |
 | `make eco-bench`, `make eco-unit`, `make eco-verify` | the same on the patched copy of the second revision |
 | `make unit`, `make unit-negative` | unit tests against the reference model, and their checks on spoiled copies |
 | `make lanes3` | the three-lane run (review finding R6) |
@@ -137,14 +156,14 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | Folder | Contents |
 |---|---|
 | `rtl/` | RTL of the base revision, one module per file; SRAMs, clock gates and reset synchronizers behind wrappers |
-| `eco/` | the second revision: patches of the RTL, constraints, bench and tests, and the cut modules of the ECO stage |
+| `eco/` | the second revision: patches of the RTL, constraints, bench and tests, and the cut modules of the clamp stage |
 | `tb/` | top-level testbench |
 | `model/` | reference model of both revisions and the vector generator |
 | `tests/` | generated vectors (`cases/`, `cases/eco/`), unit tests, the three-lane and four-state benches |
 | `constraints/` | SDC by mode |
-| `flow/` | layout stages, the ECO stage and settings |
+| `flow/` | layout stages, the clamp and metal-only stages of the second revision, and settings |
 | `scripts/` | project checks and layout support scripts |
 | `tools/` | tool-specific scripts and make includes |
-| `signoff/` | sign-off configuration of both revisions, locked limits, generated IR feed points and the pending list |
+| `signoff/` | sign-off configuration of the base, the second revision and its metal-only stage, locked limits, generated IR feed points and the pending list |
 | `doc/` | specification, interface, review table, integration notes, the loop's final structure |
 | `runs/` | the runs table, the sign-off figures and the records of runs that decided something |
