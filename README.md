@@ -76,8 +76,8 @@ both revisions, is in [doc/loop_structure.rst](doc/loop_structure.rst).
 
 ## Status
 
-Both revisions are signed off and released. Release 1.1 is the commit that
-adds its release record; its release runs used the build inputs of commit `0bfcf30`. On a fresh clone of
+Both revisions are signed off and released. Release 1.1 is commit `7054a92`,
+which adds its release record; its release runs used the build inputs of commit `0bfcf30`. On a fresh clone of
 `0bfcf30`, `make signoff SIGNOFF_FLAGS=--release` built the base, the second
 revision's clamp stage and its metal-only ID stage to GDS, and the hand-off
 views of both revisions, and gave SIGNOFF PASS with the release bars for every
