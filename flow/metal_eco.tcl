@@ -127,6 +127,7 @@ proc drive_of {net} {
 }
 
 set gates [lmap change $id_changes {inst_named [lindex $change 3]}]
+set min_drive [expr {[info exists ::env(DECODE_MIN_DRIVE)] ? $::env(DECODE_MIN_DRIVE) : 4}]
 set decode ""
 foreach candidate $id_decode_candidates {
     lassign $candidate name inverted
@@ -143,7 +144,7 @@ foreach candidate $id_decode_candidates {
         set reach [expr {$reach + $nearest}]
     }
     set cost [expr {$reach + ($inverted ? [dbu 100] : 0)}]
-    set strong [expr {[drive_of $net] >= 4}]
+    set strong [expr {[drive_of $net] >= $min_drive}]
     puts $summary [format "decode candidate %-24s %s drive %d, %.1f um to the gates" \
         $name [expr {$inverted ? "complement" : "true      "}] [drive_of $net] [microns $reach]]
     if {$decode eq "" || $strong > $decode_strong || ($strong == $decode_strong && $cost < $decode_cost)} {
