@@ -12,7 +12,7 @@ ECO_LOGS = $(ECO_DIR)/logs
 ECO_EQUIVALENCE = $(ECO_DIR)/equivalence
 TYPICAL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-.PHONY: eco eco-cuts eco-taps eco-layout eco-metal eco-equivalence eco-clamp-check metal-taps-negative
+.PHONY: eco eco-cuts eco-taps eco-layout eco-metal eco-equivalence metal-taps-negative metal-negative
 
 # The ECO stage is redone when the content of its inputs changes
 eco_KEY := $(call chain_key,$(gds_KEY),flow/eco.tcl flow/metal_fill.tcl tools/eco.mk tools/eco_synth.tcl eco/cut.v \
@@ -99,6 +99,17 @@ metal-taps-negative: $(eco_STAMP) | eco-source
 	    $(call id_value,rtl/register_file.v) $(METAL_DIR)/swapped_taps.tcl > $(METAL_DIR)/swapped_taps.log 2>&1
 	cat $(METAL_DIR)/swapped_taps.log
 	grep -q 'does not read bit 0 of ID' $(METAL_DIR)/swapped_taps.log
+
+# The metal-only stage allowed any driver for the ID decode takes the nearest
+# copy, which an inverter of drive 1 drives, and must stop on the slew that its
+# new loads cause
+metal-negative: $(eco_STAMP) $(metal_STAMP) | eco-source
+	mkdir -p $(METAL_DIR)/negative/results $(METAL_DIR)/negative/reports
+	! CLAMP_DIR=$(ECO_RESULTS) RESULTS_DIR=$(METAL_DIR)/negative/results REPORTS_DIR=$(METAL_DIR)/negative/reports \
+	    ID_TAPS=$(METAL_DIR)/id_taps.tcl SDC_FILE=$(ECO_SOURCE)/constraints/layout.sdc DECODE_MIN_DRIVE=1 \
+	    $(LAYPNR) flow/metal_eco.tcl > $(METAL_DIR)/negative/metal.log 2>&1
+	grep 'metal: the spares miss timing' $(METAL_DIR)/negative/metal.log
+	grep '^ID decode' $(METAL_DIR)/negative/reports/metal_summary.txt
 
 # Both stages' layouts at the paths that sign-off reads: the clamp stage's in
 # ECO_CLAMP, the final second revision after the metal-only stage in ECO_LAYOUT
