@@ -21,7 +21,7 @@ include tools/flow.mk
 include tools/views.mk
 
 .PHONY: eco-source eco-synth eco-cases eco-bench eco-bench-four-state eco-unit eco-verify signoff-eco signoff-metal
-.PHONY: eco-check eco-check-negative eco-scan-shift eco-reset-known eco-flow-check
+.PHONY: eco-check eco-check-negative eco-scan-shift eco-reset-known eco-flow-check eco-clamp-check
 .PHONY: ci views signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative bench-id-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi unit-negative
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access refinement symbol_offset
@@ -34,7 +34,7 @@ lock:
 
 # every level to GDS, the full sign-off and the project's own checks
 signoff: signoff-base views scan-shift scan-shift-final reset-known lanes3 flow-check flow-check-final \
-    signoff-eco signoff-metal eco-clamp-check metal-taps-negative eco-check eco-check-negative eco-scan-shift \
+    signoff-eco signoff-metal eco-clamp-check metal-taps-negative metal-negative eco-check eco-check-negative eco-scan-shift \
     eco-reset-known eco-flow-check
 
 signoff-base: base
