@@ -952,9 +952,10 @@ not measure.
    * - the ID's metal-only change
      - ``make eco-clamp-check`` holds the clamp stage's routed DEF to release 1.0's, bit
        for bit. ``make metal-taps-negative`` runs the tap finder with the two IDs
-       swapped, which must fail. ``make bench-id-negative`` runs each revision's bench on
-       the other revision's vectors, which must fail on ID. The first two run in ``make
-       signoff``, the last in CI.
+       swapped, which must fail, and ``make metal-negative`` runs the metal-only stage
+       with any driver allowed for the decode, which must stop on slew. ``make
+       bench-id-negative`` runs each revision's bench on the other revision's vectors,
+       which must fail on ID. The first three run in ``make signoff``, the last in CI.
    * - the project's checks on the second revision
      - ``make eco-scan-shift``, ``make eco-reset-known`` (on the patched RTL) and ``make
        eco-flow-check`` (the floorplan check, with the chains up to three registers

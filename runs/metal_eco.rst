@@ -30,7 +30,12 @@ What failed first
    on six pins, while setup still met (+2.352 and +2.361 ns). The stage had no
    limit check then and would have left it to sign-off. It now takes the nearest
    copy with a driver of strength 4 or more (``net25356``, an inv_4, 34 um further
-   away) and fails on any slew, capacitance or fanout violation.
+   away) and fails on any slew, capacitance or fanout violation. ``make
+   metal-negative`` (added after release 1.1's runs, at commit ``2f9b0c3``) runs the
+   stage with any driver allowed, takes ``net14441`` again and stops::
+
+      metal: the spares miss timing (setup 2.352 ns, hold 0.276 ns, 6 slew, capacitance
+      or fanout violations), with the decode 100.9 um from the gates
 
 Result
 ------

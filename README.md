@@ -91,6 +91,12 @@ regions within 250 cells, the check that the clamp stage's layout is release
 1.0's bit for bit, and the ID tap finder's negative. The signoff/pending list is
 empty. CI passed on a fresh clone of `0bfcf30` with an empty home folder.
 
+Commits after release 1.1 add the metal-only stage's negative (`make
+metal-negative`, which stops on slew as it must), with a setting of the stage
+that its default leaves as it was; they rebuild the same layouts, and the
+clamp and metal-only stages run again once on a checkout that has 1.1's
+stamps.
+
 Release 1.0 is commit `7f2e730`, whose release runs used the build inputs of
 commit `7e79d25`. Its second revision read 0x4352_0001 in ID, as the base does,
 which release 1.1 corrects; its clamp layout is unchanged in 1.1.
