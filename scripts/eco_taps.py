@@ -106,13 +106,16 @@ def evaluate(cells, functions, registers):
         variables[register.split(".")[-1]] = values[found[0]]
 
     # Every net whose cone reaches only these registers
+    propagate([(functions[master], pins) for master, _, pins in cells if functions.get(master)], values, mask)
+    return values, variables, mask
+
+
+def propagate(gates, values, mask):
+    """Values of every output whose inputs all have one, until none is left."""
     changed = True
     while changed:
         changed = False
-        for master, _, pins in cells:
-            outputs = functions.get(master)
-            if not outputs:
-                continue
+        for outputs, pins in gates:
             inputs = [pin for pin in pins if pin not in outputs]
             if not inputs or not all(pins[pin] in values for pin in inputs):
                 continue
@@ -121,7 +124,6 @@ def evaluate(cells, functions, registers):
                     v = {name: values[pins[name]] for name in inputs}
                     values[pins[pin]] = eval(code) & mask
                     changed = True
-    return values, variables, mask
 
 
 def main():

@@ -17,7 +17,7 @@ import random
 import re
 import sys
 
-from eco_taps import cell_functions, evaluate
+from eco_taps import cell_functions, evaluate, propagate
 
 ADDRESS_BITS = 10
 STATE_CELLS = r"__(s?e?df|dl[xr]|s?dlclkp)|sky130_sram_"
@@ -73,18 +73,7 @@ def simulate(cells, functions, seeds, width):
             values[pins.get("LO", "")] = 0
     gates = [(functions[master], pins) for master, _, pins in cells
              if not re.search(STATE_CELLS, master) and functions.get(master)]
-    changed = True
-    while changed:
-        changed = False
-        for outputs, pins in gates:
-            inputs = [pin for pin in pins if pin not in outputs]
-            if not all(pins[pin] in values for pin in inputs):
-                continue
-            for pin, code in outputs.items():
-                if pin in pins and pins[pin] not in values:
-                    v = {name: values[pins[name]] for name in inputs}
-                    values[pins[pin]] = eval(code) & mask
-                    changed = True
+    propagate(gates, values, mask)
     return values
 
 
