@@ -236,23 +236,22 @@ eco-verify: eco-source
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D design=$(ECO_SOURCE)/design.json \
 	    --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco-verify -j 4
 
-# Full sign-off of the second revision: its patched design, constraints and bench, the
-# changed layout, and the resynthesized patched RTL for equivalence
-signoff-eco: eco eco-synth
+# Full sign-off of the second revision's final layout with its patched design,
+# constraints and bench, and the resynthesized patched RTL for equivalence: the eco
+# configuration against the base, the metal configuration against the clamp stage
+define signoff_second_revision
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco -D design=$(ECO_SOURCE)/design.json -D constraints=$(ECO_SOURCE)/constraints \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(1) -D design=$(ECO_SOURCE)/design.json -D constraints=$(ECO_SOURCE)/constraints \
 	    -D layout=$(ECO_LAYOUT) -D netlist=$(ECO_FLOW)/synth/carrier_recovery.v \
-	    --out $(SIGNOFF_OUT)/carrier_recovery-eco -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/carrier_recovery-eco.log
-	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery-eco.log
+	    --out $(SIGNOFF_OUT)/carrier_recovery-$(1) -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/carrier_recovery-$(1).log
+	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery-$(1).log
+endef
 
-# Sign-off of the metal-only stage: the final second revision against the clamp stage's
-# layout, with the same design, constraints and reference netlist
+signoff-eco: eco eco-synth
+	$(call signoff_second_revision,eco)
+
 signoff-metal: eco eco-synth
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) -D variant=metal -D design=$(ECO_SOURCE)/design.json -D constraints=$(ECO_SOURCE)/constraints \
-	    -D layout=$(ECO_LAYOUT) -D netlist=$(ECO_FLOW)/synth/carrier_recovery.v \
-	    --out $(SIGNOFF_OUT)/carrier_recovery-metal -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/carrier_recovery-metal.log
-	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery-metal.log
+	$(call signoff_second_revision,metal)
 
 # The clamp stage's routed layout is the one that release 1.0 signed off, bit for bit
 CLAMP_DEF_MD5 := f6e4f00a973936c6e2ea31209d463f69
