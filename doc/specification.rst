@@ -883,13 +883,13 @@ symbol with the model.
        leaves the sequencer in FAILED. Its DUMP_LENGTH is below the minimum, and a
        write of FLL_SETTLE during its FFT must not move the check.
    * - reset_core
-     - the core reset alone in mid-traffic, and an access in the first cycle after it.
-       Every ready and valid must change only after its own clock's edge and fall at
+     - the core reset alone in mid-traffic, and an access in the first cycle after it,
+       a read of ID that must give the revision's value. Every ready and valid must change only after its own clock's edge and fall at
        the second edge. A write offered as rst_core_n falls 5 ns before a clk_axi edge
        is taken there and answered with SLVERR at the third edge.
    * - reset_axi
      - the AXI reset alone in mid-traffic, and an access in the first cycle after it,
-       with the same edge checks
+       again a read of ID, with the same edge checks
    * - axi_access
      - collisions on one address, back-pressure and error responses, and the Doppler
        limits' read-back with bits 15 to 0 zero
