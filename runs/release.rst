@@ -100,6 +100,20 @@ was made (``runs/second_review_tests.rst``, ``runs/metal_eco.rst``), and
 (``.ci/run`` on a fresh clone of ``0bfcf30`` with an empty home folder) passed in
 427 s.
 
+After release 1.1
+~~~~~~~~~~~~~~~~~
+
+The later commits add ``make metal-negative`` to ``make signoff`` and share code
+between the tap finders and between the two sign-off recipes of the second
+revision. The same command on a fresh clone of commit ``7122212`` took 77 minutes
+and ended with exit 0: SIGNOFF PASS for ``carrier_recovery-base`` (31 passed),
+``carrier_recovery-eco`` (32) and ``carrier_recovery-metal`` (32), each with its
+record compared, the same final DEFs (``2811af4c``, ``f6e4f00a``, ``f74c7bfa``), and
+every own check, among them the new negative::
+
+   metal: the spares miss timing (setup 2.352 ns, hold 0.276 ns, 6 slew, capacitance
+   or fanout violations), with the decode 100.9 um from the gates
+
 Release 1.0
 -----------
 

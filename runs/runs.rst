@@ -34,6 +34,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `release`_ 1.1 (base)       0bfcf30      sign-off         +1.389    0.000    +0.191 0          0     core 3032 x 2021 um, 48.7% placed
 `release`_ 1.1 (eco)        0bfcf30      sign-off         +0.189    0.000    +0.193 0          0     246 cells added, none moved; ID by 2 spares
 `release`_ 1.1 (metal)      0bfcf30      sign-off         +0.189    0.000    +0.193 0          0     no cell changed against the clamp stage
+`release`_ after 1.1        7122212      sign-off         +0.189    0.000    +0.191 0          0     all three configurations again, same layouts; worst slack of the three
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst

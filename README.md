@@ -94,10 +94,10 @@ empty. CI passed on a fresh clone of `0bfcf30` with an empty home folder.
 Commits after release 1.1 add the metal-only stage's negative (`make
 metal-negative`, which stops on slew as it must), with a setting of the stage
 that its default leaves as it was, and let the two tap finders and the two
-sign-off recipes of the second revision share their code. `make eco` on them
-rebuilt the same taps and the same layouts (clamp stage `f6e4f00a`, final
-second revision `f74c7bfa`); the clamp and metal-only stages run again once on
-a checkout that has 1.1's stamps.
+sign-off recipes of the second revision share their code. The same `make
+signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit `7122212` gave
+SIGNOFF PASS for all three configurations again, the same three layouts bit
+for bit, and every own check, the new negative included (77 minutes).
 
 Release 1.0 is commit `7f2e730`, whose release runs used the build inputs of
 commit `7e79d25`. Its second revision read 0x4352_0001 in ID, as the base does,
