@@ -172,6 +172,33 @@ proc check_supply_pins {} {
     }
 }
 
+# Spare gates
+# A set of spares with inputs tied low from its own tie cell. They are dont_touch so that repair leaves them alone, and no
+# spare is a flip-flop, since an unclocked register would stop the checks.
+proc add_spares {prefix cells} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] ${prefix}_tie]
+    set low [odb::dbNet_create $block ${prefix}_tie_low]
+    [$tie findITerm LO] connect $low
+    set spares [list $tie]
+    foreach {master_name count} $cells {
+        set master [$db findMaster $master_name]
+        for {set index 0} {$index < $count} {incr index} {
+            set spare [odb::dbInst_create $block $master ${prefix}_[string range $master_name 16 end]_$index]
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                    [$spare findITerm [$mterm getName]] connect $low
+                }
+            }
+            $spare setDoNotTouch 1
+            lappend spares $spare
+        }
+    }
+    $tie setDoNotTouch 1
+    return $spares
+}
+
 # Region members by location
 # Repair and the clock tree add cells that join no group, or the group of
 # the cells they serve, and move members out towards long loads. Before

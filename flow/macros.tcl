@@ -57,40 +57,77 @@ proc place_sram {inst x top} {
     puts [format "macros: %-48s %9.2f %9.2f" [$inst getName] [on_sites $x] $y]
 }
 
-# Capture column
-# Four 512x32 macros stacked on the west core edge, with equal channels
-# below, between and above them. Their west pins are reached through the die
-# margin, and the DDC registers sit in the channels between them.
-set column_channel [expr {($core_top - $core_bottom - 4 * $capture_height) / 5.0}]
-if {$column_channel < $MACRO_CHANNEL} {
-    puts [format "macros: capture column channels are %.1f um, under %.1f" $column_channel $MACRO_CHANNEL]
+if {$MACRO_ARRANGEMENT eq "column"} {
+    # Capture column
+    # Four 512x32 macros stacked on the west core edge, with equal channels
+    # below, between and above them. Their west pins are reached through the die
+    # margin, and the DDC registers sit in the channels between them.
+    set column_channel [expr {($core_top - $core_bottom - 4 * $capture_height) / 5.0}]
+    if {$column_channel < $MACRO_CHANNEL} {
+        puts [format "macros: capture column channels are %.1f um, under %.1f" $column_channel $MACRO_CHANNEL]
+    }
+    foreach inst $capture index {0 1 2 3} {
+        set top [expr {$core_bottom + ($index + 1) * ($column_channel + $capture_height)}]
+        place_sram $inst $core_left $top
+    }
+
+    # FFT banks
+    # Stacked one wide channel east of the capture column, with their top level
+    # with the top capture macro. The butterfly is placed below and beside them.
+    set fft_left [expr {$core_left + $capture_width + $CAPTURE_CHANNEL}]
+    set upper_top [expr {$core_top - $column_channel}]
+    set lower_top [expr {[top_on_grid $upper_top] - $bank_height - $MACRO_CHANNEL}]
+    place_sram [lindex $fft 1] $fft_left $upper_top
+    place_sram [lindex $fft 0] $fft_left $lower_top
+
+    # Search lanes
+    # A 2 by 2 block east of the FFT banks, lanes 0 and 1 below 2 and 3, so that
+    # each lane's logic lies in the channels beside its own macro.
+    set search_left [expr {$fft_left + $bank_width + $MACRO_CHANNEL}]
+    set search_right_column [expr {$search_left + $bank_width + $LANE_CHANNEL}]
+    place_sram [lindex $search 0] $search_left $lower_top
+    place_sram [lindex $search 1] $search_right_column $lower_top
+    place_sram [lindex $search 2] $search_left $upper_top
+    place_sram [lindex $search 3] $search_right_column $upper_top
+
+    set tracking_left [expr {$search_right_column + $bank_width + $MACRO_CHANNEL}]
+    puts [format "macros: tracking area %.1f um wide east of the lanes" [expr {$core_right - $tracking_left}]]
+} elseif {$MACRO_ARRANGEMENT eq "rows"} {
+    # Capture block
+    # A 2 by 2 block in the southwest, with the DDC registers and the capture
+    # write logic in the channel between its rows. The lower row's write pins
+    # face the south channel, the upper row's read pins face the lanes.
+    set lower_top [expr {$core_bottom + $BOTTOM_CHANNEL + $capture_height}]
+    set upper_top [expr {[top_on_grid $lower_top] + $CAPTURE_ROW_CHANNEL + $capture_height}]
+    set capture_right [expr {$core_left + $capture_width + $CAPTURE_COLUMN_CHANNEL}]
+    place_sram [lindex $capture 0] $core_left $lower_top
+    place_sram [lindex $capture 1] $capture_right $lower_top
+    place_sram [lindex $capture 2] $core_left $upper_top
+    place_sram [lindex $capture 3] $capture_right $upper_top
+
+    # FFT banks
+    # A column east of the capture block, one bank level with each capture
+    # row, with the butterfly in the channel between them and the capture.
+    set fft_left [expr {$capture_right + $capture_width + $CAPTURE_CHANNEL}]
+    place_sram [lindex $fft 0] $fft_left $lower_top
+    place_sram [lindex $fft 1] $fft_left $upper_top
+
+    # Search lanes
+    # One row along the north edge over the capture block and the FFT
+    # column, lane 0 in the west. Each lane's logic lies in the channel east
+    # of its macro, and the broadcast register in the channel below the row.
+    set lane_top [expr {$core_top - $TOP_CHANNEL}]
+    foreach inst $search index {0 1 2 3} {
+        place_sram $inst [expr {$core_left + $index * ($bank_width + $LANE_CHANNEL)}] $lane_top
+    }
+
+    set lane_bottom [expr {[top_on_grid $lane_top] - $bank_height}]
+    set fft_right [expr {$fft_left + $bank_width}]
+    puts [format "macros: channel between capture and lanes %.1f um, tracking area %.1f um wide east of the FFT banks" \
+        [expr {$lane_bottom - [top_on_grid $upper_top]}] [expr {$core_right - $fft_right}]]
+} else {
+    error "macros: unknown arrangement $MACRO_ARRANGEMENT"
 }
-foreach inst $capture index {0 1 2 3} {
-    set top [expr {$core_bottom + ($index + 1) * ($column_channel + $capture_height)}]
-    place_sram $inst $core_left $top
-}
-
-# FFT banks
-# Stacked one wide channel east of the capture column, with their top level
-# with the top capture macro. The butterfly is placed below and beside them.
-set fft_left [expr {$core_left + $capture_width + $CAPTURE_CHANNEL}]
-set upper_top [expr {$core_top - $column_channel}]
-set lower_top [expr {[top_on_grid $upper_top] - $bank_height - $MACRO_CHANNEL}]
-place_sram [lindex $fft 1] $fft_left $upper_top
-place_sram [lindex $fft 0] $fft_left $lower_top
-
-# Search lanes
-# A 2 by 2 block east of the FFT banks, lanes 0 and 1 below 2 and 3, so that
-# each lane's logic lies in the channels beside its own macro.
-set search_left [expr {$fft_left + $bank_width + $MACRO_CHANNEL}]
-set search_right_column [expr {$search_left + $bank_width + $LANE_CHANNEL}]
-place_sram [lindex $search 0] $search_left $lower_top
-place_sram [lindex $search 1] $search_right_column $lower_top
-place_sram [lindex $search 2] $search_left $upper_top
-place_sram [lindex $search 3] $search_right_column $upper_top
-
-set tracking_left [expr {$search_right_column + $bank_width + $MACRO_CHANNEL}]
-puts [format "macros: tracking area %.1f um wide east of the lanes" [expr {$core_right - $tracking_left}]]
 
 # Rows under the macros go, with a small halo for the cells' wells
 cut_rows -halo_width_x $MACRO_ROW_HALO -halo_width_y $MACRO_ROW_HALO

@@ -48,8 +48,8 @@ set east_low [expr {$die_bottom + ($die_top - $die_bottom) / 3.0}]
 set_io_pin_constraint -pin_names [ports_matching {dem_*}] -region right:$east_low-$east_high
 
 # South, AXI4-Lite
-# Centred on the edge, in front of the AXI register region.
-set middle [expr {($die_left + $die_right) / 2.0}]
+# A 600 um span in front of the AXI registers, at AXI_PIN_CENTRE of the edge.
+set middle [expr {$die_left + $AXI_PIN_CENTRE * ($die_right - $die_left)}]
 set_io_pin_constraint -pin_names [ports_matching {s_axi_*}] \
     -region bottom:[expr {$middle - 300}]-[expr {$middle + 300}]
 

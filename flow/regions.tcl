@@ -18,35 +18,6 @@ proc cell_area {insts} {
     return $area
 }
 
-# Spare gates
-# Each region gets its own set, with inputs tied low from a tie cell inside
-# the region. They are dont_touch so that repair leaves them alone, and no
-# spare is a flip-flop, since an unclocked register would stop the checks.
-proc add_spares {prefix} {
-    global SPARE_CELLS
-    set db [ord::get_db]
-    set block [ord::get_db_block]
-    set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] ${prefix}_tie]
-    set low [odb::dbNet_create $block ${prefix}_tie_low]
-    [$tie findITerm LO] connect $low
-    set spares [list $tie]
-    foreach {master_name count} $SPARE_CELLS {
-        set master [$db findMaster $master_name]
-        for {set index 0} {$index < $count} {incr index} {
-            set spare [odb::dbInst_create $block $master ${prefix}_[string range $master_name 16 end]_$index]
-            foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-                    [$spare findITerm [$mterm getName]] connect $low
-                }
-            }
-            $spare setDoNotTouch 1
-            lappend spares $spare
-        }
-    }
-    $tie setDoNotTouch 1
-    return $spares
-}
-
 # A fence sized for its members and spares at REGION_DENSITY, snapped to
 # rows and sites. Cells outside the group stay out of it.
 proc make_region {name insts left bottom width} {
@@ -68,31 +39,33 @@ proc make_region {name insts left bottom width} {
     return [list $left $bottom $right $top]
 }
 
-# Loop filter
-# A square in the tracking area just below the keep-out, holding the NCO
-# frequency and rate registers, the rate adder and the loop filter.
-set loop_cells [instances_matching $LOOP_FILTER_PATTERNS]
-if {[llength $loop_cells] == 0} {
-    error "regions: no cell matches $LOOP_FILTER_PATTERNS"
-}
-lappend loop_cells {*}[add_spares spare_loop_filter]
-set loop_side [expr {sqrt([cell_area $loop_cells] / $REGION_DENSITY)}]
-set keepout_left [expr {[microns [$die xMax]] - $KEEPOUT_SIZE}]
-set keepout_bottom [expr {[microns [$die yMax]] - $KEEPOUT_SIZE}]
-set loop_left [expr {min($keepout_left, [microns [$core xMax]] - $loop_side - $MACRO_CHANNEL)}]
-make_region loop_filter $loop_cells $loop_left [expr {$keepout_bottom - 20 - $loop_side}] $loop_side
+if {$ECO_REGIONS} {
+    # Loop filter
+    # A square in the tracking area just below the keep-out, holding the NCO
+    # frequency and rate registers, the rate adder and the loop filter.
+    set loop_cells [instances_matching $LOOP_FILTER_PATTERNS]
+    if {[llength $loop_cells] == 0} {
+        error "regions: no cell matches $LOOP_FILTER_PATTERNS"
+    }
+    lappend loop_cells {*}[add_spares spare_loop_filter $SPARE_CELLS]
+    set loop_side [expr {sqrt([cell_area $loop_cells] / $REGION_DENSITY)}]
+    set keepout_left [expr {[microns [$die xMax]] - $KEEPOUT_SIZE}]
+    set keepout_bottom [expr {[microns [$die yMax]] - $KEEPOUT_SIZE}]
+    set loop_left [expr {min($keepout_left, [microns [$core xMax]] - $loop_side - $MACRO_CHANNEL)}]
+    make_region loop_filter $loop_cells $loop_left [expr {$keepout_bottom - 20 - $loop_side}] $loop_side
 
-# AXI registers
-# A strip three times as wide as high on the core's south edge, centred over
-# the AXI pins.
-set axi_cells [instances_matching $AXI_REGISTER_PATTERNS]
-if {[llength $axi_cells] == 0} {
-    error "regions: no cell matches $AXI_REGISTER_PATTERNS"
+    # AXI registers
+    # A strip three times as wide as high on the core's south edge, centred over
+    # the AXI pins.
+    set axi_cells [instances_matching $AXI_REGISTER_PATTERNS]
+    if {[llength $axi_cells] == 0} {
+        error "regions: no cell matches $AXI_REGISTER_PATTERNS"
+    }
+    lappend axi_cells {*}[add_spares spare_axi $SPARE_CELLS]
+    set axi_width [expr {sqrt(3.0 * [cell_area $axi_cells] / $REGION_DENSITY)}]
+    set middle [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2.0}]
+    make_region axi_registers $axi_cells [expr {$middle - $axi_width / 2}] [microns [$core yMin]] $axi_width
 }
-lappend axi_cells {*}[add_spares spare_axi]
-set axi_width [expr {sqrt(3.0 * [cell_area $axi_cells] / $REGION_DENSITY)}]
-set middle [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2.0}]
-make_region axi_registers $axi_cells [expr {$middle - $axi_width / 2}] [microns [$core yMin]] $axi_width
 
 global_connect
 

@@ -19,6 +19,9 @@ set CORE_ASPECT_RATIO [expr {2.0 / 3.0}]
 set CORE_MARGIN {30 30 45 45}
 
 # Macros
+# column: the capture buffer as one west column, the FFT banks and the 2 by 2
+# lane block east of it (macros.tcl)
+set MACRO_ARRANGEMENT column
 set CAPTURE_MASTER sky130_sram_2kbyte_1rw1r_32x512_8
 set BANK_MASTER sky130_sram_1kbyte_1rw1r_32x256_8
 set CAPTURE_PATH u_capture_buffer.*
@@ -41,6 +44,8 @@ set MACRO_ROW_HALO 2
 # Pins
 set IO_PLACER_H met3
 set IO_PLACER_V met2
+# Centre of the AXI pins' 600 um span, as a share of the south edge
+set AXI_PIN_CENTRE 0.5
 
 # Keep-out
 set KEEPOUT_SIZE 200
@@ -69,6 +74,7 @@ set SYNCHRONIZER_PATTERNS [list {*stages\[*\]*}]
 # Regions
 # The late change may only add or move cells in these two regions, so they
 # are kept half empty and seeded with spare gates.
+set ECO_REGIONS 1
 set LOOP_FILTER_PATTERNS {u_tracking.u_loop_filter.*}
 set AXI_REGISTER_PATTERNS {u_axi.* u_register_file.*}
 set REGION_DENSITY 0.5
@@ -82,6 +88,10 @@ set SPARE_CELLS {
     sky130_fd_sc_hd__xor2_2 4
     sky130_fd_sc_hd__buf_4 4
 }
+# Spare groups on a grid over the whole core, each with its own tie cell, in
+# place of the regions' spares (0: none)
+set SPARE_GROUP_PITCH 0
+set SPARE_GROUP_CELLS {}
 
 # Placement
 set PLACE_DENSITY 0.60
@@ -161,3 +171,9 @@ set NCO_FREQUENCY_CELLS {u_tracking.u_loop_filter.freq*}
 set NCO_RATE_CELLS {u_tracking.u_loop_filter.rate*}
 set NCO_SLACK_TARGET 4.0
 set SETUP_SLACK_TARGET -0.64
+
+# Derivatives
+# A derivative's settings file is read last and overrides these by name.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source [file join [file dirname [info script]] settings_$::env(FLOW_VARIANT).tcl]
+}
