@@ -18,7 +18,12 @@ export CHECK_DEF ?= $(RESULTS_DIR)/detail_place.def
 SYNTH_COUNTS = $(FLOW_DIR)/synth/cell_counts.txt
 SYNTH_UNITS = $(FLOW_DIR)/synth/unit_counts.txt
 SYNTH_HINTS = $(FLOW_DIR)/synth/hints
-SDC_FILES = constraints/interfaces.sdc constraints/func.sdc constraints/shift.sdc constraints/layout.sdc
+SDC_FILES = $(addprefix $(dir $(SDC_FILE)),interfaces.sdc func.sdc shift.sdc layout.sdc)
+
+# A derivative's settings file, read by every stage after the block's
+FLOW_VARIANT ?=
+export FLOW_VARIANT
+SETTINGS_FILES = flow/settings.tcl $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl)
 STAMP_DIR = $(FLOW_DIR)/stamps
 EQUIVALENCE_DIR = $(FLOW_DIR)/equivalence_$(EQUIVALENCE_STAGE)
 EQUIVALENCE_BUDGET ?= 900
@@ -49,7 +54,7 @@ endif
 chain_key = $(firstword $(shell { echo '$(1)'; cat $(2); } | md5sum))
 
 synth_KEY := $(call chain_key,$(RTL_FILES) $(LIB_FILES) $(FAST_LIB_FILES) $(PLATFORM_DIR),\
-    $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES) scripts/macro_views.sh scripts/sram_corner_views.py)
+    $(RTL_FILES) tools/synth.tcl $(SETTINGS_FILES) $(SDC_FILES) scripts/macro_views.sh scripts/sram_corner_views.py)
 synth_STAMP := $(STAMP_DIR)/synth.$(synth_KEY)
 
 .PHONY: synth floorplan place cts repair global_route detail_route final gds base equivalence early \
