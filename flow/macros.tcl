@@ -37,7 +37,8 @@ set bank_width [microns [[[lindex $fft 0] getMaster] getWidth]]
 set bank_height [microns [[[lindex $fft 0] getMaster] getHeight]]
 
 # Macro top edges sit MACRO_TOP_OFFSET above a line of the routing grid, at
-# or below the wanted height, and x stays on the site grid.
+# or below the wanted height, and x stays on the site grid. A macro turned MX
+# has its read pins on its bottom edge, which then goes on the grid instead.
 proc top_on_grid {top} {
     global die_bottom GCELL_PITCH MACRO_TOP_OFFSET
     set lines [expr {floor(($top - $die_bottom - $MACRO_TOP_OFFSET) / $GCELL_PITCH)}]
@@ -49,10 +50,14 @@ proc on_sites {x} {
     return [expr {$core_left + round(($x - $core_left) / 0.46) * 0.46}]
 }
 
-proc place_sram {inst x top} {
+proc place_sram {inst x top {orientation R0}} {
     set height [microns [[$inst getMaster] getHeight]]
-    set y [expr {[top_on_grid $top] - $height}]
-    place_macro -macro_name [$inst getName] -location [list [on_sites $x] $y] -orientation R0 -exact
+    if {$orientation eq "MX"} {
+        set y [top_on_grid [expr {$top - $height}]]
+    } else {
+        set y [expr {[top_on_grid $top] - $height}]
+    }
+    place_macro -macro_name [$inst getName] -location [list [on_sites $x] $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     puts [format "macros: %-48s %9.2f %9.2f" [$inst getName] [on_sites $x] $y]
 }
@@ -94,23 +99,24 @@ if {$MACRO_ARRANGEMENT eq "column"} {
     puts [format "macros: tracking area %.1f um wide east of the lanes" [expr {$core_right - $tracking_left}]]
 } elseif {$MACRO_ARRANGEMENT eq "rows"} {
     # Capture block
-    # A 2 by 2 block in the southwest, with the DDC registers and the capture
-    # write logic in the channel between its rows. The lower row's write pins
-    # face the south channel, the upper row's read pins face the lanes.
+    # A 2 by 2 block in the southwest, with the DDC registers in the channel
+    # between its rows. The upper row takes UPPER_ROW_ORIENTATION, so that with
+    # MX the read pins of both rows face that channel and the write pins face
+    # outwards.
     set lower_top [expr {$core_bottom + $BOTTOM_CHANNEL + $capture_height}]
     set upper_top [expr {[top_on_grid $lower_top] + $CAPTURE_ROW_CHANNEL + $capture_height}]
     set capture_right [expr {$core_left + $capture_width + $CAPTURE_COLUMN_CHANNEL}]
     place_sram [lindex $capture 0] $core_left $lower_top
     place_sram [lindex $capture 1] $capture_right $lower_top
-    place_sram [lindex $capture 2] $core_left $upper_top
-    place_sram [lindex $capture 3] $capture_right $upper_top
+    place_sram [lindex $capture 2] $core_left $upper_top $UPPER_ROW_ORIENTATION
+    place_sram [lindex $capture 3] $capture_right $upper_top $UPPER_ROW_ORIENTATION
 
     # FFT banks
     # A column east of the capture block, one bank level with each capture
     # row, with the butterfly in the channel between them and the capture.
     set fft_left [expr {$capture_right + $capture_width + $CAPTURE_CHANNEL}]
     place_sram [lindex $fft 0] $fft_left $lower_top
-    place_sram [lindex $fft 1] $fft_left $upper_top
+    place_sram [lindex $fft 1] $fft_left $upper_top $UPPER_ROW_ORIENTATION
 
     # Search lanes
     # One row along the north edge over the capture block and the FFT
@@ -124,7 +130,7 @@ if {$MACRO_ARRANGEMENT eq "column"} {
     set lane_bottom [expr {[top_on_grid $lane_top] - $bank_height}]
     set fft_right [expr {$fft_left + $bank_width}]
     puts [format "macros: channel between capture and lanes %.1f um, tracking area %.1f um wide east of the FFT banks" \
-        [expr {$lane_bottom - [top_on_grid $upper_top]}] [expr {$core_right - $fft_right}]]
+        [expr {$lane_bottom - $upper_top}] [expr {$core_right - $fft_right}]]
 } else {
     error "macros: unknown arrangement $MACRO_ARRANGEMENT"
 }

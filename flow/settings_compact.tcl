@@ -11,10 +11,15 @@ set CORE_UTILIZATION 60
 # column east of it, and the four lanes a row along the north edge. The
 # tracking unit takes the strip east of the FFT banks, below the keep-out.
 set MACRO_ARRANGEMENT rows
+# The upper row is mirrored, so that the read pins of all six capture and FFT
+# macros face the channel between the rows, where the butterfly and the
+# broadcast register take their data, and the write pins face outwards.
+set UPPER_ROW_ORIENTATION MX
 # South channel under the lower capture row and FFT bank: their write pins
 set BOTTOM_CHANNEL 80
-# Between the capture rows: DDC registers and capture writes from the west pins
-set CAPTURE_ROW_CHANNEL 140
+# Between the capture rows: read data of six macros, the butterfly, the
+# broadcast register and the DDC registers
+set CAPTURE_ROW_CHANNEL 190
 # Between the capture columns: address and control pins on both sides
 set CAPTURE_COLUMN_CHANNEL 100
 # Capture block to FFT banks: the butterfly's read and write buses
