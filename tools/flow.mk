@@ -185,8 +185,10 @@ $(equivalence_STAMP): $($(EQUIVALENCE_STAGE)_STAMP)
 	@touch $@
 
 # Sign-off's early checks on the placed design
+EARLY_CONFIG ?= signoff/carrier_recovery.toml
+
 early: $(detail_place_STAMP)
-	signoff run signoff/carrier_recovery.toml --early $(CHECK_DEF) --out $(EARLY_DIR) \
+	signoff run $(EARLY_CONFIG) --early $(CHECK_DEF) --out $(EARLY_DIR) \
 	    > $(LOG_DIR)/early.log 2>&1 || (cat $(LOG_DIR)/early.log; exit 1)
 	cat $(LOG_DIR)/early.log
 	grep -q '^SIGNOFF PARTIAL' $(LOG_DIR)/early.log

@@ -3,15 +3,19 @@
 VIEWS_ROOT ?= build/views
 LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
-.PHONY: views views-base views-eco views-revision
+.PHONY: views views-base views-eco views-compact views-revision
 
-views: views-base views-eco
+views: views-base views-eco views-compact
 
 views-base: base
 	$(MAKE) views-revision VIEWS_DIR=$(VIEWS_ROOT)/base VIEW_RESULTS=$(RESULTS_DIR) VIEW_SDC=constraints/func.sdc
 
 views-eco: eco
 	$(MAKE) views-revision VIEWS_DIR=$(VIEWS_ROOT)/eco VIEW_RESULTS=$(METAL_RESULTS) VIEW_SDC=$(ECO_SOURCE)/constraints/func.sdc
+
+views-compact: compact
+	$(MAKE) views-revision VIEWS_DIR=$(VIEWS_ROOT)/compact VIEW_RESULTS=$(COMPACT_FLOW)/results \
+	    VIEW_SDC=$(ECO_SOURCE)/constraints/func.sdc
 
 # One revision's views: each corner in a session of its own, because with several
 # corners loaded the fast model takes the slow clock-to-output
