@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set clock_tree_built 1
-open_stage detail_route -corners both
+# The routed database, or its closure where the flow has that stage
+open_stage $::env(ROUTED_STAGE) -corners both
 
 set block [ord::get_db_block]
 

@@ -135,6 +135,10 @@ set HOLD_MARGIN 0.25
 set SLEW_MARGIN 30
 set CAP_MARGIN 20
 set ROUTED_HOLD_MARGIN 0.2
+# A derivative's closure stage after routing repairs data slews to this
+# limit, under the constraints' own (DATA_MAX_SLEW)
+set DATA_MAX_SLEW 0.5
+set CLOSURE_MAX_SLEW 0.45
 # Metal fill, which comes after the routed repair, took 0.05 ns off the
 # reset bound, so the routed repair keeps some setup slack in hand too.
 set ROUTED_SETUP_MARGIN 0.1

@@ -51,6 +51,11 @@ set SPARE_GROUP_CELLS {
     sky130_fd_sc_hd__buf_4 1
 }
 
+# Closure after routing
+# Routing ends with the closure stage (flow/closure.tcl): antenna misses of the
+# open router's check are routed again and data slews repaired to
+# CLOSURE_MAX_SLEW.
+
 # Reports
 # The second revision's constraints have no reserve on the NCO frequency
 # register, whose clamp now uses it.

@@ -1,0 +1,52 @@
+# Closure on the routed database: antenna and slew misses that the router's own
+# checks do not see
+
+source [file join [file dirname [info script]] load.tcl]
+
+set clock_tree_built 1
+open_stage detail_route -corners both
+
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
+set block [ord::get_db_block]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Antennas
+# The open router's check takes an SRAM pin's own gate area against the met4
+# wire of its whole net, where the router's check takes the net's gates
+# together and passes it. Each net that it lists is routed again on met1 to
+# met3, which leaves met4 to the way into the pin.
+set handle [open $::env(ANTENNA_NETS)]
+set names [split [string trim [read $handle]] \n]
+close $handle
+global_route -start_incremental
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "closure: no net $name"
+    }
+    keep_on_layers [get_nets $name] met1-met3 0
+    odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -verbose 1
+puts "closure: [llength $names] nets routed again on met1 to met3"
+
+# Slew
+# Sign-off's extraction read hold buffers at output ports up to 5% over the
+# 0.5 ns limit where the flow's read them under it, so the repair after
+# routing runs once more against a tighter limit on data pins.
+set_max_transition $CLOSURE_MAX_SLEW [current_design]
+repair_after_routing $ROUTED_SETUP_MARGIN $ROUTED_HOLD_MARGIN $rules
+detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -verbose 1
+check_antennas
+
+# The reports count against the constraints' own limit again
+set_max_transition $DATA_MAX_SLEW [current_design]
+global_connect
+save_stage closure
+write_def $::env(RESULTS_DIR)/closure.def
+
+extract_for_timing $rules
+report_stage closure
+report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
