@@ -104,7 +104,34 @@ $(eval $(call layout_stage,repair,scan_enable))
 $(eval $(call layout_stage,global_route,repair))
 $(eval $(call layout_stage,antenna,global_route))
 $(eval $(call layout_stage,detail_route,antenna))
+
+# Closure on the routed database, where a derivative asks for it (CLOSURE=1).
+# The open router's antenna check lists the nets that the stage routes again,
+# and must find none in its result.
+ANTENNA_CHECK = ANTENNA_DEF=$(RESULTS_DIR)/$(1).def ANTENNA_NETS=$(REPORTS_DIR)/antenna_nets_$(1).txt \
+    $(OPENROAD) flow/antenna_nets.tcl > $(LOG_DIR)/antenna_nets_$(1).log 2>&1 \
+    || (tail -30 $(LOG_DIR)/antenna_nets_$(1).log; exit 1)
+
+ifeq ($(CLOSURE),1)
+export ROUTED_STAGE = closure
+closure_KEY := $(call chain_key,$(detail_route_KEY),flow/load.tcl tools/layout_hooks.tcl flow/closure.tcl flow/antenna_nets.tcl)
+closure_STAMP := $(STAMP_DIR)/closure.$(closure_KEY)
+
+$(closure_STAMP): $(detail_route_STAMP)
+	@rm -f $(STAMP_DIR)/closure.*
+	$(call ANTENNA_CHECK,detail_route)
+	ANTENNA_NETS=$(REPORTS_DIR)/antenna_nets_detail_route.txt $(TIMED) "closure %e s" $(LAYPNR) flow/closure.tcl \
+	    > $(LOG_DIR)/closure.log 2>&1 || (tail -30 $(LOG_DIR)/closure.log; exit 1)
+	$(call ANTENNA_CHECK,closure)
+	[ ! -s $(REPORTS_DIR)/antenna_nets_closure.txt ] || { echo "closure: antenna violations remain:"; \
+	    cat $(REPORTS_DIR)/antenna_nets_closure.txt; exit 1; }
+	@touch $@
+
+$(eval $(call layout_stage,fill,closure))
+else
+export ROUTED_STAGE = detail_route
 $(eval $(call layout_stage,fill,detail_route))
+endif
 $(eval $(call layout_stage,final,fill))
 
 floorplan: $(pdn_STAMP)
