@@ -1,0 +1,164 @@
+# Clock tree of a routed layout at one corner: its cells, insertion delay and skew
+
+set corner $::env(CLOCK_CORNER)
+if {[string match ss_* $corner]} {
+    set side max
+    set check setup
+} elseif {[string match ff_* $corner]} {
+    set side min
+    set check hold
+} else {
+    error "clock_tree: unknown corner $corner"
+}
+file delete $::env(CLOCK_REPORT)
+
+# Inputs
+set cell_library $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+set sram_views [lsort [glob -nocomplain $::env(CLOCK_SRAM_VIEWS)]]
+if {[llength $sram_views] == 0} {
+    error "clock_tree: no SRAM views match $::env(CLOCK_SRAM_VIEWS)"
+}
+foreach file [list $cell_library {*}$sram_views $::env(CLOCK_NETLIST) $::env(CLOCK_SPEF) $::env(CLOCK_SDC)] {
+    if {![file isfile $file]} {
+        error "clock_tree: missing file $file"
+    }
+}
+
+# Design
+read_liberty $cell_library
+foreach lib $sram_views {
+    read_liberty $lib
+}
+read_verilog $::env(CLOCK_NETLIST)
+link_design carrier_recovery
+read_spef $::env(CLOCK_SPEF)
+set clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+# Drivers without parasitics
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {^Found \d+ unannotated drivers} $text]} {
+    error "clock_tree: report_parasitic_annotation gave no count"
+}
+set unannotated {}
+foreach line [lrange [split $text \n] 1 end] {
+    dict set unannotated [string map {\\ {}} [string trim $line]] 1
+}
+
+# Walk a clock's nets from its port. Returns the counts of buffers, inverters
+# and clock gates, the pins that drive the tree's nets, and each sink reached
+# with the number of inversions before it.
+proc trace_clock {port sinks} {
+    set counts [dict create buffer 0 inverter 0 gate 0]
+    set drivers [list $port]
+    set found {}
+    set queue [list [list [get_nets $port] 0]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue head]
+        lassign $head net inversions
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set name [get_full_name $pin]
+            if {[dict exists $sinks $name]} {
+                lappend found $name $inversions
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+            if {[llength $outputs] == 0} {
+                # antenna diodes
+                continue
+            }
+            set next $inversions
+            if {[get_property $cell is_clock_gate]} {
+                dict incr counts gate
+            } elseif {[get_property $cell is_inverter]} {
+                dict incr counts inverter
+                incr next
+            } elseif {[get_property $cell is_buffer]} {
+                dict incr counts buffer
+            } else {
+                error "clock_tree: $name ([get_property $cell ref_name]) is on the clock network but is no buffer, inverter, clock gate or register"
+            }
+            foreach output $outputs {
+                lappend drivers [get_full_name $output]
+                lappend queue [list [get_nets -of_objects $output] $next]
+            }
+        }
+    }
+    return [list $counts $drivers $found]
+}
+
+proc figure {value what} {
+    if {![string is double -strict $value] || !(abs($value) < 1e6)} {
+        error "clock_tree: no figure for $what"
+    }
+    return $value
+}
+
+# Skew as the timer reports it, with uncertainty and CRPR. Its -clocks option
+# fails in this OpenSTA (it reads an unset variable), so one report covers
+# every clock and is split here.
+with_output_to_variable text [list report_clock_skew -$check -digits 3]
+set reported_skew {}
+foreach line [split $text \n] {
+    regexp {^Clock (\S+)} $line -> clock_name
+    if {[regexp "^\\s*(\\S+) $check skew" $line -> skew]} {
+        dict set reported_skew $clock_name $skew
+    }
+}
+
+set rows {}
+foreach clock_name {clk_core clk_axi} {
+    # Register and macro clock pins
+    set sinks {}
+    foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+        dict set sinks [get_full_name $pin] $pin
+    }
+    if {[dict size $sinks] == 0} {
+        error "clock_tree: no register or macro clock pin on $clock_name"
+    }
+
+    # Tree
+    lassign [trace_clock $clock_name $sinks] counts drivers found
+    if {[llength $found] / 2 != [dict size $sinks]} {
+        error "clock_tree: the walk from $clock_name reached [expr {[llength $found] / 2}] of [dict size $sinks] clock pins"
+    }
+    foreach driver $drivers {
+        if {[dict exists $unannotated [string map {\\ {}} $driver]]} {
+            error "clock_tree: the SPEF has no parasitics for the net driven by $driver"
+        }
+    }
+
+    # Insertion delay
+    set arrivals {}
+    set macro_pins 0
+    foreach {name inversions} $found {
+        set pin [dict get $sinks $name]
+        set edge [expr {$inversions % 2 ? "fall" : "rise"}]
+        lappend arrivals [figure [get_property $pin arrival_${side}_$edge] "the arrival at $name"]
+        if {[get_property [get_cells -of_objects $pin] is_memory]} {
+            incr macro_pins
+        }
+    }
+    set minimum [tcl::mathfunc::min {*}$arrivals]
+    set maximum [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {![dict exists $reported_skew $clock_name]} {
+        error "clock_tree: report_clock_skew gave no $check skew for $clock_name"
+    }
+
+    lappend rows [format "%-8s %7d %9d %5d %9d %10d %7.3f %7.3f %7.3f %7.3f %9.3f" \
+        $clock_name [dict get $counts buffer] [dict get $counts inverter] [dict get $counts gate] \
+        [expr {[llength $arrivals] - $macro_pins}] $macro_pins $minimum $mean $maximum \
+        [expr {$maximum - $minimum}] [figure [dict get $reported_skew $clock_name] "the $check skew of $clock_name"]]
+}
+
+# Report
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "# clock tree at $corner, [expr {$side eq "max" ? "late" : "early"}] arrivals of the rising clock edge (ns)"
+puts $report "# skew is maximum minus minimum arrival, $check is report_clock_skew -$check"
+puts $report [format "#%-7s %7s %9s %5s %9s %10s %7s %7s %7s %7s %9s" \
+    clock buffers inverters gates registers macro_pins minimum mean maximum skew $check]
+puts $report [join $rows \n]
+close $report
