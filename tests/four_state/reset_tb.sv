@@ -67,8 +67,15 @@ module reset_tb;
         .s_axi_rresp   (s_axi_rresp)
     );
 
+`ifdef GATE_LEVEL
+    // In a stitched netlist each scan output is the last register of its chain, which
+    // need not have a reset, so only the functional outputs count there.
+    wire [9:0] control = {irq, ddc_ready, dem_valid, dem_lock, dem_slip, s_axi_awready,
+                          s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid};
+`else
     wire [11:0] control = {irq, ddc_ready, dem_valid, dem_lock, dem_slip, s_axi_awready,
                            s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, scan_out[0], scan_out[7]};
+`endif
     integer errors = 0;
 
     task check_known(input [8*24-1:0] when);
