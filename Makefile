@@ -7,6 +7,7 @@
 #   make cases       the testbench vectors from the reference model
 #   make place       synthesis and layout through detailed placement
 #   make signoff     every level from a clean checkout to GDS, the hand-off views, then the full sign-off
+#   make compact     the compact derivative to GDS (compact-place: through detailed placement)
 #   make eco-source  the second revision's sources: a copy with the patches of eco/ applied
 #   make eco-bench   the bench runs on that copy; eco-unit, eco-verify and eco-cases likewise
 #   make bench-id-negative  each revision's bench on the other revision's vectors, each must fail on ID
@@ -27,7 +28,8 @@ include tools/views.mk
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access refinement symbol_offset
 BENCH_DIR := build/bench
 
-ci: lock verify reset-known reset-known-negative bench-id-negative place flow-check scan-shift scan-shift-negative equivalence early flow-negative
+ci: lock verify reset-known reset-known-negative bench-id-negative place flow-check scan-shift scan-shift-negative equivalence early flow-negative \
+    compact-place
 
 lock:
 	signoff lock
@@ -35,7 +37,8 @@ lock:
 # every level to GDS, the full sign-off and the project's own checks
 signoff: signoff-base views scan-shift scan-shift-final reset-known lanes3 flow-check flow-check-final \
     signoff-eco signoff-metal eco-clamp-check metal-taps-negative metal-negative eco-check eco-check-negative eco-scan-shift \
-    eco-reset-known eco-flow-check
+    eco-reset-known eco-flow-check layout-record-check \
+    signoff-compact compact-flow-check-final compact-scan-shift compact-reset-known compact-reset-known-negative compact-spares spares-negative clock-tree
 
 signoff-base: base
 	python3 scripts/power_sources.py $(BASE_DIR)/final.def $(BASE_DIR)/power_sources.toml
@@ -271,6 +274,15 @@ eco-check-negative: eco base
 	! python3 scripts/check_eco.py $(BASE_DIR)/final.def $(ECO_DIR)/outside.def 250 > $(ECO_DIR)/outside.log
 	grep -q 'lies outside the regions' $(ECO_DIR)/outside.log
 
+# The base and the second revision keep the routed layouts of the release 1.1 record
+BASE_DEF_MD5 := 2811af4c901fc6a06418f38104762d82
+METAL_DEF_MD5 := f74c7bfaf9de86328582d122c4472bef
+
+layout-record-check: base eco eco-clamp-check
+	md5sum $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def
+	[ "$$(md5sum < $(BASE_DIR)/final.def | cut -d' ' -f1)" = $(BASE_DEF_MD5) ]
+	[ "$$(md5sum < $(ECO_LAYOUT)/final.def | cut -d' ' -f1)" = $(METAL_DEF_MD5) ]
+
 # every chain of the changed netlist, with the new flip-flops
 eco-scan-shift: eco
 	python3 scripts/scan_shift_bench.py $(ECO_LAYOUT)/final.v $(ECO_REPORTS)/scan_chains.txt $(ECO_DIR)/scan_shift
@@ -290,15 +302,17 @@ eco-reset-known: eco-source
 eco-flow-check: eco
 	CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_SCAN_SPREAD=3 $(OPENROAD) scripts/check_floorplan.tcl
 
-# worst slack into each of the loop update's nine stages, from each revision's sign-off
-# netlist and parasitics (the loop structure note), the base also against the full clock
+# worst slack into each of the loop update's nine stages, from each revision's and the
+# derivative's sign-off netlist and parasitics (the loop structure note), the base also
+# against the full clock
 LOOP_DIR := build/loop
 
 loop-stages:
 	mkdir -p $(LOOP_DIR)
 	set -e; for entry in "base $(BASE_DIR) constraints carrier_recovery-base" \
 	        "base_clock $(BASE_DIR) $(ECO_SOURCE)/constraints carrier_recovery-base" \
-	        "eco $(ECO_LAYOUT) $(ECO_SOURCE)/constraints carrier_recovery-eco"; do \
+	        "eco $(ECO_LAYOUT) $(ECO_SOURCE)/constraints carrier_recovery-eco" \
+	        "compact $(COMPACT_DIR) $(ECO_SOURCE)/constraints carrier_recovery_compact"; do \
 	    set -- $$entry; \
 	    for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	        LOOP_NETLIST=$$2/final.v LOOP_SPEF=$(SIGNOFF_OUT)/$$4/parasitics/$$corner.spef LOOP_SDC=$$3/func.sdc \
@@ -317,6 +331,97 @@ readme-picture: base
 # placement picture of the change in the loop-filter region, for the documents
 eco-picture: eco base
 	$(PYTHON_EXE) scripts/eco_picture.py $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def doc/images/eco_loop_filter.png
+
+# Compact derivative
+# The second revision's patched RTL, synthesized afresh as one netlist and laid
+# out by the same stages with the derivative's settings (flow/settings_compact.tcl),
+# in folders of its own. The flow's folders are exported, so the call names each.
+COMPACT_FLOW := build/compact
+COMPACT_DIR := build/compact_layout
+COMPACT_MAKE = $(MAKE) FLOW_VARIANT=compact CLOSURE=1 FLOW_DIR=$(COMPACT_FLOW) RTL_LIST=$(ECO_SOURCE)/rtl_files.f \
+    SDC_FILE=$(ECO_SOURCE)/constraints/layout.sdc REPORT_SDC_FILE=$(ECO_SOURCE)/constraints/func.sdc \
+    SYNTH_NETLIST=$(COMPACT_FLOW)/synth/carrier_recovery.v MACRO_VIEWS=$(COMPACT_FLOW)/macros \
+    RESULTS_DIR=$(COMPACT_FLOW)/results REPORTS_DIR=$(COMPACT_FLOW)/reports LOG_DIR=$(COMPACT_FLOW)/logs \
+    CHECK_DEF=$(COMPACT_FLOW)/results/detail_place.def BASE_DIR=$(COMPACT_DIR) EARLY_DIR=build/signoff/compact-early
+
+.PHONY: compact-place compact compact-flow-check-final compact-scan-shift compact-reset-known compact-reset-known-negative compact-spares spares-negative \
+    signoff-compact clock-tree layout-record-check
+
+# through detailed placement, with the floorplan and spare checks (continuous integration)
+compact-place: eco-source
+	$(COMPACT_MAKE) place flow-check early EARLY_CONFIG=signoff/carrier_recovery_compact.toml
+	python3 scripts/check_spares.py $(COMPACT_FLOW)/results/detail_place.def 300
+
+# to GDS, copied to build/compact_layout for sign-off
+compact: eco-source
+	$(COMPACT_MAKE) base
+
+compact-flow-check-final: compact
+	$(COMPACT_MAKE) flow-check CHECK_DEF=$(COMPACT_DIR)/final.def
+
+# no standard cell lies more than 300 um from a spare group
+compact-spares: compact
+	python3 scripts/check_spares.py $(COMPACT_DIR)/final.def 300
+
+# the same check on the base, whose spares lie in its two ECO regions, must fail
+spares-negative: base
+	! python3 scripts/check_spares.py $(BASE_DIR)/final.def 300 > build/spares_base.log
+	cat build/spares_base.log
+	grep -q 'spare groups: FAIL' build/spares_base.log
+
+# No functional output unknown in and after each reset, on the derivative's routed
+# netlist with the kit's cell models. Its RTL is the second revision's, which
+# eco-reset-known checks with the scan outputs too.
+COMPACT_FOUR_STATE := $(COMPACT_FLOW)/four_state
+
+compact-reset-known: compact
+	mkdir -p $(COMPACT_FOUR_STATE)
+	sed 's|^-y rtl|-DGATE_LEVEL\n$(COMPACT_DIR)/final.v|' tests/four_state/reset_tb.f > $(COMPACT_FOUR_STATE)/reset_tb.f
+	$(call four_state_simulation,$(COMPACT_FOUR_STATE)/reset_tb.f,reset_tb,) > $(COMPACT_FOUR_STATE)/reset.log 2>&1
+	grep -qx 'BENCH PASS' $(COMPACT_FOUR_STATE)/reset.log
+
+# The same check on a netlist copy must fail, where the symbol valid register loses
+# its reset and holds its own output
+compact-reset-known-negative: compact
+	mkdir -p $(COMPACT_FOUR_STATE)/bad
+	perl -0777 -pe 's/(\\u_symbol_port\.dem_valid\S*\s+\(\.D\()([^)]*)(\),\s*\.Q\()([^)]*)(\),\s*\.RESET_B\()[^)]*\)/$${1}$${4}$${3}$${4}$${5}1\x27b1)/s' \
+	    $(COMPACT_DIR)/final.v > $(COMPACT_FOUR_STATE)/bad/final.v
+	! cmp -s $(COMPACT_DIR)/final.v $(COMPACT_FOUR_STATE)/bad/final.v
+	sed 's|^-y rtl|-DGATE_LEVEL\n$(COMPACT_FOUR_STATE)/bad/final.v|' tests/four_state/reset_tb.f > $(COMPACT_FOUR_STATE)/bad/reset_tb.f
+	$(call four_state_simulation,$(COMPACT_FOUR_STATE)/bad/reset_tb.f,reset_tb,) > $(COMPACT_FOUR_STATE)/bad/reset.log 2>&1 || true
+	grep -q 'unknown control output' $(COMPACT_FOUR_STATE)/bad/reset.log
+	! grep -qx 'BENCH PASS' $(COMPACT_FOUR_STATE)/bad/reset.log
+
+signoff-compact: compact
+	python3 scripts/power_sources.py $(COMPACT_DIR)/final.def $(COMPACT_DIR)/power_sources.toml
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/carrier_recovery_compact.toml --out $(SIGNOFF_OUT)/carrier_recovery_compact -j 8 $(SIGNOFF_FLAGS) \
+	    | tee $(SIGNOFF_OUT)/carrier_recovery_compact.log
+	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery_compact.log
+
+# Clock buffers, insertion delay and skew of the second revision and the derivative,
+# on sign-off's parasitics, one corner a session
+CLOCK_DIR := build/clock_tree
+
+clock-tree: signoff-eco signoff-compact
+	mkdir -p $(CLOCK_DIR)
+	set -e; for entry in "eco $(ECO_LAYOUT) carrier_recovery-eco" "compact $(COMPACT_DIR) carrier_recovery_compact"; do \
+	    set -- $$entry; \
+	    for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	        CLOCK_NETLIST=$$2/final.v CLOCK_SPEF=$(SIGNOFF_OUT)/$$3/parasitics/$$corner.spef \
+	            CLOCK_SDC=$(ECO_SOURCE)/constraints/func.sdc CLOCK_CORNER=$$corner \
+	            CLOCK_SRAM_VIEWS="$(MACRO_VIEWS)/signoff/$$corner/*.lib" CLOCK_REPORT=$(CLOCK_DIR)/$${1}_$$corner.txt \
+	            sta -no_splash -exit scripts/clock_tree.tcl > $(CLOCK_DIR)/$${1}_$$corner.log 2>&1 \
+	            || { tail -20 $(CLOCK_DIR)/$${1}_$$corner.log; exit 1; }; \
+	        cat $(CLOCK_DIR)/$${1}_$$corner.txt; \
+	    done; \
+	done
+
+compact-scan-shift: compact
+	python3 scripts/scan_shift_bench.py $(COMPACT_DIR)/final.v $(COMPACT_FLOW)/reports/scan_chains.txt $(COMPACT_FLOW)/scan_shift
+	$(call four_state_simulation,$(COMPACT_FLOW)/scan_shift/scan_shift_tb.f,scan_shift_tb,) > $(COMPACT_FLOW)/scan_shift/shift.log 2>&1; \
+	    status=$$?; grep -iv warning $(COMPACT_FLOW)/scan_shift/shift.log; \
+	    [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(COMPACT_FLOW)/scan_shift/shift.log
 
 # The ECO stage, its GDS and its equivalence check
 include tools/eco.mk
