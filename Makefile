@@ -38,7 +38,8 @@ lock:
 signoff: signoff-base views scan-shift scan-shift-final reset-known lanes3 flow-check flow-check-final \
     signoff-eco signoff-metal eco-clamp-check metal-taps-negative metal-negative eco-check eco-check-negative eco-scan-shift \
     eco-reset-known eco-flow-check layout-record-check \
-    signoff-compact compact-flow-check-final compact-scan-shift compact-reset-known compact-reset-known-negative compact-spares spares-negative clock-tree
+    signoff-compact compact-equivalence compact-flow-check-final compact-scan-shift compact-reset-known \
+    compact-reset-known-negative compact-spares spares-negative clock-tree
 
 signoff-base: base
 	python3 scripts/power_sources.py $(BASE_DIR)/final.def $(BASE_DIR)/power_sources.toml
@@ -344,7 +345,7 @@ COMPACT_MAKE = $(MAKE) FLOW_VARIANT=compact CLOSURE=1 FLOW_DIR=$(COMPACT_FLOW) R
     RESULTS_DIR=$(COMPACT_FLOW)/results REPORTS_DIR=$(COMPACT_FLOW)/reports LOG_DIR=$(COMPACT_FLOW)/logs \
     CHECK_DEF=$(COMPACT_FLOW)/results/detail_place.def BASE_DIR=$(COMPACT_DIR) EARLY_DIR=build/signoff/compact-early
 
-.PHONY: compact-place compact compact-flow-check-final compact-scan-shift compact-reset-known compact-reset-known-negative compact-spares spares-negative \
+.PHONY: compact-place compact compact-equivalence compact-flow-check-final compact-scan-shift compact-reset-known compact-reset-known-negative compact-spares spares-negative \
     signoff-compact clock-tree layout-record-check
 
 # through detailed placement, with the floorplan and spare checks (continuous integration)
@@ -355,6 +356,11 @@ compact-place: eco-source
 # to GDS, copied to build/compact_layout for sign-off
 compact: eco-source
 	$(COMPACT_MAKE) base
+
+# the final netlist proved equal to the patched RTL; sign-off's own comparison leaves
+# about 1,070 points of the FFT's bank write data to random simulation
+compact-equivalence: compact
+	$(COMPACT_MAKE) equivalence EQUIVALENCE_STAGE=final
 
 compact-flow-check-final: compact
 	$(COMPACT_MAKE) flow-check CHECK_DEF=$(COMPACT_DIR)/final.def
