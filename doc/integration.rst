@@ -182,6 +182,13 @@ high and both resets high, and clocks both clock pins at 25 MHz. test_mode bypas
 the reset synchronizers, so in capture the resets act straight from their pins. The
 SRAMs are not covered by scan.
 
+Outside test, each scan output follows the last register of its chain, which need
+not have a reset. In four-state simulation of the routed netlists, scan_out[0] and
+scan_out[7] stay unknown after a reset in the base and the second revision, and
+scan_out[0] in the compact derivative, while every functional output is known. The
+RTL ties the scan outputs low, so only a gate-level simulation shows this. The chip
+should not use the scan outputs outside test, or should gate them with scan_en.
+
 Views
 =====
 
@@ -260,3 +267,44 @@ Software of the second revision should take the following into account.
   handler, to avoid an interrupt at every sample.
 * A core reset clears the flag and its enable, an AXI reset keeps both, as for the other
   events.
+
+Compact derivative
+==================
+
+The compact derivative is the second revision's function on a smaller outline, for the
+chip's next version. Its register map, ID (0x4352_0002), clocks, resets, port timing,
+scan chains and supply scheme are those of the second revision, so the sections above
+hold for it, except for the outline and the pin positions below. Its views are in
+``build/views/compact/``, built like the others.
+
+The die is 2,705.56 x 1,803.52 um (4.880 mm2), a 3:2 rectangle, against 3,121.86 x
+2,080.96 um for the two revisions, and its lower left corner lies at (0.08, 2.64) um
+in its own coordinates. The keep-out is again a 200 um square at the northeast corner,
+from x = 2,505.64 um and y = 1,606.16 um to the corner, with no cells, pins or met1 to
+met4 shapes, and the met5 straps that reach it end at its west edge.
+
+.. list-table:: Pin positions of the derivative (um, die coordinates)
+   :header-rows: 1
+   :widths: 12 40 10 38
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span
+   * - west
+     - ddc_valid, ddc_ready, ddc_i[15:0], ddc_q[15:0]
+     - met3
+     - y from 529.3 to 714.3
+   * - east
+     - dem_valid, dem_i[15:0], dem_q[15:0], dem_lock, dem_slip
+     - met3
+     - y from 604.1 to 748.3
+   * - south
+     - s_axi_*
+     - met2
+     - x from 2,000.4 to 2,593.8
+   * - north
+     - clk_core, clk_axi, rst_core_n, rst_axi_n, test_mode, scan_en, scan_in[7:0],
+       scan_out[7:0], irq
+     - met2
+     - x from 100.6 to 2,485.2, 20 um short of the keep-out

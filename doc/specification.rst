@@ -960,6 +960,20 @@ not measure.
      - ``make eco-scan-shift``, ``make eco-reset-known`` (on the patched RTL) and ``make
        eco-flow-check`` (the floorplan check, with the chains up to three registers
        apart) run in ``make signoff``.
+   * - the base and second revision unchanged
+     - ``make layout-record-check`` holds the base's and the final second revision's
+       routed DEFs to the release 1.1 record, bit for bit, beside ``make
+       eco-clamp-check``. It runs in ``make signoff``.
+   * - the compact derivative
+     - ``make compact-place`` builds it through detailed placement with its floorplan
+       check, sign-off's early checks and the spare distance check, in CI. ``make
+       signoff`` adds on its routed layout the floorplan check, the scan shift of every
+       chain, the four-state reset check on the routed netlist with the kit's cell
+       models (``make compact-reset-known``, functional outputs only, and its negative
+       on a copy whose symbol valid register loses its reset), the spare distance
+       check (``scripts/check_spares.py``, and its failure on the base's layout, ``make
+       spares-negative``), the equivalence of its final netlist with the patched RTL,
+       and the clock tree report (``scripts/clock_tree.tcl``).
 
 Timing across a hierarchy needs no script of its own, because the block is flat.
 
@@ -1296,6 +1310,136 @@ acquisition), a clear of the flag that meets a clamp in the same cycle at the to
 the resets while samples still flow (the bench resets each domain after the case's last
 sample, with a read of IRQ_STATUS in flight) and gate-level simulation of the patched
 netlist.
+
+Compact derivative
+==================
+
+The receiver chip's next version takes a smaller copy of the block. The compact
+derivative has the second revision's function (the base RTL with the clamp, the sticky
+flag and ID 0x4352_0002, since software sees the same register map), the same clocks,
+ports and targets, and a smaller outline. Its RTL is the patched copy that ``make
+eco-source`` makes, synthesized afresh as one netlist, and it is laid out by the same
+stages as the base, with the settings of ``flow/settings_compact.tcl`` read after the
+block's own. It has no ECO regions, because it takes no late change of its own. The
+released base and second revision are unchanged by it.
+
+Outline
+-------
+
+The core is a 3:2 rectangle at 60% starting utilization of its own netlist, counted as
+for the base (cells at the area of their scan twins, plus the macros, over the core).
+The die keeps the base's margins.
+
+.. list-table:: Outline of the derivative
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - cells after scan insertion, first synthesis of the patched RTL
+     - 0.451 mm2 (6,712 flip-flops)
+   * - macros
+     - 2.282 mm2
+   * - core area, (0.451 + 2.282) / 0.60
+     - 4.556 mm2
+   * - core, rounded up to whole rows and sites
+     - 2,615.56 x 1,743.52 um, 59.94%
+   * - die
+     - 2,705.56 x 1,803.52 um, 4.880 mm2 (specification: at most 4.950 mm2)
+
+Floorplan
+---------
+
+At 1,744 um of core height the four 512x32 capture macros (416.54 um each) no longer
+stand in one column with usable channels, and the six 256x32 banks (479.78 um wide) no
+longer fit in one row. The macros therefore stand in three rows. The capture buffer is
+a 2 by 2 block in the southwest, the FFT banks form a column east of it, one bank level
+with each capture row, and the four lane macros run along the north edge. The tracking
+unit takes the strip east of the FFT banks, below the keep-out, where the loop filter's
+nine-cycle path meets no macro.
+
+The upper capture row and the upper FFT bank are mirrored (MX). The read port of every
+macro is on its north edge in R0, so with the upper row mirrored the read pins of all
+six capture and FFT macros face the channel between the rows. The butterfly reads both
+banks there, and the broadcast register takes the capture data there, so neither path
+runs around a macro. The write pins face outwards, and every write comes from a
+register, so a wire of up to 400 um to them costs no logic depth. The lanes keep R0, and
+each lane's read-modify-write logic sits in the channel east of its macro, which holds
+its read address and data pins on the east and north edges and reaches its write pins on
+the south.
+
+.. list-table:: Channels of the derivative
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Channel
+     - Width
+     - Content and reason
+   * - south, under the lower capture row and FFT bank
+     - 82 um
+     - their write pins, the capture and butterfly write registers
+   * - between the capture rows
+     - 186 um
+     - read data of six macros, the butterfly, the broadcast register and the DDC port
+       registers, which face the DDC pins on the west edge
+   * - between the capture columns
+     - 100 um
+     - address and control pins of both columns
+   * - capture block to FFT column
+     - 100 um
+     - the butterfly's address and control, between the two groups
+   * - between the upper row and the lanes
+     - 166 um
+     - the upper row's write pins, the lanes' write pins and the broadcast to the lanes
+   * - between lanes
+     - 100 um
+     - each lane's read-modify-write logic
+   * - north, above the lanes
+     - 79 um
+     - the lanes' read pins and the north ports
+   * - tracking strip, east of the FFT column
+     - 570 um
+     - NCO, derotator, integrate-and-dump, loop filter, symbol port, register file
+
+The first arrangement kept every macro in R0, with channels of 140 um between the
+capture rows and 217 um below the lanes. Its butterfly paths ran from the channel
+between the rows over the upper capture macro and back, because the upper bank read on
+its north edge, and it missed setup by 0.97 ns at global routing, with twice the
+overflow of the mirrored arrangement (runs, compact derivative).
+
+Spare groups
+------------
+
+The derivative has spare gates spread over the whole standard-cell area instead of two
+regions' worth, so that a later metal-only change finds a spare near any logic. After
+timing repair at detailed placement, a group is put at each point of a 300 um grid
+over the core (9 by 6 points). A point on a macro or in the keep-out moves to the nearest
+free side of it, and a point that lands within 150 um of a group already placed is
+dropped, which leaves 50 groups. Each group has its own tie cell and 12 gates (two each
+of nand2, nor2, inv and mux2, one each of a21oi, o21ai, xor2 and buf_4), dont_touch and
+with inputs tied low. ``scripts/check_spares.py`` measures the largest distance from a
+standard cell to the centre of the nearest group and fails above 300 um. On the base
+layout, whose spares lie at their tie cells in the two ECO regions, it reads about
+2,360 um and fails.
+
+Closure after routing
+---------------------
+
+The derivative's routing ends with a closure stage (``flow/closure.tcl``) before the
+fill. The open router's antenna check, which takes an SRAM pin's own gate area against
+the met4 wire of its net, lists nets that the router's own check passes; the stage
+routes them again on met1 to met3 and must leave none. It then runs the repair on
+extracted parasitics once more against a data slew limit of 0.45 ns, because
+sign-off's extraction read hold buffers at the output ports up to 5% above the flow's.
+
+Pins
+----
+
+The pins keep their edges. The DDC pins face the channel between the capture rows, the
+demodulator pins sit on the east edge between a third of its height and the keep-out,
+the north pins run from 100 um in to 20 um short of the keep-out, and the AXI pins take
+a 600 um span of the south edge centred at 85% of its length, under the tracking strip,
+where the register file has room beside them.
 
 Unit specifications
 ===================
