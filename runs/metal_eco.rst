@@ -98,8 +98,25 @@ Net                              before (um)  after (um)   why
 ================================ ============ ============ ==================================
 
 The stage compares each net's wire length and bounding box. Sign-off's frozen check
-counts 12 rerouted nets (``nets_rerouted``) where the stage and a comparison of the
-two DEFs' net sections find these 11; the twelfth was not identified.
+counts 12 rerouted nets (``nets_rerouted``), and its report gives the count alone,
+with no names. The twelfth is the metal fill. A comparison of the two DEFs (the clamp
+stage's ``build/eco_clamp/final.def`` and the final ``build/eco_layout/final.def``),
+made after release 1.1, finds the NETS sections differing in exactly the stage's 11
+nets, SPECIALNETS equal, and the FILLS section changed on met3 and met4 around the
+spares and the new wires. The frozen check compares wires, vias and fill
+(``signoff help logic``, frozen), so the fill, which belongs to no net, is the only
+other change it can count:
+
+======= ======= ===== ============================
+Layer   Removed Added Where (um)
+======= ======= ===== ============================
+met3    35      28    x 1381 to 1425, y 60 to 90
+met4    79      60    x 1393 to 1515, y 64 to 106
+======= ======= ===== ============================
+
+The stage removes all metal fill before routing and draws it again afterwards
+(``fill_core_metal``), and compares only the wires of ``dbNet`` objects, so the
+redrawn fill never enters its count.
 
 Sign-off
 --------

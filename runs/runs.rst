@@ -35,6 +35,11 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `release`_ 1.1 (eco)        0bfcf30      sign-off         +0.189    0.000    +0.193 0          0     246 cells added, none moved; ID by 2 spares
 `release`_ 1.1 (metal)      0bfcf30      sign-off         +0.189    0.000    +0.193 0          0     no cell changed against the clamp stage
 `release`_ after 1.1        7122212      sign-off         +0.189    0.000    +0.191 0          0     all three configurations again, same layouts; worst slack of the three
+`compact`_ (R0 rows)        55d9e74      global route     -0.974    -14.302  +0.225 0          n/a   core 2616 x 1744 um, 64.7%; 144% in the tightest area
+`compact`_ (R0 rows)        55d9e74      GDS              +0.119    0.000    +0.202 0          0     sign-off stopped: 80 slew misses, 1 antenna net
+`compact`_ (upper row MX)   9ea094c      global route     +0.916    0.000    +0.232 0          n/a   core 2616 x 1744 um, 64.7%; 114% in the tightest area
+`compact`_ (compact2)       9ea094c      sign-off         +1.170    0.000    +0.237 0          0     failed: 1 antenna net, 4 slew pins just over
+`compact`_ (compact3)       80c39c5      sign-off         +1.170    0.000    +0.237 0          0     closure stage; every check passed but record
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst
@@ -46,6 +51,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 .. _ECO stage: eco_layout.rst
 .. _release: release.rst
 .. _metal-only stage: metal_eco.rst
+.. _compact: compact.rst
 
 Function runs that decided a change are recorded too: `NCO load`_,
 `exponent field`_, `mutation survivors`_, `second review tests`_ and the

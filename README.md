@@ -124,8 +124,6 @@ Open:
   from those spares run 150 to 250 um ([runs/metal_eco.rst](runs/metal_eco.rst)).
 - `make bench-id-negative` shows only the ID read after the opening reset
   failing; the reads after the later resets were seen failing by hand.
-- Sign-off counts 12 rerouted nets after the ID change, where the stage and a
-  comparison of the two DEFs find 11; the twelfth was not identified.
 
 ## Using it
 
