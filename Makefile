@@ -329,6 +329,12 @@ readme-picture: base
 	PICTURE_DEF=$(BASE_DIR)/final.def PICTURE_PNG=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/readme_picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1 || (tail -20 $(LOG_DIR)/readme_picture.log; exit 1)
 
+# the README's picture of the routed derivative, at the scale of the base's
+compact-picture: compact
+	PICTURE_DEF=$(COMPACT_DIR)/final.def PICTURE_PNG=doc/images/compact_layout.png PICTURE_WIDTH=780 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/readme_picture.tcl > $(COMPACT_FLOW)/logs/readme_picture.log 2>&1 \
+	    || (tail -20 $(COMPACT_FLOW)/logs/readme_picture.log; exit 1)
+
 # placement picture of the change in the loop-filter region, for the documents
 eco-picture: eco base
 	$(PYTHON_EXE) scripts/eco_picture.py $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def doc/images/eco_loop_filter.png
@@ -346,7 +352,7 @@ COMPACT_MAKE = $(MAKE) FLOW_VARIANT=compact CLOSURE=1 FLOW_DIR=$(COMPACT_FLOW) R
     CHECK_DEF=$(COMPACT_FLOW)/results/detail_place.def BASE_DIR=$(COMPACT_DIR) EARLY_DIR=build/signoff/compact-early
 
 .PHONY: compact-place compact compact-equivalence compact-flow-check-final compact-scan-shift compact-reset-known compact-reset-known-negative compact-spares spares-negative \
-    signoff-compact clock-tree layout-record-check
+    signoff-compact clock-tree layout-record-check compact-picture
 
 # through detailed placement, with the floorplan and spare checks (continuous integration)
 compact-place: eco-source

@@ -7,7 +7,9 @@ foreach lef [lsort [glob $::env(MACRO_VIEWS)/*.lef]] {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 900 \
+# The derivative's picture takes the base's scale (PICTURE_WIDTH)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 900}]
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/names false} \
