@@ -50,7 +50,7 @@ foreach line [lrange [split $text \n] 1 end] {
 # and clock gates, the pins that drive the tree's nets, and each sink reached
 # with the number of inversions before it.
 proc trace_clock {port sinks} {
-    set counts [dict create buffer 0 inverter 0 gate 0]
+    set counts [dict create buffer 0 inverter 0 gate 0 dangling 0]
     set drivers [list $port]
     set found {}
     set queue [list [list [get_nets $port] 0]]
@@ -67,6 +67,18 @@ proc trace_clock {port sinks} {
             set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
             if {[llength $outputs] == 0} {
                 # antenna diodes
+                continue
+            }
+            # the router's antenna load gates, whose outputs drive nothing
+            set driven 0
+            foreach output $outputs {
+                set output_net [get_nets -quiet -of_objects $output]
+                if {$output_net ne "" && [llength [get_pins -quiet -of_objects $output_net -filter "direction == input"]] > 0} {
+                    set driven 1
+                }
+            }
+            if {!$driven} {
+                dict incr counts dangling
                 continue
             }
             set next $inversions
@@ -148,8 +160,9 @@ foreach clock_name {clk_core clk_axi} {
         error "clock_tree: report_clock_skew gave no $check skew for $clock_name"
     }
 
-    lappend rows [format "%-8s %7d %9d %5d %9d %10d %7.3f %7.3f %7.3f %7.3f %9.3f" \
+    lappend rows [format "%-8s %7d %9d %5d %5d %9d %10d %7.3f %7.3f %7.3f %7.3f %9.3f" \
         $clock_name [dict get $counts buffer] [dict get $counts inverter] [dict get $counts gate] \
+        [dict get $counts dangling] \
         [expr {[llength $arrivals] - $macro_pins}] $macro_pins $minimum $mean $maximum \
         [expr {$maximum - $minimum}] [figure [dict get $reported_skew $clock_name] "the $check skew of $clock_name"]]
 }
@@ -158,7 +171,8 @@ foreach clock_name {clk_core clk_axi} {
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "# clock tree at $corner, [expr {$side eq "max" ? "late" : "early"}] arrivals of the rising clock edge (ns)"
 puts $report "# skew is maximum minus minimum arrival, $check is report_clock_skew -$check"
-puts $report [format "#%-7s %7s %9s %5s %9s %10s %7s %7s %7s %7s %9s" \
-    clock buffers inverters gates registers macro_pins minimum mean maximum skew $check]
+puts $report "# loads are the router's antenna load gates on clock nets, whose outputs drive nothing"
+puts $report [format "#%-7s %7s %9s %5s %5s %9s %10s %7s %7s %7s %7s %9s" \
+    clock buffers inverters gates loads registers macro_pins minimum mean maximum skew $check]
 puts $report [join $rows \n]
 close $report
