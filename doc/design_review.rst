@@ -247,6 +247,80 @@ Findings
        limits, so a steady error can never wrap them.
      - the loop cases of the tracking unit test (zero gains, loads, saturation)
 
+Compact derivative
+==================
+
+The derivative's plan (specification, compact derivative) was reviewed in the same
+way, on paper, against the requirements and the derivative's task, after its layout had
+been built and before its release. C1 to C8 are the findings. The review found no fault
+in the outline (4.556 mm2 of core, 4.880 mm2 of die), the keep-out, the broadcast to the
+farthest lane, the half-cycle capture and FFT reads, the DDC input, the AXI pins, the
+samples' path to the tracking strip or the IR drop of a strap fed from one end (about
+23 mV of 54 mV).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A lane's read-data register placed in the channel east of its macro needs 145 to
+       339 um of wire from ``dout1`` on the north edge, 31 to 73 fF against the pin's
+       27.56 fF limit.
+     - medium
+     - None in the plan. The placer puts the read registers over the pins, since the
+       limit and the half-cycle path bind them there.
+     - sign-off's electrical check (capacitance at every pin) on the derivative
+   * - C2
+     - Read-address pins of the FFT and capture macros lie on the east and south edges,
+       away from the read channel, about 530 um from the butterfly for FB0.
+     - medium
+     - None. The address registers are full-cycle paths.
+     - sign-off's slack check on the derivative (+1.170 ns at ss)
+   * - C3
+     - The spare grid with its dropping rule does not guarantee 300 um for every grid
+       offset; one reconstruction leaves a cell in the north channel 376 um from the
+       nearest group.
+     - medium
+     - Not changed. The grid of the derivative's core gives 220.5 um, and the spare
+       distance check fails any layout over 300 um.
+     - ``make compact-spares`` on every build of the derivative
+   * - C4
+     - The 600 um AXI span, centred at 85% of the south edge, reaches about 90 um under
+       FB0, whose write pins share that channel.
+     - low
+     - None.
+     - sign-off's slack, port and routing checks on the derivative
+   * - C5
+     - The channel table summed to 0.06 um more than the core height and 0.42 um more
+       than its width.
+     - low
+     - The table's widths are rounded, and the specification says so.
+     - (text)
+   * - C6
+     - Lane 0 stands on the west core edge, so its west pins (write address and
+       enables) are reached only through the 45 um die margin.
+     - low
+     - None, as for the block's capture column, whose west pins are reached the same way.
+     - sign-off's routing, slack and antenna checks on the derivative
+   * - C7
+     - The block's floorplan says that all macros keep R0, and the derivative mirrors
+       three.
+     - low
+     - The specification now says that the derivative's upper row is MX. The floorplan
+       check accepts R0, MX, MY and R180.
+     - ``make compact-flow-check-final``
+   * - C8
+     - The closure stage routes antenna nets on met1 to met3, but the SRAMs' north and
+       south pins are on met4.
+     - low
+     - None. The layer range binds the wire, and the way into a pin may leave it.
+     - the closure stage's second antenna check and sign-off's routing and LVS checks
+
 Cases worked through the fixed plan
 ===================================
 

@@ -677,7 +677,8 @@ Regions
 Every macro has pins on all four sides (port 0 control on the west, write data on the
 south, port 1 control on the east, read data on the north), so every side gets a
 routing channel of at least 60 um, and each macro's top edge sits just above a line of
-the global router's grid. All macros keep their own orientation (R0). The sizes work
+the global router's grid. All macros keep their own orientation (R0), except the upper
+row of the compact derivative, which is mirrored (MX). The sizes work
 out as follows at the estimated outline.
 
 * Capture column. It stands on the west edge of the core, and its west pins are
@@ -1368,7 +1369,7 @@ each lane's read-modify-write logic sits in the channel east of its macro, which
 its read address and data pins on the east and north edges and reaches its write pins on
 the south.
 
-.. list-table:: Channels of the derivative
+.. list-table:: Channels of the derivative (widths rounded to whole microns)
    :header-rows: 1
    :widths: 30 12 58
 
@@ -1437,7 +1438,8 @@ Pins
 
 The pins keep their edges. The DDC pins face the channel between the capture rows, the
 demodulator pins sit on the east edge between a third of its height and the keep-out,
-the north pins run from 100 um in to 20 um short of the keep-out, and the AXI pins take
+the north pins run from 100 um in to 20 um short of the keep-out (clk_core and clk_axi
+come out near x = 2,200 um, over the east end of the lane row), and the AXI pins take
 a 600 um span of the south edge centred at 85% of its length, under the tracking strip,
 where the register file has room beside them.
 
