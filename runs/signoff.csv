@@ -45,3 +45,18 @@ carrier_recovery-metal,setup_slack_ns,0.189024
 carrier_recovery-metal,synth_cells,43987
 carrier_recovery-metal,timed_endpoints,31006
 carrier_recovery-metal,wire_length_um,3.61387e+06
+carrier_recovery_compact,bench_acq_cycles,27141
+carrier_recovery_compact,bench_input_stall_cycles,0
+carrier_recovery_compact,cell_area_um2,636065
+carrier_recovery_compact,core_area_um2,4.56028e+06
+carrier_recovery_compact,die_area_um2,4.87953e+06
+carrier_recovery_compact,excepted_endpoints,3086
+carrier_recovery_compact,exceptions,6
+carrier_recovery_compact,hold_slack_ns,0.237076
+carrier_recovery_compact,max_delays_ns,26
+carrier_recovery_compact,period_ns,12.82
+carrier_recovery_compact,power_mw,111.309
+carrier_recovery_compact,setup_slack_ns,1.17048
+carrier_recovery_compact,synth_cells,43432
+carrier_recovery_compact,timed_endpoints,31006
+carrier_recovery_compact,wire_length_um,3.21306e+06
