@@ -143,3 +143,60 @@ path runs from the rate register through the rate adder, the old select, the 17-
 comparison with DOPPLER_LOW and the select of the limit, and ends at ``freq[27]`` with
 0.189 ns. Stages 1 to 8 moved by at most 0.06 ns, the noise of the routes that the
 change disturbed.
+
+Compact derivative
+==================
+
+The derivative has the second revision's RTL, synthesized afresh, and the same nine
+stages. Its whole loop lies in the tracking strip east of the FFT column, clear of the
+macros and below the keep-out. The integrate-and-dump sits at its west side (about 1.98
+to 2.13 mm from the west edge and 0.59 to 0.79 mm from the south edge, for nine tenths
+of its cells), the discriminator north of the loop filter (2.22 to 2.64 mm by 0.92 to
+1.23 mm), and the loop filter with the clamp and the NCO frequency register at the
+strip's east side (2.32 to 2.61 mm by 0.38 to 0.84 mm). The figures come from ``make
+loop-stages`` on the derivative's routed netlist with the parasitics of its sign-off
+run ``carrier_recovery_compact``, the record run of ``make signoff-compact`` at commit
+``2d5458e``'s build inputs.
+
+.. list-table:: Worst slack into each stage of the derivative (ns)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Stage
+     - Setup, ss_100C_1v60
+     - Hold, ff_n40C_1v95
+   * - 1
+     - +1.218
+     - +0.261
+   * - 2
+     - +4.859
+     - +0.260
+   * - 3
+     - +1.933
+     - +0.256
+   * - 4
+     - +1.787
+     - +0.273
+   * - 5
+     - +1.562
+     - +0.257
+   * - 6
+     - +2.063
+     - +0.259
+   * - 7
+     - +2.095
+     - +0.248
+   * - 8
+     - +5.698
+     - +0.253
+   * - 9
+     - +1.264
+     - +0.251
+   * - 9, frequency register alone
+     - +1.264
+     - +0.296
+
+Synthesized as one netlist, the clamp's path into the frequency register keeps
+1.264 ns, against 0.189 ns in the second revision, where the clamp was added as an ECO
+into cells placed for the base. The first stage is the derivative's tightest, where the
+partial products of the cross and dot products reach ``c1_magnitude[15]``.

@@ -33,46 +33,64 @@ and only wires changed.
 The second picture shows the loop-filter region after the change: base cells
 grey, the change's cells red, the region's outline blue (`make eco-picture`).
 
+A compact derivative follows for the chip's next version: the second
+revision's function, synthesized afresh, on a 3:2 core at 60% starting
+utilization, die 2,705.56 x 1,803.52 um (4.880 mm2, 25% less than the
+revisions' 6.496 mm2). Its macros stand in three rows: the capture buffer as a
+2 by 2 block in the southwest and the FFT banks beside it, with the upper row
+mirrored so that every capture and FFT read port faces the channel between the
+rows, and the four lane accumulators along the north edge. The tracking unit
+takes the strip east of the FFT banks, below the keep-out, and 50 groups of
+spare gates lie on a 300 um grid over the core (`make compact-picture`, same
+scale as the first picture).
+
+![Routed compact derivative](doc/images/compact_layout.png)
+
 ## Targets and results
 
-Figures come from the release 1.1 runs of `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of commit `0bfcf30`:
-`carrier_recovery-base`, and `carrier_recovery-eco` and
-`carrier_recovery-metal` on the final second revision. They are recorded in
-[runs/signoff.csv](runs/signoff.csv) and described in
-[runs/release.rst](runs/release.rst), [runs/sram_corners.rst](runs/sram_corners.rst),
+Figures come from the release 1.2 runs of `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of commit `2d5458e`:
+`carrier_recovery-base`, `carrier_recovery-eco` and `carrier_recovery-metal`
+on the final second revision, and `carrier_recovery_compact` on the
+derivative, with the clock tree figures from `make clock-tree` on their
+parasitics. They are recorded in [runs/signoff.csv](runs/signoff.csv) and
+described in [runs/release.rst](runs/release.rst),
+[runs/compact.rst](runs/compact.rst), [runs/sram_corners.rst](runs/sram_corners.rst),
 [runs/eco_layout.rst](runs/eco_layout.rst) and [runs/metal_eco.rst](runs/metal_eco.rst).
 The SRAMs have a typical timing view only; the slow and fast views are scaled
 from it by the kit's own cells (specification, SRAM timing at the slow and fast
 corners), so every figure on a path into or out of a macro, and power, is an
 estimate.
 
-| Target | Specification | Base revision | Second revision |
-|---|---|---|---|
-| Acquisition after the window's last sample, 4 lanes | at most 28,000 cycles | 27,141 cycles | 27,141 cycles |
-| Input stalls at one sample per cycle | 0 | 0 | 0 |
-| clk_core 78 MHz setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | met | +1.389 ns, both modes met | +0.189 ns, both modes met |
-| Hold, ff_n40C_1v95, 0.05 ns uncertainty | met | +0.191 ns | +0.193 ns |
-| Loop update, dump register to NCO frequency register | exactly 9 cycles | 9 cycles at every update (tracking unit test) | 9 cycles at every update (tracking unit test on the patched RTL) |
-| Paths into the NCO frequency register | base: 4 ns reserve for the clamp | +5.54 ns against the clock (+1.54 ns against the 8.82 ns bound) | +0.189 ns, the clamp included |
-| Port budgets (west 5.1 ns, east 5.8 ns, south 14.1 ns) | met from the mean clock arrival | met; port register skew 0.222 ns | met; port register skew 0.218 ns |
-| Clock tree | built, slew at most 150 ps | slew 146 ps | slew 147 ps |
-| Slew, capacitance, fanout | no violation | none | none |
-| Static IR drop, SRAMs at 5 mW, fed at the met5 strap ends | within 3% per rail | 0.39% (7.04 mV) | 0.39% (7.04 mV) |
-| Power (workload, typical corner) | | 109.3 mW | 109.3 mW |
-| Cells | planned 38,000, ceiling 76,000 | 45,847 after synthesis | the base's cells and 246 more in the layout (the patched RTL synthesized alone, as sign-off's reference, has 43,987) |
-| Late change | at most 250 cells added or moved, in the two regions | not applicable | 246 added and none moved, all in the two regions; none removed, 25 resized in place |
-| ID register | | 0x4352_0001 | 0x4352_0002, by a metal-only change: 2 spare gates reconnected, no cell added, removed, moved or resized, 12 nets rerouted |
-| Outline | 3:2 at 45% starting utilization, die area 6,496,000 to 6,497,000 um2 | die 3121.86 x 2080.96 um (6,496,466 um2), core 3031.86 x 2020.96 um, 44.9% | the same |
-| Keep-out, pin sides, macro orientation, routing layers | as specified | met (floorplan check) | met (floorplan check) |
-| Scan | full scan, 8 chains | 7 x 942 or 943 on clk_core, 110 on clk_axi; every chain shifts | chains of 942 to 945 on clk_core (three apart, since the loop filter has one chain), 110 on clk_axi; every chain shifts |
-| Equivalence, RTL comparison, crossings, gate-level simulation | pass | pass | pass (against the patched RTL with the new ID, synthesized like the base) |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches, with 5 written exclusions | 99.8% of lines, 99.7% of branches |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | 26 of 30 and 18 of 20 |
-| Routing, antennas, LVS, DRC | clean | clean | clean |
+| Target | Specification | Base revision | Second revision | Compact derivative |
+|---|---|---|---|---|
+| Acquisition after the window's last sample, 4 lanes | at most 28,000 cycles | 27,141 cycles | 27,141 cycles | 27,141 cycles |
+| Input stalls at one sample per cycle | 0 | 0 | 0 | 0 |
+| clk_core 78 MHz setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty, functional / shift | met | +1.389 ns, both modes met | +0.189 / +9.406 ns | +1.170 / +12.343 ns |
+| Hold, ff_n40C_1v95, 0.05 ns uncertainty, functional / shift | met | +0.191 ns | +0.193 / +0.193 ns | +0.237 / +0.237 ns |
+| Loop update, dump register to NCO frequency register | exactly 9 cycles | 9 cycles at every update (tracking unit test) | 9 cycles at every update (tracking unit test on the patched RTL) | the second revision's RTL |
+| Paths into the NCO frequency register | base: 4 ns reserve for the clamp | +5.54 ns against the clock (+1.54 ns against the 8.82 ns bound) | +0.189 ns, the clamp included | +1.264 ns, the clamp included |
+| Port budgets (west 5.1 ns, east 5.8 ns, south 14.1 ns) | met from the mean clock arrival | met; port register skew 0.222 ns | met; port register skew 0.218 ns | met; port register skew 0.072 ns |
+| Clock tree: clk_core buffers and gates, insertion delay at ss (min / mean / max), skew at ss and ff | built, clock-pin slew at most 150 ps | slew 146 ps | 400 buffers and 4 gates; 4.44 / 4.61 / 4.86 ns; 0.41 and 0.14 ns; slew 147 ps | 561 buffers and 4 gates; 4.04 / 4.17 / 4.73 ns; 0.69 and 0.22 ns; slew 134 ps |
+| Slew, capacitance, fanout | no violation | none | none | none |
+| Static IR drop, SRAMs at 5 mW, fed at the met5 strap ends | within 3% per rail | 0.39% (7.04 mV) | 0.39% (7.04 mV) | 0.36% (6.41 mV) |
+| Power (workload, typical corner) | | 109.3 mW | 109.3 mW | 111.3 mW |
+| Total routed wire length | | 3.58 m | 3.61 m | 3.21 m |
+| Cells | planned 38,000, ceiling 76,000 | 45,847 after synthesis | the base's cells and 246 more in the layout (the patched RTL synthesized alone, as sign-off's reference, has 43,987) | 43,432 after synthesis, 70,860 placed with repair, tree, spares and diodes |
+| Late change | at most 250 cells added or moved, in the two regions | not applicable | 246 added and none moved, all in the two regions; none removed, 25 resized in place | not applicable (synthesized with the change) |
+| ID register | | 0x4352_0001 | 0x4352_0002, by a metal-only change: 2 spare gates reconnected, no cell added, removed, moved or resized, 11 nets rerouted and the metal fill redrawn around them | 0x4352_0002 |
+| Outline | revisions: 3:2 at 45%, die area 6,496,000 to 6,497,000 um2; derivative: 3:2 at 60%, die area at most 4,950,000 um2 | die 3121.86 x 2080.96 um (6,496,466 um2), core 3031.86 x 2020.96 um, 44.9% | the same | die 2705.56 x 1803.52 um (4,879,532 um2), core 2615.56 x 1743.52 um, 59.94% |
+| Utilization after layout (cells, taps and macros over the core) | | 48.7% | 48.7% | 64.8% |
+| Keep-out, pin sides, macro orientation, routing layers | as specified | met (floorplan check) | met (floorplan check) | met (floorplan check) |
+| Scan | full scan, 8 chains | 7 x 942 or 943 on clk_core, 110 on clk_axi; every chain shifts | chains of 942 to 945 on clk_core (three apart, since the loop filter has one chain), 110 on clk_axi; every chain shifts | 6 x 943 and 944 on clk_core, 110 on clk_axi; every chain shifts |
+| Spare gates | derivative: a group within about 300 um of every cell | 48 gates and a tie cell in each of the two ECO regions (2,363 um from the farthest cell) | the same | 50 groups of 12 gates and a tie cell on a 300 um grid (220.5 um from the farthest cell) |
+| Equivalence, RTL comparison, crossings, gate-level simulation | pass | pass | pass (against the patched RTL with the new ID, synthesized like the base) | pass; the final netlist also proved equal to the patched RTL by the project's check |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches, with 5 written exclusions | 99.8% of lines, 99.7% of branches | 99.8% of lines, 99.7% of branches |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | 26 of 30 and 18 of 20 | 26 of 30 and 18 of 20 |
+| Routing, antennas, LVS, DRC | clean | clean | clean | clean |
 
 The loop's final structure, with each of its nine stages and their slack in
-both revisions, is in [doc/loop_structure.rst](doc/loop_structure.rst).
+both revisions and the derivative, is in [doc/loop_structure.rst](doc/loop_structure.rst).
 
 ## Status
 
@@ -124,6 +142,23 @@ Open:
   from those spares run 150 to 250 um ([runs/metal_eco.rst](runs/metal_eco.rst)).
 - `make bench-id-negative` shows only the ID read after the opening reset
   failing; the reads after the later resets were seen failing by hand.
+- Sign-off's comparison of a netlist with the RTL rests about 1,070 of its
+  20,777 points (the FFT's bank write data) on random cycles, for the
+  derivative and the second revision alike. The project's equivalence check
+  proves both final netlists in full (`make compact-equivalence`, `make
+  eco-equivalence`).
+- In gate-level four-state simulation the scan outputs stay unknown after a
+  reset outside test (scan_out[0] and [7] in the two revisions, scan_out[0]
+  in the derivative), since each chain ends on a register without reset; the
+  RTL ties them low. The gate-level reset check of the derivative therefore
+  watches the functional outputs only (integration notes, scan).
+- The derivative's spare grid gives 220.5 um at most, but its rule does not
+  guarantee 300 um on every outline (design review, C3); the spare distance
+  check fails any layout over 300 um. Its clk_core tree spreads 0.69 ns at
+  the slow corner across the register and SRAM clock pins, against 0.41 ns in
+  the second revision, and closes with it. The router's own antenna check
+  passes nets that sign-off fails, so the derivative's closure stage takes
+  the open router's check (runs, compact derivative).
 
 ## Using it
 
@@ -133,14 +168,17 @@ reset check, the flow through detailed placement with its stage checks, the
 floorplan and scan check, the scan shift simulation, equivalence of the placed
 netlist with the RTL and the early sign-off run, and every project check once
 more on a spoiled input, where it must fail (the bench's ID check included,
-on the other revision's vectors). The second revision's layout is not in CI:
-it starts from the routed base, which CI does not build. Other
-targets:
+on the other revision's vectors). It also builds the compact derivative
+through detailed placement with its floorplan check, the early sign-off run
+and the spare distance check. The second revision's layout is not in CI: it
+starts from the routed base, which CI does not build. Other targets:
 
 | Target | Result |
 |---|---|
-| `make signoff` | both revisions to GDS, the hand-off views, the full sign-off of the base, of the second revision against the base and of its metal-only stage against the clamp stage, and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make views` | database, GDS, abstract LEF, Liberty and SPEF for each corner, netlist and SDC of each revision, in `build/views/base/` and `build/views/eco/` |
+| `make signoff` | both revisions and the derivative to GDS, the hand-off views, the full sign-off of the base, of the second revision against the base, of its metal-only stage against the clamp stage and of the derivative, and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make views` | database, GDS, abstract LEF, Liberty and SPEF for each corner, netlist and SDC of each revision and of the derivative, in `build/views/base/`, `build/views/eco/` and `build/views/compact/` |
+| `make compact` | the compact derivative to GDS (its layout in `build/compact_layout/`); `make compact-place` through detailed placement |
+| `make clock-tree` | clock buffers, insertion delay and skew of the second revision and the derivative, on their sign-off parasitics |
 | `make eco` | the second revision: the clamp stage on the routed base (its layout in `build/eco_clamp/`), then the metal-only ID stage on that (the final layout in `build/eco_layout/`) |
 | `make eco-equivalence` | the final second revision's netlist proved equal to the patched RTL |
 | `make bench`, `make bench-four-state` | every testbench run in Verilator or in the four-state simulator |
@@ -149,7 +187,7 @@ targets:
 | `make unit`, `make unit-negative` | unit tests against the reference model, and their checks on spoiled copies |
 | `make lanes3` | the three-lane run (review finding R6) |
 | `make cases`, `make eco-cases` | the testbench vectors of each revision from the reference model |
-| `make loop-stages` | the loop's per-stage slack from both sign-off runs |
+| `make loop-stages` | the loop's per-stage slack from the sign-off runs of both revisions and the derivative |
 | `make place` | synthesis through detailed placement |
 
 The project needs the sign-off command `signoff` (version 1.6d) on the path,
@@ -169,9 +207,9 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `model/` | reference model of both revisions and the vector generator |
 | `tests/` | generated vectors (`cases/`, `cases/eco/`), unit tests, the three-lane and four-state benches |
 | `constraints/` | SDC by mode |
-| `flow/` | layout stages, the clamp and metal-only stages of the second revision, and settings |
+| `flow/` | layout stages, the clamp and metal-only stages of the second revision, the closure stage, and settings (the derivative's in `settings_compact.tcl`) |
 | `scripts/` | project checks and layout support scripts |
 | `tools/` | tool-specific scripts and make includes |
-| `signoff/` | sign-off configuration of the base, the second revision and its metal-only stage, locked limits, generated IR feed points and the pending list |
+| `signoff/` | sign-off configuration of the base, the second revision, its metal-only stage and the derivative, locked limits, generated IR feed points and the pending list |
 | `doc/` | specification, interface, review table, integration notes, the loop's final structure |
 | `runs/` | the runs table, the sign-off figures and the records of runs that decided something |
