@@ -48,12 +48,14 @@ scale as the first picture).
 
 ## Targets and results
 
-Figures come from the release 1.2 runs of `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of commit `2d5458e`:
-`carrier_recovery-base`, `carrier_recovery-eco` and `carrier_recovery-metal`
-on the final second revision, and `carrier_recovery_compact` on the
-derivative, with the clock tree figures from `make clock-tree` on their
-parasitics. They are recorded in [runs/signoff.csv](runs/signoff.csv) and
+Figures of the two revisions come from the release 1.1 runs of `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of commit `0bfcf30`
+(`carrier_recovery-base`, and `carrier_recovery-eco` and
+`carrier_recovery-metal` on the final second revision). Those of the
+derivative come from its record run, `make signoff-compact
+SIGNOFF_FLAGS=--record` (`carrier_recovery_compact`, at the build inputs of
+commit `2d5458e`), and the clock tree figures from `scripts/clock_tree.tcl` on
+the parasitics of those runs. The release 1.2 run has not finished yet. They are recorded in [runs/signoff.csv](runs/signoff.csv) and
 described in [runs/release.rst](runs/release.rst),
 [runs/compact.rst](runs/compact.rst), [runs/sram_corners.rst](runs/sram_corners.rst),
 [runs/eco_layout.rst](runs/eco_layout.rst) and [runs/metal_eco.rst](runs/metal_eco.rst).
