@@ -119,6 +119,19 @@ signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit `7122212` gave
 SIGNOFF PASS for all three configurations again, the same three layouts bit
 for bit, and every own check, the new negative included (77 minutes).
 
+The compact derivative is built and signed off, but not yet released. Its
+record run, `make signoff-compact SIGNOFF_FLAGS=--record` at the build inputs
+of commit `2d5458e`, gave SIGNOFF PASS (30 checks passed), and its own checks
+passed on the same layout: the floorplan check, the scan shift of every chain,
+the gate-level four-state reset check and its negative, the spare distance
+check (and its failure on the base's layout), the equivalence of its final
+netlist with the patched RTL and the clock tree report. The base's, the clamp
+stage's and the final second revision's DEFs were rebuilt with the shared
+stage scripts and came out bit for bit as in release 1.1. CI passed on a fresh
+clone of commit `0bf8564`, the derivative's placement included (7.5 minutes).
+The release 1.2 run, `make signoff SIGNOFF_FLAGS=--release` with all four
+configurations, is under way on a fresh clone of `2d5458e`.
+
 Release 1.0 is commit `7f2e730`, whose release runs used the build inputs of
 commit `7e79d25`. Its second revision read 0x4352_0001 in ID, as the base does,
 which release 1.1 corrects; its clamp layout is unchanged in 1.1.
