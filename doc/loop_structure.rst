@@ -155,8 +155,8 @@ of its cells), the discriminator north of the loop filter (2.22 to 2.64 mm by 0.
 1.23 mm), and the loop filter with the clamp and the NCO frequency register at the
 strip's east side (2.32 to 2.61 mm by 0.38 to 0.84 mm). The figures come from ``make
 loop-stages`` on the derivative's routed netlist with the parasitics of its sign-off
-run ``carrier_recovery_compact``, the record run of ``make signoff-compact`` at commit
-``2d5458e``'s build inputs.
+run ``carrier_recovery_compact`` in the release 1.2 run of ``make signoff`` on commit
+``2d5458e``, which also gave the two revisions' figures above unchanged.
 
 .. list-table:: Worst slack into each stage of the derivative (ns)
    :header-rows: 1

@@ -111,6 +111,15 @@ scan shift of every chain through the routed netlist, the gate-level four-state 
 check and its negative, the spare distance check (50 groups, largest distance 220.5 um)
 and the equivalence check of the final netlist with the patched RTL.
 
+Record and release
+------------------
+
+``make signoff-compact SIGNOFF_FLAGS=--record`` at the build inputs of commit
+``2d5458e`` rebuilt the same layout (final DEF ``5cd4606b``, as in ``compact3``) and gave
+SIGNOFF PASS with 30 checks, writing the derivative's figures to ``runs/signoff.csv``.
+The release 1.2 run on a fresh clone of ``2d5458e`` gave SIGNOFF PASS with the release
+bars and the record compared, and every own check passed (runs, release sign-offs).
+
 Not checked
 -----------
 

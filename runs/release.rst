@@ -7,6 +7,77 @@ the RTL to GDS, the hand-off views, runs the full sign-off of every
 configuration with the release bars (every check, nothing open), and then the
 project's own checks.
 
+Release 1.2
+-----------
+
+The run was made on a fresh clone of commit ``2d5458e`` with an empty build folder,
+and took 69 minutes (``make -j2``), ending with exit 0. It built the base, the second
+revision's clamp and metal-only stages and the compact derivative to GDS, the hand-off
+views of all three layouts, and ran the full sign-off of the four configurations with
+the release bars. A first attempt at the same commit stopped when the machine's disk
+filled up (``close for final.odb failed``) and was started again from an empty folder
+after old build folders were removed.
+
+The base's, the clamp stage's and the final second revision's DEFs came out bit for
+bit as in release 1.1 (``2811af4c``, ``f6e4f00a``, ``f74c7bfa``), which ``make
+layout-record-check`` and ``make eco-clamp-check`` require, after the stage scripts
+took the derivative's settings. Their views are those of the run after release 1.1,
+file for file, except the two GDS files, which differ only in the library and
+structure dates that KLayout writes (compared record by record). The derivative's
+final DEF is ``5cd4606b``, the same as in its record run. The record check compared
+the main figures of every configuration with ``runs/signoff.csv`` and passed.
+
+Compact derivative, run ``carrier_recovery_compact``:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  antenna      1 of 1 items passed, 96 s
+   PASS  equiv        6 of 6 items passed, 106 s
+   PASS  electrical   19 of 19 items passed, 195 s
+   PASS  slack        45 of 45 items passed, 197 s
+   PASS  drc          3 of 3 items passed, 1358 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_acq_cycles=27141 bench_input_stall_cycles=0 synth_cells=43432 die_area_um2=4.8795e+06
+     core_area_um2=4.5603e+06 cell_area_um2=6.3607e+05 wire_length_um=3.2131e+06 power_mw=111.31
+     setup_slack_ns=1.1705 hold_slack_ns=0.23708
+   SIGNOFF PASS carrier_recovery_compact: 31 passed; not applicable: frozen, levels, faults
+
+Base revision, run ``carrier_recovery-base``: SIGNOFF PASS, 31 passed, record 17 of
+17, setup +1.389 ns, hold +0.191 ns. Final second revision against the base, run
+``carrier_recovery-eco``: SIGNOFF PASS, 32 passed, frozen 5 of 5, eco_cells 246,
+record 18 of 18, setup +0.189 ns, hold +0.193 ns. Final second revision against the
+clamp stage, run ``carrier_recovery-metal``: SIGNOFF PASS, 32 passed, frozen 4 of 4,
+goals 8 of 8 (``nets_rerouted = 12``), record 17 of 17.
+
+The project's own checks in the same run, all passed: those of release 1.1 on the two
+revisions, and on the derivative the floorplan check on its routed layout (3:2,
+59.94%, keep-out, pin sides, macros, layers, chains of 943 and 944 on clk_core and 110
+on clk_axi), the scan shift of every chain, the gate-level four-state reset check and
+its negative (which failed as it must, on ``dem_valid``), the spare distance check, and
+its failure on the base's layout, in that order::
+
+   spare groups: 50 groups, 70210 cells; largest distance 220.5 um (limit 300 um), from clkbuf_leaf_42_u_rate_search__0211_ at (529.5, 1411.7) um
+   spare groups: 2 groups, 68875 cells; largest distance 2362.7 um (limit 300 um), from load_slew26777 at (92.9, 2050.9) um
+
+the equivalence of its final netlist with the patched RTL (``Verdict: EQUIVALENT``),
+and the clock tree report, here clk_core at ss_100C_1v60 in the second revision and
+then in the derivative::
+
+   #clock   buffers inverters gates loads registers macro_pins minimum    mean maximum    skew     setup
+   clk_core     400         0     4     0      6602         20   4.442   4.612   4.856   0.414     2.521
+   clk_core     561         0     4     1      6602         20   4.039   4.168   4.728   0.690     2.847
+
+``make loop-stages`` on the run's parasitics gave every per-stage figure of the two
+revisions as in release 1.1, and the derivative's as in its record run.
+
+Each sign-off comparison of a netlist with its RTL noted that about 1,070 of its
+20,770 compare points (the FFT's bank write data) rest on 20,000 random cycles, for
+the base (1,069), the second revision (1,090) and the derivative (1,065); the
+derivative's final netlist is also proved equal in full by the project's equivalence
+check in the same run.
+
 Release 1.1
 -----------
 

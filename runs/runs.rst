@@ -40,6 +40,11 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `compact`_ (upper row MX)   9ea094c      global route     +0.916    0.000    +0.232 0          n/a   core 2616 x 1744 um, 64.7%; 114% in the tightest area
 `compact`_ (compact2)       9ea094c      sign-off         +1.170    0.000    +0.237 0          0     failed: 1 antenna net, 4 slew pins just over
 `compact`_ (compact3)       80c39c5      sign-off         +1.170    0.000    +0.237 0          0     closure stage; every check passed but record
+`compact`_ (record)         2d5458e      sign-off         +1.170    0.000    +0.237 0          0     core 2616 x 1744 um, 64.8% placed; SIGNOFF PASS, figures recorded
+`release`_ 1.2 (base)       2d5458e      sign-off         +1.389    0.000    +0.191 0          0     core 3032 x 2021 um, 48.7% placed
+`release`_ 1.2 (eco)        2d5458e      sign-off         +0.189    0.000    +0.193 0          0     246 cells added, none moved; ID by 2 spares
+`release`_ 1.2 (metal)      2d5458e      sign-off         +0.189    0.000    +0.193 0          0     no cell changed against the clamp stage
+`release`_ 1.2 (compact)    2d5458e      sign-off         +1.170    0.000    +0.237 0          0     core 2616 x 1744 um, 64.8% placed; die 4,879,532 um2
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst

@@ -48,16 +48,15 @@ scale as the first picture).
 
 ## Targets and results
 
-Figures of the two revisions come from the release 1.1 runs of `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of commit `0bfcf30`
-(`carrier_recovery-base`, and `carrier_recovery-eco` and
-`carrier_recovery-metal` on the final second revision). Those of the
-derivative come from its record run, `make signoff-compact
-SIGNOFF_FLAGS=--record` (`carrier_recovery_compact`, at the build inputs of
-commit `2d5458e`), and the clock tree figures from `scripts/clock_tree.tcl` on
-the parasitics of those runs. The release 1.2 run has not finished yet. They are recorded in [runs/signoff.csv](runs/signoff.csv) and
-described in [runs/release.rst](runs/release.rst),
-[runs/compact.rst](runs/compact.rst), [runs/sram_corners.rst](runs/sram_corners.rst),
+Figures come from the release 1.2 runs of `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of commit `2d5458e`:
+`carrier_recovery-base`, `carrier_recovery-eco` and `carrier_recovery-metal`
+on the final second revision, and `carrier_recovery_compact` on the
+derivative, with the clock tree figures from `make clock-tree` on their
+parasitics in the same run. They are recorded in
+[runs/signoff.csv](runs/signoff.csv) and described in
+[runs/release.rst](runs/release.rst), [runs/compact.rst](runs/compact.rst),
+[runs/sram_corners.rst](runs/sram_corners.rst),
 [runs/eco_layout.rst](runs/eco_layout.rst) and [runs/metal_eco.rst](runs/metal_eco.rst).
 The SRAMs have a typical timing view only; the slow and fast views are scaled
 from it by the kit's own cells (specification, SRAM timing at the slow and fast
@@ -68,8 +67,8 @@ estimate.
 |---|---|---|---|---|
 | Acquisition after the window's last sample, 4 lanes | at most 28,000 cycles | 27,141 cycles | 27,141 cycles | 27,141 cycles |
 | Input stalls at one sample per cycle | 0 | 0 | 0 | 0 |
-| clk_core 78 MHz setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty, functional / shift | met | +1.389 ns, both modes met | +0.189 / +9.406 ns | +1.170 / +12.343 ns |
-| Hold, ff_n40C_1v95, 0.05 ns uncertainty, functional / shift | met | +0.191 ns | +0.193 / +0.193 ns | +0.237 / +0.237 ns |
+| clk_core 78 MHz setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty, functional / shift | met | +1.389 / +9.454 ns | +0.189 / +9.406 ns | +1.170 / +12.343 ns |
+| Hold, ff_n40C_1v95, 0.05 ns uncertainty, functional / shift | met | +0.191 / +0.191 ns | +0.193 / +0.193 ns | +0.237 / +0.237 ns |
 | Loop update, dump register to NCO frequency register | exactly 9 cycles | 9 cycles at every update (tracking unit test) | 9 cycles at every update (tracking unit test on the patched RTL) | the second revision's RTL |
 | Paths into the NCO frequency register | base: 4 ns reserve for the clamp | +5.54 ns against the clock (+1.54 ns against the 8.82 ns bound) | +0.189 ns, the clamp included | +1.264 ns, the clamp included |
 | Port budgets (west 5.1 ns, east 5.8 ns, south 14.1 ns) | met from the mean clock arrival | met; port register skew 0.222 ns | met; port register skew 0.218 ns | met; port register skew 0.072 ns |
@@ -96,45 +95,31 @@ both revisions and the derivative, is in [doc/loop_structure.rst](doc/loop_struc
 
 ## Status
 
-Both revisions are signed off and released. Release 1.1 is commit `7054a92`,
-which adds its release record; its release runs used the build inputs of commit `0bfcf30`. On a fresh clone of
-`0bfcf30`, `make signoff SIGNOFF_FLAGS=--release` built the base, the second
-revision's clamp stage and its metal-only ID stage to GDS, and the hand-off
-views of both revisions, and gave SIGNOFF PASS with the release bars for every
-configuration: `carrier_recovery-base` (31 checks passed, record
-compared), `carrier_recovery-eco` (32 passed, frozen against the base and
-record compared) and `carrier_recovery-metal` (32 passed, frozen against
-the clamp stage and record compared). The project's own checks passed in the same
-run: scan shift through every chain, the four-state reset check, the three-lane
-run, the floorplan checks, the check that the second revision stays in its two
-regions within 250 cells, the check that the clamp stage's layout is release
-1.0's bit for bit, and the ID tap finder's negative. The signoff/pending list is
-empty. CI passed on a fresh clone of `0bfcf30` with an empty home folder.
+Both revisions and the compact derivative are signed off. Release 1.2 is the
+commit that adds its release record; its release runs used the build inputs
+of commit `2d5458e`. On a fresh clone of `2d5458e`, `make signoff
+SIGNOFF_FLAGS=--release` built the base, the second revision's clamp stage
+and its metal-only ID stage, and the derivative to GDS, and the hand-off views
+of all three, and gave SIGNOFF PASS with the release bars for every
+configuration: `carrier_recovery-base` (31 checks passed, record compared),
+`carrier_recovery-eco` (32 passed, frozen against the base),
+`carrier_recovery-metal` (32 passed, frozen against the clamp stage) and
+`carrier_recovery_compact` (31 passed, record compared), in 69 minutes. The
+project's own checks passed in the same run: those of release 1.1 on the two
+revisions, the check that the base's, the clamp stage's and the final second
+revision's DEFs are release 1.1's bit for bit, and on the derivative the
+floorplan check, the scan shift of every chain, the gate-level four-state
+reset check and its negative, the spare distance check and its failure on
+the base's layout, the equivalence of its final netlist with the patched RTL
+and the clock tree report. The signoff/pending list is empty. CI passed on a
+fresh clone of commit `0bf8564`, the derivative's placement included (7.5
+minutes); the later commits change records, documents and the sign-off record.
 
-Commits after release 1.1 add the metal-only stage's negative (`make
-metal-negative`, which stops on slew as it must), with a setting of the stage
-that its default leaves as it was, and let the two tap finders and the two
-sign-off recipes of the second revision share their code. The same `make
-signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit `7122212` gave
-SIGNOFF PASS for all three configurations again, the same three layouts bit
-for bit, and every own check, the new negative included (77 minutes).
-
-The compact derivative is built and signed off, but not yet released. Its
-record run, `make signoff-compact SIGNOFF_FLAGS=--record` at the build inputs
-of commit `2d5458e`, gave SIGNOFF PASS (30 checks passed), and its own checks
-passed on the same layout: the floorplan check, the scan shift of every chain,
-the gate-level four-state reset check and its negative, the spare distance
-check (and its failure on the base's layout), the equivalence of its final
-netlist with the patched RTL and the clock tree report. The base's, the clamp
-stage's and the final second revision's DEFs were rebuilt with the shared
-stage scripts and came out bit for bit as in release 1.1. CI passed on a fresh
-clone of commit `0bf8564`, the derivative's placement included (7.5 minutes).
-The release 1.2 run, `make signoff SIGNOFF_FLAGS=--release` with all four
-configurations, is under way on a fresh clone of `2d5458e`.
-
-Release 1.0 is commit `7f2e730`, whose release runs used the build inputs of
-commit `7e79d25`. Its second revision read 0x4352_0001 in ID, as the base does,
-which release 1.1 corrects; its clamp layout is unchanged in 1.1.
+Release 1.1 is commit `7054a92`, whose release runs used the build inputs of
+commit `0bfcf30`; it added the metal-only ID change. Release 1.0 is commit
+`7f2e730`, whose release runs used the build inputs of commit `7e79d25`. Its
+second revision read 0x4352_0001 in ID, as the base does, which release 1.1
+corrects; its clamp layout is unchanged since.
 
 Open:
 
@@ -157,11 +142,12 @@ Open:
   from those spares run 150 to 250 um ([runs/metal_eco.rst](runs/metal_eco.rst)).
 - `make bench-id-negative` shows only the ID read after the opening reset
   failing; the reads after the later resets were seen failing by hand.
-- Sign-off's comparison of a netlist with the RTL rests about 1,070 of its
-  20,777 points (the FFT's bank write data) on random cycles, for the
-  derivative and the second revision alike. The project's equivalence check
-  proves both final netlists in full (`make compact-equivalence`, `make
-  eco-equivalence`).
+- Sign-off's comparison of a netlist with its RTL rests about 1,070 of its
+  20,770 points (the FFT's bank write data) on random cycles, for the base,
+  the second revision and the derivative alike. The project's equivalence
+  check proves the derivative's final netlist in full in `make signoff`, the
+  base's placed netlist in CI, and the second revision's final netlist with
+  `make eco-equivalence`, which release 1.2 did not run.
 - In gate-level four-state simulation the scan outputs stay unknown after a
   reset outside test (scan_out[0] and [7] in the two revisions, scan_out[0]
   in the derivative), since each chain ends on a register without reset; the
