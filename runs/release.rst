@@ -76,7 +76,10 @@ Each sign-off comparison of a netlist with its RTL noted that about 1,070 of its
 20,770 compare points (the FFT's bank write data) rest on 20,000 random cycles, for
 the base (1,069), the second revision (1,090) and the derivative (1,065); the
 derivative's final netlist is also proved equal in full by the project's equivalence
-check in the same run.
+check in the same run, and ``make eco-equivalence``, run on the same clone after the
+release run, proved the final second revision's netlist equal to the patched RTL
+(``Verdict: EQUIVALENT``). CI (``.ci/run``, empty home folder) passed on a fresh
+clone of the release commit in 7.5 minutes.
 
 Release 1.1
 -----------

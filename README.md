@@ -112,8 +112,8 @@ floorplan check, the scan shift of every chain, the gate-level four-state
 reset check and its negative, the spare distance check and its failure on
 the base's layout, the equivalence of its final netlist with the patched RTL
 and the clock tree report. The signoff/pending list is empty. CI passed on a
-fresh clone of commit `0bf8564`, the derivative's placement included (7.5
-minutes); the later commits change records, documents and the sign-off record.
+fresh clone of the release commit with an empty home folder, the derivative's
+placement included (7.5 minutes).
 
 Release 1.1 is commit `7054a92`, whose release runs used the build inputs of
 commit `0bfcf30`; it added the metal-only ID change. Release 1.0 is commit
@@ -147,7 +147,8 @@ Open:
   the second revision and the derivative alike. The project's equivalence
   check proves the derivative's final netlist in full in `make signoff`, the
   base's placed netlist in CI, and the second revision's final netlist with
-  `make eco-equivalence`, which release 1.2 did not run.
+  `make eco-equivalence` (run on the release 1.2 clone after its run,
+  EQUIVALENT), which `make signoff` does not include.
 - In gate-level four-state simulation the scan outputs stay unknown after a
   reset outside test (scan_out[0] and [7] in the two revisions, scan_out[0]
   in the derivative), since each chain ends on a register without reset; the
