@@ -95,9 +95,9 @@ both revisions and the derivative, is in [doc/loop_structure.rst](doc/loop_struc
 
 ## Status
 
-Both revisions and the compact derivative are signed off. Release 1.2 is the
-commit that adds its release record; its release runs used the build inputs
-of commit `2d5458e`. On a fresh clone of `2d5458e`, `make signoff
+Both revisions and the compact derivative are signed off. Release 1.2 is
+commit `2589865`, which adds its release record; its release runs used the
+build inputs of commit `2d5458e`. On a fresh clone of `2d5458e`, `make signoff
 SIGNOFF_FLAGS=--release` built the base, the second revision's clamp stage
 and its metal-only ID stage, and the derivative to GDS, and the hand-off views
 of all three, and gave SIGNOFF PASS with the release bars for every
@@ -112,7 +112,7 @@ floorplan check, the scan shift of every chain, the gate-level four-state
 reset check and its negative, the spare distance check and its failure on
 the base's layout, the equivalence of its final netlist with the patched RTL
 and the clock tree report. The signoff/pending list is empty. CI passed on a
-fresh clone of the release commit with an empty home folder, the derivative's
+fresh clone of `2589865` with an empty home folder, the derivative's
 placement included (7.5 minutes).
 
 Release 1.1 is commit `7054a92`, whose release runs used the build inputs of
