@@ -73,7 +73,8 @@ proc trace_clock {port sinks} {
             set driven 0
             foreach output $outputs {
                 set output_net [get_nets -quiet -of_objects $output]
-                if {$output_net ne "" && [llength [get_pins -quiet -of_objects $output_net -filter "direction == input"]] > 0} {
+                # the timer gives NULL for a pin with no net
+                if {$output_net ni {"" NULL} && [llength [get_pins -quiet -of_objects $output_net -filter "direction == input"]] > 0} {
                     set driven 1
                 }
             }
