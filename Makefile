@@ -16,6 +16,20 @@ SIGNOFF_CONFIG := signoff/carrier_recovery.toml
 SIGNOFF_OUT := build/signoff
 # --record where a change moved the figures on purpose
 SIGNOFF_FLAGS ?=
+# Sign-off runs side by side in make signoff (see the README for the memory)
+SIGNOFF_JOBS ?= 2
+
+# One sign-off run: configuration, run name, further options. The run's peak
+# memory goes to NAME.memory. A run that ends with any verdict lets the
+# reports on its parasitics follow, and signoff-verdicts judges the verdicts
+# at the end. A run without a verdict line stops here.
+define signoff_run
+	mkdir -p $(SIGNOFF_OUT)
+	python3 scripts/peak_memory.py $(SIGNOFF_OUT)/$(2).memory -- \
+	    signoff run $(1) --out $(SIGNOFF_OUT)/$(2) -j 8 $(3) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/$(2).log || true
+	cat $(SIGNOFF_OUT)/$(2).memory
+	grep -q '^SIGNOFF \(PASS\|OPEN\|FAIL\)' $(SIGNOFF_OUT)/$(2).log
+endef
 
 include tools/tools.mk
 include tools/flow.mk
@@ -23,7 +37,7 @@ include tools/views.mk
 
 .PHONY: eco-source eco-synth eco-cases eco-bench eco-bench-four-state eco-unit eco-verify signoff-eco signoff-metal
 .PHONY: eco-check eco-check-negative eco-scan-shift eco-reset-known eco-flow-check eco-clamp-check
-.PHONY: ci views signoff signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative bench-id-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi unit-negative
+.PHONY: ci views signoff signoff-all signoff-verdicts signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative bench-id-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi unit-negative
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access refinement symbol_offset
 BENCH_DIR := build/bench
@@ -34,20 +48,36 @@ ci: lock verify reset-known reset-known-negative bench-id-negative place flow-ch
 lock:
 	signoff lock
 
-# every level to GDS, the full sign-off and the project's own checks
-signoff: signoff-base views scan-shift scan-shift-final reset-known lanes3 flow-check flow-check-final \
+# Every level to GDS, the full sign-off and the project's own checks, with
+# SIGNOFF_JOBS jobs whatever make was given, and the verdicts judged last
+signoff:
+	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-all; status=$$?; $(MAKE) signoff-verdicts && [ $$status -eq 0 ]
+
+SIGNOFF_RUNS := carrier_recovery-base carrier_recovery-eco carrier_recovery-metal carrier_recovery_compact \
+    carrier_recovery_lowpower
+
+# Every configuration's verdict and peak memory. Each must be PASS, or OPEN
+# where its misses are listed in signoff/pending (under --release, sign-off
+# itself gives FAIL for anything open).
+signoff-verdicts:
+	@failed=0; for run in $(SIGNOFF_RUNS); do \
+	    verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$$run.log 2>/dev/null | tail -1 | cut -d' ' -f1,2); \
+	    memory=$$(cat $(SIGNOFF_OUT)/$$run.memory 2>/dev/null | tr '\n' ' '); \
+	    printf '%-28s %-14s %s\n' $$run "$${verdict:-no verdict}" "$${memory:-no memory record}"; \
+	    case "$$verdict" in "SIGNOFF PASS"|"SIGNOFF OPEN") ;; *) failed=1 ;; esac; \
+	done; exit $$failed
+
+signoff-all: signoff-base views scan-shift scan-shift-final reset-known lanes3 flow-check flow-check-final \
     signoff-eco signoff-metal eco-clamp-check metal-taps-negative metal-negative eco-check eco-check-negative eco-scan-shift \
     eco-reset-known eco-flow-check layout-record-check \
     signoff-compact compact-equivalence compact-flow-check-final compact-scan-shift compact-reset-known \
     compact-reset-known-negative compact-spares spares-negative clock-tree \
     signoff-lowpower lowpower-power lowpower-equivalence lowpower-flow-check-final lowpower-scan-shift \
-    lowpower-reset-known lowpower-spares lowpower-unit lowpower-lockstep lowpower-gates-negative
+    lowpower-reset-known lowpower-spares lowpower-unit lowpower-lockstep lowpower-gates-negative loop-stages
 
 signoff-base: base
 	python3 scripts/power_sources.py $(BASE_DIR)/final.def $(BASE_DIR)/power_sources.toml
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/carrier_recovery-base -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/carrier_recovery-base.log
-	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery-base.log
+	$(call signoff_run,$(SIGNOFF_CONFIG),carrier_recovery-base,)
 
 verify:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/verify -j 8
@@ -246,11 +276,8 @@ eco-verify: eco-source
 # constraints and bench, and the resynthesized patched RTL for equivalence: the eco
 # configuration against the base, the metal configuration against the clamp stage
 define signoff_second_revision
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(1) -D design=$(ECO_SOURCE)/design.json -D constraints=$(ECO_SOURCE)/constraints \
-	    -D layout=$(ECO_LAYOUT) -D netlist=$(ECO_FLOW)/synth/carrier_recovery.v \
-	    --out $(SIGNOFF_OUT)/carrier_recovery-$(1) -j 8 $(SIGNOFF_FLAGS) | tee $(SIGNOFF_OUT)/carrier_recovery-$(1).log
-	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery-$(1).log
+	$(call signoff_run,$(SIGNOFF_CONFIG),carrier_recovery-$(1),-D variant=$(1) -D design=$(ECO_SOURCE)/design.json \
+	    -D constraints=$(ECO_SOURCE)/constraints -D layout=$(ECO_LAYOUT) -D netlist=$(ECO_FLOW)/synth/carrier_recovery.v)
 endef
 
 signoff-eco: eco eco-synth
@@ -313,7 +340,7 @@ eco-flow-check: eco
 # against the full clock
 LOOP_DIR := build/loop
 
-loop-stages:
+loop-stages: signoff-base signoff-eco signoff-compact signoff-lowpower
 	mkdir -p $(LOOP_DIR)
 	set -e; for entry in "base $(BASE_DIR) constraints carrier_recovery-base" \
 	        "base_clock $(BASE_DIR) $(ECO_SOURCE)/constraints carrier_recovery-base" \
@@ -412,10 +439,7 @@ compact-reset-known-negative: compact
 
 signoff-compact: compact
 	python3 scripts/power_sources.py $(COMPACT_DIR)/final.def $(COMPACT_DIR)/power_sources.toml
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/carrier_recovery_compact.toml --out $(SIGNOFF_OUT)/carrier_recovery_compact -j 8 $(SIGNOFF_FLAGS) \
-	    | tee $(SIGNOFF_OUT)/carrier_recovery_compact.log
-	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery_compact.log
+	$(call signoff_run,signoff/carrier_recovery_compact.toml,carrier_recovery_compact,)
 
 # Clock buffers, insertion delay and skew of the second revision and the derivatives,
 # on sign-off's parasitics, one corner a session
@@ -535,10 +559,7 @@ lowpower-reset-known: lowpower
 # revision's bench, which the derivative shares, reads its vectors from that copy.
 signoff-lowpower: lowpower eco-source $(synth_STAMP)
 	python3 scripts/power_sources.py $(LOWPOWER_DIR)/final.def $(LOWPOWER_DIR)/power_sources.toml
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/carrier_recovery_lowpower.toml --out $(SIGNOFF_OUT)/carrier_recovery_lowpower -j 8 $(SIGNOFF_FLAGS) \
-	    | tee $(SIGNOFF_OUT)/carrier_recovery_lowpower.log
-	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(SIGNOFF_OUT)/carrier_recovery_lowpower.log
+	$(call signoff_run,signoff/carrier_recovery_lowpower.toml,carrier_recovery_lowpower,)
 
 # The derivative's tracking unit against the compact derivative's, every output in
 # every cycle, on random samples, gaps, commands, writes and resets, and the same on
