@@ -1686,6 +1686,119 @@ At 89.1 mW the derivative draws 49.5 mA per rail, and its worst static drop is 5
 (0.33%). The plan's fourth measure, power recovery in the layout, was tried twice and
 left out: one way changed no cell, and the other drew no less and missed setup.
 
+Speed grade at 90 MHz
+=====================
+
+The receiver chip's faster version runs the block at 90 MHz (clk_core 11.11 ns,
+clk_axi 22.22 ns) beside the same neighbours, so every port keeps the 78 MHz part's
+budget in nanoseconds. The speed grade, ``carrier_recovery_fast``, has the compact
+derivative's function (the second revision's, with ID 0x4352_0002 and the same register
+map), its outline, macro arrangement, pin edges and spare grid, and its targets with the
+shorter periods. Cycle for cycle it behaves at every port as the compact derivative
+does, so acquisition still takes 27,141 cycles and the loop update exactly nine. Its
+sources are a copy of the base with the second revision's patches and then those of
+``fast/``, made by ``make fast-source``, and it is laid out by the same stages with the
+compact derivative's settings and then those of ``flow/settings_fast.tcl``. The released
+layouts are unchanged by it.
+
+Timing at 11.11 ns
+------------------
+
+Timed at 11.11 ns, the compact derivative's release layout misses setup by 0.540 ns at
+135 endpoints (run record "Compact derivative timed at 11.11 ns"). The misses are in the
+fourth-power stage of the sample input, loop stages 1, 5 and 9, the FFT butterfly's sum,
+the acquisition control's residual span, the lane chirp generators, the AXI write into
+the register file and the NCO phase. Loop stages 3 and 4, the peak scan and the handoff
+keep less than 0.3 ns. The half-cycle SRAM reads keep more than 1.3 ns at the 5.555 ns
+half period (capture read +1.373 ns, lane read +2.237 ns, slow views with their 10%
+derate), the lanes' read-modify-write more than 2.2 ns, and the ports more than 2.0 ns.
+Hold is unaffected by the period (+0.237 ns).
+
+Every failing class loses 0.9 to 1.5 ns between synthesis and the routed layout, but
+the netlist was synthesized for 12.82 ns, where synthesis spends the spare time on area.
+The same RTL synthesized for 11.11 ns keeps at least +1.84 ns on every class before
+layout, and a trial layout of it with the compact derivative's settings reached +0.122
+ns of setup slack in sign-off's own slack check, with one pin 0.8 ps over the slew
+limit. The loop's stages are therefore not rebalanced by moving registers. The plan
+shortens the two deepest stages' logic instead, keeps every register's content in
+every cycle, and lays out with the settings that the low-power derivative proved.
+
+Plan
+----
+
+.. list-table:: Measures of the speed grade
+   :header-rows: 1
+   :widths: 18 40 18 24
+
+   * - Measure
+     - What changes
+     - Expected gain
+     - Tested by
+   * - F1, synthesis at the period
+     - The constraints of the speed grade (below) drive synthesis and every layout
+       step, so synthesis builds the arithmetic for 11.11 ns, aiming 1.2 ns short of
+       it as for every configuration. This acts on every class above.
+     - from -0.540 to about +0.1 ns at sign-off (trial)
+     - sign-off's slack and clocks checks at all corners
+   * - F2, loop stage 1
+     - The Costas error and the symbol magnitude each become one three-operand sum.
+       The negation of an operand is its ones' complement plus one, and the ones go
+       into a small third operand, so neither sum waits for a negation's carry before
+       its own. The registers and their values are unchanged.
+     - one 17-bit carry chain, 0.5 to 1 ns, on the paths into ``c1_costas`` and
+       ``c1_magnitude``
+     - lock-step against the compact derivative's tracking unit, the tracking unit
+       tests, the bench, equivalence, and a negative copy that drops one of the ones
+   * - F3, loop stage 9
+     - The clamp's two window tests take the signs of two three-operand sums (the
+       frequency plus the addend less each limit), which settle with one carry chain
+       in parallel with the writer's own sum, in place of comparing the finished sum.
+       The handoff's registered sum keeps its direct comparison. The registers and
+       their values are unchanged.
+     - the 17-bit comparison after the 32-bit sum, about 1 ns, on every path into
+       ``freq`` (F2 and F3 together: sign-off slack +0.373 ns against +0.122 ns in
+       two trials)
+     - the clamp unit test against the model at each writer and window edge, the
+       lock-step test, the bench's clamp runs, equivalence, and a negative copy that
+       reads the wrong bit of one test's sum
+   * - F4, placement buffering
+     - Global placement buffers and sizes for timing in two passes, the first while the
+       cells are still spread out (at an overflow of 0.3), and 13,262 of the compact
+       derivative's repair cells come from them. The speed grade keeps only the second
+       pass's (``PLACE_KEEP_RESIZE`` 0.2). Keeping neither was tried and packed the
+       logic until global routing overflowed (57,544 tracks short at the first routes).
+     - about 2,600 fewer placed cells (trial: 74,865 against 77,503), timing unchanged
+     - the cell counts of each stage, sign-off's slack, electrical and placement checks
+   * - F5, closure settings
+     - The low-power derivative's closure settings: a tie cell beside each constant
+       pin, and the closure stage's repair on the kit's maximum extraction rules with
+       a round for any gain, since sign-off's extraction reads slews and delays above
+       the flow's own.
+     - the last slew pins, and about 0.2 ns of the gap between the flow's and
+       sign-off's slack
+     - sign-off's electrical and slack checks
+
+No register moves between stages, so the loop update keeps its nine cycles and every
+dump lands in the same cycle. For the same reason the reset values, the sticky flag,
+the scan chains and the four-state reset check see exactly the registers of the
+compact derivative. The only sums that change are combinational, and the equivalence
+check proves the final netlist equal to the speed grade's own RTL.
+
+Constraints
+-----------
+
+The speed grade's constraints are the second revision's with every bound derived from
+the period. clk_core is 11.11 ns with its falling edge at half the period, and clk_axi
+is twice the period, edge-aligned. The reset pins' bound to the first flop of each
+synchronizer is half the period less the setup uncertainty, 11.11 / 2 - 0.4 = 5.155 ns,
+so a change that reaches the pin that long before an edge is taken at that edge by
+every synchronizer (6.01 ns by the same rule at 12.82 ns, where the block uses 6.0). The
+shift mode's bound on the bypassed reset tree stays half the 40 ns shift period. The
+NCO frequency register has no bound of its own, since its clamp uses the reserve that
+the base kept for it, as in the second revision. The port budgets stay in nanoseconds
+(west 5.1, east 5.8, south 14.1), which leaves 11.11 - 5.1 - 0.4 = 5.61 ns inside the
+block on the west, 4.91 ns on the east and 22.22 - 14.1 - 0.4 = 7.72 ns on the south.
+
 Unit specifications
 ===================
 
