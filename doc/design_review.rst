@@ -388,6 +388,96 @@ are the findings.
      - The plan's figure is now 0.4 mW, and M1 stays at about 14 mW.
      - the power check of the derivative
 
+Speed grade
+===========
+
+The speed grade's plan (specification, speed grade at 90 MHz) was reviewed once, before
+any RTL or flow change, against the requirements and the plan, by a reviewer with no part
+in it. The reviewer proved the draft of F2 and F3 equal to the compact derivative's RTL
+register by register (and saw the proof fail on two spoiled copies), ran the old and new
+tracking loop side by side in a four-state simulator (three seeds of 400,000 cycles,
+0 mismatches, about 124,000 clamp events each), ran the clamp unit test on the draft and
+ten spoiled copies, synthesized the changed modules alone at five clocks, and recomputed
+the constraints and the measurement's figures. Placement, the clock tree, routing and
+sign-off were not part of the review. S1 to S7 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Synthesis adds its 1.2 ns layout margin to the clocks' own uncertainty, but the
+       constraints set 0.65 ns between clk_core and clk_axi, which takes precedence. A
+       two-clock test at 11.11 ns gave a required time of 9.208 ns inside clk_core and
+       10.165 ns from clk_axi to clk_core, so the crossings, the AXI writes into the
+       register file among them, get none of the margin. That class lost 2.75 ns in the
+       compact derivative's layout, the most of any.
+     - medium
+     - A setting of the speed grade (``SYNTH_CROSSING_MARGIN`` 1.2) gives the paths
+       between the clocks the same margin in synthesis. The released configurations
+       keep their synthesis unchanged.
+     - sign-off's slack check, and the AXI register file class in the speed grade's run
+       record
+   * - S2
+     - The plan said every failing class loses 0.9 to 1.5 ns in layout, but by its own
+       table loop stage 9 loses 2.03 ns and the AXI class 2.75 ns, so the argument from
+       the synthesized slack predicts stage 9 at about -0.19 ns and the AXI class at
+       about -0.91 ns. The expected gain rests on the trial alone, and the list of
+       misses left out other tracking registers and the search control.
+     - medium
+     - The plan gives the losses per class and lists every failing class, and S1 is a
+       measure for the AXI class.
+     - a table of every class on the speed grade's routed layout in its run record
+   * - S3
+     - Synthesized alone at 5 to 8 ns, F2 moved the Costas error and the magnitude by
+       -0.39 to +0.51 ns, and at every clock tight enough to fail, stage 1's worst path
+       is a partial product (``dot_a_low``), which F2 does not touch. F3 gained 0.06 to
+       0.33 ns on ``freq``, not about 1 ns.
+     - low
+     - The plan states the gains as measured: 0.06 to 0.5 ns for the modules alone, and
+       +0.25 ns of sign-off slack for F2 and F3 together in two trial layouts.
+     - the per-class table of the speed grade's run record
+   * - S4
+     - F4 as first written kept none of global placement's buffers, which a trial had
+       already shown to overflow global routing.
+     - medium
+     - F4 keeps the second pass's buffers (``PLACE_KEEP_RESIZE`` 0.2), with the trial's
+       gain of about 2,600 cells.
+     - the floorplan and early sign-off checks in continuous integration, and the cell
+       counts of the run record
+   * - S5
+     - The shared interface constraints still spoke of a 6.0 ns reset bound, the port
+       budgets of the specification give 12.82 ns figures, and at 90 MHz the east edge
+       leaves 4.91 - 1.2 = 3.7 ns inside, not the "more than 5 ns" stated for the
+       block. The reset bound of 5.155 ns had not been timed.
+     - low
+     - The comment names the mode's bound, the speed grade section gives its own port
+       figures, and the run record gives the reset pins' slack at 5.155 ns. The bound
+       stays derived from the period, as the speed grade's constraints require.
+     - sign-off's slack check on the reset pins, the speed grade's run record
+   * - S6
+     - Equivalence proves the final netlist equal to the speed grade's own RTL, and the
+       lock-step test reaches a symbol of -32768 only by chance, so no test proved the
+       speed grade's RTL equal to the compact derivative's.
+     - low
+     - ``make fast-rtl-equivalence`` proves the changed modules equal to the compact
+       derivative's register by register, and fails on a copy that reads the wrong bit
+       of one window test.
+     - ``make fast-rtl-equivalence``, run in ``make signoff``
+   * - S7
+     - The second revision's clamp section describes the sign taken from the operands'
+       signs and ``freq_next``, which the speed grade's clamp no longer does, and the
+       late change's cut module instantiates the clamp with the old ports.
+     - low
+     - The speed grade section describes its clamp. The late change builds from its own
+       copy and is not affected.
+     - the clamp unit test on the speed grade's copy
+
 Cases worked through the fixed plan
 ===================================
 

@@ -1708,14 +1708,16 @@ Timed at 11.11 ns, the compact derivative's release layout misses setup by 0.540
 135 endpoints (run record "Compact derivative timed at 11.11 ns"). The misses are in the
 fourth-power stage of the sample input, loop stages 1, 5 and 9, the FFT butterfly's sum,
 the acquisition control's residual span, the lane chirp generators, the AXI write into
-the register file and the NCO phase. Loop stages 3 and 4, the peak scan and the handoff
-keep less than 0.3 ns. The half-cycle SRAM reads keep more than 1.3 ns at the 5.555 ns
+the register file, the NCO phase, other tracking registers and the search control.
+Loop stages 3 and 4, the peak scan and the handoff keep less than 0.3 ns. The half-cycle SRAM reads keep more than 1.3 ns at the 5.555 ns
 half period (capture read +1.373 ns, lane read +2.237 ns, slow views with their 10%
 derate), the lanes' read-modify-write more than 2.2 ns, and the ports more than 2.0 ns.
 Hold is unaffected by the period (+0.237 ns).
 
-Every failing class loses 0.9 to 1.5 ns between synthesis and the routed layout, but
-the netlist was synthesized for 12.82 ns, where synthesis spends the spare time on area.
+The failing classes lose between 0.4 ns (acquisition control) and 2.75 ns (the AXI
+writes, which cross from clk_axi) between synthesis and the routed layout, most of them
+0.9 to 1.5 ns and loop stage 9 2.03 ns. But the netlist was synthesized for 12.82 ns,
+where synthesis spends the spare time on area.
 The same RTL synthesized for 11.11 ns keeps at least +1.84 ns on every class before
 layout, and a trial layout of it with the compact derivative's settings reached +0.122
 ns of setup slack in sign-off's own slack check, with one pin 0.8 ps over the slew
@@ -1737,7 +1739,10 @@ Plan
    * - F1, synthesis at the period
      - The constraints of the speed grade (below) drive synthesis and every layout
        step, so synthesis builds the arithmetic for 11.11 ns, aiming 1.2 ns short of
-       it as for every configuration. This acts on every class above.
+       it as for every configuration. This acts on every class above. The paths
+       between the two clocks get the same margin in synthesis (design review, S1),
+       since the constraints' own uncertainty between the clocks would otherwise
+       leave them without it.
      - from -0.540 to about +0.1 ns at sign-off (trial)
      - sign-off's slack and clocks checks at all corners
    * - F2, loop stage 1
@@ -1745,8 +1750,9 @@ Plan
        The negation of an operand is its ones' complement plus one, and the ones go
        into a small third operand, so neither sum waits for a negation's carry before
        its own. The registers and their values are unchanged.
-     - one 17-bit carry chain, 0.5 to 1 ns, on the paths into ``c1_costas`` and
-       ``c1_magnitude``
+     - -0.39 to +0.51 ns on ``c1_costas`` and ``c1_magnitude`` with the module
+       synthesized alone at 5 to 8 ns; stage 1's worst path there is a partial
+       product, which F2 does not touch
      - lock-step against the compact derivative's tracking unit, the tracking unit
        tests, the bench, equivalence, and a negative copy that drops one of the ones
    * - F3, loop stage 9
@@ -1755,9 +1761,8 @@ Plan
        in parallel with the writer's own sum, in place of comparing the finished sum.
        The handoff's registered sum keeps its direct comparison. The registers and
        their values are unchanged.
-     - the 17-bit comparison after the 32-bit sum, about 1 ns, on every path into
-       ``freq`` (F2 and F3 together: sign-off slack +0.373 ns against +0.122 ns in
-       two trials)
+     - 0.06 to 0.33 ns on ``freq`` with the module alone; F2 and F3 together gave
+       sign-off slack of +0.373 ns against +0.122 ns in two trial layouts
      - the clamp unit test against the model at each writer and window edge, the
        lock-step test, the bench's clamp runs, equivalence, and a negative copy that
        reads the wrong bit of one test's sum
@@ -1798,6 +1803,20 @@ NCO frequency register has no bound of its own, since its clamp uses the reserve
 the base kept for it, as in the second revision. The port budgets stay in nanoseconds
 (west 5.1, east 5.8, south 14.1), which leaves 11.11 - 5.1 - 0.4 = 5.61 ns inside the
 block on the west, 4.91 ns on the east and 22.22 - 14.1 - 0.4 = 7.72 ns on the south.
+With about 1.2 ns for a registered output, the east edge keeps about 3.7 ns for the wire
+from its registers to the pins.
+
+Clamp
+-----
+
+The speed grade's clamp takes the same decisions as the second revision's (second
+revision, clamp of each writer), but reaches them differently. The loop's writer adds
+the rate or the loop's step to the frequency inside the clamp, and each window test is
+the sign of one 34-bit sum: the value lies below the window when freq + addend - low x
+2^16 is negative, and above it when freq + addend - (high + 1) x 2^16 is not. Both sums
+are exact, so no sign needs to be rebuilt from the operands. The handoff's registered
+sum is compared with the limits as before. ``make fast-rtl-equivalence`` proves the
+changed modules equal to the compact derivative's register by register.
 
 Unit specifications
 ===================
