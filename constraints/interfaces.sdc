@@ -75,8 +75,8 @@ set_output_delay {*}$axi_outside -min 0.0 [get_ports irq]
 # them startpoints, and the mode's bound ($reset_bound) replaces the clock
 # relation. In func each pin reaches only the first flop of its
 # synchronizers, which assert and release on their clock's edges, so every
-# reset net inside is timed from a clock. The 6.0 ns bound there means that a
-# pin change arriving 6 ns before an edge is taken at that edge by every
+# reset net inside is timed from a clock. The bound there means that a pin
+# change arriving that long before an edge is taken at that edge by every
 # synchronizer of the pin, which the interface's edge counts rely on. In shift
 # the bypass carries the pins to every reset pin, which the tester only moves
 # between shifts, so that tree is held to half the shift period. Hold is not

@@ -9,6 +9,10 @@ set NUM_CORES 4
 # synthesis aims this much short of every clock. The NCO frequency register
 # is built with its own 4 ns reserve (see Reports).
 set SYNTH_SETUP_MARGIN 1.2
+# The same margin on the paths between clk_core and clk_axi, over the
+# constraints' own 0.65 ns between them (0: those paths keep the 0.65 ns)
+set SYNTH_CROSSING_MARGIN 0
+set CROSSING_UNCERTAINTY 0.65
 
 # Floorplan
 # Utilization counts the scan-inserted cells and the macros over the core.
