@@ -55,6 +55,15 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # Margins for layout
 set_clock_uncertainty -setup [expr {0.4 + $SYNTH_SETUP_MARGIN}] [all_clocks]
+# The constraints give the paths between the two clocks an uncertainty of
+# their own, which the line above does not reach, so where a configuration
+# asks for it those paths get the margin as well.
+if {$SYNTH_CROSSING_MARGIN > 0} {
+    foreach {launch capture} {clk_core clk_axi clk_axi clk_core} {
+        set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup \
+            [expr {$CROSSING_UNCERTAINTY + $SYNTH_CROSSING_MARGIN}]
+    }
+}
 # The layout's patterns name flat cells (a.b.c), synthesis sees a.b/c.
 set_path_margin $NCO_SLACK_TARGET -to [get_pins [string map {. /} $NCO_FREQUENCY_CELLS]/D]
 
