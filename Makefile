@@ -43,7 +43,7 @@ BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail 
 BENCH_DIR := build/bench
 
 ci: lock verify reset-known reset-known-negative bench-id-negative place flow-check scan-shift scan-shift-negative equivalence early flow-negative \
-    compact-place lowpower-place
+    compact-place lowpower-place fast-place
 
 lock:
 	signoff lock
@@ -54,7 +54,7 @@ signoff:
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-all; status=$$?; $(MAKE) signoff-verdicts && [ $$status -eq 0 ]
 
 SIGNOFF_RUNS := carrier_recovery-base carrier_recovery-eco carrier_recovery-metal carrier_recovery_compact \
-    carrier_recovery_lowpower
+    carrier_recovery_lowpower carrier_recovery_fast
 
 # Every configuration's verdict and peak memory. Each must be PASS, or OPEN
 # where its misses are listed in signoff/pending (under --release, sign-off
@@ -73,7 +73,9 @@ signoff-all: signoff-base views scan-shift scan-shift-final reset-known lanes3 f
     signoff-compact compact-equivalence compact-flow-check-final compact-scan-shift compact-reset-known \
     compact-reset-known-negative compact-spares spares-negative clock-tree \
     signoff-lowpower lowpower-power lowpower-equivalence lowpower-flow-check-final lowpower-scan-shift \
-    lowpower-reset-known lowpower-spares lowpower-unit lowpower-lockstep lowpower-gates-negative loop-stages
+    lowpower-reset-known lowpower-spares lowpower-unit lowpower-lockstep lowpower-gates-negative \
+    signoff-fast fast-power fast-equivalence fast-flow-check-final fast-scan-shift fast-reset-known fast-spares \
+    fast-unit fast-bench fast-lockstep fast-rtl-equivalence loop-stages
 
 signoff-base: base
 	python3 scripts/power_sources.py $(BASE_DIR)/final.def $(BASE_DIR)/power_sources.toml
@@ -304,17 +306,19 @@ eco-check-negative: eco base
 	! python3 scripts/check_eco.py $(BASE_DIR)/final.def $(ECO_DIR)/outside.def 250 > $(ECO_DIR)/outside.log
 	grep -q 'lies outside the regions' $(ECO_DIR)/outside.log
 
-# The base, the second revision and the compact derivative keep the routed layouts
-# of the release 1.2 record (the first two unchanged since release 1.1)
+# The base, the second revision and the two derivatives keep the routed layouts
+# of the release 1.3 record (the first two unchanged since release 1.1)
 BASE_DEF_MD5 := 2811af4c901fc6a06418f38104762d82
 METAL_DEF_MD5 := f74c7bfaf9de86328582d122c4472bef
 COMPACT_DEF_MD5 := 5cd4606bb916d39424b2ef5e49f1d5fb
+LOWPOWER_DEF_MD5 := a6543896305cb1979ef6d723b9acd7e4
 
-layout-record-check: base eco eco-clamp-check compact
-	md5sum $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def $(COMPACT_DIR)/final.def
+layout-record-check: base eco eco-clamp-check compact lowpower
+	md5sum $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def $(COMPACT_DIR)/final.def $(LOWPOWER_DIR)/final.def
 	[ "$$(md5sum < $(BASE_DIR)/final.def | cut -d' ' -f1)" = $(BASE_DEF_MD5) ]
 	[ "$$(md5sum < $(ECO_LAYOUT)/final.def | cut -d' ' -f1)" = $(METAL_DEF_MD5) ]
 	[ "$$(md5sum < $(COMPACT_DIR)/final.def | cut -d' ' -f1)" = $(COMPACT_DEF_MD5) ]
+	[ "$$(md5sum < $(LOWPOWER_DIR)/final.def | cut -d' ' -f1)" = $(LOWPOWER_DEF_MD5) ]
 
 # every chain of the changed netlist, with the new flip-flops
 eco-scan-shift: eco
@@ -340,13 +344,14 @@ eco-flow-check: eco
 # against the full clock
 LOOP_DIR := build/loop
 
-loop-stages: signoff-base signoff-eco signoff-compact signoff-lowpower
+loop-stages: signoff-base signoff-eco signoff-compact signoff-lowpower signoff-fast
 	mkdir -p $(LOOP_DIR)
 	set -e; for entry in "base $(BASE_DIR) constraints carrier_recovery-base" \
 	        "base_clock $(BASE_DIR) $(ECO_SOURCE)/constraints carrier_recovery-base" \
 	        "eco $(ECO_LAYOUT) $(ECO_SOURCE)/constraints carrier_recovery-eco" \
 	        "compact $(COMPACT_DIR) $(ECO_SOURCE)/constraints carrier_recovery_compact" \
-	        "lowpower $(LOWPOWER_DIR) $(LOWPOWER_SOURCE)/constraints carrier_recovery_lowpower"; do \
+	        "lowpower $(LOWPOWER_DIR) $(LOWPOWER_SOURCE)/constraints carrier_recovery_lowpower" \
+	        "fast $(FAST_DIR) $(FAST_SOURCE)/constraints carrier_recovery_fast"; do \
 	    set -- $$entry; \
 	    for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	        LOOP_NETLIST=$$2/final.v LOOP_SPEF=$(SIGNOFF_OUT)/$$4/parasitics/$$corner.spef LOOP_SDC=$$3/func.sdc \
@@ -445,14 +450,16 @@ signoff-compact: compact
 # on sign-off's parasitics, one corner a session
 CLOCK_DIR := build/clock_tree
 
-clock-tree: signoff-eco signoff-compact signoff-lowpower
+clock-tree: signoff-eco signoff-compact signoff-lowpower signoff-fast
 	mkdir -p $(CLOCK_DIR)
-	set -e; for entry in "eco $(ECO_LAYOUT) carrier_recovery-eco" "compact $(COMPACT_DIR) carrier_recovery_compact" \
-	        "lowpower $(LOWPOWER_DIR) carrier_recovery_lowpower"; do \
+	set -e; for entry in "eco $(ECO_LAYOUT) carrier_recovery-eco $(ECO_SOURCE)" \
+	        "compact $(COMPACT_DIR) carrier_recovery_compact $(ECO_SOURCE)" \
+	        "lowpower $(LOWPOWER_DIR) carrier_recovery_lowpower $(ECO_SOURCE)" \
+	        "fast $(FAST_DIR) carrier_recovery_fast $(FAST_SOURCE)"; do \
 	    set -- $$entry; \
 	    for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	        CLOCK_NETLIST=$$2/final.v CLOCK_SPEF=$(SIGNOFF_OUT)/$$3/parasitics/$$corner.spef \
-	            CLOCK_SDC=$(ECO_SOURCE)/constraints/func.sdc CLOCK_CORNER=$$corner \
+	            CLOCK_SDC=$$4/constraints/func.sdc CLOCK_CORNER=$$corner \
 	            CLOCK_SRAM_VIEWS="$(MACRO_VIEWS)/signoff/$$corner/*.lib" CLOCK_REPORT=$(CLOCK_DIR)/$${1}_$$corner.txt \
 	            sta -no_splash -exit scripts/clock_tree.tcl > $(CLOCK_DIR)/$${1}_$$corner.log 2>&1 \
 	            || { tail -20 $(CLOCK_DIR)/$${1}_$$corner.log; exit 1; }; \
@@ -607,3 +614,148 @@ lowpower-picture: lowpower
 
 # The ECO stage, its GDS and its equivalence check
 include tools/eco.mk
+
+# 90 MHz speed grade
+# The compact derivative's function, outline and floorplan at clk_core 11.11 ns.
+# Its sources are a copy of the base with the second revision's patches and then
+# those of fast/ (the loop's shorter sums, and constraints derived from the
+# period), and it is laid out by the same stages with the compact derivative's
+# settings and then its own (flow/settings_fast.tcl).
+FAST_SOURCE := build/fast/src
+FAST_PATCHES := fast/rtl.patch fast/constraints.patch fast/design.patch
+FAST_TEST_PATCHES := fast/tests.patch
+FAST_FLOW := build/fast
+FAST_DIR := build/fast_layout
+FAST_PERIOD := 11.11
+FAST_MAKE = $(MAKE) FLOW_VARIANT="compact fast" CLOSURE=1 FLOW_DIR=$(FAST_FLOW) \
+    RTL_LIST=$(FAST_SOURCE)/rtl_files.f SDC_FILE=$(FAST_SOURCE)/constraints/layout.sdc \
+    REPORT_SDC_FILE=$(FAST_SOURCE)/constraints/func.sdc SYNTH_NETLIST=$(FAST_FLOW)/synth/carrier_recovery.v \
+    MACRO_VIEWS=$(FAST_FLOW)/macros RESULTS_DIR=$(FAST_FLOW)/results REPORTS_DIR=$(FAST_FLOW)/reports \
+    LOG_DIR=$(FAST_FLOW)/logs CHECK_DEF=$(FAST_FLOW)/results/detail_place.def BASE_DIR=$(FAST_DIR) \
+    EARLY_DIR=build/signoff/fast-early
+
+.PHONY: fast-source fast-place fast fast-bench fast-unit fast-verify signoff-fast fast-equivalence fast-rtl-equivalence \
+    fast-flow-check-final fast-scan-shift fast-reset-known fast-spares fast-lockstep fast-power fast-picture
+
+fast-source:
+	rm -rf $(FAST_SOURCE) && mkdir -p $(FAST_SOURCE)
+	cp -r rtl tb tests model constraints design.json $(FAST_SOURCE)/
+	set -e; for patch in $(ECO_PATCHES) $(FAST_PATCHES) $(FAST_TEST_PATCHES); do \
+	    patch -p1 -d $(FAST_SOURCE) --forward --fuzz=0 --no-backup-if-mismatch -r - -s < $$patch; \
+	done
+	python3 scripts/eco_design.py $(FAST_SOURCE)
+
+# through detailed placement, with the floorplan and spare checks (continuous integration)
+fast-place: fast-source
+	$(FAST_MAKE) place flow-check early EARLY_CONFIG=signoff/carrier_recovery_fast.toml
+	python3 scripts/check_spares.py $(FAST_FLOW)/results/detail_place.def 300
+
+# to GDS, copied to build/fast_layout for sign-off
+fast: fast-source
+	$(FAST_MAKE) base
+
+# every run of the top-level testbench at the speed grade's period
+FAST_BENCH_DIR := build/fast/bench
+
+fast-bench: fast-source eco-source
+	mkdir -p $(FAST_BENCH_DIR)
+	sed -e 's|^-y rtl|-y $(FAST_SOURCE)/rtl|' -e 's|^tb/|$(FAST_SOURCE)/tb/|' tb/bench.f > $(FAST_BENCH_DIR)/bench.f
+	verilator --binary --timing -Wno-fatal -f $(FAST_BENCH_DIR)/bench.f --top carrier_recovery_tb -j 4 \
+	    -Mdir $(FAST_BENCH_DIR)/obj > $(FAST_BENCH_DIR).log 2>&1 || (tail -20 $(FAST_BENCH_DIR).log; exit 1)
+	set -e; for run in $(BENCH_RUNS); do \
+	    $(FAST_BENCH_DIR)/obj/Vcarrier_recovery_tb +test=$$run +period_ns=$(FAST_PERIOD) > $(FAST_BENCH_DIR)/$$run.log 2>&1; \
+	    grep -qx 'BENCH PASS' $(FAST_BENCH_DIR)/$$run.log || { echo "run $$run failed"; exit 1; }; \
+	    echo "run $$run passed"; \
+	done
+
+# unit tests of the units against the model, on the speed grade's copy
+FAST_UNIT = $(MAKE) -C $(FAST_SOURCE)/tests/unit/$(1) BUILD=$(abspath build/fast/unit/$(1)) TOOLS_MK=$(abspath tools/tools.mk)
+
+fast-unit: fast-source
+	$(call FAST_UNIT,front)
+	$(call FAST_UNIT,search)
+	$(call FAST_UNIT,tracking)
+	$(call FAST_UNIT,axi)
+	$(call FAST_UNIT,clamp)
+
+fast-verify: fast-source
+	signoff run signoff/carrier_recovery_fast.toml --only lock,design,bench,mutants,coverage \
+	    --out $(SIGNOFF_OUT)/fast-verify -j 4
+
+# the final netlist proved equal to the speed grade's own RTL
+fast-equivalence: fast
+	$(FAST_MAKE) equivalence EQUIVALENCE_STAGE=final
+
+fast-flow-check-final: fast
+	$(FAST_MAKE) flow-check CHECK_DEF=$(FAST_DIR)/final.def
+
+fast-spares: fast
+	python3 scripts/check_spares.py $(FAST_DIR)/final.def 300
+
+fast-scan-shift: fast
+	python3 scripts/scan_shift_bench.py $(FAST_DIR)/final.v $(FAST_FLOW)/reports/scan_chains.txt $(FAST_FLOW)/scan_shift
+	$(call four_state_simulation,$(FAST_FLOW)/scan_shift/scan_shift_tb.f,scan_shift_tb,) > $(FAST_FLOW)/scan_shift/shift.log 2>&1; \
+	    status=$$?; grep -iv warning $(FAST_FLOW)/scan_shift/shift.log; \
+	    [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(FAST_FLOW)/scan_shift/shift.log
+
+# no functional output unknown in and after each reset, on the routed netlist
+fast-reset-known: fast
+	mkdir -p $(FAST_FLOW)/four_state
+	sed 's|^-y rtl|-DGATE_LEVEL\n$(FAST_DIR)/final.v|' tests/four_state/reset_tb.f > $(FAST_FLOW)/four_state/reset_tb.f
+	$(call four_state_simulation,$(FAST_FLOW)/four_state/reset_tb.f,reset_tb,) > $(FAST_FLOW)/four_state/reset.log 2>&1
+	grep -qx 'BENCH PASS' $(FAST_FLOW)/four_state/reset.log
+
+# Sign-off reads the SRAM views that the base's synthesis writes, and the second
+# revision's bench, which the speed grade shares, reads its vectors from that copy.
+signoff-fast: fast eco-source $(synth_STAMP)
+	python3 scripts/power_sources.py $(FAST_DIR)/final.def $(FAST_DIR)/power_sources.toml
+	$(call signoff_run,signoff/carrier_recovery_fast.toml,carrier_recovery_fast,)
+
+# The speed grade's tracking unit against the compact derivative's, every output in
+# every cycle, on random samples, gaps, commands, writes and resets, and the same on
+# copies with one of the shortened sums spoiled, each of which must fail
+fast-lockstep: fast-source eco-source
+	$(MAKE) -C tests/fast verilator negative four_state
+
+# The speed grade's loop discriminator and loop filter proved equal to the compact
+# derivative's, register by register, and the same proof on a copy whose upper
+# window test reads the wrong bit of its sum, which must fail. Inner wires whose
+# meaning changed are kept out of the matching (tests/fast/blacklist.txt).
+FAST_RTL_EQUIVALENCE := build/fast/rtl_equivalence
+empty :=
+space := $(empty) $(empty)
+LOOP_MODULES := frequency_clamp loop_filter loop_discriminator
+LOOP_RENAME = s/^module ($(subst $(space),|,$(LOOP_MODULES))) /module $(1)_\1 /; s/^( +)(frequency_clamp) (u_)/\1$(1)_\2 \3/
+
+# Folder, changed RTL folder
+define loop_equivalence
+	rm -rf $(1) && mkdir -p $(1)/reference $(1)/changed
+	set -e; for module in $(LOOP_MODULES); do \
+	    sed -E '$(call LOOP_RENAME,reference)' $(ECO_SOURCE)/rtl/$$module.v > $(1)/reference/$$module.v; \
+	    sed -E '$(call LOOP_RENAME,changed)' $(2)/$$module.v > $(1)/changed/$$module.v; \
+	done
+	cp tests/fast/equivalence.ys tests/fast/blacklist.txt $(1)/
+endef
+
+fast-rtl-equivalence: fast-source eco-source
+	$(call loop_equivalence,$(FAST_RTL_EQUIVALENCE)/proof,$(FAST_SOURCE)/rtl)
+	cd $(FAST_RTL_EQUIVALENCE)/proof && yosys -q -l equivalence.log equivalence.ys
+	grep -c 'Equivalence successfully proven' $(FAST_RTL_EQUIVALENCE)/proof/equivalence.log | grep -qx 2
+	rm -rf $(FAST_RTL_EQUIVALENCE)/spoiled_rtl && cp -r $(FAST_SOURCE)/rtl $(FAST_RTL_EQUIVALENCE)/spoiled_rtl
+	sed -i 's/!high_margin\[33\]/!high_margin[32]/' $(FAST_RTL_EQUIVALENCE)/spoiled_rtl/frequency_clamp.v
+	! cmp -s $(FAST_SOURCE)/rtl/frequency_clamp.v $(FAST_RTL_EQUIVALENCE)/spoiled_rtl/frequency_clamp.v
+	$(call loop_equivalence,$(FAST_RTL_EQUIVALENCE)/spoiled,$(FAST_RTL_EQUIVALENCE)/spoiled_rtl)
+	! (cd $(FAST_RTL_EQUIVALENCE)/spoiled && yosys -q -l equivalence.log equivalence.ys)
+	grep 'ERROR: Found [0-9]* unproven' $(FAST_RTL_EQUIVALENCE)/spoiled/equivalence.log
+
+# power by group and unit from the sign-off run's per-instance table
+fast-power: signoff-fast
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/carrier_recovery_fast/power/instances.tsv $(FAST_DIR)/final.v \
+	    $(SIGNOFF_OUT)/carrier_recovery_fast/activity/activity.tcl | tee build/fast_power.txt
+	python3 scripts/cell_breakdown.py $(FAST_DIR)/final.def --before $(FAST_FLOW)/results/detail_route.def \
+	    --label "speed grade" | tee -a build/fast_power.txt
+
+fast-picture: fast
+	PICTURE_DEF=$(FAST_DIR)/final.def PICTURE_PNG=doc/images/fast_layout.png PICTURE_WIDTH=780 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/readme_picture.tcl > $(FAST_FLOW)/logs/readme_picture.log 2>&1 \
+	    || (tail -20 $(FAST_FLOW)/logs/readme_picture.log; exit 1)

@@ -446,10 +446,10 @@ sign-off were not part of the review. S1 to S7 are the findings.
      - F4 as first written kept none of global placement's buffers, which a trial had
        already shown to overflow global routing.
      - medium
-     - F4 keeps the second pass's buffers (``PLACE_KEEP_RESIZE`` 0.2), with the trial's
-       gain of about 2,600 cells.
-     - the floorplan and early sign-off checks in continuous integration, and the cell
-       counts of the run record
+     - F4 keeps the second pass's buffers, with the trial's gain of about 2,600 cells.
+       On the speed grade's own netlist that too overflowed global routing, so F4 was
+       dropped (specification, speed grade at 90 MHz, Plan).
+     - the global routing trial in the speed grade's run record
    * - S5
      - The shared interface constraints still spoke of a 6.0 ns reset bound, the port
        budgets of the specification give 12.82 ns figures, and at 90 MHz the east edge

@@ -1723,7 +1723,8 @@ layout, and a trial layout of it with the compact derivative's settings reached 
 ns of setup slack in sign-off's own slack check, with one pin 0.8 ps over the slew
 limit. The loop's stages are therefore not rebalanced by moving registers. The plan
 shortens the two deepest stages' logic instead, keeps every register's content in
-every cycle, and lays out with the settings that the low-power derivative proved.
+every cycle, and lays out with the closure settings that the low-power derivative
+proved.
 
 Plan
 ----
@@ -1766,14 +1767,17 @@ Plan
      - the clamp unit test against the model at each writer and window edge, the
        lock-step test, the bench's clamp runs, equivalence, and a negative copy that
        reads the wrong bit of one test's sum
-   * - F4, placement buffering
+   * - F4, placement buffering (dropped)
      - Global placement buffers and sizes for timing in two passes, the first while the
        cells are still spread out (at an overflow of 0.3), and 13,262 of the compact
-       derivative's repair cells come from them. The speed grade keeps only the second
-       pass's (``PLACE_KEEP_RESIZE`` 0.2). Keeping neither was tried and packed the
-       logic until global routing overflowed (57,544 tracks short at the first routes).
-     - about 2,600 fewer placed cells (trial: 74,865 against 77,503), timing unchanged
-     - the cell counts of each stage, sign-off's slack, electrical and placement checks
+       derivative's repair cells come from them. The plan was to keep only the second
+       pass's. With the speed grade's own netlist (F1 to F3) that packed the logic in
+       the channel between the capture rows until global routing overflowed (53,192
+       tracks short at the first routes against 38,370 keeping both passes, and -0.946
+       ns of setup slack at global routing against +0.124 ns), so the speed grade keeps
+       both passes as every configuration does (run record of the speed grade).
+     - none: dropped
+     - the global routing trial of the run record
    * - F5, closure settings
      - The low-power derivative's closure settings: a tie cell beside each constant
        pin, and the closure stage's repair on the kit's maximum extraction rules with

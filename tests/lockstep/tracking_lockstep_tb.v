@@ -1,4 +1,4 @@
-// Lock-step comparison of the low-power tracking unit with the compact derivative's
+// Lock-step comparison of a derivative's tracking unit with the compact derivative's
 
 module tracking_lockstep_tb;
 
@@ -66,32 +66,32 @@ module tracking_lockstep_tb;
     wire        reference_ev_clamp;
     wire        reference_st_lock;
 
-    // Low-power outputs
-    wire [15:0] lowpower_doppler_low;
-    wire [15:0] lowpower_doppler_high;
-    wire [16:0] lowpower_dump_level;
-    wire        lowpower_rot_valid;
-    wire [15:0] lowpower_rot_i;
-    wire [15:0] lowpower_rot_q;
-    wire        lowpower_rot_dump_start;
-    wire [15:0] lowpower_rot_dump;
-    wire        lowpower_rot_hold;
-    wire        lowpower_trk_dump;
-    wire        lowpower_trk_loaded;
-    wire        lowpower_dem_valid;
-    wire [15:0] lowpower_dem_i;
-    wire [15:0] lowpower_dem_q;
-    wire        lowpower_dem_lock;
-    wire        lowpower_dem_slip;
-    wire [31:0] lowpower_nco_freq;
-    wire [31:0] lowpower_nco_rate;
-    wire [31:0] lowpower_symbol_count;
-    wire [31:0] lowpower_slip_count;
-    wire        lowpower_ev_lock_gained;
-    wire        lowpower_ev_lock_lost;
-    wire        lowpower_ev_slip;
-    wire        lowpower_ev_clamp;
-    wire        lowpower_st_lock;
+    // Changed unit's outputs
+    wire [15:0] changed_doppler_low;
+    wire [15:0] changed_doppler_high;
+    wire [16:0] changed_dump_level;
+    wire        changed_rot_valid;
+    wire [15:0] changed_rot_i;
+    wire [15:0] changed_rot_q;
+    wire        changed_rot_dump_start;
+    wire [15:0] changed_rot_dump;
+    wire        changed_rot_hold;
+    wire        changed_trk_dump;
+    wire        changed_trk_loaded;
+    wire        changed_dem_valid;
+    wire [15:0] changed_dem_i;
+    wire [15:0] changed_dem_q;
+    wire        changed_dem_lock;
+    wire        changed_dem_slip;
+    wire [31:0] changed_nco_freq;
+    wire [31:0] changed_nco_rate;
+    wire [31:0] changed_symbol_count;
+    wire [31:0] changed_slip_count;
+    wire        changed_ev_lock_gained;
+    wire        changed_ev_lock_lost;
+    wire        changed_ev_slip;
+    wire        changed_ev_clamp;
+    wire        changed_st_lock;
 
     // Run settings and random state
     integer     seed;
@@ -210,9 +210,11 @@ module tracking_lockstep_tb;
         .st_lock            (reference_st_lock)
     );
 
-    tracking u_lowpower (
+    tracking u_changed (
         .clk                (clk),
+`ifdef CLOCK_GATED_TRACKING
         .scan_en            (scan_en),
+`endif
         .rst_n              (rst_n),
         .smp_valid          (smp_valid),
         .smp_i              (smp_i),
@@ -240,31 +242,31 @@ module tracking_lockstep_tb;
         .doppler_low_write  (doppler_low_write),
         .doppler_high_write (doppler_high_write),
         .doppler_data       (doppler_data),
-        .doppler_low        (lowpower_doppler_low),
-        .doppler_high       (lowpower_doppler_high),
-        .dump_level         (lowpower_dump_level),
-        .rot_valid          (lowpower_rot_valid),
-        .rot_i              (lowpower_rot_i),
-        .rot_q              (lowpower_rot_q),
-        .rot_dump_start     (lowpower_rot_dump_start),
-        .rot_dump           (lowpower_rot_dump),
-        .rot_hold           (lowpower_rot_hold),
-        .trk_dump           (lowpower_trk_dump),
-        .trk_loaded         (lowpower_trk_loaded),
-        .dem_valid          (lowpower_dem_valid),
-        .dem_i              (lowpower_dem_i),
-        .dem_q              (lowpower_dem_q),
-        .dem_lock           (lowpower_dem_lock),
-        .dem_slip           (lowpower_dem_slip),
-        .nco_freq           (lowpower_nco_freq),
-        .nco_rate           (lowpower_nco_rate),
-        .symbol_count       (lowpower_symbol_count),
-        .slip_count         (lowpower_slip_count),
-        .ev_lock_gained     (lowpower_ev_lock_gained),
-        .ev_lock_lost       (lowpower_ev_lock_lost),
-        .ev_slip            (lowpower_ev_slip),
-        .ev_clamp           (lowpower_ev_clamp),
-        .st_lock            (lowpower_st_lock)
+        .doppler_low        (changed_doppler_low),
+        .doppler_high       (changed_doppler_high),
+        .dump_level         (changed_dump_level),
+        .rot_valid          (changed_rot_valid),
+        .rot_i              (changed_rot_i),
+        .rot_q              (changed_rot_q),
+        .rot_dump_start     (changed_rot_dump_start),
+        .rot_dump           (changed_rot_dump),
+        .rot_hold           (changed_rot_hold),
+        .trk_dump           (changed_trk_dump),
+        .trk_loaded         (changed_trk_loaded),
+        .dem_valid          (changed_dem_valid),
+        .dem_i              (changed_dem_i),
+        .dem_q              (changed_dem_q),
+        .dem_lock           (changed_dem_lock),
+        .dem_slip           (changed_dem_slip),
+        .nco_freq           (changed_nco_freq),
+        .nco_rate           (changed_nco_rate),
+        .symbol_count       (changed_symbol_count),
+        .slip_count         (changed_slip_count),
+        .ev_lock_gained     (changed_ev_lock_gained),
+        .ev_lock_lost       (changed_ev_lock_lost),
+        .ev_slip            (changed_ev_slip),
+        .ev_clamp           (changed_ev_clamp),
+        .st_lock            (changed_st_lock)
     );
 
     // Random numbers from 0 to limit - 1
@@ -583,6 +585,14 @@ module tracking_lockstep_tb;
                     default: doppler_data = doppler_low_write ? reference_nco_freq[31:16] - draw(2048)
                                                               : reference_nco_freq[31:16] + draw(2048);
                 endcase
+            end else if (reference_nco_freq == 32'h7FFFFFFF && $signed(reference_nco_rate) > 32'sh10000) begin
+                // A window of one step at the bottom of the range, written while a large rate
+                // holds the word at the top, puts the next sum more than 2^32 above the limit.
+                if (draw(200) == 0) begin
+                    doppler_low_write = 1'b1;
+                    doppler_high_write = 1'b1;
+                    doppler_data = 16'h8000;
+                end
             end
 
             // Reset release, and a load with a marked sample in the first cycle after it
@@ -624,8 +634,8 @@ module tracking_lockstep_tb;
         end
 
         // Report
-        // A run whose stimulus missed one of the cases that the clock gate has to follow
-        // proves little, so it fails as well.
+        // A run whose stimulus missed one of the cases below proves little, so it fails
+        // as well.
         @(negedge clk);
         $display("LOCKSTEP %0d cycles, seed %0d: %0d handoffs (%0d held), %0d symbols, %0d lock gains, %0d cycle slips, %0d clamped steps, %0d stop cycles (%0d in a loop update), %0d slip writes (%0d between samples), %0d Doppler writes, %0d resets",
                  cycles, seed, handoffs, held_handoffs, symbols, locks, slips, clamps, stops, update_stops,
@@ -663,13 +673,13 @@ module tracking_lockstep_tb;
     task compare;
         input [8*16-1:0] name;
         input [31:0]     reference_value;
-        input [31:0]     lowpower_value;
+        input [31:0]     changed_value;
         begin
-            if (reference_value !== lowpower_value) begin
+            if (reference_value !== changed_value) begin
                 mismatches = mismatches + 1;
                 if (mismatches <= PRINTED_MISMATCHES)
-                    $display("MISMATCH cycle %0d %0s reference %h lowpower %h", cycle, name, reference_value,
-                             lowpower_value);
+                    $display("MISMATCH cycle %0d %0s reference %h changed %h", cycle, name, reference_value,
+                             changed_value);
             end
         end
     endtask
@@ -678,31 +688,31 @@ module tracking_lockstep_tb;
         cycle <= cycle + 1;
 
     always @(negedge clk) begin
-        compare("doppler_low", reference_doppler_low, lowpower_doppler_low);
-        compare("doppler_high", reference_doppler_high, lowpower_doppler_high);
-        compare("dump_level", reference_dump_level, lowpower_dump_level);
-        compare("rot_valid", reference_rot_valid, lowpower_rot_valid);
-        compare("rot_i", reference_rot_i, lowpower_rot_i);
-        compare("rot_q", reference_rot_q, lowpower_rot_q);
-        compare("rot_dump_start", reference_rot_dump_start, lowpower_rot_dump_start);
-        compare("rot_dump", reference_rot_dump, lowpower_rot_dump);
-        compare("rot_hold", reference_rot_hold, lowpower_rot_hold);
-        compare("trk_dump", reference_trk_dump, lowpower_trk_dump);
-        compare("trk_loaded", reference_trk_loaded, lowpower_trk_loaded);
-        compare("dem_valid", reference_dem_valid, lowpower_dem_valid);
-        compare("dem_i", reference_dem_i, lowpower_dem_i);
-        compare("dem_q", reference_dem_q, lowpower_dem_q);
-        compare("dem_lock", reference_dem_lock, lowpower_dem_lock);
-        compare("dem_slip", reference_dem_slip, lowpower_dem_slip);
-        compare("nco_freq", reference_nco_freq, lowpower_nco_freq);
-        compare("nco_rate", reference_nco_rate, lowpower_nco_rate);
-        compare("symbol_count", reference_symbol_count, lowpower_symbol_count);
-        compare("slip_count", reference_slip_count, lowpower_slip_count);
-        compare("ev_lock_gained", reference_ev_lock_gained, lowpower_ev_lock_gained);
-        compare("ev_lock_lost", reference_ev_lock_lost, lowpower_ev_lock_lost);
-        compare("ev_slip", reference_ev_slip, lowpower_ev_slip);
-        compare("ev_clamp", reference_ev_clamp, lowpower_ev_clamp);
-        compare("st_lock", reference_st_lock, lowpower_st_lock);
+        compare("doppler_low", reference_doppler_low, changed_doppler_low);
+        compare("doppler_high", reference_doppler_high, changed_doppler_high);
+        compare("dump_level", reference_dump_level, changed_dump_level);
+        compare("rot_valid", reference_rot_valid, changed_rot_valid);
+        compare("rot_i", reference_rot_i, changed_rot_i);
+        compare("rot_q", reference_rot_q, changed_rot_q);
+        compare("rot_dump_start", reference_rot_dump_start, changed_rot_dump_start);
+        compare("rot_dump", reference_rot_dump, changed_rot_dump);
+        compare("rot_hold", reference_rot_hold, changed_rot_hold);
+        compare("trk_dump", reference_trk_dump, changed_trk_dump);
+        compare("trk_loaded", reference_trk_loaded, changed_trk_loaded);
+        compare("dem_valid", reference_dem_valid, changed_dem_valid);
+        compare("dem_i", reference_dem_i, changed_dem_i);
+        compare("dem_q", reference_dem_q, changed_dem_q);
+        compare("dem_lock", reference_dem_lock, changed_dem_lock);
+        compare("dem_slip", reference_dem_slip, changed_dem_slip);
+        compare("nco_freq", reference_nco_freq, changed_nco_freq);
+        compare("nco_rate", reference_nco_rate, changed_nco_rate);
+        compare("symbol_count", reference_symbol_count, changed_symbol_count);
+        compare("slip_count", reference_slip_count, changed_slip_count);
+        compare("ev_lock_gained", reference_ev_lock_gained, changed_ev_lock_gained);
+        compare("ev_lock_lost", reference_ev_lock_lost, changed_ev_lock_lost);
+        compare("ev_slip", reference_ev_slip, changed_ev_slip);
+        compare("ev_clamp", reference_ev_clamp, changed_ev_clamp);
+        compare("st_lock", reference_st_lock, changed_st_lock);
     end
 
     // Stimulus counts, from the reference unit

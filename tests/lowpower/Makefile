@@ -14,7 +14,7 @@ FOUR_STATE_CYCLES ?= 20000
 
 MODULES := tracking carrier_nco sincos_rom derotator integrate_dump loop_discriminator loop_filter frequency_clamp lock_detector
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-TESTBENCH := $(ROOT)/tests/lowpower/tracking_lockstep_tb.v
+TESTBENCH := $(ROOT)/tests/lockstep/tracking_lockstep_tb.v
 VERILATOR_OPTIONS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4
 
 empty :=
@@ -43,7 +43,7 @@ $(BUILD)/reference/%.v: $(REFERENCE_SOURCE)/rtl/%.v
 # $(1) is the folder of the list, $(2) the low-power tracking.v.
 define file_list
 	mkdir -p $(1)
-	printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	printf '%s\n' --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -DCLOCK_GATED_TRACKING \
 	    '-v $(CELL_MODELS)/primitives.v' '-v $(CELL_MODELS)/sky130_fd_sc_hd.v' \
 	    $(REFERENCE_FILES) $(filter-out $(LOWPOWER_SOURCE)/rtl/tracking.v,$(LOWPOWER_FILES)) $(2) \
 	    $(TESTBENCH) > $(1)/files.f
