@@ -75,7 +75,7 @@ signoff-all: signoff-base views scan-shift scan-shift-final reset-known lanes3 f
     signoff-lowpower lowpower-power lowpower-equivalence lowpower-flow-check-final lowpower-scan-shift \
     lowpower-reset-known lowpower-spares lowpower-unit lowpower-lockstep lowpower-gates-negative \
     signoff-fast fast-power fast-equivalence fast-flow-check-final fast-scan-shift fast-reset-known fast-spares \
-    fast-unit fast-bench fast-lockstep fast-rtl-equivalence loop-stages
+    fast-unit fast-bench fast-bench-negative fast-lockstep fast-rtl-equivalence loop-stages
 
 signoff-base: base
 	python3 scripts/power_sources.py $(BASE_DIR)/final.def $(BASE_DIR)/power_sources.toml
@@ -634,7 +634,7 @@ FAST_MAKE = $(MAKE) FLOW_VARIANT="compact fast" CLOSURE=1 FLOW_DIR=$(FAST_FLOW) 
     LOG_DIR=$(FAST_FLOW)/logs CHECK_DEF=$(FAST_FLOW)/results/detail_place.def BASE_DIR=$(FAST_DIR) \
     EARLY_DIR=build/signoff/fast-early
 
-.PHONY: fast-source fast-place fast fast-bench fast-unit fast-verify signoff-fast fast-equivalence fast-rtl-equivalence \
+.PHONY: fast-source fast-place fast fast-cases fast-bench fast-bench-negative fast-unit fast-verify signoff-fast fast-equivalence fast-rtl-equivalence \
     fast-flow-check-final fast-scan-shift fast-reset-known fast-spares fast-lockstep fast-power fast-picture
 
 fast-source:
@@ -654,7 +654,11 @@ fast-place: fast-source
 fast: fast-source
 	$(FAST_MAKE) base
 
-# every run of the top-level testbench at the speed grade's period
+# the speed grade's added testbench case (tests/cases/fast), from the reference model
+fast-cases:
+	python3 model/gen_cases.py --revision fast
+
+# every run of the top-level testbench at the speed grade's period, with its added case
 FAST_BENCH_DIR := build/fast/bench
 
 fast-bench: fast-source eco-source
@@ -667,6 +671,27 @@ fast-bench: fast-source eco-source
 	    grep -qx 'BENCH PASS' $(FAST_BENCH_DIR)/$$run.log || { echo "run $$run failed"; exit 1; }; \
 	    echo "run $$run passed"; \
 	done
+	$(FAST_BENCH_DIR)/obj/Vcarrier_recovery_tb +test=residual_carrier +cases=$(FAST_SOURCE)/tests/cases/fast \
+	    +period_ns=$(FAST_PERIOD) > $(FAST_BENCH_DIR)/low_edge.log 2>&1
+	grep -qx 'BENCH PASS' $(FAST_BENCH_DIR)/low_edge.log
+	echo "run residual_carrier of tests/cases/fast passed"
+
+# The added case on a copy whose lower window sum reads bit 1 of DOPPLER_LOW inverted,
+# which must fail, and which every run of the second revision's vectors passes
+FAST_NEGATIVE_DIR := build/fast/bench_negative
+
+fast-bench-negative: fast-source
+	rm -rf $(FAST_NEGATIVE_DIR) && mkdir -p $(FAST_NEGATIVE_DIR)
+	cp -r $(FAST_SOURCE)/rtl $(FAST_NEGATIVE_DIR)/rtl
+	sed -i 's/doppler_low, 16.h0000};/doppler_low ^ 16'"'"'h0002, 16'"'"'h0000};/' $(FAST_NEGATIVE_DIR)/rtl/frequency_clamp.v
+	! cmp -s $(FAST_SOURCE)/rtl/frequency_clamp.v $(FAST_NEGATIVE_DIR)/rtl/frequency_clamp.v
+	sed -e 's|^-y rtl|-y $(FAST_NEGATIVE_DIR)/rtl|' -e 's|^tb/|$(FAST_SOURCE)/tb/|' tb/bench.f > $(FAST_NEGATIVE_DIR)/bench.f
+	verilator --binary --timing -Wno-fatal -f $(FAST_NEGATIVE_DIR)/bench.f --top carrier_recovery_tb -j 4 \
+	    -Mdir $(FAST_NEGATIVE_DIR)/obj > $(FAST_NEGATIVE_DIR)/build.log 2>&1 || (tail -20 $(FAST_NEGATIVE_DIR)/build.log; exit 1)
+	$(FAST_NEGATIVE_DIR)/obj/Vcarrier_recovery_tb +test=residual_carrier +cases=$(FAST_SOURCE)/tests/cases/fast \
+	    +period_ns=$(FAST_PERIOD) > $(FAST_NEGATIVE_DIR)/low_edge.log 2>&1 || true
+	grep -q 'CHECK FAILED' $(FAST_NEGATIVE_DIR)/low_edge.log
+	! grep -qx 'BENCH PASS' $(FAST_NEGATIVE_DIR)/low_edge.log
 
 # unit tests of the units against the model, on the speed grade's copy
 FAST_UNIT = $(MAKE) -C $(FAST_SOURCE)/tests/unit/$(1) BUILD=$(abspath build/fast/unit/$(1)) TOOLS_MK=$(abspath tools/tools.mk)

@@ -3,7 +3,8 @@
 
 Signals are synthesized in floating point and rounded to 16 bits. Every value that the
 testbench compares comes from the reference model run on those integers. With --revision eco
-the cases of the second revision (frequency clamp) go to tests/cases/eco/<run>/.
+the cases of the second revision (frequency clamp) go to tests/cases/eco/<run>/, and with
+--revision fast the speed grade's added case, with the same clamp, goes to tests/cases/fast/<run>/.
 """
 
 import argparse
@@ -569,6 +570,38 @@ def case_lanes3():
     return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False, "lanes": 3}
 
 
+def case_low_edge():
+    # Speed grade. A steady carrier 1.6 units of bits 31:16 above DOPPLER_LOW, so the loop
+    # holds the frequency word inside the window just above its lower edge, where the
+    # speed grade's clamp takes its own sum for the lower window test. The limit's bits
+    # 17:16 are clear, so a lower test that saw the limit one or two units higher, or a
+    # sum off by a unit, would clamp words that the window allows. The run uses the
+    # bench's residual_carrier procedure (a tracking run with gaps in the stream).
+    generator = np.random.default_rng(707)
+    bins = -23.4
+    low = int(np.floor(frequency(bins, False) * 2**16)) - 1
+    cfg = configuration(fourth_power=0, fll_settle=32, doppler_low=(low & 0xFFFF) << 16,
+                        doppler_high=word(-0.05))
+    count = check_dump(0, cfg) + 150 * 20 + 7
+    signal = carrier(count, 0, bins, 0.0, False)
+    i, q = to_samples(signal, 8000, 1000, generator)
+    case = {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True}
+
+    def check(result):
+        require(low & 0x3 == 0, "DOPPLER_LOW has bit 16 or 17 set")
+        tracked = [value >> 16 for _, value in result["clamps"]]
+        require(all(value < low for value in tracked), "a clamp at the high limit")
+
+    case["checks"] = [check]
+    return case
+
+
+# The speed grade's added case, under the name of the bench procedure that runs it
+FAST_CASES = {
+    "residual_carrier": case_low_edge,
+}
+
+
 CASES = {
     "workload": case_workload,
     "qpsk_long": case_qpsk_long,
@@ -800,17 +833,25 @@ def main():
     global REVISION, FOLDER
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to generate (default: all)")
-    parser.add_argument("--revision", choices=("base", "eco"), default="base",
-                        help="base, or eco for the second revision in tests/cases/eco")
+    parser.add_argument("--revision", choices=("base", "eco", "fast"), default="base",
+                        help="base, eco for the second revision in tests/cases/eco, or fast for the "
+                             "speed grade's added case in tests/cases/fast")
     arguments = parser.parse_args()
     REVISION = arguments.revision
-    names = arguments.runs or CASES
+    cases = CASES
+    if REVISION == "fast":
+        # the second revision's clamp, in a folder of its own
+        REVISION = "eco"
+        cases = FAST_CASES
+        FOLDER = os.path.join(FOLDER, "fast")
+    elif REVISION == "eco":
+        FOLDER = os.path.join(FOLDER, "eco")
+    names = arguments.runs or cases
     if REVISION == "eco":
         # lanes3 is not a run of the sign-off bench
-        FOLDER = os.path.join(FOLDER, "eco")
         names = [name for name in names if name != "lanes3"]
     for name in names:
-        case = CASES[name]()
+        case = cases[name]()
         if REVISION == "eco":
             case["cfg"] = dict(case["cfg"], revision="eco")
             if "second" in case:
