@@ -654,11 +654,12 @@ fast-place: fast-source
 fast: fast-source
 	$(FAST_MAKE) base
 
-# the speed grade's added testbench case (tests/cases/fast), from the reference model
+# the speed grade's variant of the rate_edge case (tests/cases/fast), from the reference model
 fast-cases:
 	python3 model/gen_cases.py --revision fast
 
-# every run of the top-level testbench at the speed grade's period, with its added case
+# every run of the top-level testbench at the speed grade's period on the second revision's
+# vectors, and its own rate_edge
 FAST_BENCH_DIR := build/fast/bench
 
 fast-bench: fast-source eco-source
@@ -671,13 +672,13 @@ fast-bench: fast-source eco-source
 	    grep -qx 'BENCH PASS' $(FAST_BENCH_DIR)/$$run.log || { echo "run $$run failed"; exit 1; }; \
 	    echo "run $$run passed"; \
 	done
-	$(FAST_BENCH_DIR)/obj/Vcarrier_recovery_tb +test=residual_carrier +cases=$(FAST_SOURCE)/tests/cases/fast \
-	    +period_ns=$(FAST_PERIOD) > $(FAST_BENCH_DIR)/low_edge.log 2>&1
-	grep -qx 'BENCH PASS' $(FAST_BENCH_DIR)/low_edge.log
-	echo "run residual_carrier of tests/cases/fast passed"
+	$(FAST_BENCH_DIR)/obj/Vcarrier_recovery_tb +test=rate_edge +cases=$(FAST_SOURCE)/tests/cases/fast \
+	    +period_ns=$(FAST_PERIOD) > $(FAST_BENCH_DIR)/rate_edge_fast.log 2>&1
+	grep -qx 'BENCH PASS' $(FAST_BENCH_DIR)/rate_edge_fast.log
+	echo "run rate_edge of tests/cases/fast passed"
 
-# The added case on a copy whose lower window sum reads bit 1 of DOPPLER_LOW inverted,
-# which must fail, and which every run of the second revision's vectors passes
+# The speed grade's rate_edge on a copy whose lower window sum reads bit 1 of DOPPLER_LOW
+# inverted, which must fail; every run of the second revision's vectors passes that copy
 FAST_NEGATIVE_DIR := build/fast/bench_negative
 
 fast-bench-negative: fast-source
@@ -688,10 +689,10 @@ fast-bench-negative: fast-source
 	sed -e 's|^-y rtl|-y $(FAST_NEGATIVE_DIR)/rtl|' -e 's|^tb/|$(FAST_SOURCE)/tb/|' tb/bench.f > $(FAST_NEGATIVE_DIR)/bench.f
 	verilator --binary --timing -Wno-fatal -f $(FAST_NEGATIVE_DIR)/bench.f --top carrier_recovery_tb -j 4 \
 	    -Mdir $(FAST_NEGATIVE_DIR)/obj > $(FAST_NEGATIVE_DIR)/build.log 2>&1 || (tail -20 $(FAST_NEGATIVE_DIR)/build.log; exit 1)
-	$(FAST_NEGATIVE_DIR)/obj/Vcarrier_recovery_tb +test=residual_carrier +cases=$(FAST_SOURCE)/tests/cases/fast \
-	    +period_ns=$(FAST_PERIOD) > $(FAST_NEGATIVE_DIR)/low_edge.log 2>&1 || true
-	grep -q 'CHECK FAILED' $(FAST_NEGATIVE_DIR)/low_edge.log
-	! grep -qx 'BENCH PASS' $(FAST_NEGATIVE_DIR)/low_edge.log
+	$(FAST_NEGATIVE_DIR)/obj/Vcarrier_recovery_tb +test=rate_edge +cases=$(FAST_SOURCE)/tests/cases/fast \
+	    +period_ns=$(FAST_PERIOD) > $(FAST_NEGATIVE_DIR)/rate_edge_fast.log 2>&1 || true
+	grep -q 'CHECK FAILED.*register 0x0c0' $(FAST_NEGATIVE_DIR)/rate_edge_fast.log
+	! grep -qx 'BENCH PASS' $(FAST_NEGATIVE_DIR)/rate_edge_fast.log
 
 # unit tests of the units against the model, on the speed grade's copy
 FAST_UNIT = $(MAKE) -C $(FAST_SOURCE)/tests/unit/$(1) BUILD=$(abspath build/fast/unit/$(1)) TOOLS_MK=$(abspath tools/tools.mk)

@@ -4,7 +4,7 @@
 Signals are synthesized in floating point and rounded to 16 bits. Every value that the
 testbench compares comes from the reference model run on those integers. With --revision eco
 the cases of the second revision (frequency clamp) go to tests/cases/eco/<run>/, and with
---revision fast the speed grade's added case, with the same clamp, goes to tests/cases/fast/<run>/.
+--revision fast the speed grade's variant of rate_edge, with the same clamp, goes to tests/cases/fast/<run>/.
 """
 
 import argparse
@@ -268,7 +268,7 @@ def case_full_scale():
     return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False}
 
 
-def case_rate_edge():
+def case_rate_edge(doppler_low=0xE6810000):
     # Carrier in word 0 moving -1 bin per segment. The hypotheses run from -1.0 in steps of
     # 0.125, so hypothesis 7 (-0.125) has offset_h(7) = -1 and writes word 0 last in its pass.
     generator = np.random.default_rng(505)
@@ -280,7 +280,7 @@ def case_rate_edge():
         # bits 31:16 below the limit, and DOPPLER_LOW - 1 (0xE680) has its low seven bits
         # clear, so a comparison that saw any of them set would let the word through.
         cfg = configuration(fourth_power=0, rate_base=0xFF00, rate_step=0x0020,
-                            doppler_low=0xE6810000, doppler_high=word(0.1))
+                            doppler_low=doppler_low, doppler_high=word(0.1))
     count = load_index(0) + 16
     signal = carrier(count, 0, 0.0, -1.0, False)
     i, q = to_samples(signal, 12000, 800, generator)
@@ -570,35 +570,13 @@ def case_lanes3():
     return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": False, "lanes": 3}
 
 
-def case_low_edge():
-    # Speed grade. A steady carrier 1.6 units of bits 31:16 above DOPPLER_LOW, so the loop
-    # holds the frequency word inside the window just above its lower edge, where the
-    # speed grade's clamp takes its own sum for the lower window test. The limit's bits
-    # 17:16 are clear, so a lower test that saw the limit one or two units higher, or a
-    # sum off by a unit, would clamp words that the window allows. The run uses the
-    # bench's residual_carrier procedure (a tracking run with gaps in the stream).
-    generator = np.random.default_rng(707)
-    bins = -23.4
-    low = int(np.floor(frequency(bins, False) * 2**16)) - 1
-    cfg = configuration(fourth_power=0, fll_settle=32, doppler_low=(low & 0xFFFF) << 16,
-                        doppler_high=word(-0.05))
-    count = check_dump(0, cfg) + 150 * 20 + 7
-    signal = carrier(count, 0, bins, 0.0, False)
-    i, q = to_samples(signal, 8000, 1000, generator)
-    case = {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True}
-
-    def check(result):
-        require(low & 0x3 == 0, "DOPPLER_LOW has bit 16 or 17 set")
-        tracked = [value >> 16 for _, value in result["clamps"]]
-        require(all(value < low for value in tracked), "a clamp at the high limit")
-
-    case["checks"] = [check]
-    return case
-
-
-# The speed grade's added case, under the name of the bench procedure that runs it
+# The speed grade's own variant of one run. In rate_edge every rate advance lands one unit
+# of bits 31:16 below DOPPLER_LOW and is clamped back to it. With the limit at 0xE682,
+# whose bit 17 is set, a lower window test that saw the limit one or two units lower would
+# let those advances through, which the three NCO_FREQ reads see. The second revision's
+# limit 0xE681 has that bit clear, and its own run keeps that limit.
 FAST_CASES = {
-    "residual_carrier": case_low_edge,
+    "rate_edge": lambda: case_rate_edge(doppler_low=0xE6820000),
 }
 
 
@@ -835,7 +813,7 @@ def main():
     parser.add_argument("runs", nargs="*", help="runs to generate (default: all)")
     parser.add_argument("--revision", choices=("base", "eco", "fast"), default="base",
                         help="base, eco for the second revision in tests/cases/eco, or fast for the "
-                             "speed grade's added case in tests/cases/fast")
+                             "speed grade's variant of rate_edge in tests/cases/fast")
     arguments = parser.parse_args()
     REVISION = arguments.revision
     cases = CASES
