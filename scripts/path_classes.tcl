@@ -65,6 +65,7 @@ set classes [list \
     "handoff" [get_cells -quiet "u_acq_control.u_handoff.*"] {} \
     "AXI register file" [get_cells -quiet "u_register_file.* u_axi.*"] {} \
     "reset release" {} [get_cells -quiet "u_core_reset.stages* u_axi.u_axi_reset.stages* u_axi.u_core_reset.stages*"] \
+    "reset pins" {} [get_ports -quiet {rst_core_n rst_axi_n}] \
     "ports in" {} [all_inputs] \
     "ports out" [all_outputs] {} \
 ]
