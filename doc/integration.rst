@@ -175,6 +175,12 @@ power over 1.80 V. The chip carries two instances.
      - 30.7 mW
      - 49.5 mA
      - 5.8 mV (0.33%)
+   * - speed grade at 90 MHz (carrier_recovery_fast, its record run)
+     - 121.8 mW
+     - 76.3 mW
+     - 45.5 mW
+     - 67.7 mA
+     - 6.9 mV (0.38%)
 
 Timing at the ports
 ===================
@@ -385,3 +391,51 @@ is high. Its power and current per rail are in the power section above.
        scan_out[7:0], irq
      - met2
      - x from 100.6 to 2,485.2, 20 um short of the keep-out
+
+Speed grade at 90 MHz
+=====================
+
+The speed grade is the compact derivative's function at clk_core 11.11 ns and clk_axi
+22.22 ns, for the chip's faster version. Its register map, ID (0x4352_0002), resets,
+scan scheme, supply scheme, keep-out and pin edges and layers are the compact derivative's,
+and so is its function cycle for cycle at every port, so the sections above hold for it
+except for the outline, the pin positions and the figures below. Its views are in
+``build/views/fast/``, with its SDC and Liberty from the 90 MHz constraints. Its power at
+90 MHz and its current per rail are in the power section above, from sign-off's power check
+on the same workload run with clk_core at 11.11 ns.
+
+The die is 2,713.84 x 1,808.96 um (4.909 mm2), sized by the same 60% rule on the speed
+grade's own netlist, with its lower left corner at (0.08, 2.64) um; the keep-out is the
+200 um square at the northeast corner. The port budgets stay those of the 78 MHz part in
+nanoseconds (timing at the ports, above): at 11.11 ns the block keeps 5.61 ns inside on
+the west edge, 4.91 ns on the east edge and 7.72 ns on the south edge (specification,
+speed grade at 90 MHz, Constraints). Sign-off's port check meets them from the mean clock
+arrival, with the port registers of clk_core within 0.112 ns of their mean arrival at
+ss_100C_1v60 and those of clk_axi within 0.023 ns. The reset pins' bound is half the period less
+the setup uncertainty, 5.155 ns, met with 4.18 ns to spare.
+
+.. list-table:: Pin positions of the speed grade (um, die coordinates)
+   :header-rows: 1
+   :widths: 12 40 10 38
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span
+   * - west
+     - ddc_valid, ddc_ready, ddc_i[15:0], ddc_q[15:0]
+     - met3
+     - y from 529.3 to 714.3
+   * - east
+     - dem_valid, dem_i[15:0], dem_q[15:0], dem_lock, dem_slip
+     - met3
+     - y from 606.8 to 663.9
+   * - south
+     - s_axi_*
+     - met2
+     - x from 2,007.8 to 2,601.2
+   * - north
+     - clk_core, clk_axi, rst_core_n, rst_axi_n, test_mode, scan_en, scan_in[7:0],
+       scan_out[7:0], irq
+     - met2
+     - x from 100.6 to 2,491.7, short of the keep-out

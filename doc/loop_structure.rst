@@ -253,3 +253,57 @@ Stage 4, where the errors meet the gains' partial products, is the tightest here
 (``pll_vel_high[22]``), and the clamp's path into the frequency register keeps
 1.003 ns.
 
+
+Speed grade at 90 MHz
+=====================
+
+The speed grade keeps the same nine stages and moves no register between them
+(specification, speed grade at 90 MHz). Its stage 1 takes the Costas error and the symbol
+magnitude as three-operand sums, with each negation's one in a third operand, and its stage
+9 takes the clamp's window tests as the signs of two three-operand sums beside the loop's
+own sum. The figures come from ``make loop-stages`` (``scripts/loop_stages.tcl``) on the
+speed grade's routed netlist with the parasitics of its sign-off run
+``carrier_recovery_fast`` (run record of the speed grade), against clk_core at 11.11 ns.
+
+.. list-table:: Worst slack into each stage of the speed grade at 11.11 ns (ns)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Stage
+     - Setup, ss_100C_1v60
+     - Hold, ff_n40C_1v95
+   * - 1
+     - +1.429
+     - +0.275
+   * - 2
+     - +4.109
+     - +0.255
+   * - 3
+     - +1.316
+     - +0.292
+   * - 4
+     - +0.757
+     - +0.256
+   * - 5
+     - +0.956
+     - +0.273
+   * - 6
+     - +1.741
+     - +0.258
+   * - 7
+     - +1.861
+     - +0.250
+   * - 8
+     - +3.027
+     - +0.247
+   * - 9
+     - +0.732
+     - +0.259
+   * - 9, frequency register alone
+     - +0.732
+     - +0.297
+
+The nine stages keep 15.93 ns together at 11.11 ns. Stage 9, the clamp's path into the
+frequency register (``freq[22]`` from ``rate[0]``), and stage 4 (``fll_acc_low[12]``) are
+the tightest; stage 1 gained 0.21 ns over the compact derivative at 12.82 ns although the
+period is 1.71 ns shorter.

@@ -1822,6 +1822,21 @@ are exact, so no sign needs to be rebuilt from the operands. The handoff's regis
 sum is compared with the limits as before. ``make fast-rtl-equivalence`` proves the
 changed modules equal to the compact derivative's register by register.
 
+Verification
+------------
+
+The speed grade runs the second revision's locked bench at 11.11 ns on the second
+revision's vectors, with one exception: its rate_edge run takes the speed grade's own
+variant of that case (``tests/cases/fast``), with DOPPLER_LOW at 0xE682 in place of 0xE681.
+Every rate advance there lands one unit below the limit, and the limit's bit 17 is set, so a
+lower window test that saw the limit one or two units lower lets the advance through and
+the case's NCO_FREQ reads fail. The second revision's limit has that bit clear, and with it
+the sign-off mutant check found the speed grade's lower window sum with that bit inverted
+surviving every run (run record of the speed grade). The bench takes at most twelve runs, so
+the variant takes the place of the original; ``make fast-bench`` runs both. The unit tests,
+the lock-step test against the compact derivative's tracking unit, the RTL proof of the
+changed modules and the equivalence of the final netlist with the RTL complete it.
+
 Unit specifications
 ===================
 

@@ -432,3 +432,36 @@ can be added there; the row stands in signoff/pending. The assertion in the SRAM
 wrappers sees the same change made in the RTL, since the port's clock then rises while
 the block's clock is low (sign-off's mutants run without assertions): ``make lowpower-gates-negative`` runs the workload on a copy with every 256x32
 write gate on the inverted clock and requires that assertion to stop it.
+
+Repair cells, by the speed grade's measurement
+----------------------------------------------
+
+The speed grade's measurement broke the compact derivative's repair cells down by cause
+and net (run record "Compact derivative timed at 11.11 ns", repair cells). The same script
+(``scripts/repair_breakdown.py``) was run on this derivative's stage DEFs of ``make
+lowpower`` on commit ``c403385``, whose final DEF is the release 1.3 record's
+(``a6543896``), with global placement's DEF written from its database. Of 72,967 placed
+cells, 28,214 are timing, electrical and hold repair (compact derivative: 27,746 of
+70,860), and most of it has the compact derivative's causes:
+
+- Global placement's timing passes leave 13,854 buffers (compact 13,262). The same flow
+  and settings place them, so the same share follows. The speed grade showed that keeping
+  only the second pass's buffers overflows global routing on this floorplan, in the channel
+  between the capture rows, so it is not a free saving here either.
+- scan_en takes 734 repair cells (587 setup buffers; compact 651), and the core reset's
+  test-mode select 219 (compact 222): the layout constraints time scan_en against
+  clk_core with the west edge's budget although both sign-off modes hold it constant.
+- The macro rows' nets take 3,171 cells (compact 2,642), of them 1,422 placement buffers
+  and 773 slew repair; which of the new gated nets carry the 529 more was not broken
+  down.
+- Slew repair at global routing is 1,222 cells against 712 in the compact derivative; its
+  nets were not classed further.
+
+Hold repair is 5,167 cells by first stage (repair 3,699, global routing 502, detailed
+routing 818, closure 148), against 4,358 in the compact derivative and 4,713 in the speed
+grade. Most of the difference lies in the stages after the tree's own repair (1,468
+against 986 in the compact derivative), where the routed clock reaches the gated
+registers through the gates; clk_core spreads 0.75 ns at ss_100C_1v60 against 0.69 ns.
+That the gates' insertion delay causes these buffers is the likely reading, not one that
+was traced path by path. The breakdown attributes each cell to the first stage that
+placed it, as in the measurement.

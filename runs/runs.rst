@@ -59,6 +59,14 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `release`_ 1.3 (metal)      db3d58a      sign-off         +0.189    0.000    +0.193 0          0     no cell changed against the clamp stage
 `release`_ 1.3 (compact)    db3d58a      sign-off         +1.170    0.000    +0.237 0          0     core 2616 x 1744 um, 64.8% placed; die 4,879,532 um2
 `release`_ 1.3 (low-power)  db3d58a      sign-off         +0.292    0.000    +0.233 0          0     89.13 mW; 65.1% placed; mutants 25 of 30 (pending)
+`speed grade`_ (T0)         none         sign-off, part   +0.122    0.000    +0.230 n/a        n/a   RTL unchanged, synthesized at 11.11 ns; 1 slew pin
+`speed grade`_ (T1)         none         sign-off, part   +0.373    0.000    +0.229 n/a        n/a   and the loop's shorter sums; a tie chain over the slew limit
+`speed grade`_ (T2)         none         global route     n/a       n/a      n/a    n/a        n/a   no placement buffers kept: 57,544 tracks short at the first routes
+`speed grade`_ (fast1)      none         GDS              -0.093    n/a      n/a    n/a        n/a   second pass's buffers kept; a detour near (1600, 734) um, 62 slew pins
+`speed grade`_ (fast2)      none         global route     -0.887    -16.397  -0.073 n/a        n/a   and the crossing margin: 52,694 tracks short at the first routes
+`speed grade`_ (T4)         none         global route     -0.946    -8.108   -0.215 n/a        n/a   as fast2 with shared tie cells: 53,192 tracks short
+`speed grade`_ (T5)         none         global route     +0.124    0.000    +0.122 n/a        n/a   both passes' buffers kept: 38,370 tracks short at the first routes
+`speed grade`_ (record)     a4b35d0      sign-off         +0.407    0.000    +0.209 0          0     core 2624 x 1749 um, 64.5% placed; die 4,909,227 um2
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst
@@ -72,11 +80,13 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 .. _metal-only stage: metal_eco.rst
 .. _compact: compact.rst
 .. _low-power: lowpower.rst
+.. _speed grade: speed_grade.rst
 
 The `power of the compact derivative`_ is split by group and unit from the release 1.2
-run's power check.
+run's power check. The speed grade's plan rests on the `compact derivative timed at 11.11 ns`_.
 
 .. _power of the compact derivative: power_compact.rst
+.. _compact derivative timed at 11.11 ns: speed_grade_measure.rst
 
 Function runs that decided a change are recorded too: `NCO load`_,
 `exponent field`_, `mutation survivors`_, `second review tests`_ and the

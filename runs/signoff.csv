@@ -60,6 +60,21 @@ carrier_recovery_compact,setup_slack_ns,1.17048
 carrier_recovery_compact,synth_cells,43432
 carrier_recovery_compact,timed_endpoints,31006
 carrier_recovery_compact,wire_length_um,3.21306e+06
+carrier_recovery_fast,bench_acq_cycles,27141
+carrier_recovery_fast,bench_input_stall_cycles,0
+carrier_recovery_fast,cell_area_um2,638795
+carrier_recovery_fast,core_area_um2,4.58899e+06
+carrier_recovery_fast,die_area_um2,4.90923e+06
+carrier_recovery_fast,excepted_endpoints,3088
+carrier_recovery_fast,exceptions,6
+carrier_recovery_fast,hold_slack_ns,0.20877
+carrier_recovery_fast,max_delays_ns,25.155
+carrier_recovery_fast,period_ns,11.11
+carrier_recovery_fast,power_mw,121.841
+carrier_recovery_fast,setup_slack_ns,0.407394
+carrier_recovery_fast,synth_cells,46960
+carrier_recovery_fast,timed_endpoints,31007
+carrier_recovery_fast,wire_length_um,3.17736e+06
 carrier_recovery_lowpower,bench_acq_cycles,27141
 carrier_recovery_lowpower,bench_input_stall_cycles,0
 carrier_recovery_lowpower,cell_area_um2,648454
