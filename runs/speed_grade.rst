@@ -74,9 +74,9 @@ The first full sign-off run on this layout (``make signoff-fast SIGNOFF_FLAGS=--
 passed every check it finished but one, and was stopped during its DRC check: the mutant
 check caught 25 of 30 against a bar of 26. Its new survivor inverted bit 1 of DOPPLER_LOW in
 the speed grade's lower window sum (``low_margin``), which moves the lower limit by two units
-of bits 31:16, and every run of the second revision's vectors passed it: rate_edge, the one
-run that clamps at the lower limit from the loop's writer, lands each rate advance one unit
-below the limit 0xE681, whose bit 17 is clear, so the moved limit (0xE683) still clamps it.
+of bits 31:16, and every run of the second revision's vectors passed it. rate_edge, whose
+rate advances the clamp holds at the lower limit, lands each advance one unit below the
+limit 0xE681, whose bit 17 is clear, so the moved limit (0xE683) still clamps it.
 A tracking case with a carrier just above the limit was written first and caught the mutant,
 but the bench takes at most twelve runs (sign-off's design check failed the thirteenth, and
 that run was stopped). The speed grade therefore runs its own variant of rate_edge
@@ -85,6 +85,7 @@ that run was stopped). The speed grade therefore runs its own variant of rate_ed
 NCO_FREQ reads see 0xE681 or 0xE680. On a copy with that mutant the run fails at those reads
 (``make fast-bench-negative``), and ``make fast-bench`` runs both rate_edge cases. The
 variant gives up one bit of its original's check: the landing word 0xE681 has bit 16 set.
+
 The record run on the build inputs of commit ``a4b35d0`` (``make signoff-fast
 SIGNOFF_FLAGS=--record``, 28.8 minutes, 16.3 GB at the peak) gave SIGNOFF PASS with 30
 checks passed (frozen, levels, faults and record not applicable), the mutants 26 of 30 and
@@ -263,7 +264,7 @@ Setup holds +0.407 ns at ss_100C_1v60, and the AXI writes into the register file
 it: ``u_axi.request_write`` on clk_axi to ``u_register_file.doppler_data[8]`` on clk_core,
 24 cells with 9.13 ns of cell delay and 13 repair buffers, launched 0.44 ns later than it
 is captured, against the 0.65 ns uncertainty between the clocks. That class lost 3.17 ns
-in layout, still the most of any. Hold holds +0.209 ns at ff_n40C_1v95, on the scan path
+in layout, second only to the capture broadcast (3.38 ns, which keeps +2.39 ns). Hold holds +0.209 ns at ff_n40C_1v95, on the scan path
 from capture macro 3's read register to macro 2's (``rd_data[26]``); the loop's stages keep
 +0.247 ns or more. Every class of the loop now keeps more than 0.7 ns, and the half-cycle
 reads keep more than 1.4 ns at 5.555 ns with the slow views and their derate.
@@ -328,12 +329,13 @@ Clock tree and cells
 ``scripts/clock_tree.tcl`` on the sign-off run's parasitics: clk_core has 777 buffers and 4
 gates (compact 561), insertion delay 4.68 / 4.79 / 5.08 ns (min / mean / max) at
 ss_100C_1v60, skew 0.405 ns there and 0.130 ns at ff_n40C_1v95 (compact 0.69 and
-0.22 ns). clk_axi has 34 buffers and 0.031 ns of skew. The tree builder had 1.71 ns less
-to spend on timing and spent more buffers on balance.
+0.22 ns). clk_axi has 34 buffers and 0.031 ns of skew. At the shorter period the tree
+came out with more buffers and less skew; why the tree builder chose so was not traced.
 
 Synthesis gave 46,970 cells (sign-off's size check counts its logic cells), and the
-routed layout has 73,568 placed cells without taps and fill, under the ceiling of 76,000
-that the specification sets for the compact derivative's cells. Utilization after layout
+routed layout has 73,568 placed cells without taps and fill. Sign-off's size check judges
+the synthesized count (46,960 logic cells) against the bar it derives from the limits' 76,000
+cells; the placed count is under 76,000 as well. Utilization after layout
 is 64.5% of the core (cells, taps and macros). The die is 2,713.84 x 1,808.96 um
 (4,909,227 um2) by the 60% rule on the speed grade's own netlist, under 4,950,000 um2.
 

@@ -139,7 +139,7 @@ both revisions, both derivatives and the speed grade (at 11.11 ns), is in [doc/l
 
 The 90 MHz speed grade (release 1.4's addition) gave SIGNOFF PASS in its record
 run `carrier_recovery_fast` on the build inputs of commit `a4b35d0`
-(``make signoff-fast SIGNOFF_FLAGS=--record``; 30 checks passed, 28.8 minutes, 16.3 GB at the peak), with
+(`make signoff-fast SIGNOFF_FLAGS=--record`; 30 checks passed, 28.8 minutes, 16.3 GB at the peak), with
 +0.407 ns of setup slack at 11.11 ns, limited by the AXI writes from clk_axi into
 the register file, and +0.209 ns of hold, on a scan path between two capture read
 registers. Every project check passed on this layout and its sources: floorplan, scan
