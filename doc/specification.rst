@@ -1787,6 +1787,10 @@ Plan
        sign-off's slack
      - sign-off's electrical and slack checks
 
+Laid out with F1 to F3 and F5, the speed grade signs off with +0.407 ns of setup slack at
+11.11 ns, limited by the AXI writes from clk_axi into the register file, and +0.209 ns of
+hold (run record of the speed grade).
+
 No register moves between stages, so the loop update keeps its nine cycles and every
 dump lands in the same cycle. For the same reason the reset values, the sticky flag,
 the scan chains and the four-state reset check see exactly the registers of the
