@@ -7,6 +7,81 @@ the RTL to GDS, the hand-off views, runs the full sign-off of every
 configuration with the release bars (every check, nothing open), and then the
 project's own checks.
 
+Release 1.4
+-----------
+
+The run was made on a fresh clone of commit ``24b30e2`` with an empty build folder,
+with the command alone, ``make signoff SIGNOFF_FLAGS=--release``, which runs two jobs
+side by side (``SIGNOFF_JOBS``). It took 146 minutes. It built the base, the second
+revision's clamp and metal-only stages, both derivatives and the speed grade to GDS, the
+hand-off views of all five layouts (the speed grade's in ``build/views/fast/`` from its
+90 MHz constraints), ran the full sign-off of the six configurations with the release
+bars, and every project check, the clock tree report, the per-stage loop slack and both
+power splits, in the one command. Its only failing step was the final verdict table,
+since the low-power derivative's listed mutant miss is FAIL under the release bars, as in
+release 1.3::
+
+   carrier_recovery-base        SIGNOFF PASS   peak_memory_gb 20.7 minutes 33.9 exit 0
+   carrier_recovery-eco         SIGNOFF PASS   peak_memory_gb 22.8 minutes 39.8 exit 0
+   carrier_recovery-metal       SIGNOFF PASS   peak_memory_gb 23.1 minutes 39.5 exit 0
+   carrier_recovery_compact     SIGNOFF PASS   peak_memory_gb 17.2 minutes 24.2 exit 0
+   carrier_recovery_lowpower    SIGNOFF FAIL   peak_memory_gb 16.6 minutes 26.0 exit 1
+   carrier_recovery_fast        SIGNOFF PASS   peak_memory_gb 16.7 minutes 26.9 exit 0
+
+The clone lay under ``/var/cache``, away from the folder that holds the locked files, so
+every sign-off's lock check had nothing to compare with and stood as not applicable (each
+run passed one check fewer than in release 1.3 for that reason). The lock was compared
+instead on a clone of the same commit beside the locked files: ``signoff lock`` gave LOCK
+PASS (0 of 8 locked files missing or changed), and ``signoff run ... --only lock`` passed
+3 of 3 for the base, compact, low-power and speed grade configurations.
+
+The base's, the clamp stage's, the final second revision's, the compact derivative's and
+the low-power derivative's DEFs came out bit for bit as in the release 1.3 record
+(``2811af4c``, ``f6e4f00a``, ``f74c7bfa``, ``5cd4606b``, ``a6543896``), which ``make
+layout-record-check`` and ``make eco-clamp-check`` require. The speed grade's final DEF
+is ``ca865683``, the same as in its record run.
+
+Speed grade, run ``carrier_recovery_fast``:
+
+::
+
+   PASS  bench        16 of 16 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 181 s
+   PASS  electrical   19 of 19 items passed, 264 s
+   PASS  slack        45 of 45 items passed, 274 s
+   PASS  power        4 of 4 items passed, 604 s
+   PASS  ir           2 of 2 items passed, 675 s
+   PASS  mutants      4 of 4 items passed, 711 s
+   PASS  drc          3 of 3 items passed, 1605 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_acq_cycles=27141 bench_input_stall_cycles=0 synth_cells=46960 die_area_um2=4.9092e+06
+     core_area_um2=4.589e+06 cell_area_um2=6.388e+05 wire_length_um=3.1774e+06 power_mw=121.84
+     period_ns=11.11 setup_slack_ns=0.40739 hold_slack_ns=0.20877
+   SIGNOFF PASS carrier_recovery_fast: 30 passed; not applicable: lock, frozen, levels, faults
+
+Base revision, run ``carrier_recovery-base``: SIGNOFF PASS, 30 passed, record 17 of 17,
+setup +1.389 ns, hold +0.191 ns. Final second revision against the base, run
+``carrier_recovery-eco``: SIGNOFF PASS, 31 passed, frozen 5 of 5, record 18 of 18, setup
++0.189 ns, hold +0.193 ns. Final second revision against the clamp stage, run
+``carrier_recovery-metal``: SIGNOFF PASS, 31 passed, frozen 4 of 4, goals 8 of 8, record 17
+of 17. Compact derivative, run ``carrier_recovery_compact``: SIGNOFF PASS, 30 passed,
+record 17 of 17 (111.31 mW, setup +1.1705 ns). Low-power derivative, run
+``carrier_recovery_lowpower``: 29 passed, record 17 of 17 (89.131 mW), mutants 25 of 30
+against 26, listed in signoff/pending, so FAIL under the release bars.
+
+The project's own checks in the same run passed: those of release 1.3 on the revisions
+and both derivatives, and on the speed grade the floorplan check on its routed layout,
+the scan shift of every chain, the gate-level four-state reset check, the spare distance
+check (53 groups, 293.3 um), the equivalence of its final netlist with its own RTL
+(``Verdict: EQUIVALENT``), the RTL proof of its changed modules against the compact
+derivative's and its spoiled copy, its unit tests, the lock-step test with its negatives,
+the bench at 11.11 ns on the second revision's twelve runs and its own rate_edge, and
+that run's failure on the spoiled lower window sum. The clock tree report gave the
+speed grade's clk_core 777 buffers and 4 gates, 4.675 / 4.786 / 5.080 ns and 0.405 ns of
+skew at ss_100C_1v60, the per-stage loop slack and the power split came out as in the
+record run (run record of the speed grade), and ``make signoff`` ran both the clock tree
+report and the low-power power split itself, whatever the verdicts.
+
 Release 1.3
 -----------
 

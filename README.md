@@ -68,15 +68,16 @@ at nine cycles. Its die is 2,713.84 x 1,808.96 um (4.909 mm2), sized by the
 
 ## Targets and results
 
-Figures come from the release 1.3 runs of `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of commit `db3d58a`:
+Figures come from the release 1.4 runs of `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of commit `24b30e2`:
 `carrier_recovery-base`, `carrier_recovery-eco` and `carrier_recovery-metal`
 on the final second revision, `carrier_recovery_compact` and
-`carrier_recovery_lowpower` on the two derivatives, with the clock tree
-figures from the clock tree script (`make clock-tree`) on their parasitics in
-the same run. They are
+`carrier_recovery_lowpower` on the two derivatives and `carrier_recovery_fast`
+on the speed grade, with the clock tree figures from the clock tree script
+(`make clock-tree`) on their parasitics in the same run; every figure of the
+first five is as in release 1.3. They are
 recorded in [runs/signoff.csv](runs/signoff.csv) and described in
-[runs/release.rst](runs/release.rst), [runs/lowpower.rst](runs/lowpower.rst),
+[runs/release.rst](runs/release.rst), [runs/speed_grade.rst](runs/speed_grade.rst), [runs/lowpower.rst](runs/lowpower.rst),
 [runs/power_compact.rst](runs/power_compact.rst),
 [runs/compact.rst](runs/compact.rst),
 [runs/sram_corners.rst](runs/sram_corners.rst),
@@ -137,49 +138,40 @@ both revisions, both derivatives and the speed grade (at 11.11 ns), is in [doc/l
 
 ## Status
 
-The 90 MHz speed grade (release 1.4's addition) gave SIGNOFF PASS in its record
-run `carrier_recovery_fast` on the build inputs of commit `a4b35d0`
-(`make signoff-fast SIGNOFF_FLAGS=--record`; 30 checks passed, 28.8 minutes, 16.3 GB at the peak), with
-+0.407 ns of setup slack at 11.11 ns, limited by the AXI writes from clk_axi into
-the register file, and +0.209 ns of hold, on a scan path between two capture read
-registers. Every project check passed on this layout and its sources: floorplan, scan
-shift through every chain, the four-state reset check, spare distance (293.3
-um), equivalence of the final netlist with its RTL, the RTL proof of the changed
+Release 1.4 adds the 90 MHz speed grade. On a fresh clone of commit `24b30e2`,
+the one command `make signoff SIGNOFF_FLAGS=--release` (146 minutes, two jobs
+side by side) built all five layouts to GDS with their hand-off views and gave
+SIGNOFF PASS for `carrier_recovery_fast` (30 checks passed, record compared),
+`carrier_recovery-base` (30 passed), `carrier_recovery-eco` (31 passed, frozen
+against the base), `carrier_recovery-metal` (31 passed, frozen against the
+clamp stage) and `carrier_recovery_compact` (30 passed), and for
+`carrier_recovery_lowpower` 29 passed with the mutants failed, as listed in
+signoff/pending (FAIL under the release bars, where nothing may be open). The
+clone lay away from the locked files, so each run's lock check had nothing to
+compare and stood as not applicable; `signoff lock` on a clone of the same
+commit beside them passed ([runs/release.rst](runs/release.rst)). The base's,
+the clamp stage's, the final second revision's and both derivatives' DEFs are
+release 1.3's bit for bit, and the speed grade's is its record run's. Every
+project check passed in the same run, the clock tree report and both power
+splits included, which `make signoff` now runs whatever the verdicts.
+
+The speed grade meets every target at 11.11 ns: +0.407 ns of setup slack at
+the slow corner, limited by the AXI writes from clk_axi into the register file
+(`u_axi.request_write` to `u_register_file.doppler_data[8]`), and +0.209 ns of
+hold at the fast corner, on a scan path between two capture read registers. Its
+loop stages keep +0.732 ns (stage 9, the clamp into the frequency register) or
+more, it draws 121.8 mW at 90 MHz, and it passes the floorplan check, scan shift
+through every chain, the four-state reset check, spare distance (293.3 um),
+equivalence of the final netlist with its RTL, the RTL proof of the changed
 modules against the compact derivative's, the lock-step test, the unit tests,
-the bench at 11.11 ns on both rate_edge cases and the variant's negative. How it
-got there is in [runs/speed_grade.rst](runs/speed_grade.rst).
-Release 1.4, the release run of every configuration on one fresh clone, is
-under way; until its record lands, the other configurations' figures below are
-release 1.3's.
+and the bench at 11.11 ns on both rate_edge cases. How it got there is in
+[runs/speed_grade.rst](runs/speed_grade.rst). CI
+passed on a fresh clone of `a4b35d0` (the speed grade's build inputs) with an
+empty home folder, the speed grade's placement included, in 14.9 minutes beside
+a sign-off run.
 
-Both revisions and the compact derivative are signed off. The low-power
-derivative meets every target, its power at 89.1 mW against 100, and passes
-every check of the sign-off command but one: the mutant check catches 25 of 30
-against 26, which stands in signoff/pending, so it is not signed off (SIGNOFF
-FAIL under the release bars, where nothing may be open). Release 1.3 is commit
-`65d3aa2`, which adds its release record; its release runs used the build
-inputs of commit `db3d58a`. On a fresh clone of `db3d58a`, `make -k -j3 signoff
-SIGNOFF_FLAGS=--release` built all four layouts (the base, the second
-revision's two stages and both derivatives) to GDS with their hand-off views,
-and gave SIGNOFF PASS for `carrier_recovery-base` (31 checks passed, record
-compared), `carrier_recovery-metal` (32 passed, frozen against the clamp
-stage) and `carrier_recovery_compact` (31 passed), and for
-`carrier_recovery_lowpower` 30 passed with the mutants failed. Three
-sign-offs side by side ran the machine out of memory and the kernel killed
-`carrier_recovery-eco` after its frozen check; run again alone in the same
-clone it gave SIGNOFF PASS (32 passed, frozen against the base, record compared). The base's, the clamp stage's, the final second
-revision's and the compact derivative's DEFs are release 1.2's bit for bit.
-The project's own checks passed in the same run, on the low-power derivative
-too (floorplan, scan shift, gate-level reset, spare distance, equivalence of
-the final netlist with its RTL, unit tests, the lock-step test and every
-negative); make left out the clock tree report and the low-power power split,
-which wait for the two sign-offs above, and their scripts were run by hand on
-the run's parasitics ([runs/release.rst](runs/release.rst)). CI passed on a
-fresh clone of `26ee1d5` (the release's build inputs and later documents)
-with an empty home folder, both derivatives' placement included (11.5
-minutes beside the release run).
-
-Release 1.2 is commit `2589865` (build inputs `2d5458e`), which added the
+Release 1.3 is commit `65d3aa2` (build inputs `db3d58a`), which added the
+low-power derivative. Release 1.2 is commit `2589865` (build inputs `2d5458e`), which added the
 compact derivative. Release 1.1 is commit `7054a92` (build inputs `0bfcf30`),
 which added the metal-only ID change. Release 1.0 is commit `7f2e730` (build
 inputs `7e79d25`); its second revision read 0x4352_0001 in ID, as the base
@@ -272,7 +264,7 @@ starts from the routed base, which CI does not build. Other targets:
 
 | Target | Result |
 |---|---|
-| `make signoff` | both revisions, both derivatives and the speed grade to GDS, the hand-off views, the full sign-off of the base, of the second revision against the base, of its metal-only stage against the clamp stage, of each derivative and of the speed grade, and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars); it runs two jobs side by side whatever `-j` make gets (`SIGNOFF_JOBS`), and ends with each sign-off's verdict and peak memory (a speed grade sign-off peaked at 16.3 GB; two side by side fit in the developers' 47 GB machine of 15 cores) |
+| `make signoff` | both revisions, both derivatives and the speed grade to GDS, the hand-off views, the full sign-off of the base, of the second revision against the base, of its metal-only stage against the clamp stage, of each derivative and of the speed grade, and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars); it runs two jobs side by side whatever `-j` make gets (`SIGNOFF_JOBS`), and ends with each sign-off's verdict and peak memory (in release 1.4 each sign-off peaked at 16.6 to 23.1 GB, so two side by side need up to about 46 GB; the developers' machine has 47 GB and 15 cores, and the whole run took 146 minutes) |
 | `make views` | database, GDS, abstract LEF, Liberty and SPEF for each corner, netlist and SDC of each revision, derivative and the speed grade, in `build/views/base/`, `build/views/eco/`, `build/views/compact/`, `build/views/lowpower/` and `build/views/fast/` |
 | `make compact` | the compact derivative to GDS (its layout in `build/compact_layout/`); `make compact-place` through detailed placement |
 | `make lowpower` | the low-power derivative to GDS (its layout in `build/lowpower_layout/`); `make lowpower-place` through detailed placement; `make lowpower-power` its power by group and unit and its cells by origin |
