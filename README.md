@@ -138,7 +138,8 @@ both revisions, both derivatives and the speed grade (at 11.11 ns), is in [doc/l
 
 ## Status
 
-Release 1.4 adds the 90 MHz speed grade. On a fresh clone of commit `24b30e2`,
+Release 1.4 is commit `8c61c3d`, which adds its release record and adds the
+90 MHz speed grade. On a fresh clone of commit `24b30e2` (its build inputs),
 the one command `make signoff SIGNOFF_FLAGS=--release` (146 minutes, two jobs
 side by side) built all five layouts to GDS with their hand-off views and gave
 SIGNOFF PASS for `carrier_recovery_fast` (30 checks passed, record compared),
