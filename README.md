@@ -194,7 +194,10 @@ Open:
   sign-off.
 - The speed grade draws 121.8 mW at 90 MHz on the workload; the specification
   sets no power ceiling for it (100 mW is the low-power derivative's).
-
+- `make signoff` runs two sign-offs side by side, and in release 1.4 the
+  largest peaks were 22.8 and 23.1 GB (the second revision's two runs), about
+  46 GB together against the machine's 47 GB; a machine with less memory
+  needs `SIGNOFF_JOBS=1`, which about doubles the run's time.
 - The low-power derivative's mutant check catches 25 of 30 against a bar of
   26, so it stands in signoff/pending and the derivative is not signed off
   on it. The fifth survivor inverts the clock into a lane's write-port gate,
