@@ -197,7 +197,7 @@ Open:
 - `make signoff` runs two sign-offs side by side, and in release 1.4 the
   largest peaks were 22.8 and 23.1 GB (the second revision's two runs), about
   46 GB together against the machine's 47 GB; a machine with less memory
-  needs `SIGNOFF_JOBS=1`, which about doubles the run's time.
+  needs `SIGNOFF_JOBS=1`, which lengthens the run (not timed here).
 - The low-power derivative's mutant check catches 25 of 30 against a bar of
   26, so it stands in signoff/pending and the derivative is not signed off
   on it. The fifth survivor inverts the clock into a lane's write-port gate,
