@@ -167,9 +167,9 @@ equivalence of the final netlist with its RTL, the RTL proof of the changed
 modules against the compact derivative's, the lock-step test, the unit tests,
 and the bench at 11.11 ns on both rate_edge cases. How it got there is in
 [runs/speed_grade.rst](runs/speed_grade.rst). CI
-passed on a fresh clone of `a4b35d0` (the speed grade's build inputs) with an
-empty home folder, the speed grade's placement included, in 14.9 minutes beside
-a sign-off run.
+passed on a fresh clone of `9a87e81` (the release's build inputs and its
+record) with an empty home folder, the speed grade's placement included, in
+12.8 minutes.
 
 Release 1.3 is commit `65d3aa2` (build inputs `db3d58a`), which added the
 low-power derivative. Release 1.2 is commit `2589865` (build inputs `2d5458e`), which added the
