@@ -478,6 +478,115 @@ sign-off were not part of the review. S1 to S7 are the findings.
        copy and is not affected.
      - the clamp unit test on the speed grade's copy
 
+Dense derivative
+================
+
+The dense derivative's plan (specification, dense derivative) was reviewed once, before
+any of its changes landed, against the requirements and the plan, by a reviewer with no
+part in it. The reviewer read the plan, the layout stages and settings, and the compact
+derivative's and the first dense trial's layouts, logs and reports, and ran the repair
+breakdown and the spare check on them. No flow or sign-off was run for the review. D1 to
+D8 are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first trial with the plan's settings had 23,341 repair and hold cells against
+       the target of 22,000. Global placement's buffers were not saved but put back one
+       stage later: electrical repair at detailed placement found 6,744 slew and 1,350
+       capacitance violations and inserted 10,310 buffers, and setup repair added 14,414
+       and removed 5,444. The plan's expected gain compared cell area, not cells.
+     - high
+     - The channel caps cover the channels' crossings and the gaps to the core edge
+       as well (D2). With them, setup repair at detailed placement no longer rebuffers
+       the whole placement, and the layout has 18,415 repair and hold cells. The expected
+       gains in the plan are taken from the trials.
+     - ``make dense-repair``, which fails above 22,000 (``dense-repair-negative`` sees
+       it fail at 1,000), run in ``make signoff``
+   * - D2
+     - The caps covered only the strips between two facing macros. The squares where
+       channels cross, and the gaps under the lower row and over the lanes, took the
+       logic instead: the crossing of H2 and V2 reached 0.70 density, H3 at the mouth of
+       V1 0.64 (0.06 in the compact derivative), H1 0.32 and H4 0.24. Overflow moved from
+       H2 into H3 (1,427 to 3,613 tracks) and V2 (530 to 1,309).
+     - medium
+     - Caps on the crossings and on every gap of at most 200 um between a macro and the
+       core edge. Global routing then ended 4,414 tracks short, against 6,402 in the
+       compact derivative.
+     - the dense derivative's own channel table (``make dense-channels``) and the
+       global routing overflow in its run record
+   * - D3
+     - A 0.1 ns hold margin on the paths between the two clocks: the first routed base
+       layout read the AXI read data 0.17 ns worse at sign-off than in the flow. The
+       global routing stage repairs on global routing's estimate, which the correlation
+       did not read.
+     - medium
+     - The correlation table gives the crossing endpoints apart: 43 of them under 0.4
+       ns, sign-off at most 0.007 ns worse than the placement estimate and 0.025 ns worse
+       than the flow's extraction, so the base's gap is not seen in the compact
+       derivative. The correlation is measured again on the dense derivative's own layout
+       and must stay under its 0.1 ns margin. The global routing stage's margin is the
+       repair stage's, and the specification says that stage was not correlated.
+     - ``make dense-hold-correlation`` (with a negative at 0.01 ns) and sign-off's slack
+       check at ff_n40C_1v95 in both modes
+   * - D4
+     - The channel table, the hold correlation and the repair target had no make target
+       or failing check, and the RTL identity check no negative.
+     - medium
+     - ``compact-channels``, ``dense-channels``, ``compact-hold-correlation``,
+       ``dense-hold-correlation``, ``dense-repair`` and ``dense-rtl-same-negative``
+     - those targets, in ``make signoff``
+   * - D5
+     - The crossing balance was not switched on in the settings, and the bound of
+       0.25 ns counted one delay cell as 0.125 ns, where the balancing stops within half
+       of a 0.25 ns step.
+     - low
+     - ``CLOCK_BALANCE_SINKS`` is crossing in the dense settings. The clock tree report
+       measured the arrival difference at the crossing pairs in the compact derivative
+       (-0.194 to +0.179 ns at the slow corner) and the speed grade (-0.048 to +0.084
+       ns), and the dense derivative's bound is 0.2 ns either way at the slow corner, with
+       the report failing above it.
+     - ``make clock-tree`` on the dense derivative, and its negative on the compact
+       derivative's figures
+   * - D6
+     - The place stage removed every blockage of the block after global placement,
+       the keep-out's placement blockage among them. No cell reached the keep-out,
+       because its rows are cut, but the DEF lost the blockage.
+     - low
+     - The stage removes only the caps that it created.
+     - the floorplan check, and the keep-out blockage in the final DEF
+   * - D7
+     - The layout constraints' 40 ns budget for scan_en makes a capture at least one
+       shift period after scan_en falls a requirement at the port, which the interface
+       specification did not state. The scan shift simulation holds scan_en at 1 and
+       cannot test it.
+     - low
+     - The interface specification states the capture timing for every configuration,
+       and the plan names only the timing report as its test.
+     - ``make scan-enable-timing`` on every routed layout
+   * - D8
+     - Figures: the repair cells' area is 0.168 mm2, not 0.12 mm2; the channel cuts added
+       to 66 um against the core's 68 um; the compact derivative's south and north
+       channels were swapped in its channel table; the spare grid's 270 um pitch was not
+       in the plan.
+     - low
+     - Corrected in the specification.
+     -
+
+The reviewer also worked these cases and found no fault: the outline (4.518 mm2 of die
+against 4.570 mm2), the keep-out at the corner of the lower core (lane 3 ends 139 um
+clear, the north pins stop at 2,381 um), the spare distance on the first trial (264.4 um),
+the half-cycle SRAM reads and the read selects (the RTL is unchanged, so no read moves by
+a cycle), replicated registers (none), scan_en's fall against 29.6 ns, IR drop (the grid
+keeps its strap pitch on a smaller core) and the released layouts.
+
 Cases worked through the fixed plan
 ===================================
 

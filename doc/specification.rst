@@ -1503,7 +1503,7 @@ the south.
      - Width
      - Content and reason
    * - south, under the lower capture row and FFT bank
-     - 82 um
+     - 79 um
      - their write pins, the capture and butterfly write registers
    * - between the capture rows
      - 186 um
@@ -1522,7 +1522,7 @@ the south.
      - 100 um
      - each lane's read-modify-write logic
    * - north, above the lanes
-     - 79 um
+     - 82 um
      - the lanes' read pins and the north ports
    * - tracking strip, east of the FFT column
      - 570 um
@@ -1840,6 +1840,305 @@ surviving every run (run record of the speed grade). The bench takes at most twe
 the variant takes the place of the original; ``make fast-bench`` runs both. The unit tests,
 the lock-step test against the compact derivative's tracking unit, the RTL proof of the
 changed modules and the equivalence of the final netlist with the RTL complete it.
+
+Dense derivative
+================
+
+The receiver chip's next revision needs the block smaller again. The dense derivative,
+``carrier_recovery_dense``, has the compact derivative's function (the second
+revision's, with ID 0x4352_0002 and the same register map), its clocks (clk_core
+12.82 ns, clk_axi 25.64 ns), ports, pin edges, macro arrangement and targets, on a 3:2
+core at 65% starting utilization of its own netlist. Its RTL, bench and design
+description are the second revision's file for file (``make dense-rtl-same``), so it
+behaves cycle for cycle as the compact derivative does at every port, and acquisition
+still takes 27,141 cycles. Only the layout constraints differ (scan enable, below). Its
+sources are made by ``make dense-source``, and it is laid out by the same stages with the
+compact derivative's settings and then those of ``flow/settings_dense.tcl``. The
+released layouts are unchanged by it.
+
+Outline
+-------
+
+.. list-table:: Outline of the dense derivative
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - cells after scan insertion, first synthesis
+     - 0.453 mm2 (6,712 flip-flops)
+   * - macros
+     - 2.282 mm2
+   * - core area, (0.453 + 2.282) / 0.65
+     - 4.207 mm2
+   * - core, rounded up to whole rows and sites
+     - 2,513.44 x 1,675.52 um, 64.95%
+   * - die, with the base's margins
+     - 2,603.44 x 1,735.52 um, 4.518 mm2 (specification: at most 4.570 mm2)
+
+The core is 102 um narrower and 68 um lower than the compact derivative's. The ten
+macros keep their sizes, so all of it comes out of the channels and the tracking strip.
+
+Area budget of the compact derivative
+-------------------------------------
+
+The compact derivative's core of 4.560 mm2 holds 2.282 mm2 of macros. Its standard cells
+and taps take 0.673 mm2 of the remaining 2.278 mm2 after layout, so the floor around the
+macros is 30% full on average, and density is not what sizes the channels. Each channel
+was measured on the compact derivative's own global routes (``make compact-channels``):
+the wires that run along it, counted at each gcell line across it, against the tracks
+that the global router had there after the flow's layer adjustments. The width that a
+channel needs is its peak wire count over the router's tracks per micron, on the worse
+of its two layers along it, or over the track grid where that is the smaller (the router
+packs met3 and met4 tighter than their tracks).
+
+.. list-table:: Channels of the compact derivative, from its global routes
+   :header-rows: 1
+   :widths: 28 10 10 16 14 22
+
+   * - Channel
+     - Width
+     - Facing macro pins
+     - Peak wires along (met1 / met3, or met2 / met4)
+     - Width needed
+     - Cells and taps (density)
+   * - H1, south of the lower row
+     - 79 um (98 under the FFT bank)
+     - 218
+     - 98 / 127, at the FFT bank's west end
+     - 111 um there, 67 um elsewhere
+     - 0.07
+   * - H2, between the capture rows
+     - 186 um (207 at the FFT banks)
+     - 208
+     - 215 / 262
+     - 217 to 283 um
+     - 0.41
+   * - H3, between the upper row and the lanes
+     - 166 um
+     - 421
+     - 141 / 225
+     - 174 to 187 um
+     - 0.19
+   * - H4, north of the lanes
+     - 82 um
+     - 136
+     - 28 / 49
+     - 40 um
+     - 0.04
+   * - V1, lane 0 to lane 1
+     - 100 um
+     - 13
+     - 18 / 5
+     - 15 um
+     - 0.02
+   * - V2, between the capture columns
+     - 100 um
+     - 32
+     - 164 / 137
+     - 114 to 135 um
+     - 0.45
+   * - V3 and V5, lanes 1 to 2 and 2 to 3
+     - 100 um
+     - 13 each
+     - 106 / 80
+     - 86 um
+     - 0.16 and 0.20
+   * - V4, capture block to FFT column
+     - 100 um
+     - 29
+     - 141 / 125
+     - 107 to 114 um
+     - 0.44
+   * - S, tracking strip east of the FFT column
+     - 570 um
+     - none
+     - 501 / 361
+     - 408 um
+     - 0.41
+
+H2, H3, V2 and V4 were already short of tracks in the compact derivative, whose global
+routes ended 6,402 tracks short, most of them in H2. H1 was full only where the FFT
+bank's write bus turns east under it, and H4, V1, V3, V5 and the strip had room. The
+strip is sized by its cells rather than its wires: 0.30 mm2 of cells and taps at 41%,
+0.14 mm2 of them the tracking unit's.
+
+The compact derivative's 70,860 placed cells split by cause into 40,499 synthesized cells
+that remain, 13,262 buffers of global placement's timing passes, 8,309 setup repair
+cells, 1,817 slew, capacitance and wire length repair cells, 4,358 hold buffers and 2,615
+tie cells, port buffers, clock tree, scan enable tree, antenna cells and spares (run
+record "Compact derivative timed at 11.11 ns", repair cells). The 27,746 repair and hold
+cells take 0.168 mm2. H2 holds 0.14 mm2 of cells, a third of them repair buffers, and
+their short wires take met1 and met3 tracks from the buses that run along it.
+
+Area budget of the dense derivative
+-----------------------------------
+
+.. list-table:: Where the dense derivative's core gives up area
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Channel or strip
+     - Compact
+     - Dense
+     - Why it can
+   * - H4, north of the lanes
+     - 82 um
+     - 55 um
+     - carries 49 wires at its peak, which need 40 um
+   * - H2, between the capture rows
+     - 186 um (207 at the FFT banks)
+     - 166 um (186 um at the FFT banks)
+     - its logic is capped (below), which frees met1 and met3 for the buses
+   * - H1, south of the lower row
+     - 79 um (98 under the FFT bank)
+     - 65 um (84 under the FFT bank)
+     - under the capture macros it carries at most 67 wires; under the FFT bank,
+       where its peak is, the cap on its logic frees the tracks
+   * - H3, between the upper row and the lanes
+     - 166 um
+     - 157 to 159 um
+     - takes the rest of the height, with its logic capped
+   * - V1 to V5
+     - 100 um
+     - 100 um
+     - unchanged
+   * - S, tracking strip
+     - 570 um
+     - 467 um
+     - gives up the whole width: it had 160 um of spare vertical tracks, and without
+       global placement's buffers its cells take less area
+
+A partial placement blockage caps the logic at 25% density during global placement in
+every channel between two facing macros, in the squares where those channels cross, and
+in every gap of at most 200 um between a macro and the core edge (``CHANNEL_DENSITY``,
+``CHANNEL_EDGE_GAP``), and the target density of global placement drops from 0.60 to
+0.55. The caps serve global placement only and are removed before legalization. The
+butterfly, the broadcast register and the DDC registers stay in and beside H2, and the
+logic that the channels cannot take, most of it the tracking unit's and its repair,
+spreads over the strip. So the congestion of H2 goes to the strip, which has the vertical
+tracks for it, and out of the channels, where the macros' own buses need the horizontal
+ones.
+
+On its own global routes (``make dense-channels``) the dense derivative ends 4,414
+tracks short, against 6,402. H2 still carries 244 / 234 wires at its peak (1,871 and
+1,264 tracks short on met1 and met3, against 2,288 and 1,835), H3 is nearly clear (40 and
+35, against 332 and 388), H1, H4, V1 and V3 to V5 have room, V2 takes more than before
+(786 and 180 tracks short on met2 and met4, against 411 and 127) and the strip runs at 85%
+of its vertical tracks. Detailed routing ends clean. Without the caps the same core ended
+global routing 20,000 to 22,000 tracks short, and with caps only between facing macros
+the crossings filled instead (design review, D2).
+
+Repair cells by cause
+---------------------
+
+.. list-table:: Measures against the compact derivative's repair
+   :header-rows: 1
+   :widths: 16 44 16 24
+
+   * - Cause (compact)
+     - Measure
+     - Gain in trials
+     - Tested by
+   * - (a) global placement's buffers (13,262)
+     - Global placement weights nets by slack but keeps no buffer or resize of its own
+       (``PLACE_TIMING_REPAIR`` 0). Its first pass buffered while the cells were still
+       spread out, and 5,454 of the buffers that remained drive four sinks or fewer
+       within 100 um. Electrical repair at detailed placement buffers the settled
+       placement instead. The speed grade's attempt at this overflowed H2 (specification,
+       speed grade, F4), so the channel caps come with it.
+     - 9,498 repair and hold cells (27,913 with the placement's buffers kept)
+     - the repair breakdown on the final layout, overflow at global routing and
+       sign-off's slack check
+   * - (b) hold buffers (4,358)
+     - Both hold margins of the flow drop from 0.25 and 0.2 ns to 0.1 ns, from the hold
+       correlation below.
+     - 3,045 hold buffers (4,347 with the compact derivative's margins); the repair
+       total of that trial came out 340 lower, because setup repair varies by about
+       1,500 cells between runs
+     - sign-off's slack check at ff_n40C_1v95 in both modes, and the correlation on the
+       dense derivative's own layout
+   * - (c) scan_en (651)
+     - The layout constraints time scan_en against the 40 ns shift period with the
+       tester's 10 ns outside the block (scan enable, below).
+     - 7,798 repair and hold cells (26,213 with scan_en at the functional period): its
+       477 setup buffers, and the placement-wide rebuffering that its misses started at
+       detailed placement
+     - ``make scan-enable-timing`` on the routed layout
+   * - (d) capture read-address selects (8 to 17 buffers each)
+     - None. Registering the address beside the macros would add a cycle at the
+       capture reads, which the FFT schedule and the broadcast count on, and moving the
+       selects by a fence was not tried. The macro nets' repair fell with the caps.
+     - 571 cells on nets to or from the macro rows (2,071 against 2,642)
+     - the repair breakdown by net
+   * - (e) high-fanout enables and selects (4,950 on 378 nets)
+     - None in the RTL. Replicating their registers would put copies into the scan
+       chains and the four-state reset check that the compact derivative does not have,
+       and with (a) and (c) their repair fell by itself.
+     - 2,975 cells (1,975 on 239 nets)
+     - the repair breakdown by net
+   * - Target
+     - at most 22,000 repair and hold cells by the repair breakdown script
+     - 18,415
+     - ``make dense-repair``
+
+The gains are each measured by one trial that undoes that measure alone on the final
+settings, so they overlap and do not add up to the 9,331 cells between the two
+derivatives. The trials and the ones that failed first are in the run record of the dense
+derivative.
+
+Hold correlation
+----------------
+
+Hold is repaired in the flow with margins over the constraints' 0.05 ns uncertainty,
+because the flow's parasitics are not sign-off's. On the compact derivative's routed
+layout every endpoint's worst hold slack at ff_n40C_1v95 was read three ways (``make
+compact-hold-correlation``): with the flow's placement estimate, which the repair stage
+uses, with the flow's own extraction, which its routed repair uses, and with sign-off's
+parasitics. Over the 11,535 endpoints that the flow sees under 0.4 ns, sign-off reads hold
+0.006 ns worse than the placement estimate on average (standard deviation 0.008 ns, worst
+0.075 ns, 0.1% of endpoints beyond 0.049 ns) and 0.013 ns worse than the flow's
+extraction (standard deviation 0.006 ns, worst 0.072 ns). The 43 of those endpoints whose
+worst path crosses between the two clocks read at most 0.007 ns and 0.025 ns worse. So a
+margin of 0.1 ns at both stages keeps 0.025 ns over the worst endpoint seen, and the
+compact derivative's margins (0.25 and 0.2 ns) pad about 0.15 ns more than the
+correlation asks for. The global routing stage repairs on global routing's estimate,
+which was not read here, with the repair stage's margin. ``make dense-hold-correlation``
+reads the same table on the dense derivative's own layout and fails if sign-off reads any
+endpoint 0.1 ns or more under the flow.
+
+Scan enable
+-----------
+
+Both sign-off modes hold scan_en constant, so its fall from shift to capture is timed by
+the project's own report (``make scan-enable-timing``, integration notes) against the
+shift period. The dense derivative's layout constraints time it the same way: an input
+delay of 10 ns, the quarter of the 40 ns shift period that the tester and the pads take
+(as the scan inputs have in shift mode), and a path bound of 40 ns from the port, so
+29.6 ns inside the block after the setup uncertainty. This makes a capture edge at least
+one shift period after scan_en falls a requirement at the port, which the interface
+specification states. The compact derivative timed it against clk_core with the west
+edge's 5.1 ns, which left its tree 7.3 ns and cost 477 setup buffers that neither mode
+needs.
+
+Clock crossing
+--------------
+
+The two clocks are edge-aligned at their ports, and the flow delays clk_axi at its port
+until the mean clock arrival of its registers meets clk_core's. The clock tree report
+gives, for every configuration, the arrival of each clock at the registers of every
+pair that the timer checks between them. The physical difference is small: from -0.194
+to +0.179 ns at the slow corner in the compact derivative and from -0.048 to +0.084 ns in
+the speed grade. What costs the speed grade's AXI writes 0.44 ns is the 5% derate: the
+two clocks enter on separate ports and share no clock path that the timer could credit
+back, so a setup check takes the whole capture tree early and the launch tree late,
+about a tenth of the insertion delay. The plan therefore bounds the physical difference
+and leaves the derate to the constraints. The dense derivative's clock tree stage
+balances clk_axi against the mean arrival of the clk_core registers that exchange data
+with it, the register file beside the AXI pins (``CLOCK_BALANCE_SINKS`` crossing), and
+the difference at every crossing pair must stay within 0.2 ns either way at the slow
+corner: half of the 0.25 ns delay step at which the balancing stops, plus the skew of the
+tree across the crossing registers. ``make clock-tree`` fails above it.
 
 Unit specifications
 ===================
