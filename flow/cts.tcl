@@ -23,11 +23,54 @@ clock_tree_synthesis -root_buf $CTS_ROOT_BUF -buf_list $CTS_BUF_LIST -max_skew $
 # the AXI tree is far smaller, so its registers would be clocked about
 # 1.7 ns before the core's and every AXI to register-file path would miss
 # hold. Delay cells go in at the clk_axi port until the mean arrivals at the
-# registers are within one cell delay of each other.
+# registers are within one cell delay of each other: all registers of each
+# clock, or with CLOCK_BALANCE_SINKS crossing only those that exchange data
+# with the other clock.
 set clock_tree_built 1
 estimate_parasitics -placement
+
+# Clock pins of the registers of one clock that take data from the other or
+# give data to it. The constraints name each clock after its port.
+proc crossing_clock_pins {clock other} {
+    set clock_pins [dict create]
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    set found [dict create]
+    set ends [get_fanout -from [all_registers -clock [get_clocks $other] -output_pins] -endpoints_only -flat]
+    set starts [get_fanin -to [all_registers -clock [get_clocks $other] -data_pins] -startpoints_only -flat]
+    foreach pin [concat $ends $starts] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne "" && [dict exists $clock_pins [get_full_name $cell]]} {
+            dict set found [get_full_name $cell] [dict get $clock_pins [get_full_name $cell]]
+        }
+    }
+    if {[dict size $found] == 0} {
+        error "cts: no $clock register exchanges data with $other"
+    }
+    return [dict values $found]
+}
+
+# Mean late arrival at a set of clock pins
+proc mean_arrival_at {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+if {$CLOCK_BALANCE_SINKS eq "crossing"} {
+    set core_crossing [crossing_clock_pins $CORE_CLOCK_PORT $AXI_CLOCK_PORT]
+    set axi_crossing [crossing_clock_pins $AXI_CLOCK_PORT $CORE_CLOCK_PORT]
+    puts "cts: [llength $core_crossing] $CORE_CLOCK_PORT and [llength $axi_crossing] $AXI_CLOCK_PORT registers at the crossing"
+}
+
 proc clock_gap {} {
-    global SLOW_CORNER CORE_CLOCK_PORT AXI_CLOCK_PORT
+    global SLOW_CORNER CORE_CLOCK_PORT AXI_CLOCK_PORT CLOCK_BALANCE_SINKS core_crossing axi_crossing
+    if {$CLOCK_BALANCE_SINKS eq "crossing"} {
+        return [expr {[mean_arrival_at $core_crossing] - [mean_arrival_at $axi_crossing]}]
+    }
     expr {[mean_clock_arrival $CORE_CLOCK_PORT $SLOW_CORNER] - [mean_clock_arrival $AXI_CLOCK_PORT $SLOW_CORNER]}
 }
 set gap [clock_gap]

@@ -99,6 +99,14 @@ set SPARE_GROUP_CELLS {}
 
 # Placement
 set PLACE_DENSITY 0.60
+# Whether global placement's timing passes buffer and size the netlist, and
+# the greatest density in percent of logic in the channels between facing
+# macros (0: no cap)
+set PLACE_TIMING_REPAIR 1
+set CHANNEL_DENSITY 0
+# Widest gap between a macro and the core edge, or across a crossing of two
+# channels, that counts as a channel for that cap
+set CHANNEL_EDGE_GAP 200
 # Gap in microns between each constant pin and a tie cell of its own, given
 # at detailed placement (0: the ties stay shared as synthesis left them)
 set TIE_SEPARATION 0
@@ -132,6 +140,9 @@ set CLOCK_MAX_SLEW 0.4
 set CTS_BUF_DISTANCE 0
 set CLOCK_DELAY_CELL sky130_fd_sc_hd__clkbuf_2
 set CLOCK_BALANCE_STEP 0.25
+# Registers whose mean clock arrival the two clocks are balanced at: all, or
+# crossing for those that exchange data with the other clock
+set CLOCK_BALANCE_SINKS all
 
 # Timing repair
 # Sign-off's extraction at the fast corner read hold on the paths between
