@@ -3,9 +3,9 @@
 VIEWS_ROOT ?= build/views
 LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
-.PHONY: views views-base views-eco views-compact views-lowpower views-fast views-revision
+.PHONY: views views-base views-eco views-compact views-lowpower views-fast views-dense views-revision
 
-views: views-base views-eco views-compact views-lowpower views-fast
+views: views-base views-eco views-compact views-lowpower views-fast views-dense
 
 views-base: base
 	$(MAKE) views-revision VIEWS_DIR=$(VIEWS_ROOT)/base VIEW_RESULTS=$(RESULTS_DIR) VIEW_SDC=constraints/func.sdc
@@ -24,6 +24,10 @@ views-lowpower: lowpower
 views-fast: fast
 	$(MAKE) views-revision VIEWS_DIR=$(VIEWS_ROOT)/fast VIEW_RESULTS=$(FAST_FLOW)/results \
 	    VIEW_SDC=$(FAST_SOURCE)/constraints/func.sdc
+
+views-dense: dense
+	$(MAKE) views-revision VIEWS_DIR=$(VIEWS_ROOT)/dense VIEW_RESULTS=$(DENSE_FLOW)/results \
+	    VIEW_SDC=$(DENSE_SOURCE)/constraints/func.sdc
 
 # One revision's views: each corner in a session of its own, because with several
 # corners loaded the fast model takes the slow clock-to-output
