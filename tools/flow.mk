@@ -34,6 +34,8 @@ EARLY_DIR ?= build/signoff/early
 GATESYN = gatesyn
 LAYPNR = laypnr -threads 4 -no_splash -exit
 OPENROAD = openroad -threads 4 -no_splash -exit
+# the layout tool as the top Makefile's reports call it
+LAYOUT_TOOL = $(LAYPNR)
 EQCHECK = eqcheck
 TIMED = /usr/bin/time -a -o $(abspath $(LOG_DIR))/times.txt -f
 
