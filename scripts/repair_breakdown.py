@@ -130,6 +130,7 @@ def main():
     parser.add_argument("--nets", type=int, default=25)
     parser.add_argument("--fanout", type=int, default=32)
     parser.add_argument("--long", type=float, default=1000.0, help="span of a long net in um")
+    parser.add_argument("--limit", type=int, help="most repair and hold cells allowed")
     args = parser.parse_args()
 
     outputs = output_pins(args.liberty)
@@ -315,6 +316,12 @@ def main():
     print(f"\nSynthesized nets of fanout above {args.fanout}, largest first")
     for count, net, top, units in sorted(fanouts, key=lambda f: -f[0])[:args.nets]:
         print(f"  {count:6d}  {top} -> {net}; " + ", ".join(f"{u} {n}" for u, n in units.most_common(4)))
+
+    if args.limit is not None:
+        verdict = "PASS" if repair_total <= args.limit else "FAIL"
+        print(f"\nrepair cells: {verdict}, {repair_total} timing, electrical and hold cells (limit {args.limit})")
+        if verdict == "FAIL":
+            raise SystemExit(1)
 
 
 if __name__ == "__main__":
