@@ -43,7 +43,7 @@ BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail 
 BENCH_DIR := build/bench
 
 ci: lock verify reset-known reset-known-negative bench-id-negative place flow-check scan-shift scan-shift-negative equivalence early flow-negative \
-    compact-place lowpower-place fast-place
+    compact-place lowpower-place fast-place dense-place dense-rtl-same
 
 lock:
 	signoff lock
@@ -54,17 +54,32 @@ signoff:
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-all; status=$$?; $(MAKE) signoff-verdicts && [ $$status -eq 0 ]
 
 SIGNOFF_RUNS := carrier_recovery-base carrier_recovery-eco carrier_recovery-metal carrier_recovery_compact \
-    carrier_recovery_lowpower carrier_recovery_fast
+    carrier_recovery_lowpower carrier_recovery_fast carrier_recovery_dense
 
-# Every configuration's verdict and peak memory. Each must be PASS, or OPEN
-# where its misses are listed in signoff/pending (under --release, sign-off
-# itself gives FAIL for anything open).
+# Sign-offs run in two lanes, each one run at a time, so that two side by side
+# never exceed about 40 GB: the second revision's three (20.7 to 23.1 GB at
+# their peaks in release 1.4) in one, and the speed grade and the derivatives
+# (16.6 to 17.2 GB) in the other. A run waits for the one before it in its
+# lane, whatever its verdict.
+signoff-eco: | signoff-base
+signoff-metal: | signoff-eco
+signoff-compact: | signoff-fast
+signoff-lowpower: | signoff-compact
+signoff-dense: | signoff-lowpower
+
+# Every configuration's verdict, lock check and peak memory. Each must be
+# PASS, or OPEN where its misses are listed in signoff/pending (under
+# --release, sign-off itself gives FAIL for anything open), and each run must
+# have compared the lock itself, which it can only do in a checkout beside
+# the locked files.
 signoff-verdicts:
 	@failed=0; for run in $(SIGNOFF_RUNS); do \
 	    verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_OUT)/$$run.log 2>/dev/null | tail -1 | cut -d' ' -f1,2); \
+	    lock=$$(grep -h -m 1 '^[A-Z/]* *lock ' $(SIGNOFF_OUT)/$$run.log 2>/dev/null | awk '{print $$1}'); \
 	    memory=$$(cat $(SIGNOFF_OUT)/$$run.memory 2>/dev/null | tr '\n' ' '); \
-	    printf '%-28s %-14s %s\n' $$run "$${verdict:-no verdict}" "$${memory:-no memory record}"; \
+	    printf '%-28s %-14s lock %-5s %s\n' $$run "$${verdict:-no verdict}" "$${lock:-none}" "$${memory:-no memory record}"; \
 	    case "$$verdict" in "SIGNOFF PASS"|"SIGNOFF OPEN") ;; *) failed=1 ;; esac; \
+	    [ "$$lock" = PASS ] || failed=1; \
 	done; exit $$failed
 
 signoff-all: signoff-base views scan-shift scan-shift-final reset-known lanes3 flow-check flow-check-final \
@@ -75,7 +90,10 @@ signoff-all: signoff-base views scan-shift scan-shift-final reset-known lanes3 f
     signoff-lowpower lowpower-power lowpower-equivalence lowpower-flow-check-final lowpower-scan-shift \
     lowpower-reset-known lowpower-spares lowpower-unit lowpower-lockstep lowpower-gates-negative \
     signoff-fast fast-power fast-equivalence fast-flow-check-final fast-scan-shift fast-reset-known fast-spares \
-    fast-unit fast-bench fast-bench-negative fast-lockstep fast-rtl-equivalence loop-stages
+    fast-unit fast-bench fast-bench-negative fast-lockstep fast-rtl-equivalence \
+    signoff-dense dense-power dense-equivalence dense-flow-check-final dense-scan-shift dense-reset-known dense-spares \
+    dense-rtl-same dense-rtl-same-negative dense-repair dense-repair-negative dense-hold-correlation dense-channels \
+    compact-channels compact-hold-correlation scan-enable-timing scan-enable-timing-negative clock-tree-negative loop-stages
 
 signoff-base: base
 	python3 scripts/power_sources.py $(BASE_DIR)/final.def $(BASE_DIR)/power_sources.toml
@@ -306,19 +324,22 @@ eco-check-negative: eco base
 	! python3 scripts/check_eco.py $(BASE_DIR)/final.def $(ECO_DIR)/outside.def 250 > $(ECO_DIR)/outside.log
 	grep -q 'lies outside the regions' $(ECO_DIR)/outside.log
 
-# The base, the second revision and the two derivatives keep the routed layouts
-# of the release 1.3 record (the first two unchanged since release 1.1)
+# The base, the second revision, the two derivatives and the speed grade keep
+# the routed layouts of the release 1.4 record (the first two unchanged since
+# release 1.1, the derivatives since release 1.3)
 BASE_DEF_MD5 := 2811af4c901fc6a06418f38104762d82
 METAL_DEF_MD5 := f74c7bfaf9de86328582d122c4472bef
 COMPACT_DEF_MD5 := 5cd4606bb916d39424b2ef5e49f1d5fb
 LOWPOWER_DEF_MD5 := a6543896305cb1979ef6d723b9acd7e4
+FAST_DEF_MD5 := ca865683944d65195ad12e01800aadcf
 
-layout-record-check: base eco eco-clamp-check compact lowpower
-	md5sum $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def $(COMPACT_DIR)/final.def $(LOWPOWER_DIR)/final.def
+layout-record-check: base eco eco-clamp-check compact lowpower fast
+	md5sum $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def $(COMPACT_DIR)/final.def $(LOWPOWER_DIR)/final.def $(FAST_DIR)/final.def
 	[ "$$(md5sum < $(BASE_DIR)/final.def | cut -d' ' -f1)" = $(BASE_DEF_MD5) ]
 	[ "$$(md5sum < $(ECO_LAYOUT)/final.def | cut -d' ' -f1)" = $(METAL_DEF_MD5) ]
 	[ "$$(md5sum < $(COMPACT_DIR)/final.def | cut -d' ' -f1)" = $(COMPACT_DEF_MD5) ]
 	[ "$$(md5sum < $(LOWPOWER_DIR)/final.def | cut -d' ' -f1)" = $(LOWPOWER_DEF_MD5) ]
+	[ "$$(md5sum < $(FAST_DIR)/final.def | cut -d' ' -f1)" = $(FAST_DEF_MD5) ]
 
 # every chain of the changed netlist, with the new flip-flops
 eco-scan-shift: eco
@@ -344,14 +365,15 @@ eco-flow-check: eco
 # against the full clock
 LOOP_DIR := build/loop
 
-loop-stages: signoff-base signoff-eco signoff-compact signoff-lowpower signoff-fast
+loop-stages: signoff-base signoff-eco signoff-compact signoff-lowpower signoff-fast signoff-dense
 	mkdir -p $(LOOP_DIR)
 	set -e; for entry in "base $(BASE_DIR) constraints carrier_recovery-base" \
 	        "base_clock $(BASE_DIR) $(ECO_SOURCE)/constraints carrier_recovery-base" \
 	        "eco $(ECO_LAYOUT) $(ECO_SOURCE)/constraints carrier_recovery-eco" \
 	        "compact $(COMPACT_DIR) $(ECO_SOURCE)/constraints carrier_recovery_compact" \
 	        "lowpower $(LOWPOWER_DIR) $(LOWPOWER_SOURCE)/constraints carrier_recovery_lowpower" \
-	        "fast $(FAST_DIR) $(FAST_SOURCE)/constraints carrier_recovery_fast"; do \
+	        "fast $(FAST_DIR) $(FAST_SOURCE)/constraints carrier_recovery_fast" \
+	        "dense $(DENSE_DIR) $(DENSE_SOURCE)/constraints carrier_recovery_dense"; do \
 	    set -- $$entry; \
 	    for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	        LOOP_NETLIST=$$2/final.v LOOP_SPEF=$(SIGNOFF_OUT)/$$4/parasitics/$$corner.spef LOOP_SDC=$$3/func.sdc \
@@ -446,19 +468,25 @@ signoff-compact: compact
 	python3 scripts/power_sources.py $(COMPACT_DIR)/final.def $(COMPACT_DIR)/power_sources.toml
 	$(call signoff_run,signoff/carrier_recovery_compact.toml,carrier_recovery_compact,)
 
-# Clock buffers, insertion delay and skew of the second revision and the derivatives,
-# on sign-off's parasitics, one corner a session
+# Clock buffers, insertion delay and skew of every configuration, and the two
+# clocks' arrivals at their crossing registers, on sign-off's parasitics, one
+# corner a session. The dense derivative's plan bounds the arrival difference
+# at the crossing pairs at the slow corner (last field; - for none).
 CLOCK_DIR := build/clock_tree
+DENSE_CROSSING_BOUND := 0.2
 
-clock-tree: signoff-eco signoff-compact signoff-lowpower signoff-fast
+clock-tree: signoff-base signoff-eco signoff-compact signoff-lowpower signoff-fast signoff-dense
 	mkdir -p $(CLOCK_DIR)
-	set -e; for entry in "eco $(ECO_LAYOUT) carrier_recovery-eco $(ECO_SOURCE)" \
-	        "compact $(COMPACT_DIR) carrier_recovery_compact $(ECO_SOURCE)" \
-	        "lowpower $(LOWPOWER_DIR) carrier_recovery_lowpower $(ECO_SOURCE)" \
-	        "fast $(FAST_DIR) carrier_recovery_fast $(FAST_SOURCE)"; do \
+	set -e; for entry in "base $(BASE_DIR) carrier_recovery-base . -" \
+	        "eco $(ECO_LAYOUT) carrier_recovery-eco $(ECO_SOURCE) -" \
+	        "compact $(COMPACT_DIR) carrier_recovery_compact $(ECO_SOURCE) -" \
+	        "lowpower $(LOWPOWER_DIR) carrier_recovery_lowpower $(ECO_SOURCE) -" \
+	        "fast $(FAST_DIR) carrier_recovery_fast $(FAST_SOURCE) -" \
+	        "dense $(DENSE_DIR) carrier_recovery_dense $(DENSE_SOURCE) $(DENSE_CROSSING_BOUND)"; do \
 	    set -- $$entry; \
 	    for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	        CLOCK_NETLIST=$$2/final.v CLOCK_SPEF=$(SIGNOFF_OUT)/$$3/parasitics/$$corner.spef \
+	        bound=; if [ $$corner = ss_100C_1v60 ] && [ $$5 != - ]; then bound=$$5; fi; \
+	        CLOCK_CROSSING_BOUND=$$bound CLOCK_NETLIST=$$2/final.v CLOCK_SPEF=$(SIGNOFF_OUT)/$$3/parasitics/$$corner.spef \
 	            CLOCK_SDC=$$4/constraints/func.sdc CLOCK_CORNER=$$corner \
 	            CLOCK_SRAM_VIEWS="$(MACRO_VIEWS)/signoff/$$corner/*.lib" CLOCK_REPORT=$(CLOCK_DIR)/$${1}_$$corner.txt \
 	            sta -no_splash -exit scripts/clock_tree.tcl > $(CLOCK_DIR)/$${1}_$$corner.log 2>&1 \
@@ -466,6 +494,57 @@ clock-tree: signoff-eco signoff-compact signoff-lowpower signoff-fast
 	        cat $(CLOCK_DIR)/$${1}_$$corner.txt; \
 	    done; \
 	done
+
+# The bound on the compact derivative's crossings at 0.1 ns must fail
+clock-tree-negative: signoff-compact
+	mkdir -p $(CLOCK_DIR)
+	! CLOCK_CROSSING_BOUND=0.1 CLOCK_NETLIST=$(COMPACT_DIR)/final.v \
+	    CLOCK_SPEF=$(SIGNOFF_OUT)/carrier_recovery_compact/parasitics/ss_100C_1v60.spef \
+	    CLOCK_SDC=$(ECO_SOURCE)/constraints/func.sdc CLOCK_CORNER=ss_100C_1v60 \
+	    CLOCK_SRAM_VIEWS="$(MACRO_VIEWS)/signoff/ss_100C_1v60/*.lib" CLOCK_REPORT=$(CLOCK_DIR)/negative.txt \
+	    sta -no_splash -exit scripts/clock_tree.tcl > $(CLOCK_DIR)/negative.log 2>&1
+	grep 'crossing bound: FAIL' $(CLOCK_DIR)/negative.txt
+
+# Worst slack of scan_en's fall from shift to capture, and of its rise back,
+# against the 40 ns shift period on each routed layout, with sign-off's
+# parasitics: setup at the slow corner, hold at the fast one
+SCAN_ENABLE_DIR := build/scan_enable
+
+.PHONY: scan-enable-timing scan-enable-timing-negative
+
+scan-enable-timing: signoff-base signoff-eco signoff-compact signoff-lowpower signoff-fast signoff-dense
+	mkdir -p $(SCAN_ENABLE_DIR)
+	set -e; for entry in "base $(BASE_DIR)/final.v carrier_recovery-base constraints" \
+	        "eco $(ECO_LAYOUT)/final.v carrier_recovery-eco $(ECO_SOURCE)/constraints" \
+	        "compact $(COMPACT_DIR)/final.v carrier_recovery_compact $(ECO_SOURCE)/constraints" \
+	        "lowpower $(LOWPOWER_DIR)/final.v carrier_recovery_lowpower $(LOWPOWER_SOURCE)/constraints" \
+	        "fast $(FAST_DIR)/final.v carrier_recovery_fast $(FAST_SOURCE)/constraints" \
+	        "dense $(DENSE_DIR)/final.v carrier_recovery_dense $(DENSE_SOURCE)/constraints"; do \
+	    set -- $$entry; \
+	    for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	        SCAN_ENABLE_NETLIST=$$2 SCAN_ENABLE_SPEF=$(SIGNOFF_OUT)/$$3/parasitics/$$corner.spef \
+	            SCAN_ENABLE_SDC=$$4/shift.sdc SCAN_ENABLE_CORNER=$$corner \
+	            SCAN_ENABLE_SRAM_VIEWS="$(MACRO_VIEWS)/signoff/$$corner/*.lib" \
+	            SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/$${1}_$$corner.txt \
+	            sta -no_splash -exit scripts/scan_enable_timing.tcl > $(SCAN_ENABLE_DIR)/$${1}_$$corner.log 2>&1 \
+	            || { tail -20 $(SCAN_ENABLE_DIR)/$${1}_$$corner.log; exit 1; }; \
+	        cat $(SCAN_ENABLE_DIR)/$${1}_$$corner.txt; \
+	        grep -q '^PASS' $(SCAN_ENABLE_DIR)/$${1}_$$corner.txt; \
+	    done; \
+	done
+
+# The speed grade with the tester's input delay stretched to 39.9 ns must fail
+scan-enable-timing-negative: signoff-fast
+	mkdir -p $(SCAN_ENABLE_DIR)
+	! SCAN_ENABLE_INPUT_DELAY=39.9 SCAN_ENABLE_NETLIST=$(FAST_DIR)/final.v \
+	    SCAN_ENABLE_SPEF=$(SIGNOFF_OUT)/carrier_recovery_fast/parasitics/ss_100C_1v60.spef \
+	    SCAN_ENABLE_SDC=$(FAST_SOURCE)/constraints/shift.sdc SCAN_ENABLE_CORNER=ss_100C_1v60 \
+	    SCAN_ENABLE_SRAM_VIEWS="$(MACRO_VIEWS)/signoff/ss_100C_1v60/*.lib" \
+	    SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/negative.txt \
+	    sta -no_splash -exit scripts/scan_enable_timing.tcl > $(SCAN_ENABLE_DIR)/negative.log 2>&1
+	cat $(SCAN_ENABLE_DIR)/negative.txt
+	grep -q '^FAIL: negative setup slack' $(SCAN_ENABLE_DIR)/negative.txt
+	! grep -q '^PASS' $(SCAN_ENABLE_DIR)/negative.txt
 
 compact-scan-shift: compact
 	python3 scripts/scan_shift_bench.py $(COMPACT_DIR)/final.v $(COMPACT_FLOW)/reports/scan_chains.txt $(COMPACT_FLOW)/scan_shift
@@ -785,3 +864,152 @@ fast-picture: fast
 	PICTURE_DEF=$(FAST_DIR)/final.def PICTURE_PNG=doc/images/fast_layout.png PICTURE_WIDTH=780 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/readme_picture.tcl > $(FAST_FLOW)/logs/readme_picture.log 2>&1 \
 	    || (tail -20 $(FAST_FLOW)/logs/readme_picture.log; exit 1)
+
+# Dense derivative
+# The compact derivative's function and clocks on a 3:2 core at 65% starting
+# utilization. Its sources are a copy of the base with the second revision's
+# patches and then those of dense/ (the layout constraints' scan_en budget),
+# and it is laid out by the same stages with the compact derivative's settings
+# and then its own (flow/settings_dense.tcl).
+DENSE_SOURCE := build/dense/src
+DENSE_PATCHES := dense/constraints.patch
+DENSE_FLOW := build/dense
+DENSE_DIR := build/dense_layout
+DENSE_MAKE = $(MAKE) FLOW_VARIANT="compact dense" CLOSURE=1 FLOW_DIR=$(DENSE_FLOW) \
+    RTL_LIST=$(DENSE_SOURCE)/rtl_files.f SDC_FILE=$(DENSE_SOURCE)/constraints/layout.sdc \
+    REPORT_SDC_FILE=$(DENSE_SOURCE)/constraints/func.sdc SYNTH_NETLIST=$(DENSE_FLOW)/synth/carrier_recovery.v \
+    MACRO_VIEWS=$(DENSE_FLOW)/macros RESULTS_DIR=$(DENSE_FLOW)/results REPORTS_DIR=$(DENSE_FLOW)/reports \
+    LOG_DIR=$(DENSE_FLOW)/logs CHECK_DEF=$(DENSE_FLOW)/results/detail_place.def BASE_DIR=$(DENSE_DIR) \
+    EARLY_DIR=build/signoff/dense-early
+
+.PHONY: dense-source dense-place dense dense-rtl-same dense-rtl-same-negative clock-tree-negative signoff-dense dense-equivalence dense-flow-check-final \
+    dense-scan-shift dense-reset-known dense-spares dense-power dense-picture
+
+dense-source:
+	rm -rf $(DENSE_SOURCE) && mkdir -p $(DENSE_SOURCE)
+	cp -r rtl tb tests model constraints design.json $(DENSE_SOURCE)/
+	set -e; for patch in $(ECO_PATCHES) $(DENSE_PATCHES); do \
+	    patch -p1 -d $(DENSE_SOURCE) --forward --fuzz=0 --no-backup-if-mismatch -r - -s < $$patch; \
+	done
+	python3 scripts/eco_design.py $(DENSE_SOURCE)
+
+# through detailed placement, with the floorplan and spare checks (continuous integration)
+dense-place: dense-source
+	$(DENSE_MAKE) place flow-check early EARLY_CONFIG=signoff/carrier_recovery_dense.toml
+	python3 scripts/check_spares.py $(DENSE_FLOW)/results/detail_place.def 300
+
+# to GDS, copied to build/dense_layout for sign-off
+dense: dense-source
+	$(DENSE_MAKE) base
+
+# The derivative's RTL, bench and design description are the second revision's,
+# file for file; only the layout constraints differ
+dense-rtl-same: dense-source eco-source
+	diff -r $(ECO_SOURCE)/rtl $(DENSE_SOURCE)/rtl
+	diff -r $(ECO_SOURCE)/tb $(DENSE_SOURCE)/tb
+	sed 's|$(DENSE_SOURCE)/|$(ECO_SOURCE)/|' $(DENSE_SOURCE)/design.json | cmp - $(ECO_SOURCE)/design.json
+	set -e; for mode in func shift interfaces; do cmp $(ECO_SOURCE)/constraints/$$mode.sdc $(DENSE_SOURCE)/constraints/$$mode.sdc; done
+
+# the same check on a copy with one RTL line changed must fail
+dense-rtl-same-negative: dense-source eco-source
+	rm -rf build/dense/rtl_negative && cp -r $(DENSE_SOURCE)/rtl build/dense/rtl_negative
+	sed -i '0,/<=/s/<=/<= ~/' build/dense/rtl_negative/symbol_port.v
+	! diff -r -q $(ECO_SOURCE)/rtl build/dense/rtl_negative
+
+# the final netlist proved equal to the derivative's own RTL
+dense-equivalence: dense
+	$(DENSE_MAKE) equivalence EQUIVALENCE_STAGE=final
+
+dense-flow-check-final: dense
+	$(DENSE_MAKE) flow-check CHECK_DEF=$(DENSE_DIR)/final.def
+
+dense-spares: dense
+	python3 scripts/check_spares.py $(DENSE_DIR)/final.def 300
+
+dense-scan-shift: dense
+	python3 scripts/scan_shift_bench.py $(DENSE_DIR)/final.v $(DENSE_FLOW)/reports/scan_chains.txt $(DENSE_FLOW)/scan_shift
+	$(call four_state_simulation,$(DENSE_FLOW)/scan_shift/scan_shift_tb.f,scan_shift_tb,) > $(DENSE_FLOW)/scan_shift/shift.log 2>&1; \
+	    status=$$?; grep -iv warning $(DENSE_FLOW)/scan_shift/shift.log; \
+	    [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(DENSE_FLOW)/scan_shift/shift.log
+
+# no functional output unknown in and after each reset, on the routed netlist
+dense-reset-known: dense
+	mkdir -p $(DENSE_FLOW)/four_state
+	sed 's|^-y rtl|-DGATE_LEVEL\n$(DENSE_DIR)/final.v|' tests/four_state/reset_tb.f > $(DENSE_FLOW)/four_state/reset_tb.f
+	$(call four_state_simulation,$(DENSE_FLOW)/four_state/reset_tb.f,reset_tb,) > $(DENSE_FLOW)/four_state/reset.log 2>&1
+	grep -qx 'BENCH PASS' $(DENSE_FLOW)/four_state/reset.log
+
+# Sign-off reads the SRAM views that the base's synthesis writes
+signoff-dense: dense $(synth_STAMP)
+	python3 scripts/power_sources.py $(DENSE_DIR)/final.def $(DENSE_DIR)/power_sources.toml
+	$(call signoff_run,signoff/carrier_recovery_dense.toml,carrier_recovery_dense,)
+
+# power by group and unit from the sign-off run's per-instance table, and the
+# placed cells by cause beside the compact derivative's
+dense-power: signoff-dense compact
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/carrier_recovery_dense/power/instances.tsv $(DENSE_DIR)/final.v \
+	    $(SIGNOFF_OUT)/carrier_recovery_dense/activity/activity.tcl | tee build/dense_power.txt
+	python3 scripts/cell_breakdown.py $(DENSE_DIR)/final.def --before $(DENSE_FLOW)/results/detail_route.def \
+	    --label "dense derivative" | tee -a build/dense_power.txt
+
+dense-picture: dense
+	PICTURE_DEF=$(DENSE_DIR)/final.def PICTURE_PNG=doc/images/dense_layout.png PICTURE_WIDTH=780 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/readme_picture.tcl > $(DENSE_FLOW)/logs/readme_picture.log 2>&1 \
+	    || (tail -20 $(DENSE_FLOW)/logs/readme_picture.log; exit 1)
+
+# Routing demand and cell area of each channel of a layout, from its global
+# routes and its final DEF (area budget of the dense derivative)
+CHANNEL_DIR := build/channels
+
+define channel_usage
+	mkdir -p $(CHANNEL_DIR)/$(1)
+	FLOW_VARIANT="$(2)" CHANNEL_DB=$(3)/results/global_route.odb CHANNEL_UNIT_DEF=$(4)/final.def \
+	    CHANNEL_OUT=$(CHANNEL_DIR)/$(1) $(LAYOUT_TOOL) scripts/channel_usage.tcl > $(CHANNEL_DIR)/$(1)/channel_usage.log 2>&1 \
+	    || (tail -30 $(CHANNEL_DIR)/$(1)/channel_usage.log; exit 1)
+	cat $(CHANNEL_DIR)/$(1)/channels.txt
+endef
+
+.PHONY: compact-channels dense-channels compact-hold-correlation dense-hold-correlation dense-repair dense-repair-negative
+
+compact-channels: compact
+	$(call channel_usage,compact,compact,$(COMPACT_FLOW),$(COMPACT_DIR))
+
+dense-channels: dense
+	$(call channel_usage,dense,compact dense,$(DENSE_FLOW),$(DENSE_DIR))
+
+# Hold slack of every endpoint near the margin with the flow's parasitics and
+# with sign-off's, on a routed layout: name, flow folder, layout folder,
+# constraints folder, sign-off run, settings
+HOLD_DIR := build/hold_correlation
+
+define hold_correlation
+	mkdir -p $(HOLD_DIR)
+	FLOW_VARIANT="$(6)" MACRO_VIEWS=$(2)/macros HOLD_DB=$(2)/results/final.odb HOLD_SDC=$(4)/layout.sdc \
+	    HOLD_SPEF=$(SIGNOFF_OUT)/$(5)/parasitics/ff_n40C_1v95.spef HOLD_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    HOLD_SLACK_LIMIT=1.0 HOLD_OUT=$(HOLD_DIR)/$(1).tsv $(LAYOUT_TOOL) scripts/hold_correlation.tcl \
+	    > $(HOLD_DIR)/$(1).log 2>&1 || (tail -30 $(HOLD_DIR)/$(1).log; exit 1)
+	python3 scripts/hold_correlation.py $(HOLD_DIR)/$(1).tsv $(7) | tee $(HOLD_DIR)/$(1).txt
+endef
+
+compact-hold-correlation: signoff-compact
+	$(call hold_correlation,compact,$(COMPACT_FLOW),$(COMPACT_DIR),$(ECO_SOURCE)/constraints,carrier_recovery_compact,compact,)
+
+# the dense derivative's own, against the 0.1 ns that its flow keeps; the same
+# table against 0.01 ns must fail
+dense-hold-correlation: signoff-dense
+	$(call hold_correlation,dense,$(DENSE_FLOW),$(DENSE_DIR),$(DENSE_SOURCE)/constraints,carrier_recovery_dense,compact dense,--margin 0.1)
+	! python3 scripts/hold_correlation.py $(HOLD_DIR)/dense.tsv --margin 0.01 > $(HOLD_DIR)/dense_negative.txt
+	grep -q 'hold correlation: FAIL' $(HOLD_DIR)/dense_negative.txt
+
+# Placed cells by cause and by the net they serve, against the dense
+# derivative's target of 22,000 repair and hold cells; a limit of 1,000 must fail
+DENSE_REPAIR = python3 scripts/repair_breakdown.py $(DENSE_FLOW)/synth/carrier_recovery.v $(DENSE_DIR)/final.v $(DENSE_DIR)/final.def \
+    $(DENSE_FLOW)/results/place.def $(addprefix $(DENSE_FLOW)/results/,$(addsuffix .def,detail_place cts scan_enable repair \
+    global_route antenna detail_route closure final)) --liberty $(LIB_FILES) $(DENSE_FLOW)/macros/ss_100C_1v60/*.lib
+
+dense-repair: dense
+	$(DENSE_REPAIR) --limit 22000 | tee build/dense_repair.txt
+
+dense-repair-negative: dense
+	! $(DENSE_REPAIR) --limit 1000 > build/dense_repair_negative.txt
+	grep -q '^repair cells: FAIL' build/dense_repair_negative.txt

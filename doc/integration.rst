@@ -234,6 +234,79 @@ scan_out[0] in the compact derivative, while every functional output is known. T
 RTL ties the scan outputs low, so only a gate-level simulation shows this. The chip
 should not use the scan outputs outside test, or should gate them with scan_en.
 
+Scan enable timing
+==================
+
+For capture, the tester lowers scan_en after the last shift edge and pulses the capture
+edge one shift period (40 ns) later, then raises scan_en again for the next shift.
+Sign-off times neither transition, because both of its modes hold scan_en constant by
+case analysis (0 in func, 1 in shift).
+
+The layout constraints of every released configuration leave scan_en free and time it
+against clk_core at the functional period (12.82 ns, or 11.11 ns in the speed grade) with
+the west edge's 5.1 ns input delay, so its buffer tree is built for a far tighter budget
+than test needs. The dense derivative (``carrier_recovery_dense``, new) times it in its
+layout constraints against the 40 ns shift period with the tester's 10 ns.
+
+``make scan-enable-timing`` reports the worst slack of both transitions against the
+shift period on each routed layout. It reads the layout's netlist, sign-off's parasitics
+and the configuration's shift constraints, frees scan_en and gives it a quarter of the
+shift period, as scan_in has: 10.0 ns maximum and 0.0 ns minimum input delay from the
+mean clock arrival of clk_core. test_mode stays high. The clk_axi registers of chain 7
+are timed from the same clk_core edge, because in shift both clock pins take the
+tester's clock with aligned edges, and those paths carry the 0.25 ns of extra
+uncertainty between the two clocks. Setup is checked at ss_100C_1v60 and hold at
+ff_n40C_1v95. The report fails on a negative slack, when no path leaves scan_en or a
+load of its tree is not reached, when a net of the tree has no parasitics, and when a
+file is missing.
+
+.. list-table:: scan_en against the 40 ns shift period
+   :header-rows: 1
+   :widths: 26 16 20 20 18
+
+   * - Configuration
+     - Layout constraints (period, input delay)
+     - Setup at ss_100C_1v60 (fall / rise)
+     - Hold at ff_n40C_1v95 (fall / rise)
+     - Endpoints (clk_core + clk_axi)
+   * - base (carrier_recovery-base)
+     - 12.82 ns, 5.1 ns
+     - not run yet
+     - not run yet
+     - not run yet
+   * - second revision (carrier_recovery-eco)
+     - 12.82 ns, 5.1 ns
+     - not run yet
+     - not run yet
+     - not run yet
+   * - compact derivative (carrier_recovery_compact)
+     - 12.82 ns, 5.1 ns
+     - +24.181 / +24.199 ns
+     - +0.402 / +0.392 ns
+     - 6,716 (6,606 + 110)
+   * - low-power derivative (carrier_recovery_lowpower)
+     - 12.82 ns, 5.1 ns
+     - not run yet
+     - not run yet
+     - not run yet
+   * - speed grade (carrier_recovery_fast)
+     - 11.11 ns, 5.1 ns
+     - +24.530 / +24.587 ns
+     - +0.385 / +0.373 ns
+     - 6,716 (6,606 + 110)
+   * - dense derivative (carrier_recovery_dense)
+     - 40 ns, 10 ns
+     - not run yet
+     - not run yet
+     - not run yet
+
+The speed grade's figures come from sign-off's parasitics of its release 1.4 layout (DEF
+``ca865683``), and the compact derivative's from sign-off's parasitics of its release
+layout (DEF ``5cd4606b``), extracted in a timing-only sign-off run. The worst setup
+endpoint is the capture buffer's clock gate in the speed grade and an FFT twiddle
+register in the compact derivative. The worst hold endpoints are an AXI write data
+register and a rate search register.
+
 Views
 =====
 

@@ -61,7 +61,10 @@ Ports
      - in
      - 1
      - static
-     - scan shift, which also opens every clock gate
+     - scan shift, which also opens every clock gate. It changes only under the
+       tester, and the capture edge must come at least one 40 ns shift period after it
+       falls, with at most 10 ns of that spent outside the block (integration notes,
+       scan enable timing).
      -
    * - scan_in[7:0]
      - in

@@ -24,11 +24,13 @@ foreach name $KEEPOUT_LAYERS {
 
 # Rows end at the keep-out
 # The rails follow the rows, so a row that runs into the square is cut back
-# to whole sites west of it, and no met1 rail is drawn inside.
+# to whole sites west of it, KEEPOUT_ROW_GAP short of it, and no met1 rail is
+# drawn inside.
+set row_end [expr {$keepout_left - [dbu $KEEPOUT_ROW_GAP]}]
 set cut 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $keepout_bottom || [$box xMax] <= $keepout_left} {
+    if {[$box yMax] <= $keepout_bottom || [$box xMax] <= $row_end} {
         continue
     }
     set site [$row getSite]
@@ -36,7 +38,7 @@ foreach row [$block getRows] {
     set origin [$row getOrigin]
     set orient [$row getOrient]
     set spacing [$row getSpacing]
-    set sites [expr {($keepout_left - [lindex $origin 0]) / $spacing}]
+    set sites [expr {($row_end - [lindex $origin 0]) / $spacing}]
     odb::dbRow_destroy $row
     if {$sites > 0} {
         odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing

@@ -54,6 +54,8 @@ set AXI_PIN_CENTRE 0.5
 # Keep-out
 set KEEPOUT_SIZE 200
 set KEEPOUT_LAYERS {met1 met2 met3 met4}
+# Gap in microns between the rows' ends and the keep-out
+set KEEPOUT_ROW_GAP 0
 
 # Power grid
 set POWER_NET VPWR

@@ -5,6 +5,11 @@
 # The same 3:2 core, sized for 65% starting utilization of its own netlist
 set CORE_UTILIZATION 65
 
+# Keep-out
+# A repair cell at the end of a row beside the keep-out had its pin reached by
+# met1 0.28 um inside the square, so the rows there end a few sites short.
+set KEEPOUT_ROW_GAP 2
+
 # Placement
 # Global placement weights nets by slack but keeps none of its own buffers,
 # which it placed while the cells were still spread out; electrical repair
