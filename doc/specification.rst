@@ -1878,6 +1878,12 @@ Outline
 
 The core is 102 um narrower and 68 um lower than the compact derivative's. The ten
 macros keep their sizes, so all of it comes out of the channels and the tracking strip.
+The keep-out stays a 200 um square at the die's northeast corner, clear of lane 3 by
+139 um, and the rows beside it end 2 um short of it (``KEEPOUT_ROW_GAP``): in the first
+routed layout a repair cell at a row's end had its pin reached by met1 0.28 um inside
+the square, which the floorplan check and sign-off's routing check both failed. Spare
+groups stand on a 270 um grid (56 groups), since on the 300 um grid a cell between
+lanes 1 and 2 lay 314 um from its nearest group along the routing grid.
 
 Area budget of the compact derivative
 -------------------------------------
