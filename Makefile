@@ -953,7 +953,7 @@ dense-power: signoff-dense compact
 	    --label "dense derivative" | tee -a build/dense_power.txt
 
 dense-picture: dense
-	PICTURE_DEF=$(DENSE_DIR)/final.def PICTURE_PNG=doc/images/dense_layout.png PICTURE_WIDTH=780 \
+	PICTURE_DEF=$(DENSE_DIR)/final.def PICTURE_PNG=doc/images/dense_layout.png PICTURE_WIDTH=751 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/readme_picture.tcl > $(DENSE_FLOW)/logs/readme_picture.log 2>&1 \
 	    || (tail -20 $(DENSE_FLOW)/logs/readme_picture.log; exit 1)
 
