@@ -60,6 +60,21 @@ carrier_recovery_compact,setup_slack_ns,1.17048
 carrier_recovery_compact,synth_cells,43432
 carrier_recovery_compact,timed_endpoints,31006
 carrier_recovery_compact,wire_length_um,3.21306e+06
+carrier_recovery_dense,bench_acq_cycles,27141
+carrier_recovery_dense,bench_input_stall_cycles,0
+carrier_recovery_dense,cell_area_um2,641569
+carrier_recovery_dense,core_area_um2,4.21132e+06
+carrier_recovery_dense,die_area_um2,4.51832e+06
+carrier_recovery_dense,excepted_endpoints,3084
+carrier_recovery_dense,exceptions,6
+carrier_recovery_dense,hold_slack_ns,0.116445
+carrier_recovery_dense,max_delays_ns,26
+carrier_recovery_dense,period_ns,12.82
+carrier_recovery_dense,power_mw,114.292
+carrier_recovery_dense,setup_slack_ns,0.393971
+carrier_recovery_dense,synth_cells,43833
+carrier_recovery_dense,timed_endpoints,31005
+carrier_recovery_dense,wire_length_um,3.60249e+06
 carrier_recovery_fast,bench_acq_cycles,27141
 carrier_recovery_fast,bench_input_stall_cycles,0
 carrier_recovery_fast,cell_area_um2,638795
