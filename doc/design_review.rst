@@ -506,7 +506,7 @@ D8 are the findings.
      - high
      - The channel caps cover the channels' crossings and the gaps to the core edge
        as well (D2). With them, setup repair at detailed placement no longer rebuffers
-       the whole placement, and the layout has 18,415 repair and hold cells. The expected
+       the whole placement, and the final layout has 17,873 repair and hold cells. The expected
        gains in the plan are taken from the trials.
      - ``make dense-repair``, which fails above 22,000 (``dense-repair-negative`` sees
        it fail at 1,000), run in ``make signoff``
@@ -518,7 +518,7 @@ D8 are the findings.
        H2 into H3 (1,427 to 3,613 tracks) and V2 (530 to 1,309).
      - medium
      - Caps on the crossings and on every gap of at most 200 um between a macro and the
-       core edge. Global routing then ended 4,414 tracks short, against 6,402 in the
+       core edge. Global routing then ended 3,568 tracks short, against 6,402 in the
        compact derivative.
      - the dense derivative's own channel table (``make dense-channels``) and the
        global routing overflow in its run record

@@ -2026,12 +2026,12 @@ spreads over the strip. So the congestion of H2 goes to the strip, which has the
 tracks for it, and out of the channels, where the macros' own buses need the horizontal
 ones.
 
-On its own global routes (``make dense-channels``) the dense derivative ends 4,414
-tracks short, against 6,402. H2 still carries 244 / 234 wires at its peak (1,871 and
-1,264 tracks short on met1 and met3, against 2,288 and 1,835), H3 is nearly clear (40 and
-35, against 332 and 388), H1, H4, V1 and V3 to V5 have room, V2 takes more than before
-(786 and 180 tracks short on met2 and met4, against 411 and 127) and the strip runs at 85%
-of its vertical tracks. Detailed routing ends clean. Without the caps the same core ended
+On its own global routes (``make dense-channels``) the dense derivative ends 3,568
+tracks short, against 6,402. H2 still carries 215 / 226 wires at its peak (1,572 and 939
+tracks short on met1 and met3, against 2,288 and 1,835), H3 is nearly clear (8 and 12,
+against 332 and 388), H1, H4, V1 and V3 to V5 have room, V2 takes more than before (766
+and 195 tracks short on met2 and met4, against 411 and 127) and the strip runs at 86% of
+its vertical tracks. Detailed routing ends clean. Without the caps the same core ended
 global routing 20,000 to 22,000 tracks short, and with caps only between facing macros
 the crossings filled instead (design review, D2).
 
@@ -2075,22 +2075,22 @@ Repair cells by cause
      - None. Registering the address beside the macros would add a cycle at the
        capture reads, which the FFT schedule and the broadcast count on, and moving the
        selects by a fence was not tried. The macro nets' repair fell with the caps.
-     - 571 cells on nets to or from the macro rows (2,071 against 2,642)
+     - 834 cells on nets to or from the macro rows (1,808 against 2,642)
      - the repair breakdown by net
    * - (e) high-fanout enables and selects (4,950 on 378 nets)
      - None in the RTL. Replicating their registers would put copies into the scan
        chains and the four-state reset check that the compact derivative does not have,
        and with (a) and (c) their repair fell by itself.
-     - 2,975 cells (1,975 on 239 nets)
+     - 2,162 cells (2,788 on 296 nets)
      - the repair breakdown by net
    * - Target
      - at most 22,000 repair and hold cells by the repair breakdown script
-     - 18,415
+     - 17,873
      - ``make dense-repair``
 
-The gains are each measured by one trial that undoes that measure alone on the final
-settings, so they overlap and do not add up to the 9,331 cells between the two
-derivatives. The trials and the ones that failed first are in the run record of the dense
+The gains of (a) to (c) are each measured by one trial that undid that measure alone on
+the settings before the keep-out row gap, so they overlap and do not add up to the 9,873
+cells between the two derivatives; those of (d) and (e) compare the final layouts. The trials and the ones that failed first are in the run record of the dense
 derivative.
 
 Hold correlation

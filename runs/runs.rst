@@ -67,6 +67,11 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `speed grade`_ (T4)         none         global route     -0.946    -8.108   -0.215 n/a        n/a   as fast2 with shared tie cells: 53,192 tracks short
 `speed grade`_ (T5)         none         global route     +0.124    0.000    +0.122 n/a        n/a   both passes' buffers kept: 38,370 tracks short at the first routes
 `speed grade`_ (record)     a4b35d0      sign-off         +0.407    0.000    +0.209 0          0     core 2624 x 1749 um, 64.5% placed; die 4,909,227 um2
+`dense`_ (d1)               none         detailed route   n/a       n/a      n/a    n/a        n/a   compact channels on the 65% core: 20,229 tracks short; stopped
+`dense`_ (d2)               none         global route     -4.096    -55.853  +0.101 n/a        n/a   caps of 35% between facing macros: 9,947 tracks short
+`dense`_ (dense1)           none         sign-off         +0.746    0.000    +0.122 n/a        0     caps of 25%: 5,651 short; 2 slew pins; 23,341 repair cells
+`dense`_ (dense2)           none         sign-off         +0.464    0.000    +0.133 n/a        0     caps on crossings and edges: 18,415 cells; met1 in the keep-out
+`dense`_ (record)           ead22a9      sign-off         +0.394    0.000    +0.116 n/a        0     core 2513 x 1676 um, 70.2% placed; die 4,518,258 um2; 17,873
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst
@@ -81,6 +86,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 .. _compact: compact.rst
 .. _low-power: lowpower.rst
 .. _speed grade: speed_grade.rst
+.. _dense: dense.rst
 
 The `power of the compact derivative`_ is split by group and unit from the release 1.2
 run's power check. The speed grade's plan rests on the `compact derivative timed at 11.11 ns`_.
