@@ -307,3 +307,55 @@ The nine stages keep 15.93 ns together at 11.11 ns. Stage 9, the clamp's path in
 frequency register (``freq[22]`` from ``rate[0]``), and stage 4 (``fll_acc_low[12]``) are
 the tightest; stage 1 gained 0.21 ns over the compact derivative at 12.82 ns although the
 period is 1.71 ns shorter.
+
+
+Dense derivative
+================
+
+The dense derivative has the second revision's RTL, file for file, so its nine stages are
+the compact derivative's. The figures come from ``make loop-stages`` on its routed netlist
+with the parasitics of its sign-off run ``carrier_recovery_dense`` (run record of the
+dense derivative), against clk_core at 12.82 ns.
+
+.. list-table:: Worst slack into each stage of the dense derivative (ns)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Stage
+     - Setup, ss_100C_1v60
+     - Hold, ff_n40C_1v95
+   * - 1
+     - +0.796
+     - +0.260
+   * - 2
+     - +3.524
+     - +0.256
+   * - 3
+     - +1.440
+     - +0.270
+   * - 4
+     - +1.514
+     - +0.269
+   * - 5
+     - +1.576
+     - +0.258
+   * - 6
+     - +2.111
+     - +0.230
+   * - 7
+     - +2.002
+     - +0.225
+   * - 8
+     - +3.653
+     - +0.226
+   * - 9
+     - +1.048
+     - +0.236
+   * - 9, frequency register alone
+     - +1.048
+     - +0.264
+
+Stage 1, the Costas error's and the magnitude's sums (``c1_magnitude[15]``), is the
+tightest, and the clamp's path into the frequency register keeps 1.048 ns, against 1.264
+ns in the compact derivative. The loop registers sit in the tracking strip, which gave up
+102 um of width, and keep their hold without padding.

@@ -66,6 +66,18 @@ at nine cycles. Its die is 2,713.84 x 1,808.96 um (4.909 mm2), sized by the
 
 ![Routed speed grade](doc/images/fast_layout.png)
 
+A dense derivative follows, for the chip's next revision: the compact
+derivative's function and clocks on a 3:2 core at 65% starting utilization,
+die 2,603.44 x 1,735.52 um (4.518 mm2, 7% under the compact derivative's). It
+keeps the macro arrangement with narrower channels, caps the logic in the
+channels during global placement so that the macros' buses keep their tracks,
+keeps no buffers from global placement, repairs hold with margins measured
+against sign-off's, and times scan_en against the shift period. Its layout
+takes 17,873 timing, electrical and hold repair cells, where the compact
+derivative took 27,746 (`make dense-picture`, same scale).
+
+![Routed dense derivative](doc/images/dense_layout.png)
+
 ## Targets and results
 
 Figures come from the release 1.4 runs of `make signoff
@@ -87,51 +99,51 @@ from it by the kit's own cells (specification, SRAM timing at the slow and fast
 corners), so every figure on a path into or out of a macro, and power, is an
 estimate.
 
-| Target | Specification | Base revision | Second revision | Compact derivative | Low-power derivative | Speed grade, 90 MHz |
-|---|---|---|---|---|---|---|
-| Acquisition after the window's last sample, 4 lanes | at most 28,000 cycles | 27,141 cycles | 27,141 cycles | 27,141 cycles | 27,141 cycles | 27,141 cycles |
-| Input stalls at one sample per cycle | 0 | 0 | 0 | 0 | 0 | 0 |
-| clk_core setup at 78 MHz (speed grade: 90 MHz), ss_100C_1v60, 5% OCV, 0.4 ns uncertainty, functional / shift | met | +1.389 / +9.454 ns | +0.189 / +9.406 ns | +1.170 / +12.343 ns | +0.292 / +11.433 ns | at 11.11 ns: +0.407 / +12.231 ns |
-| Hold, ff_n40C_1v95, 0.05 ns uncertainty, functional / shift | met | +0.191 / +0.191 ns | +0.193 / +0.193 ns | +0.237 / +0.237 ns | +0.233 / +0.233 ns | +0.209 / +0.209 ns |
-| Loop update, dump register to NCO frequency register | exactly 9 cycles | 9 cycles at every update (tracking unit test) | 9 cycles at every update (tracking unit test on the patched RTL) | the second revision's RTL | the second revision's, cycle for cycle (lock-step test and tracking unit test) | the compact derivative's, cycle for cycle (lock-step test, RTL proof of the changed modules, tracking unit test) |
-| Paths into the NCO frequency register | base: 4 ns reserve for the clamp | +5.54 ns against the clock (+1.54 ns against the 8.82 ns bound) | +0.189 ns, the clamp included | +1.264 ns, the clamp included | +1.003 ns, the clamp included | +0.732 ns at 11.11 ns, the clamp included |
-| Port budgets (west 5.1 ns, east 5.8 ns, south 14.1 ns) | met from the mean clock arrival | met; port register skew 0.222 ns | met; port register skew 0.218 ns | met; port register skew 0.072 ns | met; port register skew 0.176 ns | met at 11.11 ns; port register skew 0.112 ns |
-| Clock tree: clk_core buffers and gates, insertion delay at ss (min / mean / max), skew at ss and ff | built, clock-pin slew at most 150 ps | slew 146 ps | 400 buffers and 4 gates; 4.44 / 4.61 / 4.86 ns; 0.41 and 0.14 ns; slew 147 ps | 561 buffers and 4 gates; 4.04 / 4.17 / 4.73 ns; 0.69 and 0.22 ns; slew 134 ps | 623 buffers and 26 gates; 5.71 / 5.94 / 6.46 ns; 0.75 and 0.22 ns; slew 128 ps | 777 buffers and 4 gates; 4.68 / 4.79 / 5.08 ns; 0.41 and 0.13 ns; slew 118 ps |
-| Slew, capacitance, fanout | no violation | none | none | none | none | none |
-| Static IR drop, SRAMs at 5 mW, fed at the met5 strap ends | within 3% per rail | 0.39% (7.04 mV) | 0.39% (7.04 mV) | 0.36% (6.41 mV) | 0.33% (5.85 mV) | 0.38% (6.87 mV) |
-| Power (workload, typical corner): total; clock network, registers, logic, SRAMs (views and fixed 5 mW each) | low-power derivative: at most 100 mW | 109.3 mW; 10.2, 17.0, 9.3, 72.8 | 109.3 mW; 10.2, 17.0, 9.3, 72.8 | 111.3 mW; 10.5, 17.0, 11.0, 72.8 | 89.1 mW; 8.4, 10.9, 11.4, 58.4 | 121.8 mW at 90 MHz; 13.4, 19.6, 12.5, 76.3 |
-| Total routed wire length | | 3.58 m | 3.61 m | 3.21 m | 3.43 m | 3.18 m |
-| Cells | planned 38,000, ceiling 76,000 | 45,847 after synthesis, 68,973 placed | the base's cells and 246 more in the layout, 69,219 placed (the patched RTL synthesized alone, as sign-off's reference, has 43,987) | 43,432 after synthesis, 70,860 placed | 43,579 after synthesis, 72,967 placed | 46,960 after synthesis, 73,568 placed |
-| Late change | at most 250 cells added or moved, in the two regions | not applicable | 246 added and none moved, all in the two regions; none removed, 25 resized in place | not applicable (synthesized with the change) | not applicable | not applicable |
-| ID register | | 0x4352_0001 | 0x4352_0002, by a metal-only change: 2 spare gates reconnected, no cell added, removed, moved or resized, 11 nets rerouted and the metal fill redrawn around them | 0x4352_0002 | 0x4352_0002 | 0x4352_0002 |
-| Outline | revisions: 3:2 at 45%, die area 6,496,000 to 6,497,000 um2; derivatives: 3:2 at 60%, die area at most 4,950,000 um2 | die 3121.86 x 2080.96 um (6,496,466 um2), core 3031.86 x 2020.96 um, 44.9% | the same | die 2705.56 x 1803.52 um (4,879,532 um2), core 2615.56 x 1743.52 um, 59.94% | die and core of the compact derivative, 59.97% at the start | die 2713.84 x 1808.96 um (4,909,227 um2), 59.93% at the start |
-| Utilization after layout (cells, taps and macros over the core) | | 48.7% | 48.7% | 64.8% | 65.1% | 64.5% |
-| Keep-out, pin sides, macro orientation, routing layers | as specified | met (floorplan check) | met (floorplan check) | met (floorplan check) | met (floorplan check) | met (floorplan check) |
-| Scan | full scan, 8 chains | 7 x 942 or 943 on clk_core, 110 on clk_axi; every chain shifts | chains of 942 to 945 on clk_core (three apart, since the loop filter has one chain), 110 on clk_axi; every chain shifts | 6 x 943 and 944 on clk_core, 110 on clk_axi; every chain shifts | 6 x 943 and 944 on clk_core, 110 on clk_axi; every chain shifts, every new gate open in shift | 6 x 943 and 944 on clk_core, 110 on clk_axi; every chain shifts |
-| Spare gates | derivatives: a group within about 300 um of every cell, along the routing grid | 48 gates and a tie cell in each of the two ECO regions (3,111 um from the farthest cell) | the same | 50 groups of 12 gates and a tie cell on a 300 um grid (291.7 um from the farthest cell) | the same grid (294.5 um from the farthest cell) | 53 groups on the 300 um grid (293.3 um from the farthest cell) |
-| Equivalence, RTL comparison, crossings, gate-level simulation | pass | pass | pass (against the patched RTL with the new ID, synthesized like the base) | pass; the final netlist also proved equal to the patched RTL by the project's check | pass; the final netlist also proved equal to its own RTL by the project's check | pass; the final netlist also proved equal to its own RTL, and the changed modules to the compact derivative's, by the project's checks |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches, with 5 written exclusions | 99.8% of lines, 99.7% of branches | 99.8% of lines, 99.7% of branches | 99.8% of lines, 99.3% of branches | 99.8% of lines, 99.7% of branches |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | 26 of 30 and 18 of 20 | 26 of 30 and 18 of 20 | 25 of 30 (pending) and 18 of 20 | 26 of 30 and 18 of 20 |
-| Routing, antennas, LVS, DRC | clean | clean | clean | clean | clean | clean |
+| Target | Specification | Base revision | Second revision | Compact derivative | Low-power derivative | Speed grade, 90 MHz | Dense derivative |
+|---|---|---|---|---|---|---|---|
+| Acquisition after the window's last sample, 4 lanes | at most 28,000 cycles | 27,141 cycles | 27,141 cycles | 27,141 cycles | 27,141 cycles | 27,141 cycles | 27,141 cycles |
+| Input stalls at one sample per cycle | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| clk_core setup at 78 MHz (speed grade: 90 MHz), ss_100C_1v60, 5% OCV, 0.4 ns uncertainty, functional / shift | met | +1.389 / +9.454 ns | +0.189 / +9.406 ns | +1.170 / +12.343 ns | +0.292 / +11.433 ns | at 11.11 ns: +0.407 / +12.231 ns | +0.394 / +10.674 ns |
+| Hold, ff_n40C_1v95, 0.05 ns uncertainty, functional / shift | met | +0.191 / +0.191 ns | +0.193 / +0.193 ns | +0.237 / +0.237 ns | +0.233 / +0.233 ns | +0.209 / +0.209 ns | +0.116 / +0.116 ns |
+| Loop update, dump register to NCO frequency register | exactly 9 cycles | 9 cycles at every update (tracking unit test) | 9 cycles at every update (tracking unit test on the patched RTL) | the second revision's RTL | the second revision's, cycle for cycle (lock-step test and tracking unit test) | the compact derivative's, cycle for cycle (lock-step test, RTL proof of the changed modules, tracking unit test) | the second revision's RTL, file for file |
+| Paths into the NCO frequency register | base: 4 ns reserve for the clamp | +5.54 ns against the clock (+1.54 ns against the 8.82 ns bound) | +0.189 ns, the clamp included | +1.264 ns, the clamp included | +1.003 ns, the clamp included | +0.732 ns at 11.11 ns, the clamp included | +1.048 ns, the clamp included |
+| Port budgets (west 5.1 ns, east 5.8 ns, south 14.1 ns) | met from the mean clock arrival | met; port register skew 0.222 ns | met; port register skew 0.218 ns | met; port register skew 0.072 ns | met; port register skew 0.176 ns | met at 11.11 ns; port register skew 0.112 ns | met; port register skew 0.084 ns |
+| Clock tree: clk_core buffers and gates, insertion delay at ss (min / mean / max), skew at ss and ff | built, clock-pin slew at most 150 ps | slew 146 ps | 400 buffers and 4 gates; 4.44 / 4.61 / 4.86 ns; 0.41 and 0.14 ns; slew 147 ps | 561 buffers and 4 gates; 4.04 / 4.17 / 4.73 ns; 0.69 and 0.22 ns; slew 134 ps | 623 buffers and 26 gates; 5.71 / 5.94 / 6.46 ns; 0.75 and 0.22 ns; slew 128 ps | 777 buffers and 4 gates; 4.68 / 4.79 / 5.08 ns; 0.41 and 0.13 ns; slew 118 ps | 781 buffers and 4 gates; 4.49 / 4.58 / 4.70 ns; 0.21 and 0.08 ns; slew 108 ps |
+| Slew, capacitance, fanout | no violation | none | none | none | none | none | none |
+| Static IR drop, SRAMs at 5 mW, fed at the met5 strap ends | within 3% per rail | 0.39% (7.04 mV) | 0.39% (7.04 mV) | 0.36% (6.41 mV) | 0.33% (5.85 mV) | 0.38% (6.87 mV) | 0.34% (6.09 mV) |
+| Power (workload, typical corner): total; clock network, registers, logic, SRAMs (views and fixed 5 mW each) | low-power derivative: at most 100 mW | 109.3 mW; 10.2, 17.0, 9.3, 72.8 | 109.3 mW; 10.2, 17.0, 9.3, 72.8 | 111.3 mW; 10.5, 17.0, 11.0, 72.8 | 89.1 mW; 8.4, 10.9, 11.4, 58.4 | 121.8 mW at 90 MHz; 13.4, 19.6, 12.5, 76.3 | 114.3 mW; 12.9, 17.1, 11.5, 72.8 |
+| Total routed wire length | | 3.58 m | 3.61 m | 3.21 m | 3.43 m | 3.18 m | 3.60 m |
+| Cells | planned 38,000, ceiling 76,000 | 45,847 after synthesis, 68,973 placed | the base's cells and 246 more in the layout, 69,219 placed (the patched RTL synthesized alone, as sign-off's reference, has 43,987) | 43,432 after synthesis, 70,860 placed | 43,579 after synthesis, 72,967 placed | 46,960 after synthesis, 73,568 placed | 43,833 after synthesis, 63,905 placed |
+| Late change | at most 250 cells added or moved, in the two regions | not applicable | 246 added and none moved, all in the two regions; none removed, 25 resized in place | not applicable (synthesized with the change) | not applicable | not applicable | not applicable |
+| ID register | | 0x4352_0001 | 0x4352_0002, by a metal-only change: 2 spare gates reconnected, no cell added, removed, moved or resized, 11 nets rerouted and the metal fill redrawn around them | 0x4352_0002 | 0x4352_0002 | 0x4352_0002 | 0x4352_0002 |
+| Outline | revisions: 3:2 at 45%, die area 6,496,000 to 6,497,000 um2; derivatives: 3:2 at 60%, die area at most 4,950,000 um2; dense derivative: 3:2 at 65%, die area at most 4,570,000 um2 | die 3121.86 x 2080.96 um (6,496,466 um2), core 3031.86 x 2020.96 um, 44.9% | the same | die 2705.56 x 1803.52 um (4,879,532 um2), core 2615.56 x 1743.52 um, 59.94% | die and core of the compact derivative, 59.97% at the start | die 2713.84 x 1808.96 um (4,909,227 um2), 59.93% at the start | die 2603.44 x 1735.52 um (4,518,258 um2), core 2513.44 x 1675.52 um, 64.95% |
+| Utilization after layout (cells, taps and macros over the core) | | 48.7% | 48.7% | 64.8% | 65.1% | 64.5% | 70.2% |
+| Keep-out, pin sides, macro orientation, routing layers | as specified | met (floorplan check) | met (floorplan check) | met (floorplan check) | met (floorplan check) | met (floorplan check) | met (floorplan check) |
+| Scan | full scan, 8 chains | 7 x 942 or 943 on clk_core, 110 on clk_axi; every chain shifts | chains of 942 to 945 on clk_core (three apart, since the loop filter has one chain), 110 on clk_axi; every chain shifts | 6 x 943 and 944 on clk_core, 110 on clk_axi; every chain shifts | 6 x 943 and 944 on clk_core, 110 on clk_axi; every chain shifts, every new gate open in shift | 6 x 943 and 944 on clk_core, 110 on clk_axi; every chain shifts | 6 x 943 and 944 on clk_core, 110 on clk_axi; every chain shifts |
+| Spare gates | derivatives: a group within about 300 um of every cell, along the routing grid | 48 gates and a tie cell in each of the two ECO regions (3,111 um from the farthest cell) | the same | 50 groups of 12 gates and a tie cell on a 300 um grid (291.7 um from the farthest cell) | the same grid (294.5 um from the farthest cell) | 53 groups on the 300 um grid (293.3 um from the farthest cell) | 56 groups on a 270 um grid (260.5 um from the farthest cell) |
+| Equivalence, RTL comparison, crossings, gate-level simulation | pass | pass | pass (against the patched RTL with the new ID, synthesized like the base) | pass; the final netlist also proved equal to the patched RTL by the project's check | pass; the final netlist also proved equal to its own RTL by the project's check | pass; the final netlist also proved equal to its own RTL, and the changed modules to the compact derivative's, by the project's checks | pass; the final netlist also proved equal to its own RTL by the project's check |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches, with 5 written exclusions | 99.8% of lines, 99.7% of branches | 99.8% of lines, 99.7% of branches | 99.8% of lines, 99.3% of branches | 99.8% of lines, 99.7% of branches | 99.8% of lines, 99.7% of branches |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | 26 of 30 and 18 of 20 | 26 of 30 and 18 of 20 | 25 of 30 (pending) and 18 of 20 | 26 of 30 and 18 of 20 | 26 of 30 and 18 of 20 |
+| Routing, antennas, LVS, DRC | clean | clean | clean | clean | clean | clean | clean |
 
 The cells placed beyond synthesis, from `scripts/cell_breakdown.py` on the
 final DEFs (tap cells and fill not counted):
 
-| Cells | Second revision | Compact derivative | Low-power derivative | Speed grade |
-|---|---|---|---|---|
-| synthesized cells that remain | 43,665 | 40,556 | 41,975 | 43,503 |
-| port buffers | 182 | 150 | 161 | 134 |
-| tie cells of their own | | | 10 | 10 |
-| timing and electrical repair (placement and routing) | 20,080 | 23,382 | 22,905 | 22,657 |
-| hold buffers | 3,634 | 4,298 | 5,019 | 4,666 |
-| clock tree buffers | 426 | 595 | 691 | 811 |
-| scan enable tree | 292 | 288 | 225 | 152 |
-| spare cells | 98 | 650 | 650 | 689 |
-| antenna diodes, buffers and load gates | 601 | 875 | 1,033 | 886 |
-| the late change's cells | 241 | | | |
-| closure stage | | 66 | 298 | 60 |
-| placed | 69,219 | 70,860 | 72,967 | 73,568 |
-| tap cells (not in placed) | 51,121 | 29,648 | 29,648 | 29,904 |
+| Cells | Second revision | Compact derivative | Low-power derivative | Speed grade | Dense derivative |
+|---|---|---|---|---|---|
+| synthesized cells that remain | 43,665 | 40,556 | 41,975 | 43,503 | 42,769 |
+| port buffers | 182 | 150 | 161 | 134 | 190 |
+| tie cells of their own | | | 10 | 10 | |
+| timing and electrical repair (placement and routing) | 20,080 | 23,382 | 22,905 | 22,657 | 15,950 |
+| hold buffers | 3,634 | 4,298 | 5,019 | 4,666 | 1,784 |
+| clock tree buffers | 426 | 595 | 691 | 811 | 822 |
+| scan enable tree | 292 | 288 | 225 | 152 | 292 |
+| spare cells | 98 | 650 | 650 | 689 | 728 |
+| antenna diodes, buffers and load gates | 601 | 875 | 1,033 | 886 | 1,231 |
+| the late change's cells | 241 | | | | |
+| closure stage | | 66 | 298 | 60 | 139 |
+| placed | 69,219 | 70,860 | 72,967 | 73,568 | 63,905 |
+| tap cells (not in placed) | 51,121 | 29,648 | 29,648 | 29,904 | 24,882 |
 
 The loop's final structure, with each of its nine stages and their slack in
 both revisions, both derivatives and the speed grade (at 11.11 ns), is in [doc/loop_structure.rst](doc/loop_structure.rst).
@@ -261,21 +273,27 @@ reset check, the flow through detailed placement with its stage checks, the
 floorplan and scan check, the scan shift simulation, equivalence of the placed
 netlist with the RTL and the early sign-off run, and every project check once
 more on a spoiled input, where it must fail (the bench's ID check included,
-on the other revision's vectors). It also builds the compact and the low-power
-derivatives and the speed grade through detailed placement, each with its
-floorplan check, the early sign-off run and the spare distance check. The second revision's layout is not in CI: it
+on the other revision's vectors). It also builds the compact, low-power and
+dense derivatives and the speed grade through detailed placement, each with its
+floorplan check, the early sign-off run and the spare distance check, and checks
+that the dense derivative's RTL is the second revision's. The second revision's layout is not in CI: it
 starts from the routed base, which CI does not build. Other targets:
 
 | Target | Result |
 |---|---|
-| `make signoff` | both revisions, both derivatives and the speed grade to GDS, the hand-off views, the full sign-off of the base, of the second revision against the base, of its metal-only stage against the clamp stage, of each derivative and of the speed grade, and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars); it runs two jobs side by side whatever `-j` make gets (`SIGNOFF_JOBS`), and ends with each sign-off's verdict and peak memory (in release 1.4 each sign-off peaked at 16.6 to 23.1 GB, so two side by side need up to about 46 GB; the developers' machine has 47 GB and 15 cores, and the whole run took 146 minutes) |
-| `make views` | database, GDS, abstract LEF, Liberty and SPEF for each corner, netlist and SDC of each revision, derivative and the speed grade, in `build/views/base/`, `build/views/eco/`, `build/views/compact/`, `build/views/lowpower/` and `build/views/fast/` |
+| `make signoff` | both revisions, the three derivatives and the speed grade to GDS, the hand-off views, the full sign-off of the base, of the second revision against the base, of its metal-only stage against the clamp stage, of each derivative and of the speed grade, and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars); it runs two jobs side by side whatever `-j` make gets (`SIGNOFF_JOBS`), and ends with each sign-off's verdict, lock check and peak memory. The sign-offs run in two lanes, one run at a time in each: the base, the second revision and its metal-only stage in one (20.7 to 23.1 GB at their peaks in release 1.4), the speed grade and the compact, low-power and dense derivatives in the other (16.6 to 17.5 GB). Two side by side therefore peak at about 40.6 GB at most, which leaves about 6 GB of the developers' 47 GB machine (15 cores) for the jobs beside them; each run must sit beside the locked files so that it compares the lock itself |
+
+| `make views` | database, GDS, abstract LEF, Liberty and SPEF for each corner, netlist and SDC of each revision, derivative and the speed grade, in `build/views/base/`, `build/views/eco/`, `build/views/compact/`, `build/views/lowpower/`, `build/views/fast/` and `build/views/dense/` |
 | `make compact` | the compact derivative to GDS (its layout in `build/compact_layout/`); `make compact-place` through detailed placement |
 | `make lowpower` | the low-power derivative to GDS (its layout in `build/lowpower_layout/`); `make lowpower-place` through detailed placement; `make lowpower-power` its power by group and unit and its cells by origin |
 | `make lowpower-unit`, `make lowpower-bench`, `make lowpower-lockstep`, `make lowpower-gates-negative` | the unit tests and bench runs on its patched copy, its tracking unit against the compact derivative's in lock step, and each clock gate's assertion on a spoiled copy |
+| `make dense` | the dense derivative to GDS (its layout in `build/dense_layout/`); `make dense-place` through detailed placement; `make dense-power` its power by group and unit and its cells by origin; `make dense-repair` its repair and hold cells by cause and net against the target of 22,000 |
+| `make dense-channels`, `make compact-channels` | each channel's routing demand and cell area from the layout's global routes |
+| `make dense-hold-correlation`, `make compact-hold-correlation` | every endpoint's hold slack near the margin with the flow's parasitics and with sign-off's, and their spread |
+| `make scan-enable-timing` | scan_en's fall and rise against the 40 ns shift period on every routed layout, with sign-off's parasitics |
 | `make fast` | the 90 MHz speed grade to GDS (its layout in `build/fast_layout/`); `make fast-place` through detailed placement; `make fast-power` its power by group and unit and its cells by origin |
 | `make fast-unit`, `make fast-bench`, `make fast-bench-negative`, `make fast-lockstep`, `make fast-rtl-equivalence` | the unit tests and bench runs at 11.11 ns on its patched copy, its own rate_edge case on a spoiled copy, its tracking unit against the compact derivative's in lock step, and its changed modules proved equal to the compact derivative's |
-| `make clock-tree` | clock buffers, insertion delay and skew of the second revision, both derivatives and the speed grade, on their sign-off parasitics |
+| `make clock-tree` | clock buffers, insertion delay and skew of every configuration, and both clocks' arrivals at every crossing register pair, on their sign-off parasitics; the dense derivative's crossings must stay within 0.2 ns |
 | `make eco` | the second revision: the clamp stage on the routed base (its layout in `build/eco_clamp/`), then the metal-only ID stage on that (the final layout in `build/eco_layout/`) |
 | `make eco-equivalence` | the final second revision's netlist proved equal to the patched RTL |
 | `make bench`, `make bench-four-state` | every testbench run in Verilator or in the four-state simulator |
@@ -284,7 +302,7 @@ starts from the routed base, which CI does not build. Other targets:
 | `make unit`, `make unit-negative` | unit tests against the reference model, and their checks on spoiled copies |
 | `make lanes3` | the three-lane run (review finding R6) |
 | `make cases`, `make eco-cases` | the testbench vectors of each revision from the reference model |
-| `make loop-stages` | the loop's per-stage slack from the sign-off runs of both revisions, both derivatives and the speed grade |
+| `make loop-stages` | the loop's per-stage slack from the sign-off runs of both revisions, the three derivatives and the speed grade |
 | `make place` | synthesis through detailed placement |
 
 The project needs the sign-off command `signoff` (version 1.6d) on the path,
@@ -302,13 +320,14 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `eco/` | the second revision: patches of the RTL, constraints, bench and tests, and the cut modules of the clamp stage |
 | `lowpower/` | the low-power derivative: patches of the RTL (one per clock gate measure) and of the unit tests, applied after those of `eco/` |
 | `fast/` | the 90 MHz speed grade: patches of the RTL (the loop's shorter sums), constraints, design description and clamp unit test, applied after those of `eco/` |
+| `dense/` | the dense derivative: the patch of its layout constraints (scan_en against the shift period), applied after those of `eco/` |
 | `tb/` | top-level testbench |
 | `model/` | reference model of both revisions and the vector generator |
 | `tests/` | generated vectors (`cases/`, `cases/eco/`, the speed grade's `cases/fast/`), unit tests, the three-lane and four-state benches, the lock-step test of the low-power derivative and the speed grade, and the speed grade's RTL proof |
 | `constraints/` | SDC by mode |
-| `flow/` | layout stages, the clamp and metal-only stages of the second revision, the closure stage, and settings (the derivatives' in `settings_compact.tcl` and `settings_lowpower.tcl`, the speed grade's in `settings_fast.tcl`) |
+| `flow/` | layout stages, the clamp and metal-only stages of the second revision, the closure stage, and settings (the derivatives' in `settings_compact.tcl`, `settings_lowpower.tcl` and `settings_dense.tcl`, the speed grade's in `settings_fast.tcl`) |
 | `scripts/` | project checks and layout support scripts |
 | `tools/` | tool-specific scripts and make includes |
-| `signoff/` | sign-off configuration of the base, the second revision, its metal-only stage, both derivatives and the speed grade, locked limits, generated IR feed points and the pending list |
+| `signoff/` | sign-off configuration of the base, the second revision, its metal-only stage, the three derivatives and the speed grade, locked limits, generated IR feed points and the pending list |
 | `doc/` | specification, interface, review table, integration notes, the loop's final structure |
 | `runs/` | the runs table, the sign-off figures and the records of runs that decided something |
