@@ -87,7 +87,9 @@ on the final second revision, `carrier_recovery_compact` and
 `carrier_recovery_lowpower` on the two derivatives and `carrier_recovery_fast`
 on the speed grade, with the clock tree figures from the clock tree script
 (`make clock-tree`) on their parasitics in the same run; every figure of the
-first five is as in release 1.3. They are
+first five is as in release 1.3. The dense derivative's column comes from its
+record run (`signoff run signoff/carrier_recovery_dense.toml --record` on the
+layout that commit `ead22a9` builds, [runs/dense.rst](runs/dense.rst)). They are
 recorded in [runs/signoff.csv](runs/signoff.csv) and described in
 [runs/release.rst](runs/release.rst), [runs/speed_grade.rst](runs/speed_grade.rst), [runs/lowpower.rst](runs/lowpower.rst),
 [runs/power_compact.rst](runs/power_compact.rst),
