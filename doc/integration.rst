@@ -181,6 +181,12 @@ power over 1.80 V. The chip carries two instances.
      - 45.5 mW
      - 67.7 mA
      - 6.9 mV (0.38%)
+   * - dense derivative (carrier_recovery_dense, its record run)
+     - 114.3 mW
+     - 72.8 mW
+     - 41.5 mW
+     - 63.5 mA
+     - 6.1 mV (0.34%)
 
 Timing at the ports
 ===================
@@ -512,3 +518,48 @@ the setup uncertainty, 5.155 ns, met with 4.18 ns to spare.
        scan_out[7:0], irq
      - met2
      - x from 100.6 to 2,491.7, short of the keep-out
+
+Dense derivative
+================
+
+The dense derivative is the compact derivative's function and clocks on a smaller
+outline, for the chip's next revision. Its register map, ID (0x4352_0002), resets, scan
+scheme, supply scheme, keep-out, pin edges and layers, port budgets and function cycle
+for cycle at every port are the compact derivative's, so the sections above hold for it
+except for the outline, the pin positions, the scan enable timing and the figures below.
+Its views are in ``build/views/dense/``. Its power and current per rail are in the power
+section above.
+
+The die is 2,603.44 x 1,735.52 um (4.518 mm2), with its lower left corner at
+(0.08, 2.64) um; the keep-out is the 200 um square at the northeast corner. Sign-off's
+port check meets the budgets from the mean clock arrival, with the port registers of
+clk_core within 0.049 ns of their mean arrival at ss_100C_1v60 and those of clk_axi within
+0.084 ns. Its layout constraints time scan_en against the 40 ns shift period with 10 ns
+outside the block, so the chip's test controller must give the capture edge at least
+one shift period after scan_en falls (scan enable timing, above).
+
+.. list-table:: Pin positions of the dense derivative (um, die coordinates)
+   :header-rows: 1
+   :widths: 12 40 10 38
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span
+   * - west
+     - ddc_valid, ddc_ready, ddc_i[15:0], ddc_q[15:0]
+     - met3
+     - y from 515.7 to 678.9
+   * - east
+     - dem_valid, dem_i[15:0], dem_q[15:0], dem_lock, dem_slip
+     - met3
+     - y from 582.3 to 776.8
+   * - south
+     - s_axi_*
+     - met2
+     - x from 1,913.9 to 2,509.2
+   * - north
+     - clk_core, clk_axi, rst_core_n, rst_axi_n, test_mode, scan_en, scan_in[7:0],
+       scan_out[7:0], irq
+     - met2
+     - x from 100.6 to 2,381.3, short of the keep-out
