@@ -302,13 +302,15 @@ file is missing.
      - 6,716 (6,606 + 110)
    * - dense derivative (carrier_recovery_dense)
      - 40 ns, 10 ns
-     - not run yet
-     - not run yet
-     - not run yet
+     - +20.161 / +19.240 ns
+     - +0.989 / +1.069 ns
+     - 6,716 (6,606 + 110)
 
 The speed grade's figures come from sign-off's parasitics of its release 1.4 layout (DEF
-``ca865683``), and the compact derivative's from sign-off's parasitics of its release
-layout (DEF ``5cd4606b``), extracted in a timing-only sign-off run. The worst setup
+``ca865683``), the compact derivative's from sign-off's parasitics of its release layout
+(DEF ``5cd4606b``), extracted in a timing-only sign-off run, and the dense derivative's
+from its record run (DEF ``0a1d62ca``). Its slower tree, built for the shift period,
+keeps about 4 ns less than the others and 19.2 ns in hand. The worst setup
 endpoint is the capture buffer's clock gate in the speed grade and an FFT twiddle
 register in the compact derivative. The worst hold endpoints are an AXI write data
 register and a rate search register.
