@@ -277,14 +277,14 @@ file is missing.
      - Endpoints (clk_core + clk_axi)
    * - base (carrier_recovery-base)
      - 12.82 ns, 5.1 ns
-     - not run yet
-     - not run yet
-     - not run yet
+     - +23.736 / +23.758 ns
+     - +0.677 / +0.676 ns
+     - 6,713 (6,603 + 110)
    * - second revision (carrier_recovery-eco)
      - 12.82 ns, 5.1 ns
-     - not run yet
-     - not run yet
-     - not run yet
+     - +23.734 / +23.755 ns
+     - +0.678 / +0.677 ns
+     - 6,716 (6,606 + 110)
    * - compact derivative (carrier_recovery_compact)
      - 12.82 ns, 5.1 ns
      - +24.181 / +24.199 ns
@@ -292,9 +292,9 @@ file is missing.
      - 6,716 (6,606 + 110)
    * - low-power derivative (carrier_recovery_lowpower)
      - 12.82 ns, 5.1 ns
-     - not run yet
-     - not run yet
-     - not run yet
+     - +22.915 / +22.577 ns
+     - +0.400 / +0.424 ns
+     - 6,738 (6,628 + 110)
    * - speed grade (carrier_recovery_fast)
      - 11.11 ns, 5.1 ns
      - +24.530 / +24.587 ns
@@ -306,11 +306,10 @@ file is missing.
      - +0.989 / +1.069 ns
      - 6,716 (6,606 + 110)
 
-The speed grade's figures come from sign-off's parasitics of its release 1.4 layout (DEF
-``ca865683``), the compact derivative's from sign-off's parasitics of its release layout
-(DEF ``5cd4606b``), extracted in a timing-only sign-off run, and the dense derivative's
-from its record run (DEF ``0a1d62ca``). Its slower tree, built for the shift period,
-keeps about 4 ns less than the others and 19.2 ns in hand. The worst setup
+The figures come from ``make scan-enable-timing`` in the release 1.5 run, on sign-off's
+parasitics of each configuration's release layout (the same DEFs as in release 1.4, and
+the dense derivative's ``0a1d62ca``). The dense derivative's slower tree, built for the
+shift period, keeps about 4 ns less than the others and 19.2 ns in hand. The worst setup
 endpoint is the capture buffer's clock gate in the speed grade and an FFT twiddle
 register in the compact derivative. The worst hold endpoints are an AXI write data
 register and a rate search register.

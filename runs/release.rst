@@ -7,6 +7,90 @@ the RTL to GDS, the hand-off views, runs the full sign-off of every
 configuration with the release bars (every check, nothing open), and then the
 project's own checks.
 
+Release 1.5
+-----------
+
+The run was made on a fresh clone of commit ``ead22a9`` beside the locked files, with an
+empty build folder, with the command alone, ``make signoff SIGNOFF_FLAGS=--release``. It
+took 173 minutes (10,364 s). It built the base, the second revision's clamp and
+metal-only stages, the three derivatives and the speed grade to GDS, the hand-off views
+of all six layouts (the dense derivative's in ``build/views/dense/``), ran the full
+sign-off of the seven configurations with the release bars in the two lanes of ``make
+signoff``, and every project check, in the one command. Its only failing step was the
+final verdict table, since the low-power derivative's listed mutant miss is FAIL under the
+release bars, as in releases 1.3 and 1.4::
+
+   carrier_recovery-base        SIGNOFF PASS   lock PASS  peak_memory_gb 19.8 minutes 35.5 exit 0
+   carrier_recovery-eco         SIGNOFF PASS   lock PASS  peak_memory_gb 22.6 minutes 36.4 exit 0
+   carrier_recovery-metal       SIGNOFF PASS   lock PASS  peak_memory_gb 21.6 minutes 33.2 exit 0
+   carrier_recovery_compact     SIGNOFF PASS   lock PASS  peak_memory_gb 16.8 minutes 26.4 exit 0
+   carrier_recovery_lowpower    SIGNOFF FAIL   lock PASS  peak_memory_gb 17.0 minutes 27.7 exit 1
+   carrier_recovery_fast        SIGNOFF PASS   lock PASS  peak_memory_gb 16.6 minutes 29.7 exit 0
+   carrier_recovery_dense       SIGNOFF PASS   lock PASS  peak_memory_gb 17.4 minutes 22.1 exit 0
+
+Every sign-off compared the lock itself (3 of 3 items each), so each passed one check more
+than in release 1.4. The verdict table fails a run whose lock check is not PASS; on a copy
+of the dense derivative's log with its lock line set to not applicable it failed, and on
+the log itself it passed. The lanes kept the second revision's three runs apart from the
+four of the speed grade and the derivatives: the largest pair that could run side by side
+was 22.6 and 17.4 GB, 40.0 GB together.
+
+Every released DEF came out bit for bit: the base, the clamp stage, the final second
+revision, the compact and low-power derivatives (``2811af4c``, ``f6e4f00a``,
+``f74c7bfa``, ``5cd4606b``, ``a6543896``) and the speed grade (``ca865683``), all six
+checked by ``make layout-record-check`` and ``make eco-clamp-check``. The dense
+derivative's final DEF is ``0a1d62ca``, the same as in its record run.
+
+Dense derivative, run ``carrier_recovery_dense``:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 49 s
+   PASS  electrical   19 of 19 items passed, 153 s
+   PASS  slack        45 of 45 items passed, 155 s
+   PASS  routing      6 of 6 items passed, 501 s
+   PASS  ir           2 of 2 items passed, 528 s
+   PASS  mutants      4 of 4 items passed, 650 s
+   PASS  lvs          11 of 11 items passed, 792 s
+   PASS  drc          3 of 3 items passed, 1317 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_acq_cycles=27141 bench_input_stall_cycles=0 synth_cells=43833 die_area_um2=4.5183e+06
+     core_area_um2=4.2113e+06 cell_area_um2=6.4157e+05 wire_length_um=3.6025e+06 power_mw=114.29
+     period_ns=12.82 setup_slack_ns=0.39397 hold_slack_ns=0.11645
+   SIGNOFF PASS carrier_recovery_dense: 31 passed; not applicable: frozen, levels, faults
+
+The other six runs gave their release 1.4 figures, each record check passing: base
+setup +1.389 ns and hold +0.191 ns; second revision against the base +0.189 and +0.193
+ns, frozen 5 of 5, 246 cells; its metal-only stage frozen 4 of 4; compact derivative
++1.1705 and +0.23708 ns, 111.31 mW; low-power derivative 89.131 mW and the mutants 25 of
+30 against 26; speed grade +0.40739 and +0.20877 ns at 11.11 ns, 121.84 mW.
+
+The project's own checks in the same run passed: those of release 1.4, and on the dense
+derivative the floorplan check on its routed layout, the scan shift of every chain, the
+gate-level four-state reset check, the spare distance check (56 groups, 260.5 um), the
+equivalence of its final netlist with its own RTL (``Verdict: EQUIVALENT``), the identity
+of its RTL, bench and design description with the second revision's and its negative, the
+repair target (17,873 cells against 22,000) and its negative, its hold correlation (sign-off
+at most 0.064 ns under the flow against the 0.1 ns margin) and its negative, and the
+channel tables of both derivatives. ``make scan-enable-timing`` timed scan_en against the
+shift period on all six routed layouts (integration notes, scan enable timing) and its
+negative failed. ``make clock-tree`` reported every configuration's trees and crossings,
+the dense derivative's within its 0.2 ns bound (-0.150 to +0.071 ns at the slow corner),
+and its negative on the compact derivative failed at 0.1 ns. The per-stage loop slack and
+the power splits came out as in the record runs.
+
+The clock tree report's crossing rows, at ss_100C_1v60, the arrival difference at the
+crossing register pairs (capture minus launch, ns)::
+
+   configuration   clk_axi to clk_core   clk_core to clk_axi
+   base            -0.043 to +0.040      -0.031 to +0.031
+   eco             -0.042 to +0.075      -0.064 to +0.031
+   compact         -0.194 to -0.037      +0.084 to +0.179
+   lowpower        +0.180 to +0.330      -0.276 to -0.183
+   fast            -0.048 to +0.084      -0.023 to +0.041
+   dense           -0.150 to +0.037      -0.095 to +0.071
+
 Release 1.4
 -----------
 

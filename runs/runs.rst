@@ -72,6 +72,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `dense`_ (dense1)           none         sign-off         +0.746    0.000    +0.122 n/a        0     caps of 25%: 5,651 short; 2 slew pins; 23,341 repair cells
 `dense`_ (dense2)           none         sign-off         +0.464    0.000    +0.133 n/a        0     caps on crossings and edges: 18,415 cells; met1 in the keep-out
 `dense`_ (record)           ead22a9      sign-off         +0.394    0.000    +0.116 n/a        0     core 2513 x 1676 um, 70.2% placed; die 4,518,258 um2; 17,873
+`release`_ 1.5 (dense)       ead22a9      sign-off         +0.394    0.000    +0.116 n/a        0     all seven configurations in one run; the others as in 1.4
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst

@@ -80,16 +80,15 @@ derivative took 27,746 (`make dense-picture`, same scale).
 
 ## Targets and results
 
-Figures come from the release 1.4 runs of `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of commit `24b30e2`:
+Figures come from the release 1.5 runs of `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of commit `ead22a9`:
 `carrier_recovery-base`, `carrier_recovery-eco` and `carrier_recovery-metal`
-on the final second revision, `carrier_recovery_compact` and
-`carrier_recovery_lowpower` on the two derivatives and `carrier_recovery_fast`
-on the speed grade, with the clock tree figures from the clock tree script
-(`make clock-tree`) on their parasitics in the same run; every figure of the
-first five is as in release 1.3. The dense derivative's column comes from its
-record run (`signoff run signoff/carrier_recovery_dense.toml --record` on the
-layout that commit `ead22a9` builds, [runs/dense.rst](runs/dense.rst)). They are
+on the final second revision, `carrier_recovery_compact`,
+`carrier_recovery_lowpower` and `carrier_recovery_dense` on the three
+derivatives and `carrier_recovery_fast` on the speed grade, with the clock tree
+figures from the clock tree script (`make clock-tree`) on their parasitics in
+the same run; every figure of the first six is as in release 1.4, and the dense
+derivative's as in its record run ([runs/dense.rst](runs/dense.rst)). They are
 recorded in [runs/signoff.csv](runs/signoff.csv) and described in
 [runs/release.rst](runs/release.rst), [runs/speed_grade.rst](runs/speed_grade.rst), [runs/lowpower.rst](runs/lowpower.rst),
 [runs/power_compact.rst](runs/power_compact.rst),
@@ -152,39 +151,44 @@ both revisions, both derivatives and the speed grade (at 11.11 ns), is in [doc/l
 
 ## Status
 
-Release 1.4 is commit `8c61c3d`, which adds its release record and adds the
-90 MHz speed grade. On a fresh clone of commit `24b30e2` (its build inputs),
-the one command `make signoff SIGNOFF_FLAGS=--release` (146 minutes, two jobs
-side by side) built all five layouts to GDS with their hand-off views and gave
-SIGNOFF PASS for `carrier_recovery_fast` (30 checks passed, record compared),
-`carrier_recovery-base` (30 passed), `carrier_recovery-eco` (31 passed, frozen
-against the base), `carrier_recovery-metal` (31 passed, frozen against the
-clamp stage) and `carrier_recovery_compact` (30 passed), and for
-`carrier_recovery_lowpower` 29 passed with the mutants failed, as listed in
-signoff/pending (FAIL under the release bars, where nothing may be open). The
-clone lay away from the locked files, so each run's lock check had nothing to
-compare and stood as not applicable; `signoff lock` on a clone of the same
-commit beside them passed ([runs/release.rst](runs/release.rst)). The base's,
-the clamp stage's, the final second revision's and both derivatives' DEFs are
-release 1.3's bit for bit, and the speed grade's is its record run's. Every
-project check passed in the same run, the clock tree report and both power
-splits included, which `make signoff` now runs whatever the verdicts.
+Release 1.5 adds the dense derivative. On a fresh clone of commit
+`ead22a9` (its build inputs) beside the locked files, the one command `make
+signoff SIGNOFF_FLAGS=--release` (173 minutes, two lanes of sign-offs) built
+all six layouts to GDS with their hand-off views and gave SIGNOFF PASS for
+`carrier_recovery_dense` (31 checks passed, record compared),
+`carrier_recovery-base` (31), `carrier_recovery-eco` (32, frozen against the
+base), `carrier_recovery-metal` (32, frozen against the clamp stage),
+`carrier_recovery_compact` (31) and `carrier_recovery_fast` (31), and for
+`carrier_recovery_lowpower` 30 passed with the mutants failed, as listed in
+signoff/pending (FAIL under the release bars, where nothing may be open). Every
+run compared the lock itself and passed it. The released DEFs of the base, the
+clamp stage, the final second revision, the compact and low-power derivatives
+and the speed grade are release 1.4's bit for bit, checked in the same command,
+and the dense derivative's is its record run's. Every project check passed in
+the same run ([runs/release.rst](runs/release.rst)).
 
-The speed grade meets every target at 11.11 ns: +0.407 ns of setup slack at
-the slow corner, limited by the AXI writes from clk_axi into the register file
-(`u_axi.request_write` to `u_register_file.doppler_data[8]`), and +0.209 ns of
-hold at the fast corner, on a scan path between two capture read registers. Its
-loop stages keep +0.732 ns (stage 9, the clamp into the frequency register) or
-more, it draws 121.8 mW at 90 MHz, and it passes the floorplan check, scan shift
-through every chain, the four-state reset check, spare distance (293.3 um),
-equivalence of the final netlist with its RTL, the RTL proof of the changed
-modules against the compact derivative's, the lock-step test, the unit tests,
-and the bench at 11.11 ns on both rate_edge cases. How it got there is in
-[runs/speed_grade.rst](runs/speed_grade.rst). CI
-passed on a fresh clone of `9a87e81` (the release's build inputs and its
-record) with an empty home folder, the speed grade's placement included, in
-12.8 minutes.
+The dense derivative meets every target on a die of 4,518,258 um2 (limit
+4,570,000): +0.394 ns of setup slack at the slow corner, limited by the lane
+chirp generators' step from the register file
+(`u_register_file.cfg_rate_step[0]` to `u_rate_search.g_lane[2].u_chirp.rate[15]`),
+and +0.116 ns of hold at the fast corner, on an AXI address input
+(`s_axi_araddr[5]` to `u_axi.ar_address[3]`). Its loop stages keep +0.796 ns
+(stage 1) or more, it draws 114.3 mW, and its layout has 17,873 timing,
+electrical and hold repair cells against the target of 22,000 and the compact
+derivative's 27,746: none of global placement's 13,262 buffers, 4,206 fewer
+setup repair cells and 2,469 fewer hold buffers, against 9,802 more slew
+buffers and 262 more capacitance and wire length cells on the settled
+placement. It passes the floorplan check (64.95% at the start, 70.2%
+after layout), scan shift through every chain, the four-state reset check, spare
+distance (260.5 um), equivalence of the final netlist with its RTL, the RTL
+identity with the second revision's, its hold correlation and its clock
+crossing bound. How it got there is in [runs/dense.rst](runs/dense.rst), and
+its plan and review are in the specification and the design review. CI passed
+on a fresh clone of `fcd8ad7` (the release's layout inputs) with an empty home
+folder, the dense derivative's placement included, in 16.1 minutes.
 
+Release 1.4 is commit `8c61c3d` (build inputs `24b30e2`), which added the 90 MHz
+speed grade ([runs/speed_grade.rst](runs/speed_grade.rst)).
 Release 1.3 is commit `65d3aa2` (build inputs `db3d58a`), which added the
 low-power derivative. Release 1.2 is commit `2589865` (build inputs `2d5458e`), which added the
 compact derivative. Release 1.1 is commit `7054a92` (build inputs `0bfcf30`),
@@ -208,10 +212,27 @@ Open:
   sign-off.
 - The speed grade draws 121.8 mW at 90 MHz on the workload; the specification
   sets no power ceiling for it (100 mW is the low-power derivative's).
-- `make signoff` runs two sign-offs side by side, and in release 1.4 the
-  largest peaks were 22.8 and 23.1 GB (the second revision's two runs), about
-  46 GB together against the machine's 47 GB; a machine with less memory
-  needs `SIGNOFF_JOBS=1`, which lengthens the run (not timed here).
+- The dense derivative keeps +0.394 ns of setup slack, against +1.170 ns in
+  the compact derivative: with fewer repair cells and longer wires, the lane
+  chirp generators' step from the register file, the FFT butterfly, the sample
+  input and the AXI register file keep 0.39 to 0.69 ns. Its global routes still
+  end 3,568 tracks short, in the channel between the capture rows and the one
+  between the capture columns, although detailed routing ends clean.
+- The gains of the dense derivative's measures were each taken from one trial
+  that undid that measure alone, and setup repair varies by about 1,500 cells
+  between such trials. Its capture read-address selects and high-fanout enables
+  were left as they are (no register copies, no fences), since their repair
+  fell with the other measures ([runs/dense.rst](runs/dense.rst)).
+- The hold correlation does not read the global routing stage's estimate,
+  which repairs with the same 0.1 ns margin as the placement stage in the
+  dense derivative.
+- The clock tree report bounds the dense derivative's physical arrival
+  difference at the crossings; the setup check still takes about a tenth of
+  the insertion delay at those pairs from the derate between the two clock
+  ports (-0.58 to -0.40 ns), in every configuration.
+- Two sign-offs side by side peaked at 40.0 GB of the machine's 47 GB in
+  release 1.5; a machine with less memory needs `SIGNOFF_JOBS=1`, which
+  lengthens the run (not timed here).
 - The low-power derivative's mutant check catches 25 of 30 against a bar of
   26, so it stands in signoff/pending and the derivative is not signed off
   on it. The fifth survivor inverts the clock into a lane's write-port gate,
@@ -283,7 +304,7 @@ starts from the routed base, which CI does not build. Other targets:
 
 | Target | Result |
 |---|---|
-| `make signoff` | both revisions, the three derivatives and the speed grade to GDS, the hand-off views, the full sign-off of the base, of the second revision against the base, of its metal-only stage against the clamp stage, of each derivative and of the speed grade, and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars); it runs two jobs side by side whatever `-j` make gets (`SIGNOFF_JOBS`), and ends with each sign-off's verdict, lock check and peak memory. The sign-offs run in two lanes, one run at a time in each: the base, the second revision and its metal-only stage in one (20.7 to 23.1 GB at their peaks in release 1.4), the speed grade and the compact, low-power and dense derivatives in the other (16.6 to 17.5 GB). Two side by side therefore peak at about 40.6 GB at most, which leaves about 6 GB of the developers' 47 GB machine (15 cores) for the jobs beside them; each run must sit beside the locked files so that it compares the lock itself |
+| `make signoff` | both revisions, the three derivatives and the speed grade to GDS, the hand-off views, the full sign-off of the base, of the second revision against the base, of its metal-only stage against the clamp stage, of each derivative and of the speed grade, and the project's own checks (`SIGNOFF_FLAGS=--release` for the release bars); it runs two jobs side by side whatever `-j` make gets (`SIGNOFF_JOBS`), and ends with each sign-off's verdict, lock check and peak memory. The sign-offs run in two lanes, one run at a time in each: the base, the second revision and its metal-only stage in one (19.8 to 22.6 GB at their peaks in release 1.5), the speed grade and the compact, low-power and dense derivatives in the other (16.6 to 17.4 GB). Two side by side therefore peaked at 40.0 GB at most, which leaves about 7 GB of the developers' 47 GB machine (15 cores); the whole run took 173 minutes. The clone must sit beside the locked files, so that each run compares the lock itself |
 
 | `make views` | database, GDS, abstract LEF, Liberty and SPEF for each corner, netlist and SDC of each revision, derivative and the speed grade, in `build/views/base/`, `build/views/eco/`, `build/views/compact/`, `build/views/lowpower/`, `build/views/fast/` and `build/views/dense/` |
 | `make compact` | the compact derivative to GDS (its layout in `build/compact_layout/`); `make compact-place` through detailed placement |
