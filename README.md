@@ -151,7 +151,8 @@ both revisions, both derivatives and the speed grade (at 11.11 ns), is in [doc/l
 
 ## Status
 
-Release 1.5 adds the dense derivative. On a fresh clone of commit
+Release 1.5 is commit `6cd947b`, which adds its release record and the dense
+derivative. On a fresh clone of commit
 `ead22a9` (its build inputs) beside the locked files, the one command `make
 signoff SIGNOFF_FLAGS=--release` (173 minutes, two lanes of sign-offs) built
 all six layouts to GDS with their hand-off views and gave SIGNOFF PASS for
