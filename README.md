@@ -185,8 +185,8 @@ distance (260.5 um), equivalence of the final netlist with its RTL, the RTL
 identity with the second revision's, its hold correlation and its clock
 crossing bound. How it got there is in [runs/dense.rst](runs/dense.rst), and
 its plan and review are in the specification and the design review. CI passed
-on a fresh clone of `fcd8ad7` (the release's layout inputs) with an empty home
-folder, the dense derivative's placement included, in 16.1 minutes.
+on a fresh clone of `4c931d3` (the release's record) with an empty home
+folder, the dense derivative's placement included, in 12.5 minutes.
 
 Release 1.4 is commit `8c61c3d` (build inputs `24b30e2`), which added the 90 MHz
 speed grade ([runs/speed_grade.rst](runs/speed_grade.rst)).
