@@ -188,8 +188,8 @@ Ports
      -
 
 The "In reset" column gives each output from the second edge of its own clock after the
-reset of its own clock domain falls. ddc_ready and the three AXI ready outputs also stay
-low while the other domain is in reset, as described under Clocks and resets. The AXI
+reset of its own clock domain falls. The three AXI ready outputs also stay low while the
+core is in reset. The AXI
 port has no PROT signals, and every transfer is taken as a data access. Every input is
 registered next to its pin or used only to load registers, and every output comes
 straight from a register, so no path runs through the block from an input to an
@@ -373,7 +373,9 @@ address only after the previous R response has been accepted. The read and write
 channels do not wait for each other, so B and R responses can be valid at the same
 time.
 
-A read and a complete write can wait together. The read is then performed first. In
+A read and a complete write can wait together. The read is then performed first. The
+write is then performed up to eight clk_core edges later than in the table, and a read
+taken after a write's last part waits for that write likewise. In
 particular, a read whose address is taken on the same edge as the write's last part (or
 earlier) returns the value from before the write, and a read whose address is taken
 after that edge returns the written value. Responses on B and R come in the order in
@@ -846,7 +848,7 @@ IRQ_STATUS (0x010, W1C)
    * - 6
      - clamp (second revision only)
      - 0
-     - a sample at which the NCO frequency word was loaded with a Doppler limit. In
+     - a sample at which the NCO frequency word was replaced by a Doppler limit. In
        the base revision the bit reads 0 and ignores writes.
 
 Each bit stays set until software writes 1 to it with wstrb[0] high. Writing 0 leaves a
@@ -959,7 +961,8 @@ or below the window and does not wrap. The limits are signed, so a window may ho
 or lie wholly below it. With DOPPLER_LOW above DOPPLER_HIGH the clamp is off and the word
 wraps as in the base revision, but such a window also leaves no bin for the search, so it
 can only serve to turn the clamp off after a handoff. A new window takes effect at the
-next sample. Every load of a limit sets IRQ_STATUS bit 6.
+next sample. A value exactly on a limit is kept and is no clamp. Every replacement by a
+limit sets IRQ_STATUS bit 6.
 
 With the fourth-power stage off, the search takes the signed bins w from
 ceil(DOPPLER_LOW / 2\ :sup:`24`) to floor(DOPPLER_HIGH / 2\ :sup:`24`), and a
@@ -1039,10 +1042,11 @@ exactly.
      - 15:0
      - slip_threshold
      - 0x8000
-     - unsigned Q0.16 of tan(phase error). While locked, a slip is counted when two
-       consecutive dumps both have \|ep_raw\| x 2\ :sup:`16` >= SLIP_THRESHOLD x
-       (\|I\| + \|Q\|) with opposite signs of ep, which means the phase error crossed
-       the plus or minus 45 degree boundary of QPSK.
+     - unsigned Q0.16 of tan(phase error). While locked (the lock flag before the
+       update), a slip is counted when two consecutive dumps have opposite signs of ep,
+       one of them is out of phase (not in phase by LOCK_THRESHOLD) and the other has
+       \|ep_raw\| x 2\ :sup:`16` >= SLIP_THRESHOLD x (\|I\| + \|Q\|), which means
+       the phase error crossed the plus or minus 45 degree boundary of QPSK.
 
 With the reset gains, a handoff within a quarter bin locks 10-sample QPSK symbols of
 amplitude about 8000 (with a dump length of 10 and a symbol shift of 2).
@@ -1079,7 +1083,8 @@ with DUMP_SLIP while watching DUMP_LEVEL.
 A DUMP_SLIP write is taken only while STATUS.phase is 9 (PLL) and wstrb[0] or wstrb[1]
 is set. Outside phase 9 it is answered OKAY and ignored. A byte without its strobe
 counts as 0. Let W be the clk_core edge at which the register file performs the write
-(the third after A0), and n the first sample accepted at edge W - 5 or later. The slip
+(the third after A0 when nothing else is in progress), and n the first sample accepted at
+edge W - 5 or later. The slip
 then applies after the first dump that ends with sample n or a later one, because the
 write reaches the tracking loop together with sample n. A second write before the slip
 has been applied replaces it, and a write of 0 cancels it. The dump numbers, the
@@ -1122,7 +1127,8 @@ the search ends, HANDOFF_RATE and HANDOFF_INDEX when the handoff arithmetic ends
 REFINE_RESULT and HANDOFF_FREQ when the refinement bin has been found (before sample nL),
 and RESIDUAL_RESULT when the residual check decides. After an acq_done or acq_fail
 event, software therefore has at least the 2,048 samples of the next window's capture
-to read a consistent set, including both halves of the noise sum.
+to read a consistent set, including both halves of the noise sum. An abort leaves every
+result register as it was.
 
 .. list-table::
    :header-rows: 1
@@ -1231,7 +1237,8 @@ When requests meet
      - ignored. A start is taken only in phases 0 (idle) and 10 (failed).
    * - start just after an abort that left an FFT running
      - the start waits for that FFT to end, up to about 8,600 clk_core cycles, and the
-       window begins with the first sample accepted after that
+       window begins with the first sample accepted after that. STATUS reads phase 0
+       until that FFT ends.
    * - clear of an IRQ_STATUS bit and its event at the same clk_core edge
      - the bit stays set, and irq stays high if the bit is enabled
    * - clear of one IRQ_STATUS bit and the event of another
@@ -1245,8 +1252,9 @@ When requests meet
    * - read taken after the edge of the write's last part
      - the write is performed first and the read returns the new value
    * - write to a setting while a unit uses it
-     - the new value reaches the unit at the third clk_core edge after the handshake
-       and is used from the point given in the next table
+     - the new value reaches the unit at the third clk_core edge after the handshake,
+       or up to eight edges later behind another access, and is used from the point
+       given in the next table
    * - DUMP_SLIP write outside phase 9
      - OKAY, and the write is ignored
    * - DUMP_SLIP write as phase 9 begins at sample nR

@@ -506,13 +506,15 @@ LOCK_COUNT consecutive dumps that are not in phase clear it and raise ``ev_lock_
 The counter restarts at every dump that breaks the run. An update with the PLL off clears
 the flag and the counter (with ``ev_lock_lost`` if the flag was set).
 
-A slip is counted while locked when two consecutive dumps are both out of phase with
-opposite signs of the Costas error, and at least one of them is beyond SLIP_THRESHOLD /
-2^16 (0x8000 is tan 26.6 degrees). This is the error crossing the 45-degree boundary
-between two QPSK points, after which the loop settles on the neighbouring point. For
-example, an error of +40 degrees followed by -25 degrees is a slip, while +10 degrees
-followed by -20 degrees is not. The slip raises ``ev_slip``, increments ``slip_count``
-and sets ``dem_slip`` on the next symbol. A jump of the error from inside LOCK_THRESHOLD
+A slip is counted while locked (the lock flag before the update) when two consecutive
+dumps have opposite signs of the Costas error, one of them is out of phase (not in phase
+by LOCK_THRESHOLD) and the other is beyond SLIP_THRESHOLD / 2^16 (0x8000 is tan 26.6
+degrees). This is the error crossing the 45-degree boundary between two QPSK points,
+after which the loop settles on the neighbouring point. For example, an error of +40
+degrees followed by -25 degrees is a slip, while +10 degrees followed by -20 degrees is
+not. The update that loses lock can count a slip, because the flag before it is still
+set. The slip raises ``ev_slip``, increments ``slip_count`` and sets ``dem_slip`` on the
+next symbol. A jump of the error from inside LOCK_THRESHOLD
 straight past the boundary within one dump is not counted.
 
 The lock and slip decisions of dump d are made in cycle 5 of its update, before the next
