@@ -3,7 +3,7 @@
 #   make ci          what continuous integration runs
 #   make verify      sign-off checks of the RTL and its testbench (lock, design, bench, mutants, coverage)
 #   make unit        unit tests of every unit, in Verilator and the four-state simulator
-#   make unit-negative  the AXI, sequencer and capture unit checks on spoiled RTL copies, each must fail
+#   make unit-negative  the AXI, sequencer, capture and tracking unit checks on spoiled RTL copies, each must fail
 #   make cases       the testbench vectors from the reference model
 #   make place       synthesis and layout through detailed placement
 #   make signoff     every level from a clean checkout to GDS, the hand-off views, then the full sign-off
@@ -37,12 +37,12 @@ include tools/views.mk
 
 .PHONY: eco-source eco-synth eco-cases eco-bench eco-bench-four-state eco-unit eco-verify signoff-eco signoff-metal
 .PHONY: eco-check eco-check-negative eco-scan-shift eco-reset-known eco-flow-check eco-clamp-check
-.PHONY: ci views signoff signoff-all signoff-verdicts signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative bench-id-negative scan-shift scan-shift-negative cases bench bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi unit-negative
+.PHONY: ci views signoff signoff-all signoff-verdicts signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative bench-id-negative scan-shift scan-shift-negative cases bench bench-extra bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi unit-negative
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access refinement symbol_offset
 BENCH_DIR := build/bench
 
-ci: lock verify reset-known reset-known-negative bench-id-negative place flow-check scan-shift scan-shift-negative equivalence early flow-negative \
+ci: lock verify bench-extra reset-known reset-known-negative bench-id-negative place flow-check scan-shift scan-shift-negative equivalence early flow-negative \
     compact-place lowpower-place fast-place dense-place dense-rtl-same lanes2-place
 
 lock:
@@ -83,7 +83,7 @@ signoff-verdicts:
 	    [ "$$lock" = PASS ] || failed=1; \
 	done; exit $$failed
 
-signoff-all: signoff-base views scan-shift scan-shift-final reset-known lanes3 flow-check flow-check-final \
+signoff-all: signoff-base views scan-shift scan-shift-final reset-known lanes3 bench-extra flow-check flow-check-final \
     signoff-eco signoff-metal eco-clamp-check metal-taps-negative metal-negative eco-check eco-check-negative eco-scan-shift \
     eco-reset-known eco-flow-check layout-record-check \
     signoff-compact compact-equivalence compact-flow-check-final compact-scan-shift compact-reset-known \
@@ -121,6 +121,28 @@ bench:
 	    echo "run $$run passed"; \
 	done
 
+# cases beyond the sign-off bench's twelve runs, as folder:run pairs, read by the bench's
+# run of that name from tests/cases/<folder>
+BENCH_EXTRA := half_dump:symbol_offset low_snr:qpsk_long high_amplitude:qpsk_long
+
+bench-extra:
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -f tb/bench.f --top carrier_recovery_tb -j 4 -Mdir $(BENCH_DIR)/obj > $(BENCH_DIR).log 2>&1 \
+	    || (tail -20 $(BENCH_DIR).log; exit 1)
+	set -e; for extra in $(BENCH_EXTRA); do \
+	    folder=$${extra%%:*}; run=$${extra##*:}; \
+	    $(BENCH_DIR)/obj/Vcarrier_recovery_tb +test=$$run +cases=tests/cases/$$folder +period_ns=12.82 > $(BENCH_DIR)/$$folder.log 2>&1; \
+	    grep -qx 'BENCH PASS' $(BENCH_DIR)/$$folder.log || { echo "case $$folder failed"; exit 1; }; \
+	    echo "case $$folder passed"; \
+	done
+	set -e; for extra in $(BENCH_EXTRA); do \
+	    folder=$${extra%%:*}; run=$${extra##*:}; \
+	    $(call four_state_simulation,tb/bench.f,carrier_recovery_tb,+test=$$run +cases=tests/cases/$$folder +period_ns=12.82) \
+	        > $(BENCH_DIR)/$$folder.four_state.log 2>&1; \
+	    grep -qx 'BENCH PASS' $(BENCH_DIR)/$$folder.four_state.log || { echo "case $$folder failed in four states"; exit 1; }; \
+	    echo "case $$folder passed in four states"; \
+	done
+
 bench-four-state:
 	mkdir -p $(BENCH_DIR)
 	set -e; for run in $(BENCH_RUNS); do \
@@ -154,6 +176,7 @@ unit-negative:
 	$(MAKE) -C tests/unit/axi negative
 	$(MAKE) -C tests/unit/search negative
 	$(MAKE) -C tests/unit/front negative
+	$(MAKE) -C tests/unit/tracking negative
 
 # no control output unknown in and after each reset, in four-state simulation
 reset-known:

@@ -11,6 +11,7 @@
     "rtl/fft_engine.v",
     "rtl/fft_twiddle_rom.v",
     "rtl/fourth_power.v",
+    "rtl/frequency_detector.v",
     "rtl/handoff.v",
     "rtl/integrate_dump.v",
     "rtl/lock_detector.v",

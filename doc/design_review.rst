@@ -692,6 +692,72 @@ every cell is within 283.7 um of a spare group; the scan chains hold 892 to 893
 clk_core flip-flops and 110 clk_axi ones; and the straps are shorter than the dense
 derivative's, whose IR drop was 0.34%.
 
+Frequency detector and residual stop
+====================================
+
+The change that takes the FLL's error from the derotated samples instead of pairs of
+dumps, stops tracking on sample nR itself after a failed residual check, and widens P to
+17 bits was reviewed once, after its reference model and a first RTL were written and
+before any layout, against the requirements and the plan, by a reviewer with no part in
+it. The reviewer ran the reference model against the model before the change over symbol
+phases, dump lengths 10, 16, 20 and 64, noise of 400 to 2500 per component, amplitudes up
+to 30,000, Doppler rates and the dump alignment procedure, and read the RTL of the stop
+and of P. No simulation of the RTL, synthesis or layout was run for the review. F1 to F3
+are the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - At noise of 2500 per component (7 dB a sample) with aligned dumps and the reset
+       gains, the first form of the detector made the loop slip 5 to 13 times and lose
+       lock 2 to 4 times in 2,000 dumps at D = 10 and 20, and at D = 64 with the
+       documented gains it ended unlocked, where the dump-pair detector neither slipped
+       nor lost lock. Noise turns single samples across the fold, so the detector's
+       noise is worse than sqrt(D / 8) times the dump pair's at a low signal-to-noise
+       ratio.
+     - high
+     - Once the PLL is on, the FLL error is a quarter as large (two more bits of
+       shift). The same cases then locked with no slip. The specification's limitations
+       give the measured noise.
+     - the bench case low_snr (``make bench-extra``), which fails without the quarter
+       in 21 of 32 noise draws of the reference model
+   * - F2
+     - The first form's FLL error grew with D times the sample power whatever the symbol
+       shift, so the shift no longer set the FLL's gain. Amplitude 20,000 at D = 10 with
+       a symbol shift of 3 slipped 13 times and ended unlocked, and 24,000 and 30,000
+       with a shift of 4 never locked; with the fourth-power stage at 30,000 the
+       residual check failed in 4 of 4 draws.
+     - high
+     - The FLL shift is 10 + 2s - round(log2(D^2)), taken at the handoff, so the FLL
+       error follows the symbols' scale to within a factor of 1.4. The four cases then
+       locked.
+     - the bench case high_amplitude (``make bench-extra``), which does not lock with
+       the fixed shift of the first form
+   * - F3
+     - The tracking unit's timing and size paragraph still named loop cycle 3's 33-bit
+       sums and selection as a longest stage.
+     - low
+     - Rewritten. Cycle 3 keeps the shift and saturation, and the fold moved to f3.
+     - none needed
+
+The hunts that found nothing: sample nR reaches the tracking unit at most five cycles
+after the sequencer sees it, at any gap pattern; an abort before that stops tracking at
+once, and one after it leaves the end request, so the unit still ends on sample nR;
+``trk_end`` cannot be set and cleared in the same cycle; a held unit does not end;
+the symbols sent before the stop are the same as before the change; the largest P x D
+fits 32 bits; the samples left in the detector's shift register from before a load only
+reach dump 0, whose FLL error is 0; terms added during a hold or a slip are never read;
+the 40-bit sum holds 65,535 full-scale terms; the fold is right in all four sign cases;
+the full_scale run drives the FLL error to both limits; and the detector pulls in from
+0.015 cycles per sample at D = 10 and 20.
+
 Cases worked through the fixed plan
 ===================================
 

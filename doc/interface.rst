@@ -1056,7 +1056,9 @@ Dump alignment (0x058 and 0x0B0)
 
 The dumps start at sample nL and follow each other every D samples, so they are aligned
 with the symbols only when nL happens to fall on a symbol boundary. Software aligns them
-with DUMP_SLIP while watching DUMP_LEVEL.
+with DUMP_SLIP while watching DUMP_LEVEL. The FLL takes its error from the samples, not
+from the dumps, so the residual check and the FLL hold the carrier at any symbol phase,
+also while the procedure below steps the dumps through the offsets.
 
 .. list-table::
    :header-rows: 1
@@ -1113,8 +1115,8 @@ of 64 symbols was formed after the slip, since the block in progress at the slip
 two offsets. After the D-th slip the dumps are back at offset 0, and software writes the
 offset k (0 to D - 1) that gave the highest level. With the dumps half a symbol off,
 DUMP_LEVEL is about half its aligned value. For example, with D = 10,
-amplitude 8000 and a symbol shift of 2, DUMP_LEVEL is about 28,280 aligned, 19,100 at 3
-samples off and 15,600 at 5 samples off. A slip takes the loop off the symbols for a
+amplitude 8000 and a symbol shift of 2, DUMP_LEVEL is about 28,280 aligned, 19,800 at 3
+samples off and 15,400 at 5 samples off. A slip takes the loop off the symbols for a
 short while, so a lock can be lost and gained again during the procedure.
 
 Results (0x080 to 0x0AC)

@@ -503,6 +503,11 @@ the final structure.
    * - 9
      - load of the NCO frequency register
 
+The FLL's cross and dot products have since moved into a frequency detector on the
+derotated samples, beside the integrate-and-dump, whose sum over each dump is ready in
+cycle 2. This keeps the FLL off the symbols (see Limitations). Cycles 1 and 2 keep the
+Costas error, the symbol magnitude and the threshold products.
+
 Every register of the tracking unit advances only when a sample is accepted, so the
 nine steps take nine cycles at one sample per cycle and stretch with the input at a
 lower rate, as the dumps do. A 16 by 16 multiply with its final add does not fit one
@@ -969,7 +974,17 @@ With the fourth-power stage on, the Doppler window must be narrower than
 fourth-power bins, or the handoff cannot tell the four candidate frequencies apart
 (finding R16). The dumps have no symbol timing of their own. Their phase against the
 symbols is set by software with DUMP_SLIP and DUMP_LEVEL (finding R15), and it holds only
-while the symbol period is a whole number of samples.
+while the symbol period is a whole number of samples. The FLL does not depend on that
+phase, because its frequency detector compares single derotated samples eight apart, and
+every sample lies inside one symbol. The carrier is therefore acquired and the residual
+check passes at any symbol phase, and the PLL locks once the dumps are aligned. The
+price is noise. Against a detector on pairs of aligned dumps, the FLL error's noise is
+about sqrt(D / 8) times higher at a high signal-to-noise ratio, and more at a low one,
+because noise turns single samples across the fold. In the reference model, with noise of
+2500 per component on samples of amplitude 8000, it was 2.4 times higher at D = 10 and 12
+times at D = 64, and before the PLL the frequency word wandered by about a fourth-power
+bin (rms) at D = 10 and 20. The FLL therefore runs at a quarter of its gain once the PLL
+is on, with which the same signals locked without a slip.
 
 Verification
 ============
@@ -992,7 +1007,7 @@ symbol with the model.
        for power.
    * - qpsk_long
      - QPSK with 64-sample symbols and a 50 degree phase step after lock, which slips
-       twice against a SLIP_THRESHOLD just below the decision boundary (0xFCC0)
+       against a SLIP_THRESHOLD just below the decision boundary (0xFCC0)
    * - residual_carrier
      - a plain carrier with the fourth-power stage off and FLL_GAIN_ACC at 0x4600
    * - full_scale
@@ -1008,7 +1023,8 @@ symbol with the model.
      - a residual peak outside the allowed bins, then restart, aborted in the search.
        The second acquisition fails its residual check with auto_restart off, which
        leaves the sequencer in FAILED. Its DUMP_LENGTH is below the minimum, and a
-       write of FLL_SETTLE during its FFT must not move the check.
+       write of FLL_SETTLE during its FFT must not move the check. NCO_FREQ and
+       NCO_RATE at the end are the words after sample nR.
    * - reset_core
      - the core reset alone in mid-traffic, and an access in the first cycle after it,
        a read of ID that must give the revision's value. Every ready and valid must change only after its own clock's edge and fall at
@@ -1027,8 +1043,29 @@ symbol with the model.
        window of plus or minus 0.1 with the carrier at -0.05, which has the same
        fourth-power bin.
    * - symbol_offset
-     - 10-sample symbols whose boundaries lie 5 samples off the dumps, DUMP_LEVEL read
-       before and after a DUMP_SLIP of 5, and lock gained after it
+     - 10-sample symbols whose boundaries lie 5 samples off the dumps, with the reset
+       gains, DUMP_LEVEL read before and after a DUMP_SLIP of 5, and lock gained after it
+
+The sign-off bench takes twelve runs at most, so ``make bench-extra`` runs the cases
+beyond them with the same bench, each read by the run named in brackets.
+
+.. list-table:: Further bench cases
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - What it checks
+   * - half_dump (symbol_offset)
+     - 16-sample symbols half a dump off, the gains scaled for D = 16 and auto-restart
+       on. The residual check of the first window must pass, and a DUMP_SLIP of 8 must
+       give lock.
+   * - low_snr (qpsk_long)
+     - aligned 10-sample QPSK with noise of 2500 per component (7 dB a sample) and the
+       reset gains, which must lock once and then hold lock without a slip for 600
+       symbols
+   * - high_amplitude (qpsk_long)
+     - aligned 10-sample QPSK of amplitude 20,000 with a symbol shift of 3 and the reset
+       gains, which must lock once and hold it
 
 A case can also hold register accesses at sample indices. The bench makes each one
 while the source holds that sample back, after every earlier sample has left the

@@ -221,11 +221,12 @@ def case_workload():
 
 def case_qpsk_long():
     # At two lanes the noise and symbols come from another draw, in which the dump after the
-    # phase step again lies a few units above the slip limit
-    generator = np.random.default_rng(655 if LANES == 2 else 202)
+    # phase step again lies just above the slip limit
+    generator = np.random.default_rng(1338 if LANES == 2 else 1298)
     # SLIP_THRESHOLD sits just below the decision boundary (tangent 0.987, about 44.6
-    # degrees). The Costas error of one dump after the phase step then lies a few units
-    # above the slip limit, so a slip is only counted if every bit of that limit is right.
+    # degrees). The Costas error of one dump after the phase step then lies less than 16
+    # units above the slip limit (15 at four lanes, 5 at two), so the first slip is only
+    # counted if the limit's bits from 2^20 up are right.
     cfg = configuration(dump_length=64, symbol_shift=6, fll_settle=24, slip_threshold=0xFCC0)
     count = check_dump(0, cfg) + 100 * 64 + 7
     signal = carrier(count, 0, -51.6, 2.0, True) * qpsk(count, 64, load_index(0), generator)
@@ -238,7 +239,11 @@ def case_qpsk_long():
     tail_i, tail_q = to_samples(carrier(200, 0, 3.0, 0.0, False), 8000, 1500, generator)
     i = np.concatenate([i, tail_i])
     q = np.concatenate([q, tail_q])
-    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True, "abort": count}
+
+    def check(result):
+        require(any(name == "slip" for name, _ in result["events"]), "no slip after the phase step")
+
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True, "abort": count, "checks": [check]}
 
 
 def case_residual_carrier():
@@ -359,7 +364,8 @@ def case_residual_fail():
     # would begin later than the model's. The second acquisition steps down by 5 bins with
     # auto_restart off, so its failed check leaves the sequencer in FAILED. Its DUMP_LENGTH of
     # 6 is below the minimum and runs as 10, and FLL_SETTLE is written during its FFT, which
-    # must not move the check.
+    # must not move the check. NCO_FREQ and NCO_RATE are read at the end, where the stop right
+    # after sample nR has left them.
     generator = np.random.default_rng(707)
     cfg = configuration(fll_gain_acc=0, fll_gain_vel=0, fll_settle=16)
     cfg_stop = configuration(auto_restart=0, fll_gain_acc=0, fll_gain_vel=0, fll_settle=16, dump_length=6)
@@ -568,14 +574,11 @@ def case_refinement():
 
 
 def case_symbol_offset():
-    # Symbols of 10 samples whose edges lie 5 samples after the dump edges. Once the PLL runs,
-    # DUMP_LEVEL is read, DUMP_SLIP moves the dumps onto the symbols, and DUMP_LEVEL is read
-    # again two blocks of 64 symbols later.
-    # With the reset FLL gains the half-symbol dumps pull the FLL some 10 fourth-power bins off
-    # and the residual check fails, so FLL_GAIN_ACC is lowered to 0x0400 and FLL_GAIN_VEL to
-    # 0x0800.
+    # Symbols of 10 samples whose edges lie 5 samples after the dump edges, with the reset
+    # gains. Once the PLL runs, DUMP_LEVEL is read, DUMP_SLIP moves the dumps onto the symbols,
+    # and DUMP_LEVEL is read again two blocks of 64 symbols later.
     generator = np.random.default_rng(1501)
-    cfg = configuration(dump_length=10, symbol_shift=2, fll_gain_acc=0x0400, fll_gain_vel=0x0800)
+    cfg = configuration(dump_length=10, symbol_shift=2)
     load = load_index(0)
     count = load + 600 * 10 + 7
     # the workload's carrier, with its two-lane rate
@@ -596,6 +599,65 @@ def case_symbol_offset():
 
     return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True, "enabled": 0x3F, "accesses": accesses,
             "checks": [check]}
+
+
+def case_half_dump():
+    # Symbols of 16 samples whose edges lie half a dump after the dump edges, with the gains
+    # scaled for D = 16 and auto-restart on. The residual check of the first window must pass,
+    # and DUMP_SLIP then moves the dumps onto the symbols. A restart would meet the same
+    # symbol phase, because D divides the restart period.
+    generator = np.random.default_rng(1616)
+    cfg = configuration(power_gain=4, dump_length=16, symbol_shift=3, fll_gain_acc=2200, fll_gain_vel=3840,
+                        pll_gain_acc=400, pll_gain_vel=280, pll_gain_phase=5760)
+    load = load_index(0)
+    count = load + 600 * 16 + 7
+    signal = carrier(count, 0, 0.0123 * SEGMENT * 4, 0.0, True) * qpsk(count, 16, load + 8, generator)
+    i, q = to_samples(signal, 8000, 400, generator)
+    slip = load + 392 * 16 + 3
+    accesses = [(load + 390 * 16, "DUMP_LEVEL", None), (slip, "DUMP_SLIP", 8),
+                (load + 520 * 16, "DUMP_LEVEL", None)]
+
+    def check(result):
+        before = level_before(result, accesses[0][0])
+        after = level_before(result, accesses[2][0])
+        outcomes = [attempt.get("outcome") for attempt in result["attempts"]]
+        require(outcomes == ["pll"], f"outcomes {outcomes}")
+        require(after > 1.6 * before, f"DUMP_LEVEL {before} before the slip and {after} after it")
+        require(any(name == "lock_gained" and index > slip for name, index in result["events"]),
+                "no lock after the slip")
+
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True, "enabled": 0x3F, "accesses": accesses,
+            "checks": [check]}
+
+
+def tracking_case(seed, amplitude, noise, dump_length, symbol_shift, symbols):
+    """Aligned QPSK at a fixed carrier with the reset gains, tracked for a number of symbols."""
+    generator = np.random.default_rng(seed)
+    cfg = configuration(power_gain=4, dump_length=dump_length, symbol_shift=symbol_shift)
+    count = check_dump(0, cfg) + symbols * dump_length + 7
+    signal = carrier(count, 0, 0.0123 * SEGMENT * 4, 0.0, True) * qpsk(count, dump_length, load_index(0), generator)
+    i, q = to_samples(signal, amplitude, noise, generator)
+
+    def check(result):
+        outcomes = [attempt.get("outcome") for attempt in result["attempts"]]
+        require(outcomes == ["pll"], f"outcomes {outcomes}")
+        names = [name for name, _ in result["events"]]
+        require(names.count("lock_gained") == 1, f"lock gained {names.count('lock_gained')} times")
+        require("lock_lost" not in names and "slip" not in names, f"events {names}")
+
+    return {"i": i, "q": q, "cfg": cfg, "start": 0, "pll": True, "enabled": 0x3F, "checks": [check]}
+
+
+def case_low_snr():
+    # Noise of 2500 per component (7 dB a sample). Each sample of the frequency detector is
+    # noisy, and the loop must still lock once and hold lock without a slip.
+    return tracking_case(2503, 8000, 2500, 10, 2, 600)
+
+
+def case_high_amplitude():
+    # Amplitude 20,000 with the symbol shift that puts the symbols near 2^14 (3 at D = 10).
+    # The FLL error follows the symbols' scale, so the reset gains must still lock.
+    return tracking_case(2000, 20000, 400, 10, 3, 600)
 
 
 def case_lanes3():
@@ -651,6 +713,10 @@ CASES = {
     "refinement": case_refinement,
     "symbol_offset": case_symbol_offset,
     "lanes3": case_lanes3,
+    # run by the project's bench target with the bench's runs of those names
+    "half_dump/symbol_offset": case_half_dump,
+    "low_snr/qpsk_long": case_low_snr,
+    "high_amplitude/qpsk_long": case_high_amplitude,
 }
 
 LANES2_CASES = dict(CASES, last_hypothesis=case_last_hypothesis)
@@ -680,6 +746,16 @@ def final_tracking(i, q, attempt, cfg, slips):
     for position in range(attempt["handoff_index"], len(i)):
         if position in writes:
             tracker.write_slip(writes[position])
+        tracker.step(int(i[position]), int(q[position]))
+    return tracker.r["freq"], tracker.r["rate"]
+
+
+def stopped_tracking(i, q, attempt, cfg):
+    """NCO words left by a failed residual check, which stops tracking right after sample nR."""
+    settle, first_pll = acquisition.residual_dumps(cfg)
+    check_index = attempt["handoff_index"] + first_pll * acquisition.dump_length(cfg)
+    tracker = tracking.Tracker(attempt["freq"], attempt["rate_word"], cfg, None)
+    for position in range(attempt["handoff_index"], check_index + 1):
         tracker.step(int(i[position]), int(q[position]))
     return tracker.r["freq"], tracker.r["rate"]
 
@@ -775,6 +851,11 @@ def expectations(case, result):
         nco_freq, nco_rate = final_tracking(case["i"][:end], case["q"][:end], attempt, case["last_cfg"], slips)
         rows.append((AT_END, REGISTERS["RESIDUAL_RESULT"], FULL, result["registers"]["RESIDUAL_RESULT"]))
         rows.append((AT_END, REGISTERS["REFINE_RESULT"], FULL, result["registers"]["REFINE_RESULT"]))
+        rows.append((AT_END, REGISTERS["NCO_FREQ"], FULL, nco_freq))
+        rows.append((AT_END, REGISTERS["NCO_RATE"], FULL, nco_rate))
+    elif handoffs and handoffs[-1].get("outcome") == "residual_fail" and result["phase"] == 10:
+        # The words stay as the stop after sample nR left them
+        nco_freq, nco_rate = stopped_tracking(case["i"], case["q"], handoffs[-1], case["last_cfg"])
         rows.append((AT_END, REGISTERS["NCO_FREQ"], FULL, nco_freq))
         rows.append((AT_END, REGISTERS["NCO_RATE"], FULL, nco_rate))
 
@@ -916,8 +997,9 @@ def main():
         FOLDER = os.path.join(FOLDER, "lanes2")
     names = arguments.runs or cases
     if REVISION == "eco":
-        # lanes3 is not a run of the sign-off bench
-        names = [name for name in names if name != "lanes3"]
+        # lanes3 and the extra cases are not runs of the sign-off bench
+        names = [name for name in names if name not in ("lanes3", "half_dump/symbol_offset", "low_snr/qpsk_long",
+                                                        "high_amplitude/qpsk_long")]
     for name in names:
         case, result = prepared(cases[name])
         if LANES == 2 and name in CASES:

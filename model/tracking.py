@@ -47,7 +47,11 @@ LOOP_CYCLES = 9
 ACC_SHIFT = 12
 VEL_SHIFT = 4
 PHASE_SHIFT = 4
-FLL_SHIFT = 15
+FLL_LAG = 8
+FLL_TERM_SHIFT = 8
+FLL_SHIFT_BASE = 10
+FLL_SHIFT_MAX = 31
+FLL_PLL_SHIFT = 2
 
 
 def wrap(value, bits=32):
@@ -91,6 +95,26 @@ def sincos(address):
 
 def split_product(a, b):
     return (a * split_high(b), a * split_low(b))
+
+
+def fll_shift(dump_length, symbol_shift):
+    """Right shift of the frequency detector's sum that gives the FLL error.
+
+    The sum grows with D times the sample power, where a pair of dumps grows with D^3 times
+    it over 2^(2 s). The shift takes 2 s and subtracts log2(D^2), rounded from the leading
+    one of D and the four bits below it, so the FLL error follows the symbols' scale.
+    """
+    lead = dump_length.bit_length() - 1
+    below = ((dump_length << 4) >> lead) & 0xF
+    log_square = 2 * lead + (below >= 3) + (below >= 11)
+    return max(0, min(FLL_SHIFT_MAX, FLL_SHIFT_BASE + 2 * symbol_shift - log_square))
+
+
+def folded(cross, dot):
+    """Cross product of two QPSK samples with the symbol change removed (modulo 90 degrees)."""
+    if abs(dot) >= abs(cross):
+        return -cross if dot < 0 else cross
+    return dot if cross < 0 else -dot
 
 
 def join_product(parts):
@@ -144,6 +168,7 @@ class Tracker:
         self.cfg = cfg
         self.dump_length = max(MINIMUM_DUMP, config_value(cfg, "dump_length") & 0xFFFF)
         self.symbol_shift = config_value(cfg, "symbol_shift") & 0x1F
+        self.fll_shift = fll_shift(self.dump_length, self.symbol_shift)
         self.pll_from_dump = pll_from_dump
         self.clamp = revision(cfg) == "eco"
         self.window = doppler_window(cfg)
@@ -157,8 +182,8 @@ class Tracker:
             "position": 0,
             "dump": 0,
             "prev_valid": 0,
-            "prev_i": 0,
-            "prev_q": 0,
+            "lag": [(0, 0)] * FLL_LAG,
+            "f4_sum": 0,
             "lock": 0,
             "lock_counter": 0,
             "prev_big": 0,
@@ -173,7 +198,7 @@ class Tracker:
             "level": 0,
             "level_sum": 0,
         }
-        for stage in ("s1", "s2", "s3", "s4", "s5", "s6", "s7",
+        for stage in ("s1", "s2", "s3", "s4", "s5", "s6", "s7", "f1", "f2", "f3",
                       "c1", "c2", "c3", "c4", "c5", "c6", "c7", "c8"):
             self.r[stage + "_valid"] = 0
 
@@ -270,6 +295,33 @@ class Tracker:
                 n["s5_" + key] = r["s4_" + key]
             out["rot"] = (n["s5_i"], n["s5_q"], n["s5_first"], n["s5_dump"])
 
+        # f1 to f4, frequency detector: each derotated sample against the one FLL_LAG samples
+        # earlier. Both are whole symbols, so folding removes the symbol change exactly.
+        n["f1_valid"] = r["s5_valid"]
+        if r["s5_valid"]:
+            i, q = r["s5_i"], r["s5_q"]
+            li, lq = r["lag"][-1]
+            n["f1_cross_a"] = split_product(li, q)
+            n["f1_cross_b"] = split_product(i, lq)
+            n["f1_dot_a"] = split_product(li, i)
+            n["f1_dot_b"] = split_product(lq, q)
+            n["f1_first"] = r["s5_first"]
+            n["lag"] = [(i, q)] + r["lag"][:-1]
+
+        n["f2_valid"] = r["f1_valid"]
+        if r["f1_valid"]:
+            n["f2_cross"] = join_product(r["f1_cross_a"]) - join_product(r["f1_cross_b"])
+            n["f2_dot"] = join_product(r["f1_dot_a"]) + join_product(r["f1_dot_b"])
+            n["f2_first"] = r["f1_first"]
+
+        n["f3_valid"] = r["f2_valid"]
+        if r["f2_valid"]:
+            n["f3_term"] = folded(r["f2_cross"], r["f2_dot"]) >> FLL_TERM_SHIFT
+            n["f3_first"] = r["f2_first"]
+
+        if r["f3_valid"]:
+            n["f4_sum"] = r["f3_term"] + (0 if r["f3_first"] else r["f4_sum"])
+
         # s6 integrate
         n["s6_valid"] = r["s5_valid"] and r["s5_last"]
         if r["s5_valid"]:
@@ -293,28 +345,20 @@ class Tracker:
             n["symbol_count"] = r["symbol_count"] + 1
             out["symbol"] = (n["s7_i"], n["s7_q"], r["lock"], r["slip_pending"])
 
-        # c1 discriminator partial products, Costas error, magnitude
+        # c1 Costas error, magnitude
         n["c1_valid"] = r["s7_valid"]
         if r["s7_valid"]:
             i, q = r["s7_i"], r["s7_q"]
-            pi, pq = r["prev_i"], r["prev_q"]
-            n["c1_cross_a"] = split_product(pi, q)
-            n["c1_cross_b"] = split_product(i, pq)
-            n["c1_dot_a"] = split_product(pi, i)
-            n["c1_dot_b"] = split_product(pq, q)
             n["c1_costas"] = sign(i) * q - sign(q) * i
             n["c1_magnitude"] = abs(i) + abs(q)
             n["c1_fll_ok"] = r["prev_valid"]
             n["c1_dump"] = r["s7_dump"]
-            n["prev_i"] = i
-            n["prev_q"] = q
             n["prev_valid"] = 1
 
-        # c2 cross and dot products, threshold partial products
+        # c2 threshold partial products. The frequency detector's sum of the dump is complete
+        # in this step.
         n["c2_valid"] = r["c1_valid"]
         if r["c1_valid"]:
-            n["c2_cross"] = join_product(r["c1_cross_a"]) - join_product(r["c1_cross_b"])
-            n["c2_dot"] = join_product(r["c1_dot_a"]) + join_product(r["c1_dot_b"])
             magnitude = r["c1_magnitude"]
             lock_threshold = config_value(self.cfg, "lock_threshold") & 0xFFFF
             slip_threshold = config_value(self.cfg, "slip_threshold") & 0xFFFF
@@ -330,16 +374,13 @@ class Tracker:
                 n["level"] = n["level_sum"] >> 6
                 out["level"] = n["level"]
 
-        # c3 error selection and limiting
+        # c3 error scaling and limiting. Once the PLL is on the FLL error is a quarter as
+        # large, so that the noise of the sample detector does not disturb the PLL.
         n["c3_valid"] = r["c2_valid"]
         if r["c2_valid"]:
-            cross, dot = r["c2_cross"], r["c2_dot"]
-            if abs(dot) >= abs(cross):
-                frequency_error = -cross if dot < 0 else cross
-            else:
-                frequency_error = dot if cross < 0 else -dot
             pll_on = self.pll_from_dump is not None and r["c2_dump"] >= self.pll_from_dump
-            n["c3_fll_error"] = saturate(frequency_error >> FLL_SHIFT) if r["c2_fll_ok"] else 0
+            shift = self.fll_shift + (FLL_PLL_SHIFT if pll_on else 0)
+            n["c3_fll_error"] = saturate(r["f4_sum"] >> shift) if r["c2_fll_ok"] else 0
             n["c3_pll_error"] = saturate(r["c2_costas"]) if pll_on else 0
             n["c3_pll_on"] = int(pll_on)
             n["c3_costas"] = r["c2_costas"]

@@ -3,8 +3,9 @@
 // after a detection the NCO is loaded and held at nC = nL - 1536, the 256 derotated samples
 // from nC refine the frequency, and the NCO is loaded again at nL = n0 + 2048 + EPOCH, where
 // the FLL starts. The PLL is enabled or the acquisition restarted at the first sample of
-// dump P. The units only have to finish before those samples arrive, which the assertions
-// below check.
+// dump P, and after a failed residual check the tracking unit stops right after that sample.
+// The units only have to finish before those samples arrive, which the assertions below
+// check.
 module acq_control #(
     parameter LANES = 4
 ) (
@@ -57,9 +58,11 @@ module acq_control #(
     output wire [31:0] trk_freq,
     output wire [31:0] trk_rate,
     output reg         trk_stop,
+    output reg         trk_end,
     output reg         trk_pll_en,
-    output reg  [15:0] trk_pll_from,
+    output reg  [16:0] trk_pll_from,
     input  wire        trk_loaded,
+    input  wire        trk_ended,
     input  wire        rot_valid,
     input  wire        rot_dump_start,
     input  wire [15:0] rot_dump,
@@ -184,7 +187,7 @@ module acq_control #(
             end
             if (restart_pending & ~settle_busy & ~span_busy) begin
                 restart_index <= epoch_index + settle_span + {15'd0, residual_span};
-                trk_pll_from <= settle + residual_dumps;
+                trk_pll_from <= {1'b0, settle} + {1'b0, residual_dumps};
             end
         end
     end
@@ -287,6 +290,7 @@ module acq_control #(
             trk_load <= 1'b0;
             trk_hold <= 1'b0;
             trk_stop <= 1'b0;
+            trk_end <= 1'b0;
             trk_pll_en <= 1'b0;
             ev_acq_done <= 1'b0;
             ev_acq_fail <= 1'b0;
@@ -320,6 +324,11 @@ module acq_control #(
             if (trk_loaded)
                 trk_load <= 1'b0;
 
+            // The end request likewise waits for the marked sample of dump P to reach the
+            // tracking unit, which steps it and then stops.
+            if (trk_ended)
+                trk_end <= 1'b0;
+
             if (cmd_abort) begin
                 st_phase <= PHASE_IDLE;
                 start_pending <= 1'b0;
@@ -328,6 +337,8 @@ module acq_control #(
                 trk_hold <= 1'b0;
                 trk_pll_en <= 1'b0;
                 trk_stop <= tracking;
+                if (tracking)
+                    trk_end <= 1'b0;
                 srch_abort <= (st_phase == PHASE_SEARCH);
             end else begin
                 case (st_phase)
@@ -481,6 +492,7 @@ module acq_control #(
                             residual_known <= 1'b1;
                             res_residual <= {residual_pass, residual_bin};
                             trk_pll_en <= residual_pass;
+                            trk_end <= ~residual_pass;
                             mark_index <= restart_index;
                             mark_arm <= 1'b1;
                             restart_armed <= ~residual_pass & cfg_auto_restart;
@@ -496,7 +508,6 @@ module acq_control #(
                                 st_phase <= PHASE_PLL;
                             end else begin
                                 ev_residual_fail <= 1'b1;
-                                trk_stop <= 1'b1;
                                 st_phase <= restart_armed ? PHASE_CAPTURE : PHASE_FAILED;
                             end
                         end

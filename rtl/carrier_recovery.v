@@ -394,9 +394,11 @@ module carrier_recovery #(
     wire [31:0] trk_freq;
     wire [31:0] trk_rate;
     wire        trk_stop;
+    wire        trk_end;
     wire        trk_pll_en;
-    wire [15:0] trk_pll_from;
+    wire [16:0] trk_pll_from;
     wire        trk_loaded;
+    wire        trk_ended;
     wire        rot_hold;
 
     acq_control #(
@@ -445,9 +447,11 @@ module carrier_recovery #(
         .trk_freq          (trk_freq),
         .trk_rate          (trk_rate),
         .trk_stop          (trk_stop),
+        .trk_end           (trk_end),
         .trk_pll_en        (trk_pll_en),
         .trk_pll_from      (trk_pll_from),
         .trk_loaded        (trk_loaded),
+        .trk_ended         (trk_ended),
         .rot_valid         (rot_valid),
         .rot_dump_start    (rot_dump_start),
         .rot_dump          (rot_dump),
@@ -511,6 +515,7 @@ module carrier_recovery #(
         .trk_freq           (trk_freq),
         .trk_rate           (trk_rate),
         .trk_stop           (trk_stop),
+        .trk_end            (trk_end),
         .trk_pll_en         (trk_pll_en),
         .trk_pll_from       (trk_pll_from),
         .cfg_dump_length    (cfg_dump_length),
@@ -539,6 +544,7 @@ module carrier_recovery #(
         .rot_hold           (rot_hold),
         .trk_dump           (trk_dump),
         .trk_loaded         (trk_loaded),
+        .trk_ended          (trk_ended),
         .dem_valid          (symbol_valid),
         .dem_i              (symbol_i),
         .dem_q              (symbol_q),

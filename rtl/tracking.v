@@ -5,7 +5,8 @@
 // loop update that reaches the NCO frequency register 9 steps later. Every register advances only
 // on an accepted sample (a step), so the unit behaves the same at any pattern of input gaps and
 // the reference model needs no cycle timing. A load with hold runs the NCO and the derotator
-// without dumps until a second load on a later marked sample starts tracking.
+// without dumps until a second load on a later marked sample starts tracking. An end request
+// stops the unit right after the step of the next marked sample.
 
 module tracking (
     input  wire        clk,
@@ -23,8 +24,9 @@ module tracking (
     input  wire [31:0] trk_freq,
     input  wire [31:0] trk_rate,
     input  wire        trk_stop,
+    input  wire        trk_end,
     input  wire        trk_pll_en,
-    input  wire [15:0] trk_pll_from,
+    input  wire [16:0] trk_pll_from,
 
     // Configuration
     input  wire [15:0] cfg_dump_length,
@@ -57,6 +59,7 @@ module tracking (
     output wire        rot_hold,
     output reg         trk_dump,
     output reg         trk_loaded,
+    output reg         trk_ended,
 
     // Symbols
     output reg         dem_valid,
@@ -83,6 +86,7 @@ module tracking (
     reg         load_ready;
     reg  [15:0] dump_length;
     reg  [4:0]  symbol_shift;
+    reg  [4:0]  fll_shift;
 
     // Sample pipeline valids
     reg         s1_valid;
@@ -112,6 +116,7 @@ module tracking (
     reg         input_valid;
     reg         input_mark;
     reg         input_load;
+    reg         input_end;
     reg         input_hold;
     reg         input_slip;
     reg  [15:0] input_slip_value;
@@ -121,8 +126,29 @@ module tracking (
 
     wire        handoff = load_ready && input_load && input_valid && input_mark && !input_stop;
     wire        step = input_valid && !input_stop && (active || handoff);
+    wire        finish = active && !load_ready && input_end && input_valid && input_mark && !input_stop;
     wire        position_last = position == dump_length - 16'd1;
     wire [15:0] slip_request_next = input_slip ? input_slip_value : slip_request;
+
+    // FLL scale: 10 + 2 * shift - round(log2(D^2)), from D's leading one and the four bits
+    // below it, held to 0 to 31
+    reg  [3:0]  lead;
+    reg  [3:0]  below;
+    integer     bit_index;
+
+    always @(*) begin
+        lead = 4'd3;
+        below = {dump_length[2:0], 1'b0};
+        for (bit_index = 4; bit_index < 16; bit_index = bit_index + 1) begin
+            if (dump_length[bit_index]) begin
+                lead = bit_index;
+                below = dump_length[bit_index-1 -: 4];
+            end
+        end
+    end
+
+    wire [5:0]  log_square = {1'b0, lead, 1'b0} + {5'd0, below >= 4'd3} + {5'd0, below >= 4'd11};
+    wire signed [7:0] fll_scale = 8'sd10 + {2'b00, symbol_shift, 1'b0} - {2'b00, log_square};
 
     wire [9:0]  phase_address;
     wire [15:0] sine;
@@ -134,6 +160,7 @@ module tracking (
     wire [15:0] fll_error;
     wire [15:0] pll_error;
     wire        pll_on;
+    wire [39:0] fll_sum;
     wire [17:0] costas;
     wire [33:0] lock_limit;
     wire [33:0] slip_limit;
@@ -141,12 +168,15 @@ module tracking (
     wire        filter_busy;
 
     // The stream and the commands are registered next to the unit, so that the step enable
-    // of every register comes from local flops. This adds one cycle of latency only.
+    // of every register comes from local flops. This adds one cycle of latency only. The end
+    // request stops the unit in the cycle after the marked sample's step, so that sample is
+    // taken at any pattern of gaps.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             input_valid <= 1'b0;
             input_mark <= 1'b0;
             input_load <= 1'b0;
+            input_end <= 1'b0;
             input_hold <= 1'b0;
             input_stop <= 1'b0;
             input_slip <= 1'b0;
@@ -154,8 +184,9 @@ module tracking (
             input_valid <= smp_valid;
             input_mark <= smp_mark;
             input_load <= trk_load;
+            input_end <= trk_end;
             input_hold <= trk_hold;
-            input_stop <= trk_stop;
+            input_stop <= trk_stop || finish;
             input_slip <= slip_write;
         end
     end
@@ -187,6 +218,18 @@ module tracking (
             dump_length <= (cfg_dump_length < MINIMUM_DUMP) ? MINIMUM_DUMP : cfg_dump_length;
             symbol_shift <= cfg_symbol_shift;
         end
+    end
+
+    // Follows the two registers above, and is first used by dump 1
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            fll_shift <= 5'd0;
+        else if (fll_scale < 8'sd0)
+            fll_shift <= 5'd0;
+        else if (fll_scale > 8'sd31)
+            fll_shift <= 5'd31;
+        else
+            fll_shift <= fll_scale[4:0];
     end
 
     // Dump position
@@ -294,6 +337,7 @@ module tracking (
             rot_valid <= 1'b0;
             trk_dump <= 1'b0;
             trk_loaded <= 1'b0;
+            trk_ended <= 1'b0;
             dem_valid <= 1'b0;
             dem_lock <= 1'b0;
             dem_slip <= 1'b0;
@@ -302,6 +346,7 @@ module tracking (
             rot_valid <= step && s4_valid && !handoff;
             trk_dump <= step && sum_ready;
             trk_loaded <= handoff;
+            trk_ended <= finish;
             dem_valid <= step && sum_ready;
             if (input_stop) begin
                 dem_lock <= 1'b0;
@@ -362,6 +407,19 @@ module tracking (
         .symbol_q  (dem_q)
     );
 
+    frequency_detector u_frequency_detector (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .step     (step),
+        .clear    (input_stop),
+        .handoff  (handoff),
+        .in_valid (s5_valid),
+        .in_first (rot_dump_start),
+        .sample_i (rot_i),
+        .sample_q (rot_q),
+        .sum      (fll_sum)
+    );
+
     loop_discriminator u_loop_discriminator (
         .clk            (clk),
         .rst_n          (rst_n),
@@ -373,6 +431,8 @@ module tracking (
         .symbol_q       (dem_q),
         .lock_threshold (cfg_lock_threshold),
         .slip_threshold (cfg_slip_threshold),
+        .fll_sum        (fll_sum),
+        .fll_shift      (fll_shift),
         .pll_enable     (trk_pll_en),
         .pll_from       (trk_pll_from),
         .out_valid      (loop_valid),

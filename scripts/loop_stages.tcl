@@ -22,11 +22,12 @@ set_propagated_clock [all_clocks]
 
 # Registers written in each cycle of the update, from the dump register on
 set discriminator u_tracking.u_loop_discriminator
+set detector u_tracking.u_frequency_detector
 set filter u_tracking.u_loop_filter
 set stages [list \
-    1 "cross and dot partial products, Costas error" "$discriminator.c1_*" \
-    2 "cross and dot products, error magnitude" "$discriminator.c2_*" \
-    3 "error selection and limiting" "$discriminator.fll_error* $discriminator.pll_error* $discriminator.out_valid*" \
+    1 "Costas error, magnitude, detector fold" "$discriminator.c1_* $detector.term* $detector.f3_*" \
+    2 "threshold products, detector sum" "$discriminator.c2_* $detector.sum*" \
+    3 "error limiting" "$discriminator.fll_error* $discriminator.pll_error* $discriminator.out_valid*" \
     4 "gain partial products" "$filter.fll_acc_* $filter.fll_vel_* $filter.pll_acc_* $filter.pll_vel_* $filter.pll_phase_* $filter.c4_valid*" \
     5 "gain sums, rounded steps" "$filter.c5_*" \
     6 "acceleration into the rate word" "$filter.c6_*" \

@@ -111,11 +111,6 @@ reason = "the kit's model drives read data after the falling edge by a delay"
 # Coverage items that no input reaches
 [[coverage.exclude]]
 module = "loop_discriminator"
-text = ["selected_scaled > LIMIT17", "selected_scaled < -LIMIT17"]
-reason = "symbols are saturated to plus or minus 32767, so the smaller of |cross| and |dot| is at most 32767^2 and the FLL error after the 15-bit shift lies between -32767 and 32766"
-
-[[coverage.exclude]]
-module = "loop_discriminator"
 text = ["c2_costas > LIMIT18", "c2_costas < -LIMIT18"]
 reason = "the Costas error is the difference of |I| and |Q| of a symbol saturated to plus or minus 32767, so it never leaves plus or minus 32767"
 

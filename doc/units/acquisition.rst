@@ -105,10 +105,13 @@ Instances and ports
      - out, in
      - to and from ``rate_search``
    * - ``trk_load``, ``trk_hold``, ``trk_freq``, ``trk_rate``, ``trk_stop``,
-       ``trk_pll_en``
+       ``trk_end``, ``trk_pll_en``, ``trk_pll_from[16:0]``
      - out
      - tracking control. ``trk_hold`` is 1 for the load at nC and 0 for the load at nL,
-       and ``trk_freq`` is f_C or f_L accordingly.
+       and ``trk_freq`` is f_C or f_L accordingly. ``trk_pll_from`` is P.
+   * - ``trk_loaded``, ``trk_ended``
+     - in
+     - the tracking unit took the load, or ended on the marked sample
    * - ``rot_valid``, ``rot_dump_start``, ``rot_dump[15:0]``
      - in
      - derotated stream, used for the phase display only
@@ -289,7 +292,8 @@ of dumps d >= P, with
 
 and the first sample of dump P is nR = nL + P D. With the reset values (D = 20, S = 64)
 P is 180 and nR is nL + 3600. The sequencer computes S D and ceil(2304 / D) D while the
-window's FFT runs, by a shift-and-add and by adding D until it reaches 2,304.
+window's FFT runs, by a shift-and-add and by adding D until it reaches 2,304. P takes 17
+bits, since S = 65,535 and D = 10 give 65,766.
 
 Handoff arithmetic
 ~~~~~~~~~~~~~~~~~~
@@ -377,7 +381,10 @@ the fourth-power stage on, the bin is that of the fourth power, four times the c
 residual.
 
 RESIDUAL_RESULT takes the bin and the pass flag, and ``trk_pll_en`` goes high on a pass,
-both three cycles after the FFT ends. Tracking takes ``trk_pll_en`` at dump P.
+both three cycles after the FFT ends. Tracking takes ``trk_pll_en`` at dump P. On a fail
+``trk_end`` goes high instead, with the mark of sample nR, and stays high until the
+tracking unit reports ``trk_ended``. The unit steps sample nR and then stops, so the NCO
+words it leaves are those after sample nR at any pattern of gaps.
 
 Sequencer
 ~~~~~~~~~
@@ -448,10 +455,12 @@ but 0 and 10. Phase 11 sets neither fll_active nor pll_active. auto_restart is r
 
 A start is taken only in phases 0 and 10 and ignored in the others. An abort returns to
 idle from any phase. It stops tracking (``trk_stop``, which also stops the held NCO in phase
-11 and in phase 5 after a detection), drops ``trk_load``, ``trk_hold``, ``trk_pll_en`` and
-the mark, and in phase 3 aborts the search, which drains its pipeline for 8 cycles and
-then gives ``srch_done``. A capture or FFT that is under way runs to its end and is
-ignored. A start that arrives while such an FFT is still running waits for its end, because
+11 and in phase 5 after a detection, and drops ``trk_end``), drops ``trk_load``, ``trk_hold``,
+``trk_pll_en`` and the mark, and in phase 3 aborts the search, which drains its pipeline for 8 cycles and
+then gives ``srch_done``. An abort after sample nR of a failed check has passed the
+sequencer, on its way to the tracking unit, finds the sequencer in phase 1 or 10 and leaves
+``trk_end`` up, so the unit still ends on that sample. A capture or FFT that is under way
+runs to its end and is ignored. A start that arrives while such an FFT is still running waits for its end, because
 the new capture would otherwise overwrite the capture buffer under it, so the window starts
 at most about 8,600 cycles later than usual.
 
@@ -467,7 +476,7 @@ at most about 8,600 cycles later than usual.
      - at the same point, without a detection
    * - ev_residual_fail
      - in the cycle after sample nR leaves on the sample stream, after a failed
-       residual check, together with ``trk_stop``
+       residual check
 
 Clocks
 ~~~~~~
@@ -645,6 +654,16 @@ slip_edge_2) make the write with the stream running, performed one and two clk e
 the edge at which sample nR appears on the sample stream, where it must be ignored and
 taken. That edge is one clk_core edge after the port accepts the sample, which gives the
 W - 3 of the interface specification.
+
+In every sequencer run ``trk_pll_from`` must equal the model's P at each load at nL,
+``trk_stop`` may only follow an abort, and ``trk_end`` must rise at a failed residual check
+and stay up until the tracking stand-in reports ``trk_ended``, six cycles after sample nR.
+The run pll_far takes FLL_SETTLE 65,530 and D = 10, where P must be 65,761. The runs
+end_abort and end_abort_late abort in phase 8 with ``trk_end`` up, where ``trk_stop``
+must follow and ``trk_end`` fall, and just after sample nR has passed the sequencer,
+where no ``trk_stop`` may follow and ``trk_end`` must stay up until the unit ends.
+``make negative`` runs these on copies of ``acq_control.v`` that form P in 16 bits, stop
+with ``trk_stop`` at nR, or keep or drop ``trk_end`` at an abort, and each must fail.
 
 The chain testbench connects ``sample_input``, ``capture_buffer``, ``fft_engine``,
 ``rate_search`` and ``acq_control``, feeds DDC samples from a start command on, and compares

@@ -8,10 +8,14 @@ summed over dumps of D samples. Each dump leaves on the east port as a symbol an
 one update of the loop, a second-order FLL aiding a third-order PLL as in section IV of
 "Efficient Carrier Acquisition and Tracking for High Dynamic and Weak Satellite
 Signals". The update reaches the NCO frequency register nine steps after the dump.
+The FLL takes its error from a frequency detector, which compares every derotated sample
+with the one eight samples earlier and sums the result over the dump. Each sample lies
+inside one symbol, so the detector sees the carrier alone, at any position of the symbols
+against the dumps. The PLL's Costas error comes from the dump itself.
 Before tracking starts, the sequencer can run the NCO and the derotator alone, without
 dumps, so that the frequency refinement sees derotated samples (see Hold and reload).
 
-The stream and the commands (``smp_*``, ``trk_load``, ``trk_stop``) first pass an input
+The stream and the commands (``smp_*``, ``trk_load``, ``trk_stop``, ``trk_end``) first pass an input
 register, which keeps the enable of every register local and adds one cycle of latency.
 Behind it, every register of the unit advances only on a step, which is a cycle in which a
 sample is accepted while tracking runs. The unit therefore gives the same derotated samples,
@@ -38,8 +42,13 @@ Instances and ports
      - sample alignment, partial products (s3), sums (s4), derotated sample (s5)
    * - ``u_integrate_dump``
      - running sums (s6) and the dump register (s7)
+   * - ``u_frequency_detector``
+     - stages f1 to f4 beside s6, s7 and loop cycles 1 and 2: the last eight derotated
+       samples, products with the sample eight earlier, their sums, the fold and the sum
+       over the dump
    * - ``u_loop_discriminator``
-     - loop cycles 1 to 3: discriminator products, error selection and limiting
+     - loop cycles 1 to 3: Costas error and magnitude, threshold products, limiting of
+       both errors
    * - ``u_loop_filter``
      - loop cycles 4 to 9: gain products, integrators, and the NCO frequency, rate and
        correction registers with the rate adder, and the stored Doppler limits
@@ -76,7 +85,10 @@ touches, so the layout can keep it in the loop-filter region as one instance
    * - ``trk_stop``
      - in
      - pulse, returns tracking to idle
-   * - ``trk_pll_en``, ``trk_pll_from[15:0]``
+   * - ``trk_end``
+     - in
+     - level, tracking stops right after the step of the next marked sample while it is 1
+   * - ``trk_pll_en``, ``trk_pll_from[16:0]``
      - in
      - the PLL error is used in the update of dump d when ``trk_pll_en`` is 1 and
        d >= P = ``trk_pll_from``
@@ -107,9 +119,10 @@ touches, so the layout can keep it in the loop-filter region as one instance
    * - ``dem_valid``, ``dem_i``, ``dem_q``, ``dem_lock``, ``dem_slip``
      - out
      - symbol stream to the east port registers
-   * - ``trk_dump``, ``trk_loaded``
+   * - ``trk_dump``, ``trk_loaded``, ``trk_ended``
      - out
-     - pulse per symbol, pulse one cycle after every load (held or not)
+     - pulse per symbol, pulse one cycle after every load (held or not), pulse one cycle
+       after the step of a sample that ended tracking
    * - ``nco_freq``, ``nco_rate``
      - out
      - live NCO frequency and rate registers
@@ -220,18 +233,23 @@ covers samples nL + d*D to nL + (d+1)*D - 1 as long as no slip is written (see D
 slips).
 
 A ``trk_stop`` pulse wins over a sample or a handoff in the same cycle. It clears every
-pipeline valid and the lock flag without a lock-lost event. Symbols still in the pipeline
-are dropped: after a stop that follows sample n, the last symbol out is that of the last
-dump d with nL + (d+1)*D + 5 <= n. For example, the residual check stops tracking right
-after the first sample of dump P, so symbols 0 to P - 2 are sent. The phase, frequency, rate and
-correction registers and both counters keep their values until the next handoff, and
-marked samples are ignored while tracking runs.
+pipeline valid and the lock flag without a lock-lost event. While ``trk_end`` is 1 and
+the unit tracks, the next marked sample is stepped like any other, and the unit then
+stops in the following cycle as after a ``trk_stop`` pulse and raises ``trk_ended``.
+Because the end travels with the sample, the words it leaves do not depend on gaps in
+the input. The residual check stops tracking this way right after the first sample of
+dump P (nR). Symbols still in the pipeline are dropped: after a stop that follows sample
+n, the last symbol out is that of the last dump d with nL + (d+1)*D + 5 <= n, so the
+residual check's stop sends symbols 0 to P - 2. The phase, frequency, rate and correction
+registers and both counters keep their values until the next handoff, and marked samples
+other than the one that ends tracking are ignored while tracking runs.
 
 Hold and reload
 ~~~~~~~~~~~~~~~
 
 A load with ``trk_hold`` = 1 (the refinement load at nC) loads the NCO words and clears
-the loop state exactly as a handoff does, but the unit then runs held. Every accepted
+the loop state exactly as a handoff does, but the unit then runs held. An end request
+does not act on a held unit. Every accepted
 sample steps the NCO and the derotator as in tracking, so the phase register advances by
 F + C and F by R on every sample. No dump is formed, so there are no symbols, no loop
 updates and no lock or slip decisions. The first held sample leaves with
@@ -287,7 +305,7 @@ k = 63, 127, ... without slips. A load and a core reset clear it, and a stop lea
 
 With the dumps aligned, QPSK symbols of magnitude M give DUMP_LEVEL near sqrt(2) M. With the dumps half a symbol off, half of each dump cancels
 and the level falls to about half. In the unit test (D = 10, amplitude 8000, shift 2)
-the level is 28,280 aligned, 19,100 at 3 samples off, and between 15,400 and 15,900 at 5
+the level is 28,280 aligned, 19,800 at 3 samples off, and between 15,200 and 15,600 at 5
 samples off.
 
 NCO and sine table
@@ -369,11 +387,51 @@ The dump register of dump d is therefore written in the step that accepts sample
 (d+1)*D + 5, and ``dem_valid`` is high in the following cycle. Saturation is symmetric so
 that every later negation fits 16 bits.
 
+Frequency detector
+~~~~~~~~~~~~~~~~~~
+
+The frequency detector takes each derotated sample (I, Q) as it leaves s5 and pairs it
+with (Ie, Qe), the derotated sample eight samples earlier, from a shift register that
+advances with every derotated sample. For 16-bit samples the cross product Ie*Q - I*Qe
+and the dot product Ie*I + Qe*Q fit 32 bits. A QPSK symbol change between the two
+samples turns them by a multiple of 90 degrees, which the fold removes. What is left is
+the carrier's turn over eight samples, so a frequency error of f cycles per sample gives
+a term of about A^2 sin(16 pi f) for samples of amplitude A, whatever the symbols do.
+
+.. list-table:: Frequency detector
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Stage
+     - Registers
+     - Contents
+   * - f1
+     - 8 partial products, the last eight samples
+     - Ie*Q, I*Qe, Ie*I and Qe*Q, each split as above
+   * - f2
+     - cross and dot products (32 bits)
+     - cross = Ie*Q - I*Qe, dot = Ie*I + Qe*Q
+   * - f3
+     - term (24 bits)
+     - x >> 8 with x = sgn(dot)*cross when abs(dot) >= abs(cross), otherwise
+       x = -sgn(cross)*dot
+   * - f4
+     - sum (40 bits)
+     - restarts with the term of the first sample of a dump, complete after its last
+
+Samples that a slip leaves out add to the running sum, which restarts at the next dump.
+f1 steps with s6, f2 with s7, f3 with loop cycle 1 and f4 with loop cycle 2, so the f4
+sum of dump d is complete in loop cycle 2 of its update. The first dump after a load is not used (its
+FLL error is 0), so the samples from before the load still in the shift register never
+reach the loop. The 40-bit sum holds 65,535 terms of full-scale samples. The range of the
+fold is abs(16 pi f) < pi/4, so f within 1/64 cycle per sample, which is 16
+fourth-power bins.
+
 Loop update
 ~~~~~~~~~~~
 
-Let I, Q be the symbol of dump d and Ip, Qp that of dump d - 1. sgn(x) is -1 for x < 0
-and +1 otherwise, and sat16 saturates to +-32767. Cycle k of the update is the k-th step
+Let I, Q be the symbol of dump d. sgn(x) is -1 for x < 0 and +1 otherwise, and sat16
+saturates to +-32767. Cycle k of the update is the k-th step
 after the step that wrote the dump register. Every register in the table is written in
 its cycle and holds its value until the next update.
 
@@ -385,27 +443,21 @@ its cycle and holds its value until the next update.
      - Register (width)
      - Contents
    * - 1
-     - cross and dot partial products (4 x 2)
-     - Ip*Q, I*Qp, Ip*I and Qp*Q, each split as above
-   * -
      - ``c1_costas`` (18)
      - sgn(I)*Q - sgn(Q)*I
    * -
      - ``c1_magnitude`` (17)
      - abs(I) + abs(Q)
    * -
-     - previous dump
-     - Ip, Qp take I, Q. The FLL error is forced to 0 for dump 0.
+     - previous dump flag
+     - set by dump 0. The FLL error is forced to 0 for dump 0.
    * - 2
-     - ``cross_product``, ``dot_product`` (32)
-     - cross = Ip*Q - I*Qp, dot = Ip*I + Qp*Q
-   * -
      - lock and slip partial products
      - magnitude times each byte of LOCK_THRESHOLD and SLIP_THRESHOLD
    * - 3
      - ``fll_error`` (16)
-     - sat16(x >> 15) with x = sgn(dot)*cross when abs(dot) >= abs(cross), otherwise
-       x = -sgn(cross)*dot
+     - sat16(S >> k) with S the frequency detector's sum of dump d, k the FLL shift
+       below, and k + 2 while the PLL is on for dump d
    * -
      - ``pll_error`` (16)
      - sat16(costas) when the PLL is on for dump d, otherwise 0
@@ -443,14 +495,25 @@ its cycle and holds its value until the next update.
      - F, R, C
      - F takes F + freq_step, R takes rate_next, C takes the correction
 
+The FLL shift k = 10 + 2s - r, held to 0 to 31, follows the symbol shift s and the dump
+length D, both taken at the handoff. r is log2(D^2) rounded, found from the position p of
+D's leading one and the four bits m below it as r = 2p + (m >= 3) + (m >= 11), so r is 7
+at D = 10, 9 at D = 20 and 12 at D = 64. For a frequency error f and samples of amplitude
+A, the sum is about 16 pi f D A^2, while the cross product of two aligned dumps is about
+2 pi f D (D A / 2^s)^2. The shift takes out their ratio D^2 / 2^(2s), to within a factor
+of 1.4, so the FLL error follows the scale of the symbols as the Costas error does, and
+the symbol shift chosen for the symbols also sets the FLL's gain. Once the PLL is on, the FLL
+error is a quarter as large, because the detector's noise on single samples would
+otherwise disturb the PLL at low signal-to-noise ratios.
+
 All shifts are arithmetic, so the added constants round to nearest with halves upward.
 The sums and products are exact at these widths. sat32 saturates a signed 33-bit sum to
 the signed 32-bit range (-2^31 to 2^31 - 1), reading R and rate_next as signed. Registers of later stages carry the
 values of earlier ones along (vel_step to cycle 7, phase_step to cycle 8).
 
 The PLL is on for dump d when ``trk_pll_en`` is 1 in cycle 3 and d >= ``trk_pll_from``.
-The unit counts updates from 0 and remembers that it has reached P, so the 16-bit dump
-number may wrap. With the PLL off, ep is 0 and the correction register is loaded with 0,
+The unit counts updates from 0 in 17 bits, which hold every P up to 65,535 + 231, and
+remembers that it has reached P, so the 16-bit dump number may wrap. With the PLL off, ep is 0 and the correction register is loaded with 0,
 so the derotated samples before the first PLL update do not depend on the PLL gains.
 
 The load of dump d happens on the step that accepts sample m = nL + (d+1)*D + 14, and
@@ -485,10 +548,11 @@ modulo 2^32 in this revision. The saturation sits in cycles 6 and 7 and adds not
 the paths into F.
 
 For a feel of the scaling, take symbols of magnitude 20,000 (D = 10, amplitude 8000,
-shift 2). The Costas error is then about 28,000 sin(phi) and the FLL error about 12,200
-sin(2 pi f D) for a frequency error of f cycles per sample. With the reset gains the
-PLL's proportional path removes about a quarter of the phase error per update, and the
-FLL removes about 7% of the frequency error per update. In the model the reset gains lock
+shift 2). The Costas error is then about 28,000 sin(phi) and the FLL error about
+D A^2 / 2^15 sin(16 pi f) = 19,500 sin(16 pi f) for a frequency error of f cycles per
+sample (k = 7). With the reset gains the PLL's proportional path removes about a quarter
+of the phase error per update, and the FLL removes about 9% of the frequency error per
+update before the PLL is on and about 2% after. In the model the reset gains lock
 10-sample and 20-sample QPSK from a handoff a quarter bin off with a 10% rate error. For
 the same bandwidth per update, PLL_GAIN_PHASE, PLL_GAIN_VEL and FLL_GAIN_VEL scale with
 10/D and the two acceleration gains with (10/D)^2. At D = 64 and shift 5 we use 137,
@@ -533,9 +597,10 @@ symbols lie near (+-A, +-A) with A = sqrt(2)/2 times the symbol magnitude.
 Timing and size
 ~~~~~~~~~~~~~~~
 
-Every multiply is split over two steps as above. The longest stages are loop cycle 3
-(two 33-bit sums, then the selection and saturation), loop cycle 1 and the dump register
-(rounding, a 5-bit shift and saturation). The frequency register is fed by two 32-bit
+Every multiply is split over two steps as above. The longest stages are f3 of the
+frequency detector (two 33-bit sums, then the selection), loop cycle 3 (a 40-bit shift by
+up to 33 bits, then saturation), loop cycle 1 and the dump register (rounding, a 5-bit
+shift and saturation). The frequency register is fed by two 32-bit
 adders in parallel (F + R and F + freq_step) and a select, so the clamp of the second
 revision can follow the select. Nothing follows the select in this revision, because the
 paths into F keep their 4 ns for the clamp.
@@ -572,7 +637,7 @@ Verification
 
 ``tests/unit/tracking`` drives chirped QPSK (10-sample symbols, amplitude 8000, chirp 2
 bins per segment, handoff a quarter bin high with the rate 10% low) through the unit in
-eight cases. The input runs without gaps at first and with random gaps later.
+ten cases. The input runs without gaps at first and with random gaps later.
 
 .. list-table:: Unit test cases
    :header-rows: 1
@@ -610,6 +675,15 @@ eight cases. The input runs without gaps at first and with random gaps later.
        (60 degrees, then 30 after a second handoff), with PLL_GAIN_ACC and PLL_GAIN_VEL
        at 16,384 and the rate word starting 2^20 inside each limit. The rate word must
        move one way only and end at the limit, and the frequency step must saturate.
+   * - end
+     - two end requests, one in mid-dump with the next sample in the next cycle and one
+       on a dump's first sample with a gap after it. The unit must step exactly through
+       the marked sample, stop, report ``trk_ended`` once with the model's NCO words
+       after that sample, and take the next handoff.
+   * - pll_far
+     - D = 10 and P = 65,761, over 660,110 samples with gaps from 40 dumps before P. No
+       load before dump P may carry a PLL term, the PLL must be on from dump P exactly,
+       and the loop registers are compared across dump 65,536.
 
 For every load the check compares every derotated sample with its dump flags and
 ``rot_hold``, every symbol with its lock and slip flags, the NCO words after every step,
@@ -619,4 +693,6 @@ case), and it checks the Doppler registers' reset values and one write of each. 
 and nine cycles where the input has no gaps, and that no control or status output is
 unknown after reset in the four-state simulator. An assertion in the unit checks that a
 dump never starts an update while the previous one is still in the loop. ``make`` in that
-folder runs the cases in Verilator and in the four-state simulator.
+folder runs the cases in Verilator and in the four-state simulator. ``make negative``
+runs the end and pll_far cases on copies of the RTL that ignore the end request or count
+P in 16 bits, and each must fail with its own message.

@@ -21,8 +21,9 @@ module tracking_lockstep_tb;
     reg  [31:0] trk_freq = 32'd0;
     reg  [31:0] trk_rate = 32'd0;
     reg         trk_stop = 1'b0;
+    reg         trk_end = 1'b0;
     reg         trk_pll_en = 1'b0;
-    reg  [15:0] trk_pll_from = 16'd0;
+    reg  [16:0] trk_pll_from = 17'd0;
     reg  [15:0] cfg_dump_length = 16'd20;
     reg  [4:0]  cfg_symbol_shift = 5'd3;
     reg  [15:0] cfg_fll_gain_acc = 16'd5632;
@@ -51,6 +52,7 @@ module tracking_lockstep_tb;
     wire        reference_rot_hold;
     wire        reference_trk_dump;
     wire        reference_trk_loaded;
+    wire        reference_trk_ended;
     wire        reference_dem_valid;
     wire [15:0] reference_dem_i;
     wire [15:0] reference_dem_q;
@@ -78,6 +80,7 @@ module tracking_lockstep_tb;
     wire        changed_rot_hold;
     wire        changed_trk_dump;
     wire        changed_trk_loaded;
+    wire        changed_trk_ended;
     wire        changed_dem_valid;
     wire [15:0] changed_dem_i;
     wire [15:0] changed_dem_q;
@@ -166,6 +169,7 @@ module tracking_lockstep_tb;
         .trk_freq           (trk_freq),
         .trk_rate           (trk_rate),
         .trk_stop           (trk_stop),
+        .trk_end            (trk_end),
         .trk_pll_en         (trk_pll_en),
         .trk_pll_from       (trk_pll_from),
         .cfg_dump_length    (cfg_dump_length),
@@ -194,6 +198,7 @@ module tracking_lockstep_tb;
         .rot_hold           (reference_rot_hold),
         .trk_dump           (reference_trk_dump),
         .trk_loaded         (reference_trk_loaded),
+        .trk_ended          (reference_trk_ended),
         .dem_valid          (reference_dem_valid),
         .dem_i              (reference_dem_i),
         .dem_q              (reference_dem_q),
@@ -225,6 +230,7 @@ module tracking_lockstep_tb;
         .trk_freq           (trk_freq),
         .trk_rate           (trk_rate),
         .trk_stop           (trk_stop),
+        .trk_end            (trk_end),
         .trk_pll_en         (trk_pll_en),
         .trk_pll_from       (trk_pll_from),
         .cfg_dump_length    (cfg_dump_length),
@@ -253,6 +259,7 @@ module tracking_lockstep_tb;
         .rot_hold           (changed_rot_hold),
         .trk_dump           (changed_trk_dump),
         .trk_loaded         (changed_trk_loaded),
+        .trk_ended          (changed_trk_ended),
         .dem_valid          (changed_dem_valid),
         .dem_i              (changed_dem_i),
         .dem_q              (changed_dem_q),
@@ -364,7 +371,7 @@ module tracking_lockstep_tb;
             end
             trk_rate = handoff_rate;
             trk_pll_en = draw(100) < 85;
-            trk_pll_from = (draw(4) == 0) ? 16'd0 : draw(100);
+            trk_pll_from = (draw(4) == 0) ? 17'd0 : draw(100);
             trk_load = 1'b1;
             trk_hold = draw(100) < 40;
             state = LOADING;
@@ -487,6 +494,7 @@ module tracking_lockstep_tb;
                 stop_delay = 0;
                 trk_load = 1'b0;
                 trk_hold = 1'b0;
+                trk_end = 1'b0;
                 state = IDLE;
                 wait_left = 10 + draw(2000);
             end else begin
@@ -522,8 +530,15 @@ module tracking_lockstep_tb;
                         end
                     end
                     TRACKING: begin
+                        // An end request stops the unit on the next marked sample
                         wait_left = wait_left - 1;
-                        if (wait_left <= 0) begin
+                        if (reference_trk_ended) begin
+                            trk_end = 1'b0;
+                            state = IDLE;
+                            wait_left = 10 + draw(2000);
+                        end else if (!trk_end && draw(5000) == 0) begin
+                            trk_end = 1'b1;
+                        end else if (wait_left <= 0) begin
                             if (draw(10) < 7)
                                 stop_delay = 1;
                             else
@@ -699,6 +714,7 @@ module tracking_lockstep_tb;
         compare("rot_hold", reference_rot_hold, changed_rot_hold);
         compare("trk_dump", reference_trk_dump, changed_trk_dump);
         compare("trk_loaded", reference_trk_loaded, changed_trk_loaded);
+        compare("trk_ended", reference_trk_ended, changed_trk_ended);
         compare("dem_valid", reference_dem_valid, changed_dem_valid);
         compare("dem_i", reference_dem_i, changed_dem_i);
         compare("dem_q", reference_dem_q, changed_dem_q);

@@ -51,8 +51,9 @@ def benches():
         "acquisition_tracking": ("tb_acquisition",
                                  SEARCH_FILES + rtl("sample_input", "fourth_power", "fft_twiddle_rom", "fft_engine",
                                                     "handoff", "acq_control", "sample_pipe", "tracking", "carrier_nco",
-                                                    "sincos_rom", "derotator", "integrate_dump", "loop_discriminator",
-                                                    "loop_filter", "lock_detector"), ["REAL_TRACKING=1"]),
+                                                    "sincos_rom", "derotator", "integrate_dump", "frequency_detector",
+                                                    "loop_discriminator", "loop_filter", "lock_detector"),
+                                 ["REAL_TRACKING=1"]),
     }
 
 
@@ -79,6 +80,9 @@ def runs(out, lanes):
     yield "acq_control", [f"+vectors={sequence}", "+stall"], "sequence_stall"
     for edge in (1, 2):
         yield "acq_control", [f"+vectors={sequence}", f"+slip_edge={edge}"], f"slip_edge_{edge}"
+    yield "acq_control", [f"+vectors={sequence}", "+end_abort=1"], "end_abort"
+    yield "acq_control", [f"+vectors={sequence}", "+end_abort=2"], "end_abort_late"
+    yield "acq_control", [f"+vectors={os.path.join(out, f'sequence_far_{lanes}.mem')}", "+far"], "pll_far"
     for name in acquisition_cases.CASES:
         yield "acquisition", [f"+case={os.path.join(out, f'{name}_{lanes}')}"], "chain_" + name
     for name in acquisition_cases.STREAM_ENDS:
@@ -92,6 +96,7 @@ def prepare(out, lanes_list):
     for lanes in lanes_list:
         handoff_vectors.write_vectors(os.path.join(out, f"handoff_{lanes}.mem"), lanes)
         sequence_vectors.write_vectors(os.path.join(out, f"sequence_{lanes}.mem"), lanes)
+        sequence_vectors.write_vectors(os.path.join(out, f"sequence_far_{lanes}.mem"), lanes, far=True)
         for name in list(acquisition_cases.CASES) + list(acquisition_cases.STREAM_ENDS):
             acquisition_cases.write_case(name, out, lanes)
 

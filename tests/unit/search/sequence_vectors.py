@@ -17,6 +17,10 @@ SETTINGS = {
             doppler_high=0x19990000),
 }
 
+# FLL_SETTLE and D that put dump P beyond 16 bits
+FAR = dict(dump_length=10, fll_settle=65530)
+FAR_PLL_FROM = 65761
+
 # detect, residual bin and refinement bin (natural indices): no detection, residual too
 # large, good lock, and a last one that is aborted during the refinement
 ATTEMPTS = [
@@ -27,14 +31,16 @@ ATTEMPTS = [
 ]
 
 
-def write_vectors(path, lanes, seed=3):
+def write_vectors(path, lanes, seed=3, far=False):
     generator = random.Random(seed * 10 + lanes)
-    cfg = config.make(rate_base=generator.randrange(1 << 16), rate_step=generator.randrange(1 << 16),
-                      **SETTINGS[lanes])
+    settings = dict(SETTINGS[lanes], **(FAR if far else {}))
+    cfg = config.make(rate_base=generator.randrange(1 << 16), rate_step=generator.randrange(1 << 16), **settings)
     settle, first_pll = residual_dumps(cfg)
+    if far and first_pll != FAR_PLL_FROM:
+        raise SystemExit(f"P is {first_pll} with FLL_SETTLE {settle}, not {FAR_PLL_FROM}")
     words = [WINDOW + epoch(lanes), first_pll * dump_length(cfg), cfg["fll_settle"], cfg["dump_length"],
              cfg["residual_bins"], cfg["rate_base"], cfg["rate_step"], cfg["fourth_power"],
-             cfg["doppler_low"] >> 16, cfg["doppler_high"] >> 16]
+             cfg["doppler_low"] >> 16, cfg["doppler_high"] >> 16, first_pll]
     for detect, residual_bin, refine_bin in ATTEMPTS:
         bin_index = generator.randrange(-128, 128)
         hypothesis = generator.randrange(32)
@@ -50,4 +56,4 @@ def write_vectors(path, lanes, seed=3):
 
 
 if __name__ == "__main__":
-    write_vectors(sys.argv[1], int(sys.argv[2]))
+    write_vectors(sys.argv[1], int(sys.argv[2]), far=len(sys.argv) > 3 and sys.argv[3] == "far")

@@ -18,7 +18,7 @@ module tb_acq_control;
 
     always #6.41 clk = ~clk;
 
-    localparam HEAD = 10;
+    localparam HEAD = 11;
     localparam STRIDE = 12;
 
     reg [31:0] param [0:HEAD+4*STRIDE-1];
@@ -29,6 +29,7 @@ module tb_acq_control;
     wire [15:0] fll_settle = param[2][15:0];
     wire [15:0] dump_config = param[3][15:0];
     wire [15:0] dump_length = (dump_config < 16'd10) ? 16'd10 : dump_config;
+    wire [16:0] pll_from = param[10][16:0];
 
     reg         cmd_start = 1'b0;
     reg         cmd_abort = 1'b0;
@@ -65,7 +66,10 @@ module tb_acq_control;
     wire [31:0] trk_freq;
     wire [31:0] trk_rate;
     wire        trk_stop;
+    wire        trk_end;
+    wire        trk_ended;
     wire        trk_pll_en;
+    wire [16:0] trk_pll_from;
     reg         rot_valid;
     reg         rot_dump_start;
     reg  [15:0] rot_dump;
@@ -161,7 +165,10 @@ module tb_acq_control;
         .trk_freq          (trk_freq),
         .trk_rate          (trk_rate),
         .trk_stop          (trk_stop),
+        .trk_end           (trk_end),
         .trk_pll_en        (trk_pll_en),
+        .trk_pll_from      (trk_pll_from),
+        .trk_ended         (trk_ended),
         .rot_valid         (rot_valid),
         .rot_dump_start    (rot_dump_start),
         .rot_dump          (rot_dump),
@@ -259,12 +266,26 @@ module tb_acq_control;
         end
     endtask
 
-    // tracking stand-in: dumps counted from the load sample, none while held
+    // tracking stand-in: dumps counted from the load sample, none while held. The marked
+    // sample reaches the real unit END_DELAY cycles after the sequencer, through the sample
+    // pipeline, and the unit ends on it if trk_end is still up then.
+    localparam END_DELAY = 6;
+
     reg        loaded;
     reg        holding;
     reg [31:0] rot_index;
     reg [31:0] load_index;
     reg [31:0] offset;
+    reg [END_DELAY-1:0] delayed_mark;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            delayed_mark <= {END_DELAY{1'b0}};
+        else
+            delayed_mark <= {delayed_mark[END_DELAY-2:0], smp_valid & smp_mark};
+    end
+
+    assign trk_ended = loaded & ~holding & delayed_mark[END_DELAY-1] & trk_end;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -274,7 +295,7 @@ module tb_acq_control;
             rot_dump <= 16'd0;
         end else begin
             rot_valid <= 1'b0;
-            if (trk_stop) begin
+            if (trk_stop | trk_ended) begin
                 loaded <= 1'b0;
             end else if (smp_valid & smp_mark & trk_load) begin
                 loaded <= 1'b1;
@@ -425,6 +446,8 @@ module tb_acq_control;
     reg [31:0] load_expected;
     reg [31:0] pll_expected;
     reg        pll_before = 1'b0;
+    integer    pll_from_checks;
+    integer    residual_fails;
 
     task check;
         input condition;
@@ -448,6 +471,10 @@ module tb_acq_control;
             check(trk_freq == param[HEAD + (trk_hold ? 11 : 7) + STRIDE*attempt], "trk_freq");
             check(trk_rate == param[HEAD + 8 + STRIDE*attempt], "trk_rate");
             check(smp_index == window_index + window_to_load - (trk_hold ? 32'd1536 : 32'd0), "load sample");
+            if (!trk_hold) begin
+                check(trk_pll_from == pll_from, "trk_pll_from");
+                pll_from_checks = pll_from_checks + 1;
+            end
         end
         if (cap_done & (source == 2'd3))
             check(first_rotated == window_index + window_to_load - 32'd1536, "refinement capture start");
@@ -474,7 +501,9 @@ module tb_acq_control;
         end
         if (rst_n & ev_residual_fail) begin
             events = events + 1;
+            residual_fails = residual_fails + 1;
             $display("EVENT residual_fail at sample %0d, residual %h", last_mark, res_residual);
+            check(trk_end, "trk_end at a failed check");
             check(last_mark == pll_expected, "residual epoch");
             check(res_residual == {1'b0, param[HEAD + 6 + STRIDE*attempt][7:0]}, "RESIDUAL_RESULT");
             check(param[HEAD + 9 + STRIDE*attempt] == 0, "residual pass");
@@ -490,20 +519,57 @@ module tb_acq_control;
         pll_before = st_pll;
     end
 
+    // trk_stop only follows an abort. trk_end rises only at a failed residual check in phase 8,
+    // and falls the cycle after trk_ended, or after an abort in phase 8.
+    reg        abort_before = 1'b0;
+    reg        end_before = 1'b0;
+    reg        ended_before = 1'b0;
+    reg [3:0]  phase_before = 4'd0;
+    integer    end_requests;
+    integer    ends_reported;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            check(!trk_stop || abort_before, "trk_stop without an abort");
+            if (trk_end & ~end_before) begin
+                end_requests = end_requests + 1;
+                check(phase_before == 4'd8 && param[HEAD + 9 + STRIDE*attempt] == 0, "trk_end without a failed check");
+            end
+            if (~trk_end & end_before)
+                check(ended_before || (abort_before && phase_before == 4'd8), "trk_end dropped before trk_ended");
+            check(!(trk_end && ended_before), "trk_end held after trk_ended");
+            if (trk_ended)
+                ends_reported = ends_reported + 1;
+        end
+        abort_before <= cmd_abort;
+        end_before <= trk_end;
+        ended_before <= trk_ended;
+        phase_before <= st_phase;
+    end
+
+    integer end_abort;
+
     initial begin
         errors = 0;
         events = 0;
+        pll_from_checks = 0;
+        residual_fails = 0;
+        end_requests = 0;
+        ends_reported = 0;
         attempt = -1;
+        end_abort = 0;
         if (!$value$plusargs("vectors=%s", name)) begin
             $display("FAIL no +vectors");
             $finish;
         end
         $readmemh(name, param);
         stall = $test$plusargs("stall");
+        if (!$value$plusargs("end_abort=%d", end_abort))
+            end_abort = 0;
 
         repeat (3) @(negedge clk);
         check(^{mark_arm, mark_index, cap_start, cap_source, cap_dump, fft_start, fft_segments, srch_start,
-                srch_abort, trk_load, trk_freq, trk_rate, trk_stop, trk_pll_en, st_phase, st_fll, st_pll, st_busy,
+                srch_abort, trk_load, trk_freq, trk_rate, trk_stop, trk_end, trk_pll_en, st_phase, st_fll, st_pll, st_busy,
                 ev_acq_done, ev_acq_fail, ev_residual_fail} !== 1'bx, "known outputs in reset");
         check(^{res_bin, res_rate, res_peak, res_noise, res_handoff_freq, res_handoff_rate, res_handoff_index,
                 res_capture_index, res_residual} !== 1'bx, "known results in reset");
@@ -513,6 +579,50 @@ module tb_acq_control;
         cmd_start = 1'b1;
         @(negedge clk);
         cmd_start = 1'b0;
+
+        // P beyond 16 bits: abort once the FLL runs from nL
+        if ($test$plusargs("far")) begin
+            wait (st_phase == 4'd6);
+            repeat (100) @(negedge clk);
+            check(pll_from_checks == 1, "one load at nL");
+            cmd_abort = 1'b1;
+            @(negedge clk);
+            cmd_abort = 1'b0;
+            check(trk_stop == 1'b1, "trk_stop on abort in phase 6");
+            @(negedge clk);
+            check(st_phase == 4'd0 && !mark_arm && !st_busy, "idle after abort in phase 6");
+            finish_run;
+        end
+
+        // An abort in phase 8 with trk_end up stops tracking and drops trk_end. One right after
+        // sample nR has passed the sequencer finds it in phase 1 and leaves trk_end up, so the
+        // unit still ends on that sample.
+        if (end_abort == 1) begin
+            wait (trk_end || ev_residual_fail);
+            repeat (20) @(negedge clk);
+            check(st_phase == 4'd8, "phase 8 with trk_end");
+            cmd_abort = 1'b1;
+            @(negedge clk);
+            cmd_abort = 1'b0;
+            check(trk_stop == 1'b1 && trk_end == 1'b0, "trk_stop on abort in phase 8");
+            @(negedge clk);
+            check(st_phase == 4'd0 && !mark_arm && !st_busy, "idle after abort in phase 8");
+            repeat (3000) @(negedge clk);
+            check(ends_reported == 0, "no trk_ended after an abort");
+            finish_run;
+        end
+        if (end_abort == 2) begin
+            wait (ev_residual_fail);
+            @(negedge clk);
+            cmd_abort = 1'b1;
+            @(negedge clk);
+            cmd_abort = 1'b0;
+            check(trk_stop == 1'b0 && trk_end == 1'b1, "trk_end kept on abort after nR");
+            repeat (END_DELAY + 2) @(negedge clk);
+            check(trk_end == 1'b0 && st_phase == 4'd0, "trk_end after trk_ended");
+            check(ends_reported == 1, "one trk_ended after nR");
+            finish_run;
+        end
 
         wait (st_phase == 4'd9);
         repeat (100) @(negedge clk);
@@ -538,14 +648,22 @@ module tb_acq_control;
         check(trk_stop == 1'b1, "trk_stop on abort in phase 11");
         @(negedge clk);
         check(st_phase == 4'd0 && !trk_load && !mark_arm && !st_busy, "idle after abort in phase 11");
-
-        $display("RESULT lanes %0d events %0d", LANES, events);
-        if (errors == 0)
-            $display("PASS");
-        else
-            $display("FAIL %0d errors", errors);
-        $finish;
+        check(pll_from_checks == 2, "two loads at nL");
+        check(end_requests == residual_fails && ends_reported == residual_fails, "one end per failed check");
+        finish_run;
     end
+
+    task finish_run;
+        begin
+            $display("RESULT lanes %0d events %0d, P %0d, residual fails %0d, ends requested %0d and reported %0d",
+                     LANES, events, trk_pll_from, residual_fails, end_requests, ends_reported);
+            if (errors == 0)
+                $display("PASS");
+            else
+                $display("FAIL %0d errors", errors);
+            $finish;
+        end
+    endtask
 
     // DUMP_SLIP around nR, the first sample of dump P. A write made while the stream waits
     // before sample k (+slip_held) is taken only for k = nR + 1. With the stream running

@@ -75,8 +75,9 @@ module tb_acquisition;
     wire [31:0] trk_freq;
     wire [31:0] trk_rate;
     wire        trk_stop;
+    wire        trk_end;
     wire        trk_pll_en;
-    wire [15:0] trk_pll_from;
+    wire [16:0] trk_pll_from;
     wire [3:0]  st_phase;
     wire        st_fll;
     wire        st_pll;
@@ -110,6 +111,7 @@ module tb_acquisition;
 `ifdef REAL_TRACKING
     // the tracking unit behind the sample pipeline, as in the top level
     wire        trk_loaded;
+    wire        trk_ended;
     wire        rot_valid;
     wire [15:0] rot_i;
     wire [15:0] rot_q;
@@ -145,6 +147,7 @@ module tb_acquisition;
         .trk_freq           (trk_freq),
         .trk_rate           (trk_rate),
         .trk_stop           (trk_stop),
+        .trk_end            (trk_end),
         .trk_pll_en         (trk_pll_en),
         .trk_pll_from       (trk_pll_from),
         .cfg_dump_length    (16'd20),
@@ -173,6 +176,7 @@ module tb_acquisition;
         .rot_hold           (),
         .trk_dump           (),
         .trk_loaded         (trk_loaded),
+        .trk_ended          (trk_ended),
         .dem_valid          (),
         .dem_i              (),
         .dem_q              (),
@@ -188,11 +192,14 @@ module tb_acquisition;
         .st_lock            ()
     );
 `else
-    // the tracking unit reports a load one cycle after its marked sample
+    // the tracking unit reports a load or an end one cycle after its marked sample
     reg         trk_loaded;
+    reg         trk_ended;
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         trk_loaded <= rst_n & smp_valid & smp_mark & trk_load;
+        trk_ended <= rst_n & smp_valid & smp_mark & trk_end;
+    end
 
     // Tracking stand-in: from the hold load on, the derotated samples of the reference
     // model, one per accepted sample, then zeros.
@@ -374,8 +381,10 @@ module tb_acquisition;
         .trk_freq          (trk_freq),
         .trk_rate          (trk_rate),
         .trk_stop          (trk_stop),
+        .trk_end           (trk_end),
         .trk_pll_en        (trk_pll_en),
         .trk_pll_from      (trk_pll_from),
+        .trk_ended         (trk_ended),
         .rot_valid         (rot_valid),
         .rot_dump_start    (1'b0),
         .rot_dump          (16'd0),

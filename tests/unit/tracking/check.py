@@ -20,15 +20,15 @@ DOPPLER = [[0x8000, 0x7FFF], [0xA5C3, 0x3C5A]]
 STAGES = [
     ("s7", []),
     ("c1", ["c1_costas", "c1_magnitude"]),
-    ("c2", ["c2_cross", "c2_dot"]),
-    ("c3", ["c3_fll_error", "c3_pll_error", "c3_lock_limit", "c3_slip_limit"]),
+    ("c2", ["f4_sum"]),
+    ("c3", ["c3_fll_error", "c3_pll_error", "c3_pll_on", "c3_lock_limit", "c3_slip_limit"]),
     ("c4", ["c4_in_phase", "c4_big"]),
     ("c5", ["c5_acc_step", "c5_vel_step", "c5_phase_step"]),
     ("c6", ["c6_rate_next"]),
     ("c7", ["c7_freq_step"]),
     ("c8", ["c8_corr_next"]),
 ]
-TRACE_FIELDS = ["c1_costas", "c1_magnitude", "c2_cross", "c2_dot", "c3_fll_error", "c3_pll_error",
+TRACE_FIELDS = ["c1_costas", "c1_magnitude", "f4_sum", "c3_pll_on", "c3_fll_error", "c3_pll_error",
                 "c3_lock_limit", "c3_slip_limit", "c4_in_phase", "c4_big", "c5_acc_step",
                 "c5_vel_step", "c5_phase_step", "c6_rate_next", "c7_freq_step", "c8_corr_next",
                 "freq", "rate", "corr", "lock", "lock_counter"]
@@ -40,7 +40,7 @@ def read_value(text):
 
 
 def new_segment():
-    return {"R": [], "S": [], "L": [], "E": [], "T": {}, "F": [], "V": []}
+    return {"R": [], "S": [], "L": [], "E": [], "T": {}, "F": [], "V": [], "N": []}
 
 
 def signed32(value):
@@ -84,7 +84,9 @@ def read_log(path):
 
 
 def run_model(case, samples_i, samples_q, start, stop, hold):
-    """Model records for one handoff at start, tracking until the sample before stop."""
+    """Model records for one handoff at start, tracking until the sample before stop. The loop
+    registers are kept from step trace_from on only, because a full trace of a long case does
+    not fit in memory."""
     freq, rate = handoff_words(case, start)
     tracker = tracking.Tracker(freq, rate, gain_config(case), case["pll_from"], hold=hold)
     slips = {position: value for position, value, _ in case["slip_writes"]}
@@ -106,30 +108,39 @@ def run_model(case, samples_i, samples_q, start, stop, hold):
         for name in ("lock_gained", "lock_lost", "slip"):
             if name in out:
                 expected["E"].append((name, step))
-        expected["T"][step] = state
+        if step >= case["trace_from"]:
+            expected["T"][step] = state
     return expected
 
 
 def compare_trace(simulated, expected, failures):
     checked = 0
+    differences = []
     for step, (valids, values) in sorted(simulated.items()):
+        if step not in expected:
+            failures.append("step %d traced, the model stops at step %d" % (step, max(expected, default=-1)))
+            break
         state = expected[step]
         for (stage, registers), valid in zip(STAGES, valids):
             if valid != state[stage + "_valid"]:
-                failures.append("step %d: %s valid %d, model %d" % (step, stage, valid, state[stage + "_valid"]))
+                differences.append("step %d: %s valid %d, model %d" % (step, stage, valid, state[stage + "_valid"]))
             if not valid or not state[stage + "_valid"]:
                 continue
             for register in registers:
                 model_value = state[register]
-                if register in ("c2_cross", "c2_dot") and not state["c2_fll_ok"]:
+                # The lag samples are not cleared at a handoff, so the sum of dump 0 is free
+                if register == "f4_sum" and not state["c2_fll_ok"]:
                     continue
                 if values[register] != model_value:
-                    failures.append("step %d: %s = %d, model %d" % (step, register, values[register], model_value))
+                    differences.append("step %d: %s = %s, model %d" % (step, register, values[register], model_value))
                 checked += 1
         for register in ("freq", "rate", "corr", "lock", "lock_counter"):
             if values[register] != state[register]:
-                failures.append("step %d: %s = %d, model %d" % (step, register, values[register], state[register]))
+                differences.append("step %d: %s = %s, model %d" % (step, register, values[register], state[register]))
             checked += 1
+    failures += differences[:8]
+    if len(differences) > 8:
+        failures.append("%d traced values differ from the model" % len(differences))
     return checked
 
 
@@ -203,6 +214,40 @@ def check_limits(index, simulated, saturated, failures):
     print("  limits: rate from %d to %d over %d loads" % (rates[0] if rates else 0, rates[-1] if rates else 0, len(rates)))
 
 
+def check_end(start, end, simulated, expected, failures):
+    """An end request steps the marked sample, stops the unit and reports the end once."""
+    steps = end - start
+    if len(simulated["N"]) != 1:
+        failures.append("%d end reports for the end at sample %d" % (len(simulated["N"]), end))
+    elif simulated["N"][0] != expected["F"][-1]:
+        failures.append("end at sample %d: steps and words %s, model through that sample %s"
+                        % (end, simulated["N"][0], expected["F"][-1]))
+    if len(simulated["F"]) != steps + 1:
+        failures.append("end at sample %d: %d steps, the marked sample is step %d"
+                        % (end, len(simulated["F"]), steps))
+    print("  end: marked sample %d is step %d, reports %s" % (end, steps, simulated["N"]))
+
+
+def check_pll_start(case, simulated, expected, failures):
+    """No phase correction before dump P, and the traced PLL enable turns on at dump P."""
+    pll_from = case["pll_from"]
+    early = [index for index, load in enumerate(simulated["L"][:pll_from]) if load[2] != 0]
+    if early:
+        failures.append("phase correction loaded for dump %d, before dump P = %d" % (early[0], pll_from))
+    traced = {}
+    for step, (valids, values) in simulated["T"].items():
+        if valids[3] and step in expected["T"] and expected["T"][step]["c3_valid"]:
+            traced[expected["T"][step]["c3_dump"]] = values["c3_pll_on"]
+    enabled = sorted(dump for dump, pll_on in traced.items() if pll_on)
+    first = enabled[0] if enabled else None
+    if traced and (enabled or max(traced) >= pll_from) and first != pll_from:
+        failures.append("PLL on from dump %s, P = %d" % (first, pll_from))
+    print("  PLL: corrections from load %s, traced dumps %s to %s, PLL on from dump %s"
+          % (next((index for index, load in enumerate(simulated["L"]) if load[2] != 0), None),
+             min(traced) if traced else None, max(traced) if traced else None, first))
+    return sorted(traced)
+
+
 def compare_segment(case, simulated, expected, failures, hold):
     """Compare one handoff's records and print what was compared."""
     compare_records(simulated, expected, "R", "derotated samples", failures)
@@ -214,19 +259,24 @@ def compare_segment(case, simulated, expected, failures, hold):
 
     # Loop loads and latency
     gapless = 0
+    differing = 0
     for index, load in enumerate(simulated["L"]):
         if index >= len(expected["L"]):
             failures.append("%d loads, model %d" % (len(simulated["L"]), len(expected["L"])))
             break
         want = expected["L"][index]
         if load[:3] != want[:3]:
-            failures.append("load %d: %s, model %s" % (index, load[:3], want[:3]))
+            if not differing:
+                failures.append("load %d: %s, model %s" % (index, load[:3], want[:3]))
+            differing += 1
         if load[3] != LOOP_CYCLES:
             failures.append("load %d: %d steps from dump to load" % (index, load[3]))
         if want[3] < case["gap_from"]:
             gapless += 1
             if load[4] != LOOP_CYCLES:
                 failures.append("load %d: %d cycles from dump to load without gaps" % (index, load[4]))
+    if differing > 1:
+        failures.append("%d loads differ from the model" % differing)
     print("  loads: %d compared, %d of them without gaps in %d cycles" % (len(simulated["L"]), gapless, LOOP_CYCLES))
 
     checked = compare_trace(simulated["T"], expected["T"], failures)
@@ -253,15 +303,25 @@ def main():
 
     if len(segments) != len(case["handoffs"]):
         failures.append("%d handoffs, expected %d" % (len(segments), len(case["handoffs"])))
+    traced = []
     for index, (simulated, (start, stop)) in enumerate(zip(segments, case["handoffs"])):
         hold = index in case["holds"]
         print("%s %d at sample %d" % ("held load" if hold else "handoff", index, start))
         if hold:
             stop = case["handoffs"][index + 1][0]
+        following = case["handoffs"][index + 1][0] if index + 1 < len(case["handoffs"]) else len(samples_i)
+        ends = [position for position, _ in case["ends"] if start < position < (stop or following)]
+        if ends:
+            stop = ends[0] + 1
         expected = run_model(case, samples_i, samples_q, start, stop if stop is not None else len(samples_i), hold)
         compare_segment(case, simulated, expected, failures, hold)
+        if ends:
+            check_end(start, ends[0], simulated, expected, failures)
+        elif simulated["N"]:
+            failures.append("end reported without an end request, %s" % simulated["N"])
         if hold:
             continue
+        traced += check_pll_start(case, simulated, expected, failures)
         if case["zero_gains"]:
             check_zero_gains(case, start, simulated, failures)
         checked, saturated = check_load_sums(case, simulated, failures)
@@ -285,7 +345,12 @@ def main():
     if end is None or end[1] != len(slips):
         failures.append("slip count %s, %d slip events" % (end, len(slips)))
 
-    for failure in failures[:20]:
+    # A dump count of 16 bits wraps at dump 65,536, so the trace must reach across it to P
+    if case["pll_from"] > 0xFFFF and not (traced and traced[0] < 0x10000 <= case["pll_from"] <= traced[-1]):
+        failures.append("traced dumps %s to %s do not reach from below 65,536 to P"
+                        % (traced[0] if traced else None, traced[-1] if traced else None))
+
+    for failure in failures[:30]:
         print("FAIL", failure)
     print("FAIL" if failures else "PASS", "tracking unit test, case", arguments.case)
     return 1 if failures else 0

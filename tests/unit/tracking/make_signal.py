@@ -17,6 +17,8 @@ SAMPLE_LIMIT = 32767
 # segment, handed off a quarter bin high with the rate 10% low.
 FREQUENCY_STEP = 0.004
 
+PLL_FAR = 65761
+
 BASE = {
     "seed": 7,
     "length": 15600,
@@ -34,6 +36,8 @@ BASE = {
     "gap_from": 4300,
     "valid_percent": 70,
     "late_marks": [],
+    "ends": [],
+    "trace_from": 0,
     "expect_slips": False,
     "expect_lock": True,
     "holds": [],
@@ -76,6 +80,15 @@ CASES = {
                        handoffs=[(100, 2600), (2800, None)], steady_angles=[60.0, 30.0],
                        rate_words=[0x7FF00000, 0x80100000], gap_from=1200,
                        expect_lock=False, expect_slips=None),
+    # End requests on marked samples: in the middle of a dump with the next sample in the next
+    # cycle, and on the first sample of a dump among gaps. The unit steps each marked sample,
+    # stops, and takes the load that follows.
+    "end": dict(BASE, seed=29, length=9000, pll_from=150, handoffs=[(200, None), (3500, None), (6000, None)],
+                ends=[(3015, 40), (5600, 300)], gap_from=4000),
+    # PLL from dump P = 65,761, beyond the 16 bits of a dump count. The loop registers are traced
+    # from dump 65,400 on, across dump 65,536 and P.
+    "pll_far": dict(BASE, seed=31, length=100 + (PLL_FAR + 240) * 10, pll_from=PLL_FAR,
+                    handoffs=[(100, None)], gap_from=100 + (PLL_FAR - 40) * 10, trace_from=65400 * 10),
 }
 
 
@@ -140,11 +153,13 @@ def handoff_words(case, position):
 
 
 def write_stimulus(case, path):
-    """One line per cycle as a 56-bit hex word: slip value (55:40), slip write (37), hold (36),
-    stop (35), load (34), valid (33), mark (32), I (31:16) and Q (15:0)."""
+    """One line per cycle as a 56-bit hex word: slip value (55:40), end request (38), slip write
+    (37), hold (36), stop (35), load (34), valid (33), mark (32), I (31:16) and Q (15:0)."""
     rng = random.Random(case["seed"] + 1)
     samples_i, samples_q = signal(case)
     marks = {position for position, _ in case["handoffs"]} | set(case["late_marks"])
+    marks |= {position for position, _ in case["ends"]}
+    requests = {position - lead for position, lead in case["ends"]}
     holds = {case["handoffs"][index][0] for index in case["holds"]}
     stops = {stop for _, stop in case["handoffs"] if stop is not None}
     slips = {position: (value, alone) for position, value, alone in case["slip_writes"]}
@@ -156,6 +171,7 @@ def write_stimulus(case, path):
             while rng.randrange(100) >= case["valid_percent"]:
                 lines.append("%014x" % (1 << 34))
         word = (1 << 34) | (1 << 33) | (int(n in marks) << 32) | (int(n in holds) << 36)
+        word |= int(n in requests) << 38
         word |= (samples_i[n] & 0xFFFF) << 16 | (samples_q[n] & 0xFFFF)
         if n in slips:
             slip = (slips[n][0] << 40) | (1 << 37)
@@ -173,8 +189,8 @@ def write_stimulus(case, path):
 
 def write_settings(case, path, cycles):
     with open(path, "w") as handle:
-        handle.write("%d %d %d %d %d\n" % (cycles, case["dump_length"], case["symbol_shift"],
-                                           case["pll_from"], len(case["handoffs"])))
+        handle.write("%d %d %d %d %d %d\n" % (cycles, case["dump_length"], case["symbol_shift"],
+                                              case["pll_from"], len(case["handoffs"]), case["trace_from"]))
         handle.write(" ".join("%d" % gain for gain in case["gains"]) + "\n")
         for position, _ in case["handoffs"]:
             handle.write("%d %d\n" % handoff_words(case, position))

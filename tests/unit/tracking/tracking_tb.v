@@ -2,7 +2,7 @@
 
 module tb;
 
-    localparam MAXIMUM_CYCLES = 200000;
+    localparam MAXIMUM_CYCLES = 1 << 20;
 
     reg         clk = 1'b0;
     reg         rst_n = 1'b0;
@@ -15,8 +15,10 @@ module tb;
     reg  [31:0] trk_freq = 32'd0;
     reg  [31:0] trk_rate = 32'd0;
     reg         trk_stop = 1'b0;
+    reg         trk_end = 1'b0;
+    reg         end_request = 1'b0;
     reg         trk_pll_en = 1'b0;
-    reg  [15:0] trk_pll_from = 16'd0;
+    reg  [16:0] trk_pll_from = 17'd0;
     reg  [15:0] cfg_dump_length = 16'd20;
     reg  [4:0]  cfg_symbol_shift = 5'd3;
     reg  [15:0] gains [0:4];
@@ -37,6 +39,7 @@ module tb;
     wire [16:0] dump_level;
     wire        trk_dump;
     wire        trk_loaded;
+    wire        trk_ended;
     wire        dem_valid;
     wire [15:0] dem_i;
     wire [15:0] dem_q;
@@ -63,6 +66,7 @@ module tb;
     integer     dump_length;
     integer     symbol_shift;
     integer     pll_from;
+    integer     trace_from;
     integer     handoff_count;
     integer     handoff;
     integer     gain;
@@ -91,6 +95,7 @@ module tb;
         .trk_freq           (trk_freq),
         .trk_rate           (trk_rate),
         .trk_stop           (trk_stop),
+        .trk_end            (trk_end),
         .trk_pll_en         (trk_pll_en),
         .trk_pll_from       (trk_pll_from),
         .cfg_dump_length    (cfg_dump_length),
@@ -119,6 +124,7 @@ module tb;
         .rot_hold           (rot_hold),
         .trk_dump           (trk_dump),
         .trk_loaded         (trk_loaded),
+        .trk_ended          (trk_ended),
         .dem_valid          (dem_valid),
         .dem_i              (dem_i),
         .dem_q              (dem_q),
@@ -141,8 +147,8 @@ module tb;
             $finish;
         end
         settings = $fopen({folder, "/settings.txt"}, "r");
-        scanned = $fscanf(settings, "%d %d %d %d %d", cycles, dump_length, symbol_shift, pll_from,
-                          handoff_count);
+        scanned = $fscanf(settings, "%d %d %d %d %d %d", cycles, dump_length, symbol_shift, pll_from,
+                          handoff_count, trace_from);
         for (gain_index = 0; gain_index < 5; gain_index = gain_index + 1) begin
             scanned = $fscanf(settings, "%d", gain);
             gains[gain_index] = gain[15:0];
@@ -179,11 +185,12 @@ module tb;
         handoff = 0;
         trk_freq <= handoff_words[0];
         trk_rate <= handoff_words[1];
-        trk_pll_from <= pll_from[15:0];
+        trk_pll_from <= pll_from[16:0];
         trk_pll_en <= 1'b1;
         for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
             @(posedge clk);
             slip_value <= stimulus[cycle][55:40];
+            end_request <= stimulus[cycle][38];
             slip_write <= stimulus[cycle][37];
             trk_hold <= stimulus[cycle][36];
             trk_stop <= stimulus[cycle][35];
@@ -195,6 +202,7 @@ module tb;
         end
         @(posedge clk);
         smp_valid <= 1'b0;
+        end_request <= 1'b0;
         trk_stop <= 1'b1;
         @(posedge clk);
         trk_stop <= 1'b0;
@@ -211,6 +219,14 @@ module tb;
             trk_freq <= handoff_words[2 * handoff];
             trk_rate <= handoff_words[2 * handoff + 1];
         end
+    end
+
+    // An end request stays up until the unit reports the end, as the sequencer holds it
+    always @(posedge clk) begin
+        if (end_request)
+            trk_end <= 1'b1;
+        else if (trk_ended)
+            trk_end <= 1'b0;
     end
 
     // Step and latency bookkeeping
@@ -235,7 +251,7 @@ module tb;
 
     // Control and status outputs must be known from reset on
     always @(posedge clk) begin
-        if (rst_n && ^{rot_valid, rot_dump_start, rot_dump, rot_hold, dump_level, doppler_low, doppler_high, trk_dump, trk_loaded, dem_valid, dem_lock, dem_slip,
+        if (rst_n && ^{rot_valid, rot_dump_start, rot_dump, rot_hold, dump_level, doppler_low, doppler_high, trk_dump, trk_loaded, trk_ended, dem_valid, dem_lock, dem_slip,
                        nco_freq, nco_rate, symbol_count, slip_count, ev_lock_gained, ev_lock_lost, ev_slip,
                        st_lock} === 1'bx) begin
             $fdisplay(log, "X %0d", cycle);
@@ -247,6 +263,8 @@ module tb;
     always @(posedge clk) begin
         if (trk_loaded)
             $fdisplay(log, "H");
+        if (trk_ended)
+            $fdisplay(log, "N %0d %0d %0d", steps, nco_freq, nco_rate);
         if (rot_valid)
             $fdisplay(log, "R %0d %0d %0d %0d %0d", $signed(rot_i), $signed(rot_q), rot_dump_start, rot_dump, rot_hold);
         if (stepped)
@@ -263,7 +281,7 @@ module tb;
             $fdisplay(log, "E lock_lost %0d", steps);
         if (ev_slip)
             $fdisplay(log, "E slip %0d", steps);
-        if (stepped && (dut.symbol_valid || dut.u_loop_discriminator.c1_valid || dut.u_loop_discriminator.c2_valid
+        if (stepped && steps >= trace_from && (dut.symbol_valid || dut.u_loop_discriminator.c1_valid || dut.u_loop_discriminator.c2_valid
                         || dut.loop_valid || dut.u_loop_filter.c4_valid || dut.u_loop_filter.c5_valid
                         || dut.u_loop_filter.c6_valid || dut.u_loop_filter.c7_valid || dut.u_loop_filter.c8_valid))
             $fdisplay(log, "T %0d %0d%0d%0d%0d%0d%0d%0d%0d%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
@@ -272,7 +290,7 @@ module tb;
                       dut.loop_valid, dut.u_loop_filter.c4_valid, dut.u_loop_filter.c5_valid,
                       dut.u_loop_filter.c6_valid, dut.u_loop_filter.c7_valid, dut.u_loop_filter.c8_valid,
                       $signed(dut.u_loop_discriminator.c1_costas), dut.u_loop_discriminator.c1_magnitude,
-                      $signed(dut.u_loop_discriminator.cross_product), $signed(dut.u_loop_discriminator.dot_product),
+                      $signed(dut.fll_sum), dut.pll_on,
                       $signed(dut.fll_error), $signed(dut.pll_error), dut.lock_limit, dut.slip_limit,
                       dut.u_lock_detector.in_phase, dut.u_lock_detector.beyond_slip,
                       $signed(dut.u_loop_filter.c5_acc_step), $signed(dut.u_loop_filter.c5_vel_step),

@@ -1,20 +1,20 @@
 04573d9fa
 0c21d28e5
-0448fd614
-04327d584
-0c0dc2d1a
-0d017c2f5
-0325d40d3
-0ceb8bf26
-031e9d59e
-0d048c78c
-0d481c4ad
-03caecc84
-0d072c458
-0c6c131f2
-03873cd78
-03a8bcd59
-03bd1cdd9
-02d873c50
-0c01432e6
-0d260c08b
+04488d60b
+0425cd454
+0c26c2f39
+0cd11c576
+036913d52
+0ca23c2e8
+02e63d1c3
+0cc80cafe
+0d294c61e
+03c31cc05
+0d1a4c36c
+0c50c2ff4
+03b02d090
+03e07d1ab
+03f77d28b
+027f0401e
+0ba912b1b
+0dae7bb34

@@ -6,3 +6,7 @@
 00008f0a
 00000005
 00008f4a
+00000005
+00008f8a
+00000005
+00008fca

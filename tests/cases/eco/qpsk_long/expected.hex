@@ -9,11 +9,11 @@ ffffffff
 00000000
 00000088
 ffffffff
-197c7d2d
+1db16c63
 00000000
 0000008c
 ffffffff
-82eafd1c
+828c180b
 00000000
 00000090
 ffffffff
@@ -45,7 +45,7 @@ ffffffff
 ffffffff
 000000cc
 ffffffff
-00000002
+00000004
 ffffffff
 000000a4
 ffffffff
@@ -57,11 +57,11 @@ ffffffff
 ffffffff
 000000c0
 ffffffff
-3fe5bc26
+3fe7d7cf
 ffffffff
 000000c4
 ffffffff
-000082ea
+0000874f
 ffffffff
 0000000c
 ffffffff

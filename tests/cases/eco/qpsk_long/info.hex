@@ -3,7 +3,7 @@
 00000000
 00000003
 00000011
-00000004
+00000006
 00009a07
 00000000
 00000007

@@ -1,160 +1,160 @@
-0e186f654
-0f1331ca0
-01ae710f4
-0eab2e7ec
-01864ed14
-0eecee61f
-0e4750ebf
-01beaf2a4
-0e25e0a32
-01df5f6e5
-0f737e230
-01d50f5a2
-0f699e2d6
-0f48fe40b
-01deff4a8
-00e3e1c93
-01a66f1a9
-0ee7ae6e3
-0e6cb1454
-0e99c16ea
-0eaae192f
-01a761231
-01bc00e2b
-01c120b91
-0f65c1ec8
-0f8af1dbd
-0e106fb04
-0e0d4fdd4
-02063ffe5
-000d12051
-0046f1fe6
-004fe1f95
-0e24b054e
-0e05b060f
-0057d1f3d
-01ef2fa55
-0e004061d
-0fad0e2c2
-004201fdd
-01f62fdc6
-0fe3ae192
-0fdaee0e5
-0fecf1e72
-0fd6c1f94
-01f900318
-0e078fb46
-01f2f076b
-0e1dbf7f7
-0f5231d8d
-00ac9e237
-0f3541c95
-0f2ea1d0d
-00ef9e4d9
-0e404f068
-010c5e4a0
-0f09519d7
-011a2e4c6
-01afe10c4
-0e6daeef8
-0ed32196b
-0e70aeec9
-0ee931a42
-0eb8c1763
-01627ea84
-016e4e9e4
-01544e9bc
-01611ea3f
-0e91ae8e2
-015eb17c0
-01717e84e
-0e93eec2e
-014f0e89a
-01679ea43
-0e9501681
-015e915cb
-014ede990
-2e9b2eb50
-215dc1676
-2172eea53
-2158216a3
-2162fe9c5
-215d8e9a4
-2e952ea5b
-2169fe9eb
-2160d1659
-2173feb34
-2e9eeeaad
-2e9a01618
-2e8f41612
-215921789
-2157c157b
-215931507
-21519165d
-2eb45e90b
-2e9d9157c
-2e8faebaa
-2ea4d15c9
-21707ea41
-2ea50e94c
-2e9ce158c
-2e9f31664
-2171c1628
-217321500
-2e8fde9ea
-2e9caeaf3
-2ea0aea0e
-2178de9af
-21599e8e7
-21721e97e
-21606ebcd
-2ea1814f0
-2180e14d7
-2e78ceaac
-21666160e
-21bd6fbd3
-21fb60032
-3fa50e142
-31f3efed3
-2f26ee549
-2ee2a19c7
-20c13e260
-21b100df6
-21a310f07
-2e780ed3a
-2eb7517f5
-2e80aece5
-2edf31ae9
-211b3e795
-218b313de
-2e7c3eb62
-2eac81757
-2e89fead0
-2eac2e904
-2e8fe14ef
-215531630
-2e9e615fb
-216c9eb41
-2178bec9c
-2ed51e773
-2e810136c
-2e72512bd
-2ed1ee80a
-2ed25e704
-2ec24e6ef
-213be1676
-2ea1fe83b
-2eb36e726
-2eb23e90b
-2e8fc1307
-2ea42e74a
-214f81645
-2ea67152d
-21646e9e5
-216ee151c
-215c415d1
-2e988ea6e
-2150be7f1
-2e895eadc
-2144ce914
-2136fe796
+00a06e1fb
+0e445f1a2
+0e6eded2c
+01679162e
+01818ec4e
+0e5d41019
+0f16ae424
+00a971ccb
+0e0d80951
+0f892e1da
+0fa1fe19b
+0fa54df7b
+01fb0f9e8
+0fa33e1d6
+0fadfe1fb
+01e09f77f
+0099a1c9f
+0e38f0a2c
+00d9c1c82
+0e5520f1e
+0ee31e5fe
+01629e9ee
+017801448
+019f912a6
+01b0b0ee0
+0f35d1c5b
+0f60e1d89
+005e6e1dc
+004d1e198
+01ec401bf
+01ea8fdc2
+003c11ee2
+0fa2ee1e6
+01cb9f86c
+01df6f69b
+0e12d0a63
+0f573e51a
+0f43ae3b9
+0f196e45e
+0e6251117
+01923ee09
+013cf1754
+0e8d514e1
+0eab416a8
+0e72deb4d
+0ed481852
+0114ae6ae
+0f02f1a30
+01b3f11d5
+0ef9f1a8a
+0e45bf204
+0e465f0f3
+0f0dd1a68
+01b200fd6
+0edec1980
+0ee331a1f
+01176e5bf
+0ee121870
+0e730ebb6
+016d7e97b
+0ea521613
+0ec37e83f
+019a4ec40
+0134d182b
+0197eed5a
+01475177d
+0ea4de982
+015cce92d
+0e9b315b9
+015201547
+015a9e9f2
+016abe98a
+0159c153e
+015f115f6
+015c4e934
+018321397
+2eb92165a
+2e880ebd3
+2153ce7dd
+2eb881670
+215c5e971
+216de156b
+217741469
+21536e919
+21758150a
+2ec601847
+2eb0b169e
+2e833ea66
+2e963ea30
+2175cebab
+2154417ac
+2ea6e15c3
+21618e911
+2161015cd
+2eb7fe8df
+2e9dee818
+217ebebab
+2142b184e
+2eac1e921
+216fd16dc
+2160b173e
+2e8c215d3
+214ce17b2
+2eaf0e92c
+216dfeb80
+2eb93e7fa
+2140b16d8
+21623e97b
+2180e140d
+2e956ea72
+2e825167a
+2156deae4
+2e96915cf
+2e9c216dd
+2e391054c
+22016002d
+305691e2d
+30004e0c1
+305dc1f15
+3ffdbe220
+2e40b0bcb
+2ec2c17e1
+21b3c0d6b
+2e3b2f3a1
+21c370faf
+2e627ef62
+219f6111f
+2ed2218bf
+2edf6177f
+2e5b2ee06
+21970118f
+210a2e6f1
+219571227
+2eb4d174e
+215d6e948
+217291571
+2172f14d3
+2e99215b9
+2e8d813b2
+2ed35e765
+213791837
+2ec8ee6bc
+2190cee52
+2ecfde68a
+2ed4ce6ee
+219dfef9c
+2eed1e6f1
+2ede3e545
+2e72f1264
+214ea1703
+2e8a813ff
+2eb6be7b0
+2ec70e7de
+2ebdde81f
+2168ae8ef
+2157a14a1
+2e904ec00
+214fae845
+2169f1564
+2e726ead5

@@ -105,11 +105,11 @@ ffffffff
 ffffffff
 000000c0
 ffffffff
-f9994f8b
+f99bed20
 ffffffff
 000000c4
 ffffffff
-00000061
+000001a4
 ffffffff
 0000000c
 000000ef

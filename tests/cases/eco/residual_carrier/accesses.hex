@@ -1,24 +1,24 @@
-00008069
+00008067
 80000010
 00000040
 00000000
-0000825d
+0000825b
 80000010
 00000040
 00000040
-00008325
+00008323
 80000010
 00000040
 00000040
-00008325
+00008323
 00000010
 ffffffff
 00000040
-00008325
+00008323
 80000010
 00000040
 00000000
-000084b5
+000084b3
 80000010
 00000040
 00000040

@@ -45,7 +45,7 @@ ffffffff
 ffffffff
 000000cc
 ffffffff
-0000000d
+00000010
 ffffffff
 000000a4
 ffffffff
@@ -57,11 +57,11 @@ ffffffff
 ffffffff
 000000c0
 ffffffff
-ead4733b
+eb85ffff
 ffffffff
 000000c4
 ffffffff
-ffffdc04
+000273c4
 ffffffff
 0000000c
 000000ef

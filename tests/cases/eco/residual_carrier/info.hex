@@ -3,7 +3,7 @@
 00000000
 00000005
 00000011
-00000011
+00000014
 00000000
 00000006
 00000007

@@ -1,298 +1,298 @@
 0d4fa43a8
 0e7f644a0
-0f83c4f92
-002b24d08
-008745047
-0110649a3
-01c924c5f
-01b684909
-0178546c0
-018b747c1
-011934df9
-0091d4fed
-0ff294b91
-0f7c0491e
-0eb264af1
-0e45c48ef
-0d7f045a3
-0d04c403d
-0cdd43826
-0c603393e
-0c1c53360
-0c1542e96
-0beab2e4b
-0bad330d6
-0c2062b8c
-0c2542e0a
-0c45e2ffd
-0c12e3147
-0c6bf3634
-0cd823760
-0cddb3b50
-0d53c42e6
-0d52d4436
-0dc7a45f0
-0d8d54671
-0de7b46c5
-0e1b14a40
-0dfc84b7c
-0e4fe47ab
-0e9aa494b
-0e77447fe
-0e5fc4c04
-0e42848ee
-0e4c04526
-0dcc448a9
-0ddd745fb
-0d8ec46a5
-0d80243eb
-0da004385
-0d81741ac
-0d5bf4017
-0d3ef43a1
-0d13540f7
-0d2183f23
-0cec14422
-0d0273c87
-0cf983e9f
-0d2423d73
-0d0f93f64
-0d15a3dbd
-0d1c24081
-0d4653ebd
-0d4f53e80
-0da9542b3
-0d5a9417a
-0d84c445e
-0d8404192
-0d7a243c3
-0d956424b
-0dc7745a5
-0dc794827
-0de974597
-0da84463b
-0dc3f4450
-0d5844a68
-0db3442a5
-0d88b4526
-0dce54560
-0d6b846c3
-0d66741f3
-0d626400d
-0d67f429f
-0daae3e3a
-0d9404466
-0da584182
-0dc8d41ce
-0d6dd3dcb
-0da654255
-0d85f453b
-0d9c540a9
-0d849419e
-0d86a438c
-0d52d451a
-0d899422a
-0d6994008
-0d7184443
-0d8b1455c
-0d77a4307
-0d87f40ec
-0da0c46e1
-0d54844d3
-0d6a3467d
-0d6ba440e
-0db8044dd
-0d86d4542
-0d95444f9
-0d6ed42f2
-0d66c4266
-0dacf444d
-0d9e0413f
-0d0f642f2
-0d4704518
-0d77c4067
-0d79e438c
-0d76241cd
-0d6de445e
-0da584511
-0d5f846dc
-0d9f14772
-0d8053f2a
-0d8f8457f
-0da65413d
-0d5ac4391
-0d55144ae
-0d652433f
-0d59b4380
-0d9733e2a
-0daa1477e
-0d9a7400b
-0d6664595
-0daab3fb3
-0d8b74683
-0d814459e
-0d5884111
-0dea3427c
-0d3cb46d2
-0d82543aa
-0d33341ba
-0d6a3443f
-0d5d64434
-0d62e44a6
-0d735416f
-0daa7472d
-0d6c045de
-0d54b4386
-0d8d544bc
-0da7743ce
-0da8a3f30
-0d988466e
-0d8e54813
-0d20343f7
-0c88c38c0
-0c2122fb6
-0c32b2eec
-0cb473300
-0c5d13a20
-0ce383f8d
-0d6303f21
-0d39f4066
-0d2613ec4
-0cef73ce9
-0cbf83c46
-0c3f437b8
-0ca4231a9
-0c8943a98
-0cd233d44
-2d2143f62
-2d0aa3c07
-2d53539e2
-2cdce3cde
-2c5bc38c8
-2c93635fd
-2ca2a366f
-2c7ad3991
-2ca663e27
-2cffc3bc1
-2cde73ade
-2ced23a89
-2cbef3a19
-2cb8e36d7
-2c59836f2
-2c84f360d
-2cac33784
-2c5403418
-2c8633af2
-2c88e3a84
-2ca1c398c
-2cbc5368a
-2c98a3673
-2c6be35e4
-2c8a83225
-2c81e3814
-2c7d2366a
-2c985388e
-2cd3f3be7
-2ccf13742
-2c5633356
-2c41e338e
-2c7ff2f6e
-2c3dc37ce
-2cdb637ca
-2c7ee39d3
-2c4e23b0e
-2caa93a5e
-2c6ff35e0
-2c4e82c06
-2c11f24d5
-2b4471bc9
-2b3f0114d
-2b113ffd8
-3b6d3f1e2
-2d011c709
-2093bb43f
-238ddce36
-247861231
-21bfd4710
-3d65c3d2f
-2b0d7fe87
-2dcf9bc0d
-33c9ad777
-238aa2dd9
-2ea7f43fd
-2bee1efd1
-21276bf04
-23bbb2363
-2ce122e53
-2e12ec822
-24968eeac
-2047144d7
-2bbe5fe84
-30adfbcd4
-22bc12912
-2c49bff09
-225f8ce38
-2fb833ce8
-2dc2fd0d3
-232101a09
-2c7f702b2
-33256e6cd
-2e37534f5
-201d1caaf
-204213415
-3fef5d108
-207613281
-2f0a0cd57
-20f662ec6
-2f511d04b
-202132cfe
-20b49d387
-3e7d22648
-22126ee13
-2dca4faeb
-31ae6213b
-201fbdd2c
-2dff014c6
-221cb07e0
-2edffdffe
-3f1582084
-221d4fbbe
-3ef67e895
-2e8b11bef
-21aa209f6
-20419e928
-2ecd2ff3c
-2fd3f114a
-2134905a3
-20c04ee19
-2f40ef139
-2f0040409
-2026c0ff9
-20d9c0b4b
-20c45fb93
-2003df445
-3f8d3f65e
-2f628fb64
-2f62f0403
-2fef401ae
-200c10654
-2059903cf
-206600268
-203bbffc4
-3fd8b007d
-2ff680151
-3fdc900eb
-2fa83fd76
-2fd6efc92
-2fe3afcc8
-2fe18fcfe
-2ff16fecf
-20477fb35
-20939f8a1
-207d4fece
-2050606c0
-2fbf70ac2
-2f7c0042c
-2f698f947
-2fe7df7a8
-20a4cfd7c
+0f8354f91
+001a74d18
+00575508f
+00be54aa3
+0147a4ee3
+011424c1b
+00c044999
+00aec4b16
+000a84fec
+0f69d4fe2
+0ed5d4937
+0e7994579
+0dd7b45c1
+0daef449f
+0d24e4232
+0ce7b3efd
+0d0283a06
+0cccf3f6e
+0cb673d35
+0cd9f3bb1
+0ceb33f0e
+0cf7f456b
+0d6793f56
+0d8ca423c
+0db7f4347
+0d873455b
+0dd5746d5
+0e179446a
+0dfbe46ab
+0e5324abf
+0e1694a71
+0e4f949a3
+0de614942
+0e0f847e9
+0e1334a0e
+0dc8f4a11
+0dff54593
+0e2d446cd
+0dfba44e1
+0ded24928
+0de854687
+0e0504340
+0d9e84737
+0ddbb45f6
+0dbaa4819
+0dd9046e7
+0e1ef475e
+0e1d246b2
+0e04945e8
+0e0214a2f
+0ddf94879
+0df9146ff
+0ddf94ce1
+0ddcf4529
+0ddc94765
+0e04045b7
+0df8147eb
+0df9b4646
+0e0ae48f0
+0e2c04695
+0e2f7461f
+0e8c748e0
+0e2b54846
+0e4544a0d
+0e2c746e6
+0e18648be
+0e20c46aa
+0e4ad4942
+0e40b4b67
+0e58e4886
+0e1bd49a1
+0e3f447d1
+0de934ee2
+0e46046ed
+0e32b4a32
+0e82e4a01
+0e2c64c87
+0e1da47e7
+0e240467a
+0e50049b3
+0e9aa4505
+0eb574bdb
+0ecd64915
+0efba48f4
+0e93346a5
+0ede14a11
+0ecca4d6c
+0ec84488c
+0eae549be
+0eaf94b70
+0e75b4d77
+0e8b84963
+0e5694775
+0e6814b64
+0e8594c23
+0e7704a5e
+0e8c8485c
+0ecd54e15
+0e8414d74
+0ea154ebe
+0e9764c56
+0edf84bd5
+0ead84ce9
+0eb834c66
+0e8c44b07
+0e84e4aad
+0ecf64b66
+0eb9748be
+0e3f34ce0
+0e7a74df8
+0ea1148d5
+0ebae4c04
+0ea924a4d
+0e9cd4c9f
+0ec7b4c34
+0e8a34f01
+0ecee4eac
+0e9004721
+0eb944d0b
+0ec9348c2
+0e8a44c3c
+0e84d4d51
+0e8174b69
+0e6944b8e
+0e8494533
+0eaa94dcb
+0e7cb469e
+0e52b4c82
+0e7db45c3
+0e6d94cb0
+0e5be4bd4
+0e2c047fd
+0ec2a47af
+0e2b24e2d
+0e6914a4c
+0e17d4977
+0e5354b2d
+0e4ed4b78
+0e6024c10
+0e6c048da
+0eb644db4
+0e6dd4d27
+0e4fc4b33
+0e90b4bb9
+0ea4e4a6a
+0e98c45f4
+0e9ba4d16
+0e9034eb5
+0dc5c49c5
+0cb143ad8
+0bfd92c8b
+0be5c27de
+0c47b2ae7
+0bdab309c
+0c5c937e9
+0cf693a0b
+0cee43cd4
+0cf9c3cae
+0cd5f3b98
+0ca8c3b03
+0c23f35d3
+0c8042f1c
+0c4b536af
+0c7d4386a
+0cc293aa4
+2cbc737ce
+2d2193774
+2cc3c3b8f
+2c5553864
+2c9413609
+2c9c13605
+2c6613846
+2c8123c16
+2cd8239aa
+2cbd13909
+2cd863974
+2cb8b39ba
+2cc15375b
+2c69a37fe
+2c92336e5
+2caf337b8
+2c4c73393
+2c7873a20
+2c77e397c
+2c97138eb
+2cbe336a6
+2ca693750
+2c8393771
+2ca07339e
+2c963394f
+2c85f36fd
+2c9a638ab
+2cd493bee
+2cd40378a
+2c6293436
+2c56634ff
+2c91d30b4
+2c4853882
+2cd7e3798
+2c728390d
+2c4383a60
+2cacb3a74
+2c7c036a9
+2c5962ce8
+2c18b2584
+2b4611c10
+2b3ef1141
+2b110ff8f
+3b6e1f199
+2d03fc6de
+2098eb443
+238d3ce0e
+2486c0f31
+21f7f459a
+3da793fc9
+2b0f60404
+3d68dbf08
+21dd3b860
+24828f5af
+31ac840d8
+2c84f2a6d
+2c1dcdc27
+21c57bcbc
+23ed41ee4
+2d90d3218
+2dae0c058
+2421cf259
+2ff0f42e8
+3be1ef0e9
+22c61d77a
+2fb743b82
+2cf33d827
+23d8703ce
+2d1f02585
+21736cc30
+207d8380b
+3e037d0d6
+23997135c
+2cae0096b
+332eced5f
+2d6ad24ac
+21854d177
+2f0503265
+21058d346
+2e720281a
+22007e1b5
+2d68712a2
+22de7fb85
+2d395face
+326900efd
+2ec39dba2
+2f9d424c4
+3212ce992
+2dcfafaee
+215ea1e07
+209c1dd4d
+2def30a5c
+315c213d8
+20f87de2e
+2e2cbfeaf
+20448179e
+3137bf8ad
+2f560ec66
+2ec1c0ebe
+20e3c1529
+213b3f3e5
+2f931ed6e
+2ee68077c
+2fbb613fa
+30d000851
+20a49f6bb
+2007ff1b3
+2f63ff5a6
+2f3380162
+2fd38048d
+202a80997
+208e803be
+309fafee3
+30578fc2c
+2021fffe2
+2027afe33
+201c4ff2e
+2ffb802ae
+3fe5500d9
+3ff2b0037
+20029002c
+2012bfe32
+2fd19023f
+2fc5607d3
+2fd7e03fe
+2fa490010
+2f9a0f9c8
+2fdcdfa1f
+2035bf840
+20389fb5a
+2074a0376

@@ -95,6 +95,14 @@ ffffffff
 ffffffff
 00000000
 ffffffff
+000000c0
+ffffffff
+8c990000
+ffffffff
+000000c4
+ffffffff
+ffff0000
+ffffffff
 0000000c
 000000ef
 0000000a

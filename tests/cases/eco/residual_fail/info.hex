@@ -2,7 +2,7 @@
 00000179
 00000000
 00000003
-00000019
+0000001b
 00000004
 00000000
 0000000a

@@ -1,7 +1,7 @@
 0000813c
 800000b0
 ffffffff
-00003b39
+00003c45
 00008153
 00000058
 ffffffff
@@ -9,4 +9,4 @@ ffffffff
 00008650
 800000b0
 ffffffff
-000067f3
+00006e33

@@ -1,4 +1,4 @@
 00000000
 00007200
 00000003
-000085b5
+00008263

@@ -49,7 +49,7 @@ ffffffff
 ffffffff
 000000a4
 ffffffff
-000001fe
+00000100
 ffffffff
 000000ac
 ffffffff
@@ -57,11 +57,11 @@ ffffffff
 ffffffff
 000000c0
 ffffffff
-a2a0e5a2
+a29ab8fa
 ffffffff
 000000c4
 ffffffff
-ffff56bb
+ffff41ea
 ffffffff
 0000000c
 000000ef

@@ -1,7 +1,7 @@
 00008977
 00000257
 00000000
-00000003
+00000001
 00000011
 00000002
 00000000

@@ -1,599 +1,599 @@
 0f2123c9d
 0fe2eff53
 0f894fd9e
-0f0e83979
-02ec015f1
-04cadddd9
-0fcd800b5
-0cc31e393
-0190fd351
-02f561398
-022204509
-0006afeb1
-01985d10a
-01f9ecdc2
-0e5c7b5a8
-003a6fe42
-025534611
-01fe44cfb
-0fad404e6
-00079fbad
-0fb3f0102
-002eafb68
-002ecfeb7
-0d6f1b7ed
-0cfb8c03b
-0c911ef8e
-0bd9d2f49
-0fc5400f4
-0084ac848
-0c88df88d
-0c0c53266
-0cb90f9ff
-0fdea0443
-0037d0418
-0c6fcc73d
-0fb95ca87
-0365efd65
-0fc04031e
-0bfedd10f
-0fc5702b6
-037b9eba6
-02476b922
-0334eee2c
-0050afe01
-0b5c2e552
-0dff7d009
-019fbb994
-03267e313
-02889ddbf
-0044bac92
-0fdebfd7a
-0288923d6
-02372d702
-0d2b5e15e
-0cbbfe6ce
-018a5cf75
-0309e112a
-0fca20151
-008abcb3e
-034090684
-03425fb68
-0fbb4c580
-0eec7c791
-027ffc106
-033b8e734
-04b6c1a20
-0fb93ffc7
-0072bf83c
-002860890
-0040d0344
-049b7fdd1
-02e3d1e73
-014b24657
-0f55cfbaa
-002ea0124
-0fde4057e
-00032fdae
-005db0063
-0f6c9c6c8
-02fb7ed6e
-0fed1fde7
-0b429ec57
-0b4d0f404
-0da8e2aaa
-00faf4ba2
-0f0703414
-0f38438e8
-0f9743c30
-0c7043572
-0d5ad40bb
-01af33476
-02776e017
-0e113d4ff
-0ebcb27d7
-0273b15e2
-037ec0bb8
-0fc48067b
-0f28dc3ca
-0037b019b
-0fddcf78e
-0dcafd614
-00203f635
-049a6e245
-04222db91
-03b5ecd7a
-00818067f
-0c93b1393
-006d5fd02
-027b5e1ed
-0d5fada85
-0cec9eb65
-0c66bf990
-0c24cfa2d
-0c061d174
-0c9dd1cfa
-0eba8442c
-021c21ce0
-030d220bd
-0ee2b33b3
-0056237ef
-00c04376c
-0f6070300
-02b98d4ed
-0301e2542
-035a916fa
-03fc6d602
-0f7f3ce36
-0ac17dd85
-00572fe65
-0fe0707d8
-0c199eaec
-0cacff912
-0caec42b0
-0e4af472c
-0d7e21ece
-0c9b9e3a8
-0da63bca8
-0cf6000fd
-0e43e48bc
-0d07f2156
-0b11b15a3
-0c01124d1
-0f6daf9af
-008d400f9
-0d33c2c79
-0b4df223e
-0c231fa25
-003a8f808
-01e44dcc0
-0ea26b937
-00ac3bf84
-0f28ed0f8
-0d1e527f5
-0e9de33ee
-0c3663444
-0c44a0ed2
-0fec7fa2e
-0005d03c1
-0cea934ed
-0cead1770
-0fe0cf78b
-03ee609fd
-007f53c43
-022c22354
-0199dd677
-0038ac805
-01249b41e
-0efddb573
-00141f5c7
-029a5f551
-02c8ad23b
-04382de59
-0f777d9b1
-005bef513
-01505d45c
-0d124ca1c
-0e424ca0e
-0f650b437
-0d368c506
-0be7bdff6
-0b5ec0ac5
-0bd2e2b25
-0106d2873
-0262fdea1
-0de75baf4
-0cf330c92
-01daf29a7
-039b519e6
-0f7f40aab
-003aafbfb
-037a01ac9
-0031543e4
-0f0d64d36
-0126e513d
-02fbe00a5
-0077a031a
-0117b4dbf
-0fa04031a
-0064bf264
-0375520bf
-0f99f3ee5
-0c4631a90
-0c960e05c
-0d4bdfafe
-0cc4b2302
-0b98911d4
-0fa9900aa
-01ed8b7c6
-02476d064
-006000b2d
-015742c62
-003710cdd
-0bff02c68
-0c5e918fe
-0cfdedc37
-0d01bc691
-0e3dcc868
-008baf9a1
-0f3740b4f
-0e2dcccbb
-02118ca74
-03f94fd8a
-022d53209
-02ca5106c
-03ee8f619
-024af34ba
-0e88b38ec
-009433310
-0280f3038
-026640c7b
-0fcaed44e
-0d7942037
-0f959fe5f
-0c75cc9e1
-0020af7c3
-01775d5cf
-0c70ec848
-0d0841ed6
-0f6fa00d5
-003f4fc74
-0437e14c7
-002c107a9
-00096316b
-028a4e8d1
-0f563b415
-0d0cbf907
-0e3b447e3
-0de50355f
-0fcec2eed
-04c6612e7
-035b221ae
-02e373c20
-0200a3607
-0280f1980
-00137cf66
-0dddfc8ee
-0e2c7bcf0
-0becbcb79
-0ba32f35f
-0eb2428bf
-03031fc64
-0e2b8ddd1
-0b6d21e2a
-0fba4faf7
-0091caa6f
-0d50ef50e
-0f488f627
-03834de32
-0411ce2b9
-02f12c352
-0e039d8eb
-0ede629cf
-009d74113
-0f3684d46
-0eed739df
-0cc0111c4
-0b89bfdb8
-0f850f5c7
-0263bbaac
-0d8d3e16e
-0ef112747
-043ee26bd
-04c4f0358
-008c3cc75
-0eed7c92b
-025d1cf85
-04211d0de
-0205dbc7f
-0fc7aafa5
-00e190082
-010f737ae
-0fd114ab3
-02cd511e2
-029fbbfff
-009c1facd
-0fbee059e
-0f85ecbd6
-0e558d61d
-0c743f0c2
-00521fd5d
-02614e17a
-017fec743
-0fca0d2d0
-0fbe7f8c8
-0381b1ee3
-02deffe70
-0337bdec6
-031c8210f
-0387d2fa8
-020e436e7
-0f7890594
-00a13fcc7
-026b4f25b
-0edfeb3c0
-0d5190013
-0f592f8e2
-009a0fee2
-0021e3c06
-0d0332680
-0c6a1e688
-002fcf6a4
-024e3df46
-00900f86d
-03200fe91
-0e3a3d670
-0fd92f15e
-03e0ef66a
-04f4cffb8
-00c1bd73d
-0e606c0e5
-01794ff1e
-02d19fc04
-00a900046
-0f61605ca
-0d8301066
-0db1836b3
-002a12ca5
-0fd470c97
-0ec37247a
-00b7d42be
-0247723b8
-03b800b7a
-0161b3497
-00e2c45db
-04012397e
-02723e4b0
-009e6fb05
-041b02251
-01a9fd975
-00224c513
-0f085d68b
-0f0692825
-03b5335f2
-003e40adc
-0b6762139
-0f8a8fe3b
-0064fff2b
-02dfeff73
-0e22bddd0
-0c0daf1b1
-0b122ede1
-0fcfbf412
-02b02ca08
-008540301
-0ed59ff27
-0d57d0f25
-011ab4b55
-02887fdb7
-0326ccf77
-0006ad16d
-0b1f5f4f9
-0f6aa2a42
-043422471
-04d17fc4a
-0069908db
-0c76224a6
-0c64aefcf
-0e3f9c971
-0119cf997
-00c1c3be7
-0d8b2300f
-0bbf8fdc5
-0d47dd323
-008dcf3ff
-0424c170e
-002ec0968
-0f6cff73e
-009650284
-0291a0b1b
-0ee0fd909
-00124f235
-0ee33d607
-0e4fe23ba
-0bd8ada3a
-04c78edc6
-02e47c23f
-051ceff5f
-03a23cbed
-00ecebb1b
-0264239f4
-0b56fe55c
-00f9c4b92
-0cf49ca25
-0ae58f2cb
-0dbabb530
-0dae2472f
-0b4b0fe0f
-03f6cd337
-022bcba8e
-04c2d05c6
-02a1a47a1
-032bdc57f
-0b354e77e
-0ede8b435
-0d065c18c
-0449c295d
-00624adf7
-047efe39a
-035c83b43
-0d6243e59
-00bbcb22b
-04f5bf046
-01f30475d
-0c3333250
-02048b7f3
-006bbb252
-00f2f4965
-0b67620f3
-0d77fbfae
-0d1423c00
-01aa5b504
-0b135fcb2
-0f759b576
-0156f4df9
-04578eeca
-02e984945
-0cc37362a
-0b852da61
-010fcb43e
-04ea209e2
-04c210f4e
-0fbd24900
-0b185f8d8
-051960b5a
-0b70bed92
-0e3ed4b18
-044b32454
-04416243c
-0d57d39d8
-0cafacb43
-0ce0cc573
-0cc8fc666
-030423d4c
-04772d558
-0b4a721fc
-0de1eb9d7
-01f9e4c76
-0df6aba38
-01e19431f
-04628e461
-0de01b8cf
-0e5dbb37a
-0b61619ee
-012b8500f
-0b33a139d
-0b79f149f
-04a6aecf0
-0bb5710e6
-013ed4d07
-050dae437
-0b1a511cf
-0e845b77e
-0f00db73d
-049f7e9b8
-0113e4bbf
-0ead3b62e
-04a91eb4e
-0e362ba12
-0e8f2ad7b
-01855486a
-04a70e614
-0117c4b65
-01e10464f
-0de06b52d
-0b8cb2054
-0d7c3b64b
-0d708b9ca
-0d52fc350
-041accf6e
-0d2cfc3da
-0cfb5c39c
-0283d3bf8
-0c0e12e61
-041b7cf3d
-0c00c2971
-034883279
-0c81bc7b1
-033a336dd
-037b2c50f
-0cbb639af
-036812ff8
-03781356c
-034c3c968
-2c75bceab
-22cb9bc45
-2d8c1439c
-22ccfb9f9
-2bf31d062
-243f52820
-2d28f3b32
-2b904d64e
-2cf443cae
-2d772430c
-2bf44d808
-2d58546bc
-2beffcdec
-23f852eb4
-2d6033980
-241dc2d30
-23c2b27dc
-2d65c42c3
-2c1b6d172
-2223bbdf4
-22e86bb02
-242732fa6
-2bcc9dceb
-2c1acd46c
-2d69b3d77
-246612813
-231d2c658
-2bef8da11
-240ea309a
-23f3326cc
-23208c2cb
-2c89e410f
-2cc7e3dda
-2ccc5c92b
-23236c3ea
-2c2efd122
-2ca9e3be2
-2cce2cead
-2c7673919
-2388d38a7
-234ee36e5
-2ca27c862
-23d55c8cc
-238b0c99b
-234153327
-2393f38d1
-231653197
-2c99934ef
-2cbe636d3
-2376a3552
-237d3cae1
-2c0802b67
-2c55a2efc
-238f6cf83
-2ccd1c8f8
-230583d39
-2d381c231
-2cf93c4bb
-22fe83d05
-23c29d3a5
-2369f393a
-2ca69ca77
-2ce2dc3ec
-2c699304f
-229043aa2
-2d51cc212
-2d11fc59b
-2336d35a2
-2b9b838ea
-22eae3645
-23837caea
-236b738e5
-2cb70bf34
-23b4fcad7
-238cd3eb0
-2c9c1cae8
-23c5ec9f5
-241ccc81f
-2c9f9c707
-2c758c7ed
-235af3a26
-238b4c9a7
-23559c5ed
-23a6039c2
-232c13b4c
-2316f373b
-233783b54
-23705c8ca
-23cfacc71
-237fcca3a
-235f9347f
-23e36365b
-23a37ce21
-233683b8e
-2c499ca7f
-2350cc649
+0f0f33974
+02ede159f
+04c27dcba
+0fcf90109
+0caf9e5b0
+0172ed256
+03040117f
+0258d4339
+00033feba
+016b2cf94
+01cdfcc21
+0e1abb73b
+00384fe13
+0298643ac
+023e54b35
+0fb5d04eb
+00005fbde
+0fba000d0
+0029bfbbd
+0035dfea3
+0dce1b4da
+0d6c8bb81
+0cb6ee810
+0b6af23ba
+0fc6900ab
+0139fcae7
+0cb4eebc4
+0b61120b5
+0cf5dec0f
+0fc7503ba
+0028d04bf
+0dcf3b79e
+00eb0ccb8
+033091216
+0fba400ee
+0dad0b9cb
+0fac00117
+03ad30bd3
+045cad98a
+033201016
+005e10148
+0da5ebaa6
+00aa6c803
+0456fe391
+035a61463
+0342c0d28
+04864d680
+0009efbcd
+0f0923502
+0341212c2
+010cdcac3
+00d7dc8ad
+0329e1186
+0f20930b5
+0ff94fe2a
+032720e4a
+0f01830d1
+0f5ad3498
+0392b113d
+0393d0826
+0224c4224
+0f76437d2
+0bbef29b8
+003f0fe57
+0feea08e7
+0f9eefc1e
+0f9f4fdad
+0be172126
+0cc05f28d
+0dc1fc00c
+0098403ee
+0feeafddc
+000adfbb2
+0017c0109
+0f888feed
+0ef7e3580
+0cfb1f57a
+0fd2b0394
+023f645d7
+020b044db
+038bf0e01
+041bed71b
+034a602d6
+03bad080c
+039a209c7
+0266e43f3
+02aac4067
+03cb20677
+00456cb1a
+0cb10ef58
+0ff2e2f3d
+02e200af2
+03647065f
+0fea403f3
+004f9c501
+00024ffe4
+00587fb83
+00a67c783
+006a7ff80
+031b43e24
+02ad03e44
+02bb74076
+0fa8c0345
+0099ec983
+0fbb103be
+0f2a93347
+039250f8f
+032230756
+03c7204c6
+039330f61
+02a69425e
+03fe605dd
+03e9cdd93
+0059bd0d8
+00ce8ca18
+0324a0a78
+03b8701d7
+034da0798
+000cf06f3
+003a9c5e0
+039090a20
+03ce40991
+04080d6eb
+005c5ca10
+0c74cb96d
+0013b0600
+0fc77fed3
+00385c153
+00825c6c6
+0d111b853
+0d481c0d0
+00acdd294
+0399304d5
+02cca3ee9
+033e007f8
+03a68cc40
+034ba09c6
+036dc3dd2
+02c8f3ac7
+0fd2d02c3
+000b6fe00
+0f88f3999
+0c2a4361f
+0c7bef713
+000d7fe30
+0339afcd9
+0389ccf25
+03b6807df
+0365103fc
+00301bd93
+0ff9fccb5
+03d61cb8b
+036c10a70
+00270fea7
+0fcc803fd
+02f3c375b
+0fa2f31a1
+0ff5a00b0
+03a230087
+0f5a135ca
+0ff3138d3
+036bc0bd1
+032170b0c
+035f83a74
+0338438de
+005c303e3
+0ce7af87a
+0c6d8fc7e
+0d048c596
+0d21ffca0
+00102fbbc
+0034dc8a4
+0d64ec595
+00586c96d
+03f6fd263
+03a9cd182
+03ae8d4ca
+03782cdc5
+03f97ce39
+00261cb4c
+0c716f645
+0c19e2e9f
+0fbcb3a59
+03aec099f
+0387308a8
+0fda50301
+0fdf005b2
+0f91d370f
+0c303f6ad
+0cd24c213
+0d140b953
+0c9cdf711
+00239010c
+04268d0a9
+0fbf3ff47
+0fef7fa1e
+039f704e0
+0f690383f
+0c69cf55e
+004f0c749
+008fbcebb
+0fea1c7ad
+036f7cf2c
+0ffa9f8d4
+0bff42f25
+0cad0f860
+0023e00e1
+039070393
+003fb0110
+0c05f2d17
+0c795f8b0
+00657cbdf
+03c1cd000
+037ce04f8
+0036f0328
+00556fc9b
+0f9d632fb
+0c864f70a
+00875c800
+0362f06e1
+036e90493
+037df0739
+0f3a83805
+0c98bf5d6
+0c579f5e6
+0c884f6af
+0d117f970
+0f3613193
+039a00b7d
+0fa0bfef5
+0ba5b25c7
+001560122
+00dc3ca5c
+0d6afbbc7
+0c146f5c1
+001a2ffbf
+0fcfefcc0
+0c44c2739
+001750279
+00a78c810
+0c990f63b
+0bb7f248f
+0eefb3461
+02562454d
+0f33b376f
+0f1fe35af
+02f62404f
+0f271362a
+0bae11fcb
+0c8a2f25a
+0cb27ee6f
+0ecea358f
+0eff337d7
+0c1262848
+0b6cf2a09
+0bfb42108
+0ece93201
+034ea12ee
+00c8ccc6a
+0dc1fb830
+0fda50309
+029284c0c
+0335309e1
+00183056f
+0cb50e738
+0deb6c01a
+0de08ba55
+0c747eea8
+0ed5f32ee
+0ed373813
+0b7b12074
+0cb85f4b0
+0062fd088
+03d79dad0
+0029d0202
+0bb7c2bc4
+0f825392f
+02f5a1275
+0446dd936
+045c8ddfd
+00d8ec625
+00e38cec9
+034f30afb
+02a934533
+0262641cd
+0271b48b2
+0fa5bf9f1
+00e47cdd6
+04599de46
+01412cc50
+0dbcbbba6
+0fc92fb69
+0055e01e5
+00d73d304
+015f6ca9b
+008cacd1a
+0fa40f927
+0e3f23385
+0e3182e91
+0e2bd2c31
+004aa044a
+022c5d267
+02483d6ba
+023c8d806
+0254e25e0
+005ac4a5e
+0d5f1282c
+0fdacfe67
+0fc86022d
+0ddbe241a
+00f474e32
+02a861cac
+0fd25026c
+000e20006
+029231f93
+0e4932eed
+0d2afe107
+0fcd3fd5c
+02b292491
+003960173
+0d5b6261f
+028262a78
+0fca004a0
+0dc52d59b
+0019ab040
+0df25d906
+0d908d2ab
+0077c0806
+01d742d64
+0020bfe4d
+0ffcd008e
+02d32e410
+0311bdfe0
+02d2ee2f4
+001fc0059
+016be2cac
+01e1c3356
+01eb031f7
+01d342cf2
+0d4f91932
+0b931ef62
+0a9ecf8ac
+0d06e2392
+0038dff6f
+0201cbb1d
+0eadeccaf
+0f04dcf71
+0f7ffcb5c
+0d18d1305
+0df854a20
+0fec0038d
+0177db1a8
+0fbe1fcf1
+007530297
+0eda5c7e9
+0cb911365
+0caaa118a
+0b2b0e470
+002a2ffc4
+0427914fa
+0ff27fbcf
+0083e00ef
+0339aed98
+01f27b7c0
+0eea3d001
+0e625c8cc
+0ebc4c96b
+0b812dd00
+0d0631455
+0e34d4885
+0e0994795
+0003b000d
+03547e896
+00d16314b
+0cd671057
+002dcfa2a
+014de32fa
+0cf211751
+0e70ecaa3
+02ecde4ba
+003d004e6
+0b83bfc57
+0fff40232
+0feaefede
+000ab04aa
+02ca4e485
+0e2f2d364
+006810010
+023aed6cb
+0d8d3d9ba
+04f3206c2
+0afc5ff66
+0b0ff01bc
+0056aad69
+0120bb474
+00bf7b8bc
+0efe844ff
+01c2cb610
+0baeddb7b
+037382f2b
+0403b35ee
+0bfaa36d9
+033d93e61
+0c2712c59
+03d92cebe
+03ccdced0
+030ec3b8a
+0c5093c38
+032273ad8
+03bd5c8ec
+036de383f
+035543a2b
+0c8c7c484
+0bfcf3554
+0cf93c37a
+23e02cd55
+22e883bcd
+2cd3ac35c
+23f7ecd1c
+22c694007
+2c13d3098
+23b5bca8b
+23c55cdcb
+2c55a2f10
+2cbf8c21d
+239fdce9a
+2cc28c734
+2365f3b01
+238e8c8e6
+23203381f
+2c751c651
+2c8ac2d5e
+2c4f7bfb6
+239e4cff3
+234573df8
+2c7ae34e5
+2cbcec480
+2d3f9c006
+23519cd9e
+238383705
+2c2c4c91b
+2376432fe
+2367fc51f
+2c7f5ca36
+2c39fcfcb
+22fbcca19
+23468358f
+2353937b3
+239b3333f
+2c62dcbaa
+2c30938bd
+24070cc32
+234963990
+2c9c5c17d
+236dd3612
+2cad0cd28
+2cafd3595
+23d553186
+23a623802
+2340dc571
+2c7a1c41f
+237d8c7c1
+232f3c89b
+2cae2377e
+23100cd01
+2c581ca11
+2cbca43b8
+236fbc564
+23c0b2f0a
+234d83488
+2cd153a18
+2c9fac82f
+237e534b0
+2c9bb372d
+23b012f33
+23b423ddd
+2c97bca7c
+2c82537aa
+2d186c21b
+2c967ca78
+23a7239d9
+2382fc990
+23d583953
+23b50377e
+239152f7f
+2cb2f3e48
+2383931f8
+239fe3322
+2cf90ca6b
+23928ca75
+2c33d36c9
+23cd2d219
+2c918d014
+2394636f7
+2cc48c932
+2c70939a7
+236b2c898
+2cc99ccc6
+2cd06c63b
+2c60d3111
+2326737ae
+2ca8b3d10
+23114c327
+2c8143d86
+2374a3a65
+2c4f4cba9
+2384ecf03
+23cda3773
+23c8bcf17
+23649c781
+23631355d
+23939c492
+233f53f82
+2cce3c3f8
+23602d198
+2c9f6c52e
+2ce3fcbb1
+23766c81e
+232813b22
+2d01838e9
+2c3c8396d
+2c8fbc388
+23aab3007
+234c036c5
+233bacaea
+2c14fccba
+2c5a53102
+23a712f73
+2c683c6cd
+2c68bd11e
+2c6bc367a
+23e8fc5c7
+239cbc7f9
+22db53b8a
+2c90537c5
+239963309
+238d6c769
+2309633d9
+23aa8c909
+2c8f7c5df
+2cc28c81d
+23567380d
+2c2bd3755
+2c7e136f9
+2caedcde3
+2c51ec8e3
+2ccc2d051
+23410c8c0
+23154c6a9
+2c58bce0c
+2cbc938ac
+23c36d02c
+236eeccb1
+2cb3c3502
+2378932a7
+2ca8ac72c
+231e53985
+235a33697
+2cab0c7a4
+2c83931c6
+2c459cc0a
+23a423069
+237223740
+234b8ca9f
+2d1bcc967
+2305c39c1
+2340335de
+2c7e4cf48
+24100c11a
+2ccc6cdff
+2cc683993
+2c4f8cb9f
+239453cad
+2c8c3395f
+2c31ac54a
+239853186
+2c6ed3982
+2c14c3b50
+238c4363f
+23b133587
+2c81bc7fc
+2c9223835
+2cc5a3b98
+2c42cc7c7
+2cc0dc5c4
+2cdabc999
+2cbbbc55c
+2c97c37aa
+2c34633df
+2c81d35e0
+2ca20cb6b
+2c20ec956
+2c5443146
+2cd49c3d7
+23a983662
+2c9e738bb

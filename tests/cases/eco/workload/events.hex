@@ -1,4 +1,4 @@
 00000000
 00007200
 00000003
-00007e62
+00007e30

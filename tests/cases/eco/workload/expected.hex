@@ -57,11 +57,11 @@ ffffffff
 ffffffff
 000000c0
 ffffffff
-a2bd46ba
+a2be6aa7
 ffffffff
 000000c4
 ffffffff
-ffff40b6
+ffff40b3
 ffffffff
 0000000c
 000000ef

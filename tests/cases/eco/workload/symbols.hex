@@ -1,595 +1,595 @@
 0da9ab905
 0dca8b700
 0411edefe
-0bab01860
+0bab6186c
 0dee1b8ba
-04654dfdf
-0433ee1f4
-0db4cbce3
+04630df90
+04338e1ea
+0db39bcf1
 04d56e0b2
-0e79fb7d4
-0b9801831
-0186d4bf1
-016ec43fb
-04ac2e782
-015344a39
-04d4ce689
-0b55c1deb
-018444c8e
-04c1be91a
-0e1deb31c
-013d94ceb
-04729e7fd
-0e6afb197
-0ba111223
-01ba24c7f
-0e567b918
-0e770b896
-04981ea8a
-017dc4ae5
-016444142
-0e457b169
-0bab41a10
-0e5b3b41d
-0ec58b855
-017ef457c
-0ea31b356
-0ec23b72e
-0b74f1487
-0be6b1755
-0ae20165e
-04a3de3fd
-0e408b7fc
-0e0a0b799
-045e2e320
-0b7941c0a
-017964406
-0b86e1f2b
-0b8b31d71
-0476fdc03
-04185ddb7
-045e6da31
-01ee34d29
-04b6ddf2a
-0ba541e8d
-0d94db439
-0b6b92106
-0228f4453
-040a2dd0c
-026784418
-0daa7babd
-0473bde49
-0451be321
-04a65e18c
-04240df18
-0df1dbd55
-0b8192470
-0216d40ea
-0b8b72487
-040d8ded4
-0d849ba82
-027f242dc
-03e50d9de
-0d4efb85f
-04398d894
-02c9148fb
-0c49526be
-0264f43a4
-0c179256c
-025904788
-0dfd7c4c9
-0212a45d7
-0db54b9f2
-0d7ffb9e5
-0281c489f
-0db07b52f
-0b757267c
-0463bdc09
-03d93d8a6
-0ba742498
-0da35b9a3
-0beb923b2
-0d9adbc78
-0c06b2ad2
-0db5dbaa6
-0d972ba7b
-04741dae5
-042c6da6b
-02790472a
-0bc1c21bd
-0dc4ebb1a
-046e3db29
-02784446b
-0dc50b39b
-0282a42f6
-0b6a12b45
-04806db63
-0d600b7d9
-025d043b4
-0bcbc28f0
-0bdfe1e61
-0da84be01
-0d908c110
-01eb64222
-02971424a
-0e063b776
-048e7dede
-042f6dd88
-0421fdf46
-03e03d764
-02a873fdb
-0bcd826a6
-0bca52b5c
-0259e4756
-0dd3ebb36
-04326ddaa
-028893f70
-0d473bdd0
-0424fda3e
-0bf5a284d
-026d34219
-0bb59259e
-04141dbf6
-0d768b9fb
-0d8d3ba47
-0be802c52
-0dc3fb9f6
-02f4642de
-02a974453
-0d521be23
-0c46d27bf
-0d8bfbf6a
-047d0d755
-0db75bb45
-0d9bcbe0e
-027014634
-0db09beea
-0285145ba
-0413bd62a
-04fdbd613
-0d420b96a
-043e8dd9f
-01d1144dd
-0bda62c05
-0e3eabc1d
-0b96928a1
-0db6ebbbe
-0bd8528bd
-04413da9b
-0da23bf76
-0b33422c0
-0d899c0b0
-041efdd4e
-0df53bc77
-03f4ddfef
-0ba3221ac
-04b57d6a2
-01ffd4518
-04656dcb0
-0bec32973
-0273b3f0b
-0b95528a0
-0b40c1e2a
-0dd91bfa0
-0d71cba34
-02e8c460a
-02920416d
-025ec409e
-02232489c
-0da2cb72b
-0db11be9c
-03dd9dd76
-048b8d451
-0be292c86
-0d80ab8db
-02bb142f6
-0265445b5
-03eb7d342
-0d1feb968
-0db63bbff
-0dc6eb29b
-0baa2278b
-01fcd40bf
-04691d612
-040add7a9
-02340448f
-043c6d3fd
-0dd03bdef
-0da3fba4d
-0dbc8b9a1
-0d56eb9b4
-0b8f024cc
-0288546a3
-02a2243f5
-0e0fab9d7
-04258e0f4
-04488db8d
-0d970c06e
-04685d62a
-0ba3a238f
-0da75bafa
-0bff127ad
-01d3948c0
-0dce0b551
-0ba442278
-029d43e06
-049e6de27
-04bbddd80
-0bfdf23dc
-0da83b91a
-0bac728b7
-0d9f9bc3e
-045addac7
-045a2deaf
-047d4d906
-0d61cbd63
-0c0be255f
-0b9372400
-0ba7e244d
-0b95128f6
-0ba8b2637
-024a343c8
-023824a48
-0d9a0ba70
-0bd1a21b2
-044e2dfe8
-0d0a6bc29
-04261dcc9
-0bb5a20f7
-0dc12bd1b
-0405eda95
-0b781235c
-04200ddd3
-0b7a024ef
-046cad9ae
-0dd60bda5
-0209244a1
-0270447cc
-0b8af22ce
-0d8b9bdab
-0bb6e28bd
-0dcadbc99
-045b8ddfb
-040edd5b7
-0493adfe9
-0bd29247d
-044c0db93
-046a9d958
-0d483b93c
-0d8bebf6f
-0bb5629ba
-0dbc8c316
-0249540be
-0e21bbc8b
-01e5d48b8
-0b3382530
-0c11c2278
-045c9d87d
-026bd4ba1
-0227741c3
-0b8592567
-045e6dfc0
-043f3dd3f
-0482de24b
-02716460d
-047b7e01a
-042a7e4bc
-0dbeeb743
-044c7db4b
-0b9ea256b
-0e04bbc97
-0da23be5f
-0bfb32055
-0da5ebaac
-0d80aba7b
-022bf4ad3
-04540db86
-0bc8320af
-01e504656
-0dbe0bbe8
-03d35dcf8
-021314a43
-02068474d
-0de41b5af
-0bbca28a3
-046d0dcec
-021dd43d0
-025ef46bb
-0bef0262b
-02b6442ca
-0bc6d270a
-026863a3a
-037a0ccb8
-0c7a539d4
-03159ca64
-0ce43397e
-0c7253769
-0ca2037c0
-033c13709
-03e5f2e2b
-0c7de380b
-0c65acdb5
-0347ecad7
-02f7dca42
-0383d3720
-0ca823734
-0394ccd4b
-2c2fa3396
-23589ccc6
-2cdb43a69
-2cda13ca1
-2cda438bb
-2c0b3ccd4
-23ce03f36
-2cc352f02
-2c77dcc90
-23651c19b
-2c84f3783
-2c341cf11
-2c5f0cadf
-2c8a43af9
-23a303746
-2c7efc803
-2cb4935ac
-2c9443605
-2cb3b4125
-23ac4beb3
-231cec448
-238e6c785
-23364c97f
-2367ac630
-2caccc877
-2373ecffb
-2c4693a98
-2c5eac3e4
-23addc8da
-2350bc36c
-2c8dd3e2d
-2ca26367f
-23db03460
-2c97639de
-2315538f8
-238d63607
-24057cae3
-2c5dac947
-2c7a53564
-2c7b1333e
-23be73470
-2c73737d7
-2c42bc6db
-2c304c8df
+0e7b8b7cc
+0b96c17f8
+017de4c1c
+01664442b
+04b07e851
+014c04a5a
+04d73e702
+0b5301d80
+017b54cbc
+04c53e9c2
+0e2adb2cd
+012db4d2c
+04783e909
+0e822b124
+0b9c110e5
+01a554cf5
+0e698b8aa
+0e885b83c
+049c9eb85
+016e54b38
+01562418d
+0e573b109
+0ba641936
+0e6eab3b1
+0ede4b7eb
+015ff461b
+0ecbfb2a6
+0eed4b67f
+0b6851181
+0bd721463
+0ad19122c
+04b9be7e4
+0e7e8b695
+0e42bb628
+0470fe627
+0b67518f1
+014a444f9
+0b72e1c1e
+0b7a11aba
+0489ade69
+04285dfb6
+046fbdc40
+01cb24e07
+04c58e158
+0b9831c9e
+0db23b352
+0b61b1fa1
+0215644ee
+0412bde0a
+0253e44c3
+0dbc3ba21
+047cbdf87
+045a0e468
+04b06e325
+042eee086
+0e06fbcad
+0b7752332
+0203b4185
+0b7e722d2
+041e7e0fe
+0db4db8d6
+02406450e
+0411edee4
+0dcb8b443
+04826e1b0
+0211d4ed6
+0bf161c82
+019bd495b
+0bb8d1904
+016784d9f
+0ed2fbf50
+010774b8e
+0ed0fb339
+0eaa6b229
+01418507e
+0f05fae02
+0af7f10a9
+04da7f1fe
+0469ced37
+0b2810d10
+0f245b150
+0b6bc0ceb
+0f17eb3bd
+0b60d142b
+0f3eab280
+0f24ab1b3
+04f7df453
+04b75f2a2
+00d9d5048
+0b4c0092e
+0f590b31e
+04f28f532
+00e1b4dbe
+0f831ac0c
+00f124ca1
+0ac4a0fc9
+05025f5bd
+0f0c6adea
+00cab4c82
+0b2e00fe3
+0b7980622
+0f34db529
+0f0e9b787
+0066b48a4
+010754c70
+0fac3b109
+04fcff938
+04aa0f5e2
+04937f704
+047ddedd3
+013b24a28
+0b4080f35
+0b26213cf
+00d8d4f86
+0f3aeb3eb
+04a4bf306
+01484486f
+0e8fbb432
+04a1beddd
+0b6f21591
+0143f49f0
+0b3fc12bd
+04835ed85
+0e9ceb22d
+0eac2b2e6
+0b5ef1bb5
+0ed41b39e
+01f2d4bbf
+01aac4bfa
+0e38fb6c4
+0bddc1b71
+0e551b950
+04deee4ca
+0e782b61e
+0e4f2b8ba
+01be14b51
+0e4b9ba4f
+01e624a9a
+045ffdec5
+0543ddfb0
+0dbf7b522
+046e5e44b
+0178c46ef
+0bac62761
+0e7d3baa0
+0b7cb259e
+0dcbbbb1c
+0bddc295e
+042e9d891
+0d6fcc16d
+0b5cb27e4
+0d36fc43a
+03df1d697
+0d78dc0d7
+03a8ed7e9
+0bfa82b3a
+04431cbb0
+02a8e3f1e
+03f27d10f
+0c79034c8
+032db3614
+0c2f23602
+0bbfd2d46
+0d0d9c842
+0c91bc497
+03cb93a2c
+0369e36a8
+0333f36a4
+0314f3f54
+0cb3bc121
+0cdb9c83c
+034cfd0c8
+03d6cc57a
+0c95a39b6
+0c9b7c316
+03909380a
+0348e3bb5
+0339ac6cc
+0c415c4c4
+0cdbcc55c
+0ccc2bbf7
+0c47c353e
+02c9f38b4
+03c48c849
+036fecb33
+0305e3c09
+0393ac6f4
+0d033c686
+0cccec37b
+0ce23c286
+0c7a5c42d
+0c25232fa
+036693c90
+03776399b
+0d30cc1d4
+03a8bd3f7
+03b9ece47
+0cd58c991
+03c88c8b1
+0c2de30f0
+0cd32c414
+0c96033ec
+02b414163
+0ce88bdee
+0c2bb2fed
+0357f3446
+0417dcfdc
+042f4ce8e
+0c8b83067
+0cc61c29b
+0c54936ca
+0cc05c640
+03b73cbfc
+03c59cfde
+03d2ec9d0
+0c831c887
+0cac732a6
+0c31132ed
+0c46932f9
+0c45937d1
+0c50634f9
+032f339cb
+033264083
+0cb09c4cc
+0c6672fe3
+03bded131
+0c298c88f
+038bfcec0
+0c48f2f9a
+0cdc3c70d
+03622cce5
+0c1c73359
+037efcf14
+0c2aa354e
+03b1fc961
+0cdc7c875
+030fc3a10
+038243b63
+0c42c3411
+0c8d3ca2a
+0c8c83988
+0cba4c8c9
+039a4cc0f
+03299c54f
+03d2ccc81
+0ca663617
+03728c91e
+0381ec63c
+0c1a3c921
+0c774cde4
+0cb053c6b
+0caded11b
+036e33231
+0ce75c954
+034133b28
+0c36e3c15
+0cfd1351d
+034cec3a5
+03da13a7e
+03653329a
+0c8c33b07
+0371dca41
+03446c862
+039fccbbf
+03cb9346b
+03848c955
+0350bcf45
+0c4fcc83c
+033d3c5be
+0cb053b35
+0caeecbbf
+0c59fcfb4
+0cf1034c3
+0c4a1cc10
+0c283cc8c
+03a493a63
+034bcc62c
+0cb55355b
+033d8385a
+0c7b0cb5d
+02ec9cb3a
+036e23c08
+034c839de
+0c944c372
+0cb4a3b5f
+038d8c91d
+035183618
+039dd379e
+0cd733801
+03a5f364d
+0c3ef31f0
+02bd9366f
+03637cb1f
+0c6783892
+033feccfb
+0cad23655
+0c42c3430
+0c7c53560
+032763835
+03de72ed3
+0c7f23820
+0c5f8ce21
+233abca11
+22e84c969
+23937361d
+2cb4237ee
+238d3ccc4
+2c31f33c4
+235beccfd
+2ccf339c2
+2cc513b7e
+2cbf53733
+2c23ccafa
+23b1b40dc
+2cb0d2db9
+2c885cb7a
+23766c295
+2c7253657
+2c468cda7
+2c742c976
+2c71d397a
+238d838a4
+2c954c6a7
+2ca053467
+2c80634ba
+2c9a63fd4
+23c6dc03a
+2336ac5a8
+23a31c8de
+23496caa7
+2375cc707
+2cb85c7cb
+237d4d0aa
+2c3b939e5
+2c6cfc30a
+23bccc9e1
+2364ec48a
+2c7783ce5
+2c8d53527
+23c9435a6
+2c89a3906
+2309039a0
+238773667
+2408ccb1f
+2c618c907
+2c7673520
+2c73432ab
+23b6d34f7
+2c6cd376b
+2c48dc675
+2c32dc8ae
 2389dc67c
-23521c3c4
-232b03586
-2c7ff3c05
-2352cc335
-234943839
-2307c3807
-23b60cd57
-234b438f0
-2352e328f
-2c74d3278
-237043db7
-2c698306f
+234f0c39b
+233183525
+2c8a23c97
+23446c270
+2354a378c
+231523746
+23a6ecc42
+235b13804
+235dc31d5
+2c7b432ec
+2371c3d9c
+2c6ab3080
 2ccf83958
 234203b29
-2ca90c7b6
-23486c963
-23f913afe
-2cc733909
-2ca61ccf4
-2cf683a35
-2cd06c745
-2360832ff
-2cd3abfb7
-23d04368f
-2ca8a335e
-2cefcc7e2
-234d0c59d
-2362accb1
-23792c891
-2cb3dc294
-2bfb933fe
-2c89d37da
-2c62cce79
-2cd7238d6
-2c743c8bf
-2cc53ca6a
-23a8fc6a2
-2c685c7ee
-2c2e1320d
-2c3233771
-2cce9c379
-2c5653783
-2c9c73844
-238a534a7
-23749c1c0
-234b835e8
-2c6b0381c
-2c7033ae8
-2c963c507
-239fbc9d4
-2cd98c641
-232bb3770
-23c05386c
-2c239c76f
-23a2436fd
-2d0b13d2d
-2cb17352b
-2c3ec3c1c
-238c3c95c
-2d11bc244
-2c6ed3ab6
-23a31c9b5
-23c2aca5b
-2caba38df
-2c449cf41
-2cb233a48
-23b3436c5
-2365ac4c8
-2379ac8a0
-23809c8af
-230ab3bc3
-23c98c7f4
-2c648bfc0
-23908c859
-2360534c0
-2cb38d371
-2342ccac1
-2c3f5cce0
-23bdb379f
-23b08cc5d
-236e7cbb5
-23c2cce59
-23431c699
-23a26cb96
-2ca7cc710
-2c1a1cfc4
-238abc84e
-238a0c971
-23459c61b
-2cc2f3a5e
-2cbe1ca91
-237a63916
-2c3accaf2
-2399f3408
-2c4df3847
-2c8bccdbf
-239d437ff
-2334c316d
-2c6943bcb
-2cc6ac340
-231643aec
-2c8d93208
-23841caf4
-2c7cbca6f
-23ea53661
-2cce6c6e2
-2c7ea3cb1
-2cab63b53
-2c61cca81
-234bdc86d
-2c7aa3e64
-23656ce1d
-238793f06
-23bebcaa5
-2c9ab3a58
-236173986
-2ce243699
-2346b338a
-2c5dacb8e
-22f0ec4d2
-2c754c61c
-23679c7c0
-236b4c78f
-2cb913d29
-240b4c615
-2cff4c9a7
-23c68c995
-2333c3c74
-23a77ccd4
-2cc97c651
-2ccdfce04
-2c58ac36e
-2c1fbcc0d
-24005377b
-2cd4b38ff
-23711c6e9
-239f0c831
-2c80acad9
-2ce0fc805
-2cfecc389
-23b74c88e
-233933364
-2c869cf7c
-2386b3c94
-237a1cda8
-23415366a
-2321acdfb
-2c68cccb9
-23600c491
-2365ac909
-23948ca17
-239f73632
-2c2733a7b
-2cb9c3ce1
-2c7d238bf
+2ca85c7c0
+2343ec921
+23fed3a9a
+2ccf63979
+2c9c5cd9d
+2d07c3b17
+2cbcdc867
+2375d318a
+2cb88c120
+23e8434d9
+2cbee34c1
+2cdc1c8fb
+233b0c49e
+23535cbb4
+236bdc7c3
+2ca3cc37a
+2c09d3518
+2c99d38d4
+2c57acf4a
+2cde23935
+2c6e1c920
+2cbabcb0e
+239d0c5e0
+2c5c9c8ae
+2c38032cc
+2c3c73826
+2cc3fc40c
+2c5b137d7
+2c9e4385b
+2387934d6
+237b3c221
+23463363a
+2c68237f1
+2c7133afa
+2c90ec555
+239b6c991
+2cd53c67e
+232de374e
+23bf13881
+2c299c706
+239913797
+2d0293cc5
+2cace34de
+2c3ce3bfa
+23893c926
+2d0bbc28e
+2c7403b09
+23a17c998
+23c6fcaa6
+2ca103840
+2c4f5ce74
+2ca35396f
+23a5937b3
+236e7c549
+237d4c8d4
+237e4c88b
+231093b77
+23c38c78d
+2c5ffc003
+23931c886
+235b23515
+2cbb7d2dc
+234d2cb66
+2c45bcc63
+23b8b37f4
+23b19cc6f
+236bccb8e
+23bcecde8
+233d8c648
+23a23cb93
+2cadcc6b7
+2c205cf41
+23950c8f9
+23953ca2a
+234c6c67c
+2cbe33a1f
+2cbe7ca8c
+237ad390c
+2c361cb4a
+239d833c5
+2c52e389a
+2c875ce0e
+23a32379b
+2339a311c
+2c6d83c12
+2cc20c381
+2319e3abd
+2c8ef3224
+23848caff
+2c81fca13
+23e3836dd
+2cd74c660
+2c78a3c59
+2ca983b38
+2c634ca64
+234a4c84f
+2c8033eb3
+235facdb7
+238f63e94
+23b52c9fe
+2ca523af2
+23685391c
+2ce4036ba
+2347b3378
+2c5d0cb98
+22efac4bd
+2c718c65c
+23617c766
+235fdc6e7
+2cc533dcd
+23fe2c52f
+2cf4aca3e
+23baac8c6
+233b73c0b
+23a59ccb1
+2ccd0c61b
+2cd63cd78
+2c67bc288
+2c2e2cafd
+23f103891
+2cc86384f
+23766c741
+239ddc829
+2c79fcb4f
+2cd6fc892
+2cf39c419
+23ae7c7f5
+233d43323
+2c89ecf42
+237d43d20
+23820ce34
+233aa36d1
+2326fce53
+2c6dccc5e
+23665c4ee
+236b1c95f
+2395eca30
+23a103613
+2c2a03aaf
+2cba73ceb
+2c7f038d9
 2345938c9
-2c7e1cc1d
-2c81e3b37
-236cf34ed
-2c976caea
-239f9c56b
-232843c6d
-2cdbe328e
-23c4ec94d
-23823cf38
-23365360e
-23b8e3bf4
-238e2340a
-2d1b736fd
-23dc4338c
-23d0632c5
-231adc97a
-2cd54cacf
-2cb2d3a9c
-2c7923346
-236a7389f
-232cf3736
-236f3cead
-2ccccc163
-239133a8b
-238de37a4
-23e05305e
-23095cb0c
-2c5b633ec
-2374e3d22
-2386b3af4
-2cb2cc850
-2ce62c3c3
-2c1bf39e7
-2cba639f1
-2c5b4cb06
-23b2639a3
-239c93472
-232d839f1
-23d74c78c
-2376d381f
-23c6dc838
-2380636d3
-234d0c7a6
-236be310e
-2ccbac922
-2c7d9c83b
-237ba3518
-23c0735d3
-2347ccb76
-2caabc1d6
-232293eba
-23a1acbec
-238e03901
-2c81cca41
-2c88a3bb3
-2c320372b
-239e23454
-23705cb59
-2c960cfd1
-237ecc9f3
-230983c5c
-23a863b87
-2cd47cbff
-2c67bc97e
-2ceb9369c
-2c7e2ca4a
-2cad33595
-2d0e9c813
-23a063378
-23822ca57
-235a7c658
-2c85139e5
-2c5d83131
-23a3bc544
-2c97039dc
-2cc4cc8bb
-2372f3430
-2c837c224
+2c7becc42
+2c85f3b71
+2370034b6
+2c93acb27
+239a7c519
+232c73c34
+2ce0432d3
+23c1bc912
+2383dcf52
+2330f365f
+23b013c7d
+2382434d4
+2d0d4363f
+23d143461
+23ca53339
+231b9c98c
+2cd17cb00
+2cbd43b2d
+2c83c33fc
+2375737f3
+2336736a4
+236a3ce5a
+2cca3c180
+238d33ac6
+23876380e
+23d553135
+2314acbb7
+2c5263341
+2372e3d43
+238a93ab5
+2cacdc8aa
+2cdf4c421
+2c2293a5e
+2cc013a43
+2c58bcb36
+23b3b398e
+239e9344e
+2333339a1
+23cf0c6ff
+238123779
+23bf4c7b5
+2383b36a0
+234b5c78a
+236b73118
+2ccdbc908
+2c7ddc83f
+237c0350e
+23c3e3596
+23451cb4f
+2ca4ac22b
+232ce3e35
+2399dcb66
+2392738bc
+2c823ca30
+2c85d3b88
+2c2c336c2
+2398f34af
+23749cb9e
+2c9accf7a
+237feca01
+230793c74
+23ac93b48
+2cd19cc31
+2c697c95a
+2ce693655
+2c826ca05
+2ca8e3551
+2d0eac815
+23a373342
+237d7ca07
+23556c60b
+2c8ac3a3c
+2c625318d
+239d4c4e0
+2c9d43a3a
+2cc1ec8e6
+2374d340c
+2c801c250
