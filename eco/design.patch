@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -16,6 +16,7 @@
+@@ -17,6 +17,7 @@
      "rtl/lock_detector.v",
      "rtl/loop_discriminator.v",
      "rtl/loop_filter.v",
@@ -8,7 +8,7 @@
      "rtl/rate_search.v",
      "rtl/register_file.v",
      "rtl/reset_sync.v",
-@@ -62,7 +63,7 @@
+@@ -63,7 +64,7 @@
      ],
      "inc": [],
      "data": [

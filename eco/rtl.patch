@@ -16,7 +16,7 @@
          .res_bin            (res_bin),
          .res_rate           (res_rate),
          .res_peak           (res_peak),
-@@ -551,6 +553,7 @@
+@@ -557,6 +559,7 @@
          .ev_lock_gained     (ev_lock_gained),
          .ev_lock_lost       (ev_lock_lost),
          .ev_slip            (ev_slip),
@@ -228,7 +228,7 @@
              cmd_abort <= command_write & request_data[1];
 --- a/rtl/tracking.v
 +++ b/rtl/tracking.v
-@@ -73,6 +73,7 @@
+@@ -76,6 +76,7 @@
      output wire        ev_lock_gained,
      output wire        ev_lock_lost,
      output wire        ev_slip,
@@ -236,7 +236,7 @@
      output wire        st_lock
  );
  
-@@ -412,7 +413,8 @@
+@@ -438,7 +439,8 @@
          .freq               (nco_freq),
          .rate               (nco_rate),
          .correction         (correction),

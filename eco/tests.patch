@@ -462,21 +462,21 @@
  
  
  def new_segment():
--    return {"R": [], "S": [], "L": [], "E": [], "T": {}, "F": [], "V": []}
-+    return {"R": [], "S": [], "L": [], "E": [], "T": {}, "F": [], "V": [], "C": []}
+-    return {"R": [], "S": [], "L": [], "E": [], "T": {}, "F": [], "V": [], "N": []}
++    return {"R": [], "S": [], "L": [], "E": [], "T": {}, "F": [], "V": [], "N": [], "C": []}
  
  
  def signed32(value):
-@@ -106,6 +106,8 @@
+@@ -108,6 +108,8 @@
          for name in ("lock_gained", "lock_lost", "slip"):
              if name in out:
                  expected["E"].append((name, step))
 +        if "clamp" in out:
 +            expected["C"].append([step])
-         expected["T"][step] = state
+         if step >= case["trace_from"]:
+             expected["T"][step] = state
      return expected
- 
-@@ -182,9 +184,11 @@
+@@ -193,9 +195,11 @@
          total = signed32(rate_next) + values["c5_vel_step"]
          step_word = limit32(total) if case["steady_angles"] else total % WORD
          saturated += step_word != total % WORD
@@ -491,7 +491,7 @@
          checked += 1
      print("  load sums: %d loads, %d with a saturated frequency step" % (checked, saturated))
      return checked, saturated
-@@ -209,6 +213,7 @@
+@@ -254,6 +258,7 @@
      compare_records(simulated, expected, "S", "symbols", failures, empty=hold)
      compare_records(simulated, expected, "F", "NCO words", failures)
      compare_records(simulated, expected, "V", "DUMP_LEVEL writes", failures, empty=not expected["V"])
@@ -511,7 +511,22 @@
  # 10-sample symbols of amplitude 8000, chirping at 2 FFT bins (of 256) per 256-sample
  # segment, handed off a quarter bin high with the rate 10% low.
  FREQUENCY_STEP = 0.004
-@@ -84,6 +87,7 @@
+@@ -86,9 +89,12 @@
+     "end": dict(BASE, seed=29, length=9000, pll_from=150, handoffs=[(200, None), (3500, None), (6000, None)],
+                 ends=[(3015, 40), (5600, 300)], gap_from=4000),
+     # PLL from dump P = 65,761, beyond the 16 bits of a dump count. The loop registers are traced
+-    # from dump 65,400 on, across dump 65,536 and P.
++    # from dump 65,400 on, across dump 65,536 and P. The chirp is 32 times slower than in the
++    # other cases, because at the full chirp the carrier leaves WINDOW after about 27,000 samples
++    # and the clamped loop never locks.
+     "pll_far": dict(BASE, seed=31, length=100 + (PLL_FAR + 240) * 10, pll_from=PLL_FAR,
+-                    handoffs=[(100, None)], gap_from=100 + (PLL_FAR - 40) * 10, trace_from=65400 * 10),
++                    handoffs=[(100, None)], gap_from=100 + (PLL_FAR - 40) * 10, trace_from=65400 * 10,
++                    chirp=BASE["chirp"] / 32),
+ }
+ 
+ 
+@@ -97,6 +103,7 @@
      cfg = dict(zip(names, (gain & 0xFFFF for gain in case["gains"])))
      cfg["dump_length"] = case["dump_length"]
      cfg["symbol_shift"] = case["symbol_shift"]
@@ -521,8 +536,8 @@
  
 --- a/tests/unit/tracking/tracking.f
 +++ b/tests/unit/tracking/tracking.f
-@@ -5,5 +5,6 @@
- rtl/integrate_dump.v
+@@ -6,5 +6,6 @@
+ rtl/frequency_detector.v
  rtl/loop_discriminator.v
  rtl/loop_filter.v
 +rtl/frequency_clamp.v
@@ -530,7 +545,7 @@
  tests/unit/tracking/tracking_tb.v
 --- a/tests/unit/tracking/tracking_tb.v
 +++ b/tests/unit/tracking/tracking_tb.v
-@@ -49,6 +49,7 @@
+@@ -52,6 +52,7 @@
      wire        ev_lock_gained;
      wire        ev_lock_lost;
      wire        ev_slip;
@@ -538,7 +553,7 @@
      wire        st_lock;
  
      reg  [55:0] stimulus [0:MAXIMUM_CYCLES - 1];
-@@ -74,6 +75,7 @@
+@@ -78,6 +79,7 @@
      reg         stepped;
      reg         load_seen;
      reg         level_written;
@@ -546,7 +561,7 @@
      integer     load_steps;
      integer     load_cycles;
  
-@@ -131,6 +133,7 @@
+@@ -137,6 +139,7 @@
          .ev_lock_gained     (ev_lock_gained),
          .ev_lock_lost       (ev_lock_lost),
          .ev_slip            (ev_slip),
@@ -554,7 +569,7 @@
          .st_lock            (st_lock)
      );
  
-@@ -218,6 +221,7 @@
+@@ -234,6 +237,7 @@
          level_written <= dut.step && !dut.handoff && dut.u_loop_discriminator.c1_valid
                           && dut.u_loop_discriminator.block_last;
          stepped <= dut.step;
@@ -562,21 +577,21 @@
          load_seen <= dut.step && dut.u_loop_filter.c8_valid;
          if (dut.step && dut.handoff)
              steps <= 0;
-@@ -237,7 +241,7 @@
+@@ -253,7 +257,7 @@
      always @(posedge clk) begin
-         if (rst_n && ^{rot_valid, rot_dump_start, rot_dump, rot_hold, dump_level, doppler_low, doppler_high, trk_dump, trk_loaded, dem_valid, dem_lock, dem_slip,
+         if (rst_n && ^{rot_valid, rot_dump_start, rot_dump, rot_hold, dump_level, doppler_low, doppler_high, trk_dump, trk_loaded, trk_ended, dem_valid, dem_lock, dem_slip,
                         nco_freq, nco_rate, symbol_count, slip_count, ev_lock_gained, ev_lock_lost, ev_slip,
 -                       st_lock} === 1'bx) begin
 +                       ev_clamp, st_lock} === 1'bx) begin
              $fdisplay(log, "X %0d", cycle);
              $error("unknown control output in cycle %0d", cycle);
          end
-@@ -263,6 +267,8 @@
+@@ -281,6 +285,8 @@
              $fdisplay(log, "E lock_lost %0d", steps);
          if (ev_slip)
              $fdisplay(log, "E slip %0d", steps);
 +        if (clamp_seen)
 +            $fdisplay(log, "C %0d", steps);
-         if (stepped && (dut.symbol_valid || dut.u_loop_discriminator.c1_valid || dut.u_loop_discriminator.c2_valid
+         if (stepped && steps >= trace_from && (dut.symbol_valid || dut.u_loop_discriminator.c1_valid || dut.u_loop_discriminator.c2_valid
                          || dut.loop_valid || dut.u_loop_filter.c4_valid || dut.u_loop_filter.c5_valid
                          || dut.u_loop_filter.c6_valid || dut.u_loop_filter.c7_valid || dut.u_loop_filter.c8_valid))

@@ -12,7 +12,7 @@ SEED ?= 1
 CYCLES ?= 200000
 FOUR_STATE_CYCLES ?= 20000
 
-MODULES := tracking carrier_nco sincos_rom derotator integrate_dump loop_discriminator loop_filter frequency_clamp lock_detector
+MODULES := tracking carrier_nco sincos_rom derotator integrate_dump frequency_detector loop_discriminator loop_filter frequency_clamp lock_detector
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 TESTBENCH := $(ROOT)/tests/lockstep/tracking_lockstep_tb.v
 VERILATOR_OPTIONS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4
