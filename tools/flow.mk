@@ -107,13 +107,14 @@ $(eval $(call layout_stage,global_route,repair))
 $(eval $(call layout_stage,antenna,global_route))
 $(eval $(call layout_stage,detail_route,antenna))
 
-# Closure on the routed database, where a derivative asks for it (CLOSURE=1).
+# Closure on the routed database, on by default (CLOSURE=0 leaves it out).
 # The open router's antenna check lists the nets that the stage routes again,
 # and must find none in its result.
 ANTENNA_CHECK = ANTENNA_DEF=$(RESULTS_DIR)/$(1).def ANTENNA_NETS=$(REPORTS_DIR)/antenna_nets_$(1).txt \
     $(OPENROAD) flow/antenna_nets.tcl > $(LOG_DIR)/antenna_nets_$(1).log 2>&1 \
     || (tail -30 $(LOG_DIR)/antenna_nets_$(1).log; exit 1)
 
+CLOSURE ?= 1
 ifeq ($(CLOSURE),1)
 export ROUTED_STAGE = closure
 closure_KEY := $(call chain_key,$(detail_route_KEY),flow/load.tcl tools/layout_hooks.tcl flow/closure.tcl flow/antenna_nets.tcl)
