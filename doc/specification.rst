@@ -1170,6 +1170,10 @@ utilization with the 2.282 mm2 of macros needs a core of 6.127 mm2.
    * - starting utilization
      - 44.90%
 
+The flow keeps these 743 rows of 6,591 sites (``FROZEN_CORE``) instead of sizing the
+core again, so later RTL changes leave the outline where it was frozen. With the frequency
+detector the netlist's 0.485 mm2 of cells with scan start the frozen core at 45.17%.
+
 Second revision: frequency clamp
 ================================
 

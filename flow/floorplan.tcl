@@ -1,4 +1,4 @@
-# Die, core and rows sized from the synthesized netlist
+# Die, core and rows sized from the synthesized netlist, or kept at a frozen outline
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -46,6 +46,9 @@ set row_height [microns [$site getHeight]]
 set core_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
 set rows [expr {int(ceil(sqrt($core_area * $CORE_ASPECT_RATIO) / $row_height))}]
 set sites [expr {int(ceil($rows * $row_height / $CORE_ASPECT_RATIO / $site_width))}]
+if {[llength $FROZEN_CORE] == 2} {
+    lassign $FROZEN_CORE rows sites
+}
 initialize_rows $rows $sites $CORE_MARGIN $PLACE_SITE
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 align_tracks_to_core

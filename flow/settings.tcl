@@ -17,6 +17,11 @@ set CROSSING_UNCERTAINTY 0.65
 # Floorplan
 # Utilization counts the scan-inserted cells and the macros over the core.
 set CORE_UTILIZATION 45
+# Rows and sites of the core once the outline is frozen (empty: sized from the
+# synthesized netlist at CORE_UTILIZATION). The base keeps the outline of its
+# RTL freeze, whose netlist the 743 rows of 6,591 sites held at 45%; cells
+# added by later RTL changes start it slightly above.
+set FROZEN_CORE {743 6591}
 set CORE_ASPECT_RATIO [expr {2.0 / 3.0}]
 # Die margins, bottom top left right. The sides are 1.5 times the top and
 # bottom, so the die is 3:2 as well as the core.
@@ -116,8 +121,11 @@ set CHANNEL_EDGE_GAP 200
 # Whether setup repair runs where every path already meets its margin
 set SETUP_REPAIR_WHEN_MET 1
 # Gap in microns between each constant pin and a tie cell of its own, given
-# at detailed placement (0: the ties stay shared as synthesis left them)
-set TIE_SEPARATION 0
+# at detailed placement (0: the ties stay shared as synthesis left them).
+# Constant nets are untimed in the flow, so a pin far from a shared tie gets a
+# chain of slew buffers that sign-off reads over the limit, as a rate search
+# flip-flop's constant input did in the base at 1.06 ns.
+set TIE_SEPARATION 5
 set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4
 # Probes and low-power cells are not for this block, and enable flip-flops

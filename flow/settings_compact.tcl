@@ -3,6 +3,8 @@
 # Floorplan
 # The same 3:2 core, sized for 60% starting utilization of its own netlist
 set CORE_UTILIZATION 60
+# Each derivative sizes its core from its own netlist
+set FROZEN_CORE {}
 
 # Macros
 # At 60% the core is about 1,750 um high, so the capture buffer no longer

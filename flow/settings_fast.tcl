@@ -7,11 +7,6 @@
 # synthesis margin did not reach the paths between the two clocks.
 set SYNTH_CROSSING_MARGIN 1.2
 
-# Tie cells
-# A constant pin far from its shared tie cell takes a chain of buffers that
-# sign-off reads over the slew limit, so each constant pin gets its own tie.
-set TIE_SEPARATION 5
-
 # Closure after routing
 # Sign-off's extraction reads slews and delays above the flow's own rules, so
 # the closure stage repairs on the kit's slow-corner extraction rules, with a

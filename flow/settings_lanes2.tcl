@@ -22,13 +22,6 @@ set MIRROR_Y_MACROS {u_capture_buffer.g_macro*3*.u_sram.u_macro}
 # the 186 um there; at 10% it needs 149 um, which lets that channel shrink.
 set CHANNEL_DENSITY 10
 
-# Tie cells
-# A constant input of the fourth-power stage took a tie placed 540 um away and
-# a chain of slew buffers, whose last one sign-off read at 0.83 ns on its
-# 110 fF (constant nets are untimed in the flow). Each constant pin gets a
-# tie of its own beside it.
-set TIE_SEPARATION 5
-
 # Timing repair
 # With two lanes the repair after detailed placement and after the clock tree
 # met its margins and still added 8,000 to 14,000 buffers on paths that met,

@@ -1,12 +1,6 @@
 # Low-power derivative: read after the compact derivative's settings, whose
 # outline, macro arrangement, pins and spare groups it keeps
 
-# Tie cells
-# The constant AXI response bits took a tie cell placed among the lanes and a
-# 2 mm chain of buffers to the south edge, which sign-off read at 0.72 ns of
-# slew. Each constant pin now gets a tie of its own beside it.
-set TIE_SEPARATION 5
-
 # Closure after routing
 # Sign-off's extraction read the derivative's worst path 0.22 ns slower than
 # the flow's own rules did, so the closure stage repairs on the kit's

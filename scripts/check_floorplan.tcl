@@ -88,9 +88,20 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {$utilization <= $CORE_UTILIZATION && $utilization > $CORE_UTILIZATION - 0.5}] \
-    [format "%.2f%% of the core (%.0f um2 of cells with scan, %.0f um2 of macros), %d%% wanted" \
+if {[llength $FROZEN_CORE] == 2} {
+    # A frozen outline holds the cells of its RTL freeze at the target, and
+    # later cells start it above that
+    set rows [llength [$block getRows]]
+    set sites [[lindex [$block getRows] 0] getSiteCount]
+    verdict outline_frozen [expr {$rows == [lindex $FROZEN_CORE 0] && $sites == [lindex $FROZEN_CORE 1]}] \
+        [format "%d rows of %d sites, %d of %d frozen" $rows $sites {*}$FROZEN_CORE]
+    puts [format "     utilization %.2f%% of the frozen core (%.0f um2 of cells with scan, %.0f um2 of macros), %d%% at the freeze" \
         $utilization $cell_area $macro_area $CORE_UTILIZATION]
+} else {
+    verdict utilization [expr {$utilization <= $CORE_UTILIZATION && $utilization > $CORE_UTILIZATION - 0.5}] \
+        [format "%.2f%% of the core (%.0f um2 of cells with scan, %.0f um2 of macros), %d%% wanted" \
+            $utilization $cell_area $macro_area $CORE_UTILIZATION]
+}
 
 # Keep-out
 set keepout [list [expr {[$die xMax] - [ord::microns_to_dbu $KEEPOUT_SIZE]}] \
