@@ -1,4 +1,5 @@
-# Placement regions for the late change: the loop filter and the AXI registers
+# Placement regions for the late change (the loop filter and the AXI registers),
+# and a fence for the tracking sample path where a configuration asks for one
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -65,6 +66,35 @@ if {$ECO_REGIONS} {
     set axi_width [expr {sqrt(3.0 * [cell_area $axi_cells] / $REGION_DENSITY)}]
     set middle [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2.0}]
     make_region axi_registers $axi_cells [expr {$middle - $axi_width / 2}] [microns [$core yMin]] $axi_width
+}
+
+# Tracking sample path
+# Where patterns are given, those cells are fenced into the open floor east of
+# the macros and below the keep-out, so that they stay out of the channels.
+if {[llength $TRACKING_FENCE_PATTERNS] > 0} {
+    set track_cells [instances_matching $TRACKING_FENCE_PATTERNS]
+    if {[llength $track_cells] == 0} {
+        error "regions: no cell matches $TRACKING_FENCE_PATTERNS"
+    }
+    set macro_right [microns [$core xMin]]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set macro_right [expr {max($macro_right, [microns [[$inst getBBox] xMax]])}]
+        }
+    }
+    set left [expr {ceil(($macro_right + $MACRO_CHANNEL) / 0.46) * 0.46}]
+    set right [microns [$core xMax]]
+    set bottom [microns [$core yMin]]
+    set top [expr {floor(([microns [$die yMax]] - $KEEPOUT_SIZE - 20 - [microns [$core yMin]]) / 2.72) * 2.72 + [microns [$core yMin]]}]
+    set region [odb::dbRegion_create $block tracking_path]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+    set group [odb::dbGroup_create $region tracking_path]
+    foreach inst $track_cells {
+        $group addInst $inst
+    }
+    puts [format "regions: tracking_path %.1f %.1f %.1f %.1f um, %d cells, %.0f%% of it" $left $bottom $right $top \
+        [llength $track_cells] [expr {100.0 * [cell_area $track_cells] / (($right - $left) * ($top - $bottom))}]]
 }
 
 global_connect

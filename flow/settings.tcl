@@ -91,6 +91,8 @@ set SYNCHRONIZER_PATTERNS [list {*stages\[*\]*}]
 # are kept half empty and seeded with spare gates.
 set ECO_REGIONS 1
 set LOOP_FILTER_PATTERNS {u_tracking.u_loop_filter.*}
+# Cells fenced into the open floor east of the macros (empty: no fence)
+set TRACKING_FENCE_PATTERNS {}
 set AXI_REGISTER_PATTERNS {u_axi.* u_register_file.*}
 set REGION_DENSITY 0.5
 set SPARE_CELLS {

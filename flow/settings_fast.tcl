@@ -7,6 +7,14 @@
 # synthesis margin did not reach the paths between the two clocks.
 set SYNTH_CROSSING_MARGIN 1.2
 
+# Placement
+# At 90 MHz with the frequency detector, placement spread the derotator, the
+# sine table and the detector (9,700 cells) into the channels between the
+# FFT banks and below the lanes, and global routing failed there (16,752
+# tracks over, 301% at its worst). They are fenced into the open floor east
+# of the macros, beside the NCO and the loop.
+set TRACKING_FENCE_PATTERNS {u_tracking.u_derotator.* u_tracking.u_sincos_rom.* u_tracking.u_frequency_detector.* u_tracking.u_integrate_dump.* u_tracking.u_carrier_nco.*}
+
 # Closure after routing
 # Sign-off's extraction reads slews and delays above the flow's own rules, so
 # the closure stage repairs on the kit's slow-corner extraction rules, with a
