@@ -1,19 +1,19 @@
 name,figure,value
 carrier_recovery-base,bench_acq_cycles,27141
 carrier_recovery-base,bench_input_stall_cycles,0
-carrier_recovery-base,cell_area_um2,636539
+carrier_recovery-base,cell_area_um2,657232
 carrier_recovery-base,core_area_um2,6.12727e+06
 carrier_recovery-base,die_area_um2,6.49647e+06
-carrier_recovery-base,excepted_endpoints,3114
+carrier_recovery-base,excepted_endpoints,3144
 carrier_recovery-base,exceptions,7
-carrier_recovery-base,hold_slack_ns,0.190888
+carrier_recovery-base,hold_slack_ns,0.171806
 carrier_recovery-base,max_delays_ns,34.82
 carrier_recovery-base,period_ns,12.82
-carrier_recovery-base,power_mw,109.269
-carrier_recovery-base,setup_slack_ns,1.38891
-carrier_recovery-base,synth_cells,45847
-carrier_recovery-base,timed_endpoints,30990
-carrier_recovery-base,wire_length_um,3.58168e+06
+carrier_recovery-base,power_mw,112.335
+carrier_recovery-base,setup_slack_ns,1.03614
+carrier_recovery-base,synth_cells,47381
+carrier_recovery-base,timed_endpoints,32233
+carrier_recovery-base,wire_length_um,3.93437e+06
 carrier_recovery-eco,bench_acq_cycles,27141
 carrier_recovery-eco,bench_input_stall_cycles,0
 carrier_recovery-eco,cell_area_um2,639296
@@ -62,19 +62,19 @@ carrier_recovery_compact,timed_endpoints,31006
 carrier_recovery_compact,wire_length_um,3.21306e+06
 carrier_recovery_dense,bench_acq_cycles,27141
 carrier_recovery_dense,bench_input_stall_cycles,0
-carrier_recovery_dense,cell_area_um2,641569
-carrier_recovery_dense,core_area_um2,4.21132e+06
-carrier_recovery_dense,die_area_um2,4.51832e+06
-carrier_recovery_dense,excepted_endpoints,3084
+carrier_recovery_dense,cell_area_um2,637657
+carrier_recovery_dense,core_area_um2,4.23891e+06
+carrier_recovery_dense,die_area_um2,4.5469e+06
+carrier_recovery_dense,excepted_endpoints,3116
 carrier_recovery_dense,exceptions,6
-carrier_recovery_dense,hold_slack_ns,0.116445
+carrier_recovery_dense,hold_slack_ns,0.132805
 carrier_recovery_dense,max_delays_ns,26
 carrier_recovery_dense,period_ns,12.82
-carrier_recovery_dense,power_mw,114.292
-carrier_recovery_dense,setup_slack_ns,0.393971
-carrier_recovery_dense,synth_cells,43833
-carrier_recovery_dense,timed_endpoints,31005
-carrier_recovery_dense,wire_length_um,3.60249e+06
+carrier_recovery_dense,power_mw,114.86
+carrier_recovery_dense,setup_slack_ns,0.510115
+carrier_recovery_dense,synth_cells,45040
+carrier_recovery_dense,timed_endpoints,32249
+carrier_recovery_dense,wire_length_um,3.5651e+06
 carrier_recovery_fast,bench_acq_cycles,27141
 carrier_recovery_fast,bench_input_stall_cycles,0
 carrier_recovery_fast,cell_area_um2,638795
