@@ -37,17 +37,16 @@ The second revision clamps the NCO frequency word to the Doppler window instead 
 letting it wrap, and sets a sticky clamp flag (bit 6 of IRQ_STATUS). Its ID register reads
 0x4352_0002 where the base reads 0x4352_0001.
 
-The clamp was made as an ECO on the routed base. It added 246 cells inside the
-loop-filter and AXI register regions and moved none, and the pins, outline, macros and
-clock tree were kept. The ID came later, as a metal-only change on that routed layout.
-Two spare multiplexers already placed in the AXI register region were reconnected, and
-only wires changed.
+The second revision is laid out from its own RTL by the base's stages and settings.
+It keeps the base's die, core, pins, macro places and placement regions, and its
+sign-off holds the outline and pins to the base's routed layout. Its cells, clock tree
+and routing are its own.
 
-.. figure:: images/eco_loop_filter.png
-   :alt: The change in the loop-filter region
-
-   The loop-filter region after the change, with the base cells in grey, the change's
-   cells in red and the region's outline in blue (``make eco-picture``).
+Up to release 1.6 the clamp was an ECO on the routed base (246 cells added inside the
+loop-filter and AXI register regions, none moved) and the ID a metal-only change after
+it. On the base of the tracking mends that ECO needed 257 cells and missed setup by
+0.110 ns, so the second revision was laid out afresh instead. The ECO's scripts stay in
+the tree and run at commit a474819 (release 1.6), as Building and testing lists.
 
 Compact derivative
 ==================
