@@ -16,20 +16,19 @@ carrier_recovery-base,timed_endpoints,32233
 carrier_recovery-base,wire_length_um,3.93437e+06
 carrier_recovery-eco,bench_acq_cycles,27141
 carrier_recovery-eco,bench_input_stall_cycles,0
-carrier_recovery-eco,cell_area_um2,639296
+carrier_recovery-eco,cell_area_um2,646475
 carrier_recovery-eco,core_area_um2,6.12727e+06
 carrier_recovery-eco,die_area_um2,6.49647e+06
-carrier_recovery-eco,eco_cells,246
-carrier_recovery-eco,excepted_endpoints,3086
+carrier_recovery-eco,excepted_endpoints,3126
 carrier_recovery-eco,exceptions,6
-carrier_recovery-eco,hold_slack_ns,0.192543
+carrier_recovery-eco,hold_slack_ns,0.191012
 carrier_recovery-eco,max_delays_ns,26
 carrier_recovery-eco,period_ns,12.82
-carrier_recovery-eco,power_mw,109.321
-carrier_recovery-eco,setup_slack_ns,0.189024
-carrier_recovery-eco,synth_cells,44724
-carrier_recovery-eco,timed_endpoints,31006
-carrier_recovery-eco,wire_length_um,3.613e+06
+carrier_recovery-eco,power_mw,112.808
+carrier_recovery-eco,setup_slack_ns,0.766342
+carrier_recovery-eco,synth_cells,45112
+carrier_recovery-eco,timed_endpoints,32254
+carrier_recovery-eco,wire_length_um,3.67296e+06
 carrier_recovery-metal,bench_acq_cycles,27141
 carrier_recovery-metal,bench_input_stall_cycles,0
 carrier_recovery-metal,cell_area_um2,639296
@@ -77,19 +76,19 @@ carrier_recovery_dense,timed_endpoints,32249
 carrier_recovery_dense,wire_length_um,3.5651e+06
 carrier_recovery_fast,bench_acq_cycles,27141
 carrier_recovery_fast,bench_input_stall_cycles,0
-carrier_recovery_fast,cell_area_um2,638795
-carrier_recovery_fast,core_area_um2,4.58899e+06
-carrier_recovery_fast,die_area_um2,4.90923e+06
-carrier_recovery_fast,excepted_endpoints,3088
+carrier_recovery_fast,cell_area_um2,703422
+carrier_recovery_fast,core_area_um2,4.61698e+06
+carrier_recovery_fast,die_area_um2,4.93818e+06
+carrier_recovery_fast,excepted_endpoints,3110
 carrier_recovery_fast,exceptions,6
-carrier_recovery_fast,hold_slack_ns,0.20877
+carrier_recovery_fast,hold_slack_ns,0.221796
 carrier_recovery_fast,max_delays_ns,25.155
 carrier_recovery_fast,period_ns,11.11
-carrier_recovery_fast,power_mw,121.841
-carrier_recovery_fast,setup_slack_ns,0.407394
-carrier_recovery_fast,synth_cells,46960
-carrier_recovery_fast,timed_endpoints,31007
-carrier_recovery_fast,wire_length_um,3.17736e+06
+carrier_recovery_fast,power_mw,127.808
+carrier_recovery_fast,setup_slack_ns,0.288812
+carrier_recovery_fast,synth_cells,48459
+carrier_recovery_fast,timed_endpoints,32246
+carrier_recovery_fast,wire_length_um,4.48212e+06
 carrier_recovery_lanes2,bench_acq_cycles,43525
 carrier_recovery_lanes2,bench_input_stall_cycles,0
 carrier_recovery_lanes2,cell_area_um2,583582
