@@ -91,8 +91,11 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 if {[llength $FROZEN_CORE] == 2} {
     # A frozen outline holds the cells of its RTL freeze at the target, and
     # later cells start it above that
-    set rows [llength [$block getRows]]
-    set sites [[lindex [$block getRows] 0] getSiteCount]
+    # rows are cut around the macros, so the core is counted in row heights
+    # and site widths
+    set site [[lindex [$block getRows] 0] getSite]
+    set rows [expr {round(double([$core dy]) / [$site getHeight])}]
+    set sites [expr {round(double([$core dx]) / [$site getWidth])}]
     verdict outline_frozen [expr {$rows == [lindex $FROZEN_CORE 0] && $sites == [lindex $FROZEN_CORE 1]}] \
         [format "%d rows of %d sites, %d of %d frozen" $rows $sites {*}$FROZEN_CORE]
     puts [format "     utilization %.2f%% of the frozen core (%.0f um2 of cells with scan, %.0f um2 of macros), %d%% at the freeze" \
