@@ -79,6 +79,10 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `two-lane`_ (t27)           none         sign-off         +0.576    0.000    +0.102 493        0     guard, slew margin 15%, macro R180: 7 slew pins on a tie chain
 `two-lane`_ (t38)           none         sign-off         +1.034    0.000    +0.126 469        0     tie beside each pin: constant port at 0.506 ns of slew
 `two-lane`_ (record)        7e1257d      sign-off         +1.034    0.000    +0.123 469        0     core 2322 x 1548 um, 69.9% placed; die 3,877,113 um2; 17,485
+`tracking mends`_ (base)    19652f9      sign-off         +1.036    0.000    +0.172 not read   0     frozen core 743 rows of 6,591 sites, 45.17% at placement
+`tracking mends`_ (second)  5d90a0f      sign-off         +0.766    0.000    +0.191 not read   0     own layout on the base's outline; frozen pins fail (137)
+`tracking mends`_ (dense)   19652f9      sign-off         +0.510    0.000    +0.133 not read   0     die 4,546,900 um2
+`tracking mends`_ (fast)    5d90a0f      sign-off         +0.289    0.000    +0.222 not read   0     tracking fence; clock slew fails (0.542 ns, 152.7 ps)
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst
@@ -95,6 +99,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 .. _speed grade: speed_grade.rst
 .. _dense: dense.rst
 .. _two-lane: lanes2.rst
+.. _tracking mends: tracking_mends.rst
 
 The `power of the compact derivative`_ is split by group and unit from the release 1.2
 run's power check. The speed grade's plan rests on the `compact derivative timed at 11.11 ns`_.
