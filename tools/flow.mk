@@ -14,6 +14,8 @@ export SYNTH_NETLIST ?= $(FLOW_DIR)/synth/carrier_recovery.v
 export SDC_FILE ?= constraints/layout.sdc
 export REPORT_SDC_FILE ?= constraints/func.sdc
 export CHECK_DEF ?= $(RESULTS_DIR)/detail_place.def
+# A layout whose pin shapes the pins stage copies (empty: pins placed by edge)
+export PIN_DEF ?=
 
 SYNTH_COUNTS = $(FLOW_DIR)/synth/cell_counts.txt
 SYNTH_UNITS = $(FLOW_DIR)/synth/unit_counts.txt
@@ -76,9 +78,12 @@ $(synth_STAMP):
 	    > $(LOG_DIR)/synth.log 2>&1 || (tail -30 $(LOG_DIR)/synth.log; exit 1)
 	@touch $@
 
+# Files that a stage reads besides the database before it enter its key too.
+pins_INPUTS = $(PIN_DEF)
+
 # Each stage reads the database of the one before and writes its own
 define layout_stage
-$(1)_KEY := $$(call chain_key,$$($(2)_KEY),flow/load.tcl tools/layout_hooks.tcl flow/$(1).tcl)
+$(1)_KEY := $$(call chain_key,$$($(2)_KEY),flow/load.tcl tools/layout_hooks.tcl flow/$(1).tcl $$($(1)_INPUTS))
 $(1)_STAMP := $(STAMP_DIR)/$(1).$$($(1)_KEY)
 
 $$($(1)_STAMP): $$($(2)_STAMP)
