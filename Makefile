@@ -37,7 +37,7 @@ include tools/flow.mk
 include tools/views.mk
 
 .PHONY: eco-source eco eco-equivalence eco-cases eco-bench eco-bench-four-state eco-unit eco-verify signoff-eco
-.PHONY: eco-scan-shift eco-reset-known eco-flow-check
+.PHONY: eco-scan-shift eco-reset-known eco-flow-check eco-pins-negative
 .PHONY: ci views signoff signoff-all signoff-verdicts signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative bench-id-negative scan-shift scan-shift-negative cases bench bench-extra bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi unit-negative
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access refinement symbol_offset
@@ -83,7 +83,7 @@ signoff-verdicts:
 	done; exit $$failed
 
 signoff-all: signoff-base views scan-shift scan-shift-final reset-known lanes3 bench-extra flow-check flow-check-final \
-    signoff-eco eco-equivalence eco-scan-shift eco-reset-known eco-flow-check layout-record-check \
+    signoff-eco eco-equivalence eco-scan-shift eco-reset-known eco-flow-check eco-pins-negative layout-record-check \
     signoff-compact compact-equivalence compact-flow-check-final compact-scan-shift compact-reset-known \
     compact-reset-known-negative compact-spares spares-negative clock-tree \
     signoff-lowpower lowpower-power lowpower-equivalence lowpower-flow-check-final lowpower-scan-shift \
@@ -270,10 +270,12 @@ SECOND_MAKE = $(MAKE) CLOSURE=1 FLOW_DIR=$(SECOND_FLOW) RTL_LIST=$(ECO_SOURCE)/r
     SDC_FILE=$(ECO_SOURCE)/constraints/layout.sdc REPORT_SDC_FILE=$(ECO_SOURCE)/constraints/func.sdc \
     SYNTH_NETLIST=$(SECOND_FLOW)/synth/carrier_recovery.v MACRO_VIEWS=$(SECOND_FLOW)/macros \
     RESULTS_DIR=$(SECOND_FLOW)/results REPORTS_DIR=$(SECOND_FLOW)/reports LOG_DIR=$(SECOND_FLOW)/logs \
-    CHECK_DEF=$(SECOND_FLOW)/results/detail_place.def BASE_DIR=$(ECO_LAYOUT) EARLY_DIR=build/signoff/eco-early
+    CHECK_DEF=$(SECOND_FLOW)/results/detail_place.def BASE_DIR=$(ECO_LAYOUT) EARLY_DIR=build/signoff/eco-early \
+    PIN_DEF=$(BASE_DIR)/final.def
 
-# to GDS, copied to build/eco_layout for sign-off
-eco: eco-source
+# to GDS, copied to build/eco_layout for sign-off; its pins stage copies the
+# base's pin shapes
+eco: eco-source base
 	$(SECOND_MAKE) base
 	python3 scripts/power_sources.py $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/power_sources.toml
 
@@ -368,6 +370,20 @@ eco-reset-known: eco-source
 # floorplan, keep-out, routing-layer and scan targets on the second revision's layout
 eco-flow-check: eco
 	$(SECOND_MAKE) flow-check CHECK_DEF=$(ECO_LAYOUT)/final.def
+
+# The pins stage must stop where its pin source lacks the shape of one of the
+# design's ports: the base's DEF without the s_axi_bready pin, on the second
+# revision's macro stage
+PINS_NEGATIVE_DIR := $(SECOND_FLOW)/negative_pins
+
+eco-pins-negative: eco
+	rm -rf $(PINS_NEGATIVE_DIR) && mkdir -p $(PINS_NEGATIVE_DIR)
+	cp $(SECOND_FLOW)/results/macros.odb $(PINS_NEGATIVE_DIR)/
+	python3 scripts/def_drop_pin.py $(BASE_DIR)/final.def s_axi_bready $(PINS_NEGATIVE_DIR)/pins.def
+	! RESULTS_DIR=$(PINS_NEGATIVE_DIR) PIN_DEF=$(PINS_NEGATIVE_DIR)/pins.def MACRO_VIEWS=$(SECOND_FLOW)/macros \
+	    SDC_FILE=$(ECO_SOURCE)/constraints/layout.sdc $(LAYOUT_TOOL) flow/pins.tcl > $(PINS_NEGATIVE_DIR)/pins.log 2>&1
+	grep -q 'ports have a shape in' $(PINS_NEGATIVE_DIR)/pins.log
+	test ! -e $(PINS_NEGATIVE_DIR)/pins.odb
 
 # worst slack into each of the loop update's nine stages, from each revision's and the
 # derivative's sign-off netlist and parasitics (the loop structure note), the base also
