@@ -56,7 +56,13 @@ set SPARE_GROUP_CELLS {
 # Closure after routing
 # Routing ends with the closure stage (flow/closure.tcl): antenna misses of the
 # open router's check are routed again and data slews repaired to
-# CLOSURE_MAX_SLEW.
+# CLOSURE_MAX_SLEW. Sign-off's extraction read 0.536 ns at the input of an
+# antenna buffer and 0.510 ns at an FFT tag register, where the flow's own
+# rules read both under 0.45 ns, so the closure stage repairs on the kit's
+# slow-corner extraction rules, with a round kept for any gain, as the
+# derivatives that follow this one do.
+set CLOSURE_RC_RULES {$::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre}
+set CLOSURE_ANY_GAIN 1
 
 # Reports
 # The second revision's constraints have no reserve on the NCO frequency
