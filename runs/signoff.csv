@@ -46,19 +46,19 @@ carrier_recovery-metal,timed_endpoints,31006
 carrier_recovery-metal,wire_length_um,3.61387e+06
 carrier_recovery_compact,bench_acq_cycles,27141
 carrier_recovery_compact,bench_input_stall_cycles,0
-carrier_recovery_compact,cell_area_um2,636065
-carrier_recovery_compact,core_area_um2,4.56028e+06
-carrier_recovery_compact,die_area_um2,4.87953e+06
-carrier_recovery_compact,excepted_endpoints,3086
+carrier_recovery_compact,cell_area_um2,658502
+carrier_recovery_compact,core_area_um2,4.58899e+06
+carrier_recovery_compact,die_area_um2,4.90923e+06
+carrier_recovery_compact,excepted_endpoints,3110
 carrier_recovery_compact,exceptions,6
-carrier_recovery_compact,hold_slack_ns,0.237076
+carrier_recovery_compact,hold_slack_ns,0.232563
 carrier_recovery_compact,max_delays_ns,26
 carrier_recovery_compact,period_ns,12.82
-carrier_recovery_compact,power_mw,111.309
-carrier_recovery_compact,setup_slack_ns,1.17048
-carrier_recovery_compact,synth_cells,43432
-carrier_recovery_compact,timed_endpoints,31006
-carrier_recovery_compact,wire_length_um,3.21306e+06
+carrier_recovery_compact,power_mw,115.103
+carrier_recovery_compact,setup_slack_ns,1.00433
+carrier_recovery_compact,synth_cells,44769
+carrier_recovery_compact,timed_endpoints,32246
+carrier_recovery_compact,wire_length_um,3.37658e+06
 carrier_recovery_dense,bench_acq_cycles,27141
 carrier_recovery_dense,bench_input_stall_cycles,0
 carrier_recovery_dense,cell_area_um2,637657
