@@ -31,11 +31,56 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -verbose 1
 puts "closure: [llength $names] nets routed again on met1 to met3"
 
+# Cells that take another master on the routed database. The cells that
+# legalization then moves, and the changed cells, have their nets routed
+# again. Returns the count of those nets.
+proc swap_and_route {insts master} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
+    global_route -start_incremental
+    foreach inst $insts {
+        $inst swapMaster $master
+    }
+    return [legalize_and_route $insts $before]
+}
+
+# Legalization after a change, and routing again of the nets of the changed
+# cells and of every cell that legalization moved. Cells absent from before
+# count as changed.
+proc legalize_and_route {insts before} {
+    set block [ord::get_db_block]
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    check_placement -verbose
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $insts $inst] >= 0 || ![dict exists $before [$inst getName]]
+                || [dict get $before [$inst getName]] ne [$inst getLocation]} {
+            foreach pin [$inst getITerms] {
+                if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+                    lappend nets [$pin getNet]
+                }
+            }
+        }
+    }
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -verbose 1
+    return [llength [lsort -unique $nets]]
+}
+
 # Constant outputs
 # The flow does not time constant nets, so the synthesized buffer that drives
 # a constant output port is never repaired, and sign-off reads its slew into
 # the port's load. Where CONSTANT_PORT_DRIVER is set, those buffers take that
-# cell, and the nets of every cell that legalization moves are routed again.
+# cell.
 if {$CONSTANT_PORT_DRIVER ne ""} {
     set drivers {}
     foreach port [$block getBTerms] {
@@ -58,37 +103,151 @@ if {$CONSTANT_PORT_DRIVER ne ""} {
             }
         }
     }
-    set master [[ord::get_db] findMaster $CONSTANT_PORT_DRIVER]
+    set drivers [lsort -unique $drivers]
+    foreach inst $drivers {
+        puts "closure: [$inst getName] ([[$inst getMaster] getName]) drives a constant output, now $CONSTANT_PORT_DRIVER"
+    }
+    set routed [swap_and_route $drivers [[ord::get_db] findMaster $CONSTANT_PORT_DRIVER]]
+    puts "closure: [llength $drivers] constant output drivers changed, $routed nets routed again"
+}
+
+# Root of the clk_axi tree
+# The delay cells that balance clk_axi against clk_core stand at its port
+# (flow/cts.tcl), so the last of them drives the wire to the tree's root
+# buffer. Where CLOCK_ROOT_DRIVER is set, that delay cell takes it.
+if {$CLOCK_ROOT_DRIVER ne ""} {
+    set root [$block findInst clkbuf_0_$AXI_CLOCK_PORT]
+    if {$root eq "NULL"} {
+        error "closure: no root buffer clkbuf_0_$AXI_CLOCK_PORT"
+    }
+    set driver ""
+    foreach pin [[[$root findITerm A] getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+        }
+    }
+    if {$driver eq "" || ![string match clk_axi_delay* [$driver getName]]} {
+        error "closure: the root buffer of $AXI_CLOCK_PORT is not driven by a delay cell"
+    }
+    puts "closure: [$driver getName] ([[$driver getMaster] getName]) drives the root of $AXI_CLOCK_PORT, now $CLOCK_ROOT_DRIVER"
+    set routed [swap_and_route [list $driver] [[ord::get_db] findMaster $CLOCK_ROOT_DRIVER]]
+    puts "closure: $routed nets routed again"
+}
+
+# Clock tree drivers
+# The routed repair leaves the clock tree's cells as the tree builder chose
+# them. Where CLOSURE_CLOCK_DRIVERS is set, each tree cell whose net is over
+# CLOCK_MAX_SLEW at the closure's extraction takes the next larger cell of
+# CTS_BUF_LIST, in up to three rounds. A cell that is already the largest is
+# split instead: the tree builder places its cells as if wires ran straight,
+# but clock nets route on met3 and met4 around the SRAMs, and one such net of
+# three loads took 2,581 um of wire. Each load but the nearest then gets a
+# copy of the cell of its own, fed from the same net.
+proc next_clock_cell {master_name} {
+    global CTS_BUF_LIST
+    set index [lsearch -exact $CTS_BUF_LIST $master_name]
+    if {$index < 0} {
+        return [lindex $CTS_BUF_LIST 0]
+    }
+    return [lindex $CTS_BUF_LIST [expr {$index + 1}]]
+}
+
+proc slow_clock_drivers {} {
+    set block [ord::get_db_block]
+    tee -quiet -variable text {report_check_types -max_slew -violators -digits 3}
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name pin_name]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set pin [$inst findITerm $pin_name]
+        set driver $inst
+        if {![$pin isOutputSignal]} {
+            set driver ""
+            foreach other [[$pin getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+        }
+        if {$driver ne "" && ([string match clkbuf_* [$driver getName]] || [string match clk_axi_delay* [$driver getName]])} {
+            lappend drivers $driver
+        }
+    }
+    return [lsort -unique $drivers]
+}
+
+proc split_clock_cell {driver} {
+    set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [$inst getLocation]
     }
+    set input [[$driver findITerm A] getNet]
+    set output [[$driver findITerm X] getNet]
+    lassign [$driver getLocation] x y
+    set loads {}
+    foreach pin [$output getITerms] {
+        if {[$pin getInst] ne $driver} {
+            lassign [[$pin getInst] getLocation] load_x load_y
+            lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $pin]
+        }
+    }
+    if {[llength [$output getBTerms]] > 0 || [llength $loads] < 2} {
+        error "closure: [$driver getName] cannot be split by its loads"
+    }
     global_route -start_incremental
-    foreach inst [lsort -unique $drivers] {
-        puts "closure: [$inst getName] ([[$inst getMaster] getName]) drives a constant output, now $CONSTANT_PORT_DRIVER"
-        $inst swapMaster $master
+    set changed [list $driver]
+    set index 0
+    foreach load [lrange [lsort -real -index 0 $loads] 1 end] {
+        set pin [lindex $load 1]
+        incr index
+        set name [$driver getName]_split_$index
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        set net [odb::dbNet_create $block [$output getName]_split_$index]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $net
+        $pin disconnect
+        $pin connect $net
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        lappend changed $copy [$pin getInst]
+        puts "closure: $name drives [[$pin getInst] getName], [expr {[lindex $load 0] / 1000.0}] um from [$driver getName]"
     }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    check_placement -verbose
-    set nets {}
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $drivers $inst] >= 0 || [dict get $before [$inst getName]] ne [$inst getLocation]} {
-            foreach pin [$inst getITerms] {
-                if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
-                    lappend nets [$pin getNet]
-                }
+    if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+    }
+    return [legalize_and_route [lsort -unique $changed] $before]
+}
+
+if {$CLOSURE_CLOCK_DRIVERS} {
+    for {set round 1} {$round <= 3} {incr round} {
+        extract_for_timing $rules
+        set grown 0
+        foreach driver [slow_clock_drivers] {
+            set next [next_clock_cell [[$driver getMaster] getName]]
+            if {$next eq ""} {
+                set routed [split_clock_cell $driver]
+                puts "closure: round $round, [$driver getName] ([[$driver getMaster] getName]) split by its loads, $routed nets routed again"
+                incr grown
+                continue
             }
+            puts "closure: round $round, [$driver getName] ([[$driver getMaster] getName]) drives a clock net over its slew limit, now $next"
+            set routed [swap_and_route [list $driver] [[ord::get_db] findMaster $next]]
+            puts "closure: $routed nets routed again"
+            incr grown
+        }
+        if {$grown == 0} {
+            break
         }
     }
-    foreach net [lsort -unique $nets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -verbose 1
-    puts "closure: [llength [lsort -unique $drivers]] constant output drivers changed, [llength [lsort -unique $nets]] nets routed again"
+    extract_for_timing $rules
+    puts "closure: [llength [slow_clock_drivers]] clock tree cells left over their slew limit"
 }
 
 # Slew

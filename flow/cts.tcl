@@ -100,6 +100,71 @@ report_stage cts
 report_checks -path_delay min -digits 3 -group_path_count 5 -fields {slew cap}
 report_checks -path_delay max -digits 3 -group_path_count 5
 
+# Tree buffers of the tracking fence
+# The tree builder places its buffers among their sinks, but a cell outside
+# the fence's group is kept out of the fence, so legalization pushed the
+# buffers of fenced registers to its edge, away from their sinks, and their
+# nets broke the clock slew limit. A tree buffer whose sinks all belong to
+# the fence joins it at the centre of its sinks; a buffer above follows once
+# its own sinks have joined.
+set fence [$block findGroup tracking_path]
+if {$fence ne "NULL"} {
+    set box [lindex [[$fence getRegion] getBoundaries] 0]
+    set joined 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+                continue
+            }
+            set sinks {}
+            set outside 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {[llength [$net getBTerms]] > 0} {
+                    set outside 1
+                }
+                foreach sink [$net getITerms] {
+                    if {[$sink getInst] ne $inst} {
+                        lappend sinks [$sink getInst]
+                    }
+                }
+            }
+            if {$outside || [llength $sinks] == 0} {
+                continue
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach sink $sinks {
+                if {[$sink getGroup] ne $fence} {
+                    set outside 1
+                    break
+                }
+                lassign [$sink getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            if {$outside} {
+                continue
+            }
+            set master [$inst getMaster]
+            set x [expr {round($sum_x / [llength $sinks])}]
+            set y [expr {round($sum_y / [llength $sinks])}]
+            set x [expr {max([$box xMin], min($x, [$box xMax] - [$master getWidth]))}]
+            set y [expr {max([$box yMin], min($y, [$box yMax] - [$master getHeight]))}]
+            $inst setLocation $x $y
+            $fence addInst $inst
+            incr joined
+            set changed 1
+        }
+    }
+    puts "cts: $joined tree buffers join the tracking fence"
+}
+
 # Legal placement
 regroup_by_location
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -185,6 +185,12 @@ set CLOSURE_RC_RULES {$::env(PLATFORM_DIR)/rcx_patterns.rules}
 # the cell that drives each constant output port after closure (empty: as
 # synthesized)
 set CONSTANT_PORT_DRIVER {}
+# the cell of the clk_axi delay cell that drives the tree's root, after
+# closure (empty: CLOCK_DELAY_CELL)
+set CLOCK_ROOT_DRIVER {}
+# whether the closure stage gives each clock tree cell over its slew limit the
+# next larger cell of CTS_BUF_LIST
+set CLOSURE_CLOCK_DRIVERS 0
 # Metal fill, which comes after the routed repair, took 0.05 ns off the
 # reset bound, so the routed repair keeps some setup slack in hand too.
 set ROUTED_SETUP_MARGIN 0.1

@@ -21,3 +21,15 @@ set TRACKING_FENCE_PATTERNS {u_tracking.u_derotator.* u_tracking.u_sincos_rom.* 
 # round kept for any gain.
 set CLOSURE_RC_RULES {$::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre}
 set CLOSURE_ANY_GAIN 1
+
+# Clock tree
+# A branch net of clk_axi ran 920 um from its buffer to the leaves of the
+# two AXI reset synchronizers at the north edge, and sign-off read 0.542 ns
+# of slew at those leaves against 0.5. As in the low-power derivative, the
+# tree builder keeps its cells this close.
+set CTS_BUF_DISTANCE 400
+# The 17 delay cells on clk_axi stand at its port, and the last of them, a
+# clkbuf_2, drove the 240 um wire to the tree's root buffer: sign-off read
+# 0.541 ns at the root's input against 0.5. After routing that cell takes a
+# stronger one.
+set CLOCK_ROOT_DRIVER sky130_fd_sc_hd__clkbuf_4

@@ -15,3 +15,9 @@ set CLOSURE_ANY_GAIN 1
 # put on long clock nets after the tree cured that but unbalanced the tree,
 # so the tree builder itself now keeps its cells this close.
 set CTS_BUF_DISTANCE 400
+
+# Sign-off read 0.841 ns at the input of a clk_core branch buffer and 0.763 ns
+# at its neighbour, both on the net of one clkbuf_4 that spans 540 um, and
+# the closure's own extraction read 0.725 ns. The closure stage gives such
+# tree cells the next larger cell.
+set CLOSURE_CLOCK_DRIVERS 1
