@@ -76,19 +76,19 @@ carrier_recovery_dense,timed_endpoints,32249
 carrier_recovery_dense,wire_length_um,3.5651e+06
 carrier_recovery_fast,bench_acq_cycles,27141
 carrier_recovery_fast,bench_input_stall_cycles,0
-carrier_recovery_fast,cell_area_um2,703422
+carrier_recovery_fast,cell_area_um2,712030
 carrier_recovery_fast,core_area_um2,4.61698e+06
 carrier_recovery_fast,die_area_um2,4.93818e+06
-carrier_recovery_fast,excepted_endpoints,3110
+carrier_recovery_fast,excepted_endpoints,3112
 carrier_recovery_fast,exceptions,6
-carrier_recovery_fast,hold_slack_ns,0.221796
+carrier_recovery_fast,hold_slack_ns,0.197531
 carrier_recovery_fast,max_delays_ns,25.155
 carrier_recovery_fast,period_ns,11.11
-carrier_recovery_fast,power_mw,127.808
-carrier_recovery_fast,setup_slack_ns,0.288812
+carrier_recovery_fast,power_mw,130.745
+carrier_recovery_fast,setup_slack_ns,0.19749
 carrier_recovery_fast,synth_cells,48459
-carrier_recovery_fast,timed_endpoints,32246
-carrier_recovery_fast,wire_length_um,4.48212e+06
+carrier_recovery_fast,timed_endpoints,32247
+carrier_recovery_fast,wire_length_um,4.46753e+06
 carrier_recovery_lanes2,bench_acq_cycles,43525
 carrier_recovery_lanes2,bench_input_stall_cycles,0
 carrier_recovery_lanes2,cell_area_um2,583582
