@@ -142,7 +142,7 @@ if {$CLOCK_ROOT_DRIVER ne ""} {
 # split instead: the tree builder places its cells as if wires ran straight,
 # but clock nets route on met3 and met4 around the SRAMs, and one such net of
 # three loads took 2,581 um of wire. Each load but the nearest then gets a
-# copy of the cell of its own, fed from the same net.
+# copy of the cell of its own, fed from the same net; antenna diodes stay.
 proc next_clock_cell {master_name} {
     global CTS_BUF_LIST
     set index [lsearch -exact $CTS_BUF_LIST $master_name]
@@ -181,6 +181,8 @@ proc slow_clock_drivers {} {
     return [lsort -unique $drivers]
 }
 
+# Returns the count of nets routed again, or -1 where the cell has fewer than
+# two loads to part.
 proc split_clock_cell {driver} {
     set block [ord::get_db_block]
     set before [dict create]
@@ -191,33 +193,61 @@ proc split_clock_cell {driver} {
     set output [[$driver findITerm X] getNet]
     lassign [$driver getLocation] x y
     set loads {}
+    set diodes {}
     foreach pin [$output getITerms] {
-        if {[$pin getInst] ne $driver} {
-            lassign [[$pin getInst] getLocation] load_x load_y
-            lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $pin]
+        if {[$pin getInst] eq $driver} {
+            continue
+        }
+        lassign [[$pin getInst] getLocation] load_x load_y
+        if {[string match *diode* [[[$pin getInst] getMaster] getName]]} {
+            lappend diodes [list $load_x $load_y $pin]
+        } else {
+            lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $pin $load_x $load_y]
         }
     }
     if {[llength [$output getBTerms]] > 0 || [llength $loads] < 2} {
-        error "closure: [$driver getName] cannot be split by its loads"
+        return -1
+    }
+    set loads [lsort -real -index 0 $loads]
+    # each antenna diode goes with the load nearest to it
+    set diodes_of [dict create]
+    foreach diode $diodes {
+        lassign $diode diode_x diode_y diode_pin
+        set nearest 0
+        set best ""
+        for {set i 0} {$i < [llength $loads]} {incr i} {
+            lassign [lindex $loads $i] - - load_x load_y
+            set distance [expr {abs($load_x - $diode_x) + abs($load_y - $diode_y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $i
+            }
+        }
+        dict lappend diodes_of $nearest $diode_pin
     }
     global_route -start_incremental
     set changed [list $driver]
-    set index 0
-    foreach load [lrange [lsort -real -index 0 $loads] 1 end] {
-        set pin [lindex $load 1]
-        incr index
+    for {set index 1} {$index < [llength $loads]} {incr index} {
+        lassign [lindex $loads $index] distance pin
         set name [$driver getName]_split_$index
         set copy [odb::dbInst_create $block [$driver getMaster] $name]
         set net [odb::dbNet_create $block [$output getName]_split_$index]
         $net setSigType CLOCK
         [$copy findITerm A] connect $input
         [$copy findITerm X] connect $net
-        $pin disconnect
-        $pin connect $net
+        set moved [list $pin]
+        if {[dict exists $diodes_of $index]} {
+            lappend moved {*}[dict get $diodes_of $index]
+        }
+        foreach moved_pin $moved {
+            $moved_pin disconnect
+            $moved_pin connect $net
+            lappend changed [$moved_pin getInst]
+        }
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
-        lappend changed $copy [$pin getInst]
-        puts "closure: $name drives [[$pin getInst] getName], [expr {[lindex $load 0] / 1000.0}] um from [$driver getName]"
+        lappend changed $copy
+        puts "closure: $name drives [[$pin getInst] getName] and [expr {[llength $moved] - 1}] antenna diodes, [expr {$distance / 1000.0}] um from [$driver getName]"
     }
     if {[$input getWire] ne "NULL"} {
         odb::dbWire_destroy [$input getWire]
@@ -233,8 +263,12 @@ if {$CLOSURE_CLOCK_DRIVERS} {
             set next [next_clock_cell [[$driver getMaster] getName]]
             if {$next eq ""} {
                 set routed [split_clock_cell $driver]
-                puts "closure: round $round, [$driver getName] ([[$driver getMaster] getName]) split by its loads, $routed nets routed again"
-                incr grown
+                if {$routed < 0} {
+                    puts "closure: round $round, [$driver getName] is the largest tree cell and has one load, left as it is"
+                } else {
+                    puts "closure: round $round, [$driver getName] ([[$driver getMaster] getName]) split by its loads, $routed nets routed again"
+                    incr grown
+                }
                 continue
             }
             puts "closure: round $round, [$driver getName] ([[$driver getMaster] getName]) drives a clock net over its slew limit, now $next"

@@ -39,3 +39,9 @@ set SCAN_ENABLE_LEAF_BUF sky130_fd_sc_hd__buf_12
 # The buf_1 that synthesis put before the constant AXI response bit 0 drove
 # the port at 0.506 ns of slew at sign-off, against 0.5 ns.
 set CONSTANT_PORT_DRIVER sky130_fd_sc_hd__buf_4
+
+# Clock tree
+# Sign-off read 0.547 ns at the input of a branch buffer of the search's
+# gated clock, against 0.5, so the closure stage gives the tree cells over
+# their limit the next larger cell, or splits them by their loads.
+set CLOSURE_CLOCK_DRIVERS 1
