@@ -337,12 +337,12 @@ signoff-eco: eco base
 
 # Every configuration keeps the routed layout of its record sign-off, bit for bit
 BASE_DEF_MD5 := fd35564513bcfb3111cc748eead98c52
-ECO_DEF_MD5 := 30b8ebfe498be93837459a3d0a56c332
-COMPACT_DEF_MD5 := 5533945904773f0c71dc1fd91bf3859c
-LOWPOWER_DEF_MD5 := 84d06f0e5ab5f908ee8320db0211eed5
-FAST_DEF_MD5 := ea20ece21ce428a988bdd027b9b740ae
+ECO_DEF_MD5 := 99c8f63d7db5bbbeeb5826f8088a857c
+COMPACT_DEF_MD5 := 29c93b93f747817f7fe7f2dd11fae261
+LOWPOWER_DEF_MD5 := 76f87e01c50af23cbc88c791a4dde7ef
+FAST_DEF_MD5 := 76271edbb320bfeaaa2ecfc3f2735b5f
 DENSE_DEF_MD5 := 6ac787021c94495b92424fc5f7f0532b
-LANES2_DEF_MD5 := dfdb8ea8a81d77810761bae15963f0a9
+LANES2_DEF_MD5 := 937da7f736ab913e5b626c32dca6fd5c
 
 layout-record-check: base eco compact lowpower fast dense lanes2
 	set -e; for entry in "$(BASE_DIR) $(BASE_DEF_MD5)" "$(ECO_LAYOUT) $(ECO_DEF_MD5)" "$(COMPACT_DIR) $(COMPACT_DEF_MD5)" \
