@@ -5,7 +5,8 @@ Building and testing
 The carrier recovery block builds from its own checkout with the installed tools. The
 base and every derivative are built from the RTL by the same layout stages, each
 derivative with its own settings read after the base's. The second revision is laid out
-from its patched RTL by the base's stages and settings.
+from its patched RTL by the base's stages and settings, and its pins stage copies the
+base's pin shapes.
 
 What the machine needs
 ======================
@@ -86,7 +87,10 @@ Make targets
        ``build/views/fast/``, ``build/views/dense/`` and ``build/views/lanes2/``
    * - ``make eco``
      - the second revision to GDS from its patched RTL (its layout in
-       ``build/eco_layout/``)
+       ``build/eco_layout/``), its pin shapes copied from the base's routed DEF
+   * - ``make eco-pins-negative``
+     - the second revision's pins stage on the base's DEF without one pin, which must
+       stop the stage
    * - ``make eco-equivalence``
      - the final second revision's netlist proved equal to the patched RTL
    * - ``make eco-bench``, ``make eco-unit``, ``make eco-verify``

@@ -38,8 +38,9 @@ letting it wrap, and sets a sticky clamp flag (bit 6 of IRQ_STATUS). Its ID regi
 0x4352_0002 where the base reads 0x4352_0001.
 
 The second revision is laid out from its own RTL by the base's stages and settings.
-It keeps the base's die, core, pins, macro places and placement regions, and its
-sign-off holds the outline and pins to the base's routed layout. Its cells, clock tree
+It keeps the base's die, core, pins, macro places and placement regions: its pins
+stage copies each pin shape from the base's routed DEF, and its sign-off holds the
+outline and pins to the base's routed layout. Its cells, clock tree
 and routing are its own.
 
 Up to release 1.6 the clamp was an ECO on the routed base (246 cells added inside the
@@ -53,7 +54,7 @@ Compact derivative
 
 The compact derivative is meant for the chip's next version. It is the second revision's
 function, synthesized afresh, on a 3:2 core at 60% starting utilization. Its die is
-2,705.56 x 1,803.52 um (4.880 mm2), 25% less than the revisions' 6.496 mm2.
+2,713.84 x 1,808.96 um (4.909 mm2), 24% less than the revisions' 6.496 mm2.
 
 The macros stand in three rows. The capture buffer is a 2 by 2 block in the southwest
 with the FFT banks beside it, and the upper row is mirrored so that every capture and FFT
@@ -92,8 +93,15 @@ rule, macro arrangement, pin edges and spare grid. clk_core runs at 11.11 ns and
 
 It is synthesized for the shorter period with the same margin on the clock crossings as
 inside each clock. The loop's first and last stages take shorter sums and no register
-moves, so the update stays at nine cycles. The die is 2,713.84 x 1,808.96 um (4.909 mm2),
+moves, so the update stays at nine cycles. The die is 2,721.66 x 1,814.40 um (4.938 mm2),
 sized by the 60% rule on its own netlist.
+
+Its derotator, sine table, frequency detector, integrate-and-dump and NCO are fenced
+into the open floor east of the macros, since without the fence placement spread them
+into the channels between the FFT banks and global routing failed there. The clock tree
+buffers that serve only fenced registers join the fence at the centre of their sinks,
+the tree builder keeps its cells within 400 um of each other, and after routing the
+clk_axi delay cell that drives the tree's root is a clkbuf_4.
 
 .. figure:: images/fast_layout.png
    :alt: Routed speed grade
@@ -105,7 +113,7 @@ Dense derivative
 
 The dense derivative is meant for the chip's next revision. It has the compact
 derivative's function and clocks on a 3:2 core at 65% starting utilization, with a die of
-2,603.44 x 1,735.52 um (4.518 mm2, 7% under the compact derivative's).
+2,611.72 x 1,740.96 um (4.547 mm2, 7% under the compact derivative's).
 
 It keeps the macro arrangement with narrower channels. The logic in the channels is
 capped during global placement so that the macros' buses keep their tracks, and no
@@ -124,7 +132,7 @@ Two-lane derivative
 The two-lane derivative is meant for a lower-cost receiver chip. It has the second
 revision's function at two search lanes, the fewest that the requirements accept, with
 the dense derivative's clocks, ports and constraints, on a 3:2 core at 65% starting
-utilization around eight SRAM macros. Its die is 2,411.62 x 1,607.68 um (3.877 mm2, 14%
+utilization around eight SRAM macros. Its die is 2,419.90 x 1,613.12 um (3.904 mm2, 14%
 under the dense derivative's). The search makes 16 passes instead of 8, so acquisition
 takes 43,525 cycles from the window's last sample, against the scaled bound of 44,640.
 

@@ -83,6 +83,11 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `tracking mends`_ (second)  5d90a0f      sign-off         +0.766    0.000    +0.191 not read   0     own layout on the base's outline; frozen pins fail (137)
 `tracking mends`_ (dense)   19652f9      sign-off         +0.510    0.000    +0.133 not read   0     die 4,546,900 um2
 `tracking mends`_ (fast)    5d90a0f      sign-off         +0.289    0.000    +0.222 not read   0     tracking fence; clock slew fails (0.542 ns, 152.7 ps)
+`tracking mends`_ (second)  407e835      sign-off         +0.860    0.000    +0.220 not read   0     the base's pin shapes copied; frozen outline and pins pass
+`tracking mends`_ (compact) a2a5239      sign-off         +1.004    0.000    +0.233 not read   0     closure on the slow-corner rules; die 4,909,228 um2
+`tracking mends`_ (fast)    efcad52      sign-off         +0.197    0.000    +0.198 not read   0     tree buffers join the fence, 400 um tree, root driver clkbuf_4
+`tracking mends`_ (low-pwr) efcad52      sign-off         +0.350    0.000    +0.182 not read   0     clock cells upsized or split; drc ct.1_b fails (4 markers)
+`tracking mends`_ (2-lane)  af8f415      sign-off         +0.593    0.000    +0.129 not read   0     clock cells split with their diodes; die 3,903,589 um2
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst

@@ -11,12 +11,12 @@ sources are the same), at four threads, and signed off where time allowed.
 The second revision
 -------------------
 
-We first ran the ECO stage of release 1.6 on the new routed base. It needed
+The ECO stage of release 1.6 was first run on the new routed base. It needed
 257 cells against the bound of 250, missed setup by 0.110 ns and left 40 slew
 violations, and the metal-only ID stage's tap finder no longer found the ID's
 read view in the new netlist. We laid the second revision out from its
 patched RTL instead, with the base's stages, settings and frozen outline
-(``make eco``). Its sign-off passed 30 checks and failed the frozen pins:
+(``make eco``), and at first with its own pins. Its sign-off passed 30 checks and failed the frozen pins:
 the pin stage places pins from each layout's own placement, and 137 pin
 shapes differ from the base's::
 
@@ -72,3 +72,84 @@ which are cut around the macros, and failed the base at 1,631 rows. It now
 counts the core in row heights and site widths: the base passes at 743 rows
 of 6,591 sites, and the compact derivative's placed design, checked against
 the base's settings, fails at 643 of 5,704.
+
+Second pass: pins and clock trees
+---------------------------------
+
+Every layout was made again from the stages' content keys after a change of
+the flow, at four threads; the base's and dense derivative's routed DEFs came
+out bit for bit as before, so their record runs stand.
+
+Second revision. Its pins stage now copies every pin shape from the base's
+routed DEF (``PIN_DEF``); the 198 shapes came out identical to the base's,
+and its record sign-off passed all 31 checks, frozen outline and pins
+included (setup +0.860 ns, hold +0.220 ns, 112.52 mW, 28.9 minutes, 21.3 GB).
+``make eco-pins-negative`` runs the stage on the base's DEF without the
+s_axi_bready pin, and the stage stops: "197 of the design's 198 ports have a
+shape".
+
+Compact derivative. Its first record run of this round failed electrical:
+0.536 ns at an antenna buffer's input and 0.510 ns at an FFT tag register,
+where the flow's own extraction read both under 0.45 ns. Its closure stage
+now repairs on the kit's slow-corner rules with a round kept for any gain,
+as the derivatives that follow it already did, and its record run passed
+(setup +1.004 ns, hold +0.233 ns, 115.10 mW).
+
+Speed grade. Three causes, each seen in the layout:
+
+* legalization had kept the tree buffers of fenced registers outside the
+  fence (clkbuf_leaf_69_clk_core at x = 2,319 um, its eleven sinks near
+  x = 2,592 um); those whose sinks all belong to the fence now join it at
+  the centre of their sinks (124 buffers);
+* clkbuf_2_4__f_clk_axi at (2,167, 851) um drove the two leaves of the
+  reset synchronizers at y = 1,771 um; the tree builder now keeps its cells
+  within 400 um, as in the low-power derivative;
+* with those, the clk_axi balance took 17 delay cells, and the last one, a
+  clkbuf_2 at the port, drove 240 um to the root buffer (sign-off 0.541 ns);
+  the closure stage makes it a clkbuf_4.
+
+The fence change alone, without the tree distance, ended at -0.442 ns in the
+flow's final report (a 12-buffer FFT tag path), and the distance alone on
+the old tree code at global route read -1.525 ns; with both, the flow ended
+at +0.133 ns. The record sign-off passed (setup +0.197 ns, hold +0.198 ns,
+130.75 mW).
+
+Low-power derivative. Sign-off read 0.841 ns at clkbuf_5_1_0_clk_core/A:
+its driver, clkbuf_4_0_0_clk_core, is already a clkbuf_16, and its net of
+three loads, 800 um across, was routed in 2,581 um of met3 and met4 around
+the SRAMs. The closure stage (``CLOSURE_CLOCK_DRIVERS``) now gives each
+tree cell over the clock slew limit the next larger cell, and splits a cell
+that is already the largest by its loads; here it split that cell in two
+copies and upsized a clkbuf_4 and a delay cell, and left no clock cell over
+the limit. The record run then passed electrical and failed DRC::
+
+    fail rule/ct.1_b: 4 of 'ct.1_b : maximum length of mcon : 0.17um' at
+    (2265.15, 956.00), (2265.15, 955.83), (2267.91, 939.67) and 1 more
+
+The markers are two mcon shapes 0.30 x 0.17 um inside two sdfstp_1
+loop-filter registers (doppler_high[13] and [10], both R180), where a via
+of the router overlaps the cell's own contact; the same markers were in the
+run before the clock change. Not mended in this round. The mutant bar stays
+open as listed (25 of 30). Setup +0.350 ns, hold +0.182 ns, 89.93 mW.
+
+Two-lane derivative. Sign-off read 0.547 ns at a branch buffer of the
+search's gated clock, on a clkbuf_16 net with an antenna diode beside its
+far load. The same closure rule applies to it; a split takes each antenna
+diode with the load nearest to it. Here it split the
+cell in two and left no clock cell over the limit, and the record run passed
+(setup +0.593 ns, hold +0.129 ns, 98.24 mW).
+
+Figures of the second pass
+--------------------------
+
+=================== ========= ======== ============ ==========================
+Configuration       Setup     Hold     Verdict      Source
+=================== ========= ======== ============ ==========================
+Base                +1.036    +0.172   PASS         record sign-off (first pass)
+Second revision     +0.860    +0.220   PASS         record sign-off
+Compact             +1.004    +0.233   PASS         record sign-off
+Low-power           +0.350    +0.182   FAIL         record sign-off (drc; mutants open)
+Speed grade         +0.197    +0.198   PASS         record sign-off
+Dense               +0.510    +0.133   PASS         record sign-off (first pass)
+Two-lane            +0.593    +0.129   PASS         record sign-off
+=================== ========= ======== ============ ==========================

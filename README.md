@@ -27,19 +27,22 @@ keep-out at the northeast corner and the AXI registers at the south edge.
 
 The design was changed after release 1.6 by the tracking mends (the FLL's
 error from the derotated samples, the residual stop on sample nR, P in 17
-bits), and every configuration was laid out once more from commit `5d90a0f`'s
-sources. This round's figures come from the record sign-off runs below and
-from the flow's own final reports (those marked flow). Figures on SRAM paths,
-and power, are estimates, because the SRAMs have a typical view only.
+bits), and every configuration was laid out again. This round's figures come
+from the record sign-off runs of each layout's commit: base and dense
+derivative `19652f9` (the later flow changes reproduce their routed DEFs bit
+for bit), second revision `407e835`, compact derivative `a2a5239`, speed
+grade and low-power derivative `efcad52`, two-lane derivative `af8f415`
+(see [Tracking mends](runs/tracking_mends.rst)). Figures on SRAM paths, and power,
+are estimates, because the SRAMs have a typical view only.
 
 | Target | Spec | Base | Second | Compact | Low-power | Speed grade | Dense | Two-lane |
 |---|---|---|---|---|---|---|---|---|
-| Acquisition (cycles) | ≤ 28,000 | 27,141 | 27,141 | not run | not run | 27,141 | 27,141 | not run |
-| Setup at 78 MHz (speed grade 90 MHz), functional (ns) | met | +1.036 | +0.766 | +0.909 flow | +0.183 flow | +0.289 | +0.510 | +0.604 flow |
-| Hold (ns) | met | +0.172 | +0.191 | +0.244 flow | +0.197 flow | +0.222 | +0.133 | +0.158 flow |
-| Power (mW) | low-power ≤ 100 | 112.3 | 112.8 | not run | not run | 127.8 | 114.9 | not run |
-| Die (um2) | 3:2 outline | 6,496,466 | 6,496,466 | | | 4,938,200 | 4,546,900 | |
-| Sign-off | SIGNOFF PASS | PASS | FAIL (frozen pins) | not run | not run | FAIL (clock slew) | PASS | not run |
+| Acquisition (cycles) | ≤ 28,000 (two-lane 44,640) | 27,141 | 27,141 | 27,141 | 27,141 | 27,141 | 27,141 | 43,525 |
+| Setup at 78 MHz (speed grade 90 MHz), functional (ns) | met | +1.036 | +0.860 | +1.004 | +0.350 | +0.197 | +0.510 | +0.593 |
+| Hold (ns) | met | +0.172 | +0.220 | +0.233 | +0.182 | +0.198 | +0.133 | +0.129 |
+| Power (mW) | low-power ≤ 100 | 112.3 | 112.5 | 115.1 | 89.9 | 130.7 | 114.9 | 98.2 |
+| Die (um2) | 3:2 outline | 6,496,466 | 6,496,466 | 4,909,228 | 4,909,228 | 4,938,180 | 4,546,900 | 3,903,589 |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | FAIL (drc; mutants open) | PASS | PASS | PASS |
 
 The release 1.6 table, for the design before the mends, is in
 [Targets and results](doc/results.rst).
@@ -47,27 +50,23 @@ The release 1.6 table, for the design before the mends, is in
 ## Status
 
 Release 1.6 is commit `a474819` (all configurations but the low-power
-derivative SIGNOFF PASS). The current design is not signed off as a whole:
+derivative SIGNOFF PASS). The current design is not yet released:
 
-- Base and dense derivative: SIGNOFF PASS in record runs on this round's
-  layouts.
-- Second revision: 30 checks pass; the frozen check fails, because its pin
-  stage places the pins from its own placement and 137 pin shapes differ
-  from the base's. The ECO limit of 250 cells does not apply to a new layout
-  and is not met by it; the ECO's scripts stay in the tree and run at
-  `a474819`. Its final netlist is proved equal to its RTL (`make
-  eco-equivalence`), as is the base's placed netlist, with no exception for
-  unknowns of the RTL.
-- Speed grade: clock slew fails (0.542 ns at two clk_axi leaf buffers of the
-  reset synchronizers against 0.5 ns, and 152.7 ps at the typical corner
-  against 150 ps on a derotator leaf), because the fence of its tracking
-  sample path pushes the tree's leaf buffers out of the fence, up to 300 um
-  from their registers.
-- Compact, low-power and two-lane derivatives: laid out (flow figures
-  above, the low-power 4 and two-lane 2 slews over the flow's own tighter
-  limit) but not signed off in this round.
+- Base, second revision, compact derivative, speed grade, dense derivative
+  and two-lane derivative: SIGNOFF PASS in record runs on this
+  round's layouts.
+- Second revision: laid out from its patched RTL with the base's pin
+  shapes and outline, which its sign-off holds frozen. The ECO limit of 250
+  cells does not apply to a new layout and is not met by it; the ECO's
+  scripts stay in the tree and run at `a474819`. Its final netlist is proved
+  equal to its RTL (`make eco-equivalence`), as is the base's placed
+  netlist, with no exception for unknowns of the RTL.
+- Low-power derivative: SIGNOFF FAIL. DRC rule ct.1_b (mcon longer than
+  0.17 um) fails at four markers, two merged contacts inside two sdfstp_1
+  loop-filter registers where a router via overlaps the cell's own contact;
+  not mended. Its mutant bar stays open as listed (25 of 30 caught).
 - The release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone)
-  has not been run on this round.
+  has not yet been run on this round's layouts.
 - Earlier open points (mutant survivors, the low-power derivative's mutant
   bar, routing shortfalls of the dense and two-lane derivatives, the
   equivalence points on random cycles) are listed in
