@@ -8,6 +8,12 @@ polarization. They are identical and can share clk_core, clk_axi, the resets and
 supplies. Each has its own DDC source, demodulator, AXI4-Lite address window and
 interrupt line. Each instance decodes a 4 KB window (12 address bits).
 
+The dies below are those of the layouts after the tracking mends. The derivatives' pin
+spans, port arrival spreads and the power table were measured on earlier layouts (the
+runs that each names) and were not measured again on these; the derivatives' outlines
+grew by up to 8.3 um per side. The hand-off views in ``build/views/`` (``make views``)
+hold each layout's pins as built.
+
 Clocks
 ======
 
@@ -413,10 +419,10 @@ scan chains and supply scheme are those of the second revision, so the sections 
 hold for it, except for the outline and the pin positions below. Its views are in
 ``build/views/compact/``, built like the others.
 
-The die is 2,705.56 x 1,803.52 um (4.880 mm2), a 3:2 rectangle, against 3,121.86 x
+The die is 2,713.84 x 1,808.96 um (4.909 mm2), a 3:2 rectangle, against 3,121.86 x
 2,080.96 um for the two revisions, and its lower left corner lies at (0.08, 2.64) um
 in its own coordinates. The keep-out is again a 200 um square at the northeast corner,
-from x = 2,505.64 um and y = 1,606.16 um to the corner, with no cells, pins or met1 to
+from x = 2,513.92 um and y = 1,611.60 um to the corner, with no cells, pins or met1 to
 met4 shapes, and the met5 straps that reach it end at its west edge.
 
 .. list-table:: Pin positions of the derivative (um, die coordinates)
@@ -495,7 +501,7 @@ except for the outline, the pin positions and the figures below. Its views are i
 90 MHz and its current per rail are in the power section above, from sign-off's power check
 on the same workload run with clk_core at 11.11 ns.
 
-The die is 2,713.84 x 1,808.96 um (4.909 mm2), sized by the same 60% rule on the speed
+The die is 2,721.66 x 1,814.40 um (4.938 mm2), sized by the same 60% rule on the speed
 grade's own netlist, with its lower left corner at (0.08, 2.64) um; the keep-out is the
 200 um square at the northeast corner. The port budgets stay those of the 78 MHz part in
 nanoseconds (timing at the ports, above): at 11.11 ns the block keeps 5.61 ns inside on
@@ -542,7 +548,7 @@ except for the outline, the pin positions, the scan enable timing and the figure
 Its views are in ``build/views/dense/``. Its power and current per rail are in the power
 section above.
 
-The die is 2,603.44 x 1,735.52 um (4.518 mm2), with its lower left corner at
+The die is 2,611.72 x 1,740.96 um (4.547 mm2), with its lower left corner at
 (0.08, 2.64) um; the keep-out is the 200 um square at the northeast corner. Sign-off's
 port check meets the budgets from the mean clock arrival, with the port registers of
 clk_core within 0.049 ns of their mean arrival at ss_100C_1v60 and those of clk_axi within
@@ -600,7 +606,7 @@ refinement bin can wrap and leave the NCO a quarter of the sample rate off
 segment also failed the refinement in a sweep of the reference model, and no limit is
 stated for them yet.
 
-The die is 2,411.62 x 1,607.68 um (3.877 mm2), with its lower left corner at
+The die is 2,419.90 x 1,613.12 um (3.904 mm2), with its lower left corner at
 (0.08, 2.64) um; the keep-out is the 200 um square at the northeast corner. scan_en is
 timed against the 40 ns shift period as in the dense derivative.
 
