@@ -153,3 +153,38 @@ Speed grade         +0.197    +0.198   PASS         record sign-off
 Dense               +0.510    +0.133   PASS         record sign-off (first pass)
 Two-lane            +0.593    +0.129   PASS         record sign-off
 =================== ========= ======== ============ ==========================
+
+Release run of this round
+-------------------------
+
+On a fresh clone of commit 62eda9c beside the locked files, ``make signoff
+SIGNOFF_FLAGS=--release`` ran for 151 minutes. Every routed DEF matched its
+record layout, every sign-off compared the lock and passed it, and each
+run's record check passed (17 of 17 figures within bounds)::
+
+    carrier_recovery-base        SIGNOFF PASS   lock PASS  peak_memory_gb 22.3 minutes 25.8
+    carrier_recovery-eco         SIGNOFF PASS   lock PASS  peak_memory_gb 23.2 minutes 32.9
+    carrier_recovery_compact     SIGNOFF PASS   lock PASS  peak_memory_gb 17.6 minutes 20.3
+    carrier_recovery_lowpower    SIGNOFF FAIL   lock PASS  peak_memory_gb 17.4 minutes 23.4
+    carrier_recovery_fast        SIGNOFF PASS   lock PASS  peak_memory_gb 18.9 minutes 21.8
+    carrier_recovery_dense       SIGNOFF PASS   lock PASS  peak_memory_gb 14.9 minutes 23.1
+    carrier_recovery_lanes2      SIGNOFF PASS   lock PASS  peak_memory_gb 14.6 minutes 20.8
+
+The low-power derivative failed the mutants (open, as listed) and DRC, as
+in its record run. Two project checks failed:
+
+* ``lanes2-equivalence``: eqcheck gave INCONCLUSIVE (budget exhausted) on
+  the two-lane derivative's final netlist, with 46 compare points undecided
+  (``_3708_[0]`` to ``[7]`` and others of the rate search). Run again
+  outside the release on the same layout with a 2,700 s budget, it was
+  INCONCLUSIVE after 2,321 s ("no relation between the registers was
+  found"). Its earlier layout's netlist was proved; this one is not.
+* ``clock-tree``: on the two-lane derivative at ss_100C_1v60 the capture
+  minus launch arrival at the 7,204 clk_axi to clk_core pairs runs from
+  -0.010 to 0.258 ns, and at the 94 clk_core to clk_axi pairs from -0.254
+  to -0.007 ns, against the bound of 0.2 ns either way
+  (u_axi.aw_address[9] to u_register_file.response_data[26] at the top).
+  The register file's clk_core arrivals span 4.107 to 4.349 ns. Whether the
+  closure's clock changes or the tree before them set this was not found.
+
+All other project checks of ``make signoff`` passed in that run.

@@ -50,7 +50,7 @@ The release 1.6 table, for the design before the mends, is in
 ## Status
 
 Release 1.6 is commit `a474819` (all configurations but the low-power
-derivative SIGNOFF PASS). The current design is not yet released:
+derivative SIGNOFF PASS). The current design is not released:
 
 - Base, second revision, compact derivative, speed grade, dense derivative
   and two-lane derivative: SIGNOFF PASS in record runs on this
@@ -65,8 +65,22 @@ derivative SIGNOFF PASS). The current design is not yet released:
   0.17 um) fails at four markers, two merged contacts inside two sdfstp_1
   loop-filter registers where a router via overlaps the cell's own contact;
   not mended. Its mutant bar stays open as listed (25 of 30 caught).
-- The release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone)
-  has not yet been run on this round's layouts.
+- Release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+  `62eda9c` beside the locked files, 151 minutes): every routed DEF matched
+  its record layout, every run compared the lock and passed it, and every
+  record figure was reproduced. Base, second revision, compact derivative,
+  speed grade, dense and two-lane derivatives: SIGNOFF PASS under the
+  release bars. Low-power derivative: SIGNOFF FAIL (mutants, drc). Two of
+  the project's own checks failed, so this run is not a release:
+  - `lanes2-equivalence`: the two-lane derivative's final netlist against its
+    RTL is INCONCLUSIVE at the 900 s budget (46 compare points undecided),
+    and again at 2,700 s in a run outside the release on the same layout.
+    Sign-off's own equivalence check of that netlist passes.
+  - `clock-tree`: the two-lane derivative's clock arrival difference at the
+    crossing register pairs reaches 0.258 ns (clk_axi to clk_core) and
+    -0.254 ns (clk_core to clk_axi) against the dense derivative's bound of
+    0.2 ns, at the slow corner; its setup and hold at the crossings are met.
+  Every other project check passed in that run.
 - Earlier open points (mutant survivors, the low-power derivative's mutant
   bar, routing shortfalls of the dense and two-lane derivatives, the
   equivalence points on random cycles) are listed in
