@@ -9,7 +9,6 @@
 #   make signoff     every level from a clean checkout to GDS, the hand-off views, then the full sign-off
 #   make compact     the compact derivative to GDS (compact-place: through detailed placement)
 #   make eco-source  the second revision's sources: a copy with the patches of eco/ applied
-#   make eco         the second revision to GDS, laid out from those sources
 #   make eco-bench   the bench runs on that copy; eco-unit, eco-verify and eco-cases likewise
 #   make bench-id-negative  each revision's bench on the other revision's vectors, each must fail on ID
 
@@ -36,8 +35,8 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/views.mk
 
-.PHONY: eco-source eco eco-equivalence eco-cases eco-bench eco-bench-four-state eco-unit eco-verify signoff-eco
-.PHONY: eco-scan-shift eco-reset-known eco-flow-check eco-pins-negative
+.PHONY: eco-source eco-synth eco-cases eco-bench eco-bench-four-state eco-unit eco-verify signoff-eco signoff-metal
+.PHONY: eco-check eco-check-negative eco-scan-shift eco-reset-known eco-flow-check eco-clamp-check
 .PHONY: ci views signoff signoff-all signoff-verdicts signoff-base flow-check-final scan-shift-final lock verify reset-known reset-known-negative bench-id-negative scan-shift scan-shift-negative cases bench bench-extra bench-four-state lanes3 unit unit-front unit-search unit-tracking unit-axi unit-negative
 
 BENCH_RUNS := workload qpsk_long residual_carrier full_scale rate_edge acq_fail residual_fail reset_core reset_axi axi_access refinement symbol_offset
@@ -54,18 +53,20 @@ lock:
 signoff:
 	$(MAKE) -k -j$(SIGNOFF_JOBS) signoff-all; status=$$?; $(MAKE) signoff-verdicts && [ $$status -eq 0 ]
 
-SIGNOFF_RUNS := carrier_recovery-base carrier_recovery-eco carrier_recovery_compact \
+SIGNOFF_RUNS := carrier_recovery-base carrier_recovery-eco carrier_recovery-metal carrier_recovery_compact \
     carrier_recovery_lowpower carrier_recovery_fast carrier_recovery_dense carrier_recovery_lanes2
 
 # Sign-offs run in two lanes, each one run at a time, so that two side by side
-# never exceed about 40 GB: the two revisions and the two-lane derivative in
-# one, and the speed grade and the other derivatives in the other. A run waits
-# for the one before it in its lane, whatever its verdict.
+# never exceed about 40 GB: the second revision's three (20.7 to 23.1 GB at
+# their peaks in release 1.4) in one, and the speed grade and the derivatives
+# (16.6 to 17.2 GB) in the other. A run waits for the one before it in its
+# lane, whatever its verdict.
 signoff-eco: | signoff-base
+signoff-metal: | signoff-eco
 signoff-compact: | signoff-fast
 signoff-lowpower: | signoff-compact
 signoff-dense: | signoff-lowpower
-signoff-lanes2: | signoff-eco
+signoff-lanes2: | signoff-metal
 
 # Every configuration's verdict, lock check and peak memory. Each must be
 # PASS, or OPEN where its misses are listed in signoff/pending (under
@@ -83,7 +84,8 @@ signoff-verdicts:
 	done; exit $$failed
 
 signoff-all: signoff-base views scan-shift scan-shift-final reset-known lanes3 bench-extra flow-check flow-check-final \
-    signoff-eco eco-equivalence eco-scan-shift eco-reset-known eco-flow-check eco-pins-negative layout-record-check \
+    signoff-eco signoff-metal eco-clamp-check metal-taps-negative metal-negative eco-check eco-check-negative eco-scan-shift \
+    eco-reset-known eco-flow-check layout-record-check \
     signoff-compact compact-equivalence compact-flow-check-final compact-scan-shift compact-reset-known \
     compact-reset-known-negative compact-spares spares-negative clock-tree \
     signoff-lowpower lowpower-power lowpower-equivalence lowpower-flow-check-final lowpower-scan-shift \
@@ -259,29 +261,19 @@ eco-source:
 	done
 	python3 scripts/eco_design.py $(ECO_SOURCE)
 
-# The second revision's layout
-# The patched RTL, synthesized afresh and laid out by the base's stages and
-# settings, so that it keeps the base's outline, pins, macros and regions. The
+# Synthesis of the patched RTL with the base's script, netlist in build/eco/synth. The
 # flow's folders are exported, so the call names each of them.
-SECOND_FLOW := build/second
-ECO_DIR := build/eco
-ECO_LAYOUT := build/eco_layout
-SECOND_MAKE = $(MAKE) CLOSURE=1 FLOW_DIR=$(SECOND_FLOW) RTL_LIST=$(ECO_SOURCE)/rtl_files.f \
-    SDC_FILE=$(ECO_SOURCE)/constraints/layout.sdc REPORT_SDC_FILE=$(ECO_SOURCE)/constraints/func.sdc \
-    SYNTH_NETLIST=$(SECOND_FLOW)/synth/carrier_recovery.v MACRO_VIEWS=$(SECOND_FLOW)/macros \
-    RESULTS_DIR=$(SECOND_FLOW)/results REPORTS_DIR=$(SECOND_FLOW)/reports LOG_DIR=$(SECOND_FLOW)/logs \
-    CHECK_DEF=$(SECOND_FLOW)/results/detail_place.def BASE_DIR=$(ECO_LAYOUT) EARLY_DIR=build/signoff/eco-early \
-    PIN_DEF=$(BASE_DIR)/final.def
+ECO_FLOW := build/eco
 
-# to GDS, copied to build/eco_layout for sign-off; its pins stage copies the
-# base's pin shapes
-eco: eco-source base
-	$(SECOND_MAKE) base
-	python3 scripts/power_sources.py $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/power_sources.toml
-
-# the final netlist proved equal to the patched RTL
-eco-equivalence: eco
-	$(SECOND_MAKE) equivalence EQUIVALENCE_STAGE=final
+# It builds the operators as the base's synthesis did, so that the changed layout, which
+# keeps the base's cells, can be proved equal to it, and it always runs anew, since its
+# stamp does not follow those inputs.
+eco-synth: eco-source $(synth_STAMP)
+	rm -f $(ECO_FLOW)/stamps/synth.*
+	$(MAKE) synth FLOW_DIR=$(ECO_FLOW) RTL_LIST=$(ECO_SOURCE)/rtl_files.f SDC_FILE=$(ECO_SOURCE)/constraints/layout.sdc \
+	    SYNTH_LIKE=$(SYNTH_NETLIST:.v=.choices) \
+	    SYNTH_NETLIST=$(ECO_FLOW)/synth/carrier_recovery.v MACRO_VIEWS=$(ECO_FLOW)/macros \
+	    RESULTS_DIR=$(ECO_FLOW)/results REPORTS_DIR=$(ECO_FLOW)/reports LOG_DIR=$(ECO_FLOW)/logs
 
 # the second revision's testbench vectors, in tests/cases/eco
 eco-cases:
@@ -329,23 +321,54 @@ eco-verify: eco-source
 	    --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco-verify -j 4
 
 # Full sign-off of the second revision's final layout with its patched design,
-# constraints and bench, and its own synthesized netlist for equivalence; the
-# base's routed layout is the start of its frozen outline and pins
-signoff-eco: eco base
-	$(call signoff_run,$(SIGNOFF_CONFIG),carrier_recovery-eco,-D variant=eco -D design=$(ECO_SOURCE)/design.json \
-	    -D constraints=$(ECO_SOURCE)/constraints -D layout=$(ECO_LAYOUT) -D netlist=$(SECOND_FLOW)/synth/carrier_recovery.v)
+# constraints and bench, and the resynthesized patched RTL for equivalence: the eco
+# configuration against the base, the metal configuration against the clamp stage
+define signoff_second_revision
+	$(call signoff_run,$(SIGNOFF_CONFIG),carrier_recovery-$(1),-D variant=$(1) -D design=$(ECO_SOURCE)/design.json \
+	    -D constraints=$(ECO_SOURCE)/constraints -D layout=$(ECO_LAYOUT) -D netlist=$(ECO_FLOW)/synth/carrier_recovery.v)
+endef
+
+signoff-eco: eco eco-synth
+	$(call signoff_second_revision,eco)
+
+signoff-metal: eco eco-synth
+	$(call signoff_second_revision,metal)
+
+# The clamp stage's routed layout is the one that its record run signed off, bit for bit
+CLAMP_DEF_MD5 := ed7c316be2b8ed762eb2f247d2a17c3d
+
+eco-clamp-check: eco
+	md5sum $(ECO_CLAMP)/final.def
+	[ "$$(md5sum < $(ECO_CLAMP)/final.def | cut -d' ' -f1)" = $(CLAMP_DEF_MD5) ]
+
+# the change stays in the two regions, moves base cells only inside them, and adds and
+# moves at most 250 cells
+eco-check: eco base
+	python3 scripts/check_eco.py $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def 250
+
+# the same check on a copy with one added cell moved out of its region must fail, as
+# must one on a copy with a base cell of the FFT engine moved
+eco-check-negative: eco base
+	awk '!moved && /^ *- eco_clamp_[0-9]+ .*PLACED/ { sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 100000 100000 )"); moved = 1 } { print }' \
+	    $(ECO_LAYOUT)/final.def > $(ECO_DIR)/outside.def
+	! python3 scripts/check_eco.py $(BASE_DIR)/final.def $(ECO_DIR)/outside.def 250 > $(ECO_DIR)/outside.log
+	grep -q 'lies outside the regions' $(ECO_DIR)/outside.log
+	awk '!moved && /^ *- u_fft_engine\.[^ ]* sky130_fd_sc_hd__[a-z].*PLACED/ { sub(/PLACED \( [0-9]+ /, "PLACED ( 460 "); moved = 1 } { print }' \
+	    $(ECO_LAYOUT)/final.def > $(ECO_DIR)/base_moved.def
+	! python3 scripts/check_eco.py $(BASE_DIR)/final.def $(ECO_DIR)/base_moved.def 250 > $(ECO_DIR)/base_moved.log
+	grep -q 'moved outside the regions' $(ECO_DIR)/base_moved.log
 
 # Every configuration keeps the routed layout of its record sign-off, bit for bit
 BASE_DEF_MD5 := fd35564513bcfb3111cc748eead98c52
-ECO_DEF_MD5 := 99c8f63d7db5bbbeeb5826f8088a857c
+METAL_DEF_MD5 := d639bf7b6edb1b63901d8523bc0eb83d
 COMPACT_DEF_MD5 := 29c93b93f747817f7fe7f2dd11fae261
 LOWPOWER_DEF_MD5 := 76f87e01c50af23cbc88c791a4dde7ef
 FAST_DEF_MD5 := 76271edbb320bfeaaa2ecfc3f2735b5f
 DENSE_DEF_MD5 := 6ac787021c94495b92424fc5f7f0532b
 LANES2_DEF_MD5 := 937da7f736ab913e5b626c32dca6fd5c
 
-layout-record-check: base eco compact lowpower fast dense lanes2
-	set -e; for entry in "$(BASE_DIR) $(BASE_DEF_MD5)" "$(ECO_LAYOUT) $(ECO_DEF_MD5)" "$(COMPACT_DIR) $(COMPACT_DEF_MD5)" \
+layout-record-check: base eco eco-clamp-check compact lowpower fast dense lanes2
+	set -e; for entry in "$(BASE_DIR) $(BASE_DEF_MD5)" "$(ECO_LAYOUT) $(METAL_DEF_MD5)" "$(COMPACT_DIR) $(COMPACT_DEF_MD5)" \
 	        "$(LOWPOWER_DIR) $(LOWPOWER_DEF_MD5)" "$(FAST_DIR) $(FAST_DEF_MD5)" "$(DENSE_DIR) $(DENSE_DEF_MD5)" \
 	        "$(LANES2_DIR) $(LANES2_DEF_MD5)"; do \
 	    set -- $$entry; \
@@ -353,9 +376,9 @@ layout-record-check: base eco compact lowpower fast dense lanes2
 	    [ "$$(md5sum < $$1/final.def | cut -d' ' -f1)" = $$2 ] || { echo "$$1: not the record layout"; exit 1; }; \
 	done
 
-# every chain of the second revision's routed netlist, with its hold buffers
+# every chain of the changed netlist, with the new flip-flops
 eco-scan-shift: eco
-	python3 scripts/scan_shift_bench.py $(ECO_LAYOUT)/final.v $(SECOND_FLOW)/reports/scan_chains.txt $(ECO_DIR)/scan_shift
+	python3 scripts/scan_shift_bench.py $(ECO_LAYOUT)/final.v $(ECO_REPORTS)/scan_chains.txt $(ECO_DIR)/scan_shift
 	$(call four_state_simulation,$(ECO_DIR)/scan_shift/scan_shift_tb.f,scan_shift_tb,) > $(ECO_DIR)/scan_shift/shift.log 2>&1; \
 	    status=$$?; grep -iv warning $(ECO_DIR)/scan_shift/shift.log; \
 	    [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(ECO_DIR)/scan_shift/shift.log
@@ -367,23 +390,10 @@ eco-reset-known: eco-source
 	$(call four_state_simulation,$(ECO_DIR)/four_state/reset_tb.f,reset_tb,) > $(ECO_DIR)/four_state/reset.log 2>&1
 	grep -qx 'BENCH PASS' $(ECO_DIR)/four_state/reset.log
 
-# floorplan, keep-out, routing-layer and scan targets on the second revision's layout
+# floorplan, keep-out, routing-layer and scan targets on the changed layout; the two new
+# registers of the loop filter can only join chain 6, the one chain through that region
 eco-flow-check: eco
-	$(SECOND_MAKE) flow-check CHECK_DEF=$(ECO_LAYOUT)/final.def
-
-# The pins stage must stop where its pin source lacks the shape of one of the
-# design's ports: the base's DEF without the s_axi_bready pin, on the second
-# revision's macro stage
-PINS_NEGATIVE_DIR := $(SECOND_FLOW)/negative_pins
-
-eco-pins-negative: eco
-	rm -rf $(PINS_NEGATIVE_DIR) && mkdir -p $(PINS_NEGATIVE_DIR)
-	cp $(SECOND_FLOW)/results/macros.odb $(PINS_NEGATIVE_DIR)/
-	python3 scripts/def_drop_pin.py $(BASE_DIR)/final.def s_axi_bready $(PINS_NEGATIVE_DIR)/pins.def
-	! RESULTS_DIR=$(PINS_NEGATIVE_DIR) PIN_DEF=$(PINS_NEGATIVE_DIR)/pins.def MACRO_VIEWS=$(SECOND_FLOW)/macros \
-	    SDC_FILE=$(ECO_SOURCE)/constraints/layout.sdc $(LAYOUT_TOOL) flow/pins.tcl > $(PINS_NEGATIVE_DIR)/pins.log 2>&1
-	grep -q 'ports have a shape in' $(PINS_NEGATIVE_DIR)/pins.log
-	test ! -e $(PINS_NEGATIVE_DIR)/pins.odb
+	CHECK_DEF=$(ECO_LAYOUT)/final.def CHECK_SCAN_SPREAD=3 $(OPENROAD) scripts/check_floorplan.tcl
 
 # worst slack into each of the loop update's nine stages, from each revision's and the
 # derivative's sign-off netlist and parasitics (the loop structure note), the base also
@@ -420,6 +430,10 @@ compact-picture: compact
 	PICTURE_DEF=$(COMPACT_DIR)/final.def PICTURE_PNG=doc/images/compact_layout.png PICTURE_WIDTH=780 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/readme_picture.tcl > $(COMPACT_FLOW)/logs/readme_picture.log 2>&1 \
 	    || (tail -20 $(COMPACT_FLOW)/logs/readme_picture.log; exit 1)
+
+# placement picture of the change in the loop-filter region, for the documents
+eco-picture: eco base
+	$(PYTHON_EXE) scripts/eco_picture.py $(BASE_DIR)/final.def $(ECO_LAYOUT)/final.def doc/images/eco_loop_filter.png
 
 # Compact derivative
 # The second revision's patched RTL, synthesized afresh as one netlist and laid
@@ -714,6 +728,9 @@ lowpower-picture: lowpower
 	PICTURE_DEF=$(LOWPOWER_DIR)/final.def PICTURE_PNG=doc/images/lowpower_layout.png PICTURE_WIDTH=780 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/readme_picture.tcl > $(LOWPOWER_FLOW)/logs/readme_picture.log 2>&1 \
 	    || (tail -20 $(LOWPOWER_FLOW)/logs/readme_picture.log; exit 1)
+
+# The ECO stage, its GDS and its equivalence check
+include tools/eco.mk
 
 # 90 MHz speed grade
 # The compact derivative's function, outline and floorplan at clk_core 11.11 ns.

@@ -4,9 +4,8 @@ Building and testing
 
 The carrier recovery block builds from its own checkout with the installed tools. The
 base and every derivative are built from the RTL by the same layout stages, each
-derivative with its own settings read after the base's. The second revision is laid out
-from its patched RTL by the base's stages and settings, and its pins stage copies the
-base's pin shapes.
+derivative with its own settings read after the base's. The second revision is built by
+its own stages on the routed base.
 
 What the machine needs
 ======================
@@ -36,8 +35,8 @@ bench's ID check included, on the other revision's vectors).
 CI also builds the compact, low-power and dense derivatives and the speed grade through
 detailed placement, each with its floorplan check, the early sign-off run and the spare
 distance check, and checks that the dense derivative's RTL is the second revision's. The
-second revision's layout is not in CI. Its RTL and constraints are those that the compact
-derivative places in CI.
+second revision's layout is not in CI, because it starts from the routed base, which CI
+does not build.
 
 Sign-off run
 ============
@@ -49,11 +48,12 @@ jobs side by side whatever ``-j`` make gets (``SIGNOFF_JOBS``), and ends with ea
 sign-off's verdict, lock check and peak memory. The clone must sit beside the locked
 files, so that each run compares the lock itself.
 
-The sign-offs run in two lanes, one run at a time in each. The base, the second revision
-and then the two-lane derivative share one lane, and the speed grade and the compact,
-low-power and dense derivatives the other. In release 1.6 the revisions peaked at 19.8 to
-22.6 GB, the others at 14.3 to 17.4 GB, and two side by side at 40.2 GB, which leaves
-about 7 GB of the developers' 47 GB machine (15 cores). That run took 163 minutes.
+The sign-offs run in two lanes, one run at a time in each. The base, the second revision,
+its metal-only stage and then the two-lane derivative share one lane, and the speed grade
+and the compact, low-power and dense derivatives the other. In release 1.6 the revisions
+peaked at 19.8 to 22.6 GB, the others at 14.3 to 17.4 GB, and two side by side at
+40.2 GB, which leaves about 7 GB of the developers' 47 GB machine (15 cores). That run
+took 163 minutes.
 
 Make targets
 ============
@@ -76,9 +76,9 @@ Make targets
      - each revision's bench on the other revision's vectors, which must fail on ID
    * - ``make signoff``
      - both revisions, the four derivatives and the speed grade to GDS, the hand-off
-       views, the full sign-off of the base, of the second revision (its outline and pins
-       against the base's), of each derivative and of the speed grade, and the project's
-       own checks (``SIGNOFF_FLAGS=--release`` for the release
+       views, the full sign-off of the base, of the second revision against the base, of
+       its metal-only stage against the clamp stage, of each derivative and of the speed
+       grade, and the project's own checks (``SIGNOFF_FLAGS=--release`` for the release
        bars)
    * - ``make views``
      - database, GDS, abstract LEF, Liberty and SPEF for each corner, netlist and SDC of
@@ -86,11 +86,15 @@ Make targets
        ``build/views/eco/``, ``build/views/compact/``, ``build/views/lowpower/``,
        ``build/views/fast/``, ``build/views/dense/`` and ``build/views/lanes2/``
    * - ``make eco``
-     - the second revision to GDS from its patched RTL (its layout in
-       ``build/eco_layout/``), its pin shapes copied from the base's routed DEF
-   * - ``make eco-pins-negative``
-     - the second revision's pins stage on the base's DEF without one pin, which must
-       stop the stage
+     - the second revision: the clamp stage on the routed base (its layout in
+       ``build/eco_clamp/``), then the metal-only ID stage on that (the final layout in
+       ``build/eco_layout/``)
+   * - ``make eco-check``, ``make eco-check-negative``
+     - the change's cells inside the two regions, base cells moved only inside them and
+       at most 250 cells added or moved, and the same check on a copy with one added cell
+       moved out of its region and on one with a base cell moved, each of which must fail
+   * - ``make eco-picture``
+     - the loop-filter region after the change, for the documents
    * - ``make eco-equivalence``
      - the final second revision's netlist proved equal to the patched RTL
    * - ``make eco-bench``, ``make eco-unit``, ``make eco-verify``
@@ -149,17 +153,14 @@ Make targets
        the whole block with the carrier at hypothesis 31, and the RATE_STEP limit of
        0x0130, each with a negative that must fail
 
-The earlier ECO
-===============
+The second revision's own layout
+================================
 
-Up to release 1.6 the second revision was an ECO on the routed base: a clamp stage that
-added the change's cut modules inside the loop-filter and AXI register regions, and a
-metal-only stage that changed the ID. Their files stay in the tree and are no longer part
-of the build: ``flow/eco.tcl``, ``flow/metal_eco.tcl``, ``flow/metal_fill.tcl``,
-``eco/cut.v``, ``eco/cut.sdc``, ``signoff/metal.toml``, ``scripts/eco_taps.py``,
-``scripts/id_taps.py``, ``scripts/check_eco.py``, ``scripts/eco_picture.py`` and the
-tools' make include and synthesis script for them. They run at commit a474819 (release
-1.6), whose ``make eco``, ``make eco-check`` and ``make signoff-metal`` call them.
+For one round after the tracking mends, the second revision was laid out from its
+patched RTL by the base's stages and settings, with its pins stage copying the base's pin
+shapes (``PIN_DEF``). The final layout no longer needs it. The pins stage's copy and
+``scripts/def_drop_pin.py`` stay in the tree outside the build and run at commit 307b1e7,
+whose ``make eco`` and ``make eco-pins-negative`` call them.
 
 Repository layout
 =================
@@ -175,7 +176,7 @@ Repository layout
        synchronizers behind wrappers
    * - ``eco/``
      - the second revision: patches of the RTL, constraints, bench and tests, and the cut
-       modules of the earlier ECO
+       modules of the clamp stage
    * - ``lowpower/``
      - the low-power derivative: patches of the RTL (one per clock gate measure) and of the
        unit tests, applied after those of ``eco/``
@@ -201,7 +202,8 @@ Repository layout
    * - ``constraints/``
      - SDC by mode
    * - ``flow/``
-     - layout stages, the closure stage, the earlier ECO's clamp and metal-only stages, and settings (the derivatives' in ``settings_compact.tcl``,
+     - layout stages, the clamp and metal-only stages of the second revision, the closure
+       stage, and settings (the derivatives' in ``settings_compact.tcl``,
        ``settings_lowpower.tcl`` and ``settings_dense.tcl``, the speed grade's in
        ``settings_fast.tcl``)
    * - ``scripts/``
@@ -209,8 +211,8 @@ Repository layout
    * - ``tools/``
      - tool-specific scripts and make includes
    * - ``signoff/``
-     - sign-off configuration of the base, the second revision, the earlier ECO's
-       metal-only stage, the four derivatives and the speed grade, locked limits, generated IR feed points and
+     - sign-off configuration of the base, the second revision, its metal-only stage, the
+       four derivatives and the speed grade, locked limits, generated IR feed points and
        the pending list
    * - ``doc/``
      - specification, interface, review table, integration notes, the loop's final

@@ -37,17 +37,17 @@ The second revision clamps the NCO frequency word to the Doppler window instead 
 letting it wrap, and sets a sticky clamp flag (bit 6 of IRQ_STATUS). Its ID register reads
 0x4352_0002 where the base reads 0x4352_0001.
 
-The second revision is laid out from its own RTL by the base's stages and settings.
-It keeps the base's die, core, pins, macro places and placement regions: its pins
-stage copies each pin shape from the base's routed DEF, and its sign-off holds the
-outline and pins to the base's routed layout. Its cells, clock tree
-and routing are its own.
+The clamp is an ECO on the routed base. It adds 242 cells inside the loop-filter and AXI
+register regions and moves 7 base cells there, and the pins, outline, macros and
+clock tree are kept. The ID comes after it, as a metal-only change on that routed layout.
+Two spare multiplexers already placed in the AXI register region are reconnected, and
+only wires change.
 
-Up to release 1.6 the clamp was an ECO on the routed base (246 cells added inside the
-loop-filter and AXI register regions, none moved) and the ID a metal-only change after
-it. On the base of the tracking mends that ECO needed 257 cells and missed setup by
-0.110 ns, so the second revision was laid out afresh instead. The ECO's scripts stay in
-the tree and run at commit a474819 (release 1.6), as Building and testing lists.
+.. figure:: images/eco_loop_filter.png
+   :alt: The change in the loop-filter region
+
+   The loop-filter region after the change, with the base cells in grey, the change's
+   cells in red and the region's outline in blue (``make eco-picture``).
 
 Compact derivative
 ==================

@@ -1108,14 +1108,15 @@ not measure.
        chain 3 and must fail. Both run in CI after placement.
    * - the second revision's change held to its regions and cells
      - ``make eco-check`` (``scripts/check_eco.py``) compares the changed layout with the
-       base: every added cell in a region, no base cell moved or removed, resizing only
-       inside the regions, and at most 250 cells added and moved. A spare gate that the
-       change reconnects keeps its place and size, so it counts as neither added nor
+       base: every added cell in a region, base cells moved or resized only inside the
+       regions and none removed, and at most 250 cells added and moved. A spare gate that
+       the change reconnects keeps its place and size, so it counts as neither added nor
        moved, and is listed. ``make eco-check-negative`` moves one added cell out of its
-       region, which must fail. Both run in ``make signoff``.
+       region, and on another copy one base cell of the FFT engine, and each must fail.
+       Both run in ``make signoff``.
    * - the ID's metal-only change
-     - ``make eco-clamp-check`` holds the clamp stage's routed DEF to release 1.0's, bit
-       for bit. ``make metal-taps-negative`` runs the tap finder with the two IDs
+     - ``make eco-clamp-check`` holds the clamp stage's routed DEF to its record run's,
+       bit for bit. ``make metal-taps-negative`` runs the tap finder with the two IDs
        swapped, which must fail, and ``make metal-negative`` runs the metal-only stage
        with any driver allowed for the decode, which must stop on slew. ``make
        bench-id-negative`` runs each revision's bench on the other revision's vectors,
@@ -1125,9 +1126,8 @@ not measure.
        eco-flow-check`` (the floorplan check, with the chains up to three registers
        apart) run in ``make signoff``.
    * - the base and second revision unchanged
-     - ``make layout-record-check`` holds the base's and the final second revision's
-       routed DEFs to the release 1.1 record, bit for bit, beside ``make
-       eco-clamp-check``. It runs in ``make signoff``.
+     - ``make layout-record-check`` holds every configuration's routed DEF to its record
+       run's, bit for bit, beside ``make eco-clamp-check``. It runs in ``make signoff``.
    * - the compact derivative
      - ``make compact-place`` builds it through detailed placement with its floorplan
        check, sign-off's early checks and the spare distance check, in CI. ``make
@@ -1374,13 +1374,23 @@ two nets is driven by a clkinv_16, whose rising edge is far stronger than a buff
 (about 1.0 ns/pF against 1.6 ns/pF at the slow corner), held to met3 and met4, and
 turned back by an inverter at the far end. Their slew then stays under 0.5 ns.
 
-The stage places the new cells inside their regions, with every base cell locked,
-and sizes them until every net they drive keeps its slew under the limit, first on
-placement estimates, then on global routes and then, in rounds, on extracted routes. A
-base net that the new loads push over the limit gives them to one small buffer beside
-its driver, or its driver grows in place where the wider cell overlaps nothing. Setup is
-repaired by sizing the new cells alone and hold only on the change's own nets, and the
-router cures antennas with metal alone. The spare gates of both regions sit clustered at
+Each cut is synthesized against a budget from its inputs to its outputs: 4.0 ns in
+general and 3.3 ns from the frequency flip-flops' D nets, which arrive about 5 ns after
+the register outputs that carry the other inputs.
+
+The stage places the new cells inside their regions, with every base cell locked. Each
+new cell starts at the mean of the base pins on its nets, the gate that makes a
+frequency flip-flop's new D input starts beside that flip-flop, and a new gate whose
+output drives one new gate alone starts beside it, so that each bit's select stays with
+its register. The stage then sizes the new cells until every net they drive keeps its
+slew under the limit, first on placement estimates, then on global routes and then, in
+rounds, on extracted routes. A base net that the new loads push over the limit gives
+them to one small buffer beside its driver (at the nearest point of the region where the
+driver lies outside it), or its driver grows in place where the wider cell overlaps
+nothing. A base net in a region that the change's routing pushes over the rounds' target
+grows its driver in the same way. Where the wider cell only fits when it grows to the
+left, it moves, and counts among the 250. Setup is repaired by sizing the new cells alone
+and hold only on the change's own nets, and the router cures antennas with metal alone. The spare gates of both regions sit clustered at
 their tie cells, in the regions' far corners, so only those within 150 um of a new
 gate's place are used. ``scripts/check_eco.py`` holds the result to the regions and the
 250 cells, and sign-off's frozen check and goal measure it again.
@@ -1397,14 +1407,17 @@ block whose base layers are committed.
 
 The two IDs differ in bits 0 and 1, so only those two bits of the read view
 change. The read data is held in ``response_data``, whose flip-flops load the read view
-through an AND-OR gate while a request executes. For each changed bit,
-``flow/metal_eco.tcl`` reconnects one spare mux2 of the AXI register region: its select
-takes a net that carries the decode of address 0x000, its data input for "not ID" takes
-the old read view, its data input for ID takes the new bit (the decode itself for a 1,
-the tie cell's low output for a 0), and its output takes the old read view's place at the
-gate. ``scripts/id_taps.py`` finds the decode and the gates by function on the clamp
-stage's netlist, as for the clamp's taps, and checks by simulation of 512 random states
-that each gate's input holds the old ID bit whenever ID is addressed. Of the four nets that
+through an AND-OR gate while a request executes. Synthesis may merge the execute strobe
+into that gate's read-view input, which then carries the read view ANDed with execute.
+For each changed bit, ``flow/metal_eco.tcl`` reconnects one spare mux2 of the AXI
+register region: its select takes a net that carries the decode of address 0x000, its
+data input for "not ID" takes the old read view, its data input for ID takes the new bit
+(the decode itself for a 1, or a net that carries execute where the input is merged with
+it, and the tie cell's low output for a 0), and its output takes the old read view's
+place at the gate. ``scripts/id_taps.py`` finds the decode and the gates by function on
+the clamp stage's netlist, as for the clamp's taps, and checks by simulation of 512
+random states that each gate's input holds the old ID bit, or that bit ANDed with
+execute, whenever ID is addressed. Of the four nets that
 carry the decode, the stage takes the nearest one with a driver of strength 4 or more,
 because the new loads add about 240 um of wire to it.
 

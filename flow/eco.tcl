@@ -3,7 +3,7 @@
 # The two cut netlists (eco/cut.v, synthesized alone) are joined to nets that
 # the base already has, the three new flip-flops join existing clock leaves
 # and scan chains, and only the new cells are placed, inside the loop-filter
-# and AXI register regions. Every cell of the base keeps its place.
+# and AXI register regions. A base cell outside them never moves.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] metal_fill.tcl]
@@ -77,6 +77,20 @@ proc region_box {name} {
         error "eco: no region $name"
     }
     return [lindex [$region getBoundaries] 0]
+}
+
+# The region that holds a cell, by place: the base's repair buffers lie in
+# the regions without being members of their groups
+proc region_of {inst} {
+    set cell [$inst getBBox]
+    foreach region {loop_filter axi_registers} {
+        set box [region_box $region]
+        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax]
+            && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+            return $region
+        }
+    }
+    return ""
 }
 
 proc box_centre {box} {
@@ -749,6 +763,39 @@ for {set bit 0} {$bit < 32} {incr bit} {
         [$out getInst] setLocation $x $y
     }
 }
+# A new gate whose output drives one new gate alone starts beside it, so that
+# each bit's multiplexer stays with its register instead of at the middle of
+# the select nets, whose long single-load wires took a buffer each
+proc single_load {inst} {
+    set load ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                if {$load ne ""} {
+                    return ""
+                }
+                set load [$other getInst]
+            }
+        }
+    }
+    return $load
+}
+set loop_names [dict create]
+foreach inst $loop_cells {
+    dict set loop_names [$inst getName] 1
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $loop_cells {
+        set load [single_load $inst]
+        if {$load ne "" && [dict exists $loop_names [$load getName]]} {
+            lassign [$load getLocation] x y
+            $inst setLocation $x $y
+        }
+    }
+}
 $flag_driver setLocation [expr {[$loop_box xMin] + [dbu 4.0]}] [expr {[$loop_box yMin] + [dbu 4.0]}]
 $clear_receiver setLocation [expr {[$loop_box xMin] + [dbu 12.0]}] [expr {[$loop_box yMin] + [dbu 4.0]}]
 $clear_driver setLocation [expr {[$axi_box xMax] - [dbu 12.0]}] [expr {[$axi_box yMax] - [dbu 6.0]}]
@@ -816,8 +863,8 @@ proc slew_violators {} {
     tee -quiet -variable text {report_check_types -max_slew -violators -digits 3}
     set pins {}
     foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+            lappend pins $pin $slew
         }
     }
     return $pins
@@ -846,20 +893,32 @@ proc tap_buffer {inst net} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
+    # a driver outside the regions gets its buffer at the nearest point of
+    # the region that holds the new loads
+    set region [region_of $inst]
+    if {$region eq ""} {
+        set region [region_of [[lindex [$branch getITerms] 0] getInst]]
+    }
+    set box [region_box $region]
     lassign [$inst getLocation] x y
+    set margin [dbu 4.0]
+    set x [expr {min(max($x, [$box xMin] + $margin), [$box xMax] - $margin - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max($y, [$box yMin] + $margin), [$box yMax] - $margin - [[$buffer getMaster] getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    [$inst getGroup] addInst $buffer
+    [$block findGroup $region] addInst $buffer
     lappend added_cells [$buffer getName]
     lappend tap_buffers $buffer
     dict set new_names [$buffer getName] 1
 }
 
 # A base gate inside a region may grow where it stands, if the wider cell
-# overlaps nothing; it is then counted as resized, not moved.
-proc upsize_in_place {inst} {
-    global db block resized_cells new_names
-    if {[$inst getGroup] eq "NULL" || ![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family drive]} {
+# overlaps nothing; it is then counted as resized, not moved. Where shift is
+# set and the cell's right side is taken, it may grow to the left instead,
+# which counts as a move.
+proc upsize_in_place {inst {shift 0}} {
+    global db block resized_cells moved_cells new_names
+    if {[region_of $inst] eq "" || ![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family drive]} {
         return 0
     }
     set old [$inst getMaster]
@@ -867,25 +926,41 @@ proc upsize_in_place {inst} {
     if {![upsize $inst]} {
         return 0
     }
-    # a mirrored cell keeps its origin only if it is set again
-    $inst setLocation $x $y
-    set box [$inst getBBox]
-    # new cells are legalized around it afterwards
-    foreach other [$block getInsts] {
-        if {$other eq $inst || ![$other isPlaced] || [dict exists $new_names [$other getName]]} {
-            continue
+    set offsets [list 0]
+    if {$shift} {
+        lappend offsets [expr {[$old getWidth] - [[$inst getMaster] getWidth]}]
+    }
+    foreach offset $offsets {
+        # a mirrored cell keeps its origin only if it is set again
+        $inst setLocation [expr {$x + $offset}] $y
+        set box [$inst getBBox]
+        set free [expr {[region_of $inst] ne ""}]
+        # new cells are legalized around it afterwards
+        foreach other [$block getInsts] {
+            if {!$free} {
+                break
+            }
+            if {$other eq $inst || ![$other isPlaced] || [dict exists $new_names [$other getName]]} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]
+                && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]
+                && [[$other getMaster] getType] ne "CORE_SPACER"} {
+                set free 0
+            }
         }
-        set other_box [$other getBBox]
-        if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]
-            && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]
-            && [[$other getMaster] getType] ne "CORE_SPACER"} {
-            $inst swapMaster $old
-            $inst setLocation $x $y
-            return 0
+        if {$free} {
+            dict set resized_cells [$inst getName] 1
+            if {$offset != 0} {
+                dict set moved_cells [$inst getName] 1
+            }
+            return 1
         }
     }
-    dict set resized_cells [$inst getName] 1
-    return 1
+    $inst swapMaster $old
+    $inst setLocation $x $y
+    return 0
 }
 
 # A new gate at its largest size hands its loads to a buffer beside it
@@ -912,8 +987,21 @@ proc split_net {inst net} {
     dict set new_names [$buffer getName] 1
 }
 
+# The cell that drives a pin's net
+proc pin_driver {pin} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq ""} {
+        return ""
+    }
+    set out [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$out eq ""} {
+        return ""
+    }
+    return [list [sta::sta_to_db_inst [get_cells -of_objects $out]] [sta::sta_to_db_net $net]]
+}
+
 proc size_change {estimate target {allow_new 1}} {
-    global block new_names
+    global block new_names base_over
     set total 0
     set_max_transition $target [current_design]
     for {set round 0} {$round < 12} {incr round} {
@@ -923,17 +1011,17 @@ proc size_change {estimate target {allow_new 1}} {
             estimate_parasitics $estimate
         }
         set drivers [dict create]
-        foreach pin [slew_violators] {
-            set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-            if {$net eq ""} {
+        set worst [dict create]
+        foreach {pin slew} [slew_violators] {
+            set entry [pin_driver $pin]
+            if {$entry eq ""} {
                 continue
             }
-            set out [get_pins -quiet -of_objects $net -filter "direction == output"]
-            if {$out eq ""} {
-                continue
+            set inst [lindex $entry 0]
+            dict set drivers [$inst getName] $entry
+            if {![dict exists $worst [$inst getName]] || $slew > [dict get $worst [$inst getName]]} {
+                dict set worst [$inst getName] $slew
             }
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $out]]
-            dict set drivers [$inst getName] [list $inst [sta::sta_to_db_net $net]]
         }
         set changes 0
         dict for {name entry} $drivers {
@@ -944,20 +1032,25 @@ proc size_change {estimate target {allow_new 1}} {
             if {[dict exists $new_names $name]} {
                 if {[upsize $inst]} {
                     incr changes
-                } elseif {$allow_new && [$block findInst eco_buffer_[$net getName]] eq "NULL"} {
+                } elseif {[$block findInst eco_buffer_[$net getName]] eq "NULL"} {
+                    # a new gate at its largest size has no other fix, in late rounds too
                     split_net $inst $net
                     incr changes
                 }
             } elseif {$estimate eq "-extracted" && [$block findInst eco_tap_[$net getName]] ne "NULL"} {
                 # the tap's own load is too much for the base driver
-                incr changes [upsize_in_place $inst]
-            } elseif {$allow_new && $estimate eq "-extracted" && [llength [new_loads $net]] > 0 && [$inst getGroup] ne "NULL"} {
+                incr changes [upsize_in_place $inst 1]
+            } elseif {$allow_new && $estimate eq "-extracted" && [llength [new_loads $net]] > 0} {
                 if {[upsize_in_place $inst]} {
                     incr changes
                 } else {
                     tap_buffer $inst $net
                     incr changes
                 }
+            } elseif {$estimate eq "-extracted" && ([dict get $worst $name] > 0.5 || ![dict exists $base_over $name])} {
+                # a base net in the regions that the change's routing pushed
+                # over the target grows its driver where it stands
+                incr changes [upsize_in_place $inst 1]
             }
         }
         puts "eco: sizing on $estimate, round $round, $changes changes"
@@ -1063,9 +1156,9 @@ proc legalize_change {} {
 
 # Nets whose pins changed lose their wires and are routed again
 proc changed_nets {} {
-    global block new_names spare_cells
+    global block new_names spare_cells moved_cells
     set nets [dict create]
-    foreach name [concat [dict keys $new_names] $spare_cells] {
+    foreach name [concat [dict keys $new_names] $spare_cells [dict keys $moved_cells]] {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             continue
@@ -1094,6 +1187,7 @@ proc reroute_change {} {
 
 set tap_buffers {}
 set resized_cells [dict create]
+set moved_cells [dict create]
 set new_names [dict create]
 foreach name $added_cells {
     dict set new_names $name 1
@@ -1148,12 +1242,28 @@ legalize_change
 count_moved legalization
 puts $summary "tap buffers: [llength $tap_buffers]"
 puts $summary "base gates resized in place: [dict size $resized_cells]"
+puts $summary "base gates grown to the left: [dict size $moved_cells]"
 
 # Metal fill goes, and comes back after routing over the same areas as in
 # the base
 foreach fill [$block getFills] {
     odb::dbFill_destroy $fill
 }
+
+# Base nets already over the rounds' target without fill, before the change
+# is routed, which the rounds leave to the base
+set extracted_target 0.44
+set_max_transition $extracted_target [current_design]
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+set base_over [dict create]
+foreach {pin slew} [slew_violators] {
+    set entry [pin_driver $pin]
+    if {$entry ne ""} {
+        dict set base_over [[lindex $entry 0] getName] 1
+    }
+}
+set_max_transition 0.5 [current_design]
+puts $summary "base drivers over $extracted_target ns before the change is routed: [dict size $base_over]"
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock met3-$MAX_ROUTING_LAYER
 foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
@@ -1169,7 +1279,7 @@ for {set round 0} {$round < 12} {incr round} {
     # Late rounds only resize, so that each round disturbs less than the one
     # before. The target leaves room for the metal fill, which comes last and
     # adds to every net's load.
-    set changes [size_change -extracted 0.44 [expr {$round < 5}]]
+    set changes [size_change -extracted $extracted_target [expr {$round < 5}]]
     incr changes [time_change]
     if {$changes == 0} {
         global_route -end_incremental

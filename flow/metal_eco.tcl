@@ -180,7 +180,7 @@ set changed_nets [dict create [$tie_low getName] $tie_low [$decode_net getName] 
 
 global_route -start_incremental
 foreach change $id_changes {
-    lassign $change bit value flop gate_name pin read_name
+    lassign $change bit value flop gate_name pin read_name gated
     set gate [inst_named $gate_name]
     set read_net [net_named $read_name]
     if {[[$gate findITerm $pin] getNet] ne $read_net} {
@@ -214,7 +214,28 @@ foreach change $id_changes {
         set keep_pin A0
         set new_pin A1
     }
-    if {$value} {
+    # A read view that synthesis merged with execute gets execute for a 1, so
+    # that the register still holds between requests
+    if {$value && $gated} {
+        set new_net ""
+        foreach candidate $id_execute_candidates {
+            lassign $candidate name inverted
+            set net [net_named $name]
+            if {$inverted} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set d [distance [$iterm getInst] $spare]
+                if {$new_net eq "" || $d < $execute_distance} {
+                    set new_net $net
+                    set execute_distance $d
+                }
+            }
+        }
+        if {$new_net eq ""} {
+            error "metal: no net carries execute for bit $bit"
+        }
+    } elseif {$value} {
         set new_net [expr {$decode_inverted ? [tie_high] : $decode_net}]
     } else {
         set new_net $tie_low

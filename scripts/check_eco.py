@@ -2,9 +2,9 @@
 """The late change against its base: what it added, moved, removed or resized.
 
 Every cell that the change adds must lie inside the loop-filter or AXI register
-region, no base cell may move or go (filler cells aside, which the change
-replaces inside the regions), a base cell may change its size only inside a
-region, and cells added and moved together stay within the limit.
+region, a base cell may move or change its size only inside a region, none may
+go (filler cells aside, which the change replaces inside the regions), and
+cells added and moved together stay within the limit.
 
     check_eco.py BASE.def ECO.def LIMIT
 """
@@ -71,7 +71,8 @@ def main():
         if not inside(regions, *base[name][1:3]):
             problems.append(f"cell {name} outside the regions was resized")
     for name in moved:
-        problems.append(f"base cell {name} moved")
+        if not (inside(regions, *base[name][1:3]) and inside(regions, *eco[name][1:3])):
+            problems.append(f"base cell {name} moved outside the regions")
     for name in removed:
         problems.append(f"base cell {name} was removed")
     for name in fillers_out:

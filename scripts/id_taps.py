@@ -5,7 +5,8 @@ The read data of the register file is held in response_data, whose flops load
 the read view when a request executes. For each bit in which the new ID
 differs from the old one, this finds the gate in front of that flop and its
 input that carries the read view, and checks by simulation that the input
-holds the old ID bit whenever the request addresses ID (0x000). It also finds
+holds the old ID bit whenever the request addresses ID (0x000), either alone or
+ANDed with the execute strobe where synthesis merged the two. It also finds
 every net whose function of the AXI address registers is the ID decode or its
 complement, by evaluating the netlist on all their patterns, and writes all
 of it for the metal-only stage.
@@ -92,7 +93,9 @@ def main():
     id_table = address_is(variables, 0) & mask
     execute_table = variables["request"] & ~variables["acknowledge"] & mask
     id_nets = candidates(values, id_table, mask)
-    execute_nets = {net for net, _ in candidates(values, execute_table, mask)}
+    execute_candidates = candidates(values, execute_table, mask)
+    execute_nets = {net for net, _ in execute_candidates}
+    execute_true = [net for net, inverted in execute_candidates if not inverted]
     print(f"id_taps: {len(id_nets)} nets carry the ID decode, {len(execute_nets)} carry execute")
     if not id_nets:
         sys.exit("id_taps: no net of the layout carries the ID decode")
@@ -116,8 +119,9 @@ def main():
             sys.exit(f"id_taps: {gate} in front of {flop} has read-view inputs {read_pins}, expected one")
         changes.append((bit, (new_id >> bit) & 1, flop, gate, read_pins[0], gate_pins[read_pins[0]]))
 
-    # The read-view input holds the old ID bit whenever ID is addressed. Every
-    # flop and macro output starts random, and half the words address ID.
+    # The read-view input holds the old ID bit whenever ID is addressed, or
+    # that bit ANDed with execute. Every flop and macro output starts random,
+    # and half the words address ID.
     generator = random.Random(1)
     width = 64
     word_mask = (1 << width) - 1
@@ -127,6 +131,10 @@ def main():
     for side in ("aw", "ar"):
         for bit in range(ADDRESS_BITS):
             address_nets[register(cells, f"u_axi.{side}_address[{bit}]")[2]["Q"]] = 1
+    if not execute_true:
+        sys.exit("id_taps: no net of the layout carries execute")
+    gated = {bit: True for bit, *_ in changes}
+    states = []
     for trial in range(8):
         seeds = {net: generator.getrandbits(width) for net in state_outputs + inputs}
         # functional mode, out of reset
@@ -135,10 +143,21 @@ def main():
         for net in address_nets:
             seeds[net] &= ~addressed & word_mask
         state = simulate(cells, functions, seeds, width)
+        execute_word = state.get(execute_true[0], state.get("\\" + execute_true[0]))
+        if execute_word is None:
+            sys.exit(f"id_taps: execute net {execute_true[0]} was not evaluated")
+        states.append((addressed, execute_word, state))
         for bit, _, flop, gate, pin, net in changes:
             if net not in state:
                 sys.exit(f"id_taps: {net} at {gate}/{pin} was not evaluated")
+            # a read view that synthesis merged with execute is low whenever execute is
+            if state[net] & ~execute_word & word_mask:
+                gated[bit] = False
+    for addressed, execute_word, state in states:
+        for bit, _, flop, gate, pin, net in changes:
             expected = word_mask if (old_id >> bit) & 1 else 0
+            if gated[bit]:
+                expected &= execute_word
             if (state[net] ^ expected) & addressed:
                 sys.exit(f"id_taps: {net} at {gate}/{pin} does not read bit {bit} of ID when ID is addressed")
     print(f"id_taps: read-view inputs checked on {8 * width} random states")
@@ -148,13 +167,16 @@ def main():
         tcl.write(f"set id_old 0x{old_id:08x}\n")
         tcl.write(f"set id_new 0x{new_id:08x}\n")
         tcl.write("set id_decode_candidates {" + " ".join(f"{{{net} {inverted}}}" for net, inverted in id_nets) + "}\n")
-        tcl.write("# bit, its new value, flop, gate in front of it, the gate's read-view pin and net\n")
+        tcl.write("set id_execute_candidates {" + " ".join(f"{{{net} {inverted}}}" for net, inverted in execute_candidates) + "}\n")
+        tcl.write("# bit, its new value, flop, gate in front of it, the gate's read-view pin and net,\n")
+        tcl.write("# and 1 where that net is the read view ANDed with execute\n")
         tcl.write("set id_changes {\n")
         for bit, value, flop, gate, pin, net in changes:
-            tcl.write(f"    {{{bit} {value} {{{flop}}} {{{gate}}} {pin} {{{net.lstrip(chr(92))}}}}}\n")
+            tcl.write(f"    {{{bit} {value} {{{flop}}} {{{gate}}} {pin} {{{net.lstrip(chr(92))}}} {1 if gated[bit] else 0}}}\n")
         tcl.write("}\n")
     for bit, value, flop, gate, pin, net in changes:
-        print(f"id_taps: bit {bit} becomes {value}: {gate}/{pin} on {net} feeds {flop}")
+        form = "the read view and execute" if gated[bit] else "the read view"
+        print(f"id_taps: bit {bit} becomes {value}: {gate}/{pin} on {net} ({form}) feeds {flop}")
 
 
 if __name__ == "__main__":
