@@ -213,6 +213,11 @@ set ROUTING_LAYER_ADJUSTMENTS {met1 0.5 met2 0.35 met3 0.15 met4 0.15}
 set DIODE_CELL sky130_fd_sc_hd__diode_2
 set ANTENNA_RATIO_MARGIN 30
 
+# Detailed routing
+# whether the router keeps its contacts off the li1 shapes of a met1 pin that
+# the platform's LEF gives as ports of their own without the cell's contact
+set BLOCK_HIDDEN_CONTACTS 0
+
 # Fill
 # Filler cells only: decap cells placed after routing can break spacing to
 # the wires.

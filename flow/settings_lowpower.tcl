@@ -21,3 +21,10 @@ set CTS_BUF_DISTANCE 400
 # the closure's own extraction read 0.725 ns. The closure stage gives such
 # tree cells the next larger cell.
 set CLOSURE_CLOCK_DRIVERS 1
+
+# Detailed routing
+# Sign-off's DRC found two contacts 0.30 um long (ct.1_b allows 0.17 um) in
+# two sdfstp_1 loop-filter registers. The router had put a contact on the
+# SET_B pin's li1 beside the cell's own contact under the met1 pad, which the
+# platform's LEF leaves out of that port, and the two merged.
+set BLOCK_HIDDEN_CONTACTS 1
