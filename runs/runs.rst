@@ -72,7 +72,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `dense`_ (dense1)           none         sign-off         +0.746    0.000    +0.122 n/a        0     caps of 25%: 5,651 short; 2 slew pins; 23,341 repair cells
 `dense`_ (dense2)           none         sign-off         +0.464    0.000    +0.133 n/a        0     caps on crossings and edges: 18,415 cells; met1 in the keep-out
 `dense`_ (record)           ead22a9      sign-off         +0.394    0.000    +0.116 n/a        0     core 2513 x 1676 um, 70.2% placed; die 4,518,258 um2; 17,873
-`release`_ 1.5 (dense)       ead22a9      sign-off         +0.394    0.000    +0.116 n/a        0     all seven configurations in one run; the others as in 1.4
+`release`_ 1.5 (dense)      ead22a9      sign-off         +0.394    0.000    +0.116 n/a        0     all seven configurations in one run; the others as in 1.4
 `two-lane`_ (t1)            none         global route     +0.682    0.000    n/a    4,426      n/a   lanes over the west capture column, caps of 25%: H3 and V3 short
 `two-lane`_ (t2, t3)        none         global route     n/a       n/a      n/a    13,073     n/a   lanes over the FFT column: the first route failed; stopped
 `two-lane`_ (t7)            none         GDS              +1.116    0.000    +0.148 439        0     caps of 10%, H2 150 um: routed clean; 13,049 setup buffers
@@ -88,6 +88,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `tracking mends`_ (fast)    efcad52      sign-off         +0.197    0.000    +0.198 not read   0     tree buffers join the fence, 400 um tree, root driver clkbuf_4
 `tracking mends`_ (low-pwr) efcad52      sign-off         +0.350    0.000    +0.182 not read   0     clock cells upsized or split; drc ct.1_b fails (4 markers)
 `tracking mends`_ (2-lane)  af8f415      sign-off         +0.593    0.000    +0.129 not read   0     clock cells split with their diodes; die 3,903,589 um2
+`hidden contacts`_          4d3671f      sign-off, part   +0.300    0.000    +0.202 not read   0     low-power; contact layer blocked over hidden pin contacts
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst
@@ -105,6 +106,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 .. _dense: dense.rst
 .. _two-lane: lanes2.rst
 .. _tracking mends: tracking_mends.rst
+.. _hidden contacts: hidden_contacts.rst
 
 The `power of the compact derivative`_ is split by group and unit from the release 1.2
 run's power check. The speed grade's plan rests on the `compact derivative timed at 11.11 ns`_.

@@ -61,10 +61,16 @@ derivative SIGNOFF PASS). The current design is not released:
   scripts stay in the tree and run at `a474819`. Its final netlist is proved
   equal to its RTL (`make eco-equivalence`), as is the base's placed
   netlist, with no exception for unknowns of the RTL.
-- Low-power derivative: SIGNOFF FAIL. DRC rule ct.1_b (mcon longer than
-  0.17 um) fails at four markers, two merged contacts inside two sdfstp_1
-  loop-filter registers where a router via overlaps the cell's own contact;
-  not mended. Its mutant bar stays open as listed (25 of 30 caught).
+- Low-power derivative: SIGNOFF FAIL in its record run. DRC rule ct.1_b
+  (mcon longer than 0.17 um) failed at four markers, two merged contacts
+  inside two sdfstp_1 loop-filter registers, where a router via had
+  overlapped a cell contact that the platform's LEF leaves out of a SET_B
+  port. Its detailed routing now keeps router contacts off such ports
+  ([hidden contacts](runs/hidden_contacts.rst)). On the new layout, partial
+  sign-off runs pass drc with no marker, and the timing, layout, LVS and
+  netlist checks, with setup +0.300 ns, hold +0.202 ns and 89.92 mW. The
+  full sign-off and its record figures are not yet run. Its mutant bar
+  stays open as listed (25 of 30 caught).
 - Release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
   `62eda9c` beside the locked files, 151 minutes): every routed DEF matched
   its record layout, every run compared the lock and passed it, and every
