@@ -45,3 +45,10 @@ set CONSTANT_PORT_DRIVER sky130_fd_sc_hd__buf_4
 # gated clock, against 0.5, so the closure stage gives the tree cells over
 # their limit the next larger cell, or splits them by their loads.
 set CLOSURE_CLOCK_DRIVERS 1
+# The clk_core branch to 72 of the register file's 304 crossing registers ran
+# over two nets of 606 and 956 um. The tree stage's estimate put those
+# registers within 0.03 ns of the others, but sign-off read them 0.19 ns
+# later, so the crossings with clk_axi reached 0.258 ns against the 0.2 ns
+# bound. As in the low-power derivative and the speed grade, the tree builder
+# keeps its cells this close.
+set CTS_BUF_DISTANCE 400
