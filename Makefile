@@ -342,7 +342,7 @@ COMPACT_DEF_MD5 := 29c93b93f747817f7fe7f2dd11fae261
 LOWPOWER_DEF_MD5 := 76f87e01c50af23cbc88c791a4dde7ef
 FAST_DEF_MD5 := 76271edbb320bfeaaa2ecfc3f2735b5f
 DENSE_DEF_MD5 := 6ac787021c94495b92424fc5f7f0532b
-LANES2_DEF_MD5 := 937da7f736ab913e5b626c32dca6fd5c
+LANES2_DEF_MD5 := 6689b85fe418a99176288689b01ffca5
 
 layout-record-check: base eco compact lowpower fast dense lanes2
 	set -e; for entry in "$(BASE_DIR) $(BASE_DEF_MD5)" "$(ECO_LAYOUT) $(ECO_DEF_MD5)" "$(COMPACT_DIR) $(COMPACT_DEF_MD5)" \
