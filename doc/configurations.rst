@@ -143,6 +143,12 @@ placement, and setup repair runs only where a path misses. The layout takes 17,4
 timing, electrical and hold repair cells, 5,408 of them slew repair (dense derivative
 11,542).
 
+The tree builder keeps its cells within 400 um of each other, as in the low-power
+derivative and the speed grade. Without that, one branch reached a quarter of the
+register file's crossing registers over two nets of 606 and 956 um, and sign-off read
+their clock 0.19 ns later than the rest, beyond the dense derivative's 0.2 ns bound at
+the crossings. The repair cell count above was taken on the layout before this change.
+
 .. figure:: images/lanes2_layout.png
    :alt: Routed two-lane derivative
 
