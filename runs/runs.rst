@@ -88,6 +88,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `tracking mends`_ (fast)    efcad52      sign-off         +0.197    0.000    +0.198 not read   0     tree buffers join the fence, 400 um tree, root driver clkbuf_4
 `tracking mends`_ (low-pwr) efcad52      sign-off         +0.350    0.000    +0.182 not read   0     clock cells upsized or split; drc ct.1_b fails (4 markers)
 `tracking mends`_ (2-lane)  af8f415      sign-off         +0.593    0.000    +0.129 not read   0     clock cells split with their diodes; die 3,903,589 um2
+`tracking mends`_ (2-lane)  6045280      sign-off, part   +0.565    0.000    +0.143 not read   n/a   tree cells within 400 um; crossings within 0.2 ns
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst

@@ -188,3 +188,84 @@ in its record run. Two project checks failed:
   closure's clock changes or the tree before them set this was not found.
 
 All other project checks of ``make signoff`` passed in that run.
+
+Two-lane derivative after the release run
+-----------------------------------------
+
+Both of the release run's failed project checks were looked at on the
+two-lane derivative, with its layout rebuilt from the stages' content keys
+at four threads.
+
+Clock tree at the crossings. The register file's 304 clk_core registers at
+the crossings hang on two branches of the tree. One of them reaches 72 of
+them through two nets of 606 and 956 um (clkbuf_leaf_2_clk_core to
+clkbuf_5_3_0_clk_core, and clkbuf_6_3_0_clk_core to clkbuf_7_3_0_clk_core),
+which run about 500 um south and back north. The tree stage's estimate put
+all 304 within 0.031 ns of each other, the flow's own extraction after
+routing within 0.115 ns, and sign-off's parasitics within 0.242 ns, with
+those 72 the latest::
+
+    clk_axi   clk_core  difference       maximum      0.258 u_axi.aw_address[9]$_DFFE_PP_/CLK u_register_file.response_data[26]$_DFFE_PP_/CLK
+    clk_core  clk_axi   difference       minimum     -0.254 u_register_file.response_error$_DFFE_PP_/CLK u_axi.bresp_error$_DFFE_PP0P_/CLK
+    crossing bound: FAIL, clk_axi to clk_core from -0.010 to 0.258 ns (bound 0.200 ns either way)
+
+The closure stage's clock changes were not the cause. It split one branch
+buffer of the search's gated clock and upsized the two constant output
+drivers, and the register file's arrivals read the same before and after it
+(4.049 to 4.157 ns and 4.048 to 4.163 ns in the flow's extraction). Nor was
+the balance of clk_axi: at sign-off the two clocks' mean arrivals at the
+crossing registers were 0.093 ns apart, within the balance's half step of
+0.125 ns. What the 0.2 ns bound does not allow for is a skew of 0.242 ns
+across the register file.
+
+The two-lane settings now keep the tree builder's cells within 400 um of
+each other (``CTS_BUF_DISTANCE``), as in the low-power derivative and the
+speed grade. The long branch then gets buffers along its way, the flow's
+estimate follows it, and sign-off reads the register file within 0.123 ns.
+The closure stage found no clock cell over its limit, so nothing was split.
+Only ``flow/settings_lanes2.tcl`` changed, and the dense derivative rebuilt
+at that commit gave its record DEF bit for bit.
+
+=================================== ================ ================
+ss_100C_1v60, sign-off parasitics   af8f415          6045280
+=================================== ================ ================
+clk_axi to clk_core (7,204 pairs)   -0.010 to 0.258  0.033 to 0.174
+clk_core to clk_axi (94 pairs)      -0.254 to -0.007 -0.172 to -0.101
+register file arrivals (ns)         4.107 to 4.349   5.025 to 5.148
+clk_core insertion, mean (ns)       4.143            5.043
+clk_core skew (ns)                  0.524            0.330
+clock buffers, clk_core / clk_axi   596 / 32         825 / 42
+setup, hold (ns)                    +0.593, +0.129   +0.565, +0.143
+flow final setup, hold (ns)         +0.604, +0.158   +0.462, +0.160
+=================================== ================ ================
+
+The new layout's figures come from sign-off's timing checks alone (``--only
+timing``, all eight passed) and from the flow. Its floorplan, spare, scan
+shift and reset checks pass. Its full sign-off was not run, so DRC, LVS,
+antennas, power, IR drop and the gate-level checks of this layout are not
+known, and its record row in ``runs/signoff.csv`` is still that of af8f415.
+
+Equivalence. The final netlist's proof stays inconclusive on the new layout
+too (46 points undecided after the 900 s budget), and so does the
+synthesized netlist's (1,200 s). So it is not a layout step. The points are
+the search's best bin, rate and peak registers. The two-lane RTL reads past
+the end of the lane buses in the merge (``lane_peak``, ``lane_found`` and
+``lane_word`` at a merge lane of 2 or 3), and the RTL gives x there. Those
+reads matter only while the search merges, and then the merge lane is 0 or
+1, but the proof has to show that for itself and does not. The four-lane
+configurations have no such read. The earlier two-lane layout was proved
+while the job still let any x of the RTL take any value. That exception was
+removed for the whole design, and the proof has not passed on any two-lane
+netlist since. With the exception put back for a trial only, the new final
+netlist proved equal in 17 s, so nothing else differs. The checker's own
+suggestion about registers that the reset leaves unset did not help (still
+inconclusive at 900 s). A hint that states the invariant (no merge at lane
+2 or 3) let the checker prove its step, all 27,320 goals, but not the whole
+claim within 900 s, with or without that suggestion. With a false invariant
+in its place the step was not proved. The checker's messages and the trials are in the
+Tools document, section "Equivalence of the two-lane derivative".
+
+The fix belongs in the two-lane RTL: a merge lane index that cannot pass
+the last lane, or lane buses padded to four lanes, so that the RTL gives no
+x. That changes the derivative's design and needs its function checks and
+sign-off again, and was not done here. The miss stands in the pending list.

@@ -81,6 +81,16 @@ derivative SIGNOFF PASS). The current design is not released:
     -0.254 ns (clk_core to clk_axi) against the dense derivative's bound of
     0.2 ns, at the slow corner; its setup and hold at the crossings are met.
   Every other project check passed in that run.
+- Two-lane derivative since the release run: its tree builder keeps its
+  cells within 400 um, and the crossings read 0.033 to 0.174 ns and -0.172
+  to -0.101 ns at the slow corner on sign-off's parasitics, within the
+  0.2 ns bound. Sign-off's timing checks pass on that layout (setup
+  +0.565 ns, hold +0.143 ns), but its full sign-off has not been run, so
+  the table's two-lane column is still that of `af8f415`. The equivalence
+  proof of its final netlist stays inconclusive, as does that of its
+  synthesized netlist: the two-lane RTL reads past the end of the lane
+  buses in the search's merge, which gives x, and the cure is in that RTL
+  (listed in `signoff/pending`).
 - Earlier open points (mutant survivors, the low-power derivative's mutant
   bar, routing shortfalls of the dense and two-lane derivatives, the
   equivalence points on random cycles) are listed in
