@@ -913,11 +913,9 @@ proc tap_buffer {inst net} {
 }
 
 # A base gate inside a region may grow where it stands, if the wider cell
-# overlaps nothing; it is then counted as resized, not moved. Where shift is
-# set and the cell's right side is taken, it may grow to the left instead,
-# which counts as a move.
-proc upsize_in_place {inst {shift 0}} {
-    global db block resized_cells moved_cells new_names
+# overlaps nothing; it is then counted as resized, not moved.
+proc upsize_in_place {inst} {
+    global db block resized_cells new_names
     if {[region_of $inst] eq "" || ![regexp {^(.*)_(\d+)$} [[$inst getMaster] getName] -> family drive]} {
         return 0
     }
@@ -926,40 +924,64 @@ proc upsize_in_place {inst {shift 0}} {
     if {![upsize $inst]} {
         return 0
     }
-    set offsets [list 0]
-    if {$shift} {
-        lappend offsets [expr {[$old getWidth] - [[$inst getMaster] getWidth]}]
-    }
-    foreach offset $offsets {
-        # a mirrored cell keeps its origin only if it is set again
-        $inst setLocation [expr {$x + $offset}] $y
-        set box [$inst getBBox]
-        set free [expr {[region_of $inst] ne ""}]
-        # new cells are legalized around it afterwards
-        foreach other [$block getInsts] {
-            if {!$free} {
-                break
-            }
-            if {$other eq $inst || ![$other isPlaced] || [dict exists $new_names [$other getName]]} {
-                continue
-            }
-            set other_box [$other getBBox]
-            if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]
-                && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]
-                && [[$other getMaster] getType] ne "CORE_SPACER"} {
-                set free 0
-            }
-        }
-        if {$free} {
-            dict set resized_cells [$inst getName] 1
-            if {$offset != 0} {
-                dict set moved_cells [$inst getName] 1
-            }
-            return 1
-        }
-    }
-    $inst swapMaster $old
+    # a mirrored cell keeps its origin only if it is set again
     $inst setLocation $x $y
+    set box [$inst getBBox]
+    # new cells are legalized around it afterwards
+    foreach other [$block getInsts] {
+        if {$other eq $inst || ![$other isPlaced] || [dict exists $new_names [$other getName]]} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]
+            && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]
+            && [[$other getMaster] getType] ne "CORE_SPACER"} {
+            $inst swapMaster $old
+            $inst setLocation $x $y
+            return 0
+        }
+    }
+    dict set resized_cells [$inst getName] 1
+    return 1
+}
+
+# A tap buffer whose base driver cannot grow moves to the complement that one
+# of that driver's own inverters makes, as an inverter of the same drive, so
+# that the driver's net loses the tap's pin and wire
+proc tap_from_complement {net} {
+    global db block added_cells tap_buffers new_names released_nets
+    set tap [$block findInst eco_tap_[$net getName]]
+    if {$tap eq "NULL" || ![regexp {__buf_(\d+)$} [[$tap getMaster] getName] -> drive]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $new_names [$load getName]]
+            || ![regexp {__(clk)?inv_\d+$} [[$load getMaster] getName]]} {
+            continue
+        }
+        set complement [[$load findITerm Y] getNet]
+        set inverter_master [$db findMaster sky130_fd_sc_hd__inv_$drive]
+        if {$complement eq "NULL" || $inverter_master eq "NULL"} {
+            continue
+        }
+        set branch [[$tap findITerm X] getNet]
+        lassign [$tap getLocation] x y
+        set group [$tap getGroup]
+        set name [$tap getName]
+        odb::dbInst_destroy $tap
+        set inverter [odb::dbInst_create $block $inverter_master $name]
+        [$inverter findITerm A] connect $complement
+        [$inverter findITerm Y] connect $branch
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        $group addInst $inverter
+        set tap_buffers [lsearch -all -inline -not -exact $tap_buffers $tap]
+        lappend tap_buffers $inverter
+        dict set released_nets [$net getName] $net
+        puts "eco: tap of [$net getName] moved to [$complement getName] through an inverter"
+        return 1
+    }
     return 0
 }
 
@@ -1039,7 +1061,11 @@ proc size_change {estimate target {allow_new 1}} {
                 }
             } elseif {$estimate eq "-extracted" && [$block findInst eco_tap_[$net getName]] ne "NULL"} {
                 # the tap's own load is too much for the base driver
-                incr changes [upsize_in_place $inst 1]
+                if {[upsize_in_place $inst]} {
+                    incr changes
+                } else {
+                    incr changes [tap_from_complement $net]
+                }
             } elseif {$allow_new && $estimate eq "-extracted" && [llength [new_loads $net]] > 0} {
                 if {[upsize_in_place $inst]} {
                     incr changes
@@ -1050,7 +1076,7 @@ proc size_change {estimate target {allow_new 1}} {
             } elseif {$estimate eq "-extracted" && ([dict get $worst $name] > 0.5 || ![dict exists $base_over $name])} {
                 # a base net in the regions that the change's routing pushed
                 # over the target grows its driver where it stands
-                incr changes [upsize_in_place $inst 1]
+                incr changes [upsize_in_place $inst]
             }
         }
         puts "eco: sizing on $estimate, round $round, $changes changes"
@@ -1156,9 +1182,9 @@ proc legalize_change {} {
 
 # Nets whose pins changed lose their wires and are routed again
 proc changed_nets {} {
-    global block new_names spare_cells moved_cells
-    set nets [dict create]
-    foreach name [concat [dict keys $new_names] $spare_cells [dict keys $moved_cells]] {
+    global block new_names spare_cells released_nets
+    set nets $released_nets
+    foreach name [concat [dict keys $new_names] $spare_cells] {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             continue
@@ -1187,7 +1213,7 @@ proc reroute_change {} {
 
 set tap_buffers {}
 set resized_cells [dict create]
-set moved_cells [dict create]
+set released_nets [dict create]
 set new_names [dict create]
 foreach name $added_cells {
     dict set new_names $name 1
@@ -1242,7 +1268,6 @@ legalize_change
 count_moved legalization
 puts $summary "tap buffers: [llength $tap_buffers]"
 puts $summary "base gates resized in place: [dict size $resized_cells]"
-puts $summary "base gates grown to the left: [dict size $moved_cells]"
 
 # Metal fill goes, and comes back after routing over the same areas as in
 # the base
