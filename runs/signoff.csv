@@ -106,16 +106,16 @@ carrier_recovery_lanes2,timed_endpoints,30621
 carrier_recovery_lanes2,wire_length_um,3.05205e+06
 carrier_recovery_lowpower,bench_acq_cycles,27141
 carrier_recovery_lowpower,bench_input_stall_cycles,0
-carrier_recovery_lowpower,cell_area_um2,663225
+carrier_recovery_lowpower,cell_area_um2,663116
 carrier_recovery_lowpower,core_area_um2,4.58899e+06
 carrier_recovery_lowpower,die_area_um2,4.90923e+06
 carrier_recovery_lowpower,excepted_endpoints,3118
 carrier_recovery_lowpower,exceptions,6
-carrier_recovery_lowpower,hold_slack_ns,0.181758
+carrier_recovery_lowpower,hold_slack_ns,0.201864
 carrier_recovery_lowpower,max_delays_ns,26
 carrier_recovery_lowpower,period_ns,12.82
-carrier_recovery_lowpower,power_mw,89.9344
-carrier_recovery_lowpower,setup_slack_ns,0.349663
+carrier_recovery_lowpower,power_mw,89.9173
+carrier_recovery_lowpower,setup_slack_ns,0.300115
 carrier_recovery_lowpower,synth_cells,44647
 carrier_recovery_lowpower,timed_endpoints,32292
-carrier_recovery_lowpower,wire_length_um,3.39614e+06
+carrier_recovery_lowpower,wire_length_um,3.3954e+06
