@@ -135,6 +135,8 @@ the dense derivative's clocks, ports and constraints, on a 3:2 core at 65% start
 utilization around eight SRAM macros. Its die is 2,419.90 x 1,613.12 um (3.904 mm2, 14%
 under the dense derivative's). The search makes 16 passes instead of 8, so acquisition
 takes 43,525 cycles from the window's last sample, against the scaled bound of 44,640.
+The search's merge counter is as wide as the two lanes need (one bit), so that a merge
+never reads past the end of the lane buses.
 
 The capture block and the FFT column stay where the dense derivative has them, the two
 lanes sit in the north row over the west capture column, and the tracking unit takes the
