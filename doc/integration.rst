@@ -370,7 +370,7 @@ fast corners), with a 10% derate on top, so their figures on SRAM paths are esti
 The two revisions have the same pins, outline, abstract, macros and clock tree. Their
 Liberty views differ only inside: the second revision's constraints drop the 8.82 ns
 bound on the NCO frequency register, which the clamp uses, and its netlist has three
-more registers, on scan chains 3 and 6. The second revision's views come from its final
+more registers, on scan chains 2 and 6. The second revision's views come from its final
 layout, after the metal-only change of its ID, which reconnected two spare gates and
 changed wires only.
 

@@ -1363,8 +1363,8 @@ The three new registers take the names that synthesis gives them in the patched
 netlist, join an existing clk_core clock leaf, reset and scan enable, and are stitched
 into the shortest chain through their region. Only chain 6 passes through the
 loop-filter region, so ``handoff_sum_sign`` and ``irq_status[6]`` both join it, and
-``irq_enable[6]`` joins chain 3 in the AXI register region. The core chains then hold
-942 to 945 registers, three apart, where the base keeps them within two. The floorplan
+``irq_enable[6]`` joins chain 2 in the AXI register region. The core chains then hold
+986 to 989 registers, three apart, where the base keeps them within two. The floorplan
 check allows three for the second revision.
 
 ``irq_status[6]`` sits in the loop-filter region, beside the clamp that sets it, because

@@ -265,7 +265,9 @@ claim within 900 s, with or without that suggestion. With a false invariant
 in its place the step was not proved. The checker's messages and the trials are in the
 Tools document, section "Equivalence of the two-lane derivative".
 
-The fix belongs in the two-lane RTL: a merge lane index that cannot pass
-the last lane, or lane buses padded to four lanes, so that the RTL gives no
-x. That changes the derivative's design and needs its function checks and
-sign-off again, and was not done here. The miss stands in the pending list.
+The fix is in the two-lane RTL patch: the merge counter is sized from LANES,
+one bit at two lanes, so no merge can index past the last lane and the RTL
+gives no x there. The base keeps its two bits at four lanes. On the layout
+made from that RTL (31bd05b2, commit 4f8c8e3) ``make lanes2-equivalence``
+gave EQUIVALENT (exit 0), and the two-lane unit tests, bench runs, their
+negatives and the last-hypothesis run passed.
