@@ -16,19 +16,20 @@ carrier_recovery-base,timed_endpoints,32233
 carrier_recovery-base,wire_length_um,3.93437e+06
 carrier_recovery-eco,bench_acq_cycles,27141
 carrier_recovery-eco,bench_input_stall_cycles,0
-carrier_recovery-eco,cell_area_um2,641451
+carrier_recovery-eco,cell_area_um2,659870
 carrier_recovery-eco,core_area_um2,6.12727e+06
 carrier_recovery-eco,die_area_um2,6.49647e+06
+carrier_recovery-eco,eco_cells,245
 carrier_recovery-eco,excepted_endpoints,3116
 carrier_recovery-eco,exceptions,6
-carrier_recovery-eco,hold_slack_ns,0.219546
+carrier_recovery-eco,hold_slack_ns,0.034695
 carrier_recovery-eco,max_delays_ns,26
 carrier_recovery-eco,period_ns,12.82
-carrier_recovery-eco,power_mw,112.524
-carrier_recovery-eco,setup_slack_ns,0.860388
-carrier_recovery-eco,synth_cells,45112
+carrier_recovery-eco,power_mw,112.383
+carrier_recovery-eco,setup_slack_ns,0.617367
+carrier_recovery-eco,synth_cells,45324
 carrier_recovery-eco,timed_endpoints,32249
-carrier_recovery-eco,wire_length_um,3.70337e+06
+carrier_recovery-eco,wire_length_um,3.96672e+06
 carrier_recovery-metal,bench_acq_cycles,27141
 carrier_recovery-metal,bench_input_stall_cycles,0
 carrier_recovery-metal,cell_area_um2,639296
