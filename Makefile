@@ -84,7 +84,7 @@ signoff-verdicts:
 	done; exit $$failed
 
 signoff-all: signoff-base views scan-shift scan-shift-final reset-known lanes3 bench-extra flow-check flow-check-final \
-    signoff-eco signoff-metal eco-clamp-check metal-taps-negative metal-negative eco-check eco-check-negative eco-scan-shift \
+    signoff-eco signoff-metal eco-equivalence eco-clamp-check metal-taps-negative metal-negative eco-check eco-check-negative eco-scan-shift \
     eco-reset-known eco-flow-check layout-record-check \
     signoff-compact compact-equivalence compact-flow-check-final compact-scan-shift compact-reset-known \
     compact-reset-known-negative compact-spares spares-negative clock-tree \
@@ -335,7 +335,7 @@ signoff-metal: eco eco-synth
 	$(call signoff_second_revision,metal)
 
 # The clamp stage's routed layout is the one that its record run signed off, bit for bit
-CLAMP_DEF_MD5 := ed7c316be2b8ed762eb2f247d2a17c3d
+CLAMP_DEF_MD5 := 8cc4328a0917827aaf5824ba9e0e2df1
 
 eco-clamp-check: eco
 	md5sum $(ECO_CLAMP)/final.def
@@ -360,7 +360,7 @@ eco-check-negative: eco base
 
 # Every configuration keeps the routed layout of its record sign-off, bit for bit
 BASE_DEF_MD5 := fd35564513bcfb3111cc748eead98c52
-METAL_DEF_MD5 := d639bf7b6edb1b63901d8523bc0eb83d
+METAL_DEF_MD5 := 936fa255e6701dbcc112b923d63026b6
 COMPACT_DEF_MD5 := 29c93b93f747817f7fe7f2dd11fae261
 LOWPOWER_DEF_MD5 := 3a32cf4d30032427a5385bf08ed18a37
 FAST_DEF_MD5 := 76271edbb320bfeaaa2ecfc3f2735b5f

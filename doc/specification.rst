@@ -521,9 +521,12 @@ input after the select between them, which adds two 16-bit signed comparisons ag
 the Doppler limits (bits 31 to 16 of each) and a select. Every path into the register must therefore keep at least 4 ns of setup slack
 at the slow corner in the base revision. A trial synthesis of the clamp alone met a
 3.0 ns clock at the slow corner, including the register's setup, so the 4 ns leave
-about 1 ns for placement. In the second revision's layout the clamp took 5.35 ns, the
-reserve and 1.35 ns of the margin that the base kept beyond it, and the register still
-meets setup with 0.189 ns (loop structure note). Synthesis spends spare time on area, so the constraints must
+about 1 ns for placement. In the second revision's layout of release 1.6 the clamp took
+5.35 ns, the reserve and 1.35 ns of the margin that the base kept beyond it, and the
+register still met setup with 0.189 ns (loop structure note). On the base of the
+tracking mends the base's D logic reaches the clamp later, so the clamp's paths from it
+are synthesized to 3.3 ns (Layout of the second revision), and the second revision's
+sign-off reads +0.617 ns of setup at its worst path. Synthesis spends spare time on area, so the constraints must
 bound the paths into the register at 12.82 - 4 = 8.82 ns to keep the margin (the
 tracking section gives the exception). The register, its rate adder and the loop
 filter are placed in the loop-filter region.

@@ -90,6 +90,11 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `tracking mends`_ (2-lane)  af8f415      sign-off         +0.593    0.000    +0.129 not read   0     clock cells split with their diodes; die 3,903,589 um2
 `hidden contacts`_          4d3671f      sign-off, part   +0.300    0.000    +0.202 not read   0     low-power; contact layer blocked over hidden pin contacts
 `tracking mends`_ (2-lane)  6045280      sign-off, part   +0.565    0.000    +0.143 not read   n/a   tree cells within 400 um; crossings within 0.2 ns
+`late change`_ (first)      none         GDS              -0.110    n/a      n/a    n/a        n/a   release 1.6 stage on the mended base: 257 cells added, 40 slew pins
+`late change`_ (moves)      8974fb4      sign-off, part   +0.594    n/a      +0.066 n/a        0     242 added, 7 moved: frozen placement fails
+`late change`_ (final)      dc5812f      sign-off         +0.617    0.000    +0.035 n/a        0     245 added, none moved; taps on the complement
+`hidden contacts`_ (record) 4d3671f      sign-off         +0.300    0.000    +0.202 not read   0     low-power: OPEN, mutants as listed; drc passes
+`tracking mends`_ (2-lane)  4f8c8e3      sign-off         +1.161    0.000    +0.109 not read   0     merge counter of one bit; proof EQUIVALENT
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst
@@ -108,6 +113,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 .. _two-lane: lanes2.rst
 .. _tracking mends: tracking_mends.rst
 .. _hidden contacts: hidden_contacts.rst
+.. _late change: late_change.rst
 
 The `power of the compact derivative`_ is split by group and unit from the release 1.2
 run's power check. The speed grade's plan rests on the `compact derivative timed at 11.11 ns`_.
