@@ -77,13 +77,26 @@ set gap [clock_gap]
 puts [format "cts: %s arrives %.3f ns after %s" $CORE_CLOCK_PORT $gap $AXI_CLOCK_PORT]
 set axi_port [$block findBTerm $AXI_CLOCK_PORT]
 lassign [$axi_port getFirstPinLocation] found port_x port_y
+
+# The delay cells all go in at one point and are spread only by the
+# legalization at the end of this stage. Where CLOCK_BALANCE_LEGAL is set,
+# each is legalized before the gap is measured, because in the two-lane
+# derivative the spread chain made clk_axi 0.11 ns later than measured.
+proc measure_gap {} {
+    global CLOCK_BALANCE_LEGAL
+    if {$CLOCK_BALANCE_LEGAL} {
+        detailed_placement
+    }
+    estimate_parasitics -placement
+    clock_gap
+}
+
 set delay_cells 0
 while {$gap > $CLOCK_BALANCE_STEP / 2 && $delay_cells < 40} {
     insert_buffer -net [[$axi_port getNet] getName] -buffer_cell $CLOCK_DELAY_CELL \
         -location [list [microns $port_x] [expr {[microns $port_y] - 20}]] -buffer_name clk_axi_delay
     incr delay_cells
-    estimate_parasitics -placement
-    set gap [clock_gap]
+    set gap [measure_gap]
 }
 puts [format "cts: %d delay cells on %s, gap now %.3f ns" $delay_cells $AXI_CLOCK_PORT $gap]
 

@@ -161,6 +161,8 @@ set CLOCK_BALANCE_STEP 0.25
 # Registers whose mean clock arrival the two clocks are balanced at: all, or
 # crossing for those that exchange data with the other clock
 set CLOCK_BALANCE_SINKS all
+# whether the balance legalizes each delay cell before it measures the gap
+set CLOCK_BALANCE_LEGAL 0
 
 # Timing repair
 # Sign-off's extraction at the fast corner read hold on the paths between

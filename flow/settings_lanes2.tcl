@@ -52,3 +52,11 @@ set CLOSURE_CLOCK_DRIVERS 1
 # bound. As in the low-power derivative and the speed grade, the tree builder
 # keeps its cells this close.
 set CTS_BUF_DISTANCE 400
+# With that tree sign-off read the register file's crossing registers from
+# 4.537 to 4.784 ns, which leaves clk_axi about 0.06 ns either side of their
+# centre, and it read clk_axi 0.100 ns after their mean. The balance had
+# measured -0.018 ns, but its 15 delay cells stood at one point until this
+# stage's legalization spread them, which made clk_axi 0.111 ns later by the
+# flow's own estimate. The balance now legalizes each delay cell before it
+# measures.
+set CLOCK_BALANCE_LEGAL 1
