@@ -365,7 +365,7 @@ COMPACT_DEF_MD5 := 29c93b93f747817f7fe7f2dd11fae261
 LOWPOWER_DEF_MD5 := 3a32cf4d30032427a5385bf08ed18a37
 FAST_DEF_MD5 := 76271edbb320bfeaaa2ecfc3f2735b5f
 DENSE_DEF_MD5 := 6ac787021c94495b92424fc5f7f0532b
-LANES2_DEF_MD5 := 31bd05b2816d615ec6090cfb87967ef3
+LANES2_DEF_MD5 := d5377c441f064b0b14fe4b6abe9b08c5
 
 layout-record-check: base eco eco-clamp-check compact lowpower fast dense lanes2
 	set -e; for entry in "$(BASE_DIR) $(BASE_DEF_MD5)" "$(ECO_LAYOUT) $(METAL_DEF_MD5)" "$(COMPACT_DIR) $(COMPACT_DEF_MD5)" \

@@ -90,6 +90,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `tracking mends`_ (2-lane)  af8f415      sign-off         +0.593    0.000    +0.129 not read   0     clock cells split with their diodes; die 3,903,589 um2
 `hidden contacts`_          4d3671f      sign-off, part   +0.300    0.000    +0.202 not read   0     low-power; contact layer blocked over hidden pin contacts
 `tracking mends`_ (2-lane)  6045280      sign-off, part   +0.565    0.000    +0.143 not read   n/a   tree cells within 400 um; crossings within 0.2 ns
+`tracking mends`_ (2-lane)  97863f8      sign-off, part   +0.997    0.000    +0.118 not read   n/a   delay cells legalized as placed; crossings within 0.2 ns
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst

@@ -271,3 +271,57 @@ gives no x there. The base keeps its two bits at four lanes. On the layout
 made from that RTL (31bd05b2, commit 4f8c8e3) ``make lanes2-equivalence``
 gave EQUIVALENT (exit 0), and the two-lane unit tests, bench runs, their
 negatives and the last-hypothesis run passed.
+
+Two-lane derivative after the merge counter change
+--------------------------------------------------
+
+The merge counter change (4f8c8e3) gave the two-lane derivative a new
+netlist and layout (31bd05b2), and the clock-tree check failed on it at
+ss_100C_1v60 with sign-off's parasitics::
+
+    clk_axi   clk_core  difference       minimum     -0.252 u_axi.request$_DFFE_PN0P_/CLK u_register_file.acknowledge$_DFF_PP0_/CLK
+    clk_core  clk_axi   difference       maximum      0.286 u_register_file.acknowledge$_DFF_PP0_/CLK u_axi.s_axi_rdata[26]$_DFFE_PP0P_/CLK
+    crossing bound: FAIL, clk_axi to clk_core from -0.252 to -0.005 ns (bound 0.200 ns either way)
+    crossing bound: FAIL, clk_core to clk_axi from 0.055 to 0.286 ns (bound 0.200 ns either way)
+
+The register file's 304 crossing registers hang on four branches of
+clk_core. Sign-off read 150 of them at 4.751 to 4.784 ns (the branch through
+clkbuf_4_2_0, whose nets run close to the 400 um limit), 96 at 4.609 to 4.649
+ns, 57 at 4.638 to 4.682 ns, and ``acknowledge`` alone at 4.537 ns, behind
+seven small buffers that the tree builder stacked at the FFT gate's leaf. A
+spread of 0.247 ns plus clk_axi's own 0.035 ns leaves clk_axi about 0.06 ns
+either side of the centre. The balance already aims at the crossing
+registers (the dense derivative's setting), but sign-off read clk_axi 0.100
+ns after their mean.
+
+The cause is the balance itself. Its delay cells all go in at one point
+below the clk_axi port, and the gap was measured at -0.018 ns with the cells
+stacked. The stage's legalization spread the 15 cells afterwards. Rerun with
+a report after legalization, the flow's own estimate left the clk_core mean
+of the crossing registers at 4.467 ns and moved clk_axi's from 4.486 to 4.597
+ns, a gap of -0.130 ns against sign-off's -0.100 ns.
+
+With ``CLOCK_BALANCE_LEGAL`` set, the balance legalizes each delay cell
+before it measures the gap. It stopped at 14 cells and a gap of 0.020 ns.
+The setting is off by default, so the other configurations run the same
+commands. A trim that also swapped the cell next to the port was tried at
+the tree stage alone and dropped, because legalization moved the estimate by
+as much as the trim (0.009 ns in its trial, -0.030 ns after the swap).
+
+=================================== ================ ================
+ss_100C_1v60, sign-off parasitics   31bd05b2         d5377c44
+=================================== ================ ================
+clk_axi to clk_core (7,204 pairs)   -0.252 to -0.005 -0.144 to 0.055
+clk_core to clk_axi (94 pairs)      0.055 to 0.286   -0.018 to 0.156
+register file crossing registers    4.537 to 4.784   4.539 to 4.737
+clk_axi arrivals (ns)               4.788 to 4.823   4.674 to 4.707
+delay cells on clk_axi              15               14
+setup, hold (ns)                    +1.161, +0.109   +0.997, +0.118
+=================================== ================ ================
+
+The new layout's timing comes from sign-off's timing checks alone (``--only
+timing``, all eight passed). ``make lanes2-equivalence`` gave EQUIVALENT on
+its final netlist. Its full sign-off was not run, so DRC, LVS, antennas,
+power, IR drop and the gate-level checks of this layout are not known. The
+other configurations were not rebuilt to compare their routed DEFs. The
+lone ``acknowledge`` register still sits 0.07 ns before the rest.
