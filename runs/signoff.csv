@@ -32,19 +32,19 @@ carrier_recovery-eco,timed_endpoints,32249
 carrier_recovery-eco,wire_length_um,3.96672e+06
 carrier_recovery-metal,bench_acq_cycles,27141
 carrier_recovery-metal,bench_input_stall_cycles,0
-carrier_recovery-metal,cell_area_um2,639296
+carrier_recovery-metal,cell_area_um2,659870
 carrier_recovery-metal,core_area_um2,6.12727e+06
 carrier_recovery-metal,die_area_um2,6.49647e+06
-carrier_recovery-metal,excepted_endpoints,3086
+carrier_recovery-metal,excepted_endpoints,3116
 carrier_recovery-metal,exceptions,6
-carrier_recovery-metal,hold_slack_ns,0.193064
+carrier_recovery-metal,hold_slack_ns,0.034695
 carrier_recovery-metal,max_delays_ns,26
 carrier_recovery-metal,period_ns,12.82
-carrier_recovery-metal,power_mw,109.31
-carrier_recovery-metal,setup_slack_ns,0.189024
-carrier_recovery-metal,synth_cells,43987
-carrier_recovery-metal,timed_endpoints,31006
-carrier_recovery-metal,wire_length_um,3.61387e+06
+carrier_recovery-metal,power_mw,112.383
+carrier_recovery-metal,setup_slack_ns,0.617367
+carrier_recovery-metal,synth_cells,45324
+carrier_recovery-metal,timed_endpoints,32249
+carrier_recovery-metal,wire_length_um,3.96672e+06
 carrier_recovery_compact,bench_acq_cycles,27141
 carrier_recovery_compact,bench_input_stall_cycles,0
 carrier_recovery_compact,cell_area_um2,658502
