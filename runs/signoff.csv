@@ -92,19 +92,19 @@ carrier_recovery_fast,timed_endpoints,32247
 carrier_recovery_fast,wire_length_um,4.46753e+06
 carrier_recovery_lanes2,bench_acq_cycles,43525
 carrier_recovery_lanes2,bench_input_stall_cycles,0
-carrier_recovery_lanes2,cell_area_um2,604554
+carrier_recovery_lanes2,cell_area_um2,605839
 carrier_recovery_lanes2,core_area_um2,3.61861e+06
 carrier_recovery_lanes2,die_area_um2,3.90359e+06
-carrier_recovery_lanes2,excepted_endpoints,3092
+carrier_recovery_lanes2,excepted_endpoints,3094
 carrier_recovery_lanes2,exceptions,6
-carrier_recovery_lanes2,hold_slack_ns,0.109402
+carrier_recovery_lanes2,hold_slack_ns,0.118395
 carrier_recovery_lanes2,max_delays_ns,26
 carrier_recovery_lanes2,period_ns,12.82
-carrier_recovery_lanes2,power_mw,97.8104
-carrier_recovery_lanes2,setup_slack_ns,1.16082
+carrier_recovery_lanes2,power_mw,97.8044
+carrier_recovery_lanes2,setup_slack_ns,0.99701
 carrier_recovery_lanes2,synth_cells,43488
-carrier_recovery_lanes2,timed_endpoints,30614
-carrier_recovery_lanes2,wire_length_um,3.05807e+06
+carrier_recovery_lanes2,timed_endpoints,30615
+carrier_recovery_lanes2,wire_length_um,3.04402e+06
 carrier_recovery_lowpower,bench_acq_cycles,27141
 carrier_recovery_lowpower,bench_input_stall_cycles,0
 carrier_recovery_lowpower,cell_area_um2,663116
