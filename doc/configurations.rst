@@ -141,15 +141,17 @@ never reads past the end of the lane buses.
 The capture block and the FFT column stay where the dense derivative has them, the two
 lanes sit in the north row over the west capture column, and the tracking unit takes the
 open floor in the north-east. The logic in the channels is capped at 10% during global
-placement, and setup repair runs only where a path misses. The layout takes 17,485
-timing, electrical and hold repair cells, 5,408 of them slew repair (dense derivative
-11,542).
+placement, and setup repair runs only where a path misses. The layout of commit 97863f8
+takes 10,858 timing, electrical and hold repair cells, 8,444 of them for slew (``make
+lanes2-repair``).
 
 The tree builder keeps its cells within 400 um of each other, as in the low-power
 derivative and the speed grade. Without that, one branch reached a quarter of the
 register file's crossing registers over two nets of 606 and 956 um, and sign-off read
 their clock 0.19 ns later than the rest, beyond the dense derivative's 0.2 ns bound at
-the crossings. The repair cell count above was taken on the layout before this change.
+the crossings. Its clk_axi balance also legalizes each delay cell before it measures
+the gap to the crossing registers, because the chain spread by the stage's last
+legalization made clk_axi 0.11 ns later than measured.
 
 .. figure:: images/lanes2_layout.png
    :alt: Routed two-lane derivative

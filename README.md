@@ -10,11 +10,10 @@ with about 45,850 cells and ten SRAM macros, and the receiver chip carries two
 instances.
 
 The base revision is the frozen design. The second revision clamps the NCO
-frequency word to the Doppler window. It was an ECO on the routed base up to
-release 1.6, and is now laid out from its own RTL with the base's stages,
-settings and outline. Four derivatives follow (compact, low-power, dense, and
-two-lane with two search lanes and eight macros), as does a 90 MHz speed grade
-of the compact one. Each is described in
+frequency word to the Doppler window. The clamp is an ECO on the routed base,
+and the ID is changed after it by a metal-only change. Four derivatives follow
+(compact, low-power, dense, and two-lane with two search lanes and eight
+macros), as does a 90 MHz speed grade of the compact one. Each is described in
 [Configurations](doc/configurations.rst).
 
 <img src="doc/images/layout.png" alt="Routed base layout" width="450">
@@ -27,22 +26,25 @@ keep-out at the northeast corner and the AXI registers at the south edge.
 
 The design was changed after release 1.6 by the tracking mends (the FLL's
 error from the derotated samples, the residual stop on sample nR, P in 17
-bits), and every configuration was laid out again. This round's figures come
-from the record sign-off runs of each layout's commit: base and dense
-derivative `19652f9` (the later flow changes reproduce their routed DEFs bit
-for bit), second revision `407e835`, compact derivative `a2a5239`, speed
-grade and low-power derivative `efcad52`, two-lane derivative `af8f415`
-(see [Tracking mends](runs/tracking_mends.rst)). Figures on SRAM paths, and power,
-are estimates, because the SRAMs have a typical view only.
+bits), and every configuration was laid out again. The figures come from the
+record sign-off runs of each layout's commit: base and dense derivative
+`19652f9` (the later flow changes reproduce their routed DEFs bit for bit),
+second revision `dc5812f` (the ECO on the mended base, see
+[The late change on the mended base](runs/late_change.rst)), compact
+derivative `a2a5239`, speed grade `efcad52`, low-power derivative `4d3671f`
+and two-lane derivative `97863f8` (see [Tracking mends](runs/tracking_mends.rst)).
+Figures on SRAM paths, and power, are estimates, because the SRAMs have a
+typical view only.
 
 | Target | Spec | Base | Second | Compact | Low-power | Speed grade | Dense | Two-lane |
 |---|---|---|---|---|---|---|---|---|
 | Acquisition (cycles) | ≤ 28,000 (two-lane 44,640) | 27,141 | 27,141 | 27,141 | 27,141 | 27,141 | 27,141 | 43,525 |
-| Setup at 78 MHz (speed grade 90 MHz), functional (ns) | met | +1.036 | +0.860 | +1.004 | +0.350 | +0.197 | +0.510 | +0.593 |
-| Hold (ns) | met | +0.172 | +0.220 | +0.233 | +0.182 | +0.198 | +0.133 | +0.129 |
-| Power (mW) | low-power ≤ 100 | 112.3 | 112.5 | 115.1 | 89.9 | 130.7 | 114.9 | 98.2 |
+| Setup at 78 MHz (speed grade 90 MHz), functional (ns) | met | +1.036 | +0.617 | +1.004 | +0.300 | +0.197 | +0.510 | +0.997 |
+| Hold (ns) | met | +0.172 | +0.035 | +0.233 | +0.202 | +0.198 | +0.133 | +0.118 |
+| Power (mW) | low-power ≤ 100 | 112.3 | 112.4 | 115.1 | 89.9 | 130.7 | 114.9 | 97.8 |
 | Die (um2) | 3:2 outline | 6,496,466 | 6,496,466 | 4,909,228 | 4,909,228 | 4,938,180 | 4,546,900 | 3,903,589 |
-| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | FAIL (drc; mutants open) | PASS | PASS | PASS |
+| Late change (cells added + moved) | ≤ 250 | n/a | 245 + 0 | n/a | n/a | n/a | n/a | n/a |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | OPEN (mutants, as listed) | PASS | PASS | PASS |
 
 The release 1.6 table, for the design before the mends, is in
 [Targets and results](doc/results.rst).
@@ -50,53 +52,38 @@ The release 1.6 table, for the design before the mends, is in
 ## Status
 
 Release 1.6 is commit `a474819` (all configurations but the low-power
-derivative SIGNOFF PASS). The current design is not released:
+derivative SIGNOFF PASS). The current design is not released: no release
+run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone) was made on it,
+so the release bars and the full set of the project's checks in one run are
+not shown for these layouts.
 
-- Base, second revision, compact derivative, speed grade, dense derivative
-  and two-lane derivative: SIGNOFF PASS in record runs on this
-  round's layouts.
-- Second revision: laid out from its patched RTL with the base's pin
-  shapes and outline, which its sign-off holds frozen. The ECO limit of 250
-  cells does not apply to a new layout and is not met by it; the ECO's
-  scripts stay in the tree and run at `a474819`. Its final netlist is proved
-  equal to its RTL (`make eco-equivalence`), as is the base's placed
-  netlist, with no exception for unknowns of the RTL.
-- Low-power derivative: SIGNOFF FAIL in its record run. DRC rule ct.1_b
-  (mcon longer than 0.17 um) failed at four markers, two merged contacts
-  inside two sdfstp_1 loop-filter registers, where a router via had
-  overlapped a cell contact that the platform's LEF leaves out of a SET_B
-  port. Its detailed routing now keeps router contacts off such ports
-  ([hidden contacts](runs/hidden_contacts.rst)). On the new layout, partial
-  sign-off runs pass drc with no marker, and the timing, layout, LVS and
-  netlist checks, with setup +0.300 ns, hold +0.202 ns and 89.92 mW. The
-  full sign-off and its record figures are not yet run. Its mutant bar
-  stays open as listed (25 of 30 caught).
-- Release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
-  `62eda9c` beside the locked files, 151 minutes): every routed DEF matched
-  its record layout, every run compared the lock and passed it, and every
-  record figure was reproduced. Base, second revision, compact derivative,
-  speed grade, dense and two-lane derivatives: SIGNOFF PASS under the
-  release bars. Low-power derivative: SIGNOFF FAIL (mutants, drc). Two of
-  the project's own checks failed, so this run is not a release:
-  - `lanes2-equivalence`: the two-lane derivative's final netlist against its
-    RTL is INCONCLUSIVE at the 900 s budget (46 compare points undecided),
-    and again at 2,700 s in a run outside the release on the same layout.
-    Sign-off's own equivalence check of that netlist passes.
-  - `clock-tree`: the two-lane derivative's clock arrival difference at the
-    crossing register pairs reaches 0.258 ns (clk_axi to clk_core) and
-    -0.254 ns (clk_core to clk_axi) against the dense derivative's bound of
-    0.2 ns, at the slow corner; its setup and hold at the crossings are met.
-  Every other project check passed in that run.
-- Two-lane derivative since the release run: its tree builder keeps its
-  cells within 400 um, and the crossings read 0.033 to 0.174 ns and -0.172
-  to -0.101 ns at the slow corner on sign-off's parasitics, within the
-  0.2 ns bound. Sign-off's timing checks pass on that layout (setup
-  +0.565 ns, hold +0.143 ns), but its full sign-off has not been run, so
-  the table's two-lane column is still that of `af8f415`. The equivalence
-  proof of its final netlist stays inconclusive, as does that of its
-  synthesized netlist: the two-lane RTL reads past the end of the lane
-  buses in the search's merge, which gives x, and the cure is in that RTL
-  (listed in `signoff/pending`).
+- Base, compact derivative, speed grade, dense and two-lane derivatives:
+  SIGNOFF PASS in record runs on their current layouts.
+- Second revision: the clamp is the ECO on the mended base's routed
+  database, 245 cells added inside the loop-filter and AXI register regions
+  and none moved, with the ID changed after it on metal alone. Its sign-off
+  holds pins, outline, clock tree and placement to the base (the three new
+  flip-flops excepted) and the goal of at most 250 cells added or moved:
+  SIGNOFF PASS, with its worst hold path (+0.035 ns) on the change's own
+  irq_enable[6]. The metal-only ID stage's own sign-off against the clamp
+  stage (no cell added, removed, moved or resized) gives SIGNOFF PASS too.
+- Low-power derivative: SIGNOFF OPEN. Its DRC miss (ct.1_b at four merged
+  contacts) is mended by the detailed routing stage, which keeps router
+  contacts off li1 ports that the platform's LEF lists without their cell's
+  contact ([hidden contacts](runs/hidden_contacts.rst)), and drc passes. Its
+  mutant bar stays open as listed in `signoff/pending` (25 of 30 caught).
+- Two-lane derivative: the search's merge counter is now as wide as two
+  lanes need, so its RTL no longer reads past the lane buses, and its final
+  netlist is proved equal to its RTL (`make lanes2-equivalence`, EQUIVALENT)
+  with no exception for unknowns. Its clk_axi balance now legalizes each
+  delay cell before it measures, and the crossings read -0.144 to 0.055 ns
+  and -0.018 to 0.156 ns at the slow corner on sign-off's parasitics, within
+  the 0.2 ns bound.
+- Final netlists are proved equal to their RTL with no exception for
+  unknowns of the RTL: the second revision's (`make eco-equivalence`), the
+  low-power and two-lane derivatives' on their current layouts, the compact
+  derivative's, speed grade's and dense derivative's in the release run of
+  `62eda9c` on the same layouts, and the base's placed netlist in CI.
 - Earlier open points (mutant survivors, the low-power derivative's mutant
   bar, routing shortfalls of the dense and two-lane derivatives, the
   equivalence points on random cycles) are listed in
@@ -110,7 +97,7 @@ derivative SIGNOFF PASS). The current design is not released:
 |---|---|
 | `make ci` | the CI run, with the base, the four derivatives and the speed grade through detailed placement |
 | `make signoff` | both revisions, the four derivatives and the speed grade to GDS with their hand-off views, sign-off and the project's checks (`SIGNOFF_FLAGS=--release` for the release bars) |
-| `make eco` | the second revision to GDS from its patched RTL |
+| `make eco` | the second revision: the ECO on the routed base and the metal-only ID stage, to GDS |
 | `make views` | the hand-off views in `build/views/` |
 | `make place` | synthesis through detailed placement |
 | `make bench`, `make unit` | the testbench and the unit tests |
