@@ -11,7 +11,7 @@ views-base: base
 	$(MAKE) views-revision VIEWS_DIR=$(VIEWS_ROOT)/base VIEW_RESULTS=$(RESULTS_DIR) VIEW_SDC=constraints/func.sdc
 
 views-eco: eco
-	$(MAKE) views-revision VIEWS_DIR=$(VIEWS_ROOT)/eco VIEW_RESULTS=$(SECOND_FLOW)/results \
+	$(MAKE) views-revision VIEWS_DIR=$(VIEWS_ROOT)/eco VIEW_RESULTS=$(METAL_RESULTS) \
 	    VIEW_SDC=$(ECO_SOURCE)/constraints/func.sdc
 
 views-compact: compact
