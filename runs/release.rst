@@ -7,6 +7,81 @@ the RTL to GDS, the hand-off views, runs the full sign-off of every
 configuration with the release bars (every check, nothing open), and then the
 project's own checks.
 
+Release run on 1575e9a
+----------------------
+
+The run was made on a fresh clone of commit ``1575e9a`` beside the locked files, with an
+empty build folder, with the command alone, ``make signoff SIGNOFF_FLAGS=--release``,
+on the layouts of the tracking mends and the late change on the mended base. It took
+376 minutes on this machine, whose sign-offs ran 1.9 to 2.7 times as long as in
+release 1.6. It built the base, the second revision's clamp and metal-only stages, the
+four derivatives and the speed grade to GDS, ran the full sign-off of the eight
+configurations with the release bars in the two lanes of ``make signoff``, and the
+project's checks. It is not a release: one step of the build failed, besides the
+low-power derivative's listed mutant miss, which is FAIL under the release bars::
+
+   carrier_recovery-base        SIGNOFF PASS   lock PASS  peak_memory_gb 21.2 minutes 72.0 exit 0
+   carrier_recovery-eco         SIGNOFF PASS   lock PASS  peak_memory_gb 23.0 minutes 67.5 exit 0
+   carrier_recovery-metal       SIGNOFF PASS   lock PASS  peak_memory_gb 21.2 minutes 56.4 exit 0
+   carrier_recovery_compact     SIGNOFF PASS   lock PASS  peak_memory_gb 17.2 minutes 54.4 exit 0
+   carrier_recovery_lowpower    SIGNOFF FAIL   lock PASS  peak_memory_gb 16.3 minutes 52.7 exit 1
+   carrier_recovery_fast        SIGNOFF PASS   lock PASS  peak_memory_gb 18.1 minutes 53.8 exit 0
+   carrier_recovery_dense       SIGNOFF PASS   lock PASS  peak_memory_gb 15.8 minutes 34.1 exit 0
+   carrier_recovery_lanes2      SIGNOFF PASS   lock PASS  peak_memory_gb 14.7 minutes 28.9 exit 0
+
+Every sign-off compared the lock itself (3 of 3 items each), and each record check
+passed (17 of 17 figures, the second revision 18 of 18 with eco_cells 245). The largest
+pair that ran side by side was the second revision's ECO stage and the low-power
+derivative, 23.0 and 16.3 GB, 39.3 GB together. CI passed on a fresh clone of
+``33975d5`` with an empty home folder, in 25 minutes beside this run's last sign-off.
+
+The failed step was ``views-eco``, the second revision's hand-off views: the target still
+read the results folder of the second revision's own layout of the round before, which
+went when the clamp became the ECO on the mended base again, and the layout tool stopped
+with ``ORD-0007 /results/final.odb does not exist``. ``make -k`` went on, so every other
+step ran. The target now reads the metal-only stage's results (commit ``59e1565``), and
+``make views-eco`` with it, on this run's build folder, wrote the three corners' views of
+the final second revision, whose DEF is the released one (``936fa255``).
+
+Every routed DEF came out bit for bit as its record layout, checked by ``make
+layout-record-check`` and ``make eco-clamp-check``: the base ``fd355645``, the clamp
+stage ``8cc4328a``, the final second revision ``936fa255``, the compact derivative
+``29c93b93``, the low-power derivative ``3a32cf4d``, the speed grade ``76271edb``, the
+dense derivative ``6ac78702`` and the two-lane derivative ``d5377c44``.
+
+The sign-off figures, each as in the configuration's record run:
+
+=========================== ======= ========= ======== ========= ===========================
+Run                         Checks  Setup ns  Hold ns  Power mW  Note
+=========================== ======= ========= ======== ========= ===========================
+carrier_recovery-base       31      +1.036    +0.172   112.34
+carrier_recovery-eco        32      +0.617    +0.035   112.38    frozen 5 of 5, eco_cells 245
+carrier_recovery-metal      32      +0.617    +0.035   112.38    frozen 4 of 4, 8 nets rerouted
+carrier_recovery_compact    31      +1.004    +0.233   115.10
+carrier_recovery_lowpower   30      +0.300    +0.202   89.92     mutants 25 of 30 against 26
+carrier_recovery_fast       31      +0.197    +0.198   130.75    at 11.11 ns
+carrier_recovery_dense      31      +0.510    +0.133   114.86
+carrier_recovery_lanes2     31      +0.997    +0.118   97.80
+=========================== ======= ========= ======== ========= ===========================
+
+The low-power derivative's mutant check caught 25 of 30 against 26, with the survivors 7,
+16, 20 and 28 of the compact derivative and 23, which inverts the clock into lane 3's
+write-port gate (``signoff/pending``). Its drc passed.
+
+Every other project check of ``make signoff`` passed in the same run. Among them: the
+equivalence of each final netlist with its RTL, with no exception for unknowns (compact,
+low-power, speed grade, dense and two-lane derivatives, and ``make eco-equivalence`` on the
+second revision, each ``Verdict: EQUIVALENT``); ``eco-check`` (245 cells added, none moved
+or removed, 19 resized, four spare gates reconnected; 235 in the loop-filter region and 10
+in the AXI register region) and its negative; the spare distance check (compact 287.9 um,
+low-power 290.8, speed grade 299.7, dense 245.5, two-lane 265.3, against 300); the repair
+target of the two-lane derivative (10,858 cells against 22,000) and the dense
+derivative's negative; the floorplan, scan shift and four-state reset checks of every
+layout; and ``make clock-tree``, whose crossing bound passed on the dense derivative
+(-0.133 to 0.196 ns and -0.125 to 0.052 ns) and the two-lane derivative (-0.144 to 0.055
+ns and -0.018 to 0.156 ns) at the slow corner, with its negative failing. ``make
+loop-stages`` reported the slack of the loop update's nine stages on every layout.
+
 Release 1.6
 -----------
 

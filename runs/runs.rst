@@ -96,6 +96,7 @@ Run                         Commit       Stage reached    WNS (ns)  TNS (ns) Hol
 `hidden contacts`_ (record) 4d3671f      sign-off         +0.300    0.000    +0.202 not read   0     low-power: OPEN, mutants as listed; drc passes
 `tracking mends`_ (2-lane)  4f8c8e3      sign-off         +1.161    0.000    +0.109 not read   0     merge counter of one bit; proof EQUIVALENT
 `tracking mends`_ (2-lane)  97863f8      sign-off, part   +0.997    0.000    +0.118 not read   n/a   delay cells legalized as placed; crossings within 0.2 ns
+`release`_ run on 1575e9a   1575e9a      sign-off         +0.197    0.000    +0.035 not read   0     worst of eight as recorded; views-eco failed
 =========================== ============ ================ ========= ======== ====== ========== ===== ==========================================
 
 .. _first placement: first_placement.rst
