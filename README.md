@@ -33,6 +33,8 @@ second revision `dc5812f` (the ECO on the mended base, see
 [The late change on the mended base](runs/late_change.rst)), compact
 derivative `a2a5239`, speed grade `efcad52`, low-power derivative `4d3671f`
 and two-lane derivative `97863f8` (see [Tracking mends](runs/tracking_mends.rst)).
+The release run on a fresh clone of `1575e9a` rebuilt every layout bit for bit
+and gave each of these figures again.
 Figures on SRAM paths, and power, are estimates, because the SRAMs have a
 typical view only.
 
@@ -52,10 +54,15 @@ The release 1.6 table, for the design before the mends, is in
 ## Status
 
 Release 1.6 is commit `a474819` (all configurations but the low-power
-derivative SIGNOFF PASS). The current design is not released: no release
-run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone) was made on it,
-so the release bars and the full set of the project's checks in one run are
-not shown for these layouts.
+derivative SIGNOFF PASS). The current design is not released. Its release
+run, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of `1575e9a`
+([Release sign-offs](runs/release.rst)), gave SIGNOFF PASS under the release
+bars for all eight configurations but the low-power derivative (FAIL on its
+listed mutant bar), and every project check passed but one step of the
+build: the second revision's hand-off views, whose make target still read
+the folder of that revision's earlier own layout. The target is mended at
+`59e1565` and wrote those views from the same build folder, but no release
+run was made after the mend.
 
 - Base, compact derivative, speed grade, dense and two-lane derivatives:
   SIGNOFF PASS in record runs on their current layouts.
@@ -80,14 +87,15 @@ not shown for these layouts.
   and -0.018 to 0.156 ns at the slow corner on sign-off's parasitics, within
   the 0.2 ns bound.
 - Final netlists are proved equal to their RTL with no exception for
-  unknowns of the RTL: the second revision's (`make eco-equivalence`), the
-  low-power and two-lane derivatives' on their current layouts, the compact
-  derivative's, speed grade's and dense derivative's in the release run of
-  `62eda9c` on the same layouts, and the base's placed netlist in CI.
-- Earlier open points (mutant survivors, the low-power derivative's mutant
-  bar, routing shortfalls of the dense and two-lane derivatives, the
-  equivalence points on random cycles) are listed in
-  [Releases](doc/releases.rst) and still stand.
+  unknowns of the RTL: the second revision's (`make eco-equivalence`) and
+  those of the four derivatives and the speed grade, each EQUIVALENT in the
+  release run on `1575e9a`, and the base's placed netlist in CI.
+- The open points of release 1.5 (mutant survivors, the low-power
+  derivative's mutant bar, routing shortfalls of the dense and two-lane
+  derivatives, the equivalence points on random cycles) are listed in
+  [Releases](doc/releases.rst) with that release's figures. Since then the
+  clamp's cells and the second revision's proof have changed as above; the
+  other points' figures were not measured again on these layouts.
 - FLL noise at low SNR and the frozen outline's 45.17% utilization are noted
   in the [specification](doc/specification.rst).
 
