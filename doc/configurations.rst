@@ -37,9 +37,9 @@ The second revision clamps the NCO frequency word to the Doppler window instead 
 letting it wrap, and sets a sticky clamp flag (bit 6 of IRQ_STATUS). Its ID register reads
 0x4352_0002 where the base reads 0x4352_0001.
 
-The clamp is an ECO on the routed base. It adds 242 cells inside the loop-filter and AXI
-register regions and moves 7 base cells there, and the pins, outline, macros and
-clock tree are kept. The ID comes after it, as a metal-only change on that routed layout.
+The clamp is an ECO on the routed base. It adds 245 cells inside the loop-filter and AXI
+register regions, resizes 19 base cells there in place and moves none, and the pins,
+outline, macros and clock tree are kept. The ID comes after it, as a metal-only change on that routed layout.
 Two spare multiplexers already placed in the AXI register region are reconnected, and
 only wires change.
 

@@ -1391,8 +1391,9 @@ rounds, on extracted routes. A base net that the new loads push over the limit g
 them to one small buffer beside its driver (at the nearest point of the region where the
 driver lies outside it), or its driver grows in place where the wider cell overlaps
 nothing. A base net in a region that the change's routing pushes over the rounds' target
-grows its driver in the same way. Where the wider cell only fits when it grows to the
-left, it moves, and counts among the 250. Setup is repaired by sizing the new cells alone
+grows its driver in the same way. Where the driver cannot grow in place, the tap
+becomes an inverter of the same drive on the complement that one of the driver's own
+inverters makes, so no base cell moves. Setup is repaired by sizing the new cells alone
 and hold only on the change's own nets, and the router cures antennas with metal alone. The spare gates of both regions sit clustered at
 their tie cells, in the regions' far corners, so only those within 150 um of a new
 gate's place are used. ``scripts/check_eco.py`` holds the result to the regions and the
